@@ -1,0 +1,410 @@
+=====================
+Burnish specification
+=====================
+
+Burnish finishes a routed IHP SG13G2 block. It doubles single-cut signal vias,
+repairs antenna violations and inserts metal fill, and it makes every edit
+against a timing budget so that the finished block loses no setup slack. It
+runs after detailed routing and filler-cell placement and before sign-off
+extraction.
+
+The tool has two halves. The Tcl package ``burnish`` runs inside ``openroad``.
+It reads the routed database, times it at the slow and fast corners, writes a
+snapshot, applies the plan and checks the result. The engine
+``burnish-engine`` is a Rust program that reads only the snapshot (and the
+feedback of earlier rounds) and writes a change list, a fill DEF and a report.
+It never opens a database, LEF, Liberty or rule deck. Everything it decides
+from is in the snapshot.
+
+The input database is never modified. A finished run leaves a new database,
+the fill DEF, the change list and the report in its output folder.
+
+Operation
+=========
+
+A finishing run exports the block, plans, applies the plan to a copy and
+checks the copy. The check may add feedback records, and the next round plans
+again from the same snapshot with the feedback applied. A run has at most
+three rounds. The last round that passes every check is kept. If no round
+passes, the run keeps the round with the fewest failures and says so in the
+report.
+
+========  =====================  ================================  ==============================
+step      side                   reads                             writes
+========  =====================  ================================  ==============================
+export    Tcl (``openroad``)     routed database, SDC, Liberty,    snapshot
+                                 kit rule values, extraction
+                                 coefficients, cell GDS
+plan      engine                 snapshot, feedback                change list, fill DEF, report
+apply     Tcl (``openroad``)     input database, change list,      candidate database, DEF, GDS
+                                 fill DEF
+verify    Tcl (fresh processes)  candidate database and GDS        feedback, verdict
+========  =====================  ================================  ==============================
+
+Each edit passes the engine's rule checker before it is written, and each
+edit is charged against the timing budget of every net whose delay it
+changes. Antenna fixes are planned first, via swaps second and fill last,
+because each later step must be legal against the metal of the earlier ones.
+
+Data exchange
+=============
+
+Every file that the two halves exchange is line-oriented ASCII text. The first
+line names the format and its version. Each further line is one record, and
+its first word names the record kind. Words are separated by single spaces.
+Names never contain spaces (OpenDB escapes them). Blank lines and lines that
+begin with ``#`` are ignored. An unknown record kind, a wrong word count or a
+value that does not parse is an error that names the file and line, and the
+reader stops.
+
+Geometry is given in integer database units (DBU). The snapshot's ``units``
+record gives the DBU per micron (1000 for the kit). A rectangle is four
+integers ``x1 y1 x2 y2`` with ``x1 < x2`` and ``y1 < y2``. Times are in
+picoseconds, capacitances in femtofarads and resistances in ohms, written as
+decimal numbers.
+
+Digest
+------
+
+The change list and the fill DEF carry the digest of the snapshot that they
+were planned from. The digest is the SHA-256 of the snapshot's design records,
+taken in file order, each line with its newline. The design records are those
+of kind ``design``, ``units``, ``die``, ``row``, ``inst``, ``net``,
+``iterm``, ``bterm``, ``wire``, ``via``, ``swire`` and ``blockage``. Rule,
+master and timing records are not part of the digest, so a new SDC or a new
+extraction does not invalidate a plan, while any change of placement or
+routing does. Export writes these records in a fixed order (instances, nets
+and terminals sorted by name, wires and vias of a net sorted by layer and
+coordinates), so the same block always gives the same digest.
+
+Snapshot
+--------
+
+First line: ``burnish-snapshot 1``.
+
+Design records:
+
+=============================================  ==========================================================
+record                                         meaning
+=============================================  ==========================================================
+``design NAME``                                block name
+``units DBU``                                  database units per micron
+``die X1 Y1 X2 Y2``                            die area
+``row NAME SITE X Y ORIENT COUNT STEP``        a row of ``COUNT`` sites from (``X``, ``Y``)
+``inst NAME MASTER X Y ORIENT STATUS KIND``    placed instance; ``KIND`` is ``cell``, ``filler``,
+                                               ``decap``, ``tap``, ``diode`` or ``macro``
+``net NAME USE FLAGS``                         ``USE`` is ``signal``, ``clock``, ``power`` or
+                                               ``ground``; ``FLAGS`` is ``-`` or a comma list of
+                                               ``dont_touch``, ``shielded``, ``special``
+``iterm NET INST PIN``                         instance pin on a net
+``bterm NET PIN LAYER X1 Y1 X2 Y2``            block pin shape
+``wire NET LAYER X1 Y1 X2 Y2``                 one routed wire shape of a signal or clock net
+``via NET VIA X Y``                            one routed via, ``VIA`` a ``viadef`` name, placed at
+                                               its origin
+``swire NET LAYER X1 Y1 X2 Y2``                special wire shape (power grid, rings, stripes and
+                                               special vias, one rectangle per cut or metal)
+``blockage LAYER X1 Y1 X2 Y2``                 a declared keep-out; ``LAYER`` is ``*`` for every
+                                               routing layer
+=============================================  ==========================================================
+
+Technology records:
+
+=================================================================  ==============================================
+record                                                             meaning
+=================================================================  ==============================================
+``layer NAME TYPE ORDER``                                          ``TYPE`` is ``routing`` or ``cut``;
+                                                                   ``ORDER`` counts up from the substrate
+``routing NAME DIR PITCH WIDTH AREA``                              direction ``H`` or ``V``, default
+                                                                   width, minimum area in DBU squared
+``spacing NAME PRL P1 .. Pn``                                      parallel-run lengths of the spacing table
+``spacing_row NAME WIDTH S1 .. Sn``                                one row of that table
+``eol NAME SPACE WITHIN``                                          end-of-line spacing, if the layer has one
+``cut NAME BELOW ABOVE SPACING``                                   cut layer between two routing layers
+``adjacent_cuts NAME COUNT WITHIN SPACING``                        adjacent-cut rule of a cut layer
+``viadef NAME CUT CUTS``                                           via definition with ``CUTS`` cuts
+``viarect NAME LAYER X1 Y1 X2 Y2``                                 one shape of a via definition,
+                                                                   relative to its origin
+``antenna_cum_area NAME RATIO``                                    cumulative area ratio limit of a layer
+``antenna_cum_diff NAME D1 R1 .. Dn Rn``                           cumulative diffusion-area ratio, piecewise
+                                                                   linear in diffusion area (um2)
+``antenna_area NAME RATIO``                                        partial area ratio limit (cut layers)
+``antenna_diff NAME D1 R1 .. Dn Rn``                               partial diffusion-area ratio (cut layers)
+``thickness NAME T``                                               layer thickness in DBU (side-wall area)
+``fill_rule NAME MIN MAX SPACE_METAL SPACE_FILL``                  fill shape side limits and spacing, DBU
+``density_block NAME MIN_PCT MAX_PCT``                             whole-block density limits of the deck
+``density_window NAME SIZE STEP MIN_PCT MAX_PCT``                  stepped window limits of the deck
+``rc NAME R_SQ C_AREA C_FRINGE C_COUPLE S_REF``                    ohm per square, fF/um2, fF/um of edge,
+                                                                   coupling in fF/um at spacing ``S_REF`` (DBU)
+``lef_rule NAME RULE REASON``                                      a LEF rule read but not applied, with reason
+=================================================================  ==============================================
+
+Library records:
+
+======================================================  =========================================================
+record                                                  meaning
+======================================================  =========================================================
+``site NAME WIDTH HEIGHT``                              placement site
+``master NAME CLASS WIDTH HEIGHT``                      ``CLASS`` is ``core``, ``filler``, ``decap``, ``tap``,
+                                                        ``diode`` or ``block``
+``pin MASTER PIN DIR USE LAYER X1 Y1 X2 Y2``            one pin shape, relative to the master origin
+``pin_antenna MASTER PIN GATE_AREA DIFF_AREA``          antenna gate and diffusion area in um2
+``obs MASTER LAYER X1 Y1 X2 Y2``                        obstruction shape
+``master_density MASTER LAYER FRACTION``                metal area fraction of the master's GDS on a layer
+``drive MASTER PIN R_SLOW R_FAST``                      output drive resistance in ps/fF at each corner
+``halo INST LEFT BOTTOM RIGHT TOP``                     placement halo of a macro instance, DBU
+======================================================  =========================================================
+
+Timing records, from extraction of the input block at both corners with 5%
+derates:
+
+==========================================================================  ==========================================================
+record                                                                      meaning
+==========================================================================  ==========================================================
+``timing_corner NAME ROLE``                                                 one record per corner (``ROLE`` ``slow`` or ``fast``)
+``guard PS``                                                                slack that every path must keep after finishing
+``net_timing NET SETUP HOLD SLEW_SLACK CAP_SLACK WIRE_R WIRE_C``            worst slow-corner setup slack and fast-corner hold slack
+                                                                            of paths through the net (ps), slew slack (ps), capacitance
+                                                                            slack (fF), extracted wire resistance and capacitance
+``path ENDPOINT CHECK SLACK NET1 .. NETn``                                  one path, ``CHECK`` ``setup`` or ``hold``, its nets in order
+==========================================================================  ==========================================================
+
+A net with no ``net_timing`` record is untimed (a constant, or a net that no
+timed path crosses) and gets an unlimited budget. Every clock net is exported
+with ``net USE`` ``clock``.
+
+Change list
+-----------
+
+First line: ``burnish-changes 1``. Second line: ``digest HEX``. Each further
+line is one change with an identifier that is unique in the file. The
+precondition of a change is stated by its own fields. Apply checks every
+precondition before it writes anything.
+
+Geometry inside a change is written as tokens without spaces:
+``LAYER:X1,Y1,X2,Y2`` is a rectangle and ``@VIA:X,Y`` is a via.
+
+=======================================================================  =================================================================
+record                                                                   meaning and precondition
+=======================================================================  =================================================================
+``via_swap ID NET X Y OLD NEW``                                          replace via ``OLD`` at (``X``, ``Y``) on ``NET`` by ``NEW``; the
+                                                                         via must exist with that definition
+``jumper ID NET CUT TOKEN.. ``                                           remove rectangle ``CUT`` (``LAYER:...``) from the net's wiring and
+                                                                         add the shapes that follow; ``CUT`` must lie within the net's wire
+``diode ID NET INST PIN NAME MASTER X Y ORIENT REMOVE TOKEN..``          place ``NAME`` of ``MASTER`` and connect its pin to ``NET``, in place
+                                                                         of the comma-listed instances ``REMOVE`` (fillers or a decap, which
+                                                                         must exist and cover exactly the new footprint or leave a gap that
+                                                                         is filled with the named filler); add the stub shapes that follow
+``reroute ID NET MIN_LAYER MAX_LAYER``                                   reroute the net between those layers (reroute stage only)
+=======================================================================  =================================================================
+
+The same change list applied to the same input gives the same database.
+
+Fill DEF
+--------
+
+The fill DEF is DEF 5.8 with ``VERSION``, ``DESIGN``, ``UNITS DISTANCE
+MICRONS``, ``DIEAREA`` and ``FILLS`` only. Its first line is the comment
+``# burnish-fill 1 digest HEX``. Each fill shape is one ``- LAYER NAME RECT (
+X1 Y1 ) ( X2 Y2 ) ;`` entry. Apply creates one ``dbFill`` for each shape, and
+the GDS streams fill to the kit's filler datatype (22).
+
+Feedback
+--------
+
+First line: ``burnish-feedback 1``. Second line: ``digest HEX``.
+
+=================================================  ==========================================================
+record                                             meaning
+=================================================  ==========================================================
+``round N``                                        the round that produced these records
+``net_budget NET FACTOR``                          scale the net's delay budget by ``FACTOR`` (0 to 1)
+``window_target LAYER X1 Y1 X2 Y2 MIN_PCT``        raise the planned floor of the window to ``MIN_PCT``
+``layer_target LAYER MIN_PCT``                     raise the planned whole-block floor of a layer
+``reject_via NET X Y NEW``                         never use candidate ``NEW`` at this via
+``reject_fill LAYER X1 Y1 X2 Y2``                  place no fill inside this rectangle
+=================================================  ==========================================================
+
+Report
+------
+
+The engine writes ``report.json`` and ``report.txt``. The Tcl side adds the
+figures of each round's verify to ``report.json`` under ``rounds``.
+
+====================  =============================================================================
+key                   content
+====================  =============================================================================
+``format``            ``"burnish-report 1"``
+``digest``            snapshot digest
+``lef_rules``         every LEF rule read but not applied, with its reason
+``windows``           for every layer and window: layer, box, density before and after, limits,
+                      and a reason where it is left outside its limits
+``layers``            whole-block density of every layer before and after, with limits
+``antennas``          every violation found: net, gate, layer, ratios, fix taken, or the reason
+                      that it is left open
+``vias``              counts by cut layer (single, doubled, left single) and every via left
+                      single with the rule and neighbour that blocked each candidate
+``timing``            per round: the budget used, the worst predicted delay change, and the nets
+                      whose edits were cut back
+``rounds``            verify results per round (added by the Tcl side)
+====================  =============================================================================
+
+Engine command line
+===================
+
+==============================================================  ==================================================
+command                                                         function
+==============================================================  ==================================================
+``burnish-engine plan SNAPSHOT OUT [--feedback FILE]..``        plan and write ``changes.txt``, ``fill.def``,
+                                                                ``report.json`` and ``report.txt`` into ``OUT``
+``burnish-engine digest SNAPSHOT``                              print the snapshot digest
+``burnish-engine windows SNAPSHOT LAYER``                       print the deck's density windows of a layer
+``burnish-engine antenna SNAPSHOT``                             print every antenna violation, gate by gate
+==============================================================  ==================================================
+
+The engine exits with 0 on success, 2 on bad or unsupported input (with a
+message on standard error that begins ``error:`` and names the file, line and
+problem) and 1 on an internal fault. It writes nothing into ``OUT`` unless
+planning succeeds, and then writes each file under a temporary name and
+renames it.
+
+Tcl commands
+============
+
+================================================================================  ==================================================
+command                                                                           function
+================================================================================  ==================================================
+``burnish::export -out FILE [-guard PS]``                                         write the snapshot of the loaded, timed block
+``burnish::apply -changes FILE -fill FILE -out_odb FILE [-out_def F] [-out_gds]``  apply a plan to the loaded block and write a new
+                                                                                  database
+``burnish::verify -start ODB -candidate ODB -gds GDS -out DIR``                   check a candidate against the start and write
+                                                                                  feedback and a verdict
+``burnish::finish -out DIR [-rounds N] [-guard PS]``                              run every step on the loaded block
+================================================================================  ==================================================
+
+Bad or unsupported input stops the command before anything is written, with a
+message that names the input: a missing corner or SPEF, a layer or via rule
+that the engine does not model, a non-Manhattan wire, fill already present,
+or a technology other than IHP SG13G2.
+
+Engine
+======
+
+Rule checker
+------------
+
+One R-tree per layer holds every wire, via, pin, obstruction, special wire and
+fill shape. A single checker implements the rules that an edit can break:
+width, spacing by the parallel-run table, end-of-line spacing, minimum area,
+cut spacing, the adjacent-cut rule, via enclosure, and the kit's fill rules.
+Every shape that the engine adds passes this checker against all shapes of
+other nets and all fill. Shapes of the same net may touch or overlap.
+
+The technology LEF carries rules that no edit can break. They are read and
+listed in the report under ``lef_rules`` as not applied:
+
+=============================  ===========================================================
+rule                           reason
+=============================  ===========================================================
+``MINIMUMCUT``                 applies only to wires wider than 1.4 um, which no edit draws
+``MAXWIDTH``                   no edit draws a wire wider than the default width
+LEF density windows            superseded by the kit's density deck
+=============================  ===========================================================
+
+Via doubling
+------------
+
+Every single-cut via of a signal net is a candidate, except on nets with the
+``dont_touch``, ``shielded`` or ``special`` flag. The replacements are the
+LEF's two-cut vias of the same cut layer (``ViaN_DC1B``, ``DC1T``, ``DC1L``,
+``DC1R``, ``DC2B``, ``DC2T``, ``DC2L``, ``DC2R``). The candidate that adds the
+least metal area outside the net's existing shapes and passes the checker is
+taken. A via that no candidate fits is left single, and the report lists for
+each candidate the rule and the shape that blocked it. A swap lowers the via
+resistance and adds a little metal, and it is charged against the budget like
+any other edit.
+
+Antenna repair
+--------------
+
+Antenna ratios are computed in process order by the technology LEF's model.
+For each gate pin and each routing or cut layer, the partial ratio is the
+metal area of that layer connected to the gate through lower layers only,
+divided by the gate area of the connected pins. The cumulative ratio adds the
+partial ratios of all layers up to it. Diffusion area of connected output and
+diode pins selects the ratio limit by the PWL table. On the unedited block the
+engine must list the same violations as OpenROAD's ``check_antennas``, pin by
+pin.
+
+Each violation is fixed by the first of these that clears it:
+
+1. A jumper. The violating layer's path is cut close to the gate and bridged
+   one layer up. The engine draws the bridge and its two vias where the
+   checker passes. No router runs, so no other net moves.
+2. A diode. An ``sg13g2_antennanp`` replaces filler cells (or a decap cell and
+   fillers) within 30 um of the gate pin, in the same or the adjacent row, and
+   a stub drawn by the engine on Metal1 and Metal2 connects it to the net.
+3. A reroute with a layer-jump guide, in the reroute stage.
+
+Nets whose setup budget is below 10 ps take a jumper before a diode, because a
+diode adds about 1.1 fF of pin capacitance. Other nets take a diode first. A
+net that no fix clears is listed as unfixable with its ratios and the reason.
+
+Fill
+----
+
+Fill keep-outs:
+
+===============================  ============================================================
+object                           keep-out
+===============================  ============================================================
+any shape of another net         the layer's fill-to-metal space
+macro                            its footprint on every layer that its LEF obstructs, and a
+                                 10 um corridor along each edge that carries pins
+macro halo                       none; the halo takes fill like any other free area
+block pin                        2 um around the pin shape on its layer
+``dont_touch``, ``shielded``     2 um on the net's layers and the layers above and below
+clock net                        3 um on the net's layers and the layers above and below
+declared blockage                its rectangle on the layers that it names
+===============================  ============================================================
+
+Every fill shape is a rectangle whose sides lie between the layer's fill
+minimum and maximum (1 um to 5 um on Metal1 to Metal5, 5 um to 10 um on
+TopMetal1 and TopMetal2), with the fill-to-metal space to every other shape and
+the fill-to-fill space to other fill. The kit's deck limits the bounding box of
+every filler polygon, so two fill shapes never touch.
+
+Density constraints are the kit deck's own. On Metal1 to Metal5 they are the
+whole-block floor and ceiling and the stepped windows, including the deck's
+extra windows along the top and right edges, each clipped to the die. On
+TopMetal1 and TopMetal2 the whole-block floor and ceiling are the only
+constraints. Existing density counts routed and special metal, pins, and the
+metal inside each instance from its ``master_density`` record. Tiles are cut
+at the union of all window edges, so each tile lies wholly inside or outside
+each window. A linear program sets the fill area of each tile so that every
+window and every whole-block limit is met, at the least timing cost. Each
+tile's free capacity is split into tiers by distance from nets with small
+budgets, and a tier near such a net costs more. Metal denied near a critical
+net is therefore placed in other tiles of the same windows. Shapes are placed
+greedily inside each tile, cheapest tier first, until the tile's target is
+reached. The planned floor carries a margin of 1 point above the deck's floor,
+and the planned ceiling 1 point below the deck's ceiling.
+
+Timing budget
+-------------
+
+A path's budget is ``max(0, slack - guard)``. It is shared among the path's
+nets in proportion to each net's wire capacitance plus one. A net's budget is
+the least share that it gets from any path through it. An edit's delay change
+on a net is ``R_drive * dC + R_wire * dC / 2`` at the slow corner for setup,
+where ``dC`` is the capacitance that the edit adds and ``R_drive`` the
+driver's ``drive`` figure. A via swap lowers the wire resistance by the via
+resistance that it halves. A swap that makes data arrive earlier is charged
+against hold slack at the fast corner, and a gain in setup is not credited
+against a hold budget. Edits are charged in planning order (antenna fixes, via
+swaps, fill), and a fill shape that would take a net past its budget is moved
+to a cheaper place or dropped.
+
+Fill capacitance is estimated with the snapshot's ``rc`` coefficients: a fill
+shape at spacing ``s`` beside a wire adds ``C_COUPLE * S_REF / s`` per micron
+of parallel run, and a shape above or below adds ``C_AREA`` per square micron
+of overlap.
