@@ -389,6 +389,37 @@ greedily inside each tile, cheapest tier first, until the tile's target is
 reached. The planned floor carries a margin of 1 point above the deck's floor,
 and the planned ceiling 1 point below the deck's ceiling.
 
+Reroute stage
+-------------
+
+Antenna violations that neither a jumper nor a diode can clear are rerouted
+before any other planning. The candidates come from a complete joint plan of
+jumpers and diodes for every violation of the block, made before via swaps, so
+that two gates that compete for one filler gap are both seen. A gate left
+without a fix by that plan becomes a reroute candidate, and the joint plan is
+made again after each reroute until no candidate remains.
+
+Each reroute is tried on a scratch copy of the working block. The copy is
+extracted and timed, and the reroute is discarded if any path loses slack
+past its budget or if the router moved a clock, ``dont_touch`` or
+``shielded`` net. A discarded reroute is tried once more with the moved
+protected nets locked, and is then given up. A net that is listed as
+unfixable must carry the record of a failed reroute attempt.
+
+The final change list carries the digest of the input block, not of the
+rerouted working copy. Each net that the reroute stage moved is written as a
+``rewire`` record (its old and its new wiring), and apply checks the
+preconditions of every later change against the input block with those
+rewires applied in memory. The list therefore stays replayable on the input
+database.
+
+========================================  ==============================================================
+record                                    meaning and precondition
+========================================  ==============================================================
+``rewire ID NET OLD TOKEN.. NEW TOKEN..``  replace the net's whole wiring; the tokens after ``OLD`` must
+                                          equal the net's wiring in the input block
+========================================  ==============================================================
+
 Timing budget
 -------------
 
