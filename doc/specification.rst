@@ -135,6 +135,7 @@ record                                                             meaning
 ``density_window NAME SIZE STEP MIN_PCT MAX_PCT``                  stepped window limits of the deck
 ``rc NAME R_SQ C_AREA C_FRINGE C_COUPLE S_REF``                    ohm per square, fF/um2, fF/um of edge,
                                                                    coupling in fF/um at spacing ``S_REF`` (DBU)
+``via_resistance NAME OHMS``                                        resistance of one cut of a cut layer
 ``lef_rule NAME RULE REASON``                                      a LEF rule read but not applied, with reason
 =================================================================  ==============================================
 
@@ -260,6 +261,10 @@ command                                                         function
 ``burnish-engine windows SNAPSHOT LAYER``                       print the deck's density windows of a layer
 ``burnish-engine antenna SNAPSHOT``                             print every antenna violation, gate by gate
 ==============================================================  ==================================================
+
+``windows`` prints one line ``window LAYER X1 Y1 X2 Y2`` (DBU) for each window,
+sorted by ``X1``, then ``Y1``. A layer without a ``density_window`` record
+prints nothing.
 
 The engine exits with 0 on success, 2 on bad or unsupported input (with a
 message on standard error that begins ``error:`` and names the file, line and
