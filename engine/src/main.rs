@@ -1,5 +1,11 @@
+mod feedback;
+mod fill;
 mod geom;
+mod layout;
+mod planner;
+mod report;
 mod snapshot;
+mod timing;
 mod windows;
 
 use std::fmt;
@@ -67,8 +73,51 @@ fn run(args: &[String]) -> Result<(), InputError> {
             print!("{}", out);
             Ok(())
         }
+        "plan" => plan(&args[1..]),
         _ => Err(InputError::usage(format!("unknown command '{}'\n{}", command, USAGE))),
     }
+}
+
+fn plan(args: &[String]) -> Result<(), InputError> {
+    let mut positional = Vec::new();
+    let mut feedback_files = Vec::new();
+    let mut k = 0;
+    while k < args.len() {
+        if args[k] == "--feedback" {
+            let file = args.get(k + 1).ok_or_else(|| InputError::usage("--feedback needs a file"))?;
+            feedback_files.push(file.clone());
+            k += 2;
+        } else if args[k].starts_with("--") {
+            return Err(InputError::usage(format!("unknown option '{}'\n{}", args[k], USAGE)));
+        } else {
+            positional.push(args[k].clone());
+            k += 1;
+        }
+    }
+    if positional.len() != 2 {
+        return Err(InputError::usage(format!("plan takes a snapshot and an output folder\n{}", USAGE)));
+    }
+    let out = std::path::Path::new(&positional[1]);
+    if !out.is_dir() {
+        return Err(InputError::usage(format!("{}: output folder does not exist", positional[1])));
+    }
+    let snap = snapshot::read(&positional[0])?;
+    let feedback = feedback::read(&feedback_files, &snap)?;
+    let outputs = planner::plan(&snap, &feedback)?;
+
+    // each file goes under a temporary name first, so a reader never sees half a plan
+    let mut written = Vec::new();
+    for (name, content) in &outputs {
+        let temporary = out.join(format!(".{}.tmp", name));
+        std::fs::write(&temporary, content)
+            .map_err(|e| InputError::usage(format!("{}: cannot write: {}", temporary.display(), e)))?;
+        written.push((temporary, out.join(name)));
+    }
+    for (temporary, target) in written {
+        std::fs::rename(&temporary, &target)
+            .map_err(|e| InputError::usage(format!("{}: cannot write: {}", target.display(), e)))?;
+    }
+    Ok(())
 }
 
 fn main() {

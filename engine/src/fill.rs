@@ -1,0 +1,756 @@
+use crate::feedback::Feedback;
+use crate::geom::{union_area, Rect};
+use crate::layout::{entry, envelope, inst_layers, is_macro, Entry, Kind, Layout};
+use crate::snapshot::{FillRule, NetUse, Snapshot};
+use crate::timing::Timing;
+use crate::windows::deck_windows;
+use minilp::{ComparisonOp, OptimizationDirection, Problem};
+use rstar::RTree;
+use std::collections::BTreeMap;
+
+const TIERS: usize = 3;
+const TIER_COST: [f64; TIERS] = [1.0, 4.0, 16.0];
+// nets below this setup budget (ps) count as critical for the tiers
+const CRITICAL_BUDGET: f64 = 20.0;
+// same-layer coupling is counted out to this distance (um)
+const COUPLING_RANGE: f64 = 3.0;
+
+#[derive(Clone, Debug)]
+pub struct Candidate {
+    pub rect: Rect,
+    pub tile: usize,
+    pub tier: usize,
+    pub cost: f64,
+    pub loads: Vec<(usize, f64)>,
+}
+
+#[derive(Clone, Debug)]
+pub struct WindowResult {
+    pub layer: usize,
+    pub rect: Rect,
+    pub before: f64,
+    pub after: f64,
+    pub min: f64,
+    pub max: f64,
+    pub planned_min: f64,
+    pub reason: Option<String>,
+}
+
+#[derive(Clone, Debug)]
+pub struct LayerResult {
+    pub layer: usize,
+    pub before: f64,
+    pub after: f64,
+    pub min: Option<f64>,
+    pub max: Option<f64>,
+    pub shapes: usize,
+    pub dropped: usize,
+    pub reason: Option<String>,
+}
+
+#[derive(Default)]
+pub struct FillResult {
+    pub shapes: Vec<(usize, Rect)>,
+    pub windows: Vec<WindowResult>,
+    pub layers: Vec<LayerResult>,
+}
+
+/// tile edges: the die and every window edge of every layer
+pub fn tiles(snap: &Snapshot) -> Vec<Rect> {
+    let die = snap.die;
+    let mut xs = vec![die.x1, die.x2];
+    let mut ys = vec![die.y1, die.y2];
+    for layer in &snap.layers {
+        if let Some(w) = layer.density_window {
+            for r in deck_windows(&die, w.size, w.step) {
+                xs.push(r.x1);
+                xs.push(r.x2);
+                ys.push(r.y1);
+                ys.push(r.y2);
+            }
+        }
+    }
+    xs.sort_unstable();
+    xs.dedup();
+    ys.sort_unstable();
+    ys.dedup();
+    let mut out = Vec::new();
+    for i in 0..xs.len() - 1 {
+        for j in 0..ys.len() - 1 {
+            out.push(Rect::new(xs[i], ys[j], xs[i + 1], ys[j + 1]));
+        }
+    }
+    out
+}
+
+/// fill-free zones of one layer, each already grown by its margin
+fn blockers(snap: &Snapshot, layout: &Layout, feedback: &Feedback, layer: usize, rule: &FillRule) -> Vec<Rect> {
+    let um = snap.dbu;
+    let mut out: Vec<Rect> = Vec::new();
+    let neighbours = snap.neighbours(layer);
+
+    // metal of every net and instance
+    for item in &layout.layers[layer].items {
+        out.push(item.rect.grow(rule.space_metal));
+    }
+
+    // instances with metal of their own on this layer
+    for (i, inst) in snap.insts.iter().enumerate() {
+        if inst_layers(snap, i).contains(&layer) {
+            out.push(inst.bbox.grow(rule.space_metal));
+        }
+    }
+
+    // macro pin corridors
+    for (i, inst) in snap.insts.iter().enumerate() {
+        if !is_macro(snap, i) {
+            continue;
+        }
+        let corridor = 10 * um;
+        let b = inst.bbox;
+        let master = &snap.masters[inst.master];
+        let mut edges = [false; 4];
+        for pin in &master.pins {
+            let r = snap.inst_shape(inst, &pin.rect);
+            let distances = [r.x1 - b.x1, r.y1 - b.y1, b.x2 - r.x2, b.y2 - r.y2];
+            let nearest = (0..4).min_by_key(|&k| distances[k]).unwrap();
+            edges[nearest] = true;
+        }
+        let strips = [
+            Rect::new(b.x1 - corridor, b.y1, b.x1, b.y2),
+            Rect::new(b.x1, b.y1 - corridor, b.x2, b.y1),
+            Rect::new(b.x2, b.y1, b.x2 + corridor, b.y2),
+            Rect::new(b.x1, b.y2, b.x2, b.y2 + corridor),
+        ];
+        for k in 0..4 {
+            if edges[k] {
+                out.push(strips[k].grow(rule.space_metal));
+            }
+        }
+    }
+
+    // block pins
+    for b in &snap.bterms {
+        if b.layer == layer {
+            out.push(b.rect.grow((2 * um).max(rule.space_metal)));
+        }
+    }
+
+    // protected and clock nets, on their layers and the ones above and below
+    let margin_of = |net: usize| -> Option<i64> {
+        let n = &snap.nets[net];
+        if n.net_use == NetUse::Clock {
+            Some(3 * um)
+        } else if n.dont_touch || n.shielded {
+            Some(2 * um)
+        } else {
+            None
+        }
+    };
+    for l in std::iter::once(layer).chain(neighbours.iter().copied()) {
+        for item in &layout.layers[l].items {
+            if let Some(net) = item.net {
+                if let Some(margin) = margin_of(net) {
+                    out.push(item.rect.grow(margin.max(rule.space_metal)));
+                }
+            }
+        }
+    }
+
+    // declared blockages and rejected areas
+    for (l, rect) in &snap.blockages {
+        if l.is_none() || *l == Some(layer) {
+            out.push(*rect);
+        }
+    }
+    for (l, rect) in &feedback.reject_fills {
+        if *l == layer {
+            out.push(*rect);
+        }
+    }
+    out
+}
+
+fn snap_up(v: i64, grid: i64) -> i64 {
+    v.div_euclid(grid) * grid + if v.rem_euclid(grid) == 0 { 0 } else { grid }
+}
+
+fn snap_down(v: i64, grid: i64) -> i64 {
+    v.div_euclid(grid) * grid
+}
+
+/// largest empty rectangle inside `area` that avoids every obstacle, sides at least `min`
+fn largest_empty(area: &Rect, obstacles: &[Rect], min: i64) -> Option<Rect> {
+    if obstacles.is_empty() {
+        return Some(*area);
+    }
+    if obstacles.iter().any(|o| o.contains(area)) {
+        return None;
+    }
+    let mut bottoms = vec![area.y1];
+    let mut tops = vec![area.y2];
+    for o in obstacles {
+        if o.y2 > area.y1 && o.y2 < area.y2 {
+            bottoms.push(o.y2);
+        }
+        if o.y1 > area.y1 && o.y1 < area.y2 {
+            tops.push(o.y1);
+        }
+    }
+    bottoms.sort_unstable();
+    bottoms.dedup();
+    tops.sort_unstable();
+    tops.dedup();
+    let mut best: Option<Rect> = None;
+    let mut best_area = 0;
+    let mut spans: Vec<(i64, i64)> = Vec::new();
+    for &yb in &bottoms {
+        for &yt in tops.iter().rev() {
+            let h = yt - yb;
+            if h < min {
+                break;
+            }
+            if h * area.width() <= best_area {
+                break;
+            }
+            spans.clear();
+            for o in obstacles {
+                if o.y1 < yt && o.y2 > yb {
+                    spans.push((o.x1, o.x2));
+                }
+            }
+            spans.sort_unstable();
+            let mut x = area.x1;
+            for &(s1, s2) in spans.iter().chain(std::iter::once(&(area.x2, area.x2))) {
+                if s1 > x {
+                    let w = s1.min(area.x2) - x;
+                    if w >= min && w * h > best_area {
+                        best_area = w * h;
+                        best = Some(Rect::new(x, yb, x + w, yt));
+                    }
+                }
+                x = x.max(s2);
+                if x >= area.x2 {
+                    break;
+                }
+            }
+        }
+    }
+    best
+}
+
+/// pack fill shapes into one slot interior
+fn pack(interior: &Rect, mut obstacles: Vec<Rect>, rule: &FillRule, grid: i64) -> Vec<Rect> {
+    // obstacle edges go out to the grid so that every shape found lies on it
+    for o in obstacles.iter_mut() {
+        *o = Rect::new(snap_down(o.x1, grid), snap_down(o.y1, grid), snap_up(o.x2, grid), snap_up(o.y2, grid));
+    }
+    let mut out = Vec::new();
+    for _ in 0..6 {
+        match largest_empty(interior, &obstacles, rule.min) {
+            Some(r) => {
+                out.push(r);
+                let g = r.grow(snap_up(rule.space_fill, grid));
+                obstacles.push(g);
+            }
+            None => break,
+        }
+    }
+    out
+}
+
+pub struct LayerPlan {
+    pub candidates: Vec<Candidate>,
+    pub existing: Vec<f64>,
+}
+
+/// candidates and existing metal per tile of one layer, independent of other layers
+pub fn prepare(
+    snap: &Snapshot,
+    layout: &Layout,
+    feedback: &Feedback,
+    timing: &Timing,
+    layer: usize,
+    tiles: &[Rect],
+) -> LayerPlan {
+    let dbu2 = (snap.dbu * snap.dbu) as f64;
+
+    // existing metal per tile
+    let metal: Vec<Rect> = layout.layers[layer]
+        .items
+        .iter()
+        .filter(|i| matches!(i.kind, Kind::Wire | Kind::Via | Kind::Swire | Kind::Bterm | Kind::Added))
+        .map(|i| i.rect)
+        .collect();
+    let mut existing = vec![0.0; tiles.len()];
+    let metal_tree: RTree<Entry> = RTree::bulk_load(metal.iter().enumerate().map(|(i, r)| entry(r, i)).collect());
+    for (t, tile) in tiles.iter().enumerate() {
+        let inside: Vec<Rect> =
+            metal_tree.locate_in_envelope_intersecting(&envelope(tile)).map(|e| metal[e.data as usize]).collect();
+        existing[t] = union_area(&inside, tile) as f64 / dbu2;
+    }
+    for inst in &snap.insts {
+        let master = &snap.masters[inst.master];
+        for (l, fraction) in &master.density {
+            if *l != layer {
+                continue;
+            }
+            for (t, tile) in tiles.iter().enumerate() {
+                if let Some(r) = inst.bbox.intersection(tile) {
+                    existing[t] += fraction * r.area() as f64 / dbu2;
+                }
+            }
+        }
+    }
+
+    let rule = match snap.layers[layer].fill {
+        Some(rule) => rule,
+        None => return LayerPlan { candidates: Vec::new(), existing },
+    };
+
+    let blocked = blockers(snap, layout, feedback, layer, &rule);
+    let blocked_tree: RTree<Entry> =
+        RTree::bulk_load(blocked.iter().enumerate().map(|(i, r)| entry(r, i)).collect());
+
+    // fill corners stay on a 10 nm grid, a multiple of the kit's manufacturing grid
+    let grid = (snap.dbu / 100).max(1);
+    let pitch = rule.max + rule.space_fill;
+    let low = snap_up((rule.space_fill + 1) / 2, grid);
+    let high = snap_up(rule.space_fill - (rule.space_fill + 1) / 2, grid);
+
+    let mut candidates = Vec::new();
+    for (t, tile) in tiles.iter().enumerate() {
+        let mut x = tile.x1;
+        while x < tile.x2 {
+            let x_end = (x + pitch).min(tile.x2);
+            let mut y = tile.y1;
+            while y < tile.y2 {
+                let y_end = (y + pitch).min(tile.y2);
+                let interior = Rect::new(snap_up(x + low, grid), snap_up(y + low, grid), snap_down(x_end - high, grid), snap_down(y_end - high, grid));
+                y = y_end;
+                if interior.width() < rule.min || interior.height() < rule.min {
+                    continue;
+                }
+                let obstacles: Vec<Rect> = blocked_tree
+                    .locate_in_envelope_intersecting(&envelope(&interior))
+                    .map(|e| blocked[e.data as usize])
+                    .filter(|r| r.overlaps(&interior))
+                    .collect();
+                for rect in pack(&interior, obstacles, &rule, grid) {
+                    candidates.push(Candidate { rect, tile: t, tier: 0, cost: 0.0, loads: Vec::new() });
+                }
+            }
+            x = x_end;
+        }
+    }
+
+    // coupling loads and tiers
+    let um = snap.dbu as f64;
+    let range = (COUPLING_RANGE * um) as i64;
+    let rc = snap.layers[layer].rc;
+    let neighbours = snap.neighbours(layer);
+    for c in candidates.iter_mut() {
+        let mut loads: BTreeMap<usize, f64> = BTreeMap::new();
+        let mut nearest = i64::MAX;
+        for index in layout.layers[layer].query(&c.rect.grow(range)) {
+            let item = &layout.layers[layer].items[index];
+            let net = match item.net {
+                Some(n) if matches!(snap.nets[n].net_use, NetUse::Signal | NetUse::Clock) => n,
+                _ => continue,
+            };
+            let (dx, dy) = c.rect.gaps(&item.rect);
+            if dx > 0 && dy > 0 {
+                continue;
+            }
+            let s = dx.max(dy).max(1);
+            if s > range {
+                continue;
+            }
+            let run = c.rect.parallel_run(&item.rect).max(0) as f64 / um;
+            if let Some(rc) = rc {
+                *loads.entry(net).or_insert(0.0) += rc.c_couple * rc.s_ref as f64 / s as f64 * run;
+            }
+            if timing.small_budget(net, CRITICAL_BUDGET) {
+                nearest = nearest.min(s);
+            }
+        }
+        for &l in &neighbours {
+            for index in layout.layers[l].query(&c.rect) {
+                let item = &layout.layers[l].items[index];
+                let net = match item.net {
+                    Some(n) if matches!(snap.nets[n].net_use, NetUse::Signal | NetUse::Clock) => n,
+                    _ => continue,
+                };
+                if let Some(overlap) = c.rect.intersection(&item.rect) {
+                    if let Some(rc) = rc {
+                        *loads.entry(net).or_insert(0.0) += rc.c_area * overlap.area() as f64 / (um * um);
+                    }
+                    if timing.small_budget(net, CRITICAL_BUDGET) {
+                        nearest = 0;
+                    }
+                }
+            }
+        }
+        c.tier = if nearest < snap.dbu {
+            2
+        } else if nearest < 2 * snap.dbu {
+            1
+        } else {
+            0
+        };
+        c.loads = loads.into_iter().collect();
+        c.cost = c.loads.iter().map(|(_, f)| f).sum();
+    }
+    candidates.sort_by(|a, b| {
+        (a.tile, a.tier)
+            .cmp(&(b.tile, b.tier))
+            .then(a.cost.partial_cmp(&b.cost).unwrap())
+            .then(a.rect.cmp(&b.rect))
+    });
+    LayerPlan { candidates, existing }
+}
+
+struct Constraint {
+    tiles: Vec<usize>,
+    area: f64,
+    floor: f64,
+    ceiling: f64,
+}
+
+/// fill area per tile and tier, in um2
+fn solve(constraints: &[Constraint], capacity: &[[f64; TIERS]], existing: &[f64]) -> Vec<[f64; TIERS]> {
+    let tiles = capacity.len();
+    let mut problem = Problem::new(OptimizationDirection::Minimize);
+    let mut vars = Vec::with_capacity(tiles);
+    for t in 0..tiles {
+        let mut row = Vec::with_capacity(TIERS);
+        for k in 0..TIERS {
+            row.push(problem.add_var(TIER_COST[k], (0.0, capacity[t][k])));
+        }
+        vars.push(row);
+    }
+    let penalty = 1.0e6;
+    for c in constraints {
+        let metal: f64 = c.tiles.iter().map(|&t| existing[t]).sum();
+        let need = c.floor / 100.0 * c.area - metal;
+        let room = c.ceiling / 100.0 * c.area - metal;
+        let short = problem.add_var(penalty, (0.0, f64::INFINITY));
+        let over = problem.add_var(penalty, (0.0, f64::INFINITY));
+        let mut ge: Vec<(minilp::Variable, f64)> = vec![(short, 1.0)];
+        let mut le: Vec<(minilp::Variable, f64)> = vec![(over, -1.0)];
+        for &t in &c.tiles {
+            for k in 0..TIERS {
+                ge.push((vars[t][k], 1.0));
+                le.push((vars[t][k], 1.0));
+            }
+        }
+        problem.add_constraint(&ge[..], ComparisonOp::Ge, need);
+        problem.add_constraint(&le[..], ComparisonOp::Le, room);
+    }
+    match problem.solve() {
+        Ok(solution) => vars.iter().map(|row| {
+            let mut out = [0.0; TIERS];
+            for k in 0..TIERS {
+                out[k] = solution[row[k]].max(0.0);
+            }
+            out
+        }).collect(),
+        Err(_) => capacity.to_vec(),
+    }
+}
+
+pub fn plan(snap: &Snapshot, layout: &Layout, feedback: &Feedback, timing: &mut Timing, threads: usize) -> FillResult {
+    let tiles = tiles(snap);
+    let layers = snap.routing_layers();
+    let dbu2 = (snap.dbu * snap.dbu) as f64;
+    let die_area = snap.die.area() as f64 / dbu2;
+
+    // per-layer preparation in parallel, results kept in layer order
+    let mut prepared: Vec<Option<LayerPlan>> = (0..layers.len()).map(|_| None).collect();
+    {
+        let next = std::sync::atomic::AtomicUsize::new(0);
+        let timing_ref: &Timing = timing;
+        let results = std::sync::Mutex::new(Vec::new());
+        std::thread::scope(|scope| {
+            for _ in 0..threads.max(1) {
+                scope.spawn(|| loop {
+                    let i = next.fetch_add(1, std::sync::atomic::Ordering::SeqCst);
+                    if i >= layers.len() {
+                        break;
+                    }
+                    let plan = prepare(snap, layout, feedback, timing_ref, layers[i], &tiles);
+                    results.lock().unwrap().push((i, plan));
+                });
+            }
+        });
+        for (i, plan) in results.into_inner().unwrap() {
+            prepared[i] = Some(plan);
+        }
+    }
+
+    let mut result = FillResult::default();
+    for (position, &layer) in layers.iter().enumerate() {
+        let lp = prepared[position].take().unwrap();
+        let info = &snap.layers[layer];
+        let tile_area: Vec<f64> = tiles.iter().map(|t| t.area() as f64 / dbu2).collect();
+
+        // constraints: deck windows and the whole block, with the planning margin
+        let windows: Vec<Rect> = match info.density_window {
+            Some(w) => deck_windows(&snap.die, w.size, w.step),
+            None => Vec::new(),
+        };
+        let in_window = |w: &Rect| -> Vec<usize> { (0..tiles.len()).filter(|&t| w.contains(&tiles[t])).collect() };
+        let mut constraints = Vec::new();
+        let mut window_floor = Vec::new();
+        if let Some(dw) = info.density_window {
+            for w in &windows {
+                let mut floor = (dw.min_pct + 1.0).min(dw.max_pct);
+                for (l, r, pct) in &feedback.window_targets {
+                    if *l == layer && r == w {
+                        floor = floor.max(*pct);
+                    }
+                }
+                window_floor.push(floor);
+                constraints.push(Constraint {
+                    tiles: in_window(w),
+                    area: w.area() as f64 / dbu2,
+                    floor,
+                    ceiling: (dw.max_pct - 1.0).max(floor),
+                });
+            }
+        }
+        let mut block_floor = None;
+        if let Some((min, max)) = info.density_block {
+            let mut floor = (min + 1.0).min(max);
+            for (l, pct) in &feedback.layer_targets {
+                if *l == layer {
+                    floor = floor.max(*pct);
+                }
+            }
+            block_floor = Some(floor);
+            constraints.push(Constraint {
+                tiles: (0..tiles.len()).collect(),
+                area: die_area,
+                floor,
+                ceiling: (max - 1.0).max(floor),
+            });
+        }
+
+        let mut capacity = vec![[0.0; TIERS]; tiles.len()];
+        for c in &lp.candidates {
+            capacity[c.tile][c.tier] += c.rect.area() as f64 / dbu2;
+        }
+        let targets = if info.fill.is_some() && !constraints.is_empty() {
+            solve(&constraints, &capacity, &lp.existing)
+        } else {
+            vec![[0.0; TIERS]; tiles.len()]
+        };
+
+        // greedy placement, cheapest tier first, relocating within the tile when a budget refuses
+        let mut placed = vec![false; lp.candidates.len()];
+        let mut refused = vec![false; lp.candidates.len()];
+        let mut added = vec![0.0; tiles.len()];
+        let mut by_tile: Vec<Vec<usize>> = vec![Vec::new(); tiles.len()];
+        for (i, c) in lp.candidates.iter().enumerate() {
+            by_tile[c.tile].push(i);
+        }
+        for t in 0..tiles.len() {
+            let target: f64 = targets[t].iter().sum();
+            for &i in &by_tile[t] {
+                if added[t] >= target - 1e-9 {
+                    break;
+                }
+                let c = &lp.candidates[i];
+                if timing.charge(&c.loads) {
+                    placed[i] = true;
+                    added[t] += c.rect.area() as f64 / dbu2;
+                } else {
+                    refused[i] = true;
+                }
+            }
+        }
+
+        // top up any constraint still short of its planned floor
+        for c in &constraints {
+            let metal: f64 = c.tiles.iter().map(|&t| lp.existing[t] + added[t]).sum();
+            let mut short = c.floor / 100.0 * c.area - metal;
+            if short <= 0.0 {
+                continue;
+            }
+            let mut pool: Vec<usize> = c
+                .tiles
+                .iter()
+                .flat_map(|&t| by_tile[t].iter().copied())
+                .filter(|&i| !placed[i] && !refused[i])
+                .collect();
+            pool.sort_by(|&a, &b| {
+                let (ca, cb) = (&lp.candidates[a], &lp.candidates[b]);
+                ca.tier.cmp(&cb.tier).then(ca.cost.partial_cmp(&cb.cost).unwrap()).then(a.cmp(&b))
+            });
+            for i in pool {
+                if short <= 0.0 {
+                    break;
+                }
+                let cand = &lp.candidates[i];
+                let a = cand.rect.area() as f64 / dbu2;
+                let fits = constraints.iter().all(|o| {
+                    !o.tiles.contains(&cand.tile)
+                        || o.tiles.iter().map(|&t| lp.existing[t] + added[t]).sum::<f64>() + a <= o.ceiling / 100.0 * o.area
+                });
+                if !fits {
+                    continue;
+                }
+                if timing.charge(&cand.loads) {
+                    placed[i] = true;
+                    added[cand.tile] += a;
+                    short -= a;
+                } else {
+                    refused[i] = true;
+                }
+            }
+        }
+
+        for (i, c) in lp.candidates.iter().enumerate() {
+            if placed[i] {
+                result.shapes.push((layer, c.rect));
+            }
+        }
+
+        // report figures
+        let refused_in = |ts: &[usize]| -> usize {
+            ts.iter().flat_map(|&t| by_tile[t].iter()).filter(|&&i| refused[i]).count()
+        };
+        if let Some(dw) = info.density_window {
+            for (k, w) in windows.iter().enumerate() {
+                let ts = in_window(w);
+                let area = w.area() as f64 / dbu2;
+                let before: f64 = ts.iter().map(|&t| lp.existing[t]).sum::<f64>() / area * 100.0;
+                let after: f64 = ts.iter().map(|&t| lp.existing[t] + added[t]).sum::<f64>() / area * 100.0;
+                let reason = outside_reason(after, dw.min_pct, dw.max_pct, before, refused_in(&ts), info.fill.is_some());
+                result.windows.push(WindowResult {
+                    layer,
+                    rect: *w,
+                    before,
+                    after,
+                    min: dw.min_pct,
+                    max: dw.max_pct,
+                    planned_min: window_floor[k],
+                    reason,
+                });
+            }
+        }
+        let all: Vec<usize> = (0..tiles.len()).collect();
+        let before = lp.existing.iter().sum::<f64>() / die_area * 100.0;
+        let after = (lp.existing.iter().sum::<f64>() + added.iter().sum::<f64>()) / die_area * 100.0;
+        let (min, max) = match info.density_block {
+            Some((a, b)) => (Some(a), Some(b)),
+            None => (None, None),
+        };
+        let reason = match (min, max) {
+            (Some(a), Some(b)) => outside_reason(after, a, b, before, refused_in(&all), info.fill.is_some()),
+            _ => None,
+        };
+        let _ = block_floor;
+        result.layers.push(LayerResult {
+            layer,
+            before,
+            after,
+            min,
+            max,
+            shapes: placed.iter().filter(|&&p| p).count(),
+            dropped: refused.iter().filter(|&&r| r).count(),
+            reason,
+        });
+        let _ = tile_area;
+    }
+    result.shapes.sort_by(|a, b| (snap.layers[a.0].order, a.1).cmp(&(snap.layers[b.0].order, b.1)));
+    result
+}
+
+fn outside_reason(after: f64, min: f64, max: f64, before: f64, refused: usize, fillable: bool) -> Option<String> {
+    if after > max + 1e-9 {
+        return Some(if before > max {
+            format!("existing metal at {:.2}% is above the ceiling, and fill cannot remove metal", before)
+        } else {
+            "fill pushed the window over its ceiling".to_string()
+        });
+    }
+    if after < min - 1e-9 {
+        if !fillable {
+            return Some("the snapshot has no fill rule for this layer".to_string());
+        }
+        if refused > 0 {
+            return Some(format!(
+                "fillable area exhausted after {} shapes were refused by net timing budgets",
+                refused
+            ));
+        }
+        return Some("fillable area exhausted".to_string());
+    }
+    None
+}
+
+pub fn write_def(snap: &Snapshot, shapes: &[(usize, Rect)]) -> String {
+    let mut s = String::with_capacity(64 * shapes.len() + 256);
+    s.push_str(&format!("# burnish-fill 1 digest {}\n", snap.digest));
+    s.push_str("VERSION 5.8 ;\n");
+    s.push_str(&format!("DESIGN {} ;\n", snap.design));
+    s.push_str(&format!("UNITS DISTANCE MICRONS {} ;\n", snap.dbu));
+    let d = snap.die;
+    s.push_str(&format!("DIEAREA ( {} {} ) ( {} {} ) ;\n", d.x1, d.y1, d.x2, d.y2));
+    s.push_str(&format!("FILLS {} ;\n", shapes.len()));
+    for (layer, r) in shapes {
+        s.push_str(&format!(
+            "- LAYER {} RECT ( {} {} ) ( {} {} ) ;\n",
+            snap.layers[*layer].name, r.x1, r.y1, r.x2, r.y2
+        ));
+    }
+    s.push_str("END FILLS\n");
+    s.push_str("END DESIGN\n");
+    s
+}
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+
+    #[test]
+    fn largest_empty_avoids_obstacles() {
+        let area = Rect::new(0, 0, 5000, 5000);
+        assert_eq!(largest_empty(&area, &[], 1000), Some(area));
+        let wall = Rect::new(2000, -10, 2400, 5010);
+        assert_eq!(largest_empty(&area, &[wall], 1000), Some(Rect::new(2400, 0, 5000, 5000)));
+        let block = Rect::new(-10, -10, 5010, 5010);
+        assert_eq!(largest_empty(&area, &[block], 1000), None);
+        let thin = [Rect::new(0, 0, 5000, 4500)];
+        assert_eq!(largest_empty(&area, &thin, 1000), None);
+    }
+
+    #[test]
+    fn pack_keeps_fill_spacing() {
+        let rule = FillRule { min: 1000, max: 5000, space_metal: 420, space_fill: 420 };
+        let area = Rect::new(0, 0, 5000, 5000);
+        let wall = Rect::new(1500, 1500, 2500, 2500);
+        let shapes = pack(&area, vec![wall], &rule, 10);
+        assert!(shapes.len() >= 2);
+        for (i, a) in shapes.iter().enumerate() {
+            assert!(a.width() >= 1000 && a.height() >= 1000 && a.width() <= 5000 && a.height() <= 5000);
+            assert!(!a.overlaps(&wall));
+            for b in &shapes[i + 1..] {
+                let (dx, dy) = a.gaps(b);
+                assert!(dx.max(dy) >= 420, "{a:?} {b:?}");
+            }
+        }
+    }
+
+    #[test]
+    fn lp_meets_window_floor_from_cheap_tiles() {
+        let constraints = vec![Constraint { tiles: vec![0, 1], area: 100.0, floor: 30.0, ceiling: 70.0 }];
+        let capacity = vec![[10.0, 10.0, 10.0], [50.0, 0.0, 0.0]];
+        let existing = vec![5.0, 5.0];
+        let x = solve(&constraints, &capacity, &existing);
+        let total: f64 = x.iter().flat_map(|r| r.iter()).sum();
+        assert!((total - 20.0).abs() < 1e-6);
+        assert!(x[0][1] + x[0][2] < 1e-6);
+    }
+}

@@ -1,0 +1,49 @@
+use crate::feedback::Feedback;
+use crate::fill;
+use crate::layout::Layout;
+use crate::report;
+use crate::snapshot::Snapshot;
+use crate::timing::Timing;
+use crate::InputError;
+use serde_json::json;
+
+pub fn threads() -> usize {
+    std::thread::available_parallelism().map(|n| n.get()).unwrap_or(1).min(4)
+}
+
+pub fn plan(snap: &Snapshot, feedback: &Feedback) -> Result<Vec<(String, String)>, InputError> {
+    let layout = Layout::build(snap);
+    let mut timing = Timing::new(snap, &feedback.net_factors);
+
+    let fill = fill::plan(snap, &layout, feedback, &mut timing, threads());
+
+    let mut changes = String::new();
+    changes.push_str("burnish-changes 1\n");
+    changes.push_str(&format!("digest {}\n", snap.digest));
+
+    let cut_back: Vec<&str> = timing
+        .nets
+        .iter()
+        .enumerate()
+        .filter(|(_, b)| b.cut_back)
+        .map(|(i, _)| snap.nets[i].name.as_str())
+        .collect();
+    let timing_section = json!([{
+        "round": feedback.rounds.iter().max().map(|r| r + 1).unwrap_or(1),
+        "guard": timing.guard,
+        "worst_delay": report::round(timing.worst_delay, 4),
+        "cut_back": cut_back,
+    }]);
+    let sections = report::Sections { antennas: json!([]), vias: json!({}), timing: timing_section };
+    let json_report = report::build(snap, &fill, sections);
+    let text = report::text(snap, &json_report);
+    let mut json_text = serde_json::to_string_pretty(&json_report).map_err(|e| InputError::usage(e.to_string()))?;
+    json_text.push('\n');
+
+    Ok(vec![
+        ("changes.txt".to_string(), changes),
+        ("fill.def".to_string(), fill::write_def(snap, &fill.shapes)),
+        ("report.json".to_string(), json_text),
+        ("report.txt".to_string(), text),
+    ])
+}

@@ -1,0 +1,152 @@
+use crate::snapshot::{NetUse, Snapshot};
+
+#[derive(Clone, Debug)]
+pub struct NetBudget {
+    pub setup: f64,
+    pub hold: f64,
+    pub used_setup: f64,
+    pub used_hold: f64,
+    pub drive_slow: f64,
+    pub drive_fast: f64,
+    pub wire_r: f64,
+    pub wire_c: f64,
+    pub cut_back: bool,
+}
+
+pub struct Timing {
+    pub nets: Vec<NetBudget>,
+    pub guard: f64,
+    pub worst_delay: f64,
+    pub clock: Vec<bool>,
+}
+
+pub const UNLIMITED: f64 = f64::INFINITY;
+
+impl Timing {
+    pub fn new(snap: &Snapshot, factors: &[(usize, f64)]) -> Timing {
+        let guard = snap.guard.unwrap_or(0.0);
+
+        // drivers
+        let mut worst_slow: f64 = 0.0;
+        let mut worst_fast: f64 = 0.0;
+        for master in &snap.masters {
+            for (slow, fast) in master.drive.values() {
+                worst_slow = worst_slow.max(*slow);
+                worst_fast = worst_fast.max(*fast);
+            }
+        }
+        let mut drive: Vec<Option<(f64, f64)>> = vec![None; snap.nets.len()];
+        for iterm in &snap.iterms {
+            let master = &snap.masters[snap.insts[iterm.inst].master];
+            if let Some(r) = master.drive.get(&iterm.pin) {
+                let entry = drive[iterm.net].get_or_insert(*r);
+                entry.0 = entry.0.max(r.0);
+                entry.1 = entry.1.max(r.1);
+            }
+        }
+
+        let mut nets: Vec<NetBudget> = snap
+            .nets
+            .iter()
+            .enumerate()
+            .map(|(index, net)| {
+                // a net without a known driver is charged with the weakest driver of the library
+                let (drive_slow, drive_fast) = drive[index].unwrap_or((worst_slow, worst_fast));
+                let (setup, hold, wire_r, wire_c) = match &net.timing {
+                    Some(t) => ((t.setup - guard).max(0.0), (t.hold - guard).max(0.0), t.wire_r, t.wire_c),
+                    None => (UNLIMITED, UNLIMITED, 0.0, 0.0),
+                };
+                NetBudget {
+                    setup,
+                    hold,
+                    used_setup: 0.0,
+                    used_hold: 0.0,
+                    drive_slow,
+                    drive_fast,
+                    wire_r,
+                    wire_c,
+                    cut_back: false,
+                }
+            })
+            .collect();
+
+        // path shares
+        for path in &snap.paths {
+            let budget = (path.slack - guard).max(0.0);
+            let weight: f64 = path.nets.iter().map(|&n| nets[n].wire_c + 1.0).sum();
+            for &n in &path.nets {
+                let share = budget * (nets[n].wire_c + 1.0) / weight;
+                if path.setup {
+                    nets[n].setup = nets[n].setup.min(share);
+                } else {
+                    nets[n].hold = nets[n].hold.min(share);
+                }
+            }
+        }
+
+        for &(net, factor) in factors {
+            nets[net].setup *= factor;
+            nets[net].hold *= factor;
+        }
+
+        let clock = snap.nets.iter().map(|n| n.net_use == NetUse::Clock).collect();
+        Timing { nets, guard, worst_delay: 0.0, clock }
+    }
+
+    pub fn setup_delay(&self, net: usize, added_c: f64) -> f64 {
+        let b = &self.nets[net];
+        b.drive_slow * added_c + b.wire_r * added_c / 2.0 * 1e-3
+    }
+
+    pub fn room(&self, net: usize) -> f64 {
+        let b = &self.nets[net];
+        b.setup - b.used_setup
+    }
+
+    /// charge added capacitance (fF) on several nets, all or nothing
+    pub fn charge(&mut self, loads: &[(usize, f64)]) -> bool {
+        for &(net, c) in loads {
+            if self.setup_delay(net, c) > self.room(net) + 1e-12 {
+                self.nets[net].cut_back = true;
+                return false;
+            }
+        }
+        for &(net, c) in loads {
+            let d = self.setup_delay(net, c);
+            self.nets[net].used_setup += d;
+            if self.nets[net].setup.is_finite() {
+                self.worst_delay = self.worst_delay.max(self.nets[net].used_setup);
+            }
+        }
+        true
+    }
+
+    /// via swap: added capacitance and a change of wire resistance (ohm, negative for a gain)
+    pub fn charge_swap(&mut self, net: usize, added_c: f64, delta_r: f64) -> bool {
+        let b = &self.nets[net];
+        let c = b.wire_c + added_c;
+        let slow = b.drive_slow * added_c + (b.wire_r * added_c / 2.0 + delta_r * c / 2.0) * 1e-3;
+        let fast = b.drive_fast * added_c + (b.wire_r * added_c / 2.0 + delta_r * c / 2.0) * 1e-3;
+        if slow > 0.0 && slow > b.setup - b.used_setup + 1e-12 {
+            self.nets[net].cut_back = true;
+            return false;
+        }
+        if fast < 0.0 && -fast > b.hold - b.used_hold + 1e-12 {
+            self.nets[net].cut_back = true;
+            return false;
+        }
+        let b = &mut self.nets[net];
+        b.used_setup += slow;
+        if fast < 0.0 {
+            b.used_hold += -fast;
+        }
+        if b.setup.is_finite() {
+            self.worst_delay = self.worst_delay.max(b.used_setup);
+        }
+        true
+    }
+
+    pub fn small_budget(&self, net: usize, threshold: f64) -> bool {
+        self.clock[net] || self.nets[net].setup < threshold
+    }
+}
