@@ -380,7 +380,10 @@ every filler polygon, so two fill shapes never touch.
 
 Density constraints are the kit deck's own. On Metal1 to Metal5 they are the
 whole-block floor and ceiling and the stepped windows, including the deck's
-extra windows along the top and right edges, each clipped to the die. On
+extra windows along the top and right edges. The deck keeps only windows that
+lie wholly inside the die and drops the base grid when it holds a single
+window, so a die under 800 um on a side has no window, an 800 um die has none
+either, and an 860 um by 820 um die has three. On
 TopMetal1 and TopMetal2 the whole-block floor and ceiling are the only
 constraints. Existing density counts routed and special metal, pins, and the
 metal inside each instance from its ``master_density`` record. Tiles are cut
