@@ -663,10 +663,13 @@ pub fn parse(file: &str, text: &str) -> Result<Snapshot, InputError> {
                 snap.layers[layer].routing = Some(routing);
             }
             "spacing" => {
-                reader.at_least(line, 3)?;
+                reader.at_least(line, 4)?;
                 let layer = layer_of(&snap, &reader, line, 1, Some(LayerKind::Routing))?;
+                if line.words[2] != "PRL" {
+                    return Err(reader.error(n, format!("expected the keyword PRL, found '{}'", line.words[2])));
+                }
                 let mut prl = Vec::new();
-                for k in 2..line.words.len() {
+                for k in 3..line.words.len() {
                     prl.push(reader.int(line, k)?);
                 }
                 let table = snap.layers[layer].spacing.get_or_insert_with(SpacingTable::default);
