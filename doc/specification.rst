@@ -121,6 +121,9 @@ record                                                             meaning
 ``eol NAME SPACE WITHIN``                                          end-of-line spacing, if the layer has one
 ``cut NAME BELOW ABOVE SPACING``                                   cut layer between two routing layers
 ``adjacent_cuts NAME COUNT WITHIN SPACING``                        adjacent-cut rule of a cut layer
+``enclosure NAME BELOW1 BELOW2 ABOVE1 ABOVE2``                     metal overhang of a cut layer's cuts on the layers
+                                                                   below and above, one figure on two opposite sides
+                                                                   and the other on the remaining two (DBU)
 ``viadef NAME CUT CUTS``                                           via definition with ``CUTS`` cuts
 ``viarect NAME LAYER X1 Y1 X2 Y2``                                 one shape of a via definition,
                                                                    relative to its origin

@@ -1,3 +1,4 @@
+mod check;
 mod feedback;
 mod fill;
 mod geom;
@@ -6,6 +7,7 @@ mod planner;
 mod report;
 mod snapshot;
 mod timing;
+mod vias;
 mod windows;
 
 use std::fmt;

@@ -19,6 +19,7 @@ pub struct Layer {
     pub eol: Option<(i64, i64)>,
     pub cut: Option<CutRule>,
     pub adjacent_cuts: Option<(i64, i64, i64)>,
+    pub enclosure: Option<[i64; 4]>,
     pub antenna_cum_area: Option<f64>,
     pub antenna_cum_diff: Option<Vec<(f64, f64)>>,
     pub antenna_area: Option<f64>,
@@ -417,6 +418,7 @@ pub fn parse(file: &str, text: &str) -> Result<Snapshot, InputError> {
                     eol: None,
                     cut: None,
                     adjacent_cuts: None,
+                    enclosure: None,
                     antenna_cum_area: None,
                     antenna_cum_diff: None,
                     antenna_area: None,
@@ -706,6 +708,16 @@ pub fn parse(file: &str, text: &str) -> Result<Snapshot, InputError> {
                 let layer = layer_of(&snap, &reader, line, 1, Some(LayerKind::Cut))?;
                 snap.layers[layer].adjacent_cuts =
                     Some((reader.int(line, 2)?, reader.int(line, 3)?, reader.int(line, 4)?));
+            }
+            "enclosure" => {
+                reader.count(line, 6)?;
+                let layer = layer_of(&snap, &reader, line, 1, Some(LayerKind::Cut))?;
+                let values =
+                    [reader.int(line, 2)?, reader.int(line, 3)?, reader.int(line, 4)?, reader.int(line, 5)?];
+                if values.iter().any(|v| *v < 0) {
+                    return Err(reader.error(n, "enclosure figures must not be negative"));
+                }
+                snap.layers[layer].enclosure = Some(values);
             }
             "viarect" => {
                 reader.count(line, 7)?;

@@ -1,0 +1,241 @@
+use crate::geom::{union_area, Rect};
+use crate::layout::{Item, Kind, Layout};
+use crate::snapshot::{LayerKind, Snapshot};
+use std::collections::HashSet;
+
+#[derive(Clone, Debug)]
+pub struct Violation {
+    pub rule: String,
+    pub neighbour: String,
+}
+
+pub fn describe(snap: &Snapshot, layer: usize, item: &Item) -> String {
+    let owner = match (item.kind, item.net) {
+        (Kind::Obs, _) => format!("obstruction of {}", snap.insts[item.source].name),
+        (Kind::Pin, Some(net)) => format!("pin of {} on net {}", snap.insts[item.source].name, snap.nets[net].name),
+        (Kind::Pin, None) => format!("pin of {}", snap.insts[item.source].name),
+        (Kind::Fill, _) => "fill".to_string(),
+        (kind, Some(net)) => format!("{} of net {}", kind_name(kind), snap.nets[net].name),
+        (kind, None) => kind_name(kind).to_string(),
+    };
+    let r = item.rect;
+    format!("{} on {} at {} {} {} {}", owner, snap.layers[layer].name, r.x1, r.y1, r.x2, r.y2)
+}
+
+fn kind_name(kind: Kind) -> &'static str {
+    match kind {
+        Kind::Wire => "wire",
+        Kind::Via => "via",
+        Kind::Swire => "special wire",
+        Kind::Bterm => "block pin",
+        Kind::Pin => "pin",
+        Kind::Obs => "obstruction",
+        Kind::Added => "planned edit",
+        Kind::Fill => "fill",
+    }
+}
+
+fn width(r: &Rect) -> i64 {
+    r.width().min(r.height())
+}
+
+/// does the same-net metal on a layer, with extra shapes, cover a rectangle
+pub fn covered(layout: &Layout, layer: usize, net: usize, extra: &[Rect], target: &Rect) -> bool {
+    let mut pieces: Vec<Rect> = extra.to_vec();
+    for index in layout.layers[layer].query(target) {
+        let item = &layout.layers[layer].items[index];
+        if item.net == Some(net) {
+            pieces.push(item.rect);
+        }
+    }
+    union_area(&pieces, target) == target.area()
+}
+
+pub struct Checker<'a> {
+    pub snap: &'a Snapshot,
+    pub ignore: HashSet<(usize, usize)>,
+}
+
+impl<'a> Checker<'a> {
+    pub fn new(snap: &'a Snapshot) -> Self {
+        Checker { snap, ignore: HashSet::new() }
+    }
+
+    /// first rule that the new shapes of `net` break against other nets, fill and cuts
+    pub fn check(&self, layout: &Layout, net: usize, shapes: &[(usize, Rect)], skip: &[(usize, usize)]) -> Option<Violation> {
+        let snap = self.snap;
+        let skipped = |layer: usize, index: usize| self.ignore.contains(&(layer, index)) || skip.contains(&(layer, index));
+        for &(layer, rect) in shapes {
+            let info = &snap.layers[layer];
+            match info.kind {
+                LayerKind::Routing => {
+                    let table = info.spacing.clone().unwrap_or_default();
+                    let reach = table.max_spacing().max(info.eol.map(|e| e.0).unwrap_or(0)).max(1);
+                    let fill_space = info.fill.map(|f| f.space_metal).unwrap_or(0);
+                    for index in layout.layers[layer].query(&rect.grow(reach.max(fill_space))) {
+                        if skipped(layer, index) {
+                            continue;
+                        }
+                        let item = &layout.layers[layer].items[index];
+                        if item.net == Some(net) && item.kind != Kind::Fill {
+                            continue;
+                        }
+                        let distance = rect.distance(&item.rect);
+                        let found = |rule: &str| Some(Violation { rule: rule.to_string(), neighbour: describe(snap, layer, item) });
+                        if rect.overlaps(&item.rect) || distance == 0 {
+                            return found("short");
+                        }
+                        if item.kind == Kind::Fill {
+                            if distance < fill_space {
+                                return found("fill-to-metal spacing");
+                            }
+                            continue;
+                        }
+                        let (dx, dy) = rect.gaps(&item.rect);
+                        let prl = if dx > 0 && dy > 0 { 0 } else { rect.parallel_run(&item.rect).max(0) };
+                        let required = table.spacing(width(&rect).max(width(&item.rect)), prl);
+                        if distance < required {
+                            return found("spacing");
+                        }
+                    }
+                    if let Some((space, within)) = info.eol {
+                        if let Some(v) = self.end_of_line(layout, net, layer, &rect, space, within, &skipped) {
+                            return Some(v);
+                        }
+                    }
+                }
+                LayerKind::Cut => {
+                    if let Some(v) = self.cut_rules(layout, layer, &rect, shapes, &skipped) {
+                        return Some(v);
+                    }
+                }
+            }
+        }
+        None
+    }
+
+    fn end_of_line(
+        &self,
+        layout: &Layout,
+        net: usize,
+        layer: usize,
+        rect: &Rect,
+        space: i64,
+        within: i64,
+        skipped: &dyn Fn(usize, usize) -> bool,
+    ) -> Option<Violation> {
+        let mut fronts = Vec::new();
+        if rect.width() < within {
+            fronts.push((Rect::new(rect.x1, rect.y2, rect.x2, rect.y2 + space), Rect::new(rect.x1, rect.y2, rect.x2, rect.y2 + 1)));
+            fronts.push((Rect::new(rect.x1, rect.y1 - space, rect.x2, rect.y1), Rect::new(rect.x1, rect.y1 - 1, rect.x2, rect.y1)));
+        }
+        if rect.height() < within {
+            fronts.push((Rect::new(rect.x2, rect.y1, rect.x2 + space, rect.y2), Rect::new(rect.x2, rect.y1, rect.x2 + 1, rect.y2)));
+            fronts.push((Rect::new(rect.x1 - space, rect.y1, rect.x1, rect.y2), Rect::new(rect.x1 - 1, rect.y1, rect.x1, rect.y2)));
+        }
+        for (front, lip) in fronts {
+            // an edge that runs on into the net's own metal is no line end
+            if covered(layout, layer, net, &[], &lip) {
+                continue;
+            }
+            for index in layout.layers[layer].query(&front) {
+                if skipped(layer, index) {
+                    continue;
+                }
+                let item = &layout.layers[layer].items[index];
+                if item.net != Some(net) && item.rect.overlaps(&front) {
+                    return Some(Violation { rule: "end-of-line spacing".into(), neighbour: describe(self.snap, layer, item) });
+                }
+            }
+        }
+        None
+    }
+
+    fn cut_rules(
+        &self,
+        layout: &Layout,
+        layer: usize,
+        cut: &Rect,
+        shapes: &[(usize, Rect)],
+        skipped: &dyn Fn(usize, usize) -> bool,
+    ) -> Option<Violation> {
+        let snap = self.snap;
+        let info = &snap.layers[layer];
+        let spacing = info.cut.map(|c| c.spacing).unwrap_or(0);
+        let adjacent = info.adjacent_cuts;
+        let reach = spacing.max(adjacent.map(|a| a.1).unwrap_or(0)).max(1);
+        let own: Vec<Rect> = shapes.iter().filter(|(l, r)| *l == layer && r != cut).map(|(_, r)| *r).collect();
+        let mut near: Vec<(Rect, Option<usize>)> = Vec::new();
+        for index in layout.layers[layer].query(&cut.grow(reach)) {
+            if skipped(layer, index) {
+                continue;
+            }
+            let item = &layout.layers[layer].items[index];
+            let distance = cut.distance(&item.rect);
+            if cut.overlaps(&item.rect) || distance < spacing {
+                return Some(Violation { rule: "cut spacing".into(), neighbour: describe(snap, layer, item) });
+            }
+            near.push((item.rect, Some(index)));
+        }
+        if let Some((count, within, space)) = adjacent {
+            let mut all: Vec<(Rect, Option<usize>)> = own.iter().map(|r| (*r, None)).collect();
+            all.push((*cut, None));
+            all.extend(near.iter().copied());
+            // the new cut and each cut near it must keep the adjacent-cut rule afterwards
+            let mut subjects: Vec<Rect> = vec![*cut];
+            for (r, _) in &near {
+                if cut.distance(r) < within {
+                    subjects.push(*r);
+                }
+            }
+            for subject in subjects {
+                let mut neighbours: Vec<Rect> = all.iter().map(|(r, _)| *r).filter(|r| *r != subject && subject.distance(r) < within).collect();
+                if subject != *cut {
+                    for index in layout.layers[layer].query(&subject.grow(within)) {
+                        if skipped(layer, index) {
+                            continue;
+                        }
+                        let r = layout.layers[layer].items[index].rect;
+                        if r != subject && subject.distance(&r) < within && !neighbours.contains(&r) {
+                            neighbours.push(r);
+                        }
+                    }
+                }
+                if neighbours.len() as i64 >= count && neighbours.iter().any(|r| subject.distance(r) < space) {
+                    let blocker = near
+                        .iter()
+                        .find(|(r, _)| *r == subject || neighbours.contains(r))
+                        .and_then(|(_, i)| *i)
+                        .map(|i| describe(snap, layer, &layout.layers[layer].items[i]))
+                        .unwrap_or_else(|| format!("cuts on {} near {} {}", info.name, cut.x1, cut.y1));
+                    return Some(Violation { rule: "adjacent cuts".into(), neighbour: blocker });
+                }
+            }
+        }
+        None
+    }
+
+    /// minimum area of a drawn piece together with the net's metal that it touches
+    pub fn min_area(&self, layout: &Layout, net: usize, layer: usize, rect: &Rect, extra: &[Rect]) -> Option<Violation> {
+        let info = &self.snap.layers[layer];
+        let minimum = info.routing.map(|r| r.area).unwrap_or(0);
+        if minimum == 0 {
+            return None;
+        }
+        let mut pieces: Vec<Rect> = vec![*rect];
+        pieces.extend(extra.iter().filter(|r| r.touches(rect)));
+        let bounds = rect.grow(minimum.max(1));
+        for index in layout.layers[layer].query(rect) {
+            let item = &layout.layers[layer].items[index];
+            if item.net == Some(net) && item.kind != Kind::Fill {
+                pieces.push(item.rect);
+            }
+        }
+        let mut clip = pieces.iter().fold(bounds, |a, r| a.union(r));
+        clip = clip.grow(1);
+        if union_area(&pieces, &clip) < minimum {
+            return Some(Violation { rule: "minimum area".into(), neighbour: format!("drawn shape on {}", info.name) });
+        }
+        None
+    }
+}

@@ -1,0 +1,217 @@
+use crate::check::{covered, Checker};
+use crate::feedback::Feedback;
+use crate::geom::{union_area, Rect};
+use crate::layout::{Item, Kind, Layout};
+use crate::report;
+use crate::snapshot::{NetUse, Snapshot};
+use crate::timing::Timing;
+use serde_json::{json, Value};
+
+const SUFFIXES: [&str; 8] = ["DC1B", "DC1T", "DC1L", "DC1R", "DC2B", "DC2T", "DC2L", "DC2R"];
+
+pub struct Swap {
+    pub via: usize,
+    pub new: usize,
+}
+
+pub struct Blocked {
+    pub via: usize,
+    pub reasons: Vec<(String, String, String)>,
+}
+
+pub struct ViaResult {
+    pub swaps: Vec<Swap>,
+    pub blocked: Vec<Blocked>,
+    pub counts: Vec<(usize, usize, usize)>,
+    pub enclosure_checked: Vec<(usize, bool)>,
+}
+
+/// the two-cut candidates of each cut layer, in a fixed order
+fn candidates(snap: &Snapshot, cut: usize) -> Vec<usize> {
+    let mut out = Vec::new();
+    for suffix in SUFFIXES {
+        for (i, def) in snap.viadefs.iter().enumerate() {
+            if def.cut == cut && def.cuts == 2 && def.name.ends_with(&format!("_{}", suffix)) {
+                out.push(i);
+            }
+        }
+    }
+    out
+}
+
+pub fn plan(snap: &Snapshot, layout: &mut Layout, feedback: &Feedback, timing: &mut Timing, checker: &Checker) -> ViaResult {
+    let mut result = ViaResult { swaps: Vec::new(), blocked: Vec::new(), counts: Vec::new(), enclosure_checked: Vec::new() };
+    let cut_layers: Vec<usize> = (0..snap.layers.len()).filter(|&l| snap.layers[l].cut.is_some()).collect();
+    let mut counts: Vec<(usize, usize, usize)> = vec![(0, 0, 0); snap.layers.len()];
+
+    // items of each via, to skip the via being replaced
+    let mut via_items: Vec<Vec<(usize, usize)>> = vec![Vec::new(); snap.vias.len()];
+    for (l, layer) in layout.layers.iter().enumerate() {
+        for (i, item) in layer.items.iter().enumerate() {
+            if item.kind == Kind::Via {
+                via_items[item.source].push((l, i));
+            }
+        }
+    }
+
+    for (v, via) in snap.vias.iter().enumerate() {
+        let def = &snap.viadefs[via.def];
+        if def.cuts != 1 {
+            continue;
+        }
+        let net = &snap.nets[via.net];
+        if net.net_use != NetUse::Signal {
+            continue;
+        }
+        if net.dont_touch || net.shielded || net.special {
+            continue;
+        }
+        counts[def.cut].0 += 1;
+        let cut_rule = match snap.layers[def.cut].cut {
+            Some(c) => c,
+            None => continue,
+        };
+        let mut reasons: Vec<(String, String, String)> = Vec::new();
+        let mut best: Option<(i64, usize, Vec<(usize, Rect)>)> = None;
+        let options = candidates(snap, def.cut);
+        if options.is_empty() {
+            reasons.push(("-".into(), "no two-cut via".into(), format!("the snapshot has no two-cut via on {}", snap.layers[def.cut].name)));
+        }
+        for &candidate in &options {
+            let name = &snap.viadefs[candidate].name;
+            if feedback.reject_vias.iter().any(|(n, x, y, c)| *n == via.net && *x == via.x && *y == via.y && c == name) {
+                reasons.push((name.clone(), "rejected by verify".into(), "feedback reject_via".into()));
+                continue;
+            }
+            let shapes: Vec<(usize, Rect)> =
+                snap.viadefs[candidate].rects.iter().map(|(l, r)| (*l, r.translate(via.x, via.y))).collect();
+            if let Some(v) = checker.check(layout, via.net, &shapes, &via_items[v]) {
+                reasons.push((name.clone(), v.rule, v.neighbour));
+                continue;
+            }
+            if let Some(enclosure) = snap.layers[def.cut].enclosure {
+                let mut failed = None;
+                for (l, cut) in shapes.iter().filter(|(l, _)| *l == def.cut) {
+                    let _ = l;
+                    for (metal, (a, b)) in [(cut_rule.below, (enclosure[0], enclosure[1])), (cut_rule.above, (enclosure[2], enclosure[3]))] {
+                        let extra: Vec<Rect> = shapes.iter().filter(|(l, _)| *l == metal).map(|(_, r)| *r).collect();
+                        let one = Rect::new(cut.x1 - a, cut.y1 - b, cut.x2 + a, cut.y2 + b);
+                        let other = Rect::new(cut.x1 - b, cut.y1 - a, cut.x2 + b, cut.y2 + a);
+                        if !covered(layout, metal, via.net, &extra, &one) && !covered(layout, metal, via.net, &extra, &other) {
+                            failed = Some(format!("cut at {} {} on {}", cut.x1, cut.y1, snap.layers[metal].name));
+                        }
+                    }
+                }
+                if let Some(where_) = failed {
+                    reasons.push((name.clone(), "enclosure".into(), where_));
+                    continue;
+                }
+            }
+            let added = added_area(layout, via.net, &shapes);
+            if best.as_ref().map(|b| added < b.0).unwrap_or(true) {
+                best = Some((added, candidate, shapes));
+            }
+        }
+        match best {
+            Some((added, candidate, shapes)) => {
+                let um2 = (snap.dbu * snap.dbu) as f64;
+                let below = snap.layers[cut_rule.below].rc.map(|rc| rc.c_area).unwrap_or(0.0);
+                let added_c = added as f64 / um2 * below * 2.0;
+                let delta_r = -snap.layers[def.cut].via_resistance.unwrap_or(0.0) / 2.0;
+                if timing.charge_swap(via.net, added_c, delta_r) {
+                    for (l, r) in shapes {
+                        layout.layers[l].add(Item { rect: r, net: Some(via.net), kind: Kind::Added, source: v });
+                    }
+                    counts[def.cut].1 += 1;
+                    result.swaps.push(Swap { via: v, new: candidate });
+                } else {
+                    reasons.push((snap.viadefs[candidate].name.clone(), "timing budget".into(), format!("net {}", net.name)));
+                    result.blocked.push(Blocked { via: v, reasons });
+                }
+            }
+            None => result.blocked.push(Blocked { via: v, reasons }),
+        }
+    }
+    for &cut in &cut_layers {
+        let (single, doubled, _) = counts[cut];
+        if single > 0 {
+            result.counts.push((cut, single, doubled));
+        }
+        result.enclosure_checked.push((cut, snap.layers[cut].enclosure.is_some()));
+    }
+    result
+}
+
+/// metal of a via outside the net's existing shapes, in DBU squared
+fn added_area(layout: &Layout, net: usize, shapes: &[(usize, Rect)]) -> i64 {
+    let mut total = 0;
+    for (layer, rect) in shapes {
+        let mut own: Vec<Rect> = Vec::new();
+        for index in layout.layers[*layer].query(rect) {
+            let item = &layout.layers[*layer].items[index];
+            if item.net == Some(net) {
+                if let Some(r) = item.rect.intersection(rect) {
+                    own.push(r);
+                }
+            }
+        }
+        total += rect.area() - union_area(&own, rect);
+    }
+    total
+}
+
+pub fn changes(snap: &Snapshot, result: &ViaResult, out: &mut String) {
+    for (k, swap) in result.swaps.iter().enumerate() {
+        let via = &snap.vias[swap.via];
+        out.push_str(&format!(
+            "via_swap s{} {} {} {} {} {}\n",
+            k + 1,
+            snap.nets[via.net].name,
+            via.x,
+            via.y,
+            snap.viadefs[via.def].name,
+            snap.viadefs[swap.new].name
+        ));
+    }
+}
+
+pub fn section(snap: &Snapshot, result: &ViaResult) -> Value {
+    let layers: Vec<Value> = result
+        .counts
+        .iter()
+        .map(|(cut, single, doubled)| {
+            json!({
+                "cut": snap.layers[*cut].name,
+                "single": single,
+                "doubled": doubled,
+                "left_single": single - doubled,
+            })
+        })
+        .collect();
+    let left: Vec<Value> = result
+        .blocked
+        .iter()
+        .map(|b| {
+            let via = &snap.vias[b.via];
+            json!({
+                "net": snap.nets[via.net].name,
+                "via": snap.viadefs[via.def].name,
+                "x": via.x,
+                "y": via.y,
+                "candidates": b.reasons.iter().map(|(c, rule, neighbour)| json!({"candidate": c, "rule": rule, "neighbour": neighbour})).collect::<Vec<_>>(),
+            })
+        })
+        .collect();
+    let unchecked: Vec<Value> = result
+        .enclosure_checked
+        .iter()
+        .filter(|(_, checked)| !checked)
+        .map(|(cut, _)| json!(snap.layers[*cut].name))
+        .collect();
+    let _ = report::round;
+    json!({
+        "layers": layers,
+        "left_single": left,
+        "enclosure_unchecked": unchecked,
+    })
+}
