@@ -43,7 +43,8 @@ module vu_mem_side
   assign request_ready = request_fire;
   assign store_ready = request_fire && mem_req_write;
 
-  // load beats owed to a core that has since been reset are taken and dropped
+  // load beats owed to a core that has since been reset are taken and dropped,
+  // and so is any beat that arrives while the link is down
   assign discard = !link_live || stale != '0;
   assign mem_load_ready = running && (discard || load_ready);
   assign load_valid = mem_load_valid && !discard;
@@ -52,7 +53,7 @@ module vu_mem_side
   always_comb begin
     pending_next = pending;
     if (read_fire) pending_next = pending_next + 1'b1;
-    if (load_fire) pending_next = pending_next - 1'b1;
+    if (load_fire && pending != '0) pending_next = pending_next - 1'b1;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin

@@ -1,0 +1,539 @@
+`timescale 1ns / 1ps
+
+module vu_driver #(
+  parameter int LANES = 8,
+  localparam int MEM_WIDTH = 32 * LANES,
+  localparam int COMMAND_WIDTH = 36 + LANES
+) (
+  output logic                     clk_core,
+  output logic                     rst_core_n,
+  output logic                     clk_mem,
+  output logic                     rst_mem_n,
+
+  output logic                     cmd_valid,
+  input  logic                     cmd_ready,
+  output logic [COMMAND_WIDTH-1:0] cmd_word,
+  input  logic                     rsp_valid,
+  output logic                     rsp_ready,
+  input  logic [31:0]              rsp_data,
+  input  logic                     rsp_error,
+
+  input  logic                     mem_req_valid,
+  output logic                     mem_req_ready,
+  input  logic                     mem_req_write,
+  input  logic [15:0]              mem_req_addr,
+  input  logic [LANES-1:0]         mem_req_mask,
+  input  logic [MEM_WIDTH-1:0]     mem_req_data,
+  output logic                     mem_load_valid,
+  input  logic                     mem_load_ready,
+  output logic [MEM_WIDTH-1:0]     mem_load_data
+);
+
+  localparam logic [3:0] OP_MAC = 4'd0;
+  localparam logic [3:0] OP_MACI = 4'd1;
+  localparam logic [3:0] OP_MOVI = 4'd2;
+  localparam logic [3:0] OP_SLIDE = 4'd3;
+  localparam logic [3:0] OP_READ = 4'd4;
+  localparam logic [3:0] OP_SUM = 4'd5;
+  localparam logic [3:0] OP_LOAD = 4'd6;
+  localparam logic [3:0] OP_STORE = 4'd7;
+
+  localparam int QUEUE = 256;
+  localparam int WATCHDOG_CYCLES = 20000;
+
+  // run settings
+  string test;
+  int seed;
+  real core_period, mem_base, mem_period;
+  bit drift, core_resets, mem_resets, heavy_stalls;
+  int commands_target;
+
+  int errors;
+  longint core_cycle, mem_cycle;
+  int core_reset_count, mem_reset_count;
+  bit finished;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 10) $display("ERROR at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // xorshift, seeded from +seed, so that every process follows the seed
+  logic [63:0] random_state;
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(input int high, input int low);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return random_range(99, 0) < percent;
+  endfunction
+
+  // architectural state
+  logic [31:0] model [LANES][256];
+  bit known [LANES][256];
+  logic [MEM_WIDTH-1:0] memory [65536];
+  logic [MEM_WIDTH-1:0] last_read [65536];
+
+  // stores expected at the memory port, oldest first
+  logic [15:0] store_address [QUEUE];
+  logic [MEM_WIDTH-1:0] store_data [QUEUE];
+  logic [LANES-1:0] store_known [QUEUE];
+  logic [LANES-1:0] store_mask [QUEUE];
+  bit store_lost_ok [QUEUE];
+  int store_head, store_tail;
+
+  // read beats owed by the memory
+  logic [15:0] beat_address [QUEUE];
+  logic [MEM_WIDTH-1:0] beat_data [QUEUE];
+  longint beat_due [QUEUE];
+  int beat_head, beat_tail;
+  bit beat_spurious;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("mem_ns=%f", mem_base)) mem_base = 10.0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 10.0;
+    if (!$value$plusargs("commands=%d", commands_target)) commands_target = 4000;
+    drift = $test$plusargs("drift");
+    heavy_stalls = $test$plusargs("stalls");
+    core_resets = test == "core_reset" || test == "both_reset";
+    mem_resets = test == "mem_reset" || test == "both_reset";
+    mem_period = mem_base;
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 20) ^ 64'(seed);
+    $display("test %s seed %0d lanes %0d core %0.3f ns mem %0.3f ns%s", test, seed, LANES,
+             core_period, mem_base, drift ? " drifting" : "");
+    for (int address = 0; address < 65536; address++) begin
+      for (int lane = 0; lane < LANES; lane++) memory[address][lane*32 +: 32] = random32();
+      last_read[address] = 'x;
+    end
+  end
+
+  // clocks
+  initial begin
+    clk_core = 1'b0;
+    #0.001;
+    #(core_period / 3.0);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_mem = 1'b0;
+    #0.001;
+    forever #(mem_period / 2.0) clk_mem = ~clk_mem;
+  end
+
+  initial begin
+    #1;
+    while (drift) begin
+      repeat (random_range(256, 32)) @(posedge clk_mem);
+      mem_period = mem_base * (0.4 + 0.02 * random_range(90, 0));
+    end
+  end
+
+  // resets, asserted at any time and released away from the clock edges
+  initial begin
+    rst_core_n = 1'b0;
+    #0.001;
+    #(core_period * 4.6);
+    rst_core_n = 1'b1;
+    while (core_resets) begin
+      #(core_period * random_range(2500, 300) + 0.37 * random_range(9, 0));
+      // half of the resets hit while the memory still owes load beats
+      if (chance(50)) wait (beat_head != beat_tail || !core_resets);
+      #(core_period * 0.1 * random_range(30, 0));
+      rst_core_n = 1'b0;
+      #(core_period * 0.1 * random_range(60, 2));
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+    end
+  end
+
+  initial begin
+    rst_mem_n = 1'b0;
+    #0.001;
+    #(mem_base * 6.3);
+    rst_mem_n = 1'b1;
+    while (mem_resets) begin
+      #(core_period * random_range(2500, 300) + 0.29 * random_range(9, 0));
+      // half of them hit while stores are on their way
+      if (chance(50)) wait (store_head != store_tail || !mem_resets);
+      #(mem_period * 0.1 * random_range(30, 0));
+      rst_mem_n = 1'b0;
+      #(mem_period * 0.1 * random_range(60, 2));
+      @(negedge clk_mem);
+      rst_mem_n = 1'b1;
+    end
+  end
+
+  realtime last_core_reset_time, last_mem_reset_time;
+
+  always @(negedge rst_core_n) begin
+    core_reset_count++;
+    last_core_reset_time = $realtime;
+  end
+
+  always @(negedge rst_mem_n) begin
+    mem_reset_count++;
+    last_mem_reset_time = $realtime;
+  end
+
+  // command stream
+  bit pending;
+  logic [3:0] pending_op;
+  logic [7:0] pending_d, pending_a;
+  logic [15:0] pending_value;
+  logic [LANES-1:0] pending_mask;
+  int pending_beats, pending_store_first, pending_epoch;
+  int initial_loads, accepted, completed, memory_ok, memory_failed;
+  int seen_core_resets, seen_mem_resets, idle_cycles;
+  bit link_unsure;
+  longint lost_window_end;
+
+  function automatic logic [COMMAND_WIDTH-1:0] next_command();
+    logic [3:0] op;
+    logic [7:0] d, a;
+    logic [15:0] value;
+    logic [LANES-1:0] mask;
+    int pick;
+    d = random32();
+    a = random32();
+    value = random32();
+    mask = chance(50) ? {LANES{1'b1}} : LANES'(random32());
+    pick = random_range(99, 0);
+    if (initial_loads < 32) begin
+      op = OP_LOAD;
+      d = 8'(initial_loads * 8);
+      a = 8'd7;
+      mask = {LANES{1'b1}};
+      initial_loads++;
+    end else if (pick < 15) op = OP_MAC;
+    else if (pick < 25) op = OP_MACI;
+    else if (pick < 35) op = OP_MOVI;
+    else if (pick < 47) op = OP_SLIDE;
+    else if (pick < 58) op = OP_READ;
+    else if (pick < 68) op = OP_SUM;
+    else if (pick < 81) op = OP_LOAD;
+    else if (pick < 96) op = OP_STORE;
+    else op = 4'(8 + random_range(7, 0));
+    return {op, d, a, value, mask};
+  endfunction
+
+  function automatic void forget_pending();
+    int count;
+    count = pending_op == OP_LOAD ? pending_beats : 1;
+    if (pending_op <= OP_SLIDE || pending_op == OP_LOAD) begin
+      for (int k = 0; k < count; k++)
+        for (int lane = 0; lane < LANES; lane++)
+          if (pending_mask[lane]) known[lane][8'(pending_d + k)] = 1'b0;
+    end
+  endfunction
+
+  function automatic void mark_stores_lost();
+    for (int index = store_head; index != store_tail; index = (index + 1) % QUEUE)
+      store_lost_ok[index] = 1'b1;
+  endfunction
+
+  function automatic void accept(input logic [COMMAND_WIDTH-1:0] word);
+    {pending_op, pending_d, pending_a, pending_value, pending_mask} = word;
+    pending_beats = pending_op == OP_LOAD ? pending_a[2:0] + 1 : pending_d[2:0] + 1;
+    pending = 1'b1;
+    pending_epoch = seen_core_resets + seen_mem_resets;
+    accepted++;
+    if (pending_op == OP_STORE) begin
+      pending_store_first = store_tail;
+      for (int k = 0; k < pending_beats; k++) begin
+        store_address[store_tail] = pending_value + 16'(k);
+        store_mask[store_tail] = pending_mask;
+        store_lost_ok[store_tail] = core_cycle < lost_window_end;
+        for (int lane = 0; lane < LANES; lane++) begin
+          store_data[store_tail][lane*32 +: 32] = model[lane][8'(pending_a + k)];
+          store_known[store_tail][lane] = known[lane][8'(pending_a + k)];
+        end
+        store_tail = (store_tail + 1) % QUEUE;
+      end
+    end
+  endfunction
+
+  function automatic void apply_load_beats(input int count);
+    logic [MEM_WIDTH-1:0] row;
+    for (int k = 0; k < count; k++) begin
+      row = last_read[16'(pending_value + k)];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (pending_mask[lane]) begin
+          model[lane][8'(pending_d + k)] = row[lane*32 +: 32];
+          known[lane][8'(pending_d + k)] = !$isunknown(row[lane*32 +: 32]);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void respond(input logic [31:0] data, input logic error);
+    logic [31:0] result [LANES];
+    bit result_known [LANES];
+    logic [31:0] expected;
+    bit expected_known;
+    int source;
+
+    case (pending_op)
+      OP_MAC, OP_MACI, OP_MOVI, OP_SLIDE: begin
+        if (error || data != 0) fail($sformatf("op %0d answered %0d error %0b", pending_op, data, error));
+        for (int lane = 0; lane < LANES; lane++) begin
+          source = (lane + pending_value) % LANES;
+          case (pending_op)
+            OP_MAC: begin
+              result[lane] = model[lane][pending_a][15:0] * model[lane][pending_value[7:0]][15:0]
+                             + model[lane][pending_d];
+              result_known[lane] = known[lane][pending_a] && known[lane][pending_value[7:0]]
+                                   && known[lane][pending_d];
+            end
+            OP_MACI: begin
+              result[lane] = model[lane][pending_a][15:0] * pending_value + model[lane][pending_d];
+              result_known[lane] = known[lane][pending_a] && known[lane][pending_d];
+            end
+            OP_MOVI: begin
+              result[lane] = {16'd0, pending_value};
+              result_known[lane] = 1'b1;
+            end
+            default: begin
+              result[lane] = model[source][pending_a];
+              result_known[lane] = known[source][pending_a];
+            end
+          endcase
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (pending_mask[lane]) begin
+            model[lane][pending_d] = result[lane];
+            known[lane][pending_d] = result_known[lane];
+          end
+        end
+      end
+
+      OP_READ, OP_SUM: begin
+        if (pending_op == OP_READ) begin
+          source = pending_value % LANES;
+          expected = model[source][pending_a];
+          expected_known = known[source][pending_a];
+        end else begin
+          expected = 0;
+          expected_known = 1'b1;
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (pending_mask[lane]) begin
+              expected += model[lane][pending_a];
+              expected_known &= known[lane][pending_a];
+            end
+          end
+        end
+        if (error) fail($sformatf("op %0d answered with an error", pending_op));
+        else if (expected_known && data !== expected)
+          fail($sformatf("op %0d of register %0d answered %h, expected %h", pending_op, pending_a, data,
+                         expected));
+      end
+
+      OP_LOAD, OP_STORE: begin
+        if (!error) begin
+          if (data != pending_beats) fail($sformatf("op %0d answered %0d beats of %0d", pending_op, data,
+                                                    pending_beats));
+          memory_ok++;
+          // only load data proves that the link has come back since the last reset
+          if (pending_op == OP_LOAD && pending_epoch == seen_core_resets + seen_mem_resets) link_unsure = 1'b0;
+        end else begin
+          memory_failed++;
+          if (!link_unsure) fail($sformatf("op %0d failed while the link was up (resets at %0.1f and %0.1f ns)",
+                                           pending_op, last_core_reset_time, last_mem_reset_time));
+          if (data >= pending_beats) fail($sformatf("op %0d failed after %0d beats", pending_op, data));
+        end
+        if (pending_op == OP_LOAD) begin
+          apply_load_beats(error ? data : pending_beats);
+        end else if (error) begin
+          // beats never pushed are not expected, the rest may be lost
+          for (int index = pending_store_first; index != store_tail; index = (index + 1) % QUEUE)
+            store_lost_ok[index] = 1'b1;
+          if ((pending_store_first + data - store_head + QUEUE) % QUEUE <= (store_tail - store_head + QUEUE) % QUEUE)
+            store_tail = (pending_store_first + data) % QUEUE;
+          else
+            store_tail = store_head;
+        end
+      end
+
+      default: if (!error || data != 0) fail($sformatf("illegal op %0d answered %0d error %0b", pending_op,
+                                                       data, error));
+    endcase
+    pending = 1'b0;
+    completed++;
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+
+    if (core_reset_count != seen_core_resets) begin
+      seen_core_resets = core_reset_count;
+      if (pending) forget_pending();
+      pending = 1'b0;
+      link_unsure = 1'b1;
+      mark_stores_lost();
+    end
+    if (mem_reset_count != seen_mem_resets) begin
+      seen_mem_resets = mem_reset_count;
+      link_unsure = 1'b1;
+      mark_stores_lost();
+      lost_window_end = core_cycle + 12;
+    end
+
+    if (!rst_core_n && (cmd_ready || rsp_valid)) fail("command port active in reset");
+
+    if (rst_core_n && rsp_valid && rsp_ready) begin
+      if (!pending) fail("response without a command");
+      else respond(rsp_data, rsp_error);
+    end
+    if (rst_core_n && cmd_valid && cmd_ready) begin
+      if (pending) fail("command taken before the last response");
+      accept(cmd_word);
+    end
+
+    // inputs for the next edge; a command is always waiting when a reset ends
+    if (!(cmd_valid && !(cmd_ready && rst_core_n))) begin
+      if (!rst_core_n || (completed + int'(pending) < commands_target && chance(heavy_stalls ? 30 : 70))) begin
+        cmd_valid <= 1'b1;
+        cmd_word <= next_command();
+      end else begin
+        cmd_valid <= 1'b0;
+      end
+    end
+    rsp_ready <= chance(heavy_stalls ? 25 : 80);
+
+    if (pending && !(rsp_valid && rsp_ready)) idle_cycles++;
+    else idle_cycles = 0;
+    if (idle_cycles > WATCHDOG_CYCLES) begin
+      fail($sformatf("no response from the command port to op %0d (request %b, beats owed %0d, load ready %b)",
+                     pending_op, mem_req_valid, (beat_tail - beat_head + QUEUE) % QUEUE, mem_load_ready));
+      idle_cycles = 0;
+    end
+  end
+
+  // memory
+  int seen_mem_resets_at_mem, seen_core_resets_at_mem;
+  longint last_core_reset_at_mem, last_mem_reset_at_mem;
+  logic held_request_valid, held_load_valid;
+  logic [16+LANES+MEM_WIDTH:0] held_request;
+  logic [MEM_WIDTH-1:0] merged;
+  int lane_count;
+
+  function automatic bit store_matches(input int index);
+    if (store_address[index] != mem_req_addr || store_mask[index] != mem_req_mask) return 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (store_mask[index][lane] && store_known[index][lane] &&
+          store_data[index][lane*32 +: 32] !== mem_req_data[lane*32 +: 32]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk_mem) begin
+    mem_cycle++;
+
+    if (mem_reset_count != seen_mem_resets_at_mem || !rst_mem_n) begin
+      seen_mem_resets_at_mem = mem_reset_count;
+      last_mem_reset_at_mem = mem_cycle;
+      beat_head = beat_tail;
+    end
+    if (core_reset_count != seen_core_resets_at_mem) begin
+      seen_core_resets_at_mem = core_reset_count;
+      last_core_reset_at_mem = mem_cycle;
+    end
+
+    if (!rst_mem_n && (mem_req_valid || mem_load_ready)) fail("memory port active in reset");
+
+    // a request offered stays until taken, unless a reset of the core withdrew it
+    if (rst_mem_n && held_request_valid && mem_cycle > last_core_reset_at_mem + 16 &&
+        mem_cycle > last_mem_reset_at_mem + 1 &&
+        (!mem_req_valid || {mem_req_write, mem_req_addr, mem_req_mask, mem_req_write ? mem_req_data : '0}
+                           !== held_request)) fail("memory request changed before it was taken");
+
+    if (rst_mem_n && mem_req_valid && mem_req_ready) begin
+      if (mem_req_write) begin
+        while (store_head != store_tail && store_lost_ok[store_head] && !store_matches(store_head))
+          store_head = (store_head + 1) % QUEUE;
+        if (store_head == store_tail || !store_matches(store_head))
+          fail($sformatf("unexpected store to %h mask %b", mem_req_addr, mem_req_mask));
+        else store_head = (store_head + 1) % QUEUE;
+        merged = memory[mem_req_addr];
+        for (int lane = 0; lane < LANES; lane++)
+          if (mem_req_mask[lane]) merged[lane*32 +: 32] = mem_req_data[lane*32 +: 32];
+        memory[mem_req_addr] = merged;
+      end else begin
+        beat_address[beat_tail] = mem_req_addr;
+        beat_data[beat_tail] = memory[mem_req_addr];
+        beat_due[beat_tail] = mem_cycle + random_range(heavy_stalls ? 40 : 12, 1);
+        beat_tail = (beat_tail + 1) % QUEUE;
+      end
+    end
+    held_request_valid = mem_req_valid && !mem_req_ready && rst_mem_n;
+    held_request = {mem_req_write, mem_req_addr, mem_req_mask, mem_req_write ? mem_req_data : '0};
+
+    if (rst_mem_n && mem_load_valid && mem_load_ready) begin
+      if (beat_spurious) beat_spurious = 1'b0;
+      else begin
+        last_read[beat_address[beat_head]] = beat_data[beat_head];
+        beat_head = (beat_head + 1) % QUEUE;
+      end
+      mem_load_valid <= 1'b0;
+      held_load_valid = 1'b0;
+    end else begin
+      held_load_valid = mem_load_valid;
+    end
+
+    // a beat nobody asked for waits at the port when the reset ends; the block must drop it
+    if (!rst_mem_n) begin
+      beat_spurious = 1'b1;
+      mem_load_valid <= 1'b1;
+      mem_load_data <= {LANES{32'hdead_beef}};
+      mem_req_ready <= 1'b1;
+    end else begin
+      if (!held_load_valid && !beat_spurious && beat_head != beat_tail && beat_due[beat_head] <= mem_cycle &&
+          chance(heavy_stalls ? 40 : 85)) begin
+        mem_load_valid <= 1'b1;
+        mem_load_data <= beat_data[beat_head];
+      end
+      mem_req_ready <= chance(heavy_stalls ? 30 : 75);
+    end
+  end
+
+  // end of run
+  initial begin
+    errors = 0;
+    cmd_valid = 1'b0;
+    cmd_word = '0;
+    rsp_ready = 1'b0;
+    mem_req_ready = 1'b0;
+    mem_load_valid = 1'b0;
+    mem_load_data = '0;
+    link_unsure = 1'b1;
+    wait (completed >= commands_target || errors > 10 || $realtime > 5.0e6);
+    core_resets = 1'b0;
+    mem_resets = 1'b0;
+    wait (!pending || $realtime > 5.1e6);
+    #(400 * (core_period + mem_base));
+    while (store_head != store_tail) begin
+      if (!store_lost_ok[store_head]) fail($sformatf("store to %h never reached memory",
+                                                       store_address[store_head]));
+      store_head = (store_head + 1) % QUEUE;
+    end
+    if (completed < commands_target) fail($sformatf("only %0d of %0d commands answered", completed,
+                                                     commands_target));
+    if (memory_ok == 0) fail("no memory command succeeded");
+    $display("commands %0d, memory ok %0d failed %0d, core resets %0d, memory resets %0d", completed,
+             memory_ok, memory_failed, core_reset_count, mem_reset_count);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
