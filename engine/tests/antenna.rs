@@ -87,3 +87,21 @@ fn unfixable_gate_is_reported_with_ratio_and_reason() {
     assert!(numbers_in(entry).iter().any(|v| *v > 200.0), "ant_bad entry carries no ratio over the limit: {entry}");
     assert!(reason_in(entry).is_some(), "ant_bad entry has no reason: {entry}");
 }
+
+#[test]
+fn plan_leaves_no_new_violation_on_any_net() {
+    // via swaps and stubs add metal, so every net is checked again after the whole plan
+    let plan = cached_plan("antenna.part");
+    let snap = Snapshot::parse(&plan.snapshot_text);
+    let after = apply_changes(&snap, &parse_changes(&plan.changes_text));
+    let mut over = Vec::new();
+    for (net, (usage, _)) in &snap.nets {
+        if usage != "signal" || net == "ant_bad" {
+            continue;
+        }
+        for ratio in antenna_ratios(&after, net).into_iter().filter(|r| r.cumulative > r.limit) {
+            over.push(format!("{net} {}/{} {}: {:.1} against {:.1}", ratio.inst, ratio.pin, ratio.layer, ratio.cumulative, ratio.limit));
+        }
+    }
+    assert!(over.is_empty(), "violations after the plan:\n{}", over.join("\n"));
+}

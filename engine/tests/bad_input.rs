@@ -15,29 +15,22 @@ fn names_line(message: &str, line: usize) -> bool {
     digits.contains(&line.to_string().as_str())
 }
 
-// plans a broken snapshot into an OUT that does not exist yet and into one
-// that exists empty, and checks both outcomes
+// plans a broken snapshot into an empty OUT, which must stay empty
 fn expect_rejected(name: &str, text: &str, line: Option<usize>) {
     let dir = scratch_dir(name);
     let snapshot = write_snapshot(&dir, text);
     let file_name = snapshot.file_name().unwrap().to_str().unwrap().to_string();
 
-    let absent = dir.join("out_absent");
-    let run = engine(&["plan", snapshot.to_str().unwrap(), absent.to_str().unwrap()]);
+    let out = dir.join("out");
+    fs::create_dir_all(&out).unwrap();
+    let run = engine(&["plan", snapshot.to_str().unwrap(), out.to_str().unwrap()]);
     assert_eq!(run.code, Some(2), "{name}: exit code, stderr:\n{}", run.stderr);
     assert!(run.stderr.starts_with("error:"), "{name}: message does not begin with 'error:': {:?}", run.stderr);
     assert!(run.stderr.contains(&file_name), "{name}: message does not name the file: {:?}", run.stderr);
     if let Some(line) = line {
         assert!(names_line(&run.stderr, line), "{name}: message does not name line {line}: {:?}", run.stderr);
     }
-    let left = absent.exists() && fs::read_dir(&absent).map(|d| d.count()).unwrap_or(0) > 0;
-    assert!(!left, "{name}: files written into OUT");
-
-    let empty = dir.join("out_empty");
-    fs::create_dir_all(&empty).unwrap();
-    let run = engine(&["plan", snapshot.to_str().unwrap(), empty.to_str().unwrap()]);
-    assert_eq!(run.code, Some(2), "{name}: exit code with an existing OUT");
-    assert_eq!(fs::read_dir(&empty).unwrap().count(), 0, "{name}: files written into an existing OUT");
+    assert_eq!(fs::read_dir(&out).unwrap().count(), 0, "{name}: files written into OUT");
 }
 
 fn base() -> String {

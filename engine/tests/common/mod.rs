@@ -79,7 +79,9 @@ pub struct Plan {
 pub fn plan_text(name: &str, text: &str) -> Plan {
     let dir = scratch_dir(name);
     let snapshot_path = write_snapshot(&dir, text);
+    // the spec leaves open whether plan creates OUT, so it is made here
     let out = dir.join("out");
+    fs::create_dir_all(&out).unwrap();
     let run = engine(&["plan", snapshot_path.to_str().unwrap(), out.to_str().unwrap()]);
     assert_eq!(run.code, Some(0), "plan of {name} failed\nstdout:\n{}\nstderr:\n{}", run.stdout, run.stderr);
     let read = |file: &str| {
@@ -665,8 +667,10 @@ pub fn parse_fill_def(text: &str) -> FillDef {
                 in_fills = true;
                 i += 3;
             }
-            "END" if in_fills && tokens.get(i + 1) == Some(&"FILLS") => {
-                in_fills = false;
+            "END" => {
+                if tokens.get(i + 1) == Some(&"FILLS") {
+                    in_fills = false;
+                }
                 i += 2;
             }
             "LAYER" if in_fills => {
