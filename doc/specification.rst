@@ -269,6 +269,11 @@ command                                                         function
 sorted by ``X1``, then ``Y1``. A layer without a ``density_window`` record
 prints nothing.
 
+``antenna`` prints one line ``violation NET INST PIN LAYER CHECK PARTIAL
+CUMULATIVE LIMIT`` for each gate pin and layer over its limit, where
+``CHECK`` is ``cumulative`` or ``partial`` and the ratios have two decimals.
+A clean block prints nothing.
+
 The engine exits with 0 on success, 2 on bad or unsupported input (with a
 message on standard error that begins ``error:`` and names the file, line and
 problem) and 1 on an internal fault. It writes nothing into ``OUT`` unless

@@ -1,9 +1,11 @@
+mod antenna;
 mod check;
 mod feedback;
 mod fill;
 mod geom;
 mod layout;
 mod planner;
+mod repair;
 mod report;
 mod snapshot;
 mod timing;
@@ -76,6 +78,14 @@ fn run(args: &[String]) -> Result<(), InputError> {
             Ok(())
         }
         "plan" => plan(&args[1..]),
+        "antenna" => {
+            if args.len() != 2 {
+                return Err(InputError::usage(format!("antenna takes one snapshot\n{}", USAGE)));
+            }
+            let snap = snapshot::read(&args[1])?;
+            print!("{}", antenna::listing(&snap));
+            Ok(())
+        }
         _ => Err(InputError::usage(format!("unknown command '{}'\n{}", command, USAGE))),
     }
 }

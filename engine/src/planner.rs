@@ -3,6 +3,7 @@ use crate::feedback::Feedback;
 use crate::fill;
 use crate::layout::Layout;
 use crate::vias;
+use crate::repair;
 use crate::report;
 use crate::snapshot::Snapshot;
 use crate::timing::Timing;
@@ -18,6 +19,7 @@ pub fn plan(snap: &Snapshot, feedback: &Feedback) -> Result<Vec<(String, String)
     let mut timing = Timing::new(snap, &feedback.net_factors);
     let checker = Checker::new(snap);
 
+    let outcomes = repair::plan(snap, &mut layout, &checker, &mut timing);
     let via_result = vias::plan(snap, &mut layout, feedback, &mut timing, &checker);
 
     let fill = fill::plan(snap, &layout, feedback, &mut timing, threads());
@@ -25,6 +27,7 @@ pub fn plan(snap: &Snapshot, feedback: &Feedback) -> Result<Vec<(String, String)
     let mut changes = String::new();
     changes.push_str("burnish-changes 1\n");
     changes.push_str(&format!("digest {}\n", snap.digest));
+    repair::changes(snap, &outcomes, &mut changes);
     vias::changes(snap, &via_result, &mut changes);
 
     let cut_back: Vec<&str> = timing
@@ -40,7 +43,7 @@ pub fn plan(snap: &Snapshot, feedback: &Feedback) -> Result<Vec<(String, String)
         "worst_delay": report::round(timing.worst_delay, 4),
         "cut_back": cut_back,
     }]);
-    let sections = report::Sections { antennas: json!([]), vias: vias::section(snap, &via_result), timing: timing_section };
+    let sections = report::Sections { antennas: repair::section(snap, &outcomes), vias: vias::section(snap, &via_result), timing: timing_section };
     let json_report = report::build(snap, &fill, sections);
     let text = report::text(snap, &json_report);
     let mut json_text = serde_json::to_string_pretty(&json_report).map_err(|e| InputError::usage(e.to_string()))?;

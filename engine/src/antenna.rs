@@ -1,0 +1,263 @@
+use crate::geom::{transform, union_area, Rect};
+use crate::snapshot::{InstKind, LayerKind, Snapshot};
+
+#[derive(Clone, Debug)]
+pub struct Piece {
+    pub layer: usize,
+    pub rect: Rect,
+    pub gate: f64,
+    pub diff: f64,
+    /// instance and pin of a pin shape, which joins but adds no wire area
+    pub pin: Option<(usize, String)>,
+}
+
+#[derive(Clone, Debug)]
+pub struct Ratio {
+    pub inst: usize,
+    pub pin: String,
+    pub layer: usize,
+    pub partial: f64,
+    pub cumulative: f64,
+    pub limit: f64,
+    pub cumulative_check: bool,
+}
+
+impl Ratio {
+    pub fn value(&self) -> f64 {
+        if self.cumulative_check {
+            self.cumulative
+        } else {
+            self.partial
+        }
+    }
+
+    pub fn violates(&self) -> bool {
+        self.value() > self.limit
+    }
+}
+
+pub fn pwl(table: &[(f64, f64)], x: f64) -> f64 {
+    if table.is_empty() {
+        return f64::INFINITY;
+    }
+    if x <= table[0].0 {
+        return table[0].1;
+    }
+    for k in 1..table.len() {
+        let (x0, y0) = table[k - 1];
+        let (x1, y1) = table[k];
+        if x <= x1 {
+            if x1 == x0 {
+                return y1;
+            }
+            return y0 + (y1 - y0) * (x - x0) / (x1 - x0);
+        }
+    }
+    table[table.len() - 1].1
+}
+
+/// wire, via and pin pieces of one net
+pub fn pieces(snap: &Snapshot, net: usize) -> Vec<Piece> {
+    let mut out = Vec::new();
+    for w in snap.wires.iter().filter(|w| w.net == net) {
+        out.push(Piece { layer: w.layer, rect: w.rect, gate: 0.0, diff: 0.0, pin: None });
+    }
+    for v in snap.vias.iter().filter(|v| v.net == net) {
+        for (layer, rect) in snap.via_shapes(v) {
+            out.push(Piece { layer, rect, gate: 0.0, diff: 0.0, pin: None });
+        }
+    }
+    for iterm in snap.iterms.iter().filter(|i| i.net == net) {
+        out.extend(pin_pieces(snap, iterm.inst, &iterm.pin));
+    }
+    out
+}
+
+pub fn pin_pieces(snap: &Snapshot, inst: usize, pin: &str) -> Vec<Piece> {
+    let instance = &snap.insts[inst];
+    let master = &snap.masters[instance.master];
+    let (gate, diff) = master.antenna.get(pin).copied().unwrap_or((0.0, 0.0));
+    let mut out = Vec::new();
+    let mut first = true;
+    for shape in master.pins.iter().filter(|p| p.name == pin) {
+        let (g, d) = if first { (gate, diff) } else { (0.0, 0.0) };
+        first = false;
+        out.push(Piece { layer: shape.layer, rect: snap.inst_shape(instance, &shape.rect), gate: g, diff: d, pin: Some((inst, pin.to_string())) });
+    }
+    out
+}
+
+/// pin pieces of an instance that is not in the snapshot yet
+pub fn placed_pin_pieces(snap: &Snapshot, master: usize, pin: &str, x: i64, y: i64, orient: &str, inst: usize) -> Vec<Piece> {
+    let m = &snap.masters[master];
+    let (gate, diff) = m.antenna.get(pin).copied().unwrap_or((0.0, 0.0));
+    let mut out = Vec::new();
+    let mut first = true;
+    for shape in m.pins.iter().filter(|p| p.name == pin) {
+        let (g, d) = if first { (gate, diff) } else { (0.0, 0.0) };
+        first = false;
+        out.push(Piece { layer: shape.layer, rect: transform(&shape.rect, orient, x, y, m.width, m.height), gate: g, diff: d, pin: Some((inst, pin.to_string())) });
+    }
+    out
+}
+
+fn find(parent: &mut [usize], mut i: usize) -> usize {
+    while parent[i] != i {
+        parent[i] = parent[parent[i]];
+        i = parent[i];
+    }
+    i
+}
+
+/// partial and cumulative ratios of every gate on every layer with an antenna rule, in process order
+pub fn ratios(snap: &Snapshot, pieces: &[Piece]) -> Vec<Ratio> {
+    let n = pieces.len();
+    let order = |p: &Piece| snap.layers[p.layer].order;
+
+    // connections, each active from the higher of its two layers
+    let mut edges: Vec<(i64, usize, usize)> = Vec::new();
+    let mut sorted: Vec<usize> = (0..n).collect();
+    sorted.sort_by_key(|&i| pieces[i].rect.x1);
+    for a in 0..n {
+        let i = sorted[a];
+        for &j in &sorted[a + 1..] {
+            if pieces[j].rect.x1 > pieces[i].rect.x2 {
+                break;
+            }
+            if !pieces[i].rect.touches(&pieces[j].rect) {
+                continue;
+            }
+            let (li, lj) = (pieces[i].layer, pieces[j].layer);
+            let joined = if li == lj {
+                true
+            } else {
+                let joins = |cut: usize, metal: usize, a: &Rect, b: &Rect| {
+                    snap.layers[cut].cut.map(|c| c.below == metal || c.above == metal).unwrap_or(false) && a.overlaps(b)
+                };
+                joins(li, lj, &pieces[i].rect, &pieces[j].rect) || joins(lj, li, &pieces[j].rect, &pieces[i].rect)
+            };
+            if joined {
+                edges.push((order(&pieces[i]).max(order(&pieces[j])), i, j));
+            }
+        }
+    }
+    edges.sort();
+
+    let mut layers: Vec<usize> = (0..snap.layers.len())
+        .filter(|&l| {
+            let info = &snap.layers[l];
+            info.antenna_cum_area.is_some() || info.antenna_area.is_some() || info.antenna_cum_diff.is_some() || info.antenna_diff.is_some()
+        })
+        .collect();
+    layers.sort_by_key(|&l| snap.layers[l].order);
+
+    let gates: Vec<usize> = (0..n).filter(|&i| pieces[i].gate > 0.0).collect();
+    let mut parent: Vec<usize> = (0..n).collect();
+    let mut next_edge = 0;
+    let mut cumulative_routing = vec![0.0; gates.len()];
+    let mut cumulative_cut = vec![0.0; gates.len()];
+    let mut out = Vec::new();
+    for layer in layers {
+        let level = snap.layers[layer].order;
+        while next_edge < edges.len() && edges[next_edge].0 <= level {
+            let (_, i, j) = edges[next_edge];
+            let (a, b) = (find(&mut parent, i), find(&mut parent, j));
+            if a != b {
+                parent[a.max(b)] = a.min(b);
+            }
+            next_edge += 1;
+        }
+        let roots: Vec<usize> = (0..n).map(|i| if order(&pieces[i]) <= level { find(&mut parent, i) } else { usize::MAX }).collect();
+        let info = &snap.layers[layer];
+        for (g, &gate) in gates.iter().enumerate() {
+            let root = roots[gate];
+            let on_layer: Vec<Rect> =
+                (0..n).filter(|&i| roots[i] == root && pieces[i].layer == layer && pieces[i].pin.is_none()).map(|i| pieces[i].rect).collect();
+            if on_layer.is_empty() {
+                continue;
+            }
+            let bounds = on_layer.iter().fold(on_layer[0], |a, r| a.union(r));
+            let area = union_area(&on_layer, &bounds) as f64 / (snap.dbu * snap.dbu) as f64;
+            let gate_area: f64 = (0..n).filter(|&i| roots[i] == root).map(|i| pieces[i].gate).sum();
+            let diff_area: f64 = (0..n).filter(|&i| roots[i] == root).map(|i| pieces[i].diff).sum();
+            let partial = area / gate_area;
+            let cumulative = if info.kind == LayerKind::Routing {
+                cumulative_routing[g] += partial;
+                cumulative_routing[g]
+            } else {
+                cumulative_cut[g] += partial;
+                cumulative_cut[g]
+            };
+            let (inst, pin) = pieces[gate].pin.clone().unwrap();
+            let cumulative_limit = if diff_area > 0.0 {
+                info.antenna_cum_diff.as_ref().map(|t| pwl(t, diff_area)).or(info.antenna_cum_area)
+            } else {
+                info.antenna_cum_area
+            };
+            let partial_limit = if diff_area > 0.0 {
+                info.antenna_diff.as_ref().map(|t| pwl(t, diff_area)).or(info.antenna_area)
+            } else {
+                info.antenna_area
+            };
+            if let Some(limit) = cumulative_limit {
+                out.push(Ratio { inst, pin: pin.clone(), layer, partial, cumulative, limit, cumulative_check: true });
+            }
+            if let Some(limit) = partial_limit {
+                out.push(Ratio { inst, pin, layer, partial, cumulative, limit, cumulative_check: false });
+            }
+        }
+    }
+    out
+}
+
+pub struct NetViolations {
+    pub net: usize,
+    pub ratios: Vec<Ratio>,
+}
+
+pub fn violations(snap: &Snapshot) -> Vec<NetViolations> {
+    let mut by_net: Vec<Vec<usize>> = vec![Vec::new(); snap.nets.len()];
+    for (i, iterm) in snap.iterms.iter().enumerate() {
+        by_net[iterm.net].push(i);
+    }
+    let mut out = Vec::new();
+    for net in 0..snap.nets.len() {
+        let has_gate = by_net[net].iter().any(|&i| {
+            let it = &snap.iterms[i];
+            snap.masters[snap.insts[it.inst].master].antenna.get(&it.pin).map(|a| a.0 > 0.0).unwrap_or(false)
+        });
+        if !has_gate || snap.nets[net].special {
+            continue;
+        }
+        let all = ratios(snap, &pieces(snap, net));
+        let bad: Vec<Ratio> = all.into_iter().filter(|r| r.violates()).collect();
+        if !bad.is_empty() {
+            out.push(NetViolations { net, ratios: bad });
+        }
+    }
+    out
+}
+
+pub fn listing(snap: &Snapshot) -> String {
+    let mut s = String::new();
+    for v in violations(snap) {
+        for r in &v.ratios {
+            s.push_str(&format!(
+                "violation {} {} {} {} {} {:.2} {:.2} {:.2}\n",
+                snap.nets[v.net].name,
+                snap.insts[r.inst].name,
+                r.pin,
+                snap.layers[r.layer].name,
+                if r.cumulative_check { "cumulative" } else { "partial" },
+                r.partial,
+                r.cumulative,
+                r.limit
+            ));
+        }
+    }
+    s
+}
+
+pub fn is_filler_like(kind: InstKind) -> bool {
+    matches!(kind, InstKind::Filler | InstKind::Decap)
+}

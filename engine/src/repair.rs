@@ -1,0 +1,481 @@
+use crate::antenna::{pieces, placed_pin_pieces, ratios, violations, Piece, Ratio};
+use crate::check::Checker;
+use crate::geom::Rect;
+use crate::layout::{Item, Kind, Layout};
+use crate::snapshot::{InstKind, LayerKind, Snapshot};
+use crate::timing::Timing;
+use serde_json::{json, Value};
+use std::collections::HashSet;
+
+// pin capacitance of the kit's antenna diode, charged to the net's budget
+const DIODE_CAP: f64 = 1.1;
+const JUMPER_FIRST_BUDGET: f64 = 10.0;
+const DIODE_REACH_UM: i64 = 30;
+const JUMPER_REACH_UM: i64 = 5;
+
+#[derive(Clone, Debug)]
+pub enum Token {
+    Rect(usize, Rect),
+    Via(usize, i64, i64),
+}
+
+pub enum Fix {
+    Jumper { cut: (usize, Rect), add: Vec<Token> },
+    Diode { gate: (usize, String), name: String, master: usize, x: i64, y: i64, orient: String, remove: Vec<usize>, add: Vec<Token> },
+}
+
+pub struct Outcome {
+    pub net: usize,
+    pub before: Vec<Ratio>,
+    pub fix: Option<Fix>,
+    pub reason: Option<String>,
+}
+
+fn token_shapes(snap: &Snapshot, tokens: &[Token]) -> Vec<(usize, Rect)> {
+    let mut out = Vec::new();
+    for t in tokens {
+        match t {
+            Token::Rect(l, r) => out.push((*l, *r)),
+            Token::Via(def, x, y) => {
+                for (l, r) in &snap.viadefs[*def].rects {
+                    out.push((*l, r.translate(*x, *y)));
+                }
+            }
+        }
+    }
+    out
+}
+
+fn token_text(snap: &Snapshot, t: &Token) -> String {
+    match t {
+        Token::Rect(l, r) => format!("{}:{},{},{},{}", snap.layers[*l].name, r.x1, r.y1, r.x2, r.y2),
+        Token::Via(def, x, y) => format!("@{}:{},{}", snap.viadefs[*def].name, x, y),
+    }
+}
+
+fn single_cut_vias(snap: &Snapshot, below: usize) -> Option<(usize, Vec<usize>)> {
+    let cut = (0..snap.layers.len()).find(|&l| snap.layers[l].cut.map(|c| c.below == below).unwrap_or(false))?;
+    let mut defs: Vec<usize> = (0..snap.viadefs.len()).filter(|&d| snap.viadefs[d].cut == cut && snap.viadefs[d].cuts == 1).collect();
+    defs.sort_by(|a, b| snap.viadefs[*a].name.cmp(&snap.viadefs[*b].name));
+    Some((cut, defs))
+}
+
+fn clears(snap: &Snapshot, pieces: &[Piece]) -> Result<(), String> {
+    let left: Vec<Ratio> = ratios(snap, pieces).into_iter().filter(|r| r.violates()).collect();
+    match left.first() {
+        None => Ok(()),
+        Some(r) => Err(format!(
+            "{} ratio {:.1} against {:.1} remains",
+            snap.layers[r.layer].name,
+            r.value(),
+            r.limit
+        )),
+    }
+}
+
+fn added_cap(snap: &Snapshot, shapes: &[(usize, Rect)]) -> f64 {
+    let um = snap.dbu as f64;
+    let mut c = 0.0;
+    for (l, r) in shapes {
+        if let Some(rc) = snap.layers[*l].rc {
+            c += rc.c_area * r.area() as f64 / (um * um) + rc.c_fringe * 2.0 * (r.width().max(r.height()) as f64 / um);
+        }
+    }
+    c
+}
+
+fn try_jumper(snap: &Snapshot, layout: &Layout, checker: &Checker, net: usize, base: &[Piece], violation: &Ratio) -> Result<Fix, String> {
+    let layer = violation.layer;
+    if snap.layers[layer].kind != LayerKind::Routing {
+        return Err("violation on a cut layer".into());
+    }
+    let (cut_layer, defs) = single_cut_vias(snap, layer).ok_or("no layer above for a bridge")?;
+    let above = snap.layers[cut_layer].cut.unwrap().above;
+    let below_cut = (0..snap.layers.len()).find(|&l| snap.layers[l].cut.map(|c| c.above == layer).unwrap_or(false));
+    let routing = snap.layers[layer].routing.unwrap();
+    let bridge_width = snap.layers[above].routing.unwrap().width;
+    let table = snap.layers[layer].spacing.clone().unwrap_or_default();
+    let reach = JUMPER_REACH_UM * snap.dbu;
+
+    let gate_rect = base.iter().find(|p| p.pin.as_ref() == Some(&(violation.inst, violation.pin.clone()))).map(|p| p.rect).unwrap();
+    // entry points onto the violating layer, nearest the gate first
+    let mut entries: Vec<(i64, i64, i64)> = base
+        .iter()
+        .filter(|p| Some(p.layer) == below_cut || (p.layer == layer && p.pin.is_some()))
+        .map(|p| {
+            let (cx, cy) = ((p.rect.x1 + p.rect.x2) / 2, (p.rect.y1 + p.rect.y2) / 2);
+            (p.rect.distance(&gate_rect), cx, cy)
+        })
+        .collect();
+    entries.sort();
+    entries.dedup();
+
+    let mut last = String::from("no wire on the violating layer next to an entry via");
+    for &(_, cx, cy) in &entries {
+        for (w, wire) in base.iter().enumerate() {
+            if wire.layer != layer || wire.pin.is_some() || !wire.rect.contains_point(cx, cy) {
+                continue;
+            }
+            if !snap.wires.iter().any(|s| s.net == net && s.layer == layer && s.rect == wire.rect) {
+                continue;
+            }
+            let horizontal = wire.rect.width() >= wire.rect.height();
+            for &def in &defs {
+                let pad = snap.viadefs[def].rects.iter().find(|(l, _)| *l == layer).map(|(_, r)| *r).unwrap();
+                let (pad_low, pad_high) = if horizontal { (pad.x1, pad.x2) } else { (pad.y1, pad.y2) };
+                let gap = table.spacing(routing.width, reach).max(routing.width);
+                let span = pad_high - pad_low + gap + snap.dbu / 100;
+                for direction in [1i64, -1] {
+                    let mut offset = 0;
+                    while offset <= reach {
+                        let along = if horizontal { cx } else { cy };
+                        let a = along + direction * offset;
+                        let b = a + direction * span;
+                        offset += routing.pitch;
+                        let (lo, hi) = (a.min(b), a.max(b));
+                        let hole_lo = lo + pad_high;
+                        let hole_hi = hi + pad_low;
+                        if hole_hi - hole_lo < gap {
+                            continue;
+                        }
+                        let (wl, wh) = if horizontal { (wire.rect.x1, wire.rect.x2) } else { (wire.rect.y1, wire.rect.y2) };
+                        if lo + pad_low < wl || hi + pad_high > wh {
+                            continue;
+                        }
+                        let (hole, bridge, via_a, via_b) = if horizontal {
+                            let y = (wire.rect.y1 + wire.rect.y2) / 2;
+                            (
+                                Rect::new(hole_lo, wire.rect.y1, hole_hi, wire.rect.y2),
+                                Rect::new(lo + pad_low, y - bridge_width / 2, hi + pad_high, y - bridge_width / 2 + bridge_width),
+                                (lo, y),
+                                (hi, y),
+                            )
+                        } else {
+                            let x = (wire.rect.x1 + wire.rect.x2) / 2;
+                            (
+                                Rect::new(wire.rect.x1, hole_lo, wire.rect.x2, hole_hi),
+                                Rect::new(x - bridge_width / 2, lo + pad_low, x - bridge_width / 2 + bridge_width, hi + pad_high),
+                                (x, lo),
+                                (x, hi),
+                            )
+                        };
+                        // nothing else of the net may land in the hole
+                        if base.iter().enumerate().any(|(k, p)| k != w && p.rect.overlaps(&hole) && (p.layer == layer || Some(p.layer) == below_cut || p.layer == cut_layer)) {
+                            continue;
+                        }
+                        let add = vec![Token::Via(def, via_a.0, via_a.1), Token::Rect(above, bridge), Token::Via(def, via_b.0, via_b.1)];
+                        let mut trial: Vec<Piece> = Vec::new();
+                        for (k, p) in base.iter().enumerate() {
+                            if k == w {
+                                for piece in subtract(&p.rect, &hole) {
+                                    trial.push(Piece { rect: piece, ..p.clone() });
+                                }
+                            } else {
+                                trial.push(p.clone());
+                            }
+                        }
+                        let shapes = token_shapes(snap, &add);
+                        for (l, r) in &shapes {
+                            trial.push(Piece { layer: *l, rect: *r, gate: 0.0, diff: 0.0, pin: None });
+                        }
+                        if let Err(e) = clears(snap, &trial) {
+                            last = format!("jumper leaves {}", e);
+                            continue;
+                        }
+                        if let Some(v) = checker.check(layout, net, &shapes, &[]) {
+                            last = format!("jumper blocked by {} against {}", v.rule, v.neighbour);
+                            continue;
+                        }
+                        if let Some(v) = checker.min_area(layout, net, above, &bridge, &[]) {
+                            last = format!("jumper bridge fails {}", v.rule);
+                            continue;
+                        }
+                        return Ok(Fix::Jumper { cut: (layer, hole), add });
+                    }
+                }
+            }
+        }
+    }
+    Err(last)
+}
+
+fn subtract(a: &Rect, hole: &Rect) -> Vec<Rect> {
+    let mut out = Vec::new();
+    if !a.overlaps(hole) {
+        return vec![*a];
+    }
+    if hole.x1 > a.x1 {
+        out.push(Rect::new(a.x1, a.y1, hole.x1, a.y2));
+    }
+    if hole.x2 < a.x2 {
+        out.push(Rect::new(hole.x2, a.y1, a.x2, a.y2));
+    }
+    let (x1, x2) = (a.x1.max(hole.x1), a.x2.min(hole.x2));
+    if hole.y1 > a.y1 {
+        out.push(Rect::new(x1, a.y1, x2, hole.y1));
+    }
+    if hole.y2 < a.y2 {
+        out.push(Rect::new(x1, hole.y2, x2, a.y2));
+    }
+    out
+}
+
+#[allow(clippy::too_many_arguments)]
+fn try_diode(
+    snap: &Snapshot,
+    layout: &Layout,
+    checker: &Checker,
+    net: usize,
+    base: &[Piece],
+    violation: &Ratio,
+    used: &HashSet<usize>,
+    serial: usize,
+) -> Result<Fix, String> {
+    let diode = (0..snap.masters.len())
+        .filter(|&m| snap.masters[m].class == "diode")
+        .min_by_key(|&m| (snap.masters[m].name != "sg13g2_antennanp", snap.masters[m].name.clone()))
+        .ok_or("the snapshot has no diode master")?;
+    let master = &snap.masters[diode];
+    let signal = master.pins.iter().find(|p| p.pin_use.eq_ignore_ascii_case("signal")).map(|p| p.name.clone()).ok_or("diode master has no signal pin")?;
+    let metal1 = snap.routing_layers()[0];
+    let (_, defs) = single_cut_vias(snap, metal1).ok_or("no via above Metal1")?;
+    let metal2 = snap.layers[snap.layers[snap.viadefs[defs[0]].cut].cut.unwrap().above].clone();
+    let metal2_index = snap.layer_index[&metal2.name];
+    let width = metal2.routing.unwrap().width;
+
+    let gate = &snap.insts[violation.inst];
+    let gate_rect = base.iter().find(|p| p.pin.as_ref() == Some(&(violation.inst, violation.pin.clone()))).map(|p| p.rect).unwrap();
+    let row_height = snap.sites.first().map(|s| s.2).unwrap_or(gate.bbox.height());
+    let reach = DIODE_REACH_UM * snap.dbu;
+
+    // runs of abutting fillers and decaps near the gate
+    let mut spare: Vec<usize> = (0..snap.insts.len())
+        .filter(|&i| {
+            let inst = &snap.insts[i];
+            matches!(inst.kind, InstKind::Filler | InstKind::Decap)
+                && !used.contains(&i)
+                && (inst.y - gate.y).abs() <= row_height
+                && inst.bbox.distance(&gate_rect) <= reach
+        })
+        .collect();
+    spare.sort_by_key(|&i| (snap.insts[i].y, snap.insts[i].x));
+    let mut options: Vec<(i64, Vec<usize>)> = Vec::new();
+    for start in 0..spare.len() {
+        let mut run = vec![spare[start]];
+        let mut end = snap.insts[spare[start]].bbox.x2;
+        let mut k = start + 1;
+        while end - snap.insts[spare[start]].x < master.width && k < spare.len() {
+            let next = &snap.insts[spare[k]];
+            if next.y != snap.insts[spare[start]].y || next.x != end {
+                break;
+            }
+            run.push(spare[k]);
+            end = next.bbox.x2;
+            k += 1;
+        }
+        let first = &snap.insts[spare[start]];
+        if end - first.x >= master.width && run.iter().filter(|&&i| snap.insts[i].kind == InstKind::Decap).count() <= 1 {
+            let footprint = Rect::new(first.x, first.y, first.x + master.width, first.y + master.height);
+            if footprint.distance(&gate_rect) <= reach {
+                options.push((footprint.distance(&gate_rect), run));
+            }
+        }
+    }
+    options.sort();
+    if options.is_empty() {
+        return Err(format!("no free filler gap of {} sites within {} um of the gate", master.width / snap.sites.first().map(|s| s.1).unwrap_or(1).max(1), DIODE_REACH_UM));
+    }
+
+    let targets: Vec<Rect> = base.iter().filter(|p| p.layer == metal2_index && p.pin.is_none()).map(|p| p.rect).collect();
+    if targets.is_empty() {
+        return Err("the net has no Metal2 for a diode stub".into());
+    }
+    let name = format!("burnish_diode_{}", serial);
+    let mut last = String::new();
+    for (_, run) in options {
+        let first = &snap.insts[run[0]];
+        let orient = first.orient.clone();
+        let pins = placed_pin_pieces(snap, diode, &signal, first.x, first.y, &orient, usize::MAX);
+        let pin = pins.iter().max_by_key(|p| p.rect.area()).unwrap().rect;
+        let (vx, vy) = ((pin.x1 + pin.x2) / 2 / 5 * 5, (pin.y1 + pin.y2) / 2 / 5 * 5);
+        let mut ordered = targets.clone();
+        ordered.sort_by_key(|t| (t.distance(&Rect::new(vx, vy, vx, vy)), *t));
+        for target in ordered.iter().take(3) {
+            let tx = vx.clamp(target.x1 + width / 2, target.x2 - width / 2);
+            let ty = vy.clamp(target.y1 + width / 2, target.y2 - width / 2);
+            for &def in &defs {
+                for vertical_first in [true, false] {
+                    let h = width / 2;
+                    let mut add = vec![Token::Via(def, vx, vy)];
+                    let corner = if vertical_first { (vx, ty) } else { (tx, vy) };
+                    let segments = [((vx, vy), corner), (corner, (tx, ty))];
+                    for ((x1, y1), (x2, y2)) in segments {
+                        if x1 == x2 && y1 == y2 {
+                            continue;
+                        }
+                        add.push(Token::Rect(metal2_index, Rect::new(x1.min(x2) - h, y1.min(y2) - h, x1.max(x2) + h, y1.max(y2) + h)));
+                    }
+                    let shapes = token_shapes(snap, &add);
+                    let mut trial: Vec<Piece> = base.to_vec();
+                    trial.extend(pins.iter().cloned());
+                    for (l, r) in &shapes {
+                        trial.push(Piece { layer: *l, rect: *r, gate: 0.0, diff: 0.0, pin: None });
+                    }
+                    if let Err(e) = clears(snap, &trial) {
+                        last = format!("diode leaves {}", e);
+                        continue;
+                    }
+                    let mut checked: Vec<(usize, Rect)> = shapes.clone();
+                    checked.extend(pins.iter().map(|p| (p.layer, p.rect)));
+                    let skip: Vec<(usize, usize)> = run
+                        .iter()
+                        .flat_map(|&i| {
+                            layout.layers[metal1].items.iter().enumerate().filter(move |(_, it)| it.kind == Kind::Pin && it.source == i).map(move |(k, _)| (metal1, k))
+                        })
+                        .collect();
+                    if let Some(v) = checker.check(layout, net, &checked, &skip) {
+                        last = format!("diode stub blocked by {} against {}", v.rule, v.neighbour);
+                        continue;
+                    }
+                    return Ok(Fix::Diode {
+                        gate: (violation.inst, violation.pin.clone()),
+                        name,
+                        master: diode,
+                        x: first.x,
+                        y: first.y,
+                        orient,
+                        remove: run.clone(),
+                        add,
+                    });
+                }
+            }
+        }
+    }
+    Err(last)
+}
+
+pub fn plan(snap: &Snapshot, layout: &mut Layout, checker: &Checker, timing: &mut Timing) -> Vec<Outcome> {
+    let mut outcomes = Vec::new();
+    let mut used: HashSet<usize> = HashSet::new();
+    let mut serial = 0;
+    let taken: HashSet<&str> = snap.insts.iter().map(|i| i.name.as_str()).collect();
+    for found in violations(snap) {
+        let net = found.net;
+        let base = pieces(snap, net);
+        let first = found.ratios[0].clone();
+        let jumper_first = timing.nets[net].setup < JUMPER_FIRST_BUDGET;
+        let mut reasons = Vec::new();
+        let mut chosen = None;
+        if snap.nets[net].dont_touch {
+            reasons.push("net is dont_touch".to_string());
+        } else {
+            for attempt in if jumper_first { ["jumper", "diode"] } else { ["diode", "jumper"] } {
+                let result = if attempt == "jumper" {
+                    try_jumper(snap, layout, checker, net, &base, &first)
+                } else {
+                    serial += 1;
+                    while taken.contains(format!("burnish_diode_{}", serial).as_str()) {
+                        serial += 1;
+                    }
+                    try_diode(snap, layout, checker, net, &base, &first, &used, serial)
+                };
+                match result {
+                    Ok(fix) => {
+                        let (shapes, extra) = match &fix {
+                            Fix::Jumper { add, .. } => (token_shapes(snap, add), 0.0),
+                            Fix::Diode { add, .. } => (token_shapes(snap, add), DIODE_CAP),
+                        };
+                        let c = added_cap(snap, &shapes) + extra;
+                        if !timing.charge(&[(net, c)]) {
+                            reasons.push(format!("{} exceeds the net's timing budget", attempt));
+                            continue;
+                        }
+                        for (l, r) in &shapes {
+                            layout.layers[*l].add(Item { rect: *r, net: Some(net), kind: Kind::Added, source: net });
+                        }
+                        if let Fix::Diode { remove, master, x, y, orient, .. } = &fix {
+                            used.extend(remove.iter().copied());
+                            let m = &snap.masters[*master];
+                            for pin in &m.pins {
+                                let rect = crate::geom::transform(&pin.rect, orient, *x, *y, m.width, m.height);
+                                let owner = if pin.pin_use.eq_ignore_ascii_case("signal") { Some(net) } else { None };
+                                layout.layers[pin.layer].add(Item { rect, net: owner, kind: Kind::Added, source: net });
+                            }
+                        }
+                        chosen = Some(fix);
+                        break;
+                    }
+                    Err(reason) => reasons.push(format!("{}: {}", attempt, reason)),
+                }
+            }
+        }
+        let reason = if chosen.is_none() { Some(reasons.join("; ")) } else { None };
+        outcomes.push(Outcome { net, before: found.ratios, fix: chosen, reason });
+    }
+    outcomes
+}
+
+pub fn changes(snap: &Snapshot, outcomes: &[Outcome], out: &mut String) {
+    let mut jumpers = 0;
+    let mut diodes = 0;
+    for o in outcomes {
+        let net = &snap.nets[o.net].name;
+        match &o.fix {
+            Some(Fix::Jumper { cut, add }) => {
+                jumpers += 1;
+                let tokens: Vec<String> = add.iter().map(|t| token_text(snap, t)).collect();
+                out.push_str(&format!("jumper j{} {} {} {}\n", jumpers, net, token_text(snap, &Token::Rect(cut.0, cut.1)), tokens.join(" ")));
+            }
+            Some(Fix::Diode { gate, name, master, x, y, orient, remove, add }) => {
+                diodes += 1;
+                let tokens: Vec<String> = add.iter().map(|t| token_text(snap, t)).collect();
+                let removed: Vec<&str> = remove.iter().map(|&i| snap.insts[i].name.as_str()).collect();
+                out.push_str(&format!(
+                    "diode d{} {} {} {} {} {} {} {} {} {} {}\n",
+                    diodes,
+                    net,
+                    snap.insts[gate.0].name,
+                    gate.1,
+                    name,
+                    snap.masters[*master].name,
+                    x,
+                    y,
+                    orient,
+                    removed.join(","),
+                    tokens.join(" ")
+                ));
+            }
+            None => {}
+        }
+    }
+}
+
+pub fn section(snap: &Snapshot, outcomes: &[Outcome]) -> Value {
+    let mut out = Vec::new();
+    for o in outcomes {
+        let fix = match &o.fix {
+            Some(Fix::Jumper { .. }) => "jumper",
+            Some(Fix::Diode { .. }) => "diode",
+            None => "none",
+        };
+        for r in &o.before {
+            out.push(json!({
+                "net": snap.nets[o.net].name,
+                "inst": snap.insts[r.inst].name,
+                "pin": r.pin,
+                "layer": snap.layers[r.layer].name,
+                "check": if r.cumulative_check { "cumulative" } else { "partial" },
+                "partial": crate::report::round(r.partial, 2),
+                "cumulative": crate::report::round(r.cumulative, 2),
+                "limit": crate::report::round(r.limit, 2),
+                "fix": fix,
+                "reason": o.reason,
+            }));
+        }
+    }
+    Value::Array(out)
+}
+
+pub fn unfixable(outcomes: &[Outcome]) -> usize {
+    outcomes.iter().filter(|o| o.fix.is_none()).count()
+}
