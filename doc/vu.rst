@@ -1,0 +1,309 @@
+Vector unit
+===========
+
+The vector unit ``vu`` is the first test block of Burnish. It executes one
+command at a time on ``LANES`` lanes of 32-bit elements. Every lane holds a
+pipelined 16 x 16 multiply and 32-bit add and a register file of 256 elements
+in one RM_IHPSG13_1P_256x32_c2_bm_bist SRAM. The issue logic broadcasts the
+register addresses, an immediate operand and the write controls to every lane,
+and a slide network lets each lane take the element of another lane. Vector
+loads and stores move one ``MEM_WIDTH``-bit row per beat between the lanes and
+a memory side that runs on its own clock, through asynchronous FIFOs. The RTL
+lies in ``tests/cases/vu/rtl`` and the testbench in ``tests/cases/vu/tb``.
+
+Parameters
+----------
+
+=============== ========= ======= =====================================
+Parameter       Full size Reduced Rule
+=============== ========= ======= =====================================
+LANES           8         2       power of two, 2 to 16
+MEM_WIDTH       256       64      must equal 32 x LANES (the default)
+FIFO_DEPTH_LOG2 2         1       1 or more
+=============== ========= ======= =====================================
+
+The defaults of ``vu`` are the full size. The reduced configuration is the
+wrapper ``vu_small``, which has the same ports at the reduced widths and sets
+the parameters of one ``vu`` instance.
+
+Ports
+-----
+
+Widths are given for the full size. ``L`` stands for LANES.
+
+================ ===== ========= ========= ==========================================
+Port             Width Direction Clock     Function
+================ ===== ========= ========= ==========================================
+clk_core         1     in                  core clock
+rst_core_n       1     in        async     core reset, active low
+clk_mem          1     in                  memory clock
+rst_mem_n        1     in        async     memory-side reset, active low
+cmd_valid        1     in        clk_core  command offered
+cmd_ready        1     out       clk_core  command taken when both are high
+cmd_word         44    in        clk_core  command, 36 + L bits
+rsp_valid        1     out       clk_core  response offered
+rsp_ready        1     in        clk_core  response taken when both are high
+rsp_data         32    out       clk_core  result or beat count
+rsp_error        1     out       clk_core  command failed
+mem_req_valid    1     out       clk_mem   request offered
+mem_req_ready    1     in        clk_mem   request taken when both are high
+mem_req_write    1     out       clk_mem   1 for a store, 0 for a read
+mem_req_addr     16    out       clk_mem   row address
+mem_req_mask     8     out       clk_mem   lanes of the row, one bit per lane
+mem_req_data     256   out       clk_mem   store data, lane i in bits 32i+31 to 32i
+mem_load_valid   1     in        clk_mem   read beat offered
+mem_load_ready   1     out       clk_mem   read beat taken when both are high
+mem_load_data    256   in        clk_mem   read data, lane i in bits 32i+31 to 32i
+================ ===== ========= ========= ==========================================
+
+The ``cmd_`` and ``rsp_`` ports are placed on the north edge and the ``mem_``
+ports on the west edge.
+
+Commands
+--------
+
+A command is taken when ``cmd_valid`` and ``cmd_ready`` are high at a rising
+edge of ``clk_core``. Exactly one response follows each command, in order, and
+``cmd_ready`` stays low from the taken command until its response has been
+taken. The command word has these fields:
+
+=========== ==================== ==========================================
+Field       Bits                 Use
+=========== ==================== ==========================================
+opcode      35+L to 32+L         operation
+d           31+L to 24+L         destination register, first register of a load
+a           23+L to 16+L         source register, first register of a store
+value       15+L to L            immediate, register b, lane, slide amount or address
+mask        L-1 to 0             lanes that are written or summed
+=========== ==================== ==========================================
+
+Register numbers and addresses wrap (modulo 256 and 65536). Lanes whose mask
+bit is low keep their registers.
+
+====== ====== ============================================================== ==========
+Opcode Name   Effect in every lane i of the mask                             rsp_data
+====== ====== ============================================================== ==========
+0      MAC    d = a[15:0] x b[15:0] + d, with b the register named by value  0
+1      MACI   d = a[15:0] x value + d                                        0
+2      MOVI   d = value, zero-extended                                       0
+3      SLIDE  d of lane i = a of lane (i + value) mod L                      0
+4      READ   no write                                                       a of lane value mod L
+5      SUM    no write                                                       sum of a over the mask
+6      LOAD   d + k = row value + k, for k from 0 to a[2:0]                  beats done
+7      STORE  row value + k = a + k, for k from 0 to d[2:0]                  beats done
+8-15          none, and rsp_error is set                                     0
+====== ====== ============================================================== ==========
+
+All sums are modulo 2\ :sup:`32`. A slide amount of 1 moves every element one
+lane down, and an amount of L - 1 one lane up. ``rsp_error`` is set only for
+opcodes 8 to 15 and for a load or store that found the memory link down, as
+described under resets.
+
+Lane pipeline
+-------------
+
+The issue logic registers the SRAM address, enables and write mask of every
+lane, so the SRAM pins are driven from flops. Read data are captured into the
+operand registers of the lane in the cycle after the access, with no logic
+between the SRAM output and those registers. The multiply-add then takes two
+stages. The first forms the two 16 x 8 partial products of ``a[15:0]`` with the
+low and high bytes of ``b`` and registers them together with the addend. The
+second adds the three terms into the write-data register, which also takes the
+slide result, a load beat or the immediate through a 4-to-1 multiplexer. The
+lane sum is a registered tree of L - 1 adders with log2(L) stages.
+
+The response is offered a fixed number of edges after the edge that takes the
+command (0 means in the next cycle):
+
+========= ===================== ============================================
+Command   Edges to rsp_valid    Register file accesses
+========= ===================== ============================================
+MAC, MACI 7                     reads a, b, d, then writes d
+MOVI      1                     writes d
+SLIDE     4                     reads a, then writes d
+READ      4                     reads a
+SUM       4 + log2(L)           reads a
+8-15      0                     none
+========= ===================== ============================================
+
+The write of d happens in the first cycle of ``rsp_valid``, and the next
+command cannot reach the SRAM before the following cycle, so no command sees
+a stale register.
+
+A load issues one read request per beat as soon as the request FIFO has room,
+and writes each beat into its register in the order the beats return. A store
+reads one register per beat and places the row and its request into the store
+and request FIFOs in the same cycle, so a store takes at least four cycles a
+beat. A store is answered once its last beat is in the FIFO.
+
+Memory side
+-----------
+
+Requests leave in the order the core made them. A store request carries its
+row on ``mem_req_data`` and writes only the lanes set in ``mem_req_mask``. The
+memory must return exactly one beat for each read request, in request order.
+A reset of the memory side (``rst_mem_n``) is taken to reset the memory too,
+so no beat is owed after it. The memory side counts the reads it is owed and
+stops offering reads when that count reaches 2\ :sup:`FIFO_DEPTH_LOG2+2` - 1.
+
+Once offered, a request stays on the port until it is taken, unless the link
+goes down, in which case ``mem_req_valid`` falls without a transfer.
+
+Clocks and resets
+-----------------
+
+``clk_core`` and ``clk_mem`` are independent. Each reset is asserted
+asynchronously and released through a two-flop synchronizer in its own
+domain. While a domain is in reset its ports take nothing: ``cmd_ready``,
+``rsp_valid``, ``mem_req_valid`` and ``mem_load_ready`` are low, and
+``cmd_ready`` and ``mem_load_ready`` rise no earlier than the third edge of
+their clock after the reset is released.
+
+The two domains share a link state. Each side raises a request when its own
+reset asserts, and the other side answers with an acknowledge that follows
+that request. A request is cleared when its acknowledge has been seen, and the
+acknowledge falls after the request does, so each reset ends in a full
+four-phase handshake whatever the clock ratio. A side is live while no request
+or acknowledge of either side is high as it sees them. While a side is not
+live, its FIFO pointers are held at zero, so both sides start again from empty
+FIFOs when the handshake ends. The link comes back about fifteen cycles of
+the slower clock after the later reset is released.
+
+The crossings are listed below. A request goes through two flops and the FIFO
+pointers through four, so a side sees the other's reset request no later than
+any pointer that the reset changed, and it stops using the FIFO before a
+pointer in transit can be read. Acknowledges also go through four flops, so a
+handshake cannot finish before the flushed pointers have arrived. This holds
+while the reset reaches the request flop and the pointer flops of one side
+within a period of the other clock.
+
+================================ =========== ========== =====
+Signal                           From        To         Flops
+================================ =========== ========== =====
+core reset request               clk_core    clk_mem    2
+memory reset request             clk_mem     clk_core   2
+core acknowledge                 clk_core    clk_mem    4
+memory acknowledge               clk_mem     clk_core   4
+request and store write pointers clk_core    clk_mem    4
+load read pointer                clk_core    clk_mem    4
+load write pointer               clk_mem     clk_core   4
+request and store read pointers  clk_mem     clk_core   4
+FIFO storage (data)              write clock read clock none
+================================ =========== ========== =====
+
+The FIFO storage is written in the clock of the writer and read through a
+multiplexer addressed by the reader's pointer, whose Gray-coded copy in the
+writer's domain keeps the entry stable until it has been read.
+
+A reset of one domain alone has these effects:
+
+============================= ================================== ==================================
+Item                          rst_core_n alone                   rst_mem_n alone
+============================= ================================== ==================================
+command in progress           dropped without a response         a load or store ends with rsp_error
+register file                 kept, except the destination       kept, except as stated for a load
+                              registers of the dropped command,
+                              which are undefined
+other commands                taken again after the reset        taken as usual
+FIFO contents                 discarded on both sides            discarded on both sides
+reads owed by the memory      taken and dropped by the memory    none, the memory is reset too
+                              side as they arrive
+memory port                   a request on offer is withdrawn    idle during the reset
+============================= ================================== ==================================
+
+A load or store that finds the link down, or sees it fall, ends at once with
+``rsp_error`` high and the number of beats done in ``rsp_data``. For a load,
+registers d to d + rsp_data - 1 hold their beats and the others are unchanged.
+For a store, the beats counted in ``rsp_data`` were placed in the store FIFO
+and may or may not reach the memory, and the others were never sent. A load or
+store taken while the link is down fails with ``rsp_data`` zero, so no command
+waits on the memory side for longer than the link takes to fall. Data placed in
+the FIFOs is discarded when the link falls, and the core domain notices a reset
+of the memory side two to three core cycles after it asserts, so a store that
+was answered without error in those cycles can still be lost. Any beat that
+arrives while the link is down is taken and dropped.
+
+Size
+----
+
+The counts come from ORFS synthesis alone, with the flow's own settings for
+ihp-sg13g2 plus ``SYNTH_HDL_FRONTEND = slang``, ``ABC_AREA = 1`` and
+``REMOVE_ABC_BUFFERS = 1``. The buffers that ABC inserts are removed at the
+floorplan by that last setting, so they are left out of the count. The script
+``tests/cases/vu/synth_count.sh full small lane`` writes a throwaway
+configuration under ``build/vu_rtl`` and prints the counts from
+``synth_stat.txt``.
+
+============= ================= ======= ======= =====
+Design        Cells w/o buffers Buffers Flops   SRAMs
+============= ================= ======= ======= =====
+one lane      2,298             102     192     1
+full size     32,306            9,190   4,157   8
+reduced       7,261             416     909     2
+============= ================= ======= ======= =====
+
+The shared logic is what remains after the lanes: 32,306 - 8 x 2,298 = 13,922
+cells at full size and 7,261 - 2 x 2,298 = 2,665 reduced. Most of it is the two
+MEM_WIDTH-bit FIFOs, whose storage flops, write enables and read multiplexers
+scale with MEM_WIDTH x 2\ :sup:`FIFO_DEPTH_LOG2`. The slide network grows with
+L x log2(L) and the sum tree with L - 1 adders. With eight-entry FIFOs the
+full block came to 42,217 cells, above the 35,000-cell limit, so the full size
+uses four entries, which still lets a load or store of eight beats stream. On
+IHP every flop has a reset pin and there is no full-adder cell, so each adder
+bit costs several gates.
+
+Verification
+------------
+
+The testbench ``vu_tb`` drives ``vu`` with its default parameters and
+``vu_small_tb`` drives ``vu_small``. Both use ``vu_driver``, which holds a
+model of every register of every lane and of the memory. It checks each
+response and each store that reaches the memory port, and it tracks registers
+whose contents a reset has made undefined. The SRAMs are simulated with the
+kit's own model (``RM_IHPSG13_1P_256x32_c2_bm_bist.v`` with
+``RM_IHPSG13_1P_core_behavioral_bm_bist.v``, compiled with ``FUNCTIONAL``).
+
+Every run starts with 32 loads of eight beats that fill the register file, then
+runs a random mix of all opcodes to 4,000 answered commands. ``cmd_valid``
+and the memory's ``mem_load_valid`` have random gaps, ``rsp_ready`` and
+``mem_req_ready`` are dropped at random, and read beats return 1 to 12 memory
+cycles after their request (1 to 40 with ``+stalls``). ``+drift`` changes the
+memory clock period every 32 to 256 of its cycles to between 0.4 and 2.2 times
+``+mem_ns``. In the reset runs, a reset is asserted every 300 to 2,500 core
+cycles at a time that is not aligned to either clock, half of the core resets
+while read beats are owed and half of the memory resets while stores are on
+their way. A command is on offer in the first cycle after each core reset ends,
+and a read beat that nobody asked for waits on the memory port when each memory
+reset ends. The bench fails if a port takes a transfer during the reset of its
+domain, if a memory command fails while the link is known to be up, or if a
+store that cannot have been lost never reaches memory.
+
+==================================== ========================================
+Run                                  Traffic
+==================================== ========================================
+test=workload seed=1                 both clocks at 10 ns, no resets
+test=random seed=2 stalls            heavy stalls
+test=random seed=3 drift mem_ns=4.3  fast memory clock, drifting
+test=random seed=4 drift mem_ns=27   slow memory clock, drifting
+test=core_reset seed=5 drift         core resets
+test=core_reset seed=6 stalls        core resets, memory clock at 3.1 ns
+test=mem_reset seed=7 drift          memory resets
+test=mem_reset seed=8 stalls         memory resets, memory clock at 23 ns
+test=both_reset seed=9 drift         both resets, independently
+test=both_reset seed=10 drift stalls both resets with heavy stalls
+==================================== ========================================
+
+All ten runs pass under Verilator with both benches, and the ten runs of
+``vu_tb`` take about 5 s together. The reduced bench is not listed in ``design.json`` and is run by
+hand, for example::
+
+    sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL \
+      --top-module vu_small_tb -Mdir build/vu_small_tb \
+      tests/cases/vu/rtl/vu_pkg.sv -y tests/cases/vu/rtl \
+      tests/cases/vu/tb/vu_driver.sv tests/cases/vu/tb/vu_small_tb.sv \
+      $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+    build/vu_small_tb/Vvu_small_tb +test=both_reset +seed=9 +drift +period_ns=10
+
+The bench also runs under Icarus Verilog (``iverilog -g2012``), about a
+hundred times slower. Coverage and mutation runs have not been made yet.
