@@ -21,15 +21,28 @@ fn model_sees_both_violations_on_the_unedited_snapshot() {
 
 #[test]
 fn antenna_command_lists_the_two_gates_only() {
+    let text = snapshot_text("antenna.part");
+    let snap = Snapshot::parse(&text);
     let dir = scratch_dir("antenna_list");
-    let path = write_snapshot(&dir, &snapshot_text("antenna.part"));
+    let path = write_snapshot(&dir, &text);
     let run = engine(&["antenna", path.to_str().unwrap()]);
     assert_eq!(run.code, Some(0), "antenna failed:\n{}", run.stderr);
-    let lines: Vec<&str> = run.stdout.lines().collect();
-    let has = |net: &str, gate: &str| lines.iter().any(|l| l.contains(net) && l.contains(gate));
-    assert!(has("ant_fix", "u_g1"), "u_g1 on ant_fix not listed:\n{}", run.stdout);
-    assert!(has("ant_bad", "u_g2"), "u_g2 on ant_bad not listed:\n{}", run.stdout);
-    assert!(!run.stdout.contains("ok_net"), "ok_net listed although it is clean:\n{}", run.stdout);
+
+    let mut listed = Vec::new();
+    for line in run.stdout.lines().filter(|l| !l.trim().is_empty()) {
+        let w: Vec<&str> = line.split(' ').collect();
+        assert!(w.len() == 9 && w[0] == "violation", "line is not 'violation NET INST PIN LAYER CHECK PARTIAL CUMULATIVE LIMIT': {line:?}");
+        listed.push((w[1].to_string(), w[2].to_string(), w[4].to_string(), w[5].to_string(), w[7].parse::<f64>().unwrap()));
+    }
+    assert!(listed.iter().all(|(net, ..)| net == "ant_fix" || net == "ant_bad"), "unexpected violations:\n{}", run.stdout);
+    for (net, gate) in [("ant_fix", "u_g1"), ("ant_bad", "u_g2")] {
+        let model = antenna_ratios(&snap, net).into_iter().find(|r| r.inst == gate && r.layer == "Metal3").unwrap();
+        let printed = listed
+            .iter()
+            .find(|(n, i, layer, check, _)| n == net && i == gate && layer == "Metal3" && check == "cumulative")
+            .unwrap_or_else(|| panic!("{gate} on {net} not listed on Metal3:\n{}", run.stdout));
+        assert!((printed.4 - model.cumulative).abs() < 1.0, "{gate}: printed {} against the LEF model's {:.2}", printed.4, model.cumulative);
+    }
 }
 
 #[test]
@@ -104,4 +117,22 @@ fn plan_leaves_no_new_violation_on_any_net() {
         }
     }
     assert!(over.is_empty(), "violations after the plan:\n{}", over.join("\n"));
+}
+
+#[test]
+fn gate_that_only_a_reroute_can_fix_becomes_a_reroute_candidate() {
+    // neither a diode nor a jumper fits ant_bad, so the reroute stage must receive it
+    let plan = cached_plan("antenna.part");
+    let snap = Snapshot::parse(&plan.snapshot_text);
+    let reroutes: Vec<&str> = plan.changes_text.lines().filter(|l| l.starts_with("reroute ")).collect();
+    let record = reroutes
+        .iter()
+        .find(|l| l.split(' ').nth(2) == Some("ant_bad"))
+        .unwrap_or_else(|| panic!("no reroute record for ant_bad in the change list"));
+    let w: Vec<&str> = record.split(' ').collect();
+    assert_eq!(w.len(), 5, "reroute word count: {record}");
+    let layers = snap.routing_layers();
+    let low = layers.iter().position(|l| l == w[3]).expect("MIN_LAYER is not a routing layer");
+    let high = layers.iter().position(|l| l == w[4]).expect("MAX_LAYER is not a routing layer");
+    assert!(low <= high, "reroute layers out of order: {record}");
 }
