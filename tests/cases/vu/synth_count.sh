@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # usage: tests/cases/vu/synth_count.sh [full|small|lane]...
-# Runs ORFS synthesis alone and prints the cell counts without buffers.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
