@@ -1,5 +1,5 @@
 use crate::geom::{transform, union_area, Rect};
-use crate::snapshot::{InstKind, LayerKind, Snapshot};
+use crate::snapshot::{LayerKind, Snapshot};
 
 #[derive(Clone, Debug)]
 pub struct Piece {
@@ -256,8 +256,4 @@ pub fn listing(snap: &Snapshot) -> String {
         }
     }
     s
-}
-
-pub fn is_filler_like(kind: InstKind) -> bool {
-    matches!(kind, InstKind::Filler | InstKind::Decap)
 }

@@ -492,7 +492,6 @@ pub fn plan(snap: &Snapshot, layout: &Layout, feedback: &Feedback, timing: &mut 
     for (position, &layer) in layers.iter().enumerate() {
         let lp = prepared[position].take().unwrap();
         let info = &snap.layers[layer];
-        let tile_area: Vec<f64> = tiles.iter().map(|t| t.area() as f64 / dbu2).collect();
 
         // constraints: deck windows and the whole block, with the planning margin
         let windows: Vec<Rect> = match info.density_window {
@@ -519,7 +518,6 @@ pub fn plan(snap: &Snapshot, layout: &Layout, feedback: &Feedback, timing: &mut 
                 });
             }
         }
-        let mut block_floor = None;
         if let Some((min, max)) = info.density_block {
             let mut floor = (min + 1.0).min(max);
             for (l, pct) in &feedback.layer_targets {
@@ -527,7 +525,6 @@ pub fn plan(snap: &Snapshot, layout: &Layout, feedback: &Feedback, timing: &mut 
                     floor = floor.max(*pct);
                 }
             }
-            block_floor = Some(floor);
             constraints.push(Constraint {
                 tiles: (0..tiles.len()).collect(),
                 area: die_area,
@@ -650,7 +647,6 @@ pub fn plan(snap: &Snapshot, layout: &Layout, feedback: &Feedback, timing: &mut 
             (Some(a), Some(b)) => outside_reason(after, a, b, before, refused_in(&all), info.fill.is_some()),
             _ => None,
         };
-        let _ = block_floor;
         result.layers.push(LayerResult {
             layer,
             before,
@@ -661,7 +657,6 @@ pub fn plan(snap: &Snapshot, layout: &Layout, feedback: &Feedback, timing: &mut 
             dropped: refused.iter().filter(|&&r| r).count(),
             reason,
         });
-        let _ = tile_area;
     }
     result.shapes.sort_by(|a, b| (snap.layers[a.0].order, a.1).cmp(&(snap.layers[b.0].order, b.1)));
     result

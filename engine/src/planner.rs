@@ -37,10 +37,17 @@ pub fn plan(snap: &Snapshot, feedback: &Feedback) -> Result<Vec<(String, String)
         .filter(|(_, b)| b.cut_back)
         .map(|(i, _)| snap.nets[i].name.as_str())
         .collect();
+    let charged: Vec<usize> =
+        (0..snap.nets.len()).filter(|&n| timing.nets[n].setup.is_finite() && (timing.nets[n].used_setup != 0.0 || timing.nets[n].used_hold != 0.0)).collect();
+    let budget: f64 = (0..snap.nets.len()).filter(|&n| timing.nets[n].setup.is_finite()).map(|n| timing.nets[n].setup).sum();
+    let used: f64 = charged.iter().map(|&n| timing.nets[n].used_setup.max(0.0)).sum();
     let timing_section = json!([{
         "round": feedback.rounds.iter().max().map(|r| r + 1).unwrap_or(1),
         "guard": timing.guard,
-        "worst_delay": report::round(timing.worst_delay, 4),
+        "budget": report::round(budget, 3),
+        "budget_used": report::round(used, 3),
+        "nets_charged": charged.len(),
+        "worst_delay": report::round(charged.iter().map(|&n| timing.nets[n].used_setup).fold(0.0, f64::max), 4),
         "cut_back": cut_back,
     }]);
     let sections = report::Sections { antennas: repair::section(snap, &outcomes), vias: vias::section(snap, &via_result), timing: timing_section };

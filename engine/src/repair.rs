@@ -418,6 +418,7 @@ pub fn plan(snap: &Snapshot, layout: &mut Layout, checker: &Checker, timing: &mu
 pub fn changes(snap: &Snapshot, outcomes: &[Outcome], out: &mut String) {
     let mut jumpers = 0;
     let mut diodes = 0;
+    let mut reroutes = 0;
     for o in outcomes {
         let net = &snap.nets[o.net].name;
         match &o.fix {
@@ -445,7 +446,18 @@ pub fn changes(snap: &Snapshot, outcomes: &[Outcome], out: &mut String) {
                     tokens.join(" ")
                 ));
             }
-            None => {}
+            None => {
+                // no jumper or diode fits, so the net goes to the reroute stage with a layer-jump guide
+                let layer = o.before[0].layer;
+                let routing = snap.routing_layers();
+                let signal_top = snap.wires.iter().map(|w| w.layer).max_by_key(|&l| snap.layers[l].order);
+                let above = routing.iter().copied().find(|&l| snap.layers[l].order > snap.layers[layer].order);
+                if let (Some(low), Some(high)) = (above, signal_top) {
+                    let high = if snap.layers[high].order < snap.layers[low].order { low } else { high };
+                    reroutes += 1;
+                    out.push_str(&format!("reroute r{} {} {} {}\n", reroutes, net, snap.layers[low].name, snap.layers[high].name));
+                }
+            }
         }
     }
 }
@@ -474,8 +486,4 @@ pub fn section(snap: &Snapshot, outcomes: &[Outcome]) -> Value {
         }
     }
     Value::Array(out)
-}
-
-pub fn unfixable(outcomes: &[Outcome]) -> usize {
-    outcomes.iter().filter(|o| o.fix.is_none()).count()
 }

@@ -13,14 +13,6 @@ pub fn round(value: f64, digits: i32) -> f64 {
     }
 }
 
-pub fn finite(value: f64, digits: i32) -> Value {
-    if value.is_finite() {
-        json!(round(value, digits))
-    } else {
-        Value::Null
-    }
-}
-
 pub fn rect(r: &Rect) -> Value {
     json!([r.x1, r.y1, r.x2, r.y2])
 }

@@ -10,6 +10,7 @@ pub enum LayerKind {
 }
 
 #[derive(Clone, Debug)]
+#[allow(dead_code)]
 pub struct Layer {
     pub name: String,
     pub kind: LayerKind,
@@ -33,6 +34,7 @@ pub struct Layer {
 }
 
 #[derive(Clone, Copy, Debug)]
+#[allow(dead_code)]
 pub struct Routing {
     pub horizontal: bool,
     pub pitch: i64,
@@ -92,6 +94,7 @@ pub struct DensityWindow {
 }
 
 #[derive(Clone, Copy, Debug)]
+#[allow(dead_code)]
 pub struct Rc {
     pub r_sq: f64,
     pub c_area: f64,
@@ -119,6 +122,7 @@ pub enum InstKind {
 }
 
 #[derive(Clone, Debug)]
+#[allow(dead_code)]
 pub struct Inst {
     pub name: String,
     pub master: usize,
@@ -150,6 +154,7 @@ pub struct Net {
 }
 
 #[derive(Clone, Copy, Debug)]
+#[allow(dead_code)]
 pub struct NetTiming {
     pub setup: f64,
     pub hold: f64,
@@ -160,6 +165,7 @@ pub struct NetTiming {
 }
 
 #[derive(Clone, Debug)]
+#[allow(dead_code)]
 pub struct Row {
     pub name: String,
     pub site: String,
@@ -171,6 +177,7 @@ pub struct Row {
 }
 
 #[derive(Clone, Debug)]
+#[allow(dead_code)]
 pub struct Master {
     pub name: String,
     pub class: String,
@@ -184,6 +191,7 @@ pub struct Master {
 }
 
 #[derive(Clone, Debug)]
+#[allow(dead_code)]
 pub struct Pin {
     pub name: String,
     pub direction: String,
@@ -215,6 +223,7 @@ pub struct Iterm {
 }
 
 #[derive(Clone, Debug)]
+#[allow(dead_code)]
 pub struct Bterm {
     pub net: usize,
     pub pin: String,
@@ -223,6 +232,7 @@ pub struct Bterm {
 }
 
 #[derive(Clone, Debug)]
+#[allow(dead_code)]
 pub struct Path {
     pub endpoint: String,
     pub setup: bool,
@@ -231,6 +241,7 @@ pub struct Path {
 }
 
 #[derive(Debug, Default)]
+#[allow(dead_code)]
 pub struct Snapshot {
     pub file: String,
     pub digest: String,
@@ -1010,13 +1021,5 @@ impl Snapshot {
     pub fn inst_shape(&self, inst: &Inst, rect: &Rect) -> Rect {
         let m = &self.masters[inst.master];
         transform(rect, &inst.orient, inst.x, inst.y, m.width, m.height)
-    }
-
-    pub fn um(&self, dbu: i64) -> f64 {
-        dbu as f64 / self.dbu as f64
-    }
-
-    pub fn um2(&self, area: i64) -> f64 {
-        area as f64 / (self.dbu as f64 * self.dbu as f64)
     }
 }

@@ -10,13 +10,15 @@ pub struct NetBudget {
     pub drive_fast: f64,
     pub wire_r: f64,
     pub wire_c: f64,
+    pub cap_room: f64,
+    pub slew_room: f64,
+    pub used_c: f64,
     pub cut_back: bool,
 }
 
 pub struct Timing {
     pub nets: Vec<NetBudget>,
     pub guard: f64,
-    pub worst_delay: f64,
     pub clock: Vec<bool>,
 }
 
@@ -52,9 +54,9 @@ impl Timing {
             .map(|(index, net)| {
                 // a net without a known driver is charged with the weakest driver of the library
                 let (drive_slow, drive_fast) = drive[index].unwrap_or((worst_slow, worst_fast));
-                let (setup, hold, wire_r, wire_c) = match &net.timing {
-                    Some(t) => ((t.setup - guard).max(0.0), (t.hold - guard).max(0.0), t.wire_r, t.wire_c),
-                    None => (UNLIMITED, UNLIMITED, 0.0, 0.0),
+                let (setup, hold, wire_r, wire_c, cap_room, slew_room) = match &net.timing {
+                    Some(t) => ((t.setup - guard).max(0.0), (t.hold - guard).max(0.0), t.wire_r, t.wire_c, t.cap_slack.max(0.0), t.slew_slack.max(0.0)),
+                    None => (UNLIMITED, UNLIMITED, 0.0, 0.0, UNLIMITED, UNLIMITED),
                 };
                 NetBudget {
                     setup,
@@ -65,6 +67,9 @@ impl Timing {
                     drive_fast,
                     wire_r,
                     wire_c,
+                    cap_room,
+                    slew_room,
+                    used_c: 0.0,
                     cut_back: false,
                 }
             })
@@ -90,7 +95,7 @@ impl Timing {
         }
 
         let clock = snap.nets.iter().map(|n| n.net_use == NetUse::Clock).collect();
-        Timing { nets, guard, worst_delay: 0.0, clock }
+        Timing { nets, guard, clock }
     }
 
     pub fn setup_delay(&self, net: usize, added_c: f64) -> f64 {
@@ -103,20 +108,25 @@ impl Timing {
         b.setup - b.used_setup
     }
 
+    // the slew of a driven RC node moves by about twice its delay, so twice the delay is held against slew slack
+    fn fits(&self, net: usize, c: f64) -> bool {
+        let b = &self.nets[net];
+        let d = self.setup_delay(net, c);
+        d <= self.room(net) + 1e-12 && b.used_c + c <= b.cap_room + 1e-12 && 2.0 * (b.used_setup.max(0.0) + d) <= b.slew_room + 1e-12
+    }
+
     /// charge added capacitance (fF) on several nets, all or nothing
     pub fn charge(&mut self, loads: &[(usize, f64)]) -> bool {
         for &(net, c) in loads {
-            if self.setup_delay(net, c) > self.room(net) + 1e-12 {
+            if !self.fits(net, c) {
                 self.nets[net].cut_back = true;
                 return false;
             }
         }
         for &(net, c) in loads {
             let d = self.setup_delay(net, c);
+            self.nets[net].used_c += c;
             self.nets[net].used_setup += d;
-            if self.nets[net].setup.is_finite() {
-                self.worst_delay = self.worst_delay.max(self.nets[net].used_setup);
-            }
         }
         true
     }
@@ -127,7 +137,7 @@ impl Timing {
         let c = b.wire_c + added_c;
         let slow = b.drive_slow * added_c + (b.wire_r * added_c / 2.0 + delta_r * c / 2.0) * 1e-3;
         let fast = b.drive_fast * added_c + (b.wire_r * added_c / 2.0 + delta_r * c / 2.0) * 1e-3;
-        if slow > 0.0 && slow > b.setup - b.used_setup + 1e-12 {
+        if (slow > 0.0 && slow > b.setup - b.used_setup + 1e-12) || b.used_c + added_c > b.cap_room + 1e-12 {
             self.nets[net].cut_back = true;
             return false;
         }
@@ -136,12 +146,10 @@ impl Timing {
             return false;
         }
         let b = &mut self.nets[net];
+        b.used_c += added_c;
         b.used_setup += slow;
         if fast < 0.0 {
             b.used_hold += -fast;
-        }
-        if b.setup.is_finite() {
-            self.worst_delay = self.worst_delay.max(b.used_setup);
         }
         true
     }

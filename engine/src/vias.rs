@@ -2,7 +2,6 @@ use crate::check::{covered, Checker};
 use crate::feedback::Feedback;
 use crate::geom::{union_area, Rect};
 use crate::layout::{Item, Kind, Layout};
-use crate::report;
 use crate::snapshot::{NetUse, Snapshot};
 use crate::timing::Timing;
 use serde_json::{json, Value};
@@ -208,7 +207,6 @@ pub fn section(snap: &Snapshot, result: &ViaResult) -> Value {
         .filter(|(_, checked)| !checked)
         .map(|(cut, _)| json!(snap.layers[*cut].name))
         .collect();
-    let _ = report::round;
     json!({
         "layers": layers,
         "left_single": left,
