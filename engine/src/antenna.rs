@@ -257,3 +257,18 @@ pub fn listing(snap: &Snapshot) -> String {
     }
     s
 }
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+
+    #[test]
+    fn pwl_follows_the_table() {
+        let table = [(0.0, 200.0), (0.159, 200.0), (0.16, 3200.0), (100.0, 2000000.0)];
+        assert_eq!(pwl(&table, 0.0), 200.0);
+        assert_eq!(pwl(&table, 0.1), 200.0);
+        assert!((pwl(&table, 0.16) - 3200.0).abs() < 1e-9);
+        assert!(pwl(&table, 50.0) > 3200.0);
+        assert_eq!(pwl(&table, 500.0), 2000000.0);
+    }
+}

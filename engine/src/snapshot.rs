@@ -1023,3 +1023,26 @@ impl Snapshot {
         transform(rect, &inst.orient, inst.x, inst.y, m.width, m.height)
     }
 }
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+
+    #[test]
+    fn spacing_table_lookup() {
+        let table = SpacingTable { prl: vec![0, 1000, 10000], rows: vec![(0, vec![210, 210, 210]), (390, vec![210, 240, 240]), (10000, vec![210, 240, 600])] };
+        assert_eq!(table.spacing(200, 5000), 210);
+        assert_eq!(table.spacing(400, 5000), 240);
+        assert_eq!(table.spacing(400, 500), 210);
+        assert_eq!(table.spacing(20000, 20000), 600);
+        assert_eq!(table.max_spacing(), 600);
+    }
+
+    #[test]
+    fn errors_name_the_line() {
+        let error = parse("f.snap", "burnish-snapshot 1\ndesign x\nunits 1000\ndie 0 0 10 10\nwire n Metal1 0 0 1 1\n").unwrap_err();
+        assert_eq!(error.message, "f.snap:5: unknown net 'n'");
+        let error = parse("f.snap", "burnish-snapshot 1\ndesign  x\n").unwrap_err();
+        assert!(error.message.starts_with("f.snap:2:"));
+    }
+}

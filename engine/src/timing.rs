@@ -158,3 +158,45 @@ impl Timing {
         self.clock[net] || self.nets[net].setup < threshold
     }
 }
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+    use crate::snapshot::parse;
+
+    const SNAP: &str = "burnish-snapshot 1
+design t
+units 1000
+die 0 0 10000 10000
+net a signal -
+net b signal -
+net c signal -
+guard 5
+net_timing a 100 50 100 10 100 1
+net_timing b 100 50 100 10 100 3
+net_timing c 100 50 100 10 100 0
+path e1 setup 15 a b
+path e2 setup 3 c
+";
+
+    #[test]
+    fn path_budget_is_shared_by_capacitance() {
+        let snap = parse("t", SNAP).unwrap();
+        let timing = Timing::new(&snap, &[]);
+        assert!((timing.nets[0].setup - 10.0 * 2.0 / 6.0).abs() < 1e-9);
+        assert!((timing.nets[1].setup - 10.0 * 4.0 / 6.0).abs() < 1e-9);
+        assert_eq!(timing.nets[2].setup, 0.0);
+        let scaled = Timing::new(&snap, &[(1, 0.5)]);
+        assert!((scaled.nets[1].setup - 10.0 * 2.0 / 6.0).abs() < 1e-9);
+    }
+
+    #[test]
+    fn charge_refuses_past_the_budget() {
+        let snap = parse("t", SNAP).unwrap();
+        let mut timing = Timing::new(&snap, &[]);
+        timing.nets[0].drive_slow = 1.0;
+        assert!(timing.charge(&[(0, 3.0)]));
+        assert!(!timing.charge(&[(0, 1.0)]));
+        assert!(timing.nets[0].cut_back);
+    }
+}
