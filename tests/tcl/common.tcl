@@ -1,0 +1,98 @@
+set root $::env(BURNISH_ROOT)
+set work $::env(BURNISH_TEST_WORK)
+set block_dir $::env(BURNISH_TEST_BLOCK)
+set engine $::env(BURNISH_ENGINE)
+set start_odb [file join $block_dir 5_route.odb]
+set start_sdc [file join $block_dir 5_route.sdc]
+set start_plan [file join $work start_plan]
+
+lappend auto_path [file join $root tcl]
+package require burnish
+
+proc pass {} {
+    puts "PASS $::test_name"
+    exit 0
+}
+
+proc fail {message} {
+    puts "FAIL $::test_name: $message"
+    exit 1
+}
+
+proc test_dir {} {
+    set dir [file join $::work $::test_name]
+    file delete -force $dir
+    file mkdir $dir
+    return $dir
+}
+
+proc read_file {path} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc write_file {path text} {
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# the spec leaves loading and timing to the Tcl layer, so its own commands are used
+proc load_and_time {odb rcx_dir} {
+    burnish::load_block -odb $odb -sdc $::start_sdc
+    burnish::extract -dir $rcx_dir
+}
+
+proc plan_files {} {
+    foreach file {snapshot.txt out/changes.txt out/fill.def} {
+        if {![file exists [file join $::start_plan $file]]} {
+            fail "start plan has no $file"
+        }
+    }
+    return [list [file join $::start_plan out changes.txt] [file join $::start_plan out fill.def]]
+}
+
+proc fill_count {} {
+    return [llength [[ord::get_db_block] getFills]]
+}
+
+# true when the error message or a file that verify wrote shows a failed
+# verdict that names one of the words
+proc verify_failed_on {result_code message dir words} {
+    set pattern "([join $words |])"
+    if {$result_code != 0} {
+        return [regexp -nocase $pattern $message]
+    }
+    foreach file [glob -nocomplain -directory $dir -type f *] {
+        set text [read_file $file]
+        if {[regexp -nocase {fail} $text] && [regexp -nocase $pattern $text]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# puts a wrapper for a tool in front of PATH; the wrapper runs the real tool,
+# touches a marker and then runs the fault script with the tool's arguments
+proc plant_wrapper {dir tool fault} {
+    file mkdir $dir
+    set real [auto_execok $tool]
+    if {$real eq ""} {
+        fail "$tool not found"
+    }
+    set marker [file join $dir $tool.ran]
+    write_file [file join $dir $tool] "#!/usr/bin/env bash\n\"$real\" \"\$@\"\ncode=\$?\ntouch \"$marker\"\n$fault\nexit \$code\n"
+    file attributes [file join $dir $tool] -permissions 0755
+    set ::env(PATH) "$dir:$::env(PATH)"
+    return $marker
+}
+
+proc run_verify {out} {
+    set code [catch {
+        burnish::verify -start $::start_odb -candidate [file join $::start_plan candidate.odb] \
+            -gds [file join $::start_plan candidate.gds] -out $out
+    } message]
+    return [list $code $message]
+}

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Tcl-layer tests on the routed gcd block, each in a fresh openroad.
+# Build the block first with: make -f $FLOW_HOME/Makefile DESIGN_CONFIG=<copy
+# of the gcd config.mk with USE_FILL = 0> WORK_HOME=build/test-dev/gcd route
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+export BURNISH_ROOT=$root
+export BURNISH_TEST_WORK=${BURNISH_TEST_WORK:-$root/build/test-dev/tcl}
+export BURNISH_TEST_BLOCK=${BURNISH_TEST_BLOCK:-$root/build/test-dev/gcd/results/ihp-sg13g2/gcd/base}
+export CARGO_TARGET_DIR=${CARGO_TARGET_DIR:-$root/build/test-target}
+export BURNISH_ENGINE=$CARGO_TARGET_DIR/release/burnish-engine
+
+passed=0
+failed=0
+report() {
+    if [ "$1" = pass ]; then
+        passed=$((passed + 1))
+        echo "pass $2"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $2: $3"
+    fi
+}
+
+rm -rf "$BURNISH_TEST_WORK"
+mkdir -p "$BURNISH_TEST_WORK"
+
+# a missing tool or block fails every test instead of skipping it
+tests=$(cd "$here" && ls test_*.tcl | sed 's/\.tcl$//')
+prepared=yes
+if ! command -v openroad > /dev/null; then
+    prepared="openroad not found"
+elif [ ! -f "$BURNISH_TEST_BLOCK/5_route.odb" ]; then
+    prepared="no routed block at $BURNISH_TEST_BLOCK"
+elif ! (cd "$root/engine" && cargo build --release -j2 > "$BURNISH_TEST_WORK/engine_build.log" 2>&1); then
+    prepared="engine build failed, see $BURNISH_TEST_WORK/engine_build.log"
+elif ! timeout 1800 openroad -no_init -no_splash -exit "$here/helpers/prepare.tcl" > "$BURNISH_TEST_WORK/prepare.log" 2>&1 \
+        || ! grep -q '^prepared$' "$BURNISH_TEST_WORK/prepare.log"; then
+    prepared="preparing the start plan failed, see $BURNISH_TEST_WORK/prepare.log"
+fi
+
+for name in $tests; do
+    if [ "$prepared" != yes ]; then
+        report fail "$name" "$prepared"
+        continue
+    fi
+    log=$BURNISH_TEST_WORK/$name.log
+    timeout 1800 openroad -no_init -no_splash -exit "$here/$name.tcl" > "$log" 2>&1
+    code=$?
+    if [ $code -eq 0 ] && grep -q "^PASS $name\$" "$log"; then
+        report pass "$name"
+    else
+        reason=$(grep -m1 "^FAIL $name" "$log" | sed "s/^FAIL $name: //")
+        report fail "$name" "${reason:-exit code $code, see $log}"
+    fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

@@ -1,0 +1,18 @@
+set test_name verify_missing_spef
+source [file join [file dirname [info script]] common.tcl]
+
+set dir [test_dir]
+set out [file join $dir out]
+set mark [file join $dir mark]
+write_file $mark ""
+set marker [plant_wrapper [file join $dir bin] openroad \
+    "find \"$dir\" \"$work\" -name '*.spef' -newer \"$mark\" -delete"]
+
+lassign [run_verify $out] code message
+if {![file exists $marker]} {
+    fail "verify did not start openroad from PATH, so the SPEF was never removed"
+}
+if {![verify_failed_on $code $message $out {spef parasitic}]} {
+    fail "verify did not fail on the missing SPEF ($message)"
+}
+pass
