@@ -1,5 +1,6 @@
 use crate::geom::{transform, union_area, Rect};
 use crate::snapshot::{LayerKind, Snapshot};
+use std::collections::HashMap;
 
 #[derive(Clone, Debug)]
 pub struct Piece {
@@ -59,15 +60,17 @@ pub fn pwl(table: &[(f64, f64)], x: f64) -> f64 {
 /// wire, via and pin pieces of one net
 pub fn pieces(snap: &Snapshot, net: usize) -> Vec<Piece> {
     let mut out = Vec::new();
-    for w in snap.wires.iter().filter(|w| w.net == net) {
+    for &w in &snap.net_wires[net] {
+        let w = &snap.wires[w];
         out.push(Piece { layer: w.layer, rect: w.rect, gate: 0.0, diff: 0.0, pin: None });
     }
-    for v in snap.vias.iter().filter(|v| v.net == net) {
-        for (layer, rect) in snap.via_shapes(v) {
+    for &v in &snap.net_vias[net] {
+        for (layer, rect) in snap.via_shapes(&snap.vias[v]) {
             out.push(Piece { layer, rect, gate: 0.0, diff: 0.0, pin: None });
         }
     }
-    for iterm in snap.iterms.iter().filter(|i| i.net == net) {
+    for &i in &snap.net_iterms[net] {
+        let iterm = &snap.iterms[i];
         out.extend(pin_pieces(snap, iterm.inst, &iterm.pin));
     }
     out
@@ -169,17 +172,36 @@ pub fn ratios(snap: &Snapshot, pieces: &[Piece]) -> Vec<Ratio> {
         }
         let roots: Vec<usize> = (0..n).map(|i| if order(&pieces[i]) <= level { find(&mut parent, i) } else { usize::MAX }).collect();
         let info = &snap.layers[layer];
+
+        // area, gate and diffusion of each component that holds a gate
+        let mut totals: HashMap<usize, (Vec<Rect>, f64, f64)> = HashMap::new();
+        for &gate in &gates {
+            totals.entry(roots[gate]).or_insert_with(|| (Vec::new(), 0.0, 0.0));
+        }
+        for i in 0..n {
+            if let Some(entry) = totals.get_mut(&roots[i]) {
+                if pieces[i].layer == layer && pieces[i].pin.is_none() {
+                    entry.0.push(pieces[i].rect);
+                }
+                entry.1 += pieces[i].gate;
+                entry.2 += pieces[i].diff;
+            }
+        }
+        let mut areas: HashMap<usize, f64> = HashMap::new();
+        for (root, (rects, _, _)) in &totals {
+            if !rects.is_empty() {
+                let bounds = rects.iter().fold(rects[0], |a, r| a.union(r));
+                areas.insert(*root, union_area(rects, &bounds) as f64 / (snap.dbu * snap.dbu) as f64);
+            }
+        }
+
         for (g, &gate) in gates.iter().enumerate() {
             let root = roots[gate];
-            let on_layer: Vec<Rect> =
-                (0..n).filter(|&i| roots[i] == root && pieces[i].layer == layer && pieces[i].pin.is_none()).map(|i| pieces[i].rect).collect();
-            if on_layer.is_empty() {
-                continue;
-            }
-            let bounds = on_layer.iter().fold(on_layer[0], |a, r| a.union(r));
-            let area = union_area(&on_layer, &bounds) as f64 / (snap.dbu * snap.dbu) as f64;
-            let gate_area: f64 = (0..n).filter(|&i| roots[i] == root).map(|i| pieces[i].gate).sum();
-            let diff_area: f64 = (0..n).filter(|&i| roots[i] == root).map(|i| pieces[i].diff).sum();
+            let area = match areas.get(&root) {
+                Some(a) => *a,
+                None => continue,
+            };
+            let (_, gate_area, diff_area) = totals[&root];
             let partial = area / gate_area;
             let cumulative = if info.kind == LayerKind::Routing {
                 cumulative_routing[g] += partial;
@@ -216,13 +238,9 @@ pub struct NetViolations {
 }
 
 pub fn violations(snap: &Snapshot) -> Vec<NetViolations> {
-    let mut by_net: Vec<Vec<usize>> = vec![Vec::new(); snap.nets.len()];
-    for (i, iterm) in snap.iterms.iter().enumerate() {
-        by_net[iterm.net].push(i);
-    }
     let mut out = Vec::new();
     for net in 0..snap.nets.len() {
-        let has_gate = by_net[net].iter().any(|&i| {
+        let has_gate = snap.net_iterms[net].iter().any(|&i| {
             let it = &snap.iterms[i];
             snap.masters[snap.insts[it.inst].master].antenna.get(&it.pin).map(|a| a.0 > 0.0).unwrap_or(false)
         });

@@ -116,7 +116,7 @@ fn try_jumper(snap: &Snapshot, layout: &Layout, checker: &Checker, net: usize, b
             if wire.layer != layer || wire.pin.is_some() || !wire.rect.contains_point(cx, cy) {
                 continue;
             }
-            if !snap.wires.iter().any(|s| s.net == net && s.layer == layer && s.rect == wire.rect) {
+            if !snap.net_wires[net].iter().any(|&s| snap.wires[s].layer == layer && snap.wires[s].rect == wire.rect) {
                 continue;
             }
             let horizontal = wire.rect.width() >= wire.rect.height();

@@ -271,6 +271,9 @@ pub struct Snapshot {
     pub corners: Vec<(String, String)>,
     pub guard: Option<f64>,
     pub paths: Vec<Path>,
+    pub net_wires: Vec<Vec<usize>>,
+    pub net_vias: Vec<Vec<usize>>,
+    pub net_iterms: Vec<Vec<usize>>,
 }
 
 impl Default for Rect {
@@ -948,6 +951,20 @@ pub fn parse(file: &str, text: &str) -> Result<Snapshot, InputError> {
         if def.rects.is_empty() {
             return Err(InputError::file(file, format!("viadef '{}' has no shapes", def.name)));
         }
+    }
+
+    // per-net indexes
+    snap.net_wires = vec![Vec::new(); snap.nets.len()];
+    snap.net_vias = vec![Vec::new(); snap.nets.len()];
+    snap.net_iterms = vec![Vec::new(); snap.nets.len()];
+    for (i, w) in snap.wires.iter().enumerate() {
+        snap.net_wires[w.net].push(i);
+    }
+    for (i, v) in snap.vias.iter().enumerate() {
+        snap.net_vias[v.net].push(i);
+    }
+    for (i, t) in snap.iterms.iter().enumerate() {
+        snap.net_iterms[t.net].push(i);
     }
     Ok(snap)
 }
