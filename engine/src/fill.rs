@@ -455,7 +455,8 @@ fn solve(constraints: &[Constraint], capacity: &[[f64; TIERS]], existing: &[f64]
             }
             out
         }).collect(),
-        Err(_) => capacity.to_vec(),
+        // a failed solve plans nothing here, and the top-up pass below still lifts every floor within the ceilings
+        Err(_) => vec![[0.0; TIERS]; tiles],
     }
 }
 
