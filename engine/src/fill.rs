@@ -1,7 +1,7 @@
 use crate::feedback::Feedback;
 use crate::geom::{union_area, Rect};
 use crate::layout::{entry, envelope, inst_layers, is_macro, Entry, Kind, Layout};
-use crate::snapshot::{FillRule, NetUse, Snapshot};
+use crate::snapshot::{FillRule, InstKind, NetUse, Snapshot};
 use crate::timing::Timing;
 use crate::windows::deck_windows;
 use minilp::{ComparisonOp, OptimizationDirection, Problem};
@@ -96,9 +96,22 @@ fn blockers(snap: &Snapshot, layout: &Layout, feedback: &Feedback, layer: usize,
 
     // instances with metal of their own on this layer
     for (i, inst) in snap.insts.iter().enumerate() {
-        if inst_layers(snap, i).contains(&layer) {
-            out.push(inst.bbox.grow(rule.space_metal));
+        if !inst_layers(snap, i).contains(&layer) {
+            continue;
         }
+
+        // a filler cell holds only its rails, so the space between them takes fill
+        if inst.kind == InstKind::Filler {
+            let master = &snap.masters[inst.master];
+            for pin in master.pins.iter().filter(|pin| pin.layer == layer) {
+                out.push(snap.inst_shape(inst, &pin.rect).grow(rule.space_metal));
+            }
+            for (_, rect) in master.obs.iter().filter(|(obs_layer, _)| *obs_layer == layer) {
+                out.push(snap.inst_shape(inst, rect).grow(rule.space_metal));
+            }
+            continue;
+        }
+        out.push(inst.bbox.grow(rule.space_metal));
     }
 
     // macro pin corridors
