@@ -374,6 +374,8 @@ any shape of another net         the layer's fill-to-metal space
 macro                            its footprint on every layer that its LEF obstructs, and a
                                  10 um corridor along each edge that carries pins
 macro halo                       none; the halo takes fill like any other free area
+standard cell                    its footprint on every layer where its master has metal
+filler cell                      only its own pin and obstruction shapes (the rails)
 block pin                        2 um around the pin shape on its layer
 ``dont_touch``, ``shielded``     2 um on the net's layers and the layers above and below
 clock net                        3 um on the net's layers and the layers above and below
