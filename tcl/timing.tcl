@@ -1,0 +1,284 @@
+proc burnish::corner_libs {role} {
+  # stdcell Liberty of the corner plus the kit's SRAM Liberty for every macro master in the block
+  set variable [expr {$role eq "slow" ? "SLOW_LIB_FILES" : "FAST_LIB_FILES"}]
+  set libs {}
+  if {[info exists ::env(BURNISH_$variable)] && $::env(BURNISH_$variable) ne ""} {
+    set libs $::env(BURNISH_$variable)
+  } else {
+    set stdcell [expr {$role eq "slow" ? "sg13g2_stdcell_slow_1p08V_125C.lib" : "sg13g2_stdcell_fast_1p32V_m40C.lib"}]
+    lappend libs [file join [platform_dir] lib $stdcell]
+  }
+  set suffix [expr {$role eq "slow" ? "slow_1p08V_125C.lib" : "fast_1p32V_m55C.lib"}]
+  set seen [dict create]
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![dict exists $seen [$master getName]]} {
+      dict set seen [$master getName] 1
+      set path [file join [pdk_root] ihp-sg13g2 libs.ref sg13g2_sram lib [$master getName]_$suffix]
+      lappend libs [require_file $path "$role Liberty of macro [$master getName]"]
+    }
+  }
+  foreach path $libs {
+    require_file $path "$role Liberty"
+  }
+  return $libs
+}
+
+proc burnish::load_block {args} {
+  variable state
+  set options [parse_options burnish::load_block {odb -required sdc -required} $args]
+  set odb [require_file [dict get $options odb] database]
+  set sdc [require_file [dict get $options sdc] SDC]
+  read_db $odb
+  set state(odb) [file normalize $odb]
+  set state(sdc) [file normalize $sdc]
+  setup_timing
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+}
+
+# the database must be read first, because the macro masters pick the SRAM Liberty files
+proc burnish::setup_timing {} {
+  variable state
+  check_kit
+  set state(slow_libs) [corner_libs slow]
+  set state(fast_libs) [corner_libs fast]
+  define_corners slow fast
+  foreach path $state(slow_libs) {
+    read_liberty -corner slow $path
+  }
+  foreach path $state(fast_libs) {
+    read_liberty -corner fast $path
+  }
+  set state(corners) {slow fast}
+}
+
+proc burnish::extract {args} {
+  variable state
+  set options [parse_options burnish::extract {dir -required} $args]
+  set folder [dict get $options dir]
+  file mkdir $folder
+  if {![info exists state(corners)]} {
+    fail "timing corners are not set up (run burnish::load_block or burnish::setup_timing first)"
+  }
+  set spef [file join $folder [[block] getName].spef]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [rcx_rules_file]
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  set state(spef,slow) $spef
+  set state(spef,fast) $spef
+  return $spef
+}
+
+proc burnish::check_timing_inputs {} {
+  variable state
+  foreach corner {slow fast} {
+    if {![info exists state(corners)] || $corner ni $state(corners)} {
+      fail "timing corner $corner is not defined (run burnish::load_block or burnish::setup_timing)"
+    }
+    if {![info exists state(spef,$corner)] || ![file isfile $state(spef,$corner)]} {
+      fail "no SPEF has been read for corner $corner (run burnish::extract)"
+    }
+  }
+}
+
+proc burnish::spef_wire_rc {path} {
+  # total wire resistance and capacitance per net, ohm and fF
+  set channel [open $path r]
+  set names [dict create]
+  set result [dict create]
+  set cap_scale 1000.0
+  set res_scale 1.0
+  set section ""
+  set net ""
+  while {[gets $channel line] >= 0} {
+    if {$line eq ""} {
+      continue
+    }
+    set first [lindex $line 0]
+    switch -- $first {
+      *C_UNIT {
+        set cap_scale [expr {[lindex $line 1] * [dict get {PF 1000.0 FF 1.0 NF 1e6} [string toupper [lindex $line 2]]]}]
+      }
+      *R_UNIT {
+        set res_scale [expr {[lindex $line 1] * [dict get {OHM 1.0 KOHM 1000.0} [string toupper [lindex $line 2]]]}]
+      }
+      *NAME_MAP { set section names }
+      *D_NET {
+        set section net
+        set key [lindex $line 1]
+        set net [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]
+        dict set result $net [list 0.0 [expr {[lindex $line 2] * $cap_scale}]]
+      }
+      *RES { set section res }
+      *CAP - *CONN { set section net }
+      *END { set section "" }
+      default {
+        if {$section eq "names" && [string index $first 0] eq "*"} {
+          dict set names $first [string map {\\ ""} [lindex $line 1]]
+        } elseif {$section eq "res" && [llength $line] == 4} {
+          lassign [dict get $result $net] resistance capacitance
+          dict set result $net [list [expr {$resistance + [lindex $line 3] * $res_scale}] $capacitance]
+        }
+      }
+    }
+  }
+  close $channel
+  return $result
+}
+
+proc burnish::check_report {path} {
+  # pin, limit, value and slack from one report_check_types table; times in ns, caps in pF
+  set result {}
+  foreach line [split [read_text $path] \n] {
+    if {[regexp {^(\S+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+\((MET|VIOLATED)\)} $line -> pin limit value slack]} {
+      lappend result [list $pin $slack]
+    }
+  }
+  return $result
+}
+
+proc burnish::pin_net_map {} {
+  set map [dict create]
+  foreach net [[block] getNets] {
+    set name [$net getName]
+    foreach iterm [$net getITerms] {
+      dict set map "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $name
+    }
+    foreach bterm [$net getBTerms] {
+      dict set map [$bterm getName] $name
+    }
+  }
+  return $map
+}
+
+proc burnish::slack_ps {value} {
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return [expr {$value * 1000.0}]
+}
+
+proc burnish::timing_records {guard path_margin work} {
+  variable state
+  check_timing_inputs
+  set records [list "timing_corner slow slow" "timing_corner fast fast" "guard [format_number $guard]"]
+  set pin_nets [pin_net_map]
+
+  # slew and capacitance slack of every checked pin in one report each
+  set slew_file [file join $work slew_checks.txt]
+  sta::redirect_file_begin $slew_file
+  report_check_types -max_slew -max_count 10000000 -corner slow -digits 5
+  sta::redirect_file_end
+  set cap_file [file join $work cap_checks.txt]
+  sta::redirect_file_begin $cap_file
+  report_check_types -max_capacitance -max_count 10000000 -corner slow -digits 5
+  sta::redirect_file_end
+  set slew_slack [dict create]
+  foreach entry [check_report $slew_file] {
+    lassign $entry pin slack
+    if {![dict exists $pin_nets $pin]} {
+      continue
+    }
+    set net [dict get $pin_nets $pin]
+    set value [expr {$slack * 1000.0}]
+    if {![dict exists $slew_slack $net] || [dict get $slew_slack $net] > $value} {
+      dict set slew_slack $net $value
+    }
+  }
+  set cap_slack [dict create]
+  foreach entry [check_report $cap_file] {
+    lassign $entry pin slack
+    if {![dict exists $pin_nets $pin]} {
+      continue
+    }
+    set net [dict get $pin_nets $pin]
+    set value [expr {$slack * 1000.0}]
+    if {![dict exists $cap_slack $net] || [dict get $cap_slack $net] > $value} {
+      dict set cap_slack $net $value
+    }
+  }
+
+  set wire_rc [spef_wire_rc $state(spef,slow)]
+
+  # the driver's slack is the worst slack of every path through its net
+  set lines {}
+  foreach net [[block] getNets] {
+    set use [net_use $net]
+    if {$use in {power ground}} {
+      continue
+    }
+    set name [$net getName]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] in {OUTPUT INOUT}} {
+        set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        break
+      }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {INPUT INOUT}} {
+          set driver [$bterm getName]
+          break
+        }
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set pin [sta::find_pin $driver]
+    if {$pin eq "NULL" || $pin eq ""} {
+      set pin [sta::find_port_pin $driver]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set setup [slack_ps [sta::pin_property $pin slack_max]]
+    set hold [slack_ps [sta::pin_property $pin slack_min]]
+    if {$setup eq "" && $hold eq ""} {
+      continue
+    }
+    # one unconstrained side gets a slack far beyond any budget
+    if {$setup eq ""} { set setup 1000000 }
+    if {$hold eq ""} { set hold 1000000 }
+    set slew [expr {[dict exists $slew_slack $name] ? [dict get $slew_slack $name] : 1000000}]
+    set cap [expr {[dict exists $cap_slack $name] ? [dict get $cap_slack $name] : 1000000}]
+    if {![dict exists $wire_rc $name]} {
+      fail "net $name is timed but has no parasitics in $state(spef,slow)"
+    }
+    lassign [dict get $wire_rc $name] resistance capacitance
+    lappend lines [list $name [format "net_timing %s %.2f %.2f %.2f %.4f %.3f %.4f" $name $setup $hold $slew $cap $resistance $capacitance]]
+  }
+  foreach line [lsort -index 0 $lines] {
+    lappend records [lindex $line 1]
+  }
+
+  # every endpoint's worst path down to the guard plus the margin one path can lose
+  set limit [expr {($guard + $path_margin) / 1000.0}]
+  set count [expr {max(1000, 4 * [llength [[block] getInsts]])}]
+  foreach {check delay corner} {setup max slow hold min fast} {
+    set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count $count \
+      -endpoint_path_count 1 -slack_max $limit -sort_by_slack]
+    foreach end $ends {
+      # the path's pins come endpoint first
+      set nets {}
+      foreach path_pin [lreverse [[$end path] pins]] {
+        set pin_name [get_full_name $path_pin]
+        if {[dict exists $pin_nets $pin_name]} {
+          set net_name [dict get $pin_nets $pin_name]
+          if {[lindex $nets end] ne $net_name} {
+            lappend nets $net_name
+          }
+        }
+      }
+      set slack [expr {[$end slack] * 1e12}]
+      lappend records [format "path %s %s %.2f %s" [get_full_name [$end pin]] $check $slack [join $nets " "]]
+    }
+  }
+  return $records
+}
