@@ -1,0 +1,23 @@
+vu_config := tests/cases/vu/flow/config.mk
+vu_sources := tests/cases/vu/rtl tests/cases/vu/flow
+vu_run = flow/orfs_run.sh $(1) $(vu_config) $(2) $(3) VU_SIZE=$(4) -- $(vu_sources)
+
+.PHONY: vu-place vu-start vu-baseline vu-small-place vu-small-start vu-small-baseline
+
+vu-place:
+	$(call vu_run,build/vu,place,10,full)
+
+vu-start: vu-place
+	$(call vu_run,build/vu,start,10,full)
+
+vu-baseline: vu-place
+	$(call vu_run,build/vu,baseline,10,full)
+
+vu-small-place:
+	$(call vu_run,build/vu-small,place,4,small)
+
+vu-small-start: vu-small-place
+	$(call vu_run,build/vu-small,start,4,small)
+
+vu-small-baseline: vu-small-place
+	$(call vu_run,build/vu-small,baseline,4,small)

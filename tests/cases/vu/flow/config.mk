@@ -1,0 +1,85 @@
+VU_SIZE ?= full
+VU_FLOW := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+VU_RTL := $(abspath $(VU_FLOW)/../rtl)
+SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+ifeq ($(filter full small,$(VU_SIZE)),)
+  $(error VU_SIZE must be full or small, not '$(VU_SIZE)')
+endif
+
+export DESIGN_NAME = vu
+export DESIGN_NICKNAME = vu
+export PLATFORM = ihp-sg13g2
+export VU_SIZE
+
+# sources
+export VERILOG_FILES = $(VU_RTL)/vu_pkg.sv $(filter-out %/vu_pkg.sv,$(sort $(wildcard $(VU_RTL)/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(VU_FLOW)/vu.sdc
+export VU_SDC = $(VU_FLOW)/vu.sdc
+
+ifeq ($(VU_SIZE),full)
+  export VERILOG_TOP_PARAMS = LANES 8 MEM_WIDTH 256 FIFO_DEPTH_LOG2 2
+else
+  export VERILOG_TOP_PARAMS = LANES 2 MEM_WIDTH 64 FIFO_DEPTH_LOG2 1
+endif
+
+# register file macro and corners
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# synthesis
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 0
+# abc reads the core period from the sdc's table of periods
+export ABC_CLOCK_PERIOD_IN_PS := $(shell awk '$$1 == "$(VU_SIZE)" && $$2 == "clk_core" {print $$3 * 1000}' $(VU_FLOW)/vu.sdc)
+
+# floorplan
+export REMOVE_ABC_BUFFERS = 1
+ifeq ($(VU_SIZE),full)
+  export CORE_UTILIZATION = 65
+else
+  export CORE_UTILIZATION = 60
+endif
+export CORE_ASPECT_RATIO = 0.33
+export CORE_MARGIN = 17.5
+export MAKE_TRACKS = $(VU_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(VU_FLOW)/fastroute.tcl
+export IO_CONSTRAINTS = $(VU_FLOW)/pins.tcl
+export MACRO_PLACE_HALO = 40 40
+export MACRO_PLACEMENT_TCL = $(VU_FLOW)/macros.tcl
+export TAPCELL_TCL = $(VU_FLOW)/rows.tcl
+export PDN_TCL = $(VU_FLOW)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.65
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(VU_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(VU_FLOW)/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# the start leaves post-route antenna repair and density fill to the finishing tool
+ifeq ($(FLOW_VARIANT),baseline)
+  export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+  export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+  export USE_FILL = 1
+else
+  export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+  export USE_FILL = 0
+endif

@@ -1,0 +1,70 @@
+source /opt/signoff/sdc.tcl
+
+# periods by size (ns)
+set periods {
+  full clk_core 7.0
+  full clk_mem 5.2
+  small clk_core 7.0
+  small clk_mem 5.0
+}
+set size $::env(VU_SIZE)
+foreach {name clock period} $periods {
+  if {$name eq $size} { set period_of($clock) $period }
+}
+set core_period $period_of(clk_core)
+set mem_period $period_of(clk_mem)
+
+# clocks
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_mem -period $mem_period [get_ports clk_mem]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.01 [all_outputs]
+
+# command and response ports
+set core_inputs [get_ports {cmd_valid cmd_word[*] rsp_ready}]
+set core_outputs [get_ports {cmd_ready rsp_valid rsp_data[*] rsp_error}]
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max [expr {0.3 * $core_period}] $core_inputs
+set_input_delay {*}$outside -min 0.0 $core_inputs
+set_output_delay {*}$outside -max [expr {0.3 * $core_period}] $core_outputs
+set_output_delay {*}$outside -min 0.0 $core_outputs
+
+# memory ports
+set mem_inputs [get_ports {mem_req_ready mem_load_valid mem_load_data[*]}]
+set mem_outputs [get_ports {mem_req_valid mem_req_write mem_req_addr[*] mem_req_mask[*] mem_req_data[*] mem_load_ready}]
+set outside [at_mean_arrival clk_mem]
+set_input_delay {*}$outside -max [expr {0.3 * $mem_period}] $mem_inputs
+set_input_delay {*}$outside -min 0.0 $mem_inputs
+set_output_delay {*}$outside -max [expr {0.3 * $mem_period}] $mem_outputs
+set_output_delay {*}$outside -min 0.0 $mem_outputs
+
+# resets
+# both resets assert asynchronously and are released through vu_reset_sync, so their ports carry only a bound
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+# no hold check on the asynchronous core reset
+set_false_path -hold -from [get_ports rst_core_n]
+# bound on the asynchronous memory-side reset
+set_max_delay $mem_period -ignore_clock_latency -from [get_ports rst_mem_n]
+# no hold check on the asynchronous memory-side reset
+set_false_path -hold -from [get_ports rst_mem_n]
+
+# crossings
+# gray pointers, link handshakes and fifo words cross between the independent clocks, each bounded by the receiving
+# period, which keeps the bits of a gray count within one receiving cycle of each other
+set_max_delay $mem_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mem]
+# no hold relation between the independent clocks
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mem]
+# bound from the memory side into the core, as above
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks clk_core]
+# no hold relation between the independent clocks
+set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks clk_core]
