@@ -118,21 +118,35 @@ proc burnish::lef_layer_rc {} {
   set text [read_text [tech_lef_file]]
   set result [dict create]
   foreach {name body} [lef_sections $text LAYER] {
+    set body [regsub -all {#[^\n]*} $body ""]
+    if {[regexp {TYPE\s+CUT} $body]} {
+      set entry [dict create type cut resistance "" below "" above ""]
+      if {[regexp {RESISTANCE\s+([0-9.eE+-]+)} $body -> value]} {
+        dict set entry resistance $value
+      }
+      foreach {match side first second} [regexp -all -inline {\mENCLOSURE\s+(BELOW\s+|ABOVE\s+)?([0-9.]+)\s+([0-9.]+)} $body] {
+        set side [string trim $side]
+        foreach key [expr {$side eq "" ? {below above} : [string tolower $side]}] {
+          dict set entry $key [list $first $second]
+        }
+      }
+      dict set result $name $entry
+      continue
+    }
     if {![regexp {TYPE\s+ROUTING} $body]} {
       continue
     }
-    set entry [dict create rpersq "" cpersq "" edge ""]
-    regexp {RESISTANCE\s+RPERSQ\s+([0-9.eE+-]+)} $body -> value
-    if {[info exists value]} { dict set entry rpersq $value; unset value }
-    regexp {CAPACITANCE\s+CPERSQDIST\s+([0-9.eE+-]+)} $body -> value
-    if {[info exists value]} { dict set entry cpersq $value; unset value }
-    regexp {EDGECAPACITANCE\s+([0-9.eE+-]+)} $body -> value
-    if {[info exists value]} { dict set entry edge $value; unset value }
-    set density {}
-    if {[regexp {MINIMUMDENSITY|MAXIMUMDENSITY|DENSITYCHECKWINDOW} $body]} {
-      set density 1
+    set entry [dict create type routing rpersq "" cpersq "" edge ""]
+    if {[regexp {RESISTANCE\s+RPERSQ\s+([0-9.eE+-]+)} $body -> value]} {
+      dict set entry rpersq $value
     }
-    dict set entry density $density
+    if {[regexp {CAPACITANCE\s+CPERSQDIST\s+([0-9.eE+-]+)} $body -> value]} {
+      dict set entry cpersq $value
+    }
+    if {[regexp {EDGECAPACITANCE\s+([0-9.eE+-]+)} $body -> value]} {
+      dict set entry edge $value
+    }
+    dict set entry density [regexp {MINIMUMDENSITY|MAXIMUMDENSITY|DENSITYCHECKWINDOW} $body]
     dict set result $name $entry
   }
   return $result

@@ -54,6 +54,9 @@ proc burnish::tech_records {dbu} {
     dict set bodies $name $body
   }
 
+  # resistances and enclosures come from the LEF file, because the flow
+  # overwrites the via resistances in the database with set_layer_rc
+  set lef_file [lef_layer_rc]
   set records {}
   set lef_rules {}
   set routing {}
@@ -154,6 +157,20 @@ proc burnish::tech_records {dbu} {
         set cut_spacing [$layer getSpacing]
       }
       lappend records "cut $name $below $above $cut_spacing"
+      if {![dict exists $lef_file $name]} {
+        fail "cut layer $name not found in [tech_lef_file]"
+      }
+      set entry [dict get $lef_file $name]
+      if {[dict get $entry below] eq "" || [dict get $entry above] eq ""} {
+        fail "cut layer $name has no ENCLOSURE rule for both metals in [tech_lef_file]"
+      }
+      lassign [dict get $entry below] below1 below2
+      lassign [dict get $entry above] above1 above2
+      lappend records "enclosure $name [um_to_dbu $below1 $dbu] [um_to_dbu $below2 $dbu] [um_to_dbu $above1 $dbu] [um_to_dbu $above2 $dbu]"
+      if {[dict get $entry resistance] eq ""} {
+        fail "cut layer $name has no RESISTANCE in [tech_lef_file]"
+      }
+      lappend records "via_resistance $name [format_number [dict get $entry resistance]]"
     }
   }
 
@@ -194,9 +211,8 @@ proc burnish::tech_records {dbu} {
   foreach rule [$tech getNonDefaultRules] {
     fail "non-default rule [$rule getName] is not modeled by the engine"
   }
-  set lef [lef_layer_rc]
   foreach name $routing {
-    if {[dict exists $lef $name] && [dict get $lef $name density] ne ""} {
+    if {[dict exists $lef_file $name] && [dict get $lef_file $name density]} {
       lappend lef_rules "lef_rule $name DENSITY superseded_by_kit_density_deck"
     }
   }

@@ -55,18 +55,40 @@ proc burnish::setup_timing {} {
   set state(corners) {slow fast}
 }
 
+proc burnish::extract_script {odb spef} {
+  set lines [list \
+    "read_db [list $odb]" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file [list [rcx_rules_file]]" \
+    "write_spef [list $spef]"]
+  return [join $lines \n]\n
+}
+
+# extraction runs on a copy in its own openroad, because extract_parasitics
+# reorders the wires of the loaded block and would change its digest
 proc burnish::extract {args} {
   variable state
   set options [parse_options burnish::extract {dir -required} $args]
-  set folder [dict get $options dir]
+  set folder [file normalize [dict get $options dir]]
   file mkdir $folder
   if {![info exists state(corners)]} {
     fail "timing corners are not set up (run burnish::load_block or burnish::setup_timing first)"
   }
-  set spef [file join $folder [[block] getName].spef]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [rcx_rules_file]
-  write_spef $spef
+  set name [[block] getName]
+  set copy [file join $folder ${name}_extract.odb]
+  set spef [file join $folder $name.spef]
+  set script [file join $folder extract.tcl]
+  file delete $spef
+  write_db $copy
+  write_text $script [extract_script $copy $spef]
+  set log [file join $folder extract.log]
+  if {[catch {exec openroad -no_init -no_splash -exit $script > $log 2>@1} message]} {
+    fail "extraction failed ($message), see $log"
+  }
+  file delete $copy
+  if {![file isfile $spef] || [file size $spef] == 0} {
+    fail "extraction wrote no SPEF ($spef), see $log"
+  }
   read_spef -corner slow $spef
   read_spef -corner fast $spef
   set state(spef,slow) $spef
