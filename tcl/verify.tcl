@@ -179,7 +179,7 @@ proc burnish::run_density_deck {gds top folder} {
 proc burnish::verify {args} {
   variable state
   set options [parse_options burnish::verify {start -required candidate -required gds -required out -required
-    sdc "" guard 0 round 1} $args]
+    sdc "" guard 0 round 1 changes ""} $args]
   set out [file normalize [dict get $options out]]
   set guard [dict get $options guard]
   set round [dict get $options round]
@@ -282,6 +282,17 @@ proc burnish::verify {args} {
       lappend verdicts "antenna pass 0 violations (start [lindex $start_antenna 0])"
     }
 
+    # a new marker beside a swapped via rejects that swap in the next round
+    set swaps {}
+    if {[dict get $options changes] ne ""} {
+      lassign [read_changes [dict get $options changes]] - changes
+      foreach change $changes {
+        if {[dict get $change kind] eq "via_swap"} {
+          lappend swaps [list [dict get $change net] [dict get $change x] [dict get $change y] [dict get $change new]]
+        }
+      }
+    }
+
     set start_markers [dict create]
     foreach marker [dict get $start drc] {
       dict set start_markers $marker 1
@@ -294,7 +305,13 @@ proc burnish::verify {args} {
       incr new_markers
       lassign $marker type layer x1 y1 x2 y2
       lappend verdicts "drc fail $type on $layer ($x1 $y1) ($x2 $y2)"
-      set dbu 1000
+      set dbu [dict get $candidate units]
+      foreach swap $swaps {
+        lassign $swap net vx vy new
+        if {$vx >= ($x1 - 1.0) * $dbu && $vx <= ($x2 + 1.0) * $dbu && $vy >= ($y1 - 1.0) * $dbu && $vy <= ($y2 + 1.0) * $dbu} {
+          lappend feedback "reject_via $net $vx $vy $new"
+        }
+      }
       lappend feedback [format "reject_fill %s %d %d %d %d" $layer \
         [expr {int(($x1 - 1.0) * $dbu)}] [expr {int(($y1 - 1.0) * $dbu)}] [expr {int(($x2 + 1.0) * $dbu)}] [expr {int(($y2 + 1.0) * $dbu)}]]
     }
@@ -478,7 +495,7 @@ proc burnish::dict_to_json {value {indent ""}} {
     return $value
   }
   if {[llength $value] > 1 && [llength $value] % 2 == 0 && [catch {dict size $value}] == 0
-      && [regexp {^[a-z_]+$} [lindex $value 0]]} {
+      && [regexp {^[A-Za-z_][A-Za-z0-9_]*$} [lindex $value 0]]} {
     set parts {}
     dict for {key item} $value {
       lappend parts "$indent  \"$key\": [dict_to_json $item "$indent  "]"
