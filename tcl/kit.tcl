@@ -248,6 +248,7 @@ proc burnish::liberty_drives {path} {
   set templates [dict create]
   set drives [dict create]
   set stack {}
+  set bus_direction ""
   set cell ""
   set pin ""
   set direction ""
@@ -257,8 +258,12 @@ proc burnish::liberty_drives {path} {
     if {[regexp {^(\w+)\s*\(\s*"?([^)"]*)"?\s*\)\s*\{} $line -> group argument]} {
       lappend stack $group
       switch -- $group {
-        cell { set cell $argument }
-        pin { set pin $argument; set direction "" }
+        cell { set cell $argument; set bus_direction "" }
+        bus { set bus_direction "" }
+        pin {
+          set pin $argument
+          set direction [expr {"bus" in $stack ? $bus_direction : ""}]
+        }
         lu_table_template { set template $argument; dict set templates $argument {} }
         cell_rise - cell_fall {
           set table [dict create template $argument index_1 "" index_2 "" values ""]
@@ -289,6 +294,8 @@ proc burnish::liberty_drives {path} {
       dict set templates $template $variable $value
     } elseif {$group eq "pin" && [regexp {^direction\s*:\s*"?(\w+)"?} $line -> value]} {
       set direction $value
+    } elseif {$group eq "bus" && [regexp {^direction\s*:\s*"?(\w+)"?} $line -> value]} {
+      set bus_direction $value
     } elseif {$group in {cell_rise cell_fall} && [regexp {^(index_1|index_2|values)\s*\((.*)\)\s*;?} $line -> key value]} {
       set numbers [regexp -all -inline {[-0-9.eE+]+} [string map {\" " " , " "} $value]]
       dict set table $key $numbers

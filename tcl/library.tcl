@@ -252,7 +252,16 @@ proc burnish::drive_records {slow_libs fast_libs} {
     if {![dict exists $fast $key]} {
       fail "output $cell/$pin has a slow-corner delay table but no fast-corner one"
     }
-    lappend records "drive $cell $pin [format_number [dict get $slow $key]] [format_number [dict get $fast $key]]"
+    set pins [list $pin]
+    if {[regexp {^(.*)\[(\d+):(\d+)\]$} $pin -> base high low]} {
+      set pins {}
+      for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+        lappend pins "$base\[$bit\]"
+      }
+    }
+    foreach bit $pins {
+      lappend records "drive $cell $bit [format_number [dict get $slow $key]] [format_number [dict get $fast $key]]"
+    }
   }
   return $records
 }

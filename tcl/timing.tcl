@@ -164,15 +164,20 @@ proc burnish::check_report {path} {
   return $result
 }
 
+# OpenDB keeps escapes in names that STA reports and SPEF write without them
+proc burnish::plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
 proc burnish::pin_net_map {} {
   set map [dict create]
   foreach net [[block] getNets] {
     set name [$net getName]
     foreach iterm [$net getITerms] {
-      dict set map "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $name
+      dict set map [plain_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $name
     }
     foreach bterm [$net getBTerms] {
-      dict set map [$bterm getName] $name
+      dict set map [plain_name [$bterm getName]] $name
     }
   }
   return $map
@@ -203,6 +208,7 @@ proc burnish::timing_records {guard path_margin work} {
   set slew_slack [dict create]
   foreach entry [check_report $slew_file] {
     lassign $entry pin slack
+    set pin [plain_name $pin]
     if {![dict exists $pin_nets $pin]} {
       continue
     }
@@ -215,6 +221,7 @@ proc burnish::timing_records {guard path_margin work} {
   set cap_slack [dict create]
   foreach entry [check_report $cap_file] {
     lassign $entry pin slack
+    set pin [plain_name $pin]
     if {![dict exists $pin_nets $pin]} {
       continue
     }
@@ -270,10 +277,10 @@ proc burnish::timing_records {guard path_margin work} {
     if {$hold eq ""} { set hold 1000000 }
     set slew [expr {[dict exists $slew_slack $name] ? [dict get $slew_slack $name] : 1000000}]
     set cap [expr {[dict exists $cap_slack $name] ? [dict get $cap_slack $name] : 1000000}]
-    if {![dict exists $wire_rc $name]} {
+    if {![dict exists $wire_rc [plain_name $name]]} {
       fail "net $name is timed but has no parasitics in $state(spef,slow)"
     }
-    lassign [dict get $wire_rc $name] resistance capacitance
+    lassign [dict get $wire_rc [plain_name $name]] resistance capacitance
     lappend lines [list $name [format "net_timing %s %.2f %.2f %.2f %.4f %.3f %.4f" $name $setup $hold $slew $cap $resistance $capacitance]]
   }
   foreach line [lsort -index 0 $lines] {
@@ -290,7 +297,7 @@ proc burnish::timing_records {guard path_margin work} {
       # the path's pins come endpoint first
       set nets {}
       foreach path_pin [lreverse [[$end path] pins]] {
-        set pin_name [get_full_name $path_pin]
+        set pin_name [plain_name [get_full_name $path_pin]]
         if {[dict exists $pin_nets $pin_name]} {
           set net_name [dict get $pin_nets $pin_name]
           if {[lindex $nets end] ne $net_name} {
