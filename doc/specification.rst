@@ -283,16 +283,16 @@ renames it.
 Tcl commands
 ============
 
-================================================================================  ==================================================
-command                                                                           function
-================================================================================  ==================================================
-``burnish::export -out FILE [-guard PS]``                                         write the snapshot of the loaded, timed block
-``burnish::apply -changes FILE -fill FILE -out_odb FILE [-out_def F] [-out_gds]``  apply a plan to the loaded block and write a new
-                                                                                  database
-``burnish::verify -start ODB -candidate ODB -gds GDS -out DIR``                   check a candidate against the start and write
-                                                                                  feedback and a verdict
-``burnish::finish -out DIR [-rounds N] [-guard PS]``                              run every step on the loaded block
-================================================================================  ==================================================
+======================================================================================  ==================================================
+command                                                                                 function
+======================================================================================  ==================================================
+``burnish::export -out FILE [-guard PS]``                                               write the snapshot of the loaded, timed block
+``burnish::apply -changes FILE -fill FILE -out_odb FILE [-out_def F] [-out_gds F]``     apply a plan to the loaded block and write a new
+                                                                                        database
+``burnish::verify -start ODB -candidate ODB -gds GDS -out DIR``                         check a candidate against the start and write
+                                                                                        feedback and a verdict
+``burnish::finish -out DIR [-rounds N] [-guard PS]``                                    run every step on the loaded block
+======================================================================================  ==================================================
 
 Bad or unsupported input stops the command before anything is written, with a
 message that names the input: a missing corner or SPEF, a layer or via rule
