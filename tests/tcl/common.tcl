@@ -58,21 +58,25 @@ proc fill_count {} {
     return [llength [[ord::get_db_block] getFills]]
 }
 
-# true when the error message or a file that verify wrote shows a failed
-# verdict that names one of the words
+# true when the error message, or one failing line of a file that verify
+# wrote, names one of the words
 proc verify_failed_on {result_code message dir words} {
     set pattern "([join $words |])"
     if {$result_code != 0} {
         return [regexp -nocase $pattern $message]
     }
     foreach file [glob -nocomplain -directory $dir -type f *] {
-        set text [read_file $file]
-        if {[regexp -nocase {fail} $text] && [regexp -nocase $pattern $text]} {
-            return 1
+        foreach line [split [read_file $file] \n] {
+            if {[regexp -nocase {fail} $line] && [regexp -nocase $pattern $line]} {
+                return 1
+            }
         }
     }
     return 0
 }
+
+set spef_words {spef parasitic}
+set report_words {lyrdb unreadable truncat {deck report}}
 
 # puts a wrapper for a tool in front of PATH; the wrapper runs the real tool,
 # touches a marker and then runs the fault script with the tool's arguments

@@ -28,7 +28,7 @@ rm -rf "$BURNISH_TEST_WORK"
 mkdir -p "$BURNISH_TEST_WORK"
 
 # a missing tool or block fails every test instead of skipping it
-tests=$(cd "$here" && ls test_*.tcl | sed 's/\.tcl$//')
+tests=$(cd "$here" && ls test_*.tcl | sed 's/^test_//; s/\.tcl$//')
 prepared=yes
 if ! command -v openroad > /dev/null; then
     prepared="openroad not found"
@@ -47,7 +47,7 @@ for name in $tests; do
         continue
     fi
     log=$BURNISH_TEST_WORK/$name.log
-    timeout 1800 openroad -no_init -no_splash -exit "$here/$name.tcl" > "$log" 2>&1
+    timeout 1800 openroad -no_init -no_splash -exit "$here/test_$name.tcl" > "$log" 2>&1
     code=$?
     if [ $code -eq 0 ] && grep -q "^PASS $name\$" "$log"; then
         report pass "$name"

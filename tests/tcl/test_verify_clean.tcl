@@ -10,4 +10,7 @@ if {$code != 0} {
 if {[llength [glob -nocomplain -directory [file join $dir out] -type f *]] == 0} {
     fail "verify wrote nothing"
 }
+if {[verify_failed_on 0 "" [file join $dir out] [concat $spef_words $report_words]]} {
+    fail "verify blames a SPEF or the deck report with no fault planted"
+}
 pass

@@ -12,7 +12,7 @@ lassign [run_verify $out] code message
 if {![file exists $marker]} {
     fail "verify did not start openroad from PATH, so the SPEF was never removed"
 }
-if {![verify_failed_on $code $message $out {spef parasitic}]} {
+if {![verify_failed_on $code $message $out $spef_words]} {
     fail "verify did not fail on the missing SPEF ($message)"
 }
 pass

@@ -19,7 +19,7 @@ lassign [run_verify $out] code message
 if {![file exists $marker]} {
     fail "verify did not start klayout from PATH, so the report was never cut"
 }
-if {![verify_failed_on $code $message $out {density deck report lyrdb truncat}]} {
+if {![verify_failed_on $code $message $out $report_words]} {
     fail "verify did not fail on the truncated density report ($message)"
 }
 pass
