@@ -69,6 +69,9 @@ fn keep_outs_are_checked() {
     // block pin of rst_n at the south edge
     expect_flag("block.part", ("Metal2", Rect::new(123500, 1000, 124500, 2000)), "block pin");
     expect_flag("block.part", ("Metal2", Rect::new(-500, 1000, 1500, 3000)), "leaves the die");
+    // a standard cell keeps Metal1 fill off its whole footprint, a filler only off its rails
+    expect_flag("floors.part", ("Metal1", Rect::new(81000, 26800, 82500, 28300)), "cell u_ff");
+
 }
 
 #[test]

@@ -928,6 +928,18 @@ pub fn fill_violations(snap: &Snapshot, fill: &FillDef) -> Vec<String> {
             keepouts.entry(layer.clone()).or_default().push((*rect, format!("blockage {layer}")));
         }
     }
+    for inst in snap.insts.values() {
+        let class = snap.masters[&inst.master].class.as_str();
+        if class == "filler" || class == "block" {
+            continue;
+        }
+        let mut layers: HashSet<String> = snap.pins.get(&inst.master).into_iter().flatten().map(|p| p.layer.clone()).collect();
+        layers.extend(snap.obs.get(&inst.master).into_iter().flatten().map(|(l, _)| l.clone()));
+        layers.extend(snap.master_density.iter().filter(|((m, _), f)| m == &inst.master && **f > 0.0).map(|((_, l), _)| l.clone()));
+        for layer in layers {
+            keepouts.entry(layer).or_default().push((snap.inst_box(inst), format!("cell {}", inst.name)));
+        }
+    }
     for inst in snap.insts.values().filter(|i| snap.masters[&i.master].class == "block") {
         let footprint = snap.inst_box(inst);
         let obstructed: HashSet<&String> = snap.obs.get(&inst.master).into_iter().flatten().map(|(l, _)| l).collect();
