@@ -1,89 +1,96 @@
 #!/usr/bin/env bash
-# usage: flow/orfs_run.sh WORK CONFIG GROUP CORES [NAME=VALUE]... -- SOURCE...
-#
-# Runs one group of ORFS stages in WORK, unless the group's stamp matches. The stamp hashes the content of every
-# SOURCE (files, or folders taken whole), the settings, this script, the flow scripts and the tools' versions, so a
-# new checkout with new file dates reruns nothing. Groups:
-#   place     synthesis to global route, in the variant start
-#   start     detailed route, filler cells, final reports and GDS, in the variant start
-#   baseline  the same from a copy of the start's global route, in the variant baseline
+# usage: flow/orfs_run.sh WORK CONFIG place|start|baseline CORES [NAME=VALUE]... -- SOURCE...
 set -euo pipefail
 
-if [ $# -lt 5 ]; then
-  sed -n '2,9s/^# \{0,1\}//p' "$0" >&2
-  exit 2
-fi
-work=$1 config=$(realpath "$2") group=$3 cores=$4
-shift 4
-settings=()
-while [ $# -gt 0 ] && [ "$1" != -- ]; do
-  settings+=("$1")
+# The whole script is read before it runs, since an edit during a run of several hours would otherwise change the
+# commands that bash has yet to read.
+main() {
+  if [ $# -lt 5 ]; then
+    sed -n '2s/^# //p' "$0" >&2
+    exit 2
+  fi
+  work=$1 config=$(realpath "$2") group=$3 cores=$4
+  shift 4
+  settings=()
+  while [ $# -gt 0 ] && [ "$1" != -- ]; do
+    settings+=("$1")
+    shift
+  done
+  [ "${1:-}" = -- ] && [ $# -gt 1 ] || { echo "orfs_run.sh: no sources after --" >&2; exit 2; }
   shift
-done
-[ "${1:-}" = -- ] && [ $# -gt 1 ] || { echo "orfs_run.sh: no sources after --" >&2; exit 2; }
-shift
-sources=("$@")
+  sources=("$@")
 
-case $group in
-  place | start) variant=start ;;
-  baseline) variant=baseline ;;
-  *) echo "orfs_run.sh: unknown group $group" >&2; exit 2 ;;
-esac
+  # stage groups and their variants
+  case $group in
+    place | start) variant=start ;;
+    baseline) variant=baseline ;;
+    *) echo "orfs_run.sh: unknown group $group" >&2; exit 2 ;;
+  esac
 
-mkdir -p "$work/stamps"
-work=$(realpath "$work")
+  mkdir -p "$work/stamps"
+  work=$(realpath "$work")
+  current=$(stamp)
+  results=$(folder RESULTS_DIR $variant)
+  case $group in
+    place) product=$results/5_1_grt.odb ;;
+    *) product=$results/6_final.gds ;;
+  esac
+  if [ -f "$work/stamps/$group" ] && [ "$(cat "$work/stamps/$group")" = "$current" ] && [ -f "$product" ]; then
+    echo "$group in $work is up to date"
+    exit 0
+  fi
+  rm -f "$work/stamps/$group"
+
+  case $group in
+    place)
+      # a new synthesis invalidates both variants
+      rm -f "$work"/stamps/*
+      for kind in RESULTS_DIR LOG_DIR REPORTS_DIR OBJECTS_DIR; do
+        rm -rf "$(folder $kind start)" "$(folder $kind baseline)"
+      done
+      orfs FLOW_VARIANT=start grt
+      ;;
+    start | baseline)
+      if [ "$(cat "$work/stamps/place" 2>/dev/null)" != "$current" ]; then
+        echo "orfs_run.sh: run the group place in $work first" >&2
+        exit 1
+      fi
+      # the baseline routes a copy of the start's global route
+      if [ $group = baseline ]; then
+        start=$(folder RESULTS_DIR start)
+        mkdir -p "$results"
+        rm -f "$results"/5_* "$results"/6_*
+        cp "$start/5_1_grt.odb" "$start/5_1_grt.sdc" "$start/route.guide" "$results/"
+      fi
+      orfs FLOW_VARIANT=$variant do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+      ;;
+  esac
+
+  echo "$current" >"$work/stamps/$group"
+}
+
 orfs() {
   make --no-print-directory -C "$work" -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config" WORK_HOME=. \
     NUM_CORES="$cores" "${settings[@]}" "$@"
 }
+
 folder() {
   orfs FLOW_VARIANT="$2" "print-$1" | sed -n "s/^$1 = //p"
 }
 
+# A checkout is laid anew with new file dates, so a group is rerun only when the content of its sources (files or
+# whole folders), its settings, the flow scripts or the tools' versions changed.
 stamp() {
   {
     echo "${settings[*]}"
     openroad -version
     yosys -V
     klayout -v
+    platform=$FLOW_HOME/platforms/ihp-sg13g2
     find "${sources[@]}" "$0" "$FLOW_HOME/Makefile" "$FLOW_HOME/scripts" \
-      "$FLOW_HOME/platforms/ihp-sg13g2/config.mk" -type f -print0 | sort -z | xargs -0 sha256sum
+      "$platform/config.mk" "$platform/setRC.tcl" "$platform/pdn.tcl" -type f -print0 | sort -z | xargs -0 sha256sum
   } | sha256sum | cut -d' ' -f1
 }
 
-current=$(stamp)
-results=$(folder RESULTS_DIR $variant)
-case $group in
-  place) product=$results/5_1_grt.odb ;;
-  *) product=$results/6_final.gds ;;
-esac
-if [ -f "$work/stamps/$group" ] && [ "$(cat "$work/stamps/$group")" = "$current" ] && [ -f "$product" ]; then
-  echo "$group in $work is up to date"
-  exit 0
-fi
-rm -f "$work/stamps/$group"
-
-case $group in
-  place)
-    rm -f "$work"/stamps/*
-    for kind in RESULTS_DIR LOG_DIR REPORTS_DIR OBJECTS_DIR; do
-      rm -rf "$(folder $kind start)" "$(folder $kind baseline)"
-    done
-    orfs FLOW_VARIANT=start grt
-    ;;
-  start | baseline)
-    if [ "$(cat "$work/stamps/place" 2>/dev/null)" != "$current" ]; then
-      echo "orfs_run.sh: run the group place in $work first" >&2
-      exit 1
-    fi
-    if [ $group = baseline ]; then
-      start=$(folder RESULTS_DIR start)
-      mkdir -p "$results"
-      rm -f "$results"/5_* "$results"/6_*
-      cp "$start/5_1_grt.odb" "$start/5_1_grt.sdc" "$start/route.guide" "$results/"
-    fi
-    orfs FLOW_VARIANT=$variant do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
-    ;;
-esac
-
-echo "$current" >"$work/stamps/$group"
+main "$@"
+exit

@@ -1,6 +1,7 @@
 vu_config := tests/cases/vu/flow/config.mk
-vu_sources := tests/cases/vu/rtl tests/cases/vu/flow
-vu_run = flow/orfs_run.sh $(1) $(vu_config) $(2) $(3) VU_SIZE=$(4) -- $(vu_sources)
+vu_flow_files := $(filter-out %/periods_full.tcl %/periods_small.tcl,$(wildcard tests/cases/vu/flow/*))
+vu_run = flow/orfs_run.sh $(1) $(vu_config) $(2) $(3) VU_SIZE=$(4) -- \
+  tests/cases/vu/rtl $(vu_flow_files) tests/cases/vu/flow/periods_$(4).tcl
 
 .PHONY: vu-place vu-start vu-baseline vu-small-place vu-small-start vu-small-baseline
 

@@ -6,6 +6,7 @@ design = "tests/cases/vu/design.json"
 size = "full"
 work = "build/vu"
 variant = "start"
+periods = "tests/cases/vu/flow/periods_$size.tcl"
 
 [files]
 synth = "$work/results/ihp-sg13g2/vu/$variant/1_2_yosys.v"
@@ -18,4 +19,4 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["tests/cases/vu/flow/vu.sdc"]
-vars = { VU_SIZE = "$size" }
+vars = { VU_PERIODS = "$periods" }

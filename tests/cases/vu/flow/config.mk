@@ -18,6 +18,7 @@ export VERILOG_FILES = $(VU_RTL)/vu_pkg.sv $(filter-out %/vu_pkg.sv,$(sort $(wil
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(VU_FLOW)/vu.sdc
 export VU_SDC = $(VU_FLOW)/vu.sdc
+export VU_PERIODS = $(abspath $(VU_FLOW)/periods_$(VU_SIZE).tcl)
 
 ifeq ($(VU_SIZE),full)
   export VERILOG_TOP_PARAMS = LANES 8 MEM_WIDTH 256 FIFO_DEPTH_LOG2 2
@@ -25,7 +26,7 @@ else
   export VERILOG_TOP_PARAMS = LANES 2 MEM_WIDTH 64 FIFO_DEPTH_LOG2 1
 endif
 
-# register file macro and corners
+# register file macro, corners and parasitics
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
@@ -35,12 +36,12 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LAYER_PARASITICS_FILE = $(VU_FLOW)/rc.tcl
 
 # synthesis
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 0
-# abc reads the core period from the sdc's table of periods
-export ABC_CLOCK_PERIOD_IN_PS := $(shell awk '$$1 == "$(VU_SIZE)" && $$2 == "clk_core" {print $$3 * 1000}' $(VU_FLOW)/vu.sdc)
+export ABC_CLOCK_PERIOD_IN_PS := $(shell awk '$$2 == "core_period" {print $$3 * 1000}' $(VU_PERIODS))
 
 # floorplan
 export REMOVE_ABC_BUFFERS = 1
@@ -68,6 +69,10 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VU_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# repair aims a little above zero, for the change from global to detailed routes
+export SETUP_SLACK_MARGIN = 0.05
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(VU_FLOW)/pre_global_route.tcl

@@ -1,18 +1,7 @@
 source /opt/signoff/sdc.tcl
 
-# periods by size (ns)
-set periods {
-  full clk_core 7.0
-  full clk_mem 5.2
-  small clk_core 7.0
-  small clk_mem 5.0
-}
-set size $::env(VU_SIZE)
-foreach {name clock period} $periods {
-  if {$name eq $size} { set period_of($clock) $period }
-}
-set core_period $period_of(clk_core)
-set mem_period $period_of(clk_mem)
+# periods of this size: core_period, mem_period (ns)
+source $::env(VU_PERIODS)
 
 # clocks
 create_clock -name clk_core -period $core_period [get_ports clk_core]
