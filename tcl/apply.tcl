@@ -453,7 +453,9 @@ proc burnish::apply {args} {
   set vias [dict create]
   set wires [dict create]
   array set index {}
-  foreach line [split [read_text $design_file] \n] {
+  # split on spaces, because escaped names must stay as OpenDB spells them
+  foreach text [split [read_text $design_file] \n] {
+    set line [split $text " "]
     switch -- [lindex $line 0] {
       wire {
         lassign $line - net layer x1 y1 x2 y2
@@ -739,9 +741,17 @@ proc burnish::stream_gds {def gds} {
   }
   set log [file join $folder [file rootname [file tail $gds]].stream.log]
   file delete $gds
-  if {[catch {exec klayout -zz -rd design_name=[$block getName] -rd in_def=$def \
+
+  # the SRAM GDS leaves some bit-cell views empty; the platform names them
+  set allow_empty ""
+  regexp -line {^\s*export\s+GDS_ALLOW_EMPTY\s*\??=\s*(\S+)} [read_text [file join [platform_dir] config.mk]] -> allow_empty
+  set saved [expr {[info exists ::env(GDS_ALLOW_EMPTY)] ? $::env(GDS_ALLOW_EMPTY) : ""}]
+  set ::env(GDS_ALLOW_EMPTY) $allow_empty
+  set code [catch {exec klayout -zz -rd design_name=[$block getName] -rd in_def=$def \
       -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$gds -rd tech_file=$lyt \
-      -rd layer_map= -r [file join [flow_home] util def2stream.py] > $log 2>@1} message]} {
+      -rd layer_map= -r [file join [flow_home] util def2stream.py] > $log 2>@1} message]
+  set ::env(GDS_ALLOW_EMPTY) $saved
+  if {$code} {
     fail "GDS streaming failed ($message), see $log"
   }
   if {![file isfile $gds]} {
