@@ -1,0 +1,39 @@
+"""Slow-corner setup TNS of one database, timed by signoff as the judge times it."""
+
+import argparse
+import shutil
+import sys
+from pathlib import Path
+
+import judge
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="tns")
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("-D", dest="define", action="append", default=[])
+    args = parser.parse_args()
+    out = Path(args.out).resolve()
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    runner = judge.Judge(argparse.Namespace(out=str(out), threads=args.threads, sdc=args.sdc, signoff=args.signoff,
+                                            define=args.define, label="noise"))
+    runner.work = out
+    try:
+        data, folder = runner.signoff("timing", Path(args.odb).resolve(), Path(args.gds).resolve(), ["timing"])
+        view = judge.timing_view(data, folder)
+    except judge.Unmeasured as problem:
+        print(f"tns: not measured: {problem}")
+        return 1
+    print(f"setup_tns_ns {judge.totals(view)['setup_tns_ns']:.6f}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,530 @@
+import json
+import os
+import re
+import subprocess
+import sys
+import tempfile
+import tomllib
+import unittest
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
+sys.path.insert(0, str(ROOT / "flow" / "judge"))
+import judge  # noqa: E402
+from judge import Unmeasured  # noqa: E402
+
+PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
+FLOW = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+TOOLS = os.environ.get("JUDGE_TESTS") != "unit"
+
+
+def folder():
+    return Path(tempfile.mkdtemp(prefix="judge-test-"))
+
+
+VIAS = """block cal 1000
+die 0 0 100000 100000
+fills 0
+viadef Via1_XX Via1 1
+viadef Via1_DC1B Via1 2
+via a 1000 1000 Via1_XX Via1 1 -
+via a 5000 1000 Via1_XX Via1 1 -
+via b 9000 1000 Via1_XX Via1 1 dont_touch
+end 2 2
+"""
+
+
+class ViaCounts(unittest.TestCase):
+    def test_listing(self):
+        path = folder() / "a.vias"
+        path.write_text(VIAS)
+        listing = judge.read_vias(path)
+        self.assertEqual(len(listing["vias"]), 3)
+        self.assertEqual(listing["die"], [0, 0, 100000, 100000])
+
+    def test_truncated_listing_fails(self):
+        path = folder() / "a.vias"
+        path.write_text(VIAS.replace("end 2 2\n", ""))
+        self.assertRaises(Unmeasured, judge.read_vias, path)
+
+    def test_unread_line_fails(self):
+        path = folder() / "a.vias"
+        path.write_text(VIAS.replace("fills 0", "fills 0 extra"))
+        self.assertRaises(Unmeasured, judge.read_vias, path)
+
+    def test_doubled_left_and_gone(self):
+        path = folder() / "a.vias"
+        path.write_text(VIAS)
+        start = judge.read_vias(path)
+        path.write_text(VIAS.replace("via a 1000 1000 Via1_XX Via1 1", "via a 1000 1000 Via1_DC1B Via1 2")
+                        .replace("via a 5000 1000 Via1_XX Via1 1 -\n", ""))
+        final = judge.read_vias(path)
+        figures = judge.via_figures(start, final)
+        self.assertEqual((figures["doubled"], figures["left_single"], figures["gone_in_final"]), (1, 0, 1))
+        self.assertEqual(figures["dont_touch_excluded"], 1)
+
+    def test_batches_keep_their_distance(self):
+        members = [{"x": x * 700, "y": y * 900} for x in range(30) for y in range(30)]
+        groups = judge.batches(members, 2000)
+        for group in groups:
+            for one in group:
+                for other in group:
+                    if one is not other:
+                        self.assertGreaterEqual(((one["x"] - other["x"]) ** 2 + (one["y"] - other["y"]) ** 2) ** 0.5, 2000)
+        self.assertEqual(sum(len(group) for group in groups), len(members))
+
+    def test_close_pair_is_split(self):
+        self.assertEqual(len(judge.batches([{"x": 0, "y": 0}, {"x": 1999, "y": 0}], 2000)), 2)
+
+
+class ProbeMarkers(unittest.TestCase):
+    viadefs = {"Via1_DC1B": ("Via1", 2)}
+    tries = [("a", "Via1", 1000, 1000, "Via1_XX", "Via1_DC1B")]
+
+    def write(self, text):
+        path = folder() / "check1.markers"
+        path.write_text(text)
+        return path
+
+    def test_markers_and_boxes(self):
+        path = self.write("tried a 1000 1000 Via1_DC1B 900 850 1100 1550\nmarker Short Metal1 1000 1500 1200 1600\nend 1 1 0 1\n")
+        found, placed = judge.read_probe_markers(path, self.tries, [], self.viadefs, path)
+        self.assertEqual(len(found), 1)
+        self.assertEqual(placed[("a", "Via1", 1000, 1000)], (900, 850, 1100, 1550))
+
+    def test_missing_end_fails(self):
+        path = self.write("tried a 1000 1000 Via1_DC1B 900 850 1100 1550\n")
+        self.assertRaises(Unmeasured, judge.read_probe_markers, path, self.tries, [], self.viadefs, path)
+
+    def test_empty_checker_output_fails(self):
+        path = self.write("")
+        self.assertRaises(Unmeasured, judge.read_probe_markers, path, self.tries, [], self.viadefs, path)
+
+    def test_unplaced_via_fails(self):
+        path = self.write("end 1 0 0 1\n")
+        self.assertRaises(Unmeasured, judge.read_probe_markers, path, self.tries, [], self.viadefs, path)
+
+    def test_marker_count_mismatch_fails(self):
+        path = self.write("tried a 1000 1000 Via1_DC1B 900 850 1100 1550\nend 1 3 0 1\n")
+        self.assertRaises(Unmeasured, judge.read_probe_markers, path, self.tries, [], self.viadefs, path)
+
+
+DENSITY_LOG = "".join(f"Executing rule {rule}\n" for rule in judge.DENSITY_RULES) + "".join(
+    f"{name} Density % = 40.00%\n" for name in judge.ROUTING_LAYERS + ["Activ"]) + "density table completed in 1 s\n"
+
+
+def lyrdb(counts):
+    categories = "".join(f"<category><name>'{name}'</name></category>" for name in counts)
+    items = "".join(f"<item><category>'{name}'</category><values><value>polygon: (0,0;0,800;800,800;800,0)</value></values></item>"
+                    for name, count in counts.items() for _ in range(count))
+    return f"<?xml version='1.0'?><report-database><categories>{categories}</categories><cells/><items>{items}</items></report-database>"
+
+
+class Density(unittest.TestCase):
+    def test_counts_in_and_out_of_scope(self):
+        path = folder() / "density.lyrdb"
+        path.write_text(lyrdb({"M2.j": 1, "M3Fil.h": 2, "AFil.g": 1}))
+        figures = judge.density_figures(DENSITY_LOG, path, {})
+        self.assertEqual(figures["in_scope_violations"], 3)
+        self.assertEqual(figures["outside_scope"]["AFil.g"]["violations"], 1)
+
+    def test_unfinished_deck_fails(self):
+        path = folder() / "density.lyrdb"
+        path.write_text(lyrdb({}))
+        self.assertRaises(Unmeasured, judge.density_figures, DENSITY_LOG.replace("density table completed", ""), path, {})
+
+    def test_rule_not_run_fails(self):
+        path = folder() / "density.lyrdb"
+        path.write_text(lyrdb({}))
+        self.assertRaises(Unmeasured, judge.density_figures, DENSITY_LOG.replace("Executing rule M3.j\n", ""), path, {})
+
+    def test_unknown_rule_fails(self):
+        path = folder() / "density.lyrdb"
+        path.write_text(lyrdb({"M9.z": 1}))
+        self.assertRaises(Unmeasured, judge.density_figures, DENSITY_LOG, path, {})
+
+    def test_missing_layer_figure_fails(self):
+        path = folder() / "density.lyrdb"
+        path.write_text(lyrdb({}))
+        self.assertRaises(Unmeasured, judge.density_figures, DENSITY_LOG.replace("TopMetal2 Density", "x"), path, {})
+
+    def test_truncated_report_fails(self):
+        path = folder() / "density.lyrdb"
+        path.write_text(lyrdb({"M2.j": 1})[:-30])
+        self.assertRaises(Unmeasured, judge.density_figures, DENSITY_LOG, path, {})
+
+    def test_missing_report_fails(self):
+        self.assertRaises(Unmeasured, judge.density_figures, DENSITY_LOG, folder() / "none.lyrdb", {})
+
+
+def signoff_report(antenna_text="0 nets break an antenna rule", routing=()):
+    return {"checks": {
+        "antenna": {"status": "pass", "items": [{"name": "nets", "status": "pass", "text": antenna_text}]},
+        "routing": {"status": "fail" if routing else "pass", "items": list(routing)},
+        "corners": {"status": "pass", "items": [
+            {"name": "files/slow_1p08V_125C", "status": "pass", "text": "0 files don't suit a slow corner with max RC"},
+            {"name": "files/fast_1p32V_m40C", "status": "pass", "text": "0 files don't suit a fast corner with min RC"}]},
+        "slack": {"status": "pass"}, "electrical": {"status": "pass"}, "parasitics": {"status": "pass"}}}
+
+
+def timing_folder(slow_rows, fast_rows, slew=""):
+    out = folder()
+    for corner, rows in (("slow_1p08V_125C", slow_rows), ("fast_1p32V_m40C", fast_rows)):
+        place = out / "timing" / "func" / corner
+        place.mkdir(parents=True)
+        (place / "sta.tsv").write_text("".join(f"slack\t{side}\tsetup\t0\t{slack}\t{pin}\tstart\n" if side == "max"
+                                               else f"slack\t{side}\thold\t0\t{slack}\t{pin}\tstart\n"
+                                               for side, slack, pin in rows))
+        for kind in ("slew", "capacitance", "fanout"):
+            (place / f"max_{kind}.rpt").write_text(slew if kind == "slew" else "")
+    return out
+
+
+class Timing(unittest.TestCase):
+    def test_tns_and_wns(self):
+        out = timing_folder([("max", -0.1, "r1/D"), ("max", 0.2, "r2/D")], [("min", 0.05, "r1/D")])
+        view = judge.timing_view(signoff_report(), out)
+        totals = judge.totals(view)
+        self.assertAlmostEqual(totals["setup_tns_ns"], -0.1)
+        self.assertAlmostEqual(totals["hold_wns_ns"], 0.05)
+
+    def test_missing_slack_table_fails(self):
+        out = timing_folder([("max", 0.1, "r1/D")], [("min", 0.05, "r1/D")])
+        (out / "timing/func/fast_1p32V_m40C/sta.tsv").unlink()
+        self.assertRaises(Unmeasured, judge.timing_view, signoff_report(), out)
+
+    def test_unread_slack_line_fails(self):
+        out = timing_folder([("max", 0.1, "r1/D")], [("min", 0.05, "r1/D")])
+        with open(out / "timing/func/slow_1p08V_125C/sta.tsv", "a") as stream:
+            stream.write("slack\tmax\tsetup\n")
+        self.assertRaises(Unmeasured, judge.timing_view, signoff_report(), out)
+
+    def test_no_fast_corner_fails(self):
+        report = signoff_report()
+        report["checks"]["corners"]["items"] = report["checks"]["corners"]["items"][:1]
+        out = timing_folder([("max", 0.1, "r1/D")], [("min", 0.05, "r1/D")])
+        self.assertRaises(Unmeasured, judge.timing_view, report, out)
+
+    def test_unread_limit_report_fails(self):
+        out = timing_folder([("max", 0.1, "r1/D")], [("min", 0.05, "r1/D")], slew="u1/A 0.5 0.7 garbage\n")
+        self.assertRaises(Unmeasured, judge.timing_view, signoff_report(), out)
+
+    def test_limit_violators(self):
+        out = timing_folder([("max", 0.1, "r1/D")], [("min", 0.05, "r1/D")],
+                            slew="u1/A                           0.500000    0.700000   -0.200000 (VIOLATED)\n")
+        view = judge.timing_view(signoff_report(), out)
+        self.assertEqual(view["slew_over"], {"func:u1/A"})
+
+    def test_worse_of_grounded_and_plain(self):
+        plain = judge.timing_view(signoff_report(), timing_folder([("max", 0.1, "r1/D")], [("min", 0.02, "r1/D")]))
+        grounded = judge.timing_view(signoff_report(), timing_folder([("max", -0.05, "r1/D")], [("min", -0.01, "r1/D")]))
+        worst = judge.worst_of([plain, grounded])
+        self.assertAlmostEqual(worst["setup_tns_ns"], -0.05)
+        self.assertEqual(worst["hold_failing"], ["func:r1/D:hold"])
+
+    def test_bar(self):
+        start = judge.worst_of([judge.timing_view(signoff_report(), timing_folder([("max", -0.010, "r1/D")], [("min", 0.02, "r1/D")]))])
+        within = judge.worst_of([judge.timing_view(signoff_report(), timing_folder([("max", -0.012, "r1/D")], [("min", 0.02, "r1/D")]))])
+        hold = judge.worst_of([judge.timing_view(signoff_report(), timing_folder([("max", -0.010, "r1/D")], [("min", -0.001, "r1/D")]))])
+        self.assertTrue(judge.timing_bar(start, within, 3.0)[0])
+        self.assertFalse(judge.timing_bar(start, within, 0.0)[0])
+        self.assertFalse(judge.timing_bar(start, hold, 3.0)[0])
+
+
+class Antenna(unittest.TestCase):
+    def test_nets_from_report(self):
+        out = folder()
+        (out / "antenna").mkdir()
+        (out / "antenna/antenna.rpt").write_text("Net: n1\n  Pin: u1/A\n    Layer: Metal2\n      Cumulative area ratio: 300 Required: 200 (VIOLATED)\n")
+        figure = judge.antenna_report(signoff_report("1 nets break an antenna rule: n1"), out)
+        self.assertEqual(figure, {"violations": 1, "nets": ["n1"]})
+
+    def test_count_disagreeing_with_report_fails(self):
+        out = folder()
+        (out / "antenna").mkdir()
+        (out / "antenna/antenna.rpt").write_text("Net: n1\n (VIOLATED)\n")
+        self.assertRaises(Unmeasured, judge.antenna_report, signoff_report("2 nets break an antenna rule"), out)
+
+    def test_unread_verdict_fails(self):
+        self.assertRaises(Unmeasured, judge.antenna_report, signoff_report("antenna check skipped"), folder())
+
+    def test_strict_copy_needs_the_kit_deck_as_known(self):
+        work = folder()
+        decks = work / "rule_decks"
+        decks.mkdir()
+        (decks / "antenna.drc").write_text("nothing of the expected text\n")
+        saved, judge.RULES = judge.RULES, decks
+        try:
+            runner = judge.Judge(argparse_namespace(work))
+            runner.work = work
+            self.assertRaises(Unmeasured, runner.strict_antenna_deck)
+        finally:
+            judge.RULES = saved
+
+    def test_strict_copy_of_the_kit_deck(self):
+        work = folder()
+        runner = judge.Judge(argparse_namespace(work))
+        runner.work = work
+        text = runner.strict_antenna_deck().read_text()
+        self.assertIn('{ "d" => diode, var =>', text)
+        self.assertIn("area(d) > 0.16 ? 0 : area(#{var})", text)
+
+
+class Routing(unittest.TestCase):
+    def test_rule_counts(self):
+        items = [{"name": "rules/Metal_Spacing/Metal1", "status": "fail", "text": "3 in violations.txt: a, b"}]
+        self.assertEqual(judge.rule_counts(items), {"rules/Metal_Spacing/Metal1": 3})
+
+    def test_unread_rule_item_fails(self):
+        items = [{"name": "rules/Metal_Spacing/Metal1", "status": "fail", "text": "several"}]
+        self.assertRaises(Unmeasured, judge.rule_counts, items)
+
+    def test_missing_check_fails(self):
+        self.assertRaises(Unmeasured, judge.summarize_check, {"checks": {}}, "lvs")
+
+
+def argparse_namespace(out, **changes):
+    values = {"label": "test", "start": None, "final": None, "final_gds": None, "start_gds": None, "sdc": None,
+              "signoff": None, "noise": None, "define": [], "out": str(out), "threads": 1, "skip_drc": False,
+              "probe_distance": 2.0, "probe_tile": 22.0, "only": None}
+    values.update(changes)
+    return type("Arguments", (), values)()
+
+
+class Config(unittest.TestCase):
+    def test_derived_config_keeps_the_block_and_sets_the_layout(self):
+        base = folder() / "block.toml"
+        base.write_text('kind = "block"\nkit = "ihp-sg13g2"\nname = "vu-$size"\n[vars]\nsize = "full"\n'
+                        '[files]\nodb = "x.odb"\ngds = "x.gds"\nsynth = "x.v"\n'
+                        '[[mode]]\nname = "func"\nsdc = ["a.sdc"]\nvars = { VU_SIZE = "$size" }\n'
+                        '[[timing.clock]]\nname = "*"\nperiod_ns = 7.0\nuncertainty_ns = [0.05, 0.2]\n')
+        text = judge.derive_config(base, "vu-final", "/tmp/f.odb", "/tmp/f.gds", "/tmp/j.sdc")
+        config = tomllib.loads(text)
+        self.assertEqual(config["files"], {"odb": "/tmp/f.odb", "gds": "/tmp/f.gds", "synth": "x.v"})
+        self.assertEqual(config["mode"][0]["sdc"], ["/tmp/j.sdc"])
+        self.assertEqual(config["mode"][0]["vars"], {"VU_SIZE": "$size"})
+        self.assertEqual(config["timing"]["clock"][0]["uncertainty_ns"], [0.05, 0.2])
+        self.assertEqual(config["name"], "vu-final")
+
+    def test_unreadable_config_fails(self):
+        base = folder() / "block.toml"
+        base.write_text("kind = \n")
+        self.assertRaises(Unmeasured, judge.derive_config, base, "x", "a", "b", "c")
+
+    @unittest.skipUnless(TOOLS, "tools")
+    def test_signoff_takes_a_derived_config_outside_signoff(self):
+        work = ROOT / "build" / "judge-tests"
+        work.mkdir(parents=True, exist_ok=True)
+        base = work / "block.toml"
+        base.write_text('kind = "block"\nkit = "ihp-sg13g2"\ncells = 10\ndesign = "build/judge-tests/design.json"\n')
+        path = work / "derived.toml"
+        path.write_text(judge.derive_config(base, "judge-test", work / "f.odb", work / "f.gds", work / "j.sdc"))
+        done = subprocess.run(["signoff", "validate", path.relative_to(ROOT)], cwd=ROOT, capture_output=True, text=True)
+        self.assertEqual(done.returncode, 0, done.stdout + done.stderr)
+
+
+class Release(unittest.TestCase):
+    def test_missing_bar_fails_the_release(self):
+        out = folder()
+        runner = judge.Judge(argparse_namespace(out))
+        for name in judge.BARS[:-1]:
+            runner.bar(name, True, "")
+        runner.write()
+        self.assertEqual(json.loads((out / "judge.json").read_text())["release"], "fail")
+
+    def test_all_bars_pass_the_release(self):
+        out = folder()
+        runner = judge.Judge(argparse_namespace(out))
+        for name in judge.BARS:
+            runner.bar(name, True, "")
+        runner.write()
+        self.assertEqual(json.loads((out / "judge.json").read_text())["release"], "pass")
+
+    def test_skipped_drc_is_not_run_and_fails_the_release(self):
+        out = folder()
+        runner = judge.Judge(argparse_namespace(out, skip_drc=True))
+        runner.kit_drc()
+        for name in judge.BARS:
+            if name != "kit_drc":
+                runner.bar(name, True, "")
+        runner.write()
+        result = json.loads((out / "judge.json").read_text())
+        self.assertEqual(result["bars"]["kit_drc"]["status"], "not run")
+        self.assertEqual(result["release"], "fail")
+
+    def test_unmeasured_figure_is_listed(self):
+        out = folder()
+        runner = judge.Judge(argparse_namespace(out, start=str(out / "missing.odb")))
+        runner.step("vias", runner.vias)
+        self.assertEqual(runner.failures[0]["figure"], "vias")
+
+    def test_noise_record(self):
+        noise = folder() / "noise.txt"
+        noise.write_text("noise_tns_ps 2.5\n")
+        self.assertEqual(judge.read_noise(noise), 2.5)
+
+    def test_noise_record_without_figure_fails(self):
+        noise = folder() / "noise.txt"
+        noise.write_text("tns 3\n")
+        self.assertRaises(Unmeasured, judge.read_noise, noise)
+
+
+@unittest.skipUnless(TOOLS, "tools")
+class Extraction(unittest.TestCase):
+    """OpenRCX reads no dbFill; fill_to_swire makes it a grounded neighbour of the expected size."""
+
+    def extract(self, fill):
+        spef = folder() / f"{fill}.spef"
+        done = subprocess.run(["openroad", "-no_init", "-exit", HERE / "calibration.tcl"], capture_output=True, text=True,
+                              env={**os.environ, "CALIBRATION_FILL": fill, "CALIBRATION_SPEF": str(spef),
+                                   "JUDGE_DIR": str(ROOT / "flow" / "judge")})
+        self.assertIn("calibration: done", done.stdout, done.stdout[-2000:] + done.stderr[-2000:])
+        return float(re.search(r"^\*D_NET \S+ ([\d.eE+-]+)", spef.read_text(), re.M)[1]) * 1000
+
+    def expected_ff(self, parallel_um, spacing_um):
+        rules = (PDK / "libs.tech/librelane/openrcx/IHP_rcx_patterns.rules").read_text()
+        block = re.search(r"^Metal 3 OVER 0\nDIST count \d+ width [\d.]+\n(.*?)^END DIST", rules, re.M | re.S)[1]
+        rows = [tuple(map(float, line.split())) for line in block.strip().splitlines()]
+        near = next((low, high) for low, high in zip(rows, rows[1:]) if low[0] <= spacing_um <= high[0])
+        share = (spacing_um - near[0][0]) / (near[1][0] - near[0][0])
+        at = near[0][1] + near[0][2] + share * (near[1][1] + near[1][2] - near[0][1] - near[0][2])
+        far = rows[-1][1] + rows[-1][2]
+        return (at - far) * parallel_um * 1000
+
+    def test_fill_is_invisible_to_the_extractor(self):
+        self.assertEqual(self.extract("none"), self.extract("fill"))
+
+    def test_grounded_fill_adds_the_expected_coupling(self):
+        added = self.extract("swire") - self.extract("none")
+        expected = self.expected_ff(parallel_um=96.0, spacing_um=0.5)
+        self.assertGreater(added, 0.85 * expected)
+        self.assertLess(added, 1.15 * expected)
+
+    def test_conversion_refuses_a_net_that_is_not_ground(self):
+        spef = folder() / "bad.spef"
+        script = folder() / "bad.tcl"
+        script.write_text((HERE / "calibration.tcl").read_text().replace(
+            "source $::env(JUDGE_DIR)/fill_to_swire.tcl", "set fill_ground_net victim\nsource $::env(JUDGE_DIR)/fill_to_swire.tcl"))
+        done = subprocess.run(["openroad", "-no_init", "-exit", script], capture_output=True, text=True,
+                              env={**os.environ, "CALIBRATION_FILL": "swire", "CALIBRATION_SPEF": str(spef),
+                                   "JUDGE_DIR": str(ROOT / "flow" / "judge")})
+        self.assertNotIn("calibration: done", done.stdout)
+        self.assertIn("not GROUND", done.stdout + done.stderr)
+
+
+@unittest.skipUnless(TOOLS, "tools")
+class Equivalence(unittest.TestCase):
+    netlist = """module top (a, b, y);
+ input a;
+ input b;
+ output y;
+ wire n1;
+ sg13g2_nand2_1 u1 (.A(a), .B(b), .Y(n1));
+ sg13g2_inv_1 u2 (.A(n1), .Y(y));
+endmodule
+"""
+    library = FLOW / "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+    def prove(self, gate_text):
+        work = folder()
+        (work / "gold.v").write_text(self.netlist)
+        (work / "gate.v").write_text(gate_text)
+        return judge.prove_equal(work / "gold.v", work / "gate.v", "top", [self.library], work)
+
+    def test_same_netlist_is_proven(self):
+        self.assertEqual(self.prove(self.netlist)["unproven"], 0)
+
+    def test_changed_connection_is_not_proven(self):
+        result = self.prove(self.netlist.replace(".B(b)", ".B(a)"))
+        self.assertGreater(result["unproven"], 0)
+
+    def test_unknown_cell_fails(self):
+        self.assertRaises(Unmeasured, self.prove, self.netlist.replace("sg13g2_inv_1", "no_such_cell"))
+
+
+@unittest.skipUnless(TOOLS, "tools")
+class DensityDeck(unittest.TestCase):
+    """The kit's density deck on a small drawn layout, through the judge's own GDS preparation."""
+
+    def layout(self, tops=1):
+        import klayout.db as db
+        layout = db.Layout()
+        layout.dbu = 0.001
+        for index in range(tops):
+            top = layout.create_cell(f"top{index}")
+            for number, share in ((8, 0.5), (10, 0.5), (30, 0.5), (50, 0.5), (67, 0.1), (126, 0.3), (134, 0.3)):
+                for row in range(20):
+                    top.shapes(layout.layer(number, 0)).insert(db.Box(0, row * 10000, 200000, row * 10000 + int(10000 * share)))
+        path = folder() / "block.gds"
+        layout.write(str(path))
+        return path
+
+    def run_deck(self, gds):
+        runner = judge.Judge(argparse_namespace(folder(), final_gds=str(gds), threads=1))
+        runner.listing["final"] = {"die": [0, 0, 200000, 200000], "dbu": 1000}
+        runner.density()
+        return runner
+
+    def test_low_metal5_is_counted(self):
+        runner = self.run_deck(self.layout())
+        figure = runner.figures["density"]
+        self.assertEqual(figure["by_rule"]["M5.j"], 1)
+        self.assertAlmostEqual(figure["layers_pct"]["Metal5"], 10.0, places=1)
+        self.assertEqual(runner.bars["density"]["status"], "fail")
+
+    def test_two_top_cells_fail(self):
+        self.assertRaises(Unmeasured, self.run_deck, self.layout(tops=2))
+
+
+@unittest.skipUnless(TOOLS, "tools")
+class Probe(unittest.TestCase):
+    """A via in open space and one walled in on both its metals, probed with the router's checker."""
+
+    @classmethod
+    def setUpClass(cls):
+        cls.work = folder()
+        cls.odb = cls.work / "probe.odb"
+        subprocess.run(["openroad", "-no_init", "-exit", HERE / "probe_block.tcl"], capture_output=True,
+                       env={**os.environ, "PROBE_ODB": str(cls.odb)})
+        listing = cls.work / "probe.vias"
+        subprocess.run(["openroad", "-no_init", "-exit", ROOT / "flow/judge/vias.tcl"], capture_output=True,
+                       env={**os.environ, "JUDGE_ODB": str(cls.odb), "JUDGE_VIAS": str(listing)})
+        cls.listing = judge.read_vias(listing)
+        cls.left = [entry for entry in cls.listing["vias"].values() if entry["cuts"] == 1]
+
+    def probe(self, odb):
+        return judge.probe_vias(odb, self.left, self.listing["viadefs"], folder(), 1, 2.0, 22.0, self.listing["die"])
+
+    def test_open_via_fits_and_walled_via_does_not(self):
+        verdicts, checks = self.probe(self.odb)
+        self.assertEqual(verdicts[("open", "Via2", 20000, 30000)][0], "fittable")
+        walled = verdicts[("walled", "Via2", 60000, 30000)]
+        self.assertEqual(walled[0], "blocked")
+        self.assertEqual(len(walled) - 1, 8)
+
+    def test_checker_with_no_database_fails(self):
+        self.assertRaises(Unmeasured, self.probe, self.work / "missing.odb")
+
+    def test_missing_checker_fails(self):
+        saved = os.environ["PATH"]
+        os.environ["PATH"] = "/nonexistent"
+        try:
+            self.assertRaises(Unmeasured, self.probe, self.odb)
+        finally:
+            os.environ["PATH"] = saved
+
+
+@unittest.skipUnless(TOOLS, "tools")
+class KitDrc(unittest.TestCase):
+    def test_deck_that_runs_no_table_fails(self):
+        self.assertRaises(Unmeasured, judge.run_kit_drc, folder() / "missing.gds", "top", folder() / "drc", 1)
+
+
+if __name__ == "__main__":
+    suite = unittest.defaultTestLoader.loadTestsFromModule(sys.modules[__name__])
+    result = unittest.TextTestRunner(verbosity=2).run(suite)
+    failed = len(result.failures) + len(result.errors)
+    passed = result.testsRun - failed - len(result.skipped)
+    print(f"{passed} passed, {failed} failed" + (f", {len(result.skipped)} skipped" if result.skipped else ""))
+    sys.exit(1 if failed else 0)
