@@ -1,0 +1,57 @@
+engine := build/engine-target/release/burnish-engine
+vu_small_start := build/vu-small/results/ihp-sg13g2/vu/start
+vu_start := build/vu/results/ihp-sg13g2/vu/start
+vu_baseline := build/vu/results/ihp-sg13g2/vu/baseline
+
+# finish exits 1 when no round passes every check; the verdict is then judged by its own suite
+burnish = rm -rf $(2) && mkdir -p $(2) && \
+  BURNISH_ODB=$(1)/6_final.odb BURNISH_SDC=$(1)/6_final.sdc BURNISH_OUT=$(2) \
+  openroad -no_init -exit tcl/burnish_run.tcl >$(2)/../burnish.log 2>&1; \
+  status=$$?; tail -n 5 $(2)/../burnish.log; [ $$status -le 1 ] && [ -s $(2)/final.odb ]
+
+judge = flow/judge/judge $(1) --start $(2)/6_final.odb --start-gds $(2)/6_final.gds \
+  --final $(3)/final.odb --final-gds $(3)/final.gds --sdc $(2)/6_final.sdc \
+  --signoff signoff/vu.toml $(4) --out $(5)
+
+.PHONY: engine test vu-bench vu-small-early vu-small-burnish vu-small-verdict vu-small-judge \
+  vu-burnish vu-judge vu-judge-baseline vu release
+
+engine:
+	cargo build --release --locked --manifest-path engine/Cargo.toml --target-dir build/engine-target
+
+test:
+	bash tests/run_all.sh
+
+vu-bench:
+	signoff run signoff/vu.toml --only design,bench --out build/signoff-vu-bench
+
+vu-small-early: vu-small-place
+	signoff run signoff/vu.toml -D size=small -D work=build/vu-small \
+	  --early build/vu-small/results/ihp-sg13g2/vu/start/2_floorplan.odb --out build/signoff-vu-small-early
+
+vu-small-burnish: engine vu-small-start
+	$(call burnish,$(vu_small_start),build/vu-small/burnish/out)
+
+vu-small-verdict:
+	grep -q '"kept_verdict": "pass"' build/vu-small/burnish/out/report.json
+
+vu-small-judge:
+	$(call judge,vu-small,$(vu_small_start),build/vu-small/burnish/out,-D size=small -D work=build/vu-small --threads 8,build/vu-small/judge)
+
+vu-burnish: engine vu-start
+	$(call burnish,$(vu_start),build/vu/burnish/out)
+
+vu-judge:
+	$(call judge,vu,$(vu_start),build/vu/burnish/out,--threads 12,build/vu/judge)
+
+vu-judge-baseline: vu-baseline
+	mkdir -p build/vu/baseline-as-final
+	ln -sf $(CURDIR)/$(vu_baseline)/6_final.odb build/vu/baseline-as-final/final.odb
+	ln -sf $(CURDIR)/$(vu_baseline)/6_final.gds build/vu/baseline-as-final/final.gds
+	$(call judge,vu-baseline,$(vu_start),build/vu/baseline-as-final,--threads 12,build/vu/judge-baseline)
+
+vu: vu-start vu-baseline vu-burnish
+	$(MAKE) vu-judge vu-judge-baseline
+
+release:
+	bash flow/release.sh
