@@ -2,8 +2,8 @@
 # usage: flow/orfs_run.sh WORK CONFIG place|start|baseline CORES [NAME=VALUE]... -- SOURCE...
 set -euo pipefail
 
-# The whole script is read before it runs, since an edit during a run of several hours would otherwise change the
-# commands that bash has yet to read.
+# Bash reads a script as it runs it: everything lives in functions, and the last line calls main and exits, so that
+# an edit during a long run changes nothing in it.
 main() {
   if [ $# -lt 5 ]; then
     sed -n '2s/^# //p' "$0" >&2
@@ -75,7 +75,10 @@ orfs() {
 }
 
 folder() {
-  orfs FLOW_VARIANT="$2" "print-$1" | sed -n "s/^$1 = //p"
+  local path
+  path=$(orfs FLOW_VARIANT="$2" "print-$1" | sed -n "s/^$1: //p")
+  [ -n "$path" ] || { echo "orfs_run.sh: ORFS gave no $1" >&2; exit 1; }
+  echo "$work/$path"
 }
 
 # A checkout is laid anew with new file dates, so a group is rerun only when the content of its sources (files or
@@ -87,10 +90,9 @@ stamp() {
     yosys -V
     klayout -v
     platform=$FLOW_HOME/platforms/ihp-sg13g2
-    find "${sources[@]}" "$0" "$FLOW_HOME/Makefile" "$FLOW_HOME/scripts" \
+    find "${sources[@]}" "$FLOW_HOME/Makefile" "$FLOW_HOME/scripts" \
       "$platform/config.mk" "$platform/setRC.tcl" "$platform/pdn.tcl" -type f -print0 | sort -z | xargs -0 sha256sum
   } | sha256sum | cut -d' ' -f1
 }
 
-main "$@"
-exit
+main "$@"; exit
