@@ -41,6 +41,12 @@ apply     Tcl (``openroad``)     input database, change list,      candidate dat
 verify    Tcl (fresh processes)  candidate database and GDS        feedback, verdict
 ========  =====================  ================================  ==============================
 
+Verify extracts and times the candidate twice, once as written and once with
+every fill shape turned into a grounded special wire, because OpenRCX does not
+read fill. Each endpoint and each net is judged by the worse of the two
+timings. The start's figures are cached under the SHA-256 of its database, its
+SDC and the Tcl package, so later rounds do not measure the start again.
+
 Each edit passes the engine's rule checker before it is written, and each
 edit is charged against the timing budget of every net whose delay it
 changes. Antenna fixes are planned first, via swaps second and fill last,
@@ -159,7 +165,9 @@ record                                                  meaning
 ======================================================  =========================================================
 
 Timing records, from extraction of the input block at both corners with 5%
-derates:
+derates. Both corners are extracted with the kit's nominal OpenRCX rules and
+the technology LEF's cut resistances, and the capacitance is scaled by 1.12 at
+the slow corner and by 0.88 at the fast one.
 
 ==========================================================================  ==========================================================
 record                                                                      meaning
@@ -456,4 +464,7 @@ to a cheaper place or dropped.
 Fill capacitance is estimated with the snapshot's ``rc`` coefficients: a fill
 shape at spacing ``s`` beside a wire adds ``C_COUPLE * S_REF / s`` per micron
 of parallel run, and a shape above or below adds ``C_AREA`` per square micron
-of overlap.
+of overlap. ``C_COUPLE`` is the rise in a wire's capacitance that the kit's
+extraction table (the layer over substrate) gives for a grounded neighbour at
+``S_REF`` against none. ``C_AREA`` and ``C_FRINGE`` are the technology LEF's
+figures. All three are scaled to the slow corner.

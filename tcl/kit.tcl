@@ -11,6 +11,12 @@ proc burnish::rcx_rules_file {} {
   return [require_file [file join [platform_dir] IHP_rcx_patterns.rules] "extraction rules"]
 }
 
+# the kit's extraction rules are nominal; sign-off scales their capacitance
+# to the spread of the kit's other rule sets at the slow and fast corners
+proc burnish::rcx_corner_scale {role} {
+  return [dict get {slow 1.12 fast 0.88} $role]
+}
+
 proc burnish::tech_lef_file {} {
   if {[info exists ::env(TECH_LEF)] && [file isfile $::env(TECH_LEF)]} {
     return $::env(TECH_LEF)
@@ -185,8 +191,8 @@ proc burnish::rcx_tables {} {
   return $tables
 }
 
-# coupling per micron at the reference spacing: total capacitance at that
-# spacing minus the table's value at its widest spacing, in fF/um
+# rise per micron in a wire's capacitance with a grounded neighbour at the
+# given spacing against none (the table's widest spacing), in fF/um
 proc burnish::rcx_coupling {rows spacing} {
   set far [lindex $rows end]
   set far_total [expr {[lindex $far 1] + [lindex $far 2]}]
@@ -227,13 +233,15 @@ proc burnish::rc_records {dbu routing_layers fill_space} {
     if {![dict exists $tables $index]} {
       fail "no extraction table for $layer (Metal $index) in [rcx_rules_file]"
     }
+    # capacitances are the slow corner's, where fill is charged against setup
+    set scale [rcx_corner_scale slow]
     set spacing [expr {[dict get $fill_space $layer] / double($dbu)}]
     set coupling [rcx_coupling [dict get $tables $index] $spacing]
     lappend records [format "rc %s %s %s %s %s %d" $layer \
       [format_number [dict get $entry rpersq]] \
-      [format_number [expr {[dict get $entry cpersq] * 1000.0}]] \
-      [format_number [expr {[dict get $entry edge] * 1000.0}]] \
-      [format_number $coupling] [dict get $fill_space $layer]]
+      [format_number [expr {[dict get $entry cpersq] * 1000.0 * $scale}]] \
+      [format_number [expr {[dict get $entry edge] * 1000.0 * $scale}]] \
+      [format_number [expr {$coupling * $scale}]] [dict get $fill_space $layer]]
   }
   return $records
 }

@@ -56,12 +56,31 @@ proc burnish::setup_timing {} {
 }
 
 proc burnish::extract_script {odb spef} {
-  set lines [list \
-    "read_db [list $odb]" \
+  set lines [list "read_db [list $odb]"]
+  # cut resistances come from the technology LEF, as at sign-off, because the
+  # flow's set_layer_rc leaves other values in the database
+  dict for {name entry} [lef_layer_rc] {
+    if {[dict get $entry type] eq "cut" && [dict get $entry resistance] ne ""} {
+      lappend lines "set layer \[\[ord::get_db_tech\] findLayer [list $name]\]" \
+        "if {\$layer ne \"NULL\"} { \$layer setResistance [dict get $entry resistance] }"
+    }
+  }
+  lappend lines \
     "define_process_corner -ext_model_index 0 X" \
     "extract_parasitics -ext_model_file [list [rcx_rules_file]]" \
-    "write_spef [list $spef]"]
+    "write_spef [list $spef]"
   return [join $lines \n]\n
+}
+
+# one corner's SPEF is the nominal one with its capacitance unit scaled
+proc burnish::write_corner_spef {nominal role path} {
+  set text [read_text $nominal]
+  set unit [string first "*C_UNIT 1 PF" $text]
+  if {$unit < 0} {
+    fail "SPEF $nominal has no \"*C_UNIT 1 PF\" line to scale for the $role corner"
+  }
+  set scaled "*C_UNIT [format_number [rcx_corner_scale $role]] PF"
+  write_text $path [string replace $text $unit [expr {$unit + 11}] $scaled]
 }
 
 # extraction runs on a copy in its own openroad, because extract_parasitics
@@ -89,10 +108,12 @@ proc burnish::extract {args} {
   if {![file isfile $spef] || [file size $spef] == 0} {
     fail "extraction wrote no SPEF ($spef), see $log"
   }
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-  set state(spef,slow) $spef
-  set state(spef,fast) $spef
+  foreach corner {slow fast} {
+    set path [file join $folder $name.$corner.spef]
+    write_corner_spef $spef $corner $path
+    read_spef -corner $corner $path
+    set state(spef,$corner) $path
+  }
   return $spef
 }
 
@@ -191,44 +212,35 @@ proc burnish::slack_ps {value} {
 }
 
 proc burnish::timing_records {guard path_margin work} {
+  set records [list "timing_corner slow slow" "timing_corner fast fast" "guard [format_number $guard]"]
+  lappend records {*}[net_timing_records $work]
+  lappend records {*}[path_records $guard $path_margin]
+  return $records
+}
+
+proc burnish::net_timing_records {work} {
   variable state
   check_timing_inputs
-  set records [list "timing_corner slow slow" "timing_corner fast fast" "guard [format_number $guard]"]
   set pin_nets [pin_net_map]
 
   # slew and capacitance slack of every checked pin in one report each
-  set slew_file [file join $work slew_checks.txt]
-  sta::redirect_file_begin $slew_file
-  report_check_types -max_slew -max_count 10000000 -corner slow -digits 5
-  sta::redirect_file_end
-  set cap_file [file join $work cap_checks.txt]
-  sta::redirect_file_begin $cap_file
-  report_check_types -max_capacitance -max_count 10000000 -corner slow -digits 5
-  sta::redirect_file_end
-  set slew_slack [dict create]
-  foreach entry [check_report $slew_file] {
-    lassign $entry pin slack
-    set pin [plain_name $pin]
-    if {![dict exists $pin_nets $pin]} {
-      continue
-    }
-    set net [dict get $pin_nets $pin]
-    set value [expr {$slack * 1000.0}]
-    if {![dict exists $slew_slack $net] || [dict get $slew_slack $net] > $value} {
-      dict set slew_slack $net $value
-    }
-  }
-  set cap_slack [dict create]
-  foreach entry [check_report $cap_file] {
-    lassign $entry pin slack
-    set pin [plain_name $pin]
-    if {![dict exists $pin_nets $pin]} {
-      continue
-    }
-    set net [dict get $pin_nets $pin]
-    set value [expr {$slack * 1000.0}]
-    if {![dict exists $cap_slack $net] || [dict get $cap_slack $net] > $value} {
-      dict set cap_slack $net $value
+  foreach {kind option} {slew -max_slew cap -max_capacitance} {
+    set report [file join $work ${kind}_checks.txt]
+    sta::redirect_file_begin $report
+    report_check_types $option -max_count 10000000 -corner slow -digits 5
+    sta::redirect_file_end
+    set limit_slack($kind) [dict create]
+    foreach entry [check_report $report] {
+      lassign $entry pin slack
+      set pin [plain_name $pin]
+      if {![dict exists $pin_nets $pin]} {
+        continue
+      }
+      set net [dict get $pin_nets $pin]
+      set value [expr {$slack * 1000.0}]
+      if {![dict exists $limit_slack($kind) $net] || [dict get $limit_slack($kind) $net] > $value} {
+        dict set limit_slack($kind) $net $value
+      }
     }
   }
 
@@ -275,19 +287,23 @@ proc burnish::timing_records {guard path_margin work} {
     # one unconstrained side gets a slack far beyond any budget
     if {$setup eq ""} { set setup 1000000 }
     if {$hold eq ""} { set hold 1000000 }
-    set slew [expr {[dict exists $slew_slack $name] ? [dict get $slew_slack $name] : 1000000}]
-    set cap [expr {[dict exists $cap_slack $name] ? [dict get $cap_slack $name] : 1000000}]
+    set values [list $setup $hold]
+    foreach kind {slew cap} {
+      lappend values [expr {[dict exists $limit_slack($kind) $name] ? [dict get $limit_slack($kind) $name] : 1000000}]
+    }
     if {![dict exists $wire_rc [plain_name $name]]} {
       fail "net $name is timed but has no parasitics in $state(spef,slow)"
     }
     lassign [dict get $wire_rc [plain_name $name]] resistance capacitance
-    lappend lines [list $name [format "net_timing %s %.2f %.2f %.2f %.4f %.3f %.4f" $name $setup $hold $slew $cap $resistance $capacitance]]
+    lappend lines [list $name [format "net_timing %s %.2f %.2f %.2f %.4f %.3f %.4f" $name {*}$values $resistance $capacitance]]
   }
-  foreach line [lsort -index 0 $lines] {
-    lappend records [lindex $line 1]
-  }
+  return [lmap line [lsort -index 0 $lines] {lindex $line 1}]
+}
 
-  # every endpoint's worst path down to the guard plus the margin one path can lose
+# every endpoint's worst path down to the guard plus the margin one path can lose
+proc burnish::path_records {guard path_margin} {
+  set pin_nets [pin_net_map]
+  set records {}
   set limit [expr {($guard + $path_margin) / 1000.0}]
   set count [expr {max(1000, 4 * [llength [[block] getInsts]])}]
   foreach {check delay corner} {setup max slow hold min fast} {

@@ -44,114 +44,225 @@ proc burnish::deck_windows {x1 y1 x2 y2 size step} {
 
 # runs inside a fresh openroad on the block loaded and extracted there
 proc burnish::verify_measure {args} {
-  set options [parse_options burnish::verify_measure {out -required} $args]
+  set options [parse_options burnish::verify_measure {out -required timing_only -flag} $args]
   set out [dict get $options out]
   set folder [file dirname [file normalize $out]]
   set block [block]
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
-  set lines [list "digest [design_digest]" "design [$block getName]" "units $dbu"]
+  set lines [list "digest [design_digest]" "design [$block getName]" "units $dbu" "fills [llength [$block getFills]]"]
   lappend lines [format "die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
     [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 
-  foreach record [timing_records 0 0 $folder] {
-    if {[lindex $record 0] eq "net_timing"} {
-      lappend lines "net [lrange $record 1 5]"
-    }
+  foreach record [net_timing_records $folder] {
+    lappend lines "net [join [lrange [split $record " "] 1 5] " "]"
   }
-  foreach {name delay corner} {slow max slow fast min fast} {
-    set total 0.0
-    set worst 0.0
+  foreach {check delay corner} {setup max slow hold min fast} {
     set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 10000000 \
       -endpoint_path_count 1 -slack_max 0]
     foreach end $ends {
-      set slack [expr {[$end slack] * 1e12}]
-      set total [expr {$total + $slack}]
-      set worst [expr {min($worst, $slack)}]
+      lappend lines [format "endpoint %s %s %.2f" $check [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
     }
-    lappend lines [format "corner %s %.2f %.2f %d" $name $worst $total [llength $ends]]
   }
 
-  set antenna_report [file join $folder antennas.txt]
-  check_antennas -report_file $antenna_report
-  set nets {}
-  if {[file isfile $antenna_report]} {
-    foreach line [split [read_text $antenna_report] \n] {
-      if {[regexp {^\s*Net:?\s+(\S+)} $line -> net]} {
-        lappend nets $net
+  if {![dict get $options timing_only]} {
+    set antenna_report [file join $folder antennas.txt]
+    check_antennas -report_file $antenna_report
+    set nets {}
+    if {[file isfile $antenna_report]} {
+      foreach line [split [read_text $antenna_report] \n] {
+        if {[regexp {^\s*Net:?\s+(\S+)} $line -> net]} {
+          lappend nets $net
+        }
       }
     }
-  }
-  lappend lines "antenna [ant::antenna_violation_count] [join [lsort -unique $nets] { }]"
+    lappend lines "antenna [ant::antenna_violation_count] [join [lsort -unique $nets] { }]"
 
-  set drc_report [file join $folder drc.rpt]
-  file delete $drc_report
-  drt::check_drc -output_file $drc_report
-  if {![file isfile $drc_report]} {
-    set channel [open $drc_report w]
-    close $channel
-  }
-  set type ""
-  foreach line [split [read_text $drc_report] \n] {
-    if {[regexp {^violation type: (.*)$} $line -> type]} {
-      set type [string map {" " _} $type]
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-      lappend lines "drc $type $layer $x1 $y1 $x2 $y2"
+    set drc_report [file join $folder drc.rpt]
+    file delete $drc_report
+    drt::check_drc -output_file $drc_report
+    if {![file isfile $drc_report]} {
+      set channel [open $drc_report w]
+      close $channel
+    }
+    set type ""
+    foreach line [split [read_text $drc_report] \n] {
+      if {[regexp {^violation type: (.*)$} $line -> type]} {
+        set type [string map {" " _} $type]
+      } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+        lappend lines "drc $type $layer $x1 $y1 $x2 $y2"
+      }
     }
   }
   lappend lines "end"
   write_text $out "[join $lines \n]\n"
 }
 
-proc burnish::measure_block {odb sdc folder} {
+proc burnish::fill_to_swire_script {} {
+  variable home
+  return [require_file [file normalize [file join $home .. flow judge fill_to_swire.tcl]] "fill_to_swire.tcl"]
+}
+
+# the openroad command that measures one layout; a grounded measure times a
+# copy whose fill is turned into ground wires, because OpenRCX reads no dbFill
+proc burnish::measure_command {odb sdc folder grounded threads} {
   variable home
   file mkdir $folder
-  set result [file join $folder measure.txt]
-  file delete $result
-  set script [file join $folder measure.tcl]
-  write_text $script [join [list \
+  file delete [file join $folder measure.txt]
+  set lines [list \
     "lappend auto_path [list $home]" \
     "package require burnish" \
-    "burnish::load_block -odb [list $odb] -sdc [list $sdc]" \
-    "burnish::extract -dir [list [file join $folder rcx]]" \
-    "burnish::verify_measure -out [list $result]"] \n]\n
-  set log [file join $folder measure.log]
-  if {[catch {exec openroad -no_init -no_splash -threads 3 -exit $script > $log 2>@1} message]} {
-    set reason [lindex [lsearch -all -inline -glob [split [read_text $log] \n] "*burnish:*"] end]
-    return [list error "timing of $odb failed: [expr {$reason ne "" ? $reason : $message}] (see $log)"]
+    "burnish::load_block -odb [list $odb] -sdc [list $sdc]"]
+  if {$grounded} {
+    lappend lines "source [list [fill_to_swire_script]]"
   }
+  lappend lines \
+    "burnish::extract -dir [list [file join $folder rcx]]" \
+    "burnish::verify_measure -out [list [file join $folder measure.txt]][expr {$grounded ? { -timing_only} : {}}]"
+  set script [file join $folder measure.tcl]
+  write_text $script "[join $lines \n]\n"
+  return [list openroad -no_init -no_splash -threads $threads -exit $script]
+}
+
+# runs the commands, at most three at a time, and returns each name with its
+# error, or "" on success
+proc burnish::run_parallel {jobs} {
+  variable finished {}
+  set pending $jobs
+  set running 0
+  set results [dict create]
+  while {[llength $pending] > 0 || $running > 0} {
+    while {$running < 3 && [llength $pending] > 0} {
+      set pending [lassign $pending name command log]
+      set pipe [open "|[list {*}$command 2>@1]" r]
+      set channel [open $log w]
+      fcopy $pipe $channel -command [list burnish::job_done $name $pipe $channel]
+      incr running
+    }
+    vwait burnish::finished
+    foreach entry $finished {
+      dict set results {*}$entry
+      incr running -1
+    }
+    set finished {}
+  }
+  return $results
+}
+
+proc burnish::job_done {name pipe channel args} {
+  variable finished
+  close $channel
+  # a blocking close waits for the process and reports its exit status
+  fconfigure $pipe -blocking 1
+  set code [catch {close $pipe} message]
+  lappend finished [list $name [expr {$code ? $message : ""}]]
+}
+
+proc burnish::read_measure {folder error} {
+  set log [file join $folder measure.log]
+  if {$error ne ""} {
+    set reason ""
+    if {[file isfile $log]} {
+      set reason [lindex [lsearch -all -inline -glob [split [read_text $log] \n] "*burnish:*"] end]
+    }
+    return [list error "timing of [file tail $folder] failed: [expr {$reason ne "" ? $reason : $error}] (see $log)"]
+  }
+  set result [file join $folder measure.txt]
   if {![file isfile $result]} {
-    return [list error "timing of $odb wrote no result (see $log)"]
+    return [list error "timing of [file tail $folder] wrote no result (see $log)"]
   }
   set lines [split [string trim [read_text $result]] \n]
   if {[lindex $lines end] ne "end"} {
     return [list error "timing result $result is truncated"]
   }
-  set measure [dict create nets {} drc {} antenna {} corners {}]
+  set measure [dict create nets {} drc {} antenna {} endpoints {setup {} hold {}} fills 0]
+  # names keep their OpenDB escapes, so lines are split on spaces
   foreach line $lines {
-    switch -- [lindex $line 0] {
-      digest { dict set measure digest [lindex $line 1] }
-      design { dict set measure design [lindex $line 1] }
-      units { dict set measure units [lindex $line 1] }
-      die { dict set measure die [lrange $line 1 4] }
-      net { dict set measure nets [lindex $line 1] [lrange $line 2 5] }
-      corner { dict set measure corners [lindex $line 1] [lrange $line 2 4] }
-      antenna { dict set measure antenna [lrange $line 1 end] }
-      drc { dict lappend measure drc [lrange $line 1 end] }
+    set words [split $line " "]
+    switch -- [lindex $words 0] {
+      digest { dict set measure digest [lindex $words 1] }
+      design { dict set measure design [lindex $words 1] }
+      units { dict set measure units [lindex $words 1] }
+      fills { dict set measure fills [lindex $words 1] }
+      die { dict set measure die [lrange $words 1 4] }
+      net { dict set measure nets [lindex $words 1] [lrange $words 2 5] }
+      endpoint {
+        lassign $words - check pin slack
+        if {![dict exists $measure endpoints $check $pin] || [dict get $measure endpoints $check $pin] > $slack} {
+          dict set measure endpoints $check $pin $slack
+        }
+      }
+      antenna { dict set measure antenna [lrange $words 1 end] }
+      drc { dict lappend measure drc [lrange $words 1 end] }
     }
   }
   return [list ok $measure]
 }
 
-proc burnish::run_density_deck {gds top folder} {
+# the worse of two timings of one layout, net by net and endpoint by endpoint
+proc burnish::worse_timing {measure other} {
+  set nets [dict get $measure nets]
+  dict for {net values} [dict get $other nets] {
+    if {[dict exists $nets $net]} {
+      set values [lmap mine [dict get $nets $net] theirs $values {expr {min($mine, $theirs)}}]
+    }
+    dict set nets $net $values
+  }
+  dict set measure nets $nets
+  foreach check {setup hold} {
+    set ends [dict get $measure endpoints $check]
+    dict for {pin slack} [dict get $other endpoints $check] {
+      if {![dict exists $ends $pin] || [dict get $ends $pin] > $slack} {
+        dict set ends $pin $slack
+      }
+    }
+    dict set measure endpoints $check $ends
+  }
+  return $measure
+}
+
+# worst and total negative slack at the corner where each check is judged
+proc burnish::corner_figures {measure} {
+  set corners [dict create]
+  foreach {corner check} {slow setup fast hold} {
+    set worst 0.0
+    set total 0.0
+    set ends [dict get $measure endpoints $check]
+    dict for {pin slack} $ends {
+      set worst [expr {min($worst, $slack)}]
+      set total [expr {$total + $slack}]
+    }
+    dict set corners $corner [list [format %.2f $worst] [format %.2f $total] [dict size $ends]]
+  }
+  return $corners
+}
+
+# figures of the start depend only on its database, its SDC and this package
+proc burnish::start_cache_key {odb sdc} {
+  variable home
+  set parts [list [sha256_file $odb] [sha256_file $sdc] [sha256_file [fill_to_swire_script]]]
+  foreach path [lsort [glob -directory $home *.tcl]] {
+    lappend parts [sha256_file $path]
+  }
+  foreach name {BURNISH_SLOW_LIB_FILES BURNISH_FAST_LIB_FILES BURNISH_RCX_RULES} {
+    lappend parts [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+  }
+  return [sha256_text [join $parts \n]]
+}
+
+proc burnish::density_deck_command {gds top folder threads} {
   set report [file join $folder density.lyrdb]
   set log [file join $folder density_deck.log]
   file delete $report $log
   set deck [file join [deck_dir] density.drc]
-  set top_option [expr {$top eq "" ? {} : [list -rd topcell=$top]}]
-  if {[catch {exec klayout -b -r $deck -rd input=$gds {*}$top_option -rd report=$report \
-      -rd log=$log -rd threads=3 > [file join $folder density_deck.out] 2>@1} message]} {
-    return [list error "density deck failed: $message"]
+  return [list klayout -b -r $deck -rd input=$gds -rd topcell=$top -rd report=$report -rd log=$log -rd threads=$threads]
+}
+
+proc burnish::read_density_deck {folder error} {
+  set report [file join $folder density.lyrdb]
+  set log [file join $folder density_deck.log]
+  if {$error ne ""} {
+    return [list error "density deck failed: $error"]
   }
   if {![file isfile $report]} {
     return [list error "density deck wrote no report $report"]
@@ -174,6 +285,15 @@ proc burnish::run_density_deck {gds top folder} {
     }
   }
   return [list ok [dict create markers $markers densities $densities]]
+}
+
+# read in a database of its own, so the loaded block stays as it is
+proc burnish::odb_design_name {path} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  set name [[[$db getChip] getBlock] getName]
+  odb::dbDatabase_destroy $db
+  return $name
 }
 
 proc burnish::verify {args} {
@@ -204,16 +324,58 @@ proc burnish::verify {args} {
   set feedback {}
   set figures [dict create round $round]
 
-  # timing, antennas and router DRC of both blocks, each in its own openroad
-  lassign [measure_block $start_odb $sdc [file join $out start]] start_status start
-  lassign [measure_block $candidate_odb $sdc [file join $out candidate]] candidate_status candidate
-  if {$start_status ne "ok"} {
-    lappend failures "timing: $start"
-    lappend verdicts "timing fail [string map {\n " "} $start]"
+  # timing, antennas and router DRC of the start, the candidate and its grounded
+  # copy, and the density deck, longest first; the start's figures are cached
+  set start_folder [file join $out start]
+  set start_cache [file join [default_cache] verify [start_cache_key $start_odb $sdc]]
+  set jobs {}
+  set cached [file isfile [file join $start_cache measure.txt]]
+  if {$cached} {
+    file mkdir $start_folder
+    file copy -force [file join $start_cache measure.txt] [file join $start_folder measure.txt]
+  } else {
+    lappend jobs start [measure_command $start_odb $sdc $start_folder 0 1] [file join $start_folder measure.log]
   }
-  if {$candidate_status ne "ok"} {
-    lappend failures "timing: $candidate"
-    lappend verdicts "timing fail [string map {\n " "} $candidate]"
+  set folder [file join $out candidate]
+  lappend jobs candidate [measure_command $candidate_odb $sdc $folder 0 1] [file join $folder measure.log]
+  if {[file isfile $gds]} {
+    set design [odb_design_name $candidate_odb]
+    lappend jobs density [density_deck_command $gds $design $out 1] [file join $out density_deck.out]
+  }
+  set folder [file join $out grounded]
+  lappend jobs grounded [measure_command $candidate_odb $sdc $folder 1 1] [file join $folder measure.log]
+  set errors [dict merge {start "" density ""} [run_parallel $jobs]]
+
+  lassign [read_measure $start_folder [dict get $errors start]] start_status start
+  if {$start_status eq "ok" && !$cached} {
+    file mkdir $start_cache
+    file copy -force [file join $start_folder measure.txt] [file join $start_cache measure.partial]
+    file rename -force [file join $start_cache measure.partial] [file join $start_cache measure.txt]
+  }
+  if {$start_status eq "ok" && [dict get $start fills] > 0} {
+    set folder [file join $out start_grounded]
+    set error [dict get [run_parallel [list start_grounded [measure_command $start_odb $sdc $folder 1 3] \
+      [file join $folder measure.log]]] start_grounded]
+    lassign [read_measure $folder $error] status grounded
+    if {$status eq "ok"} {
+      set start [worse_timing $start $grounded]
+    } else {
+      lassign [list $status $grounded] start_status start
+    }
+  }
+  lassign [read_measure [file join $out candidate] [dict get $errors candidate]] candidate_status candidate
+  lassign [read_measure [file join $out grounded] [dict get $errors grounded]] grounded_status grounded
+  if {$candidate_status eq "ok" && $grounded_status eq "ok"} {
+    dict set figures fill_shapes [dict get $candidate fills]
+    set candidate [worse_timing $candidate $grounded]
+  } elseif {$candidate_status eq "ok"} {
+    lassign [list $grounded_status $grounded] candidate_status candidate
+  }
+  foreach name {start candidate} {
+    if {[set ${name}_status] ne "ok"} {
+      lappend failures "timing: [set $name]"
+      lappend verdicts "timing fail [string map {\n " "} [set $name]]"
+    }
   }
   set digest ""
   if {$start_status eq "ok" && $candidate_status eq "ok"} {
@@ -254,9 +416,11 @@ proc burnish::verify {args} {
     dict set figures nets_checked [dict size $start_nets]
     dict set figures nets_failed $worse
 
+    set start_corners [corner_figures $start]
+    set candidate_corners [corner_figures $candidate]
     foreach corner {slow fast} {
-      lassign [dict get [dict get $start corners] $corner] start_worst start_total
-      lassign [dict get [dict get $candidate corners] $corner] worst total
+      lassign [dict get $start_corners $corner] start_worst start_total
+      lassign [dict get $candidate_corners $corner] worst total
       dict set figures $corner [dict create start_wns $start_worst start_tns $start_total wns $worst tns $total]
       if {$total < $start_total - 0.5} {
         lappend verdicts [format "corner %s fail TNS %.2f ps against %.2f ps at the start" $corner $total $start_total]
@@ -264,6 +428,19 @@ proc burnish::verify {args} {
       } else {
         lappend verdicts [format "corner %s pass WNS %.2f TNS %.2f ps" $corner $worst $total]
       }
+    }
+
+    set start_hold [dict get $start endpoints hold]
+    set new_hold 0
+    dict for {pin slack} [dict get $candidate endpoints hold] {
+      if {![dict exists $start_hold $pin]} {
+        incr new_hold
+        lappend verdicts [format "endpoint %s fail new hold violation, slack %.2f ps" $pin $slack]
+      }
+    }
+    dict set figures new_hold_endpoints $new_hold
+    if {$new_hold > 0} {
+      lappend failures "hold: $new_hold endpoints fail that passed at the start"
     }
 
     set start_antenna [dict get $start antenna]
@@ -283,12 +460,17 @@ proc burnish::verify {args} {
     }
 
     # a new marker beside a swapped via rejects that swap in the next round
-    set swaps {}
+    # swaps are binned by 10 um so each marker looks only at its neighbours
+    set dbu [dict get $candidate units]
+    array set swap_bins {}
     if {[dict get $options changes] ne ""} {
       lassign [read_changes [dict get $options changes]] - changes
       foreach change $changes {
         if {[dict get $change kind] eq "via_swap"} {
-          lappend swaps [list [dict get $change net] [dict get $change x] [dict get $change y] [dict get $change new]]
+          set x [dict get $change x]
+          set y [dict get $change y]
+          lappend swap_bins([expr {int(floor(double($x) / $dbu)) / 10}],[expr {int(floor(double($y) / $dbu)) / 10}]) \
+            [list [dict get $change net] $x $y [dict get $change new]]
         }
       }
     }
@@ -305,11 +487,17 @@ proc burnish::verify {args} {
       incr new_markers
       lassign $marker type layer x1 y1 x2 y2
       lappend verdicts "drc fail $type on $layer ($x1 $y1) ($x2 $y2)"
-      set dbu [dict get $candidate units]
-      foreach swap $swaps {
-        lassign $swap net vx vy new
-        if {$vx >= ($x1 - 1.0) * $dbu && $vx <= ($x2 + 1.0) * $dbu && $vy >= ($y1 - 1.0) * $dbu && $vy <= ($y2 + 1.0) * $dbu} {
-          lappend feedback "reject_via $net $vx $vy $new"
+      for {set bx [expr {int(floor($x1 - 1.0)) / 10}]} {$bx <= int(floor($x2 + 1.0)) / 10} {incr bx} {
+        for {set by [expr {int(floor($y1 - 1.0)) / 10}]} {$by <= int(floor($y2 + 1.0)) / 10} {incr by} {
+          if {![info exists swap_bins($bx,$by)]} {
+            continue
+          }
+          foreach swap $swap_bins($bx,$by) {
+            lassign $swap net vx vy new
+            if {$vx >= ($x1 - 1.0) * $dbu && $vx <= ($x2 + 1.0) * $dbu && $vy >= ($y1 - 1.0) * $dbu && $vy <= ($y2 + 1.0) * $dbu} {
+              lappend feedback "reject_via $net $vx $vy $new"
+            }
+          }
         }
       }
       lappend feedback [format "reject_fill %s %d %d %d %d" $layer \
@@ -328,18 +516,16 @@ proc burnish::verify {args} {
     lappend failures "density: candidate GDS $gds not found"
     lappend verdicts "density fail candidate GDS $gds not found"
   } else {
-    set design ""
     set die ""
     set dbu 1000
     foreach {status measure} [list $candidate_status $candidate $start_status $start] {
       if {$status eq "ok"} {
-        set design [dict get $measure design]
         set die [dict get $measure die]
         set dbu [dict get $measure units]
         break
       }
     }
-    lassign [run_density_deck $gds $design $out] deck_status deck
+    lassign [read_density_deck $out [dict get $errors density]] deck_status deck
     if {$deck_status ne "ok"} {
       lappend failures "density: $deck"
       lappend verdicts "density fail $deck"
