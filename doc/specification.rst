@@ -181,7 +181,10 @@ record                                                                      mean
 ==========================================================================  ==========================================================
 
 A net with no ``net_timing`` record is untimed (a constant, or a net that no
-timed path crosses) and gets an unlimited budget. Every clock net is exported
+timed path crosses) and gets an unlimited budget. Slew and capacitance slack
+are the worse of the two corners, and ``WIRE_C`` is the slow corner's. A field
+that no check reaches (setup or hold on a net that only the other check
+crosses, or a net without a slew or capacitance limit) holds 1000000. Every clock net is exported
 with ``net USE`` ``clock``.
 
 Change list

@@ -204,11 +204,36 @@ proc burnish::pin_net_map {} {
   return $map
 }
 
-proc burnish::slack_ps {value} {
-  if {![string is double -strict $value] || abs($value) > 1e6} {
-    return ""
+# a field with no limit behind it gets this value (ps or fF)
+set burnish::unlimited 1000000
+
+# worst slack of the paths through a pin, in ps, keyed by corner and min or max
+proc burnish::pin_corner_slacks {pin} {
+  set worst [dict create]
+  lassign [sta::Pin_vertices $pin] vertex driver_vertex
+  if {$driver_vertex ni {"" NULL}} {
+    set vertex $driver_vertex
   }
-  return [expr {$value * 1000.0}]
+  foreach min_max {max min} {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge $min_max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        set slack [$path slack]
+        # unconstrained paths carry an infinite slack
+        if {abs($slack) > 1e-3} {
+          continue
+        }
+        set key "[lindex [$path tag] 1] $min_max"
+        set slack [expr {$slack * 1e12}]
+        if {![dict exists $worst $key] || [dict get $worst $key] > $slack} {
+          dict set worst $key $slack
+        }
+      }
+      $paths finish
+    }
+  }
+  return $worst
 }
 
 proc burnish::timing_records {guard path_margin work} {
@@ -220,14 +245,15 @@ proc burnish::timing_records {guard path_margin work} {
 
 proc burnish::net_timing_records {work} {
   variable state
+  variable unlimited
   check_timing_inputs
   set pin_nets [pin_net_map]
 
-  # slew and capacitance slack of every checked pin in one report each
+  # slew and capacitance slack of every checked pin at both corners, one report each
   foreach {kind option} {slew -max_slew cap -max_capacitance} {
     set report [file join $work ${kind}_checks.txt]
     sta::redirect_file_begin $report
-    report_check_types $option -max_count 10000000 -corner slow -digits 5
+    report_check_types $option -max_count 10000000 -digits 5
     sta::redirect_file_end
     set limit_slack($kind) [dict create]
     foreach entry [check_report $report] {
@@ -247,6 +273,7 @@ proc burnish::net_timing_records {work} {
   set wire_rc [spef_wire_rc $state(spef,slow)]
 
   # the driver's slack is the worst slack of every path through its net
+  sta::find_requireds
   set lines {}
   foreach net [[block] getNets] {
     set use [net_use $net]
@@ -279,17 +306,16 @@ proc burnish::net_timing_records {work} {
     if {$pin eq "NULL" || $pin eq ""} {
       continue
     }
-    set setup [slack_ps [sta::pin_property $pin slack_max]]
-    set hold [slack_ps [sta::pin_property $pin slack_min]]
-    if {$setup eq "" && $hold eq ""} {
+    set slacks [pin_corner_slacks $pin]
+    if {![dict exists $slacks "slow max"] && ![dict exists $slacks "fast min"]} {
       continue
     }
-    # one unconstrained side gets a slack far beyond any budget
-    if {$setup eq ""} { set setup 1000000 }
-    if {$hold eq ""} { set hold 1000000 }
-    set values [list $setup $hold]
+    set values {}
+    foreach key {"slow max" "fast min"} {
+      lappend values [expr {[dict exists $slacks $key] ? [dict get $slacks $key] : $unlimited}]
+    }
     foreach kind {slew cap} {
-      lappend values [expr {[dict exists $limit_slack($kind) $name] ? [dict get $limit_slack($kind) $name] : 1000000}]
+      lappend values [expr {[dict exists $limit_slack($kind) $name] ? [dict get $limit_slack($kind) $name] : $unlimited}]
     }
     if {![dict exists $wire_rc [plain_name $name]]} {
       fail "net $name is timed but has no parasitics in $state(spef,slow)"
