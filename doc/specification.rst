@@ -109,8 +109,10 @@ record                                         meaning
                                                its origin
 ``swire NET LAYER X1 Y1 X2 Y2``                special wire shape (power grid, rings, stripes and
                                                special vias, one rectangle per cut or metal)
-``blockage LAYER X1 Y1 X2 Y2``                 a declared keep-out; ``LAYER`` is ``*`` for every
-                                               routing layer
+``blockage LAYER X1 Y1 X2 Y2``                 a declared keep-out; ``LAYER`` is a routing layer,
+                                               ``*`` for every routing layer, or ``placement``
+                                               for a hard placement blockage, which keeps cells
+                                               out and takes fill
 =============================================  ==========================================================
 
 Technology records:
@@ -365,8 +367,9 @@ Each violation is fixed by the first of these that clears it:
    one layer up. The engine draws the bridge and its two vias where the
    checker passes. No router runs, so no other net moves.
 2. A diode. An ``sg13g2_antennanp`` replaces filler cells (or a decap cell and
-   fillers) within 30 um of the gate pin, in the same or the adjacent row, and
-   a stub drawn by the engine on Metal1 and Metal2 connects it to the net.
+   fillers) within 30 um of the gate pin, in the same or the adjacent row and
+   outside every placement blockage, and a stub drawn by the engine on Metal1
+   and Metal2 connects it to the net.
 3. A reroute with a layer-jump guide, in the reroute stage.
 
 Nets whose setup budget is below 10 ps take a jumper before a diode, because a

@@ -327,6 +327,16 @@ proc burnish::write_design_records {channel} {
     lappend records [list - $order [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
       "blockage $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"]
   }
+
+  # soft and partial placement blockages only steer the placer
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+      continue
+    }
+    set box [$blockage getBBox]
+    lappend records [list - -1 [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      "blockage placement [$box xMin] [$box yMin] [$box xMax] [$box yMax]"]
+  }
   foreach record [sort_shapes [lsort -unique $records]] {
     puts $channel [lindex $record 6]
   }
