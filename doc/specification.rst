@@ -209,12 +209,16 @@ record                                                                   meaning
                                                                          add the shapes that follow; ``CUT`` must lie within the net's wire
 ``diode ID NET INST PIN NAME MASTER X Y ORIENT REMOVE TOKEN..``          place ``NAME`` of ``MASTER`` and connect its pin to ``NET``, in place
                                                                          of the comma-listed instances ``REMOVE`` (fillers or a decap, which
-                                                                         must exist and cover exactly the new footprint or leave a gap that
-                                                                         is filled with the named filler); add the stub shapes that follow
+                                                                         must exist and form one run of sites in the diode's row that holds
+                                                                         its footprint); add the stub shapes that follow
 ``reroute ID NET MIN_LAYER MAX_LAYER``                                   reroute the net between those layers (reroute stage only)
 =======================================================================  =================================================================
 
-The same change list applied to the same input gives the same database.
+Each stretch of a diode's run that the diode leaves free is filled from the
+left with ``sg13g2_fill_2`` cells and, for an odd site, one ``sg13g2_fill_1``.
+The cells are named after the diode (``NAME_fill_0``, ``NAME_fill_1``, ...)
+and take the orientation of the cell that they replace. The same change list applied to the same input
+gives the same database.
 
 Fill DEF
 --------

@@ -408,6 +408,18 @@ proc burnish::wire_encode {net steps swaps cuts additions} {
   odb::delete_dbWireEncoder $encoder
 }
 
+proc burnish::gap_filler_masters {} {
+  set masters {}
+  foreach name {sg13g2_fill_2 sg13g2_fill_1} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      fail "filler master $name is not in the loaded libraries"
+    }
+    lappend masters $master
+  }
+  return $masters
+}
+
 proc burnish::apply {args} {
   variable state
   set options [parse_options burnish::apply {changes -required fill -required out_odb -required out_def "" out_gds ""} $args]
@@ -498,6 +510,7 @@ proc burnish::apply {args} {
   set additions [dict create]
   set new_names [dict create]
   set removed [dict create]
+  set gap_cells [dict create]
   foreach change $changes {
     set id [dict get $change id]
     set kind [dict get $change kind]
@@ -581,8 +594,7 @@ proc burnish::apply {args} {
         }
         set footprint [placed_box [dict get $change orient] [$master getWidth] [$master getHeight] \
           [list [dict get $change x] [dict get $change y]] 0 0 [$master getWidth] [$master getHeight]]
-        set covered 0
-        set row_y ""
+        set spans {}
         foreach name_removed [dict get $change remove] {
           set victim [$block findInst $name_removed]
           if {$victim eq "NULL"} {
@@ -600,12 +612,60 @@ proc burnish::apply {args} {
           if {[$box yMin] != $fy1 || [$box yMax] != $fy2} {
             fail "$label: instance $name_removed does not lie in the row of the new diode"
           }
-          set covered [expr {$covered + max(0, min([$box xMax], $fx2) - max([$box xMin], $fx1))}]
+          lappend spans [list [$box xMin] [$box xMax] [$victim getOrient] [$victim getPlacementStatus]]
         }
+
+        # the replaced cells must form one run of sites that holds the diode
         lassign $footprint fx1 fy1 fx2 fy2
-        if {$covered != $fx2 - $fx1} {
-          fail "$label: the replaced instances cover [expr {$covered}] of the diode's [expr {$fx2 - $fx1}] DBU width"
+        if {[llength $spans] == 0} {
+          fail "$label: the diode replaces no instance"
         }
+        set spans [lsort -integer -index 0 $spans]
+        set run_x1 [lindex $spans 0 0]
+        set run_x2 $run_x1
+        foreach span $spans {
+          if {[lindex $span 0] != $run_x2} {
+            fail "$label: the replaced instances leave a gap or overlap at x = $run_x2"
+          }
+          set run_x2 [lindex $span 1]
+        }
+        if {$fx1 < $run_x1 || $fx2 > $run_x2} {
+          fail "$label: the replaced instances span $run_x1 to $run_x2 and do not hold the diode from $fx1 to $fx2"
+        }
+
+        # sites beside the diode get the kit's fillers, widest first
+        set cells {}
+        foreach {gap_x1 gap_x2} [list $run_x1 $fx1 $fx2 $run_x2] {
+          if {$gap_x1 == $gap_x2} {
+            continue
+          }
+          if {![info exists gap_masters]} {
+            set gap_masters [gap_filler_masters]
+          }
+          set x $gap_x1
+          foreach filler $gap_masters {
+            while {$x + [$filler getWidth] <= $gap_x2} {
+              set cell_name "[dict get $change name]_fill_[llength $cells]"
+              if {[$block findInst $cell_name] ne "NULL" || [dict exists $new_names $cell_name]} {
+                fail "$label: instance $cell_name for the gap beside the diode already exists"
+              }
+              dict set new_names $cell_name 1
+              foreach span $spans {
+                lassign $span span_x1 span_x2 orient status
+                if {$span_x1 <= $x && $x < $span_x2} {
+                  break
+                }
+              }
+              lappend cells [list $cell_name [$filler getName] $x $fy1 $orient $status]
+              incr x [$filler getWidth]
+            }
+          }
+          if {$x != $gap_x2} {
+            fail "$label: the gap from $gap_x1 to $gap_x2 beside the diode is not a whole number of filler sites"
+          }
+        }
+        dict set gap_cells $id $cells
+
         foreach token [dict get $change add] {
           check_token $token $label
           dict lappend additions $net_name $token
@@ -687,6 +747,19 @@ proc burnish::apply {args} {
         $iterm connect [dict get $supplies $pin]
       } elseif {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
         $iterm connect [$block findNet [dict get $change net]]
+      }
+    }
+    foreach cell [dict get $gap_cells [dict get $change id]] {
+      lassign $cell cell_name cell_master x y orient status
+      set filler [odb::dbInst_create $block [[ord::get_db] findMaster $cell_master] $cell_name]
+      $filler setOrient $orient
+      $filler setLocation $x $y
+      $filler setPlacementStatus $status
+      foreach iterm [$filler getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[dict exists $supplies $pin]} {
+          $iterm connect [dict get $supplies $pin]
+        }
       }
     }
   }
