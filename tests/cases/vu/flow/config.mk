@@ -68,10 +68,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VU_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
-# repair aims a little above zero, for the change from global to detailed routes
+# Repair aims above zero, since the detailed routes differ from the global ones it sees: at a hold margin of 0.05 ns the
+# write data reached the register files 0.04 ns early, and their read data pins carried 72 fF against 64.
+export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.05
-export CAP_MARGIN = 15
+export CAP_MARGIN = 25
 export SLEW_MARGIN = 15
 
 # routing

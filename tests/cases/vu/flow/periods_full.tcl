@@ -1,2 +1,2 @@
-set core_period 7.2
-set mem_period 5.4
+set core_period 7.4
+set mem_period 5.5
