@@ -46,9 +46,9 @@ export ABC_CLOCK_PERIOD_IN_PS := $(shell awk '$$2 == "core_period" {print $$3 * 
 # floorplan
 export REMOVE_ABC_BUFFERS = 1
 ifeq ($(VU_SIZE),full)
-  export CORE_UTILIZATION = 65
+  export CORE_UTILIZATION = 61
 else
-  export CORE_UTILIZATION = 60
+  export CORE_UTILIZATION = 59
 endif
 export CORE_ASPECT_RATIO = 0.33
 export CORE_MARGIN = 17.5
