@@ -1,6 +1,6 @@
 use crate::geom::{union_area, Rect};
 use crate::layout::{Item, Kind, Layout};
-use crate::snapshot::{LayerKind, Snapshot};
+use crate::snapshot::{LayerKind, Snapshot, SpacingTable};
 use std::collections::HashSet;
 
 #[derive(Clone, Debug)]
@@ -32,6 +32,7 @@ fn kind_name(kind: Kind) -> &'static str {
         Kind::Obs => "obstruction",
         Kind::Added => "planned edit",
         Kind::Fill => "fill",
+        Kind::Removed => "removed shape",
     }
 }
 
@@ -80,13 +81,12 @@ impl<'a> Checker<'a> {
                         if item.net == Some(net) && item.kind != Kind::Fill {
                             continue;
                         }
-                        let distance = rect.distance(&item.rect);
                         let found = |rule: &str| Some(Violation { rule: rule.to_string(), neighbour: describe(snap, layer, item) });
-                        if rect.overlaps(&item.rect) || distance == 0 {
+                        if rect.touches(&item.rect) {
                             return found("short");
                         }
                         if item.kind == Kind::Fill {
-                            if distance < fill_space {
+                            if rect.closer_than(&item.rect, fill_space) {
                                 return found("fill-to-metal spacing");
                             }
                             continue;
@@ -94,9 +94,12 @@ impl<'a> Checker<'a> {
                         let (dx, dy) = rect.gaps(&item.rect);
                         let prl = if dx > 0 && dy > 0 { 0 } else { rect.parallel_run(&item.rect).max(0) };
                         let required = table.spacing(width(&rect).max(width(&item.rect)), prl);
-                        if distance < required {
+                        if rect.closer_than(&item.rect, required) {
                             return found("spacing");
                         }
+                    }
+                    if let Some(v) = self.own_spacing(layout, net, layer, &rect, shapes, &table, &skipped) {
+                        return Some(v);
                     }
                     if let Some((space, within)) = info.eol {
                         if let Some(v) = self.end_of_line(layout, net, layer, &rect, space, within, &skipped) {
@@ -109,6 +112,62 @@ impl<'a> Checker<'a> {
                         return Some(v);
                     }
                 }
+            }
+        }
+        None
+    }
+
+    /// gaps and notches that a new shape leaves against the metal of its own net
+    fn own_spacing(
+        &self,
+        layout: &Layout,
+        net: usize,
+        layer: usize,
+        rect: &Rect,
+        shapes: &[(usize, Rect)],
+        table: &SpacingTable,
+        skipped: &dyn Fn(usize, usize) -> bool,
+    ) -> Option<Violation> {
+        let reach = table.max_spacing().max(1);
+        let mut metal: Vec<(Rect, Option<usize>)> = shapes.iter().filter(|(l, _)| *l == layer).map(|(_, r)| (*r, None)).collect();
+        let mut replaced: Vec<Rect> = Vec::new();
+        for index in layout.layers[layer].query(&rect.grow(reach)) {
+            let item = &layout.layers[layer].items[index];
+            if item.net != Some(net) || item.kind == Kind::Fill {
+                continue;
+            }
+            if skipped(layer, index) {
+                replaced.push(item.rect);
+            } else {
+                metal.push((item.rect, Some(index)));
+            }
+        }
+        let pieces: Vec<Rect> = metal.iter().map(|(r, _)| *r).collect();
+        for (other, index) in &metal {
+            // shapes of one edit come from a via definition or a cell, which are legal in themselves
+            if index.is_none() || rect.touches(other) {
+                continue;
+            }
+            let (dx, dy) = rect.gaps(other);
+            let prl = if dx > 0 && dy > 0 { 0 } else { rect.parallel_run(other).max(0) };
+            let required = table.spacing(width(rect).max(width(other)), prl);
+            if !rect.closer_than(other, required) {
+                continue;
+            }
+            // metal that fills the whole gap joins the two into one shape; a gap left partly
+            // open is a notch, and a corner gap counts only where it is wholly open
+            let gap = rect.between(other);
+            let filled = union_area(&pieces, &gap);
+            let open = if dx > 0 && dy > 0 { filled == 0 } else { filled < gap.area() };
+
+            // the shape being replaced left the same gap, so the edit adds no violation there
+            let kept = replaced.iter().any(|old| old.gaps(other) == (dx, dy) && old.between(other).contains(&gap));
+            if open && !kept {
+                let neighbour = match index {
+                    Some(i) => describe(self.snap, layer, &layout.layers[layer].items[*i]),
+                    None => format!("new shape of the same edit on {}", self.snap.layers[layer].name),
+                };
+                return Some(Violation { rule: "same-net spacing".into(), neighbour });
             }
         }
         None
@@ -171,8 +230,7 @@ impl<'a> Checker<'a> {
                 continue;
             }
             let item = &layout.layers[layer].items[index];
-            let distance = cut.distance(&item.rect);
-            if cut.overlaps(&item.rect) || distance < spacing {
+            if cut.overlaps(&item.rect) || cut.closer_than(&item.rect, spacing) {
                 return Some(Violation { rule: "cut spacing".into(), neighbour: describe(snap, layer, item) });
             }
             near.push((item.rect, Some(index)));
@@ -184,24 +242,24 @@ impl<'a> Checker<'a> {
             // the new cut and each cut near it must keep the adjacent-cut rule afterwards
             let mut subjects: Vec<Rect> = vec![*cut];
             for (r, _) in &near {
-                if cut.distance(r) < within {
+                if cut.closer_than(r, within) {
                     subjects.push(*r);
                 }
             }
             for subject in subjects {
-                let mut neighbours: Vec<Rect> = all.iter().map(|(r, _)| *r).filter(|r| *r != subject && subject.distance(r) < within).collect();
+                let mut neighbours: Vec<Rect> = all.iter().map(|(r, _)| *r).filter(|r| *r != subject && subject.closer_than(r, within)).collect();
                 if subject != *cut {
                     for index in layout.layers[layer].query(&subject.grow(within)) {
                         if skipped(layer, index) {
                             continue;
                         }
                         let r = layout.layers[layer].items[index].rect;
-                        if r != subject && subject.distance(&r) < within && !neighbours.contains(&r) {
+                        if r != subject && subject.closer_than(&r, within) && !neighbours.contains(&r) {
                             neighbours.push(r);
                         }
                     }
                 }
-                if neighbours.len() as i64 >= count && neighbours.iter().any(|r| subject.distance(r) < space) {
+                if neighbours.len() as i64 >= count && neighbours.iter().any(|r| subject.closer_than(r, space)) {
                     let blocker = near
                         .iter()
                         .find(|(r, _)| *r == subject || neighbours.contains(r))
@@ -237,5 +295,88 @@ impl<'a> Checker<'a> {
             return Some(Violation { rule: "minimum area".into(), neighbour: format!("drawn shape on {}", info.name) });
         }
         None
+    }
+}
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+    use crate::snapshot::parse;
+
+    const SNAP: &str = "burnish-snapshot 1
+design t
+units 1000
+die 0 0 20000 20000
+net a signal -
+net b signal -
+wire a Metal2 1000 1000 1200 5000
+wire a Metal2 1000 1000 3000 1200
+wire b Metal2 5000 5000 6000 5200
+layer Metal1 routing 1
+layer Via1 cut 2
+layer Metal2 routing 3
+routing Metal1 H 420 160 90000
+spacing Metal1 PRL 0 1000 10000
+spacing_row Metal1 0 180 180 180
+routing Metal2 V 480 200 144000
+spacing Metal2 PRL 0 1000 10000
+spacing_row Metal2 0 210 210 210
+spacing_row Metal2 390 210 240 240
+cut Via1 Metal1 Metal2 220
+";
+
+    fn check_in(text: &str, net: &str, shapes: &[Rect], replaced: &[Rect]) -> Option<Violation> {
+        let snap = parse("t", text).unwrap();
+        let layout = Layout::build(&snap);
+        let checker = Checker::new(&snap);
+        let id = snap.nets.iter().position(|n| n.name == net).unwrap();
+        let metal2 = snap.layers.iter().position(|l| l.name == "Metal2").unwrap();
+        let shapes: Vec<(usize, Rect)> = shapes.iter().map(|r| (metal2, *r)).collect();
+        let skip: Vec<(usize, usize)> =
+            layout.layers[metal2].items.iter().enumerate().filter(|(_, item)| replaced.contains(&item.rect)).map(|(i, _)| (metal2, i)).collect();
+        checker.check(&layout, id, &shapes, &skip)
+    }
+
+    fn check(net: &str, shapes: &[Rect]) -> Option<Violation> {
+        check_in(SNAP, net, shapes, &[])
+    }
+
+    #[test]
+    fn own_metal_may_overlap() {
+        assert!(check("a", &[Rect::new(900, 900, 1300, 1600)]).is_none());
+    }
+
+    #[test]
+    fn own_metal_keeps_spacing() {
+        // a pad 175 off the net's own wire, not joined to it
+        let found = check("a", &[Rect::new(1375, 2000, 1675, 2300)]).expect("gap to own wire passed");
+        assert_eq!(found.rule, "same-net spacing");
+    }
+
+    #[test]
+    fn notch_against_own_wire_is_found() {
+        // joined to the vertical wire, but leaving a 100 wide slot above the horizontal one
+        let found = check("a", &[Rect::new(1000, 1300, 2000, 1500)]).expect("notch passed");
+        assert_eq!(found.rule, "same-net spacing");
+        // the same shape closing the slot is one solid piece of metal
+        assert!(check("a", &[Rect::new(1000, 1100, 2000, 1500)]).is_none());
+    }
+
+    #[test]
+    fn corner_gap_is_not_rounded_up() {
+        // 115 by 175 from the corner of net b is 209.4, under the 210 needed
+        let found = check("a", &[Rect::new(4685, 4625, 4885, 4825)]).expect("corner gap passed");
+        assert_eq!(found.rule, "spacing");
+        assert!(check("a", &[Rect::new(4680, 4625, 4880, 4825)]).is_none());
+    }
+
+    #[test]
+    fn gap_kept_from_the_replaced_shape_passes() {
+        let pad = Rect::new(1375, 2000, 1575, 2300);
+        let text = format!("{SNAP}wire a Metal2 {} {} {} {}\n", pad.x1, pad.y1, pad.x2, pad.y2);
+        let longer = Rect::new(1375, 2000, 1575, 2700);
+        assert!(check_in(&text, "a", &[longer], &[pad]).is_some());
+        let wider = Rect::new(1375, 2100, 1775, 2300);
+        assert!(check_in(&text, "a", &[wider], &[pad]).is_none());
     }
 }

@@ -90,7 +90,7 @@ fn blockers(snap: &Snapshot, layout: &Layout, feedback: &Feedback, layer: usize,
     let neighbours = snap.neighbours(layer);
 
     // metal of every net and instance
-    for item in &layout.layers[layer].items {
+    for item in layout.layers[layer].items.iter().filter(|item| item.kind != Kind::Removed) {
         out.push(item.rect.grow(rule.space_metal));
     }
 
@@ -161,7 +161,7 @@ fn blockers(snap: &Snapshot, layout: &Layout, feedback: &Feedback, layer: usize,
         }
     };
     for l in std::iter::once(layer).chain(neighbours.iter().copied()) {
-        for item in &layout.layers[l].items {
+        for item in layout.layers[l].items.iter().filter(|item| item.kind != Kind::Removed) {
             if let Some(net) = item.net {
                 if let Some(margin) = margin_of(net) {
                     out.push(item.rect.grow(margin.max(rule.space_metal)));

@@ -95,6 +95,19 @@ impl Rect {
         }
     }
 
+    /// edge-to-edge distance below `space`, compared exactly on squares
+    pub fn closer_than(&self, other: &Rect, space: i64) -> bool {
+        let (dx, dy) = self.gaps(other);
+        dx * dx + dy * dy < space * space
+    }
+
+    /// the box between two shapes: across each gap, and along each overlap of projections
+    pub fn between(&self, other: &Rect) -> Rect {
+        let (ax, bx) = (self.x1.max(other.x1), self.x2.min(other.x2));
+        let (ay, by) = (self.y1.max(other.y1), self.y2.min(other.y2));
+        Rect::new(ax.min(bx), ay.min(by), ax.max(bx), ay.max(by))
+    }
+
     /// parallel run length: overlap of projections on the axis where they do not gap
     pub fn parallel_run(&self, other: &Rect) -> i64 {
         let ox = self.x2.min(other.x2) - self.x1.max(other.x1);
@@ -236,5 +249,16 @@ mod tests {
         assert_eq!(a.gaps(&b), (0, 3));
         assert_eq!(a.distance(&b), 3);
         assert_eq!(a.parallel_run(&b), 6);
+        assert_eq!(a.between(&b), Rect::new(4, 2, 10, 5));
+    }
+
+    #[test]
+    fn diagonal_distance_is_not_rounded() {
+        // 115 and 175 apart make 209.4, which is closer than 210
+        let a = Rect::new(0, 0, 100, 100);
+        let b = Rect::new(215, 275, 400, 400);
+        assert!(a.closer_than(&b, 210));
+        assert!(!a.closer_than(&b, 209));
+        assert_eq!(a.between(&b), Rect::new(100, 100, 215, 275));
     }
 }

@@ -14,6 +14,7 @@ pub enum Kind {
     Obs,
     Added,
     Fill,
+    Removed,
 }
 
 #[derive(Clone, Copy, Debug)]
@@ -50,6 +51,15 @@ impl LayerShapes {
     pub fn add(&mut self, item: Item) {
         self.tree.insert(entry(&item.rect, self.items.len()));
         self.items.push(item);
+    }
+
+    /// take a shape out of every later query, keeping the indices of the others
+    pub fn remove(&mut self, index: usize) {
+        let item = &mut self.items[index];
+        if item.kind != Kind::Removed {
+            self.tree.remove(&entry(&item.rect, index));
+            item.kind = Kind::Removed;
+        }
     }
 
     /// items whose closed box meets the query box, in index order

@@ -53,84 +53,60 @@ pub fn plan(snap: &Snapshot, layout: &mut Layout, feedback: &Feedback, timing: &
         }
     }
 
+    let mut pending: Vec<usize> = Vec::new();
     for (v, via) in snap.vias.iter().enumerate() {
         let def = &snap.viadefs[via.def];
-        if def.cuts != 1 {
-            continue;
-        }
         let net = &snap.nets[via.net];
-        if net.net_use != NetUse::Signal {
-            continue;
-        }
-        if net.dont_touch || net.shielded || net.special {
+        if def.cuts != 1 || net.net_use != NetUse::Signal || net.dont_touch || net.shielded || net.special {
             continue;
         }
         counts[def.cut].0 += 1;
-        let cut_rule = match snap.layers[def.cut].cut {
-            Some(c) => c,
-            None => continue,
-        };
-        let mut reasons: Vec<(String, String, String)> = Vec::new();
-        let mut best: Option<(i64, usize, Vec<(usize, Rect)>)> = None;
-        let options = candidates(snap, def.cut);
-        if options.is_empty() {
-            reasons.push(("-".into(), "no two-cut via".into(), format!("the snapshot has no two-cut via on {}", snap.layers[def.cut].name)));
-        }
-        for &candidate in &options {
-            let name = &snap.viadefs[candidate].name;
-            if feedback.reject_vias.iter().any(|(n, x, y, c)| *n == via.net && *x == via.x && *y == via.y && c == name) {
-                reasons.push((name.clone(), "rejected by verify".into(), "feedback reject_via".into()));
-                continue;
-            }
-            let shapes: Vec<(usize, Rect)> =
-                snap.viadefs[candidate].rects.iter().map(|(l, r)| (*l, r.translate(via.x, via.y))).collect();
-            if let Some(v) = checker.check(layout, via.net, &shapes, &via_items[v]) {
-                reasons.push((name.clone(), v.rule, v.neighbour));
-                continue;
-            }
-            if let Some(enclosure) = snap.layers[def.cut].enclosure {
-                let mut failed = None;
-                for (l, cut) in shapes.iter().filter(|(l, _)| *l == def.cut) {
-                    let _ = l;
-                    for (metal, (a, b)) in [(cut_rule.below, (enclosure[0], enclosure[1])), (cut_rule.above, (enclosure[2], enclosure[3]))] {
-                        let extra: Vec<Rect> = shapes.iter().filter(|(l, _)| *l == metal).map(|(_, r)| *r).collect();
-                        let one = Rect::new(cut.x1 - a, cut.y1 - b, cut.x2 + a, cut.y2 + b);
-                        let other = Rect::new(cut.x1 - b, cut.y1 - a, cut.x2 + b, cut.y2 + a);
-                        if !covered(layout, metal, via.net, &extra, &one) && !covered(layout, metal, via.net, &extra, &other) {
-                            failed = Some(format!("cut at {} {} on {}", cut.x1, cut.y1, snap.layers[metal].name));
-                        }
-                    }
-                }
-                if let Some(where_) = failed {
-                    reasons.push((name.clone(), "enclosure".into(), where_));
-                    continue;
-                }
-            }
-            let added = added_area(layout, via.net, &shapes);
-            if best.as_ref().map(|b| added < b.0).unwrap_or(true) {
-                best = Some((added, candidate, shapes));
-            }
-        }
-        match best {
-            Some((added, candidate, shapes)) => {
-                let um2 = (snap.dbu * snap.dbu) as f64;
-                let below = snap.layers[cut_rule.below].rc.map(|rc| rc.c_area).unwrap_or(0.0);
-                let added_c = added as f64 / um2 * below * 2.0;
-                let delta_r = -snap.layers[def.cut].via_resistance.unwrap_or(0.0) / 2.0;
-                if timing.charge_swap(via.net, added_c, delta_r) {
-                    for (l, r) in shapes {
-                        layout.layers[l].add(Item { rect: r, net: Some(via.net), kind: Kind::Added, source: v });
-                    }
-                    counts[def.cut].1 += 1;
-                    result.swaps.push(Swap { via: v, new: candidate });
-                } else {
-                    reasons.push((snap.viadefs[candidate].name.clone(), "timing budget".into(), format!("net {}", net.name)));
-                    result.blocked.push(Blocked { via: v, reasons });
-                }
-            }
-            None => result.blocked.push(Blocked { via: v, reasons }),
+        if snap.layers[def.cut].cut.is_some() {
+            pending.push(v);
         }
     }
+
+    // a second pass retries the vias left single, because a later swap of a
+    // neighbour can take away the pad that blocked them
+    for pass in 0..2 {
+        let mut left: Vec<Blocked> = Vec::new();
+        for &v in &pending {
+            let via = &snap.vias[v];
+            let def = &snap.viadefs[via.def];
+            let (best, mut reasons) = attempt(snap, layout, feedback, checker, v, &via_items[v]);
+            match best {
+                Some((added, candidate, shapes)) => {
+                    let um2 = (snap.dbu * snap.dbu) as f64;
+                    let below = snap.layers[snap.layers[def.cut].cut.unwrap().below].rc.map(|rc| rc.c_area).unwrap_or(0.0);
+                    let added_c = added as f64 / um2 * below * 2.0;
+                    let delta_r = -snap.layers[def.cut].via_resistance.unwrap_or(0.0) / 2.0;
+                    if timing.charge_swap(via.net, added_c, delta_r) {
+                        for &(l, index) in &via_items[v] {
+                            layout.layers[l].remove(index);
+                        }
+                        for (l, r) in shapes {
+                            layout.layers[l].add(Item { rect: r, net: Some(via.net), kind: Kind::Added, source: v });
+                        }
+                        counts[def.cut].1 += 1;
+                        result.swaps.push(Swap { via: v, new: candidate });
+                    } else {
+                        reasons.push((snap.viadefs[candidate].name.clone(), "timing budget".into(), format!("net {}", snap.nets[via.net].name)));
+                        left.push(Blocked { via: v, reasons });
+                    }
+                }
+                None => left.push(Blocked { via: v, reasons }),
+            }
+        }
+        if pass == 0 {
+            pending = left.iter().filter(|b| !b.reasons.iter().any(|r| r.1 == "timing budget")).map(|b| b.via).collect();
+            result.blocked.extend(left.into_iter().filter(|b| b.reasons.iter().any(|r| r.1 == "timing budget")));
+        } else {
+            result.blocked.extend(left);
+        }
+    }
+    result.swaps.sort_by_key(|s| s.via);
+    result.blocked.sort_by_key(|b| b.via);
+
     for &cut in &cut_layers {
         let (single, doubled, _) = counts[cut];
         if single > 0 {
@@ -139,6 +115,62 @@ pub fn plan(snap: &Snapshot, layout: &mut Layout, feedback: &Feedback, timing: &
         result.enclosure_checked.push((cut, snap.layers[cut].enclosure.is_some()));
     }
     result
+}
+
+type Choice = (i64, usize, Vec<(usize, Rect)>);
+
+/// the legal candidate with the least added metal, and the reason for each one refused
+fn attempt(
+    snap: &Snapshot,
+    layout: &Layout,
+    feedback: &Feedback,
+    checker: &Checker,
+    v: usize,
+    own_items: &[(usize, usize)],
+) -> (Option<Choice>, Vec<(String, String, String)>) {
+    let via = &snap.vias[v];
+    let def = &snap.viadefs[via.def];
+    let cut_rule = snap.layers[def.cut].cut.unwrap();
+    let mut reasons: Vec<(String, String, String)> = Vec::new();
+    let mut best: Option<Choice> = None;
+    let options = candidates(snap, def.cut);
+    if options.is_empty() {
+        reasons.push(("-".into(), "no two-cut via".into(), format!("the snapshot has no two-cut via on {}", snap.layers[def.cut].name)));
+    }
+    for &candidate in &options {
+        let name = &snap.viadefs[candidate].name;
+        if feedback.reject_vias.iter().any(|(n, x, y, c)| *n == via.net && *x == via.x && *y == via.y && c == name) {
+            reasons.push((name.clone(), "rejected by verify".into(), "feedback reject_via".into()));
+            continue;
+        }
+        let shapes: Vec<(usize, Rect)> = snap.viadefs[candidate].rects.iter().map(|(l, r)| (*l, r.translate(via.x, via.y))).collect();
+        if let Some(v) = checker.check(layout, via.net, &shapes, own_items) {
+            reasons.push((name.clone(), v.rule, v.neighbour));
+            continue;
+        }
+        if let Some(enclosure) = snap.layers[def.cut].enclosure {
+            let mut failed = None;
+            for (_, cut) in shapes.iter().filter(|(l, _)| *l == def.cut) {
+                for (metal, (a, b)) in [(cut_rule.below, (enclosure[0], enclosure[1])), (cut_rule.above, (enclosure[2], enclosure[3]))] {
+                    let extra: Vec<Rect> = shapes.iter().filter(|(l, _)| *l == metal).map(|(_, r)| *r).collect();
+                    let one = Rect::new(cut.x1 - a, cut.y1 - b, cut.x2 + a, cut.y2 + b);
+                    let other = Rect::new(cut.x1 - b, cut.y1 - a, cut.x2 + b, cut.y2 + a);
+                    if !covered(layout, metal, via.net, &extra, &one) && !covered(layout, metal, via.net, &extra, &other) {
+                        failed = Some(format!("cut at {} {} on {}", cut.x1, cut.y1, snap.layers[metal].name));
+                    }
+                }
+            }
+            if let Some(place) = failed {
+                reasons.push((name.clone(), "enclosure".into(), place));
+                continue;
+            }
+        }
+        let added = added_area(layout, via.net, &shapes);
+        if best.as_ref().map(|b| added < b.0).unwrap_or(true) {
+            best = Some((added, candidate, shapes));
+        }
+    }
+    (best, reasons)
 }
 
 /// metal of a via outside the net's existing shapes, in DBU squared
