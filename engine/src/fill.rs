@@ -272,6 +272,22 @@ fn pack(interior: &Rect, mut obstacles: Vec<Rect>, rule: &FillRule, grid: i64) -
     out
 }
 
+/// metal of each master on a layer outside its own pins, in DBU squared
+pub fn hidden_metal(snap: &Snapshot, layer: usize) -> Vec<f64> {
+    snap.masters
+        .iter()
+        .map(|master| {
+            let fraction = master.density.iter().filter(|(l, _)| *l == layer).map(|(_, f)| *f).sum::<f64>();
+            if fraction <= 0.0 {
+                return 0.0;
+            }
+            let outline = Rect::new(0, 0, master.width, master.height);
+            let pins: Vec<Rect> = master.pins.iter().filter(|p| p.layer == layer).map(|p| p.rect).collect();
+            (fraction * outline.area() as f64 - union_area(&pins, &outline) as f64).max(0.0)
+        })
+        .collect()
+}
+
 pub struct LayerPlan {
     pub candidates: Vec<Candidate>,
     pub existing: Vec<f64>,
@@ -289,10 +305,12 @@ pub fn prepare(
     let dbu2 = (snap.dbu * snap.dbu) as f64;
 
     // existing metal per tile
+    // pins join the drawn shapes in one union and leave the master's density figure, because
+    // the cell rails also lie under the followpin special wires and would otherwise count twice
     let metal: Vec<Rect> = layout.layers[layer]
         .items
         .iter()
-        .filter(|i| matches!(i.kind, Kind::Wire | Kind::Via | Kind::Swire | Kind::Bterm | Kind::Added))
+        .filter(|i| matches!(i.kind, Kind::Wire | Kind::Via | Kind::Swire | Kind::Bterm | Kind::Pin | Kind::Added))
         .map(|i| i.rect)
         .collect();
     let mut existing = vec![0.0; tiles.len()];
@@ -302,16 +320,15 @@ pub fn prepare(
             metal_tree.locate_in_envelope_intersecting(&envelope(tile)).map(|e| metal[e.data as usize]).collect();
         existing[t] = union_area(&inside, tile) as f64 / dbu2;
     }
+    let hidden = hidden_metal(snap, layer);
     for inst in &snap.insts {
-        let master = &snap.masters[inst.master];
-        for (l, fraction) in &master.density {
-            if *l != layer {
-                continue;
-            }
-            for (t, tile) in tiles.iter().enumerate() {
-                if let Some(r) = inst.bbox.intersection(tile) {
-                    existing[t] += fraction * r.area() as f64 / dbu2;
-                }
+        let area = hidden[inst.master];
+        if area <= 0.0 || inst.bbox.area() == 0 {
+            continue;
+        }
+        for (t, tile) in tiles.iter().enumerate() {
+            if let Some(r) = inst.bbox.intersection(tile) {
+                existing[t] += area * r.area() as f64 / inst.bbox.area() as f64 / dbu2;
             }
         }
     }
@@ -761,5 +778,48 @@ mod tests {
         let total: f64 = x.iter().flat_map(|r| r.iter()).sum();
         assert!((total - 20.0).abs() < 1e-6);
         assert!(x[0][1] + x[0][2] < 1e-6);
+    }
+
+    #[test]
+    fn cell_rails_under_followpins_count_once() {
+        let text = "burnish-snapshot 1
+design t
+units 1000
+die 0 0 9600 7560
+row r0 CoreSite 0 0 N 20 480
+row r1 CoreSite 0 3780 FS 20 480
+inst f0 fill_4 0 0 N PLACED filler
+inst c0 cell_4 1920 0 N PLACED cell
+net VDD power special
+net VSS ground special
+swire VSS Metal1 0 -220 9600 220
+swire VDD Metal1 0 3560 9600 4000
+layer Metal1 routing 1
+routing Metal1 H 420 160 90000
+spacing Metal1 PRL 0
+spacing_row Metal1 0 180
+site CoreSite 480 3780
+master fill_4 filler 1920 3780
+pin fill_4 VDD inout power Metal1 0 3560 1920 4000
+pin fill_4 VSS inout ground Metal1 0 -220 1920 220
+master_density fill_4 Metal1 0.116402
+master cell_4 core 1920 3780
+pin cell_4 VDD inout power Metal1 0 3560 1920 4000
+pin cell_4 VSS inout ground Metal1 0 -220 1920 220
+pin cell_4 A input signal Metal1 300 1000 600 2000
+master_density cell_4 Metal1 0.200000
+";
+        let snap = crate::snapshot::parse("t", text).unwrap();
+        let layout = Layout::build(&snap);
+        let timing = Timing::new(&snap, &[]);
+        let metal1 = 0;
+        let plan = prepare(&snap, &layout, &Feedback::default(), &timing, metal1, &[snap.die]);
+
+        // rails inside the die (the lower one half outside), the pin of c0, and the rest of c0
+        let rails = 9600.0 * (220.0 + 440.0);
+        let pin = 300.0 * 1000.0;
+        let inner = 0.2 * 1920.0 * 3780.0 - 2.0 * 1920.0 * 220.0 - pin;
+        let expected = (rails + pin + inner) / 1e6;
+        assert!((plan.existing[0] - expected).abs() < 1e-3, "{} against {}", plan.existing[0], expected);
     }
 }
