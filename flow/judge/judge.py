@@ -1,5 +1,3 @@
-"""Judges a finished block against its start on written outputs only."""
-
 import argparse
 import concurrent.futures
 import copy
@@ -96,6 +94,10 @@ class Judge:
         except Unmeasured as problem:
             self.failures.append({"figure": name, "reason": str(problem)})
             print(f"judge: {name}: not measured: {problem}", flush=True)
+        except Exception as problem:
+            # a fault of the judge is a figure not measured, never a pass
+            self.failures.append({"figure": name, "reason": f"judge crashed: {type(problem).__name__}: {problem}"})
+            print(f"judge: {name}: crashed: {problem!r}", flush=True)
         finally:
             self.seconds[name] = round(time.monotonic() - started, 1)
             print(f"judge: {name} took {self.seconds[name]} s", flush=True)
@@ -220,14 +222,10 @@ class Judge:
         report = out / "report.json"
         if not report.is_file():
             raise Unmeasured(f"signoff wrote no report for the {role} run; see {folder / f'{role}.log'}")
-        data = json.loads(report.read_text())
-        for check in checks:
-            if check in ("timing",):
-                continue
-            status = data.get("checks", {}).get(check, {}).get("status")
-            if status not in ("pass", "fail"):
-                raise Unmeasured(f"signoff's {check} check of the {role} run did not run ({status}); see {out}")
-        return data, out
+        try:
+            return json.loads(report.read_text()), out
+        except json.JSONDecodeError as problem:
+            raise Unmeasured(f"cannot read {report}: {problem}") from None
 
     def judged_sdc(self):
         sdc = self.need(self.args.sdc, "the SDC")
@@ -544,7 +542,7 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
     folder.mkdir(parents=True, exist_ok=True)
     dbu = 1000
     distance = int(distance_um * dbu)
-    verdicts, tried, counter = {}, {}, [0]
+    verdicts, counter = {}, [0]
     candidates = {}
     for entry in left:
         key = (entry["net"], entry["cut"], entry["x"], entry["y"])
@@ -586,44 +584,56 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
         width, height = (die[2] - die[0]) / size, (die[3] - die[1]) / size
         return boxes if 3 * tiles + 10 * len(boxes) < width * height else []
 
-    def attribute(results, baseline, pick, second):
+    def attribute(found, placed, baseline):
+        """For each placed candidate, the new markers that touch it."""
         cell = 2 * dbu
-        for found, placed in results:
-            grid = {}
-            for marker in found:
-                if marker in baseline:
-                    continue
-                for column in range(marker[2] // cell, marker[4] // cell + 1):
-                    for row in range(marker[3] // cell, marker[5] // cell + 1):
-                        grid.setdefault((column, row), []).append(marker)
-            for key, (x1, y1, x2, y2) in placed.items():
-                near = {marker for column in range(x1 // cell, x2 // cell + 1) for row in range(y1 // cell, y2 // cell + 1)
-                        for marker in grid.get((column, row), ())}
-                hits = sorted(marker for marker in near if marker[2] <= x2 and marker[4] >= x1 and marker[3] <= y2 and marker[5] >= y1)
-                if not hits:
-                    verdicts[key] = ("fittable", candidates[key][pick])
-                elif not second:
-                    tried.setdefault(key, []).append((pick, hits))
+        grid = {}
+        for marker in found:
+            if marker in baseline:
+                continue
+            for column in range(marker[2] // cell, marker[4] // cell + 1):
+                for row in range(marker[3] // cell, marker[5] // cell + 1):
+                    grid.setdefault((column, row), []).append(marker)
+        hits = {}
+        for key, (x1, y1, x2, y2) in placed.items():
+            near = {marker for column in range(x1 // cell, x2 // cell + 1) for row in range(y1 // cell, y2 // cell + 1)
+                    for marker in grid.get((column, row), ())}
+            hits[key] = sorted(marker for marker in near if marker[2] <= x2 and marker[4] >= x1 and marker[3] <= y2 and marker[5] >= y1)
+        return hits
 
-    def round_of(keys, pick, tile, baseline, second):
-        members = [{"key": key, "x": key[2], "y": key[3]} for key in keys]
-        jobs = []
-        for group in batches(members, distance):
-            tries = [(*key, entries[key]["via"], candidates[key][pick]) for key in (member["key"] for member in group)]
-            jobs.append((tries, boxes_for(tries, tile)))
-        with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
-            results = list(pool.map(lambda job: check(job[0], tile, job[1]), jobs))
-        attribute(results, baseline, pick, second)
-        return len(jobs)
+    def waves(queue, tile, baseline, blocked):
+        """queue maps each via to the candidates still to try. A wave checks the fullest batches over the
+        whole die and every batch small enough for boxes, so no whole-die check is spent on a few vias."""
+        waves = 0
+        while queue:
+            members = [{"key": key, "x": key[2], "y": key[3]} for key in sorted(queue)]
+            jobs = []
+            for index, group in enumerate(batches(members, distance)):
+                tries = [(*key, entries[key]["via"], candidates[key][queue[key][0]]) for key in (member["key"] for member in group)]
+                boxes = boxes_for(tries, tile)
+                # past the fullest batches, only those checked in boxes go now
+                if index < threads or boxes:
+                    jobs.append((tries, boxes))
+            with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
+                results = list(pool.map(lambda job: check(job[0], tile, job[1]), jobs))
+            for (found, placed) in results:
+                for key, hits in attribute(found, placed, baseline).items():
+                    pick = queue[key].pop(0)
+                    if not hits:
+                        verdicts[key] = ("fittable", candidates[key][pick])
+                        del queue[key]
+                        continue
+                    blocked.setdefault(key, []).append((pick, hits))
+                    if not queue[key]:
+                        del queue[key]
+            waves += 1
+            if waves % 10 == 0:
+                print(f"judge: probe: {len(queue)} vias still to try after {counter[0]} checks", flush=True)
 
     entries = {(entry["net"], entry["cut"], entry["x"], entry["y"]): entry for entry in left}
     baseline, _ = check([], tile_um, [])
-    for pick in range(len(SIDES)):
-        keys = [key for key in entries if key not in verdicts and pick < len(candidates[key])]
-        if not keys:
-            break
-        count = round_of(keys, pick, tile_um, baseline, False)
-        print(f"judge: probe {SIDES[pick]}: {len(keys)} vias in {count} batches", flush=True)
+    tried = {}
+    waves({key: list(range(len(candidates[key]))) for key in entries if key not in verdicts}, tile_um, baseline, tried)
 
     # The checker can report a false marker where a tile edge parts a via from
     # its wire. A candidate blocked only by markers near a tile edge is tried
@@ -636,14 +646,11 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
         for pick, hits in attempts:
             if all(any((low - margin) // tile != (high + margin) // tile for low, high in ((hit[2], hit[4]), (hit[3], hit[5])))
                    for hit in hits):
-                retry.setdefault(pick, []).append(key)
+                retry.setdefault(key, []).append(pick)
     if retry:
         other = round(tile_um * 1.3, 1)
         second, _ = check([], other, [])
-        for pick, keys in sorted(retry.items()):
-            keys = [key for key in keys if key not in verdicts]
-            if keys:
-                round_of(keys, pick, other, second, True)
+        waves(retry, other, second, {})
     for key in entries:
         if key not in verdicts:
             reasons = [f"{candidates[key][pick]}:{hits[0][0]}/{hits[0][1]}" for pick, hits in tried.get(key, [])]
@@ -734,11 +741,15 @@ def run_kit_drc(gds, top, folder, threads):
     folder.mkdir(parents=True)
     text = run([sys.executable, DECKS / "run_drc.py", f"--path={gds}", f"--topcell={top}", f"--run_dir={folder}",
                 f"--mp={threads}", "--no_density"], folder / "run_drc.log", accept=(0, 1))
-    tables = sorted(path.stem for path in folder.glob("*.log") if path.name != "run_drc.log")
+    # run_drc.py logs a table that raised and goes on with the others, so every
+    # table of the deck must show its own closing line.
+    tables = ["_".join(deck.stem.split("_")[2:]) for part in ("feol", "beol", "forbidden", "geometry", "pin")
+              for deck in sorted((RULES / part).glob("*.drc"))] + ["sg13g2_maximal"]
+    stem = f"{Path(gds).stem}_{top}"
     unfinished = [name for name in tables
-                  if not re.search(r"(completed|ruleSet) .*|completed", (folder / f"{name}.log").read_text(errors="replace"))]
-    if not tables:
-        raise Unmeasured(f"run_drc.py ran no table; see {folder / 'run_drc.log'}")
+                  if not (folder / f"{stem}_{name}.log").is_file()
+                  or not re.search(r"KLayout DRC run for (tables '[^']*'|maximum ruleSet) completed",
+                                   (folder / f"{stem}_{name}.log").read_text(errors="replace"))]
     if unfinished or "generated an exception" in text:
         raise Unmeasured(f"run_drc.py did not finish {', '.join(unfinished) or 'every table'}; see {folder}")
     reports = sorted(folder.glob("*.lyrdb"))
@@ -752,6 +763,10 @@ def summarize_check(data, name):
     check = data.get("checks", {}).get(name)
     if check is None:
         raise Unmeasured(f"signoff's report has no {name} check")
+    broken = [item for item in check.get("items", []) if item.get("status") == "error"]
+    if check.get("status") not in ("pass", "fail", "open") or broken:
+        raise Unmeasured(f"signoff's {name} check did not run ({check.get('status')}): "
+                         + "; ".join(item.get("text", "") for item in broken or check.get("items", []))[:300])
     return {"status": check.get("status"),
             "items": [{"name": item["name"], "status": item["status"], "text": item.get("text", "")} for item in check.get("items", [])]}
 
@@ -768,6 +783,7 @@ def rule_counts(items):
 
 
 def antenna_report(data, out):
+    summarize_check(data, "antenna")
     items = data.get("checks", {}).get("antenna", {}).get("items", [])
     texts = [item["text"] for item in items if item["name"] == "nets"]
     if not texts:
@@ -805,9 +821,8 @@ def timing_view(data, out):
             roles[found[1]] = role[1]
     if "slow" not in roles.values() or "fast" not in roles.values():
         raise Unmeasured(f"signoff's corners check in {out} names no slow and fast corner")
-    for check in ("slack", "electrical", "parasitics"):
-        if data.get("checks", {}).get(check, {}).get("status") not in ("pass", "fail"):
-            raise Unmeasured(f"signoff's {check} check did not run in {out}")
+    for check in ("corners", "parasitics", "slack", "electrical"):
+        summarize_check(data, check)
     view = {"corners": roles, "setup": {}, "hold": {}, "slew_over": set(), "capacitance_over": set(),
             "fanout_over": set()}
     modes = [path for path in (out / "timing").iterdir() if path.is_dir()] if (out / "timing").is_dir() else []

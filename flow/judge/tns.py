@@ -1,5 +1,3 @@
-"""Slow-corner setup TNS of one database, timed by signoff as the judge times it."""
-
 import argparse
 import shutil
 import sys

@@ -283,6 +283,12 @@ class Routing(unittest.TestCase):
     def test_missing_check_fails(self):
         self.assertRaises(Unmeasured, judge.summarize_check, {"checks": {}}, "lvs")
 
+    def test_check_with_an_item_that_could_not_run_fails(self):
+        report = {"checks": {"lvs": {"status": "fail", "items": [
+            {"name": "opens", "status": "fail", "text": "2 opens"},
+            {"name": "devices", "status": "error", "text": "magic stopped early"}]}}}
+        self.assertRaises(Unmeasured, judge.summarize_check, report, "lvs")
+
 
 def argparse_namespace(out, **changes):
     values = {"label": "test", "start": None, "final": None, "final_gds": None, "start_gds": None, "sdc": None,
