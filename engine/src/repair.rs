@@ -276,7 +276,7 @@ fn try_diode(
         let first = &snap.insts[spare[start]];
         if end - first.x >= master.width && run.iter().filter(|&&i| snap.insts[i].kind == InstKind::Decap).count() <= 1 {
             let footprint = Rect::new(first.x, first.y, first.x + master.width, first.y + master.height);
-            if footprint.distance(&gate_rect) <= reach {
+            if footprint.distance(&gate_rect) <= reach && !snap.placement_blockages.iter().any(|b| b.overlaps(&footprint)) {
                 options.push((footprint.distance(&gate_rect), run));
             }
         }

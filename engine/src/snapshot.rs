@@ -267,6 +267,7 @@ pub struct Snapshot {
     pub vias: Vec<Via>,
     pub swires: Vec<Shape>,
     pub blockages: Vec<(Option<usize>, Rect)>,
+    pub placement_blockages: Vec<Rect>,
     pub halos: Vec<(usize, [i64; 4])>,
     pub corners: Vec<(String, String)>,
     pub guard: Option<f64>,
@@ -659,6 +660,10 @@ pub fn parse(file: &str, text: &str) -> Result<Snapshot, InputError> {
             }
             "blockage" => {
                 reader.count(line, 6)?;
+                if line.words[1] == "placement" {
+                    snap.placement_blockages.push(reader.rect(line, 2)?);
+                    continue;
+                }
                 let layer = if line.words[1] == "*" { None } else { Some(layer_of(&snap, &reader, line, 1, None)?) };
                 snap.blockages.push((layer, reader.rect(line, 2)?));
             }
@@ -1053,6 +1058,14 @@ mod tests {
         assert_eq!(table.spacing(400, 500), 210);
         assert_eq!(table.spacing(20000, 20000), 600);
         assert_eq!(table.max_spacing(), 600);
+    }
+
+    #[test]
+    fn placement_blockage_is_kept_apart() {
+        let text = "burnish-snapshot 1\ndesign x\nunits 1000\ndie 0 0 10 10\nblockage placement 0 0 5 5\nblockage * 1 1 2 2\n";
+        let snap = parse("f.snap", text).unwrap();
+        assert_eq!(snap.placement_blockages, vec![Rect::new(0, 0, 5, 5)]);
+        assert_eq!(snap.blockages.len(), 1);
     }
 
     #[test]
