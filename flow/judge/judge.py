@@ -447,8 +447,8 @@ def prove_equal(gold, gate, top, libraries, folder):
     read = "".join(f"read_liberty -lib {library}\n" for library in libraries)
     script = folder / "equiv.ys"
     script.write_text(
-        f"{read}read_verilog {gold}\nhierarchy -top {top}\nflatten\nrename {top} gold\ndesign -stash gold\n"
-        f"{read}read_verilog {gate}\nhierarchy -top {top}\nflatten\nrename {top} gate\ndesign -stash gate\n"
+        f"{read}read_verilog {gold}\nhierarchy -check -top {top}\nflatten\nrename {top} gold\ndesign -stash gold\n"
+        f"{read}read_verilog {gate}\nhierarchy -check -top {top}\nflatten\nrename {top} gate\ndesign -stash gate\n"
         f"{read}design -copy-from gold -as gold gold\ndesign -copy-from gate -as gate gate\n"
         "equiv_make gold gate equiv\nhierarchy -top equiv\nequiv_simple\nequiv_status\n")
     log = folder / "equiv.log"
