@@ -174,24 +174,32 @@ pub fn ratios(snap: &Snapshot, pieces: &[Piece]) -> Vec<Ratio> {
         let info = &snap.layers[layer];
 
         // area, gate and diffusion of each component that holds a gate
-        let mut totals: HashMap<usize, (Vec<Rect>, f64, f64)> = HashMap::new();
+        let mut totals: HashMap<usize, (Vec<Rect>, Vec<Rect>, f64, f64)> = HashMap::new();
         for &gate in &gates {
-            totals.entry(roots[gate]).or_insert_with(|| (Vec::new(), 0.0, 0.0));
+            totals.entry(roots[gate]).or_insert_with(|| (Vec::new(), Vec::new(), 0.0, 0.0));
         }
         for i in 0..n {
             if let Some(entry) = totals.get_mut(&roots[i]) {
-                if pieces[i].layer == layer && pieces[i].pin.is_none() {
-                    entry.0.push(pieces[i].rect);
+                if pieces[i].layer == layer {
+                    if pieces[i].pin.is_none() {
+                        entry.0.push(pieces[i].rect);
+                    } else {
+                        entry.1.push(pieces[i].rect);
+                    }
                 }
-                entry.1 += pieces[i].gate;
-                entry.2 += pieces[i].diff;
+                entry.2 += pieces[i].gate;
+                entry.3 += pieces[i].diff;
             }
         }
+
+        // wire area outside the pins, as the router's antenna checker counts it
         let mut areas: HashMap<usize, f64> = HashMap::new();
-        for (root, (rects, _, _)) in &totals {
+        for (root, (rects, pins, _, _)) in &totals {
             if !rects.is_empty() {
-                let bounds = rects.iter().fold(rects[0], |a, r| a.union(r));
-                areas.insert(*root, union_area(rects, &bounds) as f64 / (snap.dbu * snap.dbu) as f64);
+                let bounds = rects.iter().chain(pins.iter()).fold(rects[0], |a, r| a.union(r));
+                let all: Vec<Rect> = rects.iter().chain(pins.iter()).copied().collect();
+                let outside = union_area(&all, &bounds) - union_area(pins, &bounds);
+                areas.insert(*root, outside as f64 / (snap.dbu * snap.dbu) as f64);
             }
         }
 
@@ -201,7 +209,7 @@ pub fn ratios(snap: &Snapshot, pieces: &[Piece]) -> Vec<Ratio> {
                 Some(a) => *a,
                 None => continue,
             };
-            let (_, gate_area, diff_area) = totals[&root];
+            let (_, _, gate_area, diff_area) = totals[&root];
             let partial = area / gate_area;
             let cumulative = if info.kind == LayerKind::Routing {
                 cumulative_routing[g] += partial;
@@ -288,5 +296,16 @@ mod tests {
         assert!((pwl(&table, 0.16) - 3200.0).abs() < 1e-9);
         assert!(pwl(&table, 50.0) > 3200.0);
         assert_eq!(pwl(&table, 500.0), 2000000.0);
+    }
+
+    #[test]
+    fn wire_area_under_the_pin_is_not_counted() {
+        let text = "burnish-snapshot 1\ndesign t\nunits 1000\ndie 0 0 10000 10000\nlayer Metal1 routing 1\nrouting Metal1 H 420 160 90000\nantenna_cum_area Metal1 200\n";
+        let snap = crate::snapshot::parse("t", text).unwrap();
+        let pin = Piece { layer: 0, rect: Rect::new(0, 0, 1000, 1000), gate: 0.5, diff: 0.0, pin: Some((0, "A".into())) };
+        let pad = Piece { layer: 0, rect: Rect::new(800, 400, 1200, 600), gate: 0.0, diff: 0.0, pin: None };
+        let found = ratios(&snap, &[pin, pad]);
+        // 200 by 200 nm of the pad lies outside the pin
+        assert!((found[0].partial - 0.04 / 0.5).abs() < 1e-9, "{:?}", found);
     }
 }
