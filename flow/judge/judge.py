@@ -930,7 +930,10 @@ def derive_config(base, name, odb, gds, sdc):
     config["name"] = re.sub(r"[^\w.+-]", "_", name)
     files = config.setdefault("files", {})
     files.pop("def", None)
-    files["odb"], files["gds"] = str(odb), str(gds)
+    files.pop("gds", None)
+    files["odb"] = str(odb)
+    if gds is not None:
+        files["gds"] = str(gds)
     modes = config.get("mode")
     if modes:
         modes[0]["sdc"] = [str(sdc)]

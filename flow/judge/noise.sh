@@ -29,15 +29,13 @@ fail() {
 }
 
 tns() {
-    "$python" "$here/tns.py" --odb "$1" --gds "$2" --sdc "$sdc" --signoff "$config" --out "$3" \
-        --threads "$threads" "${defines[@]}" > "$3.log" 2>&1 || fail "timing of $1 failed; see $3.log"
-    sed -n 's/^setup_tns_ns //p' "$3.log"
+    "$python" "$here/tns.py" --odb "$1" --sdc "$sdc" --signoff "$config" --out "$2" \
+        --threads "$threads" "${defines[@]}" > "$2.log" 2>&1 || fail "timing of $1 failed; see $2.log"
+    sed -n 's/^setup_tns_ns //p' "$2.log"
 }
 
 # reference: the routed block as it is
-gds="${odb%.odb}.gds"
-[ -f "$gds" ] || fail "no GDS beside $odb"
-reference=$(tns "$odb" "$gds" "$out/reference")
+reference=$(tns "$odb" "$out/reference")
 echo "noise: reference setup TNS $reference ns"
 
 for run in $(seq 1 $reruns); do
@@ -92,7 +90,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -start_incremental
 foreach name \$names { odb::dbWire_destroy [[\$block findNet \$name] getWire] }
 global_route -end_incremental
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5
+detailed_route
 write_db $folder/routed.odb
 write_def $folder/routed.def
 puts "noise: routed"
@@ -100,8 +98,7 @@ TCL
     openroad -no_init -threads "$threads" -exit "$folder/route.tcl" > "$folder/route.log" 2>&1 || true
     grep -q "^noise: routed" "$folder/route.log" || fail "incremental route failed in run $run; see $folder/route.log"
 
-    # signoff's configuration names a GDS, which its timing checks never read
-    value=$(tns "$folder/routed.odb" "$gds" "$folder/timing")
+    value=$(tns "$folder/routed.odb" "$folder/timing")
     echo "noise: run $run setup TNS $value ns"
     echo "$value" >> "$out/tns.txt"
 done
@@ -113,9 +110,11 @@ values = [float(line) for line in open(sys.argv[2]) if line.strip()]
 if len(values) != 3:
     sys.exit(f"expected three reruns, found {len(values)}")
 change = max(abs(value - reference) for value in values) * 1000
+spread = (max(values) - min(values)) * 1000
 print(f"reference_tns_ns {reference:.6f}")
 for index, value in enumerate(values, 1):
     print(f"rerun{index}_tns_ns {value:.6f}")
+print(f"spread_tns_ps {spread:.3f}")
 print(f"noise_tns_ps {change:.3f}")
 PY
 cat "$out/noise.txt"

@@ -9,7 +9,6 @@ import judge
 def main():
     parser = argparse.ArgumentParser(prog="tns")
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--gds", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--out", required=True)
@@ -24,7 +23,7 @@ def main():
                                             define=args.define, label="noise"))
     runner.work = out
     try:
-        data, folder = runner.signoff("timing", Path(args.odb).resolve(), Path(args.gds).resolve(), ["timing"])
+        data, folder = runner.signoff("timing", Path(args.odb).resolve(), None, ["timing"])
         view = judge.timing_view(data, folder)
     except judge.Unmeasured as problem:
         print(f"tns: not measured: {problem}")
