@@ -1,7 +1,3 @@
-# Sourced with the block loaded. OpenRCX reads no dbFill, so every fill shape
-# becomes a special wire of the ground net and is extracted as a grounded
-# neighbour. Coupling to floating fill is smaller than to ground, so this errs
-# high on capacitance.
 set block [ord::get_db_block]
 if {![info exists fill_ground_net]} { set fill_ground_net VSS }
 set ground [$block findNet $fill_ground_net]
@@ -12,6 +8,9 @@ if {[$ground getSigType] ne "GROUND"} {
     error "fill_to_swire: net $fill_ground_net is [$ground getSigType], not GROUND"
 }
 
+# OpenRCX reads no dbFill. As a special wire of the ground net each fill
+# shape is extracted as a grounded neighbour, which errs high, since floating
+# fill couples less than ground.
 set fill_swire [odb::dbSWire_create $ground ROUTED]
 set fill_converted 0
 foreach fill [$block getFills] {

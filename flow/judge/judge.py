@@ -165,7 +165,7 @@ class Judge:
             report.unlink(missing_ok=True)
             text = run(["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"topcell={top}", "-rd", f"report={report}",
                         "-rd", f"log={folder / 'deck.log'}", "-rd", f"threads={self.threads}"], folder / "antenna.log")
-            # The deck prints no closing line, so its last rule stands for one.
+            # the deck prints no closing line, so its last rule stands for one
             last = re.findall(r"Executing rule (\S+?)'", deck.read_text())[-1]
             if f"Executing rule {last}" not in text or not report.is_file():
                 raise Unmeasured(f"the antenna deck stopped before rule {last}; see {folder / 'antenna.log'}")
@@ -231,8 +231,8 @@ class Judge:
         sdc = self.need(self.args.sdc, "the SDC")
         if re.search(r"^\s*set_timing_derate\b", sdc.read_text(), re.M):
             return sdc
-        # The flow's SDC may carry no derates. The judge times with 5% on
-        # every delay, early and late, as the requirements ask.
+        # a flow's SDC may carry no derates; the judge times with 5% on every
+        # delay, early and late
         wrapped = self.work / "judged.sdc"
         wrapped.write_text(f"source {sdc}\nset_timing_derate -early 0.95\nset_timing_derate -late 1.05\n")
         self.figures.setdefault("timing", {})["derates"] = "added by the judge: -early 0.95, -late 1.05"
@@ -580,7 +580,7 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
                     run = []
                 if column is not None:
                     run.append(column)
-        # A call of the checker costs about as much as ten tiles of checking.
+        # a call of the checker costs about as much as ten tiles of checking
         width, height = (die[2] - die[0]) / size, (die[3] - die[1]) / size
         return boxes if 3 * tiles + 10 * len(boxes) < width * height else []
 
@@ -636,8 +636,8 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
     waves({key: list(range(len(candidates[key]))) for key in entries if key not in verdicts}, tile_um, baseline, tried)
 
     # The checker can report a false marker where a tile edge parts a via from
-    # its wire. A candidate blocked only by markers near a tile edge is tried
-    # again with tiles of another size, as signoff's routing check does.
+    # its wire, so a candidate blocked only by markers near a tile edge is
+    # tried again with tiles of another size, as signoff's routing check does.
     tile, margin = int(tile_um * dbu), dbu
     retry = {}
     for key, attempts in tried.items():

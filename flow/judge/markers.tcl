@@ -3,8 +3,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out [open $::env(JUDGE_OUT) w]
 
-# Each marker of the kit's antenna deck lies on a gate, so it is named by the
-# instance under it and the nets on that instance's inputs.
+# a marker of the antenna deck lies on a gate, so it is named by the
+# instance under it and the nets on that instance's inputs
 set markers [open $::env(JUDGE_MARKERS)]
 while {[gets $markers line] >= 0} {
     lassign [split $line " "] kind rule x1 y1 x2 y2

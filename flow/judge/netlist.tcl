@@ -1,8 +1,7 @@
 read_db $::env(JUDGE_ODB)
 set block [ord::get_db_block]
 
-# Cells with no signal output (fillers, decaps, taps and antenna diodes) carry
-# no logic and are left out of the netlist.
+# cells that drive nothing (fillers, decaps, taps, antenna diodes) are left out
 set dropped {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

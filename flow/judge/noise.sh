@@ -43,7 +43,7 @@ for run in $(seq 1 $reruns); do
     rm -rf "$folder"
     mkdir -p "$folder"
 
-    # export, an empty plan and apply, with the spec's commands
+    # export, an empty plan and apply
     cat > "$folder/apply.tcl" <<TCL
 lappend auto_path [file join $root tcl]
 package require burnish

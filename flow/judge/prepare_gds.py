@@ -1,6 +1,3 @@
-# Run by klayout -b -r. Writes a copy of the GDS that the kit's decks read as
-# the flow meant it: the die outline as the deck's boundary, and pin shapes
-# counted as metal.
 import pya
 
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
@@ -14,6 +11,7 @@ if len(tops) != 1:
 top = tops[0]
 dbu = layout.dbu
 
+# pins that are not also drawn would be missed by the decks
 for name, number in METALS.items():
     pins = pya.Region(top.begin_shapes_rec(layout.layer(number, PIN)))
     drawn = pya.Region(top.begin_shapes_rec(layout.layer(number, DRAWING)))
@@ -22,6 +20,7 @@ for name, number in METALS.items():
     if not missing.is_empty():
         top.shapes(layout.layer(number, DRAWING)).insert(missing)
 
+# ORFS draws the die on 189/4, and the density deck reads only 189/0
 boundary = top.shapes(layout.layer(*BOUNDARY))
 if boundary.is_empty():
     x1, y1, x2, y2 = (float(value) for value in die.split())

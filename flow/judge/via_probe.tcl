@@ -6,8 +6,7 @@ set die [$block getDieArea]
 
 # plain fillers out
 # A filler cell whose metal lies wholly on the rails adds nothing that the
-# power grid does not draw, and left in it made each check about ten times
-# slower. Decap cells carry metal off the rails and stay.
+# power grid does not draw. Decap cells carry metal off the rails and stay.
 set removed 0
 set plain_masters {}
 foreach inst [$block getInsts] {
@@ -174,7 +173,7 @@ while {[gets $batch line] >= 0} {
 close $batch
 dict for {net change} $changes { rewrite $net $change }
 
-# A tile of the checker is seven cells of this grid.
+# a tile of the checker is seven cells of this grid
 set step [expr {round($::env(JUDGE_PROBE_TILE) * $dbu / 7)}]
 set grid [$block getGCellGrid]
 if {$grid eq "NULL"} { set grid [odb::dbGCellGrid_create $block] }
@@ -182,9 +181,9 @@ $grid resetGrid
 $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step + 1}] $step
 $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step + 1}] $step
 
-# Boxes around the candidates, or the whole die when none are given. The
-# checker reads the design once, at its first call, so every candidate is
-# placed before it.
+# boxes around the candidates, or the whole die
+# The checker reads the design once, at its first call, so every candidate
+# is placed before it.
 set boxes {}
 if {[info exists ::env(JUDGE_PROBE_BOXES)]} {
     set listing [open $::env(JUDGE_PROBE_BOXES)]

@@ -10,8 +10,8 @@ set metal2 [$tech findLayer Metal2]
 set metal3 [$tech findLayer Metal3]
 set via2 [$tech findVia Via2_XX]
 
-# One via in open space and one walled in on Metal2 and Metal3, 0.5 um from
-# its centre on every side, so that each two-cut via of Via2 touches a wall.
+# one via in open space, and one walled in on Metal2 and Metal3 0.5 um from
+# its centre on every side, where each two-cut via of Via2 touches a wall
 proc routed {name x y} {
     global block metal2 metal3 via2
     set net [odb::dbNet_create $block $name]

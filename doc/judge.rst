@@ -1,0 +1,332 @@
+=====
+Judge
+=====
+
+The judge measures a finished block against its start. It runs in fresh
+processes on the written outputs (the start and final databases, the final
+GDS, the SDC and the block's signoff configuration) and never reads a figure
+of Burnish's own report. Every bar of the requirements is computed by a tool
+other than Burnish: the kit's KLayout decks, signoff, OpenROAD's router
+checker and Yosys. A figure that cannot be produced is listed as not measured
+and makes the judge exit with 1, so a missing tool, file or report section
+is never read as a pass.
+
+Invocation
+==========
+
+::
+
+    flow/judge/judge LABEL --start START.odb --final FINAL.odb --final-gds FINAL.gds \
+        --sdc SDC --signoff signoff/BLOCK.toml --out DIR [options]
+
+The script runs ``flow/judge/judge.py`` with ``$PYTHON_EXE`` (or
+``/usr/bin/python3``), which needs the ``klayout`` module for the kit's
+``run_drc.py``. It may be started from any folder and runs signoff from the
+repository root, so relative paths in the signoff configuration keep their
+meaning.
+
+==========================  ================================================================
+option                      meaning
+==========================  ================================================================
+``--start``                 routed start database (the router's vias are counted here)
+``--final``                 finished database
+``--final-gds``             GDS streamed from the finished database, fill included
+``--start-gds``             GDS of the start; with it the kit's DRC deck is run on both and
+                            only new markers fail the bar
+``--sdc``                   constraints of the main mode
+``--signoff``               the block's signoff configuration, from which the judge derives
+                            one configuration for each judged layout
+``-D NAME=VALUE``           an entry of that configuration's ``[vars]``, passed to signoff
+``--noise FILE``            the record written by ``noise.sh``
+``--threads N``             cores for every tool (default 3)
+``--skip-drc``              leave out the kit's DRC deck; its bar is then ``not run`` and the
+                            release judgement fails
+``--probe-distance UM``     least distance between two vias probed in one check (default 2)
+``--probe-tile UM``         tile of the router's checker in the probe (default 22)
+``--only LIST``             run only the named steps, for test runs
+==========================  ================================================================
+
+The judge writes ``DIR/judge.json`` and ``DIR/judge.txt``. Tool logs, derived
+configurations and scratch databases are kept under ``DIR/work``.
+
+================  ===============================================================================
+key               content
+================  ===============================================================================
+``format``        ``burnish-judge 1``
+``inputs``        path and SHA-256 of every input
+``figures``       every figure below, by group
+``bars``          one entry for each bar, with ``status`` ``pass``, ``fail`` or ``not run``
+``failures``      every figure that could not be produced, with the reason
+``seconds``       run time of each step
+``release``       ``pass`` only when every bar passes and nothing is missing
+================  ===============================================================================
+
+The exit code is 0 when every figure was produced, whatever the bars say, and
+1 otherwise. Bars are reported, not enforced.
+
+Bars
+====
+
+===============================  ========================================================  =======================
+bar                              passes when                                               measured by
+===============================  ========================================================  =======================
+``density``                      no window or whole-block violation on Metal1 to           kit's ``density.drc``
+                                 TopMetal2
+``antenna``                      no net over the LEF's antenna rules and no marker of      signoff ``antenna``,
+                                 the kit's antenna deck                                    kit's ``antenna.drc``
+``timing``                       final setup TNS no worse than the start's beyond the      signoff ``timing``
+                                 noise, and no new hold, slew or capacitance violation
+``vias``                         doubled / (doubled + fittable left single) ≥ 80%          OpenROAD, ``check_drc``
+``router_drc``                   no router marker beyond the start's, rule by rule         signoff ``routing``
+``signoff_routing_placement``    signoff's routing and placement checks pass               signoff
+``kit_drc``                      no marker of the kit's DRC deck (beyond the start's       kit's ``run_drc.py``
+                                 when its GDS is given)
+``lvs``                          signoff's LVS passes                                      signoff ``lvs``
+``equivalence``                  every point of the final netlist proven equal to the      Yosys ``equiv_*``
+                                 start's
+===============================  ========================================================  =======================
+
+Density
+=======
+
+The kit's ``rule_decks/density.drc`` runs directly under ``klayout -b`` on a
+prepared copy of the final GDS, with the kit's rule values
+(``sg13g2_tech_mod.json`` over ``sg13g2_tech_default.json``) and the judge's
+thread count. ``run_drc.py --density_only`` runs the same deck, but the
+judge calls it itself to keep the report and log paths in hand.
+
+The copy differs from the GDS in two ways. The deck takes its chip area from
+a ``prBoundary`` drawing shape (189/0) and otherwise from the extent of all
+shapes. ORFS writes the boundary on 189/4, which the deck does not read, so
+the judge draws the die of the final database on 189/0. Pin shapes (datatype
+2) that are not also drawn (datatype 0) are copied to datatype 0, because the
+deck reads only drawing and filler shapes. On the flow's GDS every pin is
+also drawn, and the judge reports the area copied per layer (zero on gcd and
+on the reduced vector unit).
+
+The deck must log ``density table completed`` and must have executed every
+rule of the bar. Its report is counted by category:
+
+==========================================  ==========================================
+rules in the bar                            rules reported outside the tool's scope
+==========================================  ==========================================
+``M1.j``, ``M1.k`` to ``M5.j``, ``M5.k``    ``AFil.g``, ``AFil.g1``, ``AFil.g2``,
+(whole block, 35% to 60%)                   ``AFil.g3`` (Activ)
+``M1Fil.h``, ``M1Fil.k`` to ``M5Fil.h``,    ``GFil.g`` (GatPoly)
+``M5Fil.k`` (800 um windows, 25% to 75%)    ``LBE.i`` (LBE)
+``TM1.c``, ``TM1.d``, ``TM2.c``, ``TM2.d``  ``Slt.i_M1`` to ``Slt.i_TM2`` (slits, which
+(whole block, 25% to 70%)                   no fill shape of at most 10 um can need)
+==========================================  ==========================================
+
+A category that the judge does not know fails the figure. The density of
+every layer is read from the deck's own density table.
+
+Antenna
+=======
+
+signoff's ``antenna`` check runs ``check_antennas`` on the start and the
+final database. The judge reads its verdict, ``N nets break an antenna
+rule``, and takes the nets from its ``antenna.rpt``. The count of nets in the
+report must equal signoff's.
+
+The kit's ``antenna.drc`` runs on the prepared GDS, and so does a stricter
+copy written at run time by the substitutions that signoff's notes on
+ihp-sg13g2 give (a diode no longer exempts a gate, and a driver joined only by
+a higher metal no longer counts). The deck prints no closing line, so the log
+must show its last rule, ``Ant.i``. Each marker is named by the instances of
+the final database under it and the nets on their inputs. The bar counts the
+LEF check and the kit's deck. The stricter copy is reported only, because
+ratios up to 220 against the limit of 200 may stand there.
+
+Timing
+======
+
+Timing comes from signoff's ``timing`` group: OpenRCX with the kit's rules,
+scaled by 1.12 and 0.88 for the slow and fast corners, and OpenSTA at each of
+the kit's corners with clocks propagated. The judge derives a configuration
+from the block's own for each layout, with ``[files]`` pointing at that
+layout and the given SDC as the main mode. If the SDC holds no
+``set_timing_derate``, the judge wraps it with 5% early and late derates and
+says so in ``figures.timing.derates``.
+
+OpenRCX does not read ``dbFill`` (see Extraction of fill). The judged final
+timing therefore comes from a scratch copy in which ``fill_to_swire.tcl`` has
+turned every fill shape into a special wire of VSS. Grounded fill overstates
+the coupling of floating fill, which errs on the safe side for setup. For
+hold, every endpoint takes the worse of the grounded copy and the layout as
+written. The start is judged the same way when it holds fill.
+
+Four signoff runs are made: the final (timing, antenna, routing, placement and
+LVS), the grounded final (timing), the start (timing, antenna, routing and
+placement) and, when the start holds fill, the grounded start. From each
+run's ``timing/MODE/CORNER/sta.tsv`` the judge reads the slack of every
+endpoint: setup (every ``max`` check) at the corner whose role is slow, and
+hold (every ``min`` check) at the fast one. WNS is the least slack and TNS the
+sum of the negative ones. Slew, capacitance and fanout violators are the pins
+marked ``VIOLATED`` in ``max_slew.rpt``, ``max_capacitance.rpt`` and
+``max_fanout.rpt`` of every corner. A missing file, an unread line or a check
+that did not run fails the figure.
+
+The timing bar compares the judged final with the judged start:
+
+- setup TNS at the slow corner may be worse by at most the noise,
+- no endpoint fails hold at the fast corner that passed at the start,
+- no pin violates a slew or capacitance limit that met it at the start.
+
+Fanout violations are reported, not barred. signoff's own figures of the final
+(``final_signoff_own``) and of the grounded copy stand beside the judged ones.
+
+Noise
+-----
+
+``flow/judge/noise.sh ODB SDC CONFIG OUT [-D NAME=VALUE]..`` times the routed
+block as it is, then three times loads it with ``burnish::load_block``,
+extracts, runs ``burnish::export``, writes an empty change list and fill DEF
+with the snapshot's digest, runs ``burnish::apply``, reroutes a fixed set of
+20 signal nets incrementally (the first 20 by name, with
+``global_route -start_incremental``, their wires destroyed, and
+``detailed_route`` on Metal2 to Metal5) and times the result with signoff as
+above. Variables that the SDC reads from the environment (``VU_SIZE`` for the
+vector unit) must be set when the script is called. ``OUT/noise.txt`` gives
+the TNS of the routed block and of each rerun, the spread among the reruns
+(``spread_tns_ps``) and the largest change from the routed block
+(``noise_tns_ps``), which ``--noise`` passes to the judge. Without it the bar
+is judged exact. A step that fails writes ``noise_failed`` with the reason and
+exits with 1.
+
+On gcd the three reruns gave the same TNS to the picosecond (−32.413 ns),
+277 ps better than the routed block (−32.690 ns). The change comes from the
+reroute of the 20 nets, which the router draws differently from the first
+detailed route but the same way every time.
+
+Vias
+====
+
+``vias.tcl`` walks the ``dbWire`` of every net that is neither special nor a
+supply net and lists each via with its net, origin, definition, cut layer and
+number of cuts. A via is single-cut when its definition holds one cut box. A
+via of the final is matched to the start by net, cut layer and origin.
+
+=========================  ===================================================================
+figure                     meaning
+=========================  ===================================================================
+``start_single_signal``    single-cut vias of the start, ``dont_touch`` nets excluded
+``doubled``                of those, vias that are multi-cut in the final
+``left_single``            of those, vias that are still single in the final
+``gone_in_final``          of those, vias with no via at the same place and net in the final
+``dont_touch_excluded``    single-cut vias of the start on ``dont_touch`` nets
+``new_single_in_final``    single-cut vias of the final that the start does not have
+``by_cut_layer``           single, multi-cut and doubled counts by cut layer, start and final
+=========================  ===================================================================
+
+Via probe
+---------
+
+Every via left single is tried on a scratch copy of the start, not of the
+final, so that the tool's own edits cannot hide a fittable via. Each of the
+eight two-cut vias of its cut layer (``ViaN_DC1B``, ``DC1T``, ``DC1L``,
+``DC1R``, ``DC2B``, ``DC2T``, ``DC2L``, ``DC2R``) replaces the via in the
+net's wire in turn, and OpenROAD's ``drt::check_drc`` checks the layout. Only
+markers that the unchanged start does not have and that touch the bounding
+box of the inserted via count. A via is fittable if any candidate draws no
+such marker. A via whose cut layer has no two-cut via (TopVia1, TopVia2) is
+not fittable.
+
+Vias are tried in batches whose members lie at least 2 um apart. The longest
+spacing rule of the technology LEF is 0.60 um (wide metal) and a candidate
+reaches 0.565 um from its origin, so two inserted vias of a batch stay
+0.87 um apart and no marker can touch both. Each via tries its candidates in
+the order above until one fits. The probe runs in waves: a wave forms the
+batches of every via still to try, each with its next candidate, and checks
+the fullest batches over the whole die (one for each thread) and every
+smaller batch whose vias occupy few enough tiles to be checked in boxes
+around them. Whole-die checks are thus never spent on a handful of vias.
+
+The router's checker reads the database once, at its first call in a
+session, and does not see wires changed after that. Each batch is therefore
+checked in a fresh ``openroad`` (``via_probe.tcl``), and up to ``--threads``
+of them run at once. Filler cells whose metal lies wholly on the rails are
+removed from the scratch copy first, since the power grid draws the same
+metal. Decap cells stay, although with them the check of gcd took ten times
+longer (40 s against 4 s on one core). The checker can report false markers where a tile edge parts a via from
+its wire, so a candidate that is blocked only by markers within 1 um of a
+tile edge is tried again with tiles 1.3 times as large, as signoff's routing
+check does.
+
+Every via left single must get a verdict, and a check that ends early, reads
+fewer markers than the checker reports or places fewer vias than it was given
+fails the figure. The verdicts, with the rule and layer that blocked each
+candidate, are written to ``work/probe/verdicts.txt``. The bar rate is
+doubled / (doubled + fittable). The raw rate, doubled / start single, is
+reported too.
+
+Legality
+========
+
+``router_drc`` and ``signoff_routing_placement`` come from signoff's
+``routing`` and ``placement`` checks on the start and the final. signoff runs
+the router's checker afresh at three tile sizes and keeps only markers seen at
+all of them. The judge counts its ``rules/RULE/LAYER`` items and fails the
+router bar on any rule whose count rose from the start.
+
+The kit's DRC deck runs through ``run_drc.py --mp N --no_density`` on the
+prepared GDS (density is judged above). Every table must have written its log
+and finished, and the merged report is counted by rule. The deck takes long on
+a large block, and ``--skip-drc`` leaves it out explicitly.
+
+LVS is signoff's ``lvs`` check on the final GDS and database.
+
+For equivalence, ``netlist.tcl`` writes the netlist of each database with
+every cell that drives no signal left out (fillers, decaps, taps and antenna
+diodes), so an added diode does not change the logic. Yosys reads both with
+the kit's cells and the macros as black boxes from their Liberty, flattens
+them and proves them equal with ``equiv_make``, ``equiv_simple`` and
+``equiv_status``. An unproven point fails the bar.
+
+Extraction of fill
+==================
+
+OpenRCX with the flow's rules does not see ``dbFill``. On ORFS gcd, 17 fill
+rectangles placed 0.5 um beside a 65.7 um run of Metal3 left every net's
+capacitance unchanged, and so did the 3305 shapes of the stock
+``density_fill``. As grounded special wires the 17 shapes added 2.33 fF to the
+net, 2% below the 2.38 fF that the rule file's Metal3 table gives for that
+spacing, and the stock fill added 8.5% to the block's wire capacitance. This
+is a limit of the extractor, and signoff's own timing of a filled block is the
+timing of the block without its fill. The judge's grounded copy is an upper
+bound of the coupling. Fill above or below a net was not measured.
+
+Run times
+=========
+
+Times are for 3 cores, on a machine shared with other runs.
+
+================================  ===========  ==========  ===============================
+step                              gcd          vu (2 lanes)  notes
+================================  ===========  ==========  ===============================
+via probe, start against start    19 min       (see run)   every via of the start probed
+================================  ===========  ==========  ===============================
+
+Tests
+=====
+
+``tests/judge/run.sh`` runs the judge's own tests and closes with ``N passed,
+N failed``. Every reader is fed a truncated, missing or unreadable input and
+must fail. The extraction test repeats the calibration above on a hand-built
+net, the probe test checks a via in open space (fittable) and a via walled in
+on both metals (blocked for all eight candidates), and the equivalence test
+must fail on a netlist with one changed connection. ``JUDGE_TESTS=unit``
+leaves out the tests that run the tools.
+
+Limits
+======
+
+- The probe checks a candidate in the start, where the tool's other edits
+  (diodes, jumpers, fill) are absent. A via that only the tool's own fill
+  blocks therefore counts as fittable.
+- Markers of the router's checker that do not touch the inserted via are not
+  charged to it, even when the via caused them.
+- Timing is judged on the nominal extraction rules scaled by signoff. Grounded
+  fill bounds the coupling from above, and no extraction with floating fill
+  was available.
+- The kit's antenna markers are named by instance, not by pin.
