@@ -1,2 +1,2 @@
-set core_period 6.8
+set core_period 6.65
 set mem_period 4.0
