@@ -90,7 +90,8 @@ fn blockers(snap: &Snapshot, layout: &Layout, feedback: &Feedback, layer: usize,
     let neighbours = snap.neighbours(layer);
 
     // metal of every net and instance
-    for item in layout.layers[layer].items.iter().filter(|item| item.kind != Kind::Removed) {
+    // the shapes of swapped vias stay in, because apply checks fill against the block as exported
+    for item in &layout.layers[layer].items {
         out.push(item.rect.grow(rule.space_metal));
     }
 
@@ -161,7 +162,7 @@ fn blockers(snap: &Snapshot, layout: &Layout, feedback: &Feedback, layer: usize,
         }
     };
     for l in std::iter::once(layer).chain(neighbours.iter().copied()) {
-        for item in layout.layers[l].items.iter().filter(|item| item.kind != Kind::Removed) {
+        for item in &layout.layers[l].items {
             if let Some(net) = item.net {
                 if let Some(margin) = margin_of(net) {
                     out.push(item.rect.grow(margin.max(rule.space_metal)));
