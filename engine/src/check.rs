@@ -73,12 +73,19 @@ impl<'a> Checker<'a> {
                     let table = info.spacing.clone().unwrap_or_default();
                     let reach = table.max_spacing().max(info.eol.map(|e| e.0).unwrap_or(0)).max(1);
                     let fill_space = info.fill.map(|f| f.space_metal).unwrap_or(0);
+                    let mut own: Vec<usize> = Vec::new();
+                    let mut replaced: Vec<Rect> = Vec::new();
                     for index in layout.layers[layer].query(&rect.grow(reach.max(fill_space))) {
+                        let item = &layout.layers[layer].items[index];
+                        let same = item.net == Some(net) && item.kind != Kind::Fill;
                         if skipped(layer, index) {
+                            if same {
+                                replaced.push(item.rect);
+                            }
                             continue;
                         }
-                        let item = &layout.layers[layer].items[index];
-                        if item.net == Some(net) && item.kind != Kind::Fill {
+                        if same {
+                            own.push(index);
                             continue;
                         }
                         let found = |rule: &str| Some(Violation { rule: rule.to_string(), neighbour: describe(snap, layer, item) });
@@ -98,7 +105,7 @@ impl<'a> Checker<'a> {
                             return found("spacing");
                         }
                     }
-                    if let Some(v) = self.own_spacing(layout, net, layer, &rect, shapes, &table, &skipped) {
+                    if let Some(v) = self.own_spacing(layout, layer, &rect, shapes, &table, &own, &replaced) {
                         return Some(v);
                     }
                     if let Some((space, within)) = info.eol {
@@ -121,31 +128,18 @@ impl<'a> Checker<'a> {
     fn own_spacing(
         &self,
         layout: &Layout,
-        net: usize,
         layer: usize,
         rect: &Rect,
         shapes: &[(usize, Rect)],
         table: &SpacingTable,
-        skipped: &dyn Fn(usize, usize) -> bool,
+        own: &[usize],
+        replaced: &[Rect],
     ) -> Option<Violation> {
-        let reach = table.max_spacing().max(1);
-        let mut metal: Vec<(Rect, Option<usize>)> = shapes.iter().filter(|(l, _)| *l == layer).map(|(_, r)| (*r, None)).collect();
-        let mut replaced: Vec<Rect> = Vec::new();
-        for index in layout.layers[layer].query(&rect.grow(reach)) {
-            let item = &layout.layers[layer].items[index];
-            if item.net != Some(net) || item.kind == Kind::Fill {
-                continue;
-            }
-            if skipped(layer, index) {
-                replaced.push(item.rect);
-            } else {
-                metal.push((item.rect, Some(index)));
-            }
-        }
-        let pieces: Vec<Rect> = metal.iter().map(|(r, _)| *r).collect();
-        for (other, index) in &metal {
-            // shapes of one edit come from a via definition or a cell, which are legal in themselves
-            if index.is_none() || rect.touches(other) {
+        let mut pieces: Vec<Rect> = shapes.iter().filter(|(l, _)| *l == layer).map(|(_, r)| *r).collect();
+        pieces.extend(own.iter().map(|&index| layout.layers[layer].items[index].rect));
+        for &index in own {
+            let other = &layout.layers[layer].items[index].rect;
+            if rect.touches(other) {
                 continue;
             }
             let (dx, dy) = rect.gaps(other);
@@ -154,6 +148,7 @@ impl<'a> Checker<'a> {
             if !rect.closer_than(other, required) {
                 continue;
             }
+
             // metal that fills the whole gap joins the two into one shape; a gap left partly
             // open is a notch, and a corner gap counts only where it is wholly open
             let gap = rect.between(other);
@@ -163,11 +158,7 @@ impl<'a> Checker<'a> {
             // the shape being replaced left the same gap, so the edit adds no violation there
             let kept = replaced.iter().any(|old| old.gaps(other) == (dx, dy) && old.between(other).contains(&gap));
             if open && !kept {
-                let neighbour = match index {
-                    Some(i) => describe(self.snap, layer, &layout.layers[layer].items[*i]),
-                    None => format!("new shape of the same edit on {}", self.snap.layers[layer].name),
-                };
-                return Some(Violation { rule: "same-net spacing".into(), neighbour });
+                return Some(Violation { rule: "same-net spacing".into(), neighbour: describe(self.snap, layer, &layout.layers[layer].items[index]) });
             }
         }
         None
