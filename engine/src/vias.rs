@@ -66,9 +66,10 @@ pub fn plan(snap: &Snapshot, layout: &mut Layout, feedback: &Feedback, timing: &
         }
     }
 
-    // a second pass retries the vias left single, because a later swap of a
-    // neighbour can take away the pad that blocked them
-    for pass in 0..2 {
+    // vias left single are tried again while a pass still doubles some, because a
+    // later swap of a neighbour can take away the pad that blocked them
+    loop {
+        let before = result.swaps.len();
         let mut left: Vec<Blocked> = Vec::new();
         for &v in &pending {
             let via = &snap.vias[v];
@@ -97,12 +98,13 @@ pub fn plan(snap: &Snapshot, layout: &mut Layout, feedback: &Feedback, timing: &
                 None => left.push(Blocked { via: v, reasons }),
             }
         }
-        if pass == 0 {
-            pending = left.iter().filter(|b| !b.reasons.iter().any(|r| r.1 == "timing budget")).map(|b| b.via).collect();
-            result.blocked.extend(left.into_iter().filter(|b| b.reasons.iter().any(|r| r.1 == "timing budget")));
-        } else {
-            result.blocked.extend(left);
+        let (timed, rules): (Vec<Blocked>, Vec<Blocked>) = left.into_iter().partition(|b| b.reasons.iter().any(|r| r.1 == "timing budget"));
+        result.blocked.extend(timed);
+        if result.swaps.len() == before {
+            result.blocked.extend(rules);
+            break;
         }
+        pending = rules.iter().map(|b| b.via).collect();
     }
     result.swaps.sort_by_key(|s| s.via);
     result.blocked.sort_by_key(|b| b.via);
