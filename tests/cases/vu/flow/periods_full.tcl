@@ -1,2 +1,2 @@
-set core_period 7.4
-set mem_period 6.2
+set core_period 7.0
+set mem_period 5.5

@@ -15,9 +15,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# drivers and loads
+# drivers, loads and transitions
+# Several gates come in one size only (o21ai_1, a221oi_1), and under the Liberty limit of 2.5 ns repair left them
+# driving 85 to 130 fF with 1.3 to 1.9 ns edges, which sign-off then found on register file reads and memory outputs.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
+set_max_transition 0.8 [current_design]
 
 # command and response ports
 set core_inputs [get_ports {cmd_valid cmd_word[*] rsp_ready}]
