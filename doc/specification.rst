@@ -327,7 +327,11 @@ fill shape. A single checker implements the rules that an edit can break:
 width, spacing by the parallel-run table, end-of-line spacing, minimum area,
 cut spacing, the adjacent-cut rule, via enclosure, and the kit's fill rules.
 Every shape that the engine adds passes this checker against all shapes of
-other nets and all fill. Shapes of the same net may touch or overlap.
+other nets and all fill. Against shapes of its own net, a new shape must
+either touch or overlap them or keep the spacing-table distance, and a gap
+that the net's metal fills only in part counts as a notch. A gap that the
+replaced via already had is not charged to the swap. Distances are compared
+exactly, never rounded to whole database units.
 
 The technology LEF carries rules that no edit can break. They are read and
 listed in the report under ``lef_rules`` as not applied:
@@ -359,7 +363,8 @@ Antenna repair
 Antenna ratios are computed in process order by the technology LEF's model.
 For each gate pin and each routing or cut layer, the partial ratio is the
 metal area of that layer connected to the gate through lower layers only,
-divided by the gate area of the connected pins. The cumulative ratio adds the
+divided by the gate area of the connected pins. Wire area that lies on the
+net's own pin shapes is not counted, as in ``check_antennas``. The cumulative ratio adds the
 partial ratios of all layers up to it. Diffusion area of connected output and
 diode pins selects the ratio limit by the PWL table. On the unedited block the
 engine must list the same violations as OpenROAD's ``check_antennas``, pin by
@@ -413,8 +418,10 @@ lie wholly inside the die and drops the base grid when it holds a single
 window, so a die under 800 um on a side has no window, an 800 um die has none
 either, and an 860 um by 820 um die has three. On
 TopMetal1 and TopMetal2 the whole-block floor and ceiling are the only
-constraints. Existing density counts routed and special metal, pins, and the
-metal inside each instance from its ``master_density`` record. Tiles are cut
+constraints. Existing density is the union of routed and special metal and
+of every instance's pin shapes, plus the metal of each instance beyond its
+own pins, taken from its ``master_density`` record. The rails of a cell are
+therefore counted once, as special wires, and not again inside the cell. Tiles are cut
 at the union of all window edges, so each tile lies wholly inside or outside
 each window. A linear program sets the fill area of each tile so that every
 window and every whole-block limit is met, at the least timing cost. Each
