@@ -234,15 +234,21 @@ proc burnish::nearest_conflict {index_name layer x1 y1 x2 y2 space} {
 
 proc burnish::token_shapes {token} {
   # metal and cut rectangles of a change token
+  variable via_boxes
   if {[lindex $token 0] eq "rect"} {
     return [list [lrange $token 1 5]]
   }
   lassign $token - name x y
-  set via [[[ord::get_db] getTech] findVia $name]
+  if {![info exists via_boxes($name)]} {
+    set via_boxes($name) {}
+    foreach box [[[[ord::get_db] getTech] findVia $name] getBoxes] {
+      lappend via_boxes($name) [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set shapes {}
-  foreach box [$via getBoxes] {
-    lappend shapes [list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-      [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+  foreach box $via_boxes($name) {
+    lassign $box layer x1 y1 x2 y2
+    lappend shapes [list $layer [expr {$x1 + $x}] [expr {$y1 + $y}] [expr {$x2 + $x}] [expr {$y2 + $y}]]
   }
   return $shapes
 }
@@ -261,13 +267,10 @@ proc burnish::check_token {token change_name} {
 
 proc burnish::wire_replay {net} {
   # the net's wire as a list of encoder steps; RECT deltas come from the raw encoding
-  variable wiring_maps
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return {}
   }
-  net_wiring $net
-  lassign $wiring_maps layer_names via_layers
   set rects {}
   set length [$wire length]
   for {set index 0} {$index < $length} {incr index} {

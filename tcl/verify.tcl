@@ -44,13 +44,16 @@ proc burnish::deck_windows {x1 y1 x2 y2 size step} {
 
 # runs inside a fresh openroad on the block loaded and extracted there
 proc burnish::verify_measure {args} {
-  set options [parse_options burnish::verify_measure {out -required timing_only -flag} $args]
+  set options [parse_options burnish::verify_measure {out -required timing_only -flag digest -flag} $args]
   set out [dict get $options out]
   set folder [file dirname [file normalize $out]]
   set block [block]
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
-  set lines [list "digest [design_digest]" "design [$block getName]" "units $dbu" "fills [llength [$block getFills]]"]
+  set lines [list "design [$block getName]" "units $dbu" "fills [llength [$block getFills]]"]
+  if {[dict get $options digest]} {
+    lappend lines "digest [design_digest]"
+  }
   lappend lines [format "die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
     [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 
@@ -105,7 +108,7 @@ proc burnish::fill_to_swire_script {} {
 
 # the openroad command that measures one layout; a grounded measure times a
 # copy whose fill is turned into ground wires, because OpenRCX reads no dbFill
-proc burnish::measure_command {odb sdc folder grounded threads} {
+proc burnish::measure_command {odb sdc folder grounded threads {digest 0}} {
   variable home
   file mkdir $folder
   file delete [file join $folder measure.txt]
@@ -118,7 +121,7 @@ proc burnish::measure_command {odb sdc folder grounded threads} {
   }
   lappend lines \
     "burnish::extract -dir [list [file join $folder rcx]]" \
-    "burnish::verify_measure -out [list [file join $folder measure.txt]][expr {$grounded ? { -timing_only} : {}}]"
+    "burnish::verify_measure -out [list [file join $folder measure.txt]][expr {$grounded ? { -timing_only} : {}}][expr {$digest ? { -digest} : {}}]"
   set script [file join $folder measure.tcl]
   write_text $script "[join $lines \n]\n"
   return [list openroad -no_init -no_splash -threads $threads -exit $script]
@@ -175,7 +178,7 @@ proc burnish::read_measure {folder error} {
   if {[lindex $lines end] ne "end"} {
     return [list error "timing result $result is truncated"]
   }
-  set measure [dict create nets {} drc {} antenna {} endpoints {setup {} hold {}} fills 0]
+  set measure [dict create digest "" nets {} drc {} antenna {} endpoints {setup {} hold {}} fills 0]
   # names keep their OpenDB escapes, so lines are split on spaces
   foreach line $lines {
     set words [split $line " "]
@@ -288,12 +291,16 @@ proc burnish::read_density_deck {folder error} {
 }
 
 # read in a database of its own, so the loaded block stays as it is
-proc burnish::odb_design_name {path} {
+proc burnish::odb_facts {path} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $path
-  set name [[[$db getChip] getBlock] getName]
+  set block [[$db getChip] getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$block getDieArea]
+  set die [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {$value / double($dbu)}]}]
+  set facts [dict create design [$block getName] units $dbu die $die]
   odb::dbDatabase_destroy $db
-  return $name
+  return $facts
 }
 
 proc burnish::verify {args} {
@@ -334,17 +341,22 @@ proc burnish::verify {args} {
     file mkdir $start_folder
     file copy -force [file join $start_cache measure.txt] [file join $start_folder measure.txt]
   } else {
-    lappend jobs start [measure_command $start_odb $sdc $start_folder 0 1] [file join $start_folder measure.log]
+    lappend jobs start [measure_command $start_odb $sdc $start_folder 0 1 1] [file join $start_folder measure.log]
   }
   set folder [file join $out candidate]
   lappend jobs candidate [measure_command $candidate_odb $sdc $folder 0 1] [file join $folder measure.log]
+  set facts [odb_facts $candidate_odb]
+  set design [dict get $facts design]
+  set dbu [dict get $facts units]
   if {[file isfile $gds]} {
-    set design [odb_design_name $candidate_odb]
     lappend jobs density [density_deck_command $gds $design $out 1] [file join $out density_deck.out]
+    set density_plan [density_request [dict get $facts die] $dbu $out]
+    lappend jobs figures [list [python] [file join $burnish::home scripts deck_report.py] densities $gds $design \
+      [dict get $density_plan request]] [file join $out density_figures.txt]
   }
   set folder [file join $out grounded]
   lappend jobs grounded [measure_command $candidate_odb $sdc $folder 1 1] [file join $folder measure.log]
-  set errors [dict merge {start "" density ""} [run_parallel $jobs]]
+  set errors [dict merge {start "" density "" figures ""} [run_parallel $jobs]]
 
   lassign [read_measure $start_folder [dict get $errors start]] start_status start
   if {$start_status eq "ok" && !$cached} {
@@ -516,24 +528,12 @@ proc burnish::verify {args} {
     lappend failures "density: candidate GDS $gds not found"
     lappend verdicts "density fail candidate GDS $gds not found"
   } else {
-    set die ""
-    set dbu 1000
-    foreach {status measure} [list $candidate_status $candidate $start_status $start] {
-      if {$status eq "ok"} {
-        set die [dict get $measure die]
-        set dbu [dict get $measure units]
-        break
-      }
-    }
     lassign [read_density_deck $out [dict get $errors density]] deck_status deck
     if {$deck_status ne "ok"} {
       lappend failures "density: $deck"
       lappend verdicts "density fail $deck"
-    } elseif {$die eq ""} {
-      lappend failures "density: no die area, because neither block could be timed"
-      lappend verdicts "density fail no die area"
     } else {
-      density_verdicts $deck $gds $design $die $dbu $out verdicts failures feedback figures
+      density_verdicts $deck $density_plan [dict get $errors figures] $dbu $out verdicts failures feedback figures
     }
   }
 
@@ -551,8 +551,8 @@ proc burnish::verify {args} {
   return $verdict
 }
 
-proc burnish::density_verdicts {deck gds top die dbu out verdicts_name failures_name feedback_name figures_name} {
-  upvar 1 $verdicts_name verdicts $failures_name failures $feedback_name feedback $figures_name figures
+# own figures for every window, so each window gets a verdict and not only the flagged ones
+proc burnish::density_request {die dbu out} {
   set limits [dict create]
   set window_rule [dict create]
   foreach record [kit_rule_records $dbu] {
@@ -561,8 +561,6 @@ proc burnish::density_verdicts {deck gds top die dbu out verdicts_name failures_
       density_window { dict set window_rule [lindex $record 1] [lrange $record 2 5] }
     }
   }
-
-  # own figures for every window, so each window gets a verdict and not only the flagged ones
   set request [file join $out density_request.txt]
   set lines {}
   dict for {layer entry} [gds_layers] {
@@ -578,14 +576,23 @@ proc burnish::density_verdicts {deck gds top die dbu out verdicts_name failures_
     }
   }
   write_text $request "[join $lines \n]\n"
-  if {[catch {exec [python] [file join $burnish::home scripts deck_report.py] densities $gds $top $request 2>@1} output]} {
-    lappend failures "density: window figures failed: $output"
+  return [dict create request $request limits $limits window_rule $window_rule windows $windows]
+}
+
+proc burnish::density_verdicts {deck plan error dbu out verdicts_name failures_name feedback_name figures_name} {
+  upvar 1 $verdicts_name verdicts $failures_name failures $feedback_name feedback $figures_name figures
+  set limits [dict get $plan limits]
+  set window_rule [dict get $plan window_rule]
+  set windows [dict get $plan windows]
+  set output [file join $out density_figures.txt]
+  if {$error ne ""} {
+    lappend failures "density: window figures failed: $error (see $output)"
     lappend verdicts "density fail window figures failed"
     return
   }
   set own [dict create]
   set own_windows [dict create]
-  foreach line [split $output \n] {
+  foreach line [split [read_text $output] \n] {
     switch -- [lindex $line 0] {
       layer { dict set own [lindex $line 1] [lindex $line 2] }
       window { dict set own_windows "[lindex $line 1] [lrange $line 2 5]" [lindex $line 6] }
