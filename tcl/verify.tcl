@@ -137,10 +137,16 @@ proc burnish::run_parallel {jobs} {
   while {[llength $pending] > 0 || $running > 0} {
     while {$running < 3 && [llength $pending] > 0} {
       set pending [lassign $pending name command log]
-      set pipe [open "|[list {*}$command 2>@1]" r]
+      if {[catch {open "|[list {*}$command 2>@1]" r} pipe]} {
+        dict set results $name $pipe
+        continue
+      }
       set channel [open $log w]
       fcopy $pipe $channel -command [list burnish::job_done $name $pipe $channel]
       incr running
+    }
+    if {$running == 0} {
+      break
     }
     vwait burnish::finished
     foreach entry $finished {
@@ -332,7 +338,8 @@ proc burnish::verify {args} {
   set figures [dict create round $round]
 
   # timing, antennas and router DRC of the start, the candidate and its grounded
-  # copy, and the density deck, longest first; the start's figures are cached
+  # copy, the density deck and the window figures, longest first; the start's
+  # figures are cached
   set start_folder [file join $out start]
   set start_cache [file join [default_cache] verify [start_cache_key $start_odb $sdc]]
   set jobs {}
