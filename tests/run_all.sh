@@ -50,6 +50,7 @@ run_suite vu-bench make -s vu-bench
 run_suite judge-tests bash tests/judge/run.sh
 run_suite vu-small-start make -s vu-small-start
 run_suite vu-small-early make -s vu-small-early
+export BURNISH_TEST_BLOCK=$root/build/vu-small/results/ihp-sg13g2/vu/start
 run_suite tcl-tests bash tests/tcl/run.sh
 run_suite vu-small-burnish make -s vu-small-burnish
 run_suite vu-small-verdict make -s vu-small-verdict

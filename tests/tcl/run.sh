@@ -1,14 +1,12 @@
 #!/usr/bin/env bash
-# Tcl-layer tests on the routed gcd block, each in a fresh openroad.
-# Build the block first with: make -f $FLOW_HOME/Makefile DESIGN_CONFIG=<copy
-# of the gcd config.mk with USE_FILL = 0> WORK_HOME=build/test-dev/gcd route
+# tcl-layer tests, each in a fresh openroad, on the reduced vector unit's start (make vu-small-start)
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 export BURNISH_ROOT=$root
 export BURNISH_TEST_WORK=${BURNISH_TEST_WORK:-$root/build/test-dev/tcl}
-export BURNISH_TEST_BLOCK=${BURNISH_TEST_BLOCK:-$root/build/test-dev/gcd/results/ihp-sg13g2/gcd/base}
+export BURNISH_TEST_BLOCK=${BURNISH_TEST_BLOCK:-$root/build/vu-small/results/ihp-sg13g2/vu/start}
 export CARGO_TARGET_DIR=${CARGO_TARGET_DIR:-$root/build/test-target}
 export BURNISH_ENGINE=$CARGO_TARGET_DIR/release/burnish-engine
 
