@@ -249,7 +249,7 @@ of them run at once. Filler cells whose metal lies wholly on the rails are
 removed from the scratch copy first, since the power grid draws the same
 metal. Decap cells stay, although with them the check of gcd took ten times
 longer (40 s against 4 s on one core). The checker can report false markers where a tile edge parts a via from
-its wire, so a candidate that is blocked only by markers within 1 um of a
+its wire, so a candidate that is blocked only by markers within 0.1 um of a
 tile edge is tried again with tiles 1.3 times as large, as signoff's routing
 check does.
 
@@ -269,8 +269,10 @@ the router's checker afresh at three tile sizes and keeps only markers seen at
 all of them. The judge counts its ``rules/RULE/LAYER`` items and fails the
 router bar on any rule whose count rose from the start.
 
-The kit's DRC deck runs through ``run_drc.py --mp N --no_density`` on the
-prepared GDS (density is judged above). Every table must have written its log
+The kit's DRC deck runs through ``run_drc.py --mp N --density_thr=1
+--no_density`` on the prepared GDS (density is judged above). The option
+``--density_thr`` sets the threads of every table, not only of density, and
+defaults to all cores of the machine, so it is held at one. Every table must have written its log
 and finished, and the merged report is counted by rule. The deck takes long on
 a large block, and ``--skip-drc`` leaves it out explicitly.
 

@@ -638,14 +638,14 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
     # The checker can report a false marker where a tile edge parts a via from
     # its wire, so a candidate blocked only by markers near a tile edge is
     # tried again with tiles of another size, as signoff's routing check does.
-    tile, margin = int(tile_um * dbu), dbu
+    tile, margin = 7 * round(tile_um * dbu / 7), dbu // 10
     retry = {}
     for key, attempts in tried.items():
         if key in verdicts:
             continue
         for pick, hits in attempts:
-            if all(any((low - margin) // tile != (high + margin) // tile for low, high in ((hit[2], hit[4]), (hit[3], hit[5])))
-                   for hit in hits):
+            if all(any((low - margin - origin) // tile != (high + margin - origin) // tile
+                       for low, high, origin in ((hit[2], hit[4], die[0]), (hit[3], hit[5], die[1]))) for hit in hits):
                 retry.setdefault(key, []).append(pick)
     if retry:
         other = round(tile_um * 1.3, 1)
@@ -740,7 +740,7 @@ def run_kit_drc(gds, top, folder, threads):
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
     text = run([sys.executable, DECKS / "run_drc.py", f"--path={gds}", f"--topcell={top}", f"--run_dir={folder}",
-                f"--mp={threads}", "--no_density"], folder / "run_drc.log", accept=(0, 1))
+                f"--mp={threads}", "--density_thr=1", "--no_density"], folder / "run_drc.log", accept=(0, 1))
     # run_drc.py logs a table that raised and goes on with the others, so every
     # table of the deck must show its own closing line.
     tables = ["_".join(deck.stem.split("_")[2:]) for part in ("feol", "beol", "forbidden", "geometry", "pin")
