@@ -13,7 +13,7 @@ judge = flow/judge/judge $(1) --start $(2)/6_final.odb --start-gds $(2)/6_final.
   --final $(3)/final.odb --final-gds $(3)/final.gds --sdc $(2)/6_final.sdc \
   --signoff signoff/vu.toml $(4) --out $(5)
 
-.PHONY: engine test vu-bench vu-small-early vu-small-burnish vu-small-verdict vu-small-judge \
+.PHONY: engine test vu-bench vu-small-early vu-small-burnish vu-small-verdict vu-small-judge vu-small-bars \
   vu-burnish vu-judge vu-judge-baseline vu release
 
 engine:
@@ -35,8 +35,12 @@ vu-small-burnish: engine vu-small-start
 vu-small-verdict:
 	grep -q '"kept_verdict": "pass"' build/vu-small/burnish/out/report.json
 
+# CI leaves out the kit's DRC deck, which takes most of an hour on the reduced block; a release runs it
 vu-small-judge:
-	$(call judge,vu-small,$(vu_small_start),build/vu-small/burnish/out,-D size=small -D work=build/vu-small --threads 8,build/vu-small/judge)
+	$(call judge,vu-small,$(vu_small_start),build/vu-small/burnish/out,-D size=small -D work=build/vu-small --threads 12 --skip-drc,build/vu-small/judge)
+
+vu-small-bars:
+	python3 flow/bars.py build/vu-small/judge/judge.json --not-run kit_drc
 
 vu-burnish: engine vu-start
 	$(call burnish,$(vu_start),build/vu/burnish/out)

@@ -55,6 +55,7 @@ run_suite tcl-tests bash tests/tcl/run.sh
 run_suite vu-small-burnish make -s vu-small-burnish
 run_suite vu-small-verdict make -s vu-small-verdict
 run_suite vu-small-judge make -s vu-small-judge
+run_suite vu-small-bars make -s vu-small-bars
 run_suite faults bash tests/faults/run.sh
 
 echo
