@@ -121,6 +121,11 @@ rules in the bar                            rules reported outside the tool's sc
 A category that the judge does not know fails the figure. The density of
 every layer is read from the deck's own density table.
 
+The deck keeps only windows that lie wholly inside the chip. On a die with a
+side under 800 um (the reduced vector unit is 371 um high) no window is
+judged, and only the whole-block rules apply. The judge reports what the deck
+reports.
+
 Antenna
 =======
 
@@ -186,8 +191,8 @@ with the snapshot's digest, runs ``burnish::apply``, reroutes a fixed set of
 20 signal nets incrementally (the first 20 by name, with
 ``global_route -start_incremental``, their wires destroyed, and
 ``detailed_route`` on Metal2 to Metal5) and times the result with signoff as
-above. Variables that the SDC reads from the environment (``VU_SIZE`` for the
-vector unit) must be set when the script is called. ``OUT/noise.txt`` gives
+above. Variables that the SDC reads from the environment (``VU_PERIODS`` for
+the vector unit) must be set when the script is called. ``OUT/noise.txt`` gives
 the TNS of the routed block and of each rerun, the spread among the reruns
 (``spread_tns_ps``) and the largest change from the routed block
 (``noise_tns_ps``), which ``--noise`` passes to the judge. Without it the bar
@@ -301,13 +306,28 @@ bound of the coupling. Fill above or below a net was not measured.
 Run times
 =========
 
-Times are for 3 cores, on a machine shared with other runs.
+The times below were measured with 3 cores on a machine shared with other
+runs. On gcd the final held 1356 doubled vias and the stock fill, and on the
+reduced vector unit the start was judged against itself, so that every via of
+the router was probed.
 
-================================  ===========  ==========  ===============================
-step                              gcd          vu (2 lanes)  notes
-================================  ===========  ==========  ===============================
-via probe, start against start    19 min       (see run)   every via of the start probed
-================================  ===========  ==========  ===============================
+=====================================  ==========  ====================
+step                                   gcd         vector unit, 2 lanes
+=====================================  ==========  ====================
+via listing                            1 s         5 s
+density deck                           11 s        95 s
+antenna deck and its stricter copy     30 s        336 s
+signoff, three runs                    62 s        228 s
+equivalence                            1 s         6 s
+via probe                              391 s       2548 s
+kit DRC deck (final, and start)        108 s       2917 s (both)
+=====================================  ==========  ====================
+
+The probe of the reduced block tried 56834 vias in 176 checks, at about 45 s
+for one check of the whole die on one core. 62 of those checks were second
+looks at markers near tile edges, which the judge has since narrowed to
+markers within 0.1 um of an edge. On a finished block only the vias left
+single are probed, so the probe shrinks with the tool's success.
 
 Tests
 =====

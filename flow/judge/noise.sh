@@ -6,6 +6,9 @@ if [ $# -lt 4 ]; then
     echo "usage: noise.sh ODB SDC SIGNOFF_CONFIG OUT [-D NAME=VALUE]..." >&2
     exit 2
 fi
+for file in "$1" "$2" "$3"; do
+    [ -f "$file" ] || { echo "noise: no file $file" >&2; exit 2; }
+done
 odb=$(realpath "$1")
 sdc=$(realpath "$2")
 config=$3
@@ -19,7 +22,7 @@ threads=${JUDGE_THREADS:-3}
 reruns=3
 nets=20
 mkdir -p "$out"
-rm -f "$out/tns.txt" "$out/noise.txt"
+rm -f "$out/tns.txt" "$out/wns.txt" "$out/noise.txt"
 cd "$root"
 
 fail() {
@@ -31,6 +34,7 @@ fail() {
 tns() {
     "$python" "$here/tns.py" --odb "$1" --sdc "$sdc" --signoff "$config" --out "$2" \
         --threads "$threads" "${defines[@]}" > "$2.log" 2>&1 || fail "timing of $1 failed; see $2.log"
+    grep -h '^setup_wns_ns ' "$2.log" >> "$out/wns.txt"
     sed -n 's/^setup_tns_ns //p' "$2.log"
 }
 
@@ -103,10 +107,11 @@ TCL
     echo "$value" >> "$out/tns.txt"
 done
 
-"$python" - "$reference" "$out/tns.txt" > "$out/noise.txt" <<'PY'
+"$python" - "$reference" "$out/tns.txt" "$out/wns.txt" > "$out/noise.txt" <<'PY'
 import sys
 reference = float(sys.argv[1])
 values = [float(line) for line in open(sys.argv[2]) if line.strip()]
+slacks = [line.split()[1] for line in open(sys.argv[3]) if line.strip()]
 if len(values) != 3:
     sys.exit(f"expected three reruns, found {len(values)}")
 change = max(abs(value - reference) for value in values) * 1000
@@ -115,6 +120,7 @@ print(f"reference_tns_ns {reference:.6f}")
 for index, value in enumerate(values, 1):
     print(f"rerun{index}_tns_ns {value:.6f}")
 print(f"spread_tns_ps {spread:.3f}")
+print("setup_wns_ns " + " ".join(slacks))
 print(f"noise_tns_ps {change:.3f}")
 PY
 cat "$out/noise.txt"

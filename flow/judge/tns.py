@@ -28,7 +28,9 @@ def main():
     except judge.Unmeasured as problem:
         print(f"tns: not measured: {problem}")
         return 1
-    print(f"setup_tns_ns {judge.totals(view)['setup_tns_ns']:.6f}")
+    totals = judge.totals(view)
+    print(f"setup_wns_ns {totals['setup_wns_ns']:.6f}")
+    print(f"setup_tns_ns {totals['setup_tns_ns']:.6f}")
     return 0
 
 

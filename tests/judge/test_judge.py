@@ -521,6 +521,19 @@ class Probe(unittest.TestCase):
             os.environ["PATH"] = saved
 
 
+class Noise(unittest.TestCase):
+    def test_missing_database_stops_the_script(self):
+        out = folder()
+        done = subprocess.run(["bash", ROOT / "flow/judge/noise.sh", out / "missing.odb", out / "a.sdc", out / "b.toml", out],
+                              capture_output=True, text=True)
+        self.assertNotEqual(done.returncode, 0)
+        self.assertIn("noise: no file", done.stderr)
+
+    def test_too_few_arguments_stop_the_script(self):
+        done = subprocess.run(["bash", ROOT / "flow/judge/noise.sh"], capture_output=True, text=True)
+        self.assertEqual(done.returncode, 2)
+
+
 @unittest.skipUnless(TOOLS, "tools")
 class KitDrc(unittest.TestCase):
     def test_deck_that_runs_no_table_fails(self):
