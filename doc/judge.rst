@@ -161,9 +161,10 @@ the coupling of floating fill, which errs on the safe side for setup. For
 hold, every endpoint takes the worse of the grounded copy and the layout as
 written. The start is judged the same way when it holds fill.
 
-Four signoff runs are made: the final (timing, antenna, routing, placement and
-LVS), the grounded final (timing), the start (timing, antenna, routing and
-placement) and, when the start holds fill, the grounded start. From each
+Three signoff runs are made: the final (timing, antenna, routing, placement
+and LVS), the grounded final (timing) and the start (timing, antenna, routing
+and placement). A fourth times the grounded start when the start holds
+fill. From each
 run's ``timing/MODE/CORNER/sta.tsv`` the judge reads the slack of every
 endpoint: setup (every ``max`` check) at the corner whose role is slow, and
 hold (every ``min`` check) at the fast one. WNS is the least slack and TNS the
@@ -194,15 +195,18 @@ with the snapshot's digest, runs ``burnish::apply``, reroutes a fixed set of
 above. Variables that the SDC reads from the environment (``VU_PERIODS`` for
 the vector unit) must be set when the script is called. ``OUT/noise.txt`` gives
 the TNS of the routed block and of each rerun, the spread among the reruns
-(``spread_tns_ps``) and the largest change from the routed block
-(``noise_tns_ps``), which ``--noise`` passes to the judge. Without it the bar
+(``spread_tns_ps``), the largest change from the routed block
+(``noise_tns_ps``), which ``--noise`` passes to the judge, and the worst
+setup slack of each timing (``setup_wns_ns``). Without it the bar
 is judged exact. A step that fails writes ``noise_failed`` with the reason and
 exits with 1.
 
 On gcd the three reruns gave the same TNS to the picosecond (−32.413 ns),
 277 ps better than the routed block (−32.690 ns). The change comes from the
 reroute of the 20 nets, which the router draws differently from the first
-detailed route but the same way every time.
+detailed route but the same way every time. On the reduced vector unit every
+TNS was zero, because the start has positive slack everywhere, so its timing
+bar is exact. The run took 19 minutes there and 6 on gcd.
 
 Vias
 ====
