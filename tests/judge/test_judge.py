@@ -535,6 +535,27 @@ class Noise(unittest.TestCase):
 
 
 @unittest.skipUnless(TOOLS, "tools")
+class AntennaDeck(unittest.TestCase):
+    def test_deck_that_stops_before_its_last_rule_fails(self):
+        decks = folder()
+        # a stand-in deck that writes its report but never reaches Ant.i
+        (decks / "antenna.drc").write_text(
+            "source($input, $topcell)\nreport('stand-in', $report)\nputs 'Executing rule Ant.a'\n"
+            "# logger.info('Executing rule Ant.i')\n# area(d) > 0.16 ? 1 : 0 { var => area(#{var})\n"
+            "script_dir = ''\n")
+        layout = DensityDeck.layout(None)
+        work = folder()
+        runner = judge.Judge(argparse_namespace(work, final_gds=str(layout), threads=1))
+        runner.listing["final"] = {"die": [0, 0, 200000, 200000], "dbu": 1000}
+        saved, judge.RULES = judge.RULES, decks
+        try:
+            with self.assertRaisesRegex(Unmeasured, "stopped before rule Ant.i"):
+                runner.antenna()
+        finally:
+            judge.RULES = saved
+
+
+@unittest.skipUnless(TOOLS, "tools")
 class KitDrc(unittest.TestCase):
     def test_deck_that_runs_no_table_fails(self):
         self.assertRaises(Unmeasured, judge.run_kit_drc, folder() / "missing.gds", "top", folder() / "drc", 1)
