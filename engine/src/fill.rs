@@ -14,6 +14,8 @@ const TIER_COST: [f64; TIERS] = [1.0, 4.0, 16.0];
 const CRITICAL_BUDGET: f64 = 20.0;
 // same-layer coupling is counted out to this distance (um)
 const COUPLING_RANGE: f64 = 3.0;
+// packing windows are this many fill pitches on a side
+const PACK_SPAN: i64 = 5;
 
 #[derive(Clone, Debug)]
 pub struct Candidate {
@@ -193,82 +195,97 @@ fn snap_down(v: i64, grid: i64) -> i64 {
     v.div_euclid(grid) * grid
 }
 
-/// largest empty rectangle inside `area` that avoids every obstacle, sides at least `min`
-fn largest_empty(area: &Rect, obstacles: &[Rect], min: i64) -> Option<Rect> {
+/// largest empty rectangle inside `area` that avoids every obstacle, sides at least `min`,
+/// judged and returned at no more than `max` a side from its lower left corner
+fn largest_empty(area: &Rect, obstacles: &[Rect], min: i64, max: i64) -> Option<Rect> {
+    let clip = |x: i64, y: i64, w: i64, h: i64| Rect::new(x, y, x + w.min(max), y + h.min(max));
     if obstacles.is_empty() {
-        return Some(*area);
+        return Some(clip(area.x1, area.y1, area.width(), area.height()));
     }
     if obstacles.iter().any(|o| o.contains(area)) {
         return None;
     }
-    let mut bottoms = vec![area.y1];
-    let mut tops = vec![area.y2];
+
+    // grid of the obstacle edges
+    let mut xs = vec![area.x1, area.x2];
+    let mut ys = vec![area.y1, area.y2];
     for o in obstacles {
-        if o.y2 > area.y1 && o.y2 < area.y2 {
-            bottoms.push(o.y2);
+        for x in [o.x1, o.x2] {
+            if x > area.x1 && x < area.x2 {
+                xs.push(x);
+            }
         }
-        if o.y1 > area.y1 && o.y1 < area.y2 {
-            tops.push(o.y1);
+        for y in [o.y1, o.y2] {
+            if y > area.y1 && y < area.y2 {
+                ys.push(y);
+            }
         }
     }
-    bottoms.sort_unstable();
-    bottoms.dedup();
-    tops.sort_unstable();
-    tops.dedup();
+    xs.sort_unstable();
+    xs.dedup();
+    ys.sort_unstable();
+    ys.dedup();
+    let columns = xs.len() - 1;
+    let rows = ys.len() - 1;
+    let mut blocked = vec![false; columns * rows];
+    for o in obstacles {
+        let i1 = xs.partition_point(|&x| x <= o.x1).saturating_sub(1);
+        let i2 = xs.partition_point(|&x| x < o.x2).min(columns);
+        let j1 = ys.partition_point(|&y| y <= o.y1).saturating_sub(1);
+        let j2 = ys.partition_point(|&y| y < o.y2).min(rows);
+        for j in j1..j2 {
+            for i in i1..i2 {
+                blocked[j * columns + i] = true;
+            }
+        }
+    }
+
+    // each row top closes a histogram of free heights, and the stack yields every maximal rectangle
+    let mut bottom = vec![0usize; columns];
     let mut best: Option<Rect> = None;
     let mut best_area = 0;
-    let mut spans: Vec<(i64, i64)> = Vec::new();
-    for &yb in &bottoms {
-        for &yt in tops.iter().rev() {
-            let h = yt - yb;
-            if h < min {
-                break;
+    let mut stack: Vec<(usize, i64)> = Vec::with_capacity(columns + 1);
+    for j in 0..rows {
+        for i in 0..columns {
+            if blocked[j * columns + i] {
+                bottom[i] = j + 1;
             }
-            if h * area.width() <= best_area {
-                break;
-            }
-            spans.clear();
-            for o in obstacles {
-                if o.y1 < yt && o.y2 > yb {
-                    spans.push((o.x1, o.x2));
-                }
-            }
-            spans.sort_unstable();
-            let mut x = area.x1;
-            for &(s1, s2) in spans.iter().chain(std::iter::once(&(area.x2, area.x2))) {
-                if s1 > x {
-                    let w = s1.min(area.x2) - x;
-                    if w >= min && w * h > best_area {
-                        best_area = w * h;
-                        best = Some(Rect::new(x, yb, x + w, yt));
-                    }
-                }
-                x = x.max(s2);
-                if x >= area.x2 {
+        }
+        let top = ys[j + 1];
+        stack.clear();
+        for i in 0..=columns {
+            let h = if i < columns && bottom[i] <= j { top - ys[bottom[i]] } else { 0 };
+            let mut start = i;
+            while let Some(&(left, height)) = stack.last() {
+                if height < h {
                     break;
                 }
+                stack.pop();
+                let w = xs[i] - xs[left];
+                if w >= min && height >= min && w.min(max) * height.min(max) > best_area {
+                    best_area = w.min(max) * height.min(max);
+                    best = Some(clip(xs[left], top - height, w, height));
+                }
+                start = left;
+            }
+            if h > 0 {
+                stack.push((start, h));
             }
         }
     }
     best
 }
 
-/// pack fill shapes into one slot interior
+/// pack fill shapes into one window interior, largest first
 fn pack(interior: &Rect, mut obstacles: Vec<Rect>, rule: &FillRule, grid: i64) -> Vec<Rect> {
     // obstacle edges go out to the grid so that every shape found lies on it
     for o in obstacles.iter_mut() {
         *o = Rect::new(snap_down(o.x1, grid), snap_down(o.y1, grid), snap_up(o.x2, grid), snap_up(o.y2, grid));
     }
     let mut out = Vec::new();
-    for _ in 0..6 {
-        match largest_empty(interior, &obstacles, rule.min) {
-            Some(r) => {
-                out.push(r);
-                let g = r.grow(snap_up(rule.space_fill, grid));
-                obstacles.push(g);
-            }
-            None => break,
-        }
+    while let Some(r) = largest_empty(interior, &obstacles, rule.min, rule.max) {
+        out.push(r);
+        obstacles.push(r.grow(snap_up(rule.space_fill, grid)));
     }
     out
 }
@@ -345,33 +362,59 @@ pub fn prepare(
 
     // fill corners stay on a 10 nm grid, a multiple of the kit's manufacturing grid
     let grid = (snap.dbu / 100).max(1);
-    let pitch = rule.max + rule.space_fill;
+    let span = PACK_SPAN * (rule.max + rule.space_fill);
     let low = snap_up((rule.space_fill + 1) / 2, grid);
     let high = snap_up(rule.space_fill - (rule.space_fill + 1) / 2, grid);
 
-    let mut candidates = Vec::new();
-    for (t, tile) in tiles.iter().enumerate() {
-        let mut x = tile.x1;
-        while x < tile.x2 {
-            let x_end = (x + pitch).min(tile.x2);
-            let mut y = tile.y1;
-            while y < tile.y2 {
-                let y_end = (y + pitch).min(tile.y2);
-                let interior = Rect::new(snap_up(x + low, grid), snap_up(y + low, grid), snap_down(x_end - high, grid), snap_down(y_end - high, grid));
-                y = y_end;
-                if interior.width() < rule.min || interior.height() < rule.min {
-                    continue;
+    // the second pass shifts the windows by half a span to reach the space along the first pass's gutters
+    let mut candidates: Vec<Candidate> = Vec::new();
+    let mut found: RTree<Entry> = RTree::new();
+    for shift in [0, snap_down(span / 2, grid)] {
+        let first = candidates.len();
+        for (t, tile) in tiles.iter().enumerate() {
+            let cuts = |from: i64, to: i64| -> Vec<i64> {
+                let mut edges = vec![from];
+                let mut v = if shift > 0 { from + shift } else { from + span };
+                while v < to {
+                    edges.push(v);
+                    v += span;
                 }
-                let obstacles: Vec<Rect> = blocked_tree
-                    .locate_in_envelope_intersecting(&envelope(&interior))
-                    .map(|e| blocked[e.data as usize])
-                    .filter(|r| r.overlaps(&interior))
-                    .collect();
-                for rect in pack(&interior, obstacles, &rule, grid) {
-                    candidates.push(Candidate { rect, tile: t, tier: 0, cost: 0.0, loads: Vec::new() });
+                edges.push(to);
+                edges
+            };
+            let xs = cuts(tile.x1, tile.x2);
+            let ys = cuts(tile.y1, tile.y2);
+            for i in 0..xs.len() - 1 {
+                for j in 0..ys.len() - 1 {
+                    let interior = Rect::new(
+                        snap_up(xs[i] + low, grid),
+                        snap_up(ys[j] + low, grid),
+                        snap_down(xs[i + 1] - high, grid),
+                        snap_down(ys[j + 1] - high, grid),
+                    );
+                    if interior.width() < rule.min || interior.height() < rule.min {
+                        continue;
+                    }
+                    let mut obstacles: Vec<Rect> = blocked_tree
+                        .locate_in_envelope_intersecting(&envelope(&interior))
+                        .map(|e| blocked[e.data as usize])
+                        .filter(|r| r.overlaps(&interior))
+                        .collect();
+                    let reach = interior.grow(rule.space_fill);
+                    for e in found.locate_in_envelope_intersecting(&envelope(&reach)) {
+                        let halo = candidates[e.data as usize].rect.grow(rule.space_fill);
+                        if halo.overlaps(&interior) {
+                            obstacles.push(halo);
+                        }
+                    }
+                    for rect in pack(&interior, obstacles, &rule, grid) {
+                        candidates.push(Candidate { rect, tile: t, tier: 0, cost: 0.0, loads: Vec::new() });
+                    }
                 }
             }
-            x = x_end;
+        }
+        for (i, c) in candidates.iter().enumerate().skip(first) {
+            found.insert(entry(&c.rect, i));
         }
     }
 
@@ -706,13 +749,14 @@ fn outside_reason(after: f64, min: f64, max: f64, before: f64, refused: usize, f
         if !fillable {
             return Some("the snapshot has no fill rule for this layer".to_string());
         }
+        let placed = after - before;
         if refused > 0 {
             return Some(format!(
-                "fillable area exhausted after {} shapes were refused by net timing budgets",
-                refused
+                "fillable area exhausted: every shape that fits the keep-outs and fill rules adds {:.2}% and {} more were refused by net timing budgets",
+                placed, refused
             ));
         }
-        return Some("fillable area exhausted".to_string());
+        return Some(format!("fillable area exhausted: every shape that fits the keep-outs and fill rules adds {:.2}%", placed));
     }
     None
 }
@@ -744,13 +788,39 @@ mod tests {
     #[test]
     fn largest_empty_avoids_obstacles() {
         let area = Rect::new(0, 0, 5000, 5000);
-        assert_eq!(largest_empty(&area, &[], 1000), Some(area));
+        assert_eq!(largest_empty(&area, &[], 1000, 5000), Some(area));
         let wall = Rect::new(2000, -10, 2400, 5010);
-        assert_eq!(largest_empty(&area, &[wall], 1000), Some(Rect::new(2400, 0, 5000, 5000)));
+        assert_eq!(largest_empty(&area, &[wall], 1000, 5000), Some(Rect::new(2400, 0, 5000, 5000)));
         let block = Rect::new(-10, -10, 5010, 5010);
-        assert_eq!(largest_empty(&area, &[block], 1000), None);
+        assert_eq!(largest_empty(&area, &[block], 1000, 5000), None);
         let thin = [Rect::new(0, 0, 5000, 4500)];
-        assert_eq!(largest_empty(&area, &thin, 1000), None);
+        assert_eq!(largest_empty(&area, &thin, 1000, 5000), None);
+    }
+
+    #[test]
+    fn largest_empty_keeps_the_side_limit() {
+        let area = Rect::new(0, 0, 20000, 3000);
+        let posts = [Rect::new(6000, 0, 6500, 1000), Rect::new(14000, 2000, 14500, 3000)];
+        let r = largest_empty(&area, &posts, 1000, 5000).unwrap();
+        assert_eq!((r.width(), r.height()), (5000, 3000));
+        assert!(posts.iter().all(|p| !p.overlaps(&r)));
+    }
+
+    #[test]
+    fn pack_fills_a_wide_window_in_limited_shapes() {
+        let rule = FillRule { min: 1000, max: 5000, space_metal: 420, space_fill: 420 };
+        let area = Rect::new(0, 0, 16000, 11000);
+        let shapes = pack(&area, Vec::new(), &rule, 10);
+        let total: i64 = shapes.iter().map(|r| r.area()).sum();
+        assert!(total >= 5000 * 5000 * 6, "{total}");
+        for (i, a) in shapes.iter().enumerate() {
+            assert!(area.contains(a));
+            assert!(a.width() >= 1000 && a.height() >= 1000 && a.width() <= 5000 && a.height() <= 5000);
+            for b in &shapes[i + 1..] {
+                let (dx, dy) = a.gaps(b);
+                assert!(dx.max(dy) >= 420, "{a:?} {b:?}");
+            }
+        }
     }
 
     #[test]

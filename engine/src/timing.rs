@@ -103,16 +103,12 @@ impl Timing {
         b.drive_slow * added_c + b.wire_r * added_c / 2.0 * 1e-3
     }
 
-    pub fn room(&self, net: usize) -> f64 {
-        let b = &self.nets[net];
-        b.setup - b.used_setup
-    }
-
     // the slew of a driven RC node moves by about twice its delay, so twice the delay is held against slew slack
+    // a via swap's setup gain is an estimate, so added load never spends it
     fn fits(&self, net: usize, c: f64) -> bool {
         let b = &self.nets[net];
         let d = self.setup_delay(net, c);
-        d <= self.room(net) + 1e-12 && b.used_c + c <= b.cap_room + 1e-12 && 2.0 * (b.used_setup.max(0.0) + d) <= b.slew_room + 1e-12
+        d <= b.setup - b.used_setup.max(0.0) + 1e-12 && b.used_c + c <= b.cap_room + 1e-12 && 2.0 * (b.used_setup.max(0.0) + d) <= b.slew_room + 1e-12
     }
 
     /// charge added capacitance (fF) on several nets, all or nothing
