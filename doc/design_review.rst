@@ -29,7 +29,8 @@ Plan faults
      - high
      - Every whole-block floor and ceiling is a row of the program, with the
        deck's chip area, and a whole-block miss is fed back.
-     - engine test ``floors``; full-size judge, density
+     - engine tests ``density_floors``; ``runs/burnish`` (Metal2 misses its
+       whole-block floor at full size, *open*)
    * - R2
      - Reroutes ran in apply after fill and via swaps had been planned, so
        the router moved wires into planned fill and dropped swaps, and the
@@ -45,7 +46,7 @@ Plan faults
      - Every endpoint's worst path is exported down to the guard plus the
        most delay one path can gain. Budgets share ``max(0, slack - guard)``,
        and each edit is charged by its delay change.
-     - engine test ``budgets``
+     - engine tests ``timing_budget``; Tcl test ``export_paths``
    * - R4
      - With a start at a negative slack, every antenna fix on a failing path
        had to be dropped, and a deterministic rerun gives zero noise, so the
@@ -53,7 +54,8 @@ Plan faults
      - high
      - The start's worst setup slack lies between 0 and +3% of the period.
        The noise is the largest TNS change over three unedited reruns.
-     - run record of the vector unit start; noise run
+     - run record of the vector unit (``runs/vu``, periods and start slack);
+       noise run (``runs/judge/noise.md``, zero on the reduced block)
    * - R5
      - Start and baseline were weaker than the stock flow (no antenna repair
        after global routing, post-route repair after filler cells, decap
@@ -62,21 +64,24 @@ Plan faults
      - The start keeps the global-routing antenna repair and drops only the
        post-route repair and density fill. The baseline adds the post-route
        repair in the stock order and ``density_fill``. Filler cells only.
-     - run record of the vector unit start and baseline
+     - run record of the vector unit (``runs/vu``, start and baseline
+       settings and figures); ``flow/vu.mk``
    * - R6
      - The via probe tested only the engine's chosen candidate, so a false
        rejection removed a via from the denominator.
      - high
      - The probe tries all eight two-cut candidates and needs a verdict for
        every via left single.
-     - judge test ``via_probe``
+     - judge tests of the probe (``tests/judge/test_judge.py``: batches,
+       markers, a missing verdict fails); full-size probe not run yet (*open*)
    * - R7
      - With the SRAM halos kept free of fill, Metal1 reaches at best about 34%
        against the 35% floor.
      - high
      - A macro keeps out fill over its footprint on its obstructed layers and
        along its pin edge. The halo takes fill.
-     - full-size judge, Metal1 whole-block density
+     - ``runs/burnish``: Metal1 at 36.0% by the kit's deck in verify on the
+       reduced and the full-size block
    * - R8
      - Verify could not see what the judge fails on: the deck limits each
        filler polygon to a 5 um square (10 um on TopMetal), verify's density
@@ -84,35 +89,38 @@ Plan faults
      - high
      - Fill shapes fit the deck's square. Verify runs the density deck and
        the judge's extraction model.
-     - engine test ``fill_shapes``
+     - engine tests ``fill_rules`` (side limits on five cases)
    * - R9
      - Quarter-window tiles did not align with the deck's extra windows along
        the top and right edges of a die that is not a multiple of the step.
      - medium
      - The deck's window list is computed first, and tiles are cut at the
        union of all window edges.
-     - engine test ``windows`` against the deck's own list for a 1258 um die
+     - engine tests ``windows`` against the deck's own list for five dies,
+       1258 um x 1258 um among them
    * - R10
      - Verify wrote records only for failures, so a crashed extraction gave
        an empty, clean-looking round.
      - medium
      - Verify returns a verdict for every net, window, layer and corner.
        Missing or truncated output fails the round.
-     - Tcl tests ``verify_missing_spef`` and ``verify_truncated_deck``
+     - Tcl tests ``verify_missing_spef`` and ``verify_truncated_deck_report``
    * - R11
      - The stock LEF carries rules that a strict reader would reject, and a
        plan from before a netlist drop would apply to the new routing.
      - medium
      - Rules not applied are listed with reasons. Plans carry the snapshot
        digest, and apply refuses on a mismatch.
-     - engine test ``digest``; Tcl test ``stale_plan``
+     - engine tests ``digest``; Tcl tests ``apply_stale_changes`` and
+       ``export_stock_lef``
    * - R12
      - A two-lane reduced block carries all of the shared logic, so it is at
        least a quarter of the full block.
      - medium
      - The reduced block is set by parameters, and its size and CI budget
        follow from synthesized counts.
-     - run record of the vector unit sizes
+     - run record of the vector unit (``runs/vu``, cell counts and run
+       times of both sizes)
 
 Cases from the second reading
 =============================
@@ -140,7 +148,7 @@ Cases from the second reading
        the tool's own second cut on a neighbour counted as unfittable.
      - high
      - The probe runs on the start's geometry, before any edit.
-     - judge test ``via_probe``
+     - the judge probes the start's geometry (``doc/judge.rst``)
    * - S3
      - Two gates compete for one filler gap. The reroute stage listed only
        gates that neither fix could clear, so the loser of the gap was left
@@ -164,4 +172,5 @@ Cases from the second reading
      - Earlier arrival is charged against hold slack at the fast corner.
        Hold is judged with grounded fill and without fill, and the worse
        result counts.
-     - engine test ``budgets``; judge, hold figures
+     - engine tests ``timing_budget``; judge test
+       ``test_worse_of_grounded_and_plain``
