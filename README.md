@@ -1,0 +1,94 @@
+# Burnish
+
+Burnish finishes a routed IHP SG13G2 block. It doubles single-cut signal
+vias, repairs antenna violations and inserts metal fill, and it charges every
+edit against the timing budget of the nets that it touches, so that the
+finished block keeps its setup slack. It runs after detailed routing and
+filler-cell placement and before sign-off extraction.
+
+The Tcl package `burnish` (in `tcl/`) runs inside `openroad`. It exports a
+snapshot of the loaded block, applies the engine's plan to a copy and checks
+the copy in fresh processes. The engine `burnish-engine` (in `engine/`, Rust)
+reads only the snapshot and writes a change list, a fill DEF and a report.
+The formats, commands and rules are given in `doc/specification.rst`.
+
+## Use
+
+```
+make engine
+BURNISH_ODB=routed.odb BURNISH_SDC=block.sdc BURNISH_OUT=out \
+  openroad -no_init -exit tcl/burnish_run.tcl
+```
+
+The output folder holds `final.odb`, `final.def`, `final.gds`,
+`changes.txt`, `fill.def`, `report.json` and `report.txt`. The input
+database is never modified.
+
+## Tests
+
+`make test` is the test command, and CI runs it through `.ci/run`. It
+builds the engine, runs its unit and integration tests, the judge's own
+tests and the Tcl layer's tests, takes the reduced vector unit through the
+stock ORFS flow, runs `signoff --early` on its constraints, runs Burnish end
+to end on it, judges the result, and plants the faults of
+`tests/faults/table.tsv`. Its last line is `test: N passed, N failed`. A
+suite listed in `tests/known_misses.txt` may fail without failing the run,
+and fails the run once it passes.
+
+Full-size runs are outside CI: `make vu` takes the vector unit through the
+stock flow (start and baseline), runs Burnish and the judge. `make release`
+runs `make test` and `make vu` on a clean clone of the current commit.
+
+## Repository
+
+| path | content |
+| --- | --- |
+| `engine/` | the Rust engine |
+| `tcl/` | the `burnish` Tcl package |
+| `flow/` | make targets, the ORFS wrapper, the judge (`flow/judge/`) |
+| `tests/cases/vu/` | the vector unit: RTL, testbench, ORFS settings and SDC |
+| `tests/cases/snapshots/` | hand-written snapshots of the engine tests |
+| `tests/tcl/`, `tests/judge/` | tests of the Tcl layer and of the judge |
+| `tests/faults/` | the planted faults and their draw |
+| `signoff/` | signoff configuration of the vector unit |
+| `runs/` | records of the runs that decided something |
+| `doc/` | specification, design review, test plan, judge, vector unit |
+
+## Status
+
+The figures below name the run that made them. Engine and Tcl layer are
+those of commit 2b737dc for the full-size runs and 44e308f for the reduced
+block, unless a row says otherwise.
+
+### Met
+
+| item | figure | run |
+| --- | --- | --- |
+| reduced vector unit, every verify check of one round | pass: no new router DRC marker, no antenna violation, no setup, hold, slew or capacitance change past budget, Metal1 to Metal5 at 36.0% and TopMetal1 and TopMetal2 at 26.0% by the kit's density deck | `runs/burnish/README.md`, reduced block |
+| reduced vector unit, via doubling | 41,659 of 54,728 single-cut signal vias doubled (76.1%); the judge's probe of the rest is in the same record | `runs/burnish/README.md` |
+| full-size vector unit, Metal1 whole-block floor | 36.0% by the kit's density deck (27.9% before fill, 35% floor) | `runs/burnish/README.md`, run K |
+| full-size vector unit, new router DRC markers | none after the second round | `runs/burnish/README.md`, run K |
+| engine window list against the kit deck's own, five dies | equal | `engine/tests/windows.rs` |
+| planted faults (engine, Tcl layer, SDC) | 3 of 3 caught | `tests/faults/table.tsv`, local run of `tests/faults/run.sh` |
+| noise of unedited reruns, reduced block | 0 ps | `runs/judge/noise.md` |
+| fill extraction | OpenRCX ignores `dbFill`; the judge and verify time fill as grounded special wires | `runs/judge/fill-extraction.md` |
+
+### Open
+
+| item | state | reason |
+| --- | --- | --- |
+| full-size density | Metal2 at 32.66% against the 35% floor (run K); the packer committed later (ee3719e) plans 34.31% | the keep-outs leave too little room on Metal2 (SRAM footprints, 0.42 um around the dense vertical routing, the 3 um clock margin on the layers above and below, the 10 um SRAM pin corridor); a change of the clock margin on adjacent layers or of the corridor is a design decision that is not taken |
+| full-size timing | run K's candidate: setup TNS -80.2 ps against -67.7 ps at the start | run K's start already missed setup by 65 ps, so every failing path had no budget, and verify's grounded-fill timing still found paths slower; run L (below) replaces run K |
+| full-size start (run L, 7.2 ns and 5.5 ns) | one memory output misses setup by 10 ps at the slow corner (TNS -0.010 ns), and six nets break an antenna rule | the start must lie between 0 and +3% of the period with zero TNS; the memory clock needs one more run at a longer period, which did not fit this session |
+| full-size Burnish on run L and the full-size judge | see `runs/burnish/README.md` for how far it got | started late, because the periods took six full-size flow runs to settle |
+| full-size baseline (run L) | see `runs/vu/README.md` | as above |
+| the judge on the full-size block | not run to the end (via probe, kit DRC deck) | time |
+| reroute stage | not built; apply stops on `reroute` and `rewire` records | see `doc/design_review.rst`, rows R2, S1, S3 and S4 |
+| jumpers and diodes on a routed block | coded and unit-tested; run on no routed block yet, since the reduced start has no antenna violation | |
+| density windows on the vector unit | the deck keeps only windows that lie wholly inside the die, and neither die is 800 um high, so only whole-block rules judge the vector unit; windows are tested on hand-written dies only | floorplan of the vector unit |
+| kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour on the reduced block; a release runs it |
+| CI time | about 80 minutes, mostly the reduced flow, the Tcl tests, the judge's via probe and the Tcl fault | the aim is 20 minutes |
+| vector unit size | 46,271 placed cells at full size against 28,000 to 35,000 planned; synthesis gives 32,306 without buffers | about 3,000 tie cells for reset pins and about 3,100 hold buffers |
+| `design.json` clocks | both at 10 ns, the testbench's figure; the flow's periods are in `tests/cases/vu/flow/periods_*.tcl` | |
+| testbench coverage, mutants and gate-level runs | not run | |
+| load-store unit | not started | |

@@ -1,0 +1,106 @@
+# Burnish on the vector unit
+
+Each run below is `tcl/burnish_run.tcl` on a routed start: export, plan, apply
+to a copy and verify in fresh processes, with feedback between rounds. Verify
+extracts both corners as sign-off does, times the candidate as written and
+with every fill shape grounded (the extractor ignores `dbFill`), runs the
+router's DRC check and `check_antennas`, and measures density with the kit's
+deck on the streamed GDS.
+
+## Reduced block
+
+Commit 44e308f, on a clean clone, in the reduced start of that clone
+(2 lanes, die 1062.8 x 374.2 um). One round passed every check.
+
+| step | seconds |
+| --- | --- |
+| export | 36 |
+| plan | 18 |
+| apply, with GDS | 43 |
+| verify | 149 |
+| total | 254 |
+
+| layer | before | after (plan) | after (kit deck, verify) | floor |
+| --- | --- | --- | --- | --- |
+| Metal1 | 26.02 | 36.00 | 36.00 | 35 |
+| Metal2 | 15.35 | 36.00 | 36.00 | 35 |
+| Metal3 | 18.54 | 36.00 | 36.00 | 35 |
+| Metal4 | 13.54 | 36.00 | 36.00 | 35 |
+| Metal5 | 9.19 | 36.00 | 36.00 | 35 |
+| TopMetal1 | 7.34 | 26.02 | 26.02 | 25 |
+| TopMetal2 | 10.58 | 26.00 | 26.00 | 25 |
+
+| cut | single at the start | doubled | left single |
+| --- | --- | --- | --- |
+| Via1 | 27,248 | 15,935 | 11,313 |
+| Via2 | 23,336 | 21,689 | 1,647 |
+| Via3 | 2,597 | 2,506 | 91 |
+| Via4 | 1,547 | 1,529 | 18 |
+
+Verify found no new router DRC marker, no antenna violation, and no net
+whose setup, hold, slew or capacitance slack moved past its budget, at either
+corner. The start has no negative endpoint, so TNS stayed at zero.
+
+Before this run, 1,337 new spacing markers came from via swaps. The engine's
+checker had skipped every shape of the swapped via's own net, so a two-cut
+via could leave a notch against the net's own pin or wire. It now keeps the
+spacing table against its own net's shapes that it does not touch. Metal1 was
+also planned on a figure 7.7 points too high, because the cell rails were
+counted both as special wires and inside each cell's metal fraction.
+
+## Full size, run K
+
+Commit 2b737dc, on the start of flow run K (core clock 7.0 ns, memory clock
+5.5 ns), which `runs/vu/README.md` describes. That start misses setup by
+65 ps and was replaced by run L. Two rounds, 38 minutes in all.
+
+| step | round 1 | round 2 |
+| --- | --- | --- |
+| export | 161 s | |
+| plan | 100 s | 96 s |
+| apply, with GDS | 150 s | 181 s |
+| verify | 769 s | 692 s |
+
+| figure | start | round 1 | round 2 |
+| --- | --- | --- | --- |
+| new router DRC markers | | 2 (Metal2) | 0 |
+| check_antennas violations | 2 | 1 | 1 |
+| setup WNS, TNS at the slow corner | -65.1 ps, -67.7 ps | -69.5 ps, -80.2 ps | -69.5 ps, -80.2 ps |
+| hold WNS at the fast corner | no negative endpoint | unchanged | unchanged |
+| Metal1 to Metal5 (start by the plan's estimate, rounds by the kit deck) | 27.9, 16.1, 20.5, 14.5, 14.5 | 36.0, 32.66, 35.05, 36.0, 36.0 | same |
+| TopMetal1, TopMetal2 | 6.6, 8.3 | 26.0, 26.0 | same |
+| signal vias doubled | | 197,439 of 264,846 (74.5%) | |
+
+The round-2 feedback rejected the two via swaps beside the new markers.
+Metal2 stays at 32.66% against its 35% floor:
+
+    layer Metal2 fail density 32.66% outside 35% to 60%
+
+The engine reported the cause as free area exhausted. A later measurement
+on the same snapshot found 26.5% of the die free on Metal2 after the
+keep-outs and 23.4% in pieces of at least 1 um. The packer committed as
+ee3719e fills 18.2 points of it and plans Metal2 at 34.31%, still 0.69 points
+under the floor. That plan was neither applied nor verified. The keep-outs
+that block the most area on their own are the spacing around the Metal2
+wires (10.3 points), the 3 um clock margin taken from clock shapes on Metal1
+and Metal3 (3.9 points) and the 10 um SRAM pin corridors (3.3 points).
+
+The setup loss lies on paths that failed at the start. Their budget is zero,
+so the engine put no edit on them, yet verify's grounded-fill timing found
+them 4 ps slower. The coupling model of the engine ignores fill more than
+3 um away and counts every shape as floating, while verify grounds every
+shape, so a path without budget can still lose slack.
+
+## Full size, run L
+
+Commit 78e053d for the engine (built from a clean export) and the Tcl layer
+of the working tree at 19:31, on the start of flow run L (core clock 7.2 ns,
+memory clock 5.5 ns). At sign-off that start has one memory output 10 ps
+short of setup and six nets over an antenna ratio.
+
+RUN_L
+
+## Not run
+
+The judge's via probe and the kit's DRC deck were not run on a full-size
+result. The judge has not yet been run on any full-size result to the end.
