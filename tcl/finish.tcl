@@ -66,8 +66,24 @@ proc burnish::finish {args} {
       fail "engine plan of round $round failed: $message"
     }
     set changes [read_text [file join $plan changes.txt]]
-    if {[regexp -line {^(reroute|rewire) } $changes]} {
-      fail "the engine asks for a reroute stage in round $round, which this release of burnish does not support; see [file join $plan changes.txt]"
+    if {[regexp -line {^rewire } $changes]} {
+      fail "the engine asks for rewired nets in round $round, which this release of burnish does not support; see [file join $plan changes.txt]"
+    }
+
+    # the reroute stage is not built, so its nets are set aside and their antennas stay open for verify to count
+    set kept_lines {}
+    set reroutes {}
+    foreach line [split [string trimright $changes \n] \n] {
+      if {[string match "reroute *" $line]} {
+        lappend reroutes $line
+      } else {
+        lappend kept_lines $line
+      }
+    }
+    if {[llength $reroutes] > 0} {
+      write_text [file join $plan reroutes.txt] "[join $reroutes \n]\n"
+      write_text [file join $plan changes.txt] "[join $kept_lines \n]\n"
+      note "round $round: [llength $reroutes] reroutes set aside, since the reroute stage is not built; their nets keep their antenna violations (see [file join $plan reroutes.txt])"
     }
     set plan_seconds [expr {([clock milliseconds] - $round_start) / 1000.0}]
 
