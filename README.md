@@ -83,8 +83,7 @@ block, unless a row says otherwise.
 | full-size Burnish on run L and the full-size judge | see `runs/burnish/README.md` for how far it got | started late, because the periods took six full-size flow runs to settle |
 | full-size baseline (run L) | see `runs/vu/README.md` | as above |
 | the judge on the full-size block | not run to the end (via probe, kit DRC deck) | time |
-| reroute stage | not built; apply stops on `reroute` and `rewire` records | see `doc/design_review.rst`, rows R2, S1, S3 and S4 |
-| jumpers and diodes on a routed block | coded and unit-tested; run on no routed block yet, since the reduced start has no antenna violation | |
+| reroute stage | not built; `burnish::finish` sets `reroute` records aside in `reroutes.txt`, and their nets keep their antenna violations; `burnish::apply` refuses `reroute` and `rewire` records | see `doc/design_review.rst`, rows R2, S1, S3 and S4 |
 | density windows on the vector unit | the deck keeps only windows that lie wholly inside the die, and neither die is 800 um high, so only whole-block rules judge the vector unit; windows are tested on hand-written dies only | floorplan of the vector unit |
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour on the reduced block; a release runs it |
 | CI time | about 80 minutes, mostly the reduced flow, the Tcl tests, the judge's via probe and the Tcl fault | the aim is 20 minutes |
