@@ -64,8 +64,8 @@ block, unless a row says otherwise.
 
 | item | figure | run |
 | --- | --- | --- |
+| reduced vector unit, every bar by the judge | density, antenna, timing, router DRC, signoff routing and placement, LVS, equivalence and vias pass; vias 41,659 doubled of 44,408 doubled or fittable (93.8%); the kit's DRC deck not run | `runs/burnish/README.md`, reduced block, judged at commit 78e053d |
 | reduced vector unit, every verify check of one round | pass: no new router DRC marker, no antenna violation, no setup, hold, slew or capacitance change past budget, Metal1 to Metal5 at 36.0% and TopMetal1 and TopMetal2 at 26.0% by the kit's density deck | `runs/burnish/README.md`, reduced block |
-| reduced vector unit, via doubling | 41,659 of 54,728 single-cut signal vias doubled (76.1%); the judge's probe of the rest is in the same record | `runs/burnish/README.md` |
 | full-size vector unit, Metal1 whole-block floor | 36.0% by the kit's density deck (27.9% before fill, 35% floor) | `runs/burnish/README.md`, run K |
 | full-size vector unit, new router DRC markers | none after the second round | `runs/burnish/README.md`, run K |
 | engine window list against the kit deck's own, five dies | equal | `engine/tests/windows.rs` |

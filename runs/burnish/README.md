@@ -48,6 +48,32 @@ spacing table against its own net's shapes that it does not touch. Metal1 was
 also planned on a figure 7.7 points too high, because the cell rails were
 counted both as special wires and inside each cell's metal fraction.
 
+### Judged
+
+`flow/judge/judge` at commit 78e053d on that result, with `--skip-drc`
+(6 threads, 32 minutes, 21 of them in the via probe):
+
+    density                      pass     0 window and whole-block violations on the routing layers
+    timing                       pass     setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 0 new slew, 0 new capacitance violations
+    antenna                      pass     0 nets by check_antennas, 0 markers of the kit's deck (0 of its stricter copy, reported only)
+    router_drc                   pass     0 router markers, 0 more than the start
+    signoff_routing_placement    pass     signoff routing pass, placement pass
+    lvs                          pass     signoff lvs pass
+    equivalence                  pass     9842 points proven, 0 unproven
+    vias                         pass     41659 doubled of 44408 doubled or fittable (93.8%, at least 80%)
+    kit_drc                      not run  the kit's DRC deck was not run
+
+| figure | start | final | final, fill grounded |
+| --- | --- | --- | --- |
+| setup WNS (slow) | 0.1045 ns | 0.0995 ns | 0.0995 ns |
+| hold WNS (fast) | 0.1044 ns | 0.1044 ns | 0.1046 ns |
+
+The judge counts clock vias with the signal vias (57,604 single-cut at the
+start against the engine's 54,728), and the engine leaves clock vias single,
+so the 1,398 clock vias of Via1 and their like count as left single. The
+probe found 2,749 of the 15,945 vias left single fittable. The raw rate
+against every single-cut via of the start is 72.3%.
+
 ## Full size, run K
 
 Commit 2b737dc, on the start of flow run K (core clock 7.0 ns, memory clock
