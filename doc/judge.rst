@@ -329,8 +329,9 @@ kit DRC deck (final, and start)        108 s       2917 s (both)
 
 The probe of the reduced block tried 56834 vias in 176 checks, at about 45 s
 for one check of the whole die on one core. 62 of those checks were second
-looks at markers near tile edges, which the judge has since narrowed to
-markers within 0.1 um of an edge. On a finished block only the vias left
+looks at markers near tile edges. With the second look narrowed to markers
+within 0.1 um of an edge, the same probe took 142 checks and 2070 s and gave
+the same verdict for every via. On a finished block only the vias left
 single are probed, so the probe shrinks with the tool's success.
 
 Tests

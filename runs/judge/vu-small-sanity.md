@@ -70,6 +70,8 @@ second look at markers on tile edges used a 1 um margin and sent most blocked
 vias to 62 further checks; it now takes markers within 0.1 um of a tile edge.
 `run_drc.py` gave each table as many threads as the machine has, because its
 `--density_thr` sets the threads of every table; the judge now passes 1. The
-figures above were not changed by either.
+figures above were not changed by either. The probe was run again with the
+narrower second look: 142 checks in 2070 s on a more heavily loaded machine,
+with every one of the 56834 verdicts the same as before.
 
 Not run here: the noise of unedited reruns, recorded separately.
