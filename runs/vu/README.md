@@ -181,12 +181,25 @@ The start therefore misses the plan's rule (worst setup slack between 0 and
 memory period did not fit into the session, so the start stays as it is, and
 the timing bar is judged against its TNS of -0.010 ns.
 
+The baseline of run L routes a copy of the start's global route with the
+post-route antenna repair on, then runs `density_fill`. Detailed routing with
+the antenna rounds took 27 minutes, fill and the final stage 4. At sign-off
+(`-D variant=baseline`, the same checks):
+
+| figure | run L start | run L baseline |
+| --- | --- | --- |
+| placed cells | 46,294 | 46,301 |
+| setup WNS at the slow corner | -0.010 ns | -0.010 ns (the same memory output) |
+| hold WNS at the fast corner | +0.084 ns | +0.084 ns |
+| nets over an antenna ratio | 6 | 0 |
+| routing | pass | pass |
+| signal vias Via1 to Via4, single-cut | 127,905, 109,595, 15,110, 12,780 | 127,912, 109,613, 15,102, 12,755 |
+
+Density of the baseline by the kit's deck was not measured in this session.
+
 ## Open points
 
-- Run L, the full start and baseline at 7.2 ns, was still running (`build/vu/run6.out`). Its figures replace run K's
-  once it ends: `signoff run signoff/vu.toml --only timing,antenna,routing,placement --out build/signoff-vu-start`,
-  the same with `-D variant=baseline --out build/signoff-vu-baseline`, and `flow/count_vias.py` on each
-  `6_final.odb`. No full-size baseline has been timed yet.
+- Run L's start misses setup by 10 ps on one memory output (see above).
 - At full size six pins end up to 0.029 ns over the 0.8 ns transition limit, since their detailed routes carry more
   than the global routes that repair worked on.
 - The full block places 46,271 cells, above the 28,000 to 35,000 planned. Synthesis gives 32,661 without buffers.
