@@ -56,9 +56,11 @@ runs `make test` and `make vu` on a clean clone of the current commit.
 
 ## Status
 
-The figures below name the run that made them. Engine and Tcl layer are
-those of commit 2b737dc for the full-size runs and 44e308f for the reduced
-block, unless a row says otherwise.
+The figures below name the run that made them. The engine and the Tcl layer
+are those of commit 44e308f on the reduced block, 2b737dc on the full-size
+run K and 4b09594 (engine of 78e053d) on the full-size run L, and the judge's figures come from
+commit 78e053d, unless a row says otherwise. The README was last brought up
+to date at the commit that carries it.
 
 ### Met
 
@@ -66,8 +68,8 @@ block, unless a row says otherwise.
 | --- | --- | --- |
 | reduced vector unit, every bar by the judge | density, antenna, timing, router DRC, signoff routing and placement, LVS, equivalence and vias pass; vias 41,659 doubled of 44,408 doubled or fittable (93.8%); the kit's DRC deck not run | `runs/burnish/README.md`, reduced block, judged at commit 78e053d |
 | reduced vector unit, every verify check of one round | pass: no new router DRC marker, no antenna violation, no setup, hold, slew or capacitance change past budget, Metal1 to Metal5 at 36.0% and TopMetal1 and TopMetal2 at 26.0% by the kit's density deck | `runs/burnish/README.md`, reduced block |
-| full-size vector unit, Metal1 whole-block floor | 36.0% by the kit's density deck (27.9% before fill, 35% floor) | `runs/burnish/README.md`, run K |
-| full-size vector unit, new router DRC markers | none after the second round | `runs/burnish/README.md`, run K |
+| full-size vector unit, Metal1, Metal4, Metal5, TopMetal1 and TopMetal2 whole-block floors | 36.0%, 36.0%, 36.0%, 26.0% and 26.0% by the kit's density deck (Metal1 27.9% before fill) | `runs/burnish/README.md`, runs K and L |
+| full-size vector unit, new router DRC markers | none (run L, round 1; run K, round 2) | `runs/burnish/README.md` |
 | engine window list against the kit deck's own, five dies | equal | `engine/tests/windows.rs` |
 | planted faults (engine, Tcl layer, SDC) | 3 of 3 caught | `tests/faults/table.tsv`, local run of `tests/faults/run.sh` |
 | noise of unedited reruns, reduced block | 0 ps | `runs/judge/noise.md` |
@@ -77,12 +79,12 @@ block, unless a row says otherwise.
 
 | item | state | reason |
 | --- | --- | --- |
-| full-size density | Metal2 at 32.66% against the 35% floor (run K); the packer committed later (ee3719e) plans 34.31% | the keep-outs leave too little room on Metal2 (SRAM footprints, 0.42 um around the dense vertical routing, the 3 um clock margin on the layers above and below, the 10 um SRAM pin corridor); a change of the clock margin on adjacent layers or of the corridor is a design decision that is not taken |
-| full-size timing | run K's candidate: setup TNS -80.2 ps against -67.7 ps at the start | run K's start already missed setup by 65 ps, so every failing path had no budget, and verify's grounded-fill timing still found paths slower; run L (below) replaces run K |
+| full-size density (run L, round 1) | Metal2 at 32.68% and Metal3 at 34.88% against the 35% floor by the kit's deck; the packer committed later (ee3719e) planned Metal2 at 34.31% on run K's snapshot, still short | the keep-outs leave too little room on Metal2 (SRAM footprints, 0.42 um around the dense vertical routing, the 3 um clock margin on the layers above and below, the 10 um SRAM pin corridor); a change of the clock margin on adjacent layers or of the corridor is a design decision that is not taken |
+| full-size antennas (run L, round 1) | 4 nets by `check_antennas` against 6 at the start; two nets need the reroute stage, and two of the four jumper and diode fixes do not clear the ratio on the applied layout | cause of the two failed fixes not found |
+| full-size timing (run L, round 1) | setup TNS -20.0 ps against -8.0 ps at the start (verify's grounded-fill timing), all on the one memory output that fails at the start; one net 0.37 fF over its capacitance limit | a path without budget still loses slack to grounded fill that the engine's coupling model does not charge |
+| full-size rounds | round 2 of run L was stopped for lack of time; run K's two rounds are recorded too | |
 | full-size start (run L, 7.2 ns and 5.5 ns) | one memory output misses setup by 10 ps at the slow corner (TNS -0.010 ns), and six nets break an antenna rule | the start must lie between 0 and +3% of the period with zero TNS; the memory clock needs one more run at a longer period, which did not fit this session |
-| full-size Burnish on run L and the full-size judge | see `runs/burnish/README.md` for how far it got | started late, because the periods took six full-size flow runs to settle |
-| full-size baseline (run L) | see `runs/vu/README.md` | as above |
-| the judge on the full-size block | not run to the end (via probe, kit DRC deck) | time |
+| the judge on the full-size block | run on round 1 of run L without the via probe, the antenna decks, equivalence and the kit DRC deck (see `runs/burnish/README.md`) | time |
 | reroute stage | not built; `burnish::finish` sets `reroute` records aside in `reroutes.txt`, and their nets keep their antenna violations; `burnish::apply` refuses `reroute` and `rewire` records | see `doc/design_review.rst`, rows R2, S1, S3 and S4 |
 | density windows on the vector unit | the deck keeps only windows that lie wholly inside the die, and neither die is 800 um high, so only whole-block rules judge the vector unit; windows are tested on hand-written dies only | floorplan of the vector unit |
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour on the reduced block; a release runs it |

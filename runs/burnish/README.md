@@ -119,12 +119,54 @@ shape, so a path without budget can still lose slack.
 
 ## Full size, run L
 
-Commit 78e053d for the engine (built from a clean export) and the Tcl layer
-of the working tree at 19:31, on the start of flow run L (core clock 7.2 ns,
+The Tcl layer of commit 4b09594 with the engine of commit 78e053d (built from
+a clean export, before the packer change of ee3719e), on the start of flow run L (core clock 7.2 ns,
 memory clock 5.5 ns). At sign-off that start has one memory output 10 ps
 short of setup and six nets over an antenna ratio.
 
-RUN_L
+The engine of this run predates the packer of ee3719e, which planned Metal2
+at 34.31% on run K's snapshot.
+
+The plan asked for two reroutes (`net22842`, `net24143`), for which neither
+a diode stub nor a one-layer jumper cleared the ratio. The reroute stage is
+not built, so `burnish::finish` stopped at first. It now sets reroute records
+aside and goes on, and this run was made with that change. Round 2 was
+stopped to free the machine for the judge, so the figures are round 1's.
+
+| step | round 1 |
+| --- | --- |
+| export | 105 s |
+| plan | 300 s (on a loaded machine) |
+| apply, with GDS | 187 s |
+| verify | 669 s |
+
+| figure (verify) | start | round 1 |
+| --- | --- | --- |
+| new router DRC markers | | 0 |
+| check_antennas violations | 6 | 4 |
+| setup WNS, TNS at the slow corner | -8.0 ps, -8.0 ps | -20.0 ps, -20.0 ps |
+| hold at the fast corner | no negative endpoint | no new failing endpoint |
+| capacitance | | one net 0.37 fF over its limit |
+| Metal1 to Metal5 (kit deck) | | 36.0, 32.68, 34.88, 36.0, 36.0 |
+| TopMetal1, TopMetal2 (kit deck) | | 26.0, 26.0 |
+| signal vias doubled (plan) | | 198,332 of 265,390 (74.7%) |
+
+    corner slow fail TNS -19.96 ps against -7.97 ps at the start
+    antenna fail 4 violations (start 6), new on:
+    layer Metal2 fail density 32.68% outside 35% to 60%
+    layer Metal3 fail density 34.88% outside 35% to 60%
+
+The engine planned two jumpers and two diodes for four of the six nets, yet
+`check_antennas` still counts four nets on the candidate, so two of the four
+fixes do not clear the ratio as OpenROAD computes it on the applied layout.
+The cause was not found in this session. The setup loss is again on a path
+that fails at the start (the memory output `mem_req_data[147]`), whose nets
+have no budget. Metal3 now also misses its floor by 0.12 points. The plan
+itself stopped there, with its free area exhausted after 244 shapes had been
+refused by net budgets, and the kit's deck measured the same figures as the
+plan on every layer.
+
+JUDGED_L
 
 ## Not run
 
