@@ -59,8 +59,7 @@ runs `make test` and `make vu` on a clean clone of the current commit.
 The figures below name the run that made them. The engine and the Tcl layer
 are those of commit 44e308f on the reduced block, 2b737dc on the full-size
 run K and 4b09594 (engine of 78e053d) on the full-size run L, and the judge's figures come from
-commit 78e053d, unless a row says otherwise. The README was last brought up
-to date at the commit that carries it.
+commit 78e053d, unless a row says otherwise.
 
 ### Met
 
