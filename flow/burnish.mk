@@ -1,4 +1,3 @@
-engine := build/engine-target/release/burnish-engine
 vu_small_start := build/vu-small/results/ihp-sg13g2/vu/start
 vu_start := build/vu/results/ihp-sg13g2/vu/start
 vu_baseline := build/vu/results/ihp-sg13g2/vu/baseline

@@ -17,7 +17,6 @@ while IFS=$'\t' read -r id group file operator original mutated build check; do
     copy=$work/$id
     mkdir -p "$copy"
     git ls-files -z | tar --null -T - -cf - | tar -xf - -C "$copy"
-    ln -s "$root/build" "$copy/build-main"
 
     if ! python3 - "$copy/$file" "$original" "$mutated" <<'PY'
 import sys
