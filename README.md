@@ -79,11 +79,12 @@ commit 78e053d, unless a row says otherwise.
 | item | state | reason |
 | --- | --- | --- |
 | full-size density (run L, round 1) | Metal2 at 32.68% and Metal3 at 34.88% against the 35% floor by the kit's deck; the packer committed later (ee3719e) planned Metal2 at 34.31% on run K's snapshot, still short | the keep-outs leave too little room on Metal2 (SRAM footprints, 0.42 um around the dense vertical routing, the 3 um clock margin on the layers above and below, the 10 um SRAM pin corridor); a change of the clock margin on adjacent layers or of the corridor is a design decision that is not taken |
-| full-size antennas (run L, round 1) | 4 nets by `check_antennas` against 6 at the start; two nets need the reroute stage, and two of the four jumper and diode fixes do not clear the ratio on the applied layout | cause of the two failed fixes not found |
+| full-size antennas (run L, round 1) | 4 nets by `check_antennas` against 6 at the start; two nets need the reroute stage; both diodes leave their net open and both jumpered nets extract only in part (signoff routing and parasitics checks) | the stubs and bridges as applied do not join the wiring of their net; verify checks no connectivity, so it did not see the opens |
 | full-size timing (run L, round 1) | setup TNS -20.0 ps against -8.0 ps at the start (verify's grounded-fill timing), all on the one memory output that fails at the start; one net 0.37 fF over its capacitance limit | a path without budget still loses slack to grounded fill that the engine's coupling model does not charge |
 | full-size rounds | round 2 of run L was stopped for lack of time; run K's two rounds are recorded too | |
 | full-size start (run L, 7.2 ns and 5.5 ns) | one memory output misses setup by 10 ps at the slow corner (TNS -0.010 ns), and six nets break an antenna rule | the start must lie between 0 and +3% of the period with zero TNS; the memory clock needs one more run at a longer period, which did not fit this session |
-| the judge on the full-size block | run on round 1 of run L without the via probe, the antenna decks, equivalence and the kit DRC deck (see `runs/burnish/README.md`) | time |
+| the judge on the full-size block | started on round 1 of run L without the via probe, the antenna decks, equivalence and the kit DRC deck, and not finished (see `runs/burnish/README.md`) | time |
+| SDC given to the judge | the make targets pass the flow's written `6_final.sdc`, whose exceptions have lost their comments, so the exceptions check of signoff fails on it | the block's own `tests/cases/vu/flow/vu.sdc` needs `VU_PERIODS` set, which the targets do not do yet |
 | reroute stage | not built; `burnish::finish` sets `reroute` records aside in `reroutes.txt`, and their nets keep their antenna violations; `burnish::apply` refuses `reroute` and `rewire` records | see `doc/design_review.rst`, rows R2, S1, S3 and S4 |
 | density windows on the vector unit | the deck keeps only windows that lie wholly inside the die, and neither die is 800 um high, so only whole-block rules judge the vector unit; windows are tested on hand-written dies only | floorplan of the vector unit |
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour on the reduced block; a release runs it |

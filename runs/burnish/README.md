@@ -166,7 +166,31 @@ itself stopped there, with its free area exhausted after 244 shapes had been
 refused by net budgets, and the kit's deck measured the same figures as the
 plan on every layer.
 
-JUDGED_L
+### Judged in part
+
+`flow/judge/judge` at commit 78e053d on the round-1 candidate, with only the
+via count, density and signoff figures asked for (`--only
+vias,density,signoff,timing,antenna,router,lvs`, `--skip-drc`). The judge
+had not finished when this was written, and its density step took 470 s.
+signoff's run on the final layout found the cause of the failed antenna
+fixes:
+
+    FAIL  routing      3 of 4 items passed, 348 s
+        fail opens: 2 of 46702 signal nets open: net19958 (burnish_diode_3/A on Metal1 at 1932.985 463.035 um
+          does not reach _41628_/B2), net19954 (burnish_diode_2/A on Metal1 at 1885.465 240.045 um does not
+          reach place19954/A)
+    FAIL  parasitics   0 of 3 items passed, 62 s
+        fail slow_1p08V_125C: 4 of 46702 loaded nets have no or partial parasitics (unrouted or open?):
+          net19958, net19929, net24136, net19954
+
+Both diodes are placed but their stubs do not reach the net's wiring, so
+each leaves an open, and the two nets with jumpers (`net19929`,
+`net24136`) extract only in part. Every antenna edit on this block is
+therefore faulty as applied, although apply's preconditions and verify's
+router DRC passed. Verify does not check connectivity, which it must. The
+same run reported the exceptions of the SDC as unexplained, because the
+judge was given the flow's written `6_final.sdc`, which has lost the
+comments of `tests/cases/vu/flow/vu.sdc`.
 
 ## Not run
 
