@@ -88,7 +88,7 @@ commit 78e053d, unless a row says otherwise.
 | reroute stage | not built; `burnish::finish` sets `reroute` records aside in `reroutes.txt`, and their nets keep their antenna violations; `burnish::apply` refuses `reroute` and `rewire` records | see `doc/design_review.rst`, rows R2, S1, S3 and S4 |
 | density windows on the vector unit | the deck keeps only windows that lie wholly inside the die, and neither die is 800 um high, so only whole-block rules judge the vector unit; windows are tested on hand-written dies only | floorplan of the vector unit |
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour on the reduced block; a release runs it |
-| CI time | about 80 to 100 minutes, estimated from the times of its parts, since no whole run of `.ci/run` was made after the last changes; mostly the reduced flow, the Tcl tests, the judge's via probe and the Tcl fault | the aim is 20 minutes |
+| CI time | about 80 to 100 minutes, estimated from the times of its parts, since `.ci/run` was not run to its end in this session; mostly the reduced flow, the Tcl tests, the judge's via probe and the Tcl fault | the aim is 20 minutes |
 | vector unit size | 46,294 placed cells at full size (run L) against 28,000 to 35,000 planned; synthesis gives 32,306 without buffers | about 3,000 tie cells for reset pins and about 3,100 hold buffers |
 | `design.json` clocks | both at 10 ns, the testbench's figure; the flow's periods are in `tests/cases/vu/flow/periods_*.tcl` | |
 | testbench coverage, mutants and gate-level runs | not run | |
