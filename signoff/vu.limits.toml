@@ -13,7 +13,7 @@ uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]
 name = "clk_mem"
-period_ns = 5.5
+period_ns = 5.7
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.port]]
