@@ -47,6 +47,13 @@ read fill. Each endpoint and each net is judged by the worse of the two
 timings. The start's figures are cached under the SHA-256 of its database, its
 SDC and the Tcl package, so later rounds do not measure the start again.
 
+Verify also checks that every edit left its net connected. The candidate's
+slow-corner extraction must annotate every net that the start's extraction
+annotates in full, and a net with no or partial parasitics (OpenSTA's
+``report_parasitic_annotation``) fails the round, because a stub, jumper or
+via that misses the net's wiring leaves an open that neither the router's DRC
+nor ``check_antennas`` reports.
+
 Each edit passes the engine's rule checker before it is written, and each
 edit is charged against the timing budget of every net whose delay it
 changes. Antenna fixes are planned first, via swaps second and fill last,
@@ -395,15 +402,21 @@ object                           keep-out
 ===============================  ============================================================
 any shape of another net         the layer's fill-to-metal space
 macro                            its footprint on every layer that its LEF obstructs, and a
-                                 10 um corridor along each edge that carries pins
+                                 5 um corridor along each edge that carries pins
 macro halo                       none; the halo takes fill like any other free area
 standard cell                    its footprint on every layer where its master has metal
 filler cell                      only its own pin and obstruction shapes (the rails)
 block pin                        2 um around the pin shape on its layer
-``dont_touch``, ``shielded``     2 um on the net's layers and the layers above and below
-clock net                        3 um on the net's layers and the layers above and below
+``dont_touch``, ``shielded``     2 um on the net's layers, 1 um on the layers above and below
+clock net                        3 um on the net's layers, 1.5 um on the layers above and below
 declared blockage                its rectangle on the layers that it names
 ===============================  ============================================================
+
+A wire couples to fill on the layers above and below mainly through the
+overlap, so the margin there is half of that on the net's own layers. With the
+full margin on three layers, the clock nets, the macro corridors and the
+spacing around dense vertical routing left less than the whole-block floor
+free on Metal2 of the vector unit.
 
 Every fill shape is a rectangle whose sides lie between the layer's fill
 minimum and maximum (1 um to 5 um on Metal1 to Metal5, 5 um to 10 um on
