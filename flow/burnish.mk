@@ -8,8 +8,9 @@ burnish = rm -rf $(2) && mkdir -p $(2) && \
   openroad -no_init -exit tcl/burnish_run.tcl >$(2)/../burnish.log 2>&1; \
   status=$$?; tail -n 5 $(2)/../burnish.log; [ $$status -le 1 ] && [ -s $(2)/final.odb ]
 
-judge = flow/judge/judge $(1) --start $(2)/6_final.odb --start-gds $(2)/6_final.gds \
-  --final $(3)/final.odb --final-gds $(3)/final.gds --sdc $(2)/6_final.sdc \
+# the judge times with the block's own SDC, whose exceptions keep their comments, and not the flow's written copy
+judge = VU_PERIODS=tests/cases/vu/flow/periods_$(6).tcl flow/judge/judge $(1) --start $(2)/6_final.odb \
+  --start-gds $(2)/6_final.gds --final $(3)/final.odb --final-gds $(3)/final.gds --sdc tests/cases/vu/flow/vu.sdc \
   --signoff signoff/vu.toml $(4) --out $(5)
 
 .PHONY: engine test vu-bench vu-small-early vu-small-burnish vu-small-verdict vu-small-judge vu-small-bars \
@@ -36,7 +37,7 @@ vu-small-verdict:
 
 # CI leaves out the kit's DRC deck, which takes most of an hour on the reduced block; a release runs it
 vu-small-judge:
-	$(call judge,vu-small,$(vu_small_start),build/vu-small/burnish/out,-D size=small -D work=build/vu-small --threads 12 --skip-drc,build/vu-small/judge)
+	$(call judge,vu-small,$(vu_small_start),build/vu-small/burnish/out,-D size=small -D work=build/vu-small --threads 12 --skip-drc,build/vu-small/judge,small)
 
 vu-small-bars:
 	python3 flow/bars.py build/vu-small/judge/judge.json --not-run kit_drc
@@ -45,13 +46,14 @@ vu-burnish: engine vu-start
 	$(call burnish,$(vu_start),build/vu/burnish/out)
 
 vu-judge:
-	$(call judge,vu,$(vu_start),build/vu/burnish/out,--threads 12,build/vu/judge)
+	$(call judge,vu,$(vu_start),build/vu/burnish/out,--threads 12,build/vu/judge,full)
 
+# the via probe judges what a finishing tool left single, so the baseline only counts its vias
 vu-judge-baseline: vu-baseline
 	mkdir -p build/vu/baseline-as-final
 	ln -sf $(CURDIR)/$(vu_baseline)/6_final.odb build/vu/baseline-as-final/final.odb
 	ln -sf $(CURDIR)/$(vu_baseline)/6_final.gds build/vu/baseline-as-final/final.gds
-	$(call judge,vu-baseline,$(vu_start),build/vu/baseline-as-final,--threads 12,build/vu/judge-baseline)
+	$(call judge,vu-baseline,$(vu_start),build/vu/baseline-as-final,--threads 12 --only vias,density,antenna_decks,signoff,timing,antenna,router,lvs,equivalence,kit_drc,build/vu/judge-baseline,full)
 
 vu: vu-start vu-baseline vu-burnish
 	$(MAKE) vu-judge vu-judge-baseline

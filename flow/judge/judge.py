@@ -20,6 +20,8 @@ PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
 FLOW = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 DECKS = PDK / "libs.tech/klayout/tech/drc"
 RULES = DECKS / "rule_decks"
+# kit deck figures by the content of the GDS, the deck and the judge
+DRC_CACHE = ROOT / "build" / "judge-cache" / "kit-drc"
 
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 DENSITY_RULES = (
@@ -352,18 +354,23 @@ class Judge:
             self.bar("kit_drc", False, "the kit's DRC deck was not run", measured=False)
             return
         gds, top, _ = self.prepared_gds()
-        final = run_kit_drc(gds, top, self.work / "drc_final", self.threads)
+        final = cached_kit_drc(self.need(self.args.final_gds, "the final GDS"), self.vias_of("final")["die"],
+                               lambda: run_kit_drc(gds, top, self.work / "drc_final", self.threads))
         figure = {"final": final}
         if self.args.start_gds:
             start_gds = self.need(self.args.start_gds, "the start GDS")
-            target = self.work / "start.gds"
             die = self.vias_of("start")["die"]
             dbu = self.vias_of("start")["dbu"]
-            text = run(["klayout", "-b", "-r", HERE / "prepare_gds.py", "-rd", f"input={start_gds}", "-rd", f"output={target}",
-                        "-rd", "die=" + " ".join(f"{value / dbu:.4f}" for value in die)], self.work / "prepare_start.log")
-            if "prepare: done" not in text:
-                raise Unmeasured("the start GDS could not be prepared")
-            figure["start"] = run_kit_drc(target, re.search(r"prepare: top (\S+)", text)[1], self.work / "drc_start", self.threads)
+
+            def start_drc():
+                target = self.work / "start.gds"
+                text = run(["klayout", "-b", "-r", HERE / "prepare_gds.py", "-rd", f"input={start_gds}", "-rd", f"output={target}",
+                            "-rd", "die=" + " ".join(f"{value / dbu:.4f}" for value in die)], self.work / "prepare_start.log")
+                if "prepare: done" not in text:
+                    raise Unmeasured("the start GDS could not be prepared")
+                return run_kit_drc(target, re.search(r"prepare: top (\S+)", text)[1], self.work / "drc_start", self.threads)
+
+            figure["start"] = cached_kit_drc(start_gds, die, start_drc)
             new = {rule: count - figure["start"]["by_rule"].get(rule, 0) for rule, count in final["by_rule"].items()
                    if count > figure["start"]["by_rule"].get(rule, 0)}
             figure["new_by_rule"] = new
@@ -733,6 +740,27 @@ def read_lyrdb(path):
         box = (min(xs), min(ys), max(xs), max(ys)) if xs and ys else (0, 0, 0, 0)
         markers.append((name, box))
     return {name: count for name, count in counts.items() if count}, markers
+
+
+def cached_kit_drc(gds, die, measure):
+    """The kit deck's figures of a GDS, from an earlier judge's run on the same content, deck and judge."""
+    digest = hashlib.sha256()
+    for path in [Path(gds), Path(__file__), HERE / "prepare_gds.py", DECKS / "run_drc.py",
+                 *sorted(RULES.rglob("*.drc")), *sorted(RULES.rglob("*.json"))]:
+        digest.update(str(path.name).encode())
+        with open(path, "rb") as stream:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                digest.update(block)
+    digest.update(repr(die).encode())
+    entry = DRC_CACHE / f"{digest.hexdigest()}.json"
+    if entry.is_file():
+        figure = json.loads(entry.read_text())
+        figure["cached"] = str(entry)
+        return figure
+    figure = measure()
+    DRC_CACHE.mkdir(parents=True, exist_ok=True)
+    entry.write_text(json.dumps(figure, indent=1))
+    return figure
 
 
 def run_kit_drc(gds, top, folder, threads):

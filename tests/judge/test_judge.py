@@ -35,6 +35,33 @@ end 2 2
 """
 
 
+class KitDrcCache(unittest.TestCase):
+    def test_same_content_is_measured_once(self):
+        work = folder()
+        saved = judge.DRC_CACHE
+        judge.DRC_CACHE = work / "cache"
+        try:
+            gds = work / "a.gds"
+            gds.write_bytes(b"layout one")
+            runs = []
+
+            def measure():
+                runs.append(1)
+                return {"violations": len(runs), "by_rule": {}}
+
+            first = judge.cached_kit_drc(gds, [0, 0, 10, 10], measure)
+            again = judge.cached_kit_drc(gds, [0, 0, 10, 10], measure)
+            self.assertEqual((len(runs), first["violations"], again["violations"]), (1, 1, 1))
+            self.assertIn("cached", again)
+
+            gds.write_bytes(b"layout two")
+            changed = judge.cached_kit_drc(gds, [0, 0, 10, 10], measure)
+            other_die = judge.cached_kit_drc(gds, [0, 0, 20, 10], measure)
+            self.assertEqual((len(runs), changed["violations"], other_die["violations"]), (3, 2, 3))
+        finally:
+            judge.DRC_CACHE = saved
+
+
 class ViaCounts(unittest.TestCase):
     def test_listing(self):
         path = folder() / "a.vias"
