@@ -15,10 +15,10 @@ vu-baseline: vu-place
 	$(call vu_run,build/vu,baseline,10,full)
 
 vu-small-place:
-	$(call vu_run,build/vu-small,place,4,small)
+	$(call vu_run,build/vu-small,place,12,small)
 
 vu-small-start: vu-small-place
-	$(call vu_run,build/vu-small,start,4,small)
+	$(call vu_run,build/vu-small,start,12,small)
 
 vu-small-baseline: vu-small-place
-	$(call vu_run,build/vu-small,baseline,4,small)
+	$(call vu_run,build/vu-small,baseline,12,small)

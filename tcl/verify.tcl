@@ -368,8 +368,9 @@ proc burnish::verify {args} {
   lassign [read_measure $start_folder [dict get $errors start]] start_status start
   if {$start_status eq "ok" && !$cached} {
     file mkdir $start_cache
-    file copy -force [file join $start_folder measure.txt] [file join $start_cache measure.partial]
-    file rename -force [file join $start_cache measure.partial] [file join $start_cache measure.txt]
+    set partial [file join $start_cache measure.partial.[pid]]
+    file copy -force [file join $start_folder measure.txt] $partial
+    file rename -force $partial [file join $start_cache measure.txt]
   }
   if {$start_status eq "ok" && [dict get $start fills] > 0} {
     set folder [file join $out start_grounded]

@@ -39,15 +39,32 @@ elif ! timeout 1800 openroad -no_init -no_splash -exit "$here/helpers/prepare.tc
     prepared="preparing the start plan failed, see $BURNISH_TEST_WORK/prepare.log"
 fi
 
+# tests run side by side, each in its own folder under the work folder
+jobs=${BURNISH_TEST_JOBS:-6}
+run_one() {
+    local name=$1 log=$BURNISH_TEST_WORK/$1.log
+    timeout 1800 openroad -no_init -no_splash -exit "$here/test_$name.tcl" > "$log" 2>&1
+    echo $? > "$BURNISH_TEST_WORK/$name.code"
+}
+
+if [ "$prepared" = yes ]; then
+    for name in $tests; do
+        while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+            wait -n
+        done
+        run_one "$name" &
+    done
+    wait
+fi
+
 for name in $tests; do
     if [ "$prepared" != yes ]; then
         report fail "$name" "$prepared"
         continue
     fi
     log=$BURNISH_TEST_WORK/$name.log
-    timeout 1800 openroad -no_init -no_splash -exit "$here/test_$name.tcl" > "$log" 2>&1
-    code=$?
-    if [ $code -eq 0 ] && grep -q "^PASS $name\$" "$log"; then
+    code=$(cat "$BURNISH_TEST_WORK/$name.code" 2>/dev/null || echo "none")
+    if [ "$code" = 0 ] && grep -q "^PASS $name\$" "$log"; then
         report pass "$name"
     else
         reason=$(grep -m1 "^FAIL $name" "$log" | sed "s/^FAIL $name: //")
