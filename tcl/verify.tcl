@@ -81,6 +81,10 @@ proc burnish::verify_measure {args} {
     }
     lappend lines "antenna [ant::antenna_violation_count] [join [lsort -unique $nets] { }]"
 
+    set annotation_report [file join $folder parasitics.txt]
+    report_parasitic_annotation -name slow -report_unannotated > $annotation_report
+    lappend lines {*}[annotation_records $annotation_report [pin_net_map]]
+
     set drc_report [file join $folder drc.rpt]
     file delete $drc_report
     drt::check_drc -output_file $drc_report
@@ -99,6 +103,53 @@ proc burnish::verify_measure {args} {
   }
   lappend lines "end"
   write_text $out "[join $lines \n]\n"
+}
+
+# measure records from OpenSTA's report_parasitic_annotation: a summary line,
+# then one line per driver whose net has no or partial parasitics
+proc burnish::annotation_records {report pin_nets} {
+  set counts [dict create]
+  set section ""
+  set drivers {}
+  foreach line [split [read_text $report] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers?\.$} $line -> count kind]} {
+      set section [expr {$kind eq "unannotated" ? "unannotated" : "partial"}]
+      if {[dict exists $counts $section]} {
+        fail "parasitic annotation report $report lists $kind drivers twice"
+      }
+      dict set counts $section $count
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> pin]} {
+      lappend drivers [list $section [plain_name $pin]]
+    } elseif {$section eq "partial" && [llength $drivers] > 0 && [regexp {^  (\S+)$} $line -> pin]} {
+      lset drivers end [concat [lindex $drivers end] [list [plain_name $pin]]]
+    } else {
+      fail "parasitic annotation report $report: line does not parse: $line"
+    }
+  }
+  foreach section {unannotated partial} {
+    if {![dict exists $counts $section]} {
+      fail "parasitic annotation report $report has no count of $section drivers"
+    }
+    set listed [llength [lsearch -all -index 0 $drivers $section]]
+    if {$listed != [dict get $counts $section]} {
+      fail "parasitic annotation report $report counts [dict get $counts $section] $section drivers but lists $listed"
+    }
+  }
+
+  # a driver pin on no net (an unloaded clock load cell) is listed with net "-"
+  set records [list "parasitics [dict get $counts unannotated] [dict get $counts partial]"]
+  foreach entry $drivers {
+    set loads [lassign $entry section driver]
+    if {$section eq "partial" && [llength $loads] == 0} {
+      fail "parasitic annotation report $report lists no unreached load of driver $driver"
+    }
+    set net [expr {[dict exists $pin_nets $driver] ? [dict get $pin_nets $driver] : "-"}]
+    lappend records [string trimright "parasitic $net $section $driver [join $loads ,]"]
+  }
+  return $records
 }
 
 proc burnish::fill_to_swire_script {} {
@@ -184,7 +235,7 @@ proc burnish::read_measure {folder error} {
   if {[lindex $lines end] ne "end"} {
     return [list error "timing result $result is truncated"]
   }
-  set measure [dict create digest "" nets {} drc {} antenna {} endpoints {setup {} hold {}} fills 0]
+  set measure [dict create digest "" nets {} drc {} antenna {} endpoints {setup {} hold {}} fills 0 annotation "" parasitics {}]
   # names keep their OpenDB escapes, so lines are split on spaces
   foreach line $lines {
     set words [split $line " "]
@@ -202,6 +253,12 @@ proc burnish::read_measure {folder error} {
         }
       }
       antenna { dict set measure antenna [lrange $words 1 end] }
+      parasitics { dict set measure annotation [lrange $words 1 2] }
+      parasitic {
+        lassign $words - net kind driver loads
+        set key [expr {$net eq "-" ? "pin $driver" : "net $net"}]
+        dict set measure parasitics $key [list $kind $driver $loads]
+      }
       drc { dict lappend measure drc [lrange $words 1 end] }
     }
   }
@@ -476,6 +533,41 @@ proc burnish::verify {args} {
       lappend failures "antenna: [lindex $candidate_antenna 0] violations"
     } else {
       lappend verdicts "antenna pass 0 violations (start [lindex $start_antenna 0])"
+    }
+
+    # every net that the start's extraction annotates in full must stay so,
+    # because an edit that misses the wiring leaves an open that no DRC sees
+    set start_annotation [dict get $start annotation]
+    set candidate_annotation [dict get $candidate annotation]
+    if {$start_annotation eq "" || $candidate_annotation eq ""} {
+      set missing [expr {$start_annotation eq "" ? "start" : "candidate"}]
+      lappend failures "parasitics: the $missing measure has no parasitic annotation figures"
+      lappend verdicts "parasitics fail the $missing measure has no parasitic annotation figures"
+    } else {
+      set start_open [dict get $start parasitics]
+      set opens 0
+      dict for {key entry} [dict get $candidate parasitics] {
+        if {[dict exists $start_open $key]} {
+          continue
+        }
+        incr opens
+        lassign $entry kind driver loads
+        if {$kind eq "partial"} {
+          set reason "partial parasitics at the slow corner, [string map {, { }} $loads] not reached from $driver"
+        } else {
+          set reason "no parasitics at the slow corner on driver $driver"
+        }
+        lappend verdicts "$key fail open, $reason"
+        lappend failures "open: $key, $reason"
+      }
+      lassign $start_annotation start_unannotated start_partial
+      lassign $candidate_annotation unannotated partial
+      dict set figures parasitics [dict create start_unannotated $start_unannotated start_partial $start_partial \
+        unannotated $unannotated partial $partial new_opens $opens]
+      if {$opens == 0} {
+        lappend verdicts "parasitics pass every net annotated in full at the start is annotated in full\
+          ($unannotated drivers unannotated and $partial partial, against $start_unannotated and $start_partial at the start)"
+      }
     }
 
     # a new marker beside a swapped via rejects that swap in the next round

@@ -100,3 +100,92 @@ proc run_verify {out} {
     } message]
     return [list $code $message]
 }
+
+# routed signal nets of the loaded block, by name
+proc routed_signal_nets {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+            lappend names [$net getName]
+        }
+    }
+    return [lmap name [lsort $names] {$block findNet $name}]
+}
+
+# centre lines {layer x1 y1 x2 y2} of the segments that open a path of the net's wire
+proc routed_segments {net} {
+    set segments {}
+    set layer ""
+    set point ""
+    foreach step [burnish::wire_replay $net] {
+        switch -- [lindex $step 0] {
+            path {
+                set layer [lindex $step 1]
+                set point ""
+            }
+            point - point_ext {
+                lassign $step - - x y
+                if {$point ne "" && $layer ne ""} {
+                    lappend segments [list $layer {*}$point $x $y]
+                }
+                set point [list $x $y]
+            }
+            junction - short - vwire - via {
+                set layer ""
+                set point ""
+            }
+        }
+    }
+    return $segments
+}
+
+# wires, patches and via pads of the net on one layer
+proc layer_shapes {net layer} {
+    lassign [burnish::net_wiring $net] wires vias
+    set shapes [lsearch -all -inline -index 0 $wires $layer]
+    foreach via $vias {
+        foreach shape [burnish::token_shapes [list via {*}$via]] {
+            if {[lindex $shape 0] eq $layer} {
+                lappend shapes $shape
+            }
+        }
+    }
+    return $shapes
+}
+
+# a hole of the given length across the middle of the segment, where no other
+# shape of the net on that layer reaches; "" where another shape does
+proc segment_hole {net segment length} {
+    lassign $segment layer x1 y1 x2 y2
+    set half [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / 2}]
+    if {$y1 == $y2} {
+        set middle [expr {($x1 + $x2) / 2}]
+        set hole [list $layer [expr {$middle - $length / 2}] [expr {$y1 - $half}] [expr {$middle + $length / 2}] [expr {$y1 + $half}]]
+    } else {
+        set middle [expr {($y1 + $y2) / 2}]
+        set hole [list $layer [expr {$x1 - $half}] [expr {$middle - $length / 2}] [expr {$x1 + $half}] [expr {$middle + $length / 2}]]
+    }
+    lassign $hole - hx1 hy1 hx2 hy2
+    set reached 0
+    foreach shape [layer_shapes $net $layer] {
+        lassign $shape - sx1 sy1 sx2 sy2
+        if {$sx1 <= $hx2 && $hx1 <= $sx2 && $sy1 <= $hy2 && $hy1 <= $sy2} {
+            incr reached
+        }
+    }
+    return [expr {$reached == 1 ? $hole : ""}]
+}
+
+# names of the nets that the slow-corner parasitics leave without or with
+# partial annotation, from the loaded and extracted block
+proc open_nets {report} {
+    report_parasitic_annotation -name slow -report_unannotated > $report
+    set nets {}
+    foreach record [burnish::annotation_records $report [burnish::pin_net_map]] {
+        if {[lindex $record 0] eq "parasitic"} {
+            lappend nets [lindex $record 1]
+        }
+    }
+    return $nets
+}
