@@ -213,13 +213,19 @@ record                                                                   meaning
 ``via_swap ID NET X Y OLD NEW``                                          replace via ``OLD`` at (``X``, ``Y``) on ``NET`` by ``NEW``; the
                                                                          via must exist with that definition
 ``jumper ID NET CUT TOKEN.. ``                                           remove rectangle ``CUT`` (``LAYER:...``) from the net's wiring and
-                                                                         add the shapes that follow; ``CUT`` must lie within the net's wire
+                                                                         add the shapes that follow; ``CUT`` must lie across one routed
+                                                                         segment of the net, short of both its ends
 ``diode ID NET INST PIN NAME MASTER X Y ORIENT REMOVE TOKEN..``          place ``NAME`` of ``MASTER`` and connect its pin to ``NET``, in place
                                                                          of the comma-listed instances ``REMOVE`` (fillers or a decap, which
                                                                          must exist and form one run of sites in the diode's row that holds
                                                                          its footprint); add the stub shapes that follow
 ``reroute ID NET MIN_LAYER MAX_LAYER``                                   reroute the net between those layers (reroute stage only)
 =======================================================================  =================================================================
+
+Apply draws each added rectangle as a wire segment without end extension,
+because OpenRCX builds a net's parasitics from its segments and vias and
+leaves out patch rectangles. A rectangle must therefore be exactly as wide as
+its layer's default wire in one direction.
 
 Each stretch of a diode's run that the diode leaves free is filled from the
 left with ``sg13g2_fill_2`` cells and, for an odd site, one ``sg13g2_fill_1``.

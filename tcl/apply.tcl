@@ -65,11 +65,11 @@ proc burnish::read_changes {path} {
       }
       diode {
         if {[llength $words] < 12} {
-          fail "$path:$number: diode needs 11 fields and its stub shapes"
+          fail "$path:$number: diode needs 10 fields and its stub shapes"
         }
         lassign $words - id net gate pin name master x y orient remove
         require_integers $path $number [list $x $y]
-        set add [lmap token [lrange $words 12 end] {parse_token $token $path $number}]
+        set add [lmap token [lrange $words 11 end] {parse_token $token $path $number}]
         lappend changes [dict create kind diode id $id net $net gate $gate pin $pin name $name master $master \
           x $x y $y orient $orient remove [split $remove ,] add $add line $number]
       }
@@ -256,9 +256,15 @@ proc burnish::token_shapes {token} {
 proc burnish::check_token {token change_name} {
   set tech [[ord::get_db] getTech]
   if {[lindex $token 0] eq "rect"} {
-    set layer [$tech findLayer [lindex $token 1]]
+    lassign $token - name x1 y1 x2 y2
+    set layer [$tech findLayer $name]
     if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-      fail "$change_name: [lindex $token 1] is not a routing layer"
+      fail "$change_name: $name is not a routing layer"
+    }
+    # the rectangle goes in as a wire segment, because extraction ignores patches
+    set width [$layer getWidth]
+    if {min($x2 - $x1, $y2 - $y1) != $width || $width % 2} {
+      fail "$change_name: $name ($x1 $y1) ($x2 $y2) is not a wire of the layer's width of $width DBU"
     }
   } elseif {[$tech findVia [lindex $token 1]] eq "NULL"} {
     fail "$change_name: via [lindex $token 1] is not defined in the technology"
@@ -307,6 +313,48 @@ proc burnish::wire_replay {net} {
   return $steps
 }
 
+# true when the cut lies across one routed segment of the steps and short of
+# both its points, which is the only place where wire_encode can split a path
+proc burnish::cut_in_segment {steps cut} {
+  set tech [[ord::get_db] getTech]
+  lassign $cut cut_layer cx1 cy1 cx2 cy2
+  set junction_layers [dict create]
+  set layer ""
+  set point ""
+  foreach step $steps {
+    switch -- [lindex $step 0] {
+      path - short - vwire {
+        set layer [lindex $step end-1]
+        set point ""
+      }
+      junction {
+        set layer [dict get $junction_layers [lindex $step 1]]
+        set point ""
+      }
+      point - point_ext {
+        lassign $step - old x y
+        if {$point ne "" && $layer eq $cut_layer} {
+          lassign $point px py
+          if {$py == $y && $cy1 <= $y && $y <= $cy2 && min($px, $x) < $cx1 && $cx2 < max($px, $x)} {
+            return 1
+          }
+          if {$px == $x && $cx1 <= $x && $x <= $cx2 && min($py, $y) < $cy1 && $cy2 < max($py, $y)} {
+            return 1
+          }
+        }
+        dict set junction_layers $old $layer
+        set point [list $x $y]
+      }
+      via {
+        set via [$tech findVia [lindex $step 2]]
+        set layer [expr {$layer eq [[$via getBottomLayer] getName] ? [[$via getTopLayer] getName] : [[$via getBottomLayer] getName]}]
+        dict set junction_layers [lindex $step 1] $layer
+      }
+    }
+  }
+  return 0
+}
+
 proc burnish::wire_encode {net steps swaps cuts additions} {
   # swaps: dict "x,y,OLD" -> NEW; cuts: {layer x1 y1 x2 y2}; additions: tokens
   set tech [[ord::get_db] getTech]
@@ -317,9 +365,9 @@ proc burnish::wire_encode {net steps swaps cuts additions} {
   set encoder [odb::new_dbWireEncoder]
   $encoder begin $wire
   set junctions [dict create]
+  set junction_layers [dict create]
   set layer ""
   set point ""
-  set width 0
   foreach step $steps {
     switch -- [lindex $step 0] {
       path {
@@ -330,6 +378,7 @@ proc burnish::wire_encode {net steps swaps cuts additions} {
       junction {
         lassign $step - old type
         $encoder newPath [dict get $junctions $old] $type
+        set layer [dict get $junction_layers $old]
         set point ""
       }
       short {
@@ -368,6 +417,7 @@ proc burnish::wire_encode {net steps swaps cuts additions} {
           set new [$encoder addPoint $x $y $extension]
         }
         dict set junctions $old $new
+        dict set junction_layers $old $layer
         set point [list $x $y]
       }
       via {
@@ -380,6 +430,7 @@ proc burnish::wire_encode {net steps swaps cuts additions} {
         set new [$encoder addTechVia $via]
         dict set junctions $old $new
         set layer [expr {$layer eq [[$via getBottomLayer] getName] ? [[$via getTopLayer] getName] : [[$via getBottomLayer] getName]}]
+        dict set junction_layers $old $layer
       }
       rect {
         lassign $step - dx1 dy1 dx2 dy2
@@ -390,15 +441,22 @@ proc burnish::wire_encode {net steps swaps cuts additions} {
     }
   }
 
-  # added shapes are paths of one point each, a rectangle or a via
+  # added rectangles are segments without end extension, each a path of its
+  # own; OpenRCX orders wires by the path shapes and never sees a RECT patch,
+  # so a stub or bridge drawn as a patch would be left out of the extraction
   foreach token $additions {
     if {[lindex $token 0] eq "rect"} {
       lassign $token - layer x1 y1 x2 y2
-      set cx [expr {($x1 + $x2) / 2}]
-      set cy [expr {($y1 + $y2) / 2}]
       $encoder newPath [$tech findLayer $layer] ROUTED
-      $encoder addPoint $cx $cy
-      $encoder addRect [expr {$x1 - $cx}] [expr {$y1 - $cy}] [expr {$x2 - $cx}] [expr {$y2 - $cy}]
+      if {$x2 - $x1 >= $y2 - $y1} {
+        set y [expr {($y1 + $y2) / 2}]
+        $encoder addPoint $x1 $y 0
+        $encoder addPoint $x2 $y 0
+      } else {
+        set x [expr {($x1 + $x2) / 2}]
+        $encoder addPoint $x $y1 0
+        $encoder addPoint $x $y2 0
+      }
     } else {
       lassign $token - name x y
       set via [$tech findVia $name]
@@ -567,6 +625,9 @@ proc burnish::apply {args} {
         }
         if {!$inside} {
           fail "$label: cut $layer ($cx1 $cy1) ($cx2 $cy2) does not lie within a wire of net $net_name"
+        }
+        if {![cut_in_segment [wire_replay $net] [list $layer $cx1 $cy1 $cx2 $cy2]]} {
+          fail "$label: cut $layer ($cx1 $cy1) ($cx2 $cy2) does not lie across one routed segment of net $net_name, short of both its ends"
         }
         dict lappend cuts $net_name [list $layer $cx1 $cy1 $cx2 $cy2]
         foreach token [dict get $change add] {
