@@ -79,7 +79,7 @@ commit 78e053d, unless a row says otherwise.
 | item | state | reason |
 | --- | --- | --- |
 | full-size density (run L, round 1) | Metal2 at 32.68% and Metal3 at 34.88% against the 35% floor by the kit's deck; the packer committed later (ee3719e) planned Metal2 at 34.31% on run K's snapshot, still short | the keep-outs leave too little room on Metal2 (SRAM footprints, 0.42 um around the dense vertical routing, the 3 um clock margin on the layers above and below, the 10 um SRAM pin corridor); a change of the clock margin on adjacent layers or of the corridor is a design decision that is not taken |
-| full-size antennas (run L, round 1) | 4 nets by `check_antennas` against 6 at the start; two nets need the reroute stage; both diodes leave their net open and both jumpered nets extract only in part (signoff routing and parasitics checks) | the stubs and bridges as applied do not join the wiring of their net; verify checks no connectivity, so it did not see the opens |
+| full-size antennas (run L, round 1) | 4 nets by `check_antennas` against 6 at the start as the round ran, with both diodes leaving their net open and both jumpered nets extracting only in part; with apply fixed, the same plan leaves 2 nets and no partly annotated net (`runs/burnish/README.md`), not yet judged by signoff | the two nets left need the reroute stage |
 | full-size timing (run L, round 1) | setup TNS -20.0 ps against -8.0 ps at the start (verify's grounded-fill timing), all on the one memory output that fails at the start; one net 0.37 fF over its capacitance limit | a path without budget still loses slack to grounded fill that the engine's coupling model does not charge |
 | full-size rounds | round 2 of run L was stopped for lack of time; run K's two rounds are recorded too | |
 | full-size start (run L, 7.2 ns and 5.5 ns) | one memory output misses setup by 10 ps at the slow corner (TNS -0.010 ns), and six nets break an antenna rule | the start must lie between 0 and +3% of the period with zero TNS; the memory clock needs one more run at a longer period, which did not fit this session |

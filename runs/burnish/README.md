@@ -192,6 +192,41 @@ same run reported the exceptions of the SDC as unexplained, because the
 judge was given the flow's written `6_final.sdc`, which has lost the
 comments of `tests/cases/vu/flow/vu.sdc`.
 
+### Opens of the antenna edits
+
+Two faults in `burnish::apply` caused the opens, and the engine's plan was
+right. The stub tokens of a diode record were read from its thirteenth word
+on, one word late, so the first token, the Via1 onto the diode pin, was
+dropped and the stub never reached the pin. Every added rectangle (the diode stubs and the jumper bridges) was
+written into the dbWire as a RECT patch on a one-point path. OpenRCX orders
+a net's wiring by its path segments and vias and skips patches, so it saw
+neither stub nor bridge, and the far side of each jumper's cut lost its
+parasitics. `check_antennas` reads the shapes themselves, which is why it
+cleared the jumpered nets but not the diode nets.
+
+Apply now reads the stub tokens from the twelfth word, draws each added
+rectangle as a wire segment of the layer's width without end extension, and
+refuses a rectangle of another width or a cut that does not lie across one
+routed segment. Verify compares `report_parasitic_annotation` at the slow
+corner of the candidate with the start's, and names every net that the
+start annotates in full and the candidate does not.
+
+The round-1 plan of run L was applied again to `start.odb` with the fixed
+apply and extracted as verify does:
+
+| figure | start | round 1 as applied | round 1, fixed apply |
+| --- | --- | --- | --- |
+| `check_antennas` nets | 6 | 4 | 2 (`net22842`, `net24143`, both set aside for the reroute stage) |
+| drivers partly annotated, slow corner | 0 | 4 (`net19929`, `net19954`, `net19958`, `net24136`) | 0 |
+| drivers without annotation | 133 | 133 | 133 (clock load cells whose output is on no net) |
+
+    Found 133 unannotated drivers.
+    Found 0 partially unannotated drivers.
+    antenna violations 2
+
+The re-applied candidate was not timed, not run through verify as a whole
+and not given to signoff.
+
 ## Not run
 
 The judge's via probe and the kit's DRC deck were not run on a full-size
