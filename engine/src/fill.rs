@@ -122,7 +122,7 @@ fn blockers(snap: &Snapshot, layout: &Layout, feedback: &Feedback, layer: usize,
         if !is_macro(snap, i) {
             continue;
         }
-        let corridor = 10 * um;
+        let corridor = 5 * um;
         let b = inst.bbox;
         let master = &snap.masters[inst.master];
         let mut edges = [false; 4];
@@ -163,13 +163,12 @@ fn blockers(snap: &Snapshot, layout: &Layout, feedback: &Feedback, layer: usize,
             None
         }
     };
+    // a neighbour layer keeps half the margin, and the fill-to-metal space does not apply there
     for l in std::iter::once(layer).chain(neighbours.iter().copied()) {
         for item in &layout.layers[l].items {
-            if let Some(net) = item.net {
-                if let Some(margin) = margin_of(net) {
-                    out.push(item.rect.grow(margin.max(rule.space_metal)));
-                }
-            }
+            let Some(margin) = item.net.and_then(margin_of) else { continue };
+            let grown = if l == layer { item.rect.grow(margin.max(rule.space_metal)) } else { item.rect.grow(margin / 2) };
+            out.push(grown);
         }
     }
 

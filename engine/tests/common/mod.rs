@@ -903,10 +903,10 @@ pub fn fill_violations(snap: &Snapshot, fill: &FillDef) -> Vec<String> {
     }
     for (net, (usage, flags)) in &snap.nets {
         let protected = flags.iter().find(|f| *f == "dont_touch" || *f == "shielded");
-        let (margin, label) = if usage == "clock" {
-            (3 * snap.dbu, "clock".to_string())
+        let (own, adjacent, label) = if usage == "clock" {
+            (3 * snap.dbu, 3 * snap.dbu / 2, "clock".to_string())
         } else if let Some(flag) = protected {
-            (2 * snap.dbu, flag.clone())
+            (2 * snap.dbu, snap.dbu, flag.clone())
         } else {
             continue;
         };
@@ -915,6 +915,7 @@ pub fn fill_violations(snap: &Snapshot, fill: &FillDef) -> Vec<String> {
                 continue;
             }
             for layer in snap.neighbour_layers(&shape.layer) {
+                let margin = if layer == shape.layer { own } else { adjacent };
                 keepouts.entry(layer).or_default().push((shape.rect.bloat(margin), format!("{label} net {net}")));
             }
         }
@@ -949,7 +950,7 @@ pub fn fill_violations(snap: &Snapshot, fill: &FillDef) -> Vec<String> {
         // pin corridors lie outside each edge that carries signal pins, on the pin layers
         for pin in snap.pins.get(&inst.master).into_iter().flatten().filter(|p| p.usage == "signal" || p.usage == "clock") {
             let placed = snap.place(inst, &pin.rect);
-            let corridor = 10 * snap.dbu;
+            let corridor = 5 * snap.dbu;
             let band = if placed.y1 <= footprint.y1 {
                 Rect::new(footprint.x1, footprint.y1 - corridor, footprint.x2, footprint.y1)
             } else if placed.y2 >= footprint.y2 {
