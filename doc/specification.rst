@@ -497,4 +497,12 @@ of parallel run, and a shape above or below adds ``C_AREA`` per square micron
 of overlap. ``C_COUPLE`` is the rise in a wire's capacitance that the kit's
 extraction table (the layer over substrate) gives for a grounded neighbour at
 ``S_REF`` against none. ``C_AREA`` and ``C_FRINGE`` are the technology LEF's
-figures. All three are scaled to the slow corner.
+figures. All three are scaled to the slow corner. Over or under a wire the
+larger ``C_AREA`` of the two layers is taken, and where shapes of one net
+overlap on the same side of a fill shape, each part of the run is charged once
+at its smallest spacing. Fill more than 10 um from a wire on the wire's own
+layer is not charged. OpenRCX with the kit's rules adds nothing for a grounded
+shape more than 4.5 um from a Metal3 or Metal5 wire (ten routing pitches),
+so the cut-off lies at about twice the reach of the extraction that verify
+times. The model does not fall to zero there, because a 5 um shape at 10 um
+still adds up to 0.011 fF on Metal1 to Metal5.

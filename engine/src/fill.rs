@@ -1,6 +1,6 @@
 use crate::feedback::Feedback;
 use crate::geom::{union_area, Rect};
-use crate::layout::{entry, envelope, inst_layers, is_macro, Entry, Kind, Layout};
+use crate::layout::{entry, envelope, inst_layers, is_macro, Entry, Kind, LayerShapes, Layout};
 use crate::snapshot::{FillRule, InstKind, NetUse, Snapshot};
 use crate::timing::Timing;
 use crate::windows::deck_windows;
@@ -12,8 +12,8 @@ const TIERS: usize = 3;
 const TIER_COST: [f64; TIERS] = [1.0, 4.0, 16.0];
 // nets below this setup budget (ps) count as critical for the tiers
 const CRITICAL_BUDGET: f64 = 20.0;
-// same-layer coupling is counted out to this distance (um)
-const COUPLING_RANGE: f64 = 3.0;
+// fill beside a wire is charged out to this distance (um), past the extractor's reach of ten pitches
+const COUPLING_REACH: i64 = 10;
 // packing windows are this many fill pitches on a side
 const PACK_SPAN: i64 = 5;
 
@@ -305,6 +305,76 @@ pub fn hidden_metal(snap: &Snapshot, layer: usize) -> Vec<f64> {
         .collect()
 }
 
+/// wires beside a fill shape on its own layer within `reach`: net, run and gap in DBU
+/// where shapes of one net overlap on a side, each part of the run is taken at its nearest gap
+fn beside(shapes: &LayerShapes, fill: &Rect, reach: i64, chargeable: &dyn Fn(Option<usize>) -> Option<usize>) -> Vec<(usize, i64, i64)> {
+    let mut found: Vec<(usize, u8, i64, i64, i64)> = Vec::new();
+    let rows = Rect::new(fill.x1 - reach, fill.y1, fill.x2 + reach, fill.y2);
+    let columns = Rect::new(fill.x1, fill.y1 - reach, fill.x2, fill.y2 + reach);
+    for index in shapes.query(&rows) {
+        let item = &shapes.items[index];
+        let Some(net) = chargeable(item.net) else { continue };
+        let r = item.rect;
+        let (lo, hi) = (r.y1.max(fill.y1), r.y2.min(fill.y2));
+        if lo >= hi {
+            continue;
+        }
+        if r.x1 >= fill.x2 {
+            found.push((net, 0, r.x1 - fill.x2, lo, hi));
+        } else if r.x2 <= fill.x1 {
+            found.push((net, 1, fill.x1 - r.x2, lo, hi));
+        }
+    }
+    for index in shapes.query(&columns) {
+        let item = &shapes.items[index];
+        let Some(net) = chargeable(item.net) else { continue };
+        let r = item.rect;
+        let (lo, hi) = (r.x1.max(fill.x1), r.x2.min(fill.x2));
+        if lo >= hi {
+            continue;
+        }
+        if r.y1 >= fill.y2 {
+            found.push((net, 2, r.y1 - fill.y2, lo, hi));
+        } else if r.y2 <= fill.y1 {
+            found.push((net, 3, fill.y1 - r.y2, lo, hi));
+        }
+    }
+    found.sort_unstable();
+
+    let mut out = Vec::new();
+    let mut covered: Vec<(i64, i64)> = Vec::new();
+    for (k, &(net, side, gap, lo, hi)) in found.iter().enumerate() {
+        if k == 0 || (found[k - 1].0, found[k - 1].1) != (net, side) {
+            covered.clear();
+        }
+        let run = cover(&mut covered, lo, hi);
+        if run > 0 {
+            out.push((net, run, gap));
+        }
+    }
+    out
+}
+
+/// add an interval to a sorted list of disjoint ones, and return the length that was not yet in it
+fn cover(covered: &mut Vec<(i64, i64)>, lo: i64, hi: i64) -> i64 {
+    let mut inside = 0;
+    let (mut start, mut end) = (lo, hi);
+    let mut kept = Vec::with_capacity(covered.len() + 1);
+    for &(a, b) in covered.iter() {
+        if b < start || a > end {
+            kept.push((a, b));
+            continue;
+        }
+        inside += b.min(hi) - a.max(lo);
+        start = start.min(a);
+        end = end.max(b);
+    }
+    kept.push((start, end));
+    kept.sort_unstable();
+    *covered = kept;
+    hi - lo - inside
+}
+
 pub struct LayerPlan {
     pub candidates: Vec<Candidate>,
     pub existing: Vec<f64>,
@@ -419,48 +489,39 @@ pub fn prepare(
 
     // coupling loads and tiers
     let um = snap.dbu as f64;
-    let range = (COUPLING_RANGE * um) as i64;
     let rc = snap.layers[layer].rc;
     let neighbours = snap.neighbours(layer);
+    let chargeable = |net: Option<usize>| net.filter(|&n| matches!(snap.nets[n].net_use, NetUse::Signal | NetUse::Clock));
+    let reach = COUPLING_REACH * snap.dbu;
     for c in candidates.iter_mut() {
         let mut loads: BTreeMap<usize, f64> = BTreeMap::new();
         let mut nearest = i64::MAX;
-        for index in layout.layers[layer].query(&c.rect.grow(range)) {
-            let item = &layout.layers[layer].items[index];
-            let net = match item.net {
-                Some(n) if matches!(snap.nets[n].net_use, NetUse::Signal | NetUse::Clock) => n,
-                _ => continue,
-            };
-            let (dx, dy) = c.rect.gaps(&item.rect);
-            if dx > 0 && dy > 0 {
-                continue;
-            }
-            let s = dx.max(dy).max(1);
-            if s > range {
-                continue;
-            }
-            let run = c.rect.parallel_run(&item.rect).max(0) as f64 / um;
+        for (net, run, gap) in beside(&layout.layers[layer], &c.rect, reach, &chargeable) {
             if let Some(rc) = rc {
-                *loads.entry(net).or_insert(0.0) += rc.c_couple * rc.s_ref as f64 / s as f64 * run;
+                *loads.entry(net).or_insert(0.0) += rc.c_couple * rc.s_ref as f64 / gap.max(1) as f64 * run as f64 / um;
             }
             if timing.small_budget(net, CRITICAL_BUDGET) {
-                nearest = nearest.min(s);
+                nearest = nearest.min(gap);
             }
         }
         for &l in &neighbours {
+            let mut overlaps: BTreeMap<usize, Vec<Rect>> = BTreeMap::new();
             for index in layout.layers[l].query(&c.rect) {
                 let item = &layout.layers[l].items[index];
-                let net = match item.net {
-                    Some(n) if matches!(snap.nets[n].net_use, NetUse::Signal | NetUse::Clock) => n,
-                    _ => continue,
-                };
-                if let Some(overlap) = c.rect.intersection(&item.rect) {
-                    if let Some(rc) = rc {
-                        *loads.entry(net).or_insert(0.0) += rc.c_area * overlap.area() as f64 / (um * um);
-                    }
-                    if timing.small_budget(net, CRITICAL_BUDGET) {
-                        nearest = 0;
-                    }
+                if let (Some(net), Some(overlap)) = (chargeable(item.net), c.rect.intersection(&item.rect)) {
+                    overlaps.entry(net).or_default().push(overlap);
+                }
+            }
+            let c_area = match (rc, snap.layers[l].rc) {
+                (Some(a), Some(b)) => Some(a.c_area.max(b.c_area)),
+                (a, b) => a.or(b).map(|r| r.c_area),
+            };
+            for (net, pieces) in overlaps {
+                if let Some(c_area) = c_area {
+                    *loads.entry(net).or_insert(0.0) += c_area * union_area(&pieces, &c.rect) as f64 / (um * um);
+                }
+                if timing.small_budget(net, CRITICAL_BUDGET) {
+                    nearest = 0;
                 }
             }
         }
@@ -837,6 +898,39 @@ mod tests {
                 assert!(dx.max(dy) >= 420, "{a:?} {b:?}");
             }
         }
+    }
+
+    #[test]
+    fn beside_charges_each_run_once_within_reach() {
+        use crate::layout::Item;
+        let mut shapes = LayerShapes::default();
+        let wire = |rect: Rect, net: Option<usize>| Item { rect, net, kind: Kind::Wire, source: 0 };
+        let fill = Rect::new(0, 0, 5000, 5000);
+
+        // net 0 runs 1 um above with a via pad on top of its wire, net 1 sits off the corner,
+        // net 2 lies 12 um to the right, and a shape without a net lies 2 um below
+        shapes.items.push(wire(Rect::new(-2000, 6000, 8000, 6200), Some(0)));
+        shapes.items.push(wire(Rect::new(1000, 6000, 1400, 6400), Some(0)));
+        shapes.items.push(wire(Rect::new(6000, 6000, 7000, 7000), Some(1)));
+        shapes.items.push(wire(Rect::new(17000, 0, 17200, 5000), Some(2)));
+        shapes.items.push(wire(Rect::new(0, -2200, 5000, -2000), None));
+        shapes.rebuild();
+
+        let any = |net: Option<usize>| net;
+        let found = beside(&shapes, &fill, 10_000, &any);
+        assert_eq!(found, vec![(0, 5000, 1000)]);
+        let far = beside(&shapes, &fill, 12_000, &any);
+        assert_eq!(far, vec![(0, 5000, 1000), (2, 5000, 12_000)]);
+    }
+
+    #[test]
+    fn cover_counts_new_length_only() {
+        let mut covered = Vec::new();
+        assert_eq!(cover(&mut covered, 0, 10), 10);
+        assert_eq!(cover(&mut covered, 20, 30), 10);
+        assert_eq!(cover(&mut covered, 5, 25), 10);
+        assert_eq!(covered, vec![(0, 30)]);
+        assert_eq!(cover(&mut covered, 30, 35), 5);
     }
 
     #[test]
