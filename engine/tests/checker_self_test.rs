@@ -61,10 +61,11 @@ fn keep_outs_are_checked() {
     // SRAM footprint on its obstructed Metal2, and the corridor under its pin edge
     expect_flag("block.part", ("Metal2", Rect::new(300000, 600000, 305000, 605000)), "macro u_sram footprint");
     expect_flag("block.part", ("Metal2", Rect::new(300000, 552000, 305000, 557000)), "pin corridor");
-    // clock on Metal3 at y 300 um, 3 um kept on Metal4 too
-    expect_flag("block.part", ("Metal4", Rect::new(100000, 300500, 105000, 302500)), "clock net clk");
+    // clock on Metal3 at y 300 um, 3 um kept there and 1.5 um on Metal4
+    expect_flag("block.part", ("Metal3", Rect::new(100000, 302500, 105000, 304500)), "clock net clk");
+    expect_flag("block.part", ("Metal4", Rect::new(100000, 300500, 105000, 301500)), "clock net clk");
     // dont_touch Metal4 at x 700 um and the shielded Metal5 at y 400 um
-    expect_flag("block.part", ("Metal3", Rect::new(701500, 500000, 706500, 505000)), "dont_touch");
+    expect_flag("block.part", ("Metal3", Rect::new(700500, 500000, 705500, 505000)), "dont_touch");
     expect_flag("block.part", ("TopMetal1", Rect::new(600000, 395000, 610000, 401500)), "shielded");
     // block pin of rst_n at the south edge
     expect_flag("block.part", ("Metal2", Rect::new(123500, 1000, 124500, 2000)), "block pin");

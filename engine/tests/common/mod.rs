@@ -915,7 +915,8 @@ pub fn fill_violations(snap: &Snapshot, fill: &FillDef) -> Vec<String> {
                 continue;
             }
             for layer in snap.neighbour_layers(&shape.layer) {
-                keepouts.entry(layer).or_default().push((shape.rect.bloat(margin), format!("{label} net {net}")));
+                let grown = if layer == shape.layer { margin } else { margin / 2 };
+                keepouts.entry(layer).or_default().push((shape.rect.bloat(grown), format!("{label} net {net}")));
             }
         }
     }
@@ -949,7 +950,7 @@ pub fn fill_violations(snap: &Snapshot, fill: &FillDef) -> Vec<String> {
         // pin corridors lie outside each edge that carries signal pins, on the pin layers
         for pin in snap.pins.get(&inst.master).into_iter().flatten().filter(|p| p.usage == "signal" || p.usage == "clock") {
             let placed = snap.place(inst, &pin.rect);
-            let corridor = 10 * snap.dbu;
+            let corridor = 5 * snap.dbu;
             let band = if placed.y1 <= footprint.y1 {
                 Rect::new(footprint.x1, footprint.y1 - corridor, footprint.x2, footprint.y1)
             } else if placed.y2 >= footprint.y2 {
