@@ -51,3 +51,23 @@ fn vias_fill_is_legal_against_swapped_vias() {
 fn antenna_fill_is_legal_against_jumpers_and_diodes() {
     check_fill("antenna.part");
 }
+
+#[test]
+fn keepout_clock_fill_is_legal() {
+    check_fill("keepout_clock.part");
+}
+
+#[test]
+fn keepout_protected_fill_is_legal() {
+    check_fill("keepout_protected.part");
+}
+
+#[test]
+fn keepout_macro_fill_is_legal() {
+    check_fill("keepout_macro.part");
+}
+
+#[test]
+fn keepout_halo_fill_is_legal() {
+    check_fill("keepout_halo.part");
+}
