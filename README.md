@@ -93,3 +93,4 @@ commit 78e053d, unless a row says otherwise.
 | `design.json` clocks | both at 10 ns, the testbench's figure; the flow's periods are in `tests/cases/vu/flow/periods_*.tcl` | |
 | testbench coverage, mutants and gate-level runs | not run | |
 | load-store unit | not started | |
+| keep-out and connectivity tests | `keepouts::clock_lets_fill_between_1_5um_and_3um_above_and_below`, `keepouts::dont_touch_and_shielded_let_fill_between_1um_and_2um_above_and_below`, `keepouts::macro_lets_fill_between_5um_and_10um_from_its_pin_edge` and the Tcl test `verify_cut_wire` fail | the engine still keeps the full net margins on the layers above and below and a 10 um pin corridor, and verify checks no connectivity, while the specification asks for half margins, a 5 um corridor and the check (see the test plan, Results) |
