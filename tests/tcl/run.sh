@@ -26,7 +26,8 @@ rm -rf "$BURNISH_TEST_WORK"
 mkdir -p "$BURNISH_TEST_WORK"
 
 # a missing tool or block fails every test instead of skipping it
-tests=$(cd "$here" && ls test_*.tcl | sed 's/^test_//; s/\.tcl$//')
+# names given on the command line narrow the run to those tests
+tests=${*:-$(cd "$here" && ls test_*.tcl | sed 's/^test_//; s/\.tcl$//')}
 prepared=yes
 if ! command -v openroad > /dev/null; then
     prepared="openroad not found"

@@ -197,9 +197,58 @@ the antenna rounds took 27 minutes, fill and the final stage 4. At sign-off
 
 Density of the baseline by the kit's deck was not measured in this session.
 
+## Run M, the frozen full-size start
+
+Run L missed the plan's rule for the start by 10 ps on a memory output, so the
+freeze of f63a5d4 was lifted once, for the memory period alone. The output
+budget is 30% of the period, so each 0.1 ns of period gives a memory output
+70 ps. Runs K and L, at the same 5.5 ns, put the memory outputs 86 ps apart
+(+0.076 and -0.010 ns), so 5.7 ns was taken, which should leave them between
++0.05 and +0.2 ns. Run M is run L's files with `mem_period` 5.7 ns, and its
+RTL, SDC, flow settings and seeds are frozen from the commit that records it.
+Burnish results of run L stay in `runs/burnish/README.md` as they were.
+
+`signoff run signoff/vu.toml --only timing,antenna,routing,placement` on the
+start gave:
+
+| figure | run M start |
+| --- | --- |
+| placed cells (without filler cells and register files), cell area | 46,047, 632,360 um2 |
+| utilization (cells and register files over the core) | 67.7% |
+| setup WNS at the slow corner | +0.046 ns (0.6% of 7.2 ns), register file read into `operand_b` |
+| worst memory-side setup slack | +0.086 ns, to `mem_req_data[175]` |
+| hold WNS at the fast corner | +0.048 ns |
+| slew, capacitance, fanout | pass (10 of 10 items) |
+| nets over an antenna ratio | 7 (worst net23400 on Metal3 at a register file's A_WEN, 249.52 against 200) |
+| routing, placement, parasitics | pass |
+| signal vias Via1 to Via4, single-cut | 127,364, 110,005, 15,694, 12,580 (`flow/count_vias.py`) |
+| clock vias Via1 to Via4 | 6,227, 6,585, 494, 128 |
+
+    slack pass 0.046325 ns (at least 0), lane[6].unit.register_file/A_DOUT[10] to lane[6].unit.operand_b[10]$_DFFE_PN0P_/D
+    slack pass 0.08638 ns (at least 0), store_fifo.read_binary[1]$_DFFE_PN0P_/Q to mem_req_data[175]
+    fail nets: 7 nets break an antenna rule: net23434 on Metal3 at lane[1].unit.register_file/A_ADDR[5]
+      (ratio 227.44, at most 200.00), net23400 on Metal3 at lane[1].unit.register_file/A_WEN (ratio 249.52, ...
+
+The start therefore meets the rule: its worst setup slack lies between 0 and
+3% of the period and its TNS is zero. The antenna nets are left to the
+finishing tool, as the start must be.
+
+Seconds of wall time by stage on 10 cores, with other jobs beside them:
+
+| stages | run M start |
+| --- | --- |
+| synthesis | 42 |
+| floorplan, register files, grid | 62 |
+| placement and resizing | 481 |
+| clock tree and repair | 180 |
+| global route, repair, antennas | 561 |
+| detailed route | 1,868 |
+| filler cells | 5 |
+| final report and GDS | 217 |
+| total | 3,420 |
+
 ## Open points
 
-- Run L's start misses setup by 10 ps on one memory output (see above).
 - At full size six pins end up to 0.029 ns over the 0.8 ns transition limit, since their detailed routes carry more
   than the global routes that repair worked on.
 - The full block places 46,271 cells, above the 28,000 to 35,000 planned. Synthesis gives 32,661 without buffers.
@@ -211,4 +260,4 @@ Density of the baseline by the kit's deck was not measured in this session.
   netlists (they passed on the first reduced start).
 
 The pictures are ORFS's `final_placement.webp.png`, reduced with `convert -resize 1400x -colors 32 -strip`
-(`vu-placement.png`, run K) and `-resize 1000x` (`vu-small-placement.png`).
+(`vu-placement.png`, run M) and `-resize 1000x` (`vu-small-placement.png`).
