@@ -2,6 +2,7 @@ import argparse
 import concurrent.futures
 import copy
 import hashlib
+import inspect
 import json
 import math
 import os
@@ -743,9 +744,11 @@ def read_lyrdb(path):
 
 
 def cached_kit_drc(gds, die, measure):
-    """The kit deck's figures of a GDS, from an earlier judge's run on the same content, deck and judge."""
+    """The kit deck's figures of a GDS, from an earlier run on the same content, deck and deck runner."""
     digest = hashlib.sha256()
-    for path in [Path(gds), Path(__file__), HERE / "prepare_gds.py", DECKS / "run_drc.py",
+    for function in (cached_kit_drc, run_kit_drc, read_lyrdb):
+        digest.update(inspect.getsource(function).encode())
+    for path in [Path(gds), HERE / "prepare_gds.py", DECKS / "run_drc.py",
                  *sorted(RULES.rglob("*.drc")), *sorted(RULES.rglob("*.json"))]:
         digest.update(str(path.name).encode())
         with open(path, "rb") as stream:
