@@ -251,7 +251,8 @@ First line: ``burnish-feedback 1``. Second line: ``digest HEX``.
 record                                             meaning
 =================================================  ==========================================================
 ``round N``                                        the round that produced these records
-``net_budget NET FACTOR``                          scale the net's delay budget by ``FACTOR`` (0 to 1)
+``net_budget NET FACTOR``                          scale the net's delay budget and its slew and capacitance
+                                                   room by ``FACTOR`` (0 to 1)
 ``window_target LAYER X1 Y1 X2 Y2 MIN_PCT``        raise the planned floor of the window to ``MIN_PCT``
 ``layer_target LAYER MIN_PCT``                     raise the planned whole-block floor of a layer
 ``reject_via NET X Y NEW``                         never use candidate ``NEW`` at this via
@@ -391,7 +392,10 @@ Each violation is fixed by the first of these that clears it:
 2. A diode. An ``sg13g2_antennanp`` replaces filler cells (or a decap cell and
    fillers) within 30 um of the gate pin, in the same or the adjacent row and
    outside every placement blockage, and a stub drawn by the engine on Metal1
-   and Metal2 connects it to the net.
+   and Metal2 connects it to the net. The stub's via stands on one rectangle
+   of the diode's pin with its whole Metal1 pad inside that rectangle,
+   because a pad that overhangs the pin's narrow bar leaves a notch against
+   the pin's other rectangles.
 3. A reroute with a layer-jump guide, in the reroute stage.
 
 Nets whose setup budget is below 10 ps take a jumper before a diode, because a

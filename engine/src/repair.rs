@@ -296,14 +296,24 @@ fn try_diode(
         let first = &snap.insts[run[0]];
         let orient = first.orient.clone();
         let pins = placed_pin_pieces(snap, diode, &signal, first.x, first.y, &orient, usize::MAX);
-        let pin = pins.iter().max_by_key(|p| p.rect.area()).unwrap().rect;
-        let (vx, vy) = ((pin.x1 + pin.x2) / 2 / 5 * 5, (pin.y1 + pin.y2) / 2 / 5 * 5);
-        let mut ordered = targets.clone();
-        ordered.sort_by_key(|t| (t.distance(&Rect::new(vx, vy, vx, vy)), *t));
-        for target in ordered.iter().take(3) {
-            let tx = vx.clamp(target.x1 + width / 2, target.x2 - width / 2);
-            let ty = vy.clamp(target.y1 + width / 2, target.y2 - width / 2);
-            for &def in &defs {
+        let mut pin_rects: Vec<Rect> = pins.iter().filter(|p| p.layer == metal1).map(|p| p.rect).collect();
+        pin_rects.sort_by_key(|r| std::cmp::Reverse(r.area()));
+        for &def in &defs {
+            // the via's Metal1 pad must lie inside one pin rectangle, since a pad that overhangs a thin bar of the
+            // pin leaves a notch against the pin's other rectangles
+            let Some((vx, vy)) = pin_rects.iter().find_map(|pin| {
+                let (vx, vy) = ((pin.x1 + pin.x2) / 2 / 5 * 5, (pin.y1 + pin.y2) / 2 / 5 * 5);
+                let pads = token_shapes(snap, &[Token::Via(def, vx, vy)]);
+                pads.iter().filter(|(l, _)| *l == metal1).all(|(_, pad)| pin.contains(pad)).then_some((vx, vy))
+            }) else {
+                last = format!("no pin rectangle of {} holds the pad of {}", master.name, snap.viadefs[def].name);
+                continue;
+            };
+            let mut ordered = targets.clone();
+            ordered.sort_by_key(|t| (t.distance(&Rect::new(vx, vy, vx, vy)), *t));
+            for target in ordered.iter().take(3) {
+                let tx = vx.clamp(target.x1 + width / 2, target.x2 - width / 2);
+                let ty = vy.clamp(target.y1 + width / 2, target.y2 - width / 2);
                 for vertical_first in [true, false] {
                     let h = width / 2;
                     let mut add = vec![Token::Via(def, vx, vy)];

@@ -89,9 +89,12 @@ impl Timing {
             }
         }
 
+        // a net that verify failed on slew or capacitance is scaled there too
         for &(net, factor) in factors {
             nets[net].setup *= factor;
             nets[net].hold *= factor;
+            nets[net].slew_room *= factor;
+            nets[net].cap_room *= factor;
         }
 
         let clock = snap.nets.iter().map(|n| n.net_use == NetUse::Clock).collect();
