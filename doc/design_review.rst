@@ -37,8 +37,10 @@ Plan faults
        next round repeated the reroute.
      - high
      - Reroutes form a stage of their own ahead of planning. No later round
-       reroutes. A moved clock or ``dont_touch`` net stops the run.
-     - Tcl test ``reroute_only`` (*open*: reroute stage not built)
+       reroutes. A moved clock or ``dont_touch`` net discards the reroute
+       (row S4).
+     - ``runs/burnish`` (reroute case of the reduced block); Tcl test
+       ``reroute_only`` (*open*: not written)
    * - R3
      - Only paths under the guard were exported, so every exported net had a
        negative budget and near-critical paths were unbudgeted.
@@ -142,7 +144,8 @@ Cases from the second reading
      - The list carries the input's digest, and moved nets travel as
        ``rewire`` records that apply replays in memory before it checks the
        later preconditions.
-     - specification, reroute stage (*open*: not built)
+     - Tcl test ``apply_rewire``; ``runs/burnish`` (reroute case of the
+       reduced block); Tcl test ``reroute_replay`` (*open*: not written)
    * - S2
      - The via probe ran on the finished block, so a fittable via blocked by
        the tool's own second cut on a neighbour counted as unfittable.
@@ -156,14 +159,16 @@ Cases from the second reading
      - high
      - Reroute candidates come from a joint plan of every jumper and diode,
        and an unfixable net must carry a failed reroute attempt.
-     - specification, reroute stage (*open*: not built)
+     - engine test ``antenna::gate_that_only_a_reroute_can_fix_becomes_a_reroute_candidate``;
+       Tcl test ``shared_gap`` (*open*: not written)
    * - S4
      - A reroute that moves a critical neighbour loses slack that no later
        round can recover, and a moved clock net stopped the whole run.
      - high
      - Each reroute is timed on a scratch copy and discarded if it loses
        slack or moves a protected net, then retried with those nets locked.
-     - specification, reroute stage (*open*: not built)
+     - Tcl test ``reroute_timing`` (*open*: not written, and no run has
+       reached the retry)
    * - S5
      - A via swap that lowers resistance on a hold-critical data path was
        credited as a gain, and a grounded-fill model hid the resulting hold

@@ -452,29 +452,93 @@ Antenna violations that neither a jumper nor a diode can clear are rerouted
 before any other planning. The candidates come from a complete joint plan of
 jumpers and diodes for every violation of the block, made before via swaps, so
 that two gates that compete for one filler gap are both seen. A gate left
-without a fix by that plan becomes a reroute candidate, and the joint plan is
-made again after each reroute until no candidate remains.
+without a fix by that plan becomes a reroute candidate, written as a
+``reroute`` record whose ``MIN_LAYER`` is the routing layer above the
+violating one and whose ``MAX_LAYER`` is the highest layer that carries signal
+wires. A clock, ``dont_touch`` or ``shielded`` net never becomes a candidate,
+and its entry gives that as the reason. The joint plan is made again after
+each kept reroute until no candidate remains, and every net is tried once.
 
-Each reroute is tried on a scratch copy of the working block. The copy is
-extracted and timed, and the reroute is discarded if any path loses slack
-past its budget or if the router moved a clock, ``dont_touch`` or
-``shielded`` net. A discarded reroute is tried once more with the moved
-protected nets locked, and is then given up. A net that is listed as
-unfixable must carry the record of a failed reroute attempt.
+Each reroute is tried on a scratch copy of the working block. The net's
+wiring is destroyed and the global router routes the net alone between the
+record's layers (``global_route -start_incremental`` and
+``-end_incremental``). Every other net whose wiring lies more than 10 um from
+the net's old wiring, its pins and its new guides is then held, and the
+detailed router runs. A held net keeps its shapes as special wires, so the
+router neither rips it up nor moves it. Its wire ends are drawn short by half
+the wire width, because the router extends a special wire by that much. The
+nets near the reroute stay free, and the router may move them to clear its
+own markers.
+
+The nets whose wiring changed are written into the working copy, which is
+then extracted and timed. The reroute is discarded if
+
+- the router moved a clock, ``dont_touch`` or ``shielded`` net,
+- the router left a marker that involves a moved net,
+- ``check_antennas`` still finds a violation on the rerouted net, or
+- any net's setup, hold, slew or capacitance slack moves past its budget by
+  the rules of verify against the input block.
+
+A discarded reroute is tried once more with the moved nets locked (held
+wherever they lie) that are protected or lost slack, or with every other moved
+net if none of them is to blame, and is then given up. If the net itself was
+the only net that moved, it is given up at once, since the retry would repeat
+the first attempt. A net that is listed as unfixable must carry the record of
+a failed reroute attempt. Its entry under ``antennas`` in ``report.json``
+gets a ``reroute`` field with the last attempt's reason (or ``not tried``),
+``reroutes`` lists every attempt, and a violation that a kept reroute cleared
+is listed with the fix ``reroute``. No round after the stage reroutes
+anything, so a ``reroute`` record of a later plan is set aside in the round's
+``reroutes.txt``.
 
 The final change list carries the digest of the input block, not of the
 rerouted working copy. Each net that the reroute stage moved is written as a
-``rewire`` record (its old and its new wiring), and apply checks the
-preconditions of every later change against the input block with those
-rewires applied in memory. The list therefore stays replayable on the input
-database.
+``rewire`` record (its old and its new wiring), ahead of every other change,
+and apply checks the preconditions of every later change against the input
+block with those rewires applied in memory. The fill DEF carries the digest
+of the working copy, and apply compares it with the digest of the input's
+design records after the rewires. The list therefore stays replayable on the
+input database.
 
-========================================  ==============================================================
-record                                    meaning and precondition
-========================================  ==============================================================
-``rewire ID NET OLD TOKEN.. NEW TOKEN..``  replace the net's whole wiring; the tokens after ``OLD`` must
-                                          equal the net's wiring in the input block
-========================================  ==============================================================
+===========================================  ==============================================================
+record                                       meaning and precondition
+===========================================  ==============================================================
+``rewire ID NET OLD TOKEN.. NEW TOKEN..``    replace the net's whole wiring by the paths after ``NEW``; the
+                                             tokens after ``OLD`` must equal, as a set, the net's ``wire``
+                                             and ``via`` records in the input block, written as
+                                             ``LAYER:X1,Y1,X2,Y2`` and ``@VIA:X,Y``
+===========================================  ==============================================================
+
+The tokens after ``NEW`` encode the wiring as the router wrote it, path by
+path, with every path of wire type ``ROUTED``. A point without an extension
+takes the default of half the wire width.
+
+=====================  ====================================================================
+token                  meaning
+=====================  ====================================================================
+``LAYER:X,Y``          begin a path on ``LAYER`` at (``X``, ``Y``)
+``LAYER:X,Y,E``        the same, with the extension ``E`` at that point
+``X,Y``, ``X,Y,E``     next point of the path, which shares ``X`` or ``Y`` with the last
+``@VIA:X,Y``           via ``VIA`` at the current point, which must be (``X``, ``Y``); the
+                       path goes on from the via's other layer
+``LAYER:X1,Y1,X2,Y2``  a rectangle on the current layer of the path, which must be
+                       ``LAYER``, anchored at the current point
+=====================  ====================================================================
+
+``burnish::finish`` writes the stage's files into ``OUT/reroute``:
+
+=========================  ===================================================================
+file                       content
+=========================  ===================================================================
+``plan0/``                 the joint plan of the input block, whose ``reroute`` records are
+                           the first candidates; ``planN/`` is the plan after the ``N``-th net
+``attemptN/route.txt``     the scratch reroute: the free and held nets, every moved net with
+                           its protection flags, its ``rewire`` and ``shapes``, router markers
+``attemptN/compose.txt``   ``antenna``, ``critical NET REASON`` lines and the ``verdict``
+``attemptN/scratch.odb``   the working copy with the reroute, and ``snapshot.txt`` when kept
+``attempts.json``          every attempt: net, layers, locked and moved nets, result, reason
+``rewires.txt``            the ``rewire`` records that every round's change list begins with
+=========================  ===================================================================
 
 Timing budget
 -------------

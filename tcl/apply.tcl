@@ -73,8 +73,11 @@ proc burnish::read_changes {path} {
         lappend changes [dict create kind diode id $id net $net gate $gate pin $pin name $name master $master \
           x $x y $y orient $orient remove [split $remove ,] add $add line $number]
       }
-      reroute - rewire {
-        fail "$path:$number: change $id is a $kind; the reroute stage is not supported by this release of burnish::apply"
+      rewire {
+        lappend changes [parse_rewire $words $path $number]
+      }
+      reroute {
+        fail "$path:$number: change $id is a reroute, which only the reroute stage of burnish::finish carries out"
       }
       default {
         fail "$path:$number: unknown change kind \"$kind\""
@@ -454,6 +457,15 @@ proc burnish::apply {args} {
     file delete $design_file
     fail "stale change list $changes_path: its digest $change_digest does not match the loaded block ($digest)"
   }
+
+  # rewires are replayed on the records first, so every later precondition sees the rerouted nets
+  if {[catch {rewire_design_file $changes $design_file $changes_path} rewired failure]} {
+    file delete $design_file
+    return -options $failure $rewired
+  }
+  if {$rewired > 0} {
+    set digest [sha256_file $design_file]
+  }
   if {[dict get $fill digest] ne $digest} {
     file delete $design_file
     fail "stale fill DEF $fill_path: its digest [dict get $fill digest] does not match the loaded block ($digest)"
@@ -718,6 +730,7 @@ proc burnish::apply {args} {
   note "[llength $changes] changes and [llength [dict get $fill shapes]] fill shapes checked in [expr {([clock milliseconds] - $start) / 1000.0}] s"
 
   # edits
+  rewire_block $changes
   dict for {net_name tokens} $additions {
     set net [$block findNet $net_name]
     set steps [wire_replay $net]

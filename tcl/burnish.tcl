@@ -146,7 +146,7 @@ proc burnish::format_number {value} {
   return $text
 }
 
-foreach part {kit design tech library timing export apply verify finish} {
+foreach part {kit design tech library timing export apply verify reroute finish} {
   source [file join $burnish::home $part.tcl]
 }
 unset part

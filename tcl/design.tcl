@@ -167,6 +167,32 @@ proc burnish::net_wiring {net} {
   return [list $wires $vias]
 }
 
+# wire and via records of one net, in snapshot order
+proc burnish::net_wiring_records {net layer_order} {
+  set name [$net getName]
+  lassign [net_wiring $net] wires vias
+  set lines {}
+  set records {}
+  foreach wire [lsort -unique $wires] {
+    lassign $wire layer x1 y1 x2 y2
+    lappend records [list $name [dict get $layer_order $layer] $x1 $y1 $x2 $y2 "wire $name $layer $x1 $y1 $x2 $y2"]
+  }
+  foreach record [sort_shapes $records] {
+    lappend lines [lindex $record 6]
+  }
+  set records {}
+  foreach via [lsort -unique $vias] {
+    lassign $via via_name x y
+    set cut [[[[ord::get_db] getTech] findVia $via_name] getBottomLayer]
+    set order [expr {[dict get $layer_order [$cut getName]] + 1}]
+    lappend records [list $name $order $x $y 0 0 "via $name $via_name $x $y"]
+  }
+  foreach record [sort_shapes $records] {
+    lappend lines [lindex $record 6]
+  }
+  return $lines
+}
+
 proc burnish::special_shapes {sbox} {
   # one rectangle per metal or cut of a special via
   if {![$sbox isVia]} {
@@ -277,25 +303,8 @@ proc burnish::write_design_records {channel} {
     }
   }
   foreach entry [lsort -index 0 $routed] {
-    lassign $entry name net
-    lassign [net_wiring $net] wires vias
-    set records {}
-    foreach wire [lsort -unique $wires] {
-      lassign $wire layer x1 y1 x2 y2
-      lappend records [list $name [dict get $layer_order $layer] $x1 $y1 $x2 $y2 "wire $name $layer $x1 $y1 $x2 $y2"]
-    }
-    foreach record [sort_shapes $records] {
-      puts $channel [lindex $record 6]
-    }
-    set records {}
-    foreach via [lsort -unique $vias] {
-      lassign $via via_name x y
-      set cut [[[[ord::get_db] getTech] findVia $via_name] getBottomLayer]
-      set order [expr {[dict get $layer_order [$cut getName]] + 1}]
-      lappend records [list $name $order $x $y 0 0 "via $name $via_name $x $y"]
-    }
-    foreach record [sort_shapes $records] {
-      puts $channel [lindex $record 6]
+    foreach line [net_wiring_records [lindex $entry 1] $layer_order] {
+      puts $channel $line
     }
   }
 

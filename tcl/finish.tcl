@@ -50,6 +50,10 @@ proc burnish::finish {args} {
   set snapshot [file join $out snapshot.txt]
   export -out $snapshot -guard $guard -path_margin [dict get $options path_margin]
 
+  set stage [reroute_stage -snapshot $snapshot -out [file join $out reroute] -guard $guard \
+    -path_margin [dict get $options path_margin]]
+  set snapshot [dict get $stage snapshot]
+
   set feedback {}
   set results {}
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -66,11 +70,8 @@ proc burnish::finish {args} {
       fail "engine plan of round $round failed: $message"
     }
     set changes [read_text [file join $plan changes.txt]]
-    if {[regexp -line {^rewire } $changes]} {
-      fail "the engine asks for rewired nets in round $round, which this release of burnish does not support; see [file join $plan changes.txt]"
-    }
 
-    # the reroute stage is not built, so its nets are set aside and their antennas stay open for verify to count
+    # no round reroutes, so the nets that the stage gave up keep their violations for verify to count
     set kept_lines {}
     set reroutes {}
     foreach line [split [string trimright $changes \n] \n] {
@@ -83,8 +84,9 @@ proc burnish::finish {args} {
     if {[llength $reroutes] > 0} {
       write_text [file join $plan reroutes.txt] "[join $reroutes \n]\n"
       write_text [file join $plan changes.txt] "[join $kept_lines \n]\n"
-      note "round $round: [llength $reroutes] reroutes set aside, since the reroute stage is not built; their nets keep their antenna violations (see [file join $plan reroutes.txt])"
+      note "round $round: [llength $reroutes] reroutes set aside, since the reroute stage gave them up; their nets keep their antenna violations (see [file join $plan reroutes.txt])"
     }
+    compose_changes $plan $stage
     set plan_seconds [expr {([clock milliseconds] - $round_start) / 1000.0}]
 
     set apply_start [clock milliseconds]
@@ -104,6 +106,7 @@ proc burnish::finish {args} {
     if {$verdict eq "pass"} {
       break
     }
+    retarget_feedback [file join $folder verify feedback.txt] $stage
     lappend feedback [file join $folder verify feedback.txt]
   }
 
@@ -143,6 +146,7 @@ proc burnish::finish {args} {
   set channel [open [file join $out report.txt] a]
   puts $channel "\nverify: $summary"
   close $channel
+  reroute_report $out $stage
   note "finish: $summary, outputs in $out ([expr {([clock milliseconds] - $begin) / 1000.0}] s)"
   return $status
 }

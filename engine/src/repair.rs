@@ -2,7 +2,7 @@ use crate::antenna::{pieces, placed_pin_pieces, ratios, violations, Piece, Ratio
 use crate::check::Checker;
 use crate::geom::Rect;
 use crate::layout::{Item, Kind, Layout};
-use crate::snapshot::{InstKind, LayerKind, Snapshot};
+use crate::snapshot::{InstKind, LayerKind, NetUse, Snapshot};
 use crate::timing::Timing;
 use serde_json::{json, Value};
 use std::collections::HashSet;
@@ -29,6 +29,12 @@ pub struct Outcome {
     pub before: Vec<Ratio>,
     pub fix: Option<Fix>,
     pub reason: Option<String>,
+}
+
+/// nets that the reroute stage never moves
+fn protected(snap: &Snapshot, net: usize) -> bool {
+    let n = &snap.nets[net];
+    n.dont_touch || n.shielded || n.net_use == NetUse::Clock
 }
 
 fn token_shapes(snap: &Snapshot, tokens: &[Token]) -> Vec<(usize, Rect)> {
@@ -409,6 +415,9 @@ pub fn plan(snap: &Snapshot, layout: &mut Layout, checker: &Checker, timing: &mu
                 }
             }
         }
+        if chosen.is_none() && protected(snap, net) {
+            reasons.push("no reroute, since the reroute stage never moves a clock, dont_touch or shielded net".to_string());
+        }
         let reason = if chosen.is_none() { Some(reasons.join("; ")) } else { None };
         outcomes.push(Outcome { net, before: found.ratios, fix: chosen, reason });
     }
@@ -446,6 +455,7 @@ pub fn changes(snap: &Snapshot, outcomes: &[Outcome], out: &mut String) {
                     tokens.join(" ")
                 ));
             }
+            None if protected(snap, o.net) => {}
             None => {
                 // no jumper or diode fits, so the net goes to the reroute stage with a layer-jump guide
                 let layer = o.before[0].layer;
