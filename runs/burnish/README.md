@@ -192,6 +192,75 @@ same run reported the exceptions of the SDC as unexplained, because the
 judge was given the flow's written `6_final.sdc`, which has lost the
 comments of `tests/cases/vu/flow/vu.sdc`.
 
+## Reroute stage, reduced block
+
+Commit 42d1665. The reduced start has no antenna violation, so
+`tests/cases/reroute/antenna_case.tcl` builds a case from its `6_final.odb`.
+It picks a net whose gates reach a Metal3 component without the driver, hangs
+a Metal3 plate on the landing of a Via2 that reaches the gates below Metal3,
+so that no Metal3 cut can part the plate from them, and puts a hard
+placement blockage around each of those gates. Here that is `net2739`, with
+three gates (`_12575_/C`, `_12607_/C`, `_13214_/C`) and a plate of
+128.34 um x 1.3 um. `tcl/burnish_run.tcl` then ran one round on it
+(`BURNISH_ROUNDS=1`, guard 0).
+
+The first two cases of the script did not give a reroute, and the script was
+changed each time. A plate through the via was cut off by a jumper on Metal3
+between the via and the gates, and with the blockage around one gate only a
+diode went in beside another gate of the same net. The joint plan of the
+third case reads:
+
+    net2739 _12575_/C Metal3 cumulative 238.19 against 200.00, fix none: diode: no free filler
+      gap of 3 sites within 30 um of the gate; jumper: jumper leaves Metal3 ratio 238.2 against 200.0 remains
+    reroute r1 net2739 Metal4 Metal5
+
+The reroute was kept at its first attempt. The detailed router held 9,450
+nets as special wires and left 502 free; only `net2739` moved, with no
+router marker, and `check_antennas` found no violation on it. No net lost
+more than 0.12 ps of setup or 0.23 ps of hold against the start. The round
+then planned on the rerouted copy, and apply took its change list on the
+input database.
+
+| step | seconds |
+| --- | --- |
+| extraction and export | 30 |
+| joint plan of the input | 37 |
+| timing of the start (verify's cache) | 68 |
+| reroute, scratch routing (pin access 74, detailed routing 12) | 104 |
+| reroute, replay, extraction, timing and export of the copy | 40 |
+| joint plan of the rerouted copy | 37 |
+| round 1: plan, apply, verify | 32, 35, 128 |
+| total | 516 |
+
+| figure | case (start) | finished |
+| --- | --- | --- |
+| antenna violations (`check_antennas`, verify) | 1 | 0 |
+| new router markers | | 0 |
+| setup and hold TNS, slow and fast | 0 ps | 0 ps |
+| unannotated drivers, partially annotated (OpenRCX) | 35, 0 | 35, 0 |
+| density, Metal1 to Metal5 and TopMetal (kit deck) | | 36.00% and 26.00% to 26.02% |
+
+The change list carries the input's digest and begins with one `rewire`
+record (3,870 bytes) ahead of 41,659 via swaps, 20 of them on `net2739`. The
+fill DEF carries the digest of the rerouted copy, and apply's digest of the
+input after the rewire matched it.
+
+Three faults of the scratch routing were found on the way. The detailed
+router extends a special wire by half its width at each end, so the held
+nets first stood 0.1 um longer than routed and gave 66 false spacing markers
+against the free nets; held wires are now drawn short by that much. With
+the access points of the loaded database, the router crashed while writing
+its result back (`dbITerm::setAccessPoint`); they are cleared before it
+runs. The router takes its layer range only from `set_routing_layers`
+(DRT-0509 on `-bottom_routing_layer`), so the block's range is restored
+after the global routing of the net. A first trial with every net free
+instead ran more than 20 minutes of repair iterations on 31 spacing
+markers of clock nets that `check_drc` does not report, and was stopped.
+
+Not run: the discard and the retry with locked nets (no attempt reached
+them), the two full-size nets of run L, the judge on this result, and the
+planned Tcl tests of the stage.
+
 ## Not run
 
 The judge's via probe and the kit's DRC deck were not run on a full-size
