@@ -15,7 +15,7 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 burnish::via_origin_offsets
 
-# every shape on Metal3 that is not a signal wire of the chosen net
+# every shape on Metal3, by owner
 array set index {}
 set wiring [dict create]
 foreach net [$block getNets] {
@@ -152,7 +152,7 @@ proc crowded {x1 y1 x2 y2 space owner allowed} {
   return 0
 }
 
-# gates whose wiring up to Metal3 does not reach the driver, smallest gate first
+# gates whose wiring up to Metal3 does not reach the driver
 set antenna [dict create]
 foreach lib [[ord::get_db] getLibs] {
   set antenna [dict merge $antenna [burnish::pin_antenna_areas $lib]]
@@ -199,6 +199,7 @@ foreach name [lsort [dict keys $wiring]] {
     if {[llength $entries] == 0} {
       continue
     }
+
     # every gate on that side shares the charge
     set others [lsearch -all -inline -exact -not $boxes $gate_box]
     set side_boxes [list $gate_box]
@@ -212,8 +213,8 @@ foreach name [lsort [dict keys $wiring]] {
   }
 }
 
-# a Metal3 plate that hangs on the landing of a gate-side Via2 without covering the via's centre, so
-# that no jumper cut on Metal3 can part it from the gate; each plate alone breaks the cumulative ratio
+# a Metal3 plate hangs on the landing of a gate-side Via2 without covering the via's centre, so that
+# no jumper cut on Metal3 can part it from the gates; the plate alone breaks the cumulative ratio by 15%
 set width 1300
 set clearance 250
 set overlap 50
@@ -250,7 +251,7 @@ foreach candidate [lsort -real -index 0 $candidates] {
   }
 }
 if {$chosen eq ""} {
-  puts stderr "antenna_case: no two-pin net has room for a Metal3 plate on its gate side"
+  puts stderr "antenna_case: no net has room for a Metal3 plate on its gate side"
   exit 1
 }
 lassign $chosen name gate side_boxes gate_area plate
