@@ -462,9 +462,9 @@ each kept reroute until no candidate remains, and every net is tried once.
 Each reroute is tried on a scratch copy of the working block. The net's
 wiring is destroyed and the global router routes the net alone between the
 record's layers (``global_route -start_incremental`` and
-``-end_incremental``). Every other net whose wiring lies more than 10 um from
-the net's old wiring, its pins and its new guides is then held, and the
-detailed router runs. A held net keeps its shapes as special wires, so the
+``-end_incremental``). Every other net whose wiring's bounding box stays
+more than 10 um away from the box of the net's old wiring, its pins and its
+new guides is then held, and the detailed router runs. A held net keeps its shapes as special wires, so the
 router neither rips it up nor moves it. Its wire ends are drawn short by half
 the wire width, because the router extends a special wire by that much. The
 nets near the reroute stay free, and the router may move them to clear its
