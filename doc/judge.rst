@@ -41,6 +41,8 @@ option                      meaning
 ``--threads N``             cores for every tool (default 3)
 ``--skip-drc``              leave out the kit's DRC deck; its bar is then ``not run`` and the
                             release judgement fails
+``--no-maximal``            run the deck's tables without its maximal rule set; the bar then
+                            gives the tables' figures but stands as ``not run``
 ``--probe-distance UM``     least distance between two vias probed in one check (default 2)
 ``--probe-tile UM``         tile of the router's checker in the probe (default 22)
 ``--only LIST``             run only the named steps, for test runs
@@ -283,7 +285,13 @@ The kit's DRC deck runs through ``run_drc.py --mp N --density_thr=1
 ``--density_thr`` sets the threads of every table, not only of density, and
 defaults to all cores of the machine, so it is held at one. Every table must have written its log
 and finished, and the merged report is counted by rule. The deck takes long on
-a large block, and ``--skip-drc`` leaves it out explicitly.
+a large block, and ``--skip-drc`` leaves it out explicitly. The maximal rule
+set (``sg13g2_maximal``) runs in one thread whatever ``threads`` it is given,
+and on the full-size vector unit it had not ended after two and a half hours,
+while the tables took under an hour on three processes. ``--no-maximal``
+passes ``--disable_extra_rules`` and keeps the tables. The figures of each
+run are cached under the SHA-256 of the GDS, the die, the deck files and the
+judge's deck-running code, so a start judged once is not run again.
 
 LVS is signoff's ``lvs`` check on the final GDS and database.
 

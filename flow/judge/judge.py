@@ -355,8 +355,9 @@ class Judge:
             self.bar("kit_drc", False, "the kit's DRC deck was not run", measured=False)
             return
         gds, top, _ = self.prepared_gds()
+        maximal = not self.args.no_maximal
         final = cached_kit_drc(self.need(self.args.final_gds, "the final GDS"), self.vias_of("final")["die"],
-                               lambda: run_kit_drc(gds, top, self.work / "drc_final", self.threads))
+                               lambda: run_kit_drc(gds, top, self.work / "drc_final", self.threads, maximal), maximal)
         figure = {"final": final}
         if self.args.start_gds:
             start_gds = self.need(self.args.start_gds, "the start GDS")
@@ -369,15 +370,18 @@ class Judge:
                             "-rd", "die=" + " ".join(f"{value / dbu:.4f}" for value in die)], self.work / "prepare_start.log")
                 if "prepare: done" not in text:
                     raise Unmeasured("the start GDS could not be prepared")
-                return run_kit_drc(target, re.search(r"prepare: top (\S+)", text)[1], self.work / "drc_start", self.threads)
+                return run_kit_drc(target, re.search(r"prepare: top (\S+)", text)[1], self.work / "drc_start", self.threads,
+                                   maximal)
 
-            figure["start"] = cached_kit_drc(start_gds, die, start_drc)
+            figure["start"] = cached_kit_drc(start_gds, die, start_drc, maximal)
             new = {rule: count - figure["start"]["by_rule"].get(rule, 0) for rule, count in final["by_rule"].items()
                    if count > figure["start"]["by_rule"].get(rule, 0)}
             figure["new_by_rule"] = new
-            self.bar("kit_drc", not new, f"{sum(new.values())} markers more than the start, in {len(new)} rules")
+            self.bar("kit_drc", not new, f"{sum(new.values())} markers more than the start, in {len(new)} rules"
+                     + ("" if maximal else "; the maximal rule set was not run"), measured=maximal)
         else:
-            self.bar("kit_drc", final["violations"] == 0, f"{final['violations']} markers (no start GDS given to compare)")
+            self.bar("kit_drc", final["violations"] == 0, f"{final['violations']} markers (no start GDS given to compare)"
+                     + ("" if maximal else "; the maximal rule set was not run"), measured=maximal)
         self.figures["kit_drc"] = figure
 
     def router_and_signoff(self):
@@ -743,7 +747,7 @@ def read_lyrdb(path):
     return {name: count for name, count in counts.items() if count}, markers
 
 
-def cached_kit_drc(gds, die, measure):
+def cached_kit_drc(gds, die, measure, maximal=True):
     """The kit deck's figures of a GDS, from an earlier run on the same content, deck and deck runner."""
     digest = hashlib.sha256()
     for function in (cached_kit_drc, run_kit_drc, read_lyrdb):
@@ -754,7 +758,7 @@ def cached_kit_drc(gds, die, measure):
         with open(path, "rb") as stream:
             for block in iter(lambda: stream.read(1 << 20), b""):
                 digest.update(block)
-    digest.update(repr(die).encode())
+    digest.update(repr((die, maximal)).encode())
     entry = DRC_CACHE / f"{digest.hexdigest()}.json"
     if entry.is_file():
         figure = json.loads(entry.read_text())
@@ -766,16 +770,17 @@ def cached_kit_drc(gds, die, measure):
     return figure
 
 
-def run_kit_drc(gds, top, folder, threads):
+def run_kit_drc(gds, top, folder, threads, maximal=True):
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
+    extra = [] if maximal else ["--disable_extra_rules"]
     text = run([sys.executable, DECKS / "run_drc.py", f"--path={gds}", f"--topcell={top}", f"--run_dir={folder}",
-                f"--mp={threads}", "--density_thr=1", "--no_density"], folder / "run_drc.log", accept=(0, 1))
+                f"--mp={threads}", "--density_thr=1", "--no_density", *extra], folder / "run_drc.log", accept=(0, 1))
     # run_drc.py logs a table that raised and goes on with the others, so every
     # table of the deck must show its own closing line.
     tables = ["_".join(deck.stem.split("_")[2:]) for part in ("feol", "beol", "forbidden", "geometry", "pin")
-              for deck in sorted((RULES / part).glob("*.drc"))] + ["sg13g2_maximal"]
+              for deck in sorted((RULES / part).glob("*.drc"))] + (["sg13g2_maximal"] if maximal else [])
     stem = f"{Path(gds).stem}_{top}"
     unfinished = [name for name in tables
                   if not (folder / f"{stem}_{name}.log").is_file()
@@ -787,7 +792,8 @@ def run_kit_drc(gds, top, folder, threads):
     if len(reports) != 1:
         raise Unmeasured(f"run_drc.py left {len(reports)} reports in {folder}")
     counts, _ = read_lyrdb(reports[0])
-    return {"violations": sum(counts.values()), "by_rule": counts, "tables": len(tables), "report": str(reports[0])}
+    return {"violations": sum(counts.values()), "by_rule": counts, "tables": len(tables), "maximal": maximal,
+            "report": str(reports[0])}
 
 
 def summarize_check(data, name):
@@ -1069,6 +1075,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--skip-drc", action="store_true", help="leave out the kit's DRC deck; the release then fails")
+    parser.add_argument("--no-maximal", action="store_true",
+                        help="run the deck's tables without its maximal rule set; the bar is then not run in full")
     parser.add_argument("--probe-distance", type=float, default=2.0, help="least distance between probed vias of a batch, um")
     parser.add_argument("--probe-tile", type=float, default=22.0, help="tile of the router's checker, um")
     parser.add_argument("--only", help="comma list of figures, for test runs")
