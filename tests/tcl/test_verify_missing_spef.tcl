@@ -5,8 +5,9 @@ set dir [test_dir]
 set out [file join $dir out]
 set mark [file join $dir mark]
 write_file $mark ""
+# only this test's own folder, since other tests extract side by side
 set marker [plant_wrapper [file join $dir bin] openroad \
-    "find \"$dir\" \"$work\" -name '*.spef' -newer \"$mark\" -delete"]
+    "find \"$dir\" -name '*.spef' -newer \"$mark\" -delete"]
 
 lassign [run_verify $out] code message
 if {![file exists $marker]} {
