@@ -46,7 +46,7 @@ full start ended at 68.8% (run F below), so 61% is used. The hold buffers of the
 | clock | full | reduced |
 |---|---|---|
 | clk_core | 7.2 ns | 6.65 ns |
-| clk_mem | 5.5 ns | 4.0 ns |
+| clk_mem | 5.7 ns | 4.0 ns |
 
 The periods are set where the start's worst slow-corner setup slack, as sign-off times it, lies between 0 and 3% of
 the core period. They are in `tests/cases/vu/flow/periods_full.tcl` and `periods_small.tcl`. A register file read
@@ -58,13 +58,14 @@ binds on both sizes, on the reduced block into operand_b (+0.105 ns at 6.65 ns) 
     setup/func/slow_1p08V_125C: -0.065122 ns, 2 of 4498 endpoints miss, by 0.06773 ns in all
 
 The full core period is therefore 7.2 ns, which should leave about 0.135 ns (1.9%). At full size the memory outputs
-are at their limit too (+0.076 ns at 5.5 ns). On the reduced block the memory clock keeps 0.243 ns (6.1% of 4.0 ns),
+were at their limit too (+0.076 ns at 5.5 ns in run K, -0.010 ns in run L), so the memory period is 5.7 ns from
+run M on. On the reduced block the memory clock keeps 0.243 ns (6.1% of 4.0 ns),
 from mem_load_valid to the load FIFO's write enables.
 
 ## Results
 
-The full-size figures are those of run K (core clock 7.0 ns), the last full run that ended. Run L, at 7.2 ns with
-otherwise the same files, was still running when this was written (see Open points).
+The full-size figures here are those of run K (core clock 7.0 ns). Those of runs L and M, the frozen starts, are
+in their own sections below.
 
 | | full start (run K) | reduced start | reduced baseline |
 |---|---|---|---|
@@ -154,7 +155,7 @@ and in run I the register file read of lane 0 at -0.345 ns:
 The SDC now sets a transition limit of 0.8 ns, which makes repair buffer such nets. Run K tried 7.0 ns with it and
 missed by 0.065 ns, so run L uses 7.2 ns.
 
-## Run L, the frozen full-size start
+## Run L, the first frozen start
 
 Run L (7.2 ns and 5.5 ns, otherwise the files of run K) is the start on which
 the full-size figures of Burnish are taken. Its RTL, SDC, flow settings and
@@ -233,6 +234,53 @@ The start therefore meets the rule: its worst setup slack lies between 0 and
 3% of the period and its TNS is zero. The antenna nets are left to the
 finishing tool, as the start must be.
 
+The density of the start by the kit's deck (`flow/judge/judge --only
+vias,density` on the start) and the fill that each layer needs to reach its
+whole-block floor (the floor less the density, times the die's 1,627,600 um2):
+
+| layer | density | floor | fill needed |
+| --- | --- | --- | --- |
+| Metal1 | 27.60% | 35% | 120,400 um2 |
+| Metal2 | 15.48% | 35% | 317,700 um2 |
+| Metal3 | 20.25% | 35% | 240,100 um2 |
+| Metal4 | 14.51% | 35% | 333,500 um2 |
+| Metal5 | 14.44% | 35% | 334,600 um2 |
+| TopMetal1 | 6.60% | 25% | 299,500 um2 |
+| TopMetal2 | 8.28% | 25% | 272,100 um2 |
+
+The die is 744.7 um high, and the deck keeps only windows that lie wholly
+inside the die, so only the whole-block rules apply.
+
+The baseline routes a copy of the start's global route with the post-route
+antenna repair on, then runs `density_fill`. Detailed routing with the
+antenna rounds took 38 minutes, filler cells, fill, merge and the final report
+4.5. `make vu-judge-baseline` judged it against the start (commit d89e94f's
+judge, run without the kit's DRC deck and with the strict antenna deck
+stopped, see below):
+
+| figure | run M start | run M baseline |
+| --- | --- | --- |
+| Metal1 to Metal5 (kit deck) | 27.60, 15.48, 20.25, 14.51, 14.44% | 33.41, 18.96, 23.22, 28.51, 31.37% |
+| TopMetal1, TopMetal2 (kit deck) | 6.60, 8.28% | 34.97, 36.67% |
+| density rules broken | 7 (M1.j to M5.j, TM1.c, TM2.c) | 5 (M1.j to M5.j) |
+| nets over an antenna ratio (signoff) | 7 | 0 |
+| antenna markers (kit deck) | | 0 |
+| setup WNS, TNS at the slow corner (judge's extraction, grounded fill) | +0.046 ns, 0 | +0.019 ns, 0 |
+| hold WNS at the fast corner | +0.048 ns | +0.048 ns |
+| slew, capacitance violations (judge's extraction) | 0, 0 | 2, 1 |
+| router DRC markers, signoff routing | 0, pass | 0, pass |
+| LVS, equivalence with the start | | pass, 46,145 points proven |
+| single-cut signal vias (judge's count, clock nets included) | 279,077 | 279,133 |
+
+    density fail 5 window and whole-block violations on the routing layers
+    timing fail setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 2 new slew, 1 new capacitance violations
+
+The stock fill leaves Metal1 to Metal5 under the 35% floor. The judge's
+count of single-cut vias holds the clock nets' 13,434 as well, which
+`flow/count_vias.py` lists apart. The strict antenna deck was stopped by hand
+on the baseline, so its figure is missing, and the kit's DRC deck was not
+run on the baseline (see Open points).
+
 Seconds of wall time by stage on 10 cores, with other jobs beside them:
 
 | stages | run M start |
@@ -249,6 +297,8 @@ Seconds of wall time by stage on 10 cores, with other jobs beside them:
 
 ## Open points
 
+- The kit's DRC deck and the strict antenna deck have not been run to the end on run M's start or baseline.
+  The deck's maximal rule set runs on one thread and had not ended after two and a half hours on run L's start.
 - At full size six pins end up to 0.029 ns over the 0.8 ns transition limit, since their detailed routes carry more
   than the global routes that repair worked on.
 - The full block places 46,271 cells, above the 28,000 to 35,000 planned. Synthesis gives 32,661 without buffers.
