@@ -256,7 +256,22 @@ if {$chosen eq ""} {
 }
 lassign $chosen name gate side_boxes gate_area plate
 set net [$block findNet $name]
-burnish::wire_encode $net [burnish::wire_replay $net] {} {} [list [list rect Metal3 {*}$plate]]
+
+# apply draws every added rectangle as a wire of the default width, so the plate goes in as
+# overlapping strips of that width across its full extent
+set strip [[$tech findLayer Metal3] getWidth]
+set strips {}
+lassign $plate px1 py1 px2 py2
+set count [expr {int(ceil(double($width - $strip) / $strip)) + 1}]
+for {set i 0} {$i < $count} {incr i} {
+  set offset [expr {($width - $strip) * $i / ($count - 1)}]
+  if {$px2 - $px1 > $py2 - $py1} {
+    lappend strips [list rect Metal3 $px1 [expr {$py1 + $offset}] $px2 [expr {$py1 + $offset + $strip}]]
+  } else {
+    lappend strips [list rect Metal3 [expr {$px1 + $offset}] $py1 [expr {$px1 + $offset + $strip}] $py2]
+  }
+}
+burnish::wire_encode $net [burnish::wire_replay $net] {} {} $strips
 
 # hard placement blockages stand in for full rows, so that no diode fits near a gate of that side
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
