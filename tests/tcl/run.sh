@@ -12,10 +12,22 @@ export BURNISH_ENGINE=$CARGO_TARGET_DIR/release/burnish-engine
 
 passed=0
 failed=0
+listed=0
+
+# a test named as tcl/NAME in known_misses.txt may fail, and fails the run once it passes
+known=$(awk '!/^#/ && $1 ~ /^tcl\// {sub(/^tcl\//, "", $1); print $1}' "$root/tests/known_misses.txt" 2>/dev/null)
 report() {
-    if [ "$1" = pass ]; then
+    local is_listed=0
+    grep -qx "$2" <<<"$known" && is_listed=1
+    if [ "$1" = pass ] && [ $is_listed -eq 1 ]; then
+        failed=$((failed + 1))
+        echo "FAIL $2: passes, but is still listed in tests/known_misses.txt"
+    elif [ "$1" = pass ]; then
         passed=$((passed + 1))
         echo "pass $2"
+    elif [ $is_listed -eq 1 ]; then
+        listed=$((listed + 1))
+        echo "listed $2: $3"
     else
         failed=$((failed + 1))
         echo "FAIL $2: $3"
@@ -73,5 +85,5 @@ for name in $tests; do
     fi
 done
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $listed failed as listed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
