@@ -40,7 +40,7 @@ Plan faults
        reroutes. A moved clock or ``dont_touch`` net discards the reroute
        (row S4).
      - ``runs/burnish`` (reroute case of the reduced block); Tcl test
-       ``reroute_only`` (*open*: not written)
+       ``reroute_only``
    * - R3
      - Only paths under the guard were exported, so every exported net had a
        negative budget and near-critical paths were unbudgeted.
@@ -144,8 +144,8 @@ Cases from the second reading
      - The list carries the input's digest, and moved nets travel as
        ``rewire`` records that apply replays in memory before it checks the
        later preconditions.
-     - Tcl test ``apply_rewire``; ``runs/burnish`` (reroute case of the
-       reduced block); Tcl test ``reroute_replay`` (*open*: not written)
+     - Tcl tests ``apply_rewire`` and ``reroute_replay``; ``runs/burnish``
+       (reroute case of the reduced block)
    * - S2
      - The via probe ran on the finished block, so a fittable via blocked by
        the tool's own second cut on a neighbour counted as unfittable.
@@ -159,16 +159,17 @@ Cases from the second reading
      - high
      - Reroute candidates come from a joint plan of every jumper and diode,
        and an unfixable net must carry a failed reroute attempt.
-     - engine test ``antenna::gate_that_only_a_reroute_can_fix_becomes_a_reroute_candidate``;
-       Tcl test ``shared_gap`` (*open*: not written)
+     - engine tests ``antenna::gate_that_only_a_reroute_can_fix_becomes_a_reroute_candidate``
+       and ``shared_gap``; Tcl test ``reroute_timing`` for the failed attempt
+       of an unfixable net (*open*, see row S4)
    * - S4
      - A reroute that moves a critical neighbour loses slack that no later
        round can recover, and a moved clock net stopped the whole run.
      - high
      - Each reroute is timed on a scratch copy and discarded if it loses
        slack or moves a protected net, then retried with those nets locked.
-     - Tcl test ``reroute_timing`` (*open*: not written, and no run has
-       reached the retry)
+     - Tcl test ``reroute_timing`` (*open*: it fails, because no attempt on
+       the reroute case reaches the discard or the retry)
    * - S5
      - A via swap that lowers resistance on a hold-critical data path was
        credited as a gain, and a grounded-fill model hid the resulting hold

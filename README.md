@@ -34,7 +34,10 @@ stock ORFS flow, runs `signoff --early` on its constraints, runs Burnish end
 to end on it, judges the result, and plants the faults of
 `tests/faults/table.tsv`. Its last line is `test: N passed, N failed`. A
 suite listed in `tests/known_misses.txt` may fail without failing the run,
-and fails the run once it passes.
+and fails the run once it passes. A single Tcl test can be listed there as
+`tcl/NAME` in the same way. The three reroute tests share one finishing run
+of the reroute case, which takes about nine minutes beside the other Tcl
+tests.
 
 Full-size runs are outside CI: `make vu` takes the vector unit through the
 stock flow (start and baseline), runs Burnish and the judge. `make release`
@@ -86,7 +89,7 @@ commit 78e053d, unless a row says otherwise.
 | full-size start (run L, 7.2 ns and 5.5 ns) | one memory output misses setup by 10 ps at the slow corner (TNS -0.010 ns), and six nets break an antenna rule | the start must lie between 0 and +3% of the period with zero TNS; the memory clock needs one more run at a longer period, which did not fit this session |
 | the judge on the full-size block | started on round 1 of run L without the via probe, the antenna decks, equivalence and the kit DRC deck, and not finished (see `runs/burnish/README.md`) | time |
 | SDC given to the judge | the make targets pass the flow's written `6_final.sdc`, whose exceptions have lost their comments, so the exceptions check of signoff fails on it | the block's own `tests/cases/vu/flow/vu.sdc` needs `VU_PERIODS` set, which the targets do not do yet |
-| reroute stage | built and run once, on a reduced-block case whose only fix is a reroute (`tests/cases/reroute/antenna_case.tcl`); the planned Tcl tests `reroute_only`, `reroute_replay`, `shared_gap` and `reroute_timing` are not written, the retry with locked nets was never reached, and the two full-size nets of run L were not tried | see `runs/burnish/README.md` and `doc/design_review.rst`, rows R2, S1, S3 and S4 |
+| reroute stage | built and run on a reduced-block case whose only fix is a reroute (`tests/cases/reroute/antenna_case.tcl`); the Tcl tests `reroute_only` and `reroute_replay` and the engine test `shared_gap` pass, `reroute_timing` fails as listed because no attempt reaches the discard or the retry with locked nets, and the two full-size nets of run L were not tried | see `runs/burnish/README.md` and `doc/design_review.rst`, rows R2, S1, S3 and S4 |
 | density windows on the vector unit | the deck keeps only windows that lie wholly inside the die, and neither die is 800 um high, so only whole-block rules judge the vector unit; windows are tested on hand-written dies only | floorplan of the vector unit |
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour on the reduced block; a release runs it |
 | CI time | about 80 to 100 minutes, estimated from the times of its parts, since `.ci/run` was not run to its end in this session; mostly the reduced flow, the Tcl tests, the judge's via probe and the Tcl fault | the aim is 20 minutes |
