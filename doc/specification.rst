@@ -419,6 +419,8 @@ filler cell                      only its own pin and obstruction shapes (the ra
 block pin                        2 um around the pin shape on its layer
 ``dont_touch``, ``shielded``     2 um on the net's layers, 1 um on the layers above and below
 clock net                        3 um on the net's layers, 1.5 um on the layers above and below
+net failed by verify twice       5 um on the net's layers, 2.5 um on the layers above and below,
+                                 once its ``net_budget`` factors multiply to 0.25 or less
 declared blockage                its rectangle on the layers that it names
 ===============================  ============================================================
 
@@ -426,7 +428,11 @@ A wire couples to fill on the layers above and below mainly through the
 overlap, so the margin there is half of that on the net's own layers. With the
 full margin on three layers, the clock nets, the macro corridors and the
 spacing around dense vertical routing left less than the whole-block floor
-free on Metal2 of the vector unit.
+free on Metal2 of the vector unit. A net that verify fails a second time
+keeps fill beyond the reach of the extraction (about 4.5 um among other wires),
+because its model has then twice missed what fill does to it. On the vector
+unit, fill that the model charges nothing for still moved one net's slew by
+4 ps in the grounded copy.
 
 Every fill shape is a rectangle whose sides lie between the layer's fill
 minimum and maximum (1 um to 5 um on Metal1 to Metal5, 5 um to 10 um on

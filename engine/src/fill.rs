@@ -152,10 +152,19 @@ fn blockers(snap: &Snapshot, layout: &Layout, feedback: &Feedback, layer: usize,
         }
     }
 
+    // a net whose budget feedback has scaled it to a quarter or less failed verify twice, so the coupling model
+    // does not hold for it and it keeps fill beyond the extraction's reach
+    let mut scale = vec![1.0f64; snap.nets.len()];
+    for &(net, factor) in &feedback.net_factors {
+        scale[net] *= factor;
+    }
+
     // protected and clock nets, on their layers and the ones above and below
     let margin_of = |net: usize| -> Option<i64> {
         let n = &snap.nets[net];
-        if n.net_use == NetUse::Clock {
+        if scale[net] <= 0.25 {
+            Some(5 * um)
+        } else if n.net_use == NetUse::Clock {
             Some(3 * um)
         } else if n.dont_touch || n.shielded {
             Some(2 * um)
