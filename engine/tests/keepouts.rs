@@ -1,5 +1,8 @@
 mod common;
 
+use std::fs;
+use std::sync::{Arc, OnceLock};
+
 use common::*;
 
 const UM: i64 = 1000;
@@ -69,7 +72,10 @@ fn floor_area(snap: &Snapshot, layer: &str) -> f64 {
 }
 
 fn check_net_margins(case: &NetMargins) {
-    let plan = cached_plan(case.part);
+    check_plan_margins(&cached_plan(case.part), case);
+}
+
+fn check_plan_margins(plan: &Plan, case: &NetMargins) {
     let snap = Snapshot::parse(&plan.snapshot_text);
     let fill = parse_fill_def(&plan.fill_text);
 
@@ -89,7 +95,10 @@ fn check_net_margins(case: &NetMargins) {
 // layers above and below, so the planner must use the band between the two
 // margins. A planner that kept the full margin there misses the floor.
 fn check_band_above_and_below(case: &NetMargins) {
-    let plan = cached_plan(case.part);
+    check_plan_band(&cached_plan(case.part), case);
+}
+
+fn check_plan_band(plan: &Plan, case: &NetMargins) {
     let snap = Snapshot::parse(&plan.snapshot_text);
     let fill = parse_fill_def(&plan.fill_text);
     let die = snap.die();
@@ -154,6 +163,91 @@ fn block_keeps_the_net_margins_on_every_layer() {
     problems.extend(net_margin_violations(&after, &fill.shapes, "dt_net", 2 * UM, UM));
     problems.extend(net_margin_violations(&after, &fill.shapes, "sh_net", 2 * UM, UM));
     assert_no_problems("block fill inside a net margin", &problems);
+}
+
+// net failed by verify
+
+const FAILED: NetMargins = NetMargins { part: "keepout_failed.part", nets: &["failed_net"], layer: "Metal3", own: 5 * UM, adjacent: 5 * UM / 2 };
+
+/// A plan of the case with one feedback file per round, each holding the
+/// given records.
+fn plan_with_rounds(name: &str, part: &str, rounds: &[&[&str]]) -> Plan {
+    let text = snapshot_text(part);
+    let dir = scratch_dir(name);
+    let snapshot_path = write_snapshot(&dir, &text);
+    let digest = expected_digest(&text);
+
+    let out = dir.join("out");
+    fs::create_dir_all(&out).unwrap();
+    let mut args = vec!["plan".to_string(), snapshot_path.display().to_string(), out.display().to_string()];
+    for (index, records) in rounds.iter().enumerate() {
+        let path = dir.join(format!("feedback_{}.txt", index + 1));
+        let mut feedback = format!("burnish-feedback 1\ndigest {digest}\nround {}\n", index + 1);
+        for record in *records {
+            feedback.push_str(record);
+            feedback.push('\n');
+        }
+        fs::write(&path, feedback).unwrap();
+        args.push("--feedback".into());
+        args.push(path.display().to_string());
+    }
+
+    let run = engine(&args.iter().map(|a| a.as_str()).collect::<Vec<_>>());
+    assert_eq!(run.code, Some(0), "plan of {name} failed\nstdout:\n{}\nstderr:\n{}", run.stdout, run.stderr);
+    let read = |file: &str| fs::read_to_string(out.join(file)).unwrap_or_else(|e| panic!("plan of {name} wrote no {file}: {e}"));
+    let report_text = read("report.json");
+    let report = serde_json::from_str(&report_text).unwrap_or_else(|e| panic!("report.json of {name} does not parse: {e}"));
+    Plan {
+        dir: out.clone(),
+        snapshot_path,
+        snapshot_text: text,
+        changes_text: read("changes.txt"),
+        fill_text: read("fill.def"),
+        report_txt: read("report.txt"),
+        report_text,
+        report,
+    }
+}
+
+fn failed_twice() -> Arc<Plan> {
+    static PLAN: OnceLock<Arc<Plan>> = OnceLock::new();
+    PLAN.get_or_init(|| {
+        let record = "net_budget failed_net 0.5";
+        Arc::new(plan_with_rounds("keepout_failed_twice", FAILED.part, &[&[record], &[record]]))
+    })
+    .clone()
+}
+
+#[test]
+fn net_failed_twice_keeps_fill_5um_away_on_its_layer_and_2_5um_above_and_below() {
+    check_plan_margins(&failed_twice(), &FAILED);
+}
+
+#[test]
+fn net_failed_twice_lets_fill_between_2_5um_and_5um_above_and_below() {
+    check_plan_band(&failed_twice(), &FAILED);
+}
+
+// A single round of 0.5 leaves the product above 0.25, so only the
+// fill-to-metal space applies and the Metal3 floor pulls fill inside 5 um.
+#[test]
+fn net_failed_once_takes_fill_within_5um_on_its_layer() {
+    let plan = plan_with_rounds("keepout_failed_once", FAILED.part, &[&["net_budget failed_net 0.5"]]);
+    let snap = Snapshot::parse(&plan.snapshot_text);
+    let fill = parse_fill_def(&plan.fill_text).shapes;
+    let die = snap.die();
+    let wires: Vec<Rect> = routed_shapes(&snap, "failed_net").into_iter().filter(|(l, _)| l == FAILED.layer).map(|(_, r)| r).collect();
+
+    let needed = floor_area(&snap, FAILED.layer);
+    let beyond = area_beyond(&die, &wires, FAILED.own) as f64;
+    assert!(beyond < needed, "Metal3 has {beyond} DBU2 beyond 5 um of failed_net, the floor needs only {needed}");
+
+    let (floor, _) = snap.density_block[FAILED.layer];
+    let density = density_percent(&snap, &fill, FAILED.layer, &die);
+    assert!(density >= floor, "Metal3 at {density:.2}% is under its {floor}% floor");
+
+    let near = fill.iter().filter(|(l, r)| l == FAILED.layer && nearest(r, &wires) < FAILED.own as f64).count();
+    assert!(near > 0, "no Metal3 fill within 5 um of failed_net");
 }
 
 // macro
