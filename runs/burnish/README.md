@@ -296,7 +296,97 @@ Not run: the discard and the retry with locked nets (no attempt reached
 them), the two full-size nets of run L, the judge on this result, and the
 planned Tcl tests of the stage.
 
+## Full size, run M
+
+Run M is the frozen full-size start (7.2 ns and 5.7 ns, setup WNS +0.046 ns,
+seven antenna nets). Two finishing runs were made on it with the fill
+keep-outs of the specification as they now stand (5 um pin corridor, half
+margins on the layers above and below) and the connectivity check in verify.
+
+Run M1 used the engine and Tcl layer of commit 3cbd768, two rounds. Its
+diode stubs now reached their nets, and verify found a Metal1 spacing marker
+at each of the two diodes:
+
+    drc fail Metal_Spacing on Metal1 (1521.9800 198.2600) (1522.2500 198.3300)
+    drc fail Metal_Spacing on Metal1 (2006.3000 247.7100) (2006.5700 247.7800)
+
+The stub's Via1 stood on the largest rectangle of the diode's pin, which in
+`sg13g2_antennanp` is the 0.25 um bar, and its 0.29 um pad overhung the bar
+and left a notch of 0.07 um against the pin's lower rectangle. Rejecting fill
+there in round 2 changed nothing. The engine now places the via where its
+whole pad lies inside one pin rectangle (commit 3faa525), and the markers are
+gone in run M2.
+
+Run M2 used the engine of commit 3faa525 and three rounds. Its Tcl layer was
+loaded from the working tree, which took the reroute stage's changes to
+`apply.tcl` and `design.tcl` (commit 5c62b1b) during round 1, so rounds 1 to
+3 were applied by that code. The reroute stage itself was not part of the
+loaded `finish`, so the one reroute candidate was set aside in every round.
+
+| figure (verify) | start | M2 round 1 | M2 round 2 (kept) | M2 round 3 |
+| --- | --- | --- | --- | --- |
+| Metal1 to Metal5 (kit deck) | 27.6 to 14.4% | 36.0% each | 36.0% each | 36.0% each |
+| TopMetal1, TopMetal2 (kit deck) | 6.6, 8.3% | 26.0% each | 26.0% each | 26.0% each |
+| setup TNS slow, hold TNS fast | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| nets over an antenna ratio (`check_antennas`) | 7 | 1 | 1 | 1 |
+| nets left open or partly extracted | | 0 | 0 | 0 |
+| new router DRC markers | | 2 (NS_Metal) | 0 | 0 |
+| nets past their slew, capacitance or delay budget | | 1 | 1 | 1 |
+| failed verdicts | | 5 | 3 | 3 |
+
+| step | seconds |
+| --- | --- |
+| export | 135 |
+| plan, rounds 1 to 3 | 206, 360, 241 |
+| apply with GDS, rounds 1 to 3 | 196, 301, 238 |
+| verify, rounds 1 to 3 | 743, 1152, 675 |
+| whole run | 4,292 |
+
+The machine carried other flow runs and judges beside it, so the times are
+long. The plan of the kept round doubles 197,926 of the 265,643 single-cut
+signal vias that the engine counts (Via1 70,240 of 127,364, Via2 101,133 of
+110,005, Via3 14,658 of 15,694, Via4 11,895 of 12,580). Six of the seven
+antenna nets were fixed by four jumpers and two diodes. The seventh,
+`net22063`, has no filler gap within 30 um of its gate, and a jumper leaves
+its Metal3 ratio at 236 against 200, so the engine asks for a reroute.
+
+Two via swaps of round 1 left two NS_Metal markers on Metal2 at
+(565.4, 516.5) um, a same-net overlap rule that the engine's checker does
+not model. Verify rejected the three swaps near them, and round 2 was clean.
+
+One net, `_24180_` (from `_37072_/Y`), fails by slew in every round:
+
+    net _24180_ fail slew slack 3.46 to -0.55 ps
+
+As written its slew is that of the start. Only the copy with grounded fill
+sees the 0.8 ns limit broken, at `place20500/A`, by 0.55 ps in rounds 2 and
+3 and by 1.61 ps in round 1. The net's feedback halved its room twice, and
+round 3 moved nothing, so the fill that remains beside it is fill that the
+engine's model charges nothing for (beyond its 10 um reach, or beside the wire
+on the layers above and below). The engine now keeps fill 5 um from a net
+that verify fails twice, and 2.5 um on the layers above and below (commit
+deeadcb).
+
+That engine was tried in a fourth round of run M2, made by hand with
+`runs/burnish/extra_round.tcl` (plan from run M2's snapshot with the
+feedback of its three rounds, apply to a copy, verify), since a new
+finishing run would not have ended in the session. Verify then failed on the
+reroute net alone:
+
+    net _24180_ pass
+    antenna fail 1 violations (start 7), new on:
+    verdict fail 1 failures
+
+Every other verdict of that round passed: Metal1 to Metal5 at 36.0% and
+TopMetal1 and TopMetal2 at 26.0% by the kit's deck, zero setup and hold TNS,
+no net past its budget, no new router marker and no open.
+
+The reroute stage was tried once on this start (run M3, commit 5c62b1b). Its
+first attempt on `net22063` was still in the detailed router's stubborn-tile
+iterations after 45 minutes, with one marker left, at iteration 43 of 64, and
+was stopped to free the machine for the judge. No round of run M3 ran.
+
 ## Not run
 
-The judge's via probe and the kit's DRC deck were not run on a full-size
-result. The judge has not yet been run on any full-size result to the end.
+The reroute stage has not finished on a full-size block. The kit DRC deck's
+maximal rule set has not been run on a full-size result.
