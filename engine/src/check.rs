@@ -42,10 +42,15 @@ fn width(r: &Rect) -> i64 {
 
 /// does the same-net metal on a layer, with extra shapes, cover a rectangle
 pub fn covered(layout: &Layout, layer: usize, net: usize, extra: &[Rect], target: &Rect) -> bool {
+    covered_without(layout, layer, net, extra, target, &[])
+}
+
+/// as covered, with the listed (layer, item) shapes left out, such as those of a via being replaced
+pub fn covered_without(layout: &Layout, layer: usize, net: usize, extra: &[Rect], target: &Rect, skip: &[(usize, usize)]) -> bool {
     let mut pieces: Vec<Rect> = extra.to_vec();
     for index in layout.layers[layer].query(target) {
         let item = &layout.layers[layer].items[index];
-        if item.net == Some(net) {
+        if item.net == Some(net) && !skip.contains(&(layer, index)) {
             pieces.push(item.rect);
         }
     }

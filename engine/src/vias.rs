@@ -1,4 +1,4 @@
-use crate::check::{covered, Checker};
+use crate::check::{covered_without, Checker};
 use crate::feedback::Feedback;
 use crate::geom::{union_area, Rect};
 use crate::layout::{Item, Kind, Layout};
@@ -157,7 +157,10 @@ fn attempt(
                     let extra: Vec<Rect> = shapes.iter().filter(|(l, _)| *l == metal).map(|(_, r)| *r).collect();
                     let one = Rect::new(cut.x1 - a, cut.y1 - b, cut.x2 + a, cut.y2 + b);
                     let other = Rect::new(cut.x1 - b, cut.y1 - a, cut.x2 + b, cut.y2 + a);
-                    if !covered(layout, metal, via.net, &extra, &one) && !covered(layout, metal, via.net, &extra, &other) {
+                    // the replaced via's own pads go with it, so they cannot enclose the new cuts
+                    if !covered_without(layout, metal, via.net, &extra, &one, own_items)
+                        && !covered_without(layout, metal, via.net, &extra, &other, own_items)
+                    {
                         failed = Some(format!("cut at {} {} on {}", cut.x1, cut.y1, snap.layers[metal].name));
                     }
                 }

@@ -80,7 +80,11 @@ fn plan_clears_the_fixable_gate() {
         .map(|r| format!("{}/{} {}: {:.1} against {:.1}", r.inst, r.pin, r.layer, r.cumulative, r.limit))
         .collect();
     assert!(over.is_empty(), "ant_fix still violates after the plan:\n{}", over.join("\n"));
-    assert_no_problems("antenna edits against other nets", &spacing_violations(&after, &["ant_fix"]));
+    // the case's Via1 pad at (39.905, 5.5) um stands 0.175 um from u_d1's obstruction at the start, so only
+    // problems that the plan adds count
+    let before = spacing_violations(&snap, &["ant_fix"]);
+    let added: Vec<String> = spacing_violations(&after, &["ant_fix"]).into_iter().filter(|p| !before.contains(p)).collect();
+    assert_no_problems("antenna edits against other nets", &added);
 }
 
 #[test]

@@ -61,7 +61,10 @@ fn check_legality(stub: &Stub) {
         .map(|r| format!("{}/{} {}: {:.1} against {:.1}", r.inst, r.pin, r.layer, r.cumulative, r.limit))
         .collect();
     assert!(over.is_empty(), "ant_net still violates after the plan:\n{}", over.join("\n"));
-    assert_no_problems("stub and diode against other nets", &spacing_violations(&stub.after, &["ant_net"]));
+    // the case's own Via1 pad at (39.905, 5.5) um stands 0.175 um from u_d1's obstruction before any edit
+    let before = spacing_violations(&stub.snap, &["ant_net"]);
+    let added: Vec<String> = spacing_violations(&stub.after, &["ant_net"]).into_iter().filter(|p| !before.contains(p)).collect();
+    assert_no_problems("stub and diode against other nets", &added);
     assert_no_problems("fill after the diode", &fill_violations(&stub.after, &stub.fill));
 }
 
