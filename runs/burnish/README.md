@@ -381,6 +381,29 @@ Every other verdict of that round passed: Metal1 to Metal5 at 36.0% and
 TopMetal1 and TopMetal2 at 26.0% by the kit's deck, zero setup and hold TNS,
 no net past its budget, no new router marker and no open.
 
+The kit's DRC deck (its tables, without the maximal rule set) found 575
+markers on the kept round of run M2 that the start does not have, all of
+one rule:
+
+    kit_drc  not run  575 markers more than the start, in 1 rules; the maximal rule set was not run
+    'V1.c' edge-pair: (1992.865,516.925;1992.865,517.115)/(1992.86,516.916;1992.86,517.124)
+
+V1.c asks for 0.01 um of Metal1 around every Via1 cut. Each marker lies on a
+swap to `Via1_DC2L`, whose Metal1 rectangle in the platform's technology LEF
+(-0.1 to 0.52 um) encloses its first cut (-0.095 to 0.095 um) by only
+0.005 um. The engine's enclosure check counted the pad of the via being
+replaced, which apply removes, so a thin Metal1 wire under the swap left the
+cut short. The router's checker does not apply this rule either. From commit
+b572dcc the check leaves the replaced via's pads out. A fifth round by hand
+(the fourth round's feedback, with that engine, `runs/burnish/extra_round.tcl`
+with the round renamed) swaps 533 fewer Via1, and the deck's `via1` table
+run alone on both candidates gave:
+
+| candidate | V1.c markers | Via1 doubled by the plan |
+| --- | --- | --- |
+| round 4 (engine of deeadcb) | 575 | 70,240 |
+| round 5 (engine of b572dcc) | 0 | 69,706 |
+
 The reroute stage was tried once on this start (run M3, commit 5c62b1b). Its
 first attempt on `net22063` was still in the detailed router's stubborn-tile
 iterations after 45 minutes, with one marker left, at iteration 43 of 64, and
