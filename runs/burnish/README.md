@@ -395,8 +395,8 @@ swap to `Via1_DC2L`, whose Metal1 rectangle in the platform's technology LEF
 replaced, which apply removes, so a thin Metal1 wire under the swap left the
 cut short. The router's checker does not apply this rule either. From commit
 b572dcc the check leaves the replaced via's pads out. A fifth round by hand
-(the fourth round's feedback, with that engine, `runs/burnish/extra_round.tcl`
-with the round renamed) swaps 533 fewer Via1, and the deck's `via1` table
+(the three feedback files of round 4, with that engine, by
+`runs/burnish/extra_round.tcl` with the round renamed) swaps 534 fewer Via1, and the deck's `via1` table
 run alone on both candidates gave:
 
 | candidate | V1.c markers | Via1 doubled by the plan |
