@@ -60,21 +60,28 @@ runs `make test` and `make vu` on a clean clone of the current commit.
 
 ## Status
 
-The figures below name the run that made them. The engine and the Tcl layer
-are those of commit 44e308f on the reduced block, 2b737dc on the full-size
-run K and 4b09594 (engine of 78e053d) on the full-size run L, and the judge's figures come from
-commit 78e053d, unless a row says otherwise.
+Each figure names the run that made it. Full-size figures come from flow run
+M, the frozen start of the vector unit (settings of commit 8031edb, figures in
+`runs/vu/README.md`), and from Burnish runs on it (`runs/burnish/README.md`):
+run M2 (`burnish::finish`, three rounds, engine of commit 3faa525) and two
+further rounds made by hand on M2's feedback (round 4, engine of deeadcb,
+and round 5, engine of b572dcc). The judge's figures come from the judge of
+commit d89e94f. Reduced-block figures come from a run of `.ci/run` on a clean
+clone of commit ea2f512.
 
 ### Met
 
 | item | figure | run |
 | --- | --- | --- |
-| reduced vector unit, every bar by the judge | density, antenna, timing, router DRC, signoff routing and placement, LVS, equivalence and vias pass; vias 41,659 doubled of 44,408 doubled or fittable (93.8%); the kit's DRC deck not run | `runs/burnish/README.md`, reduced block, judged at commit 78e053d |
-| reduced vector unit, every verify check of one round | pass: no new router DRC marker, no antenna violation, no setup, hold, slew or capacitance change past budget, Metal1 to Metal5 at 36.0% and TopMetal1 and TopMetal2 at 26.0% by the kit's density deck | `runs/burnish/README.md`, reduced block |
-| full-size vector unit, Metal1, Metal4, Metal5, TopMetal1 and TopMetal2 whole-block floors | 36.0%, 36.0%, 36.0%, 26.0% and 26.0% by the kit's density deck (Metal1 27.9% before fill) | `runs/burnish/README.md`, runs K and L |
-| full-size vector unit, new router DRC markers | none (run L, round 1; run K, round 2) | `runs/burnish/README.md` |
-| engine window list against the kit deck's own, five dies | equal | `engine/tests/windows.rs` |
-| planted faults (engine, Tcl layer, SDC) | 3 of 3 caught | `tests/faults/table.tsv`, local run of `tests/faults/run.sh` |
+| full-size start rule | setup WNS +0.046 ns at the slow corner (0.6% of 7.2 ns), TNS 0, hold WNS +0.048 ns | run M, signoff |
+| full-size density, every routing layer | Metal1 to Metal5 at 36.0%, TopMetal1 and TopMetal2 at 26.0%, no density rule broken by the kit's deck (start 27.6% to 14.4% and 6.6%, 8.3%; the stock fill of the baseline leaves Metal1 to Metal5 at 18.96% to 33.41%) | M2 round 2, judge |
+| full-size setup and hold | setup TNS 0 against 0 at the start (WNS +0.041 ns against +0.046 ns), no new hold violation, on the judge's extraction with grounded fill | M2 round 2, judge |
+| full-size router DRC, signoff routing and placement, LVS, equivalence | 0 new router markers; routing and placement pass; LVS passes; 46,145 points proven equal to the start, none unproven | M2 round 2, judge |
+| full-size antennas by the kit's deck | 0 markers (its stricter copy, reported only, marks 40 shapes on the register files' pins and on `net22063`; it was not run on the start) | M2 round 2, judge |
+| full-size connectivity of the edits | every net that the start extracts in full is extracted in full | M2 rounds 1 to 3, rounds 4 and 5, verify |
+| full-size verify, everything but the one reroute net | round 4: every verdict passes but the antenna count, one net (`net22063`) against seven at the start | M2 round 4, verify |
+| kit deck's `via1` table after the enclosure fix | 0 V1.c markers, against 575 before | M2 rounds 4 and 5 |
+@SMALLROWS@| engine window list against the kit deck's own, five dies | equal | `engine/tests/windows.rs` |
 | noise of unedited reruns, reduced block | 0 ps | `runs/judge/noise.md` |
 | fill extraction | OpenRCX ignores `dbFill`; the judge and verify time fill as grounded special wires | `runs/judge/fill-extraction.md` |
 
@@ -82,18 +89,18 @@ commit 78e053d, unless a row says otherwise.
 
 | item | state | reason |
 | --- | --- | --- |
-| full-size density (run L, round 1) | Metal2 at 32.68% and Metal3 at 34.88% against the 35% floor by the kit's deck; the packer committed later (ee3719e) planned Metal2 at 34.31% on run K's snapshot, still short | the keep-outs leave too little room on Metal2 (SRAM footprints, 0.42 um around the dense vertical routing, the 3 um clock margin on the layers above and below, the 10 um SRAM pin corridor); a change of the clock margin on adjacent layers or of the corridor is a design decision that is not taken |
-| full-size antennas (run L, round 1) | 4 nets by `check_antennas` against 6 at the start as the round ran, with both diodes leaving their net open and both jumpered nets extracting only in part; with apply fixed, the same plan leaves 2 nets and no partly annotated net (`runs/burnish/README.md`), not yet judged by signoff | the two nets left need the reroute stage |
-| full-size timing (run L, round 1) | setup TNS -20.0 ps against -8.0 ps at the start (verify's grounded-fill timing), all on the one memory output that fails at the start; one net 0.37 fF over its capacitance limit | a path without budget still loses slack to grounded fill that the engine's coupling model does not charge |
-| full-size rounds | round 2 of run L was stopped for lack of time; run K's two rounds are recorded too | |
-| full-size start (run L, 7.2 ns and 5.5 ns) | one memory output misses setup by 10 ps at the slow corner (TNS -0.010 ns), and six nets break an antenna rule | the start must lie between 0 and +3% of the period with zero TNS; the memory clock needs one more run at a longer period, which did not fit this session |
-| the judge on the full-size block | started on round 1 of run L without the via probe, the antenna decks, equivalence and the kit DRC deck, and not finished (see `runs/burnish/README.md`) | time |
-| SDC given to the judge | the make targets pass the flow's written `6_final.sdc`, whose exceptions have lost their comments, so the exceptions check of signoff fails on it | the block's own `tests/cases/vu/flow/vu.sdc` needs `VU_PERIODS` set, which the targets do not do yet |
-| reroute stage | built and run on a reduced-block case whose only fix is a reroute (`tests/cases/reroute/antenna_case.tcl`); the Tcl tests `reroute_only` and `reroute_replay` and the engine test `shared_gap` pass, `reroute_timing` fails as listed because no attempt reaches the discard or the retry with locked nets, and the two full-size nets of run L were not tried | see `runs/burnish/README.md` and `doc/design_review.rst`, rows R2, S1, S3 and S4 |
-| density windows on the vector unit | the deck keeps only windows that lie wholly inside the die, and neither die is 800 um high, so only whole-block rules judge the vector unit; windows are tested on hand-written dies only | floorplan of the vector unit |
+| full-size antennas | one net, `net22063`, breaks the ratio after every round (seven at the start) | it has no filler gap within 30 um of its gate and a jumper leaves its Metal3 ratio at 236 against 200, so only the reroute stage can fix it, and no full-size reroute has finished |
+| reroute stage at full size | its first attempt on `net22063` (run M3) was still in the detailed router's stubborn-tile iterations after 45 minutes, at iteration 43 of 64 with one marker left, and was stopped | the router does not converge on the held copy in that time |
+| reroute stage, discard and retry | built, and run on a reduced-block case whose only fix is a reroute; `reroute_only`, `reroute_replay` and the engine test `shared_gap` pass, and `reroute_timing` fails as listed, because no attempt reaches the discard or the retry with locked nets | see `doc/design_review.rst`, rows R2, S1, S3 and S4 |
+| full-size slew | in M2, `_24180_` ends 0.55 ps past the 0.8 ns limit in the copy with grounded fill (3.46 ps of slack at the start), so the kept round fails verify on it and the judge counts 2 new slew violations (its driver and its load); round 4 with the keep-out for a net that verify fails twice clears it | no `finish` run with that engine has been made at full size |
+| full-size kit DRC deck | @DRC@ | the maximal rule set runs on one thread and had not ended after two and a half hours on run L's start |
+| full-size vias | the via probe on M2's result was stopped unfinished after 53 checks and 55 minutes, so the via bar is not judged at full size; the plan doubles 197,926 of 265,643 single-cut signal vias (74.5%) | the probe's time at this size; the engine also leaves clock-net vias single, while the judge counts them among the signal vias |
+| router rules that the engine's checker lacks | two via swaps left NS_Metal markers (a same-net overlap rule) in round 1 of M2; verify rejected the swaps and round 2 was clean | the rule is not modelled in the engine |
+| strict antenna deck and kit DRC deck on the baseline | @BASELINE@ | |
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour on the reduced block; a release runs it |
-| CI time | about 80 to 100 minutes, estimated from the times of its parts, since `.ci/run` was not run to its end in this session; mostly the reduced flow, the Tcl tests, the judge's via probe and the Tcl fault | the aim is 20 minutes |
-| vector unit size | 46,294 placed cells at full size (run L) against 28,000 to 35,000 planned; synthesis gives 32,306 without buffers | about 3,000 tie cells for reset pins and about 3,100 hold buffers |
+| density windows on the vector unit | the deck keeps only windows that lie wholly inside the die, and neither die is 800 um high, so only whole-block rules judge the vector unit; windows are tested on hand-written dies only | floorplan of the vector unit |
+| CI time | @CITIME@ | the aim is 20 minutes; the reduced flow, the Tcl tests (one finishing run of the reroute case among them), the judge's via probe and the Tcl fault take most of it |
+| vector unit size | 46,047 placed cells at full size (run M) against 28,000 to 35,000 planned; synthesis gives 32,306 without buffers | about 3,000 tie cells for reset pins and about 3,100 hold buffers |
 | `design.json` clocks | both at 10 ns, the testbench's figure; the flow's periods are in `tests/cases/vu/flow/periods_*.tcl` | |
 | testbench coverage, mutants and gate-level runs | not run | |
 | load-store unit | not started | |

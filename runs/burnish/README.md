@@ -381,6 +381,30 @@ Every other verdict of that round passed: Metal1 to Metal5 at 36.0% and
 TopMetal1 and TopMetal2 at 26.0% by the kit's deck, zero setup and hold TNS,
 no net past its budget, no new router marker and no open.
 
+### Judged
+
+The kept round of run M2 was judged against the start by three processes of
+`flow/judge/judge` at commit d89e94f, each with part of the steps (the
+densities, antenna decks, signoff, timing, LVS and equivalence; the kit's DRC
+deck with `--no-maximal`; the via probe), to fit the session:
+
+| bar | M2 round 2 | run M baseline |
+| --- | --- | --- |
+| density | pass, 36.0% on Metal1 to Metal5, 26.0% on TopMetal1 and TopMetal2 | fail, Metal1 to Metal5 at 18.96% to 33.41% |
+| setup TNS, slow corner | 0 against 0 (WNS +0.041 ns against +0.046 ns) | 0 (WNS +0.019 ns) |
+| new hold, slew, capacitance violations | 0, 2, 0 | 0, 2, 1 |
+| antenna (`check_antennas`, kit deck) | 1 net, 0 markers | 0 nets, 0 markers |
+| router DRC, signoff routing and placement | pass | pass |
+| LVS, equivalence | pass, 46,145 points proven | pass, 46,145 points proven |
+| kit DRC deck, tables only | 575 new markers (V1.c) | not run |
+| vias | not judged: the probe was stopped after 53 checks in 55 minutes | |
+
+    density                      pass     0 window and whole-block violations on the routing layers
+    timing                       fail     setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 2 new slew, 0 new capacitance violations
+    antenna                      fail     1 nets by check_antennas, 0 markers of the kit's deck (40 of its stricter copy, reported only)
+
+The two slew violations are the driver and the load of `_24180_`.
+
 The kit's DRC deck (its tables, without the maximal rule set) found 575
 markers on the kept round of run M2 that the start does not have, all of
 one rule:
