@@ -96,7 +96,7 @@ clone of commit ea2f512.
 | full-size kit DRC deck | @DRC@ | the maximal rule set runs on one thread and had not ended after two and a half hours on run L's start |
 | full-size vias | the via probe on M2's result was stopped unfinished after 53 checks and 55 minutes, so the via bar is not judged at full size; the plan doubles 197,926 of 265,643 single-cut signal vias (74.5%) | the probe's time at this size; the engine also leaves clock-net vias single, while the judge counts them among the signal vias |
 | router rules that the engine's checker lacks | two via swaps left NS_Metal markers (a same-net overlap rule) in round 1 of M2; verify rejected the swaps and round 2 was clean | the rule is not modelled in the engine |
-| strict antenna deck and kit DRC deck on the baseline | @BASELINE@ | |
+| strict antenna deck on the start | not run (on the baseline it marks 30 shapes on three register files' pins, reported only) | |
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour on the reduced block; a release runs it |
 | density windows on the vector unit | the deck keeps only windows that lie wholly inside the die, and neither die is 800 um high, so only whole-block rules judge the vector unit; windows are tested on hand-written dies only | floorplan of the vector unit |
 | CI time | @CITIME@ | the aim is 20 minutes; the reduced flow, the Tcl tests (one finishing run of the reroute case among them), the judge's via probe and the Tcl fault take most of it |

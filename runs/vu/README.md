@@ -271,6 +271,8 @@ stopped, see below):
 | router DRC markers, signoff routing | 0, pass | 0, pass |
 | LVS, equivalence with the start | | pass, 46,145 points proven |
 | single-cut signal vias (judge's count, clock nets included) | 279,077 | 279,133 |
+| kit DRC deck, tables only (`--no-maximal`) | 4,096 markers, all metal1_pin_Offgrid | 4,096, the same rule, 0 new |
+| strict antenna deck (reported only) | not run | 30 markers, on three register files' pins |
 
     density fail 5 window and whole-block violations on the routing layers
     timing fail setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 2 new slew, 1 new capacitance violations
@@ -278,8 +280,11 @@ stopped, see below):
 The stock fill leaves Metal1 to Metal5 under the 35% floor. The judge's
 count of single-cut vias holds the clock nets' 13,434 as well, which
 `flow/count_vias.py` lists apart. The strict antenna deck was stopped by hand
-on the baseline, so its figure is missing, and the kit's DRC deck was not
-run on the baseline (see Open points).
+in that judge run, and it and the kit's DRC deck were run afterwards on the
+baseline by two more judge processes (`--only vias,antenna_decks` and `--only
+vias,kit_drc --no-maximal`). The kit deck's tables took 40 minutes on five
+processes for the start. Both DRC counts stop at exactly 4,096 markers of one
+rule, which looks like a cap of the deck's report rather than a count.
 
 Seconds of wall time by stage on 10 cores, with other jobs beside them:
 
@@ -297,8 +302,8 @@ Seconds of wall time by stage on 10 cores, with other jobs beside them:
 
 ## Open points
 
-- The kit's DRC deck and the strict antenna deck have not been run to the end on run M's start or baseline.
-  The deck's maximal rule set runs on one thread and had not ended after two and a half hours on run L's start.
+- The kit DRC deck's maximal rule set has not been run on run M's start or baseline. It runs on one thread and had
+  not ended after two and a half hours on run L's start. The strict antenna deck has not been run on the start.
 - At full size six pins end up to 0.029 ns over the 0.8 ns transition limit, since their detailed routes carry more
   than the global routes that repair worked on.
 - The full block places 46,271 cells, above the 28,000 to 35,000 planned. Synthesis gives 32,661 without buffers.
