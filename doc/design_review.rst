@@ -75,7 +75,8 @@ Plan faults
      - The probe tries all eight two-cut candidates and needs a verdict for
        every via left single.
      - judge tests of the probe (``tests/judge/test_judge.py``: batches,
-       markers, a missing verdict fails); full-size probe not run yet (*open*)
+       markers, a missing verdict fails); the full-size probe on run M2's
+       result was stopped unfinished after 53 checks (*open*)
    * - R7
      - With the SRAM halos kept free of fill, Metal1 reaches at best about 34%
        against the 35% floor.
@@ -83,7 +84,7 @@ Plan faults
      - A macro keeps out fill over its footprint on its obstructed layers and
        along its pin edge. The halo takes fill.
      - ``runs/burnish``: Metal1 at 36.0% by the kit's deck in verify on the
-       reduced and the full-size block
+       reduced and the full-size block, and by the judge on run M2
    * - R8
      - Verify could not see what the judge fails on: the deck limits each
        filler polygon to a 5 um square (10 um on TopMetal), verify's density
