@@ -93,7 +93,7 @@ clone of commit ea2f512.
 | reroute stage at full size | its first attempt on `net22063` (run M3) was still in the detailed router's stubborn-tile iterations after 45 minutes, at iteration 43 of 64 with one marker left, and was stopped | the router does not converge on the held copy in that time |
 | reroute stage, discard and retry | built, and run on a reduced-block case whose only fix is a reroute; `reroute_only`, `reroute_replay` and the engine test `shared_gap` pass, and `reroute_timing` fails as listed, because no attempt reaches the discard or the retry with locked nets | see `doc/design_review.rst`, rows R2, S1, S3 and S4 |
 | full-size slew | in M2, `_24180_` ends 0.55 ps past the 0.8 ns limit in the copy with grounded fill (3.46 ps of slack at the start), so the kept round fails verify on it and the judge counts 2 new slew violations (its driver and its load); round 4 with the keep-out for a net that verify fails twice clears it | no `finish` run with that engine has been made at full size |
-| full-size kit DRC deck | @DRC@ | the maximal rule set runs on one thread and had not ended after two and a half hours on run L's start |
+| full-size kit DRC deck | the deck's tables found 575 new markers (V1.c, from Via1_DC2L swaps) on M2 round 2 and none on round 5, whose engine checks a swap's enclosure without the replaced via; the maximal rule set was not run on any full-size layout, so the bar stands as not run | the maximal rule set runs on one thread and had not ended after two and a half hours on run L's start |
 | full-size vias | the via probe on M2's result was stopped unfinished after 53 checks and 55 minutes, so the via bar is not judged at full size; the plan doubles 197,926 of 265,643 single-cut signal vias (74.5%) | the probe's time at this size; the engine also leaves clock-net vias single, while the judge counts them among the signal vias |
 | router rules that the engine's checker lacks | two via swaps left NS_Metal markers (a same-net overlap rule) in round 1 of M2; verify rejected the swaps and round 2 was clean | the rule is not modelled in the engine |
 | strict antenna deck on the start | not run (on the baseline it marks 30 shapes on three register files' pins, reported only) | |

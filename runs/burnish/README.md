@@ -428,6 +428,10 @@ run alone on both candidates gave:
 | round 4 (engine of deeadcb) | 575 | 70,240 |
 | round 5 (engine of b572dcc) | 0 | 69,706 |
 
+All of the deck's tables (`flow/judge/judge --only vias,kit_drc
+--no-maximal`) then found no marker on round 5 that the start does not have.
+Verify of round 5 failed on the antenna net alone, as round 4 did.
+
 The reroute stage was tried once on this start (run M3, commit 5c62b1b). Its
 first attempt on `net22063` was still in the detailed router's stubborn-tile
 iterations after 45 minutes, with one marker left, at iteration 43 of 64, and
