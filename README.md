@@ -81,7 +81,10 @@ clone of commit ea2f512.
 | full-size connectivity of the edits | every net that the start extracts in full is extracted in full | M2 rounds 1 to 3, rounds 4 and 5, verify |
 | full-size verify, everything but the one reroute net | round 4: every verdict passes but the antenna count, one net (`net22063`) against seven at the start | M2 round 4, verify |
 | kit deck's `via1` table after the enclosure fix | 0 V1.c markers, against 575 before | M2 rounds 4 and 5 |
-@SMALLROWS@| engine window list against the kit deck's own, five dies | equal | `engine/tests/windows.rs` |
+| reduced vector unit, every bar by the judge but the kit DRC deck | density 36.0% and 26.0% with no rule broken, setup TNS 0 against 0, no new hold, slew or capacitance violation, 0 antenna nets and markers, router DRC, signoff routing and placement, LVS and equivalence pass, vias 41,527 doubled of 44,401 doubled or fittable (93.5%) | `.ci/run` on commit ea2f512 |
+| reduced vector unit, verify of one finishing run | pass | `.ci/run` on commit ea2f512 |
+| planted faults (engine, Tcl layer, SDC) | 3 of 3 caught | `.ci/run` on commit ea2f512 |
+| engine window list against the kit deck's own, five dies | equal | `engine/tests/windows.rs` |
 | noise of unedited reruns, reduced block | 0 ps | `runs/judge/noise.md` |
 | fill extraction | OpenRCX ignores `dbFill`; the judge and verify time fill as grounded special wires | `runs/judge/fill-extraction.md` |
 
@@ -96,10 +99,11 @@ clone of commit ea2f512.
 | full-size kit DRC deck | the deck's tables found 575 new markers (V1.c, from Via1_DC2L swaps) on M2 round 2 and none on round 5, whose engine checks a swap's enclosure without the replaced via; the maximal rule set was not run on any full-size layout, so the bar stands as not run | the maximal rule set runs on one thread and had not ended after two and a half hours on run L's start |
 | full-size vias | the via probe on M2's result was stopped unfinished after 53 checks and 55 minutes, so the via bar is not judged at full size; the plan doubles 197,926 of 265,643 single-cut signal vias (74.5%) | the probe's time at this size; the engine also leaves clock-net vias single, while the judge counts them among the signal vias |
 | router rules that the engine's checker lacks | two via swaps left NS_Metal markers (a same-net overlap rule) in round 1 of M2; verify rejected the swaps and round 2 was clean | the rule is not modelled in the engine |
-| strict antenna deck on the start | not run (on the baseline it marks 30 shapes on three register files' pins, reported only) | |
+| kit antenna deck and its stricter copy on the start | not run (on the baseline the kit deck marks nothing and its stricter copy 30 shapes on three register files' pins, reported only) | time |
+| full-size finishing run with the current engine | not made; rounds 4 and 5 were made by hand on run M2's feedback (`runs/burnish/extra_round.tcl`) and are not part of `make vu` | time |
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour on the reduced block; a release runs it |
 | density windows on the vector unit | the deck keeps only windows that lie wholly inside the die, and neither die is 800 um high, so only whole-block rules judge the vector unit; windows are tested on hand-written dies only | floorplan of the vector unit |
-| CI time | @CITIME@ | the aim is 20 minutes; the reduced flow, the Tcl tests (one finishing run of the reroute case among them), the judge's via probe and the Tcl fault take most of it |
+| CI time | 73 minutes for `.ci/run` on a clean clone of commit ea2f512, with other full-size jobs on the machine | the aim is 20 minutes; the reduced flow, the Tcl tests (one finishing run of the reroute case among them), the judge's via probe and the Tcl fault take most of it |
 | vector unit size | 46,047 placed cells at full size (run M) against 28,000 to 35,000 planned; synthesis gives 32,306 without buffers | about 3,000 tie cells for reset pins and about 3,100 hold buffers |
 | `design.json` clocks | both at 10 ns, the testbench's figure; the flow's periods are in `tests/cases/vu/flow/periods_*.tcl` | |
 | testbench coverage, mutants and gate-level runs | not run | |
