@@ -242,15 +242,7 @@ proc burnish::write_design_records {channel} {
     puts $channel [lindex $inst 1]
   }
 
-  set shielded [dict create]
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      set shield [$swire getShield]
-      if {$shield ne "NULL"} {
-        dict set shielded [$shield getName] 1
-      }
-    }
-  }
+  set shielded [shielded_nets $block]
 
   set nets {}
   set iterms {}
@@ -365,4 +357,18 @@ proc burnish::design_digest {} {
 proc burnish::temporary_dir {} {
   set folder [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
   return $folder
+}
+
+# names of the nets that a special wire shields
+proc burnish::shielded_nets {block} {
+  set shielded [dict create]
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      set shield [$swire getShield]
+      if {$shield ne "NULL"} {
+        dict set shielded [$shield getName] 1
+      }
+    }
+  }
+  return $shielded
 }

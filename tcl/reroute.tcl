@@ -299,15 +299,7 @@ proc burnish::reroute_route {args} {
   via_origin_offsets
 
   # protected nets and the wiring of every routed net, before anything moves
-  set shielded [dict create]
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      set shield [$swire getShield]
-      if {$shield ne "NULL"} {
-        dict set shielded [$shield getName] 1
-      }
-    }
-  }
+  set shielded [shielded_nets $block]
   set wiring [dict create]
   set bounds [dict create]
   foreach net [$block getNets] {
@@ -446,37 +438,6 @@ proc burnish::read_route {path} {
     }
   }
   return $route
-}
-
-# nets whose slack moved past the budget, by the rules of verify
-proc burnish::slack_losses {start candidate guard} {
-  set losses [dict create]
-  set candidate_nets [dict get $candidate nets]
-  dict for {net values} [dict get $start nets] {
-    lassign $values setup hold slew cap
-    if {![dict exists $candidate_nets $net]} {
-      dict set losses $net "no timing"
-      continue
-    }
-    lassign [dict get $candidate_nets $net] new_setup new_hold new_slew new_cap
-    set reasons {}
-    if {$new_setup < $setup - 0.5 && $new_setup < $guard} {
-      lappend reasons [format "setup %.2f to %.2f ps" $setup $new_setup]
-    }
-    if {$new_hold < 0 && $new_hold < $hold - 0.5} {
-      lappend reasons [format "hold %.2f to %.2f ps" $hold $new_hold]
-    }
-    if {$new_slew < 0 && $new_slew < $slew - 0.5} {
-      lappend reasons [format "slew slack %.2f to %.2f ps" $slew $new_slew]
-    }
-    if {$new_cap < 0 && $new_cap < $cap - 0.0005} {
-      lappend reasons [format "capacitance slack %.4f to %.4f fF" $cap $new_cap]
-    }
-    if {$reasons ne ""} {
-      dict set losses $net [join $reasons {, }]
-    }
-  }
-  return $losses
 }
 
 # runs in a fresh openroad: the working copy with the moved nets replayed, judged and, if kept, exported

@@ -460,33 +460,18 @@ proc burnish::verify {args} {
     set start_nets [dict get $start nets]
     set candidate_nets [dict get $candidate nets]
     set worse 0
+    set losses [slack_losses $start $candidate $guard]
     dict for {net values} $start_nets {
-      lassign $values setup hold slew cap
       if {![dict exists $candidate_nets $net]} {
         lappend verdicts "net $net fail no timing in the candidate"
         lappend failures "net $net has no timing in the candidate"
-        continue
-      }
-      lassign [dict get $candidate_nets $net] new_setup new_hold new_slew new_cap
-      set reasons {}
-      if {$new_setup < $setup - 0.5 && $new_setup < $guard} {
-        lappend reasons [format "setup %.2f to %.2f ps" $setup $new_setup]
-      }
-      if {$new_hold < 0 && $new_hold < $hold - 0.5} {
-        lappend reasons [format "hold %.2f to %.2f ps" $hold $new_hold]
-      }
-      if {$new_slew < 0 && $new_slew < $slew - 0.5} {
-        lappend reasons [format "slew slack %.2f to %.2f ps" $slew $new_slew]
-      }
-      if {$new_cap < 0 && $new_cap < $cap - 0.0005} {
-        lappend reasons [format "capacitance slack %.4f to %.4f fF" $cap $new_cap]
-      }
-      if {$reasons eq ""} {
+      } elseif {![dict exists $losses $net]} {
         lappend verdicts "net $net pass"
       } else {
+        set reasons [dict get $losses $net]
         incr worse
-        lappend verdicts "net $net fail [join $reasons {, }]"
-        lappend failures "net $net: [join $reasons {, }]"
+        lappend verdicts "net $net fail $reasons"
+        lappend failures "net $net: $reasons"
         lappend feedback "net_budget $net 0.5"
       }
     }
@@ -803,4 +788,35 @@ proc burnish::dict_to_json {value {indent ""}} {
 
 proc burnish::json_string {text} {
   return "\"[string map {\\ \\\\ \" \\\" \n \\n \t \\t} $text]\""
+}
+
+# nets whose slack moved past the budget, by the rules of verify
+proc burnish::slack_losses {start candidate guard} {
+  set losses [dict create]
+  set candidate_nets [dict get $candidate nets]
+  dict for {net values} [dict get $start nets] {
+    lassign $values setup hold slew cap
+    if {![dict exists $candidate_nets $net]} {
+      dict set losses $net "no timing"
+      continue
+    }
+    lassign [dict get $candidate_nets $net] new_setup new_hold new_slew new_cap
+    set reasons {}
+    if {$new_setup < $setup - 0.5 && $new_setup < $guard} {
+      lappend reasons [format "setup %.2f to %.2f ps" $setup $new_setup]
+    }
+    if {$new_hold < 0 && $new_hold < $hold - 0.5} {
+      lappend reasons [format "hold %.2f to %.2f ps" $hold $new_hold]
+    }
+    if {$new_slew < 0 && $new_slew < $slew - 0.5} {
+      lappend reasons [format "slew slack %.2f to %.2f ps" $slew $new_slew]
+    }
+    if {$new_cap < 0 && $new_cap < $cap - 0.0005} {
+      lappend reasons [format "capacitance slack %.4f to %.4f fF" $cap $new_cap]
+    }
+    if {$reasons ne ""} {
+      dict set losses $net [join $reasons {, }]
+    }
+  }
+  return $losses
 }
