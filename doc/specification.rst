@@ -484,7 +484,12 @@ new guides is then held, and the detailed router runs. A held net keeps its shap
 router neither rips it up nor moves it. Its wire ends are drawn short by half
 the wire width, because the router extends a special wire by that much. The
 nets near the reroute stay free, and the router may move them to clear its
-own markers.
+own markers. The detailed router ends after its tenth iteration
+(``-droute_end_iter 10``), whatever markers remain: on the full-size vector
+unit the count stood at one marker from the fourth iteration to the
+forty-third, at two to three minutes an iteration, so later iterations cost
+time and cleared nothing. A marker left at the end discards the reroute by
+the rules below.
 
 The nets whose wiring changed are written into the working copy, which is
 then extracted and timed. The reroute is discarded if

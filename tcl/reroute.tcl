@@ -277,7 +277,7 @@ proc burnish::grow_box {box shape} {
 # runs in a scratch openroad: reroutes one net on the database and writes what moved
 proc burnish::reroute_route {args} {
   set options [parse_options burnish::reroute_route {odb -required net -required min_layer -required
-    max_layer -required lock {} reach 10 iterations 64 out -required} $args]
+    max_layer -required lock {} reach 10 iterations 10 out -required} $args]
   set out [file normalize [dict get $options out]]
   file mkdir $out
   set begin [clock milliseconds]
