@@ -12,6 +12,15 @@ pub struct Feedback {
     pub reject_fills: Vec<(usize, Rect)>,
 }
 
+/// product of every `net_budget` factor given to each net, 1 where none is given
+pub fn net_scales(count: usize, factors: &[(usize, f64)]) -> Vec<f64> {
+    let mut scale = vec![1.0f64; count];
+    for &(net, factor) in factors {
+        scale[net] *= factor;
+    }
+    scale
+}
+
 pub fn read(files: &[String], snap: &Snapshot) -> Result<Feedback, InputError> {
     let mut feedback = Feedback::default();
     for file in files {

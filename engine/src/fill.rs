@@ -1,4 +1,4 @@
-use crate::feedback::Feedback;
+use crate::feedback::{net_scales, Feedback};
 use crate::geom::{union_area, Rect};
 use crate::layout::{entry, envelope, inst_layers, is_macro, Entry, Kind, LayerShapes, Layout};
 use crate::snapshot::{FillRule, InstKind, NetUse, Snapshot};
@@ -154,10 +154,7 @@ fn blockers(snap: &Snapshot, layout: &Layout, feedback: &Feedback, layer: usize,
 
     // a net whose budget feedback has scaled it to a quarter or less failed verify twice, so the coupling model
     // does not hold for it and it keeps fill beyond the extraction's reach
-    let mut scale = vec![1.0f64; snap.nets.len()];
-    for &(net, factor) in &feedback.net_factors {
-        scale[net] *= factor;
-    }
+    let scale = net_scales(snap.nets.len(), &feedback.net_factors);
 
     // protected and clock nets, on their layers and the ones above and below
     let margin_of = |net: usize| -> Option<i64> {

@@ -1,3 +1,4 @@
+use crate::feedback::net_scales;
 use crate::snapshot::{NetUse, Snapshot};
 
 #[derive(Clone, Debug)]
@@ -90,11 +91,11 @@ impl Timing {
         }
 
         // a net that verify failed on slew or capacitance is scaled there too
-        for &(net, factor) in factors {
-            nets[net].setup *= factor;
-            nets[net].hold *= factor;
-            nets[net].slew_room *= factor;
-            nets[net].cap_room *= factor;
+        for (net, scale) in net_scales(nets.len(), factors).into_iter().enumerate() {
+            nets[net].setup *= scale;
+            nets[net].hold *= scale;
+            nets[net].slew_room *= scale;
+            nets[net].cap_room *= scale;
         }
 
         let clock = snap.nets.iter().map(|n| n.net_use == NetUse::Clock).collect();

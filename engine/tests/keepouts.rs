@@ -1,6 +1,5 @@
 mod common;
 
-use std::fs;
 use std::sync::{Arc, OnceLock};
 
 use common::*;
@@ -169,51 +168,11 @@ fn block_keeps_the_net_margins_on_every_layer() {
 
 const FAILED: NetMargins = NetMargins { part: "keepout_failed.part", nets: &["failed_net"], layer: "Metal3", own: 5 * UM, adjacent: 5 * UM / 2 };
 
-/// A plan of the case with one feedback file per round, each holding the
-/// given records.
-fn plan_with_rounds(name: &str, part: &str, rounds: &[&[&str]]) -> Plan {
-    let text = snapshot_text(part);
-    let dir = scratch_dir(name);
-    let snapshot_path = write_snapshot(&dir, &text);
-    let digest = expected_digest(&text);
-
-    let out = dir.join("out");
-    fs::create_dir_all(&out).unwrap();
-    let mut args = vec!["plan".to_string(), snapshot_path.display().to_string(), out.display().to_string()];
-    for (index, records) in rounds.iter().enumerate() {
-        let path = dir.join(format!("feedback_{}.txt", index + 1));
-        let mut feedback = format!("burnish-feedback 1\ndigest {digest}\nround {}\n", index + 1);
-        for record in *records {
-            feedback.push_str(record);
-            feedback.push('\n');
-        }
-        fs::write(&path, feedback).unwrap();
-        args.push("--feedback".into());
-        args.push(path.display().to_string());
-    }
-
-    let run = engine(&args.iter().map(|a| a.as_str()).collect::<Vec<_>>());
-    assert_eq!(run.code, Some(0), "plan of {name} failed\nstdout:\n{}\nstderr:\n{}", run.stdout, run.stderr);
-    let read = |file: &str| fs::read_to_string(out.join(file)).unwrap_or_else(|e| panic!("plan of {name} wrote no {file}: {e}"));
-    let report_text = read("report.json");
-    let report = serde_json::from_str(&report_text).unwrap_or_else(|e| panic!("report.json of {name} does not parse: {e}"));
-    Plan {
-        dir: out.clone(),
-        snapshot_path,
-        snapshot_text: text,
-        changes_text: read("changes.txt"),
-        fill_text: read("fill.def"),
-        report_txt: read("report.txt"),
-        report_text,
-        report,
-    }
-}
-
 fn failed_twice() -> Arc<Plan> {
     static PLAN: OnceLock<Arc<Plan>> = OnceLock::new();
     PLAN.get_or_init(|| {
         let record = "net_budget failed_net 0.5";
-        Arc::new(plan_with_rounds("keepout_failed_twice", FAILED.part, &[&[record], &[record]]))
+        Arc::new(plan_with_rounds("keepout_failed_twice", &snapshot_text(FAILED.part), &[&[record], &[record]]))
     })
     .clone()
 }
@@ -232,7 +191,7 @@ fn net_failed_twice_lets_fill_between_2_5um_and_5um_above_and_below() {
 // fill-to-metal space applies and the Metal3 floor pulls fill inside 5 um.
 #[test]
 fn net_failed_once_takes_fill_within_5um_on_its_layer() {
-    let plan = plan_with_rounds("keepout_failed_once", FAILED.part, &[&["net_budget failed_net 0.5"]]);
+    let plan = plan_with_rounds("keepout_failed_once", &snapshot_text(FAILED.part), &[&["net_budget failed_net 0.5"]]);
     let snap = Snapshot::parse(&plan.snapshot_text);
     let fill = parse_fill_def(&plan.fill_text).shapes;
     let die = snap.die();

@@ -1,7 +1,6 @@
 mod common;
 
 use std::collections::HashMap;
-use std::fs;
 
 use common::*;
 
@@ -111,42 +110,13 @@ fn limits(snap: &Snapshot, net: &str) -> Limits {
     Limits { slew: record[2], cap: record[3], wire_r: record[4] }
 }
 
-fn plan_with_feedback(name: &str, text: &str, records: &[String]) -> Plan {
-    let dir = scratch_dir(name);
-    let snapshot_path = write_snapshot(&dir, text);
-    let feedback_path = dir.join("feedback.txt");
-    let mut feedback = format!("burnish-feedback 1\ndigest {}\nround 1\n", expected_digest(text));
-    for record in records {
-        feedback.push_str(record);
-        feedback.push('\n');
-    }
-    fs::write(&feedback_path, feedback).unwrap();
-
-    let out = dir.join("out");
-    fs::create_dir_all(&out).unwrap();
-    let run = engine(&["plan", snapshot_path.to_str().unwrap(), out.to_str().unwrap(), "--feedback", feedback_path.to_str().unwrap()]);
-    assert_eq!(run.code, Some(0), "plan of {name} with feedback failed\nstdout:\n{}\nstderr:\n{}", run.stdout, run.stderr);
-    let read = |file: &str| fs::read_to_string(out.join(file)).unwrap_or_else(|e| panic!("plan of {name} wrote no {file}: {e}"));
-    let report_text = read("report.json");
-    let report = serde_json::from_str(&report_text).unwrap_or_else(|e| panic!("report.json of {name} does not parse: {e}"));
-    Plan {
-        dir: out.clone(),
-        snapshot_path,
-        snapshot_text: text.to_string(),
-        changes_text: read("changes.txt"),
-        fill_text: read("fill.def"),
-        report_txt: read("report.txt"),
-        report_text,
-        report,
-    }
-}
-
 /// Fill capacitance on fb_net without feedback and with a net_budget record.
 fn capacitance_before_and_after(part: &str, factor: f64) -> (Snapshot, Coefficients, f64, f64) {
     let text = snapshot_text(part);
     let name = part.trim_end_matches(".part");
     let plain = plan_text(&format!("{name}_plain_{factor}"), &text);
-    let scaled = plan_with_feedback(&format!("{name}_scaled_{factor}"), &text, &[format!("net_budget {NET} {factor}")]);
+    let record = format!("net_budget {NET} {factor}");
+    let scaled = plan_with_rounds(&format!("{name}_scaled_{factor}"), &text, &[&[record.as_str()]]);
 
     let snap = Snapshot::parse(&text);
     let rc = coefficients(&text);

@@ -77,12 +77,32 @@ pub struct Plan {
 }
 
 pub fn plan_text(name: &str, text: &str) -> Plan {
+    plan_with_rounds(name, text, &[])
+}
+
+/// A plan with one feedback file per round, each holding the given records.
+pub fn plan_with_rounds(name: &str, text: &str, rounds: &[&[&str]]) -> Plan {
     let dir = scratch_dir(name);
     let snapshot_path = write_snapshot(&dir, text);
+    let digest = expected_digest(text);
+
     // the spec leaves open whether plan creates OUT, so it is made here
     let out = dir.join("out");
     fs::create_dir_all(&out).unwrap();
-    let run = engine(&["plan", snapshot_path.to_str().unwrap(), out.to_str().unwrap()]);
+    let mut args = vec!["plan".to_string(), snapshot_path.display().to_string(), out.display().to_string()];
+    for (index, records) in rounds.iter().enumerate() {
+        let path = dir.join(format!("feedback_{}.txt", index + 1));
+        let mut feedback = format!("burnish-feedback 1\ndigest {digest}\nround {}\n", index + 1);
+        for record in *records {
+            feedback.push_str(record);
+            feedback.push('\n');
+        }
+        fs::write(&path, feedback).unwrap();
+        args.push("--feedback".into());
+        args.push(path.display().to_string());
+    }
+
+    let run = engine(&args.iter().map(|a| a.as_str()).collect::<Vec<_>>());
     assert_eq!(run.code, Some(0), "plan of {name} failed\nstdout:\n{}\nstderr:\n{}", run.stdout, run.stderr);
     let read = |file: &str| {
         fs::read_to_string(out.join(file))
@@ -91,16 +111,13 @@ pub fn plan_text(name: &str, text: &str) -> Plan {
     let report_text = read("report.json");
     let report = serde_json::from_str(&report_text)
         .unwrap_or_else(|e| panic!("report.json of {name} does not parse: {e}"));
-    let changes_text = read("changes.txt");
-    let fill_text = read("fill.def");
-    let report_txt = read("report.txt");
     Plan {
         dir: out.clone(),
         snapshot_path,
         snapshot_text: text.to_string(),
-        changes_text,
-        fill_text,
-        report_txt,
+        changes_text: read("changes.txt"),
+        fill_text: read("fill.def"),
+        report_txt: read("report.txt"),
         report_text,
         report,
     }
