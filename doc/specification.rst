@@ -491,8 +491,7 @@ forty-third, at two to three minutes an iteration, so later iterations cost
 time and cleared nothing. A marker left at the end discards the reroute by
 the rules below.
 
-The nets whose wiring changed are written into the working copy, which is
-then extracted and timed. The reroute is discarded if
+The reroute is discarded if
 
 - the router moved a clock, ``dont_touch`` or ``shielded`` net,
 - the router left a marker that involves a moved net,
@@ -500,13 +499,20 @@ then extracted and timed. The reroute is discarded if
 - any net's setup, hold, slew or capacitance slack moves past its budget by
   the rules of verify against the input block.
 
+The first two rules are read from the router's result. Only a reroute that
+passes them is written into the working copy, which is then extracted and
+timed for the last two, because extraction and timing take several minutes
+at full size. An attempt discarded by the router's result therefore has no
+``compose.txt`` and names no net that lost slack.
+
 A discarded reroute is tried once more with the moved nets locked (held
 wherever they lie) that are protected or lost slack, or with every other moved
 net if none of them is to blame, and is then given up. If the net itself was
 the only net that moved, it is given up at once, since the retry would repeat
 the first attempt. A net that is listed as unfixable must carry the record of
 a failed reroute attempt. Its entry under ``antennas`` in ``report.json``
-gets a ``reroute`` field with the last attempt's reason (or ``not tried``),
+gets a ``reroute`` field that reads ``failed after N attempts: REASON``
+with the last attempt's reason (or ``not tried``),
 ``reroutes`` lists every attempt, and a violation that a kept reroute cleared
 is listed with the fix ``reroute``. No round after the stage reroutes
 anything, so a ``reroute`` record of a later plan is set aside in the round's
@@ -555,7 +561,8 @@ file                       content
                            the first candidates; ``planN/`` is the plan after the ``N``-th net
 ``attemptN/route.txt``     the scratch reroute: the free and held nets, every moved net with
                            its protection flags, its ``rewire`` and ``shapes``, router markers
-``attemptN/compose.txt``   ``antenna``, ``critical NET REASON`` lines and the ``verdict``
+``attemptN/compose.txt``   ``antenna``, ``critical NET REASON`` lines and the ``verdict``, for
+                           an attempt that passed the router's rules
 ``attemptN/scratch.odb``   the working copy with the reroute, and ``snapshot.txt`` when kept
 ``attempts.json``          every attempt: net, layers, locked and moved nets, result, reason
 ``rewires.txt``            the ``rewire`` records that every round's change list begins with
