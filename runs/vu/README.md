@@ -264,7 +264,7 @@ stopped, see below):
 | TopMetal1, TopMetal2 (kit deck) | 6.60, 8.28% | 34.97, 36.67% |
 | density rules broken | 7 (M1.j to M5.j, TM1.c, TM2.c) | 5 (M1.j to M5.j) |
 | nets over an antenna ratio (signoff) | 7 | 0 |
-| antenna markers (kit deck) | | 0 |
+| antenna markers (kit deck) | 0 | 0 |
 | setup WNS, TNS at the slow corner (judge's extraction, grounded fill) | +0.046 ns, 0 | +0.019 ns, 0 |
 | hold WNS at the fast corner | +0.048 ns | +0.048 ns |
 | slew, capacitance violations (judge's extraction) | 0, 0 | 2, 1 |
@@ -272,7 +272,7 @@ stopped, see below):
 | LVS, equivalence with the start | | pass, 46,145 points proven |
 | single-cut signal vias (judge's count, clock nets included) | 279,077 | 279,133 |
 | kit DRC deck, tables only (`--no-maximal`) | 4,096 markers, all metal1_pin_Offgrid | 4,096, the same rule, 0 new |
-| strict antenna deck (reported only) | not run | 30 markers, on three register files' pins |
+| strict antenna deck (reported only) | 100 markers, on four register files' pins and the gates of four cells | 30 markers, on three register files' pins |
 
     density fail 5 window and whole-block violations on the routing layers
     timing fail setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 2 new slew, 1 new capacitance violations
@@ -283,8 +283,16 @@ count of single-cut vias holds the clock nets' 13,434 as well, which
 in that judge run, and it and the kit's DRC deck were run afterwards on the
 baseline by two more judge processes (`--only vias,antenna_decks` and `--only
 vias,kit_drc --no-maximal`). The kit deck's tables took 40 minutes on five
-processes for the start. Both DRC counts stop at exactly 4,096 markers of one
-rule, which looks like a cap of the deck's report rather than a count.
+processes for the start. Both antenna decks were run on the start by one more
+judge process (`--only antenna_decks`, the start given as final, 29 minutes on
+two threads).
+
+The 4,096 markers of both DRC counts are a true count, not a cap of the
+report. They lie on four rows (y = 103.5, 104.1, 640.6 and 641.2 um), 1,024
+on each, at the pin edges of the eight register files. The register file's
+own GDS has 770 Metal1 pin edges off the 5 nm grid (for example x = 170.071
+um), read from the kit's library with KLayout, so every placed copy brings
+its 512 off-grid vertices along. The rule is met nowhere else in the block.
 
 Seconds of wall time by stage on 10 cores, with other jobs beside them:
 
@@ -303,7 +311,7 @@ Seconds of wall time by stage on 10 cores, with other jobs beside them:
 ## Open points
 
 - The kit DRC deck's maximal rule set has not been run on run M's start or baseline. It runs on one thread and had
-  not ended after two and a half hours on run L's start. The strict antenna deck has not been run on the start.
+  not ended after two and a half hours on run L's start.
 - At full size six pins end up to 0.029 ns over the 0.8 ns transition limit, since their detailed routes carry more
   than the global routes that repair worked on.
 - The full block places 46,271 cells, above the 28,000 to 35,000 planned. Synthesis gives 32,661 without buffers.
