@@ -41,8 +41,8 @@ option                      meaning
 ``--threads N``             cores for every tool (default 3)
 ``--skip-drc``              leave out the kit's DRC deck; its bar is then ``not run`` and the
                             release judgement fails
-``--no-maximal``            run the deck's tables without its maximal rule set; the bar then
-                            gives the tables' figures but stands as ``not run``
+``--no-extra-rules``        run signoff's ``drc`` without the deck's extra rules; the bar then
+                            gives those figures but stands as ``not run``
 ``--probe-distance UM``     least distance between two vias probed in one check (default 2)
 ``--probe-tile UM``         tile of the router's checker in the probe (default 22)
 ``--only LIST``             run only the named steps, for test runs
@@ -81,7 +81,7 @@ bar                              passes when                                    
 ``vias``                         doubled / (doubled + fittable left single) ≥ 80%          OpenROAD, ``check_drc``
 ``router_drc``                   no router marker beyond the start's, rule by rule         signoff ``routing``
 ``signoff_routing_placement``    signoff's routing and placement checks pass               signoff
-``kit_drc``                      no marker of the kit's DRC deck (beyond the start's       kit's ``run_drc.py``
+``kit_drc``                      no marker of the kit's DRC deck (beyond the start's       signoff ``drc``
                                  when its GDS is given)
 ``lvs``                          signoff's LVS passes                                      signoff ``lvs``
 ``equivalence``                  every point of the final netlist proven equal to the      Yosys ``equiv_*``
@@ -280,18 +280,28 @@ the router's checker afresh at three tile sizes and keeps only markers seen at
 all of them. The judge counts its ``rules/RULE/LAYER`` items and fails the
 router bar on any rule whose count rose from the start.
 
-The kit's DRC deck runs through ``run_drc.py --mp N --density_thr=1
---no_density`` on the prepared GDS (density is judged above). The option
-``--density_thr`` sets the threads of every table, not only of density, and
-defaults to all cores of the machine, so it is held at one. Every table must have written its log
-and finished, and the merged report is counted by rule. The deck takes long on
-a large block, and ``--skip-drc`` leaves it out explicitly. The maximal rule
-set (``sg13g2_maximal``) runs in one thread whatever ``threads`` it is given,
-and on the full-size vector unit it had not ended after two and a half hours,
-while the tables took under an hour on three processes. ``--no-maximal``
-passes ``--disable_extra_rules`` and keeps the tables. The figures of each
-run are cached under the SHA-256 of the GDS, the die, the deck files and the
-judge's deck-running code, so a start judged once is not run again.
+The kit's DRC deck is signoff's ``drc`` check on each GDS and its database,
+run with ``[decks] extra_rules = true`` in the derived configuration, so
+that the deck's extra rules (its maximal rule set) run as well. signoff
+holds the GDS to the database first (``gds/wires``, ``gds/cells``), splits
+the deck into parts that run side by side, runs distance checks in tiles on
+a large die, and does not look inside the kit's register files, which it
+takes as black boxes. The start and the final run side by side, each on half
+of ``--threads``. Each ``rule/RULE`` item gives its marker count, and any
+other failed item of the check counts as one marker under its own name. A
+check that did not run, a missing ``deck`` item or a count that cannot be
+read leaves the figure unmeasured. The bar fails on any rule whose count rose
+from the start. The figures of each layout are cached under the SHA-256 of
+its database and GDS, the signoff configuration and its includes, signoff's
+version and the judge's code for the step, so a start judged once is not run
+again. ``--skip-drc`` leaves the deck out, and ``--no-extra-rules`` runs it
+without the extra rules and reports the bar as not run.
+
+The judge first ran the kit's ``run_drc.py`` itself. Its maximal rule set
+runs in one KLayout process, and on run M's start it had not ended after 90
+minutes in the kit's deep mode (nor after two and a half hours on run L's
+start). signoff's check with the extra rules took 47 minutes on six cores
+for the same start and ran 862 rules.
 
 LVS is signoff's ``lvs`` check on the final GDS and database.
 
@@ -332,7 +342,7 @@ antenna deck and its stricter copy     30 s        336 s
 signoff, three runs                    62 s        228 s
 equivalence                            1 s         6 s
 via probe                              391 s       2548 s
-kit DRC deck (final, and start)        108 s       2917 s (both)
+kit DRC deck (final, and start)        108 s       2917 s (both, by ``run_drc.py``)
 =====================================  ==========  ====================
 
 The probe of the reduced block tried 56834 vias in 176 checks, at about 45 s

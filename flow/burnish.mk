@@ -45,10 +45,8 @@ vu-small-bars:
 vu-burnish: engine vu-start
 	$(call burnish,$(vu_start),build/vu/burnish/out)
 
-# the deck's maximal rule set runs on one thread and had not ended after two and a half hours on the full-size
-# start, so the full-size judges run the deck's tables alone and report the bar as not run in full
 vu-judge:
-	$(call judge,vu,$(vu_start),build/vu/burnish/out,--threads 12 --no-maximal,build/vu/judge,full)
+	$(call judge,vu,$(vu_start),build/vu/burnish/out,--threads 12,build/vu/judge,full)
 
 # the via probe judges what a finishing tool left single, so the baseline only counts its vias
 baseline_figures := vias,density,antenna_decks,signoff,timing,antenna,router,lvs,equivalence,kit_drc
@@ -56,7 +54,7 @@ vu-judge-baseline: vu-baseline
 	mkdir -p build/vu/baseline-as-final
 	ln -sf $(CURDIR)/$(vu_baseline)/6_final.odb build/vu/baseline-as-final/final.odb
 	ln -sf $(CURDIR)/$(vu_baseline)/6_final.gds build/vu/baseline-as-final/final.gds
-	$(call judge,vu-baseline,$(vu_start),build/vu/baseline-as-final,--threads 12 --no-maximal --only $(baseline_figures),build/vu/judge-baseline,full)
+	$(call judge,vu-baseline,$(vu_start),build/vu/baseline-as-final,--threads 12 --only $(baseline_figures),build/vu/judge-baseline,full)
 
 vu: vu-start vu-baseline vu-burnish
 	$(MAKE) vu-judge vu-judge-baseline

@@ -21,7 +21,7 @@ PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
 FLOW = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 DECKS = PDK / "libs.tech/klayout/tech/drc"
 RULES = DECKS / "rule_decks"
-# kit deck figures by the content of the GDS, the deck and the judge
+# signoff's drc figures by the content of the layout, the configuration and the judge
 DRC_CACHE = ROOT / "build" / "judge-cache" / "kit-drc"
 
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -209,18 +209,18 @@ class Judge:
 
     # signoff
 
-    def signoff(self, role, odb, gds, checks):
+    def signoff(self, role, odb, gds, checks, threads=None, decks=None):
         base = self.need(self.args.signoff, "the signoff configuration")
         folder = self.work / "signoff"
         folder.mkdir(parents=True, exist_ok=True)
-        config = derive_config(base, f"{self.args.label}-{role}", odb, gds, self.judged_sdc())
+        config = derive_config(base, f"{self.args.label}-{role}", odb, gds, self.judged_sdc(), decks)
         path = folder / f"{role}.toml"
         path.write_text(config)
         out = folder / role
         if out.exists():
             shutil.rmtree(out)
         defines = [word for define in self.args.define for word in ("-D", define)]
-        run(["signoff", "run", path, "--only", ",".join(checks), "-j", self.threads, "--out", out, *defines],
+        run(["signoff", "run", path, "--only", ",".join(checks), "-j", threads or self.threads, "--out", out, *defines],
             folder / f"{role}.log", accept=(0, 1))
         report = out / "report.json"
         if not report.is_file():
@@ -354,35 +354,51 @@ class Judge:
             self.figures["kit_drc"] = "not run (--skip-drc)"
             self.bar("kit_drc", False, "the kit's DRC deck was not run", measured=False)
             return
-        gds, top, _ = self.prepared_gds()
-        maximal = not self.args.no_maximal
-        final = cached_kit_drc(self.need(self.args.final_gds, "the final GDS"), self.vias_of("final")["die"],
-                               lambda: run_kit_drc(gds, top, self.work / "drc_final", self.threads, maximal), maximal)
-        figure = {"final": final}
+        extra = not self.args.no_extra_rules
+        layouts = {"final": (self.need(self.args.final, "the final database"), self.need(self.args.final_gds, "the final GDS"))}
         if self.args.start_gds:
-            start_gds = self.need(self.args.start_gds, "the start GDS")
-            die = self.vias_of("start")["die"]
-            dbu = self.vias_of("start")["dbu"]
+            layouts["start"] = (self.need(self.args.start, "the start database"), self.need(self.args.start_gds, "the start GDS"))
 
-            def start_drc():
-                target = self.work / "start.gds"
-                text = run(["klayout", "-b", "-r", HERE / "prepare_gds.py", "-rd", f"input={start_gds}", "-rd", f"output={target}",
-                            "-rd", "die=" + " ".join(f"{value / dbu:.4f}" for value in die)], self.work / "prepare_start.log")
-                if "prepare: done" not in text:
-                    raise Unmeasured("the start GDS could not be prepared")
-                return run_kit_drc(target, re.search(r"prepare: top (\S+)", text)[1], self.work / "drc_start", self.threads,
-                                   maximal)
+        # start and final run side by side, each on its share of the threads
+        share = max(1, self.threads // len(layouts))
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(layouts)) as pool:
+            jobs = {role: pool.submit(self.deck_drc, role, odb, gds, extra, share) for role, (odb, gds) in layouts.items()}
+            figure = {role: job.result() for role, job in jobs.items()}
 
-            figure["start"] = cached_kit_drc(start_gds, die, start_drc, maximal)
-            new = {rule: count - figure["start"]["by_rule"].get(rule, 0) for rule, count in final["by_rule"].items()
-                   if count > figure["start"]["by_rule"].get(rule, 0)}
+        left_out = "" if extra else "; the deck's extra rules were not run"
+        final = figure["final"]
+        if "start" in figure:
+            start = figure["start"]["by_rule"]
+            new = {rule: count - start.get(rule, 0) for rule, count in final["by_rule"].items() if count > start.get(rule, 0)}
             figure["new_by_rule"] = new
-            self.bar("kit_drc", not new, f"{sum(new.values())} markers more than the start, in {len(new)} rules"
-                     + ("" if maximal else "; the maximal rule set was not run"), measured=maximal)
+            self.bar("kit_drc", not new, f"{sum(new.values())} markers more than the start, in {len(new)} rules" + left_out,
+                     measured=extra)
         else:
-            self.bar("kit_drc", final["violations"] == 0, f"{final['violations']} markers (no start GDS given to compare)"
-                     + ("" if maximal else "; the maximal rule set was not run"), measured=maximal)
+            self.bar("kit_drc", final["violations"] == 0,
+                     f"{final['violations']} markers (no start GDS given to compare)" + left_out, measured=extra)
         self.figures["kit_drc"] = figure
+
+    def deck_drc(self, role, odb, gds, extra, threads):
+        """signoff's drc check on one layout, cached by the content of its database and GDS."""
+        key = hashlib.sha256()
+        for function in (Judge.deck_drc, deck_figures, derive_config):
+            key.update(inspect.getsource(function).encode())
+        base = self.need(self.args.signoff, "the signoff configuration")
+        for path in [odb, gds, base, *(ROOT / include for include in includes_of(tomllib.loads(base.read_text())))]:
+            key.update(digest(path).encode())
+        version = run(["signoff", "--version"], self.work / "signoff-version.log")
+        key.update(f"{version.splitlines()[-1]} {extra} {' '.join(self.args.define)}".encode())
+        entry = DRC_CACHE / f"{key.hexdigest()}.json"
+        if entry.is_file():
+            figure = json.loads(entry.read_text())
+            figure["cached"] = str(entry)
+            return figure
+        report, out = self.signoff(f"drc-{role}", odb, gds, ["drc"], threads=threads, decks={"extra_rules": extra})
+        figure = deck_figures(report, out)
+        figure["extra_rules"] = extra
+        DRC_CACHE.mkdir(parents=True, exist_ok=True)
+        entry.write_text(json.dumps(figure, indent=1))
+        return figure
 
     def router_and_signoff(self):
         if not hasattr(self, "runs"):
@@ -747,53 +763,30 @@ def read_lyrdb(path):
     return {name: count for name, count in counts.items() if count}, markers
 
 
-def cached_kit_drc(gds, die, measure, maximal=True):
-    """The kit deck's figures of a GDS, from an earlier run on the same content, deck and deck runner."""
-    digest = hashlib.sha256()
-    for function in (cached_kit_drc, run_kit_drc, read_lyrdb):
-        digest.update(inspect.getsource(function).encode())
-    for path in [Path(gds), HERE / "prepare_gds.py", DECKS / "run_drc.py",
-                 *sorted(RULES.rglob("*.drc")), *sorted(RULES.rglob("*.json"))]:
-        digest.update(str(path.name).encode())
-        with open(path, "rb") as stream:
-            for block in iter(lambda: stream.read(1 << 20), b""):
-                digest.update(block)
-    digest.update(repr((die, maximal)).encode())
-    entry = DRC_CACHE / f"{digest.hexdigest()}.json"
-    if entry.is_file():
-        figure = json.loads(entry.read_text())
-        figure["cached"] = str(entry)
-        return figure
-    figure = measure()
-    DRC_CACHE.mkdir(parents=True, exist_ok=True)
-    entry.write_text(json.dumps(figure, indent=1))
-    return figure
-
-
-def run_kit_drc(gds, top, folder, threads, maximal=True):
-    if folder.exists():
-        shutil.rmtree(folder)
-    folder.mkdir(parents=True)
-    extra = [] if maximal else ["--disable_extra_rules"]
-    text = run([sys.executable, DECKS / "run_drc.py", f"--path={gds}", f"--topcell={top}", f"--run_dir={folder}",
-                f"--mp={threads}", "--density_thr=1", "--no_density", *extra], folder / "run_drc.log", accept=(0, 1))
-    # run_drc.py logs a table that raised and goes on with the others, so every
-    # table of the deck must show its own closing line.
-    tables = ["_".join(deck.stem.split("_")[2:]) for part in ("feol", "beol", "forbidden", "geometry", "pin")
-              for deck in sorted((RULES / part).glob("*.drc"))] + (["sg13g2_maximal"] if maximal else [])
-    stem = f"{Path(gds).stem}_{top}"
-    unfinished = [name for name in tables
-                  if not (folder / f"{stem}_{name}.log").is_file()
-                  or not re.search(r"KLayout DRC run for (tables '[^']*'|maximum ruleSet) completed",
-                                   (folder / f"{stem}_{name}.log").read_text(errors="replace"))]
-    if unfinished or "generated an exception" in text:
-        raise Unmeasured(f"run_drc.py did not finish {', '.join(unfinished) or 'every table'}; see {folder}")
-    reports = sorted(folder.glob("*.lyrdb"))
-    if len(reports) != 1:
-        raise Unmeasured(f"run_drc.py left {len(reports)} reports in {folder}")
-    counts, _ = read_lyrdb(reports[0])
-    return {"violations": sum(counts.values()), "by_rule": counts, "tables": len(tables), "maximal": maximal,
-            "report": str(reports[0])}
+def deck_figures(report, folder):
+    """Markers by rule from signoff's drc check; every failed item that is not a rule counts once."""
+    check = report.get("checks", {}).get("drc")
+    if not check or check.get("status") not in ("pass", "fail"):
+        raise Unmeasured(f"signoff's drc check did not run ({check.get('status') if check else 'absent'}); see {folder}")
+    items = check.get("items", [])
+    deck = [item for item in items if item.get("name") == "deck"]
+    ran = re.match(r"ran (\d+) KLayout rules", deck[0].get("text", "")) if deck else None
+    if not ran or deck[0].get("status") != "pass":
+        raise Unmeasured(f"signoff's drc check reports no run of the deck; see {folder}")
+    counts = {}
+    for item in items:
+        if item.get("status") == "pass":
+            continue
+        name = item.get("name", "")
+        if name.startswith("rule/"):
+            found = re.match(r"(\d+) of ", item.get("text", ""))
+            if not found:
+                raise Unmeasured(f"cannot read the marker count of {name} in {folder}: {item.get('text', '')[:80]!r}")
+            counts[name[len("rule/"):]] = int(found[1])
+        else:
+            counts[name] = 1
+    return {"violations": sum(counts.values()), "by_rule": counts, "rules": int(ran[1]),
+            "notes": check.get("notes", []), "report": str(folder / "report.json")}
 
 
 def summarize_check(data, name):
@@ -957,7 +950,7 @@ def summary(view):
             "capacitance_violations": len(view["capacitance_over"]), "fanout_violations": len(view["fanout_over"])}
 
 
-def derive_config(base, name, odb, gds, sdc):
+def derive_config(base, name, odb, gds, sdc, decks=None):
     """The block's signoff configuration with the judged layout, and the judged SDC as its main mode."""
     try:
         config = tomllib.loads(Path(base).read_text())
@@ -965,6 +958,8 @@ def derive_config(base, name, odb, gds, sdc):
         raise Unmeasured(f"cannot read {base}: {problem}") from None
     config = copy.deepcopy(config)
     config["name"] = re.sub(r"[^\w.+-]", "_", name)
+    if decks:
+        config.setdefault("decks", {}).update(decks)
     files = config.setdefault("files", {})
     files.pop("def", None)
     files.pop("gds", None)
@@ -1075,8 +1070,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--skip-drc", action="store_true", help="leave out the kit's DRC deck; the release then fails")
-    parser.add_argument("--no-maximal", action="store_true",
-                        help="run the deck's tables without its maximal rule set; the bar is then not run in full")
+    parser.add_argument("--no-extra-rules", action="store_true",
+                        help="run signoff's drc without the deck's extra rules; the bar is then not run in full")
     parser.add_argument("--probe-distance", type=float, default=2.0, help="least distance between probed vias of a batch, um")
     parser.add_argument("--probe-tile", type=float, default=22.0, help="tile of the router's checker, um")
     parser.add_argument("--only", help="comma list of figures, for test runs")
