@@ -20,8 +20,7 @@ Invocation
         --sdc SDC --signoff signoff/BLOCK.toml --out DIR [options]
 
 The script runs ``flow/judge/judge.py`` with ``$PYTHON_EXE`` (or
-``/usr/bin/python3``), which needs the ``klayout`` module for the kit's
-``run_drc.py``. It may be started from any folder and runs signoff from the
+``/usr/bin/python3``). It may be started from any folder and runs signoff from the
 repository root, so relative paths in the signoff configuration keep their
 meaning.
 
@@ -290,12 +289,15 @@ takes as black boxes. The start and the final run side by side, each on half
 of ``--threads``. Each ``rule/RULE`` item gives its marker count, and any
 other failed item of the check counts as one marker under its own name. A
 check that did not run, a missing ``deck`` item or a count that cannot be
-read leaves the figure unmeasured. The bar fails on any rule whose count rose
+read leaves the figure unmeasured, and so does an item of the check that
+could not run. The bar fails on any rule whose count rose
 from the start. The figures of each layout are cached under the SHA-256 of
 its database and GDS, the signoff configuration and its includes, signoff's
-version and the judge's code for the step, so a start judged once is not run
+version and the judge's code that runs signoff and reads its report, so a start judged once is not run
 again. ``--skip-drc`` leaves the deck out, and ``--no-extra-rules`` runs it
-without the extra rules and reports the bar as not run.
+without the extra rules and reports the bar as not run. Note that signoff
+runs the extra rules on a block of 10,000 cells or fewer whatever the
+setting.
 
 The judge first ran the kit's ``run_drc.py`` itself. Its maximal rule set
 runs in one KLayout process, and on run M's start it had not ended after 90

@@ -381,12 +381,12 @@ class Judge:
     def deck_drc(self, role, odb, gds, extra, threads):
         """signoff's drc check on one layout, cached by the content of its database and GDS."""
         key = hashlib.sha256()
-        for function in (Judge.deck_drc, deck_figures, derive_config):
+        for function in (Judge.deck_drc, Judge.signoff, deck_figures, derive_config, run):
             key.update(inspect.getsource(function).encode())
         base = self.need(self.args.signoff, "the signoff configuration")
         for path in [odb, gds, base, *(ROOT / include for include in includes_of(tomllib.loads(base.read_text())))]:
             key.update(digest(path).encode())
-        version = run(["signoff", "--version"], self.work / "signoff-version.log")
+        version = run(["signoff", "--version"], self.work / f"signoff-version-{role}.log")
         key.update(f"{version.splitlines()[-1]} {extra} {' '.join(self.args.define)}".encode())
         entry = DRC_CACHE / f"{key.hexdigest()}.json"
         if entry.is_file():
@@ -778,6 +778,8 @@ def deck_figures(report, folder):
         if item.get("status") == "pass":
             continue
         name = item.get("name", "")
+        if item.get("status") != "fail":
+            raise Unmeasured(f"item {name} of signoff's drc check did not run ({item.get('status')}); see {folder}")
         if name.startswith("rule/"):
             found = re.match(r"(\d+) of ", item.get("text", ""))
             if not found:

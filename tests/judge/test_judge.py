@@ -4,6 +4,7 @@ import re
 import subprocess
 import sys
 import tempfile
+import threading
 import tomllib
 import unittest
 from pathlib import Path
@@ -33,33 +34,6 @@ via a 5000 1000 Via1_XX Via1 1 -
 via b 9000 1000 Via1_XX Via1 1 dont_touch
 end 2 2
 """
-
-
-class KitDrcCache(unittest.TestCase):
-    def test_same_content_is_measured_once(self):
-        work = folder()
-        saved = judge.DRC_CACHE
-        judge.DRC_CACHE = work / "cache"
-        try:
-            gds = work / "a.gds"
-            gds.write_bytes(b"layout one")
-            runs = []
-
-            def measure():
-                runs.append(1)
-                return {"violations": len(runs), "by_rule": {}}
-
-            first = judge.cached_kit_drc(gds, [0, 0, 10, 10], measure)
-            again = judge.cached_kit_drc(gds, [0, 0, 10, 10], measure)
-            self.assertEqual((len(runs), first["violations"], again["violations"]), (1, 1, 1))
-            self.assertIn("cached", again)
-
-            gds.write_bytes(b"layout two")
-            changed = judge.cached_kit_drc(gds, [0, 0, 10, 10], measure)
-            other_die = judge.cached_kit_drc(gds, [0, 0, 20, 10], measure)
-            self.assertEqual((len(runs), changed["violations"], other_die["violations"]), (3, 2, 3))
-        finally:
-            judge.DRC_CACHE = saved
 
 
 class ViaCounts(unittest.TestCase):
@@ -317,10 +291,71 @@ class Routing(unittest.TestCase):
         self.assertRaises(Unmeasured, judge.summarize_check, report, "lvs")
 
 
+DECK_ITEM = {"name": "deck", "status": "pass", "text": "ran 862 KLayout rules; markers in build/signoff/vu-drc-final/drc"}
+
+
+def rule_item(rule, count):
+    return {"name": f"rule/{rule}", "status": "fail",
+            "text": f"{count} of '{rule}: min. spacing' at (1.00, 2.00) in vu, (3.00, 4.00) in vu"}
+
+
+def drc_report(*items, deck=DECK_ITEM, status=None):
+    items = [{"name": "gds/wires", "status": "pass", "text": "0 shapes of the database are missing from the GDS"},
+             {"name": "gds/cells", "status": "pass", "text": "0 cells differ between the GDS and the database"},
+             *([deck] if deck else []), *items]
+    failed = any(item["status"] != "pass" for item in items)
+    return {"checks": {"drc": {"status": status or ("fail" if failed else "pass"), "items": items,
+                               "figures": {"drc_violations": {"value": 0, "recorded": False, "scale": None}},
+                               "notes": ["density was not checked"]}}}
+
+
+class DeckFigures(unittest.TestCase):
+    def test_counts_by_rule(self):
+        figure = judge.deck_figures(drc_report(rule_item("V1.c", 575), rule_item("M2.b", 3)), folder())
+        self.assertEqual(figure["by_rule"], {"V1.c": 575, "M2.b": 3})
+        self.assertEqual((figure["violations"], figure["rules"]), (578, 862))
+
+    def test_clean_deck(self):
+        figure = judge.deck_figures(drc_report(), folder())
+        self.assertEqual((figure["violations"], figure["by_rule"]), (0, {}))
+
+    def test_failed_item_that_is_not_a_rule_counts_once(self):
+        wires = {"name": "gds/wires", "status": "fail", "text": "12 shapes of the database are missing from the GDS: a, b"}
+        figure = judge.deck_figures(drc_report(wires, rule_item("V1.c", 2)), folder())
+        self.assertEqual(figure["by_rule"], {"gds/wires": 1, "V1.c": 2})
+
+    def test_missing_check_fails(self):
+        self.assertRaises(Unmeasured, judge.deck_figures, {"checks": {}}, folder())
+
+    def test_check_that_did_not_run_fails(self):
+        for status in ("error", "n/a", "open"):
+            with self.subTest(status=status):
+                self.assertRaises(Unmeasured, judge.deck_figures, drc_report(status=status), folder())
+
+    def test_missing_deck_item_fails(self):
+        self.assertRaises(Unmeasured, judge.deck_figures, drc_report(rule_item("V1.c", 1), deck=None), folder())
+
+    def test_deck_item_that_did_not_pass_fails(self):
+        for status in ("fail", "error"):
+            with self.subTest(status=status):
+                deck = {**DECK_ITEM, "status": status}
+                self.assertRaises(Unmeasured, judge.deck_figures, drc_report(deck=deck), folder())
+
+    def test_unread_rule_count_fails(self):
+        item = {"name": "rule/V1.c", "status": "fail", "text": "many of 'V1.c: min. spacing'"}
+        self.assertRaises(Unmeasured, judge.deck_figures, drc_report(item), folder())
+
+    # signoff marks a part that could not run (an own deck, say) as an error item and keeps the check at
+    # fail when a rule failed too, so such an item must not pass for one marker that the start may share
+    def test_item_that_could_not_run_fails(self):
+        item = {"name": "own/latchup", "status": "error", "text": "klayout timed out after 60 minutes"}
+        self.assertRaises(Unmeasured, judge.deck_figures, drc_report(rule_item("V1.c", 1), item), folder())
+
+
 def argparse_namespace(out, **changes):
     values = {"label": "test", "start": None, "final": None, "final_gds": None, "start_gds": None, "sdc": None,
               "signoff": None, "noise": None, "define": [], "out": str(out), "threads": 1, "skip_drc": False,
-              "probe_distance": 2.0, "probe_tile": 22.0, "only": None}
+              "no_extra_rules": False, "probe_distance": 2.0, "probe_tile": 22.0, "only": None}
     values.update(changes)
     return type("Arguments", (), values)()
 
@@ -339,6 +374,12 @@ class Config(unittest.TestCase):
         self.assertEqual(config["mode"][0]["vars"], {"VU_SIZE": "$size"})
         self.assertEqual(config["timing"]["clock"][0]["uncertainty_ns"], [0.05, 0.2])
         self.assertEqual(config["name"], "vu-final")
+
+    def test_derived_config_sets_the_extra_rules(self):
+        base = folder() / "block.toml"
+        base.write_text('kind = "block"\nkit = "ihp-sg13g2"\n[decks]\ndensity = true\n')
+        config = tomllib.loads(judge.derive_config(base, "x", "a.odb", "a.gds", "a.sdc", {"extra_rules": True}))
+        self.assertEqual(config["decks"], {"density": True, "extra_rules": True})
 
     def test_unreadable_config_fails(self):
         base = folder() / "block.toml"
@@ -401,6 +442,188 @@ class Release(unittest.TestCase):
         noise = folder() / "noise.txt"
         noise.write_text("tns 3\n")
         self.assertRaises(Unmeasured, judge.read_noise, noise)
+
+
+class DeckCache(unittest.TestCase):
+    def setUp(self):
+        self.work = folder()
+        self.saved = judge.DRC_CACHE, judge.run
+        judge.DRC_CACHE = self.work / "cache"
+        self.version = "signoff 1.6d"
+        judge.run = self.fake_run
+
+        self.odb = self.work / "a.odb"
+        self.odb.write_bytes(b"database one")
+        self.gds = self.work / "a.gds"
+        self.gds.write_bytes(b"layout one")
+        self.limits = self.work / "block.limits.toml"
+        self.limits.write_text('kind = "block"\nkit = "ihp-sg13g2"\ncells = 100\n')
+        base = self.work / "block.toml"
+        base.write_text(f'include = "{self.limits}"\n[files]\nodb = "x.odb"\n')
+        self.runner = judge.Judge(argparse_namespace(self.work, signoff=str(base)))
+
+        self.calls = []
+        self.report = drc_report(rule_item("V1.c", 575))
+        self.runner.signoff = self.fake_signoff
+
+    def tearDown(self):
+        judge.DRC_CACHE, judge.run = self.saved
+
+    # only the version query reaches a tool here, so signoff need not be installed
+    def fake_run(self, command, log, **options):
+        self.assertEqual([str(word) for word in command], ["signoff", "--version"])
+        return f"signoff --version\n{self.version}\n"
+
+    def fake_signoff(self, role, odb, gds, checks, threads=None, decks=None):
+        self.calls.append({"role": role, "checks": checks, "decks": decks, "threads": threads})
+        return self.report, self.work / role
+
+    def measure(self, extra=True):
+        return self.runner.deck_drc("final", self.odb, self.gds, extra, 1)
+
+    def test_same_content_runs_signoff_once(self):
+        first = self.measure()
+        again = self.runner.deck_drc("start", self.odb, self.gds, True, 1)
+        self.assertEqual(len(self.calls), 1)
+        self.assertEqual(self.calls[0]["checks"], ["drc"])
+        self.assertEqual(self.calls[0]["decks"], {"extra_rules": True})
+        self.assertNotIn("cached", first)
+        self.assertIn("cached", again)
+        self.assertEqual(again["by_rule"], {"V1.c": 575})
+
+    def test_changed_gds_runs_again(self):
+        self.measure()
+        self.gds.write_bytes(b"layout two")
+        self.assertNotIn("cached", self.measure())
+        self.assertEqual(len(self.calls), 2)
+
+    def test_changed_database_runs_again(self):
+        self.measure()
+        self.odb.write_bytes(b"database two")
+        self.assertNotIn("cached", self.measure())
+        self.assertEqual(len(self.calls), 2)
+
+    def test_changed_include_runs_again(self):
+        self.measure()
+        self.limits.write_text('kind = "block"\nkit = "ihp-sg13g2"\ncells = 200\n')
+        self.assertNotIn("cached", self.measure())
+        self.assertEqual(len(self.calls), 2)
+
+    def test_changed_signoff_version_runs_again(self):
+        self.measure()
+        self.version = "signoff 1.7"
+        self.assertNotIn("cached", self.measure())
+        self.assertEqual(len(self.calls), 2)
+
+    def test_without_extra_rules_runs_apart(self):
+        self.measure()
+        figure = self.measure(extra=False)
+        self.assertNotIn("cached", figure)
+        self.assertFalse(figure["extra_rules"])
+        self.assertEqual(self.calls[1]["decks"], {"extra_rules": False})
+
+    def test_unmeasured_run_is_not_cached(self):
+        self.report = drc_report(rule_item("V1.c", 575), deck=None)
+        self.assertRaises(Unmeasured, self.measure)
+        self.report = drc_report(rule_item("V1.c", 575))
+        self.assertNotIn("cached", self.measure())
+        self.assertEqual(len(self.calls), 2)
+
+    def test_missing_signoff_fails(self):
+        judge.run = self.saved[1]
+        path = os.environ["PATH"]
+        os.environ["PATH"] = "/nonexistent"
+        try:
+            self.assertRaises(Unmeasured, self.measure)
+        finally:
+            os.environ["PATH"] = path
+        self.assertEqual(self.calls, [])
+
+    @unittest.skipUnless(TOOLS, "tools")
+    def test_installed_signoff_version_keys_the_cache(self):
+        judge.run = self.saved[1]
+        self.measure()
+        self.assertIn("cached", self.measure())
+        self.assertEqual(len(self.calls), 1)
+
+
+def deck_figure(by_rule):
+    return {"violations": sum(by_rule.values()), "by_rule": dict(by_rule), "rules": 862, "notes": [], "report": "report.json"}
+
+
+class KitDrcBar(unittest.TestCase):
+    def runner(self, deck_drc, **changes):
+        work = folder()
+        for name in ("start.odb", "start.gds", "final.odb", "final.gds"):
+            (work / name).write_bytes(name.encode())
+        layouts = {"start": str(work / "start.odb"), "start_gds": str(work / "start.gds"),
+                   "final": str(work / "final.odb"), "final_gds": str(work / "final.gds")}
+        runner = judge.Judge(argparse_namespace(work, **{**layouts, **changes}))
+        runner.deck_drc = deck_drc
+        return runner
+
+    def judged(self, start, final, **changes):
+        calls = []
+
+        def deck_drc(role, odb, gds, extra, threads):
+            calls.append((role, Path(gds).name, extra, threads))
+            return deck_figure({"start": start, "final": final}[role])
+
+        runner = self.runner(deck_drc, **changes)
+        runner.kit_drc()
+        return runner, calls
+
+    def test_more_markers_of_a_rule_fail(self):
+        runner, _ = self.judged({"V1.c": 5, "M2.b": 2}, {"V1.c": 6, "M2.b": 2})
+        self.assertEqual(runner.bars["kit_drc"]["status"], "fail")
+        self.assertEqual(runner.figures["kit_drc"]["new_by_rule"], {"V1.c": 1})
+
+    def test_new_item_that_is_not_a_rule_fails(self):
+        runner, _ = self.judged({"V1.c": 5}, {"V1.c": 5, "gds/wires": 1})
+        self.assertEqual(runner.bars["kit_drc"]["status"], "fail")
+
+    def test_no_rule_above_the_start_passes(self):
+        runner, _ = self.judged({"V1.c": 5, "M2.b": 2, "gds/wires": 1}, {"V1.c": 5, "M2.b": 1, "gds/wires": 1})
+        self.assertEqual(runner.bars["kit_drc"]["status"], "pass")
+        self.assertEqual(runner.figures["kit_drc"]["new_by_rule"], {})
+
+    def test_start_and_final_each_take_half_the_threads(self):
+        _, calls = self.judged({}, {}, threads=4)
+        self.assertEqual(sorted(calls), [("final", "final.gds", True, 2), ("start", "start.gds", True, 2)])
+
+    def test_start_and_final_run_side_by_side(self):
+        meeting = threading.Barrier(2, timeout=10)
+
+        def deck_drc(role, odb, gds, extra, threads):
+            meeting.wait()
+            return deck_figure({})
+
+        runner = self.runner(deck_drc)
+        runner.kit_drc()
+        self.assertEqual(runner.bars["kit_drc"]["status"], "pass")
+
+    def test_without_start_gds_any_marker_fails(self):
+        marked, calls = self.judged({}, {"V1.c": 1}, start_gds=None, threads=4)
+        clean, _ = self.judged({}, {}, start_gds=None)
+        self.assertEqual(calls, [("final", "final.gds", True, 4)])
+        self.assertEqual((marked.bars["kit_drc"]["status"], clean.bars["kit_drc"]["status"]), ("fail", "pass"))
+
+    def test_no_extra_rules_is_not_run(self):
+        runner, calls = self.judged({"V1.c": 5}, {"V1.c": 5}, no_extra_rules=True)
+        self.assertEqual(runner.bars["kit_drc"]["status"], "not run")
+        self.assertEqual({call[2] for call in calls}, {False})
+        self.assertEqual(runner.figures["kit_drc"]["final"]["by_rule"], {"V1.c": 5})
+
+    def test_unmeasured_start_leaves_the_bar_out(self):
+        def deck_drc(role, odb, gds, extra, threads):
+            if role == "start":
+                raise Unmeasured("signoff's drc check reports no run of the deck")
+            return deck_figure({})
+
+        runner = self.runner(deck_drc)
+        runner.step("kit_drc", runner.kit_drc)
+        self.assertEqual([failure["figure"] for failure in runner.failures], ["kit_drc"])
+        self.assertNotIn("kit_drc", runner.bars)
 
 
 @unittest.skipUnless(TOOLS, "tools")
@@ -580,12 +803,6 @@ class AntennaDeck(unittest.TestCase):
                 runner.antenna()
         finally:
             judge.RULES = saved
-
-
-@unittest.skipUnless(TOOLS, "tools")
-class KitDrc(unittest.TestCase):
-    def test_deck_that_runs_no_table_fails(self):
-        self.assertRaises(Unmeasured, judge.run_kit_drc, folder() / "missing.gds", "top", folder() / "drc", 1)
 
 
 if __name__ == "__main__":
