@@ -161,16 +161,19 @@ Cases from the second reading
      - Reroute candidates come from a joint plan of every jumper and diode,
        and an unfixable net must carry a failed reroute attempt.
      - engine tests ``antenna::gate_that_only_a_reroute_can_fix_becomes_a_reroute_candidate``
-       and ``shared_gap``; Tcl test ``reroute_timing`` for the failed attempt
-       of an unfixable net (*open*, see row S4)
+       and ``shared_gap``; Tcl test ``reroute_retry`` for the failed attempts
+       of an unfixable net
    * - S4
      - A reroute that moves a critical neighbour loses slack that no later
        round can recover, and a moved clock net stopped the whole run.
      - high
      - Each reroute is timed on a scratch copy and discarded if it loses
        slack or moves a protected net, then retried with those nets locked.
-     - Tcl test ``reroute_timing`` (*open*: it fails, because no attempt on
-       the reroute case reaches the discard or the retry)
+     - Tcl test ``reroute_retry`` for the discard of a reroute that moved a
+       protected net and the retry with that net locked; Tcl test
+       ``reroute_timing`` (*open*: it fails, because no attempt on the first
+       reroute case reaches the discard or the retry). No case discards a
+       reroute for lost slack.
    * - S5
      - A via swap that lowers resistance on a hold-critical data path was
        credited as a gain, and a grounded-fill model hid the resulting hold
