@@ -437,7 +437,58 @@ first attempt on `net22063` was still in the detailed router's stubborn-tile
 iterations after 45 minutes, with one marker left, at iteration 43 of 64, and
 was stopped to free the machine for the judge. No round of run M3 ran.
 
+## Full size, run N
+
+Run N is the first full-size `burnish::finish` with the engines of commits
+3faa525, deeadcb and b572dcc together and the reroute stage in the loop
+(engine and Tcl layer of commit 97d9d0d, three rounds, run from a separate
+checkout so that no edit reached it). It started from run M's start and took
+4,824 s of wall time on a machine that carried two judges and other runs.
+
+| figure (verify) | start | round 1 | round 2 | round 3 (kept) |
+| --- | --- | --- | --- | --- |
+| Metal1 to Metal5, TopMetal1 and TopMetal2 (kit deck) | 27.6 to 14.4%, 6.6 and 8.3% | 36.0%, 26.0% | 36.0%, 26.0% | 36.0%, 26.0% |
+| setup TNS slow, hold TNS fast | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| nets over an antenna ratio (`check_antennas`) | 7 | 1 | 1 | 1 |
+| new router DRC markers | | 2 (NS_Metal) | 0 | 0 |
+| nets past their slew, capacitance or delay budget | | 1 (`_24180_`, -1.61 ps) | 1 (`_24180_`, -0.55 ps) | 0 |
+| failed verdicts | | 5 | 3 | 2 |
+
+Round 3 fails only on `net22063`, the antenna net that neither a jumper nor
+a diode can clear. `_24180_` failed verify twice, so round 3 kept fill 5 um
+from it on its own layers and 2.5 um on the layers above and below, and its
+slew budget held. The plan of round 3 doubles 197,393 of the 265,643
+single-cut signal vias that the engine counts (Via1 69,706 of 127,364, Via2
+101,134 of 110,005, Via3 14,658 of 15,694, Via4 11,895 of 12,580).
+
+| step | seconds |
+| --- | --- |
+| export | 95 |
+| reroute stage (two attempts) | 1,971 |
+| plan, rounds 1 to 3 | 189, 220, 198 |
+| apply with GDS, rounds 1 to 3 | 142, 151, 174 |
+| verify, rounds 1 to 3 | 518, 537, 587 |
+| whole run | 4,824 |
+
+The reroute stage now ends the detailed router after ten iterations. Both
+attempts on `net22063` finished and were discarded:
+
+    reroute net22063 attempt 1: discarded, the router moved clknet_2_2_0_clk_core_regs (clock), ... clknet_2_3_0_clk_mem (clock)
+    reroute net22063 attempt 2: discarded, the router left 1 markers on moved nets, the first Metal_Spacing Metal2 1012.9900 387.5350 1013.1800 387.5950 _32186_,net19468
+
+The net's old wiring and guides span 640 by 300 um, so the free region held
+7,870 nets, ten clock nets among them, and the first attempt moved them. The
+retry locked those ten. Its marker lies at the region's west edge, between a
+moved net and a held one.
+
+A by-hand variant of the stage that holds every clock, `dont_touch` and
+shielded net from the first attempt was then run on the same snapshot
+(`reroute_stage` alone, 1,644 s). Its first attempt ended on the same marker,
+and its retry, with the other thirteen moved nets locked, moved only
+`net22063` and left it with one antenna violation. The variant was not
+committed, since it did not clear the net and it would take the first
+discard rule out of use.
+
 ## Not run
 
-The reroute stage has not finished on a full-size block. The kit DRC deck's
-maximal rule set has not been run on a full-size result.
+A reroute that clears `net22063` has not been found.
