@@ -489,6 +489,35 @@ and its retry, with the other thirteen moved nets locked, moved only
 committed, since it did not clear the net and it would take the first
 discard rule out of use.
 
+### Judged
+
+Round 3 of run N was judged against the start by three processes of
+`flow/judge/judge`: the densities, antenna decks, signoff, timing, LVS and
+equivalence (judge of commit 97d9d0d, five threads), the via probe (same
+judge, four threads) and the kit's DRC deck with its extra rules (judge of
+commit ed30428, which runs signoff's `drc` check, start and final side by
+side on four threads each, 3,131 s).
+
+    density                      pass     0 window and whole-block violations on the routing layers
+    timing                       pass     setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 0 new slew, 0 new capacitance violations
+    antenna                      fail     1 nets by check_antennas, 0 markers of the kit's deck (40 of its stricter copy, reported only)
+    router_drc                   pass     0 router markers, 0 more than the start
+    signoff_routing_placement    pass     signoff routing pass, placement pass
+    lvs                          pass     signoff lvs pass
+    equivalence                  pass     46145 points proven, 0 unproven
+    kit_drc                      pass     0 markers more than the start, in 0 rules
+
+| timing (ns) | setup WNS | setup TNS | hold WNS | hold TNS |
+| --- | --- | --- | --- | --- |
+| start | 0.0463 | 0 | 0.0479 | 0 |
+| round 3, fill as grounded wires | 0.0413 | 0 | 0.0699 | 0 |
+| round 3, signoff's own extraction | 0.0463 | 0 | 0.0479 | 0 |
+
+Against run M2, the two slew violations of `_24180_` and the 575 V1.c
+markers are gone. signoff's check took both layouts as clean under 862 rules
+of the deck, the extra rules included, with the register files as black
+boxes.
+
 ## Not run
 
 A reroute that clears `net22063` has not been found.

@@ -271,7 +271,8 @@ stopped, see below):
 | router DRC markers, signoff routing | 0, pass | 0, pass |
 | LVS, equivalence with the start | | pass, 46,145 points proven |
 | single-cut signal vias (judge's count, clock nets included) | 279,077 | 279,133 |
-| kit DRC deck, tables only (`--no-maximal`) | 4,096 markers, all metal1_pin_Offgrid | 4,096, the same rule, 0 new |
+| kit DRC deck, tables only (`run_drc.py`, judge of commit d89e94f) | 4,096 markers, all metal1_pin_Offgrid | 4,096, the same rule, 0 new |
+| kit DRC deck with its extra rules (signoff's `drc`, 862 rules) | 0 markers, 47 minutes on six cores | |
 | strict antenna deck (reported only) | 100 markers, on four register files' pins and the gates of four cells | 30 markers, on three register files' pins |
 
     density fail 5 window and whole-block violations on the routing layers
@@ -310,8 +311,11 @@ Seconds of wall time by stage on 10 cores, with other jobs beside them:
 
 ## Open points
 
-- The kit DRC deck's maximal rule set has not been run on run M's start or baseline. It runs on one thread and had
-  not ended after two and a half hours on run L's start.
+- The kit's own runner (`run_drc.py`) runs the deck's maximal rule set in one KLayout process. On run M's start it
+  had not ended after 90 minutes in the kit's deep mode, and was stopped. signoff's `drc` check with
+  `extra_rules = true` runs the same deck split into parts and with its distance checks in tiles, and passed the
+  start in 47 minutes (`signoff run --only drc -j 6`). It takes the register files as the kit's black boxes, so
+  their off-grid pins are not counted there.
 - At full size six pins end up to 0.029 ns over the 0.8 ns transition limit, since their detailed routes carry more
   than the global routes that repair worked on.
 - The full block places 46,271 cells, above the 28,000 to 35,000 planned. Synthesis gives 32,661 without buffers.
