@@ -1,3 +1,5 @@
+# threads of the judge's tools; a judge beside another run gets its share
+JUDGE_THREADS ?= 12
 vu_small_start := build/vu-small/results/ihp-sg13g2/vu/start
 vu_start := build/vu/results/ihp-sg13g2/vu/start
 vu_baseline := build/vu/results/ihp-sg13g2/vu/baseline
@@ -37,7 +39,7 @@ vu-small-verdict:
 
 # CI leaves out the kit's DRC deck, which takes most of an hour on the reduced block; a release runs it
 vu-small-judge:
-	$(call judge,vu-small,$(vu_small_start),build/vu-small/burnish/out,-D size=small -D work=build/vu-small --threads 12 --skip-drc,build/vu-small/judge,small)
+	$(call judge,vu-small,$(vu_small_start),build/vu-small/burnish/out,-D size=small -D work=build/vu-small --threads $(JUDGE_THREADS) --skip-drc,build/vu-small/judge,small)
 
 vu-small-bars:
 	python3 flow/bars.py build/vu-small/judge/judge.json --not-run kit_drc
@@ -46,7 +48,7 @@ vu-burnish: engine vu-start
 	$(call burnish,$(vu_start),build/vu/burnish/out)
 
 vu-judge:
-	$(call judge,vu,$(vu_start),build/vu/burnish/out,--threads 12,build/vu/judge,full)
+	$(call judge,vu,$(vu_start),build/vu/burnish/out,--threads $(JUDGE_THREADS),build/vu/judge,full)
 
 # the via probe judges what a finishing tool left single, so the baseline only counts its vias
 baseline_figures := vias,density,antenna_decks,signoff,timing,antenna,router,lvs,equivalence,kit_drc
@@ -54,7 +56,7 @@ vu-judge-baseline: vu-baseline
 	mkdir -p build/vu/baseline-as-final
 	ln -sf $(CURDIR)/$(vu_baseline)/6_final.odb build/vu/baseline-as-final/final.odb
 	ln -sf $(CURDIR)/$(vu_baseline)/6_final.gds build/vu/baseline-as-final/final.gds
-	$(call judge,vu-baseline,$(vu_start),build/vu/baseline-as-final,--threads 12 --only $(baseline_figures),build/vu/judge-baseline,full)
+	$(call judge,vu-baseline,$(vu_start),build/vu/baseline-as-final,--threads $(JUDGE_THREADS) --only $(baseline_figures),build/vu/judge-baseline,full)
 
 vu: vu-start vu-baseline vu-burnish
 	$(MAKE) vu-judge vu-judge-baseline

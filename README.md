@@ -42,6 +42,9 @@ tests, and `reroute_retry` makes its own run on a variant of that case.
 Full-size runs are outside CI: `make vu` takes the vector unit through the
 stock flow (start and baseline), runs Burnish and the judge. `make release`
 runs `make test` and `make vu` on a clean clone of the current commit.
+The flow's cores (`VU_CORES`, 10, and `VU_SMALL_CORES`, 12) and the judge's
+threads (`JUDGE_THREADS`, 12) can be set in the environment, so that runs
+side by side share the machine; they are not part of a stage's stamp.
 
 ## Repository
 
