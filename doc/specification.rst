@@ -388,7 +388,13 @@ Each violation is fixed by the first of these that clears it:
 
 1. A jumper. The violating layer's path is cut close to the gate and bridged
    one layer up. The engine draws the bridge and its two vias where the
-   checker passes. No router runs, so no other net moves.
+   checker passes. No router runs, so no other net moves. A cumulative
+   ratio is the sum of the gate's partial ratios up to the violating layer,
+   so when no jumper on that layer clears it, the routing layers below it are
+   tried in turn, the one with the largest partial ratio of that gate first: a
+   cut there leaves that layer's wire without the gate when it is etched, and
+   its partial ratio leaves the sum. Every candidate must clear every ratio of
+   the net on every layer.
 2. A diode. An ``sg13g2_antennanp`` replaces filler cells (or a decap cell and
    fillers) within 30 um of the gate pin, in the same or the adjacent row and
    outside every placement blockage, and a stub drawn by the engine on Metal1

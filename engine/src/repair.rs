@@ -90,8 +90,36 @@ fn added_cap(snap: &Snapshot, shapes: &[(usize, Rect)]) -> f64 {
     c
 }
 
+/// routing layers on which a jumper may clear a violation: its own layer, and for a cumulative ratio every routing
+/// layer below it that adds a partial ratio for the same gate, the largest partial first
+fn jumper_layers(snap: &Snapshot, base: &[Piece], violation: &Ratio) -> Vec<usize> {
+    let mut layers = vec![violation.layer];
+    if violation.cumulative_check {
+        let own = snap.layers[violation.layer].order;
+        let mut lower: Vec<(f64, usize)> = ratios(snap, base)
+            .into_iter()
+            .filter(|r| r.inst == violation.inst && r.pin == violation.pin && r.partial > 0.0)
+            .filter(|r| snap.layers[r.layer].kind == LayerKind::Routing && snap.layers[r.layer].order < own)
+            .map(|r| (r.partial, r.layer))
+            .collect();
+        lower.sort_by(|a, b| b.0.total_cmp(&a.0).then(a.1.cmp(&b.1)));
+        layers.extend(lower.into_iter().map(|(_, l)| l));
+    }
+    layers
+}
+
 fn try_jumper(snap: &Snapshot, layout: &Layout, checker: &Checker, net: usize, base: &[Piece], violation: &Ratio) -> Result<Fix, String> {
-    let layer = violation.layer;
+    let mut reasons = Vec::new();
+    for layer in jumper_layers(snap, base, violation) {
+        match try_jumper_on(snap, layout, checker, net, base, violation, layer) {
+            Ok(fix) => return Ok(fix),
+            Err(e) => reasons.push(format!("on {}: {}", snap.layers[layer].name, e)),
+        }
+    }
+    Err(reasons.join(", "))
+}
+
+fn try_jumper_on(snap: &Snapshot, layout: &Layout, checker: &Checker, net: usize, base: &[Piece], violation: &Ratio, layer: usize) -> Result<Fix, String> {
     if snap.layers[layer].kind != LayerKind::Routing {
         return Err("violation on a cut layer".into());
     }
