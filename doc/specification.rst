@@ -212,7 +212,7 @@ record                                                                   meaning
 =======================================================================  =================================================================
 ``via_swap ID NET X Y OLD NEW``                                          replace via ``OLD`` at (``X``, ``Y``) on ``NET`` by ``NEW``; the
                                                                          via must exist with that definition
-``jumper ID NET CUT TOKEN.. ``                                           remove rectangle ``CUT`` (``LAYER:...``) from the net's wiring and
+``jumper ID NET CUT TOKEN..``                                            remove rectangle ``CUT`` (``LAYER:...``) from the net's wiring and
                                                                          add the shapes that follow; ``CUT`` must lie across one routed
                                                                          segment of the net, short of both its ends
 ``diode ID NET INST PIN NAME MASTER X Y ORIENT REMOVE TOKEN..``          place ``NAME`` of ``MASTER`` and connect its pin to ``NET``, in place
@@ -386,8 +386,9 @@ pin.
 
 Each violation is fixed by the first of these that clears it:
 
-1. A jumper. The violating layer's path is cut close to the gate and bridged
-   one layer up. The engine draws the bridge and its two vias where the
+1. A jumper. The violating layer's wire is cut within 5 um of a via or pin
+   by which the net enters that layer, the entry nearest the gate first, and
+   bridged one layer up. The engine draws the bridge and its two vias where the
    checker passes. No router runs, so no other net moves. A cumulative
    ratio is the sum of the gate's partial ratios up to the violating layer,
    so when no jumper on that layer clears it, the routing layers below it are
