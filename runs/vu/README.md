@@ -272,7 +272,7 @@ stopped, see below):
 | LVS, equivalence with the start | | pass, 46,145 points proven |
 | single-cut signal vias (judge's count, clock nets included) | 279,077 | 279,133 |
 | kit DRC deck, tables only (`run_drc.py`, judge of commit d89e94f) | 4,096 markers, all metal1_pin_Offgrid | 4,096, the same rule, 0 new |
-| kit DRC deck with its extra rules (signoff's `drc`, 862 rules) | 0 markers, 47 minutes on six cores | |
+| kit DRC deck with its extra rules (signoff's `drc`, 862 rules) | 0 markers, 47 minutes on six cores | 0 markers (second rebuild, judge of commit b3bee48) |
 | strict antenna deck (reported only) | 100 markers, on four register files' pins and the gates of four cells | 30 markers, on three register files' pins |
 
     density fail 5 window and whole-block violations on the routing layers
@@ -308,6 +308,51 @@ Seconds of wall time by stage on 10 cores, with other jobs beside them:
 | filler cells | 5 |
 | final report and GDS | 217 |
 | total | 3,420 |
+
+## Rebuilds of run M
+
+The machine that held run M's stage databases was replaced twice, and each
+time `make vu-start` and `make vu-baseline` rebuilt both from the committed
+files. The first rebuild ran at commit 9c305fb on 10 and 9 cores beside a CI
+run. The second ran at commit b3bee48, the start alone on 10 cores and the
+baseline on 5 beside a finishing run and a CI run. The flow files of both
+commits are run M's. Both rebuilds have run M's via counts exactly, by cut
+layer:
+
+| figure | run M | first rebuild | second rebuild |
+| --- | --- | --- | --- |
+| start, signal vias Via1 to Via4 (`flow/count_vias.py`) | 127,364, 110,005, 15,694, 12,580 | same | same |
+| start, clock vias Via1 to Via4 | 6,227, 6,585, 494, 128 | same | same |
+| baseline, signal vias Via1 to Via4 | | | 127,378, 110,040, 15,697, 12,580 |
+| single-cut vias by the judge's count, start and baseline | 279,077, 279,133 | 279,077, 279,133 | 279,077, 279,133 |
+
+No other figure of the rebuilds was compared with run M's, apart from those
+that the judge of a finishing run reports for the start
+(`runs/burnish/README.md`). Seconds of wall time by stage, from the ORFS logs:
+
+| stages | start, first | baseline, first | start, second | baseline, second |
+| --- | --- | --- | --- | --- |
+| synthesis | 45 | | 20 | |
+| floorplan, register files, grid | 55 | | 31 | |
+| placement and resizing | 573 | | 261 | |
+| clock tree and repair | 165 | | 74 | |
+| global route, repair, antennas | 409 | | 196 | |
+| detailed route (with antenna rounds in the baseline) | 1,071 | 2,100 | 424 | 1,326 |
+| filler cells and fill | 6 | 22 | 4 | 13 |
+| final report and GDS | 186 | 223 | 121 | 129 |
+| total | 2,510 | 2,345 | 1,131 | 1,468 |
+
+The second start's stages up to global route ran with nothing else on the
+machine and took half the time of the first rebuild's, which ran beside a CI
+run.
+
+The kit's DRC deck with its extra rules was run on the second rebuild's start
+and baseline by the judge of commit b3bee48 (`--only vias,kit_drc`, eight
+threads, 1,693 s beside a finishing run's judges). Both layouts are clean
+under 862 rules, with the register files as black boxes:
+
+    kit_drc                      pass     0 markers more than the start, in 0 rules
+
 
 ## Open points
 
