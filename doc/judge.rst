@@ -248,9 +248,19 @@ reaches 0.565 um from its origin, so two inserted vias of a batch stay
 0.87 um apart and no marker can touch both. Each via tries its candidates in
 the order above until one fits. The probe runs in waves: a wave forms the
 batches of every via still to try, each with its next candidate, and checks
-the fullest batches over the whole die (one for each thread) and every
-smaller batch whose vias occupy few enough tiles to be checked in boxes
-around them. Whole-die checks are thus never spent on a handful of vias.
+the fullest batches in bands across the die (one batch for each thread) and
+every smaller batch whose vias occupy few enough tiles to be checked in boxes
+around them. Band checks are thus never spent on a handful of vias.
+
+A band is four tile rows of the checker high (88 um with the default tile),
+with 2 um of margin above and below, and only bands that hold a candidate
+are checked. The unchanged start is checked in every band for the markers
+that it already has. The router's checker is never run over the whole die at
+once. On a batch of 22,258 candidates of the vector unit, a whole-die check
+reported 1,352 markers in one tile row, where checks of one, four and eight
+tile rows each reported the same 2,325, and the whole-die check missed a
+Metal5 short between a candidate and the neighbouring net's wire. Eight rows
+gave 18,460 markers against the whole die's 22,909. The cause is not known.
 
 The router's checker reads the database once, at its first call in a
 session, and does not see wires changed after that. Each batch is therefore

@@ -23,6 +23,10 @@ DECKS = PDK / "libs.tech/klayout/tech/drc"
 RULES = DECKS / "rule_decks"
 # signoff's drc figures by the content of the layout, the configuration and the judge
 DRC_CACHE = ROOT / "build" / "judge-cache" / "kit-drc"
+# The router's checker run over the whole vector unit at once reported about
+# half of the markers that it reports in bands of up to eight tile rows, so
+# the probe never checks more than this many rows in one box.
+BAND_ROWS = 4
 
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 DENSITY_RULES = (
@@ -590,7 +594,8 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
         return read_probe_markers(markers, tries, boxes, viadefs, folder / f"{name}.log")
 
     def boxes_for(tries, tile):
-        """Rows of occupied tiles, each as one box around its candidates; the whole die when that is cheaper."""
+        """Rows of occupied tiles, each as one box around its candidates, and True; bands across the die, and False,
+        when those are cheaper."""
         size = int(tile * dbu)
         rows = {}
         for net, cut, x, y, old, new in tries:
@@ -609,8 +614,22 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
                 if column is not None:
                     run.append(column)
         # a call of the checker costs about as much as ten tiles of checking
-        width, height = (die[2] - die[0]) / size, (die[3] - die[1]) / size
-        return boxes if 3 * tiles + 10 * len(boxes) < width * height else []
+        width = (die[2] - die[0]) / size
+        wide = bands(tries, tile)
+        if 3 * tiles + 10 * len(boxes) < width * BAND_ROWS * len(wide) + 10 * len(wide):
+            return boxes, True
+        return wide, False
+
+    def bands(tries, tile):
+        """Boxes of BAND_ROWS tile rows across the die, those that hold a candidate, or all of them."""
+        height = BAND_ROWS * int(tile * dbu)
+        if tries:
+            chosen = sorted({(y - die[1]) // height for _, _, _, y, _, _ in tries})
+        else:
+            chosen = range((die[3] - die[1] + height - 1) // height)
+        margin = 2 * dbu
+        return [(die[0], max(die[1], die[1] + band * height - margin), die[2],
+                 min(die[3], die[1] + (band + 1) * height + margin)) for band in chosen]
 
     def attribute(found, placed, baseline):
         """For each placed candidate, the new markers that touch it."""
@@ -638,9 +657,9 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
             jobs = []
             for index, group in enumerate(batches(members, distance)):
                 tries = [(*key, entries[key]["via"], candidates[key][queue[key][0]]) for key in (member["key"] for member in group)]
-                boxes = boxes_for(tries, tile)
-                # past the fullest batches, only those checked in boxes go now
-                if index < threads or boxes:
+                boxes, few = boxes_for(tries, tile)
+                # past the fullest batches, only those checked in a few tile rows go now
+                if index < threads or few:
                     jobs.append((tries, boxes))
             with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
                 results = list(pool.map(lambda job: check(job[0], tile, job[1]), jobs))
@@ -659,7 +678,7 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
                 print(f"judge: probe: {len(queue)} vias still to try after {counter[0]} checks", flush=True)
 
     entries = {(entry["net"], entry["cut"], entry["x"], entry["y"]): entry for entry in left}
-    baseline, _ = check([], tile_um, [])
+    baseline, _ = check([], tile_um, bands([], tile_um))
     tried = {}
     waves({key: list(range(len(candidates[key]))) for key in entries if key not in verdicts}, tile_um, baseline, tried)
 
@@ -677,7 +696,7 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
                 retry.setdefault(key, []).append(pick)
     if retry:
         other = round(tile_um * 1.3, 1)
-        second, _ = check([], other, [])
+        second, _ = check([], other, bands([], other))
         waves(retry, other, second, {})
     for key in entries:
         if key not in verdicts:
