@@ -372,7 +372,12 @@ N failed``. Every reader is fed a truncated, missing or unreadable input and
 must fail. The extraction test repeats the calibration above on a hand-built
 net, the probe test checks a via in open space (fittable) and a via walled in
 on both metals (blocked for all eight candidates), and the equivalence test
-must fail on a netlist with one changed connection. ``JUDGE_TESTS=unit``
+must fail on a netlist with one changed connection. The band tests run the
+probe on 306 vias spread over a 1000 x 700 um die with a stand-in for the
+router's checker. Every check, the start's included, must have boxes, none
+taller than four tile rows and its margins or outside the die, the start's
+bands must cover the die, and every tried via must lie inside a box of its
+check. Three of them fail on the judge that checked the whole die. ``JUDGE_TESTS=unit``
 leaves out the tests that run the tools.
 
 Limits
@@ -383,6 +388,12 @@ Limits
   blocks therefore counts as fittable.
 - Markers of the router's checker that do not touch the inserted via are not
   charged to it, even when the via caused them.
+- Bands of four tile rows were compared with one and eight rows on one batch
+  of the vector unit only. A small batch is checked in boxes around its vias,
+  which are not clipped to the die and differ from the start's bands, so a
+  marker of the start that the checker draws differently in a smaller box
+  counts as new. No test has such a marker. The band tests do not show that a
+  small batch waits for a later wave when it would need bands.
 - Timing is judged on the nominal extraction rules scaled by signoff. Grounded
   fill bounds the coupling from above, and no extraction with floating fill
   was available.

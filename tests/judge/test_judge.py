@@ -1,5 +1,6 @@
 import json
 import os
+import random
 import re
 import subprocess
 import sys
@@ -109,6 +110,95 @@ class ProbeMarkers(unittest.TestCase):
     def test_marker_count_mismatch_fails(self):
         path = self.write("tried a 1000 1000 Via1_DC1B 900 850 1100 1550\nend 1 3 0 1\n")
         self.assertRaises(Unmeasured, judge.read_probe_markers, path, self.tries, [], self.viadefs, path)
+
+
+class ProbeBoxes(unittest.TestCase):
+    """The probe's choice of boxes, with a stand-in for the router's checker that reports no marker."""
+
+    die = [0, 0, 1000000, 700000]
+
+    def setUp(self):
+        self.checks = []
+        self.saved = judge.openroad
+        judge.openroad = self.fake_checker
+
+        # vias spread over the die, a few of them with a neighbour 1 um away
+        spread = random.Random(5)
+        points = [(spread.randrange(3000, 997000), spread.randrange(3000, 697000)) for _ in range(300)]
+        points += [(x + 1000, y) for x, y in points[:6]]
+        lines = ["block probe 1000", "die " + " ".join(map(str, self.die)), "fills 0", "viadef Via1_XX Via1 1"]
+        lines += [f"viadef Via1_{side} Via1 2" for side in judge.SIDES]
+        lines += [f"via n{index} {x} {y} Via1_XX Via1 1 -" for index, (x, y) in enumerate(points)]
+        path = folder() / "probe.vias"
+        path.write_text("\n".join(lines + [f"end {len(points)} 0", ""]))
+        self.listing = judge.read_vias(path)
+        self.left = list(self.listing["vias"].values())
+
+    def tearDown(self):
+        judge.openroad = self.saved
+
+    def fake_checker(self, script, log, env, threads=1, ending=None):
+        tries = [line.split()[1:] for line in Path(env["JUDGE_BATCH"]).read_text().splitlines()]
+        boxes = [tuple(map(int, line.split()[1:])) for line in Path(env["JUDGE_PROBE_BOXES"]).read_text().splitlines()]
+        self.checks.append({"tries": tries, "boxes": boxes})
+        with open(env["JUDGE_MARKERS"], "w") as stream:
+            for net, x, y, old, new in tries:
+                x, y = int(x), int(y)
+                stream.write(f"tried {net} {x} {y} {new} {x - 565} {y - 565} {x + 565} {y + 565}\n")
+            stream.write(f"end {len(tries)} 0 0 {max(1, len(boxes))}\n")
+        return ""
+
+    def probe(self, tile=22.0, threads=1):
+        return judge.probe_vias(Path("unused.odb"), self.left, self.listing["viadefs"], folder(), threads, 2.0, tile,
+                                self.die)
+
+    def test_every_check_has_a_box(self):
+        self.probe()
+        self.assertGreater(len(self.checks), 1)
+        for number, check in enumerate(self.checks, 1):
+            self.assertTrue(check["boxes"], f"check {number} of {len(check['tries'])} vias runs over the whole die")
+
+    def test_boxes_stay_within_four_tile_rows_and_the_die(self):
+        for tile in (22.0, 15.0):
+            with self.subTest(tile=tile):
+                self.checks = []
+                self.probe(tile)
+                tallest = 4 * int(tile * 1000) + 2 * 2000
+                for check in self.checks:
+                    for x1, y1, x2, y2 in check["boxes"]:
+                        self.assertLessEqual(y2 - y1, tallest, (x1, y1, x2, y2))
+                        self.assertTrue(self.die[0] <= x1 < x2 <= self.die[2] and self.die[1] <= y1 < y2 <= self.die[3],
+                                        (x1, y1, x2, y2))
+
+    def test_start_is_checked_from_bottom_to_top(self):
+        self.probe()
+        start = self.checks[0]
+        self.assertEqual(start["tries"], [])
+        across = sorted((y1, y2) for x1, y1, x2, y2 in start["boxes"] if x1 <= self.die[0] and x2 >= self.die[2])
+        reached = self.die[1]
+        for y1, y2 in across:
+            self.assertLessEqual(y1, reached, f"the start is not checked from {reached} to {y1}")
+            reached = max(reached, y2)
+        self.assertGreaterEqual(reached, self.die[3], f"the start is checked only up to {reached}")
+
+    def test_every_tried_via_lies_in_a_box_of_its_check(self):
+        self.probe(threads=2)
+        tried = 0
+        for number, check in enumerate(self.checks, 1):
+            for net, x, y, old, new in check["tries"]:
+                x, y = int(x), int(y)
+                inside = [box for box in check["boxes"]
+                          if box[0] <= x - 565 and x + 565 <= box[2] and box[1] <= y - 565 and y + 565 <= box[3]]
+                self.assertTrue(inside, f"{net} at ({x}, {y}) lies in no box of check {number}")
+                tried += 1
+        self.assertEqual(tried, len(self.left))
+
+    def test_without_markers_every_via_fits_its_first_candidate(self):
+        verdicts, checks = self.probe()
+        self.assertEqual(checks, len(self.checks))
+        self.assertEqual(len(verdicts), len(self.left))
+        for entry in self.left:
+            self.assertEqual(verdicts[(entry["net"], "Via1", entry["x"], entry["y"])], ("fittable", "Via1_DC1B"))
 
 
 DENSITY_LOG = "".join(f"Executing rule {rule}\n" for rule in judge.DENSITY_RULES) + "".join(
