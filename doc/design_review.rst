@@ -73,10 +73,13 @@ Plan faults
        rejection removed a via from the denominator.
      - high
      - The probe tries all eight two-cut candidates and needs a verdict for
-       every via left single.
+       every via left single. It checks in bands of four tile rows, because
+       the router's checker over the whole die missed about half of the
+       markers.
      - judge tests of the probe (``tests/judge/test_judge.py``: batches,
-       markers, a missing verdict fails); the full-size probe on run M2's
-       result was stopped unfinished after 53 checks (*open*)
+       markers, a missing verdict fails, every check in bands or boxes); the
+       full-size probe of run O's result (verdicts for all 81,684 vias left
+       single, 93.5%)
    * - R7
      - With the SRAM halos kept free of fill, Metal1 reaches at best about 34%
        against the 35% floor.

@@ -518,6 +518,111 @@ markers are gone. signoff's check took both layouts as clean under 862 rules
 of the deck, the extra rules included, with the register files as black
 boxes.
 
+## Full size, run O
+
+Run O is the first full-size `burnish::finish` with the engine that tries
+jumpers on lower routing layers (engine and Tcl layer of commit b3bee48,
+three rounds, run from a separate checkout). It started from the second
+rebuild of run M's start (`runs/vu/README.md`) and took 1,849 s of wall time
+beside a baseline route and a CI run.
+
+On the start's snapshot the plan clears `net22063` with a Metal2 jumper
+beside its gate, where every earlier plan had sent it to the reroute stage:
+
+    jumper j2 net22063 Metal2:1647740,553135,1647940,553355 @Via2_YX:1647840,552990 Metal3:1647740,552845,1647940,553645 @Via2_YX:1647840,553500
+
+Its gate (`place21965/A`) had a cumulative Metal3 ratio of 236.14 against
+200, of which 162.61 was the Metal2 partial. The reroute stage had no
+candidate and ended without an attempt.
+
+| figure (verify) | start | round 1 | round 2 | round 3 (kept) |
+| --- | --- | --- | --- | --- |
+| Metal1 to Metal5, TopMetal1 and TopMetal2 (kit deck) | 27.6 to 14.4%, 6.6 and 8.3% | 36.0%, 26.0% | 36.0%, 26.0% | 36.0%, 26.0% |
+| setup TNS slow, hold TNS fast | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| nets over an antenna ratio (`check_antennas`) | 7 | 0 | 0 | 0 |
+| new router DRC markers | | 2 (NS_Metal) | 0 | 0 |
+| nets past their slew, capacitance or delay budget | | 1 (`_24180_`, -1.61 ps) | 1 (`_24180_`, -0.55 ps) | 0 |
+| failed verdicts | | 4 | 2 | 0 |
+
+Round 3 passes every check of verify, the first full-size round to do so:
+
+    antenna pass 0 violations (start 7)
+    drc pass no new markers (0 in the candidate, 0 at the start)
+    verdict pass 0 failures
+
+The plan fixes eight violating gate and layer pairs on seven nets with five
+jumpers and two diodes. As in run N, round 1 fails on two NS_Metal markers of
+via swaps and on the slew of `_24180_`, and round 3 keeps fill away from that
+net. The plan of round 3 doubles 197,393 of the 265,643 single-cut signal vias
+that the engine counts (Via1 69,706 of 127,364, Via2 101,134 of 110,005, Via3
+14,658 of 15,694, Via4 11,895 of 12,580), as in run N.
+
+| step | seconds |
+| --- | --- |
+| export | 64 |
+| plan, rounds 1 to 3 | 110, 103, 113 |
+| apply with GDS, rounds 1 to 3 | 122, 93, 123 |
+| verify, rounds 1 to 3 | 379, 285, 306 |
+| whole run | 1,849 |
+
+### Judged
+
+Round 3 of run O was judged against the start by three processes of
+`flow/judge/judge` at commit b3bee48: the densities, antenna decks, signoff,
+timing, LVS and equivalence (five threads, 1,715 s), the via probe (judge
+of commit 39565e6, eleven threads, 2,914 s) and the kit's DRC deck with its extra rules (eight threads, 1,562 s
+for the final, the start's result taken from the judge's cache of the
+baseline's judgement). The kit's deck found 0 markers in 862 rules on both
+layouts, with the register files as black boxes.
+
+    density                      pass     0 window and whole-block violations on the routing layers
+    timing                       pass     setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 0 new slew, 0 new capacitance violations
+    antenna                      pass     0 nets by check_antennas, 0 markers of the kit's deck (30 of its stricter copy, reported only)
+    router_drc                   pass     0 router markers, 0 more than the start
+    signoff_routing_placement    pass     signoff routing pass, placement pass
+    lvs                          pass     signoff lvs pass
+    equivalence                  pass     46145 points proven, 0 unproven
+    kit_drc                      pass     0 markers more than the start, in 0 rules
+    vias                         pass     197393 doubled of 211035 doubled or fittable (93.5%, at least 80%)
+
+| timing (ns) | setup WNS | setup TNS | hold WNS | hold TNS |
+| --- | --- | --- | --- | --- |
+| start | 0.0463 | 0 | 0.0479 | 0 |
+| round 3, fill as grounded wires | 0.0413 | 0 | 0.0699 | 0 |
+| round 3, signoff's own extraction | 0.0463 | 0 | 0.0479 | 0 |
+
+The 30 markers of the stricter antenna deck lie on the pins of three register
+files (`lane[0]`, `lane[2]` and `lane[5]`), ten on each, as on the baseline.
+Against run N, the markers on `net22063` are gone. Every layer from Metal1
+to Metal5 stands at 36.0% and TopMetal1 and TopMetal2 at 26.0% by the kit's
+density deck.
+
+The via probe tried the 81,684 single-cut vias that the result leaves
+single, clock vias included, on the start and found 13,642 of them fittable
+(105 checks). 8,726 of those are on clock nets (counted by their `clk`
+names), whose vias the engine does not edit. Of the 197,393 doubled and 13,642 fittable vias, 93.5% are doubled.
+
+| probe | checks | fittable, signal | fittable, clock | bar rate |
+| --- | --- | --- | --- | --- |
+| whole-die checks (judge of commit b3bee48, six threads, 2,524 s) | 103 | 40,182 | 12,036 | 79.1% |
+| bands of four tile rows (judge of commit 39565e6) | 105 | 4,916 | 8,726 | 93.5% |
+
+The first probe failed the bar. For the candidate that it found fitting,
+the engine's report gave a short with another net's pin (10,865 vias), a
+cell obstruction (9,519) or another net's wire (4,123), for example a Metal5 short of `_00050_`'s Via4_DC1B
+with `_00051_`. Checked alone in a box, that candidate drew the short, while
+the whole-die check of its batch did not:
+
+    whole die:  end 22258 22909 83401 1      (no marker near 1335840 269220)
+    one box:    marker Short Metal5 1335740 269540 1335940 269740
+
+The whole-die check of that batch reported 1,352 markers in the via's tile
+row, against 2,325 for the same row in checks of one, four and eight rows.
+The judge now checks in bands of four tile rows (`doc/judge.rst`), and the
+second probe passed. It still calls 1,186 signal vias fittable whose
+candidate the engine finds shorted to another net's wire or pin or to a cell
+obstruction (348, 416 and 422). Those were not examined.
+
 ## Not run
 
-A reroute that clears `net22063` has not been found.
+A reroute that clears `net22063` has not been found. Since run O the net needs none.
