@@ -649,8 +649,8 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
         return hits
 
     def waves(queue, tile, baseline, blocked):
-        """queue maps each via to the candidates still to try. A wave checks the fullest batches over the
-        whole die and every batch small enough for boxes, so no whole-die check is spent on a few vias."""
+        """queue maps each via to the candidates still to try. A wave checks the fullest batches in bands
+        and every batch small enough for boxes, so no band check is spent on a few vias."""
         waves = 0
         while queue:
             members = [{"key": key, "x": key[2], "y": key[3]} for key in sorted(queue)]

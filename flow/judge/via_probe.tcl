@@ -181,19 +181,18 @@ $grid resetGrid
 $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step + 1}] $step
 $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step + 1}] $step
 
-# boxes around the candidates, or the whole die
+# boxes around the candidates, or bands across the die
 # The checker reads the design once, at its first call, so every candidate
-# is placed before it.
+# is placed before it. Run over the whole die at once it misses markers, so
+# a check without a box stops.
 set boxes {}
-if {[info exists ::env(JUDGE_PROBE_BOXES)]} {
-    set listing [open $::env(JUDGE_PROBE_BOXES)]
-    while {[gets $listing line] >= 0} {
-        set words [split $line " "]
-        if {[lindex $words 0] eq "box"} { lappend boxes [lrange $words 1 4] }
-    }
-    close $listing
+set listing [open $::env(JUDGE_PROBE_BOXES)]
+while {[gets $listing line] >= 0} {
+    set words [split $line " "]
+    if {[lindex $words 0] eq "box"} { lappend boxes [lrange $words 1 4] }
 }
-if {[llength $boxes] == 0} { set boxes [list {0 0 0 0}] }
+close $listing
+if {[llength $boxes] == 0} { error "probe: no box to check in $::env(JUDGE_PROBE_BOXES)" }
 
 set found 0
 set seen {}
