@@ -66,8 +66,17 @@ vu-judge-baseline-platform: vu-baseline-platform
 	ln -sf $(CURDIR)/$(vu_baseline_platform)/6_final.gds build/vu-square/baseline-platform-as-final/final.gds
 	$(call judge,vu-baseline-platform,$(vu_start),build/vu-square/baseline-platform-as-final,$(vu_square) --threads $(JUDGE_THREADS) --only $(baseline_figures),build/vu-square/judge-baseline-platform,square)
 
-vu: vu-start vu-baseline vu-baseline-platform vu-burnish
-	$(MAKE) vu-judge vu-judge-baseline vu-judge-baseline-platform
+# The full-size runs share VU_ALL_CORES: placement takes them all, the start runs beside the two baselines, Burnish
+# beside the baselines' judges, and Burnish's judge, with the via probe and its check, takes them all again.
+VU_ALL_CORES ?= 15
+vu_half = $(shell echo $$(( ($(VU_ALL_CORES) + 1) / 2 )))
+vu_third = $(shell echo $$(( ($(VU_ALL_CORES) + 2) / 3 )))
+
+vu:
+	$(MAKE) VU_CORES=$(VU_ALL_CORES) vu-place
+	$(MAKE) -j2 VU_CORES=$(vu_half) vu-start vu-baseline
+	$(MAKE) -j3 JUDGE_THREADS=$(vu_third) vu-burnish vu-judge-baseline vu-judge-baseline-platform
+	$(MAKE) JUDGE_THREADS=$(VU_ALL_CORES) vu-judge
 
 release:
 	bash flow/release.sh

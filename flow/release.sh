@@ -16,4 +16,5 @@ git checkout --quiet "$commit"
 
 make test
 make vu
-echo "release: figures of $commit are in $where/build/vu/judge and $where/build/vu/judge-baseline"
+w=$where/build/vu-square
+echo "release: figures of $commit are in $w/judge, $w/judge-baseline and $w/judge-baseline-platform"
