@@ -11,10 +11,22 @@ halos, cut rows or macro grid.
 | target | work folder | variant |
 |---|---|---|
 | `make lsu-start` | build/lsu | start |
-| `make lsu-baseline` | build/lsu | baseline |
+| `make lsu-baseline-platform` | build/lsu | baseline, filled by the platform's fill rules |
+| `make lsu-baseline` | build/lsu | baseline_kit, the same routing filled by the kit's fill rules |
+| `make lsu` | build/lsu | all three, Burnish on the start and the judge of each |
 
-`LSU_WORK` moves the work folder and `LSU_CORES` sets the cores. Neither is part of a stage's stamp. Runs 2 to 4
-were made in build/lsu, build/lsu-3 and build/lsu-4.
+The kit-rules baseline takes the vector unit's fill configuration (`tests/cases/vu/fill`), which is written from
+the kit's fill rules alone and names no block. `LSU_WORK` moves the work folder and `LSU_CORES` sets the cores.
+Neither is part of a stage's stamp. Runs 2 to 4 were made in build/lsu, build/lsu-3 and build/lsu-4.
+
+## Freeze
+
+Run 4 is the frozen start. Its RTL (`tests/cases/lsu/rtl`), SDC, flow settings and period file
+(`tests/cases/lsu/flow`) and the vector unit's flow files that it reads are frozen from the commit that adds this
+section, before Burnish ran on the block. The flow sets no seed. Global placement, resizing and routing repeat
+exactly for the same inputs: `make lsu-start` on the files of commit 452d1b9 rebuilt run 4 in build/lsu, and its
+`6_final.def` and `6_final.v` have the same SHA-256 as run 4's (`cba00939...` and `175057f6...`). The rebuild was
+needed because only a comment of `config.mk` had changed since run 4, which changes the stage's stamp.
 
 ## Floorplan
 
@@ -168,9 +180,6 @@ Seconds of wall time by stage from the ORFS logs, on three cores beside other ru
 
 ## Open points
 
-- Run 4 meets the start rule but was made with the files of commit 9783c66, whose config.mk comment on
-  CORE_UTILIZATION still gave the old figures. Only that comment has changed since, so `make lsu-start` will rerun
-  the whole flow. The start is not frozen, and no baseline was run.
 - `clk_vu` at 5.7 ns, the specification's target, is out of reach with this RTL (see Clock periods).
 - The utilization ends at 62.2% (run 2) and 62.8% (run 4), under the 65% aimed at (see Floorplan).
 - Not run here: the kit's DRC, density and antenna decks, LVS, equivalence and crossings on the routed netlist.
