@@ -154,4 +154,99 @@ run O. All 13 fittable verdicts that only KLayout blocks are Via1_DC2L
 candidates with a V1.c marker (Metal1 enclosure of the cut). Run T's plan
 placed 1,838 Via1_DC2L vias, and signoff's `drc` check with the deck's extra
 rules found no marker on run T, so the main deck run on a clip and
-signoff's run of the deck disagree on this via. That was not examined.
+signoff's run of the deck disagree on this via. The next section settles it.
+
+## Via1_DC2L
+
+The 13 fittable verdicts of run T that only KLayout blocks are real `V1.c`
+violations, and the probe, not the clip run, is wrong on them. The kit's
+technology LEF draws Via1_DC2L with its Metal1 starting 0.005 um left of
+the origin's cut, while the cut layer asks for 0.010 um and the main deck's
+`V1.c` (5.19, "Min. Metal1 enclosure of Via1 is 0.01 um") reads the same
+value from the kit's rule values. Of every via definition in the LEF, only
+Via1_DC2L encloses a cut by less than the deck's `V1.c` or `Vn.c` value.
+
+    Via Via1_DC2L DEFAULT
+        LAYER Metal1 ;   RECT -0.1 -0.145 0.52 0.145 ;
+        LAYER Via1 ;     RECT -0.095 -0.095 0.095 0.095 ;
+        LAYER Via1 ;     RECT 0.32 -0.095 0.51 0.095 ;
+        LAYER Metal2 ;   RECT -0.1 -0.145 0.52 0.145 ;
+    LAYER Via1  ENCLOSURE BELOW 0.010 0.05 ;  ENCLOSURE ABOVE 0.005 0.05 ;
+    v1_c_l = via1_nseal.enclosed(metal1_drw, v1_c_value.um, euclidian)      (V1_c 0.01)
+
+The marker follows the via. The 13 candidates were put into a whole copy of
+the start, with the same cell that the clips draw, and the kit's main deck
+ran on the whole die in flat mode with `no_feol`, once through signoff's
+tiled wrapper (`tiled.drc` from run T's `drc` check, same switches) and once
+as the probe check calls it. Both runs gave exactly 13 `V1.c` markers, one
+on the left edge of each swapped via, with the same edge pairs as the clip
+copies. Their other 4,096 markers (`metal1_pin_Offgrid`) all lie inside the
+eight SRAM macros, which signoff hides as black boxes. The clip copies build
+`VIA_Via1_DC2L` from the platform's LEF because the start has no such cell,
+and its shapes equal the kit LEF's and the cell in run T's final GDS.
+
+    klayout -b -r tiled.drc -rd input=start13.gds -rd topcell=vu -rd run_mode=flat -rd no_feol=true \
+        -rd no_recommended=false -rd threads=1 ...
+    V1.c edge-pair: (973.345,358.165;973.345,358.355)/(973.34,358.156;973.34,358.364)   (_07342_, whole die)
+    V1.c edge-pair: (973.345,358.165;973.345,358.355)/(973.34,358.156;973.34,358.364)   (_07342_, copy1 clip)
+
+Signoff finds nothing on run T because the engine models the enclosure.
+Each candidate's cuts must be covered by the net's own metal, or by the
+candidate's, out to the LEF's `ENCLOSURE` on both sides of one axis and its
+second figure on the other, without the pads of the replaced via. Among the
+vias that run T left single, 552 had their Via1_DC2L candidate refused for
+`enclosure`, 12 of the 13 among them. The thirteenth was refused first for
+spacing to a planned edit.
+
+    _07342_ Via1_YY 973440 358260 no candidate fits  Via1_DC2L enclosure 'cut at 973345 358165 on Metal1'
+
+A KLayout script measured the Metal1 enclosure on the left of every placed
+Via1_DC2L in run T's final GDS. All 1,838 are covered there by the pin
+metal of a standard cell, and the least enclosure is 0.010 um (5 vias, which
+meet the rule). The main deck then ran, as the probe check runs it, on clips
+of run T's final GDS around all 1,838, made by `probe_clips.py` without
+edits. It gave 26,677 markers, every one within 0.3 um of a clip edge and
+none within 1 um of a placed Via1_DC2L.
+
+The probe's fittable count is too high. Of its 12,669 fittable verdicts, 725
+rest on Via1_DC2L, and the enclosure measured in the start is 0.005 um on
+570 of them. `probe_check.py` was then given a verdicts file that lists each
+of the 725 as blocked with the candidates Via1_DC2L and Via1_DC2R, so that
+both checkers try both (two threads, 1,450 candidates in 14 copies, 1,246 s).
+
+    flow/judge/probe_check.py --probe dc2r/probe --vias judge-T-probe/work/start.vias \
+        --start start/6_final.odb --start-gds start/6_final.gds --out dc2r/out --threads 2 --count 1000
+    probe      KLayout    router box  vias
+    blocked    blocked    fittable    570
+    blocked    fittable   fittable    155
+
+| candidate | KLayout | router box | vias |
+| --- | --- | --- | --- |
+| Via1_DC2L | `V1.c` | no marker | 570 |
+| Via1_DC2L | no marker | no marker | 155 |
+| Via1_DC2R | shorts and spacing | shorts and spacing | 725 |
+
+The two checkers give Via1_DC2R the same rule counts (717 shorts on
+Metal1, for example). The probe had found the six candidates before
+Via1_DC2L blocked, and Via1_DC2R is the only one after it, so the 570 are
+not fittable. The deck's verdict agrees with the measured enclosure on
+every one of the 725. Without the 570 the probe has 12,099 fittable vias
+and the bar is 183,731 of 195,830 (93.8%), so the reported 93.5% is the
+lower figure and the bar stands. The sample's 13 of 300 (4.3%) agrees with
+570 of 12,669 (4.5%).
+
+| figure | probe as run | without the 570 |
+| --- | --- | --- |
+| fittable vias left single | 12,669 | 12,099 |
+| via bar | 93.5% | 93.8% |
+
+The router's checker drew no marker on any of the 725 Via1_DC2L, in the
+probe's bands or in the boxes. Why it passes a LEF via that breaks its own
+layer's enclosure was not traced in its source. Neither the probe nor the
+engine was changed.
+
+The whole-die runs took about 370 s each on one thread. They used the
+start's GDS as written, not signoff's prepared copy, and the extra rules
+were not run on it. The vias that the probe called fittable with another
+candidate were not examined for enclosure, since no other LEF via falls
+short of the deck's values.
