@@ -446,7 +446,8 @@ a cut and three adjacent cuts applies, which the main deck does not check. No
 blocked verdict was passed by both. Of the 300 fittable verdicts, 28 were
 shorted by both checkers, all at x ≥ 1,750 um, and 11 drew ``V1.c`` from the
 deck alone. Those 11 are Via1_DC2L, whose Metal1 in the kit's LEF encloses
-the cut by 0.005 um.
+the cut by 0.005 um. On run T the deck was shown right on such vias (see
+Limits).
 
 Legality
 ========
@@ -621,6 +622,12 @@ tests that run the tools.
 Limits
 ======
 
+- The router's checker passes Via1_DC2L where no other Metal1 covers the
+  left side of its origin's cut, although the cut is then enclosed by
+  0.005 um against the 0.010 um of ``V1.c`` and the LEF's ``ENCLOSURE
+  BELOW``. The probe therefore calls such vias fittable. On run T they were
+  570 of its 12,669 fittable verdicts, and the bar without them is 93.8%
+  against the 93.5% reported. The engine checks the enclosure itself.
 - The probe checks a candidate in the start, where the tool's other edits
   (diodes, jumpers, fill) are absent. A via that only the tool's own fill
   blocks therefore counts as fittable.
