@@ -105,8 +105,9 @@ main() {
   echo "$own" >"$work/stamps/$group"
 }
 
+# ORFS's stage targets must run in order, so the flow's make takes no jobs or settings from a parallel make above it
 orfs() {
-  make --no-print-directory -C "$work" -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config" WORK_HOME=. \
+  MAKEFLAGS= make -j1 --no-print-directory -C "$work" -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config" WORK_HOME=. \
     NUM_CORES="$cores" "${settings[@]}" "$@"
 }
 
