@@ -740,9 +740,12 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
                     jobs.append((tries, boxes))
             with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
                 results = list(pool.map(lambda job: check(job[0], tile, job[1]), jobs))
-            for (found, placed) in results:
+            for (found, placed, refused) in results:
                 for key, hits in attribute(found, placed, baseline).items():
                     pick = queue[key].pop(0)
+                    # the router's checker does not see a cut left short of its enclosure
+                    if not hits and key in refused:
+                        hits = [("enclosure", *refused[key])]
                     if not hits:
                         verdicts[key] = ("fittable", candidates[key][pick])
                         del queue[key]
@@ -755,7 +758,7 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
                 print(f"judge: probe: {len(queue)} vias still to try after {counter[0]} checks", flush=True)
 
     entries = {(entry["net"], entry["cut"], entry["x"], entry["y"]): entry for entry in left}
-    baseline, _ = check([], tile_um, bands([], tile_um))
+    baseline = check([], tile_um, bands([], tile_um))[0]
     tried = {}
     waves({key: list(range(len(candidates[key]))) for key in entries if key not in verdicts}, tile_um, baseline, tried)
 
@@ -768,12 +771,14 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
         if key in verdicts:
             continue
         for pick, hits in attempts:
+            if hits[0][0] == "enclosure":
+                continue
             if all(any((low - margin - origin) // tile != (high + margin - origin) // tile
                        for low, high, origin in ((hit[2], hit[4], die[0]), (hit[3], hit[5], die[1]))) for hit in hits):
                 retry.setdefault(key, []).append(pick)
     if retry:
         other = round(tile_um * 1.3, 1)
-        second, _ = check([], other, bands([], other))
+        second = check([], other, bands([], other))[0]
         waves(retry, other, second, {})
     for key in entries:
         if key not in verdicts:
@@ -783,14 +788,22 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
 
 
 def read_probe_markers(path, tries, boxes, viadefs, log):
-    """Markers and placed candidate boxes of one check; a short or unread file fails."""
-    found, placed, end = set(), {}, None
+    """Markers, placed candidate boxes and candidates refused for cut enclosure (with the metal and the cut) of one
+    check; a short or unread file fails."""
+    found, placed, checked, refused, end = set(), {}, set(), {}, None
     for line in path.read_text().splitlines() if path.is_file() else []:
         words = line.split()
         if words[0] == "marker" and len(words) == 7:
             found.add((words[1], words[2], *map(int, words[3:])))
         elif words[0] == "tried" and len(words) == 9 and words[4] in viadefs:
             placed[(words[1], viadefs[words[4]][0], int(words[2]), int(words[3]))] = tuple(map(int, words[5:]))
+        elif words[0] == "enclosure" and len(words) in (6, 10) and words[4] in viadefs:
+            key = (words[1], viadefs[words[4]][0], int(words[2]), int(words[3]))
+            checked.add(key)
+            if len(words) == 10:
+                refused[key] = (words[5], *map(int, words[6:]))
+            elif words[5] != "ok":
+                raise Unmeasured(f"{path}: cannot read '{line}'")
         elif words[0] == "end" and len(words) == 5:
             end = [int(word) for word in words[1:]]
         else:
@@ -799,7 +812,10 @@ def read_probe_markers(path, tries, boxes, viadefs, log):
         raise Unmeasured(f"the probe's check {path.stem} is incomplete; see {log}")
     if len(placed) != len(tries):
         raise Unmeasured(f"the probe's check {path.stem} placed {len(placed)} of {len(tries)} vias")
-    return found, placed
+    if checked != set(placed):
+        raise Unmeasured(f"the probe's check {path.stem} checked the cut enclosure of {len(checked & set(placed))} "
+                         f"of {len(placed)} vias")
+    return found, placed, refused
 
 
 def density_figures(log_text, report, prepared):

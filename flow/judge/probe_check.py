@@ -262,7 +262,7 @@ class Check:
         results = {}
         for index, group in enumerate(self.groups):
             new = {marker: box for marker, box in copies_found[index].items() if marker not in start}
-            found, placed = router[index + 1]
+            found, placed, _ = router[index + 1]
             fresh = [marker for marker in found if marker not in baseline]
             for key, candidate in group:
                 x, y = key[2], key[3]

@@ -151,6 +151,7 @@ proc rewrite {net changes} {
 set out [open $::env(JUDGE_MARKERS) w]
 set changes {}
 set tries 0
+set tried {}
 set batch [open $::env(JUDGE_BATCH)]
 while {[gets $batch line] >= 0} {
     # split, not list parsing, keeps the backslashes of escaped names
@@ -168,10 +169,247 @@ while {[gets $batch line] >= 0} {
         set y2 [expr {$y2 eq "" ? [$box yMax] : max($y2, [$box yMax])}]
     }
     puts $out "tried $name $x $y $new [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]"
+    lappend tried [list $name $x $y $new $net $via]
     incr tries
 }
 close $batch
 dict for {net change} $changes { rewrite $net $change }
+
+# pin boxes in block coordinates
+# The Tcl binding of dbTransform::apply takes no Rect, so the orientation of
+# the instance is applied here.
+proc placed {inst x1 y1 x2 y2} {
+    lassign [$inst getOrigin] ox oy
+    set points {}
+    foreach {x y} [list $x1 $y1 $x2 $y2] {
+        switch -- [$inst getOrient] {
+            R0 { lappend points $x $y }
+            R90 { lappend points [expr {-$y}] $x }
+            R180 { lappend points [expr {-$x}] [expr {-$y}] }
+            R270 { lappend points $y [expr {-$x}] }
+            MY { lappend points [expr {-$x}] $y }
+            MX { lappend points $x [expr {-$y}] }
+            MXR90 { lappend points $y $x }
+            MYR90 { lappend points [expr {-$y}] [expr {-$x}] }
+        }
+    }
+    lassign $points ax ay bx by
+    return [list [expr {$ox + min($ax, $bx)}] [expr {$oy + min($ay, $by)}] [expr {$ox + max($ax, $bx)}] [expr {$oy + max($ay, $by)}]]
+}
+
+proc via_shapes {via x y} {
+    set shapes {}
+    foreach box [$via getBoxes] {
+        lappend shapes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    return $shapes
+}
+
+# metal of one net, by layer and 5 um bin
+set net_metal {}
+set bin 5000
+proc net_metal {net} {
+    global net_metal decoder bin
+    if {[dict exists $net_metal $net]} { return [dict get $net_metal $net] }
+    set shapes {}
+
+    # wires, their vias and patches
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set iterator [odb::new_dbWirePathItr]
+        set path [odb::new_dbWirePath]
+        set piece [odb::new_dbWirePathShape]
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $piece]} {
+                set shape [$piece cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    set point [$piece cget -point]
+                    lappend shapes {*}[via_shapes $via [$point getX] [$point getY]]
+                } else {
+                    lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+        odb::delete_dbWirePathItr $iterator
+        odb::delete_dbWirePath $path
+        odb::delete_dbWirePathShape $piece
+
+        # a patch is stored relative to the point before it
+        set points {}
+        set last {}
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            set id [$decoder getJunctionId]
+            if {$op == $odb::dbWireDecoder_POINT} {
+                set last [$decoder getPoint]
+            } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+                set last [lrange [$decoder getPoint_ext] 0 1]
+            } elseif {$op in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+                set last [dict get $points [$decoder getJunctionValue]]
+            } elseif {$op == $odb::dbWireDecoder_RECT} {
+                lassign $last x y
+                lassign [lmap index {0 1 2 3} {$wire getData [expr {$id + $index}]}] dx1 dy1 dx2 dy2
+                lappend shapes [list [$decoder getLayer] [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+                    [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+            }
+            dict set points $id $last
+        }
+    }
+
+    # special wires
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                lappend shapes {*}[via_shapes $via {*}[$box getViaXY]]
+            } else {
+                lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+
+    # pins of the instances and the block
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        foreach pin [[$iterm getMTerm] getMPins] {
+            foreach box [$pin getGeometry] {
+                if {[$box isVia]} {
+                    foreach shape [via_shapes [$box getTechVia] {*}[$box getViaXY]] {
+                        lappend shapes [list [lindex $shape 0] {*}[placed $inst {*}[lrange $shape 1 4]]]
+                    }
+                } else {
+                    lappend shapes [list [$box getTechLayer] {*}[placed $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+                }
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+
+    set metal {}
+    foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2
+        for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
+            for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin} {incr row} {
+                dict lappend metal "$layer $column $row" [list $x1 $y1 $x2 $y2]
+            }
+        }
+    }
+    dict set net_metal $net $metal
+    return $metal
+}
+
+proc metal_near {metal layer x1 y1 x2 y2} {
+    global bin
+    set near {}
+    for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
+        for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin} {incr row} {
+            if {[dict exists $metal "$layer $column $row"]} { lappend near {*}[dict get $metal "$layer $column $row"] }
+        }
+    }
+    return $near
+}
+
+# is the area wholly inside the union of the shapes
+proc covered {area shapes} {
+    lassign $area x1 y1 x2 y2
+    set xs [list $x1 $x2]
+    set ys [list $y1 $y2]
+    set inside {}
+    foreach shape $shapes {
+        lassign $shape a b c d
+        if {$a >= $x2 || $c <= $x1 || $b >= $y2 || $d <= $y1} continue
+        lappend inside $shape
+        lappend xs [expr {max($a, $x1)}] [expr {min($c, $x2)}]
+        lappend ys [expr {max($b, $y1)}] [expr {min($d, $y2)}]
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+        foreach bottom [lrange $ys 0 end-1] top [lrange $ys 1 end] {
+            set hit 0
+            foreach shape $inside {
+                lassign $shape a b c d
+                if {$a <= $left && $c >= $right && $b <= $bottom && $d >= $top} { set hit 1; break }
+            }
+            if {!$hit} { return 0 }
+        }
+    }
+    return 1
+}
+
+# enclosure rules of a cut layer, as {metal {{first second} ..}} for the
+# metal below and the one above
+set enclosures {}
+proc enclosure_rules {cut} {
+    global enclosures
+    if {[dict exists $enclosures $cut]} { return [dict get $enclosures $cut] }
+    set rules {}
+    foreach side {below above} metal [list [$cut getLowerLayer] [$cut getUpperLayer]] {
+        set pairs {}
+        foreach rule [$cut getTechLayerCutEnclosureRules] {
+            if {$side eq "below" && [$rule isAbove] || $side eq "above" && [$rule isBelow]} continue
+            if {[$rule getType] != $odb::dbTechLayerCutEnclosureRule_DEFAULT || [$rule isCutClassValid]
+                || [$rule isWidthValid] || [$rule isLengthValid] || [$rule isExtraCutValid]
+                || [$rule isRedundantCutValid] || [$rule isParallelValid] || [$rule isConcaveCornersValid]} {
+                error "probe: an ENCLOSURE rule of [$cut getName] has a form or condition that the probe does not check"
+            }
+            lappend pairs [list [$rule getFirstOverhang] [$rule getSecondOverhang]]
+        }
+        if {[llength $pairs] == 0} { error "probe: [$cut getName] has no ENCLOSURE rule for [$metal getName]" }
+        lappend rules $metal $pairs
+    }
+    dict set enclosures $cut $rules
+    return $rules
+}
+
+# cut enclosure of every candidate
+# The router's checker passes a LEF via whose metal encloses its cut by less
+# than the cut layer's ENCLOSURE (Via1_DC2L), so each cut is checked here
+# against every rule pair in both orientations. The replaced via is already
+# gone from the wire and cannot lend its pads.
+foreach entry $tried {
+    lassign $entry name x y new net via
+    set shapes [via_shapes $via $x $y]
+    set cut ""
+    foreach shape $shapes {
+        if {[[lindex $shape 0] getType] eq "CUT"} { set cut [lindex $shape 0] }
+    }
+    set metal [net_metal $net]
+    set verdict ok
+    foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2
+        if {$layer ne $cut} continue
+        foreach {over pairs} [enclosure_rules $cut] {
+            set reach [tcl::mathfunc::max {*}[concat {*}$pairs]]
+            set around [metal_near $metal $over [expr {$x1 - $reach}] [expr {$y1 - $reach}] \
+                [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+            foreach own $shapes {
+                if {[lindex $own 0] eq $over} { lappend around [lrange $own 1 4] }
+            }
+            set enclosed 0
+            foreach pair $pairs {
+                lassign $pair first second
+                foreach {dx dy} [list $first $second $second $first] {
+                    set area [list [expr {$x1 - $dx}] [expr {$y1 - $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]]
+                    if {[covered $area $around]} { set enclosed 1 }
+                }
+            }
+            if {!$enclosed && $verdict eq "ok"} { set verdict "[$over getName] $x1 $y1 $x2 $y2" }
+        }
+    }
+    puts $out "enclosure $name $x $y $new $verdict"
+}
 
 # a tile of the checker is seven cells of this grid
 set step [expr {round($::env(JUDGE_PROBE_TILE) * $dbu / 7)}]

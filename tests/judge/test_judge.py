@@ -84,6 +84,8 @@ class ViaCounts(unittest.TestCase):
 class ProbeMarkers(unittest.TestCase):
     viadefs = {"Via1_DC1B": ("Via1", 2)}
     tries = [("a", "Via1", 1000, 1000, "Via1_XX", "Via1_DC1B")]
+    tried = "tried a 1000 1000 Via1_DC1B 900 850 1100 1550\n"
+    enclosed = "enclosure a 1000 1000 Via1_DC1B ok\n"
 
     def write(self, text):
         path = folder() / "check1.markers"
@@ -91,13 +93,29 @@ class ProbeMarkers(unittest.TestCase):
         return path
 
     def test_markers_and_boxes(self):
-        path = self.write("tried a 1000 1000 Via1_DC1B 900 850 1100 1550\nmarker Short Metal1 1000 1500 1200 1600\nend 1 1 0 1\n")
-        found, placed = judge.read_probe_markers(path, self.tries, [], self.viadefs, path)
+        path = self.write(self.tried + self.enclosed + "marker Short Metal1 1000 1500 1200 1600\nend 1 1 0 1\n")
+        found, placed, refused = judge.read_probe_markers(path, self.tries, [], self.viadefs, path)
         self.assertEqual(len(found), 1)
         self.assertEqual(placed[("a", "Via1", 1000, 1000)], (900, 850, 1100, 1550))
+        self.assertEqual(refused, {})
+
+    def test_enclosure_refusal(self):
+        path = self.write(self.tried + "enclosure a 1000 1000 Via1_DC1B Metal1 905 905 1095 1095\nend 1 0 0 1\n")
+        found, placed, refused = judge.read_probe_markers(path, self.tries, [], self.viadefs, path)
+        self.assertEqual(refused, {("a", "Via1", 1000, 1000): ("Metal1", 905, 905, 1095, 1095)})
+
+    def test_missing_enclosure_check_fails(self):
+        path = self.write(self.tried + "end 1 0 0 1\n")
+        self.assertRaises(Unmeasured, judge.read_probe_markers, path, self.tries, [], self.viadefs, path)
+
+    def test_unread_enclosure_line_fails(self):
+        for line in ("enclosure a 1000 1000 Via1_DC1B fine\n", "enclosure a 1000 1000 Via1_DC1B Metal1 905 905\n"):
+            with self.subTest(line=line):
+                path = self.write(self.tried + line + "end 1 0 0 1\n")
+                self.assertRaises(Unmeasured, judge.read_probe_markers, path, self.tries, [], self.viadefs, path)
 
     def test_missing_end_fails(self):
-        path = self.write("tried a 1000 1000 Via1_DC1B 900 850 1100 1550\n")
+        path = self.write(self.tried + self.enclosed)
         self.assertRaises(Unmeasured, judge.read_probe_markers, path, self.tries, [], self.viadefs, path)
 
     def test_empty_checker_output_fails(self):
@@ -109,7 +127,7 @@ class ProbeMarkers(unittest.TestCase):
         self.assertRaises(Unmeasured, judge.read_probe_markers, path, self.tries, [], self.viadefs, path)
 
     def test_marker_count_mismatch_fails(self):
-        path = self.write("tried a 1000 1000 Via1_DC1B 900 850 1100 1550\nend 1 3 0 1\n")
+        path = self.write(self.tried + self.enclosed + "end 1 3 0 1\n")
         self.assertRaises(Unmeasured, judge.read_probe_markers, path, self.tries, [], self.viadefs, path)
 
 
@@ -146,6 +164,7 @@ class ProbeBoxes(unittest.TestCase):
             for net, x, y, old, new in tries:
                 x, y = int(x), int(y)
                 stream.write(f"tried {net} {x} {y} {new} {x - 565} {y - 565} {x + 565} {y + 565}\n")
+                stream.write(f"enclosure {net} {x} {y} {new} ok\n")
             stream.write(f"end {len(tries)} 0 0 {max(1, len(boxes))}\n")
         return ""
 
