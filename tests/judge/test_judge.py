@@ -1305,6 +1305,75 @@ class Probe(unittest.TestCase):
             os.environ["PATH"] = saved
 
 
+def enclosure_probe(work, rule=None):
+    """The probe on enclosure_block.tcl, offered only the DC2L and DC2R candidates of each cut layer, so that no
+    earlier candidate fits first."""
+    work.mkdir(parents=True, exist_ok=True)
+    odb = work / "enclosure.odb"
+    variant = {"ENCLOSURE_RULE": rule} if rule else {}
+    done = subprocess.run(["openroad", "-no_init", "-exit", HERE / "enclosure_block.tcl"], capture_output=True,
+                          text=True, env={**os.environ, "ENCLOSURE_ODB": str(odb), **variant})
+    if "enclosure block:" not in done.stdout:
+        raise RuntimeError(f"enclosure_block.tcl stopped:\n{done.stdout}{done.stderr}")
+    listed = work / "enclosure.vias"
+    subprocess.run(["openroad", "-no_init", "-exit", ROOT / "flow/judge/vias.tcl"], capture_output=True,
+                   env={**os.environ, "JUDGE_ODB": str(odb), "JUDGE_VIAS": str(listed)})
+    listing = judge.read_vias(listed)
+    left = [entry for entry in listing["vias"].values() if entry["cuts"] == 1]
+    viadefs = {name: entry for name, entry in listing["viadefs"].items()
+               if entry[1] != 2 or name.endswith(("_DC2L", "_DC2R"))}
+    return judge.probe_vias(odb, left, viadefs, work / "probe", 1, 2.0, 22.0, listing["die"])
+
+
+@unittest.skipUnless(TOOLS, "tools")
+class ProbeEnclosure(unittest.TestCase):
+    """Via1_DC2L, whose Metal1 encloses its first cut by 0.005 um on the west, on vias with and without metal of their
+    own net there."""
+
+    @classmethod
+    def setUpClass(cls):
+        cls.work = folder()
+        cls.verdicts, cls.checks = enclosure_probe(cls.work)
+
+    def test_uncovered_west_side_is_not_fittable_with_dc2l(self):
+        self.assertEqual(self.verdicts[("bare", "Via1", 5000, 10000)], ("fittable", "Via1_DC2R"))
+
+    def test_enclosure_blocks_ahead_of_the_next_candidate(self):
+        self.assertEqual(self.verdicts[("boxed", "Via1", 12000, 10000)],
+                         ("blocked", "Via1_DC2L:enclosure/Metal1", "Via1_DC2R:Short/Metal1"))
+
+    def test_refusal_names_the_metal_and_the_cut(self):
+        lines = (self.work / "probe" / "check2.markers").read_text().splitlines()
+        self.assertIn("enclosure bare 5000 10000 Via1_DC2L Metal1 4905 9905 5095 10095", lines)
+
+    def test_own_pin_covers_the_west_side(self):
+        self.assertEqual(self.verdicts[("pinned", "Via1", 40930, 9685)], ("fittable", "Via1_DC2L"))
+
+    def test_own_patch_covers_the_west_side(self):
+        self.assertEqual(self.verdicts[("patched", "Via1", 28000, 10000)], ("fittable", "Via1_DC2L"))
+
+    def test_own_special_wire_covers_the_west_side(self):
+        self.assertEqual(self.verdicts[("strapped", "Via1", 35000, 10000)], ("fittable", "Via1_DC2L"))
+
+    def test_via2_candidate_meets_the_rule(self):
+        self.assertEqual(self.verdicts[("deep", "Via2", 20000, 5000)], ("fittable", "Via2_DC2L"))
+
+    def test_rule_values_come_from_the_database(self):
+        verdicts, _ = enclosure_probe(folder(), "Via1 5 50")
+        self.assertEqual(verdicts[("bare", "Via1", 5000, 10000)], ("fittable", "Via1_DC2L"))
+
+    def test_every_cut_layer_is_checked(self):
+        verdicts, _ = enclosure_probe(folder(), "Via2 60 60")
+        self.assertEqual(verdicts[("deep", "Via2", 20000, 5000)],
+                         ("blocked", "Via2_DC2L:enclosure/Metal2", "Via2_DC2R:enclosure/Metal2"))
+
+    def test_cut_layer_without_a_rule_fails(self):
+        work = folder()
+        with self.assertRaises(Unmeasured):
+            enclosure_probe(work, "Via1 none")
+        self.assertIn("probe: Via1 has no ENCLOSURE rule for Metal1", (work / "probe" / "check2.log").read_text())
+
+
 def limit_block(odb, width, height, layers, grid, vias=()):
     done = subprocess.run(["openroad", "-no_init", "-exit", HERE / "limit_block.tcl"], capture_output=True, text=True,
                           env={**os.environ, "LIMIT_ODB": str(odb), "LIMIT_WIDTH": str(width),
