@@ -335,8 +335,8 @@ eight two-cut vias of its cut layer (``ViaN_DC1B``, ``DC1T``, ``DC1L``,
 net's wire in turn, and OpenROAD's ``drt::check_drc`` checks the layout. Only
 markers that the unchanged start does not have and that touch the bounding
 box of the inserted via count. A via is fittable if any candidate draws no
-such marker. A via whose cut layer has no two-cut via (TopVia1, TopVia2) is
-not fittable.
+such marker and encloses its cuts (see Cut enclosure). A via whose cut layer
+has no two-cut via (TopVia1, TopVia2) is not fittable.
 
 Vias are tried in batches whose members lie at least 2 um apart. The longest
 spacing rule of the technology LEF is 0.60 um (wide metal) and a candidate
@@ -381,11 +381,55 @@ tile edge is tried again with tiles 1.3 times as large, as signoff's routing
 check does.
 
 Every via left single must get a verdict, and a check that ends early, reads
-fewer markers than the checker reports or places fewer vias than it was given
-fails the figure. The verdicts, with the rule and layer that blocked each
+fewer markers than the checker reports, places fewer vias than it was given
+or leaves the enclosure of one unchecked fails the figure. The verdicts, with the rule and layer that blocked each
 candidate, are written to ``work/probe/verdicts.txt``. The bar rate is
 doubled / (doubled + fittable). The raw rate, doubled / start single, is
 reported too.
+
+Cut enclosure
+-------------
+
+The router's checker passes the kit's Via1_DC2L, whose Metal1 starts
+0.005 um west of the cut at the via's origin, where the cut layer asks for
+0.010 um. Why it does was not traced in its source. ``via_probe.tcl``
+therefore checks the cut enclosure of every candidate itself, after the
+candidates of its batch are in place, and a candidate that draws no new
+marker must pass it too.
+
+Each cut of the candidate must be covered by the metal below and the metal
+above out to the overhangs of the cut layer's ``ENCLOSURE`` rules, read from
+the technology in the database. A rule with two overhangs asks for the first
+on two opposite sides and the second on the other two, in either
+orientation, and a rule without ``ABOVE`` or ``BELOW`` applies to both
+metals. Where a metal has several rules, meeting one of them is enough. The
+kit's technology LEF gives:
+
+=========  =================  =================
+cut        metal below (um)   metal above (um)
+=========  =================  =================
+Via1       0.010 and 0.05     0.005 and 0.05
+Via2       0.005 and 0.05     0.005 and 0.05
+Via3       0.005 and 0.05     0.005 and 0.05
+Via4       0.005 and 0.05     0.005 and 0.05
+=========  =================  =================
+
+The kit's deck reads Via1's Metal1 figures the same way, with ``V1.c``
+(0.01 um on every side) and the extra rule ``V1.c1`` (0.05 um on two
+opposite sides at least).
+
+The metal that counts is the union of the candidate's own shapes and the
+net's metal in the start on that layer: its wires with their vias and
+patches, its special wires, and the pin shapes of the instance and block
+terminals that it connects. The replaced via has left the wire by then, so
+its pads do not count. A candidate that falls short is blocked with the
+reason ``enclosure`` and the metal (``Via1_DC2L:enclosure/Metal1`` in
+``verdicts.txt``), and the via goes on to its next candidate, as after a
+marker. A candidate that the router's checker blocks keeps the checker's
+reason. An enclosure rule of another kind than the plain one (end of line,
+end and side, or with a cut class, width, length, parallel run, extra cut,
+redundant cut or concave corners), and a cut layer without a rule for one of
+its metals, fail the figure.
 
 Probe check
 -----------
@@ -413,7 +457,9 @@ that net is a short (``short/Metal1`` and the like).
 The second checker is the router's own, run by ``via_probe.tcl`` on the
 start database, but in a 10 x 10 um box centred on each via instead of the
 probe's bands. The unedited start is checked in the same boxes, and a new
-marker that touches the candidate blocks it, as in the probe.
+marker that touches the candidate blocks it, as in the probe. The probe's
+enclosure check is left out of this verdict, so a via that the probe blocks
+for enclosure alone shows as fittable in the router's box.
 
 A via is blocked by a checker when every candidate tried is blocked. Many
 candidates share one edited copy and one deck run: no via appears twice in a
@@ -580,6 +626,36 @@ Four of the six limit tests fail on the probe without the split: the
 shorted candidate is called fittable, the start keeps only 10,000 shorts, no
 split is logged and the one-tile block gets a figure.
 
+The enclosure tests probe a block that ``tests/judge/enclosure_block.tcl``
+draws at test time from the platform's LEF, on a die of 48 x 20 um. Each
+cut layer offers only its DC2L and DC2R candidates, so that no earlier
+candidate fits first. Every Via1 via is a Via1_YY with its Metal1 wire to
+the east.
+
+=================================================  ==========================================
+via                                                expected
+=================================================  ==========================================
+``bare``, no metal of its net west of the cut      Via1_DC2L blocked for enclosure on Metal1
+                                                   (the refused cut is logged), fittable with
+                                                   Via1_DC2R
+``boxed``, as ``bare`` with another net's Metal1   blocked, ``Via1_DC2L:enclosure/Metal1``
+0.4 um to the west                                 and ``Via1_DC2R:Short/Metal1``
+``patched``, ``strapped``, ``pinned``, where a     fittable with Via1_DC2L
+patch of the net's wire, a special wire of the
+net or input A of a mirrored ``sg13g2_inv_1``
+covers the west side
+``deep``, Via2_XX in open space                    fittable with Via2_DC2L
+=================================================  ==========================================
+
+Three variants of the block change a rule in its database. With Via1's
+Metal1 rule set to 0.005 and 0.05 um, ``bare`` fits with Via1_DC2L. With
+Via2's rule set to 0.06 um on every side, ``deep`` is blocked for enclosure
+on Metal2 with both candidates. Without Via1's Metal1 rule the figure fails
+and the log names the missing rule. Five of the ten enclosure tests fail on
+the probe without the check (judge of commit c031dbf). The covered cases and
+the 0.005 um variant pass there too, because that probe calls every
+candidate in open space fittable.
+
 The step tests put a stand-in in place of every step and show that the
 probe meets density while both run, that each step comes after its inputs,
 that the threads are shared as given in Steps and that the report keeps its
@@ -622,12 +698,21 @@ tests that run the tools.
 Limits
 ======
 
-- The router's checker passes Via1_DC2L where no other Metal1 covers the
-  left side of its origin's cut, although the cut is then enclosed by
-  0.005 um against the 0.010 um of ``V1.c`` and the LEF's ``ENCLOSURE
-  BELOW``. The probe therefore calls such vias fittable. On run T they were
-  570 of its 12,669 fittable verdicts, and the bar without them is 93.8%
-  against the 93.5% reported. The engine checks the enclosure itself.
+- The router's checker passes Via1_DC2L where no other Metal1 of the net
+  covers the west side of its origin's cut, although the cut is then
+  enclosed by 0.005 um against the 0.010 um of ``V1.c`` and the LEF's
+  ``ENCLOSURE BELOW``. The probe now blocks such candidates by its own
+  enclosure check (see Cut enclosure). Run T's probe ran without that check
+  and called 570 of its 12,669 fittable verdicts fittable this way, and the
+  bar without them is 93.8% against the 93.5% reported. No probe of a
+  full-size block has run with the check yet, so neither its verdicts nor
+  its run time there are known.
+- The enclosure check asks for the whole rectangle around a cut to be
+  covered, corners included, while the kit's deck measures the enclosure as
+  a Euclidean distance. Where the net's metal has a notch at a corner of the
+  cut, the probe can therefore block a candidate that the deck passes. Pin
+  shapes are placed by the instance's orientation in the script's own code,
+  and the tests place a cell only in orientation MY.
 - The probe checks a candidate in the start, where the tool's other edits
   (diodes, jumpers, fill) are absent. A via that only the tool's own fill
   blocks therefore counts as fittable.
