@@ -428,8 +428,8 @@ reason ``enclosure`` and the metal (``Via1_DC2L:enclosure/Metal1`` in
 marker. A candidate that the router's checker blocks keeps the checker's
 reason. An enclosure rule of another kind than the plain one (end of line,
 end and side, or with a cut class, width, length, parallel run, extra cut,
-redundant cut or concave corners), and a cut layer without a rule for one of
-its metals, fail the figure.
+redundant cut or concave corners), a cut layer without a rule for one of its
+metals and an octilinear special wire on the net fail the figure.
 
 Probe check
 -----------

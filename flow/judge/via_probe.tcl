@@ -263,6 +263,9 @@ proc net_metal {net} {
     # special wires
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
+            if {[$box getDirection] eq "OCTILINEAR"} {
+                error "probe: [$net getName] has an octilinear special wire, whose metal the enclosure check cannot read"
+            }
             if {[$box isVia]} {
                 set via [$box getTechVia]
                 if {$via eq "NULL"} { set via [$box getBlockVia] }
