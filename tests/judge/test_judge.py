@@ -84,6 +84,8 @@ class ViaCounts(unittest.TestCase):
 class ProbeMarkers(unittest.TestCase):
     viadefs = {"Via1_DC1B": ("Via1", 2)}
     tries = [("a", "Via1", 1000, 1000, "Via1_XX", "Via1_DC1B")]
+    tried = "tried a 1000 1000 Via1_DC1B 900 850 1100 1550\n"
+    enclosed = "enclosure a 1000 1000 Via1_DC1B ok\n"
 
     def write(self, text):
         path = folder() / "check1.markers"
@@ -91,13 +93,29 @@ class ProbeMarkers(unittest.TestCase):
         return path
 
     def test_markers_and_boxes(self):
-        path = self.write("tried a 1000 1000 Via1_DC1B 900 850 1100 1550\nmarker Short Metal1 1000 1500 1200 1600\nend 1 1 0 1\n")
-        found, placed = judge.read_probe_markers(path, self.tries, [], self.viadefs, path)
+        path = self.write(self.tried + self.enclosed + "marker Short Metal1 1000 1500 1200 1600\nend 1 1 0 1\n")
+        found, placed, refused = judge.read_probe_markers(path, self.tries, [], self.viadefs, path)
         self.assertEqual(len(found), 1)
         self.assertEqual(placed[("a", "Via1", 1000, 1000)], (900, 850, 1100, 1550))
+        self.assertEqual(refused, {})
+
+    def test_enclosure_refusal(self):
+        path = self.write(self.tried + "enclosure a 1000 1000 Via1_DC1B Metal1 905 905 1095 1095\nend 1 0 0 1\n")
+        found, placed, refused = judge.read_probe_markers(path, self.tries, [], self.viadefs, path)
+        self.assertEqual(refused, {("a", "Via1", 1000, 1000): ("Metal1", 905, 905, 1095, 1095)})
+
+    def test_missing_enclosure_check_fails(self):
+        path = self.write(self.tried + "end 1 0 0 1\n")
+        self.assertRaises(Unmeasured, judge.read_probe_markers, path, self.tries, [], self.viadefs, path)
+
+    def test_unread_enclosure_line_fails(self):
+        for line in ("enclosure a 1000 1000 Via1_DC1B fine\n", "enclosure a 1000 1000 Via1_DC1B Metal1 905 905\n"):
+            with self.subTest(line=line):
+                path = self.write(self.tried + line + "end 1 0 0 1\n")
+                self.assertRaises(Unmeasured, judge.read_probe_markers, path, self.tries, [], self.viadefs, path)
 
     def test_missing_end_fails(self):
-        path = self.write("tried a 1000 1000 Via1_DC1B 900 850 1100 1550\n")
+        path = self.write(self.tried + self.enclosed)
         self.assertRaises(Unmeasured, judge.read_probe_markers, path, self.tries, [], self.viadefs, path)
 
     def test_empty_checker_output_fails(self):
@@ -109,7 +127,7 @@ class ProbeMarkers(unittest.TestCase):
         self.assertRaises(Unmeasured, judge.read_probe_markers, path, self.tries, [], self.viadefs, path)
 
     def test_marker_count_mismatch_fails(self):
-        path = self.write("tried a 1000 1000 Via1_DC1B 900 850 1100 1550\nend 1 3 0 1\n")
+        path = self.write(self.tried + self.enclosed + "end 1 3 0 1\n")
         self.assertRaises(Unmeasured, judge.read_probe_markers, path, self.tries, [], self.viadefs, path)
 
 
@@ -146,6 +164,7 @@ class ProbeBoxes(unittest.TestCase):
             for net, x, y, old, new in tries:
                 x, y = int(x), int(y)
                 stream.write(f"tried {net} {x} {y} {new} {x - 565} {y - 565} {x + 565} {y + 565}\n")
+                stream.write(f"enclosure {net} {x} {y} {new} ok\n")
             stream.write(f"end {len(tries)} 0 0 {max(1, len(boxes))}\n")
         return ""
 
@@ -1284,6 +1303,75 @@ class Probe(unittest.TestCase):
             self.assertRaises(Unmeasured, self.probe, self.odb)
         finally:
             os.environ["PATH"] = saved
+
+
+def enclosure_probe(work, rule=None):
+    """The probe on enclosure_block.tcl, offered only the DC2L and DC2R candidates of each cut layer, so that no
+    earlier candidate fits first."""
+    work.mkdir(parents=True, exist_ok=True)
+    odb = work / "enclosure.odb"
+    variant = {"ENCLOSURE_RULE": rule} if rule else {}
+    done = subprocess.run(["openroad", "-no_init", "-exit", HERE / "enclosure_block.tcl"], capture_output=True,
+                          text=True, env={**os.environ, "ENCLOSURE_ODB": str(odb), **variant})
+    if "enclosure block:" not in done.stdout:
+        raise RuntimeError(f"enclosure_block.tcl stopped:\n{done.stdout}{done.stderr}")
+    listed = work / "enclosure.vias"
+    subprocess.run(["openroad", "-no_init", "-exit", ROOT / "flow/judge/vias.tcl"], capture_output=True,
+                   env={**os.environ, "JUDGE_ODB": str(odb), "JUDGE_VIAS": str(listed)})
+    listing = judge.read_vias(listed)
+    left = [entry for entry in listing["vias"].values() if entry["cuts"] == 1]
+    viadefs = {name: entry for name, entry in listing["viadefs"].items()
+               if entry[1] != 2 or name.endswith(("_DC2L", "_DC2R"))}
+    return judge.probe_vias(odb, left, viadefs, work / "probe", 1, 2.0, 22.0, listing["die"])
+
+
+@unittest.skipUnless(TOOLS, "tools")
+class ProbeEnclosure(unittest.TestCase):
+    """Via1_DC2L, whose Metal1 encloses its first cut by 0.005 um on the west, on vias with and without metal of their
+    own net there."""
+
+    @classmethod
+    def setUpClass(cls):
+        cls.work = folder()
+        cls.verdicts, cls.checks = enclosure_probe(cls.work)
+
+    def test_uncovered_west_side_is_not_fittable_with_dc2l(self):
+        self.assertEqual(self.verdicts[("bare", "Via1", 5000, 10000)], ("fittable", "Via1_DC2R"))
+
+    def test_enclosure_blocks_ahead_of_the_next_candidate(self):
+        self.assertEqual(self.verdicts[("boxed", "Via1", 12000, 10000)],
+                         ("blocked", "Via1_DC2L:enclosure/Metal1", "Via1_DC2R:Short/Metal1"))
+
+    def test_refusal_names_the_metal_and_the_cut(self):
+        lines = (self.work / "probe" / "check2.markers").read_text().splitlines()
+        self.assertIn("enclosure bare 5000 10000 Via1_DC2L Metal1 4905 9905 5095 10095", lines)
+
+    def test_own_pin_covers_the_west_side(self):
+        self.assertEqual(self.verdicts[("pinned", "Via1", 40930, 9685)], ("fittable", "Via1_DC2L"))
+
+    def test_own_patch_covers_the_west_side(self):
+        self.assertEqual(self.verdicts[("patched", "Via1", 28000, 10000)], ("fittable", "Via1_DC2L"))
+
+    def test_own_special_wire_covers_the_west_side(self):
+        self.assertEqual(self.verdicts[("strapped", "Via1", 35000, 10000)], ("fittable", "Via1_DC2L"))
+
+    def test_via2_candidate_meets_the_rule(self):
+        self.assertEqual(self.verdicts[("deep", "Via2", 20000, 5000)], ("fittable", "Via2_DC2L"))
+
+    def test_rule_values_come_from_the_database(self):
+        verdicts, _ = enclosure_probe(folder(), "Via1 5 50")
+        self.assertEqual(verdicts[("bare", "Via1", 5000, 10000)], ("fittable", "Via1_DC2L"))
+
+    def test_every_cut_layer_is_checked(self):
+        verdicts, _ = enclosure_probe(folder(), "Via2 60 60")
+        self.assertEqual(verdicts[("deep", "Via2", 20000, 5000)],
+                         ("blocked", "Via2_DC2L:enclosure/Metal2", "Via2_DC2R:enclosure/Metal2"))
+
+    def test_cut_layer_without_a_rule_fails(self):
+        work = folder()
+        with self.assertRaises(Unmeasured):
+            enclosure_probe(work, "Via1 none")
+        self.assertIn("probe: Via1 has no ENCLOSURE rule for Metal1", (work / "probe" / "check2.log").read_text())
 
 
 def limit_block(odb, width, height, layers, grid, vias=()):
