@@ -48,12 +48,12 @@ lsu_judge = flow/judge/judge $(1) --start $(lsu_start)/6_final.odb --start-gds $
 lsu-judge:
 	$(call lsu_judge,lsu,$(LSU_WORK)/burnish/out,--probe-check,$(LSU_WORK)/judge)
 
-# the start's own figures, with the start given as the result
+# the start's own figures, with the start given as the result; signoff's lvs check judges the start itself
 lsu-judge-start: lsu-start
 	mkdir -p $(LSU_WORK)/start-as-final
 	ln -sf $(CURDIR)/$(lsu_start)/6_final.odb $(LSU_WORK)/start-as-final/final.odb
 	ln -sf $(CURDIR)/$(lsu_start)/6_final.gds $(LSU_WORK)/start-as-final/final.gds
-	$(call lsu_judge,lsu-start,$(LSU_WORK)/start-as-final,--only vias$(comma)density$(comma)antenna_decks$(comma)lvs$(comma)kit_drc,$(LSU_WORK)/judge-start)
+	$(call lsu_judge,lsu-start,$(LSU_WORK)/start-as-final,--only vias$(comma)density$(comma)antenna_decks$(comma)kit_drc,$(LSU_WORK)/judge-start)
 
 lsu-judge-baseline: lsu-baseline
 	mkdir -p $(LSU_WORK)/baseline-as-final

@@ -83,7 +83,11 @@ Testbench).
 Full-size runs are outside CI: `make vu` takes the vector unit's square
 floorplan through the stock flow (the start, a baseline with the platform's
 fill and one with the block's own fill by the kit's rules), runs Burnish and
-the judge on all three. `make vu-m-start` and `make vu-m-baseline` rebuild run
+the judge on all three. Placement takes all of `VU_ALL_CORES` (15), the start
+runs beside the two baselines, Burnish beside the baselines' judges, and
+Burnish's judge, with the via probe and its check, last. `make lsu` does the
+same for the load-store unit, whose start is frozen, and also judges its start
+alone. `make vu-m-start` and `make vu-m-baseline` rebuild run
 M, the earlier full-size start on a long floorplan. `make release`
 runs `make test` and `make vu` on a clean clone of the current commit.
 `make model` checks the load-store unit's Murphi models with rumur (Debian

@@ -58,9 +58,11 @@ made, so that runs 2 to 4 compare periods on one floorplan.
 | core | 925.9 x 922.3 um |
 
 The kit's density deck steps 800 um windows by 400 um from the die's lower left and adds backup windows that end
-on the top and right edges. The die is 961.4 um on each side, so four windows lie wholly inside it, with their lower
-left corners at (0, 0), (161.4, 0), (0, 161.4) and (161.4, 161.4) um. Each covers 69% of the die, and all four
-share its middle 638.6 um square.
+on the top and right edges. The die is 961.4 um on each side, so four windows would lie wholly inside it, with their
+lower left corners at (0, 0), (161.4, 0), (0, 161.4) and (161.4, 161.4) um. The deck forms no window for a stepped
+pass of one window in both axes (`doc/judge.rst`, Windows), so the one at (0, 0) is not judged, and its run on the
+baseline reports `Density windows Metal2: 3 of 800.0 um` for every layer. Each window covers 69% of the die, and
+all three share its middle 638.6 um square.
 
 ## Clock periods
 
@@ -151,7 +153,7 @@ route took 715 s against run 2's 252 s, since it started from -0.23 ns (TNS -31.
 | routing, placement, parasitics (signoff) | pass | pass |
 | signal vias Via1, Via2, Via3, Via4 (single-cut) | 100,111, 86,623, 14,378, 3,852 | 100,545, 86,771, 14,592, 3,696 |
 | clock vias Via1 to Via4 | 7,257, 6,611, 530, 78 | 7,194, 6,528, 578, 98 |
-| density windows wholly inside the die | 4 | 4 |
+| density windows judged by the kit's deck | 3 | 3 |
 
 The picture `lsu-placement.png` is ORFS's `final_placement.webp.png` of run 4, reduced with `convert -resize 700x
 -colors 16 -strip`. The placer packs the cells to the placement density of 0.65 and leaves the north-west,
@@ -161,6 +163,41 @@ Setup figures are for the slow corner and hold figures for the fast one, as sign
 Cells are the placed cells without filler cells. Vias are the router's vias from `openroad -python -exit
 flow/count_vias.py` on `6_final.odb`, by cut layer, and none is multi-cut. Router DRC is the count in
 `5_route_drc.rpt`.
+
+### Run 4 by the kit's decks
+
+The judge of commit 1baef38 with the start given as the result (`make lsu-judge-start`, two threads) measured the
+start with the kit's decks, and `signoff run signoff/lsu.toml -D work=build/lsu --only lvs` passed its 8 items of
+LVS in 226 s. The kit's DRC deck with its extra rules (862 rules, density left to the density deck) found 0
+markers, and the kit's antenna deck 0. Its stricter copy, reported only, marks 10 (Ant.b on Metal3 to TopMetal2).
+
+| layer | density | lowest window | windows under the floor (of 3) |
+|---|---|---|---|
+| Metal1 | 28.25% | 29.88% | 0 |
+| Metal2 | 9.29% | 9.84% | 3 |
+| Metal3 | 11.87% | 12.31% | 3 |
+| Metal4 | 5.46% | 5.87% | 3 |
+| Metal5 | 4.26% | 3.90% | 3 |
+| TopMetal1 | 7.74% | 6.99% | no window rule |
+| TopMetal2 | 7.77% | 7.01% | no window rule |
+
+The floors are 35% for Metal1 to Metal5 and 25% for the top metals over the whole block, and 25% in every window.
+
+## Baselines
+
+Both baselines route a copy of run 4's global route with post-route antenna repair on. `make lsu-baseline-platform`
+fills it with the platform's fill rules and `make lsu-baseline` fills the same routing again with the kit's fill
+rules. The router repaired the one antenna net with one diode and left 0 DRC markers. The judge of commit 1baef38
+(`make lsu-judge-baseline` and `make lsu-judge-baseline-platform`, three threads each) judged both against run 4.
+
+The kit-rules baseline leaves Metal1 at 34.21%, under the 35% floor (`M1.j`), and meets every other density rule.
+Its fill costs 0.170 ns of setup slack once the fill is grounded, since OpenRCX does not extract unconnected fill:
+
+    start                setup WNS 0.210734 TNS 0.0  hold WNS 0.113009 TNS 0.0  slew 0 cap 0 fanout 1
+    final_grounded_fill  setup WNS 0.041324 TNS 0.0  hold WNS 0.139219 TNS 0.0  slew 0 cap 0 fanout 1
+
+Its TNS stays zero and no hold, slew or capacitance violation is new, so the timing bar passes. The kit's DRC deck
+with its extra rules finds 0 markers on it (2,731 s), LVS passes and 35,000 points are proven equal to the start.
 
 ## Run times
 
