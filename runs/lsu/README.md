@@ -198,6 +198,80 @@ Its fill costs 0.170 ns of setup slack once the fill is grounded, since OpenRCX 
 
 Its TNS stays zero and no hold, slew or capacitance violation is new, so the timing bar passes. The kit's DRC deck
 with its extra rules finds 0 markers on it (2,731 s), LVS passes and 35,000 points are proven equal to the start.
+The baselines' routing took 1,359 s on three cores beside other runs, the platform's fill 9 s and the kit-rules
+fill 15 s.
+
+## Burnish, first run
+
+Burnish of commit 5f0c6fb, unchanged, ran once on the frozen start (`make lsu-burnish`, three verify jobs) after
+the freeze. No round passed, so it kept round 1, the round with the fewest failures:
+
+    burnish: round 1: fail, 2 failed verdicts (plan 87.438 s, apply 85.607 s, verify 302.35 s)
+    burnish: round 2: fail, 2 failed verdicts (plan 87.357 s, apply 90.478 s, verify 220.52 s)
+    burnish: round 3: fail, 2 failed verdicts (plan 76.916 s, apply 101.588 s, verify 277.65 s)
+    burnish: finish: no round passed; round 1 has the fewest failures (2), outputs in .../build/lsu/burnish/out (1499.182 s)
+
+Every round failed on Metal2 alone, which the kit's deck measured at 34.83% against the 35% floor. The plan had
+already said so:
+
+    Metal2        10.23    34.83   35.0   60.0    23380
+      layer Metal2 left outside limits: fillable area exhausted: every shape that fits the keep-outs and fill rules adds 24.59%
+
+The engine refused no Metal2 fill shape for timing (`fill_refused_by_timing` 0), so the shortfall lies in the
+fill geometry, the keep-outs and the engine's copy of the fill rules. The kit-rules baseline, with the kit's fill
+rules in `density_fill`, reached 35.94% on the same layer. Which rule or keep-out takes the difference was not
+traced. Round 1's feedback raised Metal2's target to 37%, which an exhausted layer cannot meet, so rounds 2 and 3
+planned exactly what round 1 had (the same digest, `bdc51da4...`) and took another 854 s. The log counts 2 failed
+verdicts where `verdict.txt` lists 1 failure.
+
+Every other verdict of round 1 passed: no setup or hold violation at either corner, the one antenna net repaired by a
+jumper (0 left against 1), no new router marker, no net newly unannotated, every other layer at 36.00% (26.01%
+on the top metals) and every window above its floor. The plan doubled 149,220 of the 205,604 single-cut signal
+vias (Via1 53,781, Via2 78,302, Via3 13,499, Via4 3,638) and left 14,398 clock vias single.
+
+### Judged
+
+The judge of commit 1baef38 (`make lsu-judge`, four threads, with the via probe and its check) judged the kept
+round against run 4. Every bar passes but density:
+
+    density                      fail     1 window and whole-block violations on the routing layers
+    timing                       pass     setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 0 new slew, 0 new capacitance violations
+    antenna                      pass     0 nets by check_antennas, 0 markers of the kit's deck (0 of its stricter copy, reported only)
+    router_drc                   pass     0 router markers, 0 more than the start
+    signoff_routing_placement    pass     signoff routing pass, placement pass
+    lvs                          pass     signoff lvs pass
+    equivalence                  pass     35000 points proven, 0 unproven
+    vias                         pass     149220 doubled of 160608 doubled or fittable (92.9%, at least 80%)
+    kit_drc                      pass     0 markers more than the start, in 0 rules
+
+The one density violation is Metal2's whole-block floor (`M2.j`). Every window of Metal1 to Metal5 is at 26.36% or
+more. The setup TNS stays zero, but the worst setup slack falls from +0.211 ns to +0.043 ns once fill is
+extracted or grounded, about as much as with the kit-rules baseline's fill (+0.041 ns). The plan had predicted a
+worst delay change of 375 ps on a net and cut back 25 nets. The probe found 11,388 of the 70,782 vias left single
+fittable, with the cut-enclosure check, and its check of 300 blocked and 300 fittable verdicts found no
+disagreement with the kit's main deck or the router's checker in a box. The judge took 2 h 43 min of wall time beside
+other runs, the via probe alone 6,471 s.
+
+The start, both baselines and the first Burnish run side by side (`flow/side_by_side.py`, densities by the kit's
+deck with the lowest of the three windows in brackets, setup and hold by the worse of the plain and the
+grounded-fill extraction):
+
+| figure | start | kit-rules baseline | platform-rules baseline | Burnish, first run |
+| --- | --- | --- | --- | --- |
+| Metal1 density (lowest window) | 28.25% (29.88%) | 34.21% (35.15%) | 28.25% (29.88%) | 36.00% (30.70%) |
+| Metal2 density (lowest window) | 9.29% (9.84%) | 35.94% (33.82%) | 14.89% (13.66%) | 34.83% (29.98%) |
+| Metal3 density (lowest window) | 11.87% (12.31%) | 40.20% (38.43%) | 18.08% (17.14%) | 36.00% (31.66%) |
+| Metal4 density (lowest window) | 5.46% (5.87%) | 37.87% (34.18%) | 21.30% (19.40%) | 36.00% (29.29%) |
+| Metal5 density (lowest window) | 4.26% (3.90%) | 44.51% (43.91%) | 26.71% (25.50%) | 36.00% (26.36%) |
+| TopMetal1 density (lowest window) | 7.74% (6.99%) | 44.99% (45.47%) | 35.77% (35.80%) | 26.01% (19.38%) |
+| TopMetal2 density (lowest window) | 7.77% (7.01%) | 45.02% (45.40%) | 35.80% (35.90%) | 26.01% (18.95%) |
+| setup WNS, TNS (ns) | +0.211, 0.000 | +0.041, 0.000 | +0.169, 0.000 | +0.043, 0.000 |
+| hold WNS (ns) | +0.113 | +0.113 | +0.113 | +0.113 |
+| new hold, slew, capacitance violations |  | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| antenna nets (check_antennas) | 1 | 0 | 0 | 0 |
+| kit antenna deck markers | 0 | 0 | 0 | 0 |
+| multi-cut signal vias | 0 | 0 | 0 | 149220 |
+| kit DRC deck markers | 0 | 0 | 0 | 0 |
 
 ## Run times
 
@@ -219,7 +293,9 @@ Seconds of wall time by stage from the ORFS logs, on three cores beside other ru
 
 - `clk_vu` at 5.7 ns, the specification's target, is out of reach with this RTL (see Clock periods).
 - The utilization ends at 62.2% (run 2) and 62.8% (run 4), under the 65% aimed at (see Floorplan).
-- Not run here: the kit's DRC, density and antenna decks, LVS, equivalence and crossings on the routed netlist.
-  The early sign-off run (`--early`, `build/signoff-lsu-early`) passed `sdc`, `constrained` and `exceptions` on the
-  floorplan of run 1. On that of run 4 it passes `constrained` and `exceptions`, and `sdc` fails only on the
-  `clk_vu` target of 5.7 ns.
+- Burnish's first run passes no round, on Metal2's density alone (see Burnish, first run). Nothing in Burnish was
+  changed for it.
+- Not run on the routed block: signoff's crossings check. The early
+  sign-off run (`--early`, `build/signoff-lsu-early`) passed `sdc`, `constrained` and `exceptions` on the floorplan
+  of run 1. On that of run 4 it passes `constrained` and `exceptions`, and `sdc` fails only on the `clk_vu` target
+  of 5.7 ns.
