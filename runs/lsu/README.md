@@ -219,8 +219,8 @@ already said so:
 
 The engine refused no Metal2 fill shape for timing (`fill_refused_by_timing` 0), so the shortfall lies in the
 fill geometry, the keep-outs and the engine's copy of the fill rules. The kit-rules baseline, with the kit's fill
-rules in `density_fill`, reached 35.94% on the same layer. Which rule or keep-out takes the difference was not
-traced. Round 1's feedback raised Metal2's target to 37%, which an exhausted layer cannot meet, so rounds 2 and 3
+rules in `density_fill`, reached 35.94% on the same layer. The clock-net keep-out takes the difference (see
+Metal2 fill). Round 1's feedback raised Metal2's target to 37%, which an exhausted layer cannot meet, so rounds 2 and 3
 planned exactly what round 1 had (the same digest, `bdc51da4...`) and took another 854 s. The log counts 2 failed
 verdicts where `verdict.txt` lists 1 failure.
 
@@ -272,6 +272,95 @@ grounded-fill extraction):
 | kit antenna deck markers | 0 | 0 | 0 | 0 |
 | multi-cut signal vias | 0 | 0 | 0 | 149220 |
 | kit DRC deck markers | 0 | 0 | 0 | 0 |
+
+### Metal2 fill
+
+The engine copies the kit's Metal2 fill rules, and its shapes pack the free area better than `density_fill` does.
+The difference to the kit-rules baseline comes from the clock-net keep-out of the specification's fill keep-outs
+(3 um around clock shapes on Metal2 and 1.5 um around those on Metal1 and Metal3), which `fill.json` does not have.
+The block's clock tree reaches its 4,386 flops through 40.7 mm of Metal2 clock wire in 10,943 shapes, with 7,194
+Via1 and 6,528 Via2 clock vias, so this keep-out covers much of the core.
+
+| rule or keep-out on Metal2 | kit | `fill.json` | engine |
+| --- | --- | --- | --- |
+| fill width (MFil.a1, MFil.a2) | 1.00 to 5.00 um | 12 fixed shapes from 5 x 5 to 1 x 1 um | any rectangle from 1 to 5 um on a 10 nm grid |
+| fill to fill (MFil.b) | 0.42 um | 0.42 um | 0.42 um |
+| fill to Metal2 (MFil.c) | 0.42 um | 0.42 um | 0.42 um, also to the plan's doubled vias |
+| clock nets | MFil.c only | MFil.c only | 3 um on Metal2, 1.5 um from Metal1 and Metal3 |
+| block pins | MFil.c only | MFil.c only | 2 um, but the block has no pin on Metal2 |
+| cells | MFil.c only | MFil.c only | the footprint of a master with Metal2, which no placed cell has |
+
+The shares below were measured on the start's routing with the plan's via swaps applied, in percent of the die
+(924,338 um2). Each keep-out was left out, one at a time, of a copy of the engine with switches for the purpose,
+kept outside the repository, and the capacity is the area of every Metal2 fill shape that the engine could then
+place. The base case repeats the plan (23,380 shapes, 24.59%). The stock fill is that of the kit-rules baseline,
+checked shape by shape against the same keep-outs. Because keep-outs overlap, a stock shape can lie in several of
+them.
+
+| keep-out | free area only it takes | stock fill inside it | stock fill only inside it | engine fill without it |
+| --- | --- | --- | --- | --- |
+| Metal2 of the start, grown by 0.42 um | 13.23% | 0.00% | 0.00% | |
+| clock, 3 um on Metal2 | 9.11% | 8.82% | 4.79% | 30.52% |
+| clock, 1.5 um from Metal1 and Metal3 | 1.57% | 4.73% | 0.79% | 25.49% |
+| both clock keep-outs | 18.78% | | | 37.06% |
+| new metal of the doubled vias, grown by 0.42 um | 1.57% | 0.43% | 0.24% | 25.69% |
+| all of them, as planned | 34.21% left free | 9.87% | | 24.59% |
+
+Of the stock fill's 26.65%, only 16.78% lies where the engine may place fill. In a sample of 200 stock shapes that
+only the 3 um keep-out forbids, the gap to the nearest clock shape ranged from 0.42 um to 2.94 um (median 1.96 um).
+For example, the 1 x 2 um stock shape at (367.72, 874.585) um lies 2.70 um from a Metal2 wire of
+`clknet_leaf_197_clk_vu`. Only 12,045 of the 45,148 stock shapes touch none of the engine's keep-outs. The two
+clock keep-outs cover much the same ground. Leaving out the one on Metal2 gains 5.93 points, the one from Metal1 and
+Metal3 0.90 points, and both together 12.47 points. The lines that decided it, from the instrumented engine and the
+area check:
+
+    probe free span  existing 10.235% candidates 23380 area 227324 um2 24.593% (17 s)
+    probe noclock,free span  existing 10.235% candidates 39135 area 342552 um2 37.059% (22 s)
+    group clock_own: area 38.2524% (353582 um2), free area it alone removes 9.1059% (84169 um2),
+      stock fill inside 8.8176% (81505 um2), stock fill inside it alone 4.7919% (44294 um2)
+    stock fill total 26.6507% (246342 um2) inside free 16.7824% (155126 um2)
+
+Shape choice is not the cause. Free area at least 1 um wide covers 30.40% of the die under the engine's
+keep-outs, and the engine fills 81% of it. Without the clock keep-outs it covers 46.64%, and the stock fill uses
+only 57% of that. The two fills by shape class:
+
+| shape class | kit-rules baseline | Burnish |
+| --- | --- | --- |
+| 5 x 5 um | 8.04% | 11.67% |
+| long side 5 um, short side 2 to 5 um | 8.00% | 4.07% |
+| long side 5 um, short side 1 to 2 um | 3.93% | 1.19% |
+| long side under 5 um, short side 2 to 5 um | 1.07% | 3.26% |
+| long side under 5 um, short side 1 to 2 um | 5.61% | 4.40% |
+| all (shapes) | 26.65% (45,148) | 24.59% (23,380) |
+
+A 10 nm fill grid was not a cause (1 nm gave 24.63%), and neither were the packing gutters (packing squares twice
+as wide gave 24.72%).
+
+A smaller clock keep-out would clear the floor. The engine's capacity with the margin on Metal2 changed, and half
+of it on Metal1 and Metal3:
+
+| clock keep-out on Metal2 | engine fill | Metal2 density |
+| --- | --- | --- |
+| 3 um, as run | 24.59% | 34.83% |
+| 2 um | 28.31% | 38.55% |
+| 1.5 um | 30.45% | 40.69% |
+| 1 um | 32.79% | 43.03% |
+| none | 37.06% | 47.29% |
+
+The plan's `before` column (10.23%) is not the start. It is counted after the plan's own via swaps, which add
+8,718 um2 (0.94 points) of Via1 and Via2 metal on Metal2. The snapshot's Metal2 wires, vias and special wires give
+85,892 um2 (9.29%), which matches the start's GDS with no area left over on either side, and the result's GDS holds
+10.235% of drawn Metal2, the plan's figure. The engine's density model is therefore exact on this layer, but the
+column name misleads. The doubled vias cost 1.09 points of fill capacity and add 0.94 points of metal. Without
+them the start's 9.29% and 25.69% of fill would reach 34.98%, still under the floor.
+
+The following were not checked. The stock fill lies on the baseline's own detailed route, not the start's, but
+its drawn Metal2 (9.293%) matches the start's and only 2 um2 of it lies within 0.42 um of the start's Metal2. The
+capacities are upper bounds. They were not passed through the engine's density solver, the timing budgets, its
+rule checker or the kit's deck, and the timing cost of a smaller clock keep-out, skew included, was not
+estimated. Keep-outs were grown as squares, where MFil.c is measured in Euclidean distance. M2Fil.d (1.00 um to
+TRANS) is applied by neither fill and was not checked. The density windows (lowest Metal2 window 29.98%) and the
+other layers were not analysed.
 
 ## Run times
 
