@@ -212,7 +212,8 @@ Cases from the reading of the full-size result
        density of every window. The reduced block cannot hold a window, so
        CI judges whole-block density only.
      - ``runs/vu`` (run P: 36 windows under the floor at the start);
-       ``runs/burnish`` (runs R and T); judge window tests
+       ``runs/burnish`` (runs R and T); release 1.0 (every window of
+       Metal1 to Metal5 at 26.00% or more); judge window tests
    * - T2
      - The baseline filled with the platform's rules (2 x 5 um shapes,
        1.2 um apart, 1.0 um from other metal) and left Metal1 to Metal5
@@ -222,7 +223,8 @@ Cases from the reading of the full-size result
        from the kit's fill rules, and that fill is the baseline. The
        platform's fill of the same routing is kept as a second baseline.
      - ``runs/vu`` (fill tries on run M, both baselines of run P); suite
-       ``vu-fill-rules``
+       ``vu-fill-rules``; release 1.0 (both baselines judged beside
+       Burnish)
    * - T3
      - The via bar rested on about 68,000 "blocked" verdicts of the router's
        checker alone, and the bar had moved from 79.1% to 93.5% when the
@@ -234,8 +236,23 @@ Cases from the reading of the full-size result
      - ``runs/judge/probe-check.md`` (run O: no blocked verdict unconfirmed,
        28 of 300 fittable verdicts shorted under both checks, which the split
        at the router checker's marker limit removed); run T (no blocked
-       verdict unconfirmed, no fittable verdict shorted); the release run's
-       sample (*open*)
+       verdict unconfirmed, no fittable verdict shorted); release 1.0 (the
+       same table as run T)
+   * - T4
+     - The probe's fittable verdicts rested on the router's checker, which
+       passes the kit's Via1_DC2L where nothing else covers the left side of
+       its cut (0.005 um of Metal1 beyond the cut, against 0.01 um in the
+       LEF's enclosure rule and the deck's V1.c), so 570 of run T's 12,669
+       fittable verdicts were vias that cannot be doubled. The bar figure
+       was lower than it should have been.
+     - low
+     - The probe checks the enclosure of every cut of a candidate against
+       the LEF's ENCLOSURE rules, taking the candidate's own metal and the
+       net's wires, special wires and pins, and blocks a candidate that
+       falls short.
+     - ``runs/judge/probe-check.md`` (Via1_DC2L); judge tests
+       ``ProbeEnclosure``. The release's via figure comes from the probe
+       before the check (*open*)
 
 Load-store unit specification
 =============================

@@ -118,50 +118,53 @@ side by side share the machine; they are not part of a stage's stamp.
 
 ## Status
 
-Each figure names the run that made it. The full-size block is now the
-vector unit's square floorplan: flow run P is its frozen start (settings of
-commit afd67bd, figures in `runs/vu/README.md`), with two baselines on the
-same routing, one filled by the kit's fill rules and one by the platform's.
-Burnish run T finished it (engine and Tcl layer of commit 7d7c642,
-`runs/burnish/README.md`) and was judged by the judge of commit 255ab22, its
-via probe and probe check included. The
-earlier full-size figures (flow run M on the long floorplan, Burnish run O)
-stay in the same records. Reduced-block figures come from runs of `.ci/run`
-on clean clones of commits f136dcc and 3ed294c. No release run (`make release` on a clean
-clone) has been made, so no figure here is a release figure.
+Each figure names the run that made it. Release 1.0 is `make release` on a
+clean clone of commit f7d968d (`runs/release-1.0.md`). Its full-size block is
+the vector unit's square floorplan, whose start is flow run P, frozen from
+commit afd67bd (`runs/vu/README.md`), with two baselines on the same routing,
+one filled by the kit's fill rules and one by the platform's. The release
+rebuilt the start and both baselines from the committed files, ran Burnish
+and judged all three. Its layouts equal those of run P, its baselines and
+Burnish run T (`runs/burnish/README.md`), so those records give the cause and
+history of each figure. Reduced-block figures come from `.ci/run` on clean
+clones. The load-store unit's figures come from run 4, frozen from commit
+5f0c6fb, and its first Burnish run, both in `runs/lsu/README.md`.
 
 ### Met
 
 | item | figure | run |
 | --- | --- | --- |
-| full-size start rule | setup WNS +0.163 ns at the slow corner (2.3% of 7.2 ns), TNS 0, hold WNS +0.080 ns | run P, signoff |
-| density windows judged at full size | the square die holds nine 800 um windows a layer; at the start 36 windows of Metal2 to Metal5 are under the 25% floor (lowest Metal5 at 7.47%) | run P, judge's window figure |
-| full-size density, every routing layer and window | Metal1 to Metal5 at 36.00%, TopMetal1 and TopMetal2 at 26.01% and 26.00%, every window of Metal1 to Metal5 at 26.00% or more, no density rule broken | run T, judge |
-| full-size setup and hold | setup TNS 0 against 0 at the start (WNS +0.151 ns against +0.163 ns), no new hold, slew or capacitance violation | run T, judge |
-| full-size antennas | 0 nets by check_antennas (13 at the start), 0 markers of the kit's deck | run T, judge |
-| full-size kit DRC deck with its extra rules | 0 markers on the start, both baselines and the result, 862 rules | run T and the baselines, judge |
-| full-size router DRC, signoff routing and placement, LVS, equivalence | 0 new router markers; routing and placement pass; LVS passes; 45,615 points proven equal to the start | run T, judge |
-| full-size verify | every verdict of round 1 passes, in 652 s for the whole run | run T |
-| full-size vias | 183,731 doubled of 196,400 doubled or fittable (93.5%, bar 80%); 12,669 of the 82,426 vias left single are fittable, 9,309 of them on clock nets | run T, judge's probe |
-| full-size via probe, checked | of 300 blocked and 300 fittable verdicts drawn, no blocked verdict unconfirmed by both the kit's main deck and the router's checker in a box, and no fittable verdict shorted under both | run T, judge's probe check (`runs/judge/probe-check.md`) |
-| against the stock fill | the kit-rules baseline meets density but adds 5 slew and 2 capacitance violations; the platform-rules baseline leaves 22 density rules broken; run T meets both | run P baselines and run T, judge |
-| reroute discard and retry | on the retry case the first attempt is discarded for moving a `dont_touch` net, also when only the SDC marks it (`reroute_sdc_dont_touch`) | Tcl tests, CI trial of commit f136dcc |
-| reroute discard for lost slack | on the timing case the first attempt is discarded because 277 nets lose setup slack, and the retry locks the two other moved nets (`reroute_timing`) | Tcl tests, CI trial of commit f136dcc |
-| reduced vector unit, every bar by the judge but the kit DRC deck | all pass, and one finishing run's verify passes | `.ci/run` on commit f136dcc |
-| planted faults (engine, Tcl layer, SDC, load-store unit RTL) | 4 of 4 caught | `.ci/run` on commit f136dcc |
+| full-size start rule | setup WNS +0.163 ns at the slow corner (2.3% of 7.2 ns), TNS 0, hold WNS +0.080 ns | run P, signoff; release judge |
+| density windows judged at full size | the square die holds nine 800 um windows a layer; at the start 36 windows of Metal2 to Metal5 are under the 25% floor (lowest Metal5 at 7.47%) | release, judge of the start |
+| full-size density, every routing layer and window | Metal1 to Metal5 at 36.00%, TopMetal1 and TopMetal2 at 26.01% and 26.00%, every window of Metal1 to Metal5 at 26.00% or more, no density rule broken | release |
+| full-size setup and hold | setup TNS 0 against 0 at the start (WNS +0.151 ns against +0.163 ns), no new hold, slew or capacitance violation | release |
+| full-size antennas | 0 nets by check_antennas (13 at the start), 0 markers of the kit's deck | release |
+| full-size kit DRC deck with its extra rules | 0 markers on the start, both baselines and the result, 862 rules | release |
+| full-size router DRC, signoff routing and placement, LVS, equivalence | 0 new router markers; routing and placement pass; LVS passes; 45,615 points proven equal to the start | release |
+| full-size verify | every verdict of round 1 passes, in 822 s for the whole run | release |
+| release 1.0 | `make release` on a clean clone of commit f7d968d passes every bar, tagged `v1.0` | `runs/release-1.0.md` |
+| full-size vias | 183,731 doubled of 196,400 doubled or fittable (93.5%, bar 80%); 12,669 of the 82,426 vias left single are fittable, 9,309 of them on clock nets | release, judge's probe of commit f7d968d |
+| full-size via probe, checked | of 300 blocked and 300 fittable verdicts drawn, no blocked verdict unconfirmed by both the kit's main deck and the router's checker in a box, and no fittable verdict shorted under both | release, probe check |
+| against the stock fill | the kit-rules baseline meets density but adds 5 slew and 2 capacitance violations; the platform-rules baseline leaves 22 density rules broken; Burnish meets both | release |
+| Via1_DC2L enclosure | the router's checker passes Via1_DC2L at 0.005 um Metal1 enclosure, which the kit's deck marks (V1.c) on the whole die; Burnish placed none so (1,838 placed, all covered by pin metal); the probe now checks every candidate's cut enclosure from the LEF (`ProbeEnclosure` tests, five of which fail on the old probe) | `runs/judge/probe-check.md`, judge tests |
+| reroute discard and retry | on the retry case the first attempt is discarded for moving a `dont_touch` net, also when only the SDC marks it (`reroute_sdc_dont_touch`) | Tcl tests, CI |
+| reroute discard for lost slack | on the timing case the first attempt is discarded because 277 nets lose setup slack, and the retry locks the two other moved nets (`reroute_timing`) | Tcl tests, CI |
+| reduced vector unit, every bar by the judge but the kit DRC deck | all pass, and one finishing run's verify passes | `make test` of the release |
+| planted faults (engine, Tcl layer, SDC, load-store unit RTL) | 4 of 4 caught | `make test` of the release |
 | via probe at the checker's marker limit | a box whose check reaches 10,000 markers of a type is checked again in halves, and a box of one tile that still reaches it fails the figure (`ProbeLimit` tests, four of which fail on the old probe) | judge tests |
-| via probe, blocked verdicts (run O) | of 300 drawn, none confirmed by neither the kit's main deck with a short check nor the router's checker in a box | `runs/judge/probe-check.md` |
 | engine rules: NS_Metal, jumper layers from every violating gate, far-layer fill capacitance, narrow diode targets | tests `ns_metal`, `antenna_multigate`, `fill_far_layers`, `diode_narrow` pass, and fail on the engine before each rule | engine tests |
-| CI time | `.ci/run` on a clean clone of commit 3ed294c passed 16 suites in about 18 minutes (runner wall time 1,075 s; the longest chain the reduced flow 281 s, Burnish 139 s and the judge 654 s), with the default cores and a flow run of three cores beside it; aim 20 minutes | `.ci/run` on commit 3ed294c, one run |
+| CI time | `.ci/run` on a clean clone of commit 1c04a0e passed 16 suites in 1,384 s of runner time, beside the release's judges and two load-store unit judges; on commit 3ed294c, on a quieter machine, 1,075 s; aim 20 minutes | `.ci/run`, one run each |
 | `design.json` and signoff limits | state the full-size periods (7.2 ns, 5.7 ns), and `vu-periods` fails when they disagree | CI |
-| load-store unit RTL and testbench | 14 bench runs pass on the RTL (22,476 cells without buffers at synthesis); both Murphi models pass | `make lsu-tb`, `make model` |
+| load-store unit RTL and testbench | 14 bench runs pass on the RTL (22,476 cells without buffers at synthesis), with 195 of 195 lines and 114 of 114 branches covered; both Murphi models pass | `make lsu-tb`, `make model`, signoff's coverage check |
+| load-store unit start, frozen | run 4 (`clk_vu` 8.9 ns, `clk_mem` 5.7 ns): setup WNS +0.211 ns (2.4%), TNS 0, hold +0.113 ns, 35,375 cells, 62.8% utilization, 1 antenna net, kit DRC deck 0 markers, LVS pass; rebuilt with the same DEF from the freeze | run 4, signoff and the judge of the start |
+| load-store unit baselines | the kit-rules baseline leaves Metal1 at 34.21%, under the 35% floor; both baselines judged against run 4 | `runs/lsu/README.md` |
 
 ### Open
 
 | item | state | reason |
 | --- | --- | --- |
-| release 1.0 | `make release` on a clean clone has not been run, so no figure above is a release figure, no `runs/release-1.0.md` exists and `v1.0` is not tagged | the square start, its baselines and the finishing run were first made in this cycle |
-| Via1_DC2L | the probe check's run of the kit's main deck on clips marks 13 fittable Via1_DC2L candidates of run T with V1.c, while signoff's `drc` check passes the 1,838 Via1_DC2L vias that run T placed | not examined |
+| release via figure | the release's probe, of commit f7d968d, ran before the probe checked cut enclosure, so it counts 570 Via1_DC2L verdicts as fittable that the kit's deck blocks; without them the bar figure is 93.8% against the 93.5% reported | the enclosure check landed after the release commit, and the probe was not rerun on the release |
+| via probe enclosure | the enclosure check asks for the whole rectangle around a cut, corners included, where the deck measures Euclidean distance, so a notch at a cut's corner can block a candidate that the deck passes; pin shapes are placed by the check's own orientation table, of which only MY is tested | see `doc/judge.rst`, Limits |
 | via probe | the start's own markers differ between sessions of the router's checker (36 in the probe of run O, 49 in two later checks), and the probe takes one that appears only beside a candidate as new | cause not known |
 | engine jumpers | one jumper serves a whole net, so a net whose gates need cuts on separate branches gets no jumper | no case has gates on separate branches |
 | reroute attempts that skip timing | an attempt that the router's result discards is not extracted or timed, so its retry cannot lock a net that lost slack, and `reroute_retry` fails as listed since its first attempt also moves `_06041_` | extraction and timing take several minutes at full size |
@@ -173,7 +176,18 @@ clone) has been made, so no figure here is a release figure.
 | density windows in CI | the reduced die holds no window, so CI judges only whole-block density | windows are judged on the square block and by the judge's window tests |
 | vector unit size | about 46,000 placed cells at full size against 28,000 to 35,000 planned | about 3,000 tie cells for reset pins and about 3,100 hold buffers |
 | testbench coverage, mutants and gate-level runs of the vector unit | not run | |
-| load-store unit | the start is not frozen, and its baseline and the Burnish run are not done; design review row L1 cannot be shown on this RTL by the bench | |
-| load-store unit start | run 4 (`clk_vu` 8.9 ns, `clk_mem` 5.7 ns) meets the start rule at +0.211 ns, TNS 0, hold +0.113 ns, but is not frozen and has no baseline; its utilization is 62.8% against the 65% aimed at, and `clk_vu` misses the specification's 5.7 ns, which signoff's `sdc` check fails (`runs/lsu/README.md`) | the lane address adder from `vu_req_indexed` into the queues binds, behind a 30% input budget |
+
+### Open for the second release
+
+The second release is judged on the load-store unit, on which Burnish had not run before its freeze.
+
+| item | state | reason |
+| --- | --- | --- |
+| load-store unit, Burnish | the first run, unchanged, passes no round: Metal2 ends at 34.83% against the 35% floor, where the kit-rules baseline reaches 35.94%; rounds 2 and 3 repeat round 1's plan exactly. The judge of commit 1baef38 passes every other bar (setup TNS 0 with WNS +0.043 ns against +0.211 ns, antennas 0, kit DRC deck 0 markers, LVS, equivalence, vias 92.9%) (`runs/lsu/README.md`) | the specification's clock-net fill keep-out (3 um around clock shapes on Metal2, 1.5 um from Metal1 and Metal3) leaves 24.59% of the die fillable on Metal2, where an engine copy without it could place 37.06% (`runs/lsu/README.md`, Metal2 fill); no shape was refused for timing, and feedback on an exhausted layer changes nothing |
+| report's density before fill | the plan's "before" column already counts the metal of its own via swaps (10.23% against the deck's 9.29% on the load-store unit's Metal2) | the column is computed after the swaps |
+| load-store unit, Burnish log | the run's log counts 2 failed verdicts where `verdict.txt` lists 1 failure | not examined |
+| load-store unit period | `clk_vu` runs at 8.9 ns, set by the start rule, and misses the specification's 5.7 ns, which signoff's `sdc` check fails (`runs/lsu/README.md`) | the lane address adder from `vu_req_indexed` into the queues binds, behind a 30% input budget |
+| load-store unit utilization | 62.8% at the frozen start against about 65% | the core was sized at CORE_UTILIZATION 47 from run 1's growth, and the block was frozen as run 4 |
+| load-store unit design review | row L1 cannot be shown on this RTL by the bench | |
 | load-store unit order model | cut down to FIFOs of one entry and one reset a run | with FIFOs of two entries it ran past five minutes |
 | load-store unit crossing modules | `lsu_fifo`, `lsu_link`, `lsu_sync` and `lsu_reset_sync` are copies of the vector unit's modules | the joined bench compiles both blocks, and the vector unit's sources are frozen |
