@@ -52,18 +52,21 @@ vu-burnish: engine vu-start
 vu-judge:
 	$(call judge,vu,$(vu_start),build/vu-square/burnish/out,$(vu_square) --threads $(JUDGE_THREADS) --probe-check,build/vu-square/judge,square)
 
+# a layout judged as the result, its database and GDS linked into a folder of their own
+define as_final
+mkdir -p $(2)
+ln -sf $(CURDIR)/$(1)/6_final.odb $(2)/final.odb
+ln -sf $(CURDIR)/$(1)/6_final.gds $(2)/final.gds
+endef
+
 # the via probe judges what a finishing tool left single, so the baseline only counts its vias
 baseline_figures := vias,density,antenna_decks,signoff,timing,antenna,router,lvs,equivalence,kit_drc
 vu-judge-baseline: vu-baseline
-	mkdir -p build/vu-square/baseline-as-final
-	ln -sf $(CURDIR)/$(vu_baseline)/6_final.odb build/vu-square/baseline-as-final/final.odb
-	ln -sf $(CURDIR)/$(vu_baseline)/6_final.gds build/vu-square/baseline-as-final/final.gds
+	$(call as_final,$(vu_baseline),build/vu-square/baseline-as-final)
 	$(call judge,vu-baseline,$(vu_start),build/vu-square/baseline-as-final,$(vu_square) --threads $(JUDGE_THREADS) --only $(baseline_figures),build/vu-square/judge-baseline,square)
 
 vu-judge-baseline-platform: vu-baseline-platform
-	mkdir -p build/vu-square/baseline-platform-as-final
-	ln -sf $(CURDIR)/$(vu_baseline_platform)/6_final.odb build/vu-square/baseline-platform-as-final/final.odb
-	ln -sf $(CURDIR)/$(vu_baseline_platform)/6_final.gds build/vu-square/baseline-platform-as-final/final.gds
+	$(call as_final,$(vu_baseline_platform),build/vu-square/baseline-platform-as-final)
 	$(call judge,vu-baseline-platform,$(vu_start),build/vu-square/baseline-platform-as-final,$(vu_square) --threads $(JUDGE_THREADS) --only $(baseline_figures),build/vu-square/judge-baseline-platform,square)
 
 # The full-size runs share VU_ALL_CORES: placement takes them all, the start runs beside the two baselines, Burnish

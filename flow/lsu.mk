@@ -50,21 +50,15 @@ lsu-judge:
 
 # the start's own figures, with the start given as the result; signoff's lvs check judges the start itself
 lsu-judge-start: lsu-start
-	mkdir -p $(LSU_WORK)/start-as-final
-	ln -sf $(CURDIR)/$(lsu_start)/6_final.odb $(LSU_WORK)/start-as-final/final.odb
-	ln -sf $(CURDIR)/$(lsu_start)/6_final.gds $(LSU_WORK)/start-as-final/final.gds
+	$(call as_final,$(lsu_start),$(LSU_WORK)/start-as-final)
 	$(call lsu_judge,lsu-start,$(LSU_WORK)/start-as-final,--only vias$(comma)density$(comma)antenna_decks$(comma)kit_drc,$(LSU_WORK)/judge-start)
 
 lsu-judge-baseline: lsu-baseline
-	mkdir -p $(LSU_WORK)/baseline-as-final
-	ln -sf $(CURDIR)/$(lsu_results)/baseline_kit/6_final.odb $(LSU_WORK)/baseline-as-final/final.odb
-	ln -sf $(CURDIR)/$(lsu_results)/baseline_kit/6_final.gds $(LSU_WORK)/baseline-as-final/final.gds
+	$(call as_final,$(lsu_results)/baseline_kit,$(LSU_WORK)/baseline-as-final)
 	$(call lsu_judge,lsu-baseline,$(LSU_WORK)/baseline-as-final,--only $(baseline_figures),$(LSU_WORK)/judge-baseline)
 
 lsu-judge-baseline-platform: lsu-baseline-platform
-	mkdir -p $(LSU_WORK)/baseline-platform-as-final
-	ln -sf $(CURDIR)/$(lsu_results)/baseline/6_final.odb $(LSU_WORK)/baseline-platform-as-final/final.odb
-	ln -sf $(CURDIR)/$(lsu_results)/baseline/6_final.gds $(LSU_WORK)/baseline-platform-as-final/final.gds
+	$(call as_final,$(lsu_results)/baseline,$(LSU_WORK)/baseline-platform-as-final)
 	$(call lsu_judge,lsu-baseline-platform,$(LSU_WORK)/baseline-platform-as-final,--only $(baseline_figures),$(LSU_WORK)/judge-baseline-platform)
 
 # the whole block: the start beside both baselines, then Burnish beside the judges of the start and the baselines,
