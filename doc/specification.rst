@@ -299,9 +299,13 @@ key                   content
 ``format``            ``"burnish-report 1"``
 ``digest``            snapshot digest
 ``lef_rules``         every LEF rule read but not applied, with its reason
-``windows``           for every layer and window: layer, box, density before and after, limits,
-                      and a reason where it is left outside its limits
-``layers``            whole-block density of every layer before and after, with limits
+``windows``           for every layer and window: layer, box, density of the input block
+                      (``before``), with the plan's antenna fixes and via swaps (``edits``) and
+                      with its fill as well (``after``), limits, and a reason where it is left
+                      outside its limits
+``layers``            whole-block density of every layer as for ``windows``, with limits, the
+                      fill shapes placed and refused for timing, and the fill inside the clock
+                      band in percent of the die (``clock_band``)
 ``antennas``          every violation found: net, gate, layer, ratios, fix taken, or the reason
                       that it is left open
 ``vias``              counts by cut layer and by reason, and every via left single with its
@@ -612,6 +616,28 @@ keeps fill beyond the reach of the extraction (about 4.5 um among other wires),
 because its model has then twice missed what fill does to it. On the vector
 unit, fill that the model charges nothing for still moved one net's slew by
 4 ps in the grounded copy.
+
+Clock band
+~~~~~~~~~~
+
+The clock-net keep-out holds on every layer where the fill outside it can meet
+the planned floor of the whole block and of every window. On a layer where it
+cannot, fill may come as close to a clock shape as to a ``dont_touch`` net
+(2 um on the net's layers, 1 um on the layers above and below). The fill
+shapes between the two margins form the clock band. They are found after
+every other shape of the layer, with the fill-to-fill space to those, and
+make a tier of their own that costs more than every other tier. The linear
+program therefore takes from the band only the area that the rest of each
+window and of the block cannot give. A band shape is charged against the
+budgets of the nets beside it like any other shape, the clock net's
+included, and verify times the candidate with propagated clocks, so a skew
+that the fill moves is judged with the paths that it reaches. The report
+gives the band's fill for every layer. A layer that is short of its floor
+with the band open keeps the reason ``fillable area exhausted``.
+
+On the load-store unit, the full clock keep-out left 24.59% of the die
+fillable on Metal2, where the floor with its margin needs 25.77% above the
+block's metal. With the band open the engine's capacity there is 28.31%.
 
 Every fill shape is a rectangle whose sides lie between the layer's fill
 minimum and maximum (1 um to 5 um on Metal1 to Metal5, 5 um to 10 um on

@@ -271,8 +271,11 @@ on the start of the trial run, with 3 cores, gave::
 
     verify: round 1 passes every check
 
-The density figures are the engine's plan, and the PDK deck's figures are
-in ``roundN/verify/verdict.txt``. The planned floor lies 1 point above the
+The density figures are the engine's plan. ``before`` is the input block,
+``edits`` adds the plan's diodes, jumpers and via swaps, and ``after`` adds its
+fill. ``band`` is the fill placed in the clock band, in percent of the die,
+which opens only on a layer that cannot reach its floor outside the clock-net
+keep-out. The PDK deck's figures are in ``roundN/verify/verdict.txt``. The planned floor lies 1 point above the
 deck's floor. A layer or window left outside its limits is listed below the
 window count with its reason. The deck keeps only windows that lie wholly
 inside the die, so a die under 800 um on a side has no window and is judged by

@@ -109,7 +109,12 @@ proc burnish::finish {args} {
       -changes [file join $plan changes.txt]]
     set verify_seconds [expr {([clock milliseconds] - $verify_start) / 1000.0}]
     set figures [read_text [file join $folder verify verify.json]]
-    set failures [expr {$verdict eq "pass" ? 0 : [llength [lsearch -all -inline [split [read_text [file join $folder verify verdict.txt]] \n] "* fail*"]]}]
+    # the count is verify's own, from the verdict line that ends verdict.txt
+    set verdict_text [read_text [file join $folder verify verdict.txt]]
+    if {![regexp -line {^verdict (pass|fail) ([0-9]+) failures$} $verdict_text -> verdict_word failures]
+        || $verdict_word ne $verdict} {
+      fail "round $round: no verdict line matching the verdict $verdict in [file join $folder verify verdict.txt]"
+    }
     lappend results [dict create round $round verdict $verdict failures $failures folder $folder figures $figures \
       seconds [list $plan_seconds $apply_seconds $verify_seconds]]
     note "round $round: $verdict, $failures failed verdicts (plan $plan_seconds s, apply $apply_seconds s, verify $verify_seconds s)"

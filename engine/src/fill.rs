@@ -8,8 +8,10 @@ use minilp::{ComparisonOp, OptimizationDirection, Problem};
 use rstar::RTree;
 use std::collections::BTreeMap;
 
-const TIERS: usize = 3;
-const TIER_COST: [f64; TIERS] = [1.0, 4.0, 16.0];
+const TIERS: usize = 4;
+const TIER_COST: [f64; TIERS] = [1.0, 4.0, 16.0, 64.0];
+// the clock band, used only where the rest of a layer cannot meet a floor
+const BAND: usize = 3;
 // nets below this setup budget (ps) count as critical for the tiers
 const CRITICAL_BUDGET: f64 = 20.0;
 // fill beside a wire is charged out to this distance (um), past the extractor's reach of ten pitches
@@ -38,6 +40,7 @@ pub struct WindowResult {
     pub layer: usize,
     pub rect: Rect,
     pub before: f64,
+    pub edits: f64,
     pub after: f64,
     pub min: f64,
     pub max: f64,
@@ -52,8 +55,10 @@ pub struct LayerResult {
     pub after: f64,
     pub min: Option<f64>,
     pub max: Option<f64>,
+    pub edits: f64,
     pub shapes: usize,
     pub dropped: usize,
+    pub clock_band: f64,
     pub reason: Option<String>,
 }
 
@@ -93,7 +98,7 @@ pub fn tiles(snap: &Snapshot) -> Vec<Rect> {
 }
 
 /// fill-free zones of one layer, each already grown by its margin
-fn blockers(snap: &Snapshot, layout: &Layout, feedback: &Feedback, layer: usize, rule: &FillRule) -> Vec<Rect> {
+fn blockers(snap: &Snapshot, layout: &Layout, feedback: &Feedback, layer: usize, rule: &FillRule, band: bool) -> Vec<Rect> {
     let um = snap.dbu;
     let mut out: Vec<Rect> = Vec::new();
     let neighbours = snap.neighbours(layer);
@@ -168,9 +173,9 @@ fn blockers(snap: &Snapshot, layout: &Layout, feedback: &Feedback, layer: usize,
         let n = &snap.nets[net];
         if scale[net] <= 0.25 {
             Some(5 * um)
-        } else if n.net_use == NetUse::Clock {
+        } else if n.net_use == NetUse::Clock && !band {
             Some(3 * um)
-        } else if n.dont_touch || n.shielded {
+        } else if n.dont_touch || n.shielded || n.net_use == NetUse::Clock {
             Some(2 * um)
         } else {
             None
@@ -479,26 +484,25 @@ fn cover(covered: &mut Vec<(i64, i64)>, lo: i64, hi: i64) -> i64 {
 pub struct LayerPlan {
     pub candidates: Vec<Candidate>,
     pub existing: Vec<f64>,
+    pub input: Vec<f64>,
 }
 
-/// candidates and existing metal per tile of one layer, independent of other layers
-pub fn prepare(
-    snap: &Snapshot,
-    layout: &Layout,
-    feedback: &Feedback,
-    timing: &Timing,
-    layer: usize,
-    tiles: &[Rect],
-) -> LayerPlan {
+/// metal per tile of one layer: of the input block, and with the plan's edits
+fn tile_metal(snap: &Snapshot, layout: &Layout, layer: usize, tiles: &[Rect], edited: bool) -> Vec<f64> {
     let dbu2 = (snap.dbu * snap.dbu) as f64;
 
-    // existing metal per tile
     // pins join the drawn shapes in one union and leave the master's density figure, because
     // the cell rails also lie under the followpin special wires and would otherwise count twice
+    // a via replaced by a swap is marked removed, and still counts in the input block
     let metal: Vec<Rect> = layout.layers[layer]
         .items
         .iter()
-        .filter(|i| matches!(i.kind, Kind::Wire | Kind::Via | Kind::Swire | Kind::Bterm | Kind::Pin | Kind::Added))
+        .filter(|i| match i.kind {
+            Kind::Wire | Kind::Via | Kind::Swire | Kind::Bterm | Kind::Pin => true,
+            Kind::Added => edited,
+            Kind::Removed => !edited,
+            _ => false,
+        })
         .map(|i| i.rect)
         .collect();
     let mut existing = vec![0.0; tiles.len()];
@@ -520,13 +524,11 @@ pub fn prepare(
             }
         }
     }
+    existing
+}
 
-    let rule = match snap.layers[layer].fill {
-        Some(rule) => rule,
-        None => return LayerPlan { candidates: Vec::new(), existing },
-    };
-
-    let blocked = blockers(snap, layout, feedback, layer, &rule);
+/// fill shapes that fit the blocked areas, kept apart from the shapes already found
+fn pack_tiles(snap: &Snapshot, tiles: &[Rect], rule: &FillRule, blocked: &[Rect], prior: &[Candidate]) -> Vec<Candidate> {
     let blocked_tree: RTree<Entry> =
         RTree::bulk_load(blocked.iter().enumerate().map(|(i, r)| entry(r, i)).collect());
 
@@ -536,11 +538,13 @@ pub fn prepare(
     let low = snap_up((rule.space_fill + 1) / 2, grid);
     let high = snap_up(rule.space_fill - (rule.space_fill + 1) / 2, grid);
 
-    // the second pass shifts the windows by half a span to reach the space along the first pass's gutters
+    let mut rects: Vec<Rect> = prior.iter().map(|c| c.rect).collect();
+    let mut found: RTree<Entry> = RTree::bulk_load(rects.iter().enumerate().map(|(i, r)| entry(r, i)).collect());
     let mut candidates: Vec<Candidate> = Vec::new();
-    let mut found: RTree<Entry> = RTree::new();
+
+    // the second pass shifts the windows by half a span to reach the space along the first pass's gutters
     for shift in [0, snap_down(span / 2, grid)] {
-        let first = candidates.len();
+        let first = rects.len();
         for (t, tile) in tiles.iter().enumerate() {
             let cuts = |from: i64, to: i64| -> Vec<i64> {
                 let mut edges = vec![from];
@@ -572,23 +576,27 @@ pub fn prepare(
                         .collect();
                     let reach = interior.grow(rule.space_fill);
                     for e in found.locate_in_envelope_intersecting(&envelope(&reach)) {
-                        let halo = candidates[e.data as usize].rect.grow(rule.space_fill);
+                        let halo = rects[e.data as usize].grow(rule.space_fill);
                         if halo.overlaps(&interior) {
                             obstacles.push(halo);
                         }
                     }
-                    for rect in pack(&interior, obstacles, &rule, grid) {
+                    for rect in pack(&interior, obstacles, rule, grid) {
+                        rects.push(rect);
                         candidates.push(Candidate { rect, tile: t, tier: 0, cost: 0.0, loads: Vec::new() });
                     }
                 }
             }
         }
-        for (i, c) in candidates.iter().enumerate().skip(first) {
-            found.insert(entry(&c.rect, i));
+        for (i, r) in rects.iter().enumerate().skip(first) {
+            found.insert(entry(r, i));
         }
     }
+    candidates
+}
 
-    // coupling loads and tiers
+/// coupling loads of each candidate, and its tier by distance from nets with small budgets
+fn charge_loads(snap: &Snapshot, layout: &Layout, timing: &Timing, layer: usize, candidates: &mut [Candidate]) {
     let um = snap.dbu as f64;
     let rc = snap.layers[layer].rc;
     let routing = snap.routing_layers();
@@ -643,13 +651,58 @@ pub fn prepare(
         c.loads = loads.into_iter().collect();
         c.cost = c.loads.iter().map(|(_, f)| f).sum();
     }
+}
+
+fn sort_candidates(candidates: &mut [Candidate]) {
     candidates.sort_by(|a, b| {
         (a.tile, a.tier)
             .cmp(&(b.tile, b.tier))
             .then(a.cost.partial_cmp(&b.cost).unwrap())
             .then(a.rect.cmp(&b.rect))
     });
-    LayerPlan { candidates, existing }
+}
+
+/// candidates and existing metal per tile of one layer, independent of other layers
+pub fn prepare(
+    snap: &Snapshot,
+    layout: &Layout,
+    feedback: &Feedback,
+    timing: &Timing,
+    layer: usize,
+    tiles: &[Rect],
+) -> LayerPlan {
+    let existing = tile_metal(snap, layout, layer, tiles, true);
+    let input = tile_metal(snap, layout, layer, tiles, false);
+    let rule = match snap.layers[layer].fill {
+        Some(rule) => rule,
+        None => return LayerPlan { candidates: Vec::new(), existing, input },
+    };
+
+    let blocked = blockers(snap, layout, feedback, layer, &rule, false);
+    let mut candidates = pack_tiles(snap, tiles, &rule, &blocked, &[]);
+    charge_loads(snap, layout, timing, layer, &mut candidates);
+    sort_candidates(&mut candidates);
+    LayerPlan { candidates, existing, input }
+}
+
+/// the clock band of a layer: shapes between the clock margin and that of a dont_touch net, in a tier of their own
+pub fn prepare_band(
+    snap: &Snapshot,
+    layout: &Layout,
+    feedback: &Feedback,
+    timing: &Timing,
+    layer: usize,
+    tiles: &[Rect],
+    prior: &[Candidate],
+) -> Vec<Candidate> {
+    let Some(rule) = snap.layers[layer].fill else { return Vec::new() };
+    let blocked = blockers(snap, layout, feedback, layer, &rule, true);
+    let mut band = pack_tiles(snap, tiles, &rule, &blocked, prior);
+    charge_loads(snap, layout, timing, layer, &mut band);
+    for c in band.iter_mut() {
+        c.tier = BAND;
+    }
+    band
 }
 
 struct Constraint {
@@ -733,7 +786,7 @@ pub fn plan(snap: &Snapshot, layout: &Layout, feedback: &Feedback, timing: &mut 
 
     let mut result = FillResult::default();
     for (position, &layer) in layers.iter().enumerate() {
-        let lp = prepared[position].take().unwrap();
+        let mut lp = prepared[position].take().unwrap();
         let info = &snap.layers[layer];
 
         // constraints: deck windows and the whole block, with the planning margin
@@ -774,6 +827,21 @@ pub fn plan(snap: &Snapshot, layout: &Layout, feedback: &Feedback, timing: &mut 
                 floor,
                 ceiling: (max - 1.0).max(floor),
             });
+        }
+
+        // the clock band opens only where the rest of the layer cannot meet a planned floor
+        let mut free = vec![0.0; tiles.len()];
+        for c in &lp.candidates {
+            free[c.tile] += c.rect.area() as f64 / dbu2;
+        }
+        let short = constraints.iter().any(|c| {
+            let reachable: f64 = c.tiles.iter().map(|&t| lp.existing[t] + free[t]).sum();
+            reachable < c.floor / 100.0 * c.area - 1e-9
+        });
+        if short && info.fill.is_some() {
+            let band = prepare_band(snap, layout, feedback, timing, layer, &tiles, &lp.candidates);
+            lp.candidates.extend(band);
+            sort_candidates(&mut lp.candidates);
         }
 
         let mut capacity = vec![[0.0; TIERS]; tiles.len()];
@@ -864,13 +932,15 @@ pub fn plan(snap: &Snapshot, layout: &Layout, feedback: &Feedback, timing: &mut 
             for (k, w) in windows.iter().enumerate() {
                 let ts = in_window(w);
                 let area = w.area() as f64 / dbu2;
-                let before: f64 = ts.iter().map(|&t| lp.existing[t]).sum::<f64>() / area * 100.0;
+                let before: f64 = ts.iter().map(|&t| lp.input[t]).sum::<f64>() / area * 100.0;
+                let edits: f64 = ts.iter().map(|&t| lp.existing[t]).sum::<f64>() / area * 100.0;
                 let after: f64 = ts.iter().map(|&t| lp.existing[t] + added[t]).sum::<f64>() / area * 100.0;
-                let reason = outside_reason(after, dw.min_pct, dw.max_pct, before, refused_in(&ts), info.fill.is_some());
+                let reason = outside_reason(after, dw.min_pct, dw.max_pct, edits, refused_in(&ts), info.fill.is_some());
                 result.windows.push(WindowResult {
                     layer,
                     rect: *w,
                     before,
+                    edits,
                     after,
                     min: dw.min_pct,
                     max: dw.max_pct,
@@ -880,24 +950,34 @@ pub fn plan(snap: &Snapshot, layout: &Layout, feedback: &Feedback, timing: &mut 
             }
         }
         let all: Vec<usize> = (0..tiles.len()).collect();
-        let before = lp.existing.iter().sum::<f64>() / die_area * 100.0;
+        let before = lp.input.iter().sum::<f64>() / die_area * 100.0;
+        let edits = lp.existing.iter().sum::<f64>() / die_area * 100.0;
         let after = (lp.existing.iter().sum::<f64>() + added.iter().sum::<f64>()) / die_area * 100.0;
+        let band: f64 = lp
+            .candidates
+            .iter()
+            .zip(&placed)
+            .filter(|(c, &p)| p && c.tier == BAND)
+            .map(|(c, _)| c.rect.area() as f64 / dbu2)
+            .sum();
         let (min, max) = match info.density_block {
             Some((a, b)) => (Some(a), Some(b)),
             None => (None, None),
         };
         let reason = match (min, max) {
-            (Some(a), Some(b)) => outside_reason(after, a, b, before, refused_in(&all), info.fill.is_some()),
+            (Some(a), Some(b)) => outside_reason(after, a, b, edits, refused_in(&all), info.fill.is_some()),
             _ => None,
         };
         result.layers.push(LayerResult {
             layer,
             before,
+            edits,
             after,
             min,
             max,
             shapes: placed.iter().filter(|&&p| p).count(),
             dropped: refused.iter().filter(|&&r| r).count(),
+            clock_band: band / die_area * 100.0,
             reason,
         });
     }
@@ -1044,12 +1124,12 @@ mod tests {
     #[test]
     fn lp_meets_window_floor_from_cheap_tiles() {
         let constraints = vec![Constraint { tiles: vec![0, 1], area: 100.0, floor: 30.0, ceiling: 70.0 }];
-        let capacity = vec![[10.0, 10.0, 10.0], [50.0, 0.0, 0.0]];
+        let capacity = vec![[10.0, 10.0, 10.0, 10.0], [50.0, 0.0, 0.0, 0.0]];
         let existing = vec![5.0, 5.0];
         let x = solve(&constraints, &capacity, &existing);
         let total: f64 = x.iter().flat_map(|r| r.iter()).sum();
         assert!((total - 20.0).abs() < 1e-6);
-        assert!(x[0][1] + x[0][2] < 1e-6);
+        assert!(x[0][1] + x[0][2] + x[0][3] < 1e-6);
     }
 
     #[test]

@@ -44,6 +44,7 @@ pub fn build(snap: &Snapshot, fill: &FillResult, sections: Sections) -> Value {
                 "layer": snap.layers[w.layer].name,
                 "box": rect(&w.rect),
                 "before": round(w.before, 3),
+                "edits": round(w.edits, 3),
                 "after": round(w.after, 3),
                 "min": w.min,
                 "max": w.max,
@@ -61,11 +62,13 @@ pub fn build(snap: &Snapshot, fill: &FillResult, sections: Sections) -> Value {
             json!({
                 "layer": snap.layers[l.layer].name,
                 "before": round(l.before, 3),
+                "edits": round(l.edits, 3),
                 "after": round(l.after, 3),
                 "min": l.min,
                 "max": l.max,
                 "fill_shapes": l.shapes,
                 "fill_refused_by_timing": l.dropped,
+                "clock_band": round(l.clock_band, 3),
                 "reason": l.reason,
             })
         })
@@ -83,16 +86,21 @@ pub fn text(snap: &Snapshot, report: &Value) -> String {
     s.push_str(&format!("burnish plan for {} (digest {})\n\n", snap.design, snap.digest));
 
     s.push_str("density by layer (percent)\n");
-    s.push_str(&format!("{:<10} {:>8} {:>8} {:>6} {:>6} {:>8}\n", "layer", "before", "after", "min", "max", "shapes"));
+    s.push_str(&format!(
+        "{:<10} {:>8} {:>8} {:>8} {:>6} {:>6} {:>8} {:>6}\n",
+        "layer", "before", "edits", "after", "min", "max", "shapes", "band"
+    ));
     for l in report["layers"].as_array().unwrap() {
         s.push_str(&format!(
-            "{:<10} {:>8.2} {:>8.2} {:>6} {:>6} {:>8}\n",
+            "{:<10} {:>8.2} {:>8.2} {:>8.2} {:>6} {:>6} {:>8} {:>6.2}\n",
             l["layer"].as_str().unwrap(),
             l["before"].as_f64().unwrap(),
+            l["edits"].as_f64().unwrap(),
             l["after"].as_f64().unwrap(),
             number(&l["min"]),
             number(&l["max"]),
-            number(&l["fill_shapes"])
+            number(&l["fill_shapes"]),
+            l["clock_band"].as_f64().unwrap()
         ));
     }
     let windows = report["windows"].as_array().unwrap();
