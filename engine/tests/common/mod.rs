@@ -1299,3 +1299,93 @@ pub fn has_box(value: &Value, r: &Rect, dbu: i64) -> bool {
         same(&wanted_dbu) || same(&wanted_um)
     })
 }
+
+// report.txt tables
+
+pub const NAME_COLUMNS: [&str; 3] = ["layer", "cut", "reason"];
+
+// the rows of the table whose heading line follows the title, up to the next blank line
+pub fn table<'a>(text: &'a str, title: &str) -> Option<(&'a str, Vec<&'a str>)> {
+    let lines: Vec<&str> = text.lines().collect();
+    let at = lines.iter().position(|line| line.trim_end() == title)?;
+    let heading = lines.get(at + 1).copied()?;
+    let rows: Vec<&str> = lines[at + 2..].iter().copied().take_while(|line| !line.trim().is_empty()).collect();
+    (!rows.is_empty()).then_some((heading, rows))
+}
+
+// heading words with their first and last column; a heading of two words
+// such as "left single" is one column, since columns are two spaces apart
+pub fn columns(heading: &str) -> Vec<(String, usize, usize)> {
+    let bytes = heading.as_bytes();
+    let mut found = Vec::new();
+    let mut at = 0;
+    while at < bytes.len() {
+        if bytes[at] == b' ' {
+            at += 1;
+            continue;
+        }
+        let start = at;
+        while at < bytes.len() && !(bytes[at] == b' ' && (at + 1 >= bytes.len() || bytes[at + 1] == b' ')) {
+            at += 1;
+        }
+        found.push((heading[start..at].to_string(), start, at));
+    }
+    found
+}
+
+pub fn alignment_problems(text: &str, title: &str) -> Vec<String> {
+    let Some((heading, rows)) = table(text, title) else {
+        return vec![format!("no table \"{title}\" with a heading and rows")];
+    };
+    let heading = heading.trim_end();
+    let mut problems = Vec::new();
+    for row in rows {
+        let shown = format!("\"{title}\" row \"{row}\"");
+        if row.len() != heading.len() {
+            problems.push(format!("{shown} is {} characters long, its heading {}", row.len(), heading.len()));
+        }
+        let bytes = row.as_bytes();
+        let blank = |at: usize| at >= bytes.len() || bytes[at] == b' ';
+        for (name, start, end) in columns(heading) {
+            if NAME_COLUMNS.contains(&name.as_str()) {
+                if blank(start) || (start > 0 && !blank(start - 1)) {
+                    problems.push(format!("{shown}: the {name} does not begin under its heading"));
+                }
+                continue;
+            }
+            if end > bytes.len() || blank(end - 1) || !blank(end) {
+                problems.push(format!("{shown}: no number ends under \"{name}\""));
+                continue;
+            }
+            let begin = row[..end].rfind(' ').map(|at| at + 1).unwrap_or(0);
+            if row[begin..end].parse::<f64>().is_err() {
+                problems.push(format!("{shown}: \"{}\" under \"{name}\" is not a number", &row[begin..end]));
+            }
+        }
+    }
+    problems
+}
+
+/// The cells of each row by heading: a name read from the start of its
+/// column, a number read back from the end of its column.
+pub fn table_cells(text: &str, title: &str) -> Vec<HashMap<String, String>> {
+    let Some((heading, rows)) = table(text, title) else { return vec![] };
+    let heading = heading.trim_end();
+    rows.iter()
+        .map(|row| {
+            columns(heading)
+                .into_iter()
+                .map(|(name, start, end)| {
+                    let cell = if NAME_COLUMNS.contains(&name.as_str()) {
+                        row.get(start..).unwrap_or("").split_whitespace().next().unwrap_or("")
+                    } else {
+                        let end = end.min(row.len());
+                        let begin = row[..end].rfind(' ').map(|at| at + 1).unwrap_or(0);
+                        &row[begin..end]
+                    };
+                    (name, cell.to_string())
+                })
+                .collect()
+        })
+        .collect()
+}
