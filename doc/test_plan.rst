@@ -22,49 +22,59 @@ the kit deck's, and cell pins and metal fractions come from the standard-cell
 LEF and GDS. Coupling capacitance and drive resistance are round test
 figures.
 
-=====================  ================  ==============================================================
-case                   die (um)          content
-=====================  ================  ==============================================================
-``floors``             200 x 200         cells, rails and the TopMetal grid, every layer under its floor
-``block``              860 x 820         SRAM with halo, clock, dont_touch and shielded nets, block pins,
-                                         three blockages, Metal5 blocked outside the SRAM column
-``timing``             100 x 100         a zero-budget path among untimed feedthroughs at an 8 um pitch
-``vias``               40 x 40           a free, a boxed-in and a dont_touch Via2
-``antenna``            120 x 200         a fixable and an unfixable cumulative Metal3 violation
-``eol``                40 x 40           one Via2 boxed in by other nets inside the end-of-line space
-                                         only, with test values for the rule
-``via_enclosure``      20 x 20           a Via1_YX over a Metal1 stub 0.005 um past its cut, with every
-                                         two-cut candidate but Via1_DC2L blocked by other nets
-``windows_*``          five dies         die records only, for the window lists
-``keepout_clock``      56 x 56           a Metal3 clock every 8 um, shielded by VSS 0.4 um away
-``keepout_protected``  60 x 60           dont_touch and shielded Metal3 wires alternating every 6 um
-``keepout_macro``      416.64 x 129.78   SRAM flush with three die edges, pins and halo on the fourth
-``keepout_halo``       446.64 x 118.78   SRAM whose halo fills a 30 um strip along its pinless edge
-``keepout_failed``     60 x 60           a timed signal net on Metal3 every 12 um, with a large slack
-``diode_r0``           120 x 200         a cumulative Metal3 violation with four filler sites beside the
-                                         gate in an N row
-``diode_mx``           120 x 200         the same with the gate and fillers in an FS row
-``feedback_slew``      20.16 x 45.36     one Metal2 net through the middle, bound by 2 ps of slew slack
-``feedback_cap``       20.16 x 45.36     the same net bound by 0.4 fF of capacitance slack
-``shared_gap``         120 x 200         two cumulative Metal3 violations, jumpers blocked by straps,
-                                         with both gates beside one three-site filler run
-``antenna_lower``      120 x 200         a cumulative Metal3 violation, 170 of its 250 from Metal2, whose
-                                         gate joins the middle of a Metal3 trunk in rows packed with logic
-``ns_metal``           20 x 20           a Via1_YY and a Via2_YX placed as those of ``net18888`` in run
-                                         O, other nets blocking every Via2 candidate but DC1R and DC2R,
-                                         and a second net with a thin joint 2.3 um west of its via
-``antenna_multigate``  250 x 170         two buffer inputs over the Metal3 limit, each through its own
-                                         Metal1, joined by a Metal2 riser and a Metal3 trunk, with no
-                                         filler near them
-``via_reasons``        60 x 40           a Via1 and a Via2 on each of eleven nets that differ in use and
-                                         flags, and a Via2 boxed in by other nets
-``diode_narrow``       120 x 200         the ``diode_r0`` net with a 0.15 um Metal2 tab nearest the
-                                         filler gap
-``fill_far_layers``    60 x 50           a 40 um Metal3 wire with 0.05 fF of capacitance slack, open on
-                                         every other layer above and below, a neighbour 0.22 um away
-                                         over 15 um, Metal2 drops through its lower band, and Metal1
-                                         and Metal5 blocked outside a 25 um strip around it
-=====================  ================  ==============================================================
+========================  ================  ==============================================================
+case                      die (um)          content
+========================  ================  ==============================================================
+``floors``                200 x 200         cells, rails and the TopMetal grid, every layer under its floor
+``block``                 860 x 820         SRAM with halo, clock, dont_touch and shielded nets, block pins,
+                                            three blockages, Metal5 blocked outside the SRAM column
+``timing``                100 x 100         a zero-budget path among untimed feedthroughs at an 8 um pitch
+``vias``                  40 x 40           a free, a boxed-in and a dont_touch Via2
+``antenna``               120 x 200         a fixable and an unfixable cumulative Metal3 violation
+``eol``                   40 x 40           one Via2 boxed in by other nets inside the end-of-line space
+                                            only, with test values for the rule
+``via_enclosure``         20 x 20           a Via1_YX over a Metal1 stub 0.005 um past its cut, with every
+                                            two-cut candidate but Via1_DC2L blocked by other nets
+``windows_*``             five dies         die records only, for the window lists
+``keepout_clock``         56 x 56           a Metal3 clock every 8 um, shielded by VSS 0.4 um away
+``keepout_protected``     60 x 60           dont_touch and shielded Metal3 wires alternating every 6 um
+``keepout_macro``         416.64 x 129.78   SRAM flush with three die edges, pins and halo on the fourth
+``keepout_halo``          446.64 x 118.78   SRAM whose halo fills a 30 um strip along its pinless edge
+``keepout_failed``        60 x 60           a timed signal net on Metal3 every 12 um, with a large slack
+``diode_r0``              120 x 200         a cumulative Metal3 violation with four filler sites beside the
+                                            gate in an N row
+``diode_mx``              120 x 200         the same with the gate and fillers in an FS row
+``feedback_slew``         20.16 x 45.36     one Metal2 net through the middle, bound by 2 ps of slew slack
+``feedback_cap``          20.16 x 45.36     the same net bound by 0.4 fF of capacitance slack
+``shared_gap``            120 x 200         two cumulative Metal3 violations, jumpers blocked by straps,
+                                            with both gates beside one three-site filler run
+``antenna_lower``         120 x 200         a cumulative Metal3 violation, 170 of its 250 from Metal2, whose
+                                            gate joins the middle of a Metal3 trunk in rows packed with logic
+``ns_metal``              20 x 20           a Via1_YY and a Via2_YX placed as those of ``net18888`` in run
+                                            O, other nets blocking every Via2 candidate but DC1R and DC2R,
+                                            and a second net with a thin joint 2.3 um west of its via
+``antenna_multigate``     250 x 170         two buffer inputs over the Metal3 limit, each through its own
+                                            Metal1, joined by a Metal2 riser and a Metal3 trunk, with no
+                                            filler near them
+``via_reasons``           60 x 40           a Via1 and a Via2 on each of eleven nets that differ in use and
+                                            flags, and a Via2 boxed in by other nets
+``diode_narrow``          120 x 200         the ``diode_r0`` net with a 0.15 um Metal2 tab nearest the
+                                            filler gap
+``fill_far_layers``       60 x 50           a 40 um Metal3 wire with 0.05 fF of capacitance slack, open on
+                                            every other layer above and below, a neighbour 0.22 um away
+                                            over 15 um, Metal2 drops through its lower band, and Metal1
+                                            and Metal5 blocked outside a 25 um strip around it
+``clock_band_closed``     100 x 100         three Metal3 clock wires 30 um apart, joined by a Metal2 spine
+                                            with three Via2
+``clock_band_open``       100 x 100         ten Metal3 clock wires every 7 um over the lower two thirds,
+                                            the upper third free
+``clock_band_short``      100 x 100         Metal3 clock wires every 6 um across the whole die
+``clock_band_protected``  100 x 100         the open case with its seventh wire on ``clk_failed``, and
+                                            ``dt_net`` and the timed ``failed_net`` 2.3 um above the
+                                            second and fourth wires
+``report_columns``        860 x 820         die records only, to which the test adds 240 Metal3 nets of
+                                            2.29 um, each with a Via2_YX at both ends and no Metal2 wire
+========================  ================  ==============================================================
 
 The four keep-out cases are built so that the layers above and below the
 protected wires, and Metal2 below the SRAM pins, hold less free area than the
@@ -80,6 +90,22 @@ failed twice, and must take fill within 5 um of the net after a single
 failure.
 Each test recomputes this premise from its snapshot before it looks at the
 plan.
+
+The clock band cases need Metal3 fill up to 36%, the planned floor. In the
+open case the clock wires are 7 um apart, so the metal farther than 3 um from
+two wires is a row only 0.8 um high, below the 1 um side of a fill shape.
+Outside the full margin only the upper 30.4 um of the die can take Metal3
+fill, against the 34% that the floor needs above the clock's 2%. With the
+band open every gap holds a 2.8 um row, and whole 5 um shapes in those rows
+and in the 1.4 um row at the bottom give 24% of the die. In the short case
+the wires are 6 um apart, and the band's 1.8 um rows give at most 28.8%
+beside the clock's 3.4%, under the 35% floor. In the protected case
+``dt_net`` and ``failed_net`` lie 2.3 um above a clock wire, so a band row
+that a planner could fill lies inside their margins, and ``clk_failed`` has
+band rows on both sides. The premise tests recompute these figures from the
+snapshots. In the report columns case every swap adds Metal2 beside a pad
+that has no Metal2 wire, and the 480 swaps of the current engine raise Metal2
+by about 0.006 points in each window.
 
 The expected window lists (``windows_*.expected``) are generated by
 ``deck_windows.py``, which draws each die as a prBoundary (189/0) on an empty
@@ -291,6 +317,52 @@ test                                                                    checks  
                                                                         rectangle overlaps the net's Metal2 with one end of its
                                                                         centre line on the middle of the tab across its width, or
                                                                         the report gives a reason
+``clock_band::closed_case_leaves_most_of_each_layer_beyond_...``        more than twice the planned floor of each of Metal1 to      test checkers
+                                                                        Metal4 lies beyond the full clock margins
+``clock_band::closed_band_keeps_fill_3um_from_the_clock_...``           no fill within 3 um of the clock on Metal2 and Metal3 or    Fill
+                                                                        within 1.5 um above and below, and fill on Metal1 to
+                                                                        Metal4
+``clock_band::closed_band_reports_no_band_fill_on_any_layer``           ``clock_band`` is 0 on every layer                          Clock band,
+                                                                                                                                    Report
+``clock_band::open_case_needs_the_band_and_holds_far_more_...``         the Metal3 rows beyond 3 um of the clock that are 1 um      test checkers
+                                                                        high or more hold less than the planned floor needs,
+                                                                        filled solid, and whole 5 um shapes in the band rows hold
+                                                                        more than twice the shortfall
+``clock_band::open_band_lifts_metal3_to_its_planned_floor``             Metal3 at 36% or more                                       Clock band
+``clock_band::open_band_puts_fill_between_2um_and_3um_...``             no fill within 2 um of the clock or within 1 um above and   Clock band
+                                                                        below, and Metal3 fill between 2 um and 3 um
+``clock_band::open_band_takes_only_what_the_floor_needs``               Metal3 ends within 1 point of its planned floor, where the  Clock band
+                                                                        plan's other fill with the whole band would put it more
+                                                                        than 3 points over
+``clock_band::open_band_is_reported_as_clock_band``                     each layer's ``clock_band`` equals its fill inside the      Clock band,
+                                                                        full clock margins in percent of the die, within 0.001,     Report
+                                                                        and that of Metal3 is above 0
+``clock_band::short_case_stays_under_the_floor_with_the_...``           no Metal3 row beyond 3 um of the clock holds a fill shape,  test checkers
+                                                                        and the rows beyond 2 um, filled solid, stay under 35%
+``clock_band::short_layer_keeps_its_reason_and_uses_the_band``          Metal3 keeps ``fillable area exhausted``, takes fill        Clock band
+                                                                        between 2 um and 3 um and none nearer, and reports it as
+                                                                        ``clock_band``
+``clock_band::protected_case_puts_band_rows_inside_each_...``           a row of the open band 1 um high or more lies within 2 um   test checkers
+                                                                        of ``dt_net`` and within 5 um of ``failed_net`` and
+                                                                        ``clk_failed``
+``clock_band::dont_touch_keeps_2um_when_the_band_opens``                Metal3 reaches its planned floor with fill in the band,     Clock band,
+                                                                        and no fill lies within 2 um of ``dt_net`` or within 1 um   Fill
+                                                                        above and below
+``clock_band::failed_nets_keep_5um_when_the_band_opens``                with two feedback files of ``net_budget 0.5`` for           Clock band,
+                                                                        ``failed_net`` and ``clk_failed``, the same, and no fill    Fill
+                                                                        within 5 um of either or within 2.5 um above and below
+``clock_band::columns_case_swaps_add_metal2_in_every_window``           at least 400 via swaps, which add more than 0.004 points    test checkers
+                                                                        of Metal2 in each window and in the whole die
+``clock_band::report_json_gives_before_edits_and_after_...``            ``before``, ``edits`` and ``after`` of every layer and      Report
+                                                                        window equal, within 0.001, the test's density of the
+                                                                        input, of the input with the change list replayed, and of
+                                                                        that with the fill
+``clock_band::report_txt_density_table_has_the_band_...``               the layer table of the columns case and the open case has   Report
+                                                                        the headings layer, before, edits, after, min, max, shapes
+                                                                        and band, each row aligned under them, with the test's
+                                                                        densities within 0.0056, the deck's limits, the fill count
+                                                                        and ``clock_band``
+``clock_band::checker_*``                                               free rows, band fill and table cells on hand-made input     test checkers
 ``checker_self_test::*``                                                the checkers above flag hand-made faults                    test checkers
 ======================================================================  ==========================================================  ================
 
@@ -967,10 +1039,61 @@ against the 2.07 fF of the model. The report does not give the fill's share,
 so the engine's own fill charge is not compared with the model. The whole engine suite passed with the new tests (40
 unit and 134 integration tests, commit edde26b).
 
+The ``clock_band`` tests were written from the specification and run with
+``cargo test --release --locked --test clock_band`` on the engine of commit
+c2d9952, which brought in the band and the ``edits`` and ``band`` columns.
+All 18 pass there. The open case ends Metal3 at 36.08% with 9.21% from the
+band, the protected case at 36.03% with 8.77%, and the short case at 29.90%,
+all of its 26.50% of fill from the band. The whole engine suite passed with
+the new tests (40 unit and 152 integration tests, commit 4274a3d).
+
+The same tests, the shared test module and the cases were then copied into a
+scratch worktree of commit 9037119, the parent of c2d9952, where they build
+and run. The premise and checker tests pass there, and so does
+``closed_band_keeps_fill_3um_from_the_clock_and_1_5um_above_and_below``,
+because that engine kept the full margin on every layer. The other ten fail.
+
+============================================================  ============================================================
+test                                                          result on 9037119
+============================================================  ============================================================
+``closed_band_reports_no_band_fill_on_any_layer``             fails, the layer entries have no ``clock_band``
+``open_band_lifts_metal3_to_its_planned_floor``               fails, Metal3 stops at 26.864% with ``fillable area
+                                                              exhausted``
+``open_band_puts_fill_between_2um_and_3um_and_none_nearer``   fails, no Metal3 fill between 2 um and 3 um of the clock
+``open_band_takes_only_what_the_floor_needs``                 fails, no Metal3 fill in the band
+``open_band_is_reported_as_clock_band``                       fails, no ``clock_band``
+``short_layer_keeps_its_reason_and_uses_the_band``            fails, the reason is given, but Metal3 takes no fill and
+                                                              stays at 3.40%
+``dont_touch_keeps_2um_when_the_band_opens``                  fails, the band does not open and Metal3 stops at 27.26%
+``failed_nets_keep_5um_when_the_band_opens``                  fails, the band does not open
+``report_json_gives_before_edits_and_after_...``              fails, no ``edits``, and the Metal2 ``before`` of each
+                                                              window is 0.011 against 0.0046 for the input, because it
+                                                              includes the plan's via swaps
+``report_txt_density_table_has_the_band_columns_aligned``     fails, the headings are layer, before, after, min, max and
+                                                              shapes
+============================================================  ============================================================
+
 Known misses
 ============
 
 None of the engine tests is ignored.
+
+The clock band tests measure margins as the Euclidean edge distance. Every
+clock wire of the open, short and protected cases crosses the die, so that
+distance and the grown box agree there, and the band beside a wire's end or
+corner is not tested. No case opens the band on a layer above or below a
+clock (1 um to 1.5 um), because Metal2 and Metal4 meet their floors outside
+1.5 um in every case. No band case has windows, so a band opened for one
+window alone has not run. The open case checks that Metal3 ends within 1
+point of its planned floor, four 5 um shapes on its die, and not that the
+band takes the least area that the other tiers leave. The columns case has
+via swaps but no antenna fix, so ``edits`` is not seen to include a jumper
+or a diode.
+
+The specification does not give the precision of the report's figures. The
+tests take three decimals in ``report.json``. ``report.txt`` prints the
+rounded figure again to two decimals, so a density of 26.0054% shows as
+26.00, and the test allows 0.0056 against the exact density.
 
 ``reroute_retry`` failed in the run of commit 02d6cdf and in a CI trial of
 commit de91b3b, and is listed in ``tests/known_misses.txt``. A listed test
