@@ -620,15 +620,18 @@ unit, fill that the model charges nothing for still moved one net's slew by
 Clock band
 ~~~~~~~~~~
 
-The clock-net keep-out holds on every layer where the fill outside it can meet
+The clock-net keep-out holds on every layer where the fill outside it meets
 the planned floor of the whole block and of every window. On a layer where it
 cannot, fill may come as close to a clock shape as to a ``dont_touch`` net
 (2 um on the net's layers, 1 um on the layers above and below). The fill
 shapes between the two margins form the clock band. They are found after
 every other shape of the layer, with the fill-to-fill space to those, and
-make a tier of their own that costs more than every other tier. The linear
-program therefore takes from the band only the area that the rest of each
-window and of the block cannot give. A band shape is charged against the
+make a tier of their own that costs more than every other tier. The band
+opens before the linear program when the shapes outside it hold too little
+area for a floor. The linear program then takes from the band only the area
+that the rest of each window and of the block cannot give. The band also
+opens after placement and top-up when a floor is still short because timing
+budgets refused shapes, and the top-up then goes on in the band. A band shape is charged against the
 budgets of the nets beside it like any other shape, the clock net's
 included, and verify times the candidate with propagated clocks, so a skew
 that the fill moves is judged with the paths that it reaches. The report
@@ -637,7 +640,13 @@ with the band open keeps the reason ``fillable area exhausted``.
 
 On the load-store unit, the full clock keep-out left 24.59% of the die
 fillable on Metal2, where the floor with its margin needs 25.77% above the
-block's metal. With the band open the engine's capacity there is 28.31%.
+block's metal. The band holds another 2.33% there, 1.15 points more than the
+floor needs, and the plan takes 1.17% from it.
+
+A band shape on a clock net is charged against the net's setup budget, which
+covers the paths that its flops launch. The hold that a later capture clock
+costs at the fast corner is not budgeted, and a new hold violation in verify
+writes no feedback for the clock net, so only verify guards it.
 
 Every fill shape is a rectangle whose sides lie between the layer's fill
 minimum and maximum (1 um to 5 um on Metal1 to Metal5, 5 um to 10 um on

@@ -755,6 +755,58 @@ fn solve(constraints: &[Constraint], capacity: &[[f64; TIERS]], existing: &[f64]
     }
 }
 
+/// top up every constraint still short of its planned floor, cheapest tier first, within every ceiling
+#[allow(clippy::too_many_arguments)]
+fn top_up(
+    constraints: &[Constraint],
+    lp: &LayerPlan,
+    by_tile: &[Vec<usize>],
+    placed: &mut [bool],
+    refused: &mut [bool],
+    added: &mut [f64],
+    timing: &mut Timing,
+    dbu2: f64,
+) {
+    for c in constraints {
+        let metal: f64 = c.tiles.iter().map(|&t| lp.existing[t] + added[t]).sum();
+        let mut short = c.floor / 100.0 * c.area - metal;
+        if short <= 0.0 {
+            continue;
+        }
+        let mut pool: Vec<usize> = c
+            .tiles
+            .iter()
+            .flat_map(|&t| by_tile[t].iter().copied())
+            .filter(|&i| !placed[i] && !refused[i])
+            .collect();
+        pool.sort_by(|&a, &b| {
+            let (ca, cb) = (&lp.candidates[a], &lp.candidates[b]);
+            ca.tier.cmp(&cb.tier).then(ca.cost.partial_cmp(&cb.cost).unwrap()).then(a.cmp(&b))
+        });
+        for i in pool {
+            if short <= 0.0 {
+                break;
+            }
+            let cand = &lp.candidates[i];
+            let a = cand.rect.area() as f64 / dbu2;
+            let fits = constraints.iter().all(|o| {
+                !o.tiles.contains(&cand.tile)
+                    || o.tiles.iter().map(|&t| lp.existing[t] + added[t]).sum::<f64>() + a <= o.ceiling / 100.0 * o.area
+            });
+            if !fits {
+                continue;
+            }
+            if timing.charge(&cand.loads) {
+                placed[i] = true;
+                added[cand.tile] += a;
+                short -= a;
+            } else {
+                refused[i] = true;
+            }
+        }
+    }
+}
+
 pub fn plan(snap: &Snapshot, layout: &Layout, feedback: &Feedback, timing: &mut Timing, threads: usize) -> FillResult {
     let tiles = tiles(snap);
     let layers = snap.routing_layers();
@@ -838,7 +890,8 @@ pub fn plan(snap: &Snapshot, layout: &Layout, feedback: &Feedback, timing: &mut 
             let reachable: f64 = c.tiles.iter().map(|&t| lp.existing[t] + free[t]).sum();
             reachable < c.floor / 100.0 * c.area - 1e-9
         });
-        if short && info.fill.is_some() {
+        let band_open = short && info.fill.is_some();
+        if band_open {
             let band = prepare_band(snap, layout, feedback, timing, layer, &tiles, &lp.candidates);
             lp.candidates.extend(band);
             sort_candidates(&mut lp.candidates);
@@ -878,44 +931,25 @@ pub fn plan(snap: &Snapshot, layout: &Layout, feedback: &Feedback, timing: &mut 
             }
         }
 
-        // top up any constraint still short of its planned floor
-        for c in &constraints {
+        top_up(&constraints, &lp, &by_tile, &mut placed, &mut refused, &mut added, timing, dbu2);
+
+        // shapes that budgets refused can leave a floor short where the free area sufficed
+        let still_short = constraints.iter().any(|c| {
             let metal: f64 = c.tiles.iter().map(|&t| lp.existing[t] + added[t]).sum();
-            let mut short = c.floor / 100.0 * c.area - metal;
-            if short <= 0.0 {
-                continue;
+            metal < c.floor / 100.0 * c.area - 1e-9
+        });
+        if still_short && !band_open && info.fill.is_some() {
+            // a band shape keeps its space to every shape that can still be placed
+            let open: Vec<Candidate> =
+                lp.candidates.iter().zip(&refused).filter(|(_, &r)| !r).map(|(c, _)| c.clone()).collect();
+            let band = prepare_band(snap, layout, feedback, timing, layer, &tiles, &open);
+            for c in band {
+                by_tile[c.tile].push(lp.candidates.len());
+                lp.candidates.push(c);
+                placed.push(false);
+                refused.push(false);
             }
-            let mut pool: Vec<usize> = c
-                .tiles
-                .iter()
-                .flat_map(|&t| by_tile[t].iter().copied())
-                .filter(|&i| !placed[i] && !refused[i])
-                .collect();
-            pool.sort_by(|&a, &b| {
-                let (ca, cb) = (&lp.candidates[a], &lp.candidates[b]);
-                ca.tier.cmp(&cb.tier).then(ca.cost.partial_cmp(&cb.cost).unwrap()).then(a.cmp(&b))
-            });
-            for i in pool {
-                if short <= 0.0 {
-                    break;
-                }
-                let cand = &lp.candidates[i];
-                let a = cand.rect.area() as f64 / dbu2;
-                let fits = constraints.iter().all(|o| {
-                    !o.tiles.contains(&cand.tile)
-                        || o.tiles.iter().map(|&t| lp.existing[t] + added[t]).sum::<f64>() + a <= o.ceiling / 100.0 * o.area
-                });
-                if !fits {
-                    continue;
-                }
-                if timing.charge(&cand.loads) {
-                    placed[i] = true;
-                    added[cand.tile] += a;
-                    short -= a;
-                } else {
-                    refused[i] = true;
-                }
-            }
+            top_up(&constraints, &lp, &by_tile, &mut placed, &mut refused, &mut added, timing, dbu2);
         }
 
         for (i, c) in lp.candidates.iter().enumerate() {
