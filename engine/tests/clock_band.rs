@@ -13,6 +13,8 @@ const BAND_OWN: i64 = 2 * UM;
 const BAND_ADJACENT: i64 = UM;
 const FAILED_OWN: i64 = 5 * UM;
 const FAILED_ADJACENT: i64 = 5 * UM / 2;
+const PIN_MARGIN: i64 = 2 * UM;
+const CHARGE_REACH: i64 = 10 * UM;
 
 // report.json gives three decimals and report.txt two. The text figure may be
 // rounded from the three-decimal one (26.0054 shows as 26.00), so it can be
@@ -112,6 +114,68 @@ fn free_rows(die: &Rect, wires: &[Rect], margin: i64) -> Vec<(i64, i64)> {
     rows.push((y, die.y2));
     rows.retain(|(low, high)| high > low);
     rows
+}
+
+fn transposed(r: &Rect) -> Rect {
+    Rect::new(r.y1, r.x1, r.y2, r.x2)
+}
+
+/// Columns of the die farther than the margin from every wire, for wires that
+/// run the die's full height.
+fn free_columns(die: &Rect, wires: &[Rect], margin: i64) -> Vec<(i64, i64)> {
+    let wires: Vec<Rect> = wires.iter().map(transposed).collect();
+    free_rows(&transposed(die), &wires, margin)
+}
+
+fn common_spans(first: &[(i64, i64)], second: &[(i64, i64)]) -> Vec<(i64, i64)> {
+    let mut spans = Vec::new();
+    for &(a, b) in first {
+        for &(c, d) in second {
+            let (low, high) = (a.max(c), b.min(d));
+            if high > low {
+                spans.push((low, high));
+            }
+        }
+    }
+    spans
+}
+
+/// The fewest equal fill sides that cover a span with the fill space between
+/// them, or none when the span is too short for one shape.
+fn tile_span(low: i64, high: i64, min_side: i64, max_side: i64, space: i64) -> Vec<(i64, i64)> {
+    let length = high - low;
+    if length < min_side {
+        return vec![];
+    }
+    let count = (length + space + max_side + space - 1) / (max_side + space);
+    let side = (length - (count - 1) * space) / count;
+    assert!(side >= min_side && side <= max_side, "side {side} for a span of {length}");
+    (0..count).map(|i| (low + i * (side + space), low + i * (side + space) + side)).collect()
+}
+
+/// C_COUPLE and S_REF of a layer's rc record.
+fn coupling(text: &str, layer: &str) -> (f64, f64) {
+    let line = text
+        .lines()
+        .find(|l| l.split(' ').take(2).eq(["rc", layer]))
+        .unwrap_or_else(|| panic!("no rc record for {layer}"));
+    let words: Vec<f64> = line.split(' ').skip(2).map(|w| w.parse().unwrap_or_else(|_| panic!("bad rc record: {line}"))).collect();
+    (words[3], words[4])
+}
+
+/// Pairs of fill shapes on one layer that touch or lie closer than the
+/// fill-to-fill space.
+fn crowded_fill(snap: &Snapshot, fill: &[(String, Rect)]) -> Vec<String> {
+    let mut problems = Vec::new();
+    for (index, (layer, rect)) in fill.iter().enumerate() {
+        let (_, _, _, space) = fill_rule(snap, layer);
+        for (other_layer, other) in &fill[index + 1..] {
+            if other_layer == layer && (rect.touches(other) || rect.distance(other) < space as f64) {
+                problems.push(format!("{layer} fill {rect:?} within {space} DBU of fill {other:?}"));
+            }
+        }
+    }
+    problems
 }
 
 fn fill_rule(snap: &Snapshot, layer: &str) -> (i64, i64, i64, i64) {
@@ -424,6 +488,96 @@ fn failed_nets_keep_5um_when_the_band_opens() {
     assert_no_problems("fill inside the margins of nets failed twice", &problems);
 }
 
+// band opened by timing refusals
+
+#[test]
+fn timing_case_fills_metal2_outside_the_clock_but_not_beyond_the_reach_of_crit() {
+    let text = snapshot_text("clock_band_timing.part");
+    let snap = Snapshot::parse(&text);
+    let die = snap.die();
+    let (min_side, max_side, fill_to_metal, fill_space) = fill_rule(&snap, "Metal2");
+    let crosses = |w: &Rect| w.y1 <= die.y1 && w.y2 >= die.y2;
+    let clock: Vec<Rect> = wires_on(&snap, &["clk"], "Metal2").into_iter().filter(crosses).collect();
+    let crit = wires_on(&snap, &["crit"], "Metal2");
+    assert_eq!(clock.len(), 7, "the clock should have seven Metal2 wires across the die");
+    assert!(crit.len() == 1 && crosses(&crit[0]), "crit should be one Metal2 wire across the die");
+
+    let existing = metal_area(&snap, &[], "Metal2", &die);
+    let needed = planned_floor(&snap, "Metal2") / 100.0 * die.area() as f64 - existing;
+
+    // whole shapes beyond the full clock margins
+    let clock_shapes = routed_shapes(&snap, &["clk"]);
+    let pins: Vec<Rect> = snap.bterms.iter().filter(|(_, _, layer, _)| layer == "Metal2").map(|(_, _, _, r)| r.bloat(PIN_MARGIN)).collect();
+    let columns = common_spans(&free_columns(&die, &clock, CLOCK_OWN), &free_columns(&die, &crit, fill_to_metal));
+    let mut outside = 0.0;
+    for &(left, right) in &columns {
+        for (x1, x2) in tile_span(left, right, min_side, max_side, fill_space) {
+            for (y1, y2) in tile_span(die.y1, die.y2, min_side, max_side, fill_space) {
+                let shape = Rect::new(x1, y1, x2, y2);
+                let (own, adjacent) = nearest(&snap, "Metal2", &shape, &clock_shapes);
+                let clear = own >= CLOCK_OWN as f64 && adjacent >= CLOCK_ADJACENT as f64;
+                if clear && pins.iter().all(|p| shape.overlap(p).is_none()) {
+                    outside += shape.area() as f64;
+                }
+            }
+        }
+    }
+    assert!(outside > needed, "whole Metal2 shapes beyond the full clock margins hold {outside} DBU2, the planned floor needs {needed}");
+
+    // crit has no budget for any shape within reach
+    let timing = &snap.net_timing["crit"];
+    let (setup, wire_resistance) = (timing[0], timing[4]);
+    let budget = (setup - snap.guard).max(0.0);
+    assert_eq!(budget, 0.0, "crit has a setup budget of {budget} ps");
+
+    // crit runs the die's full height, so a shape within reach faces it over at least its minimum side
+    let (c_couple, s_ref) = coupling(&text, "Metal2");
+    let charge = c_couple * s_ref / CHARGE_REACH as f64 * min_side as f64 / snap.dbu as f64;
+    let delay = wire_resistance * charge / 2.0 / 1000.0;
+    assert!(delay > budget, "a minimum shape at {CHARGE_REACH} DBU from crit adds {charge} fF and {delay} ps");
+
+    // beyond that reach the floor is short without the band
+    let beyond = common_spans(&free_columns(&die, &clock, CLOCK_OWN), &free_columns(&die, &crit, CHARGE_REACH));
+    let solid = row_area(&transposed(&die), &beyond, min_side);
+    assert!(solid < needed, "Metal2 beyond the clock margins and crit's reach holds {solid} DBU2 filled solid, the floor needs only {needed}");
+}
+
+#[test]
+fn timing_refusals_open_the_band_and_lift_metal2_to_its_floor() {
+    let plan = cached_plan("clock_band_timing.part");
+    let snap = Snapshot::parse(&plan.snapshot_text);
+    let fill = parse_fill_def(&plan.fill_text).shapes;
+    let mut problems = Vec::new();
+
+    let floor = planned_floor(&snap, "Metal2");
+    let density = density_percent(&snap, &fill, "Metal2", &snap.die());
+    if density < floor - 1e-9 {
+        problems.push(format!("Metal2 at {density:.3}% is under its planned floor of {floor}%"));
+    }
+
+    let metal2: Vec<(String, Rect)> = fill.iter().filter(|(l, _)| l == "Metal2").cloned().collect();
+    if band_shapes_between(&snap, &metal2) == 0 {
+        problems.push("no Metal2 fill between 2 um and 3 um of the clock".to_string());
+    }
+    let band = figure(layer_entry(&plan.report, "Metal2"), "clock_band");
+    if !(band > 0.0) {
+        problems.push(format!("Metal2 reports clock_band {band}"));
+    }
+    problems.extend(check_band_report(&plan));
+
+    let clocks = routed_shapes(&snap, &["clk"]);
+    problems.extend(inside_margin(&snap, &fill, &clocks, BAND_OWN, BAND_ADJACENT));
+    problems.extend(crowded_fill(&snap, &fill));
+    assert_no_problems("Metal2 of the timing case", &problems);
+}
+
+#[test]
+fn timing_case_reports_metal2_fill_refused_by_timing() {
+    let plan = cached_plan("clock_band_timing.part");
+    let refused = figure(layer_entry(&plan.report, "Metal2"), "fill_refused_by_timing");
+    assert!(refused > 0.0, "Metal2 reports fill_refused_by_timing {refused} beside crit");
+}
+
 // density columns
 
 fn columns_case() -> Arc<Plan> {
@@ -598,6 +752,27 @@ fn checker_finds_free_rows_and_band_fill() {
     let near = vec![("Metal3".to_string(), Rect::new(1000, 11900, 5000, 13000))];
     assert_eq!(band_shapes_between(&snap, &near), 0);
     assert_eq!(inside_margin(&snap, &near, &routed_shapes(&snap, &["clk"]), BAND_OWN, BAND_ADJACENT).len(), 1);
+}
+
+#[test]
+fn checker_finds_free_columns_and_crowded_fill() {
+    let die = Rect::new(0, 0, 20000, 20000);
+    let wire = Rect::new(9900, 0, 10100, 20000);
+    assert_eq!(free_columns(&die, &[wire], CLOCK_OWN), vec![(0, 6900), (13100, 20000)]);
+    assert_eq!(common_spans(&[(0, 6900), (13100, 20000)], &[(0, 5000), (8000, 20000)]), vec![(0, 5000), (13100, 20000)]);
+    assert_eq!(tile_span(0, 10420, 1000, 5000, 420), vec![(0, 5000), (5420, 10420)]);
+    assert_eq!(tile_span(0, 10421, 1000, 5000, 420).len(), 3);
+    assert_eq!(tile_span(0, 900, 1000, 5000, 420), vec![]);
+
+    let mut text = read_case_file("tech.snap");
+    text.push_str("design checker\nunits 1000\ndie 0 0 20000 20000\n");
+    let snap = Snapshot::parse(&text);
+    assert_eq!(coupling(&text, "Metal2"), (0.075, 210.0));
+    let square = |layer: &str, x: i64| (layer.to_string(), Rect::new(x, 0, x + 2000, 2000));
+    assert_eq!(crowded_fill(&snap, &[square("Metal2", 0), square("Metal2", 2420)]).len(), 0);
+    assert_eq!(crowded_fill(&snap, &[square("Metal2", 0), square("Metal2", 2419)]).len(), 1);
+    assert_eq!(crowded_fill(&snap, &[square("Metal2", 0), square("Metal2", 1000)]).len(), 1);
+    assert_eq!(crowded_fill(&snap, &[square("Metal2", 0), square("Metal3", 1000)]).len(), 0);
 }
 
 #[test]
