@@ -383,3 +383,57 @@ the RTL fails no run.
        that pushes up to the third ``clk_vu`` edge, and fails on that variant
        with a copy of the bench that has no window for stores, and passes on
        the RTL
+
+Clock band
+==========
+
+The clock band lets fill come as close to a clock net as to a
+``dont_touch`` net on a layer that cannot otherwise reach its floor. It
+changes the plan's rule that clock nets take no fill within their keep-out,
+so it was read as the plan was, before the load-store unit's run that uses
+it was judged. Cases were worked on hand-written snapshots and on the plans
+of the load-store unit and the square vector unit, without extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The band opened only when the free area outside the clock keep-out
+       fell short of a floor. On a 100 um die with a Metal2 clock comb at a
+       7 um pitch and one critical net, the free area was enough, timing
+       budgets refused 78 shapes near the critical net, and Metal2 stopped at
+       26.46% against the 35% floor. Feedback raised the target, so rounds 2
+       and 3 planned the same fill.
+     - medium
+     - The band also opens after placement and top-up when a floor is still
+       short, and the top-up goes on in it. The case then reaches 36.05%.
+     - engine test ``clock_band::timing_refusals_open_the_band_and_lift_metal2_to_its_floor``
+       (case ``clock_band_timing``), which fails on the engine before the
+       fix
+   * - C2
+     - A band shape delays the capture clock of every flop under its clock
+       net, which costs hold at the fast corner. Fill is charged against
+       setup only, a clock net's exported slack covers the paths that its
+       flops launch, and a new hold violation in verify writes no feedback
+       for the clock net, so rounds 2 and 3 would repeat it. On the
+       load-store unit the largest band delay on a leaf is 0.16 ps at the
+       fast corner by the engine's model, against a hold WNS of 113 ps.
+     - low
+     - None yet. Verify still fails such a round, and the limit is stated in
+       the specification (Clock band).
+     - *open*
+   * - C3
+     - The specification gave 28.31% as the band's Metal2 capacity on the
+       load-store unit. That figure came from a fresh packing with a 2 um
+       margin. The band is packed after the other shapes and keeps its
+       space to them, which gives 24.59% plus 2.33%, so the layer has
+       1.15 points to spare, not 2.54.
+     - low
+     - The specification gives the measured figures.
+     - specification, section Clock band
