@@ -251,8 +251,8 @@ Cases from the reading of the full-size result
        net's wires, special wires and pins, and blocks a candidate that
        falls short.
      - ``runs/judge/probe-check.md`` (Via1_DC2L); judge tests
-       ``ProbeEnclosure``. The release's via figure comes from the probe
-       before the check (*open*)
+       ``ProbeEnclosure``; the probe with the check on release 1.0's result
+       (93.8%, no fittable verdict blocked by the deck in its check)
 
 Load-store unit specification
 =============================

@@ -704,9 +704,10 @@ Limits
   ``ENCLOSURE BELOW``. The probe now blocks such candidates by its own
   enclosure check (see Cut enclosure). Run T's probe ran without that check
   and called 570 of its 12,669 fittable verdicts fittable this way, and the
-  bar without them is 93.8% against the 93.5% reported. No probe of a
-  full-size block has run with the check yet, so neither its verdicts nor
-  its run time there are known.
+  bar without them is 93.8% against the 93.5% reported. The judge of
+  commit 9037119 probed release 1.0's result again with the check and found
+  12,098 fittable, 571 fewer, for 93.8%, in 2,872 s on eight threads
+  (``runs/release-1.0.md``).
 - The enclosure check asks for the whole rectangle around a cut to be
   covered, corners included, while the kit's deck measures the enclosure as
   a Euclidean distance. Where the net's metal has a notch at a corner of the

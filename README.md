@@ -143,8 +143,8 @@ clones. The load-store unit's figures come from run 4, frozen from commit
 | full-size router DRC, signoff routing and placement, LVS, equivalence | 0 new router markers; routing and placement pass; LVS passes; 45,615 points proven equal to the start | release |
 | full-size verify | every verdict of round 1 passes, in 822 s for the whole run | release |
 | release 1.0 | `make release` on a clean clone of commit f7d968d passes every bar, tagged `v1.0` | `runs/release-1.0.md` |
-| full-size vias | 183,731 doubled of 196,400 doubled or fittable (93.5%, bar 80%); 12,669 of the 82,426 vias left single are fittable, 9,309 of them on clock nets | release, judge's probe of commit f7d968d |
-| full-size via probe, checked | of 300 blocked and 300 fittable verdicts drawn, no blocked verdict unconfirmed by both the kit's main deck and the router's checker in a box, and no fittable verdict shorted under both | release, probe check |
+| full-size vias | 183,731 doubled of 195,829 doubled or fittable (93.8%, bar 80%); 12,098 of the 82,426 vias left single are fittable, 9,309 of them on clock nets. The release run's own probe, before the probe checked cut enclosure, gave 93.5% | release's layouts, judge's probe of commit 9037119 (`runs/release-1.0.md`, Via probe with the enclosure check) |
+| full-size via probe, checked | of 300 blocked and 300 fittable verdicts drawn, every blocked verdict is confirmed by the kit's main deck or the router's checker in a box, and every fittable verdict passes both | release's layouts, probe check of commit 9037119 |
 | against the stock fill | the kit-rules baseline meets density but adds 5 slew and 2 capacitance violations; the platform-rules baseline leaves 22 density rules broken; Burnish meets both | release |
 | Via1_DC2L enclosure | the router's checker passes Via1_DC2L at 0.005 um Metal1 enclosure, which the kit's deck marks (V1.c) on the whole die; Burnish placed none so (1,838 placed, all covered by pin metal); the probe now checks every candidate's cut enclosure from the LEF (`ProbeEnclosure` tests, five of which fail on the old probe) | `runs/judge/probe-check.md`, judge tests |
 | reroute discard and retry | on the retry case the first attempt is discarded for moving a `dont_touch` net, also when only the SDC marks it (`reroute_sdc_dont_touch`) | Tcl tests, CI |
@@ -163,7 +163,6 @@ clones. The load-store unit's figures come from run 4, frozen from commit
 
 | item | state | reason |
 | --- | --- | --- |
-| release via figure | the release's probe, of commit f7d968d, ran before the probe checked cut enclosure, so it counts 570 Via1_DC2L verdicts as fittable that the kit's deck blocks; without them the bar figure is 93.8% against the 93.5% reported | the enclosure check landed after the release commit, and the probe was not rerun on the release |
 | via probe enclosure | the enclosure check asks for the whole rectangle around a cut, corners included, where the deck measures Euclidean distance, so a notch at a cut's corner can block a candidate that the deck passes; pin shapes are placed by the check's own orientation table, of which only MY is tested | see `doc/judge.rst`, Limits |
 | via probe | the start's own markers differ between sessions of the router's checker (36 in the probe of run O, 49 in two later checks), and the probe takes one that appears only beside a candidate as new | cause not known |
 | engine jumpers | one jumper serves a whole net, so a net whose gates need cuts on separate branches gets no jumper | no case has gates on separate branches |

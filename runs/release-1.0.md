@@ -43,7 +43,7 @@ single, so the baselines' vias are counted and not probed.
 | signoff routing and placement | pass | pass | pass | pass | pass |
 | LVS | pass | | pass | pass | pass |
 | equivalence with the start | every point proven | | 45,615 | 45,615 | 45,615 |
-| vias | at least 80% of doubled or fittable | | not probed | not probed | 183,731 doubled of 196,400 doubled or fittable (93.5%) |
+| vias | at least 80% of doubled or fittable | | not probed | not probed | 183,731 doubled of 196,400 doubled or fittable (93.5%); 183,731 of 195,829 (93.8%) with the enclosure check, see below |
 | kit DRC deck with its extra rules | no new marker | 0 markers | 0 | 0 | 0 |
 
 The probe tried the 82,426 vias left single in 114 checks and found 12,669 fittable, 9,309 of them on clock nets.
@@ -81,12 +81,35 @@ plain and the grounded-fill extraction (`flow/side_by_side.py`):
 | multi-cut signal vias | 0 | 0 | 0 | 183731 |
 | kit DRC deck markers | 0 | 0 | 0 | 0 |
 
+## Via probe with the enclosure check
+
+The release's probe, of commit f7d968d, did not yet check cut enclosure and counted as fittable 570 Via1_DC2L
+candidates whose left side lies 0.005 um inside the cut's Metal1, which the kit's deck marks with V1.c
+(`runs/judge/probe-check.md`, Via1_DC2L). The judge of commit 9037119, whose probe checks every candidate's cut
+enclosure from the LEF, was run again on the release's start and result in the release's folder, with the via
+figures alone (`--only vias,via_probe,probe_check --probe-check`, eight threads, beside a load-store unit run):
+
+    vias  pass  183731 doubled of 195829 doubled or fittable (93.8%, at least 80%)
+    probe: 12098 of 82426 left single are fittable; bar rate 0.9382, raw rate 0.6903; 114 checks in 2871.8 s
+
+The fittable count fell by 571, all on signal nets, and the 9,309 fittable vias of clock nets are unchanged. The
+check drew 300 blocked and 300 fittable verdicts with seed 1 in 684 s:
+
+| probe | KLayout | router box | vias |
+| --- | --- | --- | --- |
+| blocked | blocked | blocked | 291 |
+| blocked | blocked | fittable | 1 |
+| blocked | fittable | blocked | 8 |
+| fittable | fittable | fittable | 300 |
+
+Every blocked verdict is confirmed by at least one check, and no fittable verdict is blocked by either, where the
+release's own check had 13 Via1_DC2L verdicts that only KLayout blocked. The via bar of release 1.0 is therefore
+93.8% (bar 80%). The judge reports `release fail` for this run only because `--only` left every other bar out.
+
 ## Not met or not run
 
-- The via figure comes from the probe of commit f7d968d, which did not yet check cut enclosure. It counts as
-  fittable 570 Via1_DC2L candidates whose left side lies 0.005 um inside the cut's Metal1, which the kit's deck
-  marks with V1.c (`runs/judge/probe-check.md`, Via1_DC2L). Without them the figure is 93.8%. The probe that checks
-  enclosure landed after the release commit and was not rerun on the release's result.
+- The via figure of the release run itself (93.5%) came from the probe before the enclosure check. The figure with
+  the check is 93.8%, from the later run above on the same layouts.
 - The kit's DRC deck ran with its extra rules through signoff's `drc` check, which leaves density to the density
   deck.
 - `make test` runs the reduced block without the kit's DRC deck, which only the full-size judges run.
