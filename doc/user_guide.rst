@@ -238,17 +238,19 @@ file                       content
 Reading the report
 ==================
 
-``report.txt`` gives the kept round's plan by layer. A run of commit a352932
-on the start of the trial run, with 3 cores, gave::
+``report.txt`` gives the kept round's plan by layer. The reduced vector
+unit's run in ``make test`` on a clean clone of commit 68430e1 begins::
 
     density by layer (percent)
-    layer        before    after    min    max   shapes
-    Metal1        26.01    36.00   35.0   60.0     2188
-    Metal2        15.35    36.01   35.0   60.0     7753
+    layer        before    edits    after    min    max   shapes   band
+    Metal1        25.84    26.01    36.00   35.0   60.0     2237   0.00
+    Metal2        14.70    15.35    36.00   35.0   60.0     7505   0.00
     ...
-    TopMetal2     10.58    26.02   25.0   70.0      649
+    TopMetal2     10.58    10.58    26.02   25.0   70.0      650   0.00
 
     windows checked 0, left outside limits 0
+
+A run of commit a352932 on the start of the trial run, with 3 cores, went on::
 
     antenna violations 0, left open 0
 

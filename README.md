@@ -128,7 +128,8 @@ and judged all three. Its layouts equal those of run P, its baselines and
 Burnish run T (`runs/burnish/README.md`), so those records give the cause and
 history of each figure. Reduced-block figures come from `.ci/run` on clean
 clones. The load-store unit's figures come from run 4, frozen from commit
-5f0c6fb, and its first Burnish run, both in `runs/lsu/README.md`.
+5f0c6fb, its first Burnish run, unchanged, and its second run with the clock
+band, all in `runs/lsu/README.md`.
 
 ### Met
 
@@ -152,12 +153,15 @@ clones. The load-store unit's figures come from run 4, frozen from commit
 | reduced vector unit, every bar by the judge but the kit DRC deck | all pass, and one finishing run's verify passes | `make test` of the release |
 | planted faults (engine, Tcl layer, SDC, load-store unit RTL) | 4 of 4 caught | `make test` of the release |
 | via probe at the checker's marker limit | a box whose check reaches 10,000 markers of a type is checked again in halves, and a box of one tile that still reaches it fails the figure (`ProbeLimit` tests, four of which fail on the old probe) | judge tests |
+| clock band | a layer that cannot reach its floor outside the 3 um clock-net keep-out, for lack of area or because budgets refused shapes, takes fill down to the `dont_touch` margin as the dearest tier; with it the engine plans the square vector unit's release byte for byte as before, since no layer there needs the band | engine tests `clock_band` (22, of which 11 fail on the engines before the band or before it opened after top-up), design review rows C1 to C3 |
+| report density columns and round log | the report gives each layer and window for the input block, with the plan's edits and after fill, and the fill in the clock band; the round's log line takes verify's own failure count | engine tests `clock_band`; load-store unit's second run (`before` 9.29% on Metal2, equal to the kit deck's) |
 | engine rules: NS_Metal, jumper layers from every violating gate, far-layer fill capacitance, narrow diode targets | tests `ns_metal`, `antenna_multigate`, `fill_far_layers`, `diode_narrow` pass, and fail on the engine before each rule | engine tests |
-| CI time | `.ci/run` on a clean clone of commit 1c04a0e passed 16 suites in 1,384 s of runner time, beside the release's judges and two load-store unit judges; on commit 3ed294c, on a quieter machine, 1,075 s; aim 20 minutes | `.ci/run`, one run each |
+| CI time | `.ci/run` on a clean clone of commit 68430e1 passed 16 suites in 1,000 s of runner time (18 min with its package installs), beside a load-store unit judge on seven threads; on commit 1c04a0e, beside three judges, 1,384 s; aim 20 minutes | `.ci/run`, one run each |
 | `design.json` and signoff limits | state the full-size periods (7.2 ns, 5.7 ns), and `vu-periods` fails when they disagree | CI |
 | load-store unit RTL and testbench | 14 bench runs pass on the RTL (22,476 cells without buffers at synthesis), with 195 of 195 lines and 114 of 114 branches covered; both Murphi models pass | `make lsu-tb`, `make model`, signoff's coverage check |
 | load-store unit start, frozen | run 4 (`clk_vu` 8.9 ns, `clk_mem` 5.7 ns): setup WNS +0.211 ns (2.4%), TNS 0, hold +0.113 ns, 35,375 cells, 62.8% utilization, 1 antenna net, kit DRC deck 0 markers, LVS pass; rebuilt with the same DEF from the freeze | run 4, signoff and the judge of the start |
 | load-store unit baselines | the kit-rules baseline leaves Metal1 at 34.21%, under the 35% floor; both baselines judged against run 4 | `runs/lsu/README.md` |
+| load-store unit, Burnish | the first run, unchanged, passed no round (Metal2 at 34.83% against the 35% floor, for the clock-net keep-out); the second run, with the clock band, passes round 1 in 594 s, and its judge passes every bar: density of every layer and window (Metal2 36.00%, 1.17% from the band), setup TNS 0 (WNS +0.043 ns against +0.211 ns), no new hold, slew or capacitance violation, antennas 0, router DRC, signoff, LVS, equivalence (35,000 points), kit DRC deck 0 markers, vias 92.9% | Burnish of commit c2d9952, whose plan commit c3e344d repeats byte for byte; judge of commit 2a5c7cd (`runs/lsu/README.md`, Burnish, second run) |
 
 ### Open
 
@@ -173,19 +177,20 @@ clones. The load-store unit's figures come from run 4, frozen from commit
 | errors of `burnish_run.tcl` | written to standard output under `openroad`, where the specification says standard error | `openroad` sends the Tcl error channel there |
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour; a release runs it |
 | density windows in CI | the reduced die holds no window, so CI judges only whole-block density | windows are judged on the square block and by the judge's window tests |
+| clock band and hold | a band shape on a clock net is charged against setup only, so the hold that a later capture clock costs at the fast corner is not budgeted, and a new hold violation writes no feedback for the clock net | see `doc/design_review.rst`, row C2; on the load-store unit the largest band delay on a leaf is 0.16 ps by the engine's model against a hold WNS of 113 ps |
 | vector unit size | about 46,000 placed cells at full size against 28,000 to 35,000 planned | about 3,000 tie cells for reset pins and about 3,100 hold buffers |
 | testbench coverage, mutants and gate-level runs of the vector unit | not run | |
 
 ### Open for the second release
 
-The second release is judged on the load-store unit, on which Burnish had not run before its freeze.
+The second release is judged on the load-store unit, on which Burnish had not run before its freeze, and on the vector unit after a netlist drop.
 
 | item | state | reason |
 | --- | --- | --- |
-| load-store unit, Burnish | the first run, unchanged, passes no round: Metal2 ends at 34.83% against the 35% floor, where the kit-rules baseline reaches 35.94%; rounds 2 and 3 repeat round 1's plan exactly. The judge of commit 1baef38 passes every other bar (setup TNS 0 with WNS +0.043 ns against +0.211 ns, antennas 0, kit DRC deck 0 markers, LVS, equivalence, vias 92.9%) (`runs/lsu/README.md`) | the specification's clock-net fill keep-out (3 um around clock shapes on Metal2, 1.5 um from Metal1 and Metal3) leaves 24.59% of the die fillable on Metal2, where an engine copy without it could place 37.06% (`runs/lsu/README.md`, Metal2 fill); no shape was refused for timing, and feedback on an exhausted layer changes nothing |
-| report's density before fill | the plan's "before" column already counts the metal of its own via swaps (10.23% against the deck's 9.29% on the load-store unit's Metal2) | the column is computed after the swaps |
-| load-store unit, Burnish log | the run's log counts 2 failed verdicts where `verdict.txt` lists 1 failure | not examined |
+| vector unit after a netlist drop | not built: the second release also judges the vector unit after a change to one lane's datapath and a reroute | |
+| rounds after a layer that cannot be filled | a round whose feedback cannot change the plan (a floor raised on a layer with no capacity left) plans and verifies the same candidate again, as rounds 2 and 3 of the load-store unit's first run did (854 s) | finish does not compare a round's plan with the earlier ones |
 | load-store unit period | `clk_vu` runs at 8.9 ns, set by the start rule, and misses the specification's 5.7 ns, which signoff's `sdc` check fails (`runs/lsu/README.md`) | the lane address adder from `vu_req_indexed` into the queues binds, behind a 30% input budget |
+| load-store unit size | 35,375 placed cells at the frozen start, over the 35,000 of the tool's stated range and the 20,000 to 30,000 planned; synthesis gives 22,476 cells without the ABC buffers | the flow added, in run 2 (35,211 cells), 4,213 tie cells for the reset pins of queue and FIFO flops without reset, 5,394 buffers for ports, fanout and slew, and 1,757 hold buffers (`runs/lsu/README.md`, Floorplan) |
 | load-store unit utilization | 62.8% at the frozen start against about 65% | the core was sized at CORE_UTILIZATION 47 from run 1's growth, and the block was frozen as run 4 |
 | load-store unit design review | row L1 cannot be shown on this RTL by the bench | |
 | load-store unit order model | cut down to FIFOs of one entry and one reset a run | with FIFOs of two entries it ran past five minutes |

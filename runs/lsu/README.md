@@ -362,6 +362,59 @@ estimated. Keep-outs were grown as squares, where MFil.c is measured in Euclidea
 TRANS) is applied by neither fill and was not checked. The density windows (lowest Metal2 window 29.98%) and the
 other layers were not analysed.
 
+## Burnish, second run
+
+The first run's cause, the 3 um clock-net keep-out on Metal2, led to the clock band (specification, Clock band,
+and design review rows C1 to C3). A layer that cannot reach a planned floor outside the clock keep-out may then
+take fill down to the `dont_touch` margin (2 um on the clock's layer, 1 um above and below), as a tier dearer than
+every other, so the linear program takes only what the rest of the layer cannot give. The start, its snapshot
+and every setting are those of the first run. Burnish of commit c2d9952 ran with `make lsu-burnish` (three verify
+jobs, beside the via probe of the vector unit's release on eight threads), and round 1 passed:
+
+    burnish: round 1: pass, 0 failed verdicts (plan 93.456 s, apply 80.596 s, verify 251.248 s)
+    burnish: finish: round 1 passes every check, outputs in .../build/lsu/burnish/out (594.153 s)
+
+    layer        before    edits    after    min    max   shapes   band
+    Metal2         9.29    10.23    36.00   35.0   60.0    27369   1.17
+
+The band opened on Metal2 alone and gave it 1.17% of the die, in 3,989 shapes. Every other layer opened no band.
+Commit c3e344d, which also opens the band when budgets refuse shapes, plans byte for byte the same
+`changes.txt` and `fill.def` from this snapshot, as it does for the square vector unit's release. The report's
+`before` column now gives the input block (9.29% on Metal2, the kit deck's figure), and the log's count of failed
+verdicts is verify's own.
+
+The judge of commit 2a5c7cd, whose judge equals that of commit 9037119 (`make lsu-judge`, seven threads, with the
+via probe and its check, 1 h 27 min beside the release's probe and a CI trial), passed every bar:
+
+    judge lsu: release pass
+    density                      pass     0 window and whole-block violations on the routing layers
+    timing                       pass     setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 0 new slew, 0 new capacitance violations
+    antenna                      pass     0 nets by check_antennas, 0 markers of the kit's deck (0 of its stricter copy, reported only)
+    vias                         pass     149220 doubled of 160608 doubled or fittable (92.9%, at least 80%)
+    kit_drc                      pass     0 markers more than the start, in 0 rules
+
+| figure | start | kit-rules baseline | Burnish, first run | Burnish, second run |
+| --- | --- | --- | --- | --- |
+| Metal1 density (lowest window) | 28.25% (29.88%) | 34.21% (35.15%) | 36.00% (30.70%) | 36.00% (30.70%) |
+| Metal2 density (lowest window) | 9.29% (9.84%) | 35.94% (33.82%) | 34.83% (29.98%) | 36.00% (31.30%) |
+| Metal3 density (lowest window) | 11.87% (12.31%) | 40.20% (38.43%) | 36.00% (31.66%) | 36.00% (31.66%) |
+| Metal4 density (lowest window) | 5.46% (5.87%) | 37.87% (34.18%) | 36.00% (29.29%) | 36.00% (29.29%) |
+| Metal5 density (lowest window) | 4.26% (3.90%) | 44.51% (43.91%) | 36.00% (26.36%) | 36.00% (26.34%) |
+| TopMetal1, TopMetal2 density | 7.74%, 7.77% | 44.99%, 45.02% | 26.01%, 26.01% | 26.01%, 26.00% |
+| setup WNS, TNS (ns) | +0.211, 0.000 | +0.041, 0.000 | +0.043, 0.000 | +0.043, 0.000 |
+| hold WNS (ns) | +0.113 | +0.113 | +0.113 | +0.113 |
+| new hold, slew, capacitance violations | | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| antenna nets, kit deck markers | 1, 0 | 0, 0 | 0, 0 | 0, 0 |
+| multi-cut signal vias | 0 | 0 | 149,220 | 149,220 |
+| kit DRC deck markers | 0 | 0 | 0 | 0 |
+
+The lowest windows are the judge's figures from the kit's deck. The setup WNS is the worse of the plain and the
+grounded-fill extraction, +0.042551 ns in both, and the hold WNS of the grounded copy is +0.124 ns. The via
+figure equals the first run's, because the band adds fill only. The probe took 3,681 s and its check of 300
+blocked and 300 fittable verdicts found no disagreement. The band's effect on hold at the capture flops is not
+budgeted by the engine (row C2), and no figure here isolates it. Only the judge's timing, with propagated clocks,
+covers it.
+
 ## Run times
 
 Seconds of wall time by stage from the ORFS logs, on three cores beside other runs.
@@ -383,7 +436,7 @@ Seconds of wall time by stage from the ORFS logs, on three cores beside other ru
 - `clk_vu` at 5.7 ns, the specification's target, is out of reach with this RTL (see Clock periods).
 - The utilization ends at 62.2% (run 2) and 62.8% (run 4), under the 65% aimed at (see Floorplan).
 - Burnish's first run passes no round, on Metal2's density alone (see Burnish, first run). Nothing in Burnish was
-  changed for it.
+  changed for it. The second run, with the clock band, passes every bar (see Burnish, second run).
 - Not run on the routed block: signoff's crossings check. The early
   sign-off run (`--early`, `build/signoff-lsu-early`) passed `sdc`, `constrained` and `exceptions` on the floorplan
   of run 1. On that of run 4 it passes `constrained` and `exceptions`, and `sdc` fails only on the `clk_vu` target
