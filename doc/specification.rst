@@ -25,9 +25,13 @@ Operation
 A finishing run exports the block, plans, applies the plan to a copy and
 checks the copy. The check may add feedback records, and the next round plans
 again from the same snapshot with the feedback applied. A run has at most
-three rounds. The last round that passes every check is kept. If no round
-passes, the run keeps the round with the fewest failures and says so in the
-report.
+three rounds. A round whose change list and fill DEF equal, byte for byte,
+those of an earlier round is neither applied nor verified, because its
+candidate and verdict would be the same, and the run ends there with the log
+line ``round N: the plan equals that of round M, so it is not applied and the
+run ends``. Its plan stays in ``roundN/plan``. The last round that passes
+every check is kept. If no round passes, the run keeps the round with the
+fewest failures and says so in the report.
 
 ========  =====================  ================================  ==============================
 step      side                   reads                             writes

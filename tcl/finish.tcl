@@ -99,6 +99,19 @@ proc burnish::finish {args} {
     compose_changes $plan $stage
     set plan_seconds [expr {([clock milliseconds] - $round_start) / 1000.0}]
 
+    # the same plan gives the same candidate, so its verdict is known and no later round can differ
+    set plan_digest [sha256_text "[read_text [file join $plan changes.txt]][read_text [file join $plan fill.def]]"]
+    set repeated ""
+    foreach result $results {
+      if {[dict get $result digest] eq $plan_digest} {
+        set repeated [dict get $result round]
+      }
+    }
+    if {$repeated ne ""} {
+      note "round $round: the plan equals that of round $repeated, so it is not applied and the run ends"
+      break
+    }
+
     set apply_start [clock milliseconds]
     set candidate [apply_in_copy $state(odb) $state(sdc) $plan $folder]
     set apply_seconds [expr {([clock milliseconds] - $apply_start) / 1000.0}]
@@ -116,7 +129,7 @@ proc burnish::finish {args} {
       fail "round $round: no verdict line matching the verdict $verdict in [file join $folder verify verdict.txt]"
     }
     lappend results [dict create round $round verdict $verdict failures $failures folder $folder figures $figures \
-      seconds [list $plan_seconds $apply_seconds $verify_seconds]]
+      seconds [list $plan_seconds $apply_seconds $verify_seconds] digest $plan_digest]
     note "round $round: $verdict, $failures failed verdicts (plan $plan_seconds s, apply $apply_seconds s, verify $verify_seconds s)"
     if {$verdict eq "pass"} {
       break
