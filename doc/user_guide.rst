@@ -274,14 +274,15 @@ A run of commit a352932 on the start of the trial run, with 3 cores, went on::
     verify: round 1 passes every check
 
 The density figures are the engine's plan. ``before`` is the input block,
-``edits`` adds the plan's diodes, jumpers and via swaps, and ``after`` adds its
-fill. ``band`` is the fill placed in the clock band, in percent of the die,
-which opens only on a layer that cannot reach its floor outside the clock-net
-keep-out. The PDK deck's figures are in ``roundN/verify/verdict.txt``. The planned floor lies 1 point above the
-deck's floor. A layer or window left outside its limits is listed below the
-window count with its reason. The deck keeps only windows that lie wholly
-inside the die, so a die under 800 um on a side has no window and is judged by
-the whole-block limits alone, as in the trial run.
+``edits`` adds the plan's diodes, jumpers and via swaps, and ``after`` adds
+its fill. ``band`` is the fill placed in the clock band, in percent of the
+die, which opens only on a layer that cannot reach its floor outside the
+clock-net keep-out. The PDK deck's figures are in
+``roundN/verify/verdict.txt``. The planned floor lies 1 point above the deck's
+floor. A layer or window left outside its limits is listed below the window
+count with its reason. The deck keeps only windows that lie wholly inside the
+die, so a die under 800 um on a side has no window and is judged by the
+whole-block limits alone, as in the trial run.
 
 Each antenna violation is one gate pin and layer. A violation left open is
 listed below the count as ``NET INST/PIN LAYER: reason``, and ``report.json``
@@ -333,8 +334,10 @@ failed on these lines::
 
 A failed round writes ``roundN/verify/feedback.txt`` (here ``net_budget
 _24180_ 0.5``, and ``reject_via`` and ``reject_fill`` records at the
-markers), and the next round plans again with it. When no round passes, the
-failed verdicts of the kept round name what must be fixed by hand.
+markers), and the next round plans again with it. When the feedback leaves
+the plan unchanged, the next round is not applied and the run ends, because
+it would verify the same candidate. When no round passes, the failed verdicts
+of the kept round name what must be fixed by hand.
 
 Replaying the change list
 =========================
