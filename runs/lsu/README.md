@@ -222,7 +222,9 @@ fill geometry, the keep-outs and the engine's copy of the fill rules. The kit-ru
 rules in `density_fill`, reached 35.94% on the same layer. The clock-net keep-out takes the difference (see
 Metal2 fill). Round 1's feedback raised Metal2's target to 37%, which an exhausted layer cannot meet, so rounds 2 and 3
 planned exactly what round 1 had (the same digest, `bdc51da4...`) and took another 854 s. The log counts 2 failed
-verdicts where `verdict.txt` lists 1 failure.
+verdicts where `verdict.txt` lists 1 failure, because it also counted verify's closing verdict line. Both were
+mended after this run: the count is now read from that line, and a round whose plan equals an earlier round's ends
+the run unapplied.
 
 Every other verdict of round 1 passed: no setup or hold violation at either corner, the one antenna net repaired by a
 jumper (0 left against 1), no new router marker, no net newly unannotated, every other layer at 36.00% (26.01%
