@@ -542,6 +542,15 @@ test                              checks                                        
                                   candidate exit with 2 and ``already holds N fill shapes``
                                   (1 and the ``FILLS`` count of the start plan), and no
                                   output folder or ``extract.log`` is written
+``finish_repeated_plan``          with an engine wrapper that drops the feedback and empties   Operation
+                                  the fill DEF, round 1 is applied and fails verify on
+                                  density, round 2's change list and fill DEF equal round
+                                  1's byte for byte, round 2 has no database and no
+                                  ``verify/``, no ``round3`` is made, the log has the line
+                                  for round 2 against round 1, and ``burnish_run.tcl`` exits
+                                  with 1 and keeps round 1 (``final.odb``, its plan as the
+                                  output's ``changes.txt`` and ``fill.def``, and one entry
+                                  under ``rounds``)
 ``apply_existing_odb``            after a plain ``read_db`` of a copy of the start, apply      Tcl commands
                                   with that copy as ``-out_odb`` raises ``already exists``
                                   and leaves the file and the loaded block unchanged, and the
@@ -608,6 +617,15 @@ tool, so verify fails every job, which the test does not check. The start's
 cache is pointed at the test's folder, so the start is measured as well and
 verify starts five jobs. The test reads the most jobs that ran at once from
 the wrappers' log of start and end times.
+
+``finish_repeated_plan`` names a wrapper script as ``BURNISH_ENGINE``. The
+wrapper runs the engine's ``plan`` without its ``--feedback`` arguments and
+then replaces the ``FILLS`` section of the fill DEF by ``FILLS 0 ;`` and
+``END FILLS``, so every round plans the same and fails on density, because
+the reduced start lies below the floor of every layer. It logs its calls, and
+the test requires one plan call with ``--feedback``, which shows that round
+1's feedback reached round 2 and was dropped. The run uses ``6_final.odb``,
+three rounds and a guard of 0 ps.
 
 ``apply_stub_paths`` places the diode in the first filler run that holds it,
 as ``apply_antenna_edits`` does, and takes the nearest end of an upright
@@ -1114,6 +1132,30 @@ test                                                                   result on
 ``checker_finds_free_columns_and_crowded_fill``                        passes
 =====================================================================  ============================================================
 
+``finish_repeated_plan`` was written from the specification and run in a
+fresh ``openroad`` on the reduced vector unit, first with the Tcl layer of
+commit 945b78e, where it passes. Round 1 failed on seven layers below their
+density floor (Metal1 at 26.01% against 35%), and the run printed::
+
+    burnish: round 1: fail, 7 failed verdicts (plan 16.071 s, apply 17.305 s, verify 51.23 s)
+    burnish: round 2: the plan equals that of round 1, so it is not applied and the run ends
+    burnish: finish: no round passed; round 1 has the fewest failures (7), outputs in OUT (132.406 s)
+
+The same test was then run with ``BURNISH_ROOT`` set to a scratch folder
+outside the repository. It holds a copy of ``tcl/`` whose ``finish.tcl`` is
+that of the parent of 945b78e, and a link to the checkout's ``flow/``,
+because verify reads ``flow/judge/fill_to_swire.tcl`` beside the package.
+
+===================  ========================================================================
+Tcl layer            result of ``finish_repeated_plan``
+===================  ========================================================================
+945b78e              passes, the run exits with 1 after 132 s
+parent of 945b78e    fails with 5 problems: round 2 is applied and verified although its plan
+                     equals round 1's, round 3 runs as well, the log has no line for round 2,
+                     and ``report.json`` has 3 entries under ``rounds``. The run exits with 1
+                     after 305 s
+===================  ========================================================================
+
 Known misses
 ============
 
@@ -1218,3 +1260,14 @@ one would stop it with a Tcl error. A script run once on the reduced start,
 which is not kept, found all 14,668 ``RECT`` steps that the wire replay reads
 right after a point (nets with a non-default rule cannot be replayed and were
 left out), so that case has not run.
+
+``finish_repeated_plan`` makes the repeat with a wrapper around the engine,
+so it shows the comparison of the Tcl layer and not a repeat that the engine
+makes from real feedback. Only round 2 against round 1 has run. A round 3
+that repeats round 1 after a different round 2, and two plans that differ in
+one file only, are not tested, and the test does not read the verdict line of
+``report.txt``. The Tcl layer compares one SHA-256 of the change list and the
+fill DEF read one after the other, so two plans that differ only in where the
+change list ends and the fill DEF begins would count as equal. Every fill DEF
+begins with its ``# burnish-fill`` line, so that needs a change list that ends
+with the lines of a fill DEF.
