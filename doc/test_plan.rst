@@ -1156,6 +1156,13 @@ parent of 945b78e    fails with 5 problems: round 2 is applied and verified alth
                      after 305 s
 ===================  ========================================================================
 
+The whole Tcl suite was then run on commit f85e268 with ``tests/tcl/run.sh``
+and ``BURNISH_TEST_JOBS=3``. It took 17 minutes and closed with ``23 passed,
+0 failed, 1 failed as listed``. The listed test is ``reroute_retry``, which
+failed on its known problem (attempt 1 of ``net2739`` has no
+``compose.txt``). ``finish_repeated_plan`` passed there as well, with a run
+of 141 s.
+
 Known misses
 ============
 
