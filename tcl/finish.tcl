@@ -100,7 +100,7 @@ proc burnish::finish {args} {
     set plan_seconds [expr {([clock milliseconds] - $round_start) / 1000.0}]
 
     # the same plan gives the same candidate, so its verdict is known and no later round can differ
-    set plan_digest [sha256_text "[read_text [file join $plan changes.txt]][read_text [file join $plan fill.def]]"]
+    set plan_digest [list [sha256_file [file join $plan changes.txt]] [sha256_file [file join $plan fill.def]]]
     set repeated ""
     foreach result $results {
       if {[dict get $result digest] eq $plan_digest} {

@@ -155,6 +155,7 @@ band, all in `runs/lsu/README.md`.
 | via probe at the checker's marker limit | a box whose check reaches 10,000 markers of a type is checked again in halves, and a box of one tile that still reaches it fails the figure (`ProbeLimit` tests, four of which fail on the old probe) | judge tests |
 | clock band | a layer that cannot reach its floor outside the 3 um clock-net keep-out, for lack of area or because budgets refused shapes, takes fill down to the `dont_touch` margin as the dearest tier; with it the engine plans the square vector unit's release byte for byte as before, since no layer there needs the band | engine tests `clock_band` (22, of which 11 fail on the engines before the band or before it opened after top-up), design review rows C1 to C3 |
 | report density columns and round log | the report gives each layer and window for the input block, with the plan's edits and after fill, and the fill in the clock band; the round's log line takes verify's own failure count | engine tests `clock_band`; load-store unit's second run (`before` 9.29% on Metal2, equal to the kit deck's) |
+| repeated plans | a round whose change list and fill DEF equal an earlier round's is neither applied nor verified, and the run ends; the load-store unit's first run spent 854 s on two such rounds | Tcl test `finish_repeated_plan`, which fails on the Tcl layer before the rule |
 | engine rules: NS_Metal, jumper layers from every violating gate, far-layer fill capacitance, narrow diode targets | tests `ns_metal`, `antenna_multigate`, `fill_far_layers`, `diode_narrow` pass, and fail on the engine before each rule | engine tests |
 | CI time | `.ci/run` on a clean clone of commit 68430e1 passed 16 suites in 1,000 s of runner time (18 min with its package installs), beside a load-store unit judge on seven threads; on commit 1c04a0e, beside three judges, 1,384 s; aim 20 minutes | `.ci/run`, one run each |
 | `design.json` and signoff limits | state the full-size periods (7.2 ns, 5.7 ns), and `vu-periods` fails when they disagree | CI |
@@ -188,7 +189,6 @@ The second release is judged on the load-store unit, on which Burnish had not ru
 | item | state | reason |
 | --- | --- | --- |
 | vector unit after a netlist drop | not built: the second release also judges the vector unit after a change to one lane's datapath and a reroute | |
-| rounds after a layer that cannot be filled | a round whose feedback cannot change the plan (a floor raised on a layer with no capacity left) plans and verifies the same candidate again, as rounds 2 and 3 of the load-store unit's first run did (854 s) | finish does not compare a round's plan with the earlier ones |
 | load-store unit period | `clk_vu` runs at 8.9 ns, set by the start rule, and misses the specification's 5.7 ns, which signoff's `sdc` check fails (`runs/lsu/README.md`) | the lane address adder from `vu_req_indexed` into the queues binds, behind a 30% input budget |
 | load-store unit size | 35,375 placed cells at the frozen start, over the 35,000 of the tool's stated range and the 20,000 to 30,000 planned; synthesis gives 22,476 cells without the ABC buffers | the flow added, in run 2 (35,211 cells), 4,213 tie cells for the reset pins of queue and FIFO flops without reset, 5,394 buffers for ports, fanout and slew, and 1,757 hold buffers (`runs/lsu/README.md`, Floorplan) |
 | load-store unit utilization | 62.8% at the frozen start against about 65% | the core was sized at CORE_UTILIZATION 47 from run 1's growth, and the block was frozen as run 4 |
