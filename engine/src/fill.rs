@@ -755,6 +755,14 @@ fn solve(constraints: &[Constraint], capacity: &[[f64; TIERS]], existing: &[f64]
     }
 }
 
+/// whether some constraint stays under its planned floor with this much more metal per tile
+fn below_floor(constraints: &[Constraint], existing: &[f64], extra: &[f64]) -> bool {
+    constraints.iter().any(|c| {
+        let metal: f64 = c.tiles.iter().map(|&t| existing[t] + extra[t]).sum();
+        metal < c.floor / 100.0 * c.area - 1e-9
+    })
+}
+
 /// top up every constraint still short of its planned floor, cheapest tier first, within every ceiling
 #[allow(clippy::too_many_arguments)]
 fn top_up(
@@ -881,25 +889,21 @@ pub fn plan(snap: &Snapshot, layout: &Layout, feedback: &Feedback, timing: &mut 
             });
         }
 
-        // the clock band opens only where the rest of the layer cannot meet a planned floor
-        let mut free = vec![0.0; tiles.len()];
-        for c in &lp.candidates {
-            free[c.tile] += c.rect.area() as f64 / dbu2;
-        }
-        let short = constraints.iter().any(|c| {
-            let reachable: f64 = c.tiles.iter().map(|&t| lp.existing[t] + free[t]).sum();
-            reachable < c.floor / 100.0 * c.area - 1e-9
-        });
-        let band_open = short && info.fill.is_some();
-        if band_open {
-            let band = prepare_band(snap, layout, feedback, timing, layer, &tiles, &lp.candidates);
-            lp.candidates.extend(band);
-            sort_candidates(&mut lp.candidates);
-        }
-
         let mut capacity = vec![[0.0; TIERS]; tiles.len()];
         for c in &lp.candidates {
             capacity[c.tile][c.tier] += c.rect.area() as f64 / dbu2;
+        }
+
+        // the clock band opens only where the rest of the layer cannot meet a planned floor
+        let free: Vec<f64> = capacity.iter().map(|row| row.iter().sum()).collect();
+        let band_open = info.fill.is_some() && below_floor(&constraints, &lp.existing, &free);
+        if band_open {
+            let band = prepare_band(snap, layout, feedback, timing, layer, &tiles, &lp.candidates);
+            for c in &band {
+                capacity[c.tile][c.tier] += c.rect.area() as f64 / dbu2;
+            }
+            lp.candidates.extend(band);
+            sort_candidates(&mut lp.candidates);
         }
         let targets = if info.fill.is_some() && !constraints.is_empty() {
             solve(&constraints, &capacity, &lp.existing)
@@ -934,11 +938,7 @@ pub fn plan(snap: &Snapshot, layout: &Layout, feedback: &Feedback, timing: &mut 
         top_up(&constraints, &lp, &by_tile, &mut placed, &mut refused, &mut added, timing, dbu2);
 
         // shapes that budgets refused can leave a floor short where the free area sufficed
-        let still_short = constraints.iter().any(|c| {
-            let metal: f64 = c.tiles.iter().map(|&t| lp.existing[t] + added[t]).sum();
-            metal < c.floor / 100.0 * c.area - 1e-9
-        });
-        if still_short && !band_open && info.fill.is_some() {
+        if !band_open && info.fill.is_some() && below_floor(&constraints, &lp.existing, &added) {
             // a band shape keeps its space to every shape that can still be placed
             let open: Vec<Candidate> =
                 lp.candidates.iter().zip(&refused).filter(|(_, &r)| !r).map(|(c, _)| c.clone()).collect();
