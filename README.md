@@ -157,7 +157,7 @@ band, all in `runs/lsu/README.md`.
 | report density columns and round log | the report gives each layer and window for the input block, with the plan's edits and after fill, and the fill in the clock band; the round's log line takes verify's own failure count | engine tests `clock_band`; load-store unit's second run (`before` 9.29% on Metal2, equal to the kit deck's) |
 | repeated plans | a round whose change list and fill DEF equal an earlier round's is neither applied nor verified, and the run ends; the load-store unit's first run spent 854 s on two such rounds | Tcl test `finish_repeated_plan`, which fails on the Tcl layer before the rule |
 | engine rules: NS_Metal, jumper layers from every violating gate, far-layer fill capacitance, narrow diode targets | tests `ns_metal`, `antenna_multigate`, `fill_far_layers`, `diode_narrow` pass, and fail on the engine before each rule | engine tests |
-| CI time | `.ci/run` on a clean clone of commit 695e237, on a quiet machine, passed 16 suites in 1,134 s of runner time (about 20 minutes with its package installs); on commit 68430e1, beside a load-store unit judge, 1,000 s; aim 20 minutes | `.ci/run`, one run each |
+| CI time | `.ci/run` on a clean clone of commit 695e237, on a quiet machine, passed 16 suites in 1,134 s of runner time (about 20 minutes with its package installs); on commit 68430e1, beside a load-store unit judge, 1,000 s; on commit 415fbc6, whose only change is a refactor of the engine's fill, 1,458 s, with the reduced flow alone taking 426 s against 341 s; aim 20 minutes | `.ci/run`, one run each |
 | `design.json` and signoff limits | state the full-size periods (7.2 ns, 5.7 ns), and `vu-periods` fails when they disagree | CI |
 | load-store unit RTL and testbench | 14 bench runs pass on the RTL (22,476 cells without buffers at synthesis), with 195 of 195 lines and 114 of 114 branches covered; both Murphi models pass | `make lsu-tb`, `make model`, signoff's coverage check |
 | load-store unit start, frozen | run 4 (`clk_vu` 8.9 ns, `clk_mem` 5.7 ns): setup WNS +0.211 ns (2.4%), TNS 0, hold +0.113 ns, 35,375 cells, 62.8% utilization, 1 antenna net, kit DRC deck 0 markers, LVS pass; rebuilt with the same DEF from the freeze | run 4, signoff and the judge of the start |
