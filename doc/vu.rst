@@ -20,6 +20,7 @@ Parameter       Full size Reduced Rule
 LANES           8         2       power of two, 2 to 16
 MEM_WIDTH       256       64      must equal 32 x LANES (the default)
 FIFO_DEPTH_LOG2 2         1       1 or more
+DROP_LANE       -1        -1      -1, or the lane of the netlist drop
 =============== ========= ======= =====================================
 
 The defaults of ``vu`` are the full size. The reduced configuration is the
@@ -334,6 +335,48 @@ listed in ``design.json`` and is run by hand, for example::
 
 The bench also runs under Icarus Verilog (``iverilog -g2012``), about a
 hundred times slower. Coverage and mutation runs have not been made yet.
+
+Netlist drop
+------------
+
+The second release of Burnish is judged again on the vector unit after a
+netlist drop, the kind of late functional fix that changes one lane's
+datapath after the block has been routed. The parameter ``DROP_LANE`` of
+``vu`` names that lane, and its default of -1 names none, so that the
+default design synthesizes to the same netlist as before the parameter
+(1_2_yosys.v of the square floorplan compared with that of the RTL before it,
+cell for cell; only the source line attributes differ). ``DROP_LANE`` takes
+its default from the macro ``VU_DROP_LANE`` where that is defined, since the
+bench does not set the design's parameters.
+
+In the drop lane the multiply-add of MAC and MACI is signed and saturates:
+
+    d = sat32(sext(a[15:0]) x sext(b) + sext(d))
+
+where b is ``b[15:0]`` for MAC and ``value`` for MACI, sext takes its argument
+as a two's complement number, and sat32 gives 2\ :sup:`31` - 1 for a result
+above it, -2\ :sup:`31` for a result below it, and the result itself
+otherwise. Every other lane, and every other opcode in the drop lane, is as
+described above. The lane keeps its two stages: the first forms the signed
+partial products of ``a[15:0]`` with ``b[7:0]`` (taken as unsigned) and with
+``b[15:8]`` (signed), the second adds them and ``d`` in 33 bits and limits the
+sum before the write-data register. The drop is lane 3 (``VU_DROP_LANE`` in
+``flow/vu.mk``), built only on the square floorplan (``make vu-drop-start``,
+work folder ``build/vu-drop``), with the die and core that the square
+floorplan took from its utilization in run P, and the same pins, register
+file placement, SDC, periods, flow settings and seeds.
+
+``tests/cases/vu/design_drop.json`` describes the drop for signoff. It
+differs from ``design.json`` only by the macro ``VU_DROP_LANE=3`` for the RTL
+and the bench, which ``make vu-bench`` checks before it runs the bench on both
+(``signoff run signoff/vu.toml -D drop=_drop --only design,bench``). The
+bench's model computes the drop lane's multiply-add as above when the macro is
+defined, and prints how many of its results saturated high and low. All ten
+runs pass on the drop, with 19 to 36 results saturated each way in each run.
+With the drop lane's ``SATURATE`` held at 0, so that it computes the old
+function while the bench expects the new one, all ten runs fail, each first at
+a store whose data the model does not expect (``unexpected store``). This was
+seen once, in a copy of the tree.
 
 Baseline fill
 -------------

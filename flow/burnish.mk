@@ -26,8 +26,13 @@ engine:
 test:
 	bash tests/run_all.sh
 
+# the bench on the vector unit and on its netlist drop, whose design description differs only by VU_DROP_LANE
 vu-bench:
+	python3 -c 'import json, sys; a, b = (json.load(open(f"tests/cases/vu/design{s}.json")) for s in ("", "_drop")); \
+	  b.pop("defines"); b["bench"]["defines"].remove("VU_DROP_LANE=$(VU_DROP_LANE)"); \
+	  sys.exit(0 if a == b else "design_drop.json differs from design.json by more than VU_DROP_LANE")'
 	signoff run signoff/vu.toml --only design,bench --out build/signoff-vu-bench
+	signoff run signoff/vu.toml -D drop=_drop --only design,bench --out build/signoff-vu-bench-drop
 
 vu-small-early: vu-small-place
 	signoff run signoff/vu.toml -D size=small -D work=build/vu-small \

@@ -11,7 +11,7 @@ vu_run = flow/orfs_run.sh $(1) $(vu_config) $(2) $(3) VU_SIZE=$(4) $(5) -- \
 # the square floorplan is the vector unit's full-size block; its baseline takes the kit's fill rules, on the routing of a
 # first baseline that takes the platform's
 .PHONY: vu-place vu-start vu-baseline vu-baseline-platform vu-m-place vu-m-start vu-m-baseline \
-  vu-small-place vu-small-start vu-small-baseline
+  vu-small-place vu-small-start vu-small-baseline vu-drop-place vu-drop-start vu-drop-baseline-platform vu-drop-baseline
 
 vu-place:
 	$(call vu_run,build/vu-square,place,$(VU_CORES),square)
@@ -43,3 +43,20 @@ vu-small-start: vu-small-place
 
 vu-small-baseline: vu-small-place
 	$(call vu_run,build/vu-small,baseline,$(VU_SMALL_CORES),small)
+
+# the netlist drop: the square floorplan with lane VU_DROP_LANE's multiply-add signed and saturating, built from
+# synthesis in a work folder of its own, with the die and core of run P
+VU_DROP_LANE := 3
+vu_drop := VU_DROP_LANE=$(VU_DROP_LANE)
+
+vu-drop-place:
+	$(call vu_run,build/vu-drop,place,$(VU_CORES),square,$(vu_drop))
+
+vu-drop-start: vu-drop-place
+	$(call vu_run,build/vu-drop,start,$(VU_CORES),square,$(vu_drop))
+
+vu-drop-baseline-platform: vu-drop-place
+	$(call vu_run,build/vu-drop,baseline,$(VU_CORES),square,$(vu_drop))
+
+vu-drop-baseline: vu-drop-baseline-platform
+	$(call vu_run,build/vu-drop,refill,$(VU_CORES),square,$(vu_drop) +USE_FILL=1 +FILL_CONFIG=$(vu_fill_config),-- $(vu_fill))

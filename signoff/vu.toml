@@ -1,11 +1,13 @@
 include = "signoff/vu.limits.toml"
 name = "vu-$size-$variant"
-design = "tests/cases/vu/design.json"
+design = "tests/cases/vu/design$drop.json"
 
 [vars]
 size = "full"
 work = "build/vu"
 variant = "start"
+# "_drop" for the netlist drop, whose design description sets VU_DROP_LANE
+drop = ""
 periods = "tests/cases/vu/flow/periods_$size.tcl"
 
 [files]

@@ -25,6 +25,13 @@ ifneq ($(VU_SIZE),small)
 else
   export VERILOG_TOP_PARAMS = LANES 2 MEM_WIDTH 64 FIFO_DEPTH_LOG2 1
 endif
+# the netlist drop: VU_DROP_LANE names the lane whose multiply-add is signed and saturates (doc/vu.rst, Netlist drop)
+ifneq ($(VU_DROP_LANE),)
+  ifneq ($(VU_SIZE),square)
+    $(error VU_DROP_LANE is given for the square floorplan only, not for '$(VU_SIZE)')
+  endif
+  export VERILOG_TOP_PARAMS += DROP_LANE $(VU_DROP_LANE)
+endif
 
 # register file macro, corners and parasitics
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
@@ -50,8 +57,14 @@ ifeq ($(VU_SIZE),full)
   export CORE_UTILIZATION = 61
   export CORE_ASPECT_RATIO = 0.33
 else ifeq ($(VU_SIZE),square)
-  export CORE_UTILIZATION = 58
-  export CORE_ASPECT_RATIO = 1
+  ifeq ($(VU_DROP_LANE),)
+    export CORE_UTILIZATION = 58
+    export CORE_ASPECT_RATIO = 1
+  else
+    # the netlist drop keeps the die and core that the square floorplan took from its utilization in run P
+    export DIE_AREA = 0 0 1301.945 1301.945
+    export CORE_AREA = 17.76 18.9 1284.0 1281.42
+  endif
 else
   export CORE_UTILIZATION = 59
   export CORE_ASPECT_RATIO = 0.33

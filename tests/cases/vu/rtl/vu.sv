@@ -1,9 +1,15 @@
+`ifndef VU_DROP_LANE
+`define VU_DROP_LANE -1
+`endif
+
 module vu
   import vu_pkg::*;
 #(
   parameter int LANES = 8,
   parameter int MEM_WIDTH = 32 * LANES,
   parameter int FIFO_DEPTH_LOG2 = 2,
+  // the lane whose multiply-add is signed and saturates (the netlist drop), or -1 for none
+  parameter int DROP_LANE = `VU_DROP_LANE,
   localparam int COMMAND_WIDTH = 36 + LANES
 ) (
   input  logic                     clk_core,
@@ -76,7 +82,7 @@ module vu
 
   // lanes
   for (genvar i = 0; i < LANES; i++) begin : lane
-    vu_lane unit (
+    vu_lane #(.SATURATE(i == DROP_LANE)) unit (
       .clk(clk_core), .reset_n(core_reset_n),
       .sram_enable, .sram_read, .sram_write(sram_write[i]), .sram_address,
       .capture_a, .capture_b, .capture_c, .b_from_value, .value, .write_load, .write_source,

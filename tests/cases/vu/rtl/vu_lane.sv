@@ -1,6 +1,9 @@
 module vu_lane
   import vu_pkg::*;
-(
+#(
+  // a signed multiply-add that saturates to 32 bits in place of the unsigned one that wraps
+  parameter bit SATURATE = 1'b0
+) (
   input  logic        clk,
   input  logic        reset_n,
 
@@ -83,9 +86,39 @@ module vu_lane
     endcase
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) write_data <= '0;
-    else if (write_load) write_data <= source_word;
+  // With SATURATE, the multiply-add takes element[15:0], operand_b and addend as signed and limits its result to the
+  // 32-bit range; the other sources are unchanged. The unsigned form is written as it was before the parameter, so
+  // that the default synthesizes to the same netlist.
+  if (!SATURATE) begin : wrapping
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) write_data <= '0;
+      else if (write_load) write_data <= source_word;
+    end
+  end else begin : saturating
+    logic signed [24:0] signed_low;
+    logic signed [23:0] signed_high;
+    logic signed [32:0] sum;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        signed_low <= '0;
+        signed_high <= '0;
+      end else begin
+        signed_low <= $signed(element[15:0]) * $signed({1'b0, operand_b[7:0]});
+        signed_high <= $signed(element[15:0]) * $signed(operand_b[15:8]);
+      end
+    end
+
+    assign sum = 33'(signed'({signed_high, 8'd0})) + 33'(signed_low) + 33'(signed'(addend));
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) write_data <= '0;
+      else if (write_load) begin
+        if (write_source != SOURCE_MAC) write_data <= source_word;
+        else if (sum[32] == sum[31]) write_data <= sum[31:0];
+        else write_data <= {sum[32], {31{!sum[32]}}};
+      end
+    end
   end
 
 endmodule

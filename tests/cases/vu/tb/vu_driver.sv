@@ -38,6 +38,13 @@ module vu_driver #(
   localparam logic [3:0] OP_LOAD = 4'd6;
   localparam logic [3:0] OP_STORE = 4'd7;
 
+  // the lane whose multiply-add is signed and saturates, as the design's VU_DROP_LANE gives it, or -1 for none
+`ifdef VU_DROP_LANE
+  localparam int DROP_LANE = `VU_DROP_LANE;
+`else
+  localparam int DROP_LANE = -1;
+`endif
+
   localparam int QUEUE = 256;
   localparam int WATCHDOG_CYCLES = 20000;
 
@@ -324,6 +331,25 @@ module vu_driver #(
     end
   endfunction
 
+  int saturated_high, saturated_low;
+
+  // a lane's multiply-add: unsigned modulo 2**32, or in the drop lane signed and limited to the 32-bit range
+  function automatic logic [31:0] multiply_add(input int lane, input logic [15:0] a, input logic [15:0] b,
+                                               input logic [31:0] c);
+    longint exact;
+    if (lane != DROP_LANE) return a * b + c;
+    exact = longint'($signed(a)) * longint'($signed(b)) + longint'($signed(c));
+    if (exact > 64'sh7fff_ffff) begin
+      saturated_high++;
+      return 32'h7fff_ffff;
+    end
+    if (exact < -64'sh8000_0000) begin
+      saturated_low++;
+      return 32'h8000_0000;
+    end
+    return exact[31:0];
+  endfunction
+
   function automatic void respond(input logic [31:0] data, input logic error);
     logic [31:0] result [LANES];
     bit result_known [LANES];
@@ -338,13 +364,13 @@ module vu_driver #(
           source = (lane + pending_value) % LANES;
           case (pending_op)
             OP_MAC: begin
-              result[lane] = model[lane][pending_a][15:0] * model[lane][pending_value[7:0]][15:0]
-                             + model[lane][pending_d];
+              result[lane] = multiply_add(lane, model[lane][pending_a][15:0], model[lane][pending_value[7:0]][15:0],
+                                          model[lane][pending_d]);
               result_known[lane] = known[lane][pending_a] && known[lane][pending_value[7:0]]
                                    && known[lane][pending_d];
             end
             OP_MACI: begin
-              result[lane] = model[lane][pending_a][15:0] * pending_value + model[lane][pending_d];
+              result[lane] = multiply_add(lane, model[lane][pending_a][15:0], pending_value, model[lane][pending_d]);
               result_known[lane] = known[lane][pending_a] && known[lane][pending_d];
             end
             OP_MOVI: begin
@@ -580,6 +606,8 @@ module vu_driver #(
     if (memory_ok == 0) fail("no memory command succeeded");
     $display("commands %0d, memory ok %0d failed %0d, core resets %0d, memory resets %0d", completed,
              memory_ok, memory_failed, core_reset_count, mem_reset_count);
+    if (DROP_LANE >= 0)
+      $display("drop lane %0d: %0d multiply-adds saturated high, %0d low", DROP_LANE, saturated_high, saturated_low);
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
