@@ -60,6 +60,18 @@ on ``BURNISH_VERIFY_JOBS`` threads when that is fewer. A value that is not a
 positive integer is an error, which ``burnish::finish`` reports before it
 extracts the start.
 
+Verify judges every net of the start by its setup, hold, slew and
+capacitance slack. A net fails when its setup slack falls by more than
+0.5 ps to below the guard, or when its hold, slew or capacitance slack falls
+below zero and below the start's (by more than 0.5 ps, or 0.0005 fF), and the
+round's feedback then scales the net's budgets by 0.5 (``net_budget NET
+0.5``). A clock net is also judged by the worst capture hold of its sinks: the
+least fast-corner hold slack of the paths captured by the sinks below it, as
+the ``clock_path`` records of the snapshot define them. Where that falls below
+zero and by more than 0.5 ps below the start's, the round has the verdict
+``clock NET fail capture hold A to B ps`` and writes ``net_budget NET 0.5``
+for the clock net, so that the next round plans less fill beside it.
+
 Verify also checks that every edit left its net connected. The candidate's
 slow-corner extraction must annotate every net that the start's extraction
 annotates in full, and a net with no or partial parasitics (OpenSTA's
@@ -200,6 +212,8 @@ record                                                                      mean
                                                                             of paths through the net (ps), slew slack (ps), capacitance
                                                                             slack (fF), extracted wire resistance and capacitance
 ``path ENDPOINT CHECK SLACK NET1 .. NETn``                                  one path, ``CHECK`` ``setup`` or ``hold``, its nets in order
+``clock_path SINK CHECK SLACK NET1 .. NETn``                                one clock sink, ``CHECK`` ``hold`` or ``setup``, the clock
+                                                                            nets from the clock's source to the sink in order
 ==========================================================================  ==========================================================
 
 A net with no ``net_timing`` record is untimed (a constant, or a net that no
@@ -208,6 +222,19 @@ are the worse of the two corners, and ``WIRE_C`` is the slow corner's. A field
 that no check reaches (setup or hold on a net that only the other check
 crosses, or a net without a slew or capacitance limit) holds 1000000. Every clock net is exported
 with ``net USE`` ``clock``.
+
+A clock sink is an instance pin on a clock net whose instance drives no clock
+net: a flop's or a register file's clock pin. A clock buffer or inverter of
+the tree is not a sink, and the nets of a sink's ``clock_path`` are the clock
+nets met from the sink back through such cells to the clock's source. The
+``hold`` record gives the worst fast-corner hold slack of the paths that the
+sink's instance captures (the paths that end at its other input pins), and
+the ``setup`` record the worst slow-corner setup slack of the paths that it
+launches (the paths that start at its output pins). A sink with no such
+timed path gets no record of that check. A fill shape that loads a clock net
+delays the clock at every sink below the net: this costs setup slack on the
+paths that those sinks launch and fast-corner hold slack on the paths that
+they capture (Timing budget).
 
 Change list
 -----------
@@ -279,8 +306,9 @@ First line: ``burnish-feedback 1``. Second line: ``digest HEX``.
 record                                             meaning
 =================================================  ==========================================================
 ``round N``                                        the round that produced these records
-``net_budget NET FACTOR``                          scale the net's delay budget and its slew and capacitance
-                                                   room by ``FACTOR`` (0 to 1)
+``net_budget NET FACTOR``                          scale the net's delay budgets (a clock net's capture-hold
+                                                   budget too) and its slew and capacitance room by
+                                                   ``FACTOR`` (0 to 1)
 ``window_target LAYER X1 Y1 X2 Y2 MIN_PCT``        raise the planned floor of the window to ``MIN_PCT``
 ``layer_target LAYER MIN_PCT``                     raise the planned whole-block floor of a layer
 ``reject_via NET X Y NEW``                         never use candidate ``NEW`` at this via
@@ -647,10 +675,11 @@ fillable on Metal2, where the floor with its margin needs 25.77% above the
 block's metal. The band holds another 2.33% there, 1.15 points more than the
 floor needs, and the plan takes 1.17% from it.
 
-A band shape on a clock net is charged against the net's setup budget, which
-covers the paths that its flops launch. The hold that a later capture clock
-costs at the fast corner is not budgeted, and a new hold violation in verify
-writes no feedback for the clock net, so only verify guards it.
+A band shape on a clock net is charged like every fill shape on a clock
+net: against the setup budget of the paths that the net's sinks launch and
+against the capture-hold budget of the paths that they capture (Timing
+budget), and a new hold violation at a sink below the net writes feedback
+for the net (Verify).
 
 Every fill shape is a rectangle whose sides lie between the layer's fill
 minimum and maximum (1 um to 5 um on Metal1 to Metal5, 5 um to 10 um on
@@ -803,6 +832,22 @@ against hold slack at the fast corner, and a gain in setup is not credited
 against a hold budget. Edits are charged in planning order (antenna fixes, via
 swaps, fill), and a fill shape that would take a net past its budget is moved
 to a cheaper place or dropped.
+
+A clock net has a third budget, its capture-hold budget. Each ``clock_path``
+record is shared among its nets like a path: its budget ``max(0, slack -
+guard)`` goes to the nets in proportion to each net's wire capacitance plus
+one. A ``setup`` record lowers each net's setup budget to its share, and a
+``hold`` record sets each net's capture-hold budget to the least share that it
+gets. A clock net that no ``hold`` record passes has an unlimited
+capture-hold budget. Capacitance ``dC`` added to a clock net delays every sink
+below it by ``R_drive * dC + R_wire * dC / 2``, taken at the slow corner
+against the setup budget and at the fast corner (the ``drive`` figure of the
+fast corner, and ``dC`` scaled by 0.88 / 1.12) against the capture-hold
+budget. A fill shape that loads a clock net, in the clock band or outside
+it, is placed only if both fit, and a via swap on a clock net is charged the
+same way. The share ignores the common part of the launch and capture clock
+paths, so the charge is an upper bound where a path's two ends hang below the
+same clock net.
 
 Fill capacitance is estimated with the snapshot's ``rc`` coefficients, all
 scaled to the slow corner. ``C_COUPLE`` is the rise in a wire's capacitance
