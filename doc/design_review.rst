@@ -29,8 +29,10 @@ Plan faults
      - high
      - Every whole-block floor and ceiling is a row of the program, with the
        deck's chip area, and a whole-block miss is fed back.
-     - engine tests ``density_floors``; ``runs/burnish`` (Metal2 misses its
-       whole-block floor at full size, *open*)
+     - engine tests ``density_floors``; release 1.0 (Metal1 to Metal5 at
+       36.00%, TopMetal1 and TopMetal2 at 26.01% and 26.00% by the kit's
+       deck); the load-store unit's second run (Metal2 at 36.00%, with the
+       clock band)
    * - R2
      - Reroutes ran in apply after fill and via swaps had been planned, so
        the router moved wires into planned fill and dropped swaps, and the
@@ -79,7 +81,8 @@ Plan faults
      - judge tests of the probe (``tests/judge/test_judge.py``: batches,
        markers, a missing verdict fails, every check in bands or boxes); the
        full-size probe of run O's result (verdicts for all 81,684 vias left
-       single, 93.5%)
+       single, 93.5%); the probe of release 1.0's result with the enclosure
+       check (93.8%)
    * - R7
      - With the SRAM halos kept free of fill, Metal1 reaches at best about 34%
        against the 35% floor.
@@ -87,7 +90,8 @@ Plan faults
      - A macro keeps out fill over its footprint on its obstructed layers and
        along its pin edge. The halo takes fill.
      - ``runs/burnish``: Metal1 at 36.0% by the kit's deck in verify on the
-       reduced and the full-size block, and by the judge on run M2
+       reduced and the full-size block, and by the judge on run M2; release
+       1.0 (Metal1 at 36.00% by the judge)
    * - R8
      - Verify could not see what the judge fails on: the deck limits each
        filler polygon to a 5 um square (10 um on TopMetal), verify's density
@@ -95,7 +99,9 @@ Plan faults
      - high
      - Fill shapes fit the deck's square. Verify runs the density deck and
        the judge's extraction model.
-     - engine tests ``fill_rules`` (side limits on five cases)
+     - engine tests ``fill_rules`` (side limits on five cases); release 1.0
+       and the load-store unit's second run (no density rule broken and no
+       marker of the kit's DRC deck with its extra rules)
    * - R9
      - Quarter-window tiles did not align with the deck's extra windows along
        the top and right edges of a die that is not a multiple of the step.
@@ -165,7 +171,7 @@ Cases from the second reading
        and an unfixable net must carry a failed reroute attempt.
      - engine tests ``antenna::gate_that_only_a_reroute_can_fix_becomes_a_reroute_candidate``
        and ``shared_gap``; Tcl test ``reroute_retry`` for the failed attempts
-       of an unfixable net
+       of an unfixable net (a listed miss, see row S4)
    * - S4
      - A reroute that moves a critical neighbour loses slack that no later
        round can recover, and a moved clock net stopped the whole run.
@@ -173,7 +179,9 @@ Cases from the second reading
      - Each reroute is timed on a scratch copy and discarded if it loses
        slack or moves a protected net, then retried with those nets locked.
      - Tcl test ``reroute_retry`` for the discard of a reroute that moved a
-       protected net and the retry with that net locked; Tcl test
+       protected net and the retry with that net locked (a listed miss since
+       its first attempt also moves a net whose slack is not timed,
+       *open*); Tcl test
        ``reroute_timing`` for the discard of a reroute that lost setup slack
        and the retry with the other moved nets locked. No case locks a moved
        net for slack that it lost itself.

@@ -508,6 +508,16 @@ each candidate the rule and the shape that blocked it. A swap lowers the via
 resistance and adds a little metal, and it is charged against the budget like
 any other edit.
 
+Clock nets take no swaps. The clock tree is balanced with the router's
+single-cut vias, and a swap takes 10 ohm off a cut of 20 ohm (Via1, Via2 and
+Via4 in the technology LEF), which moves
+the clock at every sink behind the via earlier by 0.01 ps for each femtofarad
+of load behind it (0.4 ps for a leaf net's 40 fF). Only the vias that fit can
+be doubled, so the sinks of one net would move by different amounts, and an
+earlier clock costs hold on the paths that a sink launches and setup on the
+paths that it captures, the opposite of what fill costs, which the budgets do
+not model. The via bar counts these vias as fittable and left single.
+
 Every single-cut via that is not doubled is listed under ``vias.left_single``
 with one reason. The vias of protected nets are not tried and take the first
 reason in the table that applies to their net. The others take the reason
@@ -844,8 +854,8 @@ below it by ``R_drive * dC + R_wire * dC / 2``, taken at the slow corner
 against the setup budget and at the fast corner (the ``drive`` figure of the
 fast corner, and ``dC`` scaled by 0.88 / 1.12) against the capture-hold
 budget. A fill shape that loads a clock net, in the clock band or outside
-it, is placed only if both fit, and a via swap on a clock net is charged the
-same way. The share ignores the common part of the launch and capture clock
+it, is placed only if both fit. Clock nets take no via swaps (Via
+doubling). The share ignores the common part of the launch and capture clock
 paths, so the charge is an upper bound where a path's two ends hang below the
 same clock net.
 

@@ -57,7 +57,7 @@ The engine is built once in each checkout::
 This runs ``cargo build --release --locked`` and places the binary at
 ``build/engine-target/release/burnish-engine``, where the Tcl layer looks for
 it. Cargo takes the crates of ``engine/Cargo.lock`` from its local cache or
-from crates.io. In the trial run the build took 19 s with
+from the registry that it is configured for. In the trial run the build took 19 s with
 ``CARGO_BUILD_JOBS=4``.
 
 Yosys and signoff are needed only to build the test blocks and to judge a

@@ -143,7 +143,7 @@ band, all in `runs/lsu/README.md`.
 | full-size kit DRC deck with its extra rules | 0 markers on the start, both baselines and the result, 862 rules | release |
 | full-size router DRC, signoff routing and placement, LVS, equivalence | 0 new router markers; routing and placement pass; LVS passes; 45,615 points proven equal to the start | release |
 | full-size verify | every verdict of round 1 passes, in 822 s for the whole run | release |
-| release 1.0 | `make release` on a clean clone of commit f7d968d passes every bar, tagged `v1.0` | `runs/release-1.0.md` |
+| release 1.0 | `make release` on a clean clone of commit f7d968d passes every bar; the release is named by that commit | `runs/release-1.0.md` |
 | full-size vias | 183,731 doubled of 195,829 doubled or fittable (93.8%, bar 80%); 12,098 of the 82,426 vias left single are fittable, 9,309 of them on clock nets. The release run's own probe, before the probe checked cut enclosure, gave 93.5% | release's layouts, judge's probe of commit 9037119 (`runs/release-1.0.md`, Via probe with the enclosure check) |
 | full-size via probe, checked | of 300 blocked and 300 fittable verdicts drawn, every blocked verdict is confirmed by the kit's main deck or the router's checker in a box, and every fittable verdict passes both | release's layouts, probe check of commit 9037119 |
 | against the stock fill | the kit-rules baseline meets density but adds 5 slew and 2 capacitance violations; the platform-rules baseline leaves 22 density rules broken; Burnish meets both | release |

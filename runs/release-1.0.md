@@ -57,7 +57,8 @@ Its check drew 300 blocked and 300 fittable verdicts with seed 1 (736 s):
 | fittable | fittable | fittable | 287 |
 
 No blocked verdict is unconfirmed by both checks and no fittable verdict is shorted under both, as on run T. The 13
-are the Via1_DC2L candidates of the enclosure finding below. Every bar is met, so commit f7d968d is tagged `v1.0`.
+are the Via1_DC2L candidates of the enclosure finding below. Every bar is met, and release 1.0 is named by commit f7d968d. The
+repository holds no tag for it.
 
 ## Side by side
 
