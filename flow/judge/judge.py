@@ -361,8 +361,9 @@ class Judge:
                 and key in final["vias"] and final["vias"][key]["cuts"] == 1]
         odb = self.need(self.args.start, "the start database")
         started = time.monotonic()
+        trail = {}
         verdicts, checks = probe_vias(odb, left, start["viadefs"], self.work / "probe", self.threads,
-                                      self.args.probe_distance, self.args.probe_tile, start["die"])
+                                      self.args.probe_distance, self.args.probe_tile, start["die"], trail)
         missing = [entry for entry in left if (entry["net"], entry["cut"], entry["x"], entry["y"]) not in verdicts]
         if missing:
             raise Unmeasured(f"{len(missing)} vias left single got no verdict")
@@ -373,6 +374,14 @@ class Judge:
         with open(self.work / "probe" / "verdicts.txt", "w") as stream:
             for (net, cut, x, y), verdict in sorted(verdicts.items()):
                 stream.write(f"{net} {cut} {x} {y} {' '.join(verdict)}\n")
+
+        # blocked only by start markers
+        sessions = [markers for _, markers in trail["start_sessions"]]
+        on_start = blocked_on_start(trail["attempts"], sessions)
+        with open(self.work / "probe" / "blocked_on_start.txt", "w") as stream:
+            for net, cut, x, y in on_start:
+                stream.write(f"{net} {cut} {x} {y} {' '.join(verdicts[(net, cut, x, y)][1:])}\n")
+        counted = doubled + fittable + len(on_start)
         self.figures["via_probe"] = {
             "left_single_probed": len(left), "fittable": fittable, "blocked": len(left) - fittable,
             "no_candidate": sum(1 for verdict in verdicts.values() if verdict[0] == "none"),
@@ -380,6 +389,11 @@ class Judge:
             "distance_um": self.args.probe_distance, "tile_um": self.args.probe_tile,
             "bar_rate": round(rate, 4), "raw_rate": round(doubled / single, 4) if single else None,
             "verdicts": str(self.work / "probe" / "verdicts.txt"),
+            "start_sessions": [{"tile_um": tile, "markers": len(markers)} for tile, markers in trail["start_sessions"]],
+            "start_markers_union": len(set().union(*sessions)),
+            "blocked_on_start_markers": len(on_start),
+            "rate_start_markers_fittable": round(doubled / counted, 4) if counted else 1.0,
+            "blocked_on_start": str(self.work / "probe" / "blocked_on_start.txt"),
         }
         self.bar("vias", rate >= VIA_BAR, f"{doubled} doubled of {doubled + fittable} doubled or fittable "
                                           f"({100 * rate:.1f}%, at least {100 * VIA_BAR:.0f}%)")
@@ -646,8 +660,10 @@ def batches(members, distance):
     return groups
 
 
-def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
-    """{(net, cut, x, y): ("fittable", via) | ("blocked", reasons..) | ("none", reason)} and the number of checks run."""
+def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die, trail=None):
+    """{(net, cut, x, y): ("fittable", via) | ("blocked", reasons..) | ("none", reason)} and the number of checks run.
+    A trail dict given is filled with the start's markers of each session, as (tile_um, markers), and the markers of
+    every blocked attempt of each blocked via."""
     folder.mkdir(parents=True, exist_ok=True)
     dbu = 1000
     distance = int(distance_um * dbu)
@@ -759,6 +775,7 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
 
     entries = {(entry["net"], entry["cut"], entry["x"], entry["y"]): entry for entry in left}
     baseline = check([], tile_um, bands([], tile_um))[0]
+    sessions = [(tile_um, baseline)]
     tried = {}
     waves({key: list(range(len(candidates[key]))) for key in entries if key not in verdicts}, tile_um, baseline, tried)
 
@@ -776,15 +793,28 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die):
             if all(any((low - margin - origin) // tile != (high + margin - origin) // tile
                        for low, high, origin in ((hit[2], hit[4], die[0]), (hit[3], hit[5], die[1]))) for hit in hits):
                 retry.setdefault(key, []).append(pick)
+    retried = {}
     if retry:
         other = round(tile_um * 1.3, 1)
         second = check([], other, bands([], other))[0]
-        waves(retry, other, second, {})
+        sessions.append((other, second))
+        waves(retry, other, second, retried)
     for key in entries:
         if key not in verdicts:
             reasons = [f"{candidates[key][pick]}:{hits[0][0]}/{hits[0][1]}" for pick, hits in tried.get(key, [])]
             verdicts[key] = ("blocked", *reasons)
+    if trail is not None:
+        trail["start_sessions"] = sessions
+        trail["attempts"] = {key: [hits for _, hits in tried.get(key, []) + retried.get(key, [])]
+                             for key, verdict in verdicts.items() if verdict[0] == "blocked"}
     return verdicts, counter[0]
+
+
+def blocked_on_start(attempts, sessions):
+    """Blocked vias whose every attempt was blocked only by markers found in the start in at least one session."""
+    union = set().union(*sessions)
+    return sorted(key for key, blocks in attempts.items()
+                  if blocks and all(hits[0][0] != "enclosure" and set(hits) <= union for hits in blocks))
 
 
 def read_probe_markers(path, tries, boxes, viadefs, log):
@@ -1167,6 +1197,9 @@ def text_report(result):
         probe = figures["via_probe"]
         lines.append(f"  probe: {probe['fittable']} of {probe['left_single_probed']} left single are fittable; "
                      f"bar rate {probe['bar_rate']}, raw rate {probe['raw_rate']}; {probe['checks']} checks in {probe['seconds']} s")
+        lines.append(f"  probe: {probe['blocked_on_start_markers']} blocked only by start markers (start sessions "
+                     f"{len(probe['start_sessions'])}, start markers {probe['start_markers_union']}); "
+                     f"rate with those fittable {probe['rate_start_markers_fittable']}")
     if "probe_check" in figures:
         check = figures["probe_check"]
         lines.append(f"  probe check: {check['drawn']['blocked']} blocked and {check['drawn']['fittable']} fittable verdicts drawn, "

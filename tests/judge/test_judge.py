@@ -221,6 +221,135 @@ class ProbeBoxes(unittest.TestCase):
             self.assertEqual(verdicts[(entry["net"], "Via1", entry["x"], entry["y"])], ("fittable", "Via1_DC1B"))
 
 
+class StartMarkers(unittest.TestCase):
+    """Blocked verdicts that rest only on markers that the start shows in one of its sessions."""
+
+    first = ("Short", "Metal2", 1000, 1000, 1200, 1600)
+    second = ("Metal_Spacing", "Metal1", 5000, 900, 5100, 1100)
+    outside = ("Short", "Metal1", 9000, 900, 9300, 1100)
+    refused = ("enclosure", "Metal1", 4905, 905, 5095, 1095)
+    sessions = [{first}, {first, second}]
+
+    def test_marker_of_another_session_counts(self):
+        attempts = {("a", "Via1", 5000, 1000): [[self.second]]}
+        self.assertEqual(judge.blocked_on_start(attempts, self.sessions), [("a", "Via1", 5000, 1000)])
+
+    def test_marker_outside_the_union_does_not_count(self):
+        attempts = {("a", "Via1", 9000, 1000): [[self.outside]],
+                    ("b", "Via1", 5000, 1000): [[self.second, self.outside]]}
+        self.assertEqual(judge.blocked_on_start(attempts, self.sessions), [])
+
+    def test_every_candidate_must_rest_on_the_union(self):
+        attempts = {("a", "Via1", 5000, 1000): [[self.second], [self.first, self.second]],
+                    ("b", "Via1", 5000, 1000): [[self.second], [self.outside], [self.first]]}
+        self.assertEqual(judge.blocked_on_start(attempts, self.sessions), [("a", "Via1", 5000, 1000)])
+
+    def test_enclosure_refusal_does_not_count(self):
+        attempts = {("a", "Via1", 5000, 1000): [[self.second], [self.refused]]}
+        self.assertEqual(judge.blocked_on_start(attempts, self.sessions + [{self.refused}]), [])
+
+
+class StartSessions(unittest.TestCase):
+    """The probe and the figure with a stand-in checker whose start markers change with the session. Every candidate
+    of edge is blocked by a marker across a tile edge at 22 um only, so the start is checked again at 28.6 um, and
+    that session alone shows the markers near ghost, mixed and retried. The second try of retried draws a new
+    marker, so its verdict does not rest on the start alone."""
+
+    die = [0, 0, 200000, 100000]
+    across_edge = ("Short", "Metal2", 21900, 49900, 22100, 50100)
+    first_only = ("Short", "Metal3", 10000, 10000, 10400, 10200)
+    second_only = ("Short", "Metal2", 99800, 49800, 100200, 50200)
+    second_near_mixed = ("Short", "Metal3", 59800, 49800, 60200, 50200)
+    second_across_edge = ("Short", "Metal2", 87900, 19900, 88100, 20100)
+    near_retried = ("Short", "Metal2", 87950, 19950, 88050, 20050)
+    near_real = ("Short", "Metal2", 149800, 49800, 150200, 50200)
+    near_mixed = ("Metal_Spacing", "Metal2", 59800, 49800, 60200, 50200)
+
+    def setUp(self):
+        self.saved = judge.openroad
+        judge.openroad = self.fake_checker
+        doubled = [f"via d{index} {10000 + 20000 * index} 90000 Via1_XX Via1 1 -" for index in range(6)]
+        left = ["via edge 22000 50000 Via1_XX Via1 1 -", "via ghost 100000 50000 Via1_XX Via1 1 -",
+                "via real 150000 50000 Via1_XX Via1 1 -", "via mixed 60000 50000 Via1_XX Via1 1 -",
+                "via retried 88004 20000 Via1_XX Via1 1 -"]
+        head = ["block probe 1000", "die " + " ".join(map(str, self.die)), "fills 0", "viadef Via1_XX Via1 1"]
+        head += [f"viadef Via1_{side} Via1 2" for side in judge.SIDES]
+        work = folder()
+        (work / "start.vias").write_text("\n".join(head + doubled + left + ["end 11 0", ""]))
+        final = [line.replace("Via1_XX Via1 1", "Via1_DC1B Via1 2") for line in doubled]
+        (work / "final.vias").write_text("\n".join(head + final + left + ["end 11 0", ""]))
+        (work / "start.odb").write_text("")
+        self.runner = judge.Judge(argparse_namespace(work / "out", start=str(work / "start.odb")))
+        self.runner.work.mkdir(parents=True)
+        self.runner.listing = {side: judge.read_vias(work / f"{side}.vias") for side in ("start", "final")}
+        self.runner.vias()
+
+    def tearDown(self):
+        judge.openroad = self.saved
+
+    def fake_checker(self, script, log, env, threads=1, ending=None):
+        tile = float(env["JUDGE_PROBE_TILE"])
+        tries = [line.split()[1:] for line in Path(env["JUDGE_BATCH"]).read_text().splitlines()]
+        boxes = Path(env["JUDGE_PROBE_BOXES"]).read_text().splitlines()
+        markers = set()
+        if not tries and tile == 22.0:
+            markers = {self.first_only}
+        elif not tries:
+            markers = {self.second_only, self.second_near_mixed, self.second_across_edge}
+        lines = []
+        for net, x, y, old, new in tries:
+            x, y = int(x), int(y)
+            lines.append(f"tried {net} {x} {y} {new} {x - 565} {y - 565} {x + 565} {y + 565}")
+            lines.append(f"enclosure {net} {x} {y} {new} ok")
+            if net == "edge" and tile == 22.0:
+                markers.add(self.across_edge)
+            elif net in ("ghost", "real"):
+                markers.add(self.second_only if net == "ghost" else self.near_real)
+            elif net == "mixed":
+                markers.add(self.second_near_mixed if new != "Via1_DC2R" else self.near_mixed)
+            elif net == "retried":
+                markers.add(self.second_across_edge if tile == 22.0 else self.near_retried)
+        lines += [f"marker {' '.join(map(str, marker))}" for marker in sorted(markers)]
+        lines.append(f"end {len(tries)} {len(markers)} 0 {max(1, len(boxes))}")
+        Path(env["JUDGE_MARKERS"]).write_text("\n".join(lines) + "\n")
+        return ""
+
+    def test_start_is_kept_for_each_session(self):
+        trail = {}
+        listing = self.runner.listing["start"]
+        left = [entry for entry in listing["vias"].values() if not entry["net"].startswith("d")]
+        verdicts, checks = judge.probe_vias(Path("unused.odb"), left, listing["viadefs"], folder(), 1, 2.0, 22.0,
+                                            self.die, trail)
+        self.assertEqual(trail["start_sessions"],
+                         [(22.0, {self.first_only}),
+                          (28.6, {self.second_only, self.second_near_mixed, self.second_across_edge})])
+        self.assertEqual(verdicts[("edge", "Via1", 22000, 50000)], ("fittable", "Via1_DC1B"))
+        self.assertEqual(sorted(trail["attempts"]), [("ghost", "Via1", 100000, 50000), ("mixed", "Via1", 60000, 50000),
+                                                     ("real", "Via1", 150000, 50000), ("retried", "Via1", 88004, 20000)])
+        self.assertEqual(trail["attempts"][("ghost", "Via1", 100000, 50000)], [[self.second_only]] * 8)
+        self.assertEqual(trail["attempts"][("retried", "Via1", 88004, 20000)],
+                         [[self.second_across_edge]] * 8 + [[self.near_retried]] * 8)
+
+    def test_figure_counts_only_the_verdict_on_start_markers(self):
+        self.runner.probe()
+        probe = self.runner.figures["via_probe"]
+        self.assertEqual((probe["fittable"], probe["blocked"], probe["blocked_on_start_markers"]), (1, 4, 1))
+        self.assertEqual(probe["bar_rate"], round(6 / 7, 4))
+        self.assertEqual(probe["rate_start_markers_fittable"], 0.75)
+        self.assertEqual(probe["start_sessions"], [{"tile_um": 22.0, "markers": 1}, {"tile_um": 28.6, "markers": 3}])
+        self.assertEqual(probe["start_markers_union"], 4)
+        self.assertEqual(Path(probe["blocked_on_start"]).read_text().split()[:4], ["ghost", "Via1", "100000", "50000"])
+        self.assertEqual(self.runner.bars["vias"]["status"], "pass")
+
+    def test_report_gives_both_rates(self):
+        self.runner.probe()
+        self.runner.write()
+        result = json.loads((self.runner.out / "judge.json").read_text())
+        self.assertEqual(result["figures"]["via_probe"]["blocked_on_start_markers"], 1)
+        self.assertIn("  probe: 1 blocked only by start markers (start sessions 2, start markers 4); "
+                      "rate with those fittable 0.75", (self.runner.out / "judge.txt").read_text().splitlines())
+
+
 VERDICTS = """a Via1 1000 1000 fittable Via1_DC1B
 b Via1 5000 1000 blocked Via1_DC1B:Short/Metal1 Via1_DC1T:Metal_Spacing/Metal2
 c TopVia1 9000 1000 none no_two_cut_via
