@@ -431,6 +431,39 @@ end and side, or with a cut class, width, length, parallel run, extra cut,
 redundant cut or concave corners), a cut layer without a rule for one of its
 metals and an octilinear special wire on the net fail the figure.
 
+Markers of the start
+--------------------
+
+The router's checker does not give the same markers of the unchanged start in
+every session. The start of run O held 36 markers in the probe's check and 49
+in each of two later checks of the same database, none of them among the 36.
+A start marker that shows up only in a candidate's check is taken as new, and
+a via blocked by it drops out of the bar's denominator, which raises the rate.
+
+The start is checked once at each tile size, in one ``openroad`` session over
+bands that cover the die: at the probe's tile, and at 1.3 times the tile when
+some candidate is tried again. Every part of the die that a candidate check
+covers was thus checked in each start session. The markers of every such session are kept,
+and a blocked via counts as blocked on start markers when every candidate
+that it tried, at either tile size, was blocked only by markers of their
+union. Markers are matched by type, layer and box, as in the probe. A candidate
+refused by the enclosure check never counts. These vias keep their blocked
+verdict and the bar is unchanged, but the rate with them counted as fittable
+is reported beside it, and ``judge.txt`` gives both.
+
+==================================  ==================================================================
+key in ``figures.via_probe``        content
+==================================  ==================================================================
+``start_sessions``                  tile (``tile_um``) and marker count of each check of the start
+``start_markers_union``             distinct markers of the start over those checks
+``blocked_on_start_markers``        blocked vias whose every candidate drew only markers of the union
+``rate_start_markers_fittable``     doubled / (doubled + fittable + ``blocked_on_start_markers``)
+``blocked_on_start``                ``work/probe/blocked_on_start.txt``, those vias and their reasons
+==================================  ==================================================================
+
+The probe check's own checks of the start, in 10 um boxes, run after the probe
+and take no part in the union.
+
 Probe check
 -----------
 
@@ -660,6 +693,21 @@ The step tests put a stand-in in place of every step and show that the
 probe meets density while both run, that each step comes after its inputs,
 that the threads are shared as given in Steps and that the report keeps its
 order. Two of them fail on a judge that runs its steps one after another.
+
+The start-marker tests count blocked verdicts on hand-made marker sets. A
+verdict whose only new marker lies in the union counts, one with a marker
+outside it does not, and a verdict blocked by several candidates counts only
+when every candidate's markers lie in the union. A stand-in checker whose
+start markers change with the tile size shows that both start sessions are
+kept, that the second tile's tries take part, and that ``judge.json`` and
+``judge.txt`` carry the count and both rates. All seven tests fail on the
+judge of commit 47ef92c, which has no count. Four copies of the judge with
+the count, each with one change, fail between one and four of them, and every
+test fails on at least one copy. The changes take the union from the first
+session alone, count a verdict when any candidate rests on the union, count a
+candidate when any of its markers lies in the union, or leave out the tries
+at the second tile size.
+
 The probe check's tests read verdicts, deck reports and logs that are short or
 malformed, and each must fail. On a drawn layout with three Via2 vias, a
 candidate that reaches another net's Metal2 must be a short, and the deck
@@ -717,6 +765,11 @@ Limits
 - The probe checks a candidate in the start, where the tool's other edits
   (diodes, jumpers, fill) are absent. A via that only the tool's own fill
   blocks therefore counts as fittable.
+- The union of the start's markers holds only the probe's own checks of the
+  start, one at each tile size. On run O the markers of one session shared
+  none with those of two others, so a start marker that neither check showed
+  is still new, and the count of vias blocked on start markers is a lower
+  bound. No full-size probe has run with the count.
 - Markers of the router's checker that do not touch the inserted via are not
   charged to it, even when the via caused them.
 - Bands of four tile rows were compared with one and eight rows on one batch
