@@ -86,5 +86,36 @@ vu:
 	$(MAKE) -j3 JUDGE_THREADS=$(vu_third) vu-burnish vu-judge-baseline vu-judge-baseline-platform
 	$(MAKE) JUDGE_THREADS=$(VU_ALL_CORES) vu-judge
 
+# the netlist drop: the start, both baselines and Burnish, each judged against the dropped start
+vu_drop_start := build/vu-drop/results/ihp-sg13g2/vu/start
+vu_drop_results := build/vu-drop/results/ihp-sg13g2/vu
+vu_drop_vars := -D size=square -D work=build/vu-drop -D drop=_drop
+
+.PHONY: vu-drop-burnish vu-drop-judge vu-drop-judge-start vu-drop-judge-baseline vu-drop-judge-baseline-platform vu-drop
+
+vu-drop-burnish: engine vu-drop-start
+	$(call burnish,$(vu_drop_start),build/vu-drop/burnish/out)
+
+vu-drop-judge:
+	$(call judge,vu-drop,$(vu_drop_start),build/vu-drop/burnish/out,$(vu_drop_vars) --threads $(JUDGE_THREADS) --probe-check,build/vu-drop/judge,square)
+
+vu-drop-judge-start: vu-drop-start
+	$(call as_final,$(vu_drop_start),build/vu-drop/start-as-final)
+	$(call judge,vu-drop-start,$(vu_drop_start),build/vu-drop/start-as-final,$(vu_drop_vars) --threads $(JUDGE_THREADS) --only vias$(comma)density$(comma)antenna_decks$(comma)kit_drc,build/vu-drop/judge-start,square)
+
+vu-drop-judge-baseline: vu-drop-baseline
+	$(call as_final,$(vu_drop_results)/baseline_kit,build/vu-drop/baseline-as-final)
+	$(call judge,vu-drop-baseline,$(vu_drop_start),build/vu-drop/baseline-as-final,$(vu_drop_vars) --threads $(JUDGE_THREADS) --only $(baseline_figures),build/vu-drop/judge-baseline,square)
+
+vu-drop-judge-baseline-platform: vu-drop-baseline-platform
+	$(call as_final,$(vu_drop_results)/baseline,build/vu-drop/baseline-platform-as-final)
+	$(call judge,vu-drop-baseline-platform,$(vu_drop_start),build/vu-drop/baseline-platform-as-final,$(vu_drop_vars) --threads $(JUDGE_THREADS) --only $(baseline_figures),build/vu-drop/judge-baseline-platform,square)
+
+vu-drop:
+	$(MAKE) VU_CORES=$(VU_ALL_CORES) vu-drop-place
+	$(MAKE) -j2 VU_CORES=$(vu_half) vu-drop-start vu-drop-baseline
+	$(MAKE) -j3 JUDGE_THREADS=$(vu_third) vu-drop-burnish vu-drop-judge-baseline vu-drop-judge-baseline-platform
+	$(MAKE) JUDGE_THREADS=$(VU_ALL_CORES) vu-drop-judge
+
 release:
 	bash flow/release.sh
