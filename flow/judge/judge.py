@@ -363,7 +363,8 @@ class Judge:
         started = time.monotonic()
         trail = {}
         verdicts, checks = probe_vias(odb, left, start["viadefs"], self.work / "probe", self.threads,
-                                      self.args.probe_distance, self.args.probe_tile, start["die"], trail)
+                                      self.args.probe_distance, self.args.probe_tile, start["die"], trail,
+                                      self.args.probe_start_sessions)
         missing = [entry for entry in left if (entry["net"], entry["cut"], entry["x"], entry["y"]) not in verdicts]
         if missing:
             raise Unmeasured(f"{len(missing)} vias left single got no verdict")
@@ -660,14 +661,16 @@ def batches(members, distance):
     return groups
 
 
-def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die, trail=None):
+def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die, trail=None, start_sessions=1):
     """{(net, cut, x, y): ("fittable", via) | ("blocked", reasons..) | ("none", reason)} and the number of checks run.
-    A trail dict given is filled with the start's markers of each session, as (tile_um, markers), and the markers of
-    every blocked attempt of each blocked via."""
+    The start is checked in start_sessions sessions at tile_um. A trail dict given is filled with the start's markers
+    of each session, as (tile_um, markers), and the markers of every blocked attempt of each blocked via."""
+    if start_sessions < 1:
+        raise Unmeasured(f"the start must be checked in at least one session, not {start_sessions}")
     folder.mkdir(parents=True, exist_ok=True)
     dbu = 1000
     distance = int(distance_um * dbu)
-    verdicts, counter = {}, [0]
+    verdicts, counter, numbering = {}, [0], threading.Lock()
     candidates = {}
     for entry in left:
         key = (entry["net"], entry["cut"], entry["x"], entry["y"])
@@ -676,8 +679,9 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die, t
             verdicts[key] = ("none", "no_two_cut_via")
 
     def check(tries, tile, boxes):
-        counter[0] += 1
-        name = f"check{counter[0]}"
+        with numbering:
+            counter[0] += 1
+            name = f"check{counter[0]}"
         batch, markers, boxlist = folder / f"{name}.batch", folder / f"{name}.markers", folder / f"{name}.boxes"
         batch.write_text("".join(f"try {net} {x} {y} {old} {new}\n" for net, cut, x, y, old, new in tries))
         boxlist.write_text("".join(f"box {x1} {y1} {x2} {y2}\n" for x1, y1, x2, y2 in boxes))
@@ -774,8 +778,15 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die, t
                 print(f"judge: probe: {len(queue)} vias still to try after {counter[0]} checks", flush=True)
 
     entries = {(entry["net"], entry["cut"], entry["x"], entry["y"]): entry for entry in left}
-    baseline = check([], tile_um, bands([], tile_um))[0]
-    sessions = [(tile_um, baseline)]
+
+    # The first session alone decides which markers are new, so the bar does
+    # not change with the number of sessions. The others only add to the union
+    # of start markers, since the checker's start markers vary by session.
+    whole = bands([], tile_um)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=min(threads, start_sessions)) as pool:
+        starts = [found for found, _, _ in pool.map(lambda _: check([], tile_um, whole), range(start_sessions))]
+    baseline = starts[0]
+    sessions = [(tile_um, markers) for markers in starts]
     tried = {}
     waves({key: list(range(len(candidates[key]))) for key in entries if key not in verdicts}, tile_um, baseline, tried)
 
@@ -1229,10 +1240,14 @@ def main():
                         help="run signoff's drc without the deck's extra rules; the bar is then not run in full")
     parser.add_argument("--probe-distance", type=float, default=2.0, help="least distance between probed vias of a batch, um")
     parser.add_argument("--probe-tile", type=float, default=22.0, help="tile of the router's checker, um")
+    parser.add_argument("--probe-start-sessions", type=int, default=3,
+                        help="sessions of the router's checker on the start at the probe's tile")
     parser.add_argument("--probe-check", action="store_true",
                         help="check a sample of the probe's verdicts with the kit's main deck and the router's checker in boxes")
     parser.add_argument("--only", help="comma list of figures, for test runs")
     args = parser.parse_args()
+    if args.probe_start_sessions < 1:
+        parser.error("--probe-start-sessions must be at least 1")
 
     judge = Judge(args)
     judge.out.mkdir(parents=True, exist_ok=True)

@@ -336,7 +336,7 @@ class StartSessions(unittest.TestCase):
         self.assertEqual((probe["fittable"], probe["blocked"], probe["blocked_on_start_markers"]), (1, 4, 1))
         self.assertEqual(probe["bar_rate"], round(6 / 7, 4))
         self.assertEqual(probe["rate_start_markers_fittable"], 0.75)
-        self.assertEqual(probe["start_sessions"], [{"tile_um": 22.0, "markers": 1}, {"tile_um": 28.6, "markers": 3}])
+        self.assertEqual(probe["start_sessions"], [{"tile_um": 22.0, "markers": 1}] * 3 + [{"tile_um": 28.6, "markers": 3}])
         self.assertEqual(probe["start_markers_union"], 4)
         self.assertEqual(Path(probe["blocked_on_start"]).read_text().split()[:4], ["ghost", "Via1", "100000", "50000"])
         self.assertEqual(self.runner.bars["vias"]["status"], "pass")
@@ -346,8 +346,118 @@ class StartSessions(unittest.TestCase):
         self.runner.write()
         result = json.loads((self.runner.out / "judge.json").read_text())
         self.assertEqual(result["figures"]["via_probe"]["blocked_on_start_markers"], 1)
-        self.assertIn("  probe: 1 blocked only by start markers (start sessions 2, start markers 4); "
+        self.assertIn("  probe: 1 blocked only by start markers (start sessions 4, start markers 4); "
                       "rate with those fittable 0.75", (self.runner.out / "judge.txt").read_text().splitlines())
+
+
+class StartSessionsAtOneTile(unittest.TestCase):
+    """A stand-in checker that gives the start different markers in each session at the probe's tile. Only the first
+    session decides which markers are new. A marker of the second or third session blocks its via for the bar, and
+    the via counts as blocked on start markers."""
+
+    die = [0, 0, 200000, 100000]
+    common = ("Short", "Metal3", 10000, 10000, 10400, 10200)
+    first_seen = ("Short", "Metal2", 99800, 49800, 100200, 50200)
+    second_seen = ("Metal_Spacing", "Metal2", 59800, 49800, 60200, 50200)
+    third_seen = ("Short", "Metal2", 149800, 49800, 150200, 50200)
+    nowhere = ("Short", "Metal2", 29800, 79800, 30200, 80200)
+    starts = [{common, first_seen}, {common, second_seen}, {common, third_seen}]
+    blocking = {"early": first_seen, "middle": second_seen, "late": third_seen, "real": nowhere}
+
+    def setUp(self):
+        self.saved = judge.openroad
+        judge.openroad = self.fake_checker
+        self.lock = threading.Lock()
+        self.started = 0
+        self.meeting = None
+        doubled = [f"via d{index} {10000 + 20000 * index} 90000 Via1_XX Via1 1 -" for index in range(6)]
+        left = ["via early 100000 50000 Via1_XX Via1 1 -", "via middle 60000 50000 Via1_XX Via1 1 -",
+                "via late 150000 50000 Via1_XX Via1 1 -", "via real 30000 80000 Via1_XX Via1 1 -"]
+        head = ["block probe 1000", "die " + " ".join(map(str, self.die)), "fills 0", "viadef Via1_XX Via1 1"]
+        head += [f"viadef Via1_{side} Via1 2" for side in judge.SIDES]
+        self.work = folder()
+        (self.work / "start.vias").write_text("\n".join(head + doubled + left + ["end 10 0", ""]))
+        final = [line.replace("Via1_XX Via1 1", "Via1_DC1B Via1 2") for line in doubled]
+        (self.work / "final.vias").write_text("\n".join(head + final + left + ["end 10 0", ""]))
+        (self.work / "start.odb").write_text("")
+
+    def tearDown(self):
+        judge.openroad = self.saved
+
+    def fake_checker(self, script, log, env, threads=1, ending=None):
+        tries = [line.split()[1:] for line in Path(env["JUDGE_BATCH"]).read_text().splitlines()]
+        boxes = Path(env["JUDGE_PROBE_BOXES"]).read_text().splitlines()
+        markers = set()
+        if not tries:
+            with self.lock:
+                session = self.started
+                self.started += 1
+            if self.meeting and session < self.meeting.parties:
+                self.meeting.wait()
+            markers = set(self.starts[session % len(self.starts)])
+        lines = []
+        for net, x, y, old, new in tries:
+            x, y = int(x), int(y)
+            lines.append(f"tried {net} {x} {y} {new} {x - 565} {y - 565} {x + 565} {y + 565}")
+            lines.append(f"enclosure {net} {x} {y} {new} ok")
+            markers.add(self.blocking[net])
+        lines += [f"marker {' '.join(map(str, marker))}" for marker in sorted(markers)]
+        lines.append(f"end {len(tries)} {len(markers)} 0 {max(1, len(boxes))}")
+        Path(env["JUDGE_MARKERS"]).write_text("\n".join(lines) + "\n")
+        return ""
+
+    def judged(self, sessions, threads=1):
+        self.started = 0
+        runner = judge.Judge(argparse_namespace(self.work / f"out{sessions}", start=str(self.work / "start.odb"),
+                                                threads=threads, probe_start_sessions=sessions))
+        runner.work.mkdir(parents=True)
+        runner.listing = {side: judge.read_vias(self.work / f"{side}.vias") for side in ("start", "final")}
+        runner.vias()
+        runner.probe()
+        return runner
+
+    def test_later_sessions_count_for_the_figure_only(self):
+        runner = self.judged(3)
+        probe = runner.figures["via_probe"]
+        self.assertEqual(probe["start_sessions"], [{"tile_um": 22.0, "markers": 2}] * 3)
+        self.assertEqual(probe["start_markers_union"], 4)
+        self.assertEqual((probe["fittable"], probe["blocked"], probe["blocked_on_start_markers"]), (1, 3, 2))
+        self.assertEqual([line.split()[0] for line in Path(probe["blocked_on_start"]).read_text().splitlines()],
+                         ["late", "middle"])
+        self.assertEqual(probe["bar_rate"], round(6 / 7, 4))
+        self.assertEqual(probe["rate_start_markers_fittable"], round(6 / 9, 4))
+        self.assertEqual(probe["checks"], 3 + 8)
+
+    def test_verdicts_and_bar_match_one_session(self):
+        many, one = self.judged(3), self.judged(1)
+        self.assertEqual(one.figures["via_probe"]["blocked_on_start_markers"], 0)
+        self.assertEqual(Path(many.figures["via_probe"]["verdicts"]).read_text(),
+                         Path(one.figures["via_probe"]["verdicts"]).read_text())
+        self.assertEqual(many.figures["via_probe"]["bar_rate"], one.figures["via_probe"]["bar_rate"])
+        self.assertEqual(many.bars["vias"], one.bars["vias"])
+
+    def test_sessions_run_side_by_side(self):
+        # the first two checks of the start wait for each other, so one at a time breaks the barrier
+        self.starts = [{self.common}]
+        self.meeting = threading.Barrier(2, timeout=10)
+        probe = self.judged(3, threads=2).figures["via_probe"]
+        self.assertEqual(probe["start_sessions"], [{"tile_um": 22.0, "markers": 1}] * 3)
+
+    def test_no_session_fails_the_figure(self):
+        listing = judge.read_vias(self.work / "start.vias")
+        with self.assertRaisesRegex(Unmeasured, "at least one session"):
+            judge.probe_vias(Path("unused.odb"), list(listing["vias"].values()), listing["viadefs"], folder(), 1, 2.0,
+                             22.0, self.die, None, 0)
+
+    def test_option_below_one_is_refused(self):
+        out = folder()
+        done = subprocess.run([sys.executable, ROOT / "flow/judge/judge.py", "test", "--start", out / "a.odb",
+                               "--final", out / "b.odb", "--final-gds", out / "b.gds", "--sdc", out / "a.sdc",
+                               "--signoff", out / "a.toml", "--out", out / "run", "--probe-start-sessions", "0"],
+                              capture_output=True, text=True)
+        self.assertEqual(done.returncode, 2)
+        self.assertIn("--probe-start-sessions must be at least 1", done.stderr)
+        self.assertFalse((out / "run").exists())
 
 
 VERDICTS = """a Via1 1000 1000 fittable Via1_DC1B
@@ -857,7 +967,7 @@ def argparse_namespace(out, **changes):
     values = {"label": "test", "start": None, "final": None, "final_gds": None, "start_gds": None, "sdc": None,
               "signoff": None, "noise": None, "define": [], "out": str(out), "threads": 1, "skip_drc": False,
               "no_extra_rules": False, "probe_distance": 2.0, "probe_tile": 22.0, "probe_check": False,
-              "only": None}
+              "probe_start_sessions": 3, "only": None}
     values.update(changes)
     return type("Arguments", (), values)()
 
