@@ -24,30 +24,32 @@ The script runs ``flow/judge/judge.py`` with ``$PYTHON_EXE`` (or
 repository root, so relative paths in the signoff configuration keep their
 meaning.
 
-==========================  ================================================================
-option                      meaning
-==========================  ================================================================
-``--start``                 routed start database (the router's vias are counted here)
-``--final``                 finished database
-``--final-gds``             GDS streamed from the finished database, fill included
-``--start-gds``             GDS of the start; with it the kit's DRC deck is run on both and
-                            only new markers fail the bar
-``--sdc``                   constraints of the main mode
-``--signoff``               the block's signoff configuration, from which the judge derives
-                            one configuration for each judged layout
-``-D NAME=VALUE``           an entry of that configuration's ``[vars]``, passed to signoff
-``--noise FILE``            the record written by ``noise.sh``
-``--threads N``             cores of the judge, shared out as in Steps (default 3)
-``--skip-drc``              leave out the kit's DRC deck; its bar is then ``not run`` and the
-                            release judgement fails
-``--no-extra-rules``        run signoff's ``drc`` without the deck's extra rules; the bar then
-                            gives those figures but stands as ``not run``
-``--probe-distance UM``     least distance between two vias probed in one check (default 2)
-``--probe-tile UM``         tile of the router's checker in the probe (default 22)
-``--probe-check``           check a sample of the probe's verdicts (see Probe check); needs
-                            ``--start-gds``
-``--only LIST``             run only the named steps, for test runs
-==========================  ================================================================
+==============================  ================================================================
+option                          meaning
+==============================  ================================================================
+``--start``                     routed start database (the router's vias are counted here)
+``--final``                     finished database
+``--final-gds``                 GDS streamed from the finished database, fill included
+``--start-gds``                 GDS of the start; with it the kit's DRC deck is run on both and
+                                only new markers fail the bar
+``--sdc``                       constraints of the main mode
+``--signoff``                   the block's signoff configuration, from which the judge derives
+                                one configuration for each judged layout
+``-D NAME=VALUE``               an entry of that configuration's ``[vars]``, passed to signoff
+``--noise FILE``                the record written by ``noise.sh``
+``--threads N``                 cores of the judge, shared out as in Steps (default 3)
+``--skip-drc``                  leave out the kit's DRC deck; its bar is then ``not run`` and the
+                                release judgement fails
+``--no-extra-rules``            run signoff's ``drc`` without the deck's extra rules; the bar then
+                                gives those figures but stands as ``not run``
+``--probe-distance UM``         least distance between two vias probed in one check (default 2)
+``--probe-tile UM``             tile of the router's checker in the probe (default 22)
+``--probe-start-sessions N``    sessions in which the start is checked at the probe's tile
+                                (default 3, see Markers of the start)
+``--probe-check``               check a sample of the probe's verdicts (see Probe check); needs
+                                ``--start-gds``
+``--only LIST``                 run only the named steps, for test runs
+==============================  ================================================================
 
 The judge writes ``DIR/judge.json`` and ``DIR/judge.txt``. Tool logs, derived
 configurations and scratch databases are kept under ``DIR/work``.
@@ -351,7 +353,7 @@ around them. Band checks are thus never spent on a handful of vias.
 A band is four tile rows of the checker high (88 um with the default tile),
 with 2 um of margin above and below, and only bands that hold a candidate
 are checked. The unchanged start is checked in every band for the markers
-that it already has.
+that it already has, in several sessions (see Markers of the start).
 
 The router's checker keeps at most 10,000 markers of one violation type from
 one call (``getMaxMarkers`` of the marker category that it fills) and drops
@@ -440,21 +442,30 @@ in each of two later checks of the same database, none of them among the 36.
 A start marker that shows up only in a candidate's check is taken as new, and
 a via blocked by it drops out of the bar's denominator, which raises the rate.
 
-The start is checked once at each tile size, in one ``openroad`` session over
-bands that cover the die: at the probe's tile, and at 1.3 times the tile when
-some candidate is tried again. Every part of the die that a candidate check
-covers was thus checked in each start session. The markers of every such session are kept,
-and a blocked via counts as blocked on start markers when every candidate
-that it tried, at either tile size, was blocked only by markers of their
-union. Markers are matched by type, layer and box, as in the probe. A candidate
-refused by the enclosure check never counts. These vias keep their blocked
-verdict and the bar is unchanged, but the rate with them counted as fittable
-is reported beside it, and ``judge.txt`` gives both.
+The start is checked at the probe's tile in ``--probe-start-sessions``
+sessions (3 by default), each a fresh ``openroad`` over bands that cover the
+die. Up to the probe's share of ``--threads`` of them run at once. When some
+candidate is tried again at 1.3 times the tile, the start is checked once
+more at that size. Every part of the die that a candidate check covers was
+thus checked in each start session.
+
+Only the first session at the probe's tile decides which markers of a
+candidate check are new. The verdicts and the bar are therefore the same for
+any number of sessions, and they match those of the judge that checked the
+start once. The markers of every session are kept, and a blocked via counts
+as blocked on start markers when every candidate that it tried, at either
+tile size, was blocked only by markers of their union. A marker that only the
+second or third session shows thus blocks its candidate for the bar, while
+the via can still count here. Markers are matched by type, layer and box, as
+in the probe. A candidate refused by the enclosure check never counts. These
+vias keep their blocked verdict, but the rate with them counted as fittable
+is reported beside the bar, and ``judge.txt`` gives both.
 
 ==================================  ==================================================================
 key in ``figures.via_probe``        content
 ==================================  ==================================================================
-``start_sessions``                  tile (``tile_um``) and marker count of each check of the start
+``start_sessions``                  tile (``tile_um``) and marker count of each session on the start,
+                                    those at the probe's tile first
 ``start_markers_union``             distinct markers of the start over those checks
 ``blocked_on_start_markers``        blocked vias whose every candidate drew only markers of the union
 ``rate_start_markers_fittable``     doubled / (doubled + fittable + ``blocked_on_start_markers``)
@@ -620,6 +631,12 @@ within 0.1 um of an edge, the same probe took 142 checks and 2070 s and gave
 the same verdict for every via. On a finished block only the vias left
 single are probed, so the probe shrinks with the tool's success.
 
+These times were taken with one session on the start. With the default three
+sessions and the probe's two threads of the default three, the start takes
+two whole-die checks of wall time instead of one, which adds about 45 s on
+the reduced block. That figure is derived from the time of one check and was
+not measured.
+
 Tests
 =====
 
@@ -708,6 +725,18 @@ session alone, count a verdict when any candidate rests on the union, count a
 candidate when any of its markers lies in the union, or leave out the tries
 at the second tile size.
 
+A second stand-in checker gives the start different markers in each of three
+sessions at the probe's tile. A via blocked only by a marker of the second or
+third session must stay blocked and count as blocked on start markers, and a
+via whose marker the first session shows must fit. The verdicts and the bar
+must equal those of a single session, the first two sessions must run at
+once on two threads, and a probe with no session (or
+``--probe-start-sessions 0`` on the command line) must fail. Four of these five tests fail on the judge of commit a9a2a52, which
+checks the start once at each tile. The one that passes there is the test
+of unchanged verdicts. A copy of the judge that takes the new markers against
+the union of all sessions fails two of the start-marker tests, and a copy
+that keeps only the first session in the union fails four.
+
 The probe check's tests read verdicts, deck reports and logs that are short or
 malformed, and each must fail. On a drawn layout with three Via2 vias, a
 candidate that reaches another net's Metal2 must be a short, and the deck
@@ -766,10 +795,12 @@ Limits
   (diodes, jumpers, fill) are absent. A via that only the tool's own fill
   blocks therefore counts as fittable.
 - The union of the start's markers holds only the probe's own checks of the
-  start, one at each tile size. On run O the markers of one session shared
-  none with those of two others, so a start marker that neither check showed
-  is still new, and the count of vias blocked on start markers is a lower
-  bound. No full-size probe has run with the count.
+  start, three at the probe's tile by default and one at the retry tile. A
+  start marker that none of them showed is still new, so the count of vias
+  blocked on start markers remains a lower bound. How many sessions it takes
+  before the union stops growing is not known. On run O the markers of one
+  session shared none with those of two others, and no full-size probe has
+  run with the count or with more than one session.
 - Markers of the router's checker that do not touch the inserted via are not
   charged to it, even when the via caused them.
 - Bands of four tile rows were compared with one and eight rows on one batch
