@@ -403,6 +403,19 @@ empty folder is accepted. ``burnish_run.tcl`` reports either error on standard
 error and exits with 2, and neither the input database nor the folder is
 changed.
 
+A block that Burnish has finished, with its diodes, jumpers, multi-cut vias
+and fill, is refused for its fill, and so is the same block after an ECO in
+the stock flow, which leaves the fill in place. Burnish does not remove fill
+itself, because it cannot tell its own fill from fill that the block owner
+wants kept. Once the owner has removed the fill (``dbFill`` objects), the block
+is taken as any other routed block. Its diodes are placed cells and count in
+the antenna ratios like the flow's own, so a gate that a diode already
+protects gets no second one. Its jumpers are plain wiring, and its multi-cut
+vias are not candidates. Nothing of the earlier run is removed or planned
+again, and the bars, which compare a result with the block that the run was
+given, count only the new run's edits. No finishing run has been made on a
+finished block with its fill removed.
+
 ``burnish::apply`` writes its database only to a new file and refuses an
 ``-out_odb`` that already exists. The rule holds however the block was read
 (``burnish::load_block`` or a plain ``read_db``), because OpenDB does not

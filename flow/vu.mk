@@ -60,3 +60,21 @@ vu-drop-baseline-platform: vu-drop-place
 
 vu-drop-baseline: vu-drop-baseline-platform
 	$(call vu_run,build/vu-drop,refill,$(VU_CORES),square,$(vu_drop) +USE_FILL=1 +FILL_CONFIG=$(vu_fill_config),-- $(vu_fill))
+
+# the reduced block with the netlist drop, on the reduced die, and the reduced block's plan replayed on it
+VU_SMALL_DROP_CORES ?= 3
+vu_small_drop = flow/orfs_run.sh build/vu-small-drop tests/cases/vu/drop/small.mk $(1) $(VU_SMALL_DROP_CORES) VU_SIZE=small -- \
+  tests/cases/vu/rtl $(vu_flow_files) tests/cases/vu/flow/periods_small.tcl tests/cases/vu/drop
+
+.PHONY: vu-small-drop-place vu-small-drop-start vu-small-drop-replay
+
+vu-small-drop-place:
+	$(call vu_small_drop,place)
+
+vu-small-drop-start: vu-small-drop-place
+	$(call vu_small_drop,start)
+
+vu-small-drop-replay:
+	BURNISH_ROOT=$(CURDIR) BURNISH_DROP_ODB=build/vu-small-drop/results/ihp-sg13g2/vu/start/6_final.odb \
+	  BURNISH_PLAN=build/vu-small/burnish/out BURNISH_REPLAY_OUT=build/vu-small-drop/replay \
+	  openroad -no_init -no_splash -exit tests/tcl/replay_drop.tcl

@@ -20,6 +20,7 @@ set ::env(BURNISH_SDC) $start_sdc
 set ::env(BURNISH_ROUNDS) 1
 foreach {name odb count} [list filled [file join $dir filled.odb] 1 candidate [file join $start_plan candidate.odb] $planned] {
     set out [file join $dir $name]
+    set input_hash [lindex [exec sha256sum $odb] 0]
     set ::env(BURNISH_ODB) $odb
     set ::env(BURNISH_OUT) $out
     set begin [clock milliseconds]
@@ -40,6 +41,9 @@ foreach {name odb count} [list filled [file join $dir filled.odb] 1 candidate [f
     }
     if {[file exists $out]} {
         fail "$name: burnish_run created the output folder $out"
+    }
+    if {[lindex [exec sha256sum $odb] 0] ne $input_hash} {
+        fail "$name: the input database $odb changed"
     }
     foreach log [glob -nocomplain -directory $dir -types f */extract.log */*/extract.log] {
         fail "$name: extraction ran and wrote $log"

@@ -1,0 +1,8 @@
+# the reduced block with the netlist drop in lane 1, on the die and core that the reduced floorplan takes from its
+# utilization without the drop
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
+
+export VERILOG_TOP_PARAMS += DROP_LANE 1
+export CORE_UTILIZATION =
+export DIE_AREA = 0 0 1062.8 374.175
+export CORE_AREA = 17.76 18.9 1044.96 355.32
