@@ -360,7 +360,10 @@ otherwise. Every other lane, and every other opcode in the drop lane, is as
 described above. The lane keeps its two stages: the first forms the signed
 partial products of ``a[15:0]`` with ``b[7:0]`` (taken as unsigned) and with
 ``b[15:8]`` (signed), the second adds them and ``d`` in 33 bits and limits the
-sum before the write-data register. The drop is lane 3 (``VU_DROP_LANE`` in
+sum before the write-data register. The lane's unsigned partial products are
+tied to zero, because with both forms in one lane ABC's choice computation
+took 17 minutes on the full-size block, against 29 s with them tied. The drop
+is lane 3 (``VU_DROP_LANE`` in
 ``flow/vu.mk``), built only on the square floorplan (``make vu-drop-start``,
 work folder ``build/vu-drop``), with the die and core that the square
 floorplan took from its utilization in run P, and the same pins, register

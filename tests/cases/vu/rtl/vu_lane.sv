@@ -64,16 +64,39 @@ module vu_lane
   end
 
   // multiply, split into two 16 x 8 halves
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      product_low <= '0;
-      product_high <= '0;
-      addend <= '0;
-    end else begin
-      product_low <= element[15:0] * operand_b[7:0];
-      product_high <= element[15:0] * operand_b[15:8];
-      addend <= operand_c;
+  if (!SATURATE) begin : wrapping
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        product_low <= '0;
+        product_high <= '0;
+        addend <= '0;
+      end else begin
+        product_low <= element[15:0] * operand_b[7:0];
+        product_high <= element[15:0] * operand_b[15:8];
+        addend <= operand_c;
+      end
     end
+  end else begin : saturating
+    logic signed [24:0] signed_low;
+    logic signed [23:0] signed_high;
+    logic signed [32:0] sum;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        signed_low <= '0;
+        signed_high <= '0;
+        addend <= '0;
+      end else begin
+        signed_low <= $signed(element[15:0]) * $signed({1'b0, operand_b[7:0]});
+        signed_high <= $signed(element[15:0]) * $signed(operand_b[15:8]);
+        addend <= operand_c;
+      end
+    end
+
+    // the unsigned products are left unused, so that synthesis does not compare them with the signed ones
+    assign product_low = '0;
+    assign product_high = '0;
+    assign sum = 33'(signed'({signed_high, 8'd0})) + 33'(signed_low) + 33'(signed'(addend));
   end
 
   // write data
@@ -89,34 +112,18 @@ module vu_lane
   // With SATURATE, the multiply-add takes element[15:0], operand_b and addend as signed and limits its result to the
   // 32-bit range; the other sources are unchanged. The unsigned form is written as it was before the parameter, so
   // that the default synthesizes to the same netlist.
-  if (!SATURATE) begin : wrapping
+  if (!SATURATE) begin : wrapping_write
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) write_data <= '0;
       else if (write_load) write_data <= source_word;
     end
-  end else begin : saturating
-    logic signed [24:0] signed_low;
-    logic signed [23:0] signed_high;
-    logic signed [32:0] sum;
-
-    always_ff @(posedge clk or negedge reset_n) begin
-      if (!reset_n) begin
-        signed_low <= '0;
-        signed_high <= '0;
-      end else begin
-        signed_low <= $signed(element[15:0]) * $signed({1'b0, operand_b[7:0]});
-        signed_high <= $signed(element[15:0]) * $signed(operand_b[15:8]);
-      end
-    end
-
-    assign sum = 33'(signed'({signed_high, 8'd0})) + 33'(signed_low) + 33'(signed'(addend));
-
+  end else begin : saturating_write
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) write_data <= '0;
       else if (write_load) begin
         if (write_source != SOURCE_MAC) write_data <= source_word;
-        else if (sum[32] == sum[31]) write_data <= sum[31:0];
-        else write_data <= {sum[32], {31{!sum[32]}}};
+        else if (saturating.sum[32] == saturating.sum[31]) write_data <= saturating.sum[31:0];
+        else write_data <= {saturating.sum[32], {31{!saturating.sum[32]}}};
       end
     end
   end
