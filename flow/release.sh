@@ -15,6 +15,16 @@ cd "$where"
 git checkout --quiet "$commit"
 
 make test
-make vu
-w=$where/build/vu-square
-echo "release: figures of $commit are in $w/judge, $w/judge-baseline and $w/judge-baseline-platform"
+make lsu
+make vu-drop
+
+# release 1.0's square vector unit, planned again; its layouts are compared with release 1.0's by SHA-256
+make VU_CORES=${VU_ALL_CORES:-15} vu-place
+make VU_CORES=${VU_ALL_CORES:-15} vu-start vu-burnish
+if sha256sum --quiet -c runs/release-1.0.sha256; then
+  echo "release: the square vector unit's start, change list and fill DEF equal release 1.0's"
+else
+  echo "release: the square vector unit differs from release 1.0, so it is judged"
+  make vu-judge
+fi
+echo "release: figures of $commit are in $where/build/lsu, $where/build/vu-drop and $where/build/vu-square"

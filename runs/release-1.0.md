@@ -26,6 +26,18 @@ T (`runs/vu/README.md`, `runs/burnish/README.md`). Their `6_final.def` files, an
 `fill.def` and `final.def`, have the same SHA-256 as those of the earlier runs. The GDS files differ only in their
 time stamps.
 
+The release run did not write those digests down. `runs/release-1.0.sha256` gives them for the start's
+`6_final.def`, `changes.txt` and `fill.def`, as a later `make release` of commit c3922f0 on a clean clone, which
+repeated every judge figure of this record, produced them:
+
+| file | SHA-256 |
+| --- | --- |
+| start `6_final.def` | c6fab648d5da6d421c84b3347e8a9edea195891ca97815a1a6b70ba25db27aab |
+| `changes.txt` | cb25dc2f977b8e94f435d1fb45fff5e7d3648fee5c34c7c6509c7e9984497b01 |
+| `fill.def` | 6abdb677a61266a1a92091fb1c8aad296808e3d7bd201d86a60447a4d4e388bf |
+
+The next release compares its rebuild of the square vector unit with this file (`flow/release.sh`).
+
 ## Bars
 
 The judge of commit f7d968d judged Burnish's result and both baselines against the start (`make vu-judge`,
