@@ -240,6 +240,15 @@ pub struct Path {
     pub nets: Vec<usize>,
 }
 
+#[derive(Clone, Debug)]
+#[allow(dead_code)]
+pub struct ClockPath {
+    pub sink: String,
+    pub setup: bool,
+    pub slack: f64,
+    pub nets: Vec<usize>,
+}
+
 #[derive(Debug, Default)]
 #[allow(dead_code)]
 pub struct Snapshot {
@@ -272,6 +281,7 @@ pub struct Snapshot {
     pub corners: Vec<(String, String)>,
     pub guard: Option<f64>,
     pub paths: Vec<Path>,
+    pub clock_paths: Vec<ClockPath>,
     pub net_wires: Vec<Vec<usize>>,
     pub net_vias: Vec<Vec<usize>>,
     pub net_iterms: Vec<Vec<usize>>,
@@ -930,6 +940,24 @@ pub fn parse(file: &str, text: &str) -> Result<Snapshot, InputError> {
                 }
                 snap.paths.push(Path { endpoint: line.words[1].to_string(), setup, slack, nets });
             }
+            "clock_path" => {
+                reader.at_least(line, 5)?;
+                let setup = match line.words[2] {
+                    "setup" => true,
+                    "hold" => false,
+                    other => return Err(reader.error(n, format!("clock_path check must be hold or setup, found '{}'", other))),
+                };
+                let slack = reader.real(line, 3)?;
+                let mut nets = Vec::new();
+                for k in 4..line.words.len() {
+                    let net = net_of(&snap, &reader, line, k)?;
+                    if snap.nets[net].net_use != NetUse::Clock {
+                        return Err(reader.error(n, format!("clock_path net '{}' is not a clock net", line.words[k])));
+                    }
+                    nets.push(net);
+                }
+                snap.clock_paths.push(ClockPath { sink: line.words[1].to_string(), setup, slack, nets });
+            }
             other => return Err(reader.error(n, format!("unknown record '{}'", other))),
         }
     }
@@ -1074,5 +1102,32 @@ mod tests {
         assert_eq!(error.message, "f.snap:5: unknown net 'n'");
         let error = parse("f.snap", "burnish-snapshot 1\ndesign  x\n").unwrap_err();
         assert!(error.message.starts_with("f.snap:2:"));
+    }
+
+    const CLOCKS: &str = "burnish-snapshot 1\ndesign x\nunits 1000\ndie 0 0 10 10\nnet clk clock -\nnet clk_leaf clock -\nnet d signal -\n";
+
+    #[test]
+    fn clock_path_lists_its_nets_in_order() {
+        let text = format!("{}clock_path r1/CLK hold 12.5 clk clk_leaf\nclock_path r1/CLK setup -3 clk clk_leaf\n", CLOCKS);
+        let snap = parse("f.snap", &text).unwrap();
+        assert_eq!(snap.clock_paths.len(), 2);
+        let hold = &snap.clock_paths[0];
+        assert_eq!((hold.sink.as_str(), hold.setup, hold.slack, hold.nets.clone()), ("r1/CLK", false, 12.5, vec![0, 1]));
+        assert!(snap.clock_paths[1].setup);
+    }
+
+    #[test]
+    fn clock_path_errors_name_the_line() {
+        let cases = [
+            ("clock_path r1/CLK hold 12.5", "f.snap:8: clock_path takes at least 5 words, found 4"),
+            ("clock_path r1/CLK max 12.5 clk", "f.snap:8: clock_path check must be hold or setup, found 'max'"),
+            ("clock_path r1/CLK hold fast clk", "f.snap:8: 'fast' is not a number"),
+            ("clock_path r1/CLK hold 1 clk clk_root", "f.snap:8: unknown net 'clk_root'"),
+            ("clock_path r1/CLK hold 1 clk d", "f.snap:8: clock_path net 'd' is not a clock net"),
+        ];
+        for (record, message) in cases {
+            let error = parse("f.snap", &format!("{}{}\n", CLOCKS, record)).unwrap_err();
+            assert_eq!(error.message, message);
+        }
     }
 }

@@ -7,6 +7,8 @@ pub struct NetBudget {
     pub hold: f64,
     pub used_setup: f64,
     pub used_hold: f64,
+    pub capture_hold: f64,
+    pub used_capture: f64,
     pub drive_slow: f64,
     pub drive_fast: f64,
     pub wire_r: f64,
@@ -24,6 +26,9 @@ pub struct Timing {
 }
 
 pub const UNLIMITED: f64 = f64::INFINITY;
+
+// fill capacitance is estimated at the slow corner, and the fast corner's extraction is this much smaller
+const FAST_CAPACITANCE: f64 = 0.88 / 1.12;
 
 impl Timing {
     pub fn new(snap: &Snapshot, factors: &[(usize, f64)]) -> Timing {
@@ -64,6 +69,8 @@ impl Timing {
                     hold,
                     used_setup: 0.0,
                     used_hold: 0.0,
+                    capture_hold: UNLIMITED,
+                    used_capture: 0.0,
                     drive_slow,
                     drive_fast,
                     wire_r,
@@ -90,10 +97,27 @@ impl Timing {
             }
         }
 
+        // clock path shares
+        for path in &snap.clock_paths {
+            let budget = (path.slack - guard).max(0.0);
+            let weight: f64 = path.nets.iter().map(|&n| nets[n].wire_c + 1.0).sum();
+            for &n in &path.nets {
+                let share = budget * (nets[n].wire_c + 1.0) / weight;
+                if path.setup {
+                    nets[n].setup = nets[n].setup.min(share);
+                } else {
+                    nets[n].capture_hold = nets[n].capture_hold.min(share);
+                }
+            }
+        }
+
         // a net that verify failed on slew or capacitance is scaled there too
         for (net, scale) in net_scales(nets.len(), factors).into_iter().enumerate() {
             nets[net].setup *= scale;
             nets[net].hold *= scale;
+            if nets[net].capture_hold.is_finite() {
+                nets[net].capture_hold *= scale;
+            }
             nets[net].slew_room *= scale;
             nets[net].cap_room *= scale;
         }
@@ -107,12 +131,22 @@ impl Timing {
         b.drive_slow * added_c + b.wire_r * added_c / 2.0 * 1e-3
     }
 
+    /// later clock at the sinks below a clock net, at the fast corner
+    pub fn capture_delay(&self, net: usize, added_c: f64) -> f64 {
+        let b = &self.nets[net];
+        let c = added_c * FAST_CAPACITANCE;
+        b.drive_fast * c + b.wire_r * c / 2.0 * 1e-3
+    }
+
     // the slew of a driven RC node moves by about twice its delay, so twice the delay is held against slew slack
     // a via swap's setup gain is an estimate, so added load never spends it
     fn fits(&self, net: usize, c: f64) -> bool {
         let b = &self.nets[net];
         let d = self.setup_delay(net, c);
-        d <= b.setup - b.used_setup.max(0.0) + 1e-12 && b.used_c + c <= b.cap_room + 1e-12 && 2.0 * (b.used_setup.max(0.0) + d) <= b.slew_room + 1e-12
+        d <= b.setup - b.used_setup.max(0.0) + 1e-12
+            && b.used_c + c <= b.cap_room + 1e-12
+            && 2.0 * (b.used_setup.max(0.0) + d) <= b.slew_room + 1e-12
+            && self.capture_delay(net, c) <= b.capture_hold - b.used_capture + 1e-12
     }
 
     /// charge added capacitance (fF) on several nets, all or nothing
@@ -125,8 +159,10 @@ impl Timing {
         }
         for &(net, c) in loads {
             let d = self.setup_delay(net, c);
+            let capture = self.capture_delay(net, c);
             self.nets[net].used_c += c;
             self.nets[net].used_setup += d;
+            self.nets[net].used_capture += capture;
         }
         true
     }
@@ -145,11 +181,20 @@ impl Timing {
             self.nets[net].cut_back = true;
             return false;
         }
+        // a clock that arrives earlier is not credited to the capture-hold budget
+        let capture = fast * FAST_CAPACITANCE;
+        if capture > 0.0 && capture > b.capture_hold - b.used_capture + 1e-12 {
+            self.nets[net].cut_back = true;
+            return false;
+        }
         let b = &mut self.nets[net];
         b.used_c += added_c;
         b.used_setup += slow;
         if fast < 0.0 {
             b.used_hold += -fast;
+        }
+        if capture > 0.0 {
+            b.used_capture += capture;
         }
         true
     }
@@ -198,5 +243,58 @@ path e2 setup 3 c
         assert!(timing.charge(&[(0, 3.0)]));
         assert!(!timing.charge(&[(0, 1.0)]));
         assert!(timing.nets[0].cut_back);
+    }
+
+    const CLOCKS: &str = "burnish-snapshot 1
+design t
+units 1000
+die 0 0 10000 10000
+net clk clock -
+net leaf clock -
+net other clock -
+guard 5
+net_timing clk 100 50 100 10 100 1
+net_timing leaf 100 50 100 10 100 3
+clock_path r1/CLK hold 25 clk leaf
+clock_path r2/CLK hold 9 clk
+clock_path r1/CLK setup 11 clk leaf
+";
+
+    #[test]
+    fn capture_hold_takes_the_least_share() {
+        let snap = parse("t", CLOCKS).unwrap();
+        let timing = Timing::new(&snap, &[]);
+        assert!((timing.nets[0].capture_hold - 4.0).abs() < 1e-9);
+        assert!((timing.nets[1].capture_hold - 20.0 * 4.0 / 6.0).abs() < 1e-9);
+        assert_eq!(timing.nets[2].capture_hold, UNLIMITED);
+        assert!((timing.nets[0].setup - 6.0 * 2.0 / 6.0).abs() < 1e-9);
+        let scaled = Timing::new(&snap, &[(0, 0.5), (2, 0.5)]);
+        assert!((scaled.nets[0].capture_hold - 2.0).abs() < 1e-9);
+        assert_eq!(scaled.nets[2].capture_hold, UNLIMITED);
+    }
+
+    #[test]
+    fn clock_fill_is_refused_on_capture_hold() {
+        let snap = parse("t", CLOCKS).unwrap();
+        let mut timing = Timing::new(&snap, &[]);
+        timing.nets[0].setup = UNLIMITED;
+        timing.nets[0].drive_slow = 1.0;
+        timing.nets[0].drive_fast = 1.12 / 0.88;
+        assert!((timing.capture_delay(0, 1.0) - 1.0 - 0.05 * 0.88 / 1.12).abs() < 1e-9);
+        assert!(timing.charge(&[(0, 3.0)]));
+        assert!(!timing.charge(&[(0, 1.0)]));
+        assert!(timing.nets[0].cut_back);
+    }
+
+    #[test]
+    fn clock_swap_is_charged_on_capture_hold() {
+        let snap = parse("t", CLOCKS).unwrap();
+        let mut timing = Timing::new(&snap, &[]);
+        timing.nets[0].setup = UNLIMITED;
+        timing.nets[0].drive_fast = 1.12 / 0.88;
+        assert!(timing.charge_swap(0, 3.0, 0.0));
+        assert!(!timing.charge_swap(0, 1.0, 0.0));
+        assert!(timing.charge_swap(0, 0.0, -100.0));
+        assert!((timing.nets[0].used_capture - 3.0 - 0.15 * 0.88 / 1.12).abs() < 1e-9);
     }
 }
