@@ -240,6 +240,7 @@ proc burnish::timing_records {guard path_margin work} {
   set records [list "timing_corner slow slow" "timing_corner fast fast" "guard [format_number $guard]"]
   lappend records {*}[net_timing_records $work]
   lappend records {*}[path_records $guard $path_margin]
+  lappend records {*}[clock_path_records]
   return $records
 }
 
@@ -352,4 +353,141 @@ proc burnish::path_records {guard path_margin} {
     }
   }
   return $records
+}
+
+# every clock sink pin as {name instance nets}, the nets from the clock's source down
+proc burnish::clock_sinks {} {
+  set clock_nets {}
+  set drivers [dict create]
+  foreach net [[block] getNets] {
+    if {[net_use $net] ne "clock"} {
+      continue
+    }
+    lappend clock_nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        dict set drivers [$net getName] [$iterm getInst]
+      }
+    }
+  }
+
+  # tree cells and the clock net that feeds each
+  set tree [dict create]
+  set parent [dict create]
+  dict for {name inst} $drivers {
+    dict set tree [$inst getName] 1
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getIoType] eq "INPUT" && [net_use $net] eq "clock"} {
+        lappend inputs [$net getName]
+      }
+    }
+    # a cell with two clock inputs (a clock mux) is followed back along the first by name
+    if {[llength $inputs] > 0} {
+      dict set parent $name [lindex [lsort $inputs] 0]
+    }
+  }
+
+  # chains from the source, cut where a loop closes
+  set chains [dict create]
+  foreach net $clock_nets {
+    set name [$net getName]
+    set chain [list $name]
+    while {[dict exists $parent [lindex $chain 0]]} {
+      set up [dict get $parent [lindex $chain 0]]
+      if {$up in $chain} {
+        break
+      }
+      set chain [linsert $chain 0 $up]
+    }
+    dict set chains $name $chain
+  }
+
+  set sinks {}
+  foreach net $clock_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [dict exists $tree [$inst getName]]} {
+        continue
+      }
+      lappend sinks [list [plain_name "[$inst getName]/[[$iterm getMTerm] getName]"] $inst [dict get $chains [$net getName]]]
+    }
+  }
+  return $sinks
+}
+
+# worst fast-corner hold at an instance's data inputs and worst slow-corner setup at its outputs, "" where untimed
+proc burnish::sink_slacks {inst} {
+  set worst [dict create hold "" setup ""]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [net_use $net] ne "signal"} {
+      continue
+    }
+    switch -- [$iterm getIoType] {
+      INPUT { lassign {hold "fast min"} check key }
+      OUTPUT { lassign {setup "slow max"} check key }
+      default { continue }
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin in {"" NULL}} {
+      continue
+    }
+    set slacks [pin_corner_slacks $pin]
+    if {![dict exists $slacks $key]} {
+      continue
+    }
+    set slack [dict get $slacks $key]
+    if {[dict get $worst $check] eq "" || $slack < [dict get $worst $check]} {
+      dict set worst $check $slack
+    }
+  }
+  return [list [dict get $worst hold] [dict get $worst setup]]
+}
+
+# every clock sink as {name nets hold setup}, each instance timed once
+proc burnish::clock_sink_slacks {} {
+  sta::find_requireds
+  set timed [dict create]
+  set result {}
+  foreach sink [clock_sinks] {
+    lassign $sink name inst nets
+    set key [$inst getName]
+    if {![dict exists $timed $key]} {
+      dict set timed $key [sink_slacks $inst]
+    }
+    lappend result [list $name $nets {*}[dict get $timed $key]]
+  }
+  return $result
+}
+
+proc burnish::clock_path_records {} {
+  set lines {}
+  foreach sink [clock_sink_slacks] {
+    lassign $sink name nets hold setup
+    foreach check {hold setup} slack [list $hold $setup] {
+      if {$slack ne ""} {
+        lappend lines [list $name $check [format "clock_path %s %s %.2f %s" $name $check $slack [join $nets " "]]]
+      }
+    }
+  }
+  return [lmap line [lsort -index 0 [lsort -index 1 $lines]] {lindex $line 2}]
+}
+
+# the worst capture hold of the sinks below each clock net, in ps
+proc burnish::clock_capture_holds {} {
+  set worst [dict create]
+  foreach sink [clock_sink_slacks] {
+    lassign $sink name nets hold
+    if {$hold eq ""} {
+      continue
+    }
+    foreach net $nets {
+      if {![dict exists $worst $net] || [dict get $worst $net] > $hold} {
+        dict set worst $net $hold
+      }
+    }
+  }
+  return $worst
 }
