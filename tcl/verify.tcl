@@ -68,6 +68,12 @@ proc burnish::verify_measure {args} {
     }
   }
 
+  set holds [clock_capture_holds]
+  lappend lines "clocks [dict size $holds]"
+  foreach net [lsort [dict keys $holds]] {
+    lappend lines [format "clock %s %.2f" $net [dict get $holds $net]]
+  }
+
   if {![dict get $options timing_only]} {
     set antenna_report [file join $folder antennas.txt]
     check_antennas -report_file $antenna_report
@@ -246,7 +252,7 @@ proc burnish::read_measure {folder error} {
   if {[lindex $lines end] ne "end"} {
     return [list error "timing result $result is truncated"]
   }
-  set measure [dict create digest "" nets {} drc {} antenna {} endpoints {setup {} hold {}} fills 0 annotation "" parasitics {}]
+  set measure [dict create digest "" nets {} clock_count "" clock_holds {} drc {} antenna {} endpoints {setup {} hold {}} fills 0 annotation "" parasitics {}]
   # names keep their OpenDB escapes, so lines are split on spaces
   foreach line $lines {
     set words [split $line " "]
@@ -257,6 +263,8 @@ proc burnish::read_measure {folder error} {
       fills { dict set measure fills [lindex $words 1] }
       die { dict set measure die [lrange $words 1 4] }
       net { dict set measure nets [lindex $words 1] [lrange $words 2 5] }
+      clocks { dict set measure clock_count [lindex $words 1] }
+      clock { dict set measure clock_holds [lindex $words 1] [lindex $words 2] }
       endpoint {
         lassign $words - check pin slack
         if {![dict exists $measure endpoints $check $pin] || [dict get $measure endpoints $check $pin] > $slack} {
@@ -286,6 +294,16 @@ proc burnish::worse_timing {measure other} {
     dict set nets $net $values
   }
   dict set measure nets $nets
+  set holds [dict get $measure clock_holds]
+  dict for {net hold} [dict get $other clock_holds] {
+    if {![dict exists $holds $net] || [dict get $holds $net] > $hold} {
+      dict set holds $net $hold
+    }
+  }
+  dict set measure clock_holds $holds
+  if {[dict get $other clock_count] eq ""} {
+    dict set measure clock_count ""
+  }
   foreach check {setup hold} {
     set ends [dict get $measure endpoints $check]
     dict for {pin slack} [dict get $other endpoints $check] {
@@ -489,6 +507,34 @@ proc burnish::verify {args} {
     }
     dict set figures nets_checked [dict size $start_nets]
     dict set figures nets_failed $worse
+
+    # a clock net is judged by the worst capture hold of the sinks below it
+    if {[dict get $start clock_count] eq "" || [dict get $candidate clock_count] eq ""} {
+      set missing [expr {[dict get $start clock_count] eq "" ? "start" : "candidate"}]
+      lappend failures "capture hold: the $missing measure has no capture hold figures"
+      lappend verdicts "clock fail the $missing measure has no capture hold figures"
+    } else {
+      set candidate_holds [dict get $candidate clock_holds]
+      set failed_clocks 0
+      dict for {net hold} [dict get $start clock_holds] {
+        if {![dict exists $candidate_holds $net]} {
+          lappend verdicts "clock $net fail no capture hold in the candidate"
+          lappend failures "clock $net has no capture hold in the candidate"
+          continue
+        }
+        set new_hold [dict get $candidate_holds $net]
+        if {$new_hold < 0 && $new_hold < $hold - 0.5} {
+          incr failed_clocks
+          lappend verdicts [format "clock %s fail capture hold %.2f to %.2f ps" $net $hold $new_hold]
+          lappend failures [format "clock %s: capture hold %.2f to %.2f ps" $net $hold $new_hold]
+          lappend feedback "net_budget $net 0.5"
+        } else {
+          lappend verdicts "clock $net pass"
+        }
+      }
+      dict set figures clock_nets_checked [dict size [dict get $start clock_holds]]
+      dict set figures clock_nets_failed $failed_clocks
+    }
 
     set start_corners [corner_figures $start]
     set candidate_corners [corner_figures $candidate]
