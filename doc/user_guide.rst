@@ -324,9 +324,13 @@ Verify verdicts
 ``roundN/verify/verdict.txt`` holds one line for each check of the round, and
 the last line is the verdict. A net fails when its setup slack falls by more
 than 0.5 ps to below the guard, or when its hold, slew or capacitance slack
-falls by more than 0.5 ps (0.0005 fF) to below zero. WNS and TNS count only
-negative endpoints, so 0.00 means that no endpoint fails. Round 1 of run O
-failed on these lines::
+falls by more than 0.5 ps (0.0005 fF) to below zero. A clock net is also
+judged by its capture hold, the worst fast-corner hold slack of the paths
+that the flops and macros below it capture. When that falls by more than
+0.5 ps to below zero, the round fails with the line ``clock NET fail capture
+hold A to B ps``, where A is the start's figure and B the candidate's. WNS
+and TNS count only negative endpoints, so 0.00 means that no endpoint fails.
+Round 1 of run O failed on these lines::
 
     net _24180_ fail slew slack 3.46 to -1.61 ps
     drc fail NS_Metal on Metal2 (565.3650 516.4950) (565.5400 516.5350)
@@ -334,10 +338,13 @@ failed on these lines::
 
 A failed round writes ``roundN/verify/feedback.txt`` (here ``net_budget
 _24180_ 0.5``, and ``reject_via`` and ``reject_fill`` records at the
-markers), and the next round plans again with it. When the feedback leaves
-the plan unchanged, the next round is not applied and the run ends, because
-it would verify the same candidate. When no round passes, the failed verdicts
-of the kept round name what must be fixed by hand.
+markers), and the next round plans again with it. A clock net that fails on
+capture hold also gets ``net_budget NET 0.5``, which halves its budgets,
+the capture-hold budget among them, and the next round places less fill
+beside it. When the feedback leaves the plan unchanged, the next round is not
+applied and the run ends, because it would verify the same candidate. When no
+round passes, the failed verdicts of the kept round name what must be fixed
+by hand.
 
 Replaying the change list
 =========================
