@@ -28,5 +28,7 @@ suite vu-small-verdict "vu-small-burnish" make -s vu-small-verdict
 suite vu-small-judge "vu-small-burnish" make -s vu-small-judge
 suite vu-small-bars "vu-small-judge" make -s vu-small-bars
 suite faults "engine-build vu-small-start" bash tests/faults/run.sh
+suite vu-small-drop-start "" make -s vu-small-drop-start
+suite vu-small-drop-replay "vu-small-burnish vu-small-drop-start" make -s vu-small-drop-replay
 
 run_suites build/test-logs tests/known_misses.txt
