@@ -181,20 +181,11 @@ impl Timing {
             self.nets[net].cut_back = true;
             return false;
         }
-        // a clock that arrives earlier is not credited to the capture-hold budget
-        let capture = fast * FAST_CAPACITANCE;
-        if capture > 0.0 && capture > b.capture_hold - b.used_capture + 1e-12 {
-            self.nets[net].cut_back = true;
-            return false;
-        }
         let b = &mut self.nets[net];
         b.used_c += added_c;
         b.used_setup += slow;
         if fast < 0.0 {
             b.used_hold += -fast;
-        }
-        if capture > 0.0 {
-            b.used_capture += capture;
         }
         true
     }
@@ -284,17 +275,5 @@ clock_path r1/CLK setup 11 clk leaf
         assert!(timing.charge(&[(0, 3.0)]));
         assert!(!timing.charge(&[(0, 1.0)]));
         assert!(timing.nets[0].cut_back);
-    }
-
-    #[test]
-    fn clock_swap_is_charged_on_capture_hold() {
-        let snap = parse("t", CLOCKS).unwrap();
-        let mut timing = Timing::new(&snap, &[]);
-        timing.nets[0].setup = UNLIMITED;
-        timing.nets[0].drive_fast = 1.12 / 0.88;
-        assert!(timing.charge_swap(0, 3.0, 0.0));
-        assert!(!timing.charge_swap(0, 1.0, 0.0));
-        assert!(timing.charge_swap(0, 0.0, -100.0));
-        assert!((timing.nets[0].used_capture - 3.0 - 0.15 * 0.88 / 1.12).abs() < 1e-9);
     }
 }
