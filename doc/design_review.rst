@@ -445,3 +445,74 @@ of the load-store unit and the square vector unit, without extraction.
      - low
      - The specification gives the measured figures.
      - specification, section Clock band
+
+Reading of release 1.0
+======================
+
+Release 1.0's record, README and documents were read against what the
+repository holds and what its runs measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The README and the release record said that commit f7d968d was
+       tagged ``v1.0``, but the repository held no tag.
+     - low
+     - A release is named by its commit, and a tag is claimed only where the
+       repository holds it.
+     - README and ``runs/release-1.0.md``
+   * - F2
+     - Row R1 still called Metal2's whole-block floor at full size *open*
+       after release 1.0 met it at 36.00%, and other rows did not name the
+       release's figures.
+     - low
+     - The covered-by column of every row names the latest run or test that
+       covers it.
+     - this document
+   * - F3
+     - The router's checker showed the start with 36 markers in one session
+       and 49 in two others. A start marker that appears only beside a
+       candidate is counted as new, and the false blocked verdict shrinks the
+       via bar's denominator.
+     - medium
+     - The probe checks the start in three sessions at its tile and reports
+       beside the bar the rate with every blocked verdict that rests only on
+       start markers counted as fittable. The bar itself is unchanged.
+     - judge tests of the start-marker count and of the start sessions; no
+       full-size probe has run with them (*open*)
+   * - F4
+     - 9,309 fittable vias on clock nets were left single by a rule that the
+       specification did not explain.
+     - low
+     - The specification gives the reason: a swap moves the clock of the
+       sinks behind it by about 0.01 ps per femtofarad, unevenly, and the
+       budgets do not model an earlier clock. The via bar keeps counting
+       these vias.
+     - specification, section Via doubling
+   * - F5
+     - The user guide named the host of a package registry.
+     - low
+     - It says that Cargo takes the crates from the registry that it is
+       configured for.
+     - user guide, section on building the engine
+   * - F6
+     - The release record said that the release's layouts equal those of run
+       P and run T by SHA-256 but gave no digest, so a rebuild could not be
+       compared with it.
+     - medium
+     - ``runs/release-1.0.sha256`` holds the digests of the start's
+       ``6_final.def``, ``changes.txt`` and ``fill.def``, and ``make
+       release`` compares its rebuild of the square vector unit with them.
+     - ``flow/release.sh``; not yet run (*open*)
+   * - F7
+     - CI took 1,458 s on a clean clone, against an aim of 20 minutes.
+     - low
+     - CI is timed on a clean clone of each release commit.
+     - README, CI time

@@ -42,7 +42,7 @@ not started and counts as failed.
 | `runner-tests` | | the runner's own test on stand-in suites |
 | `engine-build` | | `make engine` |
 | `engine-tests` | `engine-build` | unit and integration tests of the engine |
-| `vu-bench` | | signoff's design and testbench checks of the vector unit |
+| `vu-bench` | | signoff's design and testbench checks of the vector unit and of its netlist drop |
 | `vu-periods` | | `design.json` and the signoff limits state the periods of `periods_square.tcl` |
 | `vu-fill-rules` | | the baseline's fill rules are their generator's output and meet the kit's fill limits |
 | `lsu-bench` | | the load-store unit's testbench against its RTL (`make lsu-tb`) |
@@ -55,6 +55,8 @@ not started and counts as failed.
 | `vu-small-judge` | `vu-small-burnish` | the judge, without the kit's DRC deck |
 | `vu-small-bars` | `vu-small-judge` | every bar of the judged result |
 | `faults` | `engine-build`, `vu-small-start` | the planted faults of `tests/faults/table.tsv` |
+| `vu-small-drop-start` | | the reduced vector unit with the netlist drop through the stock ORFS flow |
+| `vu-small-drop-replay` | `vu-small-burnish`, `vu-small-drop-start` | the reduced block's change list and fill DEF, applied to the dropped block, are refused by digest and leave it untouched |
 
 The output has one block for each suite, in the order above, with its run
 time and the time at which it started, and its last line is `test: N passed,
@@ -87,9 +89,14 @@ the judge on all three. Placement takes all of `VU_ALL_CORES` (15), the start
 runs beside the two baselines, Burnish beside the baselines' judges, and
 Burnish's judge, with the via probe and its check, last. `make lsu` does the
 same for the load-store unit, whose start is frozen, and also judges its start
-alone. `make vu-m-start` and `make vu-m-baseline` rebuild run
-M, the earlier full-size start on a long floorplan. `make release`
-runs `make test` and `make vu` on a clean clone of the current commit.
+alone. `make vu-drop` does the same for the vector unit after its netlist
+drop (`doc/vu.rst`, Netlist drop), in `build/vu-drop`, and `make
+vu-drop-judge-start` judges the dropped start alone. `make vu-m-start` and
+`make vu-m-baseline` rebuild run M, the earlier full-size start on a long
+floorplan. `make release` runs, on a clean clone of the current commit, `make
+test`, `make lsu` and `make vu-drop`, and plans the square vector unit of
+release 1.0 again, which it compares with that release's digests
+(`runs/release-1.0.sha256`) and judges only where they differ.
 `make model` checks the load-store unit's Murphi models with rumur (Debian
 package `rumur`), also outside CI. It first checks that each planted fault of
 `tests/cases/lsu/model/faults.tsv` is caught, and takes about two minutes
