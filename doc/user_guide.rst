@@ -439,8 +439,12 @@ earlier change list and fill DEF carry the digest of the old routing, so apply
 refuses them on the new block, and they cannot be carried over. Feedback of
 earlier runs is not reused either, since each run starts from its own
 snapshot. The timing cache is keyed by the content of the database and SDC,
-so a new routing is always measured afresh. A finished database is not a
-valid input, because it holds fill.
+so a new routing is always measured afresh. In CI the reduced block's change
+list and fill DEF are applied to the reduced block after a netlist drop
+(``make vu-small-drop-replay``), which apply refuses by digest without writing
+anything. A finished database is not a valid input, because it holds fill.
+After an ECO on a finished block, its fill must be removed before Burnish runs
+again (specification, section Tcl commands).
 
 Limits and known issues
 =======================
