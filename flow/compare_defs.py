@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: compare_defs.py BEFORE.def AFTER.def [--match PATTERN]
+# usage: compare_defs.py BEFORE.def AFTER.def [--match PATTERN] [--skip MASTER_PREFIX]...
 # a net's routing is compared as the set of its routed segments and vias as written
 import argparse
 import re
@@ -9,7 +9,7 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(.*)$")
 PLACED = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 
-def read_def(path):
+def read_def(path, skip):
     components = {}
     nets = {}
     section = None
@@ -34,6 +34,8 @@ def read_def(path):
                 match = COMPONENT.match(record)
                 if not match:
                     sys.exit(f"compare_defs: cannot read component record in {path}: {record[:80]}")
+                if any(match.group(2).startswith(prefix) for prefix in skip):
+                    continue
                 place = PLACED.search(match.group(3))
                 components[match.group(1)] = (match.group(2), place.groups()[1:] if place else None)
             else:
@@ -80,9 +82,10 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--match")
+    parser.add_argument("--skip", action="append", default=[])
     args = parser.parse_args()
-    before_components, before_nets = read_def(args.before)
-    after_components, after_nets = read_def(args.after)
+    before_components, before_nets = read_def(args.before, args.skip)
+    after_components, after_nets = read_def(args.after, args.skip)
     everything = lambda name: True
     print(report("instances (other value: another master)", before_components, after_components, everything))
     print(report("nets (other value: other routing)", before_nets, after_nets, everything))
