@@ -179,6 +179,7 @@ record                                                             meaning
 ``rc NAME R_SQ C_AREA C_FRINGE C_COUPLE S_REF``                    ohm per square, fF/um2, fF/um of edge,
                                                                    coupling in fF/um at spacing ``S_REF`` (DBU)
 ``via_resistance NAME OHMS``                                        resistance of one cut of a cut layer
+``grid DBU``                                                       manufacturing grid (``MANUFACTURINGGRID``)
 ``lef_rule NAME RULE REASON``                                      a LEF rule read but not applied, with reason
 =================================================================  ==============================================
 
@@ -439,6 +440,13 @@ that the net's metal fills only in part counts as a notch. A gap that the
 replaced via already had is not charged to the swap. Distances are compared
 exactly, never rounded to whole database units.
 
+Every edge of a shape that the engine adds lies on the manufacturing grid of
+the ``grid`` record (5 DBU for the kit). A shape derived from another, such as
+a diode stub that ends at the middle of a wire whose width is an odd number of
+DBU, is widened outward to the grid before it is checked, and the checker
+refuses a new shape with an edge off the grid. A snapshot without a ``grid``
+record is refused.
+
 Non-sufficient metal
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -521,6 +529,16 @@ each candidate the rule and the shape that blocked it. A swap lowers the via
 resistance and adds a little metal, and it is charged against the budget like
 any other edit.
 
+A swap adds metal to the net on the two routing layers of its cut, which
+raises the antenna ratios of the net's gates. A swap is taken only if every
+gate of the net stays within each antenna limit that it met before the swap,
+in the model of Antenna repair, with all swaps of the net taken so far and a
+margin of 2% of the limit, because that model and ``check_antennas`` differ
+by up to a few tenths of a ratio point. A via left single for this reason
+takes the reason ``antenna ratio``. A gate that breaks a limit before any swap
+is left to Antenna repair, and its net takes no swap that raises its ratio
+further.
+
 Clock nets take no swaps. The clock tree is balanced with the router's
 single-cut vias, and a swap takes 10 ohm off a cut of 20 ohm (Via1, Via2 and
 Via4 in the technology LEF), which moves
@@ -549,6 +567,8 @@ reason                 via left single
 ``no two-cut via``     the snapshot has no two-cut via on the cut layer
 ``timing budget``      a candidate passes the checker, but the net's budget
                        refuses it
+``antenna ratio``      a candidate passes the checker, but it would take a gate
+                       of the net past an antenna limit
 ``no candidate fits``  every candidate breaks a rule of the checker or was
                        rejected by verify
 =====================  ==========================================================

@@ -1,0 +1,82 @@
+# Vector unit after the netlist drop
+
+The drop makes lane 3's multiply-add signed and saturating (`doc/vu.rst`, Netlist drop). Its RTL, parameter, SDC,
+flow settings and seeds are frozen from commit 68a53fd, made before any Burnish run on it. `make vu-drop-start` builds
+it from synthesis in `build/vu-drop`, with run P's die and core (1301.945 um square, core from 17.76, 18.9 to 1284.0,
+1281.42 um), pins, register file placement, SDC, periods (7.2 ns and 5.7 ns), flow settings and seeds. Only the
+netlist differs. The flow sets no seed of its own, and run P rebuilt from the same commit in `build/vu-square` gave
+a `6_final.def` with the SHA-256 of release 1.0's start (c6fab648...), so the parameter's default leaves run P
+unchanged.
+
+The first build held both the signed and the unsigned partial products in lane 3, and Yosys with ABC took 17 minutes
+on the block, against 20 s for run P's RTL in the same setting, because ABC's choice computation compared the two
+multipliers. The lane's unsigned products are now tied to zero, and the drop's synthesis takes 21 s. That build was
+stopped in detailed routing and is not recorded.
+
+## Start
+
+`signoff run signoff/vu.toml -D size=square -D work=build/vu-drop -D drop=_drop --only
+timing,antenna,routing,placement`, against run P's record:
+
+| figure | run P | drop |
+| --- | --- | --- |
+| placed cells (without filler cells and register files) | 45,886 | 46,298 |
+| cell area, utilization (cells and register files over the core) | 638,476 um2, 64.7% | 642,220 um2, 64.9% |
+| setup WNS at the slow corner, TNS | +0.163 ns, 0 | +0.151 ns (2.1% of 7.2 ns), 0 |
+| worst core setup path | +0.163 ns, `lane[6]` register file read into `operand_b` | +0.278 ns, the same path |
+| hold WNS at the fast corner | +0.080 ns | +0.085 ns |
+| slew, capacitance, fanout | pass | pass (10 of 10 items) |
+| nets over an antenna ratio | 13 | 10 (worst net19524 on Metal4 at `_45241_/B1`, 266.64 against 200) |
+| routing (router markers 0), placement, parasitics | pass | pass |
+| signal vias Via1 to Via4, single-cut | 125,904, 105,311, 14,300, 6,324 | 127,033, 105,455, 14,290, 6,427 |
+| clock vias Via1 to Via4, single-cut | 7,206, 6,474, 563, 75 | 7,234, 6,457, 579, 62 |
+
+    pass output_setup/func/slow_1p08V_125C: 0.15094 ns (at least 0), store_fifo.read_binary[0]$_DFFE_PN0P_/Q to mem_req_data[187]
+    pass setup/func/slow_1p08V_125C: 0.27803 ns (at least 0), lane[6].unit.register_file/A_DOUT[9] to lane[6].unit.operand_b[9]$_DFFE_PN0P_/D
+    pass hold/func/fast_1p32V_m40C: 0.08498 ns (at least 0), lane[7].unit.write_data[22]$_DFFE_PN0P_/Q to lane[7].unit.register_file/A_DIN[22]
+
+The worst setup slack lies within the start rule (0 to 3% of the period), so the lane needed no pipeline stage. The
+signed lane is not the worst path of its clock. At synthesis the block has 34,275 cells without ABC's buffers, 439
+more than run P, and lane 3 alone, synthesized by itself with Yosys's generic script and the same ABC script, grows
+from 2,173 to 2,446 cells.
+
+Vias are counted by `flow/count_vias.py`. The vias are all single-cut, as in run P.
+
+## What differs from run P
+
+`flow/compare_defs.py` on the two `6_final.def` files, filler cells left out, compares instances and nets by name:
+
+| | in both, unchanged | in both, moved | in both, another master | only in run P | only in the drop |
+| --- | --- | --- | --- | --- | --- |
+| instances | 23 | 17,494 | 20,603 | 7,774 | 8,186 |
+| named flops | 0 | 6,213 | 48 | 48 | 48 |
+| instances of lane 3 by name | 2 | 249 | 4 | 48 | 48 |
+
+| | in both, same routing | in both, other routing | only in run P | only in the drop |
+| --- | --- | --- | --- | --- |
+| nets | 4 | 39,334 | 6,585 | 6,986 |
+
+The flow runs again from synthesis, and ABC names its cells anew, so the names of the combinational cells say little.
+The named flops show the change: 48 flops of lane 3's unsigned products are gone and 48 of the signed products are
+new, and every other flop of the block moved. Only 4 of 52,909 nets kept their routing.
+
+The picture `vu-drop-placement.png` marks lane 3 in red: its register file, its named flops and the logic in front
+of them back to the next flop, register file or port. Cells in red outside the lane's corner are shared logic that
+feeds it, the slide network and the load path among them. Register files are blue, other cells grey.
+
+## Run times
+
+Seconds of wall time by stage, from the ORFS logs. Placement ran on 12 cores, and the start and the baseline's route
+on six each, side by side.
+
+| stages | drop start | platform-rules baseline | kit-rules baseline |
+| --- | --- | --- | --- |
+| synthesis | 22 | | |
+| floorplan, register files, grid | 27 | | |
+| placement and resizing | 371 | | |
+| clock tree and repair | 75 | | |
+| global route, repair, antennas | 129 | | |
+| detailed route (with antenna rounds in the baseline) | 732 | 936 | |
+| filler cells and fill | 4 | 11 | 15 |
+| final report and GDS | 112 | 116 | 101 |
+| total | 1,472 | 1,063 | 117 |
