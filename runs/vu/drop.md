@@ -80,3 +80,43 @@ on six each, side by side.
 | filler cells and fill | 4 | 11 | 15 |
 | final report and GDS | 112 | 116 | 101 |
 | total | 1,472 | 1,063 | 117 |
+
+## Burnish, first run
+
+The engine and Tcl layer of commit c307646, the first with the capture-hold budget (specification, Timing budget),
+ran unchanged on the frozen drop (`make vu-drop-burnish`, three verify jobs, beside both baselines' judges, the
+load-store unit's judge and a replan of the square vector unit). No round passed:
+
+    burnish: reroute stage: 2 nets tried, 9 nets rewired, ... (1664.806 s)
+    burnish: round 1: fail, 2 failed verdicts (plan 169.685 s, apply 99.797 s, verify 297.008 s)
+    burnish: round 2: fail, 2 failed verdicts (plan 182.957 s, apply 100.573 s, verify 285.956 s)
+    burnish: round 3: the plan equals that of round 2, so it is not applied and the run ends
+    burnish: finish: no round passed; round 1 has the fewest failures (2), outputs in .../build/vu-drop/burnish/out (3066.457 s)
+
+Verify of round 1 (round 2 the same):
+
+    antenna fail 2 violations (start 10), new on: net15438
+    drc fail Off_Grid on Metal2 (696.6250 652.9750) (696.8250 656.0620)
+    drc fail Off_Grid on Metal2 (696.3800 655.8620) (696.8250 656.0620)
+
+Every density floor and window, timing and connectivity verdict passed. The plan filled Metal1 to Metal5 to 36.00%
+and TopMetal1 and TopMetal2 to 26.00%, with no clock band, doubled 185,038 of 253,200 single-cut signal vias, and
+fixed 8 of the 9 antenna violations that the engine's model finds.
+
+The three failures have separate causes, and none of them comes from the drop's lane.
+
+- The diode stub of net19524 ends at the middle of a Metal2 wire 155 DBU wide (`wire net19524 Metal2 696380 655885
+  696580 656040`), so its edges fall at 655862 and 656062 DBU, off the kit's 5 nm manufacturing grid. The engine
+  knew no grid. The specification now puts every edge of a new shape on the grid of a new `grid` record.
+- 33 via swaps on net15438 added Metal1 and Metal2 to a net whose gate `place15359/A` stood just under its
+  cumulative limit, and `check_antennas` then gave 200.92 against 200 on Metal4. Via doubling did not look at
+  antenna ratios. The specification now takes a swap only where every gate of the net stays within 98% of each
+  limit that it met before.
+- net17115 (gate `_48086_/B1`, cumulative 221.63 on Metal4, of which 83.63 is Metal4's own) could take neither fix:
+  its diode stub was blocked by a wire of net `_17196_` on Metal2, and a jumper on Metal3 or Metal4 leaves 210.6 or
+  221.6, since most of the ratio comes from the layers below. Its reroute on Metal5 moved clock nets in the first
+  attempt and still broke one rule in the second. This stays open; a diode at another position beside the gate was
+  not tried.
+
+Round 1's feedback rejected fill and vias at the Off_Grid markers, which cannot mend a stub, so round 2 failed in the
+same way and round 3 planned round 2's change list and fill DEF again.
