@@ -300,7 +300,7 @@ mod tests {
 
     #[test]
     fn wire_area_under_the_pin_is_not_counted() {
-        let text = "burnish-snapshot 1\ndesign t\nunits 1000\ndie 0 0 10000 10000\nlayer Metal1 routing 1\nrouting Metal1 H 420 160 90000\nantenna_cum_area Metal1 200\n";
+        let text = "burnish-snapshot 1\ndesign t\nunits 1000\ngrid 5\ndie 0 0 10000 10000\nlayer Metal1 routing 1\nrouting Metal1 H 420 160 90000\nantenna_cum_area Metal1 200\n";
         let snap = crate::snapshot::parse("t", text).unwrap();
         let pin = Piece { layer: 0, rect: Rect::new(0, 0, 1000, 1000), gate: 0.5, diff: 0.0, pin: Some((0, "A".into())) };
         let pad = Piece { layer: 0, rect: Rect::new(800, 400, 1200, 600), gate: 0.0, diff: 0.0, pin: None };

@@ -82,6 +82,9 @@ impl<'a> Checker<'a> {
         skip: &[(usize, usize)],
         holes: &[(usize, Rect)],
     ) -> Option<Violation> {
+        if let Some(v) = self.off_grid(shapes, holes) {
+            return Some(v);
+        }
         if let Some(v) = self.check_shapes(layout, net, shapes, skip) {
             return Some(v);
         }
@@ -94,6 +97,16 @@ impl<'a> Checker<'a> {
             }
         }
         None
+    }
+
+    /// a hole counts as well, since its edges become edges of the metal left around it
+    fn off_grid(&self, shapes: &[(usize, Rect)], holes: &[(usize, Rect)]) -> Option<Violation> {
+        let grid = self.snap.grid;
+        let (layer, r) = shapes.iter().chain(holes).find(|(_, r)| !r.on_grid(grid))?;
+        Some(Violation {
+            rule: "off grid".into(),
+            neighbour: format!("edge of {} {} {} {} {} off the {} DBU grid", self.snap.layers[*layer].name, r.x1, r.y1, r.x2, r.y2, grid),
+        })
     }
 
     fn check_shapes(&self, layout: &Layout, net: usize, shapes: &[(usize, Rect)], skip: &[(usize, usize)]) -> Option<Violation> {
@@ -407,6 +420,7 @@ mod tests {
     const SNAP: &str = "burnish-snapshot 1
 design t
 units 1000
+grid 5
 die 0 0 20000 20000
 net a signal -
 net b signal -

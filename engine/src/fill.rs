@@ -1,5 +1,5 @@
 use crate::feedback::{net_scales, Feedback};
-use crate::geom::{union_area, Rect};
+use crate::geom::{snap_down, snap_up, union_area, Rect};
 use crate::layout::{entry, envelope, inst_layers, is_macro, Entry, Kind, LayerShapes, Layout};
 use crate::snapshot::{FillRule, InstKind, NetUse, Snapshot};
 use crate::timing::Timing;
@@ -204,12 +204,12 @@ fn blockers(snap: &Snapshot, layout: &Layout, feedback: &Feedback, layer: usize,
     out
 }
 
-fn snap_up(v: i64, grid: i64) -> i64 {
-    v.div_euclid(grid) * grid + if v.rem_euclid(grid) == 0 { 0 } else { grid }
-}
-
-fn snap_down(v: i64, grid: i64) -> i64 {
-    v.div_euclid(grid) * grid
+fn common_multiple(a: i64, b: i64) -> i64 {
+    let (mut x, mut y) = (a, b);
+    while y != 0 {
+        (x, y) = (y, x % y);
+    }
+    a / x * b
 }
 
 /// largest empty rectangle inside `area` that avoids every obstacle, sides at least `min`,
@@ -532,8 +532,8 @@ fn pack_tiles(snap: &Snapshot, tiles: &[Rect], rule: &FillRule, blocked: &[Rect]
     let blocked_tree: RTree<Entry> =
         RTree::bulk_load(blocked.iter().enumerate().map(|(i, r)| entry(r, i)).collect());
 
-    // fill corners stay on a 10 nm grid, a multiple of the kit's manufacturing grid
-    let grid = (snap.dbu / 100).max(1);
+    // fill corners stay on a 10 nm grid, widened to a multiple of the manufacturing grid where that is coarser
+    let grid = common_multiple((snap.dbu / 100).max(1), snap.grid);
     let span = PACK_SPAN * (rule.max + rule.space_fill);
     let low = snap_up((rule.space_fill + 1) / 2, grid);
     let high = snap_up(rule.space_fill - (rule.space_fill + 1) / 2, grid);
@@ -1171,6 +1171,7 @@ mod tests {
         let text = "burnish-snapshot 1
 design t
 units 1000
+grid 5
 die 0 0 9600 7560
 row r0 CoreSite 0 0 N 20 480
 row r1 CoreSite 0 3780 FS 20 480

@@ -114,6 +114,28 @@ impl Rect {
         let oy = self.y2.min(other.y2) - self.y1.max(other.y1);
         ox.max(oy)
     }
+
+    /// every edge moved outward to the grid
+    pub fn snap_outward(&self, grid: i64) -> Rect {
+        Rect::new(snap_down(self.x1, grid), snap_down(self.y1, grid), snap_up(self.x2, grid), snap_up(self.y2, grid))
+    }
+
+    pub fn on_grid(&self, grid: i64) -> bool {
+        [self.x1, self.y1, self.x2, self.y2].iter().all(|v| v.rem_euclid(grid) == 0)
+    }
+}
+
+pub fn snap_up(v: i64, grid: i64) -> i64 {
+    v.div_euclid(grid) * grid + if v.rem_euclid(grid) == 0 { 0 } else { grid }
+}
+
+pub fn snap_down(v: i64, grid: i64) -> i64 {
+    v.div_euclid(grid) * grid
+}
+
+/// nearest grid point, halves going down
+pub fn snap_nearest(v: i64, grid: i64) -> i64 {
+    snap_down(v + (grid - 1) / 2, grid)
 }
 
 pub fn transform(rect: &Rect, orient: &str, x: i64, y: i64, width: i64, height: i64) -> Rect {
@@ -242,6 +264,16 @@ impl<'a> CoverTree<'a> {
 #[cfg(test)]
 mod tests {
     use super::*;
+
+    #[test]
+    fn snapping_goes_outward() {
+        // the Metal2 stub of net19524 on the dropped vector unit
+        let stub = Rect::new(696380, 655862, 696825, 656062);
+        assert_eq!(stub.snap_outward(5), Rect::new(696380, 655860, 696825, 656065));
+        assert!(!stub.on_grid(5) && stub.snap_outward(5).on_grid(5));
+        assert_eq!(Rect::new(-7, -5, 3, 5).snap_outward(5), Rect::new(-10, -5, 5, 5));
+        assert_eq!((snap_nearest(2, 5), snap_nearest(3, 5), snap_nearest(-3, 5)), (0, 5, -5));
+    }
 
     #[test]
     fn union_of_overlapping_rects() {

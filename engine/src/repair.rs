@@ -1,6 +1,6 @@
 use crate::antenna::{pieces, placed_pin_pieces, ratios, violations, Piece, Ratio};
 use crate::check::Checker;
-use crate::geom::{subtract, Rect};
+use crate::geom::{snap_down, snap_nearest, snap_up, subtract, Rect};
 use crate::layout::{Item, Kind, Layout};
 use crate::snapshot::{InstKind, LayerKind, NetUse, Snapshot};
 use crate::timing::Timing;
@@ -186,12 +186,12 @@ fn try_jumper_on(snap: &Snapshot, layout: &Layout, checker: &Checker, net: usize
                 let pad = snap.viadefs[def].rects.iter().find(|(l, _)| *l == layer).map(|(_, r)| *r).unwrap();
                 let (pad_low, pad_high) = if horizontal { (pad.x1, pad.x2) } else { (pad.y1, pad.y2) };
                 let gap = table.spacing(routing.width, reach).max(routing.width);
-                let span = pad_high - pad_low + gap + snap.dbu / 100;
+                let span = snap_up(pad_high - pad_low + gap + snap.dbu / 100, snap.grid);
                 for direction in [1i64, -1] {
                     let mut offset = 0;
                     while offset <= reach {
                         let along = if horizontal { cx } else { cy };
-                        let a = along + direction * offset;
+                        let a = snap_nearest(along + direction * offset, snap.grid);
                         let b = a + direction * span;
                         offset += routing.pitch;
                         let (lo, hi) = (a.min(b), a.max(b));
@@ -205,18 +205,18 @@ fn try_jumper_on(snap: &Snapshot, layout: &Layout, checker: &Checker, net: usize
                             continue;
                         }
                         let (hole, bridge, via_a, via_b) = if horizontal {
-                            let y = (wire.rect.y1 + wire.rect.y2) / 2;
+                            let y = snap_nearest((wire.rect.y1 + wire.rect.y2) / 2, snap.grid);
                             (
                                 Rect::new(hole_lo, wire.rect.y1, hole_hi, wire.rect.y2),
-                                Rect::new(lo + pad_low, y - bridge_width / 2, hi + pad_high, y - bridge_width / 2 + bridge_width),
+                                Rect::new(lo + pad_low, y - bridge_width / 2, hi + pad_high, y - bridge_width / 2 + bridge_width).snap_outward(snap.grid),
                                 (lo, y),
                                 (hi, y),
                             )
                         } else {
-                            let x = (wire.rect.x1 + wire.rect.x2) / 2;
+                            let x = snap_nearest((wire.rect.x1 + wire.rect.x2) / 2, snap.grid);
                             (
                                 Rect::new(wire.rect.x1, hole_lo, wire.rect.x2, hole_hi),
-                                Rect::new(x - bridge_width / 2, lo + pad_low, x - bridge_width / 2 + bridge_width, hi + pad_high),
+                                Rect::new(x - bridge_width / 2, lo + pad_low, x - bridge_width / 2 + bridge_width, hi + pad_high).snap_outward(snap.grid),
                                 (x, lo),
                                 (x, hi),
                             )
@@ -343,7 +343,7 @@ fn try_diode(
             // the via's Metal1 pad must lie inside one pin rectangle, since a pad that overhangs a thin bar of the
             // pin leaves a notch against the pin's other rectangles
             let Some((vx, vy)) = pin_rects.iter().find_map(|pin| {
-                let (vx, vy) = ((pin.x1 + pin.x2) / 2 / 5 * 5, (pin.y1 + pin.y2) / 2 / 5 * 5);
+                let (vx, vy) = (snap_down((pin.x1 + pin.x2) / 2, snap.grid), snap_down((pin.y1 + pin.y2) / 2, snap.grid));
                 let pads = token_shapes(snap, &[Token::Via(def, vx, vy)]);
                 pads.iter().filter(|(l, _)| *l == metal1).all(|(_, pad)| pin.contains(pad)).then_some((vx, vy))
             }) else {
@@ -364,7 +364,9 @@ fn try_diode(
                         if x1 == x2 && y1 == y2 {
                             continue;
                         }
-                        add.push(Token::Rect(metal2_index, Rect::new(x1.min(x2) - h, y1.min(y2) - h, x1.max(x2) + h, y1.max(y2) + h)));
+                        // a stub that lands on the middle of an odd-width wire goes outward to the grid
+                        let stub = Rect::new(x1.min(x2) - h, y1.min(y2) - h, x1.max(x2) + h, y1.max(y2) + h);
+                        add.push(Token::Rect(metal2_index, stub.snap_outward(snap.grid)));
                     }
                     let shapes = token_shapes(snap, &add);
                     let mut trial: Vec<Piece> = base.to_vec();

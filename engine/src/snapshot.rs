@@ -256,6 +256,7 @@ pub struct Snapshot {
     pub digest: String,
     pub design: String,
     pub dbu: i64,
+    pub grid: i64,
     pub die: Rect,
     pub rows: Vec<Row>,
     pub layers: Vec<Layer>,
@@ -563,6 +564,16 @@ pub fn parse(file: &str, text: &str) -> Result<Snapshot, InputError> {
                 snap.dbu = reader.int(line, 1)?;
                 if snap.dbu <= 0 {
                     return Err(reader.error(n, "units must be positive"));
+                }
+            }
+            "grid" => {
+                reader.count(line, 2)?;
+                if snap.grid != 0 {
+                    return Err(reader.error(n, "grid given twice"));
+                }
+                snap.grid = reader.int(line, 1)?;
+                if snap.grid <= 0 {
+                    return Err(reader.error(n, "grid must be a positive number of DBU"));
                 }
             }
             "die" => {
@@ -967,6 +978,9 @@ pub fn parse(file: &str, text: &str) -> Result<Snapshot, InputError> {
     if !seen_design || !seen_units || !seen_die {
         return Err(reader.error(last, "snapshot lacks its design, units or die record"));
     }
+    if snap.grid == 0 {
+        return Err(InputError::file(file, "snapshot lacks its grid record (manufacturing grid in DBU)"));
+    }
     for layer in &snap.layers {
         if layer.kind == LayerKind::Routing && layer.routing.is_none() {
             return Err(InputError::file(file, format!("routing layer '{}' has no routing record", layer.name)));
@@ -1090,7 +1104,7 @@ mod tests {
 
     #[test]
     fn placement_blockage_is_kept_apart() {
-        let text = "burnish-snapshot 1\ndesign x\nunits 1000\ndie 0 0 10 10\nblockage placement 0 0 5 5\nblockage * 1 1 2 2\n";
+        let text = "burnish-snapshot 1\ndesign x\nunits 1000\ngrid 5\ndie 0 0 10 10\nblockage placement 0 0 5 5\nblockage * 1 1 2 2\n";
         let snap = parse("f.snap", text).unwrap();
         assert_eq!(snap.placement_blockages, vec![Rect::new(0, 0, 5, 5)]);
         assert_eq!(snap.blockages.len(), 1);
@@ -1098,13 +1112,25 @@ mod tests {
 
     #[test]
     fn errors_name_the_line() {
-        let error = parse("f.snap", "burnish-snapshot 1\ndesign x\nunits 1000\ndie 0 0 10 10\nwire n Metal1 0 0 1 1\n").unwrap_err();
-        assert_eq!(error.message, "f.snap:5: unknown net 'n'");
+        let error = parse("f.snap", "burnish-snapshot 1\ndesign x\nunits 1000\ngrid 5\ndie 0 0 10 10\nwire n Metal1 0 0 1 1\n").unwrap_err();
+        assert_eq!(error.message, "f.snap:6: unknown net 'n'");
         let error = parse("f.snap", "burnish-snapshot 1\ndesign  x\n").unwrap_err();
         assert!(error.message.starts_with("f.snap:2:"));
     }
 
-    const CLOCKS: &str = "burnish-snapshot 1\ndesign x\nunits 1000\ndie 0 0 10 10\nnet clk clock -\nnet clk_leaf clock -\nnet d signal -\n";
+    #[test]
+    fn grid_is_required_and_positive() {
+        let base = "burnish-snapshot 1\ndesign x\nunits 1000\ndie 0 0 10 10\n";
+        assert_eq!(parse("f.snap", &format!("{base}grid 5\n")).unwrap().grid, 5);
+        let error = parse("f.snap", base).unwrap_err();
+        assert_eq!(error.message, "f.snap: snapshot lacks its grid record (manufacturing grid in DBU)");
+        let error = parse("f.snap", &format!("{base}grid 0\n")).unwrap_err();
+        assert_eq!(error.message, "f.snap:5: grid must be a positive number of DBU");
+        let error = parse("f.snap", &format!("{base}grid 5\ngrid 5\n")).unwrap_err();
+        assert_eq!(error.message, "f.snap:6: grid given twice");
+    }
+
+    const CLOCKS: &str = "burnish-snapshot 1\ndesign x\nunits 1000\ngrid 5\ndie 0 0 10 10\nnet clk clock -\nnet clk_leaf clock -\nnet d signal -\n";
 
     #[test]
     fn clock_path_lists_its_nets_in_order() {
@@ -1119,11 +1145,11 @@ mod tests {
     #[test]
     fn clock_path_errors_name_the_line() {
         let cases = [
-            ("clock_path r1/CLK hold 12.5", "f.snap:8: clock_path takes at least 5 words, found 4"),
-            ("clock_path r1/CLK max 12.5 clk", "f.snap:8: clock_path check must be hold or setup, found 'max'"),
-            ("clock_path r1/CLK hold fast clk", "f.snap:8: 'fast' is not a number"),
-            ("clock_path r1/CLK hold 1 clk clk_root", "f.snap:8: unknown net 'clk_root'"),
-            ("clock_path r1/CLK hold 1 clk d", "f.snap:8: clock_path net 'd' is not a clock net"),
+            ("clock_path r1/CLK hold 12.5", "f.snap:9: clock_path takes at least 5 words, found 4"),
+            ("clock_path r1/CLK max 12.5 clk", "f.snap:9: clock_path check must be hold or setup, found 'max'"),
+            ("clock_path r1/CLK hold fast clk", "f.snap:9: 'fast' is not a number"),
+            ("clock_path r1/CLK hold 1 clk clk_root", "f.snap:9: unknown net 'clk_root'"),
+            ("clock_path r1/CLK hold 1 clk d", "f.snap:9: clock_path net 'd' is not a clock net"),
         ];
         for (record, message) in cases {
             let error = parse("f.snap", &format!("{}{}\n", CLOCKS, record)).unwrap_err();

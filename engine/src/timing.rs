@@ -203,6 +203,7 @@ mod tests {
     const SNAP: &str = "burnish-snapshot 1
 design t
 units 1000
+grid 5
 die 0 0 10000 10000
 net a signal -
 net b signal -
@@ -239,6 +240,7 @@ path e2 setup 3 c
     const CLOCKS: &str = "burnish-snapshot 1
 design t
 units 1000
+grid 5
 die 0 0 10000 10000
 net clk clock -
 net leaf clock -
