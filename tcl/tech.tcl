@@ -57,7 +57,10 @@ proc burnish::tech_records {dbu} {
   # resistances and enclosures come from the LEF file, because the flow
   # overwrites the via resistances in the database with set_layer_rc
   set lef_file [lef_layer_rc]
-  set records {}
+  if {![$tech hasManufacturingGrid]} {
+    fail "the technology has no MANUFACTURINGGRID, which the engine needs to keep new shapes on the grid"
+  }
+  set records [list "grid [$tech getManufacturingGrid]"]
   set lef_rules {}
   set routing {}
   set order 0
