@@ -20,7 +20,7 @@ pub fn plan(snap: &Snapshot, feedback: &Feedback) -> Result<Vec<(String, String)
     let checker = Checker::new(snap);
 
     let outcomes = repair::plan(snap, &mut layout, &checker, &mut timing);
-    let via_result = vias::plan(snap, &mut layout, feedback, &mut timing, &checker);
+    let via_result = vias::plan(snap, &mut layout, feedback, &mut timing, &checker, &outcomes);
 
     let fill = fill::plan(snap, &layout, feedback, &mut timing, threads());
 

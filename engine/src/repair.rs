@@ -471,6 +471,34 @@ pub fn plan(snap: &Snapshot, layout: &mut Layout, checker: &Checker, timing: &mu
     outcomes
 }
 
+/// wire and pin pieces of a net as its fix leaves them
+pub fn fixed_pieces(snap: &Snapshot, fix: &Fix, pieces: &mut Vec<Piece>) {
+    let add = match fix {
+        Fix::Jumper { cut: (layer, hole), add } => {
+            let mut kept = Vec::with_capacity(pieces.len());
+            for piece in pieces.drain(..) {
+                if piece.layer == *layer && piece.pin.is_none() && piece.rect.overlaps(hole) {
+                    kept.extend(subtract(&piece.rect, hole).into_iter().map(|rect| Piece { rect, ..piece.clone() }));
+                } else {
+                    kept.push(piece);
+                }
+            }
+            *pieces = kept;
+            add
+        }
+        Fix::Diode { master, x, y, orient, add, .. } => {
+            let m = &snap.masters[*master];
+            if let Some(signal) = m.pins.iter().find(|p| p.pin_use.eq_ignore_ascii_case("signal")) {
+                pieces.extend(placed_pin_pieces(snap, *master, &signal.name, *x, *y, orient, usize::MAX));
+            }
+            add
+        }
+    };
+    for (layer, rect) in token_shapes(snap, add) {
+        pieces.push(Piece { layer, rect, gate: 0.0, diff: 0.0, pin: None });
+    }
+}
+
 pub fn changes(snap: &Snapshot, outcomes: &[Outcome], out: &mut String) {
     let mut jumpers = 0;
     let mut diodes = 0;

@@ -1,15 +1,18 @@
+use crate::antenna::{pin_pieces, ratios, Piece, Ratio};
 use crate::check::{covered_without, Checker};
 use crate::feedback::Feedback;
 use crate::geom::{union_area, Rect};
 use crate::layout::{Item, Kind, Layout};
+use crate::repair::{fixed_pieces, Fix, Outcome};
 use crate::snapshot::{Net, NetUse, Snapshot};
 use crate::timing::Timing;
 use serde_json::{json, Map, Value};
+use std::collections::{BTreeMap, HashMap};
 
 const SUFFIXES: [&str; 8] = ["DC1B", "DC1T", "DC1L", "DC1R", "DC2B", "DC2T", "DC2L", "DC2R"];
 
 /// every reason a via can be left single for, in report order; the first six are those of protected nets
-pub const REASONS: [&str; 10] = [
+pub const REASONS: [&str; 11] = [
     "special",
     "dont_touch",
     "shielded",
@@ -19,8 +22,12 @@ pub const REASONS: [&str; 10] = [
     "no cut record",
     "no two-cut via",
     "timing budget",
+    "antenna ratio",
     "no candidate fits",
 ];
+
+// Antenna repair's model and check_antennas differ by up to a few tenths of a ratio point.
+const ANTENNA_MARGIN: f64 = 0.02;
 
 pub struct Swap {
     pub via: usize,
@@ -62,6 +69,8 @@ fn protection(net: &Net) -> Option<&'static str> {
 fn attempt_reason(reasons: &[(String, String, String)]) -> &'static str {
     if reasons.iter().any(|r| r.1 == "timing budget") {
         "timing budget"
+    } else if reasons.iter().any(|r| r.1 == "antenna ratio") {
+        "antenna ratio"
     } else if reasons.iter().any(|r| r.1 == "no two-cut via") {
         "no two-cut via"
     } else {
@@ -82,7 +91,87 @@ fn candidates(snap: &Snapshot, cut: usize) -> Vec<usize> {
     out
 }
 
-pub fn plan(snap: &Snapshot, layout: &mut Layout, feedback: &Feedback, timing: &mut Timing, checker: &Checker) -> ViaResult {
+type RatioKey = (usize, String, usize, bool);
+
+/// a net's metal as the antenna model sees it, with the swaps taken so far
+struct NetAntenna {
+    fixed: Vec<Piece>,
+    vias: BTreeMap<usize, Vec<Piece>>,
+    ratios: HashMap<RatioKey, (f64, f64)>,
+    gated: bool,
+}
+
+fn ratio_map(found: Vec<Ratio>) -> HashMap<RatioKey, (f64, f64)> {
+    found.into_iter().map(|r| ((r.inst, r.pin.clone(), r.layer, r.cumulative_check), (r.value(), r.limit))).collect()
+}
+
+impl NetAntenna {
+    fn new(snap: &Snapshot, net: usize, fix: Option<&Fix>) -> Self {
+        let mut fixed: Vec<Piece> = snap.net_wires[net]
+            .iter()
+            .map(|&w| Piece { layer: snap.wires[w].layer, rect: snap.wires[w].rect, gate: 0.0, diff: 0.0, pin: None })
+            .collect();
+        for &i in &snap.net_iterms[net] {
+            fixed.extend(pin_pieces(snap, snap.iterms[i].inst, &snap.iterms[i].pin));
+        }
+        if let Some(fix) = fix {
+            fixed_pieces(snap, fix, &mut fixed);
+        }
+        let mut vias = BTreeMap::new();
+        for &v in &snap.net_vias[net] {
+            let shapes: Vec<Piece> =
+                snap.via_shapes(&snap.vias[v]).into_iter().map(|(layer, rect)| Piece { layer, rect, gate: 0.0, diff: 0.0, pin: None }).collect();
+            vias.insert(v, shapes);
+        }
+        let gated = fixed.iter().any(|p| p.gate > 0.0);
+        let mut state = NetAntenna { fixed, vias, ratios: HashMap::new(), gated };
+        if gated {
+            state.ratios = ratio_map(ratios(snap, &state.trial(usize::MAX, &[])));
+        }
+        state
+    }
+
+    fn trial(&self, via: usize, shapes: &[(usize, Rect)]) -> Vec<Piece> {
+        let mut out = self.fixed.clone();
+        for (&v, pieces) in &self.vias {
+            if v != via {
+                out.extend(pieces.iter().cloned());
+            }
+        }
+        out.extend(shapes.iter().map(|&(layer, rect)| Piece { layer, rect, gate: 0.0, diff: 0.0, pin: None }));
+        out
+    }
+
+    /// ratios after swapping a via, or the first gate that the swap takes past a limit
+    fn judge(&self, snap: &Snapshot, via: usize, shapes: &[(usize, Rect)]) -> Result<HashMap<RatioKey, (f64, f64)>, String> {
+        if !self.gated {
+            return Ok(HashMap::new());
+        }
+        let after = ratio_map(ratios(snap, &self.trial(via, shapes)));
+        let mut keys: Vec<&RatioKey> = after.keys().collect();
+        keys.sort();
+        for key in keys {
+            let (value, limit) = after[key];
+            let before = self.ratios.get(key).map(|r| r.0).unwrap_or(0.0);
+            // a ratio that does not rise is never refused, so a gate over its limit keeps the swaps that leave it alone
+            let raised = value > before + 1e-9 * before.abs().max(1.0);
+            if raised && value > limit * (1.0 - ANTENNA_MARGIN) {
+                let gate = snap.insts.get(key.0).map(|i| i.name.as_str()).unwrap_or("diode");
+                return Err(format!("{}/{} on {} {:.2} against {:.2}", gate, key.1, snap.layers[key.2].name, value, limit));
+            }
+        }
+        Ok(after)
+    }
+}
+
+pub fn plan(
+    snap: &Snapshot,
+    layout: &mut Layout,
+    feedback: &Feedback,
+    timing: &mut Timing,
+    checker: &Checker,
+    outcomes: &[Outcome],
+) -> ViaResult {
     let mut result = ViaResult { swaps: Vec::new(), blocked: Vec::new(), counts: Vec::new(), enclosure_checked: Vec::new() };
     let cut_layers: Vec<usize> = (0..snap.layers.len()).filter(|&l| snap.layers[l].cut.is_some()).collect();
     let mut counts: Vec<(usize, usize, usize)> = vec![(0, 0, 0); snap.layers.len()];
@@ -117,6 +206,9 @@ pub fn plan(snap: &Snapshot, layout: &mut Layout, feedback: &Feedback, timing: &
         }
     }
 
+    let fixes: HashMap<usize, &Fix> = outcomes.iter().filter_map(|o| o.fix.as_ref().map(|f| (o.net, f))).collect();
+    let mut antennas: HashMap<usize, NetAntenna> = HashMap::new();
+
     // vias left single are tried again while a pass still doubles some, because a
     // later swap of a neighbour can take away the pad that blocked them
     loop {
@@ -125,9 +217,23 @@ pub fn plan(snap: &Snapshot, layout: &mut Layout, feedback: &Feedback, timing: &
         for &v in &pending {
             let via = &snap.vias[v];
             let def = &snap.viadefs[via.def];
-            let (best, mut reasons) = attempt(snap, layout, feedback, checker, v, &via_items[v]);
-            match best {
-                Some((added, candidate, shapes)) => {
+            let (legal, mut reasons) = attempt(snap, layout, feedback, checker, v, &via_items[v]);
+
+            // least added metal first, among the candidates that keep the net's gates within their limits
+            let mut chosen = None;
+            for (added, candidate, shapes) in legal {
+                let state = antennas.entry(via.net).or_insert_with(|| NetAntenna::new(snap, via.net, fixes.get(&via.net).copied()));
+                match state.judge(snap, v, &shapes) {
+                    Ok(after) => {
+                        chosen = Some((added, candidate, shapes, after));
+                        break;
+                    }
+                    Err(gate) => reasons.push((snap.viadefs[candidate].name.clone(), "antenna ratio".into(), gate)),
+                }
+            }
+
+            match chosen {
+                Some((added, candidate, shapes, after)) => {
                     let um2 = (snap.dbu * snap.dbu) as f64;
                     let below = snap.layers[snap.layers[def.cut].cut.unwrap().below].rc.map(|rc| rc.c_area).unwrap_or(0.0);
                     let added_c = added as f64 / um2 * below * 2.0;
@@ -136,6 +242,9 @@ pub fn plan(snap: &Snapshot, layout: &mut Layout, feedback: &Feedback, timing: &
                         for &(l, index) in &via_items[v] {
                             layout.layers[l].remove(index);
                         }
+                        let state = antennas.get_mut(&via.net).unwrap();
+                        state.vias.insert(v, shapes.iter().map(|&(layer, rect)| Piece { layer, rect, gate: 0.0, diff: 0.0, pin: None }).collect());
+                        state.ratios = after;
                         for (l, r) in shapes {
                             layout.layers[l].add(Item { rect: r, net: Some(via.net), kind: Kind::Added, source: v });
                         }
@@ -149,7 +258,9 @@ pub fn plan(snap: &Snapshot, layout: &mut Layout, feedback: &Feedback, timing: &
                 None => left.push(Blocked { via: v, reason: attempt_reason(&reasons), reasons }),
             }
         }
-        let (timed, rules): (Vec<Blocked>, Vec<Blocked>) = left.into_iter().partition(|b| b.reasons.iter().any(|r| r.1 == "timing budget"));
+
+        // ratios only rise as the net takes swaps, so a via refused for one is not tried again
+        let (timed, rules): (Vec<Blocked>, Vec<Blocked>) = left.into_iter().partition(|b| matches!(b.reason, "timing budget" | "antenna ratio"));
         result.blocked.extend(timed);
         if result.swaps.len() == before {
             result.blocked.extend(rules);
@@ -173,7 +284,7 @@ pub fn plan(snap: &Snapshot, layout: &mut Layout, feedback: &Feedback, timing: &
 
 type Choice = (i64, usize, Vec<(usize, Rect)>);
 
-/// the legal candidate with the least added metal, and the reason for each one refused
+/// the legal candidates by added metal, and the reason for each one refused
 fn attempt(
     snap: &Snapshot,
     layout: &Layout,
@@ -181,12 +292,12 @@ fn attempt(
     checker: &Checker,
     v: usize,
     own_items: &[(usize, usize)],
-) -> (Option<Choice>, Vec<(String, String, String)>) {
+) -> (Vec<Choice>, Vec<(String, String, String)>) {
     let via = &snap.vias[v];
     let def = &snap.viadefs[via.def];
     let cut_rule = snap.layers[def.cut].cut.unwrap();
     let mut reasons: Vec<(String, String, String)> = Vec::new();
-    let mut best: Option<Choice> = None;
+    let mut legal: Vec<Choice> = Vec::new();
     let options = candidates(snap, def.cut);
     if options.is_empty() {
         reasons.push(("-".into(), "no two-cut via".into(), format!("the snapshot has no two-cut via on {}", snap.layers[def.cut].name)));
@@ -222,12 +333,11 @@ fn attempt(
                 continue;
             }
         }
-        let added = added_area(layout, via.net, &shapes);
-        if best.as_ref().map(|b| added < b.0).unwrap_or(true) {
-            best = Some((added, candidate, shapes));
-        }
+        legal.push((added_area(layout, via.net, &shapes), candidate, shapes));
     }
-    (best, reasons)
+    // stable, so equal metal keeps the candidate order
+    legal.sort_by_key(|c| c.0);
+    (legal, reasons)
 }
 
 /// metal of a via outside the net's existing shapes, in DBU squared
