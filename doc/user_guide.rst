@@ -313,7 +313,11 @@ commit a352932, the first shortened::
      "reason": "clock net", "candidates": []}
 
 A candidate that fits but would take the net past its budget is refused with
-the rule ``timing budget``. The timing line gives the worst delay change that
+the rule ``timing budget``. A candidate that fits but would raise a gate of
+the net to within 2% of an antenna limit, or past it, is refused with the rule
+``antenna ratio``, which names the gate pin, layer, ratio and limit. Either
+reason leaves the via single for good, while a via refused by the checker is
+tried again after the next pass of swaps. The timing line gives the worst delay change that
 the plan predicts on one net and the number of nets whose edits were cut
 back to keep their budget. Those nets are named in ``report.json`` under
 ``timing``.
@@ -394,6 +398,8 @@ message (after ``burnish:``)                       meaning
                                                    earlier run, which must be moved or removed
 ``-out_odb ... already exists``                    apply writes only a new database (replay only)
 ``technology is not IHP SG13G2``                   a layer of the PDK is missing from the database
+``the technology has no MANUFACTURINGGRID``        the technology LEF gives no manufacturing grid,
+                                                   which new shapes must lie on
 ``block ... already holds N fill shapes``          the input has fill, such as a finished database or
                                                    a flow run with ``USE_FILL=1``
 ``net ... uses a generated via``                   a signal net uses a via that the router generated
