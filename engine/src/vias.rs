@@ -4,7 +4,7 @@ use crate::feedback::Feedback;
 use crate::geom::{union_area, Rect};
 use crate::layout::{Item, Kind, Layout};
 use crate::repair::{fixed_pieces, Fix, Outcome};
-use crate::snapshot::{Net, NetUse, Snapshot};
+use crate::snapshot::{LayerKind, Net, NetUse, Snapshot};
 use crate::timing::Timing;
 use serde_json::{json, Map, Value};
 use std::collections::{BTreeMap, HashMap};
@@ -99,6 +99,47 @@ struct NetAntenna {
     vias: BTreeMap<usize, Vec<Piece>>,
     ratios: HashMap<RatioKey, (f64, f64)>,
     gated: bool,
+    smallest_gate: f64,
+    metal: Metal,
+}
+
+/// summed areas of a net's pieces outside its pins, in um2, by kind of layer
+#[derive(Clone, Copy, Default)]
+struct Metal {
+    routing: f64,
+    cut: f64,
+}
+
+impl Metal {
+    fn of(snap: &Snapshot, pieces: &[Piece]) -> Metal {
+        let um2 = (snap.dbu * snap.dbu) as f64;
+        let mut metal = Metal::default();
+        for piece in pieces.iter().filter(|p| p.pin.is_none()) {
+            match snap.layers[piece.layer].kind {
+                LayerKind::Routing => metal.routing += piece.rect.area() as f64 / um2,
+                LayerKind::Cut => metal.cut += piece.rect.area() as f64 / um2,
+            }
+        }
+        metal
+    }
+}
+
+/// the lowest antenna limit of any routing layer and of any cut layer
+fn lowest_limits(snap: &Snapshot) -> (f64, f64) {
+    let mut limits = (f64::INFINITY, f64::INFINITY);
+    for layer in &snap.layers {
+        let tables = [&layer.antenna_cum_diff, &layer.antenna_diff];
+        let lowest = [layer.antenna_cum_area, layer.antenna_area]
+            .into_iter()
+            .flatten()
+            .chain(tables.into_iter().flatten().flat_map(|t| t.iter().map(|p| p.1)))
+            .fold(f64::INFINITY, f64::min);
+        match layer.kind {
+            LayerKind::Routing => limits.0 = limits.0.min(lowest),
+            LayerKind::Cut => limits.1 = limits.1.min(lowest),
+        }
+    }
+    limits
 }
 
 fn ratio_map(found: Vec<Ratio>) -> HashMap<RatioKey, (f64, f64)> {
@@ -124,7 +165,14 @@ impl NetAntenna {
             vias.insert(v, shapes);
         }
         let gated = fixed.iter().any(|p| p.gate > 0.0);
-        let mut state = NetAntenna { fixed, vias, ratios: HashMap::new(), gated };
+        let smallest_gate = fixed.iter().map(|p| p.gate).filter(|&g| g > 0.0).fold(f64::INFINITY, f64::min);
+        let mut metal = Metal::of(snap, &fixed);
+        for pieces in vias.values() {
+            let more = Metal::of(snap, pieces);
+            metal.routing += more.routing;
+            metal.cut += more.cut;
+        }
+        let mut state = NetAntenna { fixed, vias, ratios: HashMap::new(), gated, smallest_gate, metal };
         if gated {
             state.ratios = ratio_map(ratios(snap, &state.trial(usize::MAX, &[])));
         }
@@ -142,11 +190,27 @@ impl NetAntenna {
         out
     }
 
-    /// ratios after swapping a via, or the first gate that the swap takes past a limit
-    fn judge(&self, snap: &Snapshot, via: usize, shapes: &[(usize, Rect)]) -> Result<HashMap<RatioKey, (f64, f64)>, String> {
+    fn metal_after(&self, snap: &Snapshot, via: usize, shapes: &[(usize, Rect)]) -> Metal {
+        let pieces: Vec<Piece> = shapes.iter().map(|&(layer, rect)| Piece { layer, rect, gate: 0.0, diff: 0.0, pin: None }).collect();
+        let (added, removed) = (Metal::of(snap, &pieces), self.vias.get(&via).map(|p| Metal::of(snap, p)).unwrap_or_default());
+        Metal { routing: self.metal.routing + added.routing - removed.routing, cut: self.metal.cut + added.cut - removed.cut }
+    }
+
+    /// ratios after swapping a via, or the first gate that the swap takes past a limit; None where every
+    /// ratio stays below the margin in any case
+    fn judge(&self, snap: &Snapshot, via: usize, shapes: &[(usize, Rect)], lowest: (f64, f64)) -> Result<Option<HashMap<RatioKey, (f64, f64)>>, String> {
         if !self.gated {
-            return Ok(HashMap::new());
+            return Ok(None);
         }
+
+        // No ratio can exceed all of the net's metal over its smallest gate, whatever the swap joins, so a net
+        // well inside the lowest limits needs no recount. Its ratios are then dropped, since all lie below the margin.
+        let metal = self.metal_after(snap, via, shapes);
+        let keep = 1.0 - ANTENNA_MARGIN;
+        if metal.routing / self.smallest_gate <= keep * lowest.0 && metal.cut / self.smallest_gate <= keep * lowest.1 {
+            return Ok(None);
+        }
+
         let after = ratio_map(ratios(snap, &self.trial(via, shapes)));
         let mut keys: Vec<&RatioKey> = after.keys().collect();
         keys.sort();
@@ -160,7 +224,13 @@ impl NetAntenna {
                 return Err(format!("{}/{} on {} {:.2} against {:.2}", gate, key.1, snap.layers[key.2].name, value, limit));
             }
         }
-        Ok(after)
+        Ok(Some(after))
+    }
+
+    fn take(&mut self, snap: &Snapshot, via: usize, shapes: &[(usize, Rect)], after: Option<HashMap<RatioKey, (f64, f64)>>) {
+        self.metal = self.metal_after(snap, via, shapes);
+        self.vias.insert(via, shapes.iter().map(|&(layer, rect)| Piece { layer, rect, gate: 0.0, diff: 0.0, pin: None }).collect());
+        self.ratios = after.unwrap_or_default();
     }
 }
 
@@ -208,6 +278,7 @@ pub fn plan(
 
     let fixes: HashMap<usize, &Fix> = outcomes.iter().filter_map(|o| o.fix.as_ref().map(|f| (o.net, f))).collect();
     let mut antennas: HashMap<usize, NetAntenna> = HashMap::new();
+    let lowest = lowest_limits(snap);
 
     // vias left single are tried again while a pass still doubles some, because a
     // later swap of a neighbour can take away the pad that blocked them
@@ -223,7 +294,7 @@ pub fn plan(
             let mut chosen = None;
             for (added, candidate, shapes) in legal {
                 let state = antennas.entry(via.net).or_insert_with(|| NetAntenna::new(snap, via.net, fixes.get(&via.net).copied()));
-                match state.judge(snap, v, &shapes) {
+                match state.judge(snap, v, &shapes, lowest) {
                     Ok(after) => {
                         chosen = Some((added, candidate, shapes, after));
                         break;
@@ -242,9 +313,7 @@ pub fn plan(
                         for &(l, index) in &via_items[v] {
                             layout.layers[l].remove(index);
                         }
-                        let state = antennas.get_mut(&via.net).unwrap();
-                        state.vias.insert(v, shapes.iter().map(|&(layer, rect)| Piece { layer, rect, gate: 0.0, diff: 0.0, pin: None }).collect());
-                        state.ratios = after;
+                        antennas.get_mut(&via.net).unwrap().take(snap, v, &shapes, after);
                         for (l, r) in shapes {
                             layout.layers[l].add(Item { rect: r, net: Some(via.net), kind: Kind::Added, source: v });
                         }
