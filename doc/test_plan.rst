@@ -85,6 +85,16 @@ case                      die (um)          content
                                             capture clock with 5.002 ps along the top edge
 ``clock_hold_fast``       100 x 100         one Metal3 clock wire across the middle, Metal3 blocked beyond
                                             10 um of it and every other layer within 10 um
+``grid_stub``             120 x 200         the ``diode_narrow`` net with a 0.155 um Metal2 tab, whose
+                                            middle lies half a DBU off the grid
+``grid_offgrid``          40 x 40           a Via2 corner on the grid, another moved 2 DBU off it in x and
+                                            y, and a Metal3 wire 1 DBU off it
+``swap_antenna_room``     120 x 200         two ladder nets, each a Metal2 trunk from a buffer input
+                                            joined by eight Metal3 rungs to a Metal4 spine down to the
+                                            driver, one gate at 192.55 and one at 115.07 of the cumulative
+                                            Metal3 limit of 200
+``swap_antenna_over``     120 x 200         the ``ant_bad`` net of ``antenna`` with no filler cell, its
+                                            gate at 211.28 of 200
 ========================  ================  ==============================================================
 
 The four keep-out cases are built so that the layers above and below the
@@ -461,6 +471,38 @@ test                                                                    checks  
                                                                         name the file and line and write nothing
 ``clock_hold::checker_charges_fill_by_the_budget_model``                the charge beside and through the fringe, and both          test checkers
                                                                         delays, on hand-made input
+``grid_snap::shared_technology_sets_the_kit_grid``                      ``tech.snap`` carries one ``grid`` record, of 5 DBU         test checkers
+``grid_snap::stub_case_puts_the_middle_of_its_tab_off_...``             the tab is 155 DBU wide, narrower than a stub, and lies on  test checkers
+                                                                        the grid
+``grid_snap::diode_stub_on_an_odd_tab_lies_on_the_grid``                a diode on ``ant_net``, and every edge of every shape that  Rule checker
+                                                                        the change list adds on the 5 DBU grid
+``grid_snap::diode_stub_on_an_odd_tab_still_connects``                  replayed, the diode pin and the driver are joined to the    Rule checker,
+                                                                        gate, and every ratio is under its limit                    Antenna repair
+``grid_snap::via_swaps_lie_on_the_grid``                                ``v_on`` doubled, and every shape of every swap on the      Rule checker,
+                                                                        grid                                                        Via doubling
+``grid_snap::off_grid_via_is_left_single_by_the_checker``               no change on ``v_off``, which is listed with ``no           Rule checker,
+                                                                        candidate fits`` and all eight candidates                   Via doubling
+``grid_snap::fill_lies_on_the_grid``                                    every edge of the fill of the off-grid and stub cases on    Rule checker
+                                                                        the grid
+``grid_snap::fill_beside_off_grid_metal_keeps_its_spacing``             the fill legality checks on the off-grid case, after its    Fill
+                                                                        swaps
+``grid_snap::snapshot_without_grid_record_is_refused``                  exit code 2, ``error:`` with the file and the word          Rule checker,
+                                                                        ``grid``, OUT left empty                                    Data exchange
+``swap_antenna::room_case_puts_the_tight_gate_just_under_...``          u_t1 between 95% and 98% of its Metal3 limit, each raising  test checkers
+                                                                        via fits alone but not all together, u_r1 under 60%
+``swap_antenna::tight_gate_stays_within_the_margin``                    replayed, no ratio of either gate is above 98% of a limit   Via doubling
+                                                                        that it met before the plan
+``swap_antenna::tight_net_stops_and_lists_the_rest_...``                some raising vias of ``tight_net`` doubled and some not,    Via doubling, R6
+                                                                        and each of those listed with ``antenna ratio``
+``swap_antenna::each_refused_via_would_take_the_tight_...``             each via listed with ``antenna ratio`` has a candidate      Via doubling
+                                                                        that takes u_t1 past the margin on top of the whole plan
+``swap_antenna::roomy_net_keeps_every_swap``                            every raising via of ``roomy_net`` doubled                  Via doubling
+``swap_antenna::report_counts_the_antenna_reason_by_cut_...``           ``vias.layers`` and ``vias.reasons`` count the entries      Via doubling,
+                                                                        with ``antenna ratio``                                      Report
+``swap_antenna::over_case_breaks_the_limit_before_any_swap``            u_g2 over its Metal3 limit, with at least three raising     test checkers
+                                                                        vias
+``swap_antenna::no_swap_raises_a_gate_over_its_limit``                  no jumper or diode on ``over_net``, and no ratio of u_g2    Via doubling
+                                                                        that broke its limit higher after the plan
 ``checker_self_test::*``                                                the checkers above flag hand-made faults                    test checkers
 ======================================================================  ==========================================================  ================
 
@@ -510,6 +552,36 @@ All four sides of a square shape count as long. Pins enter the band charge but
 not the charge beside, as in the ``net_budget`` model. The blockages on
 Metal1 and Metal5 leave those layers little room away from the wire, so
 that their floor draws fill towards it when the room allows.
+
+The via swap cases are judged by a model of Antenna repair in
+``swap_antenna`` itself. On each layer, in process order, it takes the metal
+that reaches the gate through that layer and the layers below it and leaves
+out the area on the net's pin shapes. The partial ratios of the routing
+layers add up to the cumulative ratio, and a cut layer is judged by its
+partial ratio. The model reads 211.28 for the gate of ``swap_antenna_over``,
+the figure that the engine of fcb816b reports. The plan is replayed on the snapshot,
+and every ratio of a limit that the gate met before must then stay at or
+under 98% of that limit. A via counts as raising when every one of its
+candidates raises a ratio of the gate. The rise of the cumulative Metal3
+ratio of ``u_t1`` for a single swap is:
+
+==============================  ====  ====  ====  =====  ====  ====  ====  =====
+via                             DC1B  DC1T  DC1L  DC1R   DC2B  DC2T  DC2L  DC2R
+==============================  ====  ====  ====  =====  ====  ====  ====  =====
+Via1_XY at the gate             0.46  0.92  0.99  0.99   0.76  1.17  1.19  1.09
+Via2_YX on the trunk (eight)    0.60  0.60  0.58  1.03   0.70  0.70  0.97  1.28
+Via3_YX on the spine (eight)    0.48  0.48  0.39  -0.07  0.48  0.48  0.62  -0.07
+==============================  ====  ====  ====  =====  ====  ====  ====  =====
+
+The gate starts at 192.55, which leaves 3.45 points under the margin of 196.
+Of the 18 raising vias, the Via3 of the driver's stack raises the Metal4
+ratio alone. The least rises of the other 17 add up to 4.54, so some of them
+must stay single whatever the order of the swaps and the candidate taken. DC1R
+and DC2R of a Via3 lower the Metal3 ratio, because the single via's Metal3
+pad stands 45 nm out of the rung on both sides and theirs does not. They
+raise only the Metal4 ratio, against a limit of 14172 once the driver's
+diffusion is reached. The gate of ``roomy_net`` starts at 115.07, and all
+its swaps together stay under 132.
 
 Tcl tests
 =========
@@ -1480,3 +1552,59 @@ record of ``clknet_1_1_0_clk_core`` alone, not those of the other capture
 nets, and its round 2 uses that record alone. Its comparison of the rounds
 holds only where the net's budget binds round 1, as it does on the reduced
 block.
+
+The ``grid_snap`` and ``swap_antenna`` tests were written from the
+specification after it added the ``grid`` record and the antenna rule of via
+swaps. They were run with ``cargo test --release --locked --no-fail-fast`` on
+the engine of commit fcb816b, which has neither. That engine stops on the
+``grid`` record of ``tech.snap`` (``snapshot.txt:342: unknown record
+'grid'``), so every test that plans fails there. Of the 176 earlier
+integration tests, 130 fail for that reason alone and 46 pass, and the 44
+unit tests pass. Of the new tests, the four premise tests pass and the other
+13 fail, 12 on the record and ``snapshot_without_grid_record_is_refused``
+because the plan exits with 0. To see what the new tests find beyond the record,
+the whole suite was also run on a scratch copy with the ``grid`` line taken
+out of ``tech.snap`` and the grid of the tests taken as 5 DBU. There all 176
+earlier tests pass, and eight new tests fail:
+
+=================================================================  =================================================================
+failed test                                                        cause
+=================================================================  =================================================================
+``grid_snap::diode_stub_on_an_odd_tab_lies_on_the_grid``           the stub ends on the middle of the tab at y = 13377, so it adds
+                                                                   ``Metal2 8305 13277 8600 13477`` and a leg up to 13477
+``grid_snap::via_swaps_lie_on_the_grid``                           ``v_off`` becomes a Via2_DC1R with its Metal2 pad at 29447 19897
+                                                                   30147 20107
+``grid_snap::off_grid_via_is_left_single_by_the_checker``          ``v_off`` is swapped
+``grid_snap::snapshot_without_grid_record_is_refused``             the plan exits with 0
+``swap_antenna::tight_gate_stays_within_the_margin``               every raising via is doubled, and u_t1 ends at 201.96 on Metal3
+``swap_antenna::tight_net_stops_and_lists_the_rest_...``           every raising via is doubled
+``swap_antenna::report_counts_the_antenna_reason_by_cut_...``      no via is left single for ``antenna ratio``
+``swap_antenna::no_swap_raises_a_gate_over_its_limit``             the Via1 and Via2 at the gate and the Via3 at the end of the
+                                                                   Metal3 are doubled, and u_g2 rises from 211.28 to 213.33
+=================================================================  =================================================================
+
+``fill_lies_on_the_grid``, ``fill_beside_off_grid_metal_keeps_its_spacing``,
+``diode_stub_on_an_odd_tab_still_connects``, ``roomy_net_keeps_every_swap``
+and ``each_refused_via_would_take_the_tight_gate_past_the_margin`` pass
+there. The fill of that engine lies on the grid in both cases, beside the
+wire 1 DBU off it too, so the fill check has not been seen to fail on an
+engine. The check of refused vias passes because no via is refused. In the
+scratch copy it was run on that plan cut after the first k swaps of
+``tight_net``, with the raising vias left over taken as refused. It flags
+vias that still fit for every k up to 4 (u_t1 at 195.27, where every Via3
+still fits) and none from k = 5 (195.85). The connectivity check of the stub
+found the diode cut off when both Metal2 rectangles of the stub were taken
+out of the change list, and the roomy check flagged the Via2 at (70.08,
+55.00) um when its swap was taken out.
+
+The tests do not show which candidate of a refused via the engine tried.
+The specification takes the least-area candidate that passes the checker,
+and it does not say whether a candidate that the antenna ratio refuses hands
+over to the next one. The check of refused vias therefore asks only that
+some candidate crosses the margin, so an engine that refuses a via whose
+least-area candidate still fits passes it while another candidate would
+cross. The grid tests cover a diode stub and via swaps. A jumper's bridge,
+which also runs on the middle of the wire that it crosses, is not tested on
+a wire of odd width. The off-grid case assumes that the engine plans a
+snapshot with shapes off the grid, since the specification refuses only a
+snapshot without the record.
