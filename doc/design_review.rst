@@ -516,3 +516,52 @@ repository holds and what its runs measured.
      - low
      - CI is timed on a clean clone of each release commit.
      - README, CI time
+
+Netlist drop
+============
+
+The first run of Burnish on the vector unit after its netlist drop passed no
+round. Each failure was traced to its cause in the plan, and the rows give
+the change and its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A diode stub that ends at the middle of a wire whose width is an odd
+       number of DBU had edges off the 5 nm manufacturing grid, which the
+       router's checker marks as Off_Grid. The engine knew no grid, and the
+       feedback of verify, which rejects fill and vias at a marker, cannot
+       mend a stub, so every round repeated it.
+     - high
+     - A ``grid`` record carries the manufacturing grid. Derived shapes are
+       widened outward to it, and the checker refuses a new shape off it.
+     - engine tests ``grid_snap``; of the 17 tests of ``grid_snap`` and
+       ``swap_antenna``, 8 fail on the engine before both changes for what
+       it plans, with the record left out of the case; the drop's second run
+       (verify)
+   * - D2
+     - 33 via swaps on one net added lower metal under a gate that stood
+       just under its cumulative antenna limit, and ``check_antennas`` then
+       gave 200.92 against 200, a new violation. Via doubling did not look
+       at antenna ratios.
+     - high
+     - A swap is taken only where every gate of the net stays within 98% of
+       each limit that it met, and the via is left single with the reason
+       ``antenna ratio`` otherwise.
+     - engine tests ``swap_antenna`` (see row D1); the drop's second run
+       (verify)
+   * - D3
+     - A gate whose cumulative ratio comes mostly from the layers below the
+       violating one can be cleared only by a diode. Its diode stub was
+       blocked by another net's wire, a jumper leaves it over the limit, and
+       its reroute still broke the rule.
+     - medium
+     - None yet. A diode at another position beside the gate is not tried.
+     - *open*
