@@ -99,10 +99,10 @@ vu-drop-burnish: engine vu-drop-start
 vu-drop-judge:
 	$(call judge,vu-drop,$(vu_drop_start),build/vu-drop/burnish/out,$(vu_drop_vars) --threads $(JUDGE_THREADS) --probe-check,build/vu-drop/judge,square)
 
-# the start's own density, vias and antenna decks; its kit DRC figures come with the judges of the baselines
+# the start's own density, vias, antenna decks and LVS; its kit DRC figures come with the judges of the baselines
 vu-drop-judge-start: vu-drop-start
 	$(call as_final,$(vu_drop_start),build/vu-drop/start-as-final)
-	$(call judge,vu-drop-start,$(vu_drop_start),build/vu-drop/start-as-final,$(vu_drop_vars) --threads $(JUDGE_THREADS) --only vias$(comma)density$(comma)antenna_decks,build/vu-drop/judge-start,square)
+	$(call judge,vu-drop-start,$(vu_drop_start),build/vu-drop/start-as-final,$(vu_drop_vars) --threads $(JUDGE_THREADS) --only vias$(comma)density$(comma)antenna_decks$(comma)signoff$(comma)lvs,build/vu-drop/judge-start,square)
 
 vu-drop-judge-baseline: vu-drop-baseline
 	$(call as_final,$(vu_drop_results)/baseline_kit,build/vu-drop/baseline-as-final)
