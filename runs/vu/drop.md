@@ -120,3 +120,34 @@ The three failures have separate causes, and none of them comes from the drop's 
 
 Round 1's feedback rejected fill and vias at the Off_Grid markers, which cannot mend a stub, so round 2 failed in the
 same way and round 3 planned round 2's change list and fill DEF again.
+
+## Baselines
+
+Both baselines take the drop's routing as run P's take run P's: `make vu-drop-baseline-platform` routes a copy of
+the start's global route with the post-route antenna repair on and fills with the platform's rules, and `make
+vu-drop-baseline` fills a copy of that routing with the vector unit's kit-rules configuration, unchanged. The judge
+of commit 00114e9 (`make vu-drop-judge-baseline` and `make vu-drop-judge-baseline-platform`, three threads each, the
+kit's DRC deck with its extra rules included) judged each against the dropped start, beside run P's baselines
+(`runs/vu/README.md`, Baselines of run P):
+
+| figure | run P, kit rules | drop, kit rules | run P, platform rules | drop, platform rules |
+| --- | --- | --- | --- | --- |
+| Metal1 to Metal5 (kit deck) | 40.54, 37.90, 41.34, 41.46, 47.10% | 40.59, 37.93, 41.66, 41.96, 47.11% | 33.95, 20.27, 23.71, 29.76, 31.17% | 34.00, 20.44, 23.81, 30.07, 31.46% |
+| TopMetal1, TopMetal2 | 45.29, 45.51% | 45.29, 45.51% | 35.85, 35.87% | 35.85, 35.87% |
+| lowest window, Metal1 to Metal5 | 40.82, 35.44, 38.55, 35.88, 39.54% | 40.87, 35.23, 38.53, 36.23, 39.19% | 33.39, 17.59, 21.61, 27.05, 27.03% | 33.47, 17.90, 21.42, 27.15, 26.83% |
+| density rules broken | 0 | 0 | 22 | 21 (M1.j to M5.j, nine M2Fil.h, seven M3Fil.h) |
+| setup WNS, TNS (grounded fill or plain, the worse) | +0.120 ns, 0 | +0.018 ns, 0 | +0.143 ns, 0 | +0.110 ns, 0 |
+| new hold, slew, capacitance violations | 0, 5, 2 | 0, 5, 1 | 0, 2, 2 | 0, 0, 0 |
+| antenna nets (signoff), kit deck markers | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| kit DRC deck with its extra rules (862 rules) | 0 | 0 (start 0) | 0 | 0 (start 0) |
+| router DRC, routing, LVS, equivalence | pass, 45,615 points | pass, 46,016 points | pass, 45,615 points | pass, 46,016 points |
+
+    kit-rules  timing fail  setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 5 new slew, 1 new capacitance violations
+    platform   density fail 21 window and whole-block violations on the routing layers
+
+The drop repeats run P's picture. The kit-rules fill meets every density rule, windows included, but breaks the
+0.8 ns transition limit at five pins (`lane[0]` register file `A_DIN[6]` among them) and the capacitance limit of
+`lane[1]`'s register file output `A_DOUT[26]`. The platform-rules fill leaves every Metal2 window and seven of nine
+Metal3 windows under the 25% floor. Both baselines have 244 new single-cut signal vias and no multi-cut via, and the
+kit's antenna deck finds no marker on either (its stricter copy 112, reported only). The kit's DRC deck took
+3,098 s on the kit-rules baseline and its start, beside the other judges.
