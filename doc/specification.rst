@@ -441,10 +441,11 @@ replaced via already had is not charged to the swap. Distances are compared
 exactly, never rounded to whole database units.
 
 Every edge of a shape that the engine adds lies on the manufacturing grid of
-the ``grid`` record (5 DBU for the kit). A shape derived from another, such as
-a diode stub that ends at the middle of a wire whose width is an odd number of
-DBU, is widened outward to the grid before it is checked, and the checker
-refuses a new shape with an edge off the grid. A snapshot without a ``grid``
+the ``grid`` record (5 DBU for the kit). A diode stub that ends at the middle
+of a wire whose width is an odd number of DBU ends at the nearest grid point
+instead and keeps the layer's width, since apply draws it as a wire of that
+width. Jumper bridges and vias are placed on the grid in the same way, and
+the checker refuses a new shape with an edge off the grid. A snapshot without a ``grid``
 record is refused.
 
 Non-sufficient metal

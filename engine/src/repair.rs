@@ -353,8 +353,9 @@ fn try_diode(
             let mut ordered = targets.clone();
             ordered.sort_by_key(|t| (t.distance(&Rect::new(vx, vy, vx, vy)), *t));
             for target in ordered.iter().take(3) {
-                let tx = land(vx, target.x1, target.x2, width);
-                let ty = land(vy, target.y1, target.y2, width);
+                // a stub that lands on the middle of an odd-width wire moves to the grid, keeping the layer's width
+                let tx = snap_nearest(land(vx, target.x1, target.x2, width), snap.grid);
+                let ty = snap_nearest(land(vy, target.y1, target.y2, width), snap.grid);
                 for vertical_first in [true, false] {
                     let h = width / 2;
                     let mut add = vec![Token::Via(def, vx, vy)];
@@ -364,9 +365,7 @@ fn try_diode(
                         if x1 == x2 && y1 == y2 {
                             continue;
                         }
-                        // a stub that lands on the middle of an odd-width wire goes outward to the grid
-                        let stub = Rect::new(x1.min(x2) - h, y1.min(y2) - h, x1.max(x2) + h, y1.max(y2) + h);
-                        add.push(Token::Rect(metal2_index, stub.snap_outward(snap.grid)));
+                        add.push(Token::Rect(metal2_index, Rect::new(x1.min(x2) - h, y1.min(y2) - h, x1.max(x2) + h, y1.max(y2) + h)));
                     }
                     let shapes = token_shapes(snap, &add);
                     let mut trial: Vec<Piece> = base.to_vec();
