@@ -433,9 +433,17 @@ of the load-store unit and the square vector unit, without extraction.
        load-store unit the largest band delay on a leaf is 0.16 ps at the
        fast corner by the engine's model, against a hold WNS of 113 ps.
      - low
-     - None yet. Verify still fails such a round, and the limit is stated in
-       the specification (Clock band).
-     - *open*
+     - Every clock sink is exported with the hold slack of the paths that it
+       captures and the setup slack of the paths that it launches
+       (``clock_path``). A clock net gets a capture-hold budget, and fill on
+       it is charged at the fast corner against that budget as well as
+       against setup. Verify judges each clock net by the capture hold of its
+       sinks and writes ``net_budget`` feedback for it.
+     - engine tests ``clock_hold`` (20, of which 15 fail on the engine
+       before the change); Tcl tests ``export_clock_paths`` and
+       ``verify_clock_hold``, which fail on the Tcl layer before it and in
+       which the clock net's feedback lowers round 2's fill beside it; the
+       load-store unit's third run, whose judge passes every bar
    * - C3
      - The specification gave 28.31% as the band's Metal2 capacity on the
        load-store unit. That figure came from a fresh packing with a 2 um

@@ -417,6 +417,52 @@ blocked and 300 fittable verdicts found no disagreement. The band's effect on ho
 budgeted by the engine (row C2), and no figure here isolates it. Only the judge's timing, with propagated clocks,
 covers it.
 
+## Burnish, third run
+
+Design review row C2 found that band fill beside a clock net was charged against setup only, while it delays the
+capture clock of every flop below the net. The snapshot now gives every clock sink a `clock_path` record, with the
+worst fast-corner hold of the paths that it captures and the worst slow-corner setup of the paths that it launches,
+and each clock net gets a capture-hold budget (specification, Timing budget). Verify judges every clock net by the
+capture hold of its sinks and writes feedback for the net. The third run is that change on the frozen start, on a
+machine where run 4 was rebuilt from the freeze with the same `6_final.def` and `6_final.v` (SHA-256
+cba009396a0dd1ed... and 175057f6204a13ee...). Burnish with the engine and Tcl layer of commit 9d97623 ran with `make
+lsu-burnish` (three verify jobs, beside other runs), and round 1 passed:
+
+    burnish: round 1: pass, 0 failed verdicts (plan 87.6 s, apply 78.461 s, verify 240.241 s)
+    burnish: finish: round 1 passes every check, outputs in .../build/lsu/burnish/out (562.217 s)
+
+The export wrote 8,770 `clock_path` records. The least capture hold of any sink is 115.34 ps
+(`response_fifo.storage[0][58]`), so no capture-hold budget is small here. Planned again from the same snapshot
+with those records left out, the engine gives the same `changes.txt`, 100,138 fill shapes against 100,373, and one
+more net cut back (`_07117_`), so the records moved fill on the clock nets' sides without changing any layer's
+density or the band's 1.17% on Metal2. Verify's clock verdicts passed for all 938 clock nets.
+
+The judge of commit 00114e9 (`make lsu-judge`, four threads, with the via probe and its check, beside other runs)
+passed every bar:
+
+    judge lsu: release pass
+    timing                       pass     setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 0 new slew, 0 new capacitance violations
+    vias                         pass     149220 doubled of 160608 doubled or fittable (92.9%, at least 80%)
+    probe: 0 blocked only by start markers (start sessions 4, start markers 60); rate with those fittable 0.9291
+    probe check: 300 blocked and 300 fittable verdicts drawn, 0 disagree
+
+| figure | Burnish, second run | Burnish, third run |
+| --- | --- | --- |
+| Metal1 to Metal5, TopMetal1 and TopMetal2 | 36.00% each, 26.01%, 26.00% | 36.00% each, 26.01%, 26.01% |
+| lowest window, Metal1 to Metal5 | 30.70, 31.30, 31.66, 29.29, 26.34% | 30.70, 31.30, 31.60, 29.29, 26.34% |
+| setup WNS, TNS (ns) | +0.043, 0.000 | +0.050, 0.000 |
+| hold WNS (ns), plain and grounded fill | +0.113, +0.124 | +0.113, +0.124 |
+| new hold, slew, capacitance violations | 0, 0, 0 | 0, 0, 0 |
+| antenna nets, kit deck markers | 0, 0 | 0, 0 |
+| multi-cut signal vias, via bar | 149,220, 92.9% | 149,220, 92.9% |
+| kit DRC deck markers more than the start | 0 | 0 |
+| router DRC, LVS, equivalence | pass, pass, 35,000 points | pass, pass, 35,000 points |
+
+The probe took 5,513 s and its check 1,125 s. The engine of commit 9660f24 also keeps via swaps within the antenna
+limits (specification, Via doubling). Its plan of this snapshot with a `grid` record added, made without verify, refuses 5 swaps on
+`vu_req_addr[28]` and one Via3 behind them, and moves or drops three fill shapes. That plan was not applied or
+judged.
+
 ## Run times
 
 Seconds of wall time by stage from the ORFS logs, on three cores beside other runs.
