@@ -135,8 +135,11 @@ and judged all three. Its layouts equal those of run P, its baselines and
 Burnish run T (`runs/burnish/README.md`), so those records give the cause and
 history of each figure. Reduced-block figures come from `.ci/run` on clean
 clones. The load-store unit's figures come from run 4, frozen from commit
-5f0c6fb, its first Burnish run, unchanged, and its second run with the clock
-band, all in `runs/lsu/README.md`.
+5f0c6fb, its first Burnish run, unchanged, its second run with the clock
+band and its third with the capture-hold budget, all in `runs/lsu/README.md`.
+The vector unit after its netlist drop is frozen from commit 68a53fd, and its
+start, baselines and first Burnish runs are in `runs/vu/drop.md`. Release 2.0,
+`make release` on one clean clone, has not been run.
 
 ### Met
 
@@ -150,7 +153,7 @@ band, all in `runs/lsu/README.md`.
 | full-size kit DRC deck with its extra rules | 0 markers on the start, both baselines and the result, 862 rules | release |
 | full-size router DRC, signoff routing and placement, LVS, equivalence | 0 new router markers; routing and placement pass; LVS passes; 45,615 points proven equal to the start | release |
 | full-size verify | every verdict of round 1 passes, in 822 s for the whole run | release |
-| release 1.0 | `make release` on a clean clone of commit f7d968d passes every bar; the release is named by that commit | `runs/release-1.0.md` |
+| release 1.0 | `make release` on a clean clone of commit f7d968d passes every bar; the release is named by that commit, and the repository holds no tag | `runs/release-1.0.md` |
 | full-size vias | 183,731 doubled of 195,829 doubled or fittable (93.8%, bar 80%); 12,098 of the 82,426 vias left single are fittable, 9,309 of them on clock nets. The release run's own probe, before the probe checked cut enclosure, gave 93.5% | release's layouts, judge's probe of commit 9037119 (`runs/release-1.0.md`, Via probe with the enclosure check) |
 | full-size via probe, checked | of 300 blocked and 300 fittable verdicts drawn, every blocked verdict is confirmed by the kit's main deck or the router's checker in a box, and every fittable verdict passes both | release's layouts, probe check of commit 9037119 |
 | against the stock fill | the kit-rules baseline meets density but adds 5 slew and 2 capacitance violations; the platform-rules baseline leaves 22 density rules broken; Burnish meets both | release |
@@ -170,13 +173,21 @@ band, all in `runs/lsu/README.md`.
 | load-store unit start, frozen | run 4 (`clk_vu` 8.9 ns, `clk_mem` 5.7 ns): setup WNS +0.211 ns (2.4%), TNS 0, hold +0.113 ns, 35,375 cells, 62.8% utilization, 1 antenna net, kit DRC deck 0 markers, LVS pass; rebuilt with the same DEF from the freeze | run 4, signoff and the judge of the start |
 | load-store unit baselines | the kit-rules baseline leaves Metal1 at 34.21%, under the 35% floor; both baselines judged against run 4 | `runs/lsu/README.md` |
 | load-store unit, Burnish | the first run, unchanged, passed no round (Metal2 at 34.83% against the 35% floor, for the clock-net keep-out); the second run, with the clock band, passes round 1 in 594 s, and its judge passes every bar: density of every layer and window (Metal2 36.00%, 1.17% from the band), setup TNS 0 (WNS +0.043 ns against +0.211 ns), no new hold, slew or capacitance violation, antennas 0, router DRC, signoff, LVS, equivalence (35,000 points), kit DRC deck 0 markers, vias 92.9% | Burnish of commit c2d9952, whose plan commit c3e344d repeats byte for byte; judge of commit 2a5c7cd (`runs/lsu/README.md`, Burnish, second run) |
+| load-store unit, capture hold | the third run, with every fill shape on a clock net charged against the capture hold of the net's sinks as well as setup, passes round 1 in 562 s and every bar of the judge (setup WNS +0.050 ns, TNS 0, no new hold, slew or capacitance violation, vias 92.9%, kit DRC deck 0 markers); all 938 clock nets pass verify's capture-hold verdict | Burnish of commit 9d97623, judge of commit 00114e9 (`runs/lsu/README.md`, Burnish, third run) |
+| fill beside clock nets and hold | design review row C2 closed: `clock_path` records, a capture-hold budget for each clock net, verify's clock verdict with `net_budget` feedback for the net | engine tests `clock_hold` (20, 15 of which fail on the engine before), Tcl tests `export_clock_paths` and `verify_clock_hold`, which fail on the Tcl layer before |
+| vector unit after the netlist drop | lane 3's multiply-add signed and saturating under `DROP_LANE` (default none, which rebuilds run P with the same `6_final.def`); built from synthesis on run P's die and settings, 46,298 cells, 64.9% utilization, setup WNS +0.151 ns (2.1%), TNS 0, hold +0.085 ns, 10 antenna nets; the bench passes on both variants in CI and fails in all ten runs when the lane keeps the old function | `make vu-drop-start`, signoff, `runs/vu/drop.md` |
+| netlist drop baselines | judged against the dropped start as run P's were: the kit-rules fill meets density and adds 5 slew and 1 capacitance violations, the platform-rules fill leaves 21 density rules broken; both pass the kit DRC deck with 0 markers, LVS and equivalence (46,016 points) | judge of commit 00114e9 (`runs/vu/drop.md`, Baselines) |
+| run P rebuilt | `make vu-start` on this release's sources gave release 1.0's start `6_final.def` by SHA-256, and a replan gave release 1.0's `changes.txt`; its `fill.def` differs, since the capture-hold budget moves fill beside clock nets, and round 1 of that run passes verify | `runs/release-1.0.sha256` |
+| rerun after a netlist drop | the reduced block's change list and fill DEF, applied to the reduced block with the drop, are refused by digest and leave it untouched (the check was seen to fail once when given the undropped block, where apply accepts them); a non-empty output folder and a finished block are refused with the input unchanged | suites `vu-small-drop-start`, `vu-small-drop-replay`, Tcl tests `finish_output_folder`, `finish_filled_block`, CI |
+| manufacturing grid and swaps within antenna limits | every new shape lies on the 5 nm grid of a new `grid` record, and a via swap is taken only where every gate of the net stays within 98% of each antenna limit | engine tests `grid_snap` and `swap_antenna` (17, 8 of which fail on the engine before for what it plans) |
+| via probe, start markers | the probe checks the start in three sessions and reports the via rate with the blocked verdicts that rest only on start markers counted as fittable; on the load-store unit none did (60 start markers over four sessions) | judge tests, judge of the load-store unit's third run |
 
 ### Open
 
 | item | state | reason |
 | --- | --- | --- |
 | via probe enclosure | the enclosure check asks for the whole rectangle around a cut, corners included, where the deck measures Euclidean distance, so a notch at a cut's corner can block a candidate that the deck passes; pin shapes are placed by the check's own orientation table, of which only MY is tested | see `doc/judge.rst`, Limits |
-| via probe | the start's own markers differ between sessions of the router's checker (36 in the probe of run O, 49 in two later checks), and the probe takes one that appears only beside a candidate as new | cause not known |
+| via probe, start-marker union | the union of the start's markers over its sessions is a lower bound: on run O one session's 36 markers shared none with another's 49, and how many sessions the union needs is not known | no full-size vector unit has been probed with three start sessions |
 | engine jumpers | one jumper serves a whole net, so a net whose gates need cuts on separate branches gets no jumper | no case has gates on separate branches |
 | reroute attempts that skip timing | an attempt that the router's result discards is not extracted or timed, so its retry cannot lock a net that lost slack, and `reroute_retry` fails as listed since its first attempt also moves `_06041_` | extraction and timing take several minutes at full size |
 | reroute lock of a net that lost slack | no case locks a moved net for slack that it lost itself | see `doc/design_review.rst`, row S4 |
@@ -185,7 +196,6 @@ band, all in `runs/lsu/README.md`.
 | errors of `burnish_run.tcl` | written to standard output under `openroad`, where the specification says standard error | `openroad` sends the Tcl error channel there |
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour; a release runs it |
 | density windows in CI | the reduced die holds no window, so CI judges only whole-block density | windows are judged on the square block and by the judge's window tests |
-| clock band and hold | a band shape on a clock net is charged against setup only, so the hold that a later capture clock costs at the fast corner is not budgeted, and a new hold violation writes no feedback for the clock net | see `doc/design_review.rst`, row C2; on the load-store unit the largest band delay on a leaf is 0.16 ps by the engine's model against a hold WNS of 113 ps |
 | vector unit size | about 46,000 placed cells at full size against 28,000 to 35,000 planned | about 3,000 tie cells for reset pins and about 3,100 hold buffers |
 | testbench coverage, mutants and gate-level runs of the vector unit | not run | |
 
@@ -195,7 +205,10 @@ The second release is judged on the load-store unit, on which Burnish had not ru
 
 | item | state | reason |
 | --- | --- | --- |
-| vector unit after a netlist drop | not built: the second release also judges the vector unit after a change to one lane's datapath and a reroute | |
+| Burnish on the netlist drop | the first run, unchanged, passes no round: a diode stub off the manufacturing grid (4 router markers), a new antenna violation from via swaps, and one antenna net that no fix clears; both of the first are fixed, and a later run is recorded in `runs/vu/drop.md` | see `doc/design_review.rst`, rows D1 to D3 |
+| antenna net of the drop | net17115's ratio comes mostly from the layers below the violating one, its diode stub is blocked by another net's wire, a jumper leaves it over the limit, and its reroute still breaks the rule | a diode at another position beside the gate is not tried (row D3) |
+| release 2.0 | `make release` (test suite, load-store unit, drop with its baselines and judges, replan of the square vector unit) has not been run on one clean clone | the runs of this landing were made in the working folder, side by side |
+| square vector unit with this engine | its `fill.def` differs from release 1.0's, and the replan was verified but not judged | the judge takes about 1.5 hours |
 | load-store unit period | `clk_vu` runs at 8.9 ns, set by the start rule, and misses the specification's 5.7 ns, which signoff's `sdc` check fails (`runs/lsu/README.md`) | the lane address adder from `vu_req_indexed` into the queues binds, behind a 30% input budget |
 | load-store unit size | 35,375 placed cells at the frozen start, over the 35,000 of the tool's stated range and the 20,000 to 30,000 planned; synthesis gives 22,476 cells without the ABC buffers | the flow added, in run 2 (35,211 cells), 4,213 tie cells for the reset pins of queue and FIFO flops without reset, 5,394 buffers for ports, fanout and slew, and 1,757 hold buffers (`runs/lsu/README.md`, Floorplan) |
 | load-store unit utilization | 62.8% at the frozen start against about 65% | the core was sized at CORE_UTILIZATION 47 from run 1's growth, and the block was frozen as run 4 |
