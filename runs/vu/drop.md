@@ -42,6 +42,24 @@ from 2,173 to 2,446 cells.
 
 Vias are counted by `flow/count_vias.py`. The vias are all single-cut, as in run P.
 
+The dropped start's density by the kit's deck and its LVS come from the judge of commit 00114e9 with the start given
+as the final (`make vu-drop-judge-start`, three threads, `--only vias,density,antenna_decks,signoff,lvs`). Its kit
+DRC figures come from the baselines' judges, which ran the deck with its extra rules on the start: 0 markers.
+
+| layer | density | floor | fill needed | windows | lowest window | windows under 25% | run P density (lowest window) |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Metal1 | 26.92% | 35% | 137,000 um2 | 9 | 25.37% | 0 | 26.86% (25.28%) |
+| Metal2 | 15.26% | 35% | 334,600 um2 | 9 | 14.38% | 9 | 15.25% (14.40%) |
+| Metal3 | 17.95% | 35% | 289,000 um2 | 9 | 16.83% | 9 | 18.15% (16.95%) |
+| Metal4 | 16.42% | 35% | 314,900 um2 | 9 | 18.08% | 9 | 16.47% (17.84%) |
+| Metal5 | 8.79% | 35% | 444,300 um2 | 9 | 7.60% | 9 | 8.69% (7.47%) |
+| TopMetal1 | 7.24% | 25% | 301,000 um2 | 9 | 5.75% | no window rule | 7.24% (5.75%) |
+| TopMetal2 | 7.26% | 25% | 300,700 um2 | 9 | 5.76% | no window rule | 7.26% (5.77%) |
+
+The deck reports 43 violations on the dropped start, as on run P: M1.j to M5.j, TM1.c and TM2.c, and 36 windows of
+Metal2 to Metal5. The kit's antenna deck finds no marker, its stricter copy 208 (reported only), and signoff's LVS
+passes.
+
 ## What differs from run P
 
 `flow/compare_defs.py` on the two `6_final.def` files, filler cells left out, compares instances and nets by name:
