@@ -620,6 +620,13 @@ test                              checks                                        
 ``apply_stale_changes``           apply stops on the digest when the start's plan meets a      R11
                                   copy with one filler moved by a site, writes no database
                                   and adds no fill
+``replay_drop``                   the reduced block's change list and fill DEF, applied to     R11
+                                  the reduced block with the netlist drop, stop on the digest
+                                  (``stale change list``), write nothing into the output
+                                  folder, add no fill and leave the database's SHA-256 as it
+                                  was (suite ``vu-small-drop-replay``, outside
+                                  ``tests/tcl/run.sh``); given the undropped block, where
+                                  apply accepts the plan, it fails
 ``apply_unknown_via``             apply stops on a via swap where the net has no via and on    Bad input
                                   one to an undefined via, before writing, and the loaded
                                   block keeps its instances and has no fill
@@ -689,8 +696,9 @@ test                              checks                                        
                                   writes into a folder made empty before it
 ``finish_filled_block``           the start with one Metal3 ``dbFill`` and the prepared        Tcl commands
                                   candidate exit with 2 and ``already holds N fill shapes``
-                                  (1 and the ``FILLS`` count of the start plan), and no
-                                  output folder or ``extract.log`` is written
+                                  (1 and the ``FILLS`` count of the start plan), no output
+                                  folder or ``extract.log`` is written, and each input's
+                                  SHA-256 is unchanged
 ``finish_repeated_plan``          with an engine wrapper that drops the feedback and empties   Operation
                                   the fill DEF, round 1 is applied and fails verify on
                                   density, round 2's change list and fill DEF equal round
