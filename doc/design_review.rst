@@ -523,7 +523,8 @@ repository holds and what its runs measured.
      - CI took 1,458 s on a clean clone, against an aim of 20 minutes.
      - low
      - CI is timed on a clean clone of each release commit.
-     - README, CI time
+     - README, CI time (1,504 s on a clean clone of commit 3f5df63 beside
+       other runs, *open*)
 
 Netlist drop
 ============

@@ -167,7 +167,6 @@ start, baselines and first Burnish runs are in `runs/vu/drop.md`. Release 2.0,
 | report density columns and round log | the report gives each layer and window for the input block, with the plan's edits and after fill, and the fill in the clock band; the round's log line takes verify's own failure count | engine tests `clock_band`; load-store unit's second run (`before` 9.29% on Metal2, equal to the kit deck's) |
 | repeated plans | a round whose change list and fill DEF equal an earlier round's is neither applied nor verified, and the run ends; the load-store unit's first run spent 854 s on two such rounds | Tcl test `finish_repeated_plan`, which fails on the Tcl layer before the rule |
 | engine rules: NS_Metal, jumper layers from every violating gate, far-layer fill capacitance, narrow diode targets | tests `ns_metal`, `antenna_multigate`, `fill_far_layers`, `diode_narrow` pass, and fail on the engine before each rule | engine tests |
-| CI time | `.ci/run` on a clean clone of commit 695e237, on a quiet machine, passed 16 suites in 1,134 s of runner time (about 20 minutes with its package installs); on commit 68430e1, beside a load-store unit judge, 1,000 s; on commit 415fbc6, whose only change is a refactor of the engine's fill, 1,458 s, with the reduced flow alone taking 426 s against 341 s; aim 20 minutes | `.ci/run`, one run each |
 | `design.json` and signoff limits | state the full-size periods (7.2 ns, 5.7 ns), and `vu-periods` fails when they disagree | CI |
 | load-store unit RTL and testbench | 14 bench runs pass on the RTL (22,476 cells without buffers at synthesis), with 195 of 195 lines and 114 of 114 branches covered; both Murphi models pass | `make lsu-tb`, `make model`, signoff's coverage check |
 | load-store unit start, frozen | run 4 (`clk_vu` 8.9 ns, `clk_mem` 5.7 ns): setup WNS +0.211 ns (2.4%), TNS 0, hold +0.113 ns, 35,375 cells, 62.8% utilization, 1 antenna net, kit DRC deck 0 markers, LVS pass; rebuilt with the same DEF from the freeze | run 4, signoff and the judge of the start |
@@ -207,6 +206,7 @@ The second release is judged on the load-store unit, on which Burnish had not ru
 | --- | --- | --- |
 | Burnish on the netlist drop | the first run, unchanged, passes no round: a diode stub off the manufacturing grid (4 router markers), a new antenna violation from via swaps, and one antenna net that no fix clears; both of the first are fixed, and a later run is recorded in `runs/vu/drop.md` | see `doc/design_review.rst`, rows D1 to D3 |
 | antenna net of the drop | net17115's ratio comes mostly from the layers below the violating one, its diode stub is blocked by another net's wire, a jumper leaves it over the limit, and its reroute still breaks the rule | a diode at another position beside the gate is not tried (row D3) |
+| CI time | `.ci/run` on a clean clone of commit 3f5df63 passed 18 suites in 1,504 s (25 minutes), beside a full-size judge and a finishing run of the drop; the longest chain was the reduced flow (440 s) and the Tcl tests (1,064 s); earlier clones on a quiet machine took 1,134 s (commit 695e237); aim 20 minutes | the Tcl tests grew by the capture-hold tests, and the reduced drop's flow shares the cores from the start; not timed on a quiet machine |
 | release 2.0 | `make release` (test suite, load-store unit, drop with its baselines and judges, replan of the square vector unit) has not been run on one clean clone | the runs of this landing were made in the working folder, side by side |
 | square vector unit with this engine | its `fill.def` differs from release 1.0's, and the replan was verified but not judged | the judge takes about 1.5 hours |
 | load-store unit period | `clk_vu` runs at 8.9 ns, set by the start rule, and misses the specification's 5.7 ns, which signoff's `sdc` check fails (`runs/lsu/README.md`) | the lane address adder from `vu_req_indexed` into the queues binds, behind a 30% input budget |
