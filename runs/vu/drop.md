@@ -169,3 +169,31 @@ The drop repeats run P's picture. The kit-rules fill meets every density rule, w
 Metal3 windows under the 25% floor. Both baselines have 244 new single-cut signal vias and no multi-cut via, and the
 kit's antenna deck finds no marker on either (its stricter copy 112, reported only). The kit's DRC deck took
 3,098 s on the kit-rules baseline and its start, beside the other judges.
+
+## Burnish, second and third runs
+
+The second run, with the engine of commit 87b5a5f (new shapes on the grid, via swaps within the antenna limits), stopped
+in apply of round 1. The engine had widened the stub of net19524 outward to the grid, to 205 DBU, and apply draws a
+stub as a wire of the layer's width:
+
+    burnish: apply failed: ... change d4 (diode, .../round1/plan/changes.txt line 18): Metal2 (696380 655860) (696825 656065) is not a wire of the layer's width of 200 DBU
+
+The stub now ends at the nearest grid point and keeps its width (commit 3f5df63). The third run, with the engine
+and Tcl layer of that commit, on the same start (`make vu-drop-burnish`, three verify jobs, beside the first run's
+judge and a CI trial):
+
+    burnish: round 1: fail, 1 failed verdicts (plan 195.295 s, apply 94.089 s, verify 272.01 s)
+    burnish: round 2: the plan equals that of round 1, so it is not applied and the run ends
+    burnish: finish: no round passed; round 1 has the fewest failures (1), outputs in .../build/vu-drop/burnish/out (2422.199 s)
+
+    antenna fail 1 violations (start 10), new on:
+
+The stub of net19524 lies on the grid at the layer's width (`Metal2:696380,655860,696825,656060`), the router's
+checker finds no marker, and via doubling left 15 vias single for the reason `antenna ratio`, so no net gains an
+antenna violation. The one violation left is net17115, which no fix clears (row D3). Every other verdict of round 1
+passes: density of every layer and window (Metal1 to Metal5 at 36.00%, TopMetal1 and TopMetal2 at 26.00%), setup
+and hold at both corners, connectivity, and all 1,032 clock nets' capture hold. The plan doubles 185,023 signal
+vias. Since round 1 fails, its feedback changes nothing, and round 2 planned the same files.
+
+The third run was not judged: the judge of a full-size result takes about two hours with the via probe, and none
+had run when this record was written.
