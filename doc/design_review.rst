@@ -553,8 +553,8 @@ the change and its cover.
        widened outward to it, and the checker refuses a new shape off it.
      - engine tests ``grid_snap``; of the 17 tests of ``grid_snap`` and
        ``swap_antenna``, 8 fail on the engine before both changes for what
-       it plans, with the record left out of the case; the drop's second run
-       (verify)
+       it plans, with the record left out of the case; the drop's third run
+       (verify, no router marker)
    * - D2
      - 33 via swaps on one net added lower metal under a gate that stood
        just under its cumulative antenna limit, and ``check_antennas`` then
@@ -564,8 +564,8 @@ the change and its cover.
      - A swap is taken only where every gate of the net stays within 98% of
        each limit that it met, and the via is left single with the reason
        ``antenna ratio`` otherwise.
-     - engine tests ``swap_antenna`` (see row D1); the drop's second run
-       (verify)
+     - engine tests ``swap_antenna`` (see row D1); the drop's third run
+       (verify, no new antenna violation)
    * - D3
      - A gate whose cumulative ratio comes mostly from the layers below the
        violating one can be cleared only by a diode. Its diode stub was
