@@ -83,31 +83,20 @@ impl Timing {
             })
             .collect();
 
-        // path shares
-        for path in &snap.paths {
-            let budget = (path.slack - guard).max(0.0);
-            let weight: f64 = path.nets.iter().map(|&n| nets[n].wire_c + 1.0).sum();
-            for &n in &path.nets {
+        // path shares, a clock path's hold going to the capture-hold budget
+        let data = snap.paths.iter().map(|p| (p.slack, p.setup, false, &p.nets));
+        let clocks = snap.clock_paths.iter().map(|p| (p.slack, p.setup, true, &p.nets));
+        for (slack, setup, clock, path_nets) in data.chain(clocks) {
+            let budget = (slack - guard).max(0.0);
+            let weight: f64 = path_nets.iter().map(|&n| nets[n].wire_c + 1.0).sum();
+            for &n in path_nets {
                 let share = budget * (nets[n].wire_c + 1.0) / weight;
-                if path.setup {
-                    nets[n].setup = nets[n].setup.min(share);
-                } else {
-                    nets[n].hold = nets[n].hold.min(share);
-                }
-            }
-        }
-
-        // clock path shares
-        for path in &snap.clock_paths {
-            let budget = (path.slack - guard).max(0.0);
-            let weight: f64 = path.nets.iter().map(|&n| nets[n].wire_c + 1.0).sum();
-            for &n in &path.nets {
-                let share = budget * (nets[n].wire_c + 1.0) / weight;
-                if path.setup {
-                    nets[n].setup = nets[n].setup.min(share);
-                } else {
-                    nets[n].capture_hold = nets[n].capture_hold.min(share);
-                }
+                let field = match (setup, clock) {
+                    (true, _) => &mut nets[n].setup,
+                    (false, false) => &mut nets[n].hold,
+                    (false, true) => &mut nets[n].capture_hold,
+                };
+                *field = field.min(share);
             }
         }
 
