@@ -204,7 +204,7 @@ The second release is judged on the load-store unit, on which Burnish had not ru
 
 | item | state | reason |
 | --- | --- | --- |
-| Burnish on the netlist drop | the first run, unchanged, passes no round: a diode stub off the manufacturing grid (4 router markers), a new antenna violation from via swaps, and one antenna net that no fix clears; with the first two fixed, the third run's round 1 passes every verdict of verify but that antenna net, and it was not judged; the first run's judge is in `runs/vu/drop.md` | see `doc/design_review.rst`, rows D1 to D3 |
+| Burnish on the netlist drop | the first run, unchanged, passes no round: a diode stub off the manufacturing grid (4 router markers), a new antenna violation from via swaps, and one antenna net that no fix clears; with the first two fixed, the third run's round 1 passes every verdict of verify but that antenna net, and it was not judged; the judge of the first run had not finished its kit DRC deck when this landed, so no judge figure of Burnish on the drop is recorded | see `doc/design_review.rst`, rows D1 to D3 |
 | antenna net of the drop | net17115's ratio comes mostly from the layers below the violating one, its diode stub is blocked by another net's wire, a jumper leaves it over the limit, and its reroute still breaks the rule | a diode at another position beside the gate is not tried (row D3) |
 | CI time | `.ci/run` on a clean clone of commit 3f5df63 passed 18 suites in 1,504 s (25 minutes), beside a full-size judge and a finishing run of the drop; the longest chain was the reduced flow (440 s) and the Tcl tests (1,064 s); earlier clones on a quiet machine took 1,134 s (commit 695e237); aim 20 minutes | the Tcl tests grew by the capture-hold tests, and the reduced drop's flow shares the cores from the start; not timed on a quiet machine |
 | release 2.0 | `make release` (test suite, load-store unit, drop with its baselines and judges, replan of the square vector unit) has not been run on one clean clone | the runs of this landing were made in the working folder, side by side |

@@ -195,5 +195,6 @@ passes: density of every layer and window (Metal1 to Metal5 at 36.00%, TopMetal1
 and hold at both corners, connectivity, and all 1,032 clock nets' capture hold. The plan doubles 185,023 signal
 vias. Since round 1 fails, its feedback changes nothing, and round 2 planned the same files.
 
-The third run was not judged: the judge of a full-size result takes about two hours with the via probe, and none
-had run when this record was written.
+The third run was not judged. The judge of the first run's kept round (commit 00114e9's judge, four threads, with
+the via probe and its check) had run every step but the kit's DRC deck after 2 h 40 min, and it was stopped with
+this landing before it wrote `judge.json`, so no judge figure of Burnish on the drop is recorded.
