@@ -58,22 +58,32 @@ pub fn pwl(table: &[(f64, f64)], x: f64) -> f64 {
 }
 
 /// wire, via and pin pieces of one net
+impl Piece {
+    /// wire or via metal, with no gate or diffusion of its own
+    pub fn metal(layer: usize, rect: Rect) -> Piece {
+        Piece { layer, rect, gate: 0.0, diff: 0.0, pin: None }
+    }
+}
+
 pub fn pieces(snap: &Snapshot, net: usize) -> Vec<Piece> {
-    let mut out = Vec::new();
-    for &w in &snap.net_wires[net] {
-        let w = &snap.wires[w];
-        out.push(Piece { layer: w.layer, rect: w.rect, gate: 0.0, diff: 0.0, pin: None });
-    }
+    let mut out = wire_pieces(snap, net);
     for &v in &snap.net_vias[net] {
-        for (layer, rect) in snap.via_shapes(&snap.vias[v]) {
-            out.push(Piece { layer, rect, gate: 0.0, diff: 0.0, pin: None });
-        }
+        out.extend(via_pieces(snap, v));
     }
-    for &i in &snap.net_iterms[net] {
-        let iterm = &snap.iterms[i];
-        out.extend(pin_pieces(snap, iterm.inst, &iterm.pin));
-    }
+    out.extend(net_pin_pieces(snap, net));
     out
+}
+
+pub fn wire_pieces(snap: &Snapshot, net: usize) -> Vec<Piece> {
+    snap.net_wires[net].iter().map(|&w| Piece::metal(snap.wires[w].layer, snap.wires[w].rect)).collect()
+}
+
+pub fn via_pieces(snap: &Snapshot, via: usize) -> Vec<Piece> {
+    snap.via_shapes(&snap.vias[via]).into_iter().map(|(layer, rect)| Piece::metal(layer, rect)).collect()
+}
+
+pub fn net_pin_pieces(snap: &Snapshot, net: usize) -> Vec<Piece> {
+    snap.net_iterms[net].iter().flat_map(|&i| pin_pieces(snap, snap.iterms[i].inst, &snap.iterms[i].pin)).collect()
 }
 
 pub fn pin_pieces(snap: &Snapshot, inst: usize, pin: &str) -> Vec<Piece> {

@@ -238,7 +238,7 @@ fn try_jumper_on(snap: &Snapshot, layout: &Layout, checker: &Checker, net: usize
                         }
                         let shapes = token_shapes(snap, &add);
                         for (l, r) in &shapes {
-                            trial.push(Piece { layer: *l, rect: *r, gate: 0.0, diff: 0.0, pin: None });
+                            trial.push(Piece::metal(*l, *r));
                         }
                         if let Err(e) = clears(snap, &trial) {
                             last = format!("jumper leaves {}", e);
@@ -371,7 +371,7 @@ fn try_diode(
                     let mut trial: Vec<Piece> = base.to_vec();
                     trial.extend(pins.iter().cloned());
                     for (l, r) in &shapes {
-                        trial.push(Piece { layer: *l, rect: *r, gate: 0.0, diff: 0.0, pin: None });
+                        trial.push(Piece::metal(*l, *r));
                     }
                     if let Err(e) = clears(snap, &trial) {
                         last = format!("diode leaves {}", e);
@@ -494,7 +494,7 @@ pub fn fixed_pieces(snap: &Snapshot, fix: &Fix, pieces: &mut Vec<Piece>) {
         }
     };
     for (layer, rect) in token_shapes(snap, add) {
-        pieces.push(Piece { layer, rect, gate: 0.0, diff: 0.0, pin: None });
+        pieces.push(Piece::metal(layer, rect));
     }
 }
 

@@ -1,4 +1,4 @@
-use crate::antenna::{pin_pieces, ratios, Piece, Ratio};
+use crate::antenna::{net_pin_pieces, ratios, via_pieces, wire_pieces, Piece, Ratio};
 use crate::check::{covered_without, Checker};
 use crate::feedback::Feedback;
 use crate::geom::{union_area, Rect};
@@ -148,22 +148,12 @@ fn ratio_map(found: Vec<Ratio>) -> HashMap<RatioKey, (f64, f64)> {
 
 impl NetAntenna {
     fn new(snap: &Snapshot, net: usize, fix: Option<&Fix>) -> Self {
-        let mut fixed: Vec<Piece> = snap.net_wires[net]
-            .iter()
-            .map(|&w| Piece { layer: snap.wires[w].layer, rect: snap.wires[w].rect, gate: 0.0, diff: 0.0, pin: None })
-            .collect();
-        for &i in &snap.net_iterms[net] {
-            fixed.extend(pin_pieces(snap, snap.iterms[i].inst, &snap.iterms[i].pin));
-        }
+        let mut fixed = wire_pieces(snap, net);
+        fixed.extend(net_pin_pieces(snap, net));
         if let Some(fix) = fix {
             fixed_pieces(snap, fix, &mut fixed);
         }
-        let mut vias = BTreeMap::new();
-        for &v in &snap.net_vias[net] {
-            let shapes: Vec<Piece> =
-                snap.via_shapes(&snap.vias[v]).into_iter().map(|(layer, rect)| Piece { layer, rect, gate: 0.0, diff: 0.0, pin: None }).collect();
-            vias.insert(v, shapes);
-        }
+        let vias: BTreeMap<usize, Vec<Piece>> = snap.net_vias[net].iter().map(|&v| (v, via_pieces(snap, v))).collect();
         let gated = fixed.iter().any(|p| p.gate > 0.0);
         let smallest_gate = fixed.iter().map(|p| p.gate).filter(|&g| g > 0.0).fold(f64::INFINITY, f64::min);
         let mut metal = Metal::of(snap, &fixed);
@@ -186,12 +176,12 @@ impl NetAntenna {
                 out.extend(pieces.iter().cloned());
             }
         }
-        out.extend(shapes.iter().map(|&(layer, rect)| Piece { layer, rect, gate: 0.0, diff: 0.0, pin: None }));
+        out.extend(shapes.iter().map(|&(layer, rect)| Piece::metal(layer, rect)));
         out
     }
 
     fn metal_after(&self, snap: &Snapshot, via: usize, shapes: &[(usize, Rect)]) -> Metal {
-        let pieces: Vec<Piece> = shapes.iter().map(|&(layer, rect)| Piece { layer, rect, gate: 0.0, diff: 0.0, pin: None }).collect();
+        let pieces: Vec<Piece> = shapes.iter().map(|&(layer, rect)| Piece::metal(layer, rect)).collect();
         let (added, removed) = (Metal::of(snap, &pieces), self.vias.get(&via).map(|p| Metal::of(snap, p)).unwrap_or_default());
         Metal { routing: self.metal.routing + added.routing - removed.routing, cut: self.metal.cut + added.cut - removed.cut }
     }
@@ -229,7 +219,7 @@ impl NetAntenna {
 
     fn take(&mut self, snap: &Snapshot, via: usize, shapes: &[(usize, Rect)], after: Option<HashMap<RatioKey, (f64, f64)>>) {
         self.metal = self.metal_after(snap, via, shapes);
-        self.vias.insert(via, shapes.iter().map(|&(layer, rect)| Piece { layer, rect, gate: 0.0, diff: 0.0, pin: None }).collect());
+        self.vias.insert(via, shapes.iter().map(|&(layer, rect)| Piece::metal(layer, rect)).collect());
         self.ratios = after.unwrap_or_default();
     }
 }
