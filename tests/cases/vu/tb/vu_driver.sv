@@ -53,6 +53,7 @@ module vu_driver #(
   int seed;
   real core_period, mem_base, mem_period;
   bit drift, core_resets, mem_resets, heavy_stalls;
+  bit directed, directed_done;
   int commands_target;
 
   int errors;
@@ -74,7 +75,8 @@ module vu_driver #(
   localparam int STREAM_MEM_RESET = 3;
   localparam int STREAM_COMMAND = 4;
   localparam int STREAM_MEMORY = 5;
-  localparam int STREAMS = 6;
+  localparam int STREAM_DIRECTED = 6;
+  localparam int STREAMS = 7;
 
   logic [63:0] random_state [STREAMS];
 
@@ -100,7 +102,6 @@ module vu_driver #(
   logic [31:0] model [LANES][256];
   bit known [LANES][256];
   logic [MEM_WIDTH-1:0] memory [65536];
-  logic [MEM_WIDTH-1:0] last_read [65536];
 
   // stores expected at the memory port, oldest first
   logic [15:0] store_address [QUEUE];
@@ -108,10 +109,22 @@ module vu_driver #(
   logic [LANES-1:0] store_known [QUEUE];
   logic [LANES-1:0] store_mask [QUEUE];
   bit store_lost_ok [QUEUE];
+  int store_resets [QUEUE];
   int store_head, store_tail;
 
+  // reads expected at the memory port, oldest first
+  logic [15:0] read_address [QUEUE];
+  int read_command [QUEUE];
+  int read_beat [QUEUE];
+  int read_resets [QUEUE];
+  bit read_lost_ok [QUEUE];
+  int read_head, read_tail;
+
+  // memory cycle and time of every reset assertion of either side, in order
+  longint reset_mem_cycle [$];
+  realtime reset_time [$];
+
   // read beats owed by the memory
-  logic [15:0] beat_address [QUEUE];
   logic [MEM_WIDTH-1:0] beat_data [QUEUE];
   longint beat_due [QUEUE];
   int beat_head, beat_tail;
@@ -127,6 +140,7 @@ module vu_driver #(
     heavy_stalls = $test$plusargs("stalls");
     core_resets = test == "core_reset" || test == "both_reset";
     mem_resets = test == "mem_reset" || test == "both_reset";
+    directed = test == "reset_overlap" || test == "link_down";
     mem_period = mem_base;
     for (int stream = 0; stream < STREAMS; stream++)
       random_state[stream] = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 20) ^ 64'(seed)
@@ -135,7 +149,6 @@ module vu_driver #(
              core_period, mem_base, drift ? " drifting" : "");
     for (int address = 0; address < 65536; address++) begin
       for (int lane = 0; lane < LANES; lane++) memory[address][lane*32 +: 32] = random32(STREAM_SETUP);
-      last_read[address] = 'x;
     end
   end
 
@@ -234,11 +247,15 @@ module vu_driver #(
   always @(negedge rst_core_n) begin
     core_reset_count++;
     last_core_reset_time = $realtime;
+    reset_mem_cycle.push_back(mem_cycle);
+    reset_time.push_back($realtime);
   end
 
   always @(negedge rst_mem_n) begin
     mem_reset_count++;
     last_mem_reset_time = $realtime;
+    reset_mem_cycle.push_back(mem_cycle);
+    reset_time.push_back($realtime);
   end
 
   // command stream
@@ -247,11 +264,56 @@ module vu_driver #(
   logic [7:0] pending_d, pending_a;
   logic [15:0] pending_value;
   logic [LANES-1:0] pending_mask;
-  int pending_beats, pending_store_first, pending_epoch;
+  int pending_beats, pending_store_first, pending_epoch, pending_resets;
+  longint pending_taken_cycle, pending_offered_cycle;
+  realtime pending_taken_time;
+  logic [MEM_WIDTH-1:0] pending_row [8];
+  bit pending_row_seen [8];
   int initial_loads, accepted, completed, memory_ok, memory_failed;
   int idle_cycles;
   bit link_unsure;
   longint lost_window_end;
+
+  // outcome of the last answered command, in edges from the edge that took it to rsp_valid
+  int answer_edges;
+  logic answer_error;
+  logic [31:0] answer_data;
+
+  // a memory command taken after this time must succeed unless a reset asserts before its response
+  realtime link_deadline;
+
+  // directed stimulus: scripted commands with the edge that should take them, or a stream
+  localparam int FLOW_OFF = 0;
+  localparam int FLOW_LOADS = 1;
+  localparam int FLOW_MIXED = 2;
+
+  logic [COMMAND_WIDTH-1:0] script_word [$];
+  longint script_cycle [$];
+  int flow;
+  int flow_register;
+  bit flow_loaded [256];
+  longint answer_taken_cycle;
+  int answer_hold;
+
+  function automatic logic [COMMAND_WIDTH-1:0] command(input logic [3:0] op, input logic [7:0] d,
+                                                       input logic [7:0] a, input logic [15:0] value);
+    return {op, d, a, value, {LANES{1'b1}}};
+  endfunction
+
+  // one-beat loads into registers 0 to 127, and in the mixed flow stores from registers 128 to 255 as well
+  function automatic logic [COMMAND_WIDTH-1:0] flow_command();
+    logic [15:0] address;
+    address = random32(STREAM_COMMAND);
+    if (flow == FLOW_MIXED && chance(STREAM_COMMAND, 40))
+      return command(OP_STORE, 8'(random_range(STREAM_COMMAND, 2, 0)), 8'(random_range(STREAM_COMMAND, 250, 128)),
+                     address);
+    flow_register = (flow_register + 1) % 128;
+    return command(OP_LOAD, 8'(flow_register), 8'd0, address);
+  endfunction
+
+  function automatic realtime link_recovery_time();
+    return 40 * (core_period > mem_period ? core_period : mem_period);
+  endfunction
 
   function automatic logic [COMMAND_WIDTH-1:0] next_command();
     logic [3:0] op;
@@ -297,17 +359,39 @@ module vu_driver #(
       store_lost_ok[index] = 1'b1;
   endfunction
 
+  function automatic void mark_reads_lost();
+    for (int index = read_head; index != read_tail; index = (index + 1) % QUEUE)
+      read_lost_ok[index] = 1'b1;
+  endfunction
+
   function automatic void accept(input logic [COMMAND_WIDTH-1:0] word);
     {pending_op, pending_d, pending_a, pending_value, pending_mask} = word;
     pending_beats = pending_op == OP_LOAD ? pending_a[2:0] + 1 : pending_d[2:0] + 1;
     pending = 1'b1;
     pending_epoch = seen_core_resets + seen_mem_resets;
+    pending_resets = reset_mem_cycle.size();
+    pending_taken_cycle = core_cycle;
+    pending_taken_time = $realtime;
+    pending_offered_cycle = -1;
     accepted++;
+    if (pending_op == OP_LOAD) begin
+      for (int k = 0; k < pending_beats; k++) begin
+        read_address[read_tail] = pending_value + 16'(k);
+        read_command[read_tail] = accepted;
+        read_beat[read_tail] = k;
+        read_resets[read_tail] = pending_resets;
+        read_lost_ok[read_tail] = 1'b0;
+        pending_row_seen[k] = 1'b0;
+        read_tail = (read_tail + 1) % QUEUE;
+        if (read_tail == read_head) fail("read queue overflow");
+      end
+    end
     if (pending_op == OP_STORE) begin
       pending_store_first = store_tail;
       for (int k = 0; k < pending_beats; k++) begin
         store_address[store_tail] = pending_value + 16'(k);
         store_mask[store_tail] = pending_mask;
+        store_resets[store_tail] = pending_resets;
         store_lost_ok[store_tail] = core_cycle < lost_window_end;
         for (int lane = 0; lane < LANES; lane++) begin
           store_data[store_tail][lane*32 +: 32] = model[lane][8'(pending_a + k)];
@@ -318,10 +402,15 @@ module vu_driver #(
     end
   endfunction
 
+  // each beat is the row that the load's own read fetched
   function automatic void apply_load_beats(input int count);
     logic [MEM_WIDTH-1:0] row;
     for (int k = 0; k < count; k++) begin
-      row = last_read[16'(pending_value + k)];
+      row = pending_row[k];
+      if (!pending_row_seen[k]) begin
+        fail($sformatf("load of row %h answered beat %0d, whose read never reached the memory", pending_value, k));
+        row = 'x;
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         if (pending_mask[lane]) begin
           model[lane][8'(pending_d + k)] = row[lane*32 +: 32];
@@ -356,6 +445,11 @@ module vu_driver #(
     logic [31:0] expected;
     bit expected_known;
     int source;
+
+    answer_edges = int'(pending_offered_cycle - pending_taken_cycle) - 1;
+    answer_taken_cycle = pending_taken_cycle;
+    answer_error = error;
+    answer_data = data;
 
     case (pending_op)
       OP_MAC, OP_MACI, OP_MOVI, OP_SLIDE: begin
@@ -424,9 +518,21 @@ module vu_driver #(
           if (!link_unsure) fail($sformatf("op %0d failed while the link was up (resets at %0.1f and %0.1f ns)",
                                            pending_op, last_core_reset_time, last_mem_reset_time));
           if (data >= pending_beats) fail($sformatf("op %0d failed after %0d beats", pending_op, data));
+          if (directed && answer_edges > 1 && last_mem_reset_time < pending_taken_time - 3 * core_period)
+            fail($sformatf("op %0d taken at %0.1f ns saw the link fall %0d edges later, with no memory reset since %0.1f ns",
+                           pending_op, pending_taken_time, answer_edges, last_mem_reset_time));
+          if (directed && pending_taken_time > link_deadline && reset_time[$] < pending_taken_time)
+            fail($sformatf("op %0d taken at %0.1f ns failed %0.1f ns after the last reset ended", pending_op,
+                           pending_taken_time, pending_taken_time - link_deadline + link_recovery_time()));
         end
         if (pending_op == OP_LOAD) begin
           apply_load_beats(error ? data : pending_beats);
+          for (int k = 0; k < (error ? data : pending_beats); k++) flow_loaded[8'(pending_d + k)] = 1'b1;
+          // a load that failed at once sent no read, and the reads of any other failed load may be lost
+          if (error && answer_edges == 1) drop_reads(accepted);
+          else if (error)
+            for (int index = read_head; index != read_tail; index = (index + 1) % QUEUE)
+              if (read_command[index] == accepted) read_lost_ok[index] = 1'b1;
         end else if (error) begin
           // beats never pushed are not expected, the rest may be lost
           for (int index = pending_store_first; index != store_tail; index = (index + 1) % QUEUE)
@@ -454,13 +560,16 @@ module vu_driver #(
       pending = 1'b0;
       link_unsure = 1'b1;
       mark_stores_lost();
+      mark_reads_lost();
     end
     if (mem_reset_count != seen_mem_resets) begin
       seen_mem_resets = mem_reset_count;
       link_unsure = 1'b1;
       mark_stores_lost();
+      mark_reads_lost();
       lost_window_end = core_cycle + 12;
     end
+    if (rst_core_n && pending && rsp_valid && pending_offered_cycle < 0) pending_offered_cycle = core_cycle;
 
     if (!rst_core_n && (cmd_ready || rsp_valid)) fail("command port active in reset");
 
@@ -475,14 +584,31 @@ module vu_driver #(
 
     // inputs for the next edge; a command is always waiting when a reset ends
     if (!(cmd_valid && !(cmd_ready && rst_core_n))) begin
-      if (!rst_core_n || (completed + int'(pending) < commands_target && chance(STREAM_COMMAND, heavy_stalls ? 30 : 70))) begin
+      if (directed) begin
+        if (script_word.size() > 0 && core_cycle + 1 >= script_cycle[0]) begin
+          cmd_valid <= 1'b1;
+          cmd_word <= script_word.pop_front();
+          void'(script_cycle.pop_front());
+        end else if (flow != FLOW_OFF) begin
+          cmd_valid <= 1'b1;
+          cmd_word <= flow_command();
+        end else begin
+          cmd_valid <= 1'b0;
+        end
+      end else if (!rst_core_n || (completed + int'(pending) < commands_target && chance(STREAM_COMMAND, heavy_stalls ? 30 : 70))) begin
         cmd_valid <= 1'b1;
         cmd_word <= next_command();
       end else begin
         cmd_valid <= 1'b0;
       end
     end
-    rsp_ready <= chance(STREAM_COMMAND, heavy_stalls ? 25 : 80);
+    // a response held for a few cycles moves the loads that follow against the edges of the link
+    if (directed) begin
+      if (answer_hold > 0 && rsp_valid && rst_core_n) answer_hold--;
+      rsp_ready <= answer_hold == 0;
+    end else begin
+      rsp_ready <= chance(STREAM_COMMAND, heavy_stalls ? 25 : 80);
+    end
 
     if (pending && !(rsp_valid && rsp_ready)) idle_cycles++;
     else idle_cycles = 0;
@@ -500,6 +626,48 @@ module vu_driver #(
   logic [MEM_WIDTH-1:0] merged;
   int lane_count;
 
+  // a request of a command taken before a reset may reach the memory only until that side has seen the reset
+  function automatic void check_fresh(input int resets, input string kind);
+    longint late;
+    if (reset_mem_cycle.size() <= resets) return;
+    late = mem_cycle - reset_mem_cycle[resets];
+    if (late > 3) fail($sformatf("%s of row %h from a command taken before the reset at %0.1f ns reached the memory %0d cycles after it",
+                                 kind, mem_req_addr, reset_time[resets], late));
+  endfunction
+
+  function automatic void take_read();
+    int index;
+    while (read_head != read_tail && read_lost_ok[read_head] && read_address[read_head] != mem_req_addr)
+      read_head = (read_head + 1) % QUEUE;
+    if (read_head == read_tail || read_address[read_head] != mem_req_addr) begin
+      fail($sformatf("read of row %h that no command made", mem_req_addr));
+      return;
+    end
+    index = read_head;
+    read_head = (read_head + 1) % QUEUE;
+    check_fresh(read_resets[index], "read");
+    if (pending && read_command[index] == accepted) begin
+      pending_row[read_beat[index]] = memory[mem_req_addr];
+      pending_row_seen[read_beat[index]] = 1'b1;
+    end
+  endfunction
+
+  function automatic void drop_reads(input int serial);
+    int kept;
+    kept = read_head;
+    for (int index = read_head; index != read_tail; index = (index + 1) % QUEUE) begin
+      if (read_command[index] != serial) begin
+        read_address[kept] = read_address[index];
+        read_command[kept] = read_command[index];
+        read_beat[kept] = read_beat[index];
+        read_resets[kept] = read_resets[index];
+        read_lost_ok[kept] = read_lost_ok[index];
+        kept = (kept + 1) % QUEUE;
+      end
+    end
+    read_tail = kept;
+  endfunction
+
   function automatic bit store_matches(input int index);
     if (store_address[index] != mem_req_addr || store_mask[index] != mem_req_mask) return 1'b0;
     for (int lane = 0; lane < LANES; lane++)
@@ -515,6 +683,8 @@ module vu_driver #(
       seen_mem_resets_at_mem = mem_reset_count;
       last_mem_reset_at_mem = mem_cycle;
       beat_head = beat_tail;
+      // a beat left on offer by a pulse that no edge saw is no longer owed
+      if (mem_load_valid) beat_spurious = 1'b1;
     end
     if (core_reset_count != seen_core_resets_at_mem) begin
       seen_core_resets_at_mem = core_reset_count;
@@ -535,15 +705,18 @@ module vu_driver #(
           store_head = (store_head + 1) % QUEUE;
         if (store_head == store_tail || !store_matches(store_head))
           fail($sformatf("unexpected store to %h mask %b", mem_req_addr, mem_req_mask));
-        else store_head = (store_head + 1) % QUEUE;
+        else begin
+          check_fresh(store_resets[store_head], "store");
+          store_head = (store_head + 1) % QUEUE;
+        end
         merged = memory[mem_req_addr];
         for (int lane = 0; lane < LANES; lane++)
           if (mem_req_mask[lane]) merged[lane*32 +: 32] = mem_req_data[lane*32 +: 32];
         memory[mem_req_addr] = merged;
       end else begin
-        beat_address[beat_tail] = mem_req_addr;
+        take_read();
         beat_data[beat_tail] = memory[mem_req_addr];
-        beat_due[beat_tail] = mem_cycle + random_range(STREAM_MEMORY, heavy_stalls ? 40 : 12, 1);
+        beat_due[beat_tail] = mem_cycle + random_range(STREAM_MEMORY, directed ? 3 : heavy_stalls ? 40 : 12, 1);
         beat_tail = (beat_tail + 1) % QUEUE;
       end
     end
@@ -552,10 +725,7 @@ module vu_driver #(
 
     if (rst_mem_n && mem_load_valid && mem_load_ready) begin
       if (beat_spurious) beat_spurious = 1'b0;
-      else begin
-        last_read[beat_address[beat_head]] = beat_data[beat_head];
-        beat_head = (beat_head + 1) % QUEUE;
-      end
+      else beat_head = (beat_head + 1) % QUEUE;
       mem_load_valid <= 1'b0;
       held_load_valid = 1'b0;
     end else begin
@@ -570,11 +740,264 @@ module vu_driver #(
       mem_req_ready <= 1'b1;
     end else begin
       if (!held_load_valid && !beat_spurious && beat_head != beat_tail && beat_due[beat_head] <= mem_cycle &&
-          chance(STREAM_MEMORY, heavy_stalls ? 40 : 85)) begin
+          (directed || chance(STREAM_MEMORY, heavy_stalls ? 40 : 85))) begin
         mem_load_valid <= 1'b1;
         mem_load_data <= beat_data[beat_head];
       end
-      mem_req_ready <= chance(STREAM_MEMORY, heavy_stalls ? 30 : 75);
+      mem_req_ready <= directed || chance(STREAM_MEMORY, heavy_stalls ? 30 : 75);
+    end
+  end
+
+  // directed tests
+
+  // the command port is sampled at falling edges, where no rising edge can still be moving it
+  task automatic settle(input int cycles);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+    end while ((script_word.size() > 0 || pending || cmd_valid) && waited < 4000);
+    if (waited >= 4000) fail("the command port stopped answering");
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic issue(input logic [COMMAND_WIDTH-1:0] word, input longint at);
+    script_word.push_back(word);
+    script_cycle.push_back(at);
+    settle(0);
+  endtask
+
+  // every store still expected must have reached the memory by now, and reads left over belong to failed loads
+  function automatic void check_drained();
+    while (store_head != store_tail) begin
+      if (!store_lost_ok[store_head]) fail($sformatf("store to %h never reached memory", store_address[store_head]));
+      store_head = (store_head + 1) % QUEUE;
+    end
+    read_head = read_tail;
+  endfunction
+
+  task automatic fill_registers();
+    for (int block = 0; block < 32; block++)
+      issue(command(OP_LOAD, 8'(block * 8), 8'd7, 16'(random32(STREAM_DIRECTED))), 0);
+    settle(20);
+  endtask
+
+  task automatic pulse_reset(input bit core_side, input realtime hold);
+    while (near_clock_edge()) #0.011;
+    if (core_side) rst_core_n = 1'b0;
+    else rst_mem_n = 1'b0;
+    #(hold);
+    while (near_clock_edge()) #0.011;
+    if (core_side) rst_core_n = 1'b1;
+    else rst_mem_n = 1'b1;
+  endtask
+
+  // one reset, and the other side's reset while the link recovers from it; loads flow back to back throughout
+  task automatic overlap_episode(input bit core_first, input realtime gap, input int lag);
+    realtime released, slow;
+    logic [15:0] address;
+
+    slow = core_period > mem_period ? core_period : mem_period;
+    flow = FLOW_MIXED;
+    repeat (random_range(STREAM_DIRECTED, 12, 4)) @(posedge clk_core);
+
+    // only loads are on offer from the first reset on
+    flow = FLOW_LOADS;
+    do @(posedge clk_core); while (cmd_word[COMMAND_WIDTH-1 -: 4] != OP_LOAD);
+    for (int index = 0; index < 256; index++) flow_loaded[index] = 1'b0;
+    #(core_period * 0.01 * random_range(STREAM_DIRECTED, 99, 0));
+
+    link_deadline = 1.0e9;
+    pulse_reset(core_first, 3 * core_period);
+    answer_hold = lag;
+    #(gap);
+    pulse_reset(!core_first, 3 * core_period);
+    released = $realtime;
+    link_deadline = released + link_recovery_time();
+
+    while ($realtime < released + 20 * slow) @(posedge clk_core);
+    flow = FLOW_OFF;
+    // a fast memory clock costs most of the simulation time and is not needed from here on
+    if (mem_period < core_period) mem_period = core_period;
+    settle(10);
+
+    // every register that a load wrote, and a store and load through the memory once the link must be up
+    for (int register = 0; register < 256; register++)
+      if (flow_loaded[register]) issue(command(OP_SUM, 8'd0, 8'(register), 16'd0), 0);
+    while ($realtime < link_deadline) @(posedge clk_core);
+    address = random32(STREAM_DIRECTED);
+    issue(command(OP_STORE, 8'd0, 8'(flow_register), address), 0);
+    issue(command(OP_LOAD, 8'd200, 8'd0, address), 0);
+    issue(command(OP_SUM, 8'd0, 8'd200, 16'd0), 0);
+    settle(10);
+    check_drained();
+  endtask
+
+  function automatic bit near_edge_at(input realtime at, input realtime core_edge, input realtime mem_edge);
+    realtime core_offset, mem_offset;
+    core_offset = at - core_edge;
+    core_offset -= $floor(core_offset / (core_period / 2.0)) * (core_period / 2.0);
+    mem_offset = at - mem_edge;
+    mem_offset -= $floor(mem_offset / (mem_period / 2.0)) * (mem_period / 2.0);
+    return core_offset < 0.002 || core_period / 2.0 - core_offset < 0.002 ||
+           mem_offset < 0.002 || mem_period / 2.0 - mem_offset < 0.002;
+  endfunction
+
+  localparam int KINDS = 5;
+  localparam int KIND_PROBE = 0;
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      0: return "load of 1 beat";
+      1: return "load of 8 beats";
+      2: return "store of 1 beat";
+      3: return "store of 3 beats";
+      default: return "store of 8 beats";
+    endcase
+  endfunction
+
+  function automatic logic [COMMAND_WIDTH-1:0] kind_command(input int kind, input logic [15:0] address);
+    case (kind)
+      0: return command(OP_LOAD, 8'd240, 8'd0, address);
+      1: return command(OP_LOAD, 8'd224, 8'd7, address);
+      2: return command(OP_STORE, 8'd0, 8'd240, address);
+      3: return command(OP_STORE, 8'd2, 8'd224, address);
+      default: return command(OP_STORE, 8'd7, 8'd224, address);
+    endcase
+  endfunction
+
+  int trial_edges [KINDS];
+  logic trial_error [KINDS];
+  logic [31:0] trial_data [KINDS];
+  longint trial_phase [KINDS];
+
+  // a memory reset of a fifth of a core period, and one command taken at a given core edge after it
+  task automatic link_down_trial(input realtime offset, input int taken_edge, input int kind);
+    longint base, take;
+    realtime start, mem_edge, assert_at, release_at;
+
+    settle(40);
+    check_drained();
+
+    // the clocks are exact to the picosecond, and at a ratio of 2.5 every second core edge sees the same memory phase
+    do begin
+      @(posedge clk_core);
+      #0.01;
+    end while (core_cycle % 2 != 0);
+    base = core_cycle;
+    start = $realtime - 0.01;
+    mem_edge = mem_edge_next;
+
+    assert_at = start + 2 * core_period + offset;
+    while (near_edge_at(assert_at, start, mem_edge)) assert_at += 0.011;
+    release_at = assert_at + 0.2 * core_period;
+    while (near_edge_at(release_at, start, mem_edge)) release_at += 0.011;
+    take = base + longint'($floor((assert_at - start) / core_period)) + taken_edge;
+    trial_phase[kind] = longint'((assert_at - start) * 1000.0) * 100000 + longint'((mem_edge - start) * 1000.0);
+
+    script_word.push_back(kind_command(kind, random32(STREAM_DIRECTED)));
+    script_cycle.push_back(take);
+    #(assert_at - $realtime);
+    rst_mem_n = 1'b0;
+    #(release_at - assert_at);
+    rst_mem_n = 1'b1;
+
+    settle(0);
+    if (answer_taken_cycle != take)
+      fail($sformatf("command meant for core edge %0d was taken at edge %0d", take, answer_taken_cycle));
+    trial_edges[kind] = answer_edges;
+    trial_error[kind] = answer_error;
+    trial_data[kind] = answer_data;
+  endtask
+
+  // a one-beat load taken at the same edge and phase shows whether the link was down, about to fall or up;
+  // edge 0 is the last core edge before the reset
+  task automatic link_down_test();
+    int down_edges, up_edges;
+    realtime offset;
+    string outcome;
+
+    mem_base = core_period / 2.5;
+    mem_period = mem_base;
+    #(core_period * 8);
+    fill_registers();
+
+    for (int step = 0; step < 20; step++) begin
+      offset = 2 * core_period * step / 20.0 + 0.003;
+      down_edges = 0;
+      up_edges = 0;
+      for (int taken_edge = 0; taken_edge < 40 && up_edges < 2; taken_edge++) begin
+        for (int kind = 0; kind < KINDS; kind++) begin
+          link_down_trial(offset, taken_edge, kind);
+          if (trial_phase[kind] != trial_phase[KIND_PROBE])
+            fail("a trial did not repeat the clock phase of its probe");
+        end
+        if (!trial_error[KIND_PROBE]) up_edges++;
+        else if (up_edges > 0) fail($sformatf("the link fell again at edge %0d of a memory reset", taken_edge));
+        if (trial_error[KIND_PROBE] && trial_edges[KIND_PROBE] == 1) down_edges++;
+        if (taken_edge >= 3 && trial_error[KIND_PROBE] && trial_edges[KIND_PROBE] != 1)
+          fail($sformatf("a load taken at edge %0d of a memory reset saw the link fall", taken_edge));
+
+        for (int kind = 1; kind < KINDS; kind++) begin
+          outcome = $sformatf("%s taken at edge %0d of a memory reset at +%0.3f ns answered rsp_error %0b rsp_data %0d after %0d edges",
+                              kind_name(kind), taken_edge, offset, trial_error[kind], trial_data[kind], trial_edges[kind]);
+          if (trial_error[KIND_PROBE] && trial_edges[KIND_PROBE] == 1) begin
+            if (!(trial_error[kind] && trial_edges[kind] == 1 && trial_data[kind] == 0))
+              fail({outcome, ", where a load found the link down"});
+          end else if (trial_error[KIND_PROBE]) begin
+            if (!(trial_error[kind] && trial_edges[kind] == trial_edges[KIND_PROBE]))
+              fail({outcome, $sformatf(", where a load saw the link fall after %0d", trial_edges[KIND_PROBE])});
+          end else if (trial_error[kind]) begin
+            fail({outcome, ", where a load found the link up"});
+          end
+        end
+      end
+      if (down_edges == 0) fail($sformatf("no load found the link down after a memory reset at +%0.3f ns", offset));
+      if (up_edges < 2) fail($sformatf("the link did not come back after a memory reset at +%0.3f ns", offset));
+    end
+
+    settle(40);
+    for (int register = 224; register < 241; register++)
+      issue(command(OP_SUM, 8'd0, 8'(register), 16'd0), 0);
+    settle(40);
+    check_drained();
+  endtask
+
+  initial begin
+    real fast_ratios [5], ratios [7];
+    fast_ratios = '{20.0, 16.0, 12.0, 10.0, 8.0};
+    ratios = '{20.0, 10.0, 4.0, 1.7, 1.0, 0.6, 0.27};
+    wait (directed);
+    if (test == "reset_overlap") begin
+      #(core_period * 8);
+      fill_registers();
+
+      // a fast memory clock with the memory reset two to four core periods after the core reset
+      for (int ratio = 0; ratio < 5; ratio++) begin
+        for (int step = 0; step < 57; step++) begin
+          mem_base = core_period / fast_ratios[ratio];
+          mem_period = mem_base;
+          overlap_episode(1'b1, core_period * (2.0 + 0.0301 * step), step % 3);
+        end
+      end
+
+      // either order, with the second reset anywhere in the recovery from the first
+      for (int order = 0; order < 2; order++) begin
+        for (int ratio = 0; ratio < 7; ratio++) begin
+          for (int step = 0; step < 10; step++) begin
+            mem_base = core_period / ratios[ratio];
+            mem_period = mem_base;
+            overlap_episode(order == 0, (core_period > mem_period ? core_period : mem_period) * (0.3 + 1.63 * step),
+                            random_range(STREAM_DIRECTED, 2, 0));
+          end
+        end
+      end
+      directed_done = 1'b1;
+    end
+    if (test == "link_down") begin
+      link_down_test();
+      directed_done = 1'b1;
     end
   end
 
@@ -588,7 +1011,8 @@ module vu_driver #(
     mem_load_valid = 1'b0;
     mem_load_data = '0;
     link_unsure = 1'b1;
-    wait (completed >= commands_target || errors > 10 || $realtime > 5.0e6);
+    link_deadline = 1.0e9;
+    wait ((directed ? directed_done : completed >= commands_target) || errors > 10 || $realtime > 5.0e6);
     core_resets = 1'b0;
     mem_resets = 1'b0;
 
@@ -601,8 +1025,9 @@ module vu_driver #(
                                                        store_address[store_head]));
       store_head = (store_head + 1) % QUEUE;
     end
-    if (completed < commands_target) fail($sformatf("only %0d of %0d commands answered", completed,
-                                                     commands_target));
+    if (directed && !directed_done) fail("directed test did not finish");
+    if (!directed && completed < commands_target) fail($sformatf("only %0d of %0d commands answered", completed,
+                                                                 commands_target));
     if (memory_ok == 0) fail("no memory command succeeded");
     $display("commands %0d, memory ok %0d failed %0d, core resets %0d, memory resets %0d", completed,
              memory_ok, memory_failed, core_reset_count, mem_reset_count);
