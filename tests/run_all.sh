@@ -18,6 +18,9 @@ suite vu-bench "" make -s vu-bench
 suite vu-periods "" bash tests/periods/run.sh
 suite vu-fill-rules "" bash tests/fill/run.sh
 suite lsu-bench "" make -s lsu-tb
+suite write-drivers "" bash tests/write_drivers/run.sh
+suite crossing-bounds "" bash tests/crossing_bounds/run.sh
+suite pointer-crossing "" bash tests/pointer_crossing/run.sh
 suite judge-tests "" bash tests/judge/run.sh
 suite vu-small-start "" make -s vu-small-start
 # early reads only the floorplan, but waits for the start because two flow runs must not share build/vu-small

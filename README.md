@@ -46,6 +46,9 @@ not started and counts as failed.
 | `vu-periods` | | `design.json` and the signoff limits state the periods of `periods_square.tcl` |
 | `vu-fill-rules` | | the baseline's fill rules are their generator's output and meet the kit's fill limits |
 | `lsu-bench` | | the load-store unit's testbench against its RTL (`make lsu-tb`) |
+| `write-drivers` | | every input of each register-file SRAM, and the write enable and address of each FIFO's storage, in both blocks, comes only through logic from constants or from flops without asynchronous reset or set |
+| `crossing-bounds` | | in both blocks' SDCs, as OpenSTA reads them with each period file, every bound between the two clocks is no longer than the shorter period |
+| `pointer-crossing` | | signoff's crossing check, with each block's own limits, refuses bit 0 of a binary FIFO pointer fed into a synchronizer |
 | `judge-tests` | | the judge's own tests |
 | `vu-small-start` | | the reduced vector unit through the stock ORFS flow |
 | `vu-small-early` | `vu-small-start` | `signoff --early` on its constraints |
@@ -81,6 +84,25 @@ suite `lsu-bench`, and `make lsu-tb-model`, `make lsu-tb-shell` and `make
 lsu-tb-faults` run it against a behavioural stand-in, build it against a
 port-only shell and plant faults in the stand-in (`doc/lsu.rst`, section
 Testbench).
+
+Three suites check rules of the test blocks that a simulation cannot show.
+`write-drivers` reads the RTL of the vector unit at full size, reduced and
+with the netlist drop, and of the load-store unit, with Yosys
+(`read_slang`). It keeps each FIFO's storage as a memory, maps the rest to
+single-bit gates and follows the fan-in of every pin back to flops, ports
+and constants. It first runs on `tests/cases/write_drivers/planted.sv`, whose
+clean variant must pass and whose variants with reset flops and with a pin
+taken from a port must fail, as must a count that misses an SRAM.
+`crossing-bounds` reads each SDC with OpenSTA on a port-only netlist, writes
+the timer's own copy and replays it in a bare interpreter, where any command
+other than those it judges or ignores is an error. It is first shown a bound
+of 6 ns against 5.7 ns and a multicycle path. `pointer-crossing`
+synthesizes each block at a reduced size with the full size's FIFO depth of
+four, after bit 0 of both binary pointers has replaced Gray bit 0 at the
+synchronizers of every FIFO, and runs signoff's crossing check on it with
+`tests/cases/pointer_crossing/*.toml`, which include the block's own limits.
+It passes only when signoff leaves each planted bit unlisted and fails the
+check.
 
 Full-size runs are outside CI: `make vu` takes the vector unit's square
 floorplan through the stock flow (the start, a baseline with the platform's
