@@ -30,8 +30,8 @@ reason = "each domain's reset is asserted asynchronously and released through it
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*_fifo.write_gray", "*_fifo.read_gray", "*_fifo.write_binary", "*_fifo.read_binary"]
-reason = "FIFO pointers cross in Gray code, whose top bit synthesis shares with the binary count"
+from = ["*_fifo.write_gray", "*_fifo.read_gray"]
+reason = "FIFO pointers cross in Gray code, from registers that share no flop with the binary counts"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -52,9 +52,11 @@ set_false_path -hold -from [get_ports rst_mem_n]
 
 # crossings
 # The clocks are independent. Gray pointers, link handshakes and FIFO words cross into synchronizers or behind a
-# synchronized pointer, so each direction is bounded by the receiving period, which keeps the bits of a Gray count
-# within one receiving cycle of each other, and has no hold relation.
-set_max_delay $mem_period -ignore_clock_latency -from [get_clocks clk_vu] -to [get_clocks clk_mem]
+# synchronized pointer. Each direction is bounded by the shorter period, because a Gray count stays coherent at the
+# reader only while the skew between its bits is under the period of the clock that counts it, and has no hold
+# relation.
+set crossing_bound [expr {min($vu_period, $mem_period)}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_vu] -to [get_clocks clk_mem]
 set_false_path -hold -from [get_clocks clk_vu] -to [get_clocks clk_mem]
-set_max_delay $vu_period -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks clk_vu]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks clk_vu]
 set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks clk_vu]

@@ -10,8 +10,8 @@ module lsu_link #(
   output logic mem_live
 );
 
-  logic vu_request, vu_acknowledge;
-  logic mem_request, mem_acknowledge;
+  logic vu_request, vu_acknowledge, vu_waiting;
+  logic mem_request, mem_acknowledge, mem_waiting;
   logic mem_request_at_vu, mem_acknowledge_at_vu;
   logic vu_request_at_mem, vu_acknowledge_at_mem;
 
@@ -27,12 +27,17 @@ module lsu_link #(
 
   // reset requests are set by the local reset, so they rise asynchronously
   // together with the local fifo pointers
+  // A side waits for the acknowledge of its own request to fall and then stops looking at it: when the other side
+  // is reset in the middle of the handshake, it acknowledges the same request a second time, and that late
+  // acknowledge must not take the link down on one side only.
   always_ff @(posedge clk_vu or negedge vu_reset_n) begin
     if (!vu_reset_n) begin
       vu_request <= 1'b1;
       vu_acknowledge <= 1'b0;
+      vu_waiting <= 1'b1;
     end else begin
       if (mem_acknowledge_at_vu) vu_request <= 1'b0;
+      if (!vu_request && !mem_acknowledge_at_vu) vu_waiting <= 1'b0;
       vu_acknowledge <= mem_request_at_vu;
     end
   end
@@ -41,13 +46,15 @@ module lsu_link #(
     if (!mem_reset_n) begin
       mem_request <= 1'b1;
       mem_acknowledge <= 1'b0;
+      mem_waiting <= 1'b1;
     end else begin
       if (vu_acknowledge_at_mem) mem_request <= 1'b0;
+      if (!mem_request && !vu_acknowledge_at_mem) mem_waiting <= 1'b0;
       mem_acknowledge <= vu_request_at_mem;
     end
   end
 
-  assign vu_live = !vu_request && !vu_acknowledge && !mem_request_at_vu && !mem_acknowledge_at_vu;
-  assign mem_live = !mem_request && !mem_acknowledge && !vu_request_at_mem && !vu_acknowledge_at_mem;
+  assign vu_live = !vu_request && !(vu_waiting && mem_acknowledge_at_vu) && !vu_acknowledge && !mem_request_at_vu;
+  assign mem_live = !mem_request && !(mem_waiting && vu_acknowledge_at_mem) && !mem_acknowledge && !vu_request_at_mem;
 
 endmodule

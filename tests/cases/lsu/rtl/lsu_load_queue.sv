@@ -176,14 +176,10 @@ module lsu_load_queue #(
   end
 
   // entries
+  // States are not reset, so an entry that G allocates may still hold WAIT or SENT from before a reset. The
+  // allocation comes last, so that no wake-up, send or link check of the old state overrides it at the same edge.
   always_ff @(posedge clk) begin
     for (int k = 0; k < LOAD_DEPTH; k++) begin
-      if (write && tail_entry == LOAD_BITS'(k)) begin
-        state[k] <= write_pending ? PENDING : DONE;
-        fault[k] <= write_fault;
-        word[k] <= write_word;
-        offset[k] <= write_offset;
-      end
       if (resolve_valid && resolve_load == LOAD_BITS'(k)) begin
         state[k] <= resolved;
         data[k] <= forward_data;
@@ -198,6 +194,12 @@ module lsu_load_queue #(
       if (response_valid && response_entry == LOAD_BITS'(k)) begin
         state[k] <= DONE;
         data[k] <= response_element;
+      end
+      if (write && tail_entry == LOAD_BITS'(k)) begin
+        state[k] <= write_pending ? PENDING : DONE;
+        fault[k] <= write_fault;
+        word[k] <= write_word;
+        offset[k] <= write_offset;
       end
     end
   end

@@ -51,12 +51,12 @@ set_max_delay $mem_period -ignore_clock_latency -from [get_ports rst_mem_n]
 set_false_path -hold -from [get_ports rst_mem_n]
 
 # crossings
-# gray pointers, link handshakes and fifo words cross between the independent clocks, each bounded by the receiving
-# period, which keeps the bits of a gray count within one receiving cycle of each other
-set_max_delay $mem_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mem]
+# Gray pointers, link handshakes and FIFO words cross between the independent clocks. Each direction is bounded by
+# the shorter period, because a Gray count stays coherent at the reader only while the skew between its bits is under
+# the period of the clock that counts it, and FIFO words must settle within a receiving cycle.
+set crossing_bound [expr {min($core_period, $mem_period)}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mem]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks clk_core]
 # no hold relation between the independent clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mem]
-# bound from the memory side into the core, as above
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks clk_core]
-# no hold relation between the independent clocks
 set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks clk_core]

@@ -175,7 +175,7 @@ module vu_issue
           next_address = register_a + 8'(issued);
           next_tag = TAG_A;
         end
-        if (step == 3'd3 && !link_live) begin
+        if (!link_live) begin
           finish = 1'b1;
           finish_error = 1'b1;
         end
@@ -261,19 +261,26 @@ module vu_issue
   end
 
   // register file controls
-  always_ff @(posedge clk or negedge reset_n) begin
+  // The register file has no reset, so its pins are cleared synchronously and change only at clock edges. A reset
+  // that asserted between edges would otherwise change the address of a write already under way.
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       sram_enable <= 1'b0;
       sram_read <= 1'b0;
       sram_write <= '0;
-      sram_address <= '0;
-      tag <= TAG_NONE;
-      tag_delayed <= TAG_NONE;
     end else begin
       sram_enable <= next_read || next_write;
       sram_read <= next_read;
       sram_write <= next_write ? mask : '0;
-      sram_address <= next_address;
+    end
+    sram_address <= next_address;
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tag <= TAG_NONE;
+      tag_delayed <= TAG_NONE;
+    end else begin
       tag <= next_tag;
       tag_delayed <= tag;
     end

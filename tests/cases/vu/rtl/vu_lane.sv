@@ -110,17 +110,15 @@ module vu_lane
   end
 
   // With SATURATE, the multiply-add takes element[15:0], operand_b and addend as signed and limits its result to the
-  // 32-bit range; the other sources are unchanged. The unsigned form is written as it was before the parameter, so
-  // that the default synthesizes to the same netlist.
+  // 32-bit range; the other sources are unchanged. The write data has no reset, so that it changes only at clock
+  // edges like the register file's controls.
   if (!SATURATE) begin : wrapping_write
-    always_ff @(posedge clk or negedge reset_n) begin
-      if (!reset_n) write_data <= '0;
-      else if (write_load) write_data <= source_word;
+    always_ff @(posedge clk) begin
+      if (write_load) write_data <= source_word;
     end
   end else begin : saturating_write
-    always_ff @(posedge clk or negedge reset_n) begin
-      if (!reset_n) write_data <= '0;
-      else if (write_load) begin
+    always_ff @(posedge clk) begin
+      if (write_load) begin
         if (write_source != SOURCE_MAC) write_data <= source_word;
         else if (saturating.sum[32] == saturating.sum[31]) write_data <= saturating.sum[31:0];
         else write_data <= {saturating.sum[32], {31{!saturating.sum[32]}}};
