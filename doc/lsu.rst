@@ -28,11 +28,12 @@ FIFO_DEPTH_LOG2 2         depth of the two crossing FIFOs
 =============== ========= ======================================================
 
 The memory port can take one element per ``clk_mem`` cycle, but the request
-FIFO sets the sustained rate. A slot of a crossing FIFO is free again nine to
-ten cycles after it is written when the two clocks are equal, because the
-write pointer and the read pointer each cross four flops. Four slots thus
-carry at most four elements in nine to ten ``clk_mem`` cycles, and sixteen
-tags keep loads streaming into a memory that answers within about 36 cycles.
+FIFO sets the sustained rate. A slot of a crossing FIFO is free again ten to
+eleven cycles after it is pushed when the two clocks are equal, because the
+entry is written and its write pointer published a cycle after the push, and
+the write pointer and the read pointer each cross four flops. Four slots thus
+carry at most four elements in ten to eleven ``clk_mem`` cycles, and sixteen
+tags keep loads streaming into a memory that answers within about 40 cycles.
 An element holds its load queue entry from address generation until its row is
 delivered, which covers the tags' loads, one row being delivered and one row
 being generated, so the load queue holds 16 + 8 + 8 = 32 elements. The store
@@ -167,7 +168,8 @@ An element has four bytes and may lie at any byte address. At full size, bits
 above DATA_WIDTH / 8 - 4 (above 4 at full size) would cross into the next
 word. Such a lane is not accessed. A load lane gets its entry at once with the
 fault bit set, and a store lane is dropped and ``vu_store_fault`` is high for
-one cycle, in the cycle after G handled it. There is no other alignment rule.
+one cycle, in the cycle after G handled it. A masked-off lane never faults, on
+a load or a store. There is no other alignment rule.
 
 The vector unit lowers ``vu_req_valid`` before the transfer only when its link
 falls (Vector unit, section Memory side), and it does not count a request that
@@ -220,7 +222,8 @@ entry (the wake-up and the faults when the link falls) may therefore change a
 free entry. This is harmless, because G writes the state, fault bit, word
 address and offset when it allocates the entry, and R or a response writes
 the data and wait index at the edge that sets the state which makes them
-readable.
+readable. G's write takes precedence over every such scan at the edge at
+which it allocates the entry.
 
 The store queue holds one entry for each store lane that is accessed, in
 request and lane order, between ``store_head`` and ``store_tail``. Each entry
@@ -257,7 +260,7 @@ pointer also steps over one DONE entry per cycle, and it stops at an entry
 that is PENDING or WAIT, so loads are sent in queue order. The store
 candidate is the entry at ``store_head`` once its older-loads bit is set, so
 stores leave in order and not ahead of any older load. When both candidates
-are present they take turns, the load first after a reset. The turn goes to
+are present they take turns, the load first after ``rst_vu_n``. The turn goes to
 the kind that was not pushed last, even if that push had no rival. Nothing is
 pushed while the FIFO is full or the link is down. As a result, loads and
 stores to overlapping bytes reach the memory in the vector unit's order, and
@@ -354,9 +357,11 @@ Clocks and resets
 Address generation, the forwarding pipeline, both queues and the send logic
 run on ``clk_vu``. The output register, the tag table and ``mem_rsp_error``
 run on ``clk_mem``. Each reset is asserted asynchronously and released
-through a two-flop synchronizer in its own domain. The link handshake and the
-FIFO pointer flush are those of the vector unit (Vector unit, section Clocks
-and resets), and the crossings are these:
+through a two-flop synchronizer in its own domain. A reset pulse needs only
+the least width that the kit's flops allow on their reset pin. The link
+handshake, its recovery time, the FIFO pointer flush and the way a FIFO writes
+its storage under a reset are those of the vector unit (Vector unit, section
+Clocks and resets), and the crossings are these:
 
 ============================ ========= ========= =====
 Signal                       From      To        Flops

@@ -66,7 +66,9 @@ Commands
 A command is taken when ``cmd_valid`` and ``cmd_ready`` are high at a rising
 edge of ``clk_core``. Exactly one response follows each command, in order, and
 ``cmd_ready`` stays low from the taken command until its response has been
-taken. The command word has these fields:
+taken. ``rsp_valid``, ``rsp_data`` and ``rsp_error`` stay unchanged until the
+response is taken, unless ``rst_core_n`` asserts. The command word has these
+fields:
 
 =========== ==================== ==========================================
 Field       Bits                 Use
@@ -104,7 +106,8 @@ Lane pipeline
 -------------
 
 The issue logic registers the SRAM address, enables and write mask of every
-lane, so the SRAM pins are driven from flops. Read data are captured into the
+lane, so the SRAM pins are driven from flops. These flops and the lane's
+write-data register have no asynchronous reset (see Clocks and resets). Read data are captured into the
 operand registers of the lane in the cycle after the access, with no logic
 between the SRAM output and those registers. The multiply-add then takes two
 stages. The first forms the two 16 x 8 partial products of ``a[15:0]`` with the
@@ -141,7 +144,8 @@ Memory side
 -----------
 
 Requests leave in the order the core made them. A store request carries its
-row on ``mem_req_data`` and writes only the lanes set in ``mem_req_mask``. The
+row on ``mem_req_data`` and writes only the lanes set in ``mem_req_mask``. A
+read carries the command's mask, and the memory returns the whole row. The
 memory must return exactly one beat for each read request, in request order.
 A reset of the memory side (``rst_mem_n``) is taken to reset the memory too,
 so no beat is owed after it. The memory side counts the reads it is owed and
@@ -155,7 +159,10 @@ Clocks and resets
 
 ``clk_core`` and ``clk_mem`` are independent. Each reset is asserted
 asynchronously and released through a two-flop synchronizer in its own
-domain. While a domain is in reset its ports take nothing: ``cmd_ready``,
+domain. A reset pulse needs only the least width that the kit's flops allow on
+their reset pin, and no clock edge has to fall inside it, because the
+synchronized reset stays low until the second edge of its clock after the
+release. While a domain is in reset its ports take nothing: ``cmd_ready``,
 ``rsp_valid``, ``mem_req_valid`` and ``mem_load_ready`` are low, and
 ``cmd_ready`` and ``mem_load_ready`` rise no earlier than the third edge of
 their clock after the reset is released.
@@ -164,19 +171,36 @@ The two domains share a link state. Each side raises a request when its own
 reset asserts, and the other side answers with an acknowledge that follows
 that request. A request is cleared when its acknowledge has been seen, and the
 acknowledge falls after the request does, so each reset ends in a full
-four-phase handshake whatever the clock ratio. A side is live while no request
-or acknowledge of either side is high as it sees them. While a side is not
+four-phase handshake whatever the clock ratio. A side is live while its own
+request and acknowledge are low, it sees no request of the other side, and it
+has seen the acknowledge of its own last request fall. After that it ignores
+the other side's acknowledge. A side that is reset in the middle of the
+other's handshake acknowledges the same request a second time, and this late
+acknowledge must not take the link down on one side only. While a side is not
 live, its FIFO pointers are held at zero, so both sides start again from empty
-FIFOs when the handshake ends. The link comes back about fifteen cycles of
-the slower clock after the later reset is released.
+FIFOs when the handshake ends.
+
+The link is back, with both sides live, no sooner than 9 cycles of the clock
+whose reset was released later plus 2 cycles of the other clock, and no later
+than 12 cycles of the first plus 9 of the second, counted from the later
+release. The figures follow from the crossing table. The synchronized reset
+ends one to three cycles after the release. The other side's acknowledge,
+which rises at most three of its cycles after it has seen the request (six
+where it was reset as well), crosses four flops and clears the request at the
+fifth edge. The cleared request crosses two flops and clears the acknowledge
+at the third edge of the other clock, and that fall crosses four flops back.
+The other side's own handshake, where it was reset too, ends within the same
+bound. A testbench with ideal flops sees these figures. In silicon a crossing
+whose input changes inside a flop's setup window can take one cycle more.
 
 The crossings are listed below. A request goes through two flops and the FIFO
 pointers through four, so a side sees the other's reset request no later than
 any pointer that the reset changed, and it stops using the FIFO before a
 pointer in transit can be read. Acknowledges also go through four flops, so a
-handshake cannot finish before the flushed pointers have arrived. This holds
-while the reset reaches the request flop and the pointer flops of one side
-within a period of the other clock.
+handshake cannot finish before the flushed pointers have arrived. The request
+is set by the reset itself and the write pointer is cleared at the next edge
+of its clock, so this holds while every crossing path is shorter than the
+shorter of the two periods, which the constraints bound.
 
 ================================ =========== ========== =====
 Signal                           From        To         Flops
@@ -194,7 +218,12 @@ FIFO storage (data)              write clock read clock none
 
 The FIFO storage is written in the clock of the writer and read through a
 multiplexer addressed by the reader's pointer, whose Gray-coded copy in the
-writer's domain keeps the entry stable until it has been read.
+writer's domain keeps the entry stable until it has been read. An entry is
+written one cycle after its push, from registers that hold its enable, address
+and word, and the writer's Gray pointer follows its binary count by that cycle,
+so the reader never sees an entry before it is written. The reader keeps its
+pointer in Gray code alone. Only Gray-coded registers cross, and no binary
+flop shares a bit with them.
 
 A reset of one domain alone has these effects:
 
@@ -212,8 +241,11 @@ reads owed by the memory      taken and dropped by the memory    none, the memor
 memory port                   a request on offer is withdrawn    idle during the reset
 ============================= ================================== ==================================
 
-A load or store that finds the link down, or sees it fall, ends at once with
-``rsp_error`` high and the number of beats done in ``rsp_data``. For a load,
+A load or store that finds the link down, or sees it fall, ends at the first
+``clk_core`` edge at which the core side sees the link down, so ``rsp_valid``
+rises in the next cycle, with ``rsp_error`` high and the number of beats done
+in ``rsp_data``. A store looks at the link in every cycle, not only when it
+places a beat. For a load,
 registers d to d + rsp_data - 1 hold their beats and the others are unchanged.
 For a store, the beats counted in ``rsp_data`` were placed in the store FIFO
 and may or may not reach the memory, and the others were never sent. A load or
@@ -223,6 +255,21 @@ the FIFOs is discarded when the link falls, and the core domain notices a reset
 of the memory side two to three core cycles after it asserts, so a store that
 was answered without error in those cycles can still be lost. Any beat that
 arrives while the link is down is taken and dropped.
+
+The register file and the FIFO storage have no reset, and the flops that
+drive their write enables, addresses and data have no asynchronous reset, so
+they change only at clock edges. The SRAM enables and a FIFO's write enable
+are cleared synchronously by the domain's synchronized reset, and the address
+and data flops are not reset. A write that these flops hold when a reset
+asserts takes place whole at the next edge, and no write follows it. A FIFO's
+write pointer is cleared at that edge too, so an entry that the reader may
+still take is never written again. A reset that asserts within the flops'
+setup time before an edge can be seen by some of the register file's flops at
+that edge and by the others one edge later, and the register-file write at the
+following edge is then undefined and can reach a register that the reset
+keeps. This window is that of any asynchronous reset, and the design does not
+close it. The FIFOs do not have it, because their write address comes from
+the write pointer, which does not change with the reset until the next edge.
 
 Size
 ----
