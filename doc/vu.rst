@@ -184,10 +184,11 @@ The link is back, with both sides live, no sooner than 9 cycles of the clock
 whose reset was released later plus 2 cycles of the other clock, and no later
 than 12 cycles of the first plus 9 of the second, counted from the later
 release. The figures follow from the crossing table. The synchronized reset
-ends one to three cycles after the release. The other side's acknowledge,
-which rises at most three of its cycles after it has seen the request (six
-where it was reset as well), crosses four flops and clears the request at the
-fifth edge. The cleared request crosses two flops and clears the acknowledge
+ends one to three cycles after the release. The other side's acknowledge
+rises at most three of its cycles after the request does, or after its own
+synchronized reset ends where it was reset as well, so at most nine of its
+cycles after the later release. It crosses four flops and clears the request
+at the fifth edge. The cleared request crosses two flops and clears the acknowledge
 at the third edge of the other clock, and that fall crosses four flops back.
 The other side's own handshake, where it was reset too, ends within the same
 bound. A testbench with ideal flops sees these figures. In silicon a crossing
