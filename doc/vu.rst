@@ -186,7 +186,7 @@ than 12 cycles of the first plus 9 of the second, counted from the later
 release. The figures follow from the crossing table. The synchronized reset
 ends one to three cycles after the release. The other side's acknowledge
 rises at most three of its cycles after the request does, or after its own
-synchronized reset ends where it was reset as well, so at most nine of its
+synchronized reset ends where it was reset as well, so at most six of its
 cycles after the later release. It crosses four flops and clears the request
 at the fifth edge. The cleared request crosses two flops and clears the acknowledge
 at the third edge of the other clock, and that fall crosses four flops back.
