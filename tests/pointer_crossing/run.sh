@@ -8,7 +8,7 @@ rm -rf "$work"
 
 # usage: planted BLOCK TOP_PARAMETERS MAKE_VARIABLES...
 # Synthesizes the block with bit 0 of both binary pointers in place of Gray bit 0 at every FIFO's synchronizers.
-# The FIFOs keep the full size's depth of four, so the top bit that synthesis shares with the Gray count is bit 2.
+# The FIFOs keep the full size's depth of four, so bit 0 is not the top bit of a pointer.
 planted() {
     local block=$1 parameters=$2 folder=$work/$1
     shift 2
@@ -31,20 +31,32 @@ MK
         { tail -n 20 "$folder/synth.out"; echo "$block: synthesis failed"; return 1; }
 }
 
-# usage: refused BLOCK FIFOS...; signoff must fail the crossing check and leave each planted bit unlisted
+# usage: refused BLOCK FIFOS...
+# Signoff must fail its crossing check and refuse each planted bit, either as a crossing that no entry takes or in a
+# failed item that names the synchronizer's first stage. The second form is how it refuses a binary bit decoded from
+# a Gray-only pointer, whose crossing starts at the Gray flops.
 refused() {
-    local block=$1 folder=$work/$1 fifo side entry status missed=0
+    local block=$1 folder=$work/$1 fifo side stage entry status missed=0
     shift
     signoff run "tests/cases/pointer_crossing/$block.toml" --only crossings -j 2 -v --out "$folder/signoff" \
         >"$folder/signoff.out" 2>&1
     grep -E '^(PASS|FAIL|ERROR) |^ +(pass|fail|error) ' "$folder/signoff.out" | cut -c 1-300
+    python3 -c 'import json, sys
+for item in json.load(open(sys.argv[1]))["checks"]["crossings"]["items"]:
+    if item["status"] != "pass":
+        print(" ".join(item["text"].split()))' "$folder/signoff/report.json" >"$folder/failed.txt" 2>/dev/null
 
     for fifo in "$@"; do
         for side in write read; do
-            entry=$(awk -F '\t' -v from="$fifo.${side}_binary[0]" -v to="$fifo.sync_${side}_pointer.stage[0]" \
-                '$2 == from && $4 == to {print $6}' "$folder/signoff/crossings/crossings.tsv" 2>/dev/null)
-            if [ "$entry" != UNLISTED ]; then
-                echo "$block: $fifo.${side}_binary[0] into its synchronizer is taken by '${entry:-nothing, no such crossing}'"
+            stage=$fifo.sync_${side}_pointer.stage[0]
+            entry=$(awk -F '\t' -v from="$fifo.${side}_binary[0]" -v to="$stage" '$2 == from && $4 == to {print $6}' \
+                "$folder/signoff/crossings/crossings.tsv" 2>/dev/null)
+            if [ "$entry" = UNLISTED ]; then
+                echo "$block: $fifo.${side}_binary[0] into $stage is unlisted"
+            elif grep -qF "$stage " "$folder/failed.txt"; then
+                echo "$block: a failed item names $stage"
+            else
+                echo "$block: $fifo.${side}_binary[0] into $stage is taken by '${entry:-no entry}', and no failed item names it"
                 missed=1
             fi
         done

@@ -101,8 +101,11 @@ synthesizes each block at a reduced size with the full size's FIFO depth of
 four, after bit 0 of both binary pointers has replaced Gray bit 0 at the
 synchronizers of every FIFO, and runs signoff's crossing check on it with
 `tests/cases/pointer_crossing/*.toml`, which include the block's own limits.
-It passes only when signoff leaves each planted bit unlisted and fails the
-check.
+It passes only when signoff fails the check and refuses each planted bit,
+either as a crossing that no entry takes or in a failed item that names the
+synchronizer's first stage. The second form is how signoff refuses bit 0 of
+the read pointer. The FIFOs hold that pointer in Gray code alone, so the
+planted bit is decoded from the Gray flops ahead of the synchronizer.
 
 Full-size runs are outside CI: `make vu` takes the vector unit's square
 floorplan through the stock flow (the start, a baseline with the platform's
@@ -189,6 +192,7 @@ start, baselines and first Burnish runs are in `runs/vu/drop.md`. Release 2.0,
 | report density columns and round log | the report gives each layer and window for the input block, with the plan's edits and after fill, and the fill in the clock band; the round's log line takes verify's own failure count | engine tests `clock_band`; load-store unit's second run (`before` 9.29% on Metal2, equal to the kit deck's) |
 | repeated plans | a round whose change list and fill DEF equal an earlier round's is neither applied nor verified, and the run ends; the load-store unit's first run spent 854 s on two such rounds | Tcl test `finish_repeated_plan`, which fails on the Tcl layer before the rule |
 | engine rules: NS_Metal, jumper layers from every violating gate, far-layer fill capacitance, narrow diode targets | tests `ns_metal`, `antenna_multigate`, `fill_far_layers`, `diode_narrow` pass, and fail on the engine before each rule | engine tests |
+| register-file and FIFO writes, crossing bounds, binary pointer crossings | every SRAM input and FIFO write enable and address of both blocks comes only from constants or flops without asynchronous reset; every bound between the clocks in both SDCs is at most the shorter period; signoff's crossing check with the blocks' limits refuses bit 0 of each binary pointer fed into a synchronizer. Each suite failed on the RTL, SDCs and limits before commit 363ffe4 | suites `write-drivers`, `crossing-bounds`, `pointer-crossing`, CI |
 | `design.json` and signoff limits | state the full-size periods (7.2 ns, 5.7 ns), and `vu-periods` fails when they disagree | CI |
 | load-store unit RTL and testbench | 14 bench runs pass on the RTL (22,476 cells without buffers at synthesis), with 195 of 195 lines and 114 of 114 branches covered; both Murphi models pass | `make lsu-tb`, `make model`, signoff's coverage check |
 | load-store unit start, frozen | run 4 (`clk_vu` 8.9 ns, `clk_mem` 5.7 ns): setup WNS +0.211 ns (2.4%), TNS 0, hold +0.113 ns, 35,375 cells, 62.8% utilization, 1 antenna net, kit DRC deck 0 markers, LVS pass; rebuilt with the same DEF from the freeze | run 4, signoff and the judge of the start |
