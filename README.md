@@ -46,6 +46,9 @@ not started and counts as failed.
 | `vu-periods` | | `design.json` and the signoff limits state the periods of `periods_square.tcl` |
 | `vu-fill-rules` | | the baseline's fill rules are their generator's output and meet the kit's fill limits |
 | `lsu-bench` | | the load-store unit's testbench against its RTL (`make lsu-tb`) |
+| `write-drivers` | | every input of each register-file SRAM, and the write enable and address of each FIFO's storage, in both blocks, comes only through logic from constants or from flops without asynchronous reset or set |
+| `crossing-bounds` | | in both blocks' SDCs, as OpenSTA reads them with each period file, every bound between the two clocks is no longer than the shorter period |
+| `pointer-crossing` | | signoff's crossing check, with each block's own limits, refuses bit 0 of a binary FIFO pointer fed into a synchronizer |
 | `judge-tests` | | the judge's own tests |
 | `vu-small-start` | | the reduced vector unit through the stock ORFS flow |
 | `vu-small-early` | `vu-small-start` | `signoff --early` on its constraints |
@@ -81,6 +84,28 @@ suite `lsu-bench`, and `make lsu-tb-model`, `make lsu-tb-shell` and `make
 lsu-tb-faults` run it against a behavioural stand-in, build it against a
 port-only shell and plant faults in the stand-in (`doc/lsu.rst`, section
 Testbench).
+
+Three suites check rules of the test blocks that a simulation cannot show.
+`write-drivers` reads the RTL of the vector unit at full size, reduced and
+with the netlist drop, and of the load-store unit, with Yosys
+(`read_slang`). It keeps each FIFO's storage as a memory, maps the rest to
+single-bit gates and follows the fan-in of every pin back to flops, ports
+and constants. It first runs on `tests/cases/write_drivers/planted.sv`, whose
+clean variant must pass and whose variants with reset flops and with a pin
+taken from a port must fail, as must a count that misses an SRAM.
+`crossing-bounds` reads each SDC with OpenSTA on a port-only netlist, writes
+the timer's own copy and replays it in a bare interpreter, where any command
+other than those it judges or ignores is an error. It is first shown a bound
+of 6 ns against 5.7 ns and a multicycle path. `pointer-crossing`
+synthesizes each block at a reduced size with the full size's FIFO depth of
+four, after bit 0 of both binary pointers has replaced Gray bit 0 at the
+synchronizers of every FIFO, and runs signoff's crossing check on it with
+`tests/cases/pointer_crossing/*.toml`, which include the block's own limits.
+It passes only when signoff fails the check and refuses each planted bit,
+either as a crossing that no entry takes or in a failed item that names the
+synchronizer's first stage. The second form is how signoff refuses bit 0 of
+the read pointer. The FIFOs hold that pointer in Gray code alone, so the
+planted bit is decoded from the Gray flops ahead of the synchronizer.
 
 Full-size runs are outside CI: `make vu` takes the vector unit's square
 floorplan through the stock flow (the start, a baseline with the platform's
@@ -167,6 +192,7 @@ start, baselines and first Burnish runs are in `runs/vu/drop.md`. Release 2.0,
 | report density columns and round log | the report gives each layer and window for the input block, with the plan's edits and after fill, and the fill in the clock band; the round's log line takes verify's own failure count | engine tests `clock_band`; load-store unit's second run (`before` 9.29% on Metal2, equal to the kit deck's) |
 | repeated plans | a round whose change list and fill DEF equal an earlier round's is neither applied nor verified, and the run ends; the load-store unit's first run spent 854 s on two such rounds | Tcl test `finish_repeated_plan`, which fails on the Tcl layer before the rule |
 | engine rules: NS_Metal, jumper layers from every violating gate, far-layer fill capacitance, narrow diode targets | tests `ns_metal`, `antenna_multigate`, `fill_far_layers`, `diode_narrow` pass, and fail on the engine before each rule | engine tests |
+| register-file and FIFO writes, crossing bounds, binary pointer crossings | every SRAM input and FIFO write enable and address of both blocks comes only from constants or flops without asynchronous reset; every bound between the clocks in both SDCs is at most the shorter period; signoff's crossing check with the blocks' limits refuses bit 0 of each binary pointer fed into a synchronizer. Each suite failed on the RTL, SDCs and limits before commit 363ffe4 | suites `write-drivers`, `crossing-bounds`, `pointer-crossing`, CI |
 | `design.json` and signoff limits | state the full-size periods (7.2 ns, 5.7 ns), and `vu-periods` fails when they disagree | CI |
 | load-store unit RTL and testbench | 14 bench runs pass on the RTL (22,476 cells without buffers at synthesis), with 195 of 195 lines and 114 of 114 branches covered; both Murphi models pass | `make lsu-tb`, `make model`, signoff's coverage check |
 | load-store unit start, frozen | run 4 (`clk_vu` 8.9 ns, `clk_mem` 5.7 ns): setup WNS +0.211 ns (2.4%), TNS 0, hold +0.113 ns, 35,375 cells, 62.8% utilization, 1 antenna net, kit DRC deck 0 markers, LVS pass; rebuilt with the same DEF from the freeze | run 4, signoff and the judge of the start |
