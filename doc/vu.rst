@@ -307,13 +307,16 @@ Verification
 The testbench ``vu_tb`` drives ``vu`` with its default parameters and
 ``vu_small_tb`` drives ``vu_small``. Both use ``vu_driver``, which holds a
 model of every register of every lane and of the memory. It checks each
-response and each store that reaches the memory port, and it tracks registers
-whose contents a reset has made undefined. The SRAMs are simulated with the
+response and each request that reaches the memory port, and it tracks registers
+whose contents a reset has made undefined. A read request must be the next one
+owed to a load and carry that load's mask, and the registers of a load take the
+rows that its own reads fetched, so a beat that answers the wrong load shows in
+a later READ, SUM or store. The SRAMs are simulated with the
 kit's own model (``RM_IHPSG13_1P_256x32_c2_bm_bist.v`` with
 ``RM_IHPSG13_1P_core_behavioral_bm_bist.v``, compiled with ``FUNCTIONAL``).
 
-Every run starts with 32 loads of eight beats that fill the register file, then
-runs a random mix of all opcodes to 4,000 answered commands. ``cmd_valid``
+The random runs start with 32 loads of eight beats that fill the register file,
+then run a random mix of all opcodes to 4,000 answered commands. ``cmd_valid``
 and the memory's ``mem_load_valid`` have random gaps, ``rsp_ready`` and
 ``mem_req_ready`` are dropped at random, and read beats return 1 to 12 memory
 cycles after their request (1 to 40 with ``+stalls``). ``+drift`` changes the
@@ -322,10 +325,17 @@ memory clock period every 32 to 256 of its cycles to between 0.4 and 2.2 times
 cycles, half of the core resets while read beats are owed and half of the
 memory resets while stores are on their way. A command is on offer in the first
 cycle after each core reset ends, and a read beat that nobody asked for waits
-on the memory port when each memory reset ends. The bench fails if a port takes
-a transfer during the reset of its domain, if a memory command fails while the
-link is known to be up, or if a store that cannot have been lost never reaches
-memory.
+on the memory port when each memory reset ends.
+
+Every run fails if a port takes a transfer during the reset of its domain, if a
+memory command fails while the link is known to be up, or if a store that
+cannot have been lost never reaches memory. It also fails if a request of a
+command taken before a reset reaches the memory port after the third rising
+edge of ``clk_mem`` that follows the assertion. The memory side sees a core
+reset through two flops, so only a request already on offer can be taken that
+late. A load or store that fails more than one edge after it was taken must
+have seen the link fall, so the run fails unless a memory reset asserted at
+most three core periods before the command was taken or later.
 
 Because the bench checks the ports at the same edges at which the design
 samples them, its timing follows these rules:
@@ -333,19 +343,70 @@ samples them, its timing follows these rules:
 * A reset is never asserted within 2 ps of an edge of either clock. The clock
   processes record their last and next edge, and a reset that would fall there
   is moved on in steps of 11 ps.
-* A reset is held for 0.2 to 6 periods of its own clock and then until a rising
-  edge of that clock has seen it, and it is released on the next falling edge.
-  The command on offer and the unrequested read beat are set up on that rising
-  edge, and a shorter pulse would leave the beat that was on offer before the
-  reset counted as owed.
+* In the random runs, a reset is held for 0.2 to 6 periods of its own clock and
+  then until a rising edge of that clock has seen it, and it is released on the
+  next falling edge. The command on offer and the unrequested read beat are set
+  up on that rising edge, and a shorter pulse would leave the beat that was on
+  offer before the reset counted as owed.
+* The directed runs hold each reset for a fixed time, which need not contain an
+  edge of its clock. A beat that was on offer when such a memory reset asserted
+  counts as unrequested from then on.
 * Each process of the driver (memory setup, clock drift, each reset, commands,
-  memory) draws from its own xorshift stream. At the full-size periods the edges
-  of the two clocks often coincide, and the simulator may then run the
-  processes in either order, so a shared stream would make the stimulus depend
-  on the build.
+  memory, directed runs) draws from its own xorshift stream. At the full-size
+  periods the edges of the two clocks often coincide, and the simulator may then
+  run the processes in either order, so a shared stream would make the stimulus
+  depend on the build.
 * Resets stop once the commands are answered. Before its final checks the bench
   waits for a reset still under way and for the command that this reset forced,
   and then for 400 core periods plus 400 times ``+mem_ns``.
+
+The two directed runs take the core clock's period from ``+period_ns`` and set
+the memory clock's as a ratio of it. The memory takes every request at once and
+returns each read beat one to three cycles later.
+
+``test=reset_overlap`` asserts one reset and then the other side's reset while
+the link recovers from the first. Each reset is held for three core periods. An
+episode offers loads and stores for 4 to 12 core cycles, and from the first
+reset on only one-beat loads, back to back, until four cycles of the slower
+clock after the latest return of the link that Clocks and resets gives. The
+first response after the first reset is held for 0 to 2 cycles, which moves the
+loads that follow against the edges of the link. The registers that the loads
+wrote are then summed over all lanes, and a store and a load of one row go
+through the memory. A load or store taken after the latest return of the link
+must succeed. The run has 425 episodes:
+
+* 285 with the memory reset 2.0 to 3.7 core periods after the core reset is
+  released, in 57 steps, and the memory clock 8, 10, 12, 16 and 20 times faster
+  than the core clock. These are the cases in which the memory side, reset in
+  the middle of the core's handshake, acknowledges the core's request a second
+  time.
+* 140 in either order, with the second reset 0.3 to 15 periods of the slower
+  clock after the first is released, in 10 steps, at clock ratios of 20, 10, 4,
+  1.7, 1, 0.6 and 0.27.
+
+``test=link_down`` runs the core clock at 2.5 times the memory clock's period
+and leaves the core idle between trials. A trial asserts ``rst_mem_n`` for a
+fifth of a core period and has one command taken at a chosen core edge, where
+edge 0 is the last one before the assertion. The assertion steps over two core
+periods in 20 steps, which at this ratio covers every phase of both clocks. At
+each step and edge a one-beat load runs first, and then a load of eight beats
+and stores of one, three and eight beats at the same phase. The load shows the
+state of the link, and the other commands must agree with it. Edges are counted
+from the edge that takes the command to the edge after which ``rsp_valid`` is
+high, as in the table of Lane pipeline.
+
+================================ ===============================================
+One-beat load                    Every other command
+================================ ===============================================
+fails after 1 edge               fails after 1 edge with ``rsp_data`` 0, and
+                                 sends no request
+fails after n edges, n > 1       fails after n edges
+succeeds                         succeeds
+================================ ===============================================
+
+The edges step on until the load has succeeded twice. The run also fails if no
+load finds the link down at a step, if a load taken at edge 3 or later sees the
+link fall, or if the link falls again after a load has succeeded.
 
 ==================================== ========================================
 Run                                  Traffic
@@ -360,6 +421,8 @@ test=mem_reset seed=7 drift          memory resets
 test=mem_reset seed=8 stalls         memory resets, memory clock at 23 ns
 test=both_reset seed=9 drift         both resets, independently
 test=both_reset seed=10 drift stalls both resets with heavy stalls
+test=reset_overlap seed=11           a reset while the link recovers from the other side's
+test=link_down seed=12               loads and stores at every edge of a short memory reset
 ==================================== ========================================
 
 signoff hands every run the core clock's period from ``design.json``
@@ -367,19 +430,17 @@ signoff hands every run the core clock's period from ``design.json``
 full-size periods of ``periods_square.tcl``, and ``tests/periods/run.sh`` fails
 when ``design.json`` or the signoff limits state another period.
 
-All ten runs pass in signoff's bench check (``signoff run signoff/vu.toml
---only design,bench``, about 8 s on two cores), which builds the bench with
-``--x-initial unique`` and binds its own probe modules into ``vu``. The ten runs
-also pass with ``vu_small_tb`` at 7.2 ns and 10 ns. The reduced bench is not
-listed in ``design.json`` and is run by hand, for example::
+All twelve runs pass in signoff's bench check (``signoff run signoff/vu.toml
+--only design,bench``, about 14 s on two cores), which builds the bench with
+``--x-initial unique`` and binds its own probe modules into ``vu``. The runs
+take about 2.3 s of processor time together, 0.5 s of it for the two directed
+runs.
 
-    sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL \
-      --top-module vu_small_tb -Mdir build/vu_small_tb \
-      tests/cases/vu/rtl/vu_pkg.sv -y tests/cases/vu/rtl \
-      tests/cases/vu/tb/vu_driver.sv tests/cases/vu/tb/vu_small_tb.sv \
-      $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-    build/vu_small_tb/Vvu_small_tb +test=both_reset +seed=9 +drift +period_ns=10
+signoff takes only a bench whose design is ``vu`` itself, so ``vu_small_tb`` is
+not listed in ``design.json``. ``make vu-small-bench``, which ``make vu-bench``
+calls, builds it with the same options and runs the twelve runs of
+``design.json`` at its core period, in about 15 s on two cores. The twelve runs
+also pass with ``vu_small_tb`` at 10 ns.
 
 The bench also runs under Icarus Verilog (``iverilog -g2012``), about a
 hundred times slower. Coverage and mutation runs have not been made yet.

@@ -114,13 +114,14 @@ module vu_driver #(
 
   // reads expected at the memory port, oldest first
   logic [15:0] read_address [QUEUE];
+  logic [LANES-1:0] read_mask [QUEUE];
   int read_command [QUEUE];
   int read_beat [QUEUE];
   int read_resets [QUEUE];
   bit read_lost_ok [QUEUE];
   int read_head, read_tail;
 
-  // memory cycle and time of every reset assertion of either side, in order
+  // reset assertions of either side
   longint reset_mem_cycle [$];
   realtime reset_time [$];
 
@@ -274,15 +275,16 @@ module vu_driver #(
   bit link_unsure;
   longint lost_window_end;
 
-  // outcome of the last answered command, in edges from the edge that took it to rsp_valid
+  // last answered command
+  longint answer_taken_cycle;
   int answer_edges;
   logic answer_error;
   logic [31:0] answer_data;
 
-  // a memory command taken after this time must succeed unless a reset asserts before its response
-  realtime link_deadline;
+  // latest return of the link
+  realtime link_released, link_deadline;
 
-  // directed stimulus: scripted commands with the edge that should take them, or a stream
+  // directed stimulus
   localparam int FLOW_OFF = 0;
   localparam int FLOW_LOADS = 1;
   localparam int FLOW_MIXED = 2;
@@ -292,7 +294,6 @@ module vu_driver #(
   int flow;
   int flow_register;
   bit flow_loaded [256];
-  longint answer_taken_cycle;
   int answer_hold;
 
   function automatic logic [COMMAND_WIDTH-1:0] command(input logic [3:0] op, input logic [7:0] d,
@@ -300,7 +301,7 @@ module vu_driver #(
     return {op, d, a, value, {LANES{1'b1}}};
   endfunction
 
-  // one-beat loads into registers 0 to 127, and in the mixed flow stores from registers 128 to 255 as well
+  // loads write registers 0 to 127, stores read 128 to 255
   function automatic logic [COMMAND_WIDTH-1:0] flow_command();
     logic [15:0] address;
     address = random32(STREAM_COMMAND);
@@ -311,8 +312,8 @@ module vu_driver #(
     return command(OP_LOAD, 8'(flow_register), 8'd0, address);
   endfunction
 
-  function automatic realtime link_recovery_time();
-    return 40 * (core_period > mem_period ? core_period : mem_period);
+  function automatic realtime link_recovery_time(input bit core_released_later);
+    return core_released_later ? 12 * core_period + 9 * mem_period : 12 * mem_period + 9 * core_period;
   endfunction
 
   function automatic logic [COMMAND_WIDTH-1:0] next_command();
@@ -377,6 +378,7 @@ module vu_driver #(
     if (pending_op == OP_LOAD) begin
       for (int k = 0; k < pending_beats; k++) begin
         read_address[read_tail] = pending_value + 16'(k);
+        read_mask[read_tail] = pending_mask;
         read_command[read_tail] = accepted;
         read_beat[read_tail] = k;
         read_resets[read_tail] = pending_resets;
@@ -402,7 +404,7 @@ module vu_driver #(
     end
   endfunction
 
-  // each beat is the row that the load's own read fetched
+  // rows of the load's own reads
   function automatic void apply_load_beats(input int count);
     logic [MEM_WIDTH-1:0] row;
     for (int k = 0; k < count; k++) begin
@@ -518,12 +520,12 @@ module vu_driver #(
           if (!link_unsure) fail($sformatf("op %0d failed while the link was up (resets at %0.1f and %0.1f ns)",
                                            pending_op, last_core_reset_time, last_mem_reset_time));
           if (data >= pending_beats) fail($sformatf("op %0d failed after %0d beats", pending_op, data));
-          if (directed && answer_edges > 1 && last_mem_reset_time < pending_taken_time - 3 * core_period)
-            fail($sformatf("op %0d taken at %0.1f ns saw the link fall %0d edges later, with no memory reset since %0.1f ns",
+          if (answer_edges > 1 && last_mem_reset_time < pending_taken_time - 3 * core_period)
+            fail($sformatf("op %0d taken at %0.1f ns failed after %0d edges, not at once, with no memory reset since %0.1f ns",
                            pending_op, pending_taken_time, answer_edges, last_mem_reset_time));
           if (directed && pending_taken_time > link_deadline && reset_time[$] < pending_taken_time)
-            fail($sformatf("op %0d taken at %0.1f ns failed %0.1f ns after the last reset ended", pending_op,
-                           pending_taken_time, pending_taken_time - link_deadline + link_recovery_time()));
+            fail($sformatf("op %0d taken at %0.1f ns failed %0.1f ns after the later reset was released", pending_op,
+                           pending_taken_time, pending_taken_time - link_released));
         end
         if (pending_op == OP_LOAD) begin
           apply_load_beats(error ? data : pending_beats);
@@ -626,7 +628,7 @@ module vu_driver #(
   logic [MEM_WIDTH-1:0] merged;
   int lane_count;
 
-  // a request of a command taken before a reset may reach the memory only until that side has seen the reset
+  // requests from before a reset
   function automatic void check_fresh(input int resets, input string kind);
     longint late;
     if (reset_mem_cycle.size() <= resets) return;
@@ -645,6 +647,8 @@ module vu_driver #(
     end
     index = read_head;
     read_head = (read_head + 1) % QUEUE;
+    if (mem_req_mask != read_mask[index])
+      fail($sformatf("read of row %h has mask %b, expected %b", mem_req_addr, mem_req_mask, read_mask[index]));
     check_fresh(read_resets[index], "read");
     if (pending && read_command[index] == accepted) begin
       pending_row[read_beat[index]] = memory[mem_req_addr];
@@ -658,6 +662,7 @@ module vu_driver #(
     for (int index = read_head; index != read_tail; index = (index + 1) % QUEUE) begin
       if (read_command[index] != serial) begin
         read_address[kept] = read_address[index];
+        read_mask[kept] = read_mask[index];
         read_command[kept] = read_command[index];
         read_beat[kept] = read_beat[index];
         read_resets[kept] = read_resets[index];
@@ -768,7 +773,7 @@ module vu_driver #(
     settle(0);
   endtask
 
-  // every store still expected must have reached the memory by now, and reads left over belong to failed loads
+  // reads left over belong to failed loads
   function automatic void check_drained();
     while (store_head != store_tail) begin
       if (!store_lost_ok[store_head]) fail($sformatf("store to %h never reached memory", store_address[store_head]));
@@ -793,16 +798,16 @@ module vu_driver #(
     else rst_mem_n = 1'b1;
   endtask
 
-  // one reset, and the other side's reset while the link recovers from it; loads flow back to back throughout
+  // second reset during the recovery
   task automatic overlap_episode(input bit core_first, input realtime gap, input int lag);
-    realtime released, slow;
+    realtime slow;
     logic [15:0] address;
 
     slow = core_period > mem_period ? core_period : mem_period;
     flow = FLOW_MIXED;
     repeat (random_range(STREAM_DIRECTED, 12, 4)) @(posedge clk_core);
 
-    // only loads are on offer from the first reset on
+    // loads only from the first reset
     flow = FLOW_LOADS;
     do @(posedge clk_core); while (cmd_word[COMMAND_WIDTH-1 -: 4] != OP_LOAD);
     for (int index = 0; index < 256; index++) flow_loaded[index] = 1'b0;
@@ -813,16 +818,16 @@ module vu_driver #(
     answer_hold = lag;
     #(gap);
     pulse_reset(!core_first, 3 * core_period);
-    released = $realtime;
-    link_deadline = released + link_recovery_time();
+    link_released = $realtime;
+    link_deadline = link_released + link_recovery_time(!core_first);
 
-    while ($realtime < released + 20 * slow) @(posedge clk_core);
+    while ($realtime < link_deadline + 4 * slow) @(posedge clk_core);
     flow = FLOW_OFF;
-    // a fast memory clock costs most of the simulation time and is not needed from here on
+    // a fast memory clock costs most of the run time and is not needed from here on
     if (mem_period < core_period) mem_period = core_period;
     settle(10);
 
-    // every register that a load wrote, and a store and load through the memory once the link must be up
+    // check the loaded registers
     for (int register = 0; register < 256; register++)
       if (flow_loaded[register]) issue(command(OP_SUM, 8'd0, 8'(register), 16'd0), 0);
     while ($realtime < link_deadline) @(posedge clk_core);
@@ -872,7 +877,7 @@ module vu_driver #(
   logic [31:0] trial_data [KINDS];
   longint trial_phase [KINDS];
 
-  // a memory reset of a fifth of a core period, and one command taken at a given core edge after it
+  // one command against a short memory reset
   task automatic link_down_trial(input realtime offset, input int taken_edge, input int kind);
     longint base, take;
     realtime start, mem_edge, assert_at, release_at;
@@ -898,10 +903,13 @@ module vu_driver #(
 
     script_word.push_back(kind_command(kind, random32(STREAM_DIRECTED)));
     script_cycle.push_back(take);
+    link_deadline = 1.0e9;
     #(assert_at - $realtime);
     rst_mem_n = 1'b0;
     #(release_at - assert_at);
     rst_mem_n = 1'b1;
+    link_released = $realtime;
+    link_deadline = link_released + link_recovery_time(1'b0);
 
     settle(0);
     if (answer_taken_cycle != take)
@@ -911,8 +919,8 @@ module vu_driver #(
     trial_data[kind] = answer_data;
   endtask
 
-  // a one-beat load taken at the same edge and phase shows whether the link was down, about to fall or up;
-  // edge 0 is the last core edge before the reset
+  // a one-beat load at the same edge and phase shows whether the link was down, falling or up. Edge 0 is the
+  // last core edge before the reset.
   task automatic link_down_test();
     int down_edges, up_edges;
     realtime offset;
@@ -973,7 +981,7 @@ module vu_driver #(
       #(core_period * 8);
       fill_registers();
 
-      // a fast memory clock with the memory reset two to four core periods after the core reset
+      // fine sweep, fast memory clock
       for (int ratio = 0; ratio < 5; ratio++) begin
         for (int step = 0; step < 57; step++) begin
           mem_base = core_period / fast_ratios[ratio];
@@ -982,7 +990,7 @@ module vu_driver #(
         end
       end
 
-      // either order, with the second reset anywhere in the recovery from the first
+      // coarse sweep, either order
       for (int order = 0; order < 2; order++) begin
         for (int ratio = 0; ratio < 7; ratio++) begin
           for (int step = 0; step < 10; step++) begin

@@ -42,7 +42,7 @@ not started and counts as failed.
 | `runner-tests` | | the runner's own test on stand-in suites |
 | `engine-build` | | `make engine` |
 | `engine-tests` | `engine-build` | unit and integration tests of the engine |
-| `vu-bench` | | signoff's design and testbench checks of the vector unit and of its netlist drop |
+| `vu-bench` | | signoff's design and testbench checks of the vector unit and of its netlist drop, and the reduced configuration's testbench (`make vu-small-bench`) |
 | `vu-periods` | | `design.json` and the signoff limits state the periods of `periods_square.tcl` |
 | `vu-fill-rules` | | the baseline's fill rules are their generator's output and meet the kit's fill limits |
 | `lsu-bench` | | the load-store unit's testbench against its RTL (`make lsu-tb`) |
@@ -193,6 +193,7 @@ start, baselines and first Burnish runs are in `runs/vu/drop.md`. Release 2.0,
 | repeated plans | a round whose change list and fill DEF equal an earlier round's is neither applied nor verified, and the run ends; the load-store unit's first run spent 854 s on two such rounds | Tcl test `finish_repeated_plan`, which fails on the Tcl layer before the rule |
 | engine rules: NS_Metal, jumper layers from every violating gate, far-layer fill capacitance, narrow diode targets | tests `ns_metal`, `antenna_multigate`, `fill_far_layers`, `diode_narrow` pass, and fail on the engine before each rule | engine tests |
 | register-file and FIFO writes, crossing bounds, binary pointer crossings | every SRAM input and FIFO write enable and address of both blocks comes only from constants or flops without asynchronous reset; every bound between the clocks in both SDCs is at most the shorter period; signoff's crossing check with the blocks' limits refuses bit 0 of each binary pointer fed into a synchronizer. Each suite failed on the RTL, SDCs and limits before commit 363ffe4 | suites `write-drivers`, `crossing-bounds`, `pointer-crossing`, CI |
+| vector unit link and STORE runs | `reset_overlap` (a reset while the link recovers from the other side's reset) and `link_down` (loads and stores at every edge of a short memory reset) pass at full size, on the netlist drop and in the reduced configuration, and fail in all three on the RTL before commit 363ffe4. Every run now also fails a load or store that fails later than one edge without a memory reset, which six of the ten earlier runs catch on that RTL | `make vu-bench`, CI |
 | `design.json` and signoff limits | state the full-size periods (7.2 ns, 5.7 ns), and `vu-periods` fails when they disagree | CI |
 | load-store unit RTL and testbench | 14 bench runs pass on the RTL (22,476 cells without buffers at synthesis), with 195 of 195 lines and 114 of 114 branches covered; both Murphi models pass | `make lsu-tb`, `make model`, signoff's coverage check |
 | load-store unit start, frozen | run 4 (`clk_vu` 8.9 ns, `clk_mem` 5.7 ns): setup WNS +0.211 ns (2.4%), TNS 0, hold +0.113 ns, 35,375 cells, 62.8% utilization, 1 antenna net, kit DRC deck 0 markers, LVS pass; rebuilt with the same DEF from the freeze | run 4, signoff and the judge of the start |
