@@ -40,10 +40,24 @@ FAULTS = {
                                "push_store = request_fifo.size() < FIFO_SLOTS")),
 }
 
-# design.json is at signoff's limit of twelve runs, so mem_reset_store runs here after them. The stand-in also runs
-# it with MEM_REQUEST_FLOPS at 3, which loses a store offered in the cycle after rst_mem_n asserts.
-MORE_RUNS = ["+test=mem_reset_store +seed=14 +mem_ns=4.3"]
+# design.json is at signoff's limit of twelve runs, so the runs below go here after them. The stand-in also runs
+# mem_reset_store with MEM_REQUEST_FLOPS at 3, which loses a store offered in the cycle after rst_mem_n asserts.
+WINDOW_RUN = "+test=mem_reset_store +seed=14 +mem_ns=4.3"
+MORE_RUNS = [WINDOW_RUN,
+             "+test=second_reset +seed=15",
+             "+test=wait_reuse +seed=16 +vu_ns=10 +mem_ns=10"]
 LATE_SIGHT = "late_sight"
+
+# the RTL alone starts its flops at random, and these seeds start every load queue entry in WAIT on a store entry
+# of 6 or above; the stand-in resets its load states
+POWER_UP = "+test=wait_powerup +seed=17 +vu_ns=10 +mem_ns=10 +verilator+rand+reset+2"
+RTL_RUNS = [f"{POWER_UP} +variant=masked +verilator+seed+3",
+            f"{POWER_UP} +variant=crossing +verilator+seed+17",
+            f"{POWER_UP} +variant=full +verilator+seed+23"]
+
+# names inside dut that the bench watches
+PROBE_RTL = ["LSU_PROBE_RTL"]
+PROBE_MODEL = ["LSU_PROBE_MODEL"]
 
 # joined_reset needs the vector unit beside lsu, so it has its own bench top, outside the twelve runs of design.json
 JOINED_TOP = "lsu_joined_tb"
@@ -170,7 +184,7 @@ def main():
             write_standin(folder / "lsu.sv", ports, variant)
             mutated_model(folder / "lsu_model.sv", variant)
             binary = build(design, [folder / "lsu_model.sv", folder / "lsu.sv"] + design["bench"]["files"], folder,
-                           args.cores)
+                           args.cores, defines=PROBE_MODEL)
             plusargs = next(entry for entry in design["bench"]["plusargs"] + MORE_RUNS
                             if f"+test={test} " in entry + " ")
             name, passed, seconds, first_error = run(binary, plusargs, period, folder)
@@ -205,7 +219,8 @@ def main():
         if args.dut != "shell":
             mutated_model(folder / "lsu_model.sv", args.dut)
             sources = [folder / "lsu_model.sv"] + sources
-    binary = build(design, sources, folder, args.cores)
+    probes = PROBE_RTL if args.dut == "rtl" else [] if args.dut == "shell" else PROBE_MODEL
+    binary = build(design, sources, folder, args.cores, defines=probes)
     joined_folder = folder / "joined"
     joined_folder.mkdir(exist_ok=True)
     lsu_sources = [source for source in sources if source not in design["bench"]["files"]]
@@ -213,14 +228,15 @@ def main():
     if args.compile_only:
         return 0
 
-    results = [run(binary, plusargs, period, folder) for plusargs in design["bench"]["plusargs"] + MORE_RUNS]
+    runs = design["bench"]["plusargs"] + MORE_RUNS + (RTL_RUNS if args.dut == "rtl" else [])
+    results = [run(binary, plusargs, period, folder) for plusargs in runs]
     if args.dut == "model":
         late_folder = out / LATE_SIGHT
         late_folder.mkdir(parents=True, exist_ok=True)
         write_standin(late_folder / "lsu.sv", ports, LATE_SIGHT)
         late_binary = build(design, [MODEL, late_folder / "lsu.sv"] + design["bench"]["files"], late_folder,
-                            args.cores)
-        for plusargs in MORE_RUNS:
+                            args.cores, defines=PROBE_MODEL)
+        for plusargs in [WINDOW_RUN]:
             name, passed, seconds, first_error = run(late_binary, plusargs, period, late_folder)
             results.append((f"{name},{LATE_SIGHT}", passed, seconds, first_error))
     results += [run(joined_binary, plusargs, period, joined_folder) for plusargs in JOINED_RUNS]

@@ -4,6 +4,7 @@ module lsu_driver #(
   parameter int LANES = 8,
   parameter int DATA_WIDTH = 64,
   parameter int LOAD_DEPTH = 32,
+  parameter int STORE_DEPTH = 16,
   parameter int TAGS = 16,
   localparam int OFFSET_BITS = $clog2(DATA_WIDTH / 8),
   localparam int WORD_BITS = 32 - OFFSET_BITS,
@@ -44,7 +45,7 @@ module lsu_driver #(
   input  logic                  mem_rsp_error
 );
 
-  localparam int MAX_REQUESTS = 6144;
+  localparam int MAX_REQUESTS = 12288;
   localparam int MAX_ELEMENTS = MAX_REQUESTS * LANES;
   localparam int PROBE_ROWS = TAGS / LANES + 1;
 
@@ -73,6 +74,15 @@ module lsu_driver #(
   localparam int DIRECT_WINDOW_STORE = 2;
   localparam int DIRECT_LATE_STORE = 3;
   localparam int DIRECT_LOAD = 4;
+  localparam int DIRECT_HOLD_STORES = 5;
+  localparam int DIRECT_WAIT_LOAD = 6;
+  localparam int DIRECT_REUSE_LOAD = 7;
+  localparam int DIRECT_EMPTY_LOAD = 8;
+  localparam int DIRECT_FILL_STORES = 9;
+
+  localparam int REUSE_MASKED = 0;
+  localparam int REUSE_CROSSING = 1;
+  localparam int REUSE_FULL = 2;
 
   // run settings
   string test;
@@ -80,7 +90,7 @@ module lsu_driver #(
   real vu_period, mem_base, mem_period;
   bit drift, heavy_stalls;
   int store_percent, narrow_percent, crossing_percent, withdraw_percent;
-  bit vu_resets_on, mem_resets_on, inject_idle, traffic_on;
+  bit vu_resets_on, mem_resets_on, inject_idle, traffic_on, directed_done;
 
   int errors;
   longint vu_cycle, mem_cycle;
@@ -129,6 +139,7 @@ module lsu_driver #(
   bit allow_fault [MAX_ELEMENTS];
   bit must_fault [MAX_ELEMENTS];
   realtime write_time [MAX_ELEMENTS];
+  realtime load_time [MAX_ELEMENTS];
   int previous_writer [MAX_ELEMENTS][4];
   int forward_case [MAX_ELEMENTS];
   int forward_store [MAX_ELEMENTS];
@@ -224,7 +235,8 @@ module lsu_driver #(
   logic [DATA_WIDTH-1:0] owed_data [TAGS];
   longint owed_due [TAGS];
   int owed_count, max_owed;
-  bit response_fake, response_burst, error_expected, mem_hold, response_hold;
+  bit response_fake, response_burst, error_expected, mem_hold, mem_once, response_hold;
+  realtime take_time;
   int mem_edges_after_reset, seen_mem_resets, idle_taken, loads_at_memory, stores_at_memory;
   int probe_loads, stream_elements;
   longint stream_start, mem_stall_until;
@@ -240,12 +252,26 @@ module lsu_driver #(
 
   // directed requests of mem_reset_store
   int directed, window_traces, second_store;
-  int directed_request [5];
+  int directed_request [10];
   int edge_stores [$];
   int window_stores [$];
   int late_stores [$];
   realtime directed_not_before, mem_rise_time, mem_fall_time;
   bit random_paused;
+
+  // directed requests of wait_reuse and wait_powerup
+  logic [31:0] reuse_word;
+  int reuse_lane, reuse_variant, held_lane, fill_count;
+
+  // requests offered before the last rst_vu_n, which may reach the memory only until the memory side has seen it
+  int stale_limit, draining_limit, vu_reset_mem_edges;
+  bit stale_held;
+  realtime vu_reset_time;
+  longint vu_reset_mem_cycle;
+
+  function automatic bit stale(input int element);
+    return element / LANES < stale_limit && !stale_held;
+  endfunction
 
   always @(posedge clk_mem) mem_rise_time = $realtime;
   always @(negedge clk_mem) mem_fall_time = $realtime;
@@ -271,6 +297,11 @@ module lsu_driver #(
 
   function automatic int new_request();
     int r;
+    if (request_count >= MAX_REQUESTS) begin
+      fail("the table of requests is full");
+      $display("BENCH FAIL");
+      $finish;
+    end
     r = request_count++;
     req_state[r] = OFFERED;
     req_offer_time[r] = $realtime;
@@ -355,6 +386,32 @@ module lsu_driver #(
         if (directed == DIRECT_WINDOW_STORE) window_stores.push_back(second_store);
         else late_stores.push_back(second_store);
       end
+      DIRECT_HOLD_STORES, DIRECT_FILL_STORES: begin
+        int count;
+        count = directed == DIRECT_FILL_STORES ? fill_count : held_lane + 1 + int'(reuse_variant == REUSE_FULL);
+        req_write[r] = 1'b1;
+        set_strided(r, (directed == DIRECT_FILL_STORES ? reuse_word + 32'd16 : reuse_word) << OFFSET_BITS,
+                    32'(WORD_BYTES));
+        req_mask[r] = LANES'((1 << count) - 1);
+      end
+      DIRECT_WAIT_LOAD, DIRECT_REUSE_LOAD, DIRECT_EMPTY_LOAD: begin
+        req_write[r] = 1'b0;
+        req_indexed[r] = 1'b1;
+        req_addr[r] = (reuse_word + 32'd32) << OFFSET_BITS;
+        for (int lane = 0; lane < LANES; lane++) set_lane(r, lane, (reuse_word + 32'(32 + lane)) << OFFSET_BITS);
+        req_mask[r] = '0;
+        if (directed == DIRECT_WAIT_LOAD) begin
+          set_lane(r, reuse_lane, ((reuse_word + 32'(held_lane)) << OFFSET_BITS) + 32'd2);
+          req_mask[r][reuse_lane] = 1'b1;
+        end else if (directed == DIRECT_REUSE_LOAD) begin
+          case (reuse_variant)
+            REUSE_MASKED: set_lane(r, reuse_lane, (reuse_word + 32'd48) << OFFSET_BITS);
+            REUSE_CROSSING: set_lane(r, reuse_lane, ((reuse_word + 32'd49) << OFFSET_BITS) + 32'(WORD_BYTES - 2));
+            default: set_lane(r, reuse_lane, (reuse_word + 32'(held_lane + 1)) << OFFSET_BITS);
+          endcase
+          req_mask[r][reuse_lane] = reuse_variant != REUSE_MASKED;
+        end
+      end
       default: begin
         first = directed_request[DIRECT_EDGE_STORE] * LANES + LANES - 1;
         req_write[r] = 1'b0;
@@ -412,6 +469,7 @@ module lsu_driver #(
       stream_address += 32'(4 * LANES);
     end else if (directed != DIRECT_NONE) begin
       directed_addresses(r);
+      directed = DIRECT_NONE;
     end else if (test == "stream") begin
       req_write[r] = 1'b0;
       set_strided(r, stream_address, 32'd4);
@@ -465,6 +523,10 @@ module lsu_driver #(
 
   always @(negedge rst_vu_n) begin
     vu_resets++;
+    vu_reset_time = $realtime;
+    draining_limit = request_count;
+    vu_reset_mem_edges = 0;
+    vu_reset_mem_cycle = mem_cycle;
     doubt_unwritten_stores();
     if (offering) req_state[offered] = ABORTED;
     offering = 1'b0;
@@ -472,12 +534,15 @@ module lsu_driver #(
   end
 
   always @(posedge clk_vu) begin
+    bit first_edge;
     vu_cycle++;
 
-    // ports while in reset and just after
+    // ports while in reset and just after; at power-up a flop whose reset comes from another flop that started at
+    // zero is cleared only by the first edge, which a zero-delay simulation shows as an output high at that edge
+    first_edge = test == "wait_powerup" && vu_cycle == 1;
     if (!rst_vu_n) begin
-      if (vu_req_ready) fail("vu_req_ready high while rst_vu_n is asserted");
-      if (vu_load_valid) fail("vu_load_valid high while rst_vu_n is asserted");
+      if (vu_req_ready && !first_edge) fail("vu_req_ready high while rst_vu_n is asserted");
+      if (vu_load_valid && !first_edge) fail("vu_load_valid high while rst_vu_n is asserted");
       vu_edges_after_reset = 0;
     end else begin
       if (vu_edges_after_reset < 3 && vu_req_ready)
@@ -517,7 +582,7 @@ module lsu_driver #(
 
     // next request, always on offer while rst_vu_n is asserted so that it is there in the first cycle after
     if (!rst_vu_n) begin
-      if (!offering) begin
+      if (!offering && (!random_paused || directed != DIRECT_NONE)) begin
         offered = next_request();
         offering = 1'b1;
       end
@@ -531,7 +596,6 @@ module lsu_driver #(
     end else if (!offering && directed != DIRECT_NONE && $realtime >= directed_not_before) begin
       offered = next_request();
       offering = 1'b1;
-      directed = DIRECT_NONE;
     end else if (!offering && !random_paused &&
                  (probe_rows > 0 || (traffic_on && request_count < MAX_REQUESTS - PROBE_ROWS - 8 &&
                                                   chance(test == "stream" ? 100 : heavy_stalls ? 30 : 70)))) begin
@@ -578,6 +642,23 @@ module lsu_driver #(
     return 1'b1;
   endfunction
 
+  // a store that matches none of the stores still owed may be one already written or one dropped by rst_vu_n
+  function automatic string known_store();
+    foreach (store_order[k]) begin
+      int element;
+      element = store_order[k];
+      if (!store_matches(element)) continue;
+      if (element_status[element] == STORE_WRITTEN)
+        return $sformatf("store of request %0d lane %0d to %h reached the memory a second time", element / LANES,
+                         element % LANES, element_address[element]);
+      if (stale(element))
+        return $sformatf("store of request %0d lane %0d to %h, offered before rst_vu_n asserted at %0.3f ns, reached the memory %0d clk_mem cycles after it",
+                         element / LANES, element % LANES, element_address[element], vu_reset_time,
+                         mem_cycle - vu_reset_mem_cycle);
+    end
+    return "";
+  endfunction
+
   // stores reach the memory in order, so a doubtful store passed over is lost for good
   function automatic void take_store();
     int found;
@@ -586,19 +667,26 @@ module lsu_driver #(
       int element;
       element = store_order[k];
       if (element_status[element] == STORE_WRITTEN || element_status[element] == STORE_SKIPPED) continue;
+      if (stale(element)) continue;
       if (store_matches(element)) begin
         found = element;
         break;
       end
       if (element_status[element] == STORE_PENDING) begin
-        fail($sformatf("store to word %h mask %b data %h is out of order, request %0d lane %0d to %h is older",
-                       mem_req_addr, mem_req_mask, mem_req_data, element / LANES, element % LANES,
-                       element_address[element]));
+        string known;
+        known = known_store();
+        if (known != "") fail(known);
+        else fail($sformatf("store to word %h mask %b data %h is out of order, request %0d lane %0d to %h is older",
+                            mem_req_addr, mem_req_mask, mem_req_data, element / LANES, element % LANES,
+                            element_address[element]));
         break;
       end
     end
     if (found < 0) begin
-      if (errors == 0) fail($sformatf("unexpected store to word %h mask %b", mem_req_addr, mem_req_mask));
+      string known;
+      known = known_store();
+      if (errors == 0) fail(known != "" ? known : $sformatf("unexpected store to word %h mask %b", mem_req_addr,
+                                                           mem_req_mask));
     end else begin
       for (int k = store_scan; k < store_order.size() && store_order[k] != found; k++)
         if (element_status[store_order[k]] == STORE_DOUBTFUL) element_status[store_order[k]] = STORE_SKIPPED;
@@ -635,7 +723,7 @@ module lsu_driver #(
     for (int k = load_scan; k < load_order.size(); k++) begin
       int element;
       element = load_order[k];
-      if (element_status[element] != LOAD_UNSENT) continue;
+      if (element_status[element] != LOAD_UNSENT || stale(element)) continue;
       if (word_of(element_address[element]) == mem_req_addr && mask_of(element_address[element]) == mem_req_mask &&
           versions_match(element)) begin
         found = element;
@@ -643,6 +731,43 @@ module lsu_driver #(
       end
     end
     if (found < 0) begin
+      for (int k = load_scan; k < load_order.size(); k++) begin
+        int element;
+        element = load_order[k];
+        if (element_status[element] == LOAD_UNSENT && stale(element) &&
+            word_of(element_address[element]) == mem_req_addr && mask_of(element_address[element]) == mem_req_mask) begin
+          fail($sformatf("load of request %0d lane %0d to %h, offered before rst_vu_n asserted at %0.3f ns, reached the memory %0d clk_mem cycles after it",
+                         element / LANES, element % LANES, element_address[element], vu_reset_time,
+                         mem_cycle - vu_reset_mem_cycle));
+          return -1;
+        end
+      end
+      for (int k = load_scan; k < load_order.size(); k++) begin
+        int element;
+        element = load_order[k];
+        if (element_status[element] == LOAD_UNSENT && !stale(element) &&
+            word_of(element_address[element]) == mem_req_addr && mask_of(element_address[element]) == mem_req_mask)
+          for (int j = 0; j < 4; j++) begin
+            int writer;
+            writer = writer_of(element, element_address[element] + 32'(j));
+            if (writer >= 0 && element_status[writer] == STORE_PENDING) begin
+              fail($sformatf("load of request %0d lane %0d to %h reached the memory ahead of the older store of request %0d lane %0d to its bytes",
+                             element / LANES, element % LANES, element_address[element], writer / LANES,
+                             writer % LANES));
+              return -1;
+            end
+          end
+      end
+      for (int k = load_order.size() - 1; k >= 0 && load_order.size() - k <= 4096; k--) begin
+        int element;
+        element = load_order[k];
+        if (element_status[element] == LOAD_SENT && word_of(element_address[element]) == mem_req_addr &&
+            mask_of(element_address[element]) == mem_req_mask) begin
+          fail($sformatf("load of word %h mask %b fits no load still owed, and repeats that of request %0d lane %0d, which the memory took at %0.3f ns",
+                         mem_req_addr, mem_req_mask, element / LANES, element % LANES, load_time[element]));
+          return -1;
+        end
+      end
       fail($sformatf("load of word %h mask %b fits no load in the vector unit's order after the stores written",
                      mem_req_addr, mem_req_mask));
       return -1;
@@ -650,6 +775,7 @@ module lsu_driver #(
     for (int k = load_scan; k < load_order.size() && load_order[k] != found; k++)
       if (element_status[load_order[k]] == LOAD_UNSENT) element_status[load_order[k]] = LOAD_PASSED;
     element_status[found] = LOAD_SENT;
+    load_time[found] = $realtime;
     while (load_scan < load_order.size() && element_status[load_order[load_scan]] != LOAD_UNSENT) load_scan++;
     return found;
   endfunction
@@ -692,13 +818,26 @@ module lsu_driver #(
   endfunction
 
   always @(posedge clk_mem) begin
-    bit taken_idle;
+    bit taken_idle, first_edge;
     mem_cycle++;
 
-    // ports while in reset and just after
+    // the memory side sees rst_vu_n within three edges and stops moving requests into its output register, so from
+    // the fifth edge on only a request held there since then may be an old one
+    if (vu_reset_mem_edges < 5) begin
+      vu_reset_mem_edges++;
+      if (vu_reset_mem_edges == 5) begin
+        stale_limit = draining_limit;
+        stale_held = request_held;
+      end
+    end else if (!request_held) begin
+      stale_held = 1'b0;
+    end
+
+    // ports while in reset and just after, from the second edge at power-up as on the vector-unit side
+    first_edge = test == "wait_powerup" && mem_cycle == 1;
     if (!rst_mem_n) begin
-      if (mem_req_valid) fail("mem_req_valid high while rst_mem_n is asserted");
-      if (mem_rsp_ready) fail("mem_rsp_ready high while rst_mem_n is asserted");
+      if (mem_req_valid && !first_edge) fail("mem_req_valid high while rst_mem_n is asserted");
+      if (mem_rsp_ready && !first_edge) fail("mem_rsp_ready high while rst_mem_n is asserted");
       mem_edges_after_reset = 0;
     end else begin
       if (mem_edges_after_reset < 3 && mem_rsp_ready)
@@ -723,6 +862,7 @@ module lsu_driver #(
     // requests
     if (rst_mem_n && mem_req_valid && mem_req_ready) begin
       last_progress = $realtime;
+      take_time = $realtime;
       if (stream_start > 0 && mem_cycle > stream_start && mem_cycle <= stream_start + 1000) stream_elements++;
       if (mem_req_write) begin
         stores_at_memory++;
@@ -796,7 +936,11 @@ module lsu_driver #(
       end
       // while an idle tag is offered, no load may take it, so requests wait while few tags are free
       if (response_fake && free_tags() < 3) mem_req_ready <= 1'b0;
-      else if (test == "stream" || probe_active) mem_req_ready <= 1'b1;
+      else if (test == "wait_reuse" || test == "wait_powerup") begin
+        mem_req_ready <= mem_once || !mem_hold;
+        mem_once = 1'b0;
+      end
+      else if (test == "stream" || test == "second_reset" || probe_active) mem_req_ready <= 1'b1;
       else if (mem_hold || mem_cycle < mem_stall_until) mem_req_ready <= 1'b0;
       else mem_req_ready <= chance(heavy_stalls ? 30 : 75);
     end
@@ -807,6 +951,7 @@ module lsu_driver #(
     if (!$value$plusargs("test=%s", test)) test = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", vu_period)) vu_period = 5.7;
+    void'($value$plusargs("vu_ns=%f", vu_period));
     if (!$value$plusargs("mem_ns=%f", mem_base)) mem_base = vu_period;
     if (!$value$plusargs("requests=%d", requests_target)) requests_target = 1000;
     drift = $test$plusargs("drift");
@@ -819,7 +964,21 @@ module lsu_driver #(
     withdraw_percent = 0;
     case (test)
       "random", "full", "bad_tag", "vu_reset", "mem_reset", "mem_reset_store", "both_reset", "reset_tags", "stream",
-      "done_rows": ;
+      "done_rows", "second_reset", "wait_reuse": ;
+      "wait_powerup": begin
+        string variant;
+        if (!$value$plusargs("variant=%s", variant)) variant = "masked";
+        case (variant)
+          "masked": reuse_variant = REUSE_MASKED;
+          "crossing": reuse_variant = REUSE_CROSSING;
+          "full": reuse_variant = REUSE_FULL;
+          default: begin
+            $display("unknown variant %s", variant);
+            $display("BENCH FAIL");
+            $finish;
+          end
+        endcase
+      end
       "forward": begin
         narrow_percent = 100;
         store_percent = 50;
@@ -834,6 +993,8 @@ module lsu_driver #(
     endcase
     if (test == "stream") requests_target = 400;
     if (test == "reset_tags") store_percent = 20;
+    if (test == "second_reset" || test == "wait_reuse" || test == "wait_powerup") requests_target = MAX_REQUESTS;
+    random_paused = test == "wait_reuse" || test == "wait_powerup";
     vu_resets_on = test == "vu_reset" || test == "both_reset" || test == "reset_tags";
     mem_resets_on = test == "mem_reset" || test == "mem_reset_store" || test == "both_reset";
     inject_idle = test == "bad_tag";
@@ -866,10 +1027,12 @@ module lsu_driver #(
     end
   end
 
-  // resets, asserted between edges and released at a falling edge of their own clock
+  // resets, asserted between edges and released at a falling edge of their own clock. The first assertion is an
+  // edge at 1 ps, so that flops that start at random are reset before the first clock edge.
   initial begin
-    rst_vu_n = 1'b0;
+    rst_vu_n = 1'b1;
     #0.001;
+    rst_vu_n = 1'b0;
     #(vu_period * 4.6);
     @(negedge clk_vu);
     rst_vu_n = 1'b1;
@@ -903,8 +1066,9 @@ module lsu_driver #(
   end
 
   initial begin
-    rst_mem_n = 1'b0;
+    rst_mem_n = 1'b1;
     #0.001;
+    rst_mem_n = 1'b0;
     #(mem_base * 6.3);
     @(negedge clk_mem);
     rst_mem_n = 1'b1;
@@ -934,11 +1098,7 @@ module lsu_driver #(
     random_paused = 1'b1;
 
     // empty queues and FIFOs
-    for (int k = 0; k < 20000; k++) begin
-      @(posedge clk_vu);
-      if (!offering && row_queue.size() == 0 && owed_count == 0 && unwritten_stores() == 0 &&
-          $realtime - last_progress > 20.0 * (vu_period + mem_base)) break;
-    end
+    wait_quiet();
 
     // reset in the cycle that takes the store
     directed = DIRECT_EDGE_STORE;
@@ -974,6 +1134,375 @@ module lsu_driver #(
     for (int k = 0; k < 20000 && (directed != DIRECT_NONE || offering); k++) @(posedge clk_vu);
     random_paused = 1'b0;
   endtask
+
+  task automatic wait_quiet();
+    for (int k = 0; k < 20000; k++) begin
+      @(posedge clk_vu);
+      if (!offering && row_queue.size() == 0 && owed_count == 0 && unwritten_stores() == 0 &&
+          $realtime - last_progress > 20.0 * (vu_period + mem_base)) break;
+    end
+  endtask
+
+  task automatic wait_taken();
+    for (int k = 0; k < 20000 && (directed != DIRECT_NONE || offering); k++) @(posedge clk_vu);
+  endtask
+
+  // names inside dut, defined by bench.py for the RTL or the stand-in; signoff builds the bench without them
+`ifdef LSU_PROBE_RTL
+  `define LSU_PROBE
+  `define LSU_VU_LIVE lsu_tb.dut.vu_live
+  `define LSU_MEM_LIVE lsu_tb.dut.mem_live
+  `define LSU_STORE_HEAD lsu_tb.dut.store_queue.head
+  `define LSU_LOAD_TAIL lsu_tb.dut.load_tail
+  `define LSU_LOAD_STATE(k) lsu_tb.dut.load_queue.state[k]
+  `define LSU_LOAD_WAIT(k) lsu_tb.dut.load_queue.wait_entry[k]
+`elsif LSU_PROBE_MODEL
+  `define LSU_PROBE
+  `define LSU_VU_LIVE lsu_tb.dut.model.vu_live
+  `define LSU_MEM_LIVE lsu_tb.dut.model.mem_live
+  `define LSU_STORE_HEAD lsu_tb.dut.model.store_head
+  `define LSU_LOAD_TAIL lsu_tb.dut.model.load_tail
+  `define LSU_LOAD_STATE(k) lsu_tb.dut.model.load_state[k]
+  `define LSU_LOAD_WAIT(k) lsu_tb.dut.model.load_wait[k]
+`endif
+
+`ifdef LSU_PROBE
+  localparam bit PROBES = 1'b1;
+`else
+  localparam bit PROBES = 1'b0;
+`endif
+
+  realtime vu_rise_time, vu_fall_time, reset_time;
+  realtime store_left_time [STORE_DEPTH];
+  realtime entry_allocated_time [LOAD_DEPTH];
+  int store_head_seen, load_tail_seen;
+
+  always @(posedge clk_vu) vu_rise_time = $realtime;
+  always @(negedge clk_vu) vu_fall_time = $realtime;
+  always @(negedge rst_vu_n or negedge rst_mem_n) reset_time = $realtime;
+
+`ifdef LSU_PROBE
+  // the link falls only when a reset asserts, at the latest when the request crossing has carried it over
+  always @(negedge `LSU_VU_LIVE)
+    if ($realtime - reset_time > 3.5 * vu_period)
+      fail($sformatf("vu_live fell %0.1f ns after the last reset asserted", $realtime - reset_time));
+
+  always @(negedge `LSU_MEM_LIVE)
+    if ($realtime - reset_time > 3.5 * (drift ? 2.2 : 1.0) * mem_base)
+      fail($sformatf("mem_live fell %0.1f ns after the last reset asserted", $realtime - reset_time));
+
+  // store entries leaving and load entries allocated, with the edge at which each happened
+  always @(negedge clk_vu) begin
+    int head, tail;
+    head = int'(`LSU_STORE_HEAD);
+    tail = int'(`LSU_LOAD_TAIL);
+    if (head != store_head_seen) store_left_time[store_head_seen % STORE_DEPTH] = vu_rise_time;
+    if (tail != load_tail_seen) entry_allocated_time[load_tail_seen % LOAD_DEPTH] = vu_rise_time;
+    store_head_seen = head;
+    load_tail_seen = tail;
+  end
+`endif
+
+  function automatic void forget_edges();
+    foreach (store_left_time[k]) store_left_time[k] = -1.0;
+    foreach (entry_allocated_time[k]) entry_allocated_time[k] = -1.0;
+  endfunction
+
+  // second_reset: a reset of one side, then one of the other side while the link recovers from the first
+  localparam int PAIR_SWEEPS = 5;
+  localparam int PAIR_STEPS = 240;
+  int pairs, pairs_planned, errors_before_pair;
+  realtime slow_period, recovery_most, pair_start;
+  bit pair_vu_first;
+  real pair_delay;
+
+  // keep a reset off the edges of both clocks, where the bench could not tell which came first
+  function automatic bit near_edge();
+    realtime last, phase;
+    last = vu_rise_time > vu_fall_time ? vu_rise_time : vu_fall_time;
+    phase = $realtime - last;
+    if (phase < 0.02 || vu_period / 2.0 - phase < 0.02) return 1'b1;
+    last = mem_rise_time > mem_fall_time ? mem_rise_time : mem_fall_time;
+    phase = $realtime - last;
+    return phase < 0.02 || mem_period / 2.0 - phase < 0.02;
+  endfunction
+
+  task automatic pulse(input bit vu_side);
+    while (near_edge()) #0.011;
+    if (vu_side) rst_vu_n = 1'b0;
+    else rst_mem_n = 1'b0;
+    fork
+      #(3.0 * slow_period);
+      if (vu_side) @(posedge clk_vu);
+      else @(posedge clk_mem);
+    join
+    if (vu_side) begin
+      @(negedge clk_vu);
+      rst_vu_n = 1'b1;
+      vu_pulses++;
+    end else begin
+      @(negedge clk_mem);
+      rst_mem_n = 1'b1;
+      mem_pulses++;
+    end
+  endtask
+
+  // the errors of a pair may show after the link is back, so they are told with the next pair
+  function automatic void tell_pair();
+    string first;
+    first = pair_vu_first ? "rst_vu_n" : "rst_mem_n";
+    if (pairs > 0 && errors != errors_before_pair)
+      $display("second_reset: %0d errors after the pair that began at %0.3f ns, %s first and the other reset %0.3f ns later",
+               errors - errors_before_pair, pair_start, first, pair_delay);
+    errors_before_pair = errors;
+  endfunction
+
+  task automatic reset_pair(input bit vu_first, input real delay);
+    realtime released;
+    if (vu_first) @(posedge clk_vu);
+    else @(posedge clk_mem);
+    #((vu_first ? vu_period : mem_period) * 0.1 * random_range(4, 1));
+    tell_pair();
+    pair_start = $realtime;
+    pair_vu_first = vu_first;
+    pair_delay = delay;
+    fork
+      pulse(vu_first);
+      begin
+        #(delay);
+        pulse(!vu_first);
+      end
+    join
+    released = $realtime;
+`ifdef LSU_PROBE
+    while (!(`LSU_VU_LIVE && `LSU_MEM_LIVE) && $realtime - released < 60.0 * slow_period) #(0.1);
+    if (!(`LSU_VU_LIVE && `LSU_MEM_LIVE))
+      fail("the link was not back 60 cycles of the slower clock after the later reset ended");
+    else if (($realtime - released) / slow_period > recovery_most)
+      recovery_most = ($realtime - released) / slow_period;
+`else
+    #(60.0 * slow_period);
+`endif
+    pairs++;
+  endtask
+
+  // clocks of the sweeps, the first as in the failing case and the second its mirror
+  function automatic void pair_clocks(input int sweep, output real vu, output real mem);
+    case (sweep)
+      0: begin vu = 10.0; mem = 1.0; end
+      1: begin vu = 1.0; mem = 10.0; end
+      2: begin vu = 10.0; mem = 10.0; end
+      3: begin vu = 10.0; mem = 3.7; end
+      default: begin vu = 5.7; mem = 27.0; end
+    endcase
+  endfunction
+
+  // in each sweep the second reset asserts from half a cycle of the faster clock after the first to 18 cycles of the
+  // slower one, past the link's return, in steps of at most 0.37 cycles of the faster clock
+  initial begin
+    #1;
+    if (test == "second_reset") begin
+      wait (rst_vu_n && rst_mem_n);
+      for (int sweep = 0; sweep < PAIR_SWEEPS && errors <= 10 && !stuck; sweep++) begin
+        real vu, mem, fast_period, first, last;
+        int steps, done;
+        pair_clocks(sweep, vu, mem);
+        vu_period = vu;
+        mem_base = mem;
+        mem_period = mem;
+        slow_period = vu > mem ? vu : mem;
+        fast_period = vu > mem ? mem : vu;
+        first = 0.5 * fast_period;
+        last = 18.0 * slow_period;
+        steps = int'((last - first) / (0.37 * fast_period));
+        if (steps > PAIR_STEPS) steps = PAIR_STEPS;
+        pairs_planned += 2 * steps;
+        done = pairs;
+        recovery_most = 0;
+        repeat (40) @(posedge clk_vu);
+        for (int step = 0; step < steps && errors <= 10 && !stuck; step++)
+          for (int order = 0; order < 2; order++) begin
+            repeat (random_range(40, 15)) @(posedge clk_vu);
+            reset_pair(order == 0, first + (last - first) * step / (steps - 1));
+          end
+        repeat (40) @(posedge clk_vu);
+        tell_pair();
+        $display("second_reset: clk_vu %0.1f ns, clk_mem %0.1f ns, %0d reset pairs, the link back at most %0.1f cycles of the slower clock after the later reset ended",
+                 vu, mem, pairs - done, recovery_most);
+      end
+      directed_done = 1'b1;
+    end
+  end
+
+  // wait_reuse: a load entry left in WAIT by rst_vu_n, allocated again as the store that it waits on leaves
+  localparam int REUSE_LEAD = 12;
+  localparam int REUSE_SPAN = 12;
+  int reuse_hits [3][LANES];
+  int reuse_episodes, reuse_offsets [int];
+  bit powerup_hit;
+
+  task automatic vu_pulse_offering(input int kind);
+    @(posedge clk_vu);
+    #(0.3 * vu_period);
+    rst_vu_n = 1'b0;
+    directed = kind;
+    #(3.0 * vu_period);
+    @(negedge clk_vu);
+    rst_vu_n = 1'b1;
+    vu_pulses++;
+  endtask
+
+  task automatic reuse_episode(input int variant, input int lane, input int delta);
+    reuse_variant = variant;
+    reuse_lane = lane;
+    held_lane = 5;
+    reuse_word = 32'h0030_0000 + 32'(reuse_episodes) * 64;
+    wait_quiet();
+
+    // both tails at zero, six stores of which the last stays queued, and a load lane that waits on it
+    mem_hold = 1'b1;
+    vu_pulse_offering(DIRECT_HOLD_STORES);
+    wait_taken();
+    repeat (60) @(posedge clk_vu);
+    @(negedge clk_vu);
+    directed = DIRECT_WAIT_LOAD;
+    wait_taken();
+    repeat (8) @(posedge clk_vu);
+
+    // the entry keeps WAIT through the reset, and the same stores fill the queue again
+    vu_pulse_offering(DIRECT_HOLD_STORES);
+    wait_taken();
+    repeat (60) @(posedge clk_vu);
+
+    // memory ready again, and the load offered delta cycles later
+    forget_edges();
+    @(negedge clk_vu);
+    fork
+      begin
+        repeat (REUSE_LEAD) @(negedge clk_vu);
+        @(negedge clk_mem);
+        mem_hold = 1'b0;
+      end
+      begin
+        repeat (REUSE_LEAD + delta) @(negedge clk_vu);
+        directed = DIRECT_REUSE_LOAD;
+      end
+    join
+    wait_taken();
+    repeat (20) @(posedge clk_vu);
+    if (store_left_time[held_lane] >= 0.0 && entry_allocated_time[lane] >= 0.0) begin
+      int offset;
+      offset = int'((store_left_time[held_lane] - entry_allocated_time[lane]) / vu_period);
+      reuse_offsets[offset]++;
+      if (offset == 0) reuse_hits[variant][lane]++;
+    end
+    reuse_episodes++;
+  endtask
+
+  initial begin
+    #1;
+    if (test == "wait_reuse") begin
+      wait (rst_vu_n && rst_mem_n);
+      for (int variant = 0; variant < 3; variant++)
+        for (int lane = 0; lane < LANES; lane++)
+          for (int step = 0; step <= REUSE_SPAN && errors <= 10 && !stuck; step++)
+            reuse_episode(variant, lane, step - lane);
+      wait_quiet();
+      directed_done = 1'b1;
+    end
+  end
+
+  // wait_powerup: the same with an entry that starts in WAIT, and one try, timed from a measured delay
+  task automatic powerup_shot();
+`ifdef LSU_PROBE
+    int target, row, lane, entry;
+    realtime delay, offer_at, take_at;
+    wait (rst_vu_n && rst_mem_n);
+    repeat (60) @(posedge clk_vu);
+
+    // the first entry that waits on a store entry with six before it, so that no store ahead wakes it
+    target = -1;
+    for (int k = 0; k < LOAD_DEPTH; k++)
+      if (target < 0 && int'(`LSU_LOAD_STATE(k)) == 1 && int'(`LSU_LOAD_WAIT(k)) >= 6) target = k;
+    if (target < 0) begin
+      fail("no load entry started in WAIT on store entry 6 or above");
+      return;
+    end
+    row = target / LANES;
+    lane = target % LANES;
+    entry = int'(`LSU_LOAD_WAIT(target));
+    $display("wait_powerup: load entry %0d starts in WAIT on store entry %0d", target, entry);
+    reuse_lane = lane;
+    held_lane = 6;
+    reuse_word = 32'h0030_0000;
+    mem_hold = 1'b0;
+
+    // rows ahead of the entry with every lane masked off, and stores ahead of the held ones
+    repeat (row) begin
+      @(negedge clk_vu);
+      directed = DIRECT_EMPTY_LOAD;
+      wait_taken();
+    end
+    for (int left = entry - 6; left > 0; left -= fill_count) begin
+      fill_count = left < LANES ? left : LANES;
+      @(negedge clk_vu);
+      directed = DIRECT_FILL_STORES;
+      wait_taken();
+    end
+    wait_quiet();
+
+    // five stores in the FIFO and the output register, and two queued behind them
+    mem_hold = 1'b1;
+    @(negedge clk_vu);
+    directed = DIRECT_HOLD_STORES;
+    wait_taken();
+    repeat (60) @(posedge clk_vu);
+
+    // one request taken shows how long a freed slot takes to let the next store leave
+    forget_edges();
+    @(negedge clk_mem);
+    mem_once = 1'b1;
+    repeat (30) @(posedge clk_vu);
+    if (store_left_time[entry - 1] < 0.0 || store_left_time[entry] >= 0.0) begin
+      fail($sformatf("one request taken did not let exactly store entry %0d leave", entry - 1));
+      return;
+    end
+    delay = store_left_time[entry - 1] - take_time;
+
+    // the memory ready again so that the held store leaves at the edge at which G allocates the entry
+    forget_edges();
+    @(negedge clk_vu);
+    offer_at = $realtime + 12.5 * vu_period;
+    take_at = offer_at + (lane + 1) * vu_period - delay;
+    fork
+      begin
+        #(offer_at - 0.4 * vu_period - $realtime);
+        directed = DIRECT_REUSE_LOAD;
+      end
+      begin
+        #(take_at - 1.4 * mem_period - $realtime);
+        mem_hold = 1'b0;
+      end
+    join
+    wait_taken();
+    repeat (20) @(posedge clk_vu);
+    if (store_left_time[entry] < 0.0 || store_left_time[entry] != entry_allocated_time[target])
+      fail($sformatf("store entry %0d left at %0.3f ns and G allocated load entry %0d at %0.3f ns, so the try missed",
+                     entry, store_left_time[entry], target, entry_allocated_time[target]));
+    else powerup_hit = 1'b1;
+`else
+    fail("wait_powerup needs the names inside dut, which bench.py defines");
+`endif
+  endtask
+
+  initial begin
+    #1;
+    if (test == "wait_powerup") begin
+      powerup_shot();
+      wait_quiet();
+      directed_done = 1'b1;
+    end
+  end
 
   // long stalls on both sides, so that both queues and the tags fill
   initial begin
@@ -1016,7 +1545,11 @@ module lsu_driver #(
     offering = 1'b0;
     traffic_on = 1'b1;
     directed = DIRECT_NONE;
-    random_paused = 1'b0;
+    directed_done = 1'b0;
+    vu_hold = 1'b0;
+    mem_hold = 1'b0;
+    mem_once = 1'b0;
+    response_hold = 1'b0;
     window_traces = 0;
     foreach (directed_request[k]) directed_request[k] = -1;
     last_progress = 0;
@@ -1025,13 +1558,14 @@ module lsu_driver #(
       wait (request_count >= 40 || stuck);
       stream_start = mem_cycle + 300;
     end
-    wait (request_count >= requests_target || errors > 10 || stuck || $realtime > 4.0e6);
+    wait (request_count >= requests_target || directed_done || errors > 10 || stuck || $realtime > 4.0e6);
     if ($realtime > 4.0e6) fail("time limit reached");
 
     // drain
     vu_resets_on = 1'b0;
     mem_resets_on = 1'b0;
     traffic_on = 1'b0;
+    random_paused = 1'b0;
     vu_hold = 1'b0;
     mem_hold = 1'b0;
     response_hold = 1'b0;
@@ -1132,6 +1666,27 @@ module lsu_driver #(
       $display("stream: %0d elements in 1000 clk_mem cycles", stream_elements);
       if (stream_elements < 350) fail("fewer than 350 elements in 1000 clk_mem cycles");
     end
+    if (test == "second_reset") begin
+      tell_pair();
+      if (pairs != pairs_planned) fail($sformatf("%0d reset pairs of %0d", pairs, pairs_planned));
+      if (!PROBES) fail("the names inside dut are not defined, so the link was not watched");
+    end
+    if (test == "wait_reuse") begin
+      int missed;
+      string offsets;
+      missed = 0;
+      foreach (reuse_hits[variant, lane]) missed += reuse_hits[variant][lane] == 0;
+      offsets = "";
+      foreach (reuse_offsets[offset]) offsets = {offsets, $sformatf(" %0d:%0d", offset, reuse_offsets[offset])};
+      $display("wait_reuse: %0d episodes, cycles from the allocation to store entry 5 leaving (cycles:episodes)%s",
+               reuse_episodes, offsets);
+      if (reuse_episodes != 3 * LANES * (REUSE_SPAN + 1))
+        fail($sformatf("%0d episodes of %0d", reuse_episodes, 3 * LANES * (REUSE_SPAN + 1)));
+      if (!PROBES) fail("the names inside dut are not defined, so the episodes were not timed");
+      else if (missed != 0)
+        fail($sformatf("store entry 5 never left at the allocation edge for %0d of the 24 lanes and variants", missed));
+    end
+    if (test == "wait_powerup" && !powerup_hit && errors == 0) fail("the try at power-up did not happen");
     if (rows_delivered == 0) fail("no load row delivered");
     $display("FIGURE cycles %0d", vu_cycle);
     if (errors == 0) $display("BENCH PASS");
