@@ -38,6 +38,7 @@ FAULTS = {
     "store_leaves_in_reset": ("mem_reset_store", {},
                               ("push_store = vu_live && request_fifo.size() < FIFO_SLOTS",
                                "push_store = request_fifo.size() < FIFO_SLOTS")),
+    "second_acknowledge": ("second_reset", {}, ("(vu_ack_fell || !mem_ack_at_vu[3]);", "!mem_ack_at_vu[3];")),
 }
 
 # design.json is at signoff's limit of twelve runs, so the runs below go here after them. The stand-in also runs
@@ -48,8 +49,8 @@ MORE_RUNS = [WINDOW_RUN,
              "+test=wait_reuse +seed=16 +vu_ns=10 +mem_ns=10"]
 LATE_SIGHT = "late_sight"
 
-# the RTL alone starts its flops at random, and these seeds start every load queue entry in WAIT on a store entry
-# of 6 or above; the stand-in resets its load states
+# power-up runs, on the RTL alone because the stand-in resets its load states. Each seed starts every load queue
+# entry in WAIT on a store entry of 6 or above.
 POWER_UP = "+test=wait_powerup +seed=17 +vu_ns=10 +mem_ns=10 +verilator+rand+reset+2"
 RTL_RUNS = [f"{POWER_UP} +variant=masked +verilator+seed+3",
             f"{POWER_UP} +variant=crossing +verilator+seed+17",

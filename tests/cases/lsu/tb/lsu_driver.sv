@@ -45,7 +45,7 @@ module lsu_driver #(
   input  logic                  mem_rsp_error
 );
 
-  localparam int MAX_REQUESTS = 12288;
+  localparam int MAX_REQUESTS = 16384;
   localparam int MAX_ELEMENTS = MAX_REQUESTS * LANES;
   localparam int PROBE_ROWS = TAGS / LANES + 1;
 
@@ -259,11 +259,11 @@ module lsu_driver #(
   realtime directed_not_before, mem_rise_time, mem_fall_time;
   bit random_paused;
 
-  // directed requests of wait_reuse and wait_powerup
+  // requests of wait_reuse and wait_powerup
   logic [31:0] reuse_word;
   int reuse_lane, reuse_variant, held_lane, fill_count;
 
-  // requests offered before the last rst_vu_n, which may reach the memory only until the memory side has seen it
+  // requests dropped by rst_vu_n
   int stale_limit, draining_limit, vu_reset_mem_edges;
   bit stale_held;
   realtime vu_reset_time;
@@ -537,8 +537,8 @@ module lsu_driver #(
     bit first_edge;
     vu_cycle++;
 
-    // ports while in reset and just after; at power-up a flop whose reset comes from another flop that started at
-    // zero is cleared only by the first edge, which a zero-delay simulation shows as an output high at that edge
+    // ports while in reset and just after
+    // skip the first edge at power-up, because a flop reset by another flop that starts at zero is cleared only there
     first_edge = test == "wait_powerup" && vu_cycle == 1;
     if (!rst_vu_n) begin
       if (vu_req_ready && !first_edge) fail("vu_req_ready high while rst_vu_n is asserted");
@@ -642,7 +642,7 @@ module lsu_driver #(
     return 1'b1;
   endfunction
 
-  // a store that matches none of the stores still owed may be one already written or one dropped by rst_vu_n
+  // stores written twice or dropped by rst_vu_n
   function automatic string known_store();
     foreach (store_order[k]) begin
       int element;
@@ -821,8 +821,8 @@ module lsu_driver #(
     bit taken_idle, first_edge;
     mem_cycle++;
 
-    // the memory side sees rst_vu_n within three edges and stops moving requests into its output register, so from
-    // the fifth edge on only a request held there since then may be an old one
+    // close the window for requests dropped by rst_vu_n at the fifth edge, because the memory side sees the reset
+    // within three and stops filling its output register, whose request may still wait
     if (vu_reset_mem_edges < 5) begin
       vu_reset_mem_edges++;
       if (vu_reset_mem_edges == 5) begin
@@ -833,7 +833,7 @@ module lsu_driver #(
       stale_held = 1'b0;
     end
 
-    // ports while in reset and just after, from the second edge at power-up as on the vector-unit side
+    // ports while in reset and just after
     first_edge = test == "wait_powerup" && mem_cycle == 1;
     if (!rst_mem_n) begin
       if (mem_req_valid && !first_edge) fail("mem_req_valid high while rst_mem_n is asserted");
@@ -1027,8 +1027,8 @@ module lsu_driver #(
     end
   end
 
-  // resets, asserted between edges and released at a falling edge of their own clock. The first assertion is an
-  // edge at 1 ps, so that flops that start at random are reset before the first clock edge.
+  // resets, asserted between edges and released at a falling edge of their own clock
+  // assert at 1 ps with an edge, so that flops that start at random are reset before the first clock edge
   initial begin
     rst_vu_n = 1'b1;
     #0.001;
@@ -1147,7 +1147,7 @@ module lsu_driver #(
     for (int k = 0; k < 20000 && (directed != DIRECT_NONE || offering); k++) @(posedge clk_vu);
   endtask
 
-  // names inside dut, defined by bench.py for the RTL or the stand-in; signoff builds the bench without them
+  // names inside dut, which bench.py selects for the RTL or the stand-in
 `ifdef LSU_PROBE_RTL
   `define LSU_PROBE
   `define LSU_VU_LIVE lsu_tb.dut.vu_live
@@ -1172,7 +1172,7 @@ module lsu_driver #(
   localparam bit PROBES = 1'b0;
 `endif
 
-  realtime vu_rise_time, vu_fall_time, reset_time;
+  realtime vu_rise_time, vu_fall_time, reset_time, vu_live_time, mem_live_time;
   realtime store_left_time [STORE_DEPTH];
   realtime entry_allocated_time [LOAD_DEPTH];
   int store_head_seen, load_tail_seen;
@@ -1182,7 +1182,10 @@ module lsu_driver #(
   always @(negedge rst_vu_n or negedge rst_mem_n) reset_time = $realtime;
 
 `ifdef LSU_PROBE
-  // the link falls only when a reset asserts, at the latest when the request crossing has carried it over
+  always @(posedge `LSU_VU_LIVE) vu_live_time = $realtime;
+  always @(posedge `LSU_MEM_LIVE) mem_live_time = $realtime;
+
+  // link falling only after a reset
   always @(negedge `LSU_VU_LIVE)
     if ($realtime - reset_time > 3.5 * vu_period)
       fail($sformatf("vu_live fell %0.1f ns after the last reset asserted", $realtime - reset_time));
@@ -1191,7 +1194,7 @@ module lsu_driver #(
     if ($realtime - reset_time > 3.5 * (drift ? 2.2 : 1.0) * mem_base)
       fail($sformatf("mem_live fell %0.1f ns after the last reset asserted", $realtime - reset_time));
 
-  // store entries leaving and load entries allocated, with the edge at which each happened
+  // edges of store pops and load allocations
   always @(negedge clk_vu) begin
     int head, tail;
     head = int'(`LSU_STORE_HEAD);
@@ -1203,16 +1206,18 @@ module lsu_driver #(
   end
 `endif
 
-  function automatic void forget_edges();
+  function automatic void clear_edges();
     foreach (store_left_time[k]) store_left_time[k] = -1.0;
     foreach (entry_allocated_time[k]) entry_allocated_time[k] = -1.0;
   endfunction
 
-  // second_reset: a reset of one side, then one of the other side while the link recovers from the first
+  // reset pairs of second_reset
   localparam int PAIR_SWEEPS = 5;
   localparam int PAIR_STEPS = 240;
   int pairs, pairs_planned, errors_before_pair;
-  realtime slow_period, recovery_most, pair_start;
+  realtime slow_period, pair_start, vu_released, mem_released;
+  realtime recovery_least, recovery_most;
+  int outside_bounds;
   bit pair_vu_first;
   real pair_delay;
 
@@ -1239,16 +1244,18 @@ module lsu_driver #(
     if (vu_side) begin
       @(negedge clk_vu);
       rst_vu_n = 1'b1;
+      vu_released = $realtime;
       vu_pulses++;
     end else begin
       @(negedge clk_mem);
       rst_mem_n = 1'b1;
+      mem_released = $realtime;
       mem_pulses++;
     end
   endtask
 
-  // the errors of a pair may show after the link is back, so they are told with the next pair
-  function automatic void tell_pair();
+  // report a pair's errors with the next pair, because they can show after the link is back
+  function automatic void report_pair();
     string first;
     first = pair_vu_first ? "rst_vu_n" : "rst_mem_n";
     if (pairs > 0 && errors != errors_before_pair)
@@ -1262,7 +1269,7 @@ module lsu_driver #(
     if (vu_first) @(posedge clk_vu);
     else @(posedge clk_mem);
     #((vu_first ? vu_period : mem_period) * 0.1 * random_range(4, 1));
-    tell_pair();
+    report_pair();
     pair_start = $realtime;
     pair_vu_first = vu_first;
     pair_delay = delay;
@@ -1274,19 +1281,33 @@ module lsu_driver #(
       end
     join
     released = $realtime;
+
+    // link back, timed from the later release
 `ifdef LSU_PROBE
-    while (!(`LSU_VU_LIVE && `LSU_MEM_LIVE) && $realtime - released < 60.0 * slow_period) #(0.1);
-    if (!(`LSU_VU_LIVE && `LSU_MEM_LIVE))
+    while (!(`LSU_VU_LIVE && `LSU_MEM_LIVE) && $realtime - released < 60.0 * slow_period) #(0.5 * slow_period);
+    if (!(`LSU_VU_LIVE && `LSU_MEM_LIVE)) begin
       fail("the link was not back 60 cycles of the slower clock after the later reset ended");
-    else if (($realtime - released) / slow_period > recovery_most)
-      recovery_most = ($realtime - released) / slow_period;
+    end else begin
+      realtime back, later, other;
+      back = (vu_live_time > mem_live_time ? vu_live_time : mem_live_time) - released;
+      later = vu_released > mem_released ? vu_period : mem_period;
+      other = vu_released > mem_released ? mem_period : vu_period;
+      if (back < 9.0 * later + 2.0 * other || back > 12.0 * later + 9.0 * other) begin
+        if (outside_bounds == 0)
+          $display("second_reset: the link was back %0.3f ns after the later reset ended at %0.3f ns, outside %0.3f to %0.3f ns",
+                   back, released, 9.0 * later + 2.0 * other, 12.0 * later + 9.0 * other);
+        outside_bounds++;
+      end
+      if (back < recovery_least) recovery_least = back;
+      if (back > recovery_most) recovery_most = back;
+    end
 `else
     #(60.0 * slow_period);
 `endif
     pairs++;
   endtask
 
-  // clocks of the sweeps, the first as in the failing case and the second its mirror
+  // clock periods of the sweeps
   function automatic void pair_clocks(input int sweep, output real vu, output real mem);
     case (sweep)
       0: begin vu = 10.0; mem = 1.0; end
@@ -1297,8 +1318,7 @@ module lsu_driver #(
     endcase
   endfunction
 
-  // in each sweep the second reset asserts from half a cycle of the faster clock after the first to 18 cycles of the
-  // slower one, past the link's return, in steps of at most 0.37 cycles of the faster clock
+  // delay of the second reset, swept past the link's return
   initial begin
     #1;
     if (test == "second_reset") begin
@@ -1318,7 +1338,9 @@ module lsu_driver #(
         if (steps > PAIR_STEPS) steps = PAIR_STEPS;
         pairs_planned += 2 * steps;
         done = pairs;
+        recovery_least = 1.0e9;
         recovery_most = 0;
+        outside_bounds = 0;
         repeat (40) @(posedge clk_vu);
         for (int step = 0; step < steps && errors <= 10 && !stuck; step++)
           for (int order = 0; order < 2; order++) begin
@@ -1326,15 +1348,15 @@ module lsu_driver #(
             reset_pair(order == 0, first + (last - first) * step / (steps - 1));
           end
         repeat (40) @(posedge clk_vu);
-        tell_pair();
-        $display("second_reset: clk_vu %0.1f ns, clk_mem %0.1f ns, %0d reset pairs, the link back at most %0.1f cycles of the slower clock after the later reset ended",
-                 vu, mem, pairs - done, recovery_most);
+        report_pair();
+        $display("second_reset: clk_vu %0.1f ns, clk_mem %0.1f ns, %0d reset pairs, the link back %0.1f to %0.1f ns after the later reset ended, %0d pairs outside the stated bounds",
+                 vu, mem, pairs - done, recovery_least, recovery_most, outside_bounds);
       end
       directed_done = 1'b1;
     end
   end
 
-  // wait_reuse: a load entry left in WAIT by rst_vu_n, allocated again as the store that it waits on leaves
+  // episodes of wait_reuse
   localparam int REUSE_LEAD = 12;
   localparam int REUSE_SPAN = 12;
   int reuse_hits [3][LANES];
@@ -1359,7 +1381,7 @@ module lsu_driver #(
     reuse_word = 32'h0030_0000 + 32'(reuse_episodes) * 64;
     wait_quiet();
 
-    // both tails at zero, six stores of which the last stays queued, and a load lane that waits on it
+    // load entry waiting on store entry 5
     mem_hold = 1'b1;
     vu_pulse_offering(DIRECT_HOLD_STORES);
     wait_taken();
@@ -1369,13 +1391,13 @@ module lsu_driver #(
     wait_taken();
     repeat (8) @(posedge clk_vu);
 
-    // the entry keeps WAIT through the reset, and the same stores fill the queue again
+    // reset, and the same stores again
     vu_pulse_offering(DIRECT_HOLD_STORES);
     wait_taken();
     repeat (60) @(posedge clk_vu);
 
-    // memory ready again, and the load offered delta cycles later
-    forget_edges();
+    // memory ready, load offered delta cycles later
+    clear_edges();
     @(negedge clk_vu);
     fork
       begin
@@ -1412,7 +1434,7 @@ module lsu_driver #(
     end
   end
 
-  // wait_powerup: the same with an entry that starts in WAIT, and one try, timed from a measured delay
+  // one try of wait_powerup
   task automatic powerup_shot();
 `ifdef LSU_PROBE
     int target, row, lane, entry;
@@ -1420,7 +1442,7 @@ module lsu_driver #(
     wait (rst_vu_n && rst_mem_n);
     repeat (60) @(posedge clk_vu);
 
-    // the first entry that waits on a store entry with six before it, so that no store ahead wakes it
+    // take an entry that waits on store entry 6 or above, so that no store ahead of the held ones wakes it
     target = -1;
     for (int k = 0; k < LOAD_DEPTH; k++)
       if (target < 0 && int'(`LSU_LOAD_STATE(k)) == 1 && int'(`LSU_LOAD_WAIT(k)) >= 6) target = k;
@@ -1437,7 +1459,7 @@ module lsu_driver #(
     reuse_word = 32'h0030_0000;
     mem_hold = 1'b0;
 
-    // rows ahead of the entry with every lane masked off, and stores ahead of the held ones
+    // rows and stores ahead
     repeat (row) begin
       @(negedge clk_vu);
       directed = DIRECT_EMPTY_LOAD;
@@ -1451,15 +1473,15 @@ module lsu_driver #(
     end
     wait_quiet();
 
-    // five stores in the FIFO and the output register, and two queued behind them
+    // seven held stores
     mem_hold = 1'b1;
     @(negedge clk_vu);
     directed = DIRECT_HOLD_STORES;
     wait_taken();
     repeat (60) @(posedge clk_vu);
 
-    // one request taken shows how long a freed slot takes to let the next store leave
-    forget_edges();
+    // delay from a taken request to a store leaving
+    clear_edges();
     @(negedge clk_mem);
     mem_once = 1'b1;
     repeat (30) @(posedge clk_vu);
@@ -1469,8 +1491,8 @@ module lsu_driver #(
     end
     delay = store_left_time[entry - 1] - take_time;
 
-    // the memory ready again so that the held store leaves at the edge at which G allocates the entry
-    forget_edges();
+    // store leaving as G allocates the entry
+    clear_edges();
     @(negedge clk_vu);
     offer_at = $realtime + 12.5 * vu_period;
     take_at = offer_at + (lane + 1) * vu_period - delay;
@@ -1667,7 +1689,7 @@ module lsu_driver #(
       if (stream_elements < 350) fail("fewer than 350 elements in 1000 clk_mem cycles");
     end
     if (test == "second_reset") begin
-      tell_pair();
+      report_pair();
       if (pairs != pairs_planned) fail($sformatf("%0d reset pairs of %0d", pairs, pairs_planned));
       if (!PROBES) fail("the names inside dut are not defined, so the link was not watched");
     end

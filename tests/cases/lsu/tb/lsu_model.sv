@@ -77,7 +77,7 @@ module lsu_model #(
   // resets and link
   logic [2:0] vu_sync, mem_sync;
   logic vu_running, mem_running;
-  logic vu_request, mem_request, vu_ack, mem_ack;
+  logic vu_request, mem_request, vu_ack, mem_ack, vu_ack_fell, mem_ack_fell;
   logic [MEM_REQUEST_FLOPS-1:0] mem_request_at_vu;
   logic [1:0] vu_request_at_mem;
   logic [3:0] mem_ack_at_vu, vu_ack_at_mem;
@@ -99,12 +99,14 @@ module lsu_model #(
     if (!rst_vu_n) begin
       vu_request <= 1'b1;
       vu_ack <= 1'b0;
+      vu_ack_fell <= 1'b0;
       mem_request_at_vu <= '0;
       mem_ack_at_vu <= '0;
     end else begin
       mem_request_at_vu <= {mem_request_at_vu[MEM_REQUEST_FLOPS-2:0], mem_request};
       mem_ack_at_vu <= {mem_ack_at_vu[2:0], mem_ack};
       if (mem_ack_at_vu[3]) vu_request <= 1'b0;
+      if (!vu_request && !mem_ack_at_vu[3]) vu_ack_fell <= 1'b1;
       vu_ack <= mem_request_at_vu[MEM_REQUEST_FLOPS-1];
     end
   end
@@ -113,18 +115,24 @@ module lsu_model #(
     if (!rst_mem_n) begin
       mem_request <= 1'b1;
       mem_ack <= 1'b0;
+      mem_ack_fell <= 1'b0;
       vu_request_at_mem <= '0;
       vu_ack_at_mem <= '0;
     end else begin
       vu_request_at_mem <= {vu_request_at_mem[0], vu_request};
       vu_ack_at_mem <= {vu_ack_at_mem[2:0], vu_ack};
       if (vu_ack_at_mem[3]) mem_request <= 1'b0;
+      if (!mem_request && !vu_ack_at_mem[3]) mem_ack_fell <= 1'b1;
       mem_ack <= vu_request_at_mem[1];
     end
   end
 
-  assign vu_live = vu_running && !vu_request && !vu_ack && !mem_request_at_vu[MEM_REQUEST_FLOPS-1] && !mem_ack_at_vu[3];
-  assign mem_live = mem_running && !mem_request && !mem_ack && !vu_request_at_mem[1] && !vu_ack_at_mem[3];
+  // ignore the other side's acknowledge once that of the own request has fallen, because a reset of the other side
+  // in mid-handshake acknowledges the same request again
+  assign vu_live = vu_running && !vu_request && !vu_ack && !mem_request_at_vu[MEM_REQUEST_FLOPS-1] &&
+                   (vu_ack_fell || !mem_ack_at_vu[3]);
+  assign mem_live = mem_running && !mem_request && !mem_ack && !vu_request_at_mem[1] &&
+                    (mem_ack_fell || !vu_ack_at_mem[3]);
 
   // queues
   logic [WORD_BITS-1:0] load_word [LOAD_DEPTH];
