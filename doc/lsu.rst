@@ -715,6 +715,11 @@ withdraw         ``vu_req_valid`` lowered at a random lane, then another request
 reset_tags       ``rst_vu_n`` alone, with a response taken in every cycle around it
 joined_reset     ``vu`` joined as above, ``rst_mem_n`` while its loads are out
 stream           unit-stride loads into a memory that is always ready
+second_reset     a reset of one side, and one of the other side while the link recovers
+                 from the first
+wait_reuse       a load entry left in WAIT by ``rst_vu_n`` and allocated again at the
+                 edge at which its store leaves
+wait_powerup     the same with an entry that starts in WAIT after power-up
 ================ ===================================================================
 
 Testbench
@@ -759,6 +764,12 @@ the store that the reference expects. Loads passed over in this search are
 taken to have been forwarded. This check fails as soon as a load passes an
 older store to the same bytes, or a store passes an older load.
 
+A request offered before ``rst_vu_n`` asserts can reach the memory only until
+the memory side has seen the reset, at the third ``clk_mem`` edge at the
+latest, and the request then moved into the output register is taken at the
+fourth. From the fifth edge on, the memory matches none of its stores and
+loads, except a request that has waited in the output register since then.
+
 Checks
 ~~~~~~
 
@@ -781,6 +792,14 @@ Every run fails on any of these:
        has not reached the memory at the end.
    * - load order
      - A load at the memory fits no unsent load of the reference.
+   * - requests after ``rst_vu_n``
+     - A request offered before ``rst_vu_n`` asserted reaches the memory later
+       than the rule above allows, or the memory is offered again a store that
+       it has written or a load that it has taken.
+   * - link
+     - ``vu_live`` or ``mem_live`` falls more than 3.5 periods of its own
+       clock after the last assertion of either reset, which is later than
+       the request crossing allows.
    * - tags
      - A load carries a tag whose response the memory still owes. At the end
        the memory holds back every response while three load rows are
@@ -805,6 +824,13 @@ Every run fails on any of these:
        times the ``clk_mem`` period while a request, a row or a response is
        outstanding, or the traffic does not drain at the end. A run also
        stops at 6 ms of simulated time.
+
+The link check reads ``vu_live`` and ``mem_live`` inside ``dut``, and
+wait_reuse and wait_powerup also read the store queue's head, the load queue's
+tail and the states of its entries. ``bench.py`` defines the macro
+LSU_PROBE_RTL or LSU_PROBE_MODEL, which selects these names in the RTL or in
+the stand-in. signoff builds the bench without either, so its bench check
+runs without the link check, and the three tests fail there.
 
 Stimulus
 ~~~~~~~~
@@ -841,6 +867,49 @@ after the three-cycle window in even ones. Once it is taken, a load request
 reads the element of the first store in lane 0 and that of the second in
 lane 1, and random traffic resumes.
 
+In second_reset the ``clk_vu`` and ``clk_mem`` periods are set in turn to 10
+and 1 ns, 1 and 10 ns, 10 and 10 ns, 10 and 3.7 ns, and 5.7 and 27 ns. Random
+traffic flows with the memory always ready. Each step asserts one reset 0.1 to
+0.4 periods after an edge of its clock and the other reset a delay later, once
+in each order. Each reset is held for three periods of the slower clock and
+then until its own clock has had a rising edge, and it is released at a
+falling edge. The delay runs from half a period of the faster clock to 18
+periods of the slower one, past the link's return, in at most 240 steps of at
+most 0.37 periods of the faster clock. A reset that would fall within 20 ps of
+an edge of either clock is moved on in steps of 11 ps. After both resets the
+bench waits for the link and then for 15 to 40 ``clk_vu`` cycles of traffic.
+
+wait_reuse runs the failing case of the load queue with both clocks at 10 ns.
+An episode pulses ``rst_vu_n`` with the queues empty, so that both tails start
+at zero, and offers during the pulse a store request with lanes 0 to 5
+accessed while ``mem_req_ready`` is low. Stores 0 to 4 fill the request FIFO
+and the output register, and store entry 5 stays queued. A load request
+follows whose lane j alone is accessed and overlaps store 5 in part, so that
+load entry j waits on it. ``rst_vu_n`` is pulsed again with the same store
+request on offer, and lane 6 is accessed as well in the full variant. Then
+``mem_req_ready`` rises and a load request is offered whose lane j is masked
+off, lies at offset 6, or has the address of store 6, with its other lanes
+masked off. The load is offered 0 to 12 cycles, less j, after the memory is
+ready, for every lane j and variant, 312 episodes in all.
+
+wait_powerup starts the RTL's flops at random with ``+verilator+rand+reset+2``
+and asserts no reset but the one at power-up, during which no request is
+offered. Verilator draws one value for each array from the seed and the
+array's name, so every load queue entry starts in the same state, and the
+seeds of the three runs start them in WAIT on store entries 15, 6 and 10. The
+bench takes the first entry in WAIT on a store entry w of 6 or above, offers
+load rows with every lane masked off up to its row, and stores that drain up
+to store entry w - 7. It then holds stores w - 6 to w (and w + 1 in the full
+variant) with ``mem_req_ready`` low. One request taken by the memory measures
+the delay from a freed slot to the next store leaving, and the memory is made
+ready again at the time that lets store w leave at the edge at which G
+allocates the entry for the load request of the variant. A change of
+Verilator's random start or of these names can start the entries elsewhere,
+and the run then fails with no entry in WAIT. The port checks in
+reset start at the second edge of each clock in this run, because a flop
+whose asynchronous reset comes from another flop that starts at zero is
+cleared only at the first edge.
+
 The injected response uses the highest free tag, because a load takes the
 lowest. While it waits, ``mem_req_ready`` is held low whenever fewer than
 three tags are free, so that no load can take the injected tag before the
@@ -854,10 +923,13 @@ Runs
 unless a run sets it. The ``clk_vu`` period is that of the vector unit's
 ``clk_mem`` at full size. The ``clk_mem`` period of 5.7 ns stands in until the
 flow of this block sets one. signoff accepts at most twelve runs of one bench,
-and the list is full. mem_reset_store therefore runs only through
-``bench.py``, which starts it in ``lsu_tb`` after the twelve runs, and
-joined_reset, which needs the vector unit beside ``lsu``, runs in its own top
-``lsu_joined_tb``. signoff's bench check runs neither of them.
+and the list is full. mem_reset_store, second_reset and wait_reuse therefore
+run only through ``bench.py``, which starts them in ``lsu_tb`` after the
+twelve runs, followed by the three runs of wait_powerup against the RTL alone,
+because the stand-in resets its load states. ``+vu_ns`` sets the ``clk_vu``
+period in place of ``+period_ns``. joined_reset, which needs the vector unit
+beside ``lsu``, runs in its own top ``lsu_joined_tb``. signoff's bench check
+runs none of these.
 
 .. list-table::
    :header-rows: 1
@@ -909,6 +981,20 @@ joined_reset, which needs the vector unit beside ``lsu``, runs in its own top
        after ``rst_mem_n`` asserts, and at least two second stores inside the
        window and two after it. A second store after the window is never
        doubtful, so it must reach the memory and the load must return it.
+   * - test=second_reset seed=15
+     - the five sweeps above, 1,772 pairs of resets. The link must be back
+       within 60 periods of the slower clock after the later release. Its
+       time is also set against the bounds of the vector unit's Clocks and
+       resets, and the pairs outside them are counted without failing the run.
+   * - test=wait_reuse seed=16 vu_ns=10 mem_ns=10
+     - the 312 episodes above. Store entry 5 must leave at the edge at which
+       G allocates load entry j in at least one episode of every lane and
+       variant.
+   * - test=wait_powerup seed=17 vu_ns=10 mem_ns=10 verilator+rand+reset+2,
+       with variant=masked verilator+seed+3, variant=crossing
+       verilator+seed+17 and variant=full verilator+seed+23
+     - one try of the variant. Store w must leave at the edge at which G
+       allocates the entry.
    * - test=joined_reset seed=13 core_ns=7.2
      - ``vu`` and ``lsu`` joined as under Ports, 600 loads and stores of
        ``vu``, and ``rst_mem_n`` every 200 to 800 cycles while the memory
@@ -923,7 +1009,7 @@ partial overlap whose bytes two or more stores cover is counted apart, and
 a store in the same word that shares no byte counts as no overlap. A partial
 overlap whose store is written between the offer and twelve ``clk_vu`` cycles
 after the transfer counts as a store leaving during the search. These counts
-are estimates from the ports, because the bench does not look inside ``dut``.
+are estimates from the ports.
 
 Stand-in and planted faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -934,7 +1020,9 @@ resolves a load against the store queue in G, which is the decision that S
 and R must reproduce, and its crossing FIFOs have no pointer latency, so it
 streams faster than the RTL can (809 elements in 1,000 cycles in the stream
 run). Its passing shows only that the
-bench accepts one reading of this specification.
+bench accepts one reading of this specification. Its link follows the rule of
+the vector unit, by which a side that has seen the acknowledge of its own
+request fall ignores the other side's acknowledge.
 
 The stand-in's vector-unit side pushes into the request FIFO up to the second
 ``clk_vu`` edge after ``rst_mem_n`` asserts. With its parameter
@@ -948,14 +1036,15 @@ read from the port tables above, and builds and runs the bench:
 ============= ======================================================================
 Target        Runs
 ============= ======================================================================
-lsu-tb        every run against the RTL of ``design.json``; fails while it is missing
+lsu-tb        every run against the RTL of ``design.json``, failing while it is missing
 lsu-tb-shell  builds both benches against the port-only shell
-lsu-tb-model  every run against the stand-in, and mem_reset_store against its variant
+lsu-tb-model  every run but wait_powerup against the stand-in, and mem_reset_store
+              against its variant
 lsu-tb-faults every planted fault below, each of which must fail its run
 ============= ======================================================================
 
 Each planted fault changes one output of the stand-in in the wrapper, or one
-rule in a copy of its text. All were caught on commit 361c4ce:
+rule in a copy of its text. All were caught on commit cf762b9:
 
 ===================== =================================================== =============== =======================================
 Fault                 Change                                              Run             First error
@@ -966,13 +1055,14 @@ rsp_ready_in_reset    ``mem_rsp_ready`` high in reset                     mem_re
 one_tag               every load on tag 0                                 random          tag given while its response is owed
 no_error              ``mem_rsp_error`` never raised                      bad_tag         idle response without ``mem_rsp_error``
 no_crossing_fault     ``vu_load_fault`` always low                        crossing        crossing lane without a fault
-overlap               only equal offsets overlap                          forward         load fits no load in order
+overlap               only equal offsets overlap                          forward         load ahead of an older store
 store_passes_load     stores ignore older loads                           forward         load fits no load in order
 send_pointer          rows offered before ``load_send`` leaves            done_rows       watchdog, one row owed
 stale_wins            stale rule wins over a response                     reset_tags      3 loads offered at the end, not 16
 withdraw_ignored      withdrawal not seen by G                            withdraw        load fits no load in order
 sent_kept             SENT lanes kept when the link falls                 mem_reset       watchdog, four rows owed
-store_leaves_in_reset stores leave the store queue while the link is down mem_reset_store load fits no load in order
+store_leaves_in_reset stores leave the store queue while the link is down mem_reset_store load ahead of an older store
+second_acknowledge    the memory's late acknowledge seen again            second_reset    ``vu_live`` falls with no reset
 separate_resets       ``vu`` joined without the reset rule                joined_reset    load answered after a faulted row
 ===================== =================================================== =============== =======================================
 
@@ -985,6 +1075,12 @@ doubted while its window for stores was six cycles long.
 
 Results on the stand-in
 ~~~~~~~~~~~~~~~~~~~~~~~
+
+On commit cf762b9 with 2 cores, ``make lsu-tb-model`` passed all seventeen
+runs in 3.5 s of runs, and ``make lsu-tb-faults`` caught 15 of 15 faults in
+286 s. The stand-in's old link, which second_acknowledge restores, fails
+second_reset in the sweep at 10 and 1 ns. The figures below are from commit
+361c4ce.
 
 On commit 361c4ce with 2 cores, ``make lsu-tb-model`` passed all fifteen
 runs in 1.3 s of runs, after 18.6 s, 7.6 s and 17.6 s to build ``lsu_tb``,
@@ -1095,6 +1191,61 @@ faults planted this way were caught: the stale rule winning
 the youngest store chosen by its index alone, without ``store_tail``, a store
 passing an older load (all forward), SENT entries kept when the link falls,
 and ``mem_rsp_ready`` high in reset (both mem_reset).
+
+Link and load queue tests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five runs that ``bench.py`` adds for the link and for the load queue's
+allocation were run with 2 cores on the RTL of commit 929846c, before the
+link and the load queue were mended, with the bench of commit cf762b9, and on
+commit cf762b9 itself. On 929846c the thirteen other runs of ``lsu_tb``
+passed:
+
+===================== ======= ===================================================== ======= ======
+Run                   929846c First error on 929846c                                cf762b9 Time
+===================== ======= ===================================================== ======= ======
+second_reset          fail    ``vu_live`` fell 69.9 ns after the last reset          pass    1.2 s
+                              asserted, then a store of request 756 reached the
+                              memory a second time
+wait_reuse            fail    load of word 003001b0 (a masked-off lane) fits no     pass    0.31 s
+                              load
+wait_powerup masked   fail    load of word 00300030 mask 00001111 fits no load      pass    0.03 s
+wait_powerup crossing fail    load of word 00300031 mask 11000000 fits no load      pass    0.04 s
+wait_powerup full     fail    load of request 2 lane 0 reached the memory ahead of  pass    0.04 s
+                              the older store of request 1 lane 7
+===================== ======= ===================================================== ======= ======
+
+On 929846c second_reset first failed at 10 and 1 ns, with ``rst_vu_n`` first
+and ``rst_mem_n`` 56.1 ns later. A copy of the bench that goes on after ten
+errors failed seven pairs at that ratio, with delays from 56.1 to 60.6 ns, and
+three pairs at 1 and 10 ns with ``rst_mem_n`` first, and none at the other
+ratios. wait_reuse stops in the masked-off variant. Copies that ran only the
+crossing or the full variant failed in their first episode that hits, with a
+load of mask 11000000 and with a load ahead of the older store of lane 6.
+
+On cf762b9 store entry 5 left at the allocation edge in 24 of the 312
+episodes of wait_reuse, once for every lane and variant, and 1 to 6 cycles
+before or after it in the others. second_reset measured the link's return
+from the later release:
+
+======= ======= ===== ================= =================
+clk_vu  clk_mem Pairs Return            Outside the bounds
+======= ======= ===== ================= =================
+10 ns   1 ns    480   30.5 to 105.0 ns  3
+1 ns    10 ns   480   30.5 to 105.0 ns  4
+10 ns   10 ns   94    125.0 to 153.5 ns 0
+10 ns   3.7 ns  260   57.3 to 115.8 ns  0
+5.7 ns  27 ns   458   111.1 to 283.5 ns 0
+======= ======= ===== ================= =================
+
+The seven pairs outside come back 0.5 to 2.6 ns after the upper bound of 12
+cycles of the clock released later plus 9 of the other, 102 ns at these
+ratios. In each of them the two resets are released within 2.6 ns of each
+other, the slower clock's first, so the slower side's synchronized reset ends
+after the later release. The bench counts these pairs and passes them.
+
+The five runs add 1.5 s of runs to ``make lsu-tb``, 4.2 s in all on cf762b9,
+and no build.
 
 These have not been run: the flow of this block and its timing, a
 four-state simulation, and signoff's checks of the final netlist. The bench does not
