@@ -983,9 +983,8 @@ runs none of these.
        doubtful, so it must reach the memory and the load must return it.
    * - test=second_reset seed=15
      - the five sweeps above, 1,772 pairs of resets. The link must be back
-       within 60 periods of the slower clock after the later release. Its
-       time is also set against the bounds of the vector unit's Clocks and
-       resets, and the pairs outside them are counted without failing the run.
+       within 60 periods of the slower clock after the later release, and on
+       the RTL within the bounds of the vector unit's Clocks and resets.
    * - test=wait_reuse seed=16 vu_ns=10 mem_ns=10
      - the 312 episodes above. Store entry 5 must leave at the edge at which
        G allocates load entry j in at least one episode of every lane and
@@ -1238,11 +1237,18 @@ clk_vu  clk_mem Pairs Return            Outside the bounds
 5.7 ns  27 ns   458   111.1 to 283.5 ns 0
 ======= ======= ===== ================= =================
 
-The seven pairs outside come back 0.5 to 2.6 ns after the upper bound of 12
-cycles of the clock released later plus 9 of the other, 102 ns at these
-ratios. In each of them the two resets are released within 2.6 ns of each
-other, the slower clock's first, so the slower side's synchronized reset ends
-after the later release. The bench counts these pairs and passes them.
+The seven pairs outside came back 0.5 to 2.6 ns after the upper bound that
+the specification then gave, 12 cycles of the clock released later plus 9 of
+the other, 102 ns at these ratios. In each of them the two resets are
+released within 2.6 ns of each other, the slower clock's first, so the slower
+side's synchronized reset ends after the later release. The specification's
+upper bound is now 12 cycles of the slower clock plus 9 of the faster (129 ns
+at these ratios), and the run fails on the RTL outside the bounds. With the
+earlier upper bound put back in a copy of the bench, the run failed on the
+mended RTL with a return of 103.55 ns against 102 ns. The stand-in's link
+returns sooner than the lower bound (85 ns against 92 ns in one pair), since
+it does not copy the RTL's crossing flops, so the bounds are not applied to
+it.
 
 The five runs add 1.5 s of runs to ``make lsu-tb``, 4.2 s in all on cf762b9,
 and no build.

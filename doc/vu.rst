@@ -182,17 +182,19 @@ FIFOs when the handshake ends.
 
 The link is back, with both sides live, no sooner than 9 cycles of the clock
 whose reset was released later plus 2 cycles of the other clock, and no later
-than 12 cycles of the first plus 9 of the second, counted from the later
-release. The figures follow from the crossing table. The synchronized reset
-ends one to three cycles after the release. The other side's acknowledge
+than 12 cycles of the slower clock plus 9 of the faster, counted from the
+later release. The figures follow from the crossing table. The synchronized
+reset ends one to three cycles after the release, which can be after the later
+release for the side that was released first. The other side's acknowledge
 rises at most three of its cycles after the request does, or after its own
 synchronized reset ends where it was reset as well, so at most six of its
 cycles after the later release. It crosses four flops and clears the request
-at the fifth edge. The cleared request crosses two flops and clears the acknowledge
-at the third edge of the other clock, and that fall crosses four flops back.
-The other side's own handshake, where it was reset too, ends within the same
-bound. A testbench with ideal flops sees these figures. In silicon a crossing
-whose input changes inside a flop's setup window can take one cycle more.
+at the fifth edge. The cleared request crosses two flops and clears the
+acknowledge at the third edge of the other clock, and that fall crosses four
+flops back. This gives at most 12 cycles of the side's own clock plus 9 of the
+other for each side's handshake, whichever side was released first. A
+testbench with ideal flops sees these figures. In silicon a crossing whose
+input changes inside a flop's setup window can take one cycle more.
 
 The crossings are listed below. A request goes through two flops and the FIFO
 pointers through four, so a side sees the other's reset request no later than

@@ -1288,16 +1288,21 @@ module lsu_driver #(
     if (!(`LSU_VU_LIVE && `LSU_MEM_LIVE)) begin
       fail("the link was not back 60 cycles of the slower clock after the later reset ended");
     end else begin
-      realtime back, later, other;
+      realtime back, later, other, least, most;
       back = (vu_live_time > mem_live_time ? vu_live_time : mem_live_time) - released;
       later = vu_released > mem_released ? vu_period : mem_period;
       other = vu_released > mem_released ? mem_period : vu_period;
-      if (back < 9.0 * later + 2.0 * other || back > 12.0 * later + 9.0 * other) begin
+      least = 9.0 * later + 2.0 * other;
+      most = 12.0 * slow_period + 9.0 * (vu_period + mem_period - slow_period);
+      // the bounds follow from the RTL's crossing flops, which the stand-in does not copy
+`ifdef LSU_PROBE_RTL
+      if (back < least || back > most) begin
         if (outside_bounds == 0)
-          $display("second_reset: the link was back %0.3f ns after the later reset ended at %0.3f ns, outside %0.3f to %0.3f ns",
-                   back, released, 9.0 * later + 2.0 * other, 12.0 * later + 9.0 * other);
+          fail($sformatf("the link was back %0.3f ns after the later reset ended at %0.3f ns, outside %0.3f to %0.3f ns",
+                         back, released, least, most));
         outside_bounds++;
       end
+`endif
       if (back < recovery_least) recovery_least = back;
       if (back > recovery_most) recovery_most = back;
     end

@@ -312,8 +312,9 @@ module vu_driver #(
     return command(OP_LOAD, 8'(flow_register), 8'd0, address);
   endfunction
 
-  function automatic realtime link_recovery_time(input bit core_released_later);
-    return core_released_later ? 12 * core_period + 9 * mem_period : 12 * mem_period + 9 * core_period;
+  // 12 cycles of the slower clock plus 9 of the faster, whichever reset was released later
+  function automatic realtime link_recovery_time();
+    return core_period > mem_period ? 12 * core_period + 9 * mem_period : 12 * mem_period + 9 * core_period;
   endfunction
 
   function automatic logic [COMMAND_WIDTH-1:0] next_command();
@@ -819,7 +820,7 @@ module vu_driver #(
     #(gap);
     pulse_reset(!core_first, 3 * core_period);
     link_released = $realtime;
-    link_deadline = link_released + link_recovery_time(!core_first);
+    link_deadline = link_released + link_recovery_time();
 
     while ($realtime < link_deadline + 4 * slow) @(posedge clk_core);
     flow = FLOW_OFF;
@@ -909,7 +910,7 @@ module vu_driver #(
     #(release_at - assert_at);
     rst_mem_n = 1'b1;
     link_released = $realtime;
-    link_deadline = link_released + link_recovery_time(1'b0);
+    link_deadline = link_released + link_recovery_time();
 
     settle(0);
     if (answer_taken_cycle != take)
