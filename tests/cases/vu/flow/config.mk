@@ -61,9 +61,9 @@ else ifeq ($(VU_SIZE),square)
     export CORE_UTILIZATION = 58
     export CORE_ASPECT_RATIO = 1
   else
-    # the netlist drop keeps the die and core that the square floorplan took from its utilization in run P
-    export DIE_AREA = 0 0 1301.945 1301.945
-    export CORE_AREA = 17.76 18.9 1284.0 1281.42
+    # the netlist drop keeps the die and core that the square floorplan takes from its utilization
+    export DIE_AREA = 0 0 1323.455 1323.455
+    export CORE_AREA = 17.76 18.9 1305.6 1304.1
   endif
 else
   export CORE_UTILIZATION = 59
