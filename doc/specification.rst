@@ -436,8 +436,10 @@ cut spacing, the adjacent-cut rule, via enclosure, and the kit's fill rules.
 Every shape that the engine adds passes this checker against all shapes of
 other nets and all fill. Against shapes of its own net, a new shape must
 either touch or overlap them or keep the spacing-table distance, and a gap
-that the net's metal fills only in part counts as a notch. A gap that the
-replaced via already had is not charged to the swap. Distances are compared
+that the net's metal fills only in part counts as a notch. This holds between
+the new shapes of one edit as well, such as a via pad that is wider than the
+stub above it and the stub's next leg. A gap that the replaced via already
+had is not charged to the swap. Distances are compared
 exactly, never rounded to whole database units.
 
 Every edge of a shape that the engine adds lies on the manufacturing grid of

@@ -284,6 +284,29 @@ impl<'a> Checker<'a> {
                 return Some(Violation { rule: "same-net spacing".into(), neighbour: describe(self.snap, layer, &layout.layers[layer].items[index]) });
             }
         }
+
+        // the edit's own shapes can leave a notch between them, as a via pad wider than the stub above it does
+        for other in shapes.iter().filter(|(l, r)| *l == layer && r != rect).map(|(_, r)| r) {
+            if rect.touches(other) {
+                continue;
+            }
+            let (dx, dy) = rect.gaps(other);
+            let prl = if dx > 0 && dy > 0 { 0 } else { rect.parallel_run(other).max(0) };
+            let required = table.spacing(width(rect).max(width(other)), prl);
+            if !rect.closer_than(other, required) {
+                continue;
+            }
+            let gap = rect.between(other);
+            let filled = union_area(&pieces, &gap);
+            let open = if dx > 0 && dy > 0 { filled == 0 } else { filled < gap.area() };
+            if open {
+                let name = &self.snap.layers[layer].name;
+                return Some(Violation {
+                    rule: "same-net spacing".into(),
+                    neighbour: format!("new shape on {} at {} {} {} {}", name, other.x1, other.y1, other.x2, other.y2),
+                });
+            }
+        }
         None
     }
 
