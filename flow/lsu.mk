@@ -1,4 +1,4 @@
-lsu_models := tests/cases/lsu/model/lsu_order.m tests/cases/lsu/model/lsu_forward.m
+lsu_models := tests/cases/lsu/model/lsu_order.m tests/cases/lsu/model/lsu_forward.m tests/cases/lsu/model/lsu_link.m
 
 .PHONY: model model-faults
 
