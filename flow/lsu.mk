@@ -1,12 +1,22 @@
 lsu_models := tests/cases/lsu/model/lsu_order.m tests/cases/lsu/model/lsu_forward.m tests/cases/lsu/model/lsu_link.m
 
-.PHONY: model model-faults
+.PHONY: model model-faults model-link
 
 model: model-faults
 	bash flow/model_check.sh build/model $(lsu_models)
 
 model-faults:
 	bash flow/model_check.sh build/model/faults --faults tests/cases/lsu/model/faults.tsv
+
+# the link model with another bound on the clock ratio, by default none, which the RTL does not meet
+LINK_RUN_LIMIT ?= 0
+
+model-link:
+	mkdir -p build/model/link
+	sed 's/^  RUN_LIMIT: 2;$$/  RUN_LIMIT: $(LINK_RUN_LIMIT);/' tests/cases/lsu/model/lsu_link.m \
+	  >build/model/link/lsu_link_$(LINK_RUN_LIMIT).m
+	grep -q '^  RUN_LIMIT: $(LINK_RUN_LIMIT);$$' build/model/link/lsu_link_$(LINK_RUN_LIMIT).m
+	bash flow/model_check.sh build/model/link build/model/link/lsu_link_$(LINK_RUN_LIMIT).m
 
 # cores and work folder of the flow runs, neither part of a stage's stamp
 LSU_CORES ?= 3

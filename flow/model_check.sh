@@ -9,6 +9,12 @@ mkdir -p "$work"
 threads=${MODEL_THREADS:-2}
 limit=${MODEL_LIMIT:-300}
 
+# the first error of a run: the line under "error trace for", or a liveness property's verdict
+first_error() {
+  { grep -m1 -A2 'error trace for' "$1" | sed -n 3p || true; grep -m1 -o 'liveness property "[^"]*" violated' "$1" || true; } \
+    | head -n 1 | sed -E 's/^[[:space:]]+//'
+}
+
 # build and run one model; prints "errors states rules seconds"
 verify() {
   local model=$1 name=$2
@@ -46,7 +52,7 @@ if [ "${1:-}" != --faults ]; then
     name=$(basename "$model" .m)
     read -r errors states rules seconds < <(verify "$model" "$name")
     if [ "$errors" -ne 0 ]; then
-      grep -m1 -A2 'error trace for' "$work/$name.out" >&2 || true
+      first_error "$work/$name.out" >&2
       echo "model $name: FAIL, $errors error(s), trace in $work/$name.out"
       exit 1
     fi
@@ -70,7 +76,7 @@ if text.count(original + "\n") != 1:
 open(sys.argv[2], "w").write(text.replace(original + "\n", mutated + "\n"))
 EOF
   read -r errors states rules seconds < <(verify "$copy" "fault_$id") || { missed=1; continue; }
-  found=$(grep -m1 -A2 'error trace for' "$work/fault_$id.out" | tail -n 1 | sed -E 's/^[[:space:]]+//')
+  found=$(first_error "$work/fault_$id.out")
   if [ "$errors" -ne 0 ] && grep -qE "$expected" <<<"$found"; then
     echo "fault $id ($model, $fault): caught, $found"
   else
