@@ -525,8 +525,8 @@ Verification
 ------------
 
 The ordering and forwarding rules are model-checked in Murphi before the RTL
-is written. The testbench below has run against the RTL and against a
-behavioural stand-in. ``make model`` builds the two models in
+is written, and so is the link. The testbench below has run against the RTL
+and against a behavioural stand-in. ``make model`` builds the three models in
 ``tests/cases/lsu/model/`` with rumur, compiles the verifiers with ``-O2 -mcx16`` and runs each with a limit of five minutes on
 two threads (``MODEL_THREADS``). It fails when a model reports an error, runs
 past the limit, or prints no status line and state count. It is not part of
@@ -534,7 +534,7 @@ CI. Fields that are idle (a free entry, the wait index of an entry that does
 not wait, the mark of a store whose older loads have left) are undefined in
 the models, so a read of one is reported as an error.
 
-Both models use the smallest size at which requests collide: one lane per
+The order and forwarding models use the smallest size at which requests collide: one lane per
 request, a load queue and a store queue of two entries, two tags and one
 memory word whose elements lie at offsets 0, 2 and 4, which gives full,
 partial and no overlap. The memory word is held as four pairs of bytes.
@@ -611,6 +611,63 @@ send pointer, older-loads mark    as in the order model
 deadlock                          rumur's check
 ================================= ====================================================================
 
+Link model
+~~~~~~~~~~
+
+``lsu_link`` holds the link of each side flop by flop as in the RTL: the
+reset synchronizer, the request, acknowledge and waiting flops, the two-flop
+request synchronizer, the four-flop acknowledge synchronizer, and both
+crossing FIFOs of two entries with their counts, Gray pointers, four-flop
+pointer synchronizers and registered storage writes. The vector-unit side
+writes the request FIFO and reads the response FIFO, and the memory side does
+the reverse. A step is an edge of one clock, an edge of both clocks at the
+same instant, or the assertion or release of a reset. At an edge of both
+clocks each side samples the other's values from before the edge. A side that
+is live may push at an edge when its FIFO is not full, and pop when the other
+FIFO is not empty. Either reset may assert at any moment and any number of
+times, also in the middle of a handshake and before the link has recovered.
+It clears its side at once, except the write count, the write pointer and a
+pending storage write, which change at the next edge of their clock.
+
+Neither clock has more than ``RUN_LIMIT`` edges between two edges of the
+other. The limit is 2 in ``make model``, so the ratio of the clocks may lie
+anywhere from 1/2 to 2 and change at every edge. ``make model-link
+LINK_RUN_LIMIT=N`` runs the model with another limit, and 0 leaves the clocks
+free.
+
+The model holds no data. Each storage entry is OLD, FRESH, STALE or TAKEN,
+and every entry starts OLD. A write makes its entry FRESH and a read makes it
+TAKEN. When a side's reset asserts, every entry of the FIFO that it reads
+becomes OLD, and every FRESH entry of the FIFO that it writes becomes STALE,
+because the other side may still take it until it sees the reset request.
+When a side sees a reset request leave its synchronizer, the STALE entries of
+the FIFO that it reads become OLD, and so does everything that it has written
+since that reset, which is lost. A storage write that is pending when its
+entry is discarded leaves the entry OLD. The checks are these:
+
+=========================== =======================================================================
+Check                       Rule
+=========================== =======================================================================
+taken once                  no entry is read while TAKEN (``memory takes a request twice``,
+                            ``response read twice``)
+nothing from before a reset no entry is read while OLD (``memory takes a discarded request``,
+                            ``discarded response read``)
+nothing lost                no FRESH entry is written again before it is read (``request
+                            overwritten before the memory took it``, ``response overwritten
+                            before it was read``)
+FIFO pointers agree         while both sides are live and no reset request is high or in a
+                            synchronizer, each FIFO's count leads its read pointer by at most two,
+                            every stage of its write pointer's synchronizer lies between the two,
+                            and every stage of its read pointer's synchronizer lies between the
+                            count less two and the read pointer
+link comes back             from every state, a state with both sides live and neither reset
+                            asserted can be reached
+=========================== =======================================================================
+
+The pointer check waits for reset requests in flight, because a request
+crosses two flops and so reaches the other side ahead of every pointer that
+its reset changed.
+
 Decisions made for the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -636,11 +693,19 @@ What the models leave out
 run it had explored 16.7 million states at the five-minute limit on two
 threads, and with one reset 7.5 million states in four minutes on one
 thread (both before the rule that asserts both resets at once was added). It
-is therefore cut down to FIFOs of one entry and one reset a run. It therefore does not check two requests in
-one FIFO, or a second reset before the link has recovered from the first.
-Neither model has masked-off, crossing or withdrawn lanes, fault bits or more
-than one lane per request, and ``lsu_order`` has no output register of its
-own. A response taken at the edge at which the link is seen down
+is therefore cut down to FIFOs of one entry and one reset a run, and it does
+not check two requests in one FIFO, or a second reset before the link has
+recovered from the first. ``lsu_link`` checks these cases for the link and the
+FIFO pointers, but it has no queues, tags or data, so it does not show what a
+lost or repeated request would do to them. In ``lsu_link`` the crossings have
+no delay, a reset reaches every flop of its side at the same moment, and the
+bits of a pointer cross together, so a flush that changes several Gray bits at
+once is never seen as a mix of old and new bits. The clocks are bounded as
+stated under Link model, and a ratio that swings further within a few cycles
+is checked only by hand (Results below). Neither the order nor the
+forwarding model has masked-off, crossing or withdrawn lanes, fault bits or
+more than one lane per request, and ``lsu_order`` has no output register of
+its own. A response taken at the edge at which the link is seen down
 (design review row L3) cannot occur, because steps are atomic. The models do
 not time anything, so the rate of the FIFOs (row L6) is left to the
 testbench.
@@ -648,14 +713,17 @@ testbench.
 Results
 ~~~~~~~
 
-Both models were run by ``make model`` on commit 06fed37 with rumur
-v2025.02.02 from the Debian package, GCC 12.4 and two threads:
+The models were run by ``make model`` on commit cc4ceb6 with rumur
+v2025.02.02 from the Debian package, GCC 12.4 and two threads, on a machine
+shared with layout runs. The whole target, planted faults included, took
+6 minutes 53 seconds.
 
 =========== =========== ============ ========== ========
 Model       States      Rules fired  Time       Result
 =========== =========== ============ ========== ========
-lsu_order   3,759,511   11,661,272   102 s      no error
-lsu_forward 17,032      91,048       2 s        no error
+lsu_order   3,759,511   11,661,272   121 s      no error
+lsu_forward 17,032      91,048       1 s        no error
+lsu_link    3,782,321   20,227,787   158 s      no error
 =========== =========== ============ ========== ========
 
 The first complete run of ``lsu_order`` failed ``memory under no queued
@@ -667,6 +735,47 @@ but it was requested after the reset asserted, so the bench's rule kept its
 bytes known. The rule now also covers such stores (below), and the test
 ``mem_reset_store`` repeats the trace. ``lsu_forward`` found no fault in the
 forwarding pipeline at this size.
+
+``lsu_link`` was written when a second reset in the handshake had been seen to
+replay requests. Its first version (commit 297c919), with free clocks and
+without edges of both clocks at once, failed on that RTL after 6,317 states
+with ``discarded response read``. On the link and FIFO of that RTL, put back
+into the present model, it fails at a ratio limit of 2 after 695,568 states
+with ``request overwritten before the memory took it``. ``rst_vu_n`` asserts,
+and ``rst_mem_n`` asserts after the vector-unit side has sampled the memory
+side's acknowledge. That acknowledge clears the vector-unit request, the
+memory side acknowledges the same request again after its reset, and the
+second acknowledge arrives once both sides are live. The vector-unit side then
+clears its FIFO pointers alone and writes entry 0 again before the memory has
+taken it. Fault L1 below puts back only the old link and is caught the same
+way.
+
+On the mended RTL the model passes at higher limits run by hand, and fails
+once one clock may run six edges between two of the other:
+
+===== =========== ============ ====== ==========================================
+Limit States      Rules fired  Time   Result
+===== =========== ============ ====== ==========================================
+2     3,782,321   20,227,787   158 s  no error (``make model``)
+3     5,718,941   31,204,981   232 s  no error
+5     9,798,745   53,624,947   384 s  no error
+6     625,802     2,782,521    10 s   ``memory takes a discarded request``
+none  143,951     630,686      2 s    ``discarded response read``
+===== =========== ============ ====== ==========================================
+
+In both failures one side is reset while its clock is slow and the other
+clock samples its old write pointer into the pointer synchronizer. The write
+pointer is cleared only at the reset side's next edge, and that clock then
+runs six edges alone, which ends its handshake before the other clock's next
+edge. The other side goes live three of its edges later, while the cleared
+pointer is one flop short of the end of its synchronizer, and it reads an
+entry from before the reset. The ratio must swing by a factor of about twelve
+within the handshake, so no pair of steady clocks does this. A side that is
+reset again while the other side's acknowledge of its previous request is
+still high takes that acknowledge for its new request, so its handshake can
+end before the other side has seen the new request. The model found no error
+from this up to a limit of 5. The vector unit's ``vu_link`` and ``vu_fifo``
+have the same logic, and the same results apply to them.
 
 Each check was seen to fail on a copy of a model with one planted fault
 (``tests/cases/lsu/model/faults.tsv``), which ``make model`` runs first:
@@ -686,6 +795,12 @@ W1 lsu_forward R writes WAIT on a store that leaves at the same edge        deci
 W2 lsu_forward a store entry freed at an edge is allocated at that edge     store entry written while R
                                                                             reads
 W3 lsu_forward S selects the oldest overlapping store                       decision (wrong store entry)
+L1 lsu_link    a side is live once it sees no request or acknowledge, as    nothing lost
+               before the mend
+L2 lsu_link    the read pointer is kept while the link is down              nothing from before a reset
+L3 lsu_link    the reset synchronizer never releases                        link comes back
+L4 lsu_link    a pop does not advance the read pointer                      taken once
+L5 lsu_link    the FIFO pointers cross two flops, as the requests do        FIFO pointers agree
 == =========== ============================================================ ==============================
 
 Testbench

@@ -99,8 +99,10 @@ release 1.0 again, which it compares with that release's digests
 (`runs/release-1.0.sha256`) and judges only where they differ.
 `make model` checks the load-store unit's Murphi models with rumur (Debian
 package `rumur`), also outside CI. It first checks that each planted fault of
-`tests/cases/lsu/model/faults.tsv` is caught, and takes about two minutes
-on two threads (`MODEL_THREADS`).
+`tests/cases/lsu/model/faults.tsv` is caught, and takes about seven minutes
+on two threads (`MODEL_THREADS`). `make model-link LINK_RUN_LIMIT=N` checks
+the link model with another bound on the clock ratio, and with none by
+default.
 The flow's cores (`VU_CORES`, 10, and `VU_SMALL_CORES`, 12) and the judge's
 threads (`JUDGE_THREADS`, 12) can be set in the environment, so that runs
 side by side share the machine; they are not part of a stage's stamp.
@@ -168,7 +170,7 @@ start, baselines and first Burnish runs are in `runs/vu/drop.md`. Release 2.0,
 | repeated plans | a round whose change list and fill DEF equal an earlier round's is neither applied nor verified, and the run ends; the load-store unit's first run spent 854 s on two such rounds | Tcl test `finish_repeated_plan`, which fails on the Tcl layer before the rule |
 | engine rules: NS_Metal, jumper layers from every violating gate, far-layer fill capacitance, narrow diode targets | tests `ns_metal`, `antenna_multigate`, `fill_far_layers`, `diode_narrow` pass, and fail on the engine before each rule | engine tests |
 | `design.json` and signoff limits | state the full-size periods (7.2 ns, 5.7 ns), and `vu-periods` fails when they disagree | CI |
-| load-store unit RTL and testbench | 14 bench runs pass on the RTL (22,476 cells without buffers at synthesis), with 195 of 195 lines and 114 of 114 branches covered; both Murphi models pass | `make lsu-tb`, `make model`, signoff's coverage check |
+| load-store unit RTL and testbench | 14 bench runs pass on the RTL (22,476 cells without buffers at synthesis), with 195 of 195 lines and 114 of 114 branches covered; the order and forwarding models pass, and the link model passes with the clock ratio bound to 2 | `make lsu-tb`, `make model`, signoff's coverage check |
 | load-store unit start, frozen | run 4 (`clk_vu` 8.9 ns, `clk_mem` 5.7 ns): setup WNS +0.211 ns (2.4%), TNS 0, hold +0.113 ns, 35,375 cells, 62.8% utilization, 1 antenna net, kit DRC deck 0 markers, LVS pass; rebuilt with the same DEF from the freeze | run 4, signoff and the judge of the start |
 | load-store unit baselines | the kit-rules baseline leaves Metal1 at 34.21%, under the 35% floor; both baselines judged against run 4 | `runs/lsu/README.md` |
 | load-store unit, Burnish | the first run, unchanged, passed no round (Metal2 at 34.83% against the 35% floor, for the clock-net keep-out); the second run, with the clock band, passes round 1 in 594 s, and its judge passes every bar: density of every layer and window (Metal2 36.00%, 1.17% from the band), setup TNS 0 (WNS +0.043 ns against +0.211 ns), no new hold, slew or capacitance violation, antennas 0, router DRC, signoff, LVS, equivalence (35,000 points), kit DRC deck 0 markers, vias 92.9% | Burnish of commit c2d9952, whose plan commit c3e344d repeats byte for byte; judge of commit 2a5c7cd (`runs/lsu/README.md`, Burnish, second run) |
@@ -213,5 +215,6 @@ The second release is judged on the load-store unit, on which Burnish had not ru
 | load-store unit size | 35,375 placed cells at the frozen start, over the 35,000 of the tool's stated range and the 20,000 to 30,000 planned; synthesis gives 22,476 cells without the ABC buffers | the flow added, in run 2 (35,211 cells), 4,213 tie cells for the reset pins of queue and FIFO flops without reset, 5,394 buffers for ports, fanout and slew, and 1,757 hold buffers (`runs/lsu/README.md`, Floorplan) |
 | load-store unit utilization | 62.8% at the frozen start against about 65% | the core was sized at CORE_UTILIZATION 47 from run 1's growth, and the block was frozen as run 4 |
 | load-store unit design review | row L1 cannot be shown on this RTL by the bench | |
-| load-store unit order model | cut down to FIFOs of one entry and one reset a run | with FIFOs of two entries it ran past five minutes |
+| load-store unit order model | cut down to FIFOs of one entry and one reset a run; the link model checks a second reset before the link has recovered, without queues or data | with FIFOs of two entries it ran past five minutes |
+| load-store unit link with free clocks | the mended link and FIFOs fail `make model-link` with no bound on the clock ratio, or with one clock running six edges between two of the other: a write pointer that the reset clears at its side's next edge reaches the other side after that side's handshake has ended, and an entry from before the reset is read (Load-store unit, section Link model); the vector unit's crossing modules are the same | it needs the clock ratio to swing about twelvefold within one handshake; the model passes with the bound at 2, 3 and 5 |
 | load-store unit crossing modules | `lsu_fifo`, `lsu_link`, `lsu_sync` and `lsu_reset_sync` are copies of the vector unit's modules | the joined bench compiles both blocks, and the vector unit's sources are frozen |
