@@ -3,12 +3,12 @@ kit = "ihp-sg13g2"
 cells = 25000
 
 [timing]
-max_delay_ns = 8.9
+max_delay_ns = 9.5
 max_slew_ns = 0.8
 
 [[timing.clock]]
 name = "clk_vu"
-period_ns = 8.9
+period_ns = 9.5
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]

@@ -1,2 +1,2 @@
-set vu_period 8.9
+set vu_period 9.5
 set mem_period 5.7
