@@ -203,7 +203,14 @@ pointer in transit can be read. Acknowledges also go through four flops, so a
 handshake cannot finish before the flushed pointers have arrived. The request
 is set by the reset itself and the write pointer is cleared at the next edge
 of its clock, so this holds while every crossing path is shorter than the
-shorter of the two periods, which the constraints bound.
+shorter of the two periods, which the constraints bound. It also needs the
+clocks to keep their ratio within a handshake. Where a write side's clock is
+slow through its reset and then runs six edges or more between two edges of
+the other clock, the reader's handshake can end before the cleared write
+pointer has arrived, and an entry from before the reset is read. The link
+model of the load-store unit, whose crossing modules are these, finds this
+case and passes while neither clock runs more than five edges between two of
+the other (Load-store unit, section Link model).
 
 ================================ =========== ========== =====
 Signal                           From        To         Flops
