@@ -875,7 +875,11 @@ where ``dC`` is the capacitance that the edit adds and ``R_drive`` the
 driver's ``drive`` figure. A via swap lowers the wire resistance by the via
 resistance that it halves. A swap that makes data arrive earlier is charged
 against hold slack at the fast corner, and a gain in setup is not credited
-against a hold budget. Edits are charged in planning order (antenna fixes, via
+against a hold budget. Every edit that adds capacitance, a via swap's larger
+pads included, is also held against the net's slew room: twice its delay
+change, without the swap's resistance gain, must fit the room that the net's
+edits have left. A net over its slew limit at the start has no room, so it
+takes no swap. Edits are charged in planning order (antenna fixes, via
 swaps, fill), and a fill shape that would take a net past its budget is moved
 to a cheaper place or dropped.
 

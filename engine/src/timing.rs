@@ -166,6 +166,13 @@ impl Timing {
             self.nets[net].cut_back = true;
             return false;
         }
+
+        // the pads' load slows the driver's edge whatever the cut resistance gains, so it is held against slew
+        // slack like any added load
+        if added_c > 0.0 && 2.0 * (b.used_setup.max(0.0) + self.setup_delay(net, added_c)) > b.slew_room + 1e-12 {
+            self.nets[net].cut_back = true;
+            return false;
+        }
         if fast < 0.0 && -fast > b.hold - b.used_hold + 1e-12 {
             self.nets[net].cut_back = true;
             return false;
