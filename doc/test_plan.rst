@@ -95,6 +95,9 @@ case                      die (um)          content
                                             Metal3 limit of 200
 ``swap_antenna_over``     120 x 200         the ``ant_bad`` net of ``antenna`` with no filler cell, its
                                             gate at 211.28 of 200
+``swap_slew``             20 x 45           a Metal2 net from a buffer to an inverter input, a two-cut Via1
+                                            on the driver and a Via1_YX on the load, whose candidates fit
+                                            only to the left, with the slew slack set by each test
 ========================  ================  ==============================================================
 
 The four keep-out cases are built so that the layers above and below the
@@ -503,6 +506,11 @@ test                                                                    checks  
                                                                         vias
 ``swap_antenna::no_swap_raises_a_gate_over_its_limit``                  no jumper or diode on ``over_net``, and no ratio of u_g2    Via doubling
                                                                         that broke its limit higher after the plan
+``swap_slew::net_over_its_slew_limit_takes_no_swap``                    no swap at -3 ps of slew slack, and the via listed with     Timing budget,
+                                                                        ``timing budget``                                           Via doubling
+``swap_slew::net_with_ample_slew_room_takes_the_swap``                  the Via1_YX doubled at 200 ps of slew slack                 Timing budget
+``swap_slew::slew_room_either_side_of_twice_the_swap_delay``            refused at half the least plate charge of any candidate,    Timing budget
+                                                                        taken at 1.25 times the largest full-pad charge
 ``checker_self_test::*``                                                the checkers above flag hand-made faults                    test checkers
 ======================================================================  ==========================================================  ================
 
