@@ -681,7 +681,9 @@ block pin                        2 um around the pin shape on its layer
 ``dont_touch``, ``shielded``     2 um on the net's layers, 1 um on the layers above and below
 clock net                        3 um on the net's layers, 1.5 um on the layers above and below
 net failed by verify twice       5 um on the net's layers, 2.5 um on the layers above and below,
-                                 once its ``net_budget`` factors multiply to 0.25 or less
+                                 once its ``net_budget`` factors multiply to 0.25 or less, or after
+                                 one failure where its slew or capacitance slack is already
+                                 negative in the snapshot
 declared blockage                its rectangle on the layers that it names
 ===============================  ============================================================
 
@@ -691,7 +693,10 @@ full margin on three layers, the clock nets, the macro corridors and the
 spacing around dense vertical routing left less than the whole-block floor
 free on Metal2 of the vector unit. A net that verify fails a second time
 keeps fill beyond the reach of the extraction (about 4.5 um among other wires),
-because its model has then twice missed what fill does to it. On the vector
+because its model has then twice missed what fill does to it. A net over its
+slew or capacitance limit at the start has no room that a smaller budget
+could take from, so a second round would plan the same, and one failure is
+enough. On the vector
 unit, fill that the model charges nothing for still moved one net's slew by
 4 ps in the grounded copy.
 

@@ -165,13 +165,15 @@ fn blockers(snap: &Snapshot, layout: &Layout, feedback: &Feedback, layer: usize,
     }
 
     // a net whose budget feedback has scaled it to a quarter or less failed verify twice, so the coupling model
-    // does not hold for it and it keeps fill beyond the extraction's reach
+    // does not hold for it and it keeps fill beyond the extraction's reach; a net already over its slew or
+    // capacitance limit at the start has no room that halving could take from, so one failure is enough
     let scale = net_scales(snap.nets.len(), &feedback.net_factors);
+    let no_room = |net: usize| snap.nets[net].timing.as_ref().is_some_and(|t| t.slew_slack <= 0.0 || t.cap_slack <= 0.0);
 
     // protected and clock nets, on their layers and the ones above and below
     let margin_of = |net: usize| -> Option<i64> {
         let n = &snap.nets[net];
-        if scale[net] <= 0.25 {
+        if scale[net] <= 0.25 || (scale[net] < 1.0 && no_room(net)) {
             Some(5 * um)
         } else if n.net_use == NetUse::Clock && !band {
             Some(3 * um)
