@@ -574,3 +574,47 @@ the change and its cover.
      - medium
      - None yet. A diode at another position beside the gate is not tried.
      - *open*
+
+Blocks after the RTL mends
+==========================
+
+The vector unit, its netlist drop and the load-store unit were laid out again
+after the mends of their RTL and constraints (``runs/relayout.md``). Two first
+runs of Burnish passed no round, and each repeated its plan in round 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A diode's ``Via1_XX`` pad was 45 nm wider than its stub, and the
+       stub's next leg ran 145 nm above the pad, a notch between two of the
+       edit's own shapes that the router marked as Metal2 spacing. The
+       checker compared new shapes with the net's existing metal only, and
+       the feedback rejected fill in the marker's box, where there was none.
+     - high
+     - The same-net spacing rule also holds between the new shapes of one
+       edit.
+     - engine tests ``edit_notch`` (2, both fail on the engine before);
+       run V's second run (verify, no router marker)
+   * - E2
+     - A net over its slew limit at the start took 8 via swaps, whose pads
+       load its driver, and fell from -5.58 ps to -7.48 ps of slew slack.
+       Swaps were held against setup and capacitance room only, and the
+       net's budget feedback is never read by swaps.
+     - high
+     - A swap's pad capacitance is held against the net's slew room,
+       without the resistance gain.
+     - the drop's second run; no engine test was written for it
+   * - E3
+     - A start with negative setup slack leaves no budget on its failing
+       paths, and verify failed 642 nets there that lost 1 to 15 ps.
+     - medium
+     - None in the tool. Such a start breaks the start rule, and the
+       load-store unit's start was rebuilt at 9.5 ns.
+     - load-store unit runs 5 and 7

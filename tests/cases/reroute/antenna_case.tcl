@@ -222,6 +222,9 @@ set chosen ""
 set core [$block getCoreArea]
 foreach candidate [lsort -real -index 0 $candidates] {
   lassign $candidate gate_area name gate side_boxes entries allowed
+  if {[llength [info procs case_accepts]] && ![case_accepts $name $gate]} {
+    continue
+  }
   set length [expr {10 * int(ceil(1.15 * 200.0 * $gate_area / ($width / double($dbu)) * $dbu / 10.0))}]
   foreach entry $entries {
     lassign $entry - x1 y1 x2 y2

@@ -1,0 +1,147 @@
+# Test blocks laid out again after the RTL mends
+
+Commit 363ffe4 mends four RTL faults and two crossing constraints of both test blocks (see the commit message). In
+brief:
+
+- the link ignores a second acknowledge of its own request;
+- a STORE looks at the link in every step;
+- the load queue's allocation is written after its scans;
+- the register file's pins and the FIFO writes come from flops without asynchronous reset, and a FIFO writes its
+  storage a cycle after the push;
+- only Gray-coded registers cross;
+- each crossing is bounded by the shorter period.
+
+The netlists of the vector unit, of its netlist drop and of the load-store unit all change, and so do both SDCs.
+Each block was therefore taken through the stock flow again from synthesis, with the settings and seeds of its
+frozen start, and judged by the start rule: the worst slow-corner setup slack as signoff times it lies between 0
+and 3% of the core period, with TNS zero and hold clean.
+
+The records of the earlier starts (run P, the drop on run P's die, load-store run 4) stay in `runs/vu/README.md`,
+`runs/vu/drop.md` and `runs/lsu/README.md`. Their figures belong to the RTL before commit 363ffe4.
+
+## Vector unit, run V
+
+`make vu-start` on commit 363ffe4 (square floorplan, 7.2 ns and 5.7 ns), in `build/vu-square` on five cores.
+The square floorplan takes its die from CORE_UTILIZATION 58. The mended RTL synthesizes to 42,518 cells and
+962,848 um2, so the die grows from 1,301.945 um to 1,323.455 um a side. The core runs from (17.76, 18.9) to
+(1305.6, 1304.1) um. Figures from `signoff run signoff/vu.toml -D size=square -D work=build/vu-square --only
+timing,antenna,routing,placement`:
+
+| figure | run P | run V |
+| --- | --- | --- |
+| die | 1,301.945 um square | 1,323.455 um square |
+| placed cells (without filler cells and register files) | 45,886 | 48,308 |
+| utilization (cells and register files over the core) | 64.7% | 65.5% |
+| setup WNS at the slow corner, TNS | +0.163 ns (2.3% of 7.2 ns), 0 | +0.208 ns (2.9%), 0 |
+| worst core setup path | `lane[6]` register file read into `operand_b` | `issue.value[0]` to `issue.rsp_data[1]` (READ) |
+| hold WNS at the fast corner | +0.080 ns | +0.075 ns |
+| slew, capacitance, fanout | pass | pass |
+| nets over an antenna ratio | 13 | 21 (worst net15728 on Metal4 at `place15728/A`, 234.85 against 200) |
+| router markers, routing, placement | 0, pass, pass | 0, pass, pass |
+| signal vias Via1 to Via4, single-cut | 125,904, 105,311, 14,300, 6,324 | 130,017, 106,717, 13,316, 5,426 |
+| clock vias Via1 to Via4, single-cut | 7,206, 6,474, 563, 75 | 8,308, 7,383, 675, 112 |
+
+    pass setup/func/slow_1p08V_125C: 0.20751 ns (at least 0), issue.value[0]$_DFFE_PN0P_/Q to issue.rsp_data[1]$_DFFE_PN0P_/D
+    pass output_setup/func/slow_1p08V_125C: 0.38026 ns (at least 0), link.sync_core_acknowledge.out$_DFF_PN0_/Q to mem_load_ready
+    pass hold/func/fast_1p32V_m40C: 0.07463 ns (at least 0), lane[2].unit.write_data[0]$_DFFE_PP_/Q to lane[2].unit.register_file/A_DIN[0]
+
+Run V meets the start rule at run P's periods. The cells grow by 2,422. The FIFOs add a registered word, address
+and enable (546 flops at full size) and lose their binary read pointers (9 flops), and the register file's write
+data and address flops lose their resets. The
+picture `vu/vu-square-placement.png` is ORFS's `final_placement.webp.png` of run V, reduced with `convert -resize 900x
+-colors 32 -strip`.
+
+## Netlist drop on run V's die
+
+Commit dfcea34 gives the drop run V's die and core, since the drop keeps the die and core that the square
+floorplan takes from its utilization. `make vu-drop-start` on that commit, in `build/vu-drop` on five cores. The
+first build of the mended drop, started before the die was changed, kept run P's die and is not recorded.
+
+| figure | run V | drop |
+| --- | --- | --- |
+| placed cells | 48,308 | 48,565 |
+| utilization | 65.5% | 65.7% |
+| setup WNS at the slow corner, TNS | +0.208 ns (2.9%), 0 | +0.263 ns (3.7%), 0 |
+| worst core setup path | `issue.value[0]` to `issue.rsp_data[1]` | `lane[2]` register file read into `operand_b` |
+| hold WNS at the fast corner | +0.075 ns | +0.047 ns |
+| slew | pass | 2 pins over the SDC's 0.8 ns by at most 5.6 ps (`_47690_/B` 0.8056 ns) |
+| nets over an antenna ratio | 21 | 17 (worst net19253 on Metal3 at `store_fifo.write_word[75]`, 303.23 against 200) |
+| router markers, routing, placement | 0, pass, pass | 0, pass, pass |
+| signal vias Via1 to Via4, single-cut | 130,017, 106,717, 13,316, 5,426 | 130,945, 108,141, 13,465, 5,551 |
+| clock vias Via1 to Via4, single-cut | 8,308, 7,383, 675, 112 | 8,320, 7,327, 678, 87 |
+
+    pass setup/func/slow_1p08V_125C: 0.26347 ns (at least 0), lane[2].unit.register_file/A_DOUT[11] to lane[2].unit.operand_b[11]$_DFFE_PN0P_/D
+    pass hold/func/fast_1p32V_m40C: 0.047001 ns (at least 0), lane[2].unit.write_data[1]$_DFFE_PP_/Q to lane[2].unit.register_file/A_DIN[1]
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst _47690_/B 0.8056 ns (at most 0.8), _47689_/Y 0.8053 ns (at most 0.8)
+
+The drop keeps run V's periods, so its slack of 3.7% lies above the start rule's window. The window sets a block's
+period, and the drop is the same block after an ECO, so the periods were not changed for it. The start has two slew
+violations of 5.6 ps and 5.3 ps, which the stock flow's repair left. Both are judged as the start's own, and any
+slew violation that Burnish or a baseline adds is new against them. The picture `vu/vu-drop-placement.png` marks
+lane 3 in red (`flow/placement_picture.py --mark 'lane\[3\].' --width 700`).
+
+## Load-store unit, runs 5 to 7
+
+Run 5 is `make lsu-start` on commit 363ffe4 at run 4's periods (8.9 ns and 5.7 ns), in `build/lsu` on four cores.
+It misses the start rule by signoff:
+
+    fail setup/func/slow_1p08V_125C: -0.30269 ns (at least 0), vu_req_index[34] to load_queue.search_offset[2]$_DFFE_PP_/D; 260 of 4522 endpoints miss, by 32.04 ns in all
+    fail output_setup/func/slow_1p08V_125C: -0.12635 ns (at least 0), vu_req_index[34] to vu_req_ready; 1 of 376 endpoints miss, by 0.1263 ns in all
+
+The worst path runs from the port through a chain of about 30 `rebuffer` cells, 3.4 ns of the path, that
+repair_timing strung after the clock tree (`4_cts.odb` holds 101 rebuffer cells, 71 of them in chains). The
+Burnish of the time ran on run 5 and failed rounds 1 and 2 with 642 failed verdicts each. Every one was a net on
+the failing paths, whose negative slack leaves no budget, losing 1 to 15 ps (`net vu_req_index[34] fail setup
+-300.78 to -303.71 ps`). That run was stopped in round 3, and run 5's baselines were stopped in routing, once run 5
+was given up as the start.
+
+Run 6 took the rebuffer chains of four or more cells out again after the repair in `post_cts.tcl` (71 cells,
+`remove_buffers` on their names), in `build/lsu-b`. The repair at global routing then stopped the flow:
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The hook was taken out again. The remaining step is the one that set the period of run 4. The path starts at an
+input port whose budget is 30% of the period, so every 0.1 ns of `clk_vu` gives it 70 ps, and a slack of +0.13 ns,
+the middle of the rule's window, needs 8.9 + (0.303 + 0.13) / 0.7 = 9.52 ns. Run 7 uses 9.5 ns (commit b8c1a3c),
+in `build/lsu7` on four cores:
+
+| figure | run 4 (8.9 ns) | run 5 (8.9 ns) | run 7 (9.5 ns) |
+| --- | --- | --- | --- |
+| placed cells | 35,375 | 36,680 | 36,499 |
+| utilization | 62.8% | 64.9% | 64.0% |
+| setup WNS at the slow corner | +0.211 ns (2.4%) | -0.303 ns, TNS -32.0 ns | +0.283 ns (2.98%), TNS 0 |
+| worst setup path | `vu_req_indexed` into the queues' words | `vu_req_index[34]` into `search_offset` | `vu_req_index[34]` to the port `vu_req_ready` |
+| hold WNS at the fast corner | +0.113 ns | +0.142 ns | +0.129 ns |
+| nets over an antenna ratio | 1 | 2 | 4 (worst net16886 on Metal4 at `place16884/A`, 255.99 against 200) |
+| single-cut vias Via1 to Via4, all nets | | | 102,819, 87,804, 14,494, 4,096 |
+
+    pass output_setup/func/slow_1p08V_125C: 0.28269 ns (at least 0), vu_req_index[34] to vu_req_ready
+    pass setup/func/slow_1p08V_125C: 0.34156 ns (at least 0), vu_req_index[34] to load_queue.word[26][28]$_DFFE_PP_/D
+    pass hold/func/fast_1p32V_m40C: 0.14272 ns (at least 0), reset_mem.stage[1]$_DFF_PN0_/Q to response_fifo.write_pending$_DFF_P_/D
+
+Run 7 meets the start rule and is the load-store unit's start. `clk_vu` at 9.5 ns lies further from the
+specification's 5.7 ns, which signoff's `sdc` check fails as before. The picture `lsu/lsu-placement.png` is ORFS's
+`final_placement.webp.png` of run 7, reduced with `convert -resize 700x -colors 16 -strip`.
+
+## Burnish
+
+| block | run | engine | result |
+| --- | --- | --- | --- |
+| vector unit, run V | 1 | 929846c, which the mends leave unchanged | round 1 fails on one router marker, round 2 plans the same and the run ends (1,849 s) |
+| vector unit, run V | 2 | 3b08a3b | round 1 passes every verdict (1,289 s) |
+| drop | 1 | 3b08a3b | round 1 fails on one slew verdict, round 2 plans the same and the run ends (1,646 s) |
+| drop | 2 | 3862e7d | see below |
+| load-store unit, run 7 | 1 | 3b08a3b | round 1 passes every verdict (681 s) |
+
+The first run on run V failed on a Metal2 spacing marker of net19300 alone. Diode d8's `Via1_XX` pad is 45 nm wider
+than its stub, and the stub's horizontal leg ran 145 nm above the pad, a notch between two of the edit's own shapes.
+The engine compared new shapes only with the net's existing metal. Its feedback rejected fill in the marker's box,
+where there was none. Commit 3b08a3b checks the new shapes of an edit against each other too (engine tests
+`edit_notch`, which fail on the engine before).
+
+The first run on the drop failed on `_32915_`, over its slew limit at the start by 5.58 ps and by 7.48 ps after
+round 1. The engine had doubled 8 of its vias, whose pads load the driver, since a swap was held against setup and
+capacitance room only. Commit 3862e7d holds a swap's pad capacitance against the slew room as well.
+
+Replanned from the same snapshots with the engine of commit 3862e7d, run V's round-1 plan and run 7's plan are
+byte-identical (change list and fill DEF), and the drop's plan loses exactly the 8 swaps of `_32915_`.
