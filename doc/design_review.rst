@@ -604,13 +604,14 @@ runs of Burnish passed no round, and each repeated its plan in round 2.
        run V's second run (verify, no router marker)
    * - E2
      - A net over its slew limit at the start took 8 via swaps, whose pads
-       load its driver, and fell from -5.58 ps to -7.48 ps of slew slack.
-       Swaps were held against setup and capacitance room only, and the
-       net's budget feedback is never read by swaps.
-     - high
+       load its driver. Swaps were held against setup and capacitance room
+       only, and the net's budget feedback is never read by swaps.
+     - medium
      - A swap's pad capacitance is held against the net's slew room,
-       without the resistance gain.
-     - the drop's second run; no engine test was written for it
+       without the resistance gain. The drop's second run shows that the
+       swaps were not what failed that net (row E4).
+     - engine tests ``swap_slew`` (3, two of which fail on the engine
+       before)
    * - E3
      - A start with negative setup slack leaves no budget on its failing
        paths, and verify failed 642 nets there that lost 1 to 15 ps.
@@ -618,3 +619,14 @@ runs of Burnish passed no round, and each repeated its plan in round 2.
      - None in the tool. Such a start breaks the start rule, and the
        load-store unit's start was rebuilt at 9.5 ns.
      - load-store unit runs 5 and 7
+   * - E4
+     - The drop's net ``_32915_``, over its slew limit at the start
+       (-5.58 ps), fell to -7.48 ps in verify's grounded copy only, with or
+       without its via swaps, so fill that the model charges nothing for
+       loads it. Its room was zero, the ``net_budget`` feedback could take
+       nothing from it, round 2 planned the same, and the run ended before
+       the second failure that opens the 5 um keep-out.
+     - high
+     - A net over its slew or capacitance limit at the start takes the
+       5 um keep-out after one failure. Round-1 plans are unchanged.
+     - the drop's third run; no engine test was written for it

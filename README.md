@@ -152,21 +152,28 @@ side by side share the machine; they are not part of a stage's stamp.
 
 ## Status
 
-Each figure names the run that made it. Release 1.0 is `make release` on a
-clean clone of commit f7d968d (`runs/release-1.0.md`). Its full-size block is
-the vector unit's square floorplan, whose start is flow run P, frozen from
-commit afd67bd (`runs/vu/README.md`), with two baselines on the same routing,
-one filled by the kit's fill rules and one by the platform's. The release
-rebuilt the start and both baselines from the committed files, ran Burnish
-and judged all three. Its layouts equal those of run P, its baselines and
-Burnish run T (`runs/burnish/README.md`), so those records give the cause and
-history of each figure. Reduced-block figures come from `.ci/run` on clean
-clones. The load-store unit's figures come from run 4, frozen from commit
-5f0c6fb, its first Burnish run, unchanged, its second run with the clock
-band and its third with the capture-hold budget, all in `runs/lsu/README.md`.
-The vector unit after its netlist drop is frozen from commit 68a53fd, and its
-start, baselines and first Burnish runs are in `runs/vu/drop.md`. Release 2.0,
-`make release` on one clean clone, has not been run.
+Each figure names the run that made it. Commit 363ffe4 mends four RTL faults
+and two crossing constraints of both test blocks, and every test block was
+laid out again from it (`runs/relayout.md`): the vector unit as run V, its
+netlist drop on run V's die, and the load-store unit as run 7 at a `clk_vu` of
+9.5 ns. The next table gives those blocks. The later tables keep the figures
+of release 1.0 (`make release` on a clean clone of commit f7d968d,
+`runs/release-1.0.md`, on run P and its baselines), of load-store run 4 and of
+the drop on run P's die. Those came from the RTL before the mends and say
+nothing of the blocks as they are now, and release 1.0's digests no longer
+match a rebuild. Reduced-block figures come from `.ci/run` on clean clones.
+Release 2.0, `make release` on one clean clone, has not been run.
+
+### Test blocks after the RTL mends
+
+| block | figure | run |
+| --- | --- | --- |
+| vector unit, start | run V: 48,308 placed cells, 65.5% utilization, setup WNS +0.208 ns (2.9% of 7.2 ns), TNS 0, hold +0.075 ns, 21 antenna nets; meets the start rule | `make vu-start` on commit 363ffe4, signoff |
+| vector unit, Burnish | the first run (engine of 929846c) failed round 1 on a notch between a diode's via pad and its stub, and repeated its plan; the second run (engine of 3b08a3b) passes round 1 in 1,289 s with all 22 antenna violations repaired and every layer at 36.00% (TopMetal 26.00%); the engine of 3862e7d and of 469ac23 plans it byte for byte | `runs/relayout.md`, Burnish |
+| vector unit, kit-rules baseline | density of every layer and window met, 2 new slew violations, antennas 0, router DRC, LVS, equivalence (47,884 points) and the kit DRC deck pass; no via doubled | judge of commit fd5544f's tree |
+| netlist drop, start | on run V's die: 48,565 placed cells, 65.7%, setup WNS +0.263 ns (3.7%, above the start rule's 3%, at the block's periods), TNS 0, hold +0.047 ns, 2 slew violations of at most 5.6 ps left by the flow, 17 antenna nets | `make vu-drop-start` on commit dfcea34, signoff |
+| load-store unit, start | run 7 at 9.5 ns: 36,499 placed cells, 64.0%, setup WNS +0.283 ns (2.98%), TNS 0, hold +0.129 ns, 4 antenna nets; runs 5 (8.9 ns, -0.303 ns) and 6 (rebuffer chains removed, global routing stopped on congestion) did not meet the start rule | `make lsu-start` on commit b8c1a3c, signoff |
+| load-store unit, Burnish | round 1 passes every verdict in 681 s; the engines of 3862e7d and 469ac23 plan it byte for byte | `runs/relayout.md`, Burnish |
 
 ### Met
 
@@ -224,8 +231,11 @@ start, baselines and first Burnish runs are in `runs/vu/drop.md`. Release 2.0,
 | errors of `burnish_run.tcl` | written to standard output under `openroad`, where the specification says standard error | `openroad` sends the Tcl error channel there |
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour; a release runs it |
 | density windows in CI | the reduced die holds no window, so CI judges only whole-block density | windows are judged on the square block and by the judge's window tests |
-| vector unit size | about 46,000 placed cells at full size against 28,000 to 35,000 planned | about 3,000 tie cells for reset pins and about 3,100 hold buffers |
+| vector unit size | 48,308 placed cells in run V against 28,000 to 35,000 planned | tie cells for reset pins, hold buffers, and the FIFOs' registered writes of the mends |
 | testbench coverage, mutants and gate-level runs of the vector unit | not run | |
+| reset during a register-file write | a reset that asserts within the flops' setup time before an edge can be seen by some of the register file's drivers at that edge and by others one edge later, and the write at the following edge can then reach a register that the reset keeps (Vector unit, Clocks and resets) | the window of any asynchronous reset; the FIFOs do not have it |
+| Tcl tests on the reduced block from the mended RTL | `reroute_timing`, `reroute_sdc_dont_touch`, `export_clock_paths` and `reroute_retry` fail and are listed in `tests/known_misses.txt` with what each found | not traced to their causes in this landing |
+| via swap pad capacitance | the specification does not say how a swap's added pad capacitance is computed, so `swap_slew` cannot test the slew rule's exact boundary | see `engine/tests/swap_slew.rs` |
 
 ### Open for the second release
 
@@ -238,9 +248,9 @@ The second release is judged on the load-store unit, on which Burnish had not ru
 | CI time | `.ci/run` on a clean clone of commit 3f5df63 passed 18 suites in 1,504 s (25 minutes), beside a full-size judge and a finishing run of the drop; the longest chain was the reduced flow (440 s) and the Tcl tests (1,064 s); earlier clones on a quiet machine took 1,134 s (commit 695e237); aim 20 minutes | the Tcl tests grew by the capture-hold tests, and the reduced drop's flow shares the cores from the start; not timed on a quiet machine |
 | release 2.0 | `make release` (test suite, load-store unit, drop with its baselines and judges, replan of the square vector unit) has not been run on one clean clone | the runs of this landing were made in the working folder, side by side |
 | square vector unit with this engine | its `fill.def` differs from release 1.0's, and the replan was verified but not judged | the judge takes about 1.5 hours |
-| load-store unit period | `clk_vu` runs at 8.9 ns, set by the start rule, and misses the specification's 5.7 ns, which signoff's `sdc` check fails (`runs/lsu/README.md`) | the lane address adder from `vu_req_indexed` into the queues binds, behind a 30% input budget |
-| load-store unit size | 35,375 placed cells at the frozen start, over the 35,000 of the tool's stated range and the 20,000 to 30,000 planned; synthesis gives 22,476 cells without the ABC buffers | the flow added, in run 2 (35,211 cells), 4,213 tie cells for the reset pins of queue and FIFO flops without reset, 5,394 buffers for ports, fanout and slew, and 1,757 hold buffers (`runs/lsu/README.md`, Floorplan) |
-| load-store unit utilization | 62.8% at the frozen start against about 65% | the core was sized at CORE_UTILIZATION 47 from run 1's growth, and the block was frozen as run 4 |
+| load-store unit period | `clk_vu` runs at 9.5 ns in run 7, set by the start rule on the mended RTL (8.9 ns in run 4), and misses the specification's 5.7 ns, which signoff's `sdc` check fails (`runs/relayout.md`, `runs/lsu/README.md`) | the lane address adder from `vu_req_index` into the queues binds, behind a 30% input budget, and at 8.9 ns the repair after the clock tree strung about 30 rebuffer cells on it |
+| load-store unit size | 36,499 placed cells in run 7, over the 35,000 of the tool's stated range and the 20,000 to 30,000 planned | tie cells for the reset pins of flops without reset, buffers for ports, fanout and slew, and hold buffers (2,178 at the clock tree of run 5) |
+| load-store unit utilization | 64.0% in run 7 against about 65% | the core is sized at CORE_UTILIZATION 47 from the synthesized area |
 | load-store unit design review | row L1 cannot be shown on this RTL by the bench | |
 | load-store unit order model | cut down to FIFOs of one entry and one reset a run; the link model checks a second reset before the link has recovered, without queues or data | with FIFOs of two entries it ran past five minutes |
 | load-store unit link with free clocks | the mended link and FIFOs fail `make model-link` with no bound on the clock ratio, or with one clock running six edges between two of the other: a write pointer that the reset clears at its side's next edge reaches the other side after that side's handshake has ended, and an entry from before the reset is read (Load-store unit, section Link model); the vector unit's crossing modules are the same | it needs the clock ratio to swing about twelvefold within one handshake; the model passes with the bound at 2, 3 and 5 |
