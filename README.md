@@ -204,7 +204,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | register-file and FIFO writes, crossing bounds, binary pointer crossings | every SRAM input and FIFO write enable and address of both blocks comes only from constants or flops without asynchronous reset; every bound between the clocks in both SDCs is at most the shorter period; signoff's crossing check with the blocks' limits refuses bit 0 of each binary pointer fed into a synchronizer. Each suite failed on the RTL, SDCs and limits before commit 363ffe4 | suites `write-drivers`, `crossing-bounds`, `pointer-crossing`, CI |
 | vector unit link and STORE runs | `reset_overlap` (a reset while the link recovers from the other side's reset) and `link_down` (loads and stores at every edge of a short memory reset) pass at full size, on the netlist drop and in the reduced configuration, and fail in all three on the RTL before commit 363ffe4. Every run now also fails a load or store that fails later than one edge without a memory reset, which six of the ten earlier runs catch on that RTL | `make vu-bench`, CI |
 | `design.json` and signoff limits | state the full-size periods (7.2 ns, 5.7 ns), and `vu-periods` fails when they disagree | CI |
-| load-store unit RTL and testbench | 14 bench runs pass on the RTL (22,476 cells without buffers at synthesis), with 195 of 195 lines and 114 of 114 branches covered; the order and forwarding models pass, and the link model passes with the clock ratio bound to 2 | `make lsu-tb`, `make model`, signoff's coverage check |
+| load-store unit RTL and testbench | 19 bench runs pass on the mended RTL, among them `second_reset` (a reset while the link recovers from the other side's, with the link's return held to the specification's bounds), `wait_reuse` and three `wait_powerup` runs, which fail on the RTL before the mends; the stand-in passes 17 runs and the bench catches 15 of 15 planted faults; the order and forwarding models pass, and the link model passes with the clock ratio bound to 2 | `make lsu-tb`, `make lsu-tb-model`, `make lsu-tb-faults`, `make model`; line and branch coverage was not measured again |
 | load-store unit start, frozen | run 4 (`clk_vu` 8.9 ns, `clk_mem` 5.7 ns): setup WNS +0.211 ns (2.4%), TNS 0, hold +0.113 ns, 35,375 cells, 62.8% utilization, 1 antenna net, kit DRC deck 0 markers, LVS pass; rebuilt with the same DEF from the freeze | run 4, signoff and the judge of the start |
 | load-store unit baselines | the kit-rules baseline leaves Metal1 at 34.21%, under the 35% floor; both baselines judged against run 4 | `runs/lsu/README.md` |
 | load-store unit, Burnish | the first run, unchanged, passed no round (Metal2 at 34.83% against the 35% floor, for the clock-net keep-out); the second run, with the clock band, passes round 1 in 594 s, and its judge passes every bar: density of every layer and window (Metal2 36.00%, 1.17% from the band), setup TNS 0 (WNS +0.043 ns against +0.211 ns), no new hold, slew or capacitance violation, antennas 0, router DRC, signoff, LVS, equivalence (35,000 points), kit DRC deck 0 markers, vias 92.9% | Burnish of commit c2d9952, whose plan commit c3e344d repeats byte for byte; judge of commit 2a5c7cd (`runs/lsu/README.md`, Burnish, second run) |
