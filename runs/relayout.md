@@ -130,7 +130,8 @@ specification's 5.7 ns, which signoff's `sdc` check fails as before. The picture
 | vector unit, run V | 1 | 929846c, which the mends leave unchanged | round 1 fails on one router marker, round 2 plans the same and the run ends (1,849 s) |
 | vector unit, run V | 2 | 3b08a3b | round 1 passes every verdict (1,289 s) |
 | drop | 1 | 3b08a3b | round 1 fails on one slew verdict, round 2 plans the same and the run ends (1,646 s) |
-| drop | 2 | 3862e7d | see below |
+| drop | 2 | 3862e7d | round 1 fails on the same slew verdict, by the same figures, and round 2 plans the same (2,180 s) |
+| drop | 3 | 469ac23 | see below |
 | load-store unit, run 7 | 1 | 3b08a3b | round 1 passes every verdict (681 s) |
 
 The first run on run V failed on a Metal2 spacing marker of net19300 alone. Diode d8's `Via1_XX` pad is 45 nm wider
@@ -145,3 +146,33 @@ capacitance room only. Commit 3862e7d holds a swap's pad capacitance against the
 
 Replanned from the same snapshots with the engine of commit 3862e7d, run V's round-1 plan and run 7's plan are
 byte-identical (change list and fill DEF), and the drop's plan loses exactly the 8 swaps of `_32915_`.
+
+The drop's second run, without those swaps, failed on `_32915_` by the same figures. Verify's two copies tell the
+cause. As written, the candidate keeps the start's -5.58 ps. Only the copy with the fill grounded falls to -7.48 ps,
+and its setup slack on the net falls from 569 ps to 462 ps:
+
+    net _32915_ 569.20 831.65 -5.58 239.3800      start
+    net _32915_ 462.49 839.08 -7.48 239.3800      candidate, fill grounded
+
+So fill that the model charges nothing for loads the net. With no slew room at the start, halving the net's
+budget took nothing away, round 2 planned the same, and the run ended before the second failure that opens the
+5 um keep-out of a failed net. Commit 469ac23 opens that keep-out after one failure for a net that is over its
+slew or capacitance limit at the start. Round-1 plans do not change, since the rule needs feedback.
+
+## Judged
+
+The judge (`make vu-judge-baseline`, three threads) on run V's kit-rules baseline, with run V as the start:
+
+    judge vu-baseline: release fail
+      density                      pass     0 window and whole-block violations on the routing layers
+      timing                       fail     setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 2 new slew, 0 new capacitance violations
+      antenna                      pass     0 nets by check_antennas, 0 markers of the kit's deck (82 of its stricter copy, reported only)
+      router_drc                   pass     0 router markers, 0 more than the start
+      signoff_routing_placement    pass     signoff routing pass, placement pass
+      lvs                          pass     signoff lvs pass
+      equivalence                  pass     47884 points proven, 0 unproven
+      kit_drc                      pass     0 markers more than the start, in 0 rules
+
+The baseline's setup WNS falls from +0.208 ns to +0.091 ns, and its new slew violations are at `_39981_/Y` and
+`_39992_/A2`. The kit's DRC deck with its extra rules (862 rules) gives 0 markers on run V and on the baseline, in
+4,647 s for the two side by side. The baseline's lowest window of Metal1 to Metal5 is 35.61% (Metal2).
