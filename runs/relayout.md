@@ -176,3 +176,18 @@ The judge (`make vu-judge-baseline`, three threads) on run V's kit-rules baselin
 The baseline's setup WNS falls from +0.208 ns to +0.091 ns, and its new slew violations are at `_39981_/Y` and
 `_39992_/A2`. The kit's DRC deck with its extra rules (862 rules) gives 0 markers on run V and on the baseline, in
 4,647 s for the two side by side. The baseline's lowest window of Metal1 to Metal5 is 35.61% (Metal2).
+
+## Run times
+
+Seconds of wall time by stage from the ORFS logs. Run V and the drop ran on five cores each and run 7 on four, side
+by side with each other or with Burnish and judges.
+
+| stages | run V | drop | run 7 |
+| --- | --- | --- | --- |
+| synthesis | 23 | 30 | 25 |
+| floorplan, register files, grid | 38 | 47 | 36 |
+| placement and resizing | 326 | 423 | 297 |
+| clock tree and repair | 108 | 116 | 97 |
+| global route, repair, antennas | 274 | 305 | 218 |
+| detailed route | 892 | 943 | 860 |
+| fill cells, merge, reports | 138 | 147 | 104 |
