@@ -186,8 +186,8 @@ by side with each other or with Burnish and judges.
 | --- | --- | --- | --- |
 | synthesis | 23 | 30 | 25 |
 | floorplan, register files, grid | 38 | 47 | 36 |
-| placement and resizing | 326 | 423 | 297 |
+| placement and resizing | 326 | 370 | 296 |
 | clock tree and repair | 108 | 116 | 97 |
 | global route, repair, antennas | 274 | 305 | 218 |
 | detailed route | 892 | 943 | 860 |
-| fill cells, merge, reports | 138 | 147 | 104 |
+| fill cells, merge, reports | 138 | 147 | 105 |
