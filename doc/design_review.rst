@@ -628,5 +628,8 @@ runs of Burnish passed no round, and each repeated its plan in round 2.
        the second failure that opens the 5 um keep-out.
      - high
      - A net over its slew or capacitance limit at the start takes the
-       5 um keep-out after one failure. Round-1 plans are unchanged.
-     - the drop's third run; no engine test was written for it
+       5 um keep-out after one failure. Round-1 plans are unchanged. The
+       drop's third run planned anew in round 2 and still failed the net
+       (-7.41 ps), so the fill that loads it lies beyond the keep-out.
+     - *open*; the drop's third run; no engine test was written for the
+       keep-out after one failure

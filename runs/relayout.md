@@ -131,7 +131,7 @@ specification's 5.7 ns, which signoff's `sdc` check fails as before. The picture
 | vector unit, run V | 2 | 3b08a3b | round 1 passes every verdict (1,289 s) |
 | drop | 1 | 3b08a3b | round 1 fails on one slew verdict, round 2 plans the same and the run ends (1,646 s) |
 | drop | 2 | 3862e7d | round 1 fails on the same slew verdict, by the same figures, and round 2 plans the same (2,180 s) |
-| drop | 3 | 469ac23 | see below |
+| drop | 3 | 469ac23 | rounds 1 and 2 fail on the same net, round 3 plans as round 2 and the run ends (3,049 s) |
 | load-store unit, run 7 | 1 | 3b08a3b | round 1 passes every verdict (681 s) |
 
 The first run on run V failed on a Metal2 spacing marker of net19300 alone. Diode d8's `Via1_XX` pad is 45 nm wider
@@ -191,3 +191,17 @@ by side with each other or with Burnish and judges.
 | global route, repair, antennas | 274 | 305 | 218 |
 | detailed route | 892 | 943 | 860 |
 | fill cells, merge, reports | 138 | 147 | 105 |
+
+## The drop's third run
+
+With the keep-out after one failure, round 2 planned anew and still failed on `_32915_`, by nearly the same
+figures:
+
+    net _32915_ fail slew slack -5.58 to -7.41 ps        round 2
+    net _32915_ 463.15 839.09 -7.41 239.3800             candidate, fill grounded
+
+The 5 um margin on the net's layers and 2.5 um on the layers above and below moved its slew by 0.07 ps and its
+grounded setup slack by 0.66 ps, so the fill that loads it does not lie near its wires. Where it lies was not found
+in this landing: the net's driver `_47689_` and its inputs, and the far layers, are the next places to look. The
+drop's Burnish therefore passes no round, and its result was not judged. Every one of the drop's 17 antenna
+violations is repaired, and no other verdict fails, in all three runs.
