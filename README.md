@@ -172,6 +172,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | vector unit, Burnish | the first run (engine of 929846c) failed round 1 on a notch between a diode's via pad and its stub, and repeated its plan; the second run (engine of 3b08a3b) passes round 1 in 1,289 s with all 22 antenna violations repaired and every layer at 36.00% (TopMetal 26.00%); the engine of 3862e7d and of 469ac23 plans it byte for byte | `runs/relayout.md`, Burnish |
 | vector unit, kit-rules baseline | density of every layer and window met, 2 new slew violations, antennas 0, router DRC, LVS, equivalence (47,884 points) and the kit DRC deck pass; no via doubled | judge of commit fd5544f's tree |
 | netlist drop, start | on run V's die: 48,565 placed cells, 65.7%, setup WNS +0.263 ns (3.7%, above the start rule's 3%, at the block's periods), TNS 0, hold +0.047 ns, 2 slew violations of at most 5.6 ps left by the flow, 17 antenna nets | `make vu-drop-start` on commit dfcea34, signoff |
+| netlist drop, Burnish | three runs pass no round; every antenna violation is repaired and one verdict fails: `_32915_`, over its slew limit at the start (-5.58 ps), falls to -7.48 ps in verify's copy with grounded fill, with or without its via swaps and (-7.41 ps) with a 5 um fill keep-out around it; not judged | `runs/relayout.md`, Burnish, and design review rows E2 and E4 |
 | load-store unit, start | run 7 at 9.5 ns: 36,499 placed cells, 64.0%, setup WNS +0.283 ns (2.98%), TNS 0, hold +0.129 ns, 4 antenna nets; runs 5 (8.9 ns, -0.303 ns) and 6 (rebuffer chains removed, global routing stopped on congestion) did not meet the start rule | `make lsu-start` on commit b8c1a3c, signoff |
 | load-store unit, Burnish | round 1 passes every verdict in 681 s; the engines of 3862e7d and 469ac23 plan it byte for byte | `runs/relayout.md`, Burnish |
 
@@ -243,11 +244,11 @@ The second release is judged on the load-store unit, on which Burnish had not ru
 
 | item | state | reason |
 | --- | --- | --- |
-| Burnish on the netlist drop | the first run, unchanged, passes no round: a diode stub off the manufacturing grid (4 router markers), a new antenna violation from via swaps, and one antenna net that no fix clears; with the first two fixed, the third run's round 1 passes every verdict of verify but that antenna net, and it was not judged; the judge of the first run had not finished its kit DRC deck when this landed, so no judge figure of Burnish on the drop is recorded | see `doc/design_review.rst`, rows D1 to D3 |
-| antenna net of the drop | net17115's ratio comes mostly from the layers below the violating one, its diode stub is blocked by another net's wire, a jumper leaves it over the limit, and its reroute still breaks the rule | a diode at another position beside the gate is not tried (row D3) |
-| CI time | `.ci/run` on a clean clone of commit 3f5df63 passed 18 suites in 1,504 s (25 minutes), beside a full-size judge and a finishing run of the drop; the longest chain was the reduced flow (440 s) and the Tcl tests (1,064 s); earlier clones on a quiet machine took 1,134 s (commit 695e237); aim 20 minutes | the Tcl tests grew by the capture-hold tests, and the reduced drop's flow shares the cores from the start; not timed on a quiet machine |
+| Burnish on the netlist drop | on the drop laid out from the mended RTL, no round passes: one net over its slew limit at the start loses 1.8 to 1.9 ps of slew in verify's grounded copy, and neither holding swaps to the slew room nor a 5 um keep-out moved it; on the drop on run P's die, before the mends, the third run's round 1 had failed only on net17115 | row E4 (cause not found); rows D1 to D3 for the earlier drop |
+| antenna net of the drop on run P's die | net17115's ratio came mostly from the layers below the violating one, and no fix cleared it; the drop laid out from the mended RTL has no such net | a diode at another position beside the gate is not tried (row D3) |
+| CI time | `.ci/run` on a clean clone of commit fd5544f passed 21 suites, 0 failed, in 1,975 s (33 minutes), beside full-size judges and a Burnish run; aim 20 minutes | the reduced flow (529 s) and the Tcl tests ran beside four judges; not timed on a quiet machine |
 | release 2.0 | `make release` (test suite, load-store unit, drop with its baselines and judges, replan of the square vector unit) has not been run on one clean clone | the runs of this landing were made in the working folder, side by side |
-| square vector unit with this engine | its `fill.def` differs from release 1.0's, and the replan was verified but not judged | the judge takes about 1.5 hours |
+| release 1.0's square block | the RTL of release 1.0 is no longer in the tree, so `make release` rebuilds run V, whose `6_final.def` differs from release 1.0's digests, and its judge decides | the mends of commit 363ffe4 |
 | load-store unit period | `clk_vu` runs at 9.5 ns in run 7, set by the start rule on the mended RTL (8.9 ns in run 4), and misses the specification's 5.7 ns, which signoff's `sdc` check fails (`runs/relayout.md`, `runs/lsu/README.md`) | the lane address adder from `vu_req_index` into the queues binds, behind a 30% input budget, and at 8.9 ns the repair after the clock tree strung about 30 rebuffer cells on it |
 | load-store unit size | 36,499 placed cells in run 7, over the 35,000 of the tool's stated range and the 20,000 to 30,000 planned | tie cells for the reset pins of flops without reset, buffers for ports, fanout and slew, and hold buffers (2,178 at the clock tree of run 5) |
 | load-store unit utilization | 64.0% in run 7 against about 65% | the core is sized at CORE_UTILIZATION 47 from the synthesized area |
