@@ -205,3 +205,21 @@ grounded setup slack by 0.66 ps, so the fill that loads it does not lie near its
 in this landing: the net's driver `_47689_` and its inputs, and the far layers, are the next places to look. The
 drop's Burnish therefore passes no round, and its result was not judged. Every one of the drop's 17 antenna
 violations is repaired, and no other verdict fails, in all three runs.
+
+## Load-store unit, Burnish on run 7
+
+Round 1 passes every verdict of verify in 681 s (plan 103 s, apply 94 s, verify 285 s). The report gives Metal1 and
+Metal3 to Metal5 at 36.00%, Metal2 at 35.67% (2.40% of it in the clock band), TopMetal1 and TopMetal2 at 26.00%,
+15 windows checked and none outside its limits, and all 4 antenna violations repaired:
+
+    burnish: round 1: pass, 0 failed verdicts (plan 102.571 s, apply 93.857 s, verify 284.687 s)
+    burnish: finish: round 1 passes every check, outputs in .../build/lsu7/burnish/out (681.152 s)
+
+## Not run or not finished
+
+- The judges of Burnish on run 7 and of run 7's baselines, and of the drop's baselines, had not finished when this
+  record was written; the judge of Burnish on run V had finished the via probe (6,897 s) and its check (1,797 s)
+  and was running the kit's DRC deck.
+- No judge of Burnish on the drop, since no round passed.
+- No earlier layout of these blocks was reached by an ECO or a metal patch, so no such script is kept.
+- The square block at release 1.0's sources was not rebuilt, and `make release` was not run.
