@@ -223,3 +223,18 @@ Metal3 to Metal5 at 36.00%, Metal2 at 35.67% (2.40% of it in the clock band), To
 - No judge of Burnish on the drop, since no round passed.
 - No earlier layout of these blocks was reached by an ECO or a metal patch, so no such script is kept.
 - The square block at release 1.0's sources was not rebuilt, and `make release` was not run.
+
+The judge (`make vu-drop-judge-baseline`, three threads) on the drop's kit-rules baseline, with the drop as the
+start:
+
+    judge vu-drop-baseline: release fail
+      density                      pass     0 window and whole-block violations on the routing layers
+      timing                       fail     setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 4 new slew, 0 new capacitance violations
+      antenna                      pass     0 nets by check_antennas, 0 markers of the kit's deck (66 of its stricter copy, reported only)
+      router_drc                   pass     0 router markers, 0 more than the start
+      lvs                          pass     signoff lvs pass
+      equivalence                  pass     48137 points proven, 0 unproven
+      kit_drc                      pass     0 markers more than the start, in 0 rules
+
+The kit's DRC deck with its extra rules gives 0 markers on the drop's start and on this baseline. The baseline's
+setup WNS falls from +0.263 ns to +0.162 ns, and it adds 4 slew violations to the start's 2.
