@@ -172,6 +172,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | vector unit, Burnish | the first run (engine of 929846c) failed round 1 on a notch between a diode's via pad and its stub, and repeated its plan; the second run (engine of 3b08a3b) passes round 1 in 1,289 s with all 22 antenna violations repaired and every layer at 36.00% (TopMetal 26.00%); the engine of 3862e7d plans its round 1 byte for byte, and 469ac23 changes only rounds that have feedback | `runs/relayout.md`, Burnish |
 | vector unit, kit-rules baseline | density of every layer and window met, 2 new slew violations, antennas 0, router DRC, LVS, equivalence (47,884 points) and the kit DRC deck pass; no via doubled | `make vu-judge-baseline` on run V |
 | netlist drop, start | on run V's die: 48,565 placed cells, 65.7%, setup WNS +0.263 ns (3.7%, above the start rule's 3%, at the block's periods), TNS 0, hold +0.047 ns, 2 slew violations of at most 5.6 ps left by the flow, 17 antenna nets | `make vu-drop-start` on commit dfcea34, signoff |
+| netlist drop, kit-rules baseline | density of every layer and window met, 4 new slew violations, antennas 0, router DRC, LVS, equivalence (48,137 points) and the kit DRC deck (0 markers on the start and the baseline) pass | `make vu-drop-judge-baseline` on the drop |
 | netlist drop, Burnish | three runs pass no round; every antenna violation is repaired and one verdict fails: `_32915_`, over its slew limit at the start (-5.58 ps), falls to -7.48 ps in verify's copy with grounded fill, with or without its via swaps and (-7.41 ps) with a 5 um fill keep-out around it; not judged | `runs/relayout.md`, Burnish, and design review rows E2 and E4 |
 | load-store unit, start | run 7 at 9.5 ns: 36,499 placed cells, 64.0%, setup WNS +0.283 ns (2.98%), TNS 0, hold +0.129 ns, 4 antenna nets; runs 5 (8.9 ns, -0.303 ns) and 6 (rebuffer chains removed, global routing stopped on congestion) did not meet the start rule | `make lsu-start` on commit b8c1a3c, signoff |
 | load-store unit, Burnish | round 1 passes every verdict in 681 s (engine of 3b08a3b); the engine of 3862e7d plans it byte for byte, and 469ac23 changes only rounds that have feedback; its judge had not finished the via probe when this landed | `runs/relayout.md`, Burnish |
