@@ -170,6 +170,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | --- | --- | --- |
 | vector unit, start | run V: 48,308 placed cells, 65.5% utilization, setup WNS +0.208 ns (2.9% of 7.2 ns), TNS 0, hold +0.075 ns, 21 antenna nets; meets the start rule | `make vu-start` on commit 363ffe4, signoff |
 | vector unit, Burnish | the first run (engine of 929846c) failed round 1 on a notch between a diode's via pad and its stub, and repeated its plan; the second run (engine of 3b08a3b) passes round 1 in 1,289 s with all 22 antenna violations repaired and every layer at 36.00% (TopMetal 26.00%); the engine of 3862e7d plans its round 1 byte for byte, and 469ac23 changes only rounds that have feedback | `runs/relayout.md`, Burnish |
+| vector unit, Burnish judged | `release pass`: density of every layer and window, setup TNS 0 (WNS +0.028 ns against +0.208 ns), no new hold, slew or capacitance violation, antennas 0 (82 markers of the stricter deck, reported only), router DRC, signoff routing and placement, LVS, equivalence (47,884 points), kit DRC deck 0 markers more than the start, vias 188,552 doubled of 202,278 (93.2%); probe check: of 300 blocked verdicts, 295 confirmed by both the kit's deck and the router's box and 5 by the box alone, and all 300 fittable verdicts pass both | `make vu-judge` on the second run (judge unchanged since 929846c) |
 | vector unit, kit-rules baseline | density of every layer and window met, 2 new slew violations, antennas 0, router DRC, LVS, equivalence (47,884 points) and the kit DRC deck pass; no via doubled | `make vu-judge-baseline` on run V |
 | netlist drop, start | on run V's die: 48,565 placed cells, 65.7%, setup WNS +0.263 ns (3.7%, above the start rule's 3%, at the block's periods), TNS 0, hold +0.047 ns, 2 slew violations of at most 5.6 ps left by the flow, 17 antenna nets | `make vu-drop-start` on commit dfcea34, signoff |
 | netlist drop, kit-rules baseline | density of every layer and window met, 4 new slew violations, antennas 0, router DRC, LVS, equivalence (48,137 points) and the kit DRC deck (0 markers on the start and the baseline) pass | `make vu-drop-judge-baseline` on the drop |

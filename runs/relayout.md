@@ -217,9 +217,8 @@ Metal3 to Metal5 at 36.00%, Metal2 at 35.67% (2.40% of it in the clock band), To
 
 ## Not run or not finished
 
-- The judges of Burnish on run 7 and of run 7's baselines, and of the drop's baselines, had not finished when this
-  record was written; the judge of Burnish on run V had finished the via probe (6,897 s) and its check (1,797 s)
-  and was running the kit's DRC deck.
+- The judges of Burnish on run 7, of run 7's baselines and of the platform-rules baselines of run V and the drop
+  had not finished when this record was written.
 - No judge of Burnish on the drop, since no round passed.
 - No earlier layout of these blocks was reached by an ECO or a metal patch, so no such script is kept.
 - The square block at release 1.0's sources was not rebuilt, and `make release` was not run.
@@ -238,3 +237,23 @@ start:
 
 The kit's DRC deck with its extra rules gives 0 markers on the drop's start and on this baseline. The baseline's
 setup WNS falls from +0.263 ns to +0.162 ns, and it adds 4 slew violations to the start's 2.
+
+## Burnish on run V, judged
+
+`make vu-judge` (five threads, beside other judges) on the second run, 4 h 26 min with the via probe (6,897 s),
+its check (1,797 s) and the kit's DRC deck on the result (3,640 s; the start's came from the cache):
+
+    judge vu: release pass
+      density                      pass     0 window and whole-block violations on the routing layers
+      timing                       pass     setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 0 new slew, 0 new capacitance violations
+      antenna                      pass     0 nets by check_antennas, 0 markers of the kit's deck (82 of its stricter copy, reported only)
+      router_drc                   pass     0 router markers, 0 more than the start
+      lvs                          pass     signoff lvs pass
+      equivalence                  pass     47884 points proven, 0 unproven
+      vias                         pass     188552 doubled of 202278 doubled or fittable (93.2%, at least 80%)
+      kit_drc                      pass     0 markers more than the start, in 0 rules
+      probe: 0 blocked only by start markers (start sessions 4, start markers 66); rate with those fittable 0.9321
+
+Setup WNS falls from +0.208 ns to +0.028 ns with TNS 0. Of the 300 blocked verdicts drawn, 295 are confirmed by
+both the kit's deck and the router's checker in a box and 5 by the box alone, and the 300 fittable verdicts pass
+both.
