@@ -58,6 +58,22 @@ pub fn covered_without(layout: &Layout, layer: usize, net: usize, extra: &[Rect]
     union_area(&pieces, target) == target.area()
 }
 
+/// the gap between two shapes of one net that lies under the spacing table's distance and that `pieces` of the
+/// net's metal leave open; metal that fills the whole gap joins the two into one shape, a gap left partly open is
+/// a notch, and a corner gap counts only where it is wholly open
+fn open_gap(rect: &Rect, other: &Rect, table: &SpacingTable, pieces: &[Rect]) -> Option<Rect> {
+    let (dx, dy) = rect.gaps(other);
+    let prl = if dx > 0 && dy > 0 { 0 } else { rect.parallel_run(other).max(0) };
+    let required = table.spacing(width(rect).max(width(other)), prl);
+    if !rect.closer_than(other, required) {
+        return None;
+    }
+    let gap = rect.between(other);
+    let filled = union_area(pieces, &gap);
+    let open = if dx > 0 && dy > 0 { filled == 0 } else { filled < gap.area() };
+    open.then_some(gap)
+}
+
 pub struct Checker<'a> {
     pub snap: &'a Snapshot,
     pub ignore: HashSet<(usize, usize)>,
@@ -265,41 +281,20 @@ impl<'a> Checker<'a> {
             if rect.touches(other) {
                 continue;
             }
-            let (dx, dy) = rect.gaps(other);
-            let prl = if dx > 0 && dy > 0 { 0 } else { rect.parallel_run(other).max(0) };
-            let required = table.spacing(width(rect).max(width(other)), prl);
-            if !rect.closer_than(other, required) {
+            let Some(gap) = open_gap(rect, other, table, &pieces) else {
                 continue;
-            }
-
-            // metal that fills the whole gap joins the two into one shape; a gap left partly
-            // open is a notch, and a corner gap counts only where it is wholly open
-            let gap = rect.between(other);
-            let filled = union_area(&pieces, &gap);
-            let open = if dx > 0 && dy > 0 { filled == 0 } else { filled < gap.area() };
+            };
 
             // the shape being replaced left the same gap, so the edit adds no violation there
-            let kept = replaced.iter().any(|old| old.gaps(other) == (dx, dy) && old.between(other).contains(&gap));
-            if open && !kept {
+            let kept = replaced.iter().any(|old| old.gaps(other) == rect.gaps(other) && old.between(other).contains(&gap));
+            if !kept {
                 return Some(Violation { rule: "same-net spacing".into(), neighbour: describe(self.snap, layer, &layout.layers[layer].items[index]) });
             }
         }
 
         // the edit's own shapes can leave a notch between them, as a via pad wider than the stub above it does
         for other in shapes.iter().filter(|(l, r)| *l == layer && r != rect).map(|(_, r)| r) {
-            if rect.touches(other) {
-                continue;
-            }
-            let (dx, dy) = rect.gaps(other);
-            let prl = if dx > 0 && dy > 0 { 0 } else { rect.parallel_run(other).max(0) };
-            let required = table.spacing(width(rect).max(width(other)), prl);
-            if !rect.closer_than(other, required) {
-                continue;
-            }
-            let gap = rect.between(other);
-            let filled = union_area(&pieces, &gap);
-            let open = if dx > 0 && dy > 0 { filled == 0 } else { filled < gap.area() };
-            if open {
+            if !rect.touches(other) && open_gap(rect, other, table, &pieces).is_some() {
                 let name = &self.snap.layers[layer].name;
                 return Some(Violation {
                     rule: "same-net spacing".into(),
