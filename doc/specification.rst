@@ -72,6 +72,22 @@ zero and by more than 0.5 ps below the start's, the round has the verdict
 ``clock NET fail capture hold A to B ps`` and writes ``net_budget NET 0.5``
 for the clock net, so that the next round plans less fill beside it.
 
+A cell's output slew grows with its input slew, so fill that loads the nets
+ahead of a net raises that net's slew too, and the engine's model charges a
+net only for its own load. Each timing that verify measures therefore also
+gives, for every net whose slew slack is negative in it, the net's slew path
+(``slew_path NET NET1 .. NETn`` in ``measure.txt``): from the net's driving
+instance to the net on its input pin of largest slew, and on from that net's
+driver, nearest first, until a net without a driving instance, a clock,
+power or ground net, a net already on the path, or 16 nets. When a net fails
+on slew, every net on its slew path in the candidate (as written or grounded)
+whose slew slack fell against the start's by more than 0.5 ps takes
+``net_budget NET 0.5`` in the feedback as well, or ``net_budget NET 0.25``
+where the failed net was over its slew limit at the start. Such a net has no
+room, its whole loss came through the nets ahead of it, and 0.25 gives them
+the keep-out of a net failed twice at once (Fill). A net named more than once
+in a round takes the least of its factors.
+
 Verify also checks that every edit left its net connected. The candidate's
 slow-corner extraction must annotate every net that the start's extraction
 annotates in full, and a net with no or partial parasitics (OpenSTA's
@@ -698,7 +714,11 @@ slew or capacitance limit at the start has no room that a smaller budget
 could take from, so a second round would plan the same, and one failure is
 enough. On the vector
 unit, fill that the model charges nothing for still moved one net's slew by
-4 ps in the grounded copy.
+4 ps in the grounded copy. On the vector unit after a netlist drop, a net
+over its slew limit at the start lost 1.8 ps of slew slack in the grounded
+copy with a 5 um keep-out around it, because the slew of its driver's input
+rose by 17 ps, and the slews of the nets ahead of that by 6 to 23 ps each;
+its slew path (Operation) carries the keep-out to those nets.
 
 Clock band
 ~~~~~~~~~~

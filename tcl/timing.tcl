@@ -327,6 +327,58 @@ proc burnish::net_timing_records {work} {
   return [lmap line [lsort -index 0 $lines] {lindex $line 1}]
 }
 
+# The nets whose slew reaches a net through its driver, nearest first: from
+# the driving instance to the net on its input pin of largest slew, and on
+# from that net's driver, until a net without a driving instance, a clock,
+# power or ground net, a net met before, or 16 nets. A cell's output slew
+# grows with its input slew, so fill that loads a net on this path also
+# raises the slew of the nets after it.
+proc burnish::slew_path {name} {
+  set net [[block] findNet $name]
+  if {$net eq "NULL" || $net eq ""} {
+    fail "slew path: no net $name"
+  }
+  set path {}
+  set seen [dict create $name 1]
+  while {[llength $path] < 16} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] in {OUTPUT INOUT}} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set worst ""
+    set worst_slew -1.0
+    foreach iterm [[$driver getInst] getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $input eq "NULL" || [net_use $input] in {power ground}} {
+        continue
+      }
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        fail "slew path of $name: the timer has no pin $pin_name"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst $input
+      }
+    }
+    if {$worst eq "" || [net_use $worst] ne "signal" || [dict exists $seen [$worst getName]]} {
+      break
+    }
+    dict set seen [$worst getName] 1
+    lappend path [$worst getName]
+    set net $worst
+  }
+  return $path
+}
+
 # every endpoint's worst path down to the guard plus the margin one path can lose
 proc burnish::path_records {guard path_margin} {
   set pin_nets [pin_net_map]

@@ -57,9 +57,15 @@ proc burnish::verify_measure {args} {
   lappend lines [format "die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
     [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 
+  set slew_paths {}
   foreach record [net_timing_records $folder] {
-    lappend lines "net [join [lrange [split $record " "] 1 5] " "]"
+    set words [split $record " "]
+    lappend lines "net [join [lrange $words 1 5] " "]"
+    if {[lindex $words 4] < 0} {
+      lappend slew_paths [string trimright "slew_path [lindex $words 1] [join [slew_path [lindex $words 1]] " "]"]
+    }
   }
+  lappend lines {*}$slew_paths
   foreach {check delay corner} {setup max slow hold min fast} {
     set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 10000000 \
       -endpoint_path_count 1 -slack_max 0]
@@ -252,7 +258,7 @@ proc burnish::read_measure {folder error} {
   if {[lindex $lines end] ne "end"} {
     return [list error "timing result $result is truncated"]
   }
-  set measure [dict create digest "" nets {} clock_count "" clock_holds {} drc {} antenna {} endpoints {setup {} hold {}} fills 0 annotation "" parasitics {}]
+  set measure [dict create digest "" nets {} slew_paths {} clock_count "" clock_holds {} drc {} antenna {} endpoints {setup {} hold {}} fills 0 annotation "" parasitics {}]
   # names keep their OpenDB escapes, so lines are split on spaces
   foreach line $lines {
     set words [split $line " "]
@@ -263,6 +269,7 @@ proc burnish::read_measure {folder error} {
       fills { dict set measure fills [lindex $words 1] }
       die { dict set measure die [lrange $words 1 4] }
       net { dict set measure nets [lindex $words 1] [lrange $words 2 5] }
+      slew_path { dict set measure slew_paths [lindex $words 1] [lrange $words 2 end] }
       clocks { dict set measure clock_count [lindex $words 1] }
       clock { dict set measure clock_holds [lindex $words 1] [lindex $words 2] }
       endpoint {
@@ -294,6 +301,18 @@ proc burnish::worse_timing {measure other} {
     dict set nets $net $values
   }
   dict set measure nets $nets
+  # the slew paths of a net in both timings, those of the first before the others
+  set paths [dict get $measure slew_paths]
+  dict for {net path} [dict get $other slew_paths] {
+    set merged [expr {[dict exists $paths $net] ? [dict get $paths $net] : {}}]
+    foreach name $path {
+      if {$name ni $merged} {
+        lappend merged $name
+      }
+    }
+    dict set paths $net $merged
+  }
+  dict set measure slew_paths $paths
   set holds [dict get $measure clock_holds]
   dict for {net hold} [dict get $other clock_holds] {
     if {![dict exists $holds $net] || [dict get $holds $net] > $hold} {
@@ -502,9 +521,9 @@ proc burnish::verify {args} {
         incr worse
         lappend verdicts "net $net fail $reasons"
         lappend failures "net $net: $reasons"
-        lappend feedback "net_budget $net 0.5"
       }
     }
+    lappend feedback {*}[net_feedback $start $candidate $losses]
     dict set figures nets_checked [dict size $start_nets]
     dict set figures nets_failed $worse
 
@@ -849,6 +868,44 @@ proc burnish::json_string {text} {
 }
 
 # nets whose slack moved past the budget, by the rules of verify
+# The feedback for the nets that verify failed: each takes net_budget 0.5.
+# A net that failed on slew passes the failure to the nets of its slew path
+# (the candidate's) whose slew slack fell against the start by more than
+# 0.5 ps: they take 0.5 as well, or 0.25, which gives the keep-out at once,
+# where the failed net was over its slew limit at the start, since it then has
+# no room and its whole loss came through them. A net named more than once
+# takes the least factor, in the order in which it was first named.
+proc burnish::net_feedback {start candidate losses} {
+  set start_nets [dict get $start nets]
+  set candidate_nets [dict get $candidate nets]
+  set paths [dict get $candidate slew_paths]
+  set factors [dict create]
+  dict for {net reasons} $losses {
+    if {![dict exists $candidate_nets $net]} {
+      continue
+    }
+    dict set factors $net [expr {[dict exists $factors $net] ? min(0.5, [dict get $factors $net]) : 0.5}]
+    if {![string match "*slew slack*" $reasons] || ![dict exists $paths $net]} {
+      continue
+    }
+    set factor [expr {[lindex [dict get $start_nets $net] 2] < 0 ? 0.25 : 0.5}]
+    foreach other [dict get $paths $net] {
+      if {![dict exists $start_nets $other] || ![dict exists $candidate_nets $other]} {
+        continue
+      }
+      set fall [expr {[lindex [dict get $start_nets $other] 2] - [lindex [dict get $candidate_nets $other] 2]}]
+      if {$fall > 0.5} {
+        dict set factors $other [expr {[dict exists $factors $other] ? min($factor, [dict get $factors $other]) : $factor}]
+      }
+    }
+  }
+  set lines {}
+  dict for {net factor} $factors {
+    lappend lines "net_budget $net $factor"
+  }
+  return $lines
+}
+
 proc burnish::slack_losses {start candidate guard} {
   set losses [dict create]
   set candidate_nets [dict get $candidate nets]
