@@ -77,8 +77,9 @@ ahead of a net raises that net's slew too, and the engine's model charges a
 net only for its own load. Each timing that verify measures therefore also
 gives, for every net whose slew slack is negative in it, the net's slew path
 (``slew_path NET NET1 .. NETn`` in ``measure.txt``): from the net's driving
-instance to the net on its input pin of largest slew, and on from that net's
-driver, nearest first, until a net without a driving instance, a clock,
+instance to the net on its input pin of largest slew among those with a
+timing arc to the driving pin (a flop's data input has none), and on from
+that net's driver, nearest first, until a net without a driving instance, a clock,
 power or ground net, a net already on the path, or 16 nets. When a net fails
 on slew, every net on its slew path in the candidate (as written or grounded)
 whose slew slack fell against the start's by more than 0.5 ps takes

@@ -327,12 +327,8 @@ proc burnish::net_timing_records {work} {
   return [lmap line [lsort -index 0 $lines] {lindex $line 1}]
 }
 
-# The nets whose slew reaches a net through its driver, nearest first: from
-# the driving instance to the net on its input pin of largest slew, and on
-# from that net's driver, until a net without a driving instance, a clock,
-# power or ground net, a net met before, or 16 nets. A cell's output slew
-# grows with its input slew, so fill that loads a net on this path also
-# raises the slew of the nets after it.
+# a cell's output slew grows with its input slew, so fill that loads a net on
+# this path also raises the slew of the nets after it
 proc burnish::slew_path {name} {
   set net [[block] findNet $name]
   if {$net eq "NULL" || $net eq ""} {
@@ -351,6 +347,11 @@ proc burnish::slew_path {name} {
     if {$driver eq ""} {
       break
     }
+    set output_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set output [sta::find_pin $output_name]
+    if {$output eq "NULL" || $output eq ""} {
+      fail "slew path of $name: the timer has no pin $output_name"
+    }
     set worst ""
     set worst_slew -1.0
     foreach iterm [[$driver getInst] getITerms] {
@@ -362,6 +363,10 @@ proc burnish::slew_path {name} {
       set pin [sta::find_pin $pin_name]
       if {$pin eq "NULL" || $pin eq ""} {
         fail "slew path of $name: the timer has no pin $pin_name"
+      }
+      # a flop's data input has no arc to its output
+      if {[llength [get_timing_edges -from $pin -to $output]] == 0} {
+        continue
       }
       set slew [get_property $pin slew_max]
       if {$slew > $worst_slew} {

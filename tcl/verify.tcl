@@ -867,14 +867,8 @@ proc burnish::json_string {text} {
   return "\"[string map {\\ \\\\ \" \\\" \n \\n \t \\t} $text]\""
 }
 
-# nets whose slack moved past the budget, by the rules of verify
-# The feedback for the nets that verify failed: each takes net_budget 0.5.
-# A net that failed on slew passes the failure to the nets of its slew path
-# (the candidate's) whose slew slack fell against the start by more than
-# 0.5 ps: they take 0.5 as well, or 0.25, which gives the keep-out at once,
-# where the failed net was over its slew limit at the start, since it then has
-# no room and its whole loss came through them. A net named more than once
-# takes the least factor, in the order in which it was first named.
+# a net with no slew room at the start lost its slew through the nets ahead of
+# it, so those take 0.25, which keeps fill away from them at once
 proc burnish::net_feedback {start candidate losses} {
   set start_nets [dict get $start nets]
   set candidate_nets [dict get $candidate nets]
@@ -906,6 +900,7 @@ proc burnish::net_feedback {start candidate losses} {
   return $lines
 }
 
+# nets whose slack moved past the budget, by the rules of verify
 proc burnish::slack_losses {start candidate guard} {
   set losses [dict create]
   set candidate_nets [dict get $candidate nets]
