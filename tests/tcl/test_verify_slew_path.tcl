@@ -44,8 +44,10 @@ proc pin_slew {pin} {
     return [expr {$slew * 1000.0}]
 }
 
-# slew limit at the 98th percentile of driver slews
-# The limit is rounded to 1 ps so that few pins land within rounding of it.
+# slew limit at the 70th percentile of driver slews
+# A limit this low puts the flops whose clock pin has the largest slew on some
+# paths, so that the end at a clock net and an empty path are seen. The limit
+# is rounded to 1 ps so that few pins land within rounding of it.
 set slews {}
 dict for {name inst} $drivers {
     if {[use $name] ne "signal"} {
@@ -64,7 +66,7 @@ if {[llength $slews] < 100} {
     fail "only [llength $slews] driver pins have a slew"
 }
 set slews [lsort -real $slews]
-set limit [expr {round([lindex $slews [expr {int(0.98 * [llength $slews])}]]) / 1000.0}]
+set limit [expr {round([lindex $slews [expr {int(0.7 * [llength $slews])}]]) / 1000.0}]
 set_max_transition $limit [current_design]
 puts "max transition $limit ns on the design"
 
