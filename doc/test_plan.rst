@@ -753,6 +753,14 @@ test                              checks                                        
                                   ``net_budget NET 0.5``,
                                   and round 2 with that record puts less fill beside the
                                   clock net than round 1
+``verify_slew_path``              with the design's max transition at the 70th percentile of   Operation
+                                  the driver slews, a timing-only measure has one
+                                  ``slew_path`` line for exactly the nets of negative slew
+                                  slack by the timer, each path follows the rule of
+                                  Operation, and five faults planted in the lines are caught
+``verify_slew_feedback``          verify on written measures gives every net the               Operation,
+                                  ``net_budget`` factor of the slew-path rule, and feedback    Feedback
+                                  without slew failures is as it was before
 ================================  ===========================================================  ================
 
 ``reroute_only``, ``reroute_replay`` and ``finish_output_folder`` share one
@@ -869,6 +877,54 @@ the fast corner, but the register file's hold time fell by 1.2 ps with the
 slower clock edge and the data arrived 1.6 ps later, so the endpoint kept
 0.1 ps. With the shapes beside the hold path left out and those beside the
 upper capture nets added, the endpoint ends at -3.89 ps.
+
+``verify_slew_path`` loads and extracts the reduced start, sets the max
+transition of the design to the 70th percentile of the driver slews rounded
+to 1 ps, and writes a measure with ``burnish::verify_measure -timing_only``.
+A net's slew slack is the least over its pins in ``report_check_types
+-max_slew``, and a pin's slew is its ``slew_max`` property, the largest over
+both corners and edges. A net within 0.005 ps of zero would be left out of
+the comparison. The test follows each line step by step. Input pins within
+0.01 ps of the largest slew count as a tie, and the path may take the net of
+any of them. The specification does not say whether the failed net counts as
+on its own path, so the test lets it either end the path or stand on it
+once. The five planted faults are a reversed path, a
+path cut by one net, a net repeated at the end, a removed line and a line for
+the net of least slack at or above zero, all made from the longest path that
+stops short of 16 nets.
+
+``verify_slew_feedback`` places a script named ``openroad`` in front of
+``PATH``, which copies a written ``measure.txt`` into each measure job's
+folder by the folder's name (``start``, ``candidate`` or ``grounded``). The
+start's cache lies in the test's folder. Verify runs with the start database
+as the candidate and a GDS that does not exist, so density fails and adds no
+feedback. The measures hold ``net``, ``slew_path``, ``clock``, ``antenna``
+and ``parasitics`` records only.
+
+=====================  ===================================  ===================================
+net                    start to candidate (slew slack, ps)  expected record
+=====================  ===================================  ===================================
+``over``               -3.00 to -4.00                       0.5, and 0.25 for its path
+``within``             1.00 to -1.00                        0.5, and 0.5 for its path
+``edge``               0.00 to -2.00                        0.5, and 0.5 for its path
+``setup_only``         -2.00 to -2.25, setup fails          0.5, nothing for its path
+``hold_only``          -1.00 to -1.25, hold fails           0.5, nothing for its path
+``steady``             -5.00 to -5.25                       none, nothing for its path
+=====================  ===================================  ===================================
+
+The written path of ``over`` holds nets whose slew slack fell by 2 ps, by
+0.75 ps, by exactly 0.5 ps and rose, and ``k1``, which loses 2 ps in the
+grounded timing only. Its grounded path holds ``g1``, which no written path
+names, and the start's path holds ``s1``, which neither of the candidate's
+paths names. ``shared`` lies on the paths of ``over`` and ``within``,
+``twice`` on those of ``within`` and ``edge``, and ``double``, which fails
+on its capacitance, on the path of ``over``. Each must have one record with
+the least factor. A net without a slew limit and a net named
+``bus\[3\]`` lie on the path of ``within``. A second case without slew
+failures (setup, hold, capacitance and a clock's capture hold, with slew
+paths whose nets fell by 3 ps) must give ``feedback.txt`` exactly as the
+Tcl layer wrote it before slew paths: the heading lines and one
+``net_budget NET 0.5`` per failed net, sorted.
 
 Results
 =======
@@ -1431,6 +1487,33 @@ when the records were put out of order, when the hold slack of
 ``lane[1].unit.register_file/A_CLK`` was raised by 0.05 ps or its record
 removed, and when the second export had one record more.
 
+``verify_slew_path`` and ``verify_slew_feedback`` were written from the
+specification before the Tcl code of the slew paths was read. They were run
+with ``tests/tcl/run.sh verify_slew_path verify_slew_feedback`` and
+``BURNISH_TEST_JOBS=2`` on two cores on the reduced vector unit, once on the
+Tcl layer of commit 3f081ad, before slew paths, and once on that of commit
+52019b5, which brought them in. Each run took about 80 s with the engine
+build and the preparation.
+
+========================  ===========================================  ==============================================
+test                      result on 3f081ad                            result on 52019b5
+========================  ===========================================  ==============================================
+``verify_slew_path``      fails with 6157 problems, the measure        passes in 19 s, 3078 lines, of which 2801
+                          holds no ``slew_path`` line, so each of      paths end at a net without a driving
+                          the 3078 nets of negative slew slack lacks   instance, 270 at 16 nets and 7 at a clock
+                          one by the timer and by its net record,      net, and one path is empty
+                          and no path is left to plant faults in
+``verify_slew_feedback``  fails with 10 problems, the nine path nets   passes in 1 s
+                          that expect a record have none and
+                          ``double`` has 0.5 where 0.25 is expected,
+                          while the case without slew failures passes
+========================  ===========================================  ==============================================
+
+A first version of ``verify_slew_path`` set the limit at the 98th
+percentile (0.365 ns). It passed on 52019b5 with 206 lines and failed on
+3f081ad in the same way, but every path ended at a net without a driving
+instance or at 16 nets, so the limit was lowered to reach the other ends.
+
 Known misses
 ============
 
@@ -1624,3 +1707,27 @@ which also runs on the middle of the wire that it crosses, is not tested on
 a wire of odd width. The off-grid case assumes that the engine plans a
 snapshot with shapes off the grid, since the specification refuses only a
 snapshot without the record.
+
+On the reduced block at 0.145 ns, 2700 of the 3078 slew paths end at the
+reset port ``rst_core_n``, because a flop's ``RESET_B`` pin often has the
+largest slew of its inputs. The rule takes the input of largest slew whether
+or not the cell has a timing arc from it to the output. A script outside the
+repository looked up each step of the measure of 52019b5 with
+``get_timing_edges`` and found 373 steps on 310 paths without an arc, 361 from
+a flop's ``Q`` to its ``D`` and 12 from a register file's ``A_DOUT`` to its
+``A_DIN`` or ``A_ADDR``. A slew failure can therefore give budgets to nets
+whose slew does not reach the failed net. No path of the block ends at a net
+already on the path, at a power or ground net or at a driver without inputs,
+so those ends are checked by the test's own walk but have not been seen in
+the measure. Every net of negative slew slack has a net record there, so a
+net that no timed path crosses has not been seen either.
+
+The specification does not say whether a net exactly at its slew limit at
+the start is over it. ``verify_slew_feedback`` takes a start slack of 0.00 ps
+as within the limit (0.5 for its path), as the keep-out row of Fill speaks of
+a slack that is already negative, and 52019b5 does the same. The feedback
+test drives verify with written measures, so the merge of the written and the
+grounded path is seen on those files only. The specification gives no order
+for feedback records, and the test requires the sorted order of the Tcl layer
+before slew paths, which is also the start's net order because the
+``net_timing`` records are sorted by name.
