@@ -1731,3 +1731,12 @@ grounded path is seen on those files only. The specification gives no order
 for feedback records, and the test requires the sorted order of the Tcl layer
 before slew paths, which is also the start's net order because the
 ``net_timing`` records are sorted by name.
+
+The Tcl code of 52019b5 was read after the tests had run. It writes a
+``slew_path`` line only for a net with a ``net`` record, and it decides from
+the record's two decimals, so a net that no timed path crosses and a net
+between -0.005 and 0 ps get no line. On the reduced block neither occurs,
+and ``verify_slew_path`` would fail on the first and leaves the second out.
+The test reads a pin's slew with the same ``slew_max`` property as the Tcl
+layer and a net's slew slack from the same ``report_check_types`` table, so
+a wrong choice of either figure would pass it.
