@@ -234,6 +234,14 @@ record                                                                      mean
                                                                             nets from the clock's source to the sink in order
 ==========================================================================  ==========================================================
 
+The setup and hold figures of ``net_timing`` and ``clock_path`` are the
+timer's slack at the pin (the net's driver, or the sink's other pins). It
+comes from the required time at the pin and not from one path, so it can lie
+below the slack of the worst path through the pin by part of the clock
+reconvergence credit that the path's own check takes (11.57 ps at one sink of
+the reduced vector unit, whose worst path takes 68.5 ps of credit). Budgets
+built on it are the smaller for it.
+
 A net with no ``net_timing`` record is untimed (a constant, or a net that no
 timed path crosses) and gets an unlimited budget. Slew and capacitance slack
 are the worse of the two corners, and ``WIRE_C`` is the slow corner's. A field
