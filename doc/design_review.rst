@@ -628,8 +628,14 @@ runs of Burnish passed no round, and each repeated its plan in round 2.
        the second failure that opens the 5 um keep-out.
      - high
      - A net over its slew or capacitance limit at the start takes the
-       5 um keep-out after one failure. Round-1 plans are unchanged. The
-       drop's third run planned anew in round 2 and still failed the net
-       (-7.41 ps), so the fill that loads it lies beyond the keep-out.
-     - *open*; the drop's third run; no engine test was written for the
-       keep-out after one failure
+       5 um keep-out after one failure. The drop's third run still failed
+       the net (-7.41 ps). Its own load had not changed: the slew at its
+       driver's input rose by 17 ps, and those of the nets ahead by 6 to
+       23 ps each, all within their own room. Verify now writes each
+       violating net's slew path, and a slew failure passes
+       ``net_budget`` to the path's nets whose slew fell, 0.25 (the
+       keep-out at once) where the failed net had no room at the start.
+     - the drop's fourth run passes round 2 (-5.81 ps grounded against
+       -5.58 ps); Tcl tests ``verify_slew_path`` and
+       ``verify_slew_feedback`` (both fail on the Tcl layer before); no
+       engine test was written for the keep-out after one failure

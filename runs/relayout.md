@@ -132,6 +132,7 @@ specification's 5.7 ns, which signoff's `sdc` check fails as before. The picture
 | drop | 1 | 3b08a3b | round 1 fails on one slew verdict, round 2 plans the same and the run ends (1,646 s) |
 | drop | 2 | 3862e7d | round 1 fails on the same slew verdict, by the same figures, and round 2 plans the same (2,180 s) |
 | drop | 3 | 469ac23 | rounds 1 and 2 fail on the same net, round 3 plans as round 2 and the run ends (3,049 s) |
+| drop | 4 | 3f081ad, Tcl layer of 52019b5 | round 1 fails on the same net, round 2 passes every verdict (1,990 s) |
 | load-store unit, run 7 | 1 | 3b08a3b | round 1 passes every verdict (681 s) |
 
 The first run on run V failed on a Metal2 spacing marker of net19300 alone. Diode d8's `Via1_XX` pad is 45 nm wider
@@ -201,10 +202,41 @@ figures:
     net _32915_ 463.15 839.09 -7.41 239.3800             candidate, fill grounded
 
 The 5 um margin on the net's layers and 2.5 um on the layers above and below moved its slew by 0.07 ps and its
-grounded setup slack by 0.66 ps, so the fill that loads it does not lie near its wires. Where it lies was not found
-in this landing: the net's driver `_47689_` and its inputs, and the far layers, are the next places to look. The
-drop's Burnish therefore passes no round, and its result was not judged. Every one of the drop's 17 antenna
-violations is repaired, and no other verdict fails, in all three runs.
+grounded setup slack by 0.66 ps, so the fill that loads it does not lie near its wires. None of the first three
+runs passes a round. Every one of the drop's antenna violations is repaired, and no other verdict fails, in all
+three.
+
+## The drop's fourth run
+
+The chain of drivers ahead of `_32915_` was timed on round 2 of the third run, as written and with the fill
+grounded. The net's own capacitance did not change (0.06 pF in both). The slew at its driver's input `B1` rose
+from 0.44 ns to 0.46 ns, and the slews of the nets ahead of that rose by 6 to 23 ps each, every one of them within
+its own limit:
+
+| net | driver | slew as written (ns) | slew grounded (ns) |
+| --- | --- | --- | --- |
+| `_32915_` | `_47689_` (a21oi_1) | 0.805 | 0.807 |
+| `net15359` | `place15360` (buf_1) | 0.439 | 0.457 |
+| `_23520_` | `_75699_` (inv_1) | 0.315 | 0.338 |
+| `net15560` | `place15561` (buf_4) | 0.218 | 0.224 |
+| `_22306_` | `_74460_` (nor2_2) | 0.395 | 0.410 |
+| `_21684_` | `_73817_` (inv_1) | 0.578 | 0.598 |
+
+The engine charges a net's slew room only for the net's own load, so the keep-out around `_32915_` could not
+help. Commit 52019b5 has verify write the slew path of every net over its slew limit (from the driver to its input
+of largest slew, and on, up to 16 nets) and pass a slew failure to the path's nets whose slew slack fell, at 0.25
+where the failed net had no room at the start, which gives them the 5 um keep-out at once. The fourth run (engine of
+3f081ad, Tcl layer of 52019b5) failed round 1 as before and gave 16 nets of the path 0.25. Round 2 passes:
+
+    net _32915_ 546.42 838.57 -5.81 239.3800            round 2, fill grounded
+    burnish: round 2: pass, 0 failed verdicts (plan 268.571 s, apply 111.18 s, verify 366.19 s)
+    burnish: finish: round 2 passes every check, outputs in .../build/vu-drop/burnish4/out (1990.069 s)
+
+The path runs from `_32915_` up the reset tree to `core_reset_n`, through the flop `issue.state[2]` at its
+`RESET_B`. Commit 13003c8 lets a step take only an input with a timing arc to the driving pin; it gives the same path
+on round 1's grounded copy, and the run was not repeated with it. The report gives Metal1 to Metal5 at 36.00% and
+TopMetal1 and TopMetal2 at 26.00%, 45 windows within their limits, and all 19 antenna violations repaired. The run's
+folder was renamed to `build/vu-drop/burnish` for the judge.
 
 ## Load-store unit, Burnish on run 7
 
