@@ -174,7 +174,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | vector unit, kit-rules baseline | density of every layer and window met, 2 new slew violations, antennas 0, router DRC, LVS, equivalence (47,884 points) and the kit DRC deck pass; no via doubled | `make vu-judge-baseline` on run V |
 | netlist drop, start | on run V's die: 48,565 placed cells, 65.7%, setup WNS +0.263 ns (3.7%, above the start rule's 3%, at the block's periods), TNS 0, hold +0.047 ns, 2 slew violations of at most 5.6 ps left by the flow, 17 antenna nets | `make vu-drop-start` on commit dfcea34, signoff |
 | netlist drop, kit-rules baseline | density of every layer and window met, 4 new slew violations, antennas 0, router DRC, LVS, equivalence (48,137 points) and the kit DRC deck (0 markers on the start and the baseline) pass | `make vu-drop-judge-baseline` on the drop |
-| netlist drop, Burnish | three runs pass no round; every antenna violation is repaired and one verdict fails: `_32915_`, over its slew limit at the start (-5.58 ps), falls to -7.48 ps in verify's copy with grounded fill, with or without its via swaps and (-7.41 ps) with a 5 um fill keep-out around it; not judged | `runs/relayout.md`, Burnish, and design review rows E2 and E4 |
+| netlist drop, Burnish | the first three runs pass no round: `_32915_`, over its slew limit at the start (-5.58 ps), fell to -7.48 ps in verify's grounded copy, because fill loaded the nets ahead of it and raised the slew at its driver's input by 17 ps; with verify passing a slew failure to the nets of the net's slew path, the fourth run (engine of 3f081ad, Tcl layer of 52019b5) fails round 1 on the same net and passes round 2 in 1,990 s (-5.81 ps grounded), with every layer at 36.00% (TopMetal 26.00%) and all 19 antenna violations repaired | `runs/relayout.md`, The drop's fourth run, and design review row E4 |
 | load-store unit, start | run 7 at 9.5 ns: 36,499 placed cells, 64.0%, setup WNS +0.283 ns (2.98%), TNS 0, hold +0.129 ns, 4 antenna nets; runs 5 (8.9 ns, -0.303 ns) and 6 (rebuffer chains removed, global routing stopped on congestion) did not meet the start rule | `make lsu-start` on commit b8c1a3c, signoff |
 | load-store unit, Burnish | round 1 passes every verdict in 681 s (engine of 3b08a3b); the engine of 3862e7d plans it byte for byte, and 469ac23 changes only rounds that have feedback; its judge had not finished the via probe when this landed | `runs/relayout.md`, Burnish |
 
@@ -248,7 +248,7 @@ The second release is judged on the load-store unit, on which Burnish had not ru
 
 | item | state | reason |
 | --- | --- | --- |
-| Burnish on the netlist drop | on the drop laid out from the mended RTL, no round passes: one net over its slew limit at the start loses 1.8 to 1.9 ps of slew in verify's grounded copy, and neither holding swaps to the slew room nor a 5 um keep-out moved it; on the drop on run P's die, before the mends, the third run's round 1 had failed only on net17115 | row E4 (cause not found); rows D1 to D3 for the earlier drop |
+| Burnish on the netlist drop | the fourth run on the drop laid out from the mended RTL passes round 2; its judge had not finished when this was written | `runs/relayout.md`; rows D1 to D3 for the drop on run P's die |
 | antenna net of the drop on run P's die | net17115's ratio came mostly from the layers below the violating one, and no fix cleared it; the drop laid out from the mended RTL has no such net | a diode at another position beside the gate is not tried (row D3) |
 | CI time | `.ci/run` on a clean clone of commit fd5544f passed 21 suites, 0 failed, in 1,975 s (33 minutes), beside full-size judges and a Burnish run; aim 20 minutes | the reduced flow (529 s) and the Tcl tests ran beside four judges; not timed on a quiet machine |
 | release 2.0 | `make release` (test suite, load-store unit, drop with its baselines and judges, replan of the square vector unit) has not been run on one clean clone | the runs of this landing were made in the working folder, side by side |
