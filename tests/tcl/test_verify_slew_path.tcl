@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 # pins, drivers and inputs by net
 set pin_nets [dict create]
 set drivers [dict create]
+set driver_pins [dict create]
 set inputs [dict create]
 foreach net [$block getNets] {
     set name [$net getName]
@@ -22,7 +23,10 @@ foreach net [$block getNets] {
         set pin [burnish::plain_name "[$inst getName]/[[$iterm getMTerm] getName]"]
         dict set pin_nets $pin $name
         switch -- [$iterm getIoType] {
-            OUTPUT - INOUT { dict set drivers $name $inst }
+            OUTPUT - INOUT {
+                dict set drivers $name $inst
+                dict set driver_pins $name $pin
+            }
             INPUT { dict lappend inputs [$inst getName] [list $pin $name] }
         }
     }
@@ -157,10 +161,44 @@ proc check_lines {paths} {
     return $found
 }
 
-# nets on the input pins of the driver of a net that share its largest slew
-# Pins within 0.01 ps of the largest are taken as ties, so the path may name
-# the net of any of them.
-proc next_nets {net} {
+# whether an input pin has a timing arc to an output pin, by its Liberty cell,
+# with the timer's edges between the two pins as a second reading
+set arcs [dict create]
+set cell_arcs [dict create]
+proc has_arc {from to} {
+    set key [list $from $to]
+    if {![dict exists $::arcs $key]} {
+        set from_pin [sta::find_pin $from]
+        set to_pin [sta::find_pin $to]
+        if {$from_pin in {"" NULL} || $to_pin in {"" NULL}} {
+            fail "the timer has no pin $from or $to"
+        }
+        set cell [[$from_pin instance] liberty_cell]
+        if {$cell in {"" NULL}} {
+            fail "$from has no Liberty cell"
+        }
+        set cell_name [$cell name]
+        if {![dict exists $::cell_arcs $cell_name]} {
+            dict set ::cell_arcs $cell_name [lmap set [$cell timing_arc_sets] {list [[$set from] name] [[$set to] name]}]
+        }
+        set arc [expr {[list [$from_pin port_name] [$to_pin port_name]] in [dict get $::cell_arcs $cell_name]}]
+        set roles [lmap edge [get_timing_edges -from $from_pin -to $to_pin] {$edge role}]
+        if {$arc != ([llength $roles] > 0)} {
+            problem "$cell_name has [expr {$arc ? {an arc} : {no arc}}] from [$from_pin port_name] to [$to_pin port_name], but the timer has [llength $roles] edges from $from to $to"
+        }
+        dict set ::arcs $key [list $arc $roles]
+    }
+    return [lindex [dict get $::arcs $key] 0]
+}
+
+# roles of the timer's edges from an input pin to an output pin
+proc arc_roles {from to} {
+    has_arc $from $to
+    return [lindex [dict get $::arcs [list $from $to]] 1]
+}
+
+# input pins of the driver of a net as {pin net slew arc}
+proc driver_inputs {net} {
     if {![dict exists $::drivers $net]} {
         return {}
     }
@@ -168,11 +206,23 @@ proc next_nets {net} {
     if {![dict exists $::inputs $name]} {
         return {}
     }
-    set slews {}
+    set output [dict get $::driver_pins $net]
+    set entries {}
     foreach entry [dict get $::inputs $name] {
         lassign $entry pin input
-        set slew [pin_slew $pin]
-        if {$slew ne ""} {
+        lappend entries [list $pin $input [pin_slew $pin] [has_arc $pin $output]]
+    }
+    return $entries
+}
+
+# nets on the inputs with an arc to the driving pin that share their largest slew
+# Pins within 0.01 ps of the largest are taken as ties, so the path may name
+# the net of any of them.
+proc next_nets {net} {
+    set slews {}
+    foreach entry [driver_inputs $net] {
+        lassign $entry pin input slew arc
+        if {$arc && $slew ne ""} {
             lappend slews [list $input $slew]
         }
     }
@@ -190,6 +240,24 @@ proc next_nets {net} {
     return $nets
 }
 
+# pins of the driver of a net that a step to another net goes through, split
+# by whether they have an arc to the driving pin
+proc step_pins {net step} {
+    set with {}
+    set without {}
+    foreach entry [driver_inputs $net] {
+        lassign $entry pin input slew arc
+        if {$input eq $step} {
+            if {$arc} {
+                lappend with $pin
+            } else {
+                lappend without $pin
+            }
+        }
+    }
+    return [list $with $without]
+}
+
 # one path against the rule, with the reason it stops
 proc check_path {net path} {
     set found {}
@@ -205,7 +273,12 @@ proc check_path {net path} {
         }
         set choices [next_nets $previous]
         if {$step ni $choices} {
-            lappend found "the slew path of $net goes from $previous to $step, but the input of largest slew of its driver is on [expr {$choices eq {} ? {no net} : [join $choices { or }]}]"
+            lassign [step_pins $previous $step] with without
+            if {[llength $with] == 0 && [llength $without] > 0} {
+                lappend found "the slew path of $net goes from $previous to $step through [join $without { and }], which has no timing arc to [dict get $::driver_pins $previous]"
+            } else {
+                lappend found "the slew path of $net goes from $previous to $step, but the input of largest slew with an arc to its driving pin is on [expr {$choices eq {} ? {no net} : [join $choices { or }]}]"
+            }
             return [list $found ""]
         }
         if {[use $step] ne "signal"} {
@@ -222,11 +295,14 @@ proc check_path {net path} {
     }
 
     set choices [next_nets $previous]
+    set entries [driver_inputs $previous]
     set reason ""
     if {![dict exists $::drivers $previous]} {
         set reason "no driving instance"
-    } elseif {$choices eq {}} {
+    } elseif {$entries eq {}} {
         set reason "a driver without inputs"
+    } elseif {1 ni [lmap entry $entries {lindex $entry 3}]} {
+        set reason "a driver without an input arc"
     } else {
         foreach choice $choices {
             if {[use $choice] ne "signal"} {
@@ -237,7 +313,7 @@ proc check_path {net path} {
         }
     }
     if {$reason eq ""} {
-        lappend found "the slew path of $net stops after [llength $path] nets at $previous, whose driver's input of largest slew is on [join $choices { or }]"
+        lappend found "the slew path of $net stops after [llength $path] nets at $previous, whose driver's input of largest slew with an arc to its driving pin is on [expr {$choices eq {} ? {no net} : [join $choices { or }]}]"
     }
     return [list $found $reason]
 }
@@ -247,7 +323,11 @@ foreach text [check_lines $paths] {
 }
 set lengths {}
 set ends [dict create]
+set undriven_ends [dict create]
 set own_loops 0
+set arcless_steps 0
+set arcless_paths 0
+set reset_paths 0
 dict for {net path} $paths {
     lappend lengths [llength $path]
     lassign [check_path $net $path] found reason
@@ -257,13 +337,42 @@ dict for {net path} $paths {
     if {$reason ne ""} {
         dict incr ends $reason
     }
+    if {$reason eq "no driving instance"} {
+        dict incr undriven_ends [expr {$path eq {} ? $net : [lindex $path end]}]
+    }
     if {$net in $path} {
         incr own_loops
     }
+
+    # arcs of every step, past the first fault too
+    set previous $net
+    set count 0
+    set reset 0
+    foreach step $path {
+        lassign [step_pins $previous $step] with without
+        if {[llength $with] == 0 && [llength $without] > 0} {
+            incr count
+        }
+        foreach pin $with {
+            if {"Reg Set/Clr" in [arc_roles $pin [dict get $driver_pins $previous]]} {
+                set reset 1
+            }
+        }
+        set previous $step
+    }
+    incr arcless_steps $count
+    if {$count > 0} {
+        incr arcless_paths
+    }
+    incr reset_paths $reset
 }
 if {[llength $lengths] > 0} {
     puts "path lengths from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] nets, ends: $ends"
 }
+set undriven_ends [lsort -stride 2 -index 1 -integer -decreasing $undriven_ends]
+puts "nets without a driving instance at the end: [llength [dict keys $undriven_ends]], most paths: [lrange $undriven_ends 0 5]"
+puts "$arcless_steps steps on $arcless_paths paths go through an input without a timing arc to the driving pin"
+puts "$reset_paths paths step through a flop's set or clear arc"
 if {$own_loops > 0} {
     puts "$own_loops paths lead back to their own net"
 }
@@ -313,6 +422,58 @@ if {$sample eq "" || $least eq ""} {
         } else {
             puts "planted fault, $name: [lindex $found 0]"
         }
+    }
+}
+
+# a step through an input without an arc to the driving pin
+# The input of largest slew of its driver is taken where the block has one,
+# because that is the step the rule without arcs would take.
+proc arcless_step {} {
+    set fallback ""
+    dict for {net path} $::paths {
+        set previous $net
+        set prefix {}
+        foreach step $path {
+            set entries [driver_inputs $previous]
+            set slews {}
+            foreach entry $entries {
+                if {[lindex $entry 2] ne ""} {
+                    lappend slews [lindex $entry 2]
+                }
+            }
+            foreach entry $entries {
+                lassign $entry pin input slew arc
+                if {$arc || $slew eq "" || $input in [next_nets $previous] || $input eq $net || $input in $prefix
+                        || [$::block findNet $input] eq "NULL" || [use $input] ne "signal"} {
+                    continue
+                }
+                set fault [list $net [concat $prefix [list $input]] $pin]
+                if {$slew >= [tcl::mathfunc::max {*}$slews] - 0.01} {
+                    return [concat $fault 1]
+                }
+                if {$fallback eq ""} {
+                    set fallback [concat $fault 0]
+                }
+            }
+            lappend prefix $step
+            set previous $step
+        }
+    }
+    return $fallback
+}
+
+set planted [arcless_step]
+if {$planted eq ""} {
+    problem "no driver on any slew path has an input without an arc to plant a fault in"
+} else {
+    lassign $planted net path pin largest
+    set found [lindex [check_path $net $path] 0]
+    if {[llength $found] == 0} {
+        problem "the checks miss a planted fault in the slew path of $net: a step through $pin, which has no arc"
+    } elseif {![string match "*has no timing arc*" [lindex $found 0]]} {
+        problem "the checks catch a step of $net through $pin, which has no arc, for another reason: [lindex $found 0]"
+    } else {
+        puts "planted fault, step through $pin[expr {$largest ? ", the input of largest slew" : ""}]: [lindex $found 0]"
     }
 }
 
