@@ -184,7 +184,7 @@ proc has_arc {from to} {
         set arc [expr {[list [$from_pin port_name] [$to_pin port_name]] in [dict get $::cell_arcs $cell_name]}]
         set roles [lmap edge [get_timing_edges -from $from_pin -to $to_pin] {$edge role}]
         if {$arc != ([llength $roles] > 0)} {
-            problem "$cell_name has [expr {$arc ? {an arc} : {no arc}}] from [$from_pin port_name] to [$to_pin port_name], but the timer has [llength $roles] edges from $from to $to"
+            problem "$cell_name has [expr {$arc ? {an arc} : {no arc}}] from [$from_pin port_name] to [$to_pin port_name], but the timer has [expr {$arc ? {no edge} : {an edge}}] from $from to $to"
         }
         dict set ::arcs $key [list $arc $roles]
     }
