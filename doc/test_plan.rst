@@ -757,7 +757,8 @@ test                              checks                                        
                                   the driver slews, a timing-only measure has one
                                   ``slew_path`` line for exactly the nets of negative slew
                                   slack by the timer, each path follows the rule of
-                                  Operation, and five faults planted in the lines are caught
+                                  Operation through inputs with a timing arc to the driving
+                                  pin, and six faults planted in the lines are caught
 ``verify_slew_feedback``          verify on written measures gives every net the               Operation,
                                   ``net_budget`` factor of the slew-path rule, and feedback    Feedback
                                   without slew failures is as it was before
@@ -884,14 +885,24 @@ to 1 ps, and writes a measure with ``burnish::verify_measure -timing_only``.
 A net's slew slack is the least over its pins in ``report_check_types
 -max_slew``, and a pin's slew is its ``slew_max`` property, the largest over
 both corners and edges. A net within 0.005 ps of zero would be left out of
-the comparison. The test follows each line step by step. Input pins within
+the comparison. The test follows each line step by step. At each driver it
+considers only the input pins that have a timing arc to the pin driving the
+previous net. An arc is read from the timing arc sets of the instance's
+Liberty cell, and the timer's graph edges between the same two pins
+(``get_timing_edges -from PIN -to PIN``) must agree with it. A step through
+an input without an arc is reported with the pin's name. Input pins within
 0.01 ps of the largest slew count as a tie, and the path may take the net of
-any of them. The specification does not say whether the failed net counts as
-on its own path, so the test lets it either end the path or stand on it
-once. The five planted faults are a reversed path, a
-path cut by one net, a net repeated at the end, a removed line and a line for
-the net of least slack at or above zero, all made from the longest path that
-stops short of 16 nets.
+any of them. The specification names no end for a driver whose inputs all
+lack an arc, and the test lets it end the path, as a driver without inputs
+does. The specification does not say whether the
+failed net counts as on its own path, so the test lets it either end the
+path or stand on it once. The first five planted faults are a reversed path,
+a path cut by one net, a net repeated at the end, a removed line and a line
+for the net of least slack at or above zero, all made from the longest path
+that stops short of 16 nets. The sixth takes the first path in the measure
+with a driver whose input without an arc has the largest slew of its inputs
+(a flop's ``D``), cuts it at that driver and ends it with the net on that
+input. The check must name the missing arc.
 
 ``verify_slew_feedback`` places a script named ``openroad`` in front of
 ``PATH``, which copies a written ``measure.txt`` into each measure job's
@@ -1514,6 +1525,45 @@ percentile (0.365 ns). It passed on 52019b5 with 206 lines and failed on
 3f081ad in the same way, but every path ended at a net without a driving
 instance or at 16 nets, so the limit was lowered to reach the other ends.
 
+The rule of Operation was later amended so that a path steps only through
+inputs with a timing arc to the driving pin, and ``verify_slew_path`` was
+amended to it before the Tcl code of the amendment was read. It was run with
+``tests/tcl/run.sh verify_slew_path`` on two cores on the reduced vector
+unit, on the Tcl layer of commit f87471e (the rule without arcs) and on that
+of commit f5ef76d (the rule with arcs). The limit came out at 0.145 ns in
+both runs, with 3078 nets of negative slew slack and 3078 lines.
+
+========================================  ==========================  ==========================
+figure                                    f87471e                     f5ef76d
+========================================  ==========================  ==========================
+result                                    fails with 310 problems     passes
+steps through an input without an arc     373 on 310 paths            none
+paths ending at a net without a driver    2560                        2567
+paths ending at 16 nets                   201                         201
+paths ending at a clock net               7                           310
+paths through a flop's set or clear arc   2931                        2741
+paths ending at ``rst_core_n``            2458                        2465
+paths ending at ``rst_mem_n``             79                          79
+six planted faults                        caught                      caught
+========================================  ==========================  ==========================
+
+On f87471e the first problem was ``the slew path of _00181_ goes from
+load_fifo.write_binary\[0\] to _00263_ through
+load_fifo.write_binary[0]$_SDFFE_PP0P_/D, which has no timing arc to
+load_fifo.write_binary[0]$_SDFFE_PP0P_/Q``. Each of the 310 problems was a
+step through an input without an arc. On f5ef76d 62 paths are empty, and
+path lengths run from 0 to 16 nets. Of the 310 paths that end at a clock
+net, 298 stop at a flop (``sg13g2_dfrbpq_1`` or ``_2``) and 12 at a register
+file, where the clock pin has the largest slew of the inputs with an arc.
+The test took 26 s on each commit, and each run took 130 s to 160 s with
+the engine build and the preparation, on a machine shared with other runs.
+
+The cross-check of the Liberty arcs against the timer's edges was seen to
+fail once, in a scratch copy of the test that looked the arc up with its
+two ports swapped. That copy failed with 10357 problems, the first being
+``sg13g2_o21ai_1 has no arc from A2 to Y, but the timer has an edge from
+_10281_/A2 to _10281_/Y``.
+
 Known misses
 ============
 
@@ -1708,19 +1758,21 @@ a wire of odd width. The off-grid case assumes that the engine plans a
 snapshot with shapes off the grid, since the specification refuses only a
 snapshot without the record.
 
-On the reduced block at 0.145 ns, 2700 of the 3078 slew paths end at the
-reset port ``rst_core_n``, because a flop's ``RESET_B`` pin often has the
-largest slew of its inputs. The rule takes the input of largest slew whether
-or not the cell has a timing arc from it to the output. A script outside the
-repository looked up each step of the measure of 52019b5 with
-``get_timing_edges`` and found 373 steps on 310 paths without an arc, 361 from
-a flop's ``Q`` to its ``D`` and 12 from a register file's ``A_DOUT`` to its
-``A_DIN`` or ``A_ADDR``. A slew failure can therefore give budgets to nets
-whose slew does not reach the failed net. No path of the block ends at a net
-already on the path, at a power or ground net or at a driver without inputs,
-so those ends are checked by the test's own walk but have not been seen in
-the measure. Every net of negative slew slack has a net record there, so a
-net that no timed path crosses has not been seen either.
+On the reduced block at 0.145 ns, no step of the measure of f5ef76d goes
+through an input without a timing arc, but most paths still run up the reset
+tree. A flop's ``RESET_B`` has a set or clear arc to ``Q`` and often a
+larger slew than its ``CLK``, so 2741 of the 3078 paths step through such an
+arc, and 2465 end at the reset port ``rst_core_n`` and 79 at ``rst_mem_n``.
+The rule takes the input of largest slew among those with an arc and does
+not ask which arc gives the output its slew. Whether the timer's slew at
+those flops' ``Q`` comes from the set or clear arc or from the clock arc was
+not checked, so a slew failure may still give budgets to reset nets whose
+slew does not reach the failed net. No path of the block ends at a net
+already on the path, at a power or ground net, at a driver without inputs
+or at a driver whose inputs all lack an arc, so those ends are checked by
+the test's own walk but have not been seen in the measure. Every net of
+negative slew slack has a net record there, so a net that no timed path
+crosses has not been seen either.
 
 The specification does not say whether a net exactly at its slew limit at
 the start is over it. ``verify_slew_feedback`` takes a start slack of 0.00 ps
@@ -1740,3 +1792,14 @@ and ``verify_slew_path`` would fail on the first and leaves the second out.
 The test reads a pin's slew with the same ``slew_max`` property as the Tcl
 layer and a net's slew slack from the same ``report_check_types`` table, so
 a wrong choice of either figure would pass it.
+
+The Tcl code of f5ef76d was read after the amended test had run. It decides
+an arc with ``get_timing_edges`` between the two pins, which the test reads
+only as a cross-check of the Liberty arcs, and the two readings agreed on
+every pin pair that the test looked up. Neither the code nor the test looks
+at whether an arc is disabled (``set_disable_timing``) or conditional. The
+start's SDC disables no arc. The code skips power and ground inputs and
+takes the first driving pin of a net, where the test keeps every input and
+the last driving pin. A probe of the block outside the repository found no
+net with two driving pins and no power or ground net on an input of any
+driver along the paths, so neither difference was exercised.

@@ -219,7 +219,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | rerun after a netlist drop | the reduced block's change list and fill DEF, applied to the reduced block with the drop, are refused by digest and leave it untouched (the check was seen to fail once when given the undropped block, where apply accepts them); a non-empty output folder and a finished block are refused with the input unchanged | suites `vu-small-drop-start`, `vu-small-drop-replay`, Tcl tests `finish_output_folder`, `finish_filled_block`, CI |
 | manufacturing grid and swaps within antenna limits | every new shape lies on the 5 nm grid of a new `grid` record, and a via swap is taken only where every gate of the net stays within 98% of each antenna limit | engine tests `grid_snap` and `swap_antenna` (17, 8 of which fail on the engine before for what it plans) |
 | via probe, start markers | the probe checks the start in three sessions and reports the via rate with the blocked verdicts that rest only on start markers counted as fittable; on the load-store unit none did (60 start markers over four sessions) | judge tests, judge of the load-store unit's third run |
-| slew paths in verify | each measure gives the slew path of every net over its slew limit, and a slew failure passes `net_budget` 0.5 to the path's nets whose slew slack fell by more than 0.5 ps, or 0.25 where the failed net was over its limit at the start; on the reduced block with a 0.145 ns limit all 3078 paths follow the rule by the timer | Tcl tests `verify_slew_path` and `verify_slew_feedback`, which fail on the Tcl layer before |
+| slew paths in verify | each measure gives the slew path of every net over its slew limit, stepping only through inputs with a timing arc to the driving pin, and a slew failure passes `net_budget` 0.5 to the path's nets whose slew slack fell by more than 0.5 ps, or 0.25 where the failed net was over its limit at the start; on the reduced block with a 0.145 ns limit all 3078 paths follow the rule by the cells' Liberty arcs and the timer, no step lacks an arc, and 2567 paths end at a net without a driving instance, 310 at a clock net and 201 at 16 nets | Tcl tests `verify_slew_path` and `verify_slew_feedback`, which fail on the Tcl layer before slew paths; `verify_slew_path` also fails on the rule without arcs (373 steps without an arc on 310 paths) |
 
 ### Open
 
@@ -229,7 +229,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | via probe, start-marker union | the union of the start's markers over its sessions is a lower bound: on run O one session's 36 markers shared none with another's 49, and how many sessions the union needs is not known | no full-size vector unit has been probed with three start sessions |
 | engine jumpers | one jumper serves a whole net, so a net whose gates need cuts on separate branches gets no jumper | no case has gates on separate branches |
 | reroute attempts that skip timing | an attempt that the router's result discards is not extracted or timed, so its retry cannot lock a net that lost slack, and `reroute_retry` fails as listed since its first attempt also moves `_06041_` | extraction and timing take several minutes at full size |
-| slew paths through cells without an arc | the path takes the input of largest slew whether or not the cell has a timing arc from it to the output; on the reduced block at 0.145 ns, 310 of 3078 paths step from a flop's `Q` to its `D` or from a register file's `A_DOUT` to its `A_DIN` or `A_ADDR`, and 2700 end at the reset port `rst_core_n` | the specification's rule does not look at arcs |
+| slew paths up the reset tree | a path takes the input of largest slew among those with a timing arc, whether or not that arc gives the output its slew; on the reduced block at 0.145 ns, 2741 of 3078 paths step through a flop's set or clear arc from `RESET_B`, and 2465 end at the reset port `rst_core_n` and 79 at `rst_mem_n`, so a slew failure can give budgets to reset nets | the specification's rule does not weigh the arcs, and which arc sets the slew at those flops' `Q` was not checked |
 | reroute lock of a net that lost slack | no case locks a moved net for slack that it lost itself | see `doc/design_review.rst`, row S4 |
 | fill capacitance per shape | the far-layer model bounds each net's total on run R's snapshot, but some single shapes add up to 1.69 times their charge, stacked fill is charged more than once, and fill under TopMetal1 signal wires is undercharged | OpenRCX's reach beyond the nearest neighbour is not modelled |
 | patch joins | apply does not check that a router patch covers the band of a join, and joins not in line with the patch's point are not drawn | no such patch on the reduced block |
