@@ -41,6 +41,11 @@ case                      die (um)          content
 ``keepout_macro``         416.64 x 129.78   SRAM flush with three die edges, pins and halo on the fourth
 ``keepout_halo``          446.64 x 118.78   SRAM whose halo fills a 30 um strip along its pinless edge
 ``keepout_failed``        60 x 60           a timed signal net on Metal3 every 12 um, with a large slack
+``keepout_over_limit``    40 x 36           a timed signal net on Metal3 every 12 um from x = 6 um to
+                                            34 um, with the slew or capacitance slack set by each test
+``keepout_rows``          40 x 28.3         a timed signal net across the die on Metal3, whose gaps of
+                                            11 um and 6 um leave rows 1 um high beyond its margins, with
+                                            Metal2 and Metal4 blocked in the 11 um gap
 ``diode_r0``              120 x 200         a cumulative Metal3 violation with four filler sites beside the
                                             gate in an N row
 ``diode_mx``              120 x 200         the same with the gate and fillers in an FS row
@@ -114,6 +119,18 @@ failed twice, and must take fill within 5 um of the net after a single
 failure.
 Each test recomputes this premise from its snapshot before it looks at the
 plan.
+
+The over-limit case gives the net no room once a slack is negative, so the
+budget refuses every fill shape beside its wires. Fill wholly beyond the ends
+of the wires and off their rows has no parallel run and reaches no fringe
+band, so the budget does not charge it. The two 6 um strips beyond the ends
+hold 432 um2 of Metal3, under the 487 um2 that the floor needs above the
+net's metal, so a plan bound by the budget alone has reason to fill them up
+to the ends. Beyond 5 um of the net the die holds 341 um2 of Metal3, so a
+net with room must take Metal3 fill within 5 um. In the rows case the Metal3
+row holds 40 um2 and the Metal2 and Metal4 rows 80 um2 each, against floors
+that need 364 um2 and 396 um2. Each row is 1 um high, the least side of a
+fill shape, so fill in a row touches the margins on both sides.
 
 The clock band cases need Metal3 fill up to 36%, the planned floor. In the
 open case the clock wires are 7 um apart, so the metal farther than 3 um from
@@ -511,6 +528,31 @@ test                                                                    checks  
 ``swap_slew::net_with_ample_slew_room_takes_the_swap``                  the Via1_YX doubled at 200 ps of slew slack                 Timing budget
 ``swap_slew::slew_room_either_side_of_twice_the_swap_delay``            refused at half the least plate charge of any candidate,    Timing budget
                                                                         taken at 1.25 times the largest full-pad charge
+``failed_net_keepout::over_slew_limit_net_failed_once_keeps_...``       with -2 ps of slew slack and ``net_budget over_net 0.5``    Fill
+                                                                        once, no fill within 5 um of the net on Metal3 or within
+                                                                        2.5 um on Metal2 and Metal4, and fill on all three layers
+``failed_net_keepout::over_capacitance_limit_net_failed_...``           the same with -0.2 fF of capacitance slack                  Fill
+``failed_net_keepout::over_limit_net_keeps_2_5um_exactly_...``          in the slew plan, Metal2 and Metal4 fill in line with a     Fill
+                                                                        wire end and exactly 2.5 um from it
+``failed_net_keepout::over_limit_net_without_feedback_takes_...``       with -2 ps of slew slack and no feedback, Metal3 fill       Fill,
+                                                                        within 5 um of the net                                      Timing budget
+``failed_net_keepout::net_within_its_slew_limit_failed_once_...``       with 100 ps of slew slack and one record of 0.5, Metal3     Fill
+                                                                        meets its floor and takes fill within 5 um of the net
+``failed_net_keepout::net_within_its_capacitance_limit_...``            the same with 50 fF of capacitance slack                    Fill
+``failed_net_keepout::rows_case_leaves_one_fill_height_...``            one Metal3 row and two Metal2 and Metal4 rows beyond the    test checkers
+                                                                        margins, each 1 um high, which hold less than the floors
+                                                                        need
+``failed_net_keepout::factor_of_0_25_in_one_record_gives_...``          with ``net_budget rows_net 0.25``, no fill within the       Fill,
+                                                                        margins of the net, and fill on all three layers            Feedback
+``failed_net_keepout::two_records_of_0_5_in_one_file_give_...``         the same with two records of 0.5 in one feedback file       Fill,
+                                                                                                                                    Feedback
+``failed_net_keepout::records_of_0_5_in_two_files_give_the_...``        the same with one record of 0.5 in each of two files        Fill,
+                                                                                                                                    Feedback
+``failed_net_keepout::one_record_of_0_5_leaves_fill_within_5um``        with one record of 0.5, Metal3 fill within 5 um of the net  Fill
+``failed_net_keepout::fill_touches_the_keepout_edge_on_...``            with 0.25, the nearest fill exactly 5 um from the net on    Fill
+                                                                        Metal3 and 2.5 um on Metal2 and Metal4
+``failed_net_keepout::checker_*``                                       margins, nearest fill, rows, fill in line with an end and   test checkers
+                                                                        the sampled free area on hand-made input
 ``checker_self_test::*``                                                the checkers above flag hand-made faults                    test checkers
 ======================================================================  ==========================================================  ================
 
@@ -969,6 +1011,36 @@ failed test                                                             cause
                                                                         connectivity, while the extraction left the net's driver
                                                                         partially annotated
 ======================================================================  ============================================================
+
+The ``failed_net_keepout`` tests were written from the specification, and
+the fill code was not read. They were run with ``cargo test --release
+--locked --test failed_net_keepout -- --test-threads=2`` on the engine of
+commit 95938b7, which keeps fill 5 um from a net only when its factors
+multiply to 0.25 or less, and on that of commit 62e284b, which also does so
+after one failure of a net over its slew or capacitance limit. The 13 tests
+take under 0.4 s on either engine once built. The whole engine suite of
+62e284b with the new tests takes 2 min 17 s on two cores with the build of
+its test binaries, and passes.
+
+=============================================  ==================================================  =================
+test                                           result on 95938b7                                   result on 62e284b
+=============================================  ==================================================  =================
+``over_slew_limit_net_failed_once_keeps_...``  fails with 18 problems, Metal3 fill 1049 DBU from   passes
+                                               a wire end and Metal2 and Metal4 fill 790 DBU from
+                                               one
+``over_capacitance_limit_net_failed_...``      fails with the same 18 problems                     passes
+``over_limit_net_keeps_2_5um_exactly_...``     fails with the same 18 problems, and no Metal2 or   passes
+                                               Metal4 fill lies 2.5 um in line with an end
+the other ten tests                            pass                                                pass
+=============================================  ==================================================  =================
+
+On 95938b7 the plans of the over-limit case with one record of 0.5 have the
+same fill as the plan without feedback. Metal3 takes eight shapes in the
+strips beyond the ends (9.49%) and Metal2 and Metal4 take 26 each (32.04%).
+On 62e284b Metal3 takes four shapes, in the rows midway between the wires and
+5 um from them in y (2.83%), and Metal2 and Metal4 take 16 each (14.97%),
+cut 2.5 um short of each end. In the rows case both engines put 1 um high
+shapes into every row, edge to edge with the margins.
 
 The ``diode_stub`` and ``net_budget`` tests were written after the
 specification required the stub's via to stand inside one pin rectangle and
@@ -1518,6 +1590,22 @@ Known misses
 ============
 
 None of the engine tests is ignored.
+
+The keep-out of a net over its limit is seen only beyond the ends of its
+wires, because the budget refuses every shape beside them. Its 5 um edge on
+Metal3 is not checked, since the fill that the budget allows there lies off
+the rows of the wires, where a grown box and a round margin differ. The
+2.5 um edge above and below is checked on fill in line with an end, which
+the case does not force, so an engine that leaves a gap before that edge
+fails the test, although the specification does not require fill there. The
+edges of the factor rule are checked beside wires that cross the die, where
+the box and the Euclidean distance agree. The over-limit tests plan with one
+record of 0.5 only. A record of 0.25 or 1 on such a net, a slack of exactly
+0, a negative setup or hold slack alone, and a net with vias or wires on
+several layers are not tested. The tests take two records of one net in one
+feedback file to multiply, as the Feedback table scales the budgets by each
+record, and read the least-factor rule of Operation as one for verify, which
+writes each net once in a round.
 
 The clock band tests measure margins as the Euclidean edge distance. Every
 clock wire of the open, short and protected cases crosses the die, so that
