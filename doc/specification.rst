@@ -86,8 +86,9 @@ whose slew slack fell against the start's by more than 0.5 ps takes
 ``net_budget NET 0.5`` in the feedback as well, or ``net_budget NET 0.25``
 where the failed net was over its slew limit at the start. Such a net has no
 room, its whole loss came through the nets ahead of it, and 0.25 gives them
-the keep-out of a net failed twice at once (Fill). A net named more than once
-in a round takes the least of its factors.
+the keep-out of a net failed twice at once (Fill). Verify writes one
+``net_budget`` record a round for each net, with the least of the factors
+that the rules give it, and the engine multiplies the factors of all rounds.
 
 Verify also checks that every edit left its net connected. The candidate's
 slow-corner extraction must annotate every net that the start's extraction
