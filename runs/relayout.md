@@ -247,12 +247,38 @@ Metal3 to Metal5 at 36.00%, Metal2 at 35.67% (2.40% of it in the clock band), To
     burnish: round 1: pass, 0 failed verdicts (plan 102.571 s, apply 93.857 s, verify 284.687 s)
     burnish: finish: round 1 passes every check, outputs in .../build/lsu7/burnish/out (681.152 s)
 
+## Load-store run 7's baselines, judged
+
+`make lsu-judge-baseline` and `make lsu-judge-baseline-platform` (two threads each, beside other judges and
+Burnish), with run 7 as the start:
+
+    judge lsu-baseline: release fail
+      density                      fail     1 window and whole-block violations on the routing layers
+      timing                       pass     setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 0 new slew, 0 new capacitance violations
+      kit_drc                      pass     0 markers more than the start, in 0 rules
+    judge lsu-baseline-platform: release fail
+      density                      fail     14 window and whole-block violations on the routing layers
+
+| figure | kit-rules baseline | platform-rules baseline |
+| --- | --- | --- |
+| whole-block density, Metal1 to Metal5 | 34.25%, 35.80%, 40.23%, 38.34%, 45.18% | 28.59%, 14.56%, 17.32%, 22.29%, 26.96% |
+| rules broken | M1.j (Metal1 under 35%) | M1.j to M5.j, and M2Fil.h to M4Fil.h in 3 windows each |
+| lowest 800 um window, Metal1 to Metal5 | 34.18% (Metal4) | 13.61% (Metal2) |
+| setup WNS (start +0.283 ns) | +0.140 ns | +0.236 ns |
+| new hold, slew, capacitance violations | 0, 0, 0 | 0, 0, 0 |
+| antennas, router DRC, LVS, kit DRC deck | pass, 0 markers on the start and both baselines | pass |
+| equivalence | 36,112 points | 36,112 points |
+
+As on run 4, the kit's own fill leaves Metal1 under its floor. Both judges took about 1 h 25 min, of which the kit's
+DRC deck took 2,826 s and 2,795 s, each running it on the start as well.
+
 ## Not run or not finished
 
-- The judges of Burnish on run 7, of run 7's baselines and of the platform-rules baselines of run V and the drop
-  had not finished when this record was written.
-- No judge of Burnish on the drop, since no round passed.
-- No earlier layout of these blocks was reached by an ECO or a metal patch, so no such script is kept.
+- The judges of Burnish on run 7, of the drop's fourth run and of the platform-rules baselines of run V and the
+  drop had not finished when this record was written.
+- No earlier layout of these blocks was reached by an ECO or a metal patch, so no such script is kept. The hook of
+  run 6 that removed the rebuffer chains was never committed, and only its log line (`rebuffer chains: 71 cells
+  removed`) and this record remain.
 - The square block at release 1.0's sources was not rebuilt, and `make release` was not run.
 
 The judge (`make vu-drop-judge-baseline`, three threads) on the drop's kit-rules baseline, with the drop as the
