@@ -171,7 +171,7 @@ Cases from the second reading
        and an unfixable net must carry a failed reroute attempt.
      - engine tests ``antenna::gate_that_only_a_reroute_can_fix_becomes_a_reroute_candidate``
        and ``shared_gap``; Tcl test ``reroute_retry`` for the failed attempts
-       of an unfixable net (a listed miss, see row S4)
+       of an unfixable net
    * - S4
      - A reroute that moves a critical neighbour loses slack that no later
        round can recover, and a moved clock net stopped the whole run.
@@ -179,8 +179,8 @@ Cases from the second reading
      - Each reroute is timed on a scratch copy and discarded if it loses
        slack or moves a protected net, then retried with those nets locked.
      - Tcl test ``reroute_retry`` for the discard of a reroute that moved a
-       protected net and the retry with that net locked (a listed miss since
-       its first attempt also moves a net whose slack is not timed,
+       protected net and the retry with that net locked (it fails on a case
+       whose first attempt also moves a net whose slack is not timed,
        *open*); Tcl test
        ``reroute_timing`` for the discard of a reroute that lost setup slack
        and the retry with the other moved nets locked. No case locks a moved

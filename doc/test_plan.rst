@@ -770,8 +770,14 @@ same round and guard, on a case built by
 then draws a Metal2 strip of a nearby net half a spacing from the Via1
 landing on the case net's gate pin. The router can clear that marker only by
 moving the strip's net, so the first attempt moves a net other than the case
-net and a retry is due when it is discarded. On the reduced block the strip
-belongs to ``net2919``.
+net and a retry is due when it is discarded. On the reduced block from the
+mended RTL the case net is ``net3672`` and the strip belongs to
+``link.sync_core_acknowledge.stage\[2\]``.
+
+The tests read the stage's files as words split at single spaces, as the
+specification's Data exchange section gives them. OpenDB escapes the
+brackets of such a name with backslashes, which a Tcl list parse of the line
+would drop, so the name would no longer match ``attempts.json``.
 
 The retry case (``tests/cases/reroute/retry_case.tcl``) gives the strip's
 net ``dont_touch``, so its first attempt is discarded by the router's rule
@@ -1431,6 +1437,63 @@ when the records were put out of order, when the hold slack of
 ``lane[1].unit.register_file/A_CLK`` was raised by 0.05 ps or its record
 removed, and when the second export had one record more.
 
+``reroute_timing``, ``reroute_sdc_dont_touch`` and ``reroute_retry`` were
+listed on the reduced block from the mended RTL and were run again with
+``tests/tcl/run.sh reroute_timing reroute_sdc_dont_touch reroute_retry`` on
+commit 52019b5, three tests at once on two cores. Each built its case on
+``net3672``, whose strip belongs to ``link.sync_core_acknowledge.stage\[2\]``.
+The stage writes ``route.txt`` and ``attempts.json`` from one list, and both
+name the owner with the backslashes that OpenDB puts in the name:
+
+::
+
+   moved net3672 -
+   moved link.sync_core_acknowledge.stage\[2\] dont_touch
+   "moved": ["net3672", "link.sync_core_acknowledge.stage\\[2\\]"]
+
+The tests read each line of ``route.txt`` as a Tcl list, which turns the name
+into ``link.sync_core_acknowledge.stage[2]``. It then differed from
+``attempts.json``, from the retry's locked net and from the name that the
+case script printed, and every check that compares them failed. The tool and
+the cases were not at fault. Attempt 1 of the retry case moved the owner
+alone beside the case net and was discarded for it, also when only the SDC
+marked it, and attempt 1 of the timing case passed the router's rules and
+was discarded for lost setup slack. The tests now split the lines of
+``route.txt``, ``compose.txt`` and ``snapshot.txt`` at single spaces, and what
+they assert is unchanged.
+
+============================  ==============================================  ==============================================
+test                          on 52019b5                                      with the tests reading words
+============================  ==============================================  ==============================================
+``reroute_timing``            fails with 2 problems, attempt 1 of             passes in 1648 s, attempt 1 of ``net3672``
+                              ``net3672`` disagrees between the files, and    discarded because 2 nets lose setup slack
+                              the retry locked ``stage\[2\]`` where the       (most 0.60 ps, on
+                              test wanted ``stage[2]``                        ``link.sync_core_request.stage\[0\]``), the
+                                                                              retry locks the owner and is discarded for
+                                                                              2 Metal2 spacing markers
+``reroute_sdc_dont_touch``    fails, attempt 1 did not move the owner         passes in 1341 s, attempt 1 discarded because
+                                                                              the router moved the owner (``dont_touch``)
+``reroute_retry``             fails with 3 problems, the two files            passes in 1361 s, 2 attempts, none kept,
+                              disagree, the owner is not moved and the        ``net3672`` unfixable with the retry's reason
+                              retry's lock differs
+============================  ==============================================  ==============================================
+
+The first attempt of the retry case moves no unprotected net, so the
+untimed ``_06041_`` of the earlier block does not arise there. Under the
+raised SDC the timing case has a second candidate, ``net3236``, which is
+tried first. Its first attempt moved two clock nets and its retry lost
+setup slack on 35 nets, so the finishing run made four attempts and took
+1375 s, and the test used 1648 s of its 1800 s limit. The word split was
+also tried outside the tests on attempt 1 of the retry run. It agrees with
+``attempts.json`` where the list parse does not, and it disagrees once the
+owner's ``moved`` line is removed. The tests were not run on damaged output.
+
+A reason that quotes a router marker prints its net list in braces when a
+name holds a backslash
+(``{link.sync_core_acknowledge.stage\[2\],net3672}``), because the marker is
+kept as a Tcl list. ``attempts.json`` and ``report.json`` carry the same text,
+so no test is affected, and it was left.
+
 Known misses
 ============
 
@@ -1462,9 +1525,7 @@ rounded figure again to two decimals, so a density of 26.0054% shows as
 26.00, and the test allows 0.0056 against the exact density.
 
 ``reroute_retry`` failed in the run of commit 02d6cdf and in a CI trial of
-commit de91b3b, and is listed in ``tests/known_misses.txt``. A listed test
-fails the suite once it passes, so a change of route that makes it pass again
-shows there. Its first attempt moved
+commit de91b3b on the block before the mended RTL. Its first attempt moved
 ``_06041_`` beside ``net2919``, as in the timing case. An attempt that the
 router's rule discards has no ``compose.txt``, so the test cannot tell
 whether ``_06041_`` lost slack and fails with that problem. The case database was byte-identical to the one
@@ -1473,7 +1534,8 @@ same block, whose router step did not yet load the SDC, moved only
 ``net2919`` and passed. Why the routes differ is not known, and
 ``reroute_retry`` passes or fails with the route. On the other route the
 first attempt of the timing case is still discarded for lost slack, but its
-retry has not been run.
+retry has not been run. On the block from the mended RTL the first attempt
+moves only the protected net, and the test passes.
 
 The timing case locks the other moved nets because none of them lost slack.
 No case locks a moved net for slack that it lost itself, so that branch of

@@ -47,10 +47,11 @@ foreach attempt $attempts {
         problem "attempt [dict get $attempt attempt] of $name has no [file tail $folder]/route.txt"
     } else {
         foreach line [split [read_file [file join $folder route.txt]] \n] {
-            switch -- [lindex $line 0] {
-                free { set free [lrange $line 1 end] }
-                moved { dict set moved [lindex $line 1] [lindex $line 2] }
-                violation { lappend markers [lrange $line 1 end] }
+            set words [split $line " "]
+            switch -- [lindex $words 0] {
+                free { set free [lrange $words 1 end] }
+                moved { dict set moved [lindex $words 1] [lindex $words 2] }
+                violation { lappend markers [lrange $words 1 end] }
             }
         }
     }
@@ -58,8 +59,9 @@ foreach attempt $attempts {
     set timed [file exists [file join $folder compose.txt]]
     if {$timed} {
         foreach line [split [read_file [file join $folder compose.txt]] \n] {
-            if {[lindex $line 0] eq "critical"} {
-                lappend critical [lindex $line 1]
+            set words [split $line " "]
+            if {[lindex $words 0] eq "critical"} {
+                lappend critical [lindex $words 1]
             }
         }
     }
@@ -189,8 +191,9 @@ if {![dict exists $report reroutes] || [llength [dict get $report reroutes]] != 
 }
 set protected_nets {}
 foreach line [split [read_file [file join $out snapshot.txt]] \n] {
-    if {[lindex $line 0] eq "net" && ([lindex $line 2] eq "clock" || [lindex $line 3] ne "-")} {
-        lappend protected_nets [lindex $line 1]
+    set words [split $line " "]
+    if {[lindex $words 0] eq "net" && ([lindex $words 2] eq "clock" || [lindex $words 3] ne "-")} {
+        lappend protected_nets [lindex $words 1]
     }
 }
 set unfixable {}

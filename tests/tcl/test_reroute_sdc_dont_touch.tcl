@@ -43,8 +43,9 @@ if {![file exists $route]} {
 }
 set flags ""
 foreach line [split [read_file $route] \n] {
-    if {[lindex $line 0] eq "moved" && [lindex $line 1] eq $protected} {
-        set flags [lindex $line 2]
+    set words [split $line " "]
+    if {[lindex $words 0] eq "moved" && [lindex $words 1] eq $protected} {
+        set flags [lindex $words 2]
     }
 }
 if {$flags eq ""} {

@@ -87,10 +87,11 @@ foreach attempt $attempts {
         problem "attempt [dict get $attempt attempt] of $name has no [file tail $folder]/route.txt"
     } else {
         foreach line [split [read_file [file join $folder route.txt]] \n] {
-            switch -- [lindex $line 0] {
-                free { set free [lrange $line 1 end] }
-                moved { dict set moved [lindex $line 1] [lindex $line 2] }
-                violation { lappend markers [lrange $line 1 end] }
+            set words [split $line " "]
+            switch -- [lindex $words 0] {
+                free { set free [lrange $words 1 end] }
+                moved { dict set moved [lindex $words 1] [lindex $words 2] }
+                violation { lappend markers [lrange $words 1 end] }
             }
         }
     }

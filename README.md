@@ -196,7 +196,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | against the stock fill | the kit-rules baseline meets density but adds 5 slew and 2 capacitance violations; the platform-rules baseline leaves 22 density rules broken; Burnish meets both | release |
 | Via1_DC2L enclosure | the router's checker passes Via1_DC2L at 0.005 um Metal1 enclosure, which the kit's deck marks (V1.c) on the whole die; Burnish placed none so (1,838 placed, all covered by pin metal); the probe now checks every candidate's cut enclosure from the LEF (`ProbeEnclosure` tests, five of which fail on the old probe) | `runs/judge/probe-check.md`, judge tests |
 | reroute discard and retry | on the retry case the first attempt is discarded for moving a `dont_touch` net, also when only the SDC marks it (`reroute_sdc_dont_touch`) | Tcl tests, CI |
-| reroute discard for lost slack | on the timing case the first attempt is discarded because 277 nets lose setup slack, and the retry locks the two other moved nets (`reroute_timing`) | Tcl tests, CI |
+| reroute discard for lost slack | on the timing case the first attempt of `net3672` is discarded because 2 nets lose setup slack, and the retry locks the other moved net (`reroute_timing`) | Tcl tests, CI |
 | reduced vector unit, every bar by the judge but the kit DRC deck | all pass, and one finishing run's verify passes | `make test` of the release |
 | planted faults (engine, Tcl layer, SDC, load-store unit RTL) | 4 of 4 caught | `make test` of the release |
 | via probe at the checker's marker limit | a box whose check reaches 10,000 markers of a type is checked again in halves, and a box of one tile that still reaches it fails the figure (`ProbeLimit` tests, four of which fail on the old probe) | judge tests |
@@ -227,8 +227,9 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | via probe enclosure | the enclosure check asks for the whole rectangle around a cut, corners included, where the deck measures Euclidean distance, so a notch at a cut's corner can block a candidate that the deck passes; pin shapes are placed by the check's own orientation table, of which only MY is tested | see `doc/judge.rst`, Limits |
 | via probe, start-marker union | the union of the start's markers over its sessions is a lower bound: on run O one session's 36 markers shared none with another's 49, and how many sessions the union needs is not known | no full-size vector unit has been probed with three start sessions |
 | engine jumpers | one jumper serves a whole net, so a net whose gates need cuts on separate branches gets no jumper | no case has gates on separate branches |
-| reroute attempts that skip timing | an attempt that the router's result discards is not extracted or timed, so its retry cannot lock a net that lost slack, and `reroute_retry` fails as listed since its first attempt also moves `_06041_` | extraction and timing take several minutes at full size |
+| reroute attempts that skip timing | an attempt that the router's result discards is not extracted or timed, so its retry cannot lock a net that lost slack. `reroute_retry` fails on a case whose first attempt also moves an unprotected net, as on the block before the mended RTL (`_06041_`) | extraction and timing take several minutes at full size |
 | reroute lock of a net that lost slack | no case locks a moved net for slack that it lost itself | see `doc/design_review.rst`, row S4 |
+| escaped names in the Tcl tests | `reroute_replay` and the helper `change_records` read change lists as Tcl lists, which drop the backslashes of an escaped net name (`stage\[2\]`), so a rewired net with such a name would not be found | the reroute case rewires only nets with plain names |
 | fill capacitance per shape | the far-layer model bounds each net's total on run R's snapshot, but some single shapes add up to 1.69 times their charge, stacked fill is charged more than once, and fill under TopMetal1 signal wires is undercharged | OpenRCX's reach beyond the nearest neighbour is not modelled |
 | patch joins | apply does not check that a router patch covers the band of a join, and joins not in line with the patch's point are not drawn | no such patch on the reduced block |
 | errors of `burnish_run.tcl` | written to standard output under `openroad`, where the specification says standard error | `openroad` sends the Tcl error channel there |
@@ -237,7 +238,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | vector unit size | 48,308 placed cells in run V against 28,000 to 35,000 planned | tie cells for reset pins, hold buffers, and the FIFOs' registered writes of the mends |
 | testbench coverage, mutants and gate-level runs of the vector unit | not run | |
 | reset during a register-file write | a reset that asserts within the flops' setup time before an edge can be seen by some of the register file's drivers at that edge and by others one edge later, and the write at the following edge can then reach a register that the reset keeps (Vector unit, Clocks and resets) | the window of any asynchronous reset; the FIFOs do not have it |
-| Tcl tests on the reduced block from the mended RTL | `reroute_timing`, `reroute_sdc_dont_touch`, `export_clock_paths` and `reroute_retry` fail and are listed in `tests/known_misses.txt` with what each found | not traced to their causes in this landing |
+| Tcl tests on the reduced block from the mended RTL | `export_clock_paths` fails and is listed in `tests/known_misses.txt` with what it found | not traced to its cause |
 | via swap pad capacitance | the specification does not say how a swap's added pad capacitance is computed, so `swap_slew` cannot test the slew rule's exact boundary | see `engine/tests/swap_slew.rs` |
 
 ### Open for the second release
