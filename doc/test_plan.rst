@@ -1488,6 +1488,12 @@ also tried outside the tests on attempt 1 of the retry run. It agrees with
 ``attempts.json`` where the list parse does not, and it disagrees once the
 owner's ``moved`` line is removed. The tests were not run on damaged output.
 
+The whole Tcl suite was then run on commit ce9148e with
+``BURNISH_TEST_JOBS=2`` on two cores. It took 44.5 minutes and closed with
+``25 passed, 0 failed, 1 failed as listed``, the listed test being
+``export_clock_paths``. ``reroute_timing`` took 1171 s there,
+``reroute_retry`` 652 s and ``reroute_sdc_dont_touch`` 622 s.
+
 A reason that quotes a router marker prints its net list in braces when a
 name holds a backslash
 (``{link.sync_core_acknowledge.stage\[2\],net3672}``), because the marker is
