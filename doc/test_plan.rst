@@ -1688,7 +1688,8 @@ untimed ``_06041_`` of the earlier block does not arise there. Under the
 raised SDC the timing case has a second candidate, ``net3236``, which is
 tried first. Its first attempt moved two clock nets and its retry lost
 setup slack on 35 nets, so the finishing run made four attempts and took
-1375 s, and the test used 1648 s of its 1800 s limit. The word split was
+1375 s, and the test used 1648 s of its 1800 s limit. Each Tcl test
+now has 3600 s, and the three reroute tests start first. The word split was
 also tried outside the tests on attempt 1 of the retry run. It agrees with
 ``attempts.json`` where the list parse does not, and it disagrees once the
 owner's ``moved`` line is removed. The tests were not run on damaged output.

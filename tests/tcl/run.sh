@@ -39,7 +39,10 @@ mkdir -p "$BURNISH_TEST_WORK"
 
 # a missing tool or block fails every test instead of skipping it
 # names given on the command line narrow the run to those tests
-tests=${*:-$(cd "$here" && ls test_*.tcl | sed 's/^test_//; s/\.tcl$//')}
+# the reroute cases make several routed, extracted and timed attempts each, so they start first
+all=$(cd "$here" && ls test_*.tcl | sed 's/^test_//; s/\.tcl$//')
+long="-e reroute_timing -e reroute_retry -e reroute_sdc_dont_touch"
+tests=${*:-$(grep -x $long <<<"$all"; grep -v -x $long <<<"$all")}
 prepared=yes
 if ! command -v openroad > /dev/null; then
     prepared="openroad not found"
@@ -56,7 +59,8 @@ fi
 jobs=${BURNISH_TEST_JOBS:-6}
 run_one() {
     local name=$1 log=$BURNISH_TEST_WORK/$1.log
-    timeout 1800 openroad -no_init -no_splash -exit "$here/test_$name.tcl" > "$log" 2>&1 &
+    # reroute_timing took 1,648 s of the former 1,800 s three at a time on two cores
+    timeout 3600 openroad -no_init -no_splash -exit "$here/test_$name.tcl" > "$log" 2>&1 &
     echo $! > "$BURNISH_TEST_WORK/$name.pid"
     wait $!
     echo $? > "$BURNISH_TEST_WORK/$name.code"
