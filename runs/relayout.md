@@ -272,10 +272,27 @@ Burnish), with run 7 as the start:
 As on run 4, the kit's own fill leaves Metal1 under its floor. Both judges took about 1 h 25 min, of which the kit's
 DRC deck took 2,826 s and 2,795 s, each running it on the start as well.
 
+## Platform-rules baselines of run V and the drop, judged
+
+`make vu-judge-baseline-platform` and `make vu-drop-judge-baseline-platform` (two threads each, beside other
+judges), each against its own start:
+
+| figure | run V's platform-rules baseline | the drop's platform-rules baseline |
+| --- | --- | --- |
+| density rules broken | 21: M1.j to M5.j, M2Fil.h in 9 windows, M3Fil.h in 7 | 22: M1.j to M5.j, M2Fil.h in 9 windows, M3Fil.h in 8 |
+| whole-block density, Metal1 to Metal5 | 34.11%, 20.13%, 24.07%, 29.99%, 30.96% | 34.15%, 20.25%, 23.64%, 30.54%, 31.19% |
+| lowest 800 um window | 17.07% (Metal2) | 17.27% (Metal2) |
+| setup WNS against the start | +0.189 ns against +0.208 ns | +0.249 ns against +0.263 ns |
+| new hold, slew, capacitance violations | 0, 0, 0 | 0, 0, 0 |
+| antennas, router DRC, signoff, LVS | pass | pass |
+| equivalence | 47,884 points | 48,137 points |
+| kit DRC deck with its extra rules | 0 markers on the start and the baseline | 0 markers on the start and the baseline |
+
+Each took about 2 h 10 min, 4,633 s and 4,686 s of it in the kit's DRC deck.
+
 ## Not run or not finished
 
-- The judges of Burnish on run 7, of the drop's fourth run and of the platform-rules baselines of run V and the
-  drop had not finished when this record was written.
+- The judges of Burnish on run 7 and on the drop's fourth run had not finished when this record was written.
 - No earlier layout of these blocks was reached by an ECO or a metal patch, so no such script is kept. The hook of
   run 6 that removed the rebuffer chains was never committed, and only its log line (`rebuffer chains: 71 cells
   removed`) and this record remain.
