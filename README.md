@@ -179,7 +179,8 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | netlist drop, Burnish | the first three runs pass no round: `_32915_`, over its slew limit at the start (-5.58 ps), fell to -7.48 ps in verify's grounded copy, because fill loaded the nets ahead of it and raised the slew at its driver's input by 17 ps; with verify passing a slew failure to the nets of the net's slew path, the fourth run (engine of 3f081ad, Tcl layer of 52019b5) fails round 1 on the same net and passes round 2 in 1,990 s (-5.81 ps grounded), with every layer at 36.00% (TopMetal 26.00%) and all 19 antenna violations repaired | `runs/relayout.md`, The drop's fourth run, and design review row E4 |
 | load-store unit, start | run 7 at 9.5 ns: 36,499 placed cells, 64.0%, setup WNS +0.283 ns (2.98%), TNS 0, hold +0.129 ns, 4 antenna nets; runs 5 (8.9 ns, -0.303 ns) and 6 (rebuffer chains removed, global routing stopped on congestion) did not meet the start rule | `make lsu-start` on commit b8c1a3c, signoff |
 | load-store unit, baselines | the kit-rules baseline leaves Metal1 at 34.25%, under its 35% floor, and adds no hold, slew or capacitance violation (setup WNS +0.140 ns); the platform-rules baseline breaks 14 density rules (lowest window 13.61%, Metal2); both pass antennas, router DRC, LVS, equivalence (36,112 points) and the kit DRC deck | `make lsu-judge-baseline` and `make lsu-judge-baseline-platform` on run 7 (`runs/relayout.md`) |
-| load-store unit, Burnish | round 1 passes every verdict in 681 s (engine of 3b08a3b); the engine of 3862e7d plans it byte for byte, and 469ac23 changes only rounds that have feedback; its judge had not finished the via probe when this landed | `runs/relayout.md`, Burnish |
+| load-store unit, Burnish | round 1 passes every verdict in 681 s (engine of 3b08a3b); the engine of 3862e7d plans it byte for byte, and 469ac23 changes only rounds that have feedback | `runs/relayout.md`, Burnish |
+| load-store unit, Burnish judged | `release pass`: density of every layer and window (lowest window 31.43%), setup TNS 0 (WNS +0.094 ns against +0.283 ns), no new hold, slew or capacitance violation, antennas 0, router DRC, signoff routing and placement, LVS, equivalence (36,112 points), kit DRC deck 0 markers more than the start, vias 151,429 doubled of 162,999 (92.9%); probe check: of 300 blocked verdicts, 296 confirmed by both the kit's deck and the router's box, 1 by the deck alone and 3 by the box alone, and all 300 fittable verdicts pass both | `make lsu-judge` on run 7's Burnish (`runs/relayout.md`) |
 
 ### Met
 

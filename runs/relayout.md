@@ -332,3 +332,24 @@ its check (1,797 s) and the kit's DRC deck on the result (3,640 s; the start's c
 Setup WNS falls from +0.208 ns to +0.028 ns with TNS 0. Of the 300 blocked verdicts drawn, 295 are confirmed by
 both the kit's deck and the router's checker in a box and 5 by the box alone, and the 300 fittable verdicts pass
 both.
+
+## Burnish on load-store run 7, judged
+
+`make lsu-judge` (five threads, beside other judges and a CI trial) on the run above, 2 h 39 min with the via probe
+(5,458 s), its check (1,631 s) and the kit's DRC deck (2,411 s):
+
+    judge lsu: release pass
+      density                      pass     0 window and whole-block violations on the routing layers
+      timing                       pass     setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 0 new slew, 0 new capacitance violations
+      antenna                      pass     0 nets by check_antennas, 0 markers of the kit's deck (0 of its stricter copy, reported only)
+      router_drc                   pass     0 router markers, 0 more than the start
+      signoff_routing_placement    pass     signoff routing pass, placement pass
+      lvs                          pass     signoff lvs pass
+      equivalence                  pass     36112 points proven, 0 unproven
+      vias                         pass     151429 doubled of 162999 doubled or fittable (92.9%, at least 80%)
+      kit_drc                      pass     0 markers more than the start, in 0 rules
+      probe: 0 blocked only by start markers (start sessions 4, start markers 46); rate with those fittable 0.929
+
+Setup WNS falls from +0.283 ns to +0.094 ns with TNS 0, and hold stays at +0.129 ns. The lowest 800 um window of
+Metal1 to Metal5 is 31.43% (Metal1). Of the 300 blocked verdicts drawn, 296 are confirmed by both the kit's deck and
+the router's checker in a box, 1 by the deck alone and 3 by the box alone, and the 300 fittable verdicts pass both.
