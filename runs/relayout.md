@@ -292,7 +292,7 @@ Each took about 2 h 10 min, 4,633 s and 4,686 s of it in the kit's DRC deck.
 
 ## Not run or not finished
 
-- The judges of Burnish on run 7 and on the drop's fourth run had not finished when this record was written.
+- The judge of Burnish on the drop's fourth run had not finished when this record was written.
 - No earlier layout of these blocks was reached by an ECO or a metal patch, so no such script is kept. The hook of
   run 6 that removed the rebuffer chains was never committed, and only its log line (`rebuffer chains: 71 cells
   removed`) and this record remain.
