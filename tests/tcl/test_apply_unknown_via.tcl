@@ -8,8 +8,9 @@ set text [read_file $changes]
 # a via_swap at a place where the net has no via, and one to a definition the LEF lacks
 set net ""
 foreach line [split [read_file [file join $start_plan snapshot.txt]] \n] {
-    if {[lindex $line 0] eq "via"} {
-        lassign $line kind net via x y
+    set words [split $line " "]
+    if {[lindex $words 0] eq "via"} {
+        lassign $words kind net via x y
         break
     }
 }

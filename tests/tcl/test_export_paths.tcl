@@ -23,10 +23,11 @@ if {[dict size $expected] == 0} {
 
 set found [dict create]
 foreach line [split [read_file $snapshot] \n] {
-    if {[lindex $line 0] ne "path"} {
+    set words [split $line " "]
+    if {[lindex $words 0] ne "path"} {
         continue
     }
-    lassign $line - endpoint check slack
+    lassign $words - endpoint check slack
     if {$slack > $guard + $margin + 0.01} {
         fail "path record of $endpoint ($check) at $slack ps lies above the limit"
     }

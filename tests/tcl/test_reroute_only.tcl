@@ -16,7 +16,7 @@ if {[llength $rounds] == 0} {
 set report [json::json2dict [read_file [file join $out report.json]]]
 set kept [file join $out round[dict get $report kept_round]]
 set rewires [change_records [file join $stage rewires.txt] rewire]
-if {[lsearch -index 2 $rewires $name] < 0} {
+if {[lsearch -exact -index 2 $rewires $name] < 0} {
     fail "the reroute stage wrote no rewire record for $name"
 }
 set entries {}
@@ -48,8 +48,9 @@ foreach round $rounds {
     }
     set aside [glob -nocomplain [file join $round reroutes.txt] [file join $round plan reroutes.txt]]
     foreach record [change_records [file join $round plan engine_changes.txt] reroute] {
-        if {[llength $aside] == 0 || [string first $record [read_file [lindex $aside 0]]] < 0} {
-            fail "[file tail $round] planned a reroute that its reroutes.txt does not set aside: $record"
+        set line [join $record " "]
+        if {[llength $aside] == 0 || [string first $line [read_file [lindex $aside 0]]] < 0} {
+            fail "[file tail $round] planned a reroute that its reroutes.txt does not set aside: $line"
         }
     }
 }
@@ -57,8 +58,9 @@ foreach round $rounds {
 # fill-to-metal space of each layer
 set space [dict create]
 foreach line [split [read_file [file join $out snapshot.txt]] \n] {
-    if {[lindex $line 0] eq "fill_rule"} {
-        dict set space [lindex $line 1] [lindex $line 4]
+    set words [split $line " "]
+    if {[lindex $words 0] eq "fill_rule"} {
+        dict set space [lindex $words 1] [lindex $words 4]
     }
 }
 if {[dict size $space] == 0} {
@@ -124,7 +126,7 @@ if {[llength $near] > 0} {
 puts "$fills fill shapes, closest to $name at [lindex $closest 0] DBU on [lindex $closest 1] (space [lindex $closest 2])"
 
 # the kept round's via swaps on the net are in the final wiring
-set swaps [lsearch -all -inline -index 2 [change_records [file join $kept plan changes.txt] via_swap] $name]
+set swaps [lsearch -all -inline -exact -index 2 [change_records [file join $kept plan changes.txt] via_swap] $name]
 if {[llength $swaps] == 0} {
     fail "the kept round planned no via swap on $name, so nothing shows that swaps are kept"
 }

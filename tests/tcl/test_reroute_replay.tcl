@@ -25,7 +25,8 @@ set lines [lmap line [split [read_file $changes] \n] {
 if {[lindex $lines 0] ne "burnish-changes 1" || ![regexp {^digest ([0-9a-f]{64})$} [lindex $lines 1] -> list_digest]} {
     fail "the change list does not begin with its format and digest lines"
 }
-set kinds [lmap line [lrange $lines 2 end] {lindex $line 0}]
+set records [lmap line [lrange $lines 2 end] {split $line " "}]
+set kinds [lmap words $records {lindex $words 0}]
 set leading [lsearch -not -exact $kinds rewire]
 if {$leading < 0} {
     set leading [llength $kinds]
@@ -33,7 +34,7 @@ if {$leading < 0} {
 if {[lsearch -exact [lrange $kinds $leading end] rewire] >= 0} {
     fail "a rewire record follows another change"
 }
-set rewired [lmap line [lrange $lines 2 [expr {$leading + 1}]] {lindex $line 2}]
+set rewired [lmap words [lrange $records 0 [expr {$leading - 1}]] {lindex $words 2}]
 if {$name ni $rewired} {
     fail "no rewire record for $name, rewired nets: $rewired"
 }

@@ -42,9 +42,11 @@ proc unannotated_drivers {odb folder} {
 }
 
 proc names_failing {dir name} {
+    # backslashes, brackets and dots of the name are quoted so that they match only themselves
+    set quoted [regsub -all {\W} $name {\\&}]
     foreach file [glob -nocomplain -directory $dir -type f *] {
         foreach line [split [read_file $file] \n] {
-            if {[regexp -nocase {fail} $line] && [regexp "(^|\[^A-Za-z0-9_\])${name}(\[^A-Za-z0-9_\]|\$)" $line]} {
+            if {[regexp -nocase {fail} $line] && [regexp "(^|\[^A-Za-z0-9_\])${quoted}(\[^A-Za-z0-9_\]|\$)" $line]} {
                 return 1
             }
         }

@@ -48,7 +48,7 @@ if {$result ne "fail"} {
 }
 set named 0
 foreach line [split [read_file [file join $dir out verdict.txt]] \n] {
-    if {[string match "net $name fail open*" $line]} {
+    if {[string first "net $name fail open" $line] == 0} {
         set named 1
     }
 }

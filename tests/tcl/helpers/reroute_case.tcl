@@ -78,8 +78,9 @@ proc wiring_of {net} {
 proc change_records {path kind} {
     set records {}
     foreach line [split [read_file $path] \n] {
-        if {[lindex $line 0] eq $kind} {
-            lappend records $line
+        set words [split $line " "]
+        if {[lindex $words 0] eq $kind} {
+            lappend records $words
         }
     }
     return $records
