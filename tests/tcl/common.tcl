@@ -19,6 +19,13 @@ proc fail {message} {
     exit 1
 }
 
+# failures that let a test go on, counted at its end
+set problems {}
+proc problem {text} {
+    lappend ::problems $text
+    puts "problem: $text"
+}
+
 proc test_dir {} {
     set dir [file join $::work $::test_name]
     file delete -force $dir

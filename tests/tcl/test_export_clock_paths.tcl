@@ -2,11 +2,6 @@ set test_name export_clock_paths
 source [file join [file dirname [info script]] common.tcl]
 
 set dir [test_dir]
-set problems {}
-proc problem {text} {
-    lappend ::problems $text
-    puts "problem: $text"
-}
 
 # clock_path records, word lists split on single spaces so that escaped names stay whole
 proc clock_path_lines {path} {

@@ -2,11 +2,6 @@ set test_name finish_repeated_plan
 source [file join [file dirname [info script]] common.tcl]
 
 set dir [test_dir]
-set problems {}
-proc problem {text} {
-    lappend ::problems $text
-    puts "problem: $text"
-}
 
 # lines of a file that a step should have written, none if it is missing
 proc written_lines {path} {

@@ -27,11 +27,6 @@ if {$code ni {0 1} || ![file exists [file join $out report.json]]} {
     fail "the finishing run stopped with exit code $code and no report.json (see [file join $dir run.log])"
 }
 set stage [file join $out reroute]
-set problems {}
-proc problem {text} {
-    lappend ::problems $text
-    puts "problem: $text"
-}
 
 # attempts, with what route.txt and compose.txt recorded for each
 set attempts [json::json2dict [read_file [file join $stage attempts.json]]]

@@ -53,11 +53,6 @@ if {$code ni {0 1} || ![file exists [file join $out report.json]]} {
     fail "the finishing run stopped with exit code $code and no report.json (see [file join $dir run.log])"
 }
 set stage [file join $out reroute]
-set problems {}
-proc problem {text} {
-    lappend ::problems $text
-    puts "problem: $text"
-}
 
 # setup slack of every net, as the stage's timing wrote it
 proc setup_slacks {path} {

@@ -2,11 +2,6 @@ set test_name verify_clock_hold
 source [file join [file dirname [info script]] common.tcl]
 
 set dir [test_dir]
-set problems {}
-proc problem {text} {
-    lappend ::problems $text
-    puts "problem: $text"
-}
 
 proc name {text} {
     return [burnish::plain_name $text]

@@ -2,11 +2,6 @@ set test_name verify_slew_feedback
 source [file join [file dirname [info script]] common.tcl]
 
 set dir [test_dir]
-set problems {}
-proc problem {text} {
-    lappend ::problems $text
-    puts "problem: $text"
-}
 
 # openroad stands in for verify's measures and copies a written measure.txt
 # into the job's folder, picked by the folder's name

@@ -2,11 +2,6 @@ set test_name verify_slew_path
 source [file join [file dirname [info script]] common.tcl]
 
 set dir [test_dir]
-set problems {}
-proc problem {text} {
-    lappend ::problems $text
-    puts "problem: $text"
-}
 
 load_and_time $start_odb [file join $dir rcx]
 set block [ord::get_db_block]
