@@ -659,6 +659,13 @@ cuts each density report that it wrote (``-rd report=``) to half its length.
 The wrapper leaves a marker, and a test whose wrapper never ran fails,
 because its fault was never planted.
 
+The tests read the tool's text files as words split at single spaces, as the
+specification's Data exchange section gives them, and compare a net name as
+it is written. OpenDB escapes the brackets of a name with backslashes
+(``link.sync_core_acknowledge.stage\[2\]``). A Tcl list parse of the line
+drops them, and a glob or a regular expression takes them as pattern syntax,
+so the name would no longer match the tool's other files or the database.
+
 ================================  ===========================================================  ================
 test                              checks                                                       rule or finding
 ================================  ===========================================================  ================
@@ -824,11 +831,6 @@ moving the strip's net, so the first attempt moves a net other than the case
 net and a retry is due when it is discarded. On the reduced block from the
 mended RTL the case net is ``net3672`` and the strip belongs to
 ``link.sync_core_acknowledge.stage\[2\]``.
-
-The tests read the stage's files as words split at single spaces, as the
-specification's Data exchange section gives them. OpenDB escapes the
-brackets of such a name with backslashes, which a Tcl list parse of the line
-would drop, so the name would no longer match ``attempts.json``.
 
 The retry case (``tests/cases/reroute/retry_case.tcl``) gives the strip's
 net ``dont_touch``, so its first attempt is discarded by the router's rule
@@ -1705,6 +1707,47 @@ name holds a backslash
 (``{link.sync_core_acknowledge.stage\[2\],net3672}``), because the marker is
 kept as a Tcl list. ``attempts.json`` and ``report.json`` carry the same text,
 so no test is affected, and it was left.
+
+The list parse was left in ``reroute_replay``, in the helper
+``change_records`` that ``reroute_only`` uses, in ``apply_unknown_via`` and in
+``export_paths``. ``verify_open`` matched the net name as a glob and
+``verify_cut_wire`` as a regular expression, where the backslashes escape the
+brackets. All six now read words and compare the name as written, and
+``reroute_only`` looks the case net up with ``lsearch -exact``. The reroute
+case rewires only plain names (``net3274`` and two more on the reduced
+block), so the fault was shown in ``tclsh`` outside the suite. The input was
+the kept round's change list of the reroute case, cut to its format and
+digest lines, the first ``rewire`` line with its net renamed to
+``link.sync_core_acknowledge.stage\[2\]`` and the first ``via_swap`` line of
+``core_request_data\[0\]``. The verdict line was written by hand.
+
+=========================================================  ========================  ==========================
+check                                                      list parse, glob, regexp  words, names as written
+=========================================================  ========================  ==========================
+net of the ``via_swap`` record                             ``core_request_data[0]``  ``core_request_data\[0\]``
+net of the ``rewire`` record                               ``...stage[2]``           ``...stage\[2\]``
+``reroute_replay`` finds the rewired net                   no                        yes
+``reroute_only`` finds the swap's net                      yes, by glob              yes, by ``-exact``
+``verify_open`` finds ``net ...stage\[2\] fail open``      no                        yes
+``verify_cut_wire`` finds ``...stage\[2\]`` in that line   no                        yes
+=========================================================  ========================  ==========================
+
+The glob lookup of ``reroute_only`` found the stripped name only because
+``\[`` in the pattern stands for a bracket. On the words it finds nothing, so
+it was made exact. With the word parse alone, ``reroute_replay``,
+``reroute_only``, ``apply_unknown_via`` and ``export_paths`` passed, four at
+once in 10.1 minutes.
+
+The seven tests that each defined their own list of problems and ``problem``
+proc now take both from ``tests/tcl/common.tcl``. The whole Tcl suite was run
+on commit b787154 with ``BURNISH_TEST_JOBS=4``. It took 834 s and closed with
+``27 passed, 0 failed, 1 failed as listed``, the listed test being
+``export_clock_paths``. ``reroute_timing`` took 568 s, ``reroute_retry``
+377 s and ``reroute_sdc_dont_touch`` 368 s. The output of the seven tests,
+without the tool's ``burnish:`` lines, OpenROAD's messages and run times,
+is the same as in the run on ce9148e, and for ``verify_slew_path`` and
+``verify_slew_feedback``, which that run did not have, as in a run of both on
+a90d6d7. ``export_clock_paths`` gives the same two problems as before.
 
 Known misses
 ============

@@ -236,7 +236,6 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | reroute attempts that skip timing | an attempt that the router's result discards is not extracted or timed, so its retry cannot lock a net that lost slack. `reroute_retry` fails on a case whose first attempt also moves an unprotected net, as on the block before the mended RTL (`_06041_`) | extraction and timing take several minutes at full size |
 | slew paths up the reset tree | a path takes the input of largest slew among those with a timing arc, whether or not that arc gives the output its slew; on the reduced block at 0.145 ns, 2741 of 3078 paths step through a flop's set or clear arc from `RESET_B`, and 2465 end at the reset port `rst_core_n` and 79 at `rst_mem_n`, so a slew failure can give budgets to reset nets | the specification's rule does not weigh the arcs, and which arc sets the slew at those flops' `Q` was not checked |
 | reroute lock of a net that lost slack | no case locks a moved net for slack that it lost itself | see `doc/design_review.rst`, row S4 |
-| escaped names in the Tcl tests | `reroute_replay` and the helper `change_records` read change lists as Tcl lists, which drop the backslashes of an escaped net name (`stage\[2\]`), so a rewired net with such a name would not be found | the reroute case rewires only nets with plain names |
 | fill capacitance per shape | the far-layer model bounds each net's total on run R's snapshot, but some single shapes add up to 1.69 times their charge, stacked fill is charged more than once, and fill under TopMetal1 signal wires is undercharged | OpenRCX's reach beyond the nearest neighbour is not modelled |
 | patch joins | apply does not check that a router patch covers the band of a join, and joins not in line with the patch's point are not drawn | no such patch on the reduced block |
 | errors of `burnish_run.tcl` | written to standard output under `openroad`, where the specification says standard error | `openroad` sends the Tcl error channel there |
