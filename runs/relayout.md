@@ -292,11 +292,15 @@ Each took about 2 h 10 min, 4,633 s and 4,686 s of it in the kit's DRC deck.
 
 ## Not run or not finished
 
-- The judge of Burnish on the drop's fourth run had not finished when this record was written.
 - No earlier layout of these blocks was reached by an ECO or a metal patch, so no such script is kept. The hook of
   run 6 that removed the rebuffer chains was never committed, and only its log line (`rebuffer chains: 71 cells
   removed`) and this record remain.
 - The square block at release 1.0's sources was not rebuilt, and `make release` was not run.
+- The drop's Burnish was not run again with the slew-path rule of commit 13003c8 (inputs with a timing arc only).
+- Run V's and run 7's Burnish were not run again after commits 52019b5 and 13003c8, which change only the feedback
+  of a failed round; both passed round 1.
+
+## The drop's kit-rules baseline, judged
 
 The judge (`make vu-drop-judge-baseline`, three threads) on the drop's kit-rules baseline, with the drop as the
 start:
@@ -353,3 +357,25 @@ both.
 Setup WNS falls from +0.283 ns to +0.094 ns with TNS 0, and hold stays at +0.129 ns. The lowest 800 um window of
 Metal1 to Metal5 is 31.43% (Metal1). Of the 300 blocked verdicts drawn, 296 are confirmed by both the kit's deck and
 the router's checker in a box, 1 by the deck alone and 3 by the box alone, and the 300 fittable verdicts pass both.
+
+## Burnish on the drop, judged
+
+`make vu-drop-judge` (six threads, beside other judges and CI trials) on the fourth run, 2 h 48 min with the via
+probe (7,218 s), its check (1,215 s) and the kit's DRC deck on the result (1,468 s; the start's came from the cache):
+
+    judge vu-drop: release pass
+      density                      pass     0 window and whole-block violations on the routing layers
+      timing                       pass     setup TNS 0.0000 ns against 0.0000 ns at the start (noise 0.0 ps); 0 new hold, 0 new slew, 0 new capacitance violations
+      antenna                      pass     0 nets by check_antennas, 0 markers of the kit's deck (66 of its stricter copy, reported only)
+      router_drc                   pass     0 router markers, 0 more than the start
+      signoff_routing_placement    pass     signoff routing pass, placement pass
+      lvs                          pass     signoff lvs pass
+      equivalence                  pass     48137 points proven, 0 unproven
+      vias                         pass     190149 doubled of 203862 doubled or fittable (93.3%, at least 80%)
+      kit_drc                      pass     0 markers more than the start, in 0 rules
+      probe: 0 blocked only by start markers (start sessions 4, start markers 57); rate with those fittable 0.9327
+
+Setup WNS falls from +0.263 ns to +0.226 ns with TNS 0, and the start's two slew violations stay the only ones.
+Metal1 to Metal5 stand at 36.00% and the lowest window at 26.00% (Metal4 and Metal5). Of the 300 blocked verdicts
+drawn, 293 are confirmed by both the kit's deck and the router's checker in a box, 2 by the deck alone and 5 by the
+box alone, and the 300 fittable verdicts pass both.
