@@ -290,16 +290,6 @@ judges), each against its own start:
 
 Each took about 2 h 10 min, 4,633 s and 4,686 s of it in the kit's DRC deck.
 
-## Not run or not finished
-
-- No earlier layout of these blocks was reached by an ECO or a metal patch, so no such script is kept. The hook of
-  run 6 that removed the rebuffer chains was never committed, and only its log line (`rebuffer chains: 71 cells
-  removed`) and this record remain.
-- The square block at release 1.0's sources was not rebuilt, and `make release` was not run.
-- The drop's Burnish was not run again with the slew-path rule of commit 13003c8 (inputs with a timing arc only).
-- Run V's and run 7's Burnish were not run again after commits 52019b5 and 13003c8, which change only the feedback
-  of a failed round; both passed round 1.
-
 ## The drop's kit-rules baseline, judged
 
 The judge (`make vu-drop-judge-baseline`, three threads) on the drop's kit-rules baseline, with the drop as the
@@ -379,3 +369,13 @@ Setup WNS falls from +0.263 ns to +0.226 ns with TNS 0, and the start's two slew
 Metal1 to Metal5 stand at 36.00% and the lowest window at 26.00% (Metal4 and Metal5). Of the 300 blocked verdicts
 drawn, 293 are confirmed by both the kit's deck and the router's checker in a box, 2 by the deck alone and 5 by the
 box alone, and the 300 fittable verdicts pass both.
+
+## Not run or not finished
+
+- No earlier layout of these blocks was reached by an ECO or a metal patch, so no such script is kept. The hook of
+  run 6 that removed the rebuffer chains was never committed, and only its log line (`rebuffer chains: 71 cells
+  removed`) and this record remain.
+- The square block at release 1.0's sources was not rebuilt, and `make release` was not run.
+- The drop's Burnish was not run again with the slew-path rule of commit 13003c8 (inputs with a timing arc only).
+- Run V's and run 7's Burnish were not run again after commits 52019b5 and 13003c8, which change only the feedback
+  of a failed round; both passed round 1.
