@@ -160,7 +160,7 @@ budget took nothing away, round 2 planned the same, and the run ended before the
 5 um keep-out of a failed net. Commit 469ac23 opens that keep-out after one failure for a net that is over its
 slew or capacitance limit at the start. Round-1 plans do not change, since the rule needs feedback.
 
-## Judged
+## Run V's kit-rules baseline, judged
 
 The judge (`make vu-judge-baseline`, three threads) on run V's kit-rules baseline, with run V as the start:
 
