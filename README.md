@@ -156,7 +156,10 @@ Each figure names the run that made it. Commit 363ffe4 mends four RTL faults
 and two crossing constraints of both test blocks, and every test block was
 laid out again from it (`runs/relayout.md`): the vector unit as run V, its
 netlist drop on run V's die, and the load-store unit as run 7 at a `clk_vu` of
-9.5 ns. The next table gives those blocks. The later tables keep the figures
+9.5 ns. The next table gives those blocks, each start with both baselines and
+Burnish judged. Commits 52019b5 and 13003c8 change only verify's feedback of a
+failed round, so the runs that passed round 1 before them stand. The later
+tables keep the figures
 of release 1.0 (`make release` on a clean clone of commit f7d968d,
 `runs/release-1.0.md`, on run P and its baselines), of load-store run 4 and of
 the drop on run P's die. Those came from the RTL before the mends and say
