@@ -636,6 +636,6 @@ runs of Burnish passed no round, and each repeated its plan in round 2.
        ``net_budget`` to the path's nets whose slew fell, 0.25 (the
        keep-out at once) where the failed net had no room at the start.
      - the drop's fourth run passes round 2 (-5.81 ps grounded against
-       -5.58 ps); Tcl tests ``verify_slew_path`` and
+       -5.58 ps), and its judge every bar; Tcl tests ``verify_slew_path`` and
        ``verify_slew_feedback`` (both fail on the Tcl layer before); no
        engine test was written for the keep-out after one failure
