@@ -258,7 +258,7 @@ The second release is judged on the load-store unit, on which Burnish had not ru
 | item | state | reason |
 | --- | --- | --- |
 | antenna net of the drop on run P's die | net17115's ratio came mostly from the layers below the violating one, and no fix cleared it; the drop laid out from the mended RTL has no such net | a diode at another position beside the gate is not tried (row D3) |
-| CI time | `.ci/run` on a clean clone of commit ac254cc passed 21 suites, 0 failed, in 1,605 s (27 minutes), beside two full-size judges; aim 20 minutes | the reduced flow (525 s) and the reduced judge (906 s, most of it the via probe) lie on one chain; not timed on a quiet machine |
+| CI time | `.ci/run` on a clean clone of commit e374ee2 passed 21 suites, 0 failed, in 1,378 s (23 minutes), beside a full-size judge and a Burnish run; aim 20 minutes | the reduced flow (412 s) and the reduced judge (796 s, most of it the via probe) lie on one chain; not timed on a quiet machine |
 | release 2.0 | `make release` (test suite, load-store unit, drop with its baselines and judges, replan of the square vector unit) has not been run on one clean clone | the runs of this landing were made in the working folder, side by side |
 | release 1.0's square block | the RTL of release 1.0 is no longer in the tree, so `make release` rebuilds run V, whose `6_final.def` differs from release 1.0's digests, and its judge decides | the mends of commit 363ffe4 |
 | load-store unit period | `clk_vu` runs at 9.5 ns in run 7, set by the start rule on the mended RTL (8.9 ns in run 4), and misses the specification's 5.7 ns, which signoff's `sdc` check fails (`runs/relayout.md`, `runs/lsu/README.md`) | the lane address adder from `vu_req_index` into the queues binds, behind a 30% input budget, and at 8.9 ns the repair after the clock tree strung about 30 rebuffer cells on it |
