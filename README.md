@@ -179,7 +179,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | netlist drop, start | on run V's die: 48,565 placed cells, 65.7%, setup WNS +0.263 ns (3.7%, above the start rule's 3%, at the block's periods), TNS 0, hold +0.047 ns, 2 slew violations of at most 5.6 ps left by the flow, 17 antenna nets | `make vu-drop-start` on commit dfcea34, signoff |
 | netlist drop, kit-rules baseline | density of every layer and window met, 4 new slew violations, antennas 0, router DRC, LVS, equivalence (48,137 points) and the kit DRC deck (0 markers on the start and the baseline) pass | `make vu-drop-judge-baseline` on the drop |
 | netlist drop, platform-rules baseline | 22 density rules broken (M1.j to M5.j, and Metal2 and Metal3 windows down to 17.27%); no new hold, slew or capacitance violation; antennas, router DRC, LVS, equivalence (48,137 points) and the kit DRC deck pass | `make vu-drop-judge-baseline-platform` on the drop |
-| netlist drop, Burnish | the first three runs pass no round: `_32915_`, over its slew limit at the start (-5.58 ps), fell to -7.48 ps in verify's grounded copy, because fill loaded the nets ahead of it and raised the slew at its driver's input by 17 ps; with verify passing a slew failure to the nets of the net's slew path, the fourth run (engine of 3f081ad, Tcl layer of 52019b5) fails round 1 on the same net and passes round 2 in 1,990 s (-5.81 ps grounded), with every layer at 36.00% (TopMetal 26.00%) and all 19 antenna violations repaired | `runs/relayout.md`, The drop's fourth run, and design review row E4 |
+| netlist drop, Burnish | the first three runs pass no round: `_32915_`, over its slew limit at the start (-5.58 ps), fell to -7.48 ps in verify's grounded copy, because fill loaded the nets ahead of it and raised the slew at its driver's input by 17 ps; with verify passing a slew failure to the nets of the net's slew path, the fourth run (engine of 3f081ad, Tcl layer of 52019b5) fails round 1 on the same net and passes round 2 in 1,990 s (-5.81 ps grounded), and a fifth on the Tcl layer of dcec467 gives the same `final.def`, with every layer at 36.00% (TopMetal 26.00%) and all 19 antenna violations repaired | `runs/relayout.md`, The drop's fourth run, and design review row E4 |
 | netlist drop, Burnish judged | `release pass`: density of every layer and window (lowest window 26.00%), setup TNS 0 (WNS +0.226 ns against +0.263 ns), no new hold, slew or capacitance violation (the start's two slew violations remain), antennas 0 (66 markers of the stricter deck, reported only), router DRC, signoff routing and placement, LVS, equivalence (48,137 points), kit DRC deck 0 markers more than the start, vias 190,149 doubled of 203,862 (93.3%); probe check: of 300 blocked verdicts, 293 confirmed by both the kit's deck and the router's box, 2 by the deck alone and 5 by the box alone, and all 300 fittable verdicts pass both | `make vu-drop-judge` on the fourth run (`runs/relayout.md`) |
 | load-store unit, start | run 7 at 9.5 ns: 36,499 placed cells, 64.0%, setup WNS +0.283 ns (2.98%), TNS 0, hold +0.129 ns, 4 antenna nets; runs 5 (8.9 ns, -0.303 ns) and 6 (rebuffer chains removed, global routing stopped on congestion) did not meet the start rule | `make lsu-start` on commit b8c1a3c, signoff |
 | load-store unit, baselines | the kit-rules baseline leaves Metal1 at 34.25%, under its 35% floor, and adds no hold, slew or capacitance violation (setup WNS +0.140 ns); the platform-rules baseline breaks 14 density rules (lowest window 13.61%, Metal2); both pass antennas, router DRC, LVS, equivalence (36,112 points) and the kit DRC deck | `make lsu-judge-baseline` and `make lsu-judge-baseline-platform` on run 7 (`runs/relayout.md`) |

@@ -133,6 +133,7 @@ specification's 5.7 ns, which signoff's `sdc` check fails as before. The picture
 | drop | 2 | 3862e7d | round 1 fails on the same slew verdict, by the same figures, and round 2 plans the same (2,180 s) |
 | drop | 3 | 469ac23 | rounds 1 and 2 fail on the same net, round 3 plans as round 2 and the run ends (3,049 s) |
 | drop | 4 | 3f081ad, Tcl layer of 52019b5 | round 1 fails on the same net, round 2 passes every verdict (1,990 s) |
+| drop | 5 | 3f081ad, Tcl layer of dcec467 | as run 4, with the same round-2 plan and `final.def` (1,926 s) |
 | load-store unit, run 7 | 1 | 3b08a3b | round 1 passes every verdict (681 s) |
 
 The first run on run V failed on a Metal2 spacing marker of net19300 alone. Diode d8's `Via1_XX` pad is 45 nm wider
@@ -348,6 +349,16 @@ Setup WNS falls from +0.283 ns to +0.094 ns with TNS 0, and hold stays at +0.129
 Metal1 to Metal5 is 31.43% (Metal1). Of the 300 blocked verdicts drawn, 296 are confirmed by both the kit's deck and
 the router's checker in a box, 1 by the deck alone and 3 by the box alone, and the 300 fittable verdicts pass both.
 
+## The drop's fifth run
+
+The fourth run was made again on commit dcec467 (the slew path through inputs with a timing arc, and the same
+engine) in `build/vu-drop/burnish5`. Round 1 fails on `_32915_` as before and writes the same feedback, and round 2
+plans a change list and fill DEF identical to the fourth run's by SHA-256 (`302a45b6...` and `335650b5...`).
+Round 2 passes with `_32915_` at -5.81 ps grounded, and the run ends in 1,926 s. Its `final.def` is identical to the
+fourth run's, so the judge below stands for both:
+
+    burnish: round 2: pass, 0 failed verdicts (plan 308.545 s, apply 111.126 s, verify 337.688 s)
+
 ## Burnish on the drop, judged
 
 `make vu-drop-judge` (six threads, beside other judges and CI trials) on the fourth run, 2 h 48 min with the via
@@ -376,6 +387,5 @@ box alone, and the 300 fittable verdicts pass both.
   run 6 that removed the rebuffer chains was never committed, and only its log line (`rebuffer chains: 71 cells
   removed`) and this record remain.
 - The square block at release 1.0's sources was not rebuilt, and `make release` was not run.
-- The drop's Burnish was not run again with the slew-path rule of commit 13003c8 (inputs with a timing arc only).
 - Run V's and run 7's Burnish were not run again after commits 52019b5 and 13003c8, which change only the feedback
   of a failed round; both passed round 1.
