@@ -240,6 +240,8 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | reroute attempts that skip timing | an attempt that the router's result discards is not extracted or timed, so its retry cannot lock a net that lost slack. `reroute_retry` fails on a case whose first attempt also moves an unprotected net, as on the block before the mended RTL (`_06041_`) | extraction and timing take several minutes at full size |
 | slew paths up the reset tree | a path takes the input of largest slew among those with a timing arc, whether or not that arc gives the output its slew; on the reduced block at 0.145 ns, 2741 of 3078 paths step through a flop's set or clear arc from `RESET_B`, and 2465 end at the reset port `rst_core_n` and 79 at `rst_mem_n`, so a slew failure can give budgets to reset nets | the specification's rule does not weigh the arcs, and which arc sets the slew at those flops' `Q` was not checked |
 | reroute lock of a net that lost slack | no case locks a moved net for slack that it lost itself | see `doc/design_review.rst`, row S4 |
+| escaped names in the Tcl tests | every test reads the tool's files as words, so a name such as `stage\[2\]` keeps its backslashes; only the three reroute tests meet such a name, and `reroute_replay`, `reroute_only`, `apply_unknown_via`, `verify_open` and `verify_cut_wire` were shown to handle one by a check outside the suite | their cases use plain names |
+| reroute reasons with escaped names | a reason that quotes a router marker gives its nets as a Tcl list, in braces when a name holds a backslash (`{link.sync_core_acknowledge.stage\[2\],net3672}`), in `attempts.json` and `report.json` alike | the marker is kept as a Tcl list; no test reads that text |
 | fill capacitance per shape | the far-layer model bounds each net's total on run R's snapshot, but some single shapes add up to 1.69 times their charge, stacked fill is charged more than once, and fill under TopMetal1 signal wires is undercharged | OpenRCX's reach beyond the nearest neighbour is not modelled |
 | patch joins | apply does not check that a router patch covers the band of a join, and joins not in line with the patch's point are not drawn | no such patch on the reduced block |
 | errors of `burnish_run.tcl` | written to standard output under `openroad`, where the specification says standard error | `openroad` sends the Tcl error channel there |
