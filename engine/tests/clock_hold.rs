@@ -88,20 +88,11 @@ fn fast_delay(clock: &Clock, added: f64) -> f64 {
 
 // fill charge
 
-fn net_metal(snap: &Snapshot, net: &str) -> Vec<(String, Rect)> {
-    snap.shapes()
-        .into_iter()
-        .filter(|s| s.owner == net && (s.kind == "wire" || s.kind == "via"))
-        .filter(|s| snap.layer_type.get(&s.layer).map_or(false, |t| t == "routing"))
-        .map(|s| (s.layer, s.rect))
-        .collect()
-}
-
 /// Capacitance in fF that fill beside a net's shapes on their own layer adds,
 /// C_COUPLE * S_REF / s per micron of run within 10 um, each part of a side
 /// of a fill shape charged once at its smallest spacing.
 fn own_layer_charge(snap: &Snapshot, rc: &HashMap<String, (f64, f64)>, fill: &[(String, Rect)], net: &str) -> f64 {
-    let metal = net_metal(snap, net);
+    let metal = routed_metal(snap, net);
     let mut total = 0.0;
     for (layer, shape) in fill {
         let mut sides: [Vec<(i64, i64, i64)>; 4] = Default::default();
@@ -142,7 +133,7 @@ fn fringe_charge_floor(snap: &Snapshot, rc: &HashMap<String, (f64, f64)>, fill: 
     let layers = snap.routing_layers();
     let position = |layer: &str| layers.iter().position(|l| l == layer).expect("fill or metal off the routing layers") as i64;
     let mut total = 0.0;
-    for (wire_layer, wire) in net_metal(snap, net) {
+    for (wire_layer, wire) in routed_metal(snap, net) {
         let (c_couple, _) = rc[&wire_layer];
         let bands = if wire.width() >= wire.height() {
             [Rect::new(wire.x1, wire.y1 - FRINGE, wire.x2, wire.y1), Rect::new(wire.x1, wire.y2, wire.x2, wire.y2 + FRINGE)]
@@ -187,7 +178,7 @@ fn charged_shapes(plan: &Plan, net: &str) -> Vec<String> {
 
 fn band_shapes_beside(plan: &Plan, net: &str, layer: &str) -> usize {
     let snap = Snapshot::parse(&plan.snapshot_text);
-    let metal = net_metal(&snap, net);
+    let metal = routed_metal(&snap, net);
     parse_fill_def(&plan.fill_text)
         .shapes
         .iter()

@@ -45,17 +45,8 @@ fn with_slacks(part: &str, net: &str, slew: f64, cap: f64) -> String {
 
 // margins
 
-fn net_metal(snap: &Snapshot, net: &str) -> Vec<(String, Rect)> {
-    snap.shapes()
-        .into_iter()
-        .filter(|s| s.owner == net && (s.kind == "wire" || s.kind == "via"))
-        .filter(|s| snap.layer_type.get(&s.layer).map_or(false, |t| t == "routing"))
-        .map(|s| (s.layer, s.rect))
-        .collect()
-}
-
 fn wires_on(snap: &Snapshot, net: &str, layer: &str) -> Vec<Rect> {
-    net_metal(snap, net).into_iter().filter(|(l, _)| l == layer).map(|(_, r)| r).collect()
+    routed_metal(snap, net).into_iter().filter(|(l, _)| l == layer).map(|(_, r)| r).collect()
 }
 
 /// Margin that a shape of the net on `metal` keeps on `layer`, if any.
@@ -69,27 +60,11 @@ fn margin(snap: &Snapshot, metal: &str, layer: &str) -> Option<i64> {
     }
 }
 
-/// Fill shapes closer to the net than the margin of their layer. A shape on
-/// the edge of a margin is outside it.
-fn crossings(snap: &Snapshot, fill: &[(String, Rect)], net: &str) -> Vec<String> {
-    let mut problems = Vec::new();
-    for (metal, shape) in net_metal(snap, net) {
-        for (layer, rect) in fill {
-            let Some(margin) = margin(snap, &metal, layer) else { continue };
-            let distance = rect.distance(&shape);
-            if distance < margin as f64 {
-                problems.push(format!("{layer} fill {rect:?} {distance:.0} DBU from {net} {metal} {shape:?}, margin {margin}"));
-            }
-        }
-    }
-    problems
-}
-
 /// Least distance from the fill of each layer to the net, with the margin
 /// that the nearest shape of the net sets there.
 fn nearest_fill(snap: &Snapshot, fill: &[(String, Rect)], net: &str) -> HashMap<String, (f64, i64)> {
     let mut nearest: HashMap<String, (f64, i64)> = HashMap::new();
-    for (metal, shape) in net_metal(snap, net) {
+    for (metal, shape) in routed_metal(snap, net) {
         for (layer, rect) in fill {
             let Some(margin) = margin(snap, &metal, layer) else { continue };
             let distance = rect.distance(&shape);
@@ -107,7 +82,7 @@ fn nearest_fill(snap: &Snapshot, fill: &[(String, Rect)], net: &str) -> HashMap<
 fn keepout_problems(plan: &Plan, net: &str) -> Vec<String> {
     let snap = Snapshot::parse(&plan.snapshot_text);
     let fill = parse_fill_def(&plan.fill_text).shapes;
-    let mut problems = crossings(&snap, &fill, net);
+    let mut problems = net_margin_violations(&snap, &fill, net, OWN, BESIDE);
     for layer in snap.neighbour_layers(LAYER) {
         if !fill.iter().any(|(l, _)| *l == layer) {
             problems.push(format!("no {layer} fill, so the margin there is not tested"));
@@ -163,7 +138,7 @@ fn free_rows(snap: &Snapshot, net: &str, layer: &str) -> Vec<(i64, i64)> {
     let die = snap.die();
     let spans = |r: &Rect| r.x1 <= die.x1 && r.x2 >= die.x2;
     let mut taken = Vec::new();
-    for (metal, rect) in net_metal(snap, net) {
+    for (metal, rect) in routed_metal(snap, net) {
         assert!(spans(&rect), "{net} {metal} {rect:?} does not span the die");
         if let Some(margin) = margin(snap, &metal, layer) {
             taken.push((rect.y1 - margin, rect.y2 + margin));
@@ -256,7 +231,7 @@ fn one_record_of_0_5_leaves_fill_within_5um() {
 
 /// Fill inside a margin, or a layer whose fill does not reach the edge of its margin.
 fn edge_problems(snap: &Snapshot, fill: &[(String, Rect)], net: &str) -> Vec<String> {
-    let mut problems = crossings(snap, fill, net);
+    let mut problems = net_margin_violations(snap, fill, net, OWN, BESIDE);
     let nearest = nearest_fill(snap, fill, net);
     for layer in snap.neighbour_layers(LAYER) {
         match nearest.get(&layer) {
@@ -340,7 +315,7 @@ fn over_limit_net_keeps_2_5um_exactly_above_and_below_its_ends() {
     let snap = Snapshot::parse(&plan.snapshot_text);
     let fill = parse_fill_def(&plan.fill_text).shapes;
     let wires = wires_on(&snap, ENDS_NET, LAYER);
-    let mut problems = crossings(&snap, &fill, ENDS_NET);
+    let mut problems = net_margin_violations(&snap, &fill, ENDS_NET, OWN, BESIDE);
     for layer in ["Metal2", "Metal4"] {
         if !faces_an_end(&fill, &wires, layer, BESIDE) {
             problems.push(format!("no {layer} fill faces an end of {ENDS_NET} at exactly 2.5 um"));
@@ -384,7 +359,7 @@ fn checker_measures_margins_and_free_area_on_hand_made_input() {
     ];
     for (layer, rect, flagged) in cases {
         let fill = vec![(layer.to_string(), rect)];
-        let problems = crossings(&snap, &fill, ROWS_NET);
+        let problems = net_margin_violations(&snap, &fill, ROWS_NET, OWN, BESIDE);
         assert_eq!(!problems.is_empty(), flagged, "{layer} {rect:?}: {problems:?}");
     }
 

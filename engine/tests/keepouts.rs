@@ -19,39 +19,8 @@ const CLOCK: NetMargins = NetMargins { part: "keepout_clock.part", nets: &["clk"
 const PROTECTED: NetMargins =
     NetMargins { part: "keepout_protected.part", nets: &["dt_net", "sh_net"], layer: "Metal3", own: 2 * UM, adjacent: UM };
 
-fn routed_shapes(snap: &Snapshot, net: &str) -> Vec<(String, Rect)> {
-    snap.shapes()
-        .into_iter()
-        .filter(|s| s.owner == net && (s.kind == "wire" || s.kind == "via"))
-        .filter(|s| snap.layer_type.get(&s.layer).map_or(false, |t| t == "routing"))
-        .map(|s| (s.layer, s.rect))
-        .collect()
-}
-
 fn layers_beside(snap: &Snapshot, layer: &str) -> Vec<String> {
     snap.neighbour_layers(layer).into_iter().filter(|l| l != layer).collect()
-}
-
-/// Fill closer to a wire or via of the net than the margin of its layer.
-fn net_margin_violations(snap: &Snapshot, fill: &[(String, Rect)], net: &str, own: i64, adjacent: i64) -> Vec<String> {
-    let mut problems = Vec::new();
-    for (layer, shape) in routed_shapes(snap, net) {
-        let beside = layers_beside(snap, &layer);
-        for (fill_layer, rect) in fill {
-            let margin = if *fill_layer == layer {
-                own
-            } else if beside.contains(fill_layer) {
-                adjacent
-            } else {
-                continue;
-            };
-            let distance = rect.distance(&shape);
-            if distance < margin as f64 {
-                problems.push(format!("{fill_layer} fill {rect:?} {distance:.0} DBU from {net} {layer} {shape:?}, margin {margin}"));
-            }
-        }
-    }
-    problems
 }
 
 fn nearest(rect: &Rect, shapes: &[Rect]) -> f64 {
@@ -106,7 +75,7 @@ fn check_plan_band(plan: &Plan, case: &NetMargins) {
         let wires: Vec<Rect> = case
             .nets
             .iter()
-            .flat_map(|net| routed_shapes(&snap, net))
+            .flat_map(|net| routed_metal(&snap, net))
             .filter(|(l, _)| l == case.layer)
             .map(|(_, r)| r)
             .collect();
@@ -195,7 +164,7 @@ fn net_failed_once_takes_fill_within_5um_on_its_layer() {
     let snap = Snapshot::parse(&plan.snapshot_text);
     let fill = parse_fill_def(&plan.fill_text).shapes;
     let die = snap.die();
-    let wires: Vec<Rect> = routed_shapes(&snap, "failed_net").into_iter().filter(|(l, _)| l == FAILED.layer).map(|(_, r)| r).collect();
+    let wires: Vec<Rect> = routed_metal(&snap, "failed_net").into_iter().filter(|(l, _)| l == FAILED.layer).map(|(_, r)| r).collect();
 
     let needed = floor_area(&snap, FAILED.layer);
     let beyond = area_beyond(&die, &wires, FAILED.own) as f64;

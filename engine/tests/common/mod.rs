@@ -1034,6 +1034,41 @@ pub fn assert_no_problems(what: &str, problems: &[String]) {
     }
 }
 
+// keep-outs
+
+/// Wires and vias of a net on the routing layers.
+pub fn routed_metal(snap: &Snapshot, net: &str) -> Vec<(String, Rect)> {
+    snap.shapes()
+        .into_iter()
+        .filter(|s| s.owner == net && (s.kind == "wire" || s.kind == "via"))
+        .filter(|s| snap.layer_type.get(&s.layer).map_or(false, |t| t == "routing"))
+        .map(|s| (s.layer, s.rect))
+        .collect()
+}
+
+/// Fill closer to a wire or via of the net than the margin of its layer; a
+/// shape on the edge of a margin is outside it.
+pub fn net_margin_violations(snap: &Snapshot, fill: &[(String, Rect)], net: &str, own: i64, adjacent: i64) -> Vec<String> {
+    let mut problems = Vec::new();
+    for (layer, shape) in routed_metal(snap, net) {
+        let beside: Vec<String> = snap.neighbour_layers(&layer).into_iter().filter(|l| *l != layer).collect();
+        for (fill_layer, rect) in fill {
+            let margin = if *fill_layer == layer {
+                own
+            } else if beside.contains(fill_layer) {
+                adjacent
+            } else {
+                continue;
+            };
+            let distance = rect.distance(&shape);
+            if distance < margin as f64 {
+                problems.push(format!("{fill_layer} fill {rect:?} {distance:.0} DBU from {net} {layer} {shape:?}, margin {margin}"));
+            }
+        }
+    }
+    problems
+}
+
 // density
 
 /// Metal area of a layer inside a region, in DBU squared, as the deck would
