@@ -26,6 +26,20 @@ proc problem {text} {
     puts "problem: $text"
 }
 
+# an attempt's route.txt: its free nets, its moved nets with their flags, and its router markers
+proc route_records {path} {
+    set route [dict create free {} moved {} markers {}]
+    foreach line [split [read_file $path] \n] {
+        set words [split $line " "]
+        switch -- [lindex $words 0] {
+            free { dict set route free [lrange $words 1 end] }
+            moved { dict set route moved [lindex $words 1] [lindex $words 2] }
+            violation { dict lappend route markers [lrange $words 1 end] }
+        }
+    }
+    return $route
+}
+
 proc test_dir {} {
     set dir [file join $::work $::test_name]
     file delete -force $dir

@@ -41,14 +41,10 @@ foreach attempt $attempts {
     if {![file exists [file join $folder route.txt]]} {
         problem "attempt [dict get $attempt attempt] of $name has no [file tail $folder]/route.txt"
     } else {
-        foreach line [split [read_file [file join $folder route.txt]] \n] {
-            set words [split $line " "]
-            switch -- [lindex $words 0] {
-                free { set free [lrange $words 1 end] }
-                moved { dict set moved [lindex $words 1] [lindex $words 2] }
-                violation { lappend markers [lrange $words 1 end] }
-            }
-        }
+        set route [route_records [file join $folder route.txt]]
+        set free [dict get $route free]
+        set moved [dict get $route moved]
+        set markers [dict get $route markers]
     }
     set critical {}
     set timed [file exists [file join $folder compose.txt]]

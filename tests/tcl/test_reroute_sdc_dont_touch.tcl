@@ -41,13 +41,8 @@ set route [file join $stage attempt1 route.txt]
 if {![file exists $route]} {
     fail "the reroute stage wrote no attempt1/route.txt"
 }
-set flags ""
-foreach line [split [read_file $route] \n] {
-    set words [split $line " "]
-    if {[lindex $words 0] eq "moved" && [lindex $words 1] eq $protected} {
-        set flags [lindex $words 2]
-    }
-}
+set moved [dict get [route_records $route] moved]
+set flags [expr {[dict exists $moved $protected] ? [dict get $moved $protected] : ""}]
 if {$flags eq ""} {
     fail "attempt 1 did not move $protected, so the case does not reach the rule"
 }
