@@ -229,6 +229,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | via probe, start markers | the probe checks the start in three sessions and reports the via rate with the blocked verdicts that rest only on start markers counted as fittable; on the load-store unit none did (60 start markers over four sessions) | judge tests, judge of the load-store unit's third run |
 | slew paths in verify | each measure gives the slew path of every net over its slew limit, stepping only through inputs with a timing arc to the driving pin, and a slew failure passes `net_budget` 0.5 to the path's nets whose slew slack fell by more than 0.5 ps, or 0.25 where the failed net was over its limit at the start; on the reduced block with a 0.145 ns limit all 3078 paths follow the rule by the cells' Liberty arcs and the timer, no step lacks an arc, and 2567 paths end at a net without a driving instance, 310 at a clock net and 201 at 16 nets | Tcl tests `verify_slew_path` and `verify_slew_feedback`, which fail on the Tcl layer before slew paths; `verify_slew_path` also fails on the rule without arcs (373 steps without an arc on 310 paths) |
 | keep-out of a failed net | a net over its slew or capacitance limit at the start keeps fill 5 um away on its layers and 2.5 um above and below after one failure, and any net once its `net_budget` factors, from one record or several in one or more files, multiply to 0.25 or less | engine tests `failed_net_keepout` (13; the three on a net over its limit fail on the engine before commit 469ac23) |
+| CI time | `.ci/run` on a clean clone of commit 77fc410 passed 21 suites, 0 failed, in 1,163 s (19.4 minutes, aim 20) with no other run on the machine; on e374ee2 beside a full-size judge it took 1,378 s | CI trials on clean clones |
 
 ### Open
 
@@ -260,7 +261,6 @@ The second release is judged on the load-store unit, on which Burnish had not ru
 | item | state | reason |
 | --- | --- | --- |
 | antenna net of the drop on run P's die | net17115's ratio came mostly from the layers below the violating one, and no fix cleared it; the drop laid out from the mended RTL has no such net | a diode at another position beside the gate is not tried (row D3) |
-| CI time | `.ci/run` on a clean clone of commit e374ee2 passed 21 suites, 0 failed, in 1,378 s (23 minutes), beside a full-size judge and a Burnish run; aim 20 minutes | the reduced flow (412 s) and the reduced judge (796 s, most of it the via probe) lie on one chain; not timed on a quiet machine |
 | release 2.0 | `make release` (test suite, load-store unit, drop with its baselines and judges, replan of the square vector unit) has not been run on one clean clone | the runs of this landing were made in the working folder, side by side |
 | release 1.0's square block | the RTL of release 1.0 is no longer in the tree, so `make release` rebuilds run V, whose `6_final.def` differs from release 1.0's digests, and its judge decides | the mends of commit 363ffe4 |
 | load-store unit period | `clk_vu` runs at 9.5 ns in run 7, set by the start rule on the mended RTL (8.9 ns in run 4), and misses the specification's 5.7 ns, which signoff's `sdc` check fails (`runs/relayout.md`, `runs/lsu/README.md`) | the lane address adder from `vu_req_index` into the queues binds, behind a 30% input budget, and at 8.9 ns the repair after the clock tree strung about 30 rebuffer cells on it |
