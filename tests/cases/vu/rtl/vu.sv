@@ -39,7 +39,7 @@ module vu
   localparam int REQUEST_WIDTH = 1 + ADDRESS_WIDTH + LANES;
   localparam int LANE_BITS = ceil_log2(LANES);
 
-  logic core_reset_n, core_running, core_live;
+  logic core_reset_n, core_clear_n, core_running, core_live;
   logic mem_reset_n, mem_running, mem_live;
 
   logic sram_enable, sram_read, capture_a, capture_b, capture_c, b_from_value, write_load;
@@ -55,14 +55,14 @@ module vu
   logic [REQUEST_WIDTH-1:0] core_request_data, mem_request_data;
   logic core_store_valid, core_store_ready, mem_store_valid, mem_store_ready;
   logic [MEM_WIDTH-1:0] mem_store_data;
-  logic core_load_valid, core_load_ready, mem_load_push_valid, mem_load_push_ready;
+  logic core_load_valid, core_load_more, core_load_ready, mem_load_push_valid, mem_load_push_ready;
   logic [MEM_WIDTH-1:0] core_load_data;
 
   // resets
   vu_reset_sync reset_core (
-    .clk(clk_core), .reset_in_n(rst_core_n), .reset_n(core_reset_n), .running(core_running));
+    .clk(clk_core), .reset_in_n(rst_core_n), .reset_n(core_reset_n), .clear_n(core_clear_n), .running(core_running));
   vu_reset_sync reset_mem (
-    .clk(clk_mem), .reset_in_n(rst_mem_n), .reset_n(mem_reset_n), .running(mem_running));
+    .clk(clk_mem), .reset_in_n(rst_mem_n), .reset_n(mem_reset_n), .clear_n(), .running(mem_running));
 
   vu_link link (
     .clk_core(clk_core), .core_reset_n(core_reset_n), .core_live(core_live),
@@ -70,7 +70,7 @@ module vu
 
   // issue
   vu_issue #(.LANES(LANES)) issue (
-    .clk(clk_core), .reset_n(core_reset_n), .running(core_running), .link_live(core_live),
+    .clk(clk_core), .clear_n(core_clear_n), .running(core_running), .link_live(core_live),
     .cmd_valid, .cmd_ready, .cmd_word, .rsp_valid, .rsp_ready, .rsp_data, .rsp_error,
     .sram_enable, .sram_read, .sram_write, .sram_address,
     .capture_a, .capture_b, .capture_c, .b_from_value, .value, .write_load, .write_source,
@@ -78,7 +78,7 @@ module vu
     .request_valid(core_request_valid), .request_ready(core_request_ready),
     .request_data(core_request_data),
     .store_valid(core_store_valid), .store_ready(core_store_ready),
-    .load_valid(core_load_valid), .load_ready(core_load_ready));
+    .load_valid(core_load_valid), .load_more(core_load_more), .load_ready(core_load_ready));
 
   // lanes
   for (genvar i = 0; i < LANES; i++) begin : lane
@@ -102,7 +102,7 @@ module vu
     .write_valid(core_request_valid), .write_ready(core_request_ready),
     .write_data(core_request_data),
     .read_clk(clk_mem), .read_reset_n(mem_reset_n), .read_live(mem_live),
-    .read_valid(mem_request_valid), .read_ready(mem_request_ready),
+    .read_valid(mem_request_valid), .read_more(), .read_ready(mem_request_ready),
     .read_data(mem_request_data));
 
   vu_fifo #(.WIDTH(MEM_WIDTH), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) store_fifo (
@@ -110,7 +110,7 @@ module vu
     .write_valid(core_store_valid), .write_ready(core_store_ready),
     .write_data(elements),
     .read_clk(clk_mem), .read_reset_n(mem_reset_n), .read_live(mem_live),
-    .read_valid(mem_store_valid), .read_ready(mem_store_ready),
+    .read_valid(mem_store_valid), .read_more(), .read_ready(mem_store_ready),
     .read_data(mem_store_data));
 
   vu_fifo #(.WIDTH(MEM_WIDTH), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) load_fifo (
@@ -118,7 +118,7 @@ module vu
     .write_valid(mem_load_push_valid), .write_ready(mem_load_push_ready),
     .write_data(mem_load_data),
     .read_clk(clk_core), .read_reset_n(core_reset_n), .read_live(core_live),
-    .read_valid(core_load_valid), .read_ready(core_load_ready),
+    .read_valid(core_load_valid), .read_more(core_load_more), .read_ready(core_load_ready),
     .read_data(core_load_data));
 
   // memory side

@@ -14,6 +14,7 @@ module vu_fifo #(
   input  logic             read_reset_n,
   input  logic             read_live,
   output logic             read_valid,
+  output logic             read_more,
   input  logic             read_ready,
   output logic [WIDTH-1:0] read_data
 );
@@ -77,8 +78,9 @@ module vu_fifo #(
   // the read pointer is kept in gray code alone, so no binary flop can be merged with a bit that crosses
   assign read_binary = from_gray(read_gray);
   assign read_valid = read_live && (read_gray != write_gray_at_read);
-  assign read_pop = read_valid && read_ready;
   assign read_binary_next = read_binary + 1'b1;
+  assign read_more = read_valid && to_gray(read_binary_next) != write_gray_at_read;
+  assign read_pop = read_valid && read_ready;
   assign read_data = storage[read_binary[DEPTH_LOG2-1:0]];
 
   always_ff @(posedge read_clk or negedge read_reset_n) begin

@@ -7,7 +7,7 @@ module vu_issue
   localparam int LANE_BITS = ceil_log2(LANES)
 ) (
   input  logic                     clk,
-  input  logic                     reset_n,
+  input  logic                     clear_n,
   input  logic                     running,
   input  logic                     link_live,
 
@@ -41,6 +41,7 @@ module vu_issue
   output logic                     store_valid,
   input  logic                     store_ready,
   input  logic                     load_valid,
+  input  logic                     load_more,
   output logic                     load_ready
 );
 
@@ -60,14 +61,18 @@ module vu_issue
   logic [7:0] register_d, register_a;
   logic [2:0] last_beat;
   logic [1:0] tag, tag_delayed;
+  logic beat_ready, taken;
 
   logic next_read, next_write, finish, finish_error, push;
   logic [7:0] next_address;
   logic [1:0] next_tag;
   logic [31:0] result, lane_word;
 
-  assign cmd_ready = running && state == IDLE;
-  assign rsp_valid = state == RESPOND;
+  // The issue logic sees a core reset only through clear_n, two edges late, so the ports close at once on the
+  // asynchronous reset. A command taken inside those edges is dropped like the one in progress.
+  assign taken = cmd_valid && clear_n && state == IDLE;
+  assign cmd_ready = running && clear_n && state == IDLE;
+  assign rsp_valid = running && state == RESPOND;
   assign b_from_value = opcode == OP_MACI;
   assign slide_amount = value[LANE_BITS-1:0];
   assign lane_word = elements[value[LANE_BITS-1:0]*32 +: 32];
@@ -76,7 +81,7 @@ module vu_issue
   assign request_data = {state == STORE, value + ADDRESS_WIDTH'(issued), mask};
   assign push = state == STORE && step == 3'd3 && request_ready && store_ready;
   assign store_valid = push;
-  assign load_ready = state == LOAD;
+  assign load_ready = state == LOAD && beat_ready;
 
   // step decode
   always_comb begin
@@ -153,18 +158,19 @@ module vu_issue
       LOAD: begin
         request_valid = !issue_done;
         result = {29'd0, received};
-        if (!link_live) begin
-          finish = 1'b1;
-          finish_error = 1'b1;
-        end else if (load_valid) begin
+        next_address = register_d + 8'(received);
+        if (beat_ready) begin
           write_load = 1'b1;
           write_source = SOURCE_LOAD;
           next_write = 1'b1;
-          next_address = register_d + 8'(received);
-          if (received == last_beat) begin
-            finish = 1'b1;
-            result = {28'd0, {1'b0, last_beat} + 4'd1};
-          end
+          result = {28'd0, {1'b0, received} + 4'd1};
+        end
+        // the last beat was taken before the link fell, so the load is complete
+        if (beat_ready && received == last_beat) begin
+          finish = 1'b1;
+        end else if (!link_live) begin
+          finish = 1'b1;
+          finish_error = 1'b1;
         end
       end
 
@@ -190,8 +196,8 @@ module vu_issue
   end
 
   // sequencer
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       state <= IDLE;
       step <= '0;
       issued <= '0;
@@ -205,6 +211,7 @@ module vu_issue
       last_beat <= '0;
       rsp_data <= '0;
       rsp_error <= 1'b0;
+      beat_ready <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -212,7 +219,7 @@ module vu_issue
           issued <= '0;
           received <= '0;
           issue_done <= 1'b0;
-          if (cmd_valid && cmd_ready) begin
+          if (taken) begin
             {opcode, register_d, register_a, value, mask} <= cmd_word;
             last_beat <= cmd_word[COMMAND_WIDTH-1 -: 4] == OP_LOAD ? cmd_word[LANES+16 +: 3]
                                                                 : cmd_word[LANES+24 +: 3];
@@ -257,14 +264,19 @@ module vu_issue
         rsp_data <= result;
         rsp_error <= finish_error;
       end
+
+      // A beat is written in the cycle after it was seen at the head of the load FIFO, because the FIFO's
+      // valid follows pointers that a reset clears between edges.
+      beat_ready <= state == LOAD && !finish && (beat_ready ? load_more : load_valid);
     end
   end
 
   // register file controls
-  // The register file has no reset, so its pins are cleared synchronously and change only at clock edges. A reset
-  // that asserted between edges would otherwise change the address of a write already under way.
+  // The register file has no reset, so its pins and every flop behind them are cleared by clear_n and change
+  // only at clock edges. A reset that asserted between edges would otherwise change the address of a write
+  // already under way.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!clear_n) begin
       sram_enable <= 1'b0;
       sram_read <= 1'b0;
       sram_write <= '0;
@@ -276,8 +288,8 @@ module vu_issue
     sram_address <= next_address;
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       tag <= TAG_NONE;
       tag_delayed <= TAG_NONE;
     end else begin

@@ -2,10 +2,11 @@ module vu_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   output logic reset_n,
+  output logic clear_n,
   output logic running
 );
 
-  logic [1:0] stage;
+  logic [1:0] stage, clear_stage;
 
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) stage <= '0;
@@ -13,6 +14,11 @@ module vu_reset_sync (
   end
 
   assign reset_n = stage[1];
+
+  // the reset synchronized on assertion as well, for logic that must change only at clock edges
+  always_ff @(posedge clk) clear_stage <= {clear_stage[0], reset_n};
+
+  assign clear_n = clear_stage[1];
 
   // goes high one cycle after the local reset ends
   always_ff @(posedge clk or negedge reset_n) begin
