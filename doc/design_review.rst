@@ -364,15 +364,14 @@ the RTL fails no run.
      - lsu_tb tests ``vu_reset`` and ``mem_reset``, which pass on the RTL
    * - L6
      - TAGS and LOAD_DEPTH were derived from one element per ``clk_mem``
-       cycle. A request FIFO slot is free again nine to ten cycles after it
-       is written at equal clocks, because both pointers cross four flops,
-       so four slots carry at most about 0.4 elements per cycle.
+       cycle. The request FIFO carries far fewer, because a slot is free
+       again only after both pointers have crossed four flops.
      - low
-     - The rate is stated as four elements in nine to ten cycles. The
-       parameters are kept, and sixteen tags then cover a memory that
-       answers within about 36 cycles (section Parameters).
-     - lsu_tb test ``stream``, which counts 444 elements in 1,000 cycles on
-       the RTL
+     - The rate is stated under Parameters. The parameters are kept, and
+       sixteen tags then cover a memory that answers within the time given
+       there (section Parameters).
+     - lsu_tb test ``stream``, which counts 395 elements in 1,000 cycles on
+       commit 4e907ed
    * - L7
      - After ``rst_mem_n`` asserts, a store request is taken and its store
        is pushed into the request FIFO before the vector-unit side sees the

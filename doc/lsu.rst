@@ -1252,8 +1252,9 @@ test=stream seed=12                          pass   0.07 s
 test=joined_reset seed=13 core_ns=7.2        pass   0.15 s
 ============================================ ====== ======
 
-The stream run counted 444 elements in its 1,000 ``clk_mem`` cycles, which
-is the four elements in nine cycles derived under Parameters. The twelve
+The stream run counted 444 elements in its 1,000 ``clk_mem`` cycles on that
+commit. On commit 4e907ed it counts 395, which is the rate derived under
+Parameters. The twelve
 tests of ``lsu_tb`` were also run by a script outside the repository over
 seeds 1 to 10 with the six option sets of the stand-in's sweep, 720 runs in
 57 s on 3 cores. 702 passed. The 18

@@ -171,7 +171,11 @@ The two domains share a link state. Each side raises a request when its own
 reset asserts, and the other side answers with an acknowledge that follows
 that request. A request is cleared when its acknowledge has been seen, and the
 acknowledge falls after the request does, so each reset ends in a full
-four-phase handshake whatever the clock ratio. A side is live while its own
+four-phase handshake whatever the clock ratio. A side that is reset again
+while the other side still acknowledges its earlier request takes that
+acknowledge for the new one. The other side, which has not been live since
+the earlier request, may then never see the new request, and the link can be
+back sooner than the least time below. A side is live while its own
 request and acknowledge are low, it sees no request of the other side, and it
 has seen the acknowledge of its own last request fall. After that it ignores
 the other side's acknowledge. A side that is reset in the middle of the
@@ -181,9 +185,10 @@ live, its FIFO pointers are held at zero, so both sides start again from empty
 FIFOs when the handshake ends.
 
 The link is back, with both sides live, no sooner than 9 cycles of the clock
-whose reset was released later plus 2 cycles of the other clock, and no later
-than 12 cycles of the slower clock plus 9 of the faster, counted from the
-later release. The figures follow from the crossing table. The synchronized
+whose reset was released later plus 2 cycles of the other clock, unless a
+side was reset again while the other side still acknowledged its earlier
+request, and no later than 12 cycles of the slower clock plus 9 of the
+faster, counted from the later release. The figures follow from the crossing table. The synchronized
 reset ends one to three cycles after the release, which can be after the later
 release for the side that was released first. The other side's acknowledge
 rises at most three of its cycles after the request does, or after its own
