@@ -135,7 +135,8 @@ command cannot reach the SRAM before the following cycle, so no command sees
 a stale register.
 
 A load issues one read request per beat as soon as the request FIFO has room,
-and writes each beat into its register in the order the beats return. A store
+and writes each beat into its register in the order the beats return, in the
+cycle after the beat reaches the head of the load FIFO. A store
 reads one register per beat and places the row and its request into the store
 and request FIFOs in the same cycle, so a store takes at least four cycles a
 beat. A store is answered once its last beat is in the FIFO.
@@ -163,9 +164,11 @@ domain. A reset pulse needs only the least width that the kit's flops allow on
 their reset pin, and no clock edge has to fall inside it, because the
 synchronized reset stays low until the second edge of its clock after the
 release. While a domain is in reset its ports take nothing: ``cmd_ready``,
-``rsp_valid``, ``mem_req_valid`` and ``mem_load_ready`` are low, and
-``cmd_ready`` and ``mem_load_ready`` rise no earlier than the third edge of
-their clock after the reset is released.
+``rsp_valid``, ``mem_req_valid`` and ``mem_load_ready`` are low.
+``mem_load_ready`` rises no earlier than the third edge of ``clk_mem`` after
+the reset is released, and ``cmd_ready`` no earlier than the fourth edge of
+``clk_core``, because the issue logic leaves its clear two edges after the
+synchronized reset ends.
 
 The two domains share a link state. Each side raises a request when its own
 reset asserts, and the other side answers with an acknowledge that follows
@@ -248,7 +251,9 @@ Item                          rst_core_n alone                   rst_mem_n alone
 command in progress           dropped without a response         a load or store ends with rsp_error
 register file                 kept, except the destination       kept, except as stated for a load
                               registers of the dropped command,
-                              which are undefined
+                              which are undefined, and the
+                              register of a MOVI on offer,
+                              which can take its value
 other commands                taken again after the reset        taken as usual
 FIFO contents                 discarded on both sides            discarded on both sides
 reads owed by the memory      taken and dropped by the memory    none, the memory is reset too
@@ -259,7 +264,8 @@ memory port                   a request on offer is withdrawn    idle during the
 A load or store that finds the link down, or sees it fall, ends at the first
 ``clk_core`` edge at which the core side sees the link down, so ``rsp_valid``
 rises in the next cycle, with ``rsp_error`` high and the number of beats done
-in ``rsp_data``. A store looks at the link in every cycle, not only when it
+in ``rsp_data``. A load whose last beat is written at that edge ends without
+error. A store looks at the link in every cycle, not only when it
 places a beat. For a load,
 registers d to d + rsp_data - 1 hold their beats and the others are unchanged.
 For a store, the beats counted in ``rsp_data`` were placed in the store FIFO
@@ -271,20 +277,28 @@ of the memory side two to three core cycles after it asserts, so a store that
 was answered without error in those cycles can still be lost. Any beat that
 arrives while the link is down is taken and dropped.
 
-The register file and the FIFO storage have no reset, and the flops that
-drive their write enables, addresses and data have no asynchronous reset, so
-they change only at clock edges. The SRAM enables and a FIFO's write enable
-are cleared synchronously by the domain's synchronized reset, and the address
-and data flops are not reset. A write that these flops hold when a reset
-asserts takes place whole at the next edge, and no write follows it. A FIFO's
-write pointer is cleared at that edge too, so an entry that the reader may
-still take is never written again. A reset that asserts within the flops'
-setup time before an edge can be seen by some of the register file's flops at
-that edge and by the others one edge later, and the register-file write at the
-following edge is then undefined and can reach a register that the reset
-keeps. This window is that of any asynchronous reset, and the design does not
-close it. The FIFOs do not have it, because their write address comes from
-the write pointer, which does not change with the reset until the next edge.
+The register file and the FIFO storage have no reset. The issue logic drives
+the register file's enables, write mask and address, and it is cleared by a
+copy of the core reset that is synchronized on assertion as well as on
+release (two ``clk_core`` flops without reset). These pins, and every flop
+whose output reaches them through logic, therefore change only at clock
+edges and take no reset that changes between edges. The issue logic sees a
+core reset two or three edges after it asserts, and the ports close at once
+on the asynchronous reset. In those edges the command in progress runs on,
+and the issue logic can take the command on offer although ``cmd_ready`` is
+low. Neither can write any register other than its own destination, and of
+the commands on offer only MOVI writes that early, with its own value. A
+load writes each beat in the cycle after the beat reached the head of the
+load FIFO, so its write enable does not follow the FIFO's pointers, which the
+reset clears at once. The lanes' write-data registers have no reset and can
+take any value in those edges, and that value can reach only the destination
+of the dropped command.
+
+A FIFO's write enable is cleared synchronously by the domain's synchronized
+reset, and its address and data flops are not reset. A write that these flops
+hold when a reset asserts takes place whole at the next edge, and no write
+follows it. A FIFO's write pointer is cleared at that edge too, so an entry
+that the reader may still take is never written again.
 
 Size
 ----

@@ -250,7 +250,6 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | density windows in CI | the reduced die holds no window, so CI judges only whole-block density | windows are judged on the square block and by the judge's window tests |
 | vector unit size | 48,308 placed cells in run V against 28,000 to 35,000 planned | tie cells for reset pins, hold buffers, and the FIFOs' registered writes of the mends |
 | testbench coverage, mutants and gate-level runs of the vector unit | not run | |
-| reset during a register-file write | a reset that asserts within the flops' setup time before an edge can be seen by some of the register file's drivers at that edge and by others one edge later, and the write at the following edge can then reach a register that the reset keeps (Vector unit, Clocks and resets) | the window of any asynchronous reset; the FIFOs do not have it |
 | Tcl tests on the reduced block from the mended RTL | `export_clock_paths` fails and is listed in `tests/known_misses.txt`: the setup record of one sink is its Q pin's slack, 11.57 ps below the worst path's, whose check takes 68.5 ps of clock reconvergence credit; the specification states that snapshot slacks are pin slacks, and the test asks for the path's | exact path slacks for every net and sink would need one path search each |
 | via swap pad capacitance | the specification does not say how a swap's added pad capacitance is computed, so `swap_slew` cannot test the slew rule's exact boundary | see `engine/tests/swap_slew.rs` |
 
