@@ -113,4 +113,8 @@ check vu-full 8 3 || status=1
 check vu-small 2 3 || status=1
 check vu-drop 8 3 || status=1
 check lsu 0 2 || status=1
+check_resets vu-full 8 rst_core_n,rst_mem_n || status=1
+check_resets vu-small 2 rst_core_n,rst_mem_n || status=1
+check_resets vu-drop 8 rst_core_n,rst_mem_n || status=1
+check_resets lsu 0 rst_vu_n,rst_mem_n || status=1
 exit $status
