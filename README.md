@@ -46,7 +46,7 @@ not started and counts as failed.
 | `vu-periods` | | `design.json` and the signoff limits state the periods of `periods_square.tcl` |
 | `vu-fill-rules` | | the baseline's fill rules are their generator's output and meet the kit's fill limits |
 | `lsu-bench` | | the load-store unit's testbench against its RTL (`make lsu-tb`) |
-| `write-drivers` | | every input of each register-file SRAM, and the write enable and address of each FIFO's storage, in both blocks, comes only through logic from constants or from flops without asynchronous reset or set |
+| `write-drivers` | | every input of each register-file SRAM, and the write enable and address of each FIFO's storage, in both blocks, comes only through logic from constants or from flops without asynchronous reset or set, and the flops that drive an SRAM's enables and address, and those one stage behind them, have no asynchronous reset or set and take no unsynchronized reset as data |
 | `crossing-bounds` | | in both blocks' SDCs, as OpenSTA reads them with each period file, every bound between the two clocks is no longer than the shorter period |
 | `pointer-crossing` | | signoff's crossing check, with each block's own limits, refuses bit 0 of a binary FIFO pointer fed into a synchronizer |
 | `judge-tests` | | the judge's own tests |
@@ -93,6 +93,19 @@ single-bit gates and follows the fan-in of every pin back to flops, ports
 and constants. It first runs on `tests/cases/write_drivers/planted.sv`, whose
 clean variant must pass and whose variants with reset flops and with a pin
 taken from a port must fail, as must a count that misses an SRAM.
+A second rule covers the flops that drive `A_MEN`, `A_WEN`, `A_REN` and
+`A_ADDR` of each SRAM and the flops one stage behind them, which feed their
+data, enable and synchronous reset. None of these may have an asynchronous
+reset or set or take an unsynchronized reset as data. Such a reset is any net
+on an asynchronous reset or set pin (a reset synchronizer's output, for
+example) and any reset port given to the check, which for both blocks are the
+`rst_*` ports. Flops further back are not examined, and `A_DIN` is held to
+the first rule only. The planted case `tests/cases/write_drivers/stages.sv`
+must pass clean and with a reset flop two stages behind, and must fail with a
+reset flop one stage behind, with a synchronizer output as a driving flop's
+clear and with a reset port taken as data one stage behind. This check also
+fails on a wrong SRAM count, a reset port that is absent, a cell of unknown
+type and a cut netlist.
 `crossing-bounds` reads each SDC with OpenSTA on a port-only netlist, writes
 the timer's own copy and replays it in a bare interpreter, where any command
 other than those it judges or ignores is an error. It is first shown a bound
@@ -212,7 +225,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | report density columns and round log | the report gives each layer and window for the input block, with the plan's edits and after fill, and the fill in the clock band; the round's log line takes verify's own failure count | engine tests `clock_band`; load-store unit's second run (`before` 9.29% on Metal2, equal to the kit deck's) |
 | repeated plans | a round whose change list and fill DEF equal an earlier round's is neither applied nor verified, and the run ends; the load-store unit's first run spent 854 s on two such rounds | Tcl test `finish_repeated_plan`, which fails on the Tcl layer before the rule |
 | engine rules: NS_Metal, jumper layers from every violating gate, far-layer fill capacitance, narrow diode targets | tests `ns_metal`, `antenna_multigate`, `fill_far_layers`, `diode_narrow` pass, and fail on the engine before each rule | engine tests |
-| register-file and FIFO writes, crossing bounds, binary pointer crossings | every SRAM input and FIFO write enable and address of both blocks comes only from constants or flops without asynchronous reset; every bound between the clocks in both SDCs is at most the shorter period; signoff's crossing check with the blocks' limits refuses bit 0 of each binary pointer fed into a synchronizer. Each suite failed on the RTL, SDCs and limits before commit 363ffe4 | suites `write-drivers`, `crossing-bounds`, `pointer-crossing`, CI |
+| register-file and FIFO writes, crossing bounds, binary pointer crossings | every SRAM input and FIFO write enable and address of both blocks comes only from constants or flops without asynchronous reset, and the suite requires of the flops that drive each SRAM's enables and address, and of those one stage behind them, that they have no asynchronous reset and take no unsynchronized reset as data; every bound between the clocks in both SDCs is at most the shorter period; signoff's crossing check with the blocks' limits refuses bit 0 of each binary pointer fed into a synchronizer. Each suite failed on the RTL, SDCs and limits before commit 363ffe4 | suites `write-drivers`, `crossing-bounds`, `pointer-crossing`, CI |
 | vector unit link and STORE runs | `reset_overlap` (a reset while the link recovers from the other side's reset) and `link_down` (loads and stores at every edge of a short memory reset) pass at full size, on the netlist drop and in the reduced configuration, and fail in all three on the RTL before commit 363ffe4. Every run now also fails a load or store that fails later than one edge without a memory reset, which six of the ten earlier runs catch on that RTL | `make vu-bench`, CI |
 | `design.json` and signoff limits | state the full-size periods (7.2 ns, 5.7 ns), and `vu-periods` fails when they disagree | CI |
 | load-store unit RTL and testbench | 19 bench runs pass on the mended RTL, among them `second_reset` (a reset while the link recovers from the other side's, with the link's return held to the specification's bounds), `wait_reuse` and three `wait_powerup` runs, which fail on the RTL before the mends; the stand-in passes 17 runs and the bench catches 15 of 15 planted faults; the order and forwarding models pass, and the link model passes with the clock ratio bound to 2 | `make lsu-tb`, `make lsu-tb-model`, `make lsu-tb-faults`, `make model`; line and branch coverage was not measured again |
