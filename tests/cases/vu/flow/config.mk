@@ -62,8 +62,8 @@ else ifeq ($(VU_SIZE),square)
     export CORE_ASPECT_RATIO = 1
   else
     # the netlist drop keeps the die and core that the square floorplan takes from its utilization
-    export DIE_AREA = 0 0 1323.455 1323.455
-    export CORE_AREA = 17.76 18.9 1305.6 1304.1
+    export DIE_AREA = 0 0 1326.49 1326.49
+    export CORE_AREA = 17.76 18.9 1308.96 1307.88
   endif
 else
   export CORE_UTILIZATION = 59
