@@ -3,12 +3,12 @@ kit = "ihp-sg13g2"
 cells = 33000
 
 [timing]
-max_delay_ns = 7.2
+max_delay_ns = 7.0
 max_slew_ns = 0.8
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 7.2
+period_ns = 7.0
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]

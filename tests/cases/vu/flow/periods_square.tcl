@@ -1,2 +1,2 @@
-set core_period 7.2
+set core_period 7.0
 set mem_period 5.7
