@@ -167,17 +167,24 @@ foreach name [lsort [dict keys $wiring]] {
   if {[lsearch -index 0 $shapes Metal4] < 0} {
     continue
   }
+  # a diode on the net raises its limits, so such a net is left out
   set drivers {}
   set gates {}
+  set diodes 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$iterm getIoType] eq "OUTPUT"} {
       lappend drivers $iterm
     } elseif {![$master isBlock] && [$iterm getIoType] eq "INPUT" && [dict exists $antenna [$master getName] [[$iterm getMTerm] getName]]} {
-      lappend gates $iterm
+      lassign [dict get $antenna [$master getName] [[$iterm getMTerm] getName]] gate_area diffusion_area
+      if {$diffusion_area > 0} {
+        incr diodes
+      } elseif {$gate_area > 0} {
+        lappend gates $iterm
+      }
     }
   }
-  if {[llength $drivers] != 1 || [[[[lindex $drivers 0] getInst] getMaster] isBlock]} {
+  if {$diodes > 0 || [llength $drivers] != 1 || [[[[lindex $drivers 0] getInst] getMaster] isBlock]} {
     continue
   }
   set box [[lindex $drivers 0] getBBox]
