@@ -186,7 +186,8 @@ fn try_jumper_on(snap: &Snapshot, layout: &Layout, checker: &Checker, net: usize
                 let pad = snap.viadefs[def].rects.iter().find(|(l, _)| *l == layer).map(|(_, r)| *r).unwrap();
                 let (pad_low, pad_high) = if horizontal { (pad.x1, pad.x2) } else { (pad.y1, pad.y2) };
                 let gap = table.spacing(routing.width, reach).max(routing.width);
-                let span = snap_up(pad_high - pad_low + gap + snap.dbu / 100, snap.grid);
+                // a bridge on a layer wider than the pads below must still be as long as its own width
+                let span = snap_up((pad_high - pad_low + gap + snap.dbu / 100).max(bridge_width - (pad_high - pad_low)), snap.grid);
                 for direction in [1i64, -1] {
                     let mut offset = 0;
                     while offset <= reach {
