@@ -166,13 +166,20 @@ side by side share the machine; they are not part of a stage's stamp.
 ## Status
 
 Each figure names the run that made it. Commit 363ffe4 mends four RTL faults
-and two crossing constraints of both test blocks, and every test block was
-laid out again from it (`runs/relayout.md`): the vector unit as run V, its
-netlist drop on run V's die, and the load-store unit as run 7 at a `clk_vu` of
-9.5 ns. The next table gives those blocks, each start with both baselines and
-Burnish judged. Commits 52019b5 and 13003c8 change only verify's feedback of a
-failed round, so the runs that passed round 1 before them stand. The later
-tables keep the figures
+and two crossing constraints of both test blocks, and the load-store unit was
+laid out again from it as run 7 at a `clk_vu` of 9.5 ns (`runs/relayout.md`).
+Commit 4e907ed clears the vector unit's issue logic and register-file
+controls from a copy of the core reset that is synchronized on assertion, so
+that a core reset can no longer write a register that it keeps. The vector
+unit was laid out again from it as run W, with `clk_core` at 7.0 ns (commit
+1834f46, set by the start rule), and its netlist drop as drop W on run W's
+die (`runs/vu/clear.md`). The next table gives those blocks, each start with
+both baselines and Burnish judged. The records of run V and of the drop on
+run V's die, at 7.2 ns on the RTL of 363ffe4, stay in `runs/relayout.md`. No
+ECO script or metal patch served those layouts, so none is kept for them.
+Commits 52019b5 and 13003c8 change only verify's feedback of a failed round,
+so the runs that passed round 1 before them stand. The later tables keep the
+figures
 of release 1.0 (`make release` on a clean clone of commit f7d968d,
 `runs/release-1.0.md`, on run P and its baselines), of load-store run 4 and of
 the drop on run P's die. Those came from the RTL before the mends and say
@@ -184,16 +191,16 @@ Release 2.0, `make release` on one clean clone, has not been run.
 
 | block | figure | run |
 | --- | --- | --- |
-| vector unit, start | run V: 48,308 placed cells, 65.5% utilization, setup WNS +0.208 ns (2.9% of 7.2 ns), TNS 0, hold +0.075 ns, 21 antenna nets; meets the start rule | `make vu-start` on commit 363ffe4, signoff |
-| vector unit, Burnish | the first run (engine of 929846c) failed round 1 on a notch between a diode's via pad and its stub, and repeated its plan; the second run (engine of 3b08a3b) passes round 1 in 1,289 s with all 22 antenna violations repaired and every layer at 36.00% (TopMetal 26.00%); the engine of 3862e7d plans its round 1 byte for byte, and 469ac23 changes only rounds that have feedback | `runs/relayout.md`, Burnish |
-| vector unit, Burnish judged | `release pass`: density of every layer and window, setup TNS 0 (WNS +0.028 ns against +0.208 ns), no new hold, slew or capacitance violation, antennas 0 (82 markers of the stricter deck, reported only), router DRC, signoff routing and placement, LVS, equivalence (47,884 points), kit DRC deck 0 markers more than the start, vias 188,552 doubled of 202,278 (93.2%); probe check: of 300 blocked verdicts, 295 confirmed by both the kit's deck and the router's box and 5 by the box alone, and all 300 fittable verdicts pass both | `make vu-judge` on the second run (judge unchanged since 929846c) |
-| vector unit, kit-rules baseline | density of every layer and window met, 2 new slew violations, antennas 0, router DRC, LVS, equivalence (47,884 points) and the kit DRC deck pass; no via doubled | `make vu-judge-baseline` on run V |
-| vector unit, platform-rules baseline | 21 density rules broken (M1.j to M5.j, and Metal2 and Metal3 windows down to 17.07%); no new hold, slew or capacitance violation; antennas, router DRC, LVS, equivalence (47,884 points) and the kit DRC deck pass | `make vu-judge-baseline-platform` on run V |
-| netlist drop, start | on run V's die: 48,565 placed cells, 65.7%, setup WNS +0.263 ns (3.7%, above the start rule's 3%, at the block's periods), TNS 0, hold +0.047 ns, 2 slew violations of at most 5.6 ps left by the flow, 17 antenna nets | `make vu-drop-start` on commit dfcea34, signoff |
-| netlist drop, kit-rules baseline | density of every layer and window met, 4 new slew violations, antennas 0, router DRC, LVS, equivalence (48,137 points) and the kit DRC deck (0 markers on the start and the baseline) pass | `make vu-drop-judge-baseline` on the drop |
-| netlist drop, platform-rules baseline | 22 density rules broken (M1.j to M5.j, and Metal2 and Metal3 windows down to 17.27%); no new hold, slew or capacitance violation; antennas, router DRC, LVS, equivalence (48,137 points) and the kit DRC deck pass | `make vu-drop-judge-baseline-platform` on the drop |
-| netlist drop, Burnish | the first three runs pass no round: `_32915_`, over its slew limit at the start (-5.58 ps), fell to -7.48 ps in verify's grounded copy, because fill loaded the nets ahead of it and raised the slew at its driver's input by 17 ps; with verify passing a slew failure to the nets of the net's slew path, the fourth run (engine of 3f081ad, Tcl layer of 52019b5) fails round 1 on the same net and passes round 2 in 1,990 s (-5.81 ps grounded), and a fifth on the Tcl layer of dcec467 gives the same `final.def`, with every layer at 36.00% (TopMetal 26.00%) and all 19 antenna violations repaired | `runs/relayout.md`, The drop's fourth run, and design review row E4 |
-| netlist drop, Burnish judged | `release pass`: density of every layer and window (lowest window 26.00%), setup TNS 0 (WNS +0.226 ns against +0.263 ns), no new hold, slew or capacitance violation (the start's two slew violations remain), antennas 0 (66 markers of the stricter deck, reported only), router DRC, signoff routing and placement, LVS, equivalence (48,137 points), kit DRC deck 0 markers more than the start, vias 190,149 doubled of 203,862 (93.3%); probe check: of 300 blocked verdicts, 293 confirmed by both the kit's deck and the router's box, 2 by the deck alone and 5 by the box alone, and all 300 fittable verdicts pass both | `make vu-drop-judge` on the fourth run (`runs/relayout.md`) |
+| vector unit, start | run W at 7.0 ns: 48,323 placed cells, 65.2% utilization, setup WNS +0.169 ns (2.4% of 7.0 ns), TNS 0, hold +0.061 ns, 5 slew violations left by the flow (worst 0.836 ns against 0.8 ns), 24 antenna nets; meets the start rule, which the same RTL at 7.2 ns missed (+0.295 ns, 4.1%) | `make vu-start` on commit 1834f46, signoff (`runs/vu/clear.md`) |
+| vector unit, Burnish | round 1 passes every verdict in 1,072 s, with all 27 antenna violations repaired and every layer at 36.00% (TopMetal 26.00%); the engine of 2d93dd5 plans its round 1 byte for byte | Burnish of commit 26dcfbf (`runs/vu/clear.md`) |
+| vector unit, Burnish judged | not finished | `make vu-judge` on run W's Burnish |
+| vector unit, kit-rules baseline | not finished | `make vu-judge-baseline` on run W |
+| vector unit, platform-rules baseline | not finished | `make vu-judge-baseline-platform` on run W |
+| netlist drop, start | drop W on run W's die: 48,702 placed cells, 65.4%, setup WNS +0.086 ns (1.2%), TNS 0, hold +0.022 ns, 1 capacitance violation left by the flow (`lane[1].unit.register_file/A_DOUT[26]`, 66.04 fF against 64 fF), 16 antenna nets; meets the start rule | `make vu-drop-start` on commit 1834f46, signoff (`runs/vu/clear.md`) |
+| netlist drop, Burnish | the first run stopped in apply on a jumper bridge on TopMetal1 shorter than its width; not finished with the engine of 2d93dd5 | `runs/vu/clear.md` |
+| netlist drop, Burnish judged | not run | |
+| netlist drop, kit-rules baseline | not finished | `make vu-drop-judge-baseline` on drop W |
+| netlist drop, platform-rules baseline | not finished | `make vu-drop-judge-baseline-platform` on drop W |
 | load-store unit, start | run 7 at 9.5 ns: 36,499 placed cells, 64.0%, setup WNS +0.283 ns (2.98%), TNS 0, hold +0.129 ns, 4 antenna nets; runs 5 (8.9 ns, -0.303 ns) and 6 (rebuffer chains removed, global routing stopped on congestion) did not meet the start rule | `make lsu-start` on commit b8c1a3c, signoff |
 | load-store unit, baselines | the kit-rules baseline leaves Metal1 at 34.25%, under its 35% floor, and adds no hold, slew or capacitance violation (setup WNS +0.140 ns); the platform-rules baseline breaks 14 density rules (lowest window 13.61%, Metal2); both pass antennas, router DRC, LVS, equivalence (36,112 points) and the kit DRC deck | `make lsu-judge-baseline` and `make lsu-judge-baseline-platform` on run 7 (`runs/relayout.md`) |
 | load-store unit, Burnish | round 1 passes every verdict in 681 s (engine of 3b08a3b); the engine of 3862e7d plans it byte for byte, and 469ac23 changes only rounds that have feedback | `runs/relayout.md`, Burnish |
@@ -225,9 +232,9 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | report density columns and round log | the report gives each layer and window for the input block, with the plan's edits and after fill, and the fill in the clock band; the round's log line takes verify's own failure count | engine tests `clock_band`; load-store unit's second run (`before` 9.29% on Metal2, equal to the kit deck's) |
 | repeated plans | a round whose change list and fill DEF equal an earlier round's is neither applied nor verified, and the run ends; the load-store unit's first run spent 854 s on two such rounds | Tcl test `finish_repeated_plan`, which fails on the Tcl layer before the rule |
 | engine rules: NS_Metal, jumper layers from every violating gate, far-layer fill capacitance, narrow diode targets | tests `ns_metal`, `antenna_multigate`, `fill_far_layers`, `diode_narrow` pass, and fail on the engine before each rule | engine tests |
-| register-file and FIFO writes, crossing bounds, binary pointer crossings | every SRAM input and FIFO write enable and address of both blocks comes only from constants or flops without asynchronous reset, and the suite requires of the flops that drive each SRAM's enables and address, and of those one stage behind them, that they have no asynchronous reset and take no unsynchronized reset as data; every bound between the clocks in both SDCs is at most the shorter period; signoff's crossing check with the blocks' limits refuses bit 0 of each binary pointer fed into a synchronizer. Each suite failed on the RTL, SDCs and limits before commit 363ffe4 | suites `write-drivers`, `crossing-bounds`, `pointer-crossing`, CI |
+| register-file and FIFO writes, crossing bounds, binary pointer crossings | every SRAM input and FIFO write enable and address of both blocks comes only from constants or flops without asynchronous reset, and the suite requires of the flops that drive each SRAM's enables and address, and of those one stage behind them, that they have no asynchronous reset and take no unsynchronized reset as data; every bound between the clocks in both SDCs is at most the shorter period; signoff's crossing check with the blocks' limits refuses bit 0 of each binary pointer fed into a synchronizer. Each suite failed on the RTL, SDCs and limits before commit 363ffe4, and the second rule of `write-drivers` fails on the RTL before commit 4e907ed (70 of 78 flops at full size, 56 of 64 reduced) | suites `write-drivers`, `crossing-bounds`, `pointer-crossing`, CI |
 | vector unit link and STORE runs | `reset_overlap` (a reset while the link recovers from the other side's reset) and `link_down` (loads and stores at every edge of a short memory reset) pass at full size, on the netlist drop and in the reduced configuration, and fail in all three on the RTL before commit 363ffe4. Every run now also fails a load or store that fails later than one edge without a memory reset, which six of the ten earlier runs catch on that RTL | `make vu-bench`, CI |
-| `design.json` and signoff limits | state the full-size periods (7.2 ns, 5.7 ns), and `vu-periods` fails when they disagree | CI |
+| `design.json` and signoff limits | state the full-size periods (7.0 ns, 5.7 ns), and `vu-periods` fails when they disagree | CI |
 | load-store unit RTL and testbench | 19 bench runs pass on the mended RTL, among them `second_reset` (a reset while the link recovers from the other side's, with the link's return held to the specification's bounds), `wait_reuse` and three `wait_powerup` runs, which fail on the RTL before the mends; the stand-in passes 17 runs and the bench catches 15 of 15 planted faults; the order and forwarding models pass, and the link model passes with the clock ratio bound to 2 | `make lsu-tb`, `make lsu-tb-model`, `make lsu-tb-faults`, `make model`; line and branch coverage was not measured again |
 | load-store unit start, frozen | run 4 (`clk_vu` 8.9 ns, `clk_mem` 5.7 ns): setup WNS +0.211 ns (2.4%), TNS 0, hold +0.113 ns, 35,375 cells, 62.8% utilization, 1 antenna net, kit DRC deck 0 markers, LVS pass; rebuilt with the same DEF from the freeze | run 4, signoff and the judge of the start |
 | load-store unit baselines | the kit-rules baseline leaves Metal1 at 34.21%, under the 35% floor; both baselines judged against run 4 | `runs/lsu/README.md` |
@@ -261,9 +268,9 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | errors of `burnish_run.tcl` | written to standard output under `openroad`, where the specification says standard error | `openroad` sends the Tcl error channel there |
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour; a release runs it |
 | density windows in CI | the reduced die holds no window, so CI judges only whole-block density | windows are judged on the square block and by the judge's window tests |
-| vector unit size | 48,308 placed cells in run V against 28,000 to 35,000 planned | tie cells for reset pins, hold buffers, and the FIFOs' registered writes of the mends |
+| vector unit size | 48,323 placed cells in run W and 48,702 in drop W against 28,000 to 35,000 planned | tie cells for reset pins, hold buffers, and the FIFOs' registered writes of the mends |
 | testbench coverage, mutants and gate-level runs of the vector unit | not run | |
-| Tcl tests on the reduced block from the mended RTL | `export_clock_paths` fails and is listed in `tests/known_misses.txt`: the setup record of one sink is its Q pin's slack, 11.57 ps below the worst path's, whose check takes 68.5 ps of clock reconvergence credit; the specification states that snapshot slacks are pin slacks, and the test asks for the path's | exact path slacks for every net and sink would need one path search each |
+| Tcl tests on the reduced block from the mended RTL | `export_clock_paths` fails and is listed in `tests/known_misses.txt`. On the block of commit 4e907ed the setup record of `issue.register_d[6]` is 22.85 ps above the worst path that the timer reports through its only output; on the block before, a record 11.57 ps below the path's came from 68.5 ps of clock reconvergence credit, which cannot explain a record above every path | the cause of the record above the path was not traced |
 | via swap pad capacitance | the specification does not say how a swap's added pad capacitance is computed, so `swap_slew` cannot test the slew rule's exact boundary | see `engine/tests/swap_slew.rs` |
 
 ### Open for the second release
@@ -274,7 +281,7 @@ The second release is judged on the load-store unit, on which Burnish had not ru
 | --- | --- | --- |
 | antenna net of the drop on run P's die | net17115's ratio came mostly from the layers below the violating one, and no fix cleared it; the drop laid out from the mended RTL has no such net | a diode at another position beside the gate is not tried (row D3) |
 | release 2.0 | `make release` (test suite, load-store unit, drop with its baselines and judges, replan of the square vector unit) has not been run on one clean clone | the runs of this landing were made in the working folder, side by side |
-| release 1.0's square block | the RTL of release 1.0 is no longer in the tree, so `make release` rebuilds run V, whose `6_final.def` differs from release 1.0's digests, and its judge decides | the mends of commit 363ffe4 |
+| release 1.0's square block | the RTL of release 1.0 is no longer in the tree, so `make release` rebuilds run W, whose `6_final.def` differs from release 1.0's digests, and its judge decides | the mends of commits 363ffe4 and 4e907ed, and `clk_core` at 7.0 ns |
 | load-store unit period | `clk_vu` runs at 9.5 ns in run 7, set by the start rule on the mended RTL (8.9 ns in run 4), and misses the specification's 5.7 ns, which signoff's `sdc` check fails (`runs/relayout.md`, `runs/lsu/README.md`) | the lane address adder from `vu_req_index` into the queues binds, behind a 30% input budget, and at 8.9 ns the repair after the clock tree strung about 30 rebuffer cells on it |
 | load-store unit size | 36,499 placed cells in run 7, over the 35,000 of the tool's stated range and the 20,000 to 30,000 planned | tie cells for the reset pins of flops without reset, buffers for ports, fanout and slew, and hold buffers (2,178 at the clock tree of run 5) |
 | load-store unit utilization | 64.0% in run 7 against about 65% | the core is sized at CORE_UTILIZATION 47 from the synthesized area |

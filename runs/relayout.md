@@ -47,9 +47,7 @@ timing,antenna,routing,placement`:
 
 Run V meets the start rule at run P's periods. The cells grow by 2,422. The FIFOs add a registered word, address
 and enable (546 flops at full size) and lose their binary read pointers (9 flops), and the register file's write
-data and address flops lose their resets. The
-picture `vu/vu-square-placement.png` is ORFS's `final_placement.webp.png` of run V, reduced with `convert -resize 900x
--colors 32 -strip`.
+data and address flops lose their resets. The pictures under `vu/` now show run W and drop W (`vu/clear.md`).
 
 ## Netlist drop on run V's die
 
@@ -77,8 +75,7 @@ first build of the mended drop, started before the die was changed, kept run P's
 The drop keeps run V's periods, so its slack of 3.7% lies above the start rule's window. The window sets a block's
 period, and the drop is the same block after an ECO, so the periods were not changed for it. The start has two slew
 violations of 5.6 ps and 5.3 ps, which the stock flow's repair left. Both are judged as the start's own, and any
-slew violation that Burnish or a baseline adds is new against them. The picture `vu/vu-drop-placement.png` marks
-lane 3 in red (`flow/placement_picture.py --mark 'lane\[3\].' --width 700`).
+slew violation that Burnish or a baseline adds is new against them.
 
 ## Load-store unit, runs 5 to 7
 

@@ -1,0 +1,65 @@
+# Vector unit laid out again after the issue logic's clear
+
+Commit 4e907ed clears the issue sequencer, its tags and the register-file controls from a copy of the core reset
+that is synchronized on assertion as well (Vector unit, Clocks and resets), and a LOAD writes each beat in the cycle
+after it reached the head of the load FIFO. Before it, a core reset that asserted just before an edge could reach
+the register file's enable and address flops by four paths of different delay and write a register that the reset
+keeps. The netlists of the vector unit and of its netlist drop change, so both were taken through the stock flow
+again from synthesis, with the settings and seeds of run V, and judged by the start rule.
+
+The check of the synthesized netlist in `write-drivers` (the flops that drive `A_MEN`, `A_WEN`, `A_REN` and
+`A_ADDR`, and those one stage behind them, must have no asynchronous reset and take no unsynchronized reset as
+data) failed on commit c670c5d, before the mend:
+
+    vu-full: lane[0].unit.register_file/A_MEN, driving, takes reset core_reset_n as data: sram_enable
+    vu-full: lane[0].unit.register_file/A_ADDR, one stage behind, asynchronous reset or set: issue.issued[2:0]
+      issue.opcode[3:0] issue.received[2:0] issue.register_a[7:0] issue.register_d[7:0] issue.state[2:0] ...
+      link.core_request ... load_fifo.read_gray[2:0] load_fifo.write_gray_at_read[2:0] value[7:0]
+    vu-full: 8 SRAMs, 78 flops and memories in the fan-in of 32 control pins, 70 with an asynchronous reset or set
+      or taking a reset as data
+
+and passes after it:
+
+    vu-full: 8 SRAMs, 68 flops and memories in the fan-in of 32 control pins, 0 with an asynchronous reset or set
+      or taking a reset as data
+
+The reduced block and the drop give the same outcome (56 of 64 and 70 of 78 flops before, none after). The
+first rule of the suite passes on both commits. `make vu-bench` passes its 36 runs on the mended RTL, among them
+`reset_overlap` and `link_down` at full size, on the drop and reduced.
+
+## Start
+
+The mended RTL synthesizes to 967,392 um2 at 7.2 ns, so the square floorplan's die grows from 1,323.455 um to
+1,326.49 um a side, core (17.76, 18.9) to (1308.96, 1307.88) um. Commit 06c18f9 gives the drop that die and core.
+`make vu-start` on that commit, on four cores beside the drop, met every timing check but the start rule:
+
+    pass setup/func/slow_1p08V_125C: 0.29478 ns (at least 0), lane[4].unit.register_file/A_DOUT[13] to
+      lane[4].unit.element[13]$_DFFE_PN0P_/D
+
+That is 4.1% of 7.2 ns. The worst path is a register-file read, with no logic between the SRAM output and the
+operand flop, so every core path gains alike from a shorter period. Commit 1834f46 sets `clk_core` to 7.0 ns,
+which places that path near the middle of the window; the memory clock stays at 5.7 ns. Neither block was run
+further at 7.2 ns.
+
+`make vu-start` and `make vu-drop-start` on commit 1834f46, each on four cores beside the other and the two
+baselines. Figures from `signoff run signoff/vu.toml -D size=square -D work=... [-D drop=_drop] --only
+timing,antenna,routing,placement`:
+
+| figure | run V (7.2 ns) | run W | drop W |
+| --- | --- | --- | --- |
+| die | 1,323.455 um square | 1,326.49 um square | 1,326.49 um square |
+| placed cells (without filler cells and register files) | 48,308 | 48,323 | 48,702 |
+| utilization (cells and register files over the core) | 65.5% | 65.2% | 65.4% |
+| setup WNS at the slow corner, TNS | +0.208 ns (2.9%), 0 | +0.169 ns (2.4% of 7.0 ns), 0 | +0.086 ns (1.2%), 0 |
+| worst core setup path | `issue.value[0]` to `issue.rsp_data[1]` | `lane[4]` register file read into `operand_b[1]` | `lane[1]` register file read into `element[22]` |
+| hold WNS at the fast corner | +0.075 ns | +0.061 ns | +0.022 ns |
+| slew, capacitance | pass | 5 slew violations, worst `_40151_/B1` 0.836 ns against 0.8 | 1 capacitance violation, `lane[1].unit.register_file/A_DOUT[26]` 66.04 fF against 64 |
+| nets over an antenna ratio | 21 | 24 (worst net20052, 704.99 against 200) | 16 |
+| router markers, routing, placement | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+
+Both starts meet the start rule. The slew and capacitance violations are left by the flow and are not part of the
+rule; a violation that Burnish or a baseline adds is new against them.
+
+The picture `vu-square-placement.png` is ORFS's `final_placement.webp.png` of run W, reduced with `convert -resize
+900x -colors 32 -strip`. The picture `vu-drop-placement.png` marks lane 3 of drop W in red
+(`flow/placement_picture.py --mark 'lane\[3\].' --width 700`).
