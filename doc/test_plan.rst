@@ -103,6 +103,11 @@ case                      die (um)          content
 ``swap_slew``             20 x 45           a Metal2 net from a buffer to an inverter input, a two-cut Via1
                                             on the driver and a Via1_YX on the load, whose candidates fit
                                             only to the left, with the slew slack set by each test
+``jumper_metal5``         260 x 15.12       a buffer input that a stack of single vias joins to 240 um of
+                                            Metal5 from a Metal5 block pin, with no filler or decap on the
+                                            die
+``jumper_metal2``         40 x 240          a buffer input under 234 um of Metal2 from a Metal2 block pin,
+                                            with no filler or decap on the die
 ========================  ================  ==============================================================
 
 The four keep-out cases are built so that the layers above and below the
@@ -312,6 +317,28 @@ test                                                                    checks  
 ``antenna_multigate::report_and_antenna_listing_leave_the_net_clean``   the report entries of both gates name the jumper, and       Antenna repair
                                                                         ``antenna`` lists nothing for the net on the rewired
                                                                         snapshot
+``jumper_bridge::metal5_case_carries_the_kit_figures_and_violates``     TopMetal1 1.64 um and Metal5 0.20 um wide, TopVia1EWNS as   test checkers
+                                                                        the technology LEF gives it, the gate over the Metal5
+                                                                        limit with its largest partial on Metal5, and no filler or
+                                                                        decap
+``jumper_bridge::metal5_jumper_bridges_on_topmetal1``                   one jumper and no other fix for jb_top, cut on Metal5,      Antenna repair
+                                                                        with one TopMetal1 rectangle and two TopVia1
+``jumper_bridge::topmetal1_bridge_is_the_layer_width_and_no_shorter``   the bridge's shorter side is 1.64 um and its longer side    Antenna repair
+                                                                        no shorter, which fails on the engine before commit
+                                                                        2d93dd5
+``jumper_bridge::topmetal1_bridge_holds_both_vias_on_the_grid``         the cut of each TopVia1 inside the bridge, one via on each  Antenna repair,
+                                                                        side of the Metal5 cut, and every via and every edge on     Rule checker
+                                                                        the grid
+``jumper_bridge::metal5_cut_lies_within_5um_of_the_via4``               the cut lies across the Metal5 short of both its ends and   Antenna repair
+                                                                        within 5 um of the Via4 pad at the gate
+``jumper_bridge::metal5_jumper_clears_the_gate_and_keeps_...``          replayed, every ratio under its limit, the block pin        Antenna repair
+                                                                        joined to the gate, no new spacing violation
+``jumper_bridge::metal2_case_violates_on_metal2``                       Metal3 0.20 um wide, the gate over the Metal2 limit with    test checkers
+                                                                        its largest partial on Metal2, and no filler or decap
+``jumper_bridge::metal2_jumper_bridges_on_metal3_at_its_width``         one jumper for jb_low, cut on Metal2 within 5 um of the     Antenna repair
+                                                                        Via1, one Metal3 bridge 0.20 um wide and no shorter, and
+                                                                        two Via2 on the grid with their cuts inside it
+``jumper_bridge::metal2_jumper_clears_the_gate_and_keeps_...``          the same replay checks for jb_low                           Antenna repair
 ``determinism::*_plans_are_byte_identical``                             all four outputs identical over two plans                   Change list
 ``report::report_has_every_key``                                        every engine key of the report                              Report
 ``report::report_lists_every_lef_rule_left_unapplied``                  every ``lef_rule`` record appears                           R11
@@ -1749,10 +1776,59 @@ is the same as in the run on ce9148e, and for ``verify_slew_path`` and
 ``verify_slew_feedback``, which that run did not have, as in a run of both on
 a90d6d7. ``export_clock_paths`` gives the same two problems as before.
 
+The ``jumper_bridge`` tests were written from the specification after it
+made a jumper's bridge a wire of its layer's width and at least as long as
+that width. They were run with ``cargo test --release --locked --test
+jumper_bridge`` on the engine of commit 2d93dd5, where all nine pass, and on
+the same engine with ``engine/src/repair.rs`` of its parent commit 26dcfbf.
+There eight pass, and
+``jumper_bridge::topmetal1_bridge_is_the_layer_width_and_no_shorter`` fails
+with ``the TopMetal1 bridge is 1.460 um by 1.640 um, and its shorter side is
+not the layer width of 1.640 um``. The plans of the two engines for
+``jb_top`` are:
+
+=======  =====================  ===================  =============
+engine   Metal5 cut (DBU)       TopVia1EWNS x (DBU)  bridge (um)
+=======  =====================  ===================  =============
+26dcfbf  20410 5775 20630 5975  20100, 20940         1.460 x 1.640
+2d93dd5  20410 5775 20810 5975  20100, 21120         1.640 x 1.640
+=======  =====================  ===================  =============
+
+The parent engine leaves 0.22 um between the 0.62 um Metal5 pads of the two
+TopVia1, which puts them 0.84 um apart and gives the 1.46 um bridge of round
+1 of drop W on ``mem_load_data[128]``. Both engines bridge ``jb_low`` alike, with the cut
+``Metal2:19580,6020,19780,6240``, two Via2_YX 0.51 um apart and a Metal3
+bridge of 0.20 um by 0.80 um.
+
+The other checks were seen to fail on damaged copies of the jumper of
+2d93dd5 in a scratch test that was not kept. They flagged a bridge via moved
+2 DBU (off the grid), moved 1 um (its cut outside the bridge) or moved to the
+same side of the cut, a cut moved 5.2 um east (5.785 um from the Via4 pad) or
+10 DBU short of the wire's edge, a bridge on Metal5 with a Via4 via, and a
+bridge 10 DBU short of 1.64 um across the wire or 5 DBU short along it. With the Metal5 cut
+moved 230 um east the replay found the gate at 262.5 on Metal5. With the
+Metal3 rectangle taken out of the ``jb_low`` jumper the replay found the
+block pin cut off from the gate. The whole engine suite then passed with
+the new tests (46 unit and 220 integration tests).
+
 Known misses
 ============
 
 None of the engine tests is ignored.
+
+The replay check of the ``jumper_metal5`` case cannot tell a missing bridge.
+The TopMetal1 pads of TopVia1EWNS are 1.5 um squares, so two of them 1.02 um
+apart overlap and join the net across the cut without the bridge, and the
+test's model still found the block pin joined to the gate with the TopMetal1
+rectangle taken out. Those pads reach 0.44 um past each end of the 1.64 um
+bridge (x = 19.350 um to 21.870 um against 19.790 um to 21.430 um). The
+tests ask only that each TopVia1 cut lies inside the bridge, because the
+specification asks no more. The 5 um reach of the cut is measured from the
+edge of the Via4 pad, since the specification does not say from which point
+of a via it is taken. Apply was not run on either bridge, so whether the Tcl
+layer accepts a square TopMetal1 rectangle as a wire is not shown by these
+tests. Neither case has another net near the bridge, so a bridge that the
+checker refuses is not tested.
 
 The keep-out of a net over its limit is seen only beyond the ends of its
 wires, because the budget refuses every shape beside them. Its 5 um edge on

@@ -1,0 +1,404 @@
+mod common;
+
+use std::collections::HashSet;
+
+use common::*;
+
+struct Case {
+    part: &'static str,
+    net: &'static str,
+    wire_layer: &'static str,
+    bridge_layer: &'static str,
+    bridge_cut: &'static str,
+}
+
+const TOP: Case = Case { part: "jumper_metal5.part", net: "jb_top", wire_layer: "Metal5", bridge_layer: "TopMetal1", bridge_cut: "TopVia1" };
+const LOW: Case = Case { part: "jumper_metal2.part", net: "jb_low", wire_layer: "Metal2", bridge_layer: "Metal3", bridge_cut: "Via2" };
+
+const GATE: (&str, &str) = ("u_g1", "A");
+const REACH: i64 = 5000;
+
+struct Jumper {
+    line: String,
+    cut_layer: String,
+    cut: Rect,
+    rects: Vec<(String, Rect)>,
+    vias: Vec<(String, i64, i64)>,
+}
+
+fn grid_of(text: &str) -> i64 {
+    let records: Vec<&str> = text.lines().filter_map(|line| line.strip_prefix("grid ")).collect();
+    assert_eq!(records.len(), 1, "the snapshot should carry one grid record, found {records:?}");
+    records[0].trim().parse().unwrap_or_else(|_| panic!("grid record does not parse: {}", records[0]))
+}
+
+fn off_grid(rect: &Rect, grid: i64) -> bool {
+    [rect.x1, rect.y1, rect.x2, rect.y2].iter().any(|v| v.rem_euclid(grid) != 0)
+}
+
+fn microns(dbu: i64) -> f64 {
+    dbu as f64 / 1000.0
+}
+
+fn over_limit(ratios: &[GateRatio]) -> Vec<String> {
+    ratios
+        .iter()
+        .filter(|r| r.cumulative > r.limit)
+        .map(|r| format!("{}/{} {}: {:.1} against {:.1}", r.inst, r.pin, r.layer, r.cumulative, r.limit))
+        .collect()
+}
+
+/// partial ratio of each routing layer of the gate, taken back out of its running sum
+fn partials(ratios: &[GateRatio]) -> Vec<(String, f64)> {
+    let mut below = 0.0;
+    ratios
+        .iter()
+        .filter(|r| r.inst == GATE.0)
+        .map(|r| {
+            let partial = r.cumulative - below;
+            below = r.cumulative;
+            (r.layer.clone(), partial)
+        })
+        .collect()
+}
+
+fn premise_problems(case: &Case) -> Vec<String> {
+    let snap = Snapshot::parse(&snapshot_text(case.part));
+    let ratios = antenna_ratios(&snap, case.net);
+    let mut problems = Vec::new();
+
+    let on_wire = ratios.iter().find(|r| r.inst == GATE.0 && r.layer == case.wire_layer);
+    match on_wire {
+        Some(r) if r.cumulative > r.limit => {}
+        Some(r) => problems.push(format!("cumulative {} ratio {:.1} is not over {}", case.wire_layer, r.cumulative, r.limit)),
+        None => problems.push(format!("the gate has no {} ratio", case.wire_layer)),
+    }
+    let others: Vec<GateRatio> = ratios.iter().filter(|r| r.layer != case.wire_layer).cloned().collect();
+    let also = over_limit(&others);
+    if !also.is_empty() {
+        problems.push(format!("other layers violate as well: {also:?}"));
+    }
+
+    let parts = partials(&ratios);
+    let largest = parts.iter().max_by(|a, b| a.1.total_cmp(&b.1)).map(|p| p.0.clone());
+    if largest.as_deref() != Some(case.wire_layer) {
+        problems.push(format!("the largest partial ratio is not on {}: {parts:?}", case.wire_layer));
+    }
+
+    // no diode site
+    let spare: Vec<&String> = snap.insts.values().filter(|i| i.kind == "filler" || i.kind == "decap").map(|i| &i.name).collect();
+    if !spare.is_empty() {
+        problems.push(format!("the die holds filler or decap cells: {spare:?}"));
+    }
+    problems
+}
+
+fn jumper_of(plan: &Plan, case: &Case) -> Jumper {
+    let own: Vec<&str> = plan
+        .changes_text
+        .lines()
+        .filter(|l| l.split(' ').nth(2) == Some(case.net) && !l.starts_with("via_swap "))
+        .collect();
+    assert!(
+        own.len() == 1 && own[0].starts_with("jumper "),
+        "expected one jumper and no other fix for {}, the change list has:\n{}",
+        case.net,
+        plan.changes_text
+    );
+    let found = parse_changes(&plan.changes_text).changes.into_iter().find(|c| c.net() == case.net && matches!(c, Change::Jumper { .. }));
+    let Some(Change::Jumper { cut: (cut_layer, cut), add, .. }) = found else { unreachable!() };
+
+    let mut rects = Vec::new();
+    let mut vias = Vec::new();
+    for token in add {
+        match token {
+            Token::Rect(layer, rect) => rects.push((layer, rect)),
+            Token::Via(via, x, y) => vias.push((via, x, y)),
+        }
+    }
+    Jumper { line: own[0].to_string(), cut_layer, cut, rects, vias }
+}
+
+fn cut_wire(snap: &Snapshot, case: &Case, jumper: &Jumper) -> Rect {
+    snap.wires
+        .iter()
+        .find(|(n, l, r)| n == case.net && *l == jumper.cut_layer && r.contains(&jumper.cut))
+        .map(|w| w.2)
+        .unwrap_or_else(|| panic!("cut {:?} lies within no {} wire of {}: {}", jumper.cut, jumper.cut_layer, case.net, jumper.line))
+}
+
+fn layer_problems(snap: &Snapshot, case: &Case, jumper: &Jumper) -> Vec<String> {
+    let mut problems = Vec::new();
+    if jumper.cut_layer != case.wire_layer {
+        problems.push(format!("the cut is on {}, not on {}", jumper.cut_layer, case.wire_layer));
+    }
+    let bridges = jumper.rects.iter().filter(|(layer, _)| layer == case.bridge_layer).count();
+    if bridges != 1 || jumper.rects.len() != 1 {
+        problems.push(format!("the jumper adds {} rectangles, {bridges} of them on {}, where one bridge is expected", jumper.rects.len(), case.bridge_layer));
+    }
+    if jumper.vias.len() != 2 {
+        problems.push(format!("the bridge has {} vias, not two", jumper.vias.len()));
+    }
+    for (via, _, _) in &jumper.vias {
+        let cut = snap.viadefs.get(via).map(|d| d.cut.as_str()).unwrap_or("none");
+        if cut != case.bridge_cut {
+            problems.push(format!("bridge via {via} has cut layer {cut}, not {}", case.bridge_cut));
+        }
+    }
+    problems.into_iter().map(|p| format!("{p}: {}", jumper.line)).collect()
+}
+
+fn bridge(case: &Case, jumper: &Jumper) -> Rect {
+    jumper
+        .rects
+        .iter()
+        .find(|(layer, _)| layer == case.bridge_layer)
+        .map(|r| r.1)
+        .unwrap_or_else(|| panic!("no {} bridge: {}", case.bridge_layer, jumper.line))
+}
+
+fn size_problems(snap: &Snapshot, case: &Case, jumper: &Jumper) -> Vec<String> {
+    let rect = bridge(case, jumper);
+    let width = snap.routing_width[case.bridge_layer];
+    let short = rect.width().min(rect.height());
+    let long = rect.width().max(rect.height());
+    let shown = format!("the {} bridge is {:.3} um by {:.3} um", case.bridge_layer, microns(rect.width()), microns(rect.height()));
+    let mut problems = Vec::new();
+    if short != width {
+        problems.push(format!("{shown}, and its shorter side is not the layer width of {:.3} um", microns(width)));
+    }
+    if long < width {
+        problems.push(format!("{shown}, shorter than the layer width of {:.3} um", microns(width)));
+    }
+    problems
+}
+
+fn placement_problems(snap: &Snapshot, case: &Case, jumper: &Jumper, grid: i64) -> Vec<String> {
+    let rect = bridge(case, jumper);
+    let wire = cut_wire(snap, case, jumper);
+    let mut problems = Vec::new();
+
+    // vias and their shapes
+    for (via, x, y) in &jumper.vias {
+        if x.rem_euclid(grid) != 0 || y.rem_euclid(grid) != 0 {
+            problems.push(format!("{via} at ({x}, {y}) is off the {grid} DBU grid"));
+        }
+        for (layer, shape) in snap.via_shapes(via, *x, *y) {
+            if off_grid(&shape, grid) {
+                problems.push(format!("{via} at ({x}, {y}) has its {layer} shape {shape:?} off the grid"));
+            }
+            if layer == case.bridge_cut && !rect.contains(&shape) {
+                problems.push(format!("the cut of {via} at ({x}, {y}) is not inside the bridge {rect:?}"));
+            }
+        }
+    }
+    if off_grid(&rect, grid) {
+        problems.push(format!("the bridge {rect:?} is off the grid"));
+    }
+
+    // one via on each side of the cut
+    let along_x = wire.width() > wire.height();
+    let (low, high) = if along_x { (jumper.cut.x1, jumper.cut.x2) } else { (jumper.cut.y1, jumper.cut.y2) };
+    let at = |x: i64, y: i64| if along_x { x } else { y };
+    let before = jumper.vias.iter().filter(|(_, x, y)| at(*x, *y) < low).count();
+    let after = jumper.vias.iter().filter(|(_, x, y)| at(*x, *y) > high).count();
+    if before != 1 || after != 1 {
+        problems.push(format!("the bridge vias do not stand one on each side of the cut {:?}", jumper.cut));
+    }
+    problems.into_iter().map(|p| format!("{p}: {}", jumper.line)).collect()
+}
+
+fn entry_problems(snap: &Snapshot, case: &Case, jumper: &Jumper) -> Vec<String> {
+    let wire = cut_wire(snap, case, jumper);
+    let cut = jumper.cut;
+    let mut problems = Vec::new();
+    let across = if wire.width() > wire.height() {
+        cut.y1 <= wire.y1 && cut.y2 >= wire.y2 && cut.x1 > wire.x1 && cut.x2 < wire.x2
+    } else {
+        cut.x1 <= wire.x1 && cut.x2 >= wire.x2 && cut.y1 > wire.y1 && cut.y2 < wire.y2
+    };
+    if !across {
+        problems.push(format!("the cut {cut:?} does not lie across {wire:?} short of both ends"));
+    }
+
+    let mut entries = Vec::new();
+    for (net, via, x, y) in &snap.vias {
+        let rises = snap.cut_layers.get(&snap.viadefs[via].cut).map_or(false, |(_, above, _)| above == case.wire_layer);
+        if net != case.net || !rises {
+            continue;
+        }
+        for (layer, pad) in snap.via_shapes(via, *x, *y) {
+            if layer == case.wire_layer && pad.touches(&wire) {
+                entries.push((via.clone(), pad));
+            }
+        }
+    }
+    match entries.as_slice() {
+        [(via, pad)] => {
+            let distance = cut.distance(pad);
+            if distance > REACH as f64 {
+                problems.push(format!("the cut {cut:?} lies {:.3} um from the {via} pad {pad:?}", distance / 1000.0));
+            }
+        }
+        _ => problems.push(format!("the case should have one via into {} on the cut wire, found {entries:?}", case.wire_layer)),
+    }
+    problems.into_iter().map(|p| format!("{p}: {}", jumper.line)).collect()
+}
+
+/// instance pins and block pins that the net's shapes join to the gate
+fn terminals_reached(snap: &Snapshot, net: &str) -> HashSet<String> {
+    let mut pieces: Vec<(String, Rect, Option<String>)> = Vec::new();
+    for (owner, layer, rect) in &snap.wires {
+        if owner == net {
+            pieces.push((layer.clone(), *rect, None));
+        }
+    }
+    for (owner, via, x, y) in &snap.vias {
+        if owner == net {
+            pieces.extend(snap.via_shapes(via, *x, *y).into_iter().map(|(layer, rect)| (layer, rect, None)));
+        }
+    }
+    for (owner, inst, pin) in &snap.iterms {
+        if owner == net {
+            let instance = &snap.insts[inst];
+            for shape in snap.pins[&instance.master].iter().filter(|p| &p.pin == pin) {
+                pieces.push((shape.layer.clone(), snap.place(instance, &shape.rect), Some(format!("{inst}/{pin}"))));
+            }
+        }
+    }
+    for (owner, pin, layer, rect) in &snap.bterms {
+        if owner == net {
+            pieces.push((layer.clone(), *rect, Some(format!("pin {pin}"))));
+        }
+    }
+
+    let joined = |a: &(String, Rect, Option<String>), b: &(String, Rect, Option<String>)| {
+        if a.0 == b.0 {
+            return a.1.touches(&b.1);
+        }
+        let lands = |cut: &(String, Rect, Option<String>), metal: &(String, Rect, Option<String>)| {
+            snap.cut_layers.get(&cut.0).map_or(false, |(below, above, _)| (below == &metal.0 || above == &metal.0) && cut.1.overlap(&metal.1).is_some())
+        };
+        lands(a, b) || lands(b, a)
+    };
+    let gate = format!("{}/{}", GATE.0, GATE.1);
+    let start = pieces.iter().position(|p| p.2.as_ref() == Some(&gate)).expect("gate pin not on the net");
+    let mut reached = vec![false; pieces.len()];
+    reached[start] = true;
+    let mut frontier = vec![start];
+    while let Some(i) = frontier.pop() {
+        for j in 0..pieces.len() {
+            if !reached[j] && joined(&pieces[i], &pieces[j]) {
+                reached[j] = true;
+                frontier.push(j);
+            }
+        }
+    }
+    pieces.iter().zip(&reached).filter(|(p, r)| **r && p.2.is_some()).map(|(p, _)| p.2.clone().unwrap()).collect()
+}
+
+fn replay_problems(case: &Case) -> Vec<String> {
+    let plan = cached_plan(case.part);
+    let snap = Snapshot::parse(&plan.snapshot_text);
+    let changes = parse_changes(&plan.changes_text);
+    assert!(changes.changes.iter().any(|c| c.net() == case.net && matches!(c, Change::Jumper { .. })), "no jumper for {}", case.net);
+    let after = apply_changes(&snap, &changes);
+
+    let mut problems = over_limit(&antenna_ratios(&after, case.net));
+    let reached = terminals_reached(&after, case.net);
+    for (net, pin, _, _) in &snap.bterms {
+        if net == case.net && !reached.contains(&format!("pin {pin}")) {
+            problems.push(format!("block pin {pin} is cut off from the gate after the plan"));
+        }
+    }
+    let before = spacing_violations(&snap, &[case.net]);
+    problems.extend(spacing_violations(&after, &[case.net]).into_iter().filter(|p| !before.contains(p)));
+    problems
+}
+
+#[test]
+fn metal5_case_carries_the_kit_figures_and_violates() {
+    let snap = Snapshot::parse(&snapshot_text(TOP.part));
+    assert_eq!(snap.routing_width["TopMetal1"], 1640, "TopMetal1 width of the technology LEF");
+    assert_eq!(snap.routing_width["Metal5"], 200, "Metal5 width of the technology LEF");
+
+    // TopVia1EWNS of the technology LEF
+    let defs: Vec<&String> = snap.viadefs.iter().filter(|(_, d)| d.cut == "TopVia1").map(|(name, _)| name).collect();
+    assert_eq!(defs, ["TopVia1EWNS"], "TopVia1 definitions");
+    let def = &snap.viadefs["TopVia1EWNS"];
+    let mut shapes = def.shapes.clone();
+    shapes.sort();
+    let expected = [
+        ("Metal5".to_string(), Rect::new(-310, -310, 310, 310)),
+        ("TopMetal1".to_string(), Rect::new(-750, -750, 750, 750)),
+        ("TopVia1".to_string(), Rect::new(-210, -210, 210, 210)),
+    ];
+    assert_eq!(shapes, expected, "TopVia1EWNS shapes");
+
+    assert_no_problems("premise of the Metal5 case", &premise_problems(&TOP));
+}
+
+#[test]
+fn metal5_jumper_bridges_on_topmetal1() {
+    let plan = cached_plan(TOP.part);
+    let snap = Snapshot::parse(&plan.snapshot_text);
+    let jumper = jumper_of(&plan, &TOP);
+    assert_no_problems("layers of the Metal5 jumper", &layer_problems(&snap, &TOP, &jumper));
+}
+
+#[test]
+fn topmetal1_bridge_is_the_layer_width_and_no_shorter() {
+    let plan = cached_plan(TOP.part);
+    let snap = Snapshot::parse(&plan.snapshot_text);
+    let jumper = jumper_of(&plan, &TOP);
+    assert_no_problems("size of the TopMetal1 bridge", &size_problems(&snap, &TOP, &jumper));
+}
+
+#[test]
+fn topmetal1_bridge_holds_both_vias_on_the_grid() {
+    let plan = cached_plan(TOP.part);
+    let snap = Snapshot::parse(&plan.snapshot_text);
+    let jumper = jumper_of(&plan, &TOP);
+    let grid = grid_of(&plan.snapshot_text);
+    assert_no_problems("vias of the TopMetal1 bridge", &placement_problems(&snap, &TOP, &jumper, grid));
+}
+
+#[test]
+fn metal5_cut_lies_within_5um_of_the_via4() {
+    let plan = cached_plan(TOP.part);
+    let snap = Snapshot::parse(&plan.snapshot_text);
+    let jumper = jumper_of(&plan, &TOP);
+    assert_no_problems("cut of the Metal5 jumper", &entry_problems(&snap, &TOP, &jumper));
+}
+
+#[test]
+fn metal5_jumper_clears_the_gate_and_keeps_the_net_whole() {
+    assert_no_problems("jb_top after the plan", &replay_problems(&TOP));
+}
+
+#[test]
+fn metal2_case_violates_on_metal2() {
+    let snap = Snapshot::parse(&snapshot_text(LOW.part));
+    assert_eq!(snap.routing_width["Metal3"], 200, "Metal3 width of the technology LEF");
+    assert_no_problems("premise of the Metal2 case", &premise_problems(&LOW));
+}
+
+#[test]
+fn metal2_jumper_bridges_on_metal3_at_its_width() {
+    let plan = cached_plan(LOW.part);
+    let snap = Snapshot::parse(&plan.snapshot_text);
+    let jumper = jumper_of(&plan, &LOW);
+    let grid = grid_of(&plan.snapshot_text);
+    let mut problems = layer_problems(&snap, &LOW, &jumper);
+    if problems.is_empty() {
+        problems.extend(size_problems(&snap, &LOW, &jumper));
+        problems.extend(placement_problems(&snap, &LOW, &jumper, grid));
+        problems.extend(entry_problems(&snap, &LOW, &jumper));
+    }
+    assert_no_problems("Metal3 bridge of the Metal2 jumper", &problems);
+}
+
+#[test]
+fn metal2_jumper_clears_the_gate_and_keeps_the_net_whole() {
+    assert_no_problems("jb_low after the plan", &replay_problems(&LOW));
+}
