@@ -185,9 +185,12 @@ fn try_jumper_on(snap: &Snapshot, layout: &Layout, checker: &Checker, net: usize
             for &def in &defs {
                 let pad = snap.viadefs[def].rects.iter().find(|(l, _)| *l == layer).map(|(_, r)| *r).unwrap();
                 let (pad_low, pad_high) = if horizontal { (pad.x1, pad.x2) } else { (pad.y1, pad.y2) };
+                // the bridge covers the vias' pads on its own layer too, which on TopMetal1 reach past those below
+                let top = snap.viadefs[def].rects.iter().find(|(l, _)| *l == above).map(|(_, r)| *r).unwrap_or(pad);
+                let (top_low, top_high) = if horizontal { (top.x1, top.x2) } else { (top.y1, top.y2) };
+                let (end_low, end_high) = (pad_low.min(top_low), pad_high.max(top_high));
                 let gap = table.spacing(routing.width, reach).max(routing.width);
-                // a bridge on a layer wider than the pads below must still be as long as its own width
-                let span = snap_up((pad_high - pad_low + gap + snap.dbu / 100).max(bridge_width - (pad_high - pad_low)), snap.grid);
+                let span = snap_up((pad_high - pad_low + gap + snap.dbu / 100).max(bridge_width - (end_high - end_low)), snap.grid);
                 for direction in [1i64, -1] {
                     let mut offset = 0;
                     while offset <= reach {
@@ -209,7 +212,7 @@ fn try_jumper_on(snap: &Snapshot, layout: &Layout, checker: &Checker, net: usize
                             let y = snap_nearest((wire.rect.y1 + wire.rect.y2) / 2, snap.grid);
                             (
                                 Rect::new(hole_lo, wire.rect.y1, hole_hi, wire.rect.y2),
-                                Rect::new(lo + pad_low, y - bridge_width / 2, hi + pad_high, y - bridge_width / 2 + bridge_width).snap_outward(snap.grid),
+                                Rect::new(lo + end_low, y - bridge_width / 2, hi + end_high, y - bridge_width / 2 + bridge_width).snap_outward(snap.grid),
                                 (lo, y),
                                 (hi, y),
                             )
@@ -217,7 +220,7 @@ fn try_jumper_on(snap: &Snapshot, layout: &Layout, checker: &Checker, net: usize
                             let x = snap_nearest((wire.rect.x1 + wire.rect.x2) / 2, snap.grid);
                             (
                                 Rect::new(wire.rect.x1, hole_lo, wire.rect.x2, hole_hi),
-                                Rect::new(x - bridge_width / 2, lo + pad_low, x - bridge_width / 2 + bridge_width, hi + pad_high).snap_outward(snap.grid),
+                                Rect::new(x - bridge_width / 2, lo + end_low, x - bridge_width / 2 + bridge_width, hi + end_high).snap_outward(snap.grid),
                                 (x, lo),
                                 (x, hi),
                             )
