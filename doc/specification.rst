@@ -641,10 +641,12 @@ Each violation is fixed by the first of these that clears it:
 1. A jumper. A wire of the net is cut within 5 um of a via or pin by which
    the net enters the wire's layer, and bridged one layer up. The engine
    draws the bridge and its two vias where the checker passes. The bridge is
-   a wire of its layer's width that covers both vias' pads on its layer, and
-   it is at least as long as that width. On TopMetal1 over Metal5 the vias'
-   TopMetal1 pads reach past their Metal5 pads, so the bridge runs past the
-   cut by more than the lower layer's spacing needs. No router
+   a wire of its layer's width and at least as long as that width. A via pad
+   on the bridge's layer that is narrower than the layer's width lies inside
+   the bridge, because it is no legal shape alone. On TopMetal1 over Metal5
+   the TopVia1 pads (1.50 um against a width of 1.64 um) reach past their
+   Metal5 pads, so the bridge runs past the cut by more than the lower
+   layer's spacing needs. No router
    runs, so no other net moves. The cut may lie on the violating layer or on
    a routing layer below it, because a cumulative ratio is the sum of the
    gate's partial ratios up to the violating layer. A cut below leaves that

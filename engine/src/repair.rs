@@ -185,10 +185,15 @@ fn try_jumper_on(snap: &Snapshot, layout: &Layout, checker: &Checker, net: usize
             for &def in &defs {
                 let pad = snap.viadefs[def].rects.iter().find(|(l, _)| *l == layer).map(|(_, r)| *r).unwrap();
                 let (pad_low, pad_high) = if horizontal { (pad.x1, pad.x2) } else { (pad.y1, pad.y2) };
-                // the bridge covers the vias' pads on its own layer too, which on TopMetal1 reach past those below
+                // A via pad on the bridge's layer that is narrower than that layer's width (TopVia1 on TopMetal1) is
+                // no legal shape alone, so the bridge runs over it to its far edge.
                 let top = snap.viadefs[def].rects.iter().find(|(l, _)| *l == above).map(|(_, r)| *r).unwrap_or(pad);
-                let (top_low, top_high) = if horizontal { (top.x1, top.x2) } else { (top.y1, top.y2) };
-                let (end_low, end_high) = (pad_low.min(top_low), pad_high.max(top_high));
+                let (end_low, end_high) = if top.width().min(top.height()) < bridge_width {
+                    let (top_low, top_high) = if horizontal { (top.x1, top.x2) } else { (top.y1, top.y2) };
+                    (pad_low.min(top_low), pad_high.max(top_high))
+                } else {
+                    (pad_low, pad_high)
+                };
                 let gap = table.spacing(routing.width, reach).max(routing.width);
                 let span = snap_up((pad_high - pad_low + gap + snap.dbu / 100).max(bridge_width - (end_high - end_low)), snap.grid);
                 for direction in [1i64, -1] {
