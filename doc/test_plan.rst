@@ -329,6 +329,9 @@ test                                                                    checks  
 ``jumper_bridge::topmetal1_bridge_holds_both_vias_on_the_grid``         the cut of each TopVia1 inside the bridge, one via on each  Antenna repair,
                                                                         side of the Metal5 cut, and every via and every edge on     Rule checker
                                                                         the grid
+``jumper_bridge::topmetal1_bridge_covers_both_via_pads``                the TopMetal1 pad of each TopVia1EWNS inside the bridge,    Antenna repair
+                                                                        and the bridge 1.64 um across and no shorter along, which
+                                                                        fails on the engine of commit 2d93dd5
 ``jumper_bridge::metal5_cut_lies_within_5um_of_the_via4``               the cut lies across the Metal5 short of both its ends and   Antenna repair
                                                                         within 5 um of the Via4 pad at the gate
 ``jumper_bridge::metal5_jumper_clears_the_gate_and_keeps_...``          replayed, every ratio under its limit, the block pin        Antenna repair
@@ -338,6 +341,9 @@ test                                                                    checks  
 ``jumper_bridge::metal2_jumper_bridges_on_metal3_at_its_width``         one jumper for jb_low, cut on Metal2 within 5 um of the     Antenna repair
                                                                         Via1, one Metal3 bridge 0.20 um wide and no shorter, and
                                                                         two Via2 on the grid with their cuts inside it
+``jumper_bridge::metal3_bridge_covers_both_via_pads``                   the Metal3 pad of each Via2 inside the bridge of jb_low,    Antenna repair
+                                                                        and the bridge 0.20 um across and no shorter along, which
+                                                                        fails on the engine of commit 2d93dd5
 ``jumper_bridge::metal2_jumper_clears_the_gate_and_keeps_...``          the same replay checks for jb_low                           Antenna repair
 ``determinism::*_plans_are_byte_identical``                             all four outputs identical over two plans                   Change list
 ``report::report_has_every_key``                                        every engine key of the report                              Report
@@ -1811,22 +1817,58 @@ Metal3 rectangle taken out of the ``jb_low`` jumper the replay found the
 block pin cut off from the gate. The whole engine suite then passed with
 the new tests (46 unit and 220 integration tests).
 
+The specification then required the bridge to cover both vias' pads on its
+own layer. ``jumper_bridge::topmetal1_bridge_covers_both_via_pads`` and
+``jumper_bridge::metal3_bridge_covers_both_via_pads`` were added, which ask
+that every rectangle of each bridge via on the bridge's layer lies inside the
+bridge and repeat the width and length checks. They were run with ``cargo
+test --release --locked --test jumper_bridge`` on the engine of commit
+c9a4082, where all eleven tests pass, and on the same engine with
+``engine/src/repair.rs`` of commit 2d93dd5. There nine pass and both new
+tests fail, each with two pads outside the bridge. The bridges and their
+vias' pads on the bridge layer, as boxes in um, are:
+
+=======  ======  ===========  =========================  ==================================================
+engine   net     vias         bridge                     pads
+=======  ======  ===========  =========================  ==================================================
+2d93dd5  jb_top  TopVia1EWNS  19.790 5.055 21.430 6.695  19.350 5.125 20.850 6.625, 20.370 5.125 21.870 6.625
+c9a4082  jb_top  TopVia1EWNS  19.350 5.055 21.690 6.695  19.350 5.125 20.850 6.625, 20.190 5.125 21.690 6.625
+2d93dd5  jb_low  Via2_YX      19.580 5.730 19.780 6.530  19.535 5.775 19.825 5.975, 19.535 6.285 19.825 6.485
+c9a4082  jb_low  Via2_XY      19.580 6.210 19.780 6.930  19.580 6.210 19.780 6.500, 19.580 6.640 19.780 6.930
+=======  ======  ===========  =========================  ==================================================
+
+On 2d93dd5 the TopMetal1 pads reach 0.44 um past both ends of the 1.64 um
+square bridge, and the Metal3 pads of the two Via2_YX stand 0.045 um out of
+both sides of the 0.20 um bridge of ``jb_low``. On c9a4082 the TopMetal1
+bridge is 2.34 um long and ends at the outer edges of the pads, with the vias
+0.84 um apart and the Metal5 cut at ``Metal5:20410,5775,20630,5975``. For
+``jb_low`` it takes Via2_XY, whose Metal3 pad is 0.20 um across and 0.29 um
+along the bridge, with the cut ``Metal2:19580,6460,19780,6680`` and a bridge
+0.72 um long. The whole engine suite then passed with the two new tests
+(46 unit and 222 integration tests).
+
 Known misses
 ============
 
 None of the engine tests is ignored.
 
 The replay check of the ``jumper_metal5`` case cannot tell a missing bridge.
-The TopMetal1 pads of TopVia1EWNS are 1.5 um squares, so two of them 1.02 um
-apart overlap and join the net across the cut without the bridge, and the
-test's model still found the block pin joined to the gate with the TopMetal1
-rectangle taken out. Those pads reach 0.44 um past each end of the 1.64 um
-bridge (x = 19.350 um to 21.870 um against 19.790 um to 21.430 um). The
-tests ask only that each TopVia1 cut lies inside the bridge, because the
-specification asks no more. The 5 um reach of the cut is measured from the
-edge of the Via4 pad, since the specification does not say from which point
-of a via it is taken. Apply was not run on either bridge, so whether the Tcl
-layer accepts a square TopMetal1 rectangle as a wire is not shown by these
+The TopMetal1 pads of TopVia1EWNS are 1.5 um squares, so two of them 0.84 um
+apart (1.02 um on the engine of commit 2d93dd5) overlap and join the net
+across the cut without the bridge. On 2d93dd5 the test's model found the
+block pin joined to the gate with the TopMetal1 rectangle taken out, and this
+was not repeated on c9a4082. The two pad tests require every pad of each
+bridge via on the bridge's layer to lie inside the bridge, and both fail on
+the engine of commit 2d93dd5. The engine of c9a4082 lengthens the bridge over
+the pads but never widens it, and it passes the Metal3 case because Via2_XY,
+the first Via2 by name, fits across the bridge. No case makes the checker
+refuse Via2_XY, so the engine's handling of a via whose pad is wider than the
+bridge is not tested beyond the Via2_YX plan of 2d93dd5, which
+``jumper_bridge::metal3_bridge_covers_both_via_pads`` rejects. The kit's DRC
+deck was not run on either bridge. The 5 um reach of the cut is measured from
+the edge of the Via4 pad, since the specification does not say from which
+point of a via it is taken. Apply was not run on either bridge, so whether
+the Tcl layer accepts the TopMetal1 rectangle as a wire is not shown by these
 tests. Neither case has another net near the bridge, so a bridge that the
 checker refuses is not tested.
 

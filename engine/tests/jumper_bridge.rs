@@ -173,6 +173,25 @@ fn size_problems(snap: &Snapshot, case: &Case, jumper: &Jumper) -> Vec<String> {
     problems
 }
 
+fn extent(rect: &Rect) -> String {
+    format!("x {:.3} to {:.3} um, y {:.3} to {:.3} um", microns(rect.x1), microns(rect.x2), microns(rect.y1), microns(rect.y2))
+}
+
+fn pad_problems(snap: &Snapshot, case: &Case, jumper: &Jumper) -> Vec<String> {
+    let rect = bridge(case, jumper);
+    let mut problems = Vec::new();
+    for (via, x, y) in &jumper.vias {
+        let pads: Vec<Rect> = snap.via_shapes(via, *x, *y).into_iter().filter(|(layer, _)| layer == case.bridge_layer).map(|p| p.1).collect();
+        if pads.is_empty() {
+            problems.push(format!("{via} at ({x}, {y}) has no {} pad", case.bridge_layer));
+        }
+        for pad in pads.iter().filter(|pad| !rect.contains(pad)) {
+            problems.push(format!("the {} pad of {via} at ({x}, {y}) covers {}, outside the bridge at {}", case.bridge_layer, extent(pad), extent(&rect)));
+        }
+    }
+    problems.into_iter().map(|p| format!("{p}: {}", jumper.line)).collect()
+}
+
 fn placement_problems(snap: &Snapshot, case: &Case, jumper: &Jumper, grid: i64) -> Vec<String> {
     let rect = bridge(case, jumper);
     let wire = cut_wire(snap, case, jumper);
@@ -364,6 +383,19 @@ fn topmetal1_bridge_holds_both_vias_on_the_grid() {
 }
 
 #[test]
+fn topmetal1_bridge_covers_both_via_pads() {
+    let plan = cached_plan(TOP.part);
+    let snap = Snapshot::parse(&plan.snapshot_text);
+    let jumper = jumper_of(&plan, &TOP);
+    let mut problems = layer_problems(&snap, &TOP, &jumper);
+    if problems.is_empty() {
+        problems.extend(size_problems(&snap, &TOP, &jumper));
+        problems.extend(pad_problems(&snap, &TOP, &jumper));
+    }
+    assert_no_problems("TopVia1 pads of the TopMetal1 bridge", &problems);
+}
+
+#[test]
 fn metal5_cut_lies_within_5um_of_the_via4() {
     let plan = cached_plan(TOP.part);
     let snap = Snapshot::parse(&plan.snapshot_text);
@@ -396,6 +428,19 @@ fn metal2_jumper_bridges_on_metal3_at_its_width() {
         problems.extend(entry_problems(&snap, &LOW, &jumper));
     }
     assert_no_problems("Metal3 bridge of the Metal2 jumper", &problems);
+}
+
+#[test]
+fn metal3_bridge_covers_both_via_pads() {
+    let plan = cached_plan(LOW.part);
+    let snap = Snapshot::parse(&plan.snapshot_text);
+    let jumper = jumper_of(&plan, &LOW);
+    let mut problems = layer_problems(&snap, &LOW, &jumper);
+    if problems.is_empty() {
+        problems.extend(size_problems(&snap, &LOW, &jumper));
+        problems.extend(pad_problems(&snap, &LOW, &jumper));
+    }
+    assert_no_problems("Via2 pads of the Metal3 bridge", &problems);
 }
 
 #[test]
