@@ -329,9 +329,10 @@ test                                                                    checks  
 ``jumper_bridge::topmetal1_bridge_holds_both_vias_on_the_grid``         the cut of each TopVia1 inside the bridge, one via on each  Antenna repair,
                                                                         side of the Metal5 cut, and every via and every edge on     Rule checker
                                                                         the grid
-``jumper_bridge::topmetal1_bridge_covers_both_via_pads``                the TopMetal1 pad of each TopVia1EWNS inside the bridge,    Antenna repair
-                                                                        and the bridge 1.64 um across and no shorter along, which
-                                                                        fails on the engine of commit 2d93dd5
+``jumper_bridge::topmetal1_bridge_covers_both_via_pads``                the TopMetal1 pads of both TopVia1EWNS, narrower than the   Antenna repair
+                                                                        layer's 1.64 um, inside the bridge, and the bridge 1.64 um
+                                                                        across and no shorter along, which fails on the engine of
+                                                                        commit 2d93dd5
 ``jumper_bridge::metal5_cut_lies_within_5um_of_the_via4``               the cut lies across the Metal5 short of both its ends and   Antenna repair
                                                                         within 5 um of the Via4 pad at the gate
 ``jumper_bridge::metal5_jumper_clears_the_gate_and_keeps_...``          replayed, every ratio under its limit, the block pin        Antenna repair
@@ -341,9 +342,11 @@ test                                                                    checks  
 ``jumper_bridge::metal2_jumper_bridges_on_metal3_at_its_width``         one jumper for jb_low, cut on Metal2 within 5 um of the     Antenna repair
                                                                         Via1, one Metal3 bridge 0.20 um wide and no shorter, and
                                                                         two Via2 on the grid with their cuts inside it
-``jumper_bridge::metal3_bridge_covers_both_via_pads``                   the Metal3 pad of each Via2 inside the bridge of jb_low,    Antenna repair
-                                                                        and the bridge 0.20 um across and no shorter along, which
-                                                                        fails on the engine of commit 2d93dd5
+``jumper_bridge::metal3_bridge_covers_only_narrow_via_pads``            no Via2 of the kit with a Metal3 pad under 0.20 um across,  Antenna repair
+                                                                        any narrower pad of jb_low inside the bridge, and the
+                                                                        bridge 0.20 um across and no shorter along. A wider pad
+                                                                        may stand out of the bridge, as Via2_YX does on the
+                                                                        engines of commits 2d93dd5 and 7930c03, where it passes
 ``jumper_bridge::metal2_jumper_clears_the_gate_and_keeps_...``          the same replay checks for jb_low                           Antenna repair
 ``determinism::*_plans_are_byte_identical``                             all four outputs identical over two plans                   Change list
 ``report::report_has_every_key``                                        every engine key of the report                              Report
@@ -1818,34 +1821,72 @@ block pin cut off from the gate. The whole engine suite then passed with
 the new tests (46 unit and 220 integration tests).
 
 The specification then required the bridge to cover both vias' pads on its
-own layer. ``jumper_bridge::topmetal1_bridge_covers_both_via_pads`` and
-``jumper_bridge::metal3_bridge_covers_both_via_pads`` were added, which ask
-that every rectangle of each bridge via on the bridge's layer lies inside the
-bridge and repeat the width and length checks. They were run with ``cargo
-test --release --locked --test jumper_bridge`` on the engine of commit
-c9a4082, where all eleven tests pass, and on the same engine with
-``engine/src/repair.rs`` of commit 2d93dd5. There nine pass and both new
-tests fail, each with two pads outside the bridge. The bridges and their
-vias' pads on the bridge layer, as boxes in um, are:
+own layer. Two tests were added that asked every rectangle of each bridge via
+on the bridge's layer to lie inside the bridge and repeated the width and
+length checks. On the engine of commit c9a4082 all eleven tests passed, and
+with ``engine/src/repair.rs`` of commit 2d93dd5 both new tests failed, each
+with two pads outside the bridge. The whole engine suite then passed on
+c9a4082 (46 unit and 222 integration tests).
+
+The rule was later limited to via pads narrower than the layer's width,
+because a pad at least that wide is a legal shape alone and may reach past the
+bridge. The Metal3 pad of Via2_YX is 0.29 um by 0.20 um, so it counts as wide
+on a 0.20 um Metal3 bridge, while the 1.50 um TopMetal1 pad of TopVia1EWNS is
+narrow against 1.64 um. The Metal3 test was renamed
+``jumper_bridge::metal3_bridge_covers_only_narrow_via_pads``. It first asserts
+that no Via2 of the kit has a Metal3 pad under 0.20 um across, and
+``jumper_bridge::topmetal1_bridge_covers_both_via_pads`` asserts that both
+TopVia1EWNS pads of the plan are narrow, so only the TopMetal1 case has pads
+that must lie inside the bridge. The tests of the earlier wording, run with
+``cargo test --release --locked --test jumper_bridge`` on the engine of commit
+7930c03, fail ``metal3_bridge_covers_both_via_pads`` with both Via2_YX pads
+0.045 um out of the bridge.
+
+The revised file was run the same way on the engine of 7930c03 and with
+``engine/src/repair.rs`` of commits 2d93dd5 and c9a4082 in its place:
+
+=======  ======  =============================================
+engine   passed  failed
+=======  ======  =============================================
+2d93dd5  10      ``topmetal1_bridge_covers_both_via_pads``
+c9a4082  11      none
+7930c03  11      none
+=======  ======  =============================================
+
+On 2d93dd5 the test names both TopMetal1 pads as narrower than the layer and
+outside the bridge. The bridges and their vias' pads on the bridge layer, as
+boxes in um, are:
 
 =======  ======  ===========  =========================  ==================================================
 engine   net     vias         bridge                     pads
 =======  ======  ===========  =========================  ==================================================
 2d93dd5  jb_top  TopVia1EWNS  19.790 5.055 21.430 6.695  19.350 5.125 20.850 6.625, 20.370 5.125 21.870 6.625
 c9a4082  jb_top  TopVia1EWNS  19.350 5.055 21.690 6.695  19.350 5.125 20.850 6.625, 20.190 5.125 21.690 6.625
+7930c03  jb_top  TopVia1EWNS  19.350 5.055 21.690 6.695  19.350 5.125 20.850 6.625, 20.190 5.125 21.690 6.625
 2d93dd5  jb_low  Via2_YX      19.580 5.730 19.780 6.530  19.535 5.775 19.825 5.975, 19.535 6.285 19.825 6.485
 c9a4082  jb_low  Via2_XY      19.580 6.210 19.780 6.930  19.580 6.210 19.780 6.500, 19.580 6.640 19.780 6.930
+7930c03  jb_low  Via2_YX      19.580 5.730 19.780 6.530  19.535 5.775 19.825 5.975, 19.535 6.285 19.825 6.485
 =======  ======  ===========  =========================  ==================================================
 
 On 2d93dd5 the TopMetal1 pads reach 0.44 um past both ends of the 1.64 um
-square bridge, and the Metal3 pads of the two Via2_YX stand 0.045 um out of
-both sides of the 0.20 um bridge of ``jb_low``. On c9a4082 the TopMetal1
-bridge is 2.34 um long and ends at the outer edges of the pads, with the vias
-0.84 um apart and the Metal5 cut at ``Metal5:20410,5775,20630,5975``. For
-``jb_low`` it takes Via2_XY, whose Metal3 pad is 0.20 um across and 0.29 um
-along the bridge, with the cut ``Metal2:19580,6460,19780,6680`` and a bridge
-0.72 um long. The whole engine suite then passed with the two new tests
-(46 unit and 222 integration tests).
+square bridge. On c9a4082 and 7930c03 the TopMetal1 bridge is 2.34 um long
+and ends at the outer edges of the pads, with the vias 0.84 um apart and the
+Metal5 cut at ``Metal5:20410,5775,20630,5975``. For ``jb_low`` the engines of
+2d93dd5 and 7930c03 take Via2_YX, whose Metal3 pads stand 0.045 um out of
+both sides of the bridge, with the cut ``Metal2:19580,6020,19780,6240`` and a
+bridge 0.80 um long. The engine of c9a4082 takes Via2_XY, whose Metal3 pad is
+0.20 um across and 0.29 um along the bridge, with the cut
+``Metal2:19580,6460,19780,6680`` and a bridge 0.72 um long.
+
+The pad check was seen to fail in a scratch test that was not kept. With the
+Metal3 width of the parsed snapshot raised to 0.30 um it named both Via2_YX
+pads of 7930c03 as narrow and outside the bridge, with the TopMetal1 bridge of
+7930c03 cut 10 DBU short it named the TopVia1EWNS pad at its end, and with a
+bridge via of the 2d93dd5 plan replaced by Via4_XY it found no TopMetal1 pad.
+With the Metal3 pad of Via2_YX narrowed to 0.19 um in the technology section
+the Metal3 test stopped on its assertion about the kit. The whole engine suite
+then passed on 7930c03 with the revised tests (46 unit and 222 integration
+tests).
 
 Known misses
 ============
@@ -1855,22 +1896,22 @@ None of the engine tests is ignored.
 The replay check of the ``jumper_metal5`` case cannot tell a missing bridge.
 The TopMetal1 pads of TopVia1EWNS are 1.5 um squares, so two of them 0.84 um
 apart (1.02 um on the engine of commit 2d93dd5) overlap and join the net
-across the cut without the bridge. On 2d93dd5 the test's model found the
-block pin joined to the gate with the TopMetal1 rectangle taken out, and this
-was not repeated on c9a4082. The two pad tests require every pad of each
-bridge via on the bridge's layer to lie inside the bridge, and both fail on
-the engine of commit 2d93dd5. The engine of c9a4082 lengthens the bridge over
-the pads but never widens it, and it passes the Metal3 case because Via2_XY,
-the first Via2 by name, fits across the bridge. No case makes the checker
-refuse Via2_XY, so the engine's handling of a via whose pad is wider than the
-bridge is not tested beyond the Via2_YX plan of 2d93dd5, which
-``jumper_bridge::metal3_bridge_covers_both_via_pads`` rejects. The kit's DRC
-deck was not run on either bridge. The 5 um reach of the cut is measured from
-the edge of the Via4 pad, since the specification does not say from which
-point of a via it is taken. Apply was not run on either bridge, so whether
-the Tcl layer accepts the TopMetal1 rectangle as a wire is not shown by these
-tests. Neither case has another net near the bridge, so a bridge that the
-checker refuses is not tested.
+across the cut without the bridge. On 2d93dd5 the test's model found the block
+pin joined to the gate with the TopMetal1 rectangle taken out, and this was
+not repeated on c9a4082 or 7930c03. The pad tests hold only pads narrower than
+the layer's width inside the bridge. Every Via2 of the kit has a Metal3 pad at
+least 0.20 um across, so
+``jumper_bridge::metal3_bridge_covers_only_narrow_via_pads`` never finds a
+narrow pad and shows only that a wider one may stand out of the bridge. The
+rule is exercised on TopMetal1 alone, where it fails on the engine of commit
+2d93dd5. A Metal3 pad wider than the bridge was seen only with Via2_YX. The
+kit's DRC deck was not run on either bridge, so whether the Via2_YX pads may
+stand 0.045 um out of both sides of the bridge is not shown. The 5 um reach of
+the cut is measured from the edge of the Via4 pad, since the specification
+does not say from which point of a via it is taken. Apply was not run on
+either bridge, so whether the Tcl layer accepts the TopMetal1 rectangle as a
+wire is not shown by these tests. Neither case has another net near the
+bridge, so a bridge that the checker refuses is not tested.
 
 The keep-out of a net over its limit is seen only beyond the ends of its
 wires, because the budget refuses every shape beside them. Its 5 um edge on

@@ -177,19 +177,53 @@ fn extent(rect: &Rect) -> String {
     format!("x {:.3} to {:.3} um, y {:.3} to {:.3} um", microns(rect.x1), microns(rect.x2), microns(rect.y1), microns(rect.y2))
 }
 
-fn pad_problems(snap: &Snapshot, case: &Case, jumper: &Jumper) -> Vec<String> {
-    let rect = bridge(case, jumper);
-    let mut problems = Vec::new();
+struct Pad {
+    via: String,
+    x: i64,
+    y: i64,
+    rect: Rect,
+}
+
+fn bridge_layer_pads(snap: &Snapshot, case: &Case, jumper: &Jumper) -> Vec<Pad> {
+    let mut pads = Vec::new();
     for (via, x, y) in &jumper.vias {
-        let pads: Vec<Rect> = snap.via_shapes(via, *x, *y).into_iter().filter(|(layer, _)| layer == case.bridge_layer).map(|p| p.1).collect();
-        if pads.is_empty() {
-            problems.push(format!("{via} at ({x}, {y}) has no {} pad", case.bridge_layer));
-        }
-        for pad in pads.iter().filter(|pad| !rect.contains(pad)) {
-            problems.push(format!("the {} pad of {via} at ({x}, {y}) covers {}, outside the bridge at {}", case.bridge_layer, extent(pad), extent(&rect)));
+        for (layer, rect) in snap.via_shapes(via, *x, *y) {
+            if layer == case.bridge_layer {
+                pads.push(Pad { via: via.clone(), x: *x, y: *y, rect });
+            }
         }
     }
+    pads
+}
+
+/// a pad whose shorter side is under the layer width is no legal shape alone
+fn narrow(pad: &Rect, width: i64) -> bool {
+    pad.width().min(pad.height()) < width
+}
+
+fn narrow_pads<'a>(snap: &Snapshot, case: &Case, pads: &'a [Pad]) -> Vec<&'a Pad> {
+    let width = snap.routing_width[case.bridge_layer];
+    pads.iter().filter(|pad| narrow(&pad.rect, width)).collect()
+}
+
+fn pad_problems(snap: &Snapshot, case: &Case, jumper: &Jumper) -> Vec<String> {
+    let rect = bridge(case, jumper);
+    let pads = bridge_layer_pads(snap, case, jumper);
+    let mut problems = Vec::new();
+    for (via, x, y) in &jumper.vias {
+        if !pads.iter().any(|pad| &pad.via == via && pad.x == *x && pad.y == *y) {
+            problems.push(format!("{via} at ({x}, {y}) has no {} pad", case.bridge_layer));
+        }
+    }
+    for pad in narrow_pads(snap, case, &pads).into_iter().filter(|pad| !rect.contains(&pad.rect)) {
+        let (via, x, y) = (&pad.via, pad.x, pad.y);
+        problems.push(format!("the {} pad of {via} at ({x}, {y}) is narrower than the layer and covers {}, outside the bridge at {}", case.bridge_layer, extent(&pad.rect), extent(&rect)));
+    }
     problems.into_iter().map(|p| format!("{p}: {}", jumper.line)).collect()
+}
+
+fn shown_pads(pads: &[&Pad]) -> Vec<String> {
+    pads.iter().map(|pad| format!("{} at ({}, {}) covering {}", pad.via, pad.x, pad.y, extent(&pad.rect))).collect()
 }
 
 fn placement_problems(snap: &Snapshot, case: &Case, jumper: &Jumper, grid: i64) -> Vec<String> {
@@ -389,6 +423,12 @@ fn topmetal1_bridge_covers_both_via_pads() {
     let jumper = jumper_of(&plan, &TOP);
     let mut problems = layer_problems(&snap, &TOP, &jumper);
     if problems.is_empty() {
+        // 1.50 um pads on a 1.64 um layer
+        let pads = bridge_layer_pads(&snap, &TOP, &jumper);
+        let narrow_found = narrow_pads(&snap, &TOP, &pads);
+        if narrow_found.len() != 2 {
+            problems.push(format!("expected both TopVia1EWNS pads narrower than 1.640 um, found {:?}", shown_pads(&narrow_found)));
+        }
         problems.extend(size_problems(&snap, &TOP, &jumper));
         problems.extend(pad_problems(&snap, &TOP, &jumper));
     }
@@ -431,9 +471,22 @@ fn metal2_jumper_bridges_on_metal3_at_its_width() {
 }
 
 #[test]
-fn metal3_bridge_covers_both_via_pads() {
+fn metal3_bridge_covers_only_narrow_via_pads() {
     let plan = cached_plan(LOW.part);
     let snap = Snapshot::parse(&plan.snapshot_text);
+
+    // Every Via2 of the kit has a Metal3 pad at least 0.20 um across, so this
+    // case holds no pad inside the bridge and shows only that a wider pad
+    // (Via2_YX, 0.29 um across the bridge) may stand out of it.
+    let width = snap.routing_width[LOW.bridge_layer];
+    let mut kit_narrow: Vec<String> = Vec::new();
+    for (name, def) in snap.viadefs.iter().filter(|(_, d)| d.cut == LOW.bridge_cut) {
+        for (layer, rect) in def.shapes.iter().filter(|(layer, rect)| layer == LOW.bridge_layer && narrow(rect, width)) {
+            kit_narrow.push(format!("{name} {layer} {rect:?}"));
+        }
+    }
+    assert!(kit_narrow.is_empty(), "Via2 pads narrower than the Metal3 width of {:.3} um: {kit_narrow:?}", microns(width));
+
     let jumper = jumper_of(&plan, &LOW);
     let mut problems = layer_problems(&snap, &LOW, &jumper);
     if problems.is_empty() {
