@@ -192,13 +192,13 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | block | figure | run |
 | --- | --- | --- |
 | vector unit, start | run W at 7.0 ns: 48,323 placed cells, 65.2% utilization, setup WNS +0.169 ns (2.4% of 7.0 ns), TNS 0, hold +0.061 ns, 5 slew violations left by the flow (worst 0.836 ns against 0.8 ns), 24 antenna nets; meets the start rule, which the same RTL at 7.2 ns missed (+0.295 ns, 4.1%) | `make vu-start` on commit 1834f46, signoff (`runs/vu/clear.md`) |
-| vector unit, Burnish | round 1 passes every verdict in 1,072 s, with all 27 antenna violations repaired and every layer at 36.00% (TopMetal 26.00%); the engine of 2d93dd5 plans its round 1 byte for byte | Burnish of commit 26dcfbf (`runs/vu/clear.md`) |
+| vector unit, Burnish | round 1 passes every verdict in 1,072 s, with all 27 antenna violations repaired and every layer at 36.00% (TopMetal 26.00%); the engines of 2d93dd5 and 7930c03 plan its round 1 byte for byte | Burnish of commit 26dcfbf (`runs/vu/clear.md`) |
 | vector unit, Burnish judged | not finished | `make vu-judge` on run W's Burnish |
 | vector unit, kit-rules baseline | not finished | `make vu-judge-baseline` on run W |
 | vector unit, platform-rules baseline | not finished | `make vu-judge-baseline-platform` on run W |
 | netlist drop, start | drop W on run W's die: 48,702 placed cells, 65.4%, setup WNS +0.086 ns (1.2%), TNS 0, hold +0.022 ns, 1 capacitance violation left by the flow (`lane[1].unit.register_file/A_DOUT[26]`, 66.04 fF against 64 fF), 16 antenna nets; meets the start rule | `make vu-drop-start` on commit 1834f46, signoff (`runs/vu/clear.md`) |
-| netlist drop, Burnish | the first run stopped in apply on a jumper bridge on TopMetal1 shorter than its width; not finished with the engine of 2d93dd5 | `runs/vu/clear.md` |
-| netlist drop, Burnish judged | not run | |
+| netlist drop, Burnish | the first run stopped in apply on a jumper bridge on TopMetal1 shorter than its width, and the second failed verify's router check on that bridge, whose TopVia1 pads, narrower than TopMetal1's width, reached past its ends; the fourth run (engine of 7930c03, which covers such pads) passes round 1 in 777 s, with all 16 antenna violations repaired and every layer at 36.00% to 36.07% (TopMetal 26.00% and 26.01%) | Burnish of commit 7930c03 (`runs/vu/clear.md`) |
+| netlist drop, Burnish judged | not finished | `make vu-drop-judge` on drop W's fourth run |
 | netlist drop, kit-rules baseline | not finished | `make vu-drop-judge-baseline` on drop W |
 | netlist drop, platform-rules baseline | not finished | `make vu-drop-judge-baseline-platform` on drop W |
 | load-store unit, start | run 7 at 9.5 ns: 36,499 placed cells, 64.0%, setup WNS +0.283 ns (2.98%), TNS 0, hold +0.129 ns, 4 antenna nets; runs 5 (8.9 ns, -0.303 ns) and 6 (rebuffer chains removed, global routing stopped on congestion) did not meet the start rule | `make lsu-start` on commit b8c1a3c, signoff |
@@ -232,6 +232,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | report density columns and round log | the report gives each layer and window for the input block, with the plan's edits and after fill, and the fill in the clock band; the round's log line takes verify's own failure count | engine tests `clock_band`; load-store unit's second run (`before` 9.29% on Metal2, equal to the kit deck's) |
 | repeated plans | a round whose change list and fill DEF equal an earlier round's is neither applied nor verified, and the run ends; the load-store unit's first run spent 854 s on two such rounds | Tcl test `finish_repeated_plan`, which fails on the Tcl layer before the rule |
 | engine rules: NS_Metal, jumper layers from every violating gate, far-layer fill capacitance, narrow diode targets | tests `ns_metal`, `antenna_multigate`, `fill_far_layers`, `diode_narrow` pass, and fail on the engine before each rule | engine tests |
+| jumper bridges | a bridge is a wire of its layer's width and at least that long, and covers the via pads on its layer that are narrower than the width (TopVia1 on TopMetal1) | engine tests `jumper_bridge` (11), which fail on the engines of 26dcfbf and 2d93dd5 |
 | register-file and FIFO writes, crossing bounds, binary pointer crossings | every SRAM input and FIFO write enable and address of both blocks comes only from constants or flops without asynchronous reset, and the suite requires of the flops that drive each SRAM's enables and address, and of those one stage behind them, that they have no asynchronous reset and take no unsynchronized reset as data; every bound between the clocks in both SDCs is at most the shorter period; signoff's crossing check with the blocks' limits refuses bit 0 of each binary pointer fed into a synchronizer. Each suite failed on the RTL, SDCs and limits before commit 363ffe4, and the second rule of `write-drivers` fails on the RTL before commit 4e907ed (70 of 78 flops at full size, 56 of 64 reduced) | suites `write-drivers`, `crossing-bounds`, `pointer-crossing`, CI |
 | vector unit link and STORE runs | `reset_overlap` (a reset while the link recovers from the other side's reset) and `link_down` (loads and stores at every edge of a short memory reset) pass at full size, on the netlist drop and in the reduced configuration, and fail in all three on the RTL before commit 363ffe4. Every run now also fails a load or store that fails later than one edge without a memory reset, which six of the ten earlier runs catch on that RTL | `make vu-bench`, CI |
 | `design.json` and signoff limits | state the full-size periods (7.0 ns, 5.7 ns), and `vu-periods` fails when they disagree | CI |

@@ -63,3 +63,47 @@ rule; a violation that Burnish or a baseline adds is new against them.
 The picture `vu-square-placement.png` is ORFS's `final_placement.webp.png` of run W, reduced with `convert -resize
 900x -colors 32 -strip`. The picture `vu-drop-placement.png` marks lane 3 of drop W in red
 (`flow/placement_picture.py --mark 'lane\[3\].' --width 700`).
+
+## Burnish
+
+`make vu-burnish` on commit 26dcfbf (three verify jobs, beside the baselines, the drop and a CI trial). Round 1
+passes every verdict:
+
+    burnish: round 1: pass, 0 failed verdicts (plan 226.215 s, apply 105.919 s, verify 390.647 s)
+    burnish: finish: round 1 passes every check, outputs in .../vu-square/burnish/out (1072.383 s)
+
+All 27 antenna violations are repaired, every layer from Metal1 to Metal5 is at 36.00% and both TopMetal layers
+at 26.00%, with no window outside its limits. Of 256,157 single-cut vias, 188,850 are doubled. The engine of
+commits 2d93dd5 and 7930c03 plan the same round 1, `changes.txt` and `fill.def` alike by SHA-256.
+
+The first run on drop W (same commit) stopped in apply:
+
+    burnish: apply failed: ... change j1 (jumper, .../round1/plan/changes.txt line 3): TopMetal1 (99230 863960)
+      (100690 865600) is not a wire of the layer's width of 1640 DBU
+
+The jumper on `mem_load_data[128]` bridged a Metal5 wire on TopMetal1. Its two TopVia1 stood 0.84 um apart, as
+Metal5's pads and spacing need, so the bridge was 1.46 um long and 1.64 um wide, under TopMetal1's width in its
+long direction. Apply was right to refuse it. Commit 2d93dd5 spaces the vias so that a bridge is at least as long
+as its layer's width.
+
+The second run (engine of 2d93dd5) planned a 1.64 um square bridge, and round 1 failed verify's router check on
+that jumper alone:
+
+    drc fail Min_Width on TopMetal1 (98.6100 864.0300) (99.0500 865.5300)
+    drc fail Min_Width on TopMetal1 (100.6900 864.0300) (101.1300 865.5300)
+
+The TopMetal1 pads of TopVia1EWNS are 1.50 um square, under TopMetal1's width of 1.64 um, and reached 0.44 um past
+each end of the bridge. A pad that is narrower than its layer's width is no legal shape alone. Commit 7930c03 runs
+the bridge over such pads to their far edge (2.34 um long here), and leaves bridges whose pads are legal shapes as
+they were, so run W's round 1 plans byte for byte as before. The specification states both rules, and the engine
+tests `jumper_bridge`, written from it by another hand, fail on the engines of 26dcfbf (short bridge) and 2d93dd5
+(pads past the bridge) and pass on 7930c03. A third run, on the engine of c9a4082, which covered every pad, was
+stopped after its snapshot, since that engine changed run W's plan.
+
+The fourth run (engine of 7930c03) passes round 1:
+
+    burnish: round 1: pass, 0 failed verdicts (plan 122.013 s, apply 97.497 s, verify 324.201 s)
+    burnish: finish: round 1 passes every check, outputs in .../vu-drop/burnish/out (777.331 s)
+
+All 16 antenna violations are repaired, Metal1 to Metal5 are at 36.00% to 36.07% and the TopMetal layers at 26.00%
+and 26.01%, and 192,187 of 259,615 single-cut vias are doubled.
