@@ -50,54 +50,8 @@ fn cut_wire(snap: &Snapshot, layer: &str, hole: &Rect) -> Snapshot {
 
 /// Instance pins and block pins of the net that its shapes do not join to the gate.
 fn detached_terminals(snap: &Snapshot, net: &str) -> Vec<String> {
-    let mut pieces: Vec<(String, Rect, Option<String>)> = Vec::new();
-    for (owner, layer, rect) in &snap.wires {
-        if owner == net {
-            pieces.push((layer.clone(), *rect, None));
-        }
-    }
-    for (owner, via, x, y) in &snap.vias {
-        if owner == net {
-            pieces.extend(snap.via_shapes(via, *x, *y).into_iter().map(|(layer, rect)| (layer, rect, None)));
-        }
-    }
-    for (owner, inst, pin) in &snap.iterms {
-        if owner == net {
-            let instance = &snap.insts[inst];
-            for shape in snap.pins[&instance.master].iter().filter(|p| &p.pin == pin) {
-                pieces.push((shape.layer.clone(), snap.place(instance, &shape.rect), Some(format!("{inst}/{pin}"))));
-            }
-        }
-    }
-    for (owner, pin, layer, rect) in &snap.bterms {
-        if owner == net {
-            pieces.push((layer.clone(), *rect, Some(format!("pin {pin}"))));
-        }
-    }
-
-    let joined = |a: &(String, Rect, Option<String>), b: &(String, Rect, Option<String>)| {
-        if a.0 == b.0 {
-            return a.1.touches(&b.1);
-        }
-        let lands = |cut: &(String, Rect, Option<String>), metal: &(String, Rect, Option<String>)| {
-            snap.cut_layers.get(&cut.0).map_or(false, |(below, above, _)| (below == &metal.0 || above == &metal.0) && cut.1.overlap(&metal.1).is_some())
-        };
-        lands(a, b) || lands(b, a)
-    };
-    let gate = format!("{GATE}/A");
-    let start = pieces.iter().position(|p| p.2.as_ref() == Some(&gate)).expect("gate pin not on the net");
-    let mut reached = vec![false; pieces.len()];
-    reached[start] = true;
-    let mut frontier = vec![start];
-    while let Some(i) = frontier.pop() {
-        for j in 0..pieces.len() {
-            if !reached[j] && joined(&pieces[i], &pieces[j]) {
-                reached[j] = true;
-                frontier.push(j);
-            }
-        }
-    }
-
+    let pieces = net_pieces(snap, net);
+    let reached = joined_to(snap, &pieces, &format!("{GATE}/A"));
     let mut detached: Vec<String> = pieces.iter().zip(&reached).filter(|(p, r)| p.2.is_some() && !**r).map(|(p, _)| p.2.clone().unwrap()).collect();
     detached.dedup();
     detached

@@ -108,27 +108,7 @@ fn detached_terminals(snap: &Snapshot, net: &str) -> Vec<String> {
         pieces.push((shape.layer, shape.rect, label));
     }
 
-    let joined = |a: &(String, Rect, Option<String>), b: &(String, Rect, Option<String>)| {
-        if a.0 == b.0 {
-            return a.1.touches(&b.1);
-        }
-        let lands = |cut: &(String, Rect, Option<String>), metal: &(String, Rect, Option<String>)| {
-            snap.cut_layers.get(&cut.0).is_some_and(|(below, above, _)| (*below == metal.0 || *above == metal.0) && cut.1.overlap(&metal.1).is_some())
-        };
-        lands(a, b) || lands(b, a)
-    };
-    let start = pieces.iter().position(|p| p.2.as_deref() == Some("u_d1")).expect("driver pin not on the net");
-    let mut reached = vec![false; pieces.len()];
-    reached[start] = true;
-    let mut frontier = vec![start];
-    while let Some(i) = frontier.pop() {
-        for j in 0..pieces.len() {
-            if !reached[j] && joined(&pieces[i], &pieces[j]) {
-                reached[j] = true;
-                frontier.push(j);
-            }
-        }
-    }
+    let reached = joined_to(snap, &pieces, "u_d1");
     let mut detached: Vec<String> = pieces.iter().zip(&reached).filter(|(p, r)| p.2.is_some() && !**r).map(|(p, _)| p.2.clone().unwrap()).collect();
     detached.sort();
     detached.dedup();

@@ -1424,3 +1424,60 @@ pub fn table_cells(text: &str, title: &str) -> Vec<HashMap<String, String>> {
         })
         .collect()
 }
+
+// net connectivity
+
+/// a net's shapes as (layer, rect, terminal), the terminal being "INST/PIN" or "pin NAME"
+pub fn net_pieces(snap: &Snapshot, net: &str) -> Vec<(String, Rect, Option<String>)> {
+    let mut pieces: Vec<(String, Rect, Option<String>)> = Vec::new();
+    for (owner, layer, rect) in &snap.wires {
+        if owner == net {
+            pieces.push((layer.clone(), *rect, None));
+        }
+    }
+    for (owner, via, x, y) in &snap.vias {
+        if owner == net {
+            pieces.extend(snap.via_shapes(via, *x, *y).into_iter().map(|(layer, rect)| (layer, rect, None)));
+        }
+    }
+    for (owner, inst, pin) in &snap.iterms {
+        if owner == net {
+            let instance = &snap.insts[inst];
+            for shape in snap.pins[&instance.master].iter().filter(|p| &p.pin == pin) {
+                pieces.push((shape.layer.clone(), snap.place(instance, &shape.rect), Some(format!("{inst}/{pin}"))));
+            }
+        }
+    }
+    for (owner, pin, layer, rect) in &snap.bterms {
+        if owner == net {
+            pieces.push((layer.clone(), *rect, Some(format!("pin {pin}"))));
+        }
+    }
+    pieces
+}
+
+/// which pieces the shapes join to the piece labelled start, through touching metal and landed cuts
+pub fn joined_to(snap: &Snapshot, pieces: &[(String, Rect, Option<String>)], start: &str) -> Vec<bool> {
+    let joined = |a: &(String, Rect, Option<String>), b: &(String, Rect, Option<String>)| {
+        if a.0 == b.0 {
+            return a.1.touches(&b.1);
+        }
+        let lands = |cut: &(String, Rect, Option<String>), metal: &(String, Rect, Option<String>)| {
+            snap.cut_layers.get(&cut.0).is_some_and(|(below, above, _)| (*below == metal.0 || *above == metal.0) && cut.1.overlap(&metal.1).is_some())
+        };
+        lands(a, b) || lands(b, a)
+    };
+    let first = pieces.iter().position(|p| p.2.as_deref() == Some(start)).unwrap_or_else(|| panic!("{start} is not on the net"));
+    let mut reached = vec![false; pieces.len()];
+    reached[first] = true;
+    let mut frontier = vec![first];
+    while let Some(i) = frontier.pop() {
+        for j in 0..pieces.len() {
+            if !reached[j] && joined(&pieces[i], &pieces[j]) {
+                reached[j] = true;
+                frontier.push(j);
+            }
+        }
+    }
+    reached
+}
