@@ -638,3 +638,17 @@ runs of Burnish passed no round, and each repeated its plan in round 2.
        -5.58 ps), and its judge every bar; Tcl tests ``verify_slew_path`` and
        ``verify_slew_feedback`` (both fail on the Tcl layer before); no
        engine test was written for the keep-out after one failure
+   * - E5
+     - A jumper's bridge on TopMetal1 over Metal5 was drawn from the
+       vias' Metal5 pads and Metal5's spacing alone. On drop W it came out
+       1.46 um long against TopMetal1's width of 1.64 um, and apply refused
+       it. Once lengthened to that width, the vias' 1.50 um TopMetal1 pads,
+       narrower than the layer's width, reached past both ends and verify's
+       router check found Min_Width there.
+     - high
+     - A bridge is at least its layer's width long, and it runs over every
+       via pad on its layer that is narrower than the width. Bridges whose
+       pads are legal shapes alone are drawn as before.
+     - engine tests ``jumper_bridge`` (11, which fail on the engines before
+       the two rules); drop W's fourth run passes round 1; run W's round 1
+       plans byte for byte as before
