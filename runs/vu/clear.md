@@ -107,3 +107,21 @@ The fourth run (engine of 7930c03) passes round 1:
 
 All 16 antenna violations are repaired, Metal1 to Metal5 are at 36.00% to 36.07% and the TopMetal layers at 26.00%
 and 26.01%, and 192,187 of 259,615 single-cut vias are doubled.
+
+## Judges
+
+The judges ran side by side from 05:50, with two to six threads each. At 06:53 a command of this session that
+was meant to stop the drop's first Burnish judge also stopped child processes of the other judges: the via
+probe of run W's Burnish judge (after 3,803 s), and the timing runs of both drop W baseline judges. Those
+steps report "not measured" in their judges, and each was run again in a folder of its own:
+
+| judge | folder | steps |
+| --- | --- | --- |
+| run W, Burnish | `build/vu-square/judge` | every step but the via probe and its check |
+| run W, Burnish, probe | `build/vu-square/judge-probe` | `--only vias,via_probe,probe_check --probe-check` |
+| drop W, Burnish | `build/vu-drop/judge` | every step but the via probe and its check |
+| drop W baselines | `build/vu-drop/judge-baseline`, `judge-baseline-platform` | every step; timing not measured |
+| drop W baselines, timing | `build/vu-drop/judge-baseline-timing`, `judge-baseline-platform-timing` | `--only signoff,timing,antenna,router,lvs` |
+
+The drop's Burnish judge was started again without the via probe, which takes about two hours at full size and
+could not have finished in this session.
