@@ -250,7 +250,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | via probe, start markers | the probe checks the start in three sessions and reports the via rate with the blocked verdicts that rest only on start markers counted as fittable; on the load-store unit none did (60 start markers over four sessions) | judge tests, judge of the load-store unit's third run |
 | slew paths in verify | each measure gives the slew path of every net over its slew limit, stepping only through inputs with a timing arc to the driving pin, and a slew failure passes `net_budget` 0.5 to the path's nets whose slew slack fell by more than 0.5 ps, or 0.25 where the failed net was over its limit at the start; on the reduced block with a 0.145 ns limit all 3078 paths follow the rule by the cells' Liberty arcs and the timer, no step lacks an arc, and 2567 paths end at a net without a driving instance, 310 at a clock net and 201 at 16 nets | Tcl tests `verify_slew_path` and `verify_slew_feedback`, which fail on the Tcl layer before slew paths; `verify_slew_path` also fails on the rule without arcs (373 steps without an arc on 310 paths) |
 | keep-out of a failed net | a net over its slew or capacitance limit at the start keeps fill 5 um away on its layers and 2.5 um above and below after one failure, and any net once its `net_budget` factors, from one record or several in one or more files, multiply to 0.25 or less | engine tests `failed_net_keepout` (13; the three on a net over its limit fail on the engine before commit 469ac23) |
-| CI time | `.ci/run` on a clean clone of commit 77fc410 passed 21 suites, 0 failed, in 1,163 s (19.4 minutes, aim 20) with no other run on the machine; on e374ee2 beside a full-size judge it took 1,378 s | CI trials on clean clones |
+| CI time | `.ci/run` on a clean clone of commit 5b14546 passed 21 suites, 0 failed, in 1,277 s, at the lowest priority beside five full-size judges (Tcl tests 27 passed, `export_clock_paths` failing as listed); on 77fc410 with no other run on the machine it took 1,163 s (19.4 minutes, aim 20) | CI trials on clean clones |
 
 ### Open
 
