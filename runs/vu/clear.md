@@ -129,12 +129,12 @@ could not have finished in this session.
 Results, from the judge folders above (the kit DRC deck with its extra rules, 862 rules, and the start's figures
 taken from the judge's cache where another judge had run them):
 
-| figure | run W, Burnish | run W, kit-rules baseline | run W, platform-rules baseline | drop W, kit-rules baseline | drop W, platform-rules baseline |
-| --- | --- | --- | --- | --- | --- |
-| density | pass | pass (lowest window 35.39%) | 23 violations (windows down to 17.40%) | pass (lowest window 35.52%) | 23 violations (windows down to 17.28%) |
-| setup WNS, TNS (start +0.169 ns and +0.086 ns) | +0.142 ns, 0 | +0.121 ns, 0 | +0.144 ns, 0 | -0.023 ns, -0.023 ns | +0.037 ns, 0 |
-| new hold, slew, capacitance violations | 0, 0, 0 | 0, 7, 1 | 0, 0, 1 | 0, 4, 1 | 0, 0, 0 |
-| antennas | 0 | 0 | 0 | 0 | 0 |
-| router DRC, LVS, equivalence | pass, pass, 47,851 points | pass, pass, 47,851 | pass, pass, 47,851 | pass, pass, 48,273 | pass, pass, 48,273 |
-| kit DRC deck | 0 on start and result | 0 on start and baseline | see below | 0 on start and baseline | 0 on start and baseline |
-| vias doubled | 188,850 of 272,534 single-cut | 0 | 0 | 0 | 0 |
+| figure | run W, Burnish | run W, kit-rules baseline | run W, platform-rules baseline | drop W, kit-rules baseline | drop W, platform-rules baseline | drop W, Burnish |
+| --- | --- | --- | --- | --- | --- | --- |
+| density | pass (lowest window 26.00%) | pass (lowest window 35.39%) | 23 violations (windows down to 17.40%) | pass (lowest window 35.52%) | 23 violations (windows down to 17.28%) | pass (lowest window 26.00%) |
+| setup WNS, TNS (start +0.169 ns and +0.086 ns) | +0.142 ns, 0 | +0.121 ns, 0 | +0.144 ns, 0 | -0.023 ns, -0.023 ns | +0.037 ns, 0 | +0.078 ns, 0 |
+| new hold, slew, capacitance violations | 0, 0, 0 | 0, 7, 1 | 0, 0, 1 | 0, 4, 1 | 0, 0, 0 | 0, 0, 0 |
+| antennas | 0 | 0 | 0 | 0 | 0 | 0 |
+| router DRC, LVS, equivalence | pass, pass, 47,851 points | pass, pass, 47,851 | pass, pass, 47,851 | pass, pass, 48,273 | pass, pass, 48,273 | pass, pass, 48,273 |
+| kit DRC deck | 0 on start and result | 0 on start and baseline | see below | 0 on start and baseline | 0 on start and baseline | 0 on start and result |
+| vias doubled | 188,850 of 272,534 single-cut | 0 | 0 | 0 | 0 | 192,187 of 276,007 single-cut |
