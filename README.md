@@ -281,6 +281,7 @@ The second release is judged on the load-store unit, on which Burnish had not ru
 | item | state | reason |
 | --- | --- | --- |
 | antenna net of the drop on run P's die | net17115's ratio came mostly from the layers below the violating one, and no fix cleared it; the drop laid out from the mended RTL has no such net | a diode at another position beside the gate is not tried (row D3) |
+| via probe of drop W's Burnish | not run, so drop W's via bar and `release pass` are not judged | the first full judge was stopped at 06:53 with steps of the other judges, and the probe takes about two hours at full size (`runs/vu/clear.md`, Judges) |
 | release 2.0 | `make release` (test suite, load-store unit, drop with its baselines and judges, replan of the square vector unit) has not been run on one clean clone | the runs of this landing were made in the working folder, side by side |
 | release 1.0's square block | the RTL of release 1.0 is no longer in the tree, so `make release` rebuilds run W, whose `6_final.def` differs from release 1.0's digests, and its judge decides | the mends of commits 363ffe4 and 4e907ed, and `clk_core` at 7.0 ns |
 | load-store unit period | `clk_vu` runs at 9.5 ns in run 7, set by the start rule on the mended RTL (8.9 ns in run 4), and misses the specification's 5.7 ns, which signoff's `sdc` check fails (`runs/relayout.md`, `runs/lsu/README.md`) | the lane address adder from `vu_req_index` into the queues binds, behind a 30% input budget, and at 8.9 ns the repair after the clock tree strung about 30 rebuffer cells on it |
