@@ -193,9 +193,9 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | --- | --- | --- |
 | vector unit, start | run W at 7.0 ns: 48,323 placed cells, 65.2% utilization, setup WNS +0.169 ns (2.4% of 7.0 ns), TNS 0, hold +0.061 ns, 5 slew violations left by the flow (worst 0.836 ns against 0.8 ns), 24 antenna nets; meets the start rule, which the same RTL at 7.2 ns missed (+0.295 ns, 4.1%) | `make vu-start` on commit 1834f46, signoff (`runs/vu/clear.md`) |
 | vector unit, Burnish | round 1 passes every verdict in 1,072 s, with all 27 antenna violations repaired and every layer at 36.00% (TopMetal 26.00%); the engines of 2d93dd5 and 7930c03 plan its round 1 byte for byte | Burnish of commit 26dcfbf (`runs/vu/clear.md`) |
-| vector unit, Burnish judged | density of every layer and window (lowest window 26.00%), setup TNS 0 (WNS +0.142 ns against +0.169 ns), no new hold, slew or capacitance violation (the start's 5 slew violations remain), antennas 0 (34 markers of the stricter deck, reported only), router DRC, signoff routing and placement, LVS, equivalence (47,851 points) pass, kit DRC deck 0 markers on the start and the result (862 rules); 188,850 of 272,534 single-cut vias doubled; the via probe not finished | `make vu-judge` on run W's Burnish, and the steps run again (`runs/vu/clear.md`, Judges) |
+| vector unit, Burnish judged | every bar passes, over three judge runs: density of every layer and window (lowest window 26.00%), setup TNS 0 (WNS +0.142 ns against +0.169 ns), no new hold, slew or capacitance violation (the start's 5 slew violations remain), antennas 0 (34 markers of the stricter deck, reported only), router DRC, signoff routing and placement, LVS, equivalence (47,851 points), kit DRC deck 0 markers on the start and the result (862 rules), vias 188,850 doubled of 202,315 (93.3%); probe check: of 300 blocked verdicts, 295 confirmed by both the kit's deck and the router's box, 1 by the deck alone and 4 by the box alone, and all 300 fittable verdicts pass both | `make vu-judge` on run W's Burnish, with its via probe and kit DRC deck run again with `--only` (`runs/vu/clear.md`, Judges) |
 | vector unit, kit-rules baseline | density of every layer and window met (lowest window 35.39%, Metal2), 7 new slew violations and 1 new capacitance violation (setup WNS +0.121 ns, TNS 0), antennas 0, router DRC, LVS, equivalence (47,851 points) and the kit DRC deck (0 markers on the start and the baseline) pass; no via doubled | `make vu-judge-baseline` on run W (`runs/vu/clear.md`, Judges) |
-| vector unit, platform-rules baseline | 23 density rules broken (Metal1 at 34.04%, Metal2 and Metal3 windows down to 17.40%), 1 new capacitance violation, no new hold or slew violation (setup WNS +0.144 ns, TNS 0); antennas, router DRC, LVS, equivalence (47,851 points) pass; the kit DRC deck not finished | `make vu-judge-baseline-platform` on run W (`runs/vu/clear.md`, Judges) |
+| vector unit, platform-rules baseline | 23 density rules broken (Metal1 at 34.04%, Metal2 and Metal3 windows down to 17.40%), 1 new capacitance violation, no new hold or slew violation (setup WNS +0.144 ns, TNS 0); antennas, router DRC, LVS, equivalence (47,851 points) and the kit DRC deck (0 markers) pass | `make vu-judge-baseline-platform` on run W (`runs/vu/clear.md`, Judges) |
 | netlist drop, start | drop W on run W's die: 48,702 placed cells, 65.4%, setup WNS +0.086 ns (1.2%), TNS 0, hold +0.022 ns, 1 capacitance violation left by the flow (`lane[1].unit.register_file/A_DOUT[26]`, 66.04 fF against 64 fF), 16 antenna nets; meets the start rule | `make vu-drop-start` on commit 1834f46, signoff (`runs/vu/clear.md`) |
 | netlist drop, Burnish | the first run stopped in apply on a jumper bridge on TopMetal1 shorter than its width, and the second failed verify's router check on that bridge, whose TopVia1 pads, narrower than TopMetal1's width, reached past its ends; the fourth run (engine of 7930c03, which covers such pads) passes round 1 in 777 s, with all 16 antenna violations repaired and every layer at 36.00% to 36.07% (TopMetal 26.00% and 26.01%) | Burnish of commit 7930c03 (`runs/vu/clear.md`) |
 | netlist drop, Burnish judged | every bar but the via bar passes: density of every layer and window (lowest window 26.00%, Metal5), setup TNS 0 (WNS +0.078 ns against +0.086 ns), no new hold, slew or capacitance violation (the start's capacitance violation remains), antennas 0 (48 markers of the stricter deck, reported only), router DRC, signoff routing and placement, LVS, equivalence (48,273 points), kit DRC deck 0 markers more than the start; 192,187 of 276,007 single-cut vias doubled; the via probe and its check were not run, so the via bar and `release pass` are not judged | the judge of `make vu-drop-judge` on drop W's fourth run, without `via_probe` and `probe_check` (`runs/vu/clear.md`, Judges) |

@@ -119,9 +119,11 @@ steps report "not measured" in their judges, and each was run again in a folder 
 | --- | --- | --- |
 | run W, Burnish | `build/vu-square/judge` | every step but the via probe and its check |
 | run W, Burnish, probe | `build/vu-square/judge-probe` | `--only vias,via_probe,probe_check --probe-check` |
+| run W, Burnish, kit DRC | `build/vu-square/judge-drc` | `--only kit_drc` |
+| run W baselines, kit DRC | `build/vu-square/judge-baseline-drc`, `judge-baseline-platform-drc` | `--only kit_drc` |
 | drop W, Burnish | `build/vu-drop/judge` | every step but the via probe and its check |
 | drop W baselines | `build/vu-drop/judge-baseline`, `judge-baseline-platform` | every step; timing not measured |
-| drop W baselines, timing | `build/vu-drop/judge-baseline-timing`, `judge-baseline-platform-timing` | `--only signoff,timing,antenna,router,lvs` |
+| drop W baselines, timing | `build/vu-drop/judge-baseline-timing`, `judge-baseline-platform-timing` | `--only signoff,timing,antenna,router,lvs`, and `kit_drc` for the platform-rules baseline |
 
 The drop's Burnish judge was started again without the via probe, which takes about two hours at full size and
 could not have finished in this session.
@@ -136,5 +138,18 @@ taken from the judge's cache where another judge had run them):
 | new hold, slew, capacitance violations | 0, 0, 0 | 0, 7, 1 | 0, 0, 1 | 0, 4, 1 | 0, 0, 0 | 0, 0, 0 |
 | antennas | 0 | 0 | 0 | 0 | 0 | 0 |
 | router DRC, LVS, equivalence | pass, pass, 47,851 points | pass, pass, 47,851 | pass, pass, 47,851 | pass, pass, 48,273 | pass, pass, 48,273 | pass, pass, 48,273 |
-| kit DRC deck | 0 on start and result | 0 on start and baseline | see below | 0 on start and baseline | 0 on start and baseline | 0 on start and result |
-| vias doubled | 188,850 of 272,534 single-cut | 0 | 0 | 0 | 0 | 192,187 of 276,007 single-cut |
+| kit DRC deck | 0 on start and result | 0 on start and baseline | 0 on start and baseline | 0 on start and baseline | 0 on start and baseline | 0 on start and result |
+| vias doubled | 188,850 of 202,315 doubled or fittable (93.3%) | 0 | 0 | 0 | 0 | 192,187 of 276,007 single-cut |
+
+Every bar of run W's Burnish passes over its three judge runs, though no one `judge.json` gives `release pass`.
+The via probe of run W's result:
+
+    vias  pass  188850 doubled of 202315 doubled or fittable (93.3%, at least 80%)
+    probe: 0 blocked only by start markers (start sessions 4, start markers 63); rate with those fittable 0.9334
+    probe check: 300 blocked and 300 fittable verdicts drawn, 5 disagree
+
+Of the 300 blocked verdicts, 295 are confirmed by both the kit's deck and the router's box, 1 by the deck alone
+and 4 by the box alone, and all 300 fittable verdicts pass both. Drop W's Burnish passes every bar that was
+judged. The kit-rules baseline of drop W loses 0.109 ns of setup slack and ends at -0.023 ns, so the kit's own
+fill breaks timing on the drop. Timing runs of two baseline judges started again at 06:56 were first lost to the
+out-of-memory killer at 06:58, with too many runs side by side, and were run once more at 07:59.
