@@ -112,8 +112,9 @@ and 26.01%, and 192,187 of 259,615 single-cut vias are doubled.
 
 The judges ran side by side from 05:50, with two to six threads each. At 06:53 a command of this session that
 was meant to stop the drop's first Burnish judge also stopped child processes of the other judges: the via
-probe of run W's Burnish judge (after 3,803 s), and the timing runs of both drop W baseline judges. Those
-steps report "not measured" in their judges, and each was run again in a folder of its own:
+probe of run W's Burnish judge (after 3,803 s), the kit DRC runs then under way (run W's start in its Burnish
+judge, both run W baselines, drop W's platform-rules start), and the timing runs of both drop W baseline judges.
+Those steps report "not measured" in their judges, and each was run again in a folder of its own:
 
 | judge | folder | steps |
 | --- | --- | --- |
