@@ -174,7 +174,7 @@ that a core reset can no longer write a register that it keeps. The vector
 unit was laid out again from it as run W, with `clk_core` at 7.0 ns (commit
 1834f46, set by the start rule), and its netlist drop as drop W on run W's
 die (`runs/vu/clear.md`). The next table gives those blocks, each start with
-both baselines and Burnish judged. The records of run V and of the drop on
+both baselines and Burnish judged, drop W's Burnish without the via probe. The records of run V and of the drop on
 run V's die, at 7.2 ns on the RTL of 363ffe4, stay in `runs/relayout.md`. No
 ECO script or metal patch served those layouts, so none is kept for them.
 Commits 52019b5 and 13003c8 change only verify's feedback of a failed round,
