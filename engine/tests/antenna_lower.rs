@@ -13,28 +13,6 @@ fn ratio_on<'a>(ratios: &'a [GateRatio], layer: &str) -> &'a GateRatio {
         .unwrap_or_else(|| panic!("no {layer} ratio for {GATE}"))
 }
 
-/// Partial ratio of each routing layer, taken back out of the gate's running sum.
-fn partials(ratios: &[GateRatio]) -> Vec<(String, f64)> {
-    let mut below = 0.0;
-    ratios
-        .iter()
-        .filter(|r| r.inst == GATE)
-        .map(|r| {
-            let partial = r.cumulative - below;
-            below = r.cumulative;
-            (r.layer.clone(), partial)
-        })
-        .collect()
-}
-
-fn over_limit(ratios: &[GateRatio]) -> Vec<String> {
-    ratios
-        .iter()
-        .filter(|r| r.cumulative > r.limit)
-        .map(|r| format!("{}/{} {}: {:.1} against {:.1}", r.inst, r.pin, r.layer, r.cumulative, r.limit))
-        .collect()
-}
-
 fn cut_wire(snap: &Snapshot, layer: &str, hole: &Rect) -> Snapshot {
     let mut cut = snap.clone();
     cut.wires = Vec::new();
@@ -98,7 +76,7 @@ fn case_violates_on_metal3_through_its_metal2() {
     assert!(metal3.cumulative > metal3.limit, "cumulative Metal3 ratio {:.1} is not over {}", metal3.cumulative, metal3.limit);
     assert!(metal2.cumulative < metal2.limit, "Metal2 already violates ({:.1}), the case is mis-built", metal2.cumulative);
 
-    let lower: Vec<(String, f64)> = partials(&ratios).into_iter().take_while(|(layer, _)| layer != "Metal3").collect();
+    let lower: Vec<(String, f64)> = partials(&ratios, GATE).into_iter().take_while(|(layer, _)| layer != "Metal3").collect();
     let largest = lower.iter().max_by(|a, b| a.1.total_cmp(&b.1)).unwrap();
     assert_eq!(largest.0, "Metal2", "largest partial below Metal3 is not Metal2's: {lower:?}");
 
@@ -164,7 +142,7 @@ fn jumper_clears_every_ratio_and_keeps_the_net_whole() {
     let ratios = antenna_ratios(&after, NET);
     let over = over_limit(&ratios);
     assert!(over.is_empty(), "{NET} still violates after the plan:\n{}", over.join("\n"));
-    let metal2 = partials(&ratios).into_iter().find(|(layer, _)| layer == "Metal2").unwrap();
+    let metal2 = partials(&ratios, GATE).into_iter().find(|(layer, _)| layer == "Metal2").unwrap();
     assert!(metal2.1 < 20.0, "Metal2 partial is still {:.1}, so the long Metal2 stays on the gate", metal2.1);
 
     let detached = detached_terminals(&after, NET);

@@ -5,20 +5,6 @@ use std::fs;
 
 use common::*;
 
-fn grid_of(text: &str) -> i64 {
-    let records: Vec<i64> = text
-        .lines()
-        .filter_map(|line| line.strip_prefix("grid "))
-        .map(|value| value.trim().parse().unwrap_or_else(|_| panic!("grid record does not parse: {value}")))
-        .collect();
-    assert_eq!(records.len(), 1, "the snapshot should carry exactly one grid record, found {records:?}");
-    records[0]
-}
-
-fn off_grid(rect: &Rect, grid: i64) -> bool {
-    [rect.x1, rect.y1, rect.x2, rect.y2].iter().any(|v| v.rem_euclid(grid) != 0)
-}
-
 /// Every rectangle that the change list adds, each with the change it comes from.
 fn added_shapes(snap: &Snapshot, changes: &ChangeList) -> Vec<(String, String, Rect)> {
     let mut found = Vec::new();

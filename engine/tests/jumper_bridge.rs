@@ -26,40 +26,8 @@ struct Jumper {
     vias: Vec<(String, i64, i64)>,
 }
 
-fn grid_of(text: &str) -> i64 {
-    let records: Vec<&str> = text.lines().filter_map(|line| line.strip_prefix("grid ")).collect();
-    assert_eq!(records.len(), 1, "the snapshot should carry one grid record, found {records:?}");
-    records[0].trim().parse().unwrap_or_else(|_| panic!("grid record does not parse: {}", records[0]))
-}
-
-fn off_grid(rect: &Rect, grid: i64) -> bool {
-    [rect.x1, rect.y1, rect.x2, rect.y2].iter().any(|v| v.rem_euclid(grid) != 0)
-}
-
 fn microns(dbu: i64) -> f64 {
     dbu as f64 / 1000.0
-}
-
-fn over_limit(ratios: &[GateRatio]) -> Vec<String> {
-    ratios
-        .iter()
-        .filter(|r| r.cumulative > r.limit)
-        .map(|r| format!("{}/{} {}: {:.1} against {:.1}", r.inst, r.pin, r.layer, r.cumulative, r.limit))
-        .collect()
-}
-
-/// partial ratio of each routing layer of the gate, taken back out of its running sum
-fn partials(ratios: &[GateRatio]) -> Vec<(String, f64)> {
-    let mut below = 0.0;
-    ratios
-        .iter()
-        .filter(|r| r.inst == GATE.0)
-        .map(|r| {
-            let partial = r.cumulative - below;
-            below = r.cumulative;
-            (r.layer.clone(), partial)
-        })
-        .collect()
 }
 
 fn premise_problems(case: &Case) -> Vec<String> {
@@ -79,7 +47,7 @@ fn premise_problems(case: &Case) -> Vec<String> {
         problems.push(format!("other layers violate as well: {also:?}"));
     }
 
-    let parts = partials(&ratios);
+    let parts = partials(&ratios, GATE.0);
     let largest = parts.iter().max_by(|a, b| a.1.total_cmp(&b.1)).map(|p| p.0.clone());
     if largest.as_deref() != Some(case.wire_layer) {
         problems.push(format!("the largest partial ratio is not on {}: {parts:?}", case.wire_layer));

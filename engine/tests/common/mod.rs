@@ -1481,3 +1481,41 @@ pub fn joined_to(snap: &Snapshot, pieces: &[(String, Rect, Option<String>)], sta
     }
     reached
 }
+
+// grid and antenna ratios
+
+pub fn grid_of(text: &str) -> i64 {
+    let records: Vec<i64> = text
+        .lines()
+        .filter_map(|line| line.strip_prefix("grid "))
+        .map(|value| value.trim().parse().unwrap_or_else(|_| panic!("grid record does not parse: {value}")))
+        .collect();
+    assert_eq!(records.len(), 1, "the snapshot should carry exactly one grid record, found {records:?}");
+    records[0]
+}
+
+pub fn off_grid(rect: &Rect, grid: i64) -> bool {
+    [rect.x1, rect.y1, rect.x2, rect.y2].iter().any(|v| v.rem_euclid(grid) != 0)
+}
+
+pub fn over_limit(ratios: &[GateRatio]) -> Vec<String> {
+    ratios
+        .iter()
+        .filter(|r| r.cumulative > r.limit)
+        .map(|r| format!("{}/{} {}: {:.1} against {:.1}", r.inst, r.pin, r.layer, r.cumulative, r.limit))
+        .collect()
+}
+
+/// partial ratio of each routing layer of a gate, taken back out of its running sum
+pub fn partials(ratios: &[GateRatio], gate: &str) -> Vec<(String, f64)> {
+    let mut below = 0.0;
+    ratios
+        .iter()
+        .filter(|r| r.inst == gate)
+        .map(|r| {
+            let partial = r.cumulative - below;
+            below = r.cumulative;
+            (r.layer.clone(), partial)
+        })
+        .collect()
+}
