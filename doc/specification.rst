@@ -237,11 +237,17 @@ record                                                                      mean
 
 The setup and hold figures of ``net_timing`` and ``clock_path`` are the
 timer's slack at the pin (the net's driver, or the sink's other pins). It
-comes from the required time at the pin and not from one path, so it can lie
-below the slack of the worst path through the pin by part of the clock
-reconvergence credit that the path's own check takes (11.57 ps at one sink of
-the reduced vector unit, whose worst path takes 68.5 ps of credit). Budgets
-built on it are the smaller for it.
+comes from the required time at the pin and not from one path, and with clock
+reconvergence pessimism removal it can lie on either side of the slack of the
+worst path through the pin. On two layouts of the reduced vector unit it lay
+11.57 ps below the path's at one sink, whose worst path takes 68.5 ps of
+credit, and 22.86 ps above it at another: there the timer holds the sink's own
+launch among the arrivals at its output but no longer two gates further on,
+and the required time at the output is 22.86 ps later than that of its worst
+path. With the credit turned off, that record and that path agree within
+0.001 ps. A budget built on a figure above the path's is larger than the
+path's room by the difference. Verify's setup verdict of each corner (TNS) is
+taken from the endpoints' own checks.
 
 A net with no ``net_timing`` record is untimed (a constant, or a net that no
 timed path crosses) and gets an unlimited budget. Slew and capacitance slack
