@@ -260,7 +260,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | via probe, start-marker union | the union of the start's markers over its sessions is a lower bound: on run O one session's 36 markers shared none with another's 49, and how many sessions the union needs is not known | no full-size vector unit has been probed with three start sessions |
 | engine jumpers | one jumper serves a whole net, so a net whose gates need cuts on separate branches gets no jumper | no case has gates on separate branches |
 | reroute attempts that skip timing | an attempt that the router's result discards is not extracted or timed, so its retry cannot lock a net that lost slack. `reroute_retry` fails on a case whose first attempt also moves an unprotected net, as on the block before the mended RTL (`_06041_`) | extraction and timing take several minutes at full size |
-| slew paths up the reset tree | a path takes the input of largest slew among those with a timing arc, whether or not that arc gives the output its slew; on the reduced block at 0.145 ns, 2741 of 3078 paths step through a flop's set or clear arc from `RESET_B`, and 2465 end at the reset port `rst_core_n` and 79 at `rst_mem_n`, so a slew failure can give budgets to reset nets | the specification's rule does not weigh the arcs, and which arc sets the slew at those flops' `Q` was not checked |
+| slew paths up the reset tree | a path takes the input of largest slew among those with a timing arc, whether or not that arc gives the output its slew; on the reduced block at 0.145 ns, 2741 of 3078 paths step through a flop's set or clear arc from `RESET_B`, and 2465 end at the reset port `rst_core_n` and 79 at `rst_mem_n`, so a slew failure can give budgets to reset nets | the specification's rule does not weigh the arcs. On the reduced block of commit 4e907ed, at all 436 flops whose `RESET_B` is driven, the clock arc's rising output gives `Q` its largest slew at the slow corner (`report_dcalc`), 4 to 112 ps above the reset arc's, so such a step gives budgets to a net that does not set the slew (`runs/timing-probes.md`) |
 | reroute lock of a net that lost slack | no case locks a moved net for slack that it lost itself | see `doc/design_review.rst`, row S4 |
 | escaped names in the Tcl tests | every test reads the tool's files as words, so a name such as `stage\[2\]` keeps its backslashes; only the three reroute tests meet such a name, and `reroute_replay`, `reroute_only`, `apply_unknown_via`, `verify_open` and `verify_cut_wire` were shown to handle one by a check outside the suite | their cases use plain names |
 | reroute reasons with escaped names | a reason that quotes a router marker gives its nets as a Tcl list, in braces when a name holds a backslash (`{link.sync_core_acknowledge.stage\[2\],net3672}`), in `attempts.json` and `report.json` alike | the marker is kept as a Tcl list; no test reads that text |
@@ -271,7 +271,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | density windows in CI | the reduced die holds no window, so CI judges only whole-block density | windows are judged on the square block and by the judge's window tests |
 | vector unit size | 48,323 placed cells in run W and 48,702 in drop W against 28,000 to 35,000 planned | tie cells for reset pins, hold buffers, and the FIFOs' registered writes of the mends |
 | testbench coverage, mutants and gate-level runs of the vector unit | not run | |
-| Tcl tests on the reduced block from the mended RTL | `export_clock_paths` fails and is listed in `tests/known_misses.txt`. On the block of commit 4e907ed the setup record of `issue.register_d[6]` is 22.86 ps above the worst path that the timer reports through its only output, and on the block before a record lay 11.57 ps below its path's. With clock reconvergence pessimism removal turned off, record and path agree within 0.001 ps: the timer holds the flop's own launch among the arrivals at Q but not two gates on, and the required time at Q is 22.86 ps later than its worst path's. A clock net's setup budget built on such a record is larger than the path's room by the difference | the records are the pin slacks that the specification gives (Snapshot), the test asks for path slacks, and the timer's reasons for dropping the arrival were not read in its source |
+| Tcl tests on the reduced block from the mended RTL | `export_clock_paths` fails and is listed in `tests/known_misses.txt`. On the block of commit 4e907ed the setup record of `issue.register_d[6]` is 22.86 ps above the worst path that the timer reports through its only output, and on the block before a record lay 11.57 ps below its path's. With clock reconvergence pessimism removal turned off, record and path agree within 0.001 ps: the timer holds the flop's own launch among the arrivals at Q but not two gates on, and the required time at Q is 22.86 ps later than its worst path's. A clock net's setup budget built on such a record is larger than the path's room by the difference | the records are the pin slacks that the specification gives (Snapshot), the test asks for path slacks, and the timer's reasons for dropping the arrival were not read in its source (`runs/timing-probes.md`) |
 | via swap pad capacitance | the specification does not say how a swap's added pad capacitance is computed, so `swap_slew` cannot test the slew rule's exact boundary | see `engine/tests/swap_slew.rs` |
 
 ### Open for the second release
