@@ -471,7 +471,9 @@ calls, builds it with the same options and runs the twelve runs of
 also pass with ``vu_small_tb`` at 10 ns.
 
 The bench also runs under Icarus Verilog (``iverilog -g2012``), about a
-hundred times slower. Coverage and mutation runs have not been made yet.
+hundred times slower. signoff's coverage, mutation and gate-level checks
+pass on the layouts of commit 1834f46 and on its netlist drop, with three
+surviving mutants (README, Status).
 
 Netlist drop
 ------------

@@ -196,6 +196,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | vector unit, Burnish judged | every bar passes, over three judge runs: density of every layer and window (lowest window 26.00%), setup TNS 0 (WNS +0.142 ns against +0.169 ns), no new hold, slew or capacitance violation (the start's 5 slew violations remain), antennas 0 (34 markers of the stricter deck, reported only), router DRC, signoff routing and placement, LVS, equivalence (47,851 points), kit DRC deck 0 markers on the start and the result (862 rules), vias 188,850 doubled of 202,315 (93.3%); probe check: of 300 blocked verdicts, 295 confirmed by both the kit's deck and the router's box, 1 by the deck alone and 4 by the box alone, and all 300 fittable verdicts pass both | `make vu-judge` on run W's Burnish, with its via probe and kit DRC deck run again with `--only` (`runs/vu/clear.md`, Judges) |
 | vector unit, kit-rules baseline | density of every layer and window met (lowest window 35.39%, Metal2), 7 new slew violations and 1 new capacitance violation (setup WNS +0.121 ns, TNS 0), antennas 0, router DRC, LVS, equivalence (47,851 points) and the kit DRC deck (0 markers on the start and the baseline) pass; no via doubled | `make vu-judge-baseline` on run W (`runs/vu/clear.md`, Judges) |
 | vector unit, platform-rules baseline | 23 density rules broken (Metal1 at 34.04%, Metal2 and Metal3 windows down to 17.40%), 1 new capacitance violation, no new hold or slew violation (setup WNS +0.144 ns, TNS 0); antennas, router DRC, LVS, equivalence (47,851 points) and the kit DRC deck (0 markers) pass | `make vu-judge-baseline-platform` on run W (`runs/vu/clear.md`, Judges) |
+| vector unit and netlist drop, function checks | signoff's `coverage` (lines 249 of 249 and branches 126 of 126; drop 263 of 263 and 133 of 133), `mutants` (29 of 30 caught over all modules and 18 of 20 in control logic on both, the others proved equivalent; three survivors, listed under Open) and `gatesim` (the twelve bench runs on the synthesized and the routed start's netlists from four starts, 24 of 24) pass | `signoff run signoff/vu.toml --only coverage,mutants,gatesim` on run W and drop W (`runs/vu/clear.md`, Coverage, mutants and gate-level runs) |
 | netlist drop, start | drop W on run W's die: 48,702 placed cells, 65.4%, setup WNS +0.086 ns (1.2%), TNS 0, hold +0.022 ns, 1 capacitance violation left by the flow (`lane[1].unit.register_file/A_DOUT[26]`, 66.04 fF against 64 fF), 16 antenna nets; meets the start rule | `make vu-drop-start` on commit 1834f46, signoff (`runs/vu/clear.md`) |
 | netlist drop, Burnish | the first run stopped in apply on a jumper bridge on TopMetal1 shorter than its width, and the second failed verify's router check on that bridge, whose TopVia1 pads, narrower than TopMetal1's width, reached past its ends; the fourth run (engine of 7930c03, which covers such pads) passes round 1 in 777 s, with all 16 antenna violations repaired and every layer at 36.00% to 36.07% (TopMetal 26.00% and 26.01%) | Burnish of commit 7930c03 (`runs/vu/clear.md`) |
 | netlist drop, Burnish judged | every bar but the via bar passes: density of every layer and window (lowest window 26.00%, Metal5), setup TNS 0 (WNS +0.078 ns against +0.086 ns), no new hold, slew or capacitance violation (the start's capacitance violation remains), antennas 0 (48 markers of the stricter deck, reported only), router DRC, signoff routing and placement, LVS, equivalence (48,273 points), kit DRC deck 0 markers more than the start; 192,187 of 276,007 single-cut vias doubled; the via probe and its check were not run, so the via bar and `release pass` are not judged | the judge of `make vu-drop-judge` on drop W's fourth run, without `via_probe` and `probe_check` (`runs/vu/clear.md`, Judges) |
@@ -270,7 +271,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour; a release runs it |
 | density windows in CI | the reduced die holds no window, so CI judges only whole-block density | windows are judged on the square block and by the judge's window tests |
 | vector unit size | 48,323 placed cells in run W and 48,702 in drop W against 28,000 to 35,000 planned | tie cells for reset pins, hold buffers, and the FIFOs' registered writes of the mends |
-| testbench coverage, mutants and gate-level runs of the vector unit | not run | |
+| vector unit's mutants | signoff's `mutants` passes on run W and drop W (29 of 30 caught over all modules, 18 of 20 in control logic, the rest proved equivalent), and three mutants survive on both: two in the link's acknowledge logic and one in the memory side's request valid (`runs/vu/clear.md`, Coverage, mutants and gate-level runs) | the test block's benches are frozen with its sources, and why they miss the three was not examined |
 | Tcl tests on the reduced block from the mended RTL | `export_clock_paths` fails and is listed in `tests/known_misses.txt`. On the block of commit 4e907ed the setup record of `issue.register_d[6]` is 22.86 ps above the worst path that the timer reports through its only output, and on the block before a record lay 11.57 ps below its path's. With clock reconvergence pessimism removal turned off, record and path agree within 0.001 ps: the timer holds the flop's own launch among the arrivals at Q but not two gates on, and the required time at Q is 22.86 ps later than its worst path's. A clock net's setup budget built on such a record is larger than the path's room by the difference | the records are the pin slacks that the specification gives (Snapshot), the test asks for path slacks, and the timer's reasons for dropping the arrival were not read in its source (`runs/timing-probes.md`) |
 | via swap pad capacitance | the specification does not say how a swap's added pad capacitance is computed, so `swap_slew` cannot test the slew rule's exact boundary | see `engine/tests/swap_slew.rs` |
 

@@ -154,3 +154,28 @@ and 4 by the box alone, and all 300 fittable verdicts pass both. Drop W's Burnis
 judged. The kit-rules baseline of drop W loses 0.109 ns of setup slack and ends at -0.023 ns, so the kit's own
 fill breaks timing on the drop. Timing runs of two baseline judges started again at 06:56 were first lost to the
 out-of-memory killer at 06:58, with too many runs side by side, and were run once more at 07:59.
+
+## Coverage, mutants and gate-level runs
+
+signoff's `coverage`, `mutants` and `gatesim` checks were run on run W (`signoff run signoff/vu.toml --only
+coverage,mutants,gatesim -D size=square -D work=build/vu-square`) and on drop W (the same with `-D
+work=build/vu-drop -D drop=_drop`), each with its own `--out`. `gatesim` runs the twelve bench runs of the design
+description on the synthesized netlist and on the routed start's netlist, from three random starts and from all
+ones. All three checks pass on both:
+
+| check | run W | drop W |
+| --- | --- | --- |
+| coverage | lines 249 of 249, branches 126 of 126 | lines 263 of 263, branches 133 of 133 |
+| mutants, all modules | 29 of 30 caught (3 others proved equivalent) | 29 of 30 caught (3 others proved equivalent) |
+| mutants, control logic | 18 of 20 caught (2 others proved equivalent) | 18 of 20 caught (2 others proved equivalent) |
+| gatesim | 24 of 24 runs (12 on each netlist) pass from all four starts | 24 of 24 |
+| seconds | 13, 108, 110 | 15, 122, 113 |
+
+The three survivors, the same on both:
+
+    survivor 0 (all): tests/cases/vu/rtl/vu_link.sv:40: '!mem_acknowledge_at_core' stuck at 1 in '!core_request && !mem_acknowledge_at_core', in the logic of link.core_waiting
+    survivor 92 (control): tests/cases/vu/rtl/vu_link.sv:58: link.sync_core_request.out stuck at 0 in '!core_request_at_mem', in the logic of link.mem_live
+    survivor 96 (control): tests/cases/vu/rtl/vu_mem_side.sv:40: '!(&pending)' stuck at 1, in the logic of mem_side.mem_req_valid
+
+No bench was changed to catch them, since the test block's sources are frozen; why the benches miss them was not
+examined.
