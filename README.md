@@ -174,7 +174,7 @@ that a core reset can no longer write a register that it keeps. The vector
 unit was laid out again from it as run W, with `clk_core` at 7.0 ns (commit
 1834f46, set by the start rule), and its netlist drop as drop W on run W's
 die (`runs/vu/clear.md`). The next table gives those blocks, each start with
-both baselines and Burnish judged, drop W's Burnish without the via probe. The records of run V and of the drop on
+both baselines and Burnish judged. The records of run V and of the drop on
 run V's die, at 7.2 ns on the RTL of 363ffe4, stay in `runs/relayout.md`. No
 ECO script or metal patch served those layouts, so none is kept for them.
 Commits 52019b5 and 13003c8 change only verify's feedback of a failed round,
@@ -199,7 +199,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | vector unit and netlist drop, function checks | signoff's `coverage` (lines 249 of 249 and branches 126 of 126; drop 263 of 263 and 133 of 133), `mutants` (29 of 30 caught over all modules and 18 of 20 in control logic on both, the others proved equivalent; three survivors, listed under Open) and `gatesim` (the twelve bench runs on the synthesized and the routed start's netlists from four starts, 24 of 24) pass | `signoff run signoff/vu.toml --only coverage,mutants,gatesim` on run W and drop W (`runs/vu/clear.md`, Coverage, mutants and gate-level runs) |
 | netlist drop, start | drop W on run W's die: 48,702 placed cells, 65.4%, setup WNS +0.086 ns (1.2%), TNS 0, hold +0.022 ns, 1 capacitance violation left by the flow (`lane[1].unit.register_file/A_DOUT[26]`, 66.04 fF against 64 fF), 16 antenna nets; meets the start rule | `make vu-drop-start` on commit 1834f46, signoff (`runs/vu/clear.md`) |
 | netlist drop, Burnish | the first run stopped in apply on a jumper bridge on TopMetal1 shorter than its width, and the second failed verify's router check on that bridge, whose TopVia1 pads, narrower than TopMetal1's width, reached past its ends; the fourth run (engine of 7930c03, which covers such pads) passes round 1 in 777 s, with all 16 antenna violations repaired and every layer at 36.00% to 36.07% (TopMetal 26.00% and 26.01%) | Burnish of commit 7930c03 (`runs/vu/clear.md`) |
-| netlist drop, Burnish judged | every bar but the via bar passes: density of every layer and window (lowest window 26.00%, Metal5), setup TNS 0 (WNS +0.078 ns against +0.086 ns), no new hold, slew or capacitance violation (the start's capacitance violation remains), antennas 0 (48 markers of the stricter deck, reported only), router DRC, signoff routing and placement, LVS, equivalence (48,273 points), kit DRC deck 0 markers more than the start; 192,187 of 276,007 single-cut vias doubled; the via probe and its check were not run, so the via bar and `release pass` are not judged | the judge of `make vu-drop-judge` on drop W's fourth run, without `via_probe` and `probe_check` (`runs/vu/clear.md`, Judges) |
+| netlist drop, Burnish judged | every bar passes, over two judge runs: density of every layer and window (lowest window 26.00%, Metal5), setup TNS 0 (WNS +0.078 ns against +0.086 ns), no new hold, slew or capacitance violation (the start's capacitance violation remains), antennas 0 (48 markers of the stricter deck, reported only), router DRC, signoff routing and placement, LVS, equivalence (48,273 points), kit DRC deck 0 markers more than the start, vias 192,187 doubled of 205,785 (93.4%); probe check: of 300 blocked verdicts, 294 confirmed by both the kit's deck and the router's box, 4 by the deck alone and 2 by the box alone, and all 300 fittable verdicts pass both | the judge of `make vu-drop-judge` on drop W's fourth run without `via_probe` and `probe_check`, and those two with `vias` run again with `--only` (`runs/vu/clear.md`, Judges) |
 | netlist drop, kit-rules baseline | density of every layer and window met (lowest window 35.52%, Metal2), but setup WNS -0.023 ns (TNS -0.023 ns against 0 at the start), 4 new slew and 1 new capacitance violations; antennas 0, router DRC, LVS, equivalence (48,273 points) and the kit DRC deck (0 markers on the start and the baseline) pass | `make vu-drop-judge-baseline` on drop W, timing run again (`runs/vu/clear.md`, Judges) |
 | netlist drop, platform-rules baseline | 23 density rules broken (Metal2 and Metal3 windows down to 17.28%), no new hold, slew or capacitance violation (setup WNS +0.037 ns, TNS 0); antennas, router DRC, LVS, equivalence (48,273 points) and the kit DRC deck pass | `make vu-drop-judge-baseline-platform` on drop W, timing and kit DRC run again (`runs/vu/clear.md`, Judges) |
 | load-store unit, start | run 7 at 9.5 ns: 36,499 placed cells, 64.0%, setup WNS +0.283 ns (2.98%), TNS 0, hold +0.129 ns, 4 antenna nets; runs 5 (8.9 ns, -0.303 ns) and 6 (rebuffer chains removed, global routing stopped on congestion) did not meet the start rule | `make lsu-start` on commit b8c1a3c, signoff |
@@ -258,7 +258,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | item | state | reason |
 | --- | --- | --- |
 | via probe enclosure | the enclosure check asks for the whole rectangle around a cut, corners included, where the deck measures Euclidean distance, so a notch at a cut's corner can block a candidate that the deck passes; pin shapes are placed by the check's own orientation table, of which only MY is tested | see `doc/judge.rst`, Limits |
-| via probe, start-marker union | the union of the start's markers over its sessions is a lower bound: on run O one session's 36 markers shared none with another's 49, and how many sessions the union needs is not known | no full-size vector unit has been probed with three start sessions |
+| via probe, start-marker union | the union of the start's markers over its sessions is a lower bound: on run O one session's 36 markers shared none with another's 49, and how many sessions the union needs is not known | on run W's and drop W's Burnish the three sessions at the probe's tile gave 52 markers each and 47 each, the union with the session at 1.3 times the tile 63 and 74, and no blocked verdict rested only on them; no run compared more sessions |
 | engine jumpers | one jumper serves a whole net, so a net whose gates need cuts on separate branches gets no jumper | no case has gates on separate branches |
 | reroute attempts that skip timing | an attempt that the router's result discards is not extracted or timed, so its retry cannot lock a net that lost slack. `reroute_retry` fails on a case whose first attempt also moves an unprotected net, as on the block before the mended RTL (`_06041_`) | extraction and timing take several minutes at full size |
 | slew paths up the reset tree | a path takes the input of largest slew among those with a timing arc, whether or not that arc gives the output its slew; on the reduced block at 0.145 ns, 2741 of 3078 paths step through a flop's set or clear arc from `RESET_B`, and 2465 end at the reset port `rst_core_n` and 79 at `rst_mem_n`, so a slew failure can give budgets to reset nets | the specification's rule does not weigh the arcs. On the reduced block of commit 4e907ed, at all 436 flops whose `RESET_B` is driven, the clock arc's rising output gives `Q` its largest slew at the slow corner (`report_dcalc`), 4 to 112 ps above the reset arc's, so such a step gives budgets to a net that does not set the slew (`runs/timing-probes.md`) |
@@ -282,7 +282,6 @@ The second release is judged on the load-store unit, on which Burnish had not ru
 | item | state | reason |
 | --- | --- | --- |
 | antenna net of the drop on run P's die | net17115's ratio came mostly from the layers below the violating one, and no fix cleared it; the drop laid out from the mended RTL has no such net | a diode at another position beside the gate is not tried (row D3) |
-| via probe of drop W's Burnish | not run, so drop W's via bar and `release pass` are not judged | the first full judge was stopped at 06:53 with steps of the other judges, and the probe takes about two hours at full size (`runs/vu/clear.md`, Judges) |
 | release 2.0 | `make release` (test suite, load-store unit, drop with its baselines and judges, replan of the square vector unit) has not been run on one clean clone | the runs of this landing were made in the working folder, side by side |
 | release 1.0's square block | the RTL of release 1.0 is no longer in the tree, so `make release` rebuilds run W, whose `6_final.def` differs from release 1.0's digests, and its judge decides | the mends of commits 363ffe4 and 4e907ed, and `clk_core` at 7.0 ns |
 | load-store unit period | `clk_vu` runs at 9.5 ns in run 7, set by the start rule on the mended RTL (8.9 ns in run 4), and misses the specification's 5.7 ns, which signoff's `sdc` check fails (`runs/relayout.md`, `runs/lsu/README.md`) | the lane address adder from `vu_req_index` into the queues binds, behind a 30% input budget, and at 8.9 ns the repair after the clock tree strung about 30 rebuffer cells on it |

@@ -123,11 +123,14 @@ Those steps report "not measured" in their judges, and each was run again in a f
 | run W, Burnish, kit DRC | `build/vu-square/judge-drc` | `--only kit_drc` |
 | run W baselines, kit DRC | `build/vu-square/judge-baseline-drc`, `judge-baseline-platform-drc` | `--only kit_drc` |
 | drop W, Burnish | `build/vu-drop/judge` | every step but the via probe and its check |
+| drop W, Burnish, probe | `build/vu-drop/judge-probe` | `--only vias,via_probe,probe_check --probe-check`, run later on the same layouts |
 | drop W baselines | `build/vu-drop/judge-baseline`, `judge-baseline-platform` | every step; timing not measured |
 | drop W baselines, timing | `build/vu-drop/judge-baseline-timing`, `judge-baseline-platform-timing` | `--only signoff,timing,antenna,router,lvs`, and `kit_drc` for the platform-rules baseline |
 
 The drop's Burnish judge was started again without the via probe, which takes about two hours at full size and
-could not have finished in this session.
+could not have finished in this session. The probe and its check were run later on the same start and result,
+with the judge of commit 2e535d4 and 14 threads, beside only signoff's function checks of both blocks (below) for
+their first ten minutes: the probe took 4,003 s and its check 869 s.
 
 Results, from the judge folders above (the kit DRC deck with its extra rules, 862 rules, and the start's figures
 taken from the judge's cache where another judge had run them):
@@ -140,7 +143,7 @@ taken from the judge's cache where another judge had run them):
 | antennas | 0 | 0 | 0 | 0 | 0 | 0 |
 | router DRC, LVS, equivalence | pass, pass, 47,851 points | pass, pass, 47,851 | pass, pass, 47,851 | pass, pass, 48,273 | pass, pass, 48,273 | pass, pass, 48,273 |
 | kit DRC deck | 0 on start and result | 0 on start and baseline | 0 on start and baseline | 0 on start and baseline | 0 on start and baseline | 0 on start and result |
-| vias doubled | 188,850 of 202,315 doubled or fittable (93.3%) | 0 | 0 | 0 | 0 | 192,187 of 276,007 single-cut |
+| vias doubled | 188,850 of 202,315 doubled or fittable (93.3%) | 0 | 0 | 0 | 0 | 192,187 of 205,785 doubled or fittable (93.4%) |
 
 Every bar of run W's Burnish passes over its three judge runs, though no one `judge.json` gives `release pass`.
 The via probe of run W's result:
@@ -150,8 +153,17 @@ The via probe of run W's result:
     probe check: 300 blocked and 300 fittable verdicts drawn, 5 disagree
 
 Of the 300 blocked verdicts, 295 are confirmed by both the kit's deck and the router's box, 1 by the deck alone
-and 4 by the box alone, and all 300 fittable verdicts pass both. Drop W's Burnish passes every bar that was
-judged. The kit-rules baseline of drop W loses 0.109 ns of setup slack and ends at -0.023 ns, so the kit's own
+and 4 by the box alone, and all 300 fittable verdicts pass both. Every bar of drop W's Burnish passes over its
+two judge runs, again with no one `judge.json` giving `release pass`. Its via probe:
+
+    vias  pass  192187 doubled of 205785 doubled or fittable (93.4%, at least 80%)
+    probe: 13598 of 83820 left single are fittable; bar rate 0.9339, raw rate 0.6963; 113 checks in 4001.7 s
+    probe: 0 blocked only by start markers (start sessions 4, start markers 74); rate with those fittable 0.9339
+    probe check: 300 blocked and 300 fittable verdicts drawn, 6 disagree
+
+Of the 300 blocked verdicts, 294 are confirmed by both the kit's deck and the router's box, 4 by the deck alone
+and 2 by the box alone, and all 300 fittable verdicts pass both. The 18 new single-cut vias include the 2 TopVia1
+cuts of the one TopMetal1 jumper in the change list (net `mem_load_data[128]`). The kit-rules baseline of drop W loses 0.109 ns of setup slack and ends at -0.023 ns, so the kit's own
 fill breaks timing on the drop. Timing runs of two baseline judges started again at 06:56 were first lost to the
 out-of-memory killer at 06:58, with too many runs side by side, and were run once more at 07:59.
 
