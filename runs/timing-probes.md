@@ -1,9 +1,10 @@
 # Timer probes on the reduced vector unit
 
 Two questions that the README listed as open were put to the timer on the reduced vector unit that `.ci/run`
-laid out on a clean clone of commit 5b14546 (RTL of commit 4e907ed). Each probe was a scratch `openroad` script,
-not kept in the tree, that loads the routed start as the Tcl tests do (`burnish::load_block` with the block's SDC,
-then `burnish::extract`), with the Tcl layer of commit 2e535d4.
+laid out on a clean clone of commit 5b14546 (RTL of commit 4e907ed), and again on the one that it laid out on a
+clean clone of commit 375ed3e, where both gave the same figures to the last digit printed. Each probe was a scratch
+`openroad` script, not kept in the tree, that loads the routed start as the Tcl tests do (`burnish::load_block`
+with the block's SDC, then `burnish::extract`), with the Tcl layer of commit 2e535d4.
 
 ## Setup record above the worst path (`export_clock_paths`)
 
