@@ -251,7 +251,6 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | via probe, start markers | the probe checks the start in three sessions and reports the via rate with the blocked verdicts that rest only on start markers counted as fittable; on the load-store unit none did (60 start markers over four sessions) | judge tests, judge of the load-store unit's third run |
 | slew paths in verify | each measure gives the slew path of every net over its slew limit, stepping only through inputs with a timing arc to the driving pin, and a slew failure passes `net_budget` 0.5 to the path's nets whose slew slack fell by more than 0.5 ps, or 0.25 where the failed net was over its limit at the start; on the reduced block with a 0.145 ns limit all 3078 paths follow the rule by the cells' Liberty arcs and the timer, no step lacks an arc, and 2567 paths end at a net without a driving instance, 310 at a clock net and 201 at 16 nets | Tcl tests `verify_slew_path` and `verify_slew_feedback`, which fail on the Tcl layer before slew paths; `verify_slew_path` also fails on the rule without arcs (373 steps without an arc on 310 paths) |
 | keep-out of a failed net | a net over its slew or capacitance limit at the start keeps fill 5 um away on its layers and 2.5 um above and below after one failure, and any net once its `net_budget` factors, from one record or several in one or more files, multiply to 0.25 or less | engine tests `failed_net_keepout` (13; the three on a net over its limit fail on the engine before commit 469ac23) |
-| CI time | `.ci/run` on a clean clone of commit 5b14546 passed 21 suites, 0 failed, in 1,277 s, at the lowest priority beside five full-size judges (Tcl tests 27 passed, `export_clock_paths` failing as listed); on 77fc410 with no other run on the machine it took 1,163 s (19.4 minutes, aim 20) | CI trials on clean clones |
 
 ### Open
 
@@ -270,6 +269,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | errors of `burnish_run.tcl` | written to standard output under `openroad`, where the specification says standard error | `openroad` sends the Tcl error channel there |
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour; a release runs it |
 | density windows in CI | the reduced die holds no window, so CI judges only whole-block density | windows are judged on the square block and by the judge's window tests |
+| CI time | `.ci/run` on a clean clone of commit 375ed3e passed 21 suites, 0 failed, in 1,413 s (23.6 minutes, against an aim of 20), with two one-thread timer probes beside it for about a minute (Tcl tests 27 passed, `export_clock_paths` failing as listed); on 77fc410, with no other run on the machine, it took 1,163 s | the path through the reduced block's start (367 s), Burnish (181 s) and judge (863 s, of which the via probe 859 s) sets the time, while the Tcl tests, the planted faults and the drop's start share the cores; no change to the order or the threads was tried |
 | vector unit size | 48,323 placed cells in run W and 48,702 in drop W against 28,000 to 35,000 planned | tie cells for reset pins, hold buffers, and the FIFOs' registered writes of the mends |
 | vector unit's mutants | signoff's `mutants` passes on run W and drop W (29 of 30 caught over all modules, 18 of 20 in control logic, the rest proved equivalent), and three mutants survive on both: two in the link's acknowledge logic and one in the memory side's request valid (`runs/vu/clear.md`, Coverage, mutants and gate-level runs) | the test block's benches are frozen with its sources, and why they miss the three was not examined |
 | Tcl tests on the reduced block from the mended RTL | `export_clock_paths` fails and is listed in `tests/known_misses.txt`. On the block of commit 4e907ed the setup record of `issue.register_d[6]` is 22.86 ps above the worst path that the timer reports through its only output, and on the block before a record lay 11.57 ps below its path's. With clock reconvergence pessimism removal turned off, record and path agree within 0.001 ps: the timer holds the flop's own launch among the arrivals at Q but not two gates on, and the required time at Q is 22.86 ps later than its worst path's. A clock net's setup budget built on such a record is larger than the path's room by the difference | the records are the pin slacks that the specification gives (Snapshot), the test asks for path slacks, and the timer's reasons for dropping the arrival were not read in its source (`runs/timing-probes.md`) |
