@@ -799,8 +799,10 @@ Limits
   start marker that none of them showed is still new, so the count of vias
   blocked on start markers remains a lower bound. How many sessions it takes
   before the union stops growing is not known. On run O the markers of one
-  session shared none with those of two others, and no full-size probe has
-  run with the count or with more than one session.
+  session shared none with those of two others. The probes of run W's and
+  drop W's Burnish results gave 52 and 47 markers in each of their three
+  sessions at the probe's tile and 63 and 74 in the union, and no via was
+  blocked on start markers alone, but no probe has compared more sessions.
 - Markers of the router's checker that do not touch the inserted via are not
   charged to it, even when the via caused them.
 - Bands of four tile rows were compared with one and eight rows on one batch
@@ -812,7 +814,9 @@ Limits
 - On run O the probe's band checks missed markers toward the east end of a
   band (28 of 61 sampled fittable vias at x ≥ 1,750 um were shorted), because
   the router's checker stops at 10,000 markers of a type. The probe now splits
-  such a box, but no whole probe has run with the split yet.
+  such a box. The whole probes of load-store run 7's, run W's and drop W's
+  Burnish results ran with the split, and no box of theirs reached the limit,
+  so no split has been seen in a whole probe.
 - The probe check runs the kit's main deck without the extra rules, so the
   cut spacing of ``V1.b1`` and the like is not checked by KLayout. Its short
   check traces a net only inside the clip and above the contacts, so a net
