@@ -348,7 +348,14 @@ the order above until one fits. The probe runs in waves: a wave forms the
 batches of every via still to try, each with its next candidate, and checks
 the fullest batches in bands across the die (one batch for each thread) and
 every smaller batch whose vias occupy few enough tiles to be checked in boxes
-around them. Band checks are thus never spent on a handful of vias.
+around them. Band checks are thus never spent on a handful of vias. When a
+wave has fewer checks than threads, the vias of its checks also try their
+next candidate, in batches of their own formed the same way, and then the
+one after, until the wave has one check for each thread or no via has a
+candidate left. A via takes its results in candidate order and stops at the
+first that fits, so its verdict is the one that a wave for each candidate
+would give, and a later candidate's result is dropped once an earlier one
+fits.
 
 A band is four tile rows of the checker high (88 um with the default tile),
 with 2 um of margin above and below, and only bands that hold a candidate

@@ -747,32 +747,48 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die, t
 
     def waves(queue, tile, baseline, blocked):
         """queue maps each via to the candidates still to try. A wave checks the fullest batches in bands
-        and every batch small enough for boxes, so no band check is spent on a few vias."""
+        and every batch small enough for boxes, so no band check is spent on a few vias. Threads that this
+        leaves idle check the following candidates of the same vias, in batches of their own."""
         waves = 0
         while queue:
-            members = [{"key": key, "x": key[2], "y": key[3]} for key in sorted(queue)]
             jobs = []
-            for index, group in enumerate(batches(members, distance)):
-                tries = [(*key, entries[key]["via"], candidates[key][queue[key][0]]) for key in (member["key"] for member in group)]
-                boxes, few = boxes_for(tries, tile)
-                # past the fullest batches, only those checked in a few tile rows go now
-                if index < threads or few:
-                    jobs.append((tries, boxes))
+            ahead, depth = sorted(queue), 0
+            while ahead and (depth == 0 or len(jobs) < threads):
+                members = [{"key": key, "x": key[2], "y": key[3]} for key in ahead]
+                taken = []
+                for index, group in enumerate(batches(members, distance)):
+                    keys = [member["key"] for member in group]
+                    tries = [(*key, entries[key]["via"], candidates[key][queue[key][depth]]) for key in keys]
+                    boxes, few = boxes_for(tries, tile)
+                    # past the fullest batches, only those checked in a few tile rows go now
+                    if (index < threads or few) if depth == 0 else len(jobs) < threads:
+                        jobs.append((tries, boxes, depth))
+                        taken += keys
+                depth += 1
+                ahead = sorted(key for key in taken if len(queue[key]) > depth)
             with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
                 results = list(pool.map(lambda job: check(job[0], tile, job[1]), jobs))
-            for (found, placed, refused) in results:
+            outcomes = {}
+            for (_, _, depth), (found, placed, refused) in zip(jobs, results):
                 for key, hits in attribute(found, placed, baseline).items():
-                    pick = queue[key].pop(0)
                     # the router's checker does not see a cut left short of its enclosure
                     if not hits and key in refused:
                         hits = [("enclosure", *refused[key])]
-                    if not hits:
+                    outcomes[key, depth] = hits
+            # candidates in order, so that the verdicts are those of one candidate a wave
+            for key in sorted({key for key, _ in outcomes}):
+                depth = 0
+                while (key, depth) in outcomes:
+                    pick = queue[key].pop(0)
+                    if not outcomes[key, depth]:
                         verdicts[key] = ("fittable", candidates[key][pick])
                         del queue[key]
-                        continue
-                    blocked.setdefault(key, []).append((pick, hits))
+                        break
+                    blocked.setdefault(key, []).append((pick, outcomes[key, depth]))
                     if not queue[key]:
                         del queue[key]
+                        break
+                    depth += 1
             waves += 1
             if waves % 10 == 0:
                 print(f"judge: probe: {len(queue)} vias still to try after {counter[0]} checks", flush=True)
