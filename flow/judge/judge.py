@@ -760,7 +760,8 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die, t
                     keys = [member["key"] for member in group]
                     tries = [(*key, entries[key]["via"], candidates[key][queue[key][depth]]) for key in keys]
                     boxes, few = boxes_for(tries, tile)
-                    # past the fullest batches, only those checked in a few tile rows go now
+                    # past the fullest batches, first candidates go only when checked in a few tile rows, later ones
+                    # only on idle threads
                     if (index < threads or few) if depth == 0 else len(jobs) < threads:
                         jobs.append((tries, boxes, depth))
                         taken += keys
