@@ -460,6 +460,198 @@ class StartSessionsAtOneTile(unittest.TestCase):
         self.assertFalse((out / "run").exists())
 
 
+class ProbeWaves(unittest.TestCase):
+    """The probe's waves, with a stand-in checker that blocks a candidate by a marker on it, chosen by net and
+    candidate. A net in edges draws a marker across a tile edge on every candidate at 22 um instead, so it is tried
+    again at 28.6 um, where blocks alone decide."""
+
+    die = [0, 0, 200000, 100000]
+    wide = [0, 0, 1000000, 700000]
+
+    def setUp(self):
+        self.saved = judge.openroad
+        judge.openroad = self.fake_checker
+        self.lock = threading.Lock()
+        self.checks = []
+        self.blocks = {}
+        self.edges = set()
+        self.meeting = None
+        self.alone = []
+
+    def tearDown(self):
+        judge.openroad = self.saved
+
+    def listing(self, vias, die=None):
+        lines = ["block probe 1000", "die " + " ".join(map(str, die or self.die)), "fills 0"]
+        lines += [f"viadef {cut}_XX {cut} 1" for cut in ("Via1", "Via2", "TopVia1")]
+        lines += [f"viadef Via1_{side} Via1 2" for side in judge.SIDES]
+        lines += ["viadef Via2_DC1B Via2 2", "viadef Via2_DC2R Via2 2"]
+        lines += [f"via {net} {x} {y} {cut}_XX {cut} 1 -" for net, cut, x, y in vias]
+        path = folder() / "probe.vias"
+        path.write_text("\n".join(lines + [f"end {len(vias)} 0", ""]))
+        return judge.read_vias(path)
+
+    def marker(self, net, x, y, new, tile):
+        side = judge.SIDES.index(new.split("_", 1)[1])
+        if net in self.edges and tile == 22.0:
+            return ("Short", "Metal2", x - 100, y - 100 - side, x + 100, y + 100)
+        if new in self.blocks.get(net, ()):
+            return ("Short", "Metal2", x - 200 + 10 * side, y - 200, x + 200, y + 200)
+        return None
+
+    def fake_checker(self, script, log, env, threads=1, ending=None):
+        tile = float(env["JUDGE_PROBE_TILE"])
+        tries = [line.split()[1:] for line in Path(env["JUDGE_BATCH"]).read_text().splitlines()]
+        boxes = [tuple(map(int, line.split()[1:])) for line in Path(env["JUDGE_PROBE_BOXES"]).read_text().splitlines()]
+        tried = sorted((net, new) for net, x, y, old, new in tries)
+        if tries:
+            with self.lock:
+                self.checks.append({"tile": tile, "tried": tried, "boxes": boxes})
+        if tries and self.meeting:
+            try:
+                self.meeting.wait()
+            except threading.BrokenBarrierError:
+                with self.lock:
+                    self.alone.append(tried)
+        lines, markers = [], set()
+        for net, x, y, old, new in tries:
+            x, y = int(x), int(y)
+            lines.append(f"tried {net} {x} {y} {new} {x - 565} {y - 565} {x + 565} {y + 565}")
+            lines.append(f"enclosure {net} {x} {y} {new} ok")
+            marker = self.marker(net, x, y, new, tile)
+            if marker:
+                markers.add(marker)
+        lines += [f"marker {' '.join(map(str, marker))}" for marker in sorted(markers)]
+        lines.append(f"end {len(tries)} {len(markers)} 0 {max(1, len(boxes))}")
+        Path(env["JUDGE_MARKERS"]).write_text("\n".join(lines) + "\n")
+        return ""
+
+    def probe(self, listing, threads, trail=None, die=None):
+        self.checks = []
+        return judge.probe_vias(Path("unused.odb"), list(listing["vias"].values()), listing["viadefs"], folder(),
+                                threads, 2.0, 22.0, die or self.die, trail)
+
+    def tried(self, net):
+        names = [new for check in self.checks if check["tile"] == 22.0 for other, new in check["tried"] if other == net]
+        return sorted(names, key=lambda name: judge.SIDES.index(name.split("_", 1)[1]))
+
+    def summary(self):
+        """Each check as its candidate and its number of vias."""
+        rows = []
+        for check in self.checks:
+            names = {new for _, new in check["tried"]}
+            self.assertEqual(len(names), 1, f"one check tries {sorted(names)}")
+            rows.append((names.pop(), len(check["tried"])))
+        return sorted(rows)
+
+    def clusters(self):
+        """Twenty clusters along one band of the wide die, four vias 1 um apart in each and a fifth in the first, so
+        that four batches are checked in bands and the fifth via alone in a box."""
+        vias = [(f"b{index:02d}m{member}", "Via1", 20000 + 48000 * index + dx, 44000 + dy)
+                for index in range(20) for member, (dx, dy) in enumerate([(0, 0), (1000, 0), (0, 1000), (1000, 1000)])]
+        return self.listing(vias + [("b00m4", "Via1", 20500, 44500)], self.wide)
+
+    def knot(self):
+        """Five vias within 2 um of each other, each a batch of its own checked in a box."""
+        spots = [(0, 0), (1000, 0), (0, 1000), (1000, 1000), (500, 500)]
+        return self.listing([(f"k{index}", "Via1", 100000 + dx, 50000 + dy) for index, (dx, dy) in enumerate(spots)])
+
+    def test_verdicts_and_attempts_do_not_depend_on_threads(self):
+        every = {f"Via1_{side}" for side in judge.SIDES}
+        self.blocks = {"late3": {"Via1_DC1B", "Via1_DC1T"}, "late8": every - {"Via1_DC2R"}, "never": every,
+                       "skip": {"Via1_DC1B", "Via1_DC1L"}, "edge": {"Via1_DC1B"}, "edgenever": every,
+                       "pair": {"Via2_DC1B", "Via2_DC2R"}, "c1": {"Via1_DC1B", "Via1_DC1T"}, "c2": every,
+                       "c3": {"Via1_DC1B", "Via1_DC1T", "Via1_DC1L", "Via1_DC1R"}}
+        self.edges = {"edge", "edgenever"}
+        # edge and edgenever sit on edges of the judge's 22.001 um tile grid
+        vias = [("first", "Via1", 20000, 20000), ("late3", "Via1", 60000, 20000), ("late8", "Via1", 100000, 20000),
+                ("never", "Via1", 140000, 20000), ("skip", "Via1", 180000, 20000), ("edge", "Via1", 22000, 50000),
+                ("edgenever", "Via1", 88004, 50000), ("pair", "Via2", 140000, 50000), ("top", "TopVia1", 180000, 50000)]
+        vias += [(f"c{index}", "Via1", 150000 + dx, 80000 + dy)
+                 for index, (dx, dy) in enumerate([(0, 0), (1000, 0), (0, 1000), (1000, 1000)])]
+        listing = self.listing(vias)
+        reasons = [f"Via1_{side}:Short/Metal2" for side in judge.SIDES]
+        expected = {"first": ("fittable", "Via1_DC1B"), "late3": ("fittable", "Via1_DC1L"),
+                    "late8": ("fittable", "Via1_DC2R"), "never": ("blocked", *reasons), "skip": ("fittable", "Via1_DC1T"),
+                    "edge": ("fittable", "Via1_DC1T"), "edgenever": ("blocked", *reasons),
+                    "pair": ("blocked", "Via2_DC1B:Short/Metal2", "Via2_DC2R:Short/Metal2"),
+                    "top": ("none", "no_two_cut_via"), "c0": ("fittable", "Via1_DC1B"), "c1": ("fittable", "Via1_DC1L"),
+                    "c2": ("blocked", *reasons), "c3": ("fittable", "Via1_DC2B")}
+        keys = {entry["net"]: (entry["net"], entry["cut"], entry["x"], entry["y"]) for entry in listing["vias"].values()}
+
+        # every blocked try in candidate order, those at 28.6 um after those at 22 um
+        def blocked(net, tiles, names=tuple(f"Via1_{side}" for side in judge.SIDES)):
+            x, y = keys[net][2:]
+            return [[self.marker(net, x, y, name, tile)] for tile in tiles for name in names]
+
+        attempts = {keys["never"]: blocked("never", [22.0]), keys["c2"]: blocked("c2", [22.0]),
+                    keys["edgenever"]: blocked("edgenever", [22.0, 28.6]),
+                    keys["pair"]: blocked("pair", [22.0], ["Via2_DC1B", "Via2_DC2R"])}
+        for threads in (1, 2, 3, 5, 8, 16):
+            with self.subTest(threads=threads):
+                trail = {}
+                verdicts, _ = self.probe(listing, threads, trail)
+                self.assertEqual(verdicts, {keys[net]: verdict for net, verdict in expected.items()})
+                self.assertEqual(trail["attempts"], attempts)
+
+    def test_idle_threads_try_the_next_candidates(self):
+        listing = self.listing([("lone", "Via1", 100000, 50000)])
+        for threads in (1, 2, 3, 5, 8, 12):
+            with self.subTest(threads=threads):
+                verdicts, checks = self.probe(listing, threads)
+                # the first candidate fits, so any later one was checked in the same wave
+                self.assertEqual(self.tried("lone"), [f"Via1_{side}" for side in judge.SIDES[:threads]])
+                self.assertEqual(checks, 1 + min(threads, 8))
+                self.assertEqual(verdicts, {("lone", "Via1", 100000, 50000): ("fittable", "Via1_DC1B")})
+
+    def test_later_candidates_run_beside_the_first(self):
+        # the four checks of chain wait for each other, so one wave for each candidate breaks the barrier
+        self.blocks = {"chain": {"Via1_DC1B", "Via1_DC1T", "Via1_DC1L"}}
+        listing = self.listing([("chain", "Via1", 100000, 50000)])
+        self.meeting = threading.Barrier(4, timeout=10)
+        verdicts, checks = self.probe(listing, 4)
+        self.assertEqual(self.alone, [], "these checks of chain did not run beside its other candidates")
+        self.assertEqual(verdicts, {("chain", "Via1", 100000, 50000): ("fittable", "Via1_DC1R")})
+        self.assertEqual(checks, 1 + 4)
+
+    def test_first_fit_wins_over_later_candidates_of_its_wave(self):
+        self.blocks = {"first": {"Via1_DC1T"}, "middle": {"Via1_DC1B", "Via1_DC1L", "Via1_DC1R"}}
+        listing = self.listing([("first", "Via1", 40000, 50000), ("both", "Via1", 100000, 50000),
+                                ("middle", "Via1", 160000, 50000)])
+        trail = {}
+        verdicts, _ = self.probe(listing, 4, trail)
+        for net in ("first", "both"):
+            self.assertIn("Via1_DC1T", self.tried(net), f"Via1_DC1T of {net} was not checked beside Via1_DC1B")
+        self.assertEqual(self.tried("middle"), ["Via1_DC1B", "Via1_DC1T", "Via1_DC1L", "Via1_DC1R"])
+        self.assertEqual(verdicts, {("first", "Via1", 40000, 50000): ("fittable", "Via1_DC1B"),
+                                    ("both", "Via1", 100000, 50000): ("fittable", "Via1_DC1B"),
+                                    ("middle", "Via1", 160000, 50000): ("fittable", "Via1_DC1T")})
+        self.assertEqual(trail["attempts"], {})
+
+    def test_full_wave_tries_no_later_candidate(self):
+        self.probe(self.knot(), 2)
+        self.assertEqual(self.summary(), [("Via1_DC1B", 1)] * 5)
+
+        # bands for members 0 and 1 and a box for the fifth via, then bands for members 2 and 3
+        self.probe(self.clusters(), 2, die=self.wide)
+        self.assertEqual(self.summary(), [("Via1_DC1B", 1)] + [("Via1_DC1B", 20)] * 4)
+        across = [len(check["tried"]) for check in self.checks
+                  if any(x1 <= self.wide[0] and x2 >= self.wide[2] for x1, y1, x2, y2 in check["boxes"])]
+        self.assertEqual(across, [20] * 4)
+
+    def test_later_candidates_fill_a_wave_up_to_threads(self):
+        # five box checks, then three of the five vias try their second candidate
+        self.probe(self.knot(), 8)
+        self.assertEqual(self.summary(), [("Via1_DC1B", 1)] * 5 + [("Via1_DC1T", 1)] * 3)
+
+        # members 0 to 2 in bands and the fifth in a box fill the first wave, so only member 3 looks ahead
+        self.probe(self.clusters(), 3, die=self.wide)
+        self.assertEqual(self.summary(), [("Via1_DC1B", 1)] + [("Via1_DC1B", 20)] * 4 + [("Via1_DC1L", 20),
+                                                                                         ("Via1_DC1T", 20)])
+        ahead = [check["tried"] for check in self.checks if check["tried"][0][1] != "Via1_DC1B"]
+        self.assertEqual([{net for net, _ in tried} for tried in ahead], [{f"b{index:02d}m3" for index in range(20)}] * 2)
+
+
 VERDICTS = """a Via1 1000 1000 fittable Via1_DC1B
 b Via1 5000 1000 blocked Via1_DC1B:Short/Metal1 Via1_DC1T:Metal_Spacing/Metal2
 c TopVia1 9000 1000 none no_two_cut_via
