@@ -644,6 +644,15 @@ two whole-die checks of wall time instead of one, which adds about 45 s on
 the reduced block. That figure is derived from the time of one check and was
 not measured.
 
+Waves that check later candidates on idle threads came with commit fd25f85.
+On the reduced block that ``.ci/run`` laid out on a clean clone of commit
+533a188, with 12 threads and no other run, the probe took 536 s in 10 waves,
+against 914 s in 16 waves for the judge before in that CI run beside the
+other suites. Both made 100 checks, and ``verdicts.txt`` was the same byte
+for byte. A via that fits at its first candidate still costs the checks of
+its later candidates in that wave, so a probe can make more checks than
+before.
+
 Tests
 =====
 
@@ -812,6 +821,12 @@ Limits
   blocked on start markers alone, but no probe has compared more sessions.
 - Markers of the router's checker that do not touch the inserted via are not
   charged to it, even when the via caused them.
+- The tests see a wave only through the checks that a stand-in checker
+  receives, in cases built so that the waves are fixed, and through one test
+  whose checks must meet at a barrier. A judge that split the same checks
+  into waves in another way could pass two of them. That a later candidate's
+  result is dropped after an earlier one fits cannot be seen from the
+  verdicts or the blocked attempts.
 - Bands of four tile rows were compared with one and eight rows on one batch
   of the vector unit only. A small batch is checked in boxes around its vias,
   which are not clipped to the die and differ from the start's bands, so a
