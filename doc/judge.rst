@@ -647,9 +647,10 @@ not measured.
 Waves that check later candidates on idle threads came with commit fd25f85.
 On the reduced block that ``.ci/run`` laid out on a clean clone of commit
 533a188, with 12 threads and no other run, the probe took 536 s in 10 waves,
-against 914 s in 16 waves for the judge before in that CI run beside the
+where the judge before had taken 914 s in 16 waves in that CI run beside the
 other suites. Both made 100 checks, and ``verdicts.txt`` was the same byte
-for byte. A via that fits at its first candidate still costs the checks of
+for byte. In ``.ci/run`` on a clean clone of fd25f85, beside the other
+suites, the probe took 752 s with the same 100 checks and verdicts. A via that fits at its first candidate still costs the checks of
 its later candidates in that wave, so a probe can make more checks than
 before.
 
