@@ -26,6 +26,25 @@ def folder():
     return Path(tempfile.mkdtemp(prefix="judge-test-"))
 
 
+def probe_head(die):
+    """head of a via listing with Via1 and its two-cut vias"""
+    head = ["block probe 1000", "die " + " ".join(map(str, die)), "fills 0", "viadef Via1_XX Via1 1"]
+    return head + [f"viadef Via1_{side} Via1 2" for side in judge.SIDES]
+
+
+def write_probe_markers(env, tries, markers=()):
+    """markers file of a stand-in checker, every try placed and enclosed"""
+    boxes = Path(env["JUDGE_PROBE_BOXES"]).read_text().splitlines()
+    lines = []
+    for net, x, y, old, new in tries:
+        x, y = int(x), int(y)
+        lines.append(f"tried {net} {x} {y} {new} {x - 565} {y - 565} {x + 565} {y + 565}")
+        lines.append(f"enclosure {net} {x} {y} {new} ok")
+    lines += [f"marker {' '.join(map(str, marker))}" for marker in sorted(markers)]
+    lines.append(f"end {len(tries)} {len(markers)} 0 {max(1, len(boxes))}")
+    Path(env["JUDGE_MARKERS"]).write_text("\n".join(lines) + "\n")
+
+
 VIAS = """block cal 1000
 die 0 0 100000 100000
 fills 0
@@ -145,8 +164,7 @@ class ProbeBoxes(unittest.TestCase):
         spread = random.Random(5)
         points = [(spread.randrange(3000, 997000), spread.randrange(3000, 697000)) for _ in range(300)]
         points += [(x + 1000, y) for x, y in points[:6]]
-        lines = ["block probe 1000", "die " + " ".join(map(str, self.die)), "fills 0", "viadef Via1_XX Via1 1"]
-        lines += [f"viadef Via1_{side} Via1 2" for side in judge.SIDES]
+        lines = probe_head(self.die)
         lines += [f"via n{index} {x} {y} Via1_XX Via1 1 -" for index, (x, y) in enumerate(points)]
         path = folder() / "probe.vias"
         path.write_text("\n".join(lines + [f"end {len(points)} 0", ""]))
@@ -160,12 +178,7 @@ class ProbeBoxes(unittest.TestCase):
         tries = [line.split()[1:] for line in Path(env["JUDGE_BATCH"]).read_text().splitlines()]
         boxes = [tuple(map(int, line.split()[1:])) for line in Path(env["JUDGE_PROBE_BOXES"]).read_text().splitlines()]
         self.checks.append({"tries": tries, "boxes": boxes})
-        with open(env["JUDGE_MARKERS"], "w") as stream:
-            for net, x, y, old, new in tries:
-                x, y = int(x), int(y)
-                stream.write(f"tried {net} {x} {y} {new} {x - 565} {y - 565} {x + 565} {y + 565}\n")
-                stream.write(f"enclosure {net} {x} {y} {new} ok\n")
-            stream.write(f"end {len(tries)} 0 0 {max(1, len(boxes))}\n")
+        write_probe_markers(env, tries)
         return ""
 
     def probe(self, tile=22.0, threads=1):
@@ -272,8 +285,7 @@ class StartSessions(unittest.TestCase):
         left = ["via edge 22000 50000 Via1_XX Via1 1 -", "via ghost 100000 50000 Via1_XX Via1 1 -",
                 "via real 150000 50000 Via1_XX Via1 1 -", "via mixed 60000 50000 Via1_XX Via1 1 -",
                 "via retried 88004 20000 Via1_XX Via1 1 -"]
-        head = ["block probe 1000", "die " + " ".join(map(str, self.die)), "fills 0", "viadef Via1_XX Via1 1"]
-        head += [f"viadef Via1_{side} Via1 2" for side in judge.SIDES]
+        head = probe_head(self.die)
         work = folder()
         (work / "start.vias").write_text("\n".join(head + doubled + left + ["end 11 0", ""]))
         final = [line.replace("Via1_XX Via1 1", "Via1_DC1B Via1 2") for line in doubled]
@@ -290,17 +302,12 @@ class StartSessions(unittest.TestCase):
     def fake_checker(self, script, log, env, threads=1, ending=None):
         tile = float(env["JUDGE_PROBE_TILE"])
         tries = [line.split()[1:] for line in Path(env["JUDGE_BATCH"]).read_text().splitlines()]
-        boxes = Path(env["JUDGE_PROBE_BOXES"]).read_text().splitlines()
         markers = set()
         if not tries and tile == 22.0:
             markers = {self.first_only}
         elif not tries:
             markers = {self.second_only, self.second_near_mixed, self.second_across_edge}
-        lines = []
         for net, x, y, old, new in tries:
-            x, y = int(x), int(y)
-            lines.append(f"tried {net} {x} {y} {new} {x - 565} {y - 565} {x + 565} {y + 565}")
-            lines.append(f"enclosure {net} {x} {y} {new} ok")
             if net == "edge" and tile == 22.0:
                 markers.add(self.across_edge)
             elif net in ("ghost", "real"):
@@ -309,9 +316,7 @@ class StartSessions(unittest.TestCase):
                 markers.add(self.second_near_mixed if new != "Via1_DC2R" else self.near_mixed)
             elif net == "retried":
                 markers.add(self.second_across_edge if tile == 22.0 else self.near_retried)
-        lines += [f"marker {' '.join(map(str, marker))}" for marker in sorted(markers)]
-        lines.append(f"end {len(tries)} {len(markers)} 0 {max(1, len(boxes))}")
-        Path(env["JUDGE_MARKERS"]).write_text("\n".join(lines) + "\n")
+        write_probe_markers(env, tries, markers)
         return ""
 
     def test_start_is_kept_for_each_session(self):
@@ -373,8 +378,7 @@ class StartSessionsAtOneTile(unittest.TestCase):
         doubled = [f"via d{index} {10000 + 20000 * index} 90000 Via1_XX Via1 1 -" for index in range(6)]
         left = ["via early 100000 50000 Via1_XX Via1 1 -", "via middle 60000 50000 Via1_XX Via1 1 -",
                 "via late 150000 50000 Via1_XX Via1 1 -", "via real 30000 80000 Via1_XX Via1 1 -"]
-        head = ["block probe 1000", "die " + " ".join(map(str, self.die)), "fills 0", "viadef Via1_XX Via1 1"]
-        head += [f"viadef Via1_{side} Via1 2" for side in judge.SIDES]
+        head = probe_head(self.die)
         self.work = folder()
         (self.work / "start.vias").write_text("\n".join(head + doubled + left + ["end 10 0", ""]))
         final = [line.replace("Via1_XX Via1 1", "Via1_DC1B Via1 2") for line in doubled]
@@ -386,7 +390,6 @@ class StartSessionsAtOneTile(unittest.TestCase):
 
     def fake_checker(self, script, log, env, threads=1, ending=None):
         tries = [line.split()[1:] for line in Path(env["JUDGE_BATCH"]).read_text().splitlines()]
-        boxes = Path(env["JUDGE_PROBE_BOXES"]).read_text().splitlines()
         markers = set()
         if not tries:
             with self.lock:
@@ -395,15 +398,8 @@ class StartSessionsAtOneTile(unittest.TestCase):
             if self.meeting and session < self.meeting.parties:
                 self.meeting.wait()
             markers = set(self.starts[session % len(self.starts)])
-        lines = []
-        for net, x, y, old, new in tries:
-            x, y = int(x), int(y)
-            lines.append(f"tried {net} {x} {y} {new} {x - 565} {y - 565} {x + 565} {y + 565}")
-            lines.append(f"enclosure {net} {x} {y} {new} ok")
-            markers.add(self.blocking[net])
-        lines += [f"marker {' '.join(map(str, marker))}" for marker in sorted(markers)]
-        lines.append(f"end {len(tries)} {len(markers)} 0 {max(1, len(boxes))}")
-        Path(env["JUDGE_MARKERS"]).write_text("\n".join(lines) + "\n")
+        markers |= {self.blocking[net] for net, *_ in tries}
+        write_probe_markers(env, tries, markers)
         return ""
 
     def judged(self, sessions, threads=1):
@@ -482,9 +478,8 @@ class ProbeWaves(unittest.TestCase):
         judge.openroad = self.saved
 
     def listing(self, vias, die=None):
-        lines = ["block probe 1000", "die " + " ".join(map(str, die or self.die)), "fills 0"]
-        lines += [f"viadef {cut}_XX {cut} 1" for cut in ("Via1", "Via2", "TopVia1")]
-        lines += [f"viadef Via1_{side} Via1 2" for side in judge.SIDES]
+        lines = probe_head(die or self.die)
+        lines += ["viadef Via2_XX Via2 1", "viadef TopVia1_XX TopVia1 1"]
         lines += ["viadef Via2_DC1B Via2 2", "viadef Via2_DC2R Via2 2"]
         lines += [f"via {net} {x} {y} {cut}_XX {cut} 1 -" for net, cut, x, y in vias]
         path = folder() / "probe.vias"
@@ -513,17 +508,8 @@ class ProbeWaves(unittest.TestCase):
             except threading.BrokenBarrierError:
                 with self.lock:
                     self.alone.append(tried)
-        lines, markers = [], set()
-        for net, x, y, old, new in tries:
-            x, y = int(x), int(y)
-            lines.append(f"tried {net} {x} {y} {new} {x - 565} {y - 565} {x + 565} {y + 565}")
-            lines.append(f"enclosure {net} {x} {y} {new} ok")
-            marker = self.marker(net, x, y, new, tile)
-            if marker:
-                markers.add(marker)
-        lines += [f"marker {' '.join(map(str, marker))}" for marker in sorted(markers)]
-        lines.append(f"end {len(tries)} {len(markers)} 0 {max(1, len(boxes))}")
-        Path(env["JUDGE_MARKERS"]).write_text("\n".join(lines) + "\n")
+        markers = {self.marker(net, int(x), int(y), new, tile) for net, x, y, old, new in tries} - {None}
+        write_probe_markers(env, tries, markers)
         return ""
 
     def probe(self, listing, threads, trail=None, die=None):
