@@ -757,12 +757,14 @@ def probe_vias(odb, left, viadefs, folder, threads, distance_um, tile_um, die, t
                 members = [{"key": key, "x": key[2], "y": key[3]} for key in ahead]
                 taken = []
                 for index, group in enumerate(batches(members, distance)):
+                    # later candidates only on idle threads
+                    if depth > 0 and len(jobs) >= threads:
+                        break
                     keys = [member["key"] for member in group]
                     tries = [(*key, entries[key]["via"], candidates[key][queue[key][depth]]) for key in keys]
                     boxes, few = boxes_for(tries, tile)
-                    # past the fullest batches, first candidates go only when checked in a few tile rows, later ones
-                    # only on idle threads
-                    if (index < threads or few) if depth == 0 else len(jobs) < threads:
+                    # past the fullest batches, first candidates go only when checked in a few tile rows
+                    if depth > 0 or index < threads or few:
                         jobs.append((tries, boxes, depth))
                         taken += keys
                 depth += 1
