@@ -163,7 +163,9 @@ two judge runs, again with no one `judge.json` giving `release pass`. Its via pr
 
 Of the 300 blocked verdicts, 294 are confirmed by both the kit's deck and the router's box, 4 by the deck alone
 and 2 by the box alone, and all 300 fittable verdicts pass both. The 18 new single-cut vias include the 2 TopVia1
-cuts of the one TopMetal1 jumper in the change list (net `mem_load_data[128]`). The kit-rules baseline of drop W loses 0.109 ns of setup slack and ends at -0.023 ns, so the kit's own
+cuts of the one TopMetal1 jumper in the change list (net `mem_load_data[128]`).
+
+The kit-rules baseline of drop W loses 0.109 ns of setup slack and ends at -0.023 ns, so the kit's own
 fill breaks timing on the drop. Timing runs of two baseline judges started again at 06:56 were first lost to the
 out-of-memory killer at 06:58, with too many runs side by side, and were run once more at 07:59.
 
