@@ -645,14 +645,14 @@ the reduced block. That figure is derived from the time of one check and was
 not measured.
 
 Waves that check later candidates on idle threads came with commit fd25f85.
-On the reduced block that ``.ci/run`` laid out on a clean clone of commit
-533a188, with 12 threads and no other run, the probe took 536 s in 10 waves,
-where the judge before had taken 914 s in 16 waves in that CI run beside the
-other suites. Both made 100 checks, and ``verdicts.txt`` was the same byte
-for byte. In ``.ci/run`` on a clean clone of fd25f85, beside the other
-suites, the probe took 752 s with the same 100 checks and verdicts. A via that fits at its first candidate still costs the checks of
-its later candidates in that wave, so a probe can make more checks than
-before.
+In ``.ci/run`` the probe gets two thirds of the judge's 12 threads (8), and
+its first waves already hold nine checks, so there only the waves after the
+start at the retry tile check later candidates. On the reduced block, the CI
+runs of commits 533a188 and 4d85a9d gave 16 and 13 waves, with the same 100
+checks and the same ``verdicts.txt`` byte for byte. Run alone with all 12
+threads, the probe of that block took 536 s in 10 waves. A via that fits at its first
+candidate still costs the checks of its later candidates in that wave, so a
+probe can make more checks than before.
 
 Tests
 =====

@@ -269,7 +269,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | errors of `burnish_run.tcl` | written to standard output under `openroad`, where the specification says standard error | `openroad` sends the Tcl error channel there |
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour; a release runs it |
 | density windows in CI | the reduced die holds no window, so CI judges only whole-block density | windows are judged on the square block and by the judge's window tests |
-| CI time | `.ci/run` on a clean clone of commit 3ca82c1 passed 21 suites, 0 failed, in 1,269 s (21.2 minutes, against an aim of 20), and on fd25f85 in 1,262 s, each with no other run on the machine (judge tests 167 passed on 3ca82c1, Tcl tests 27 passed with `export_clock_paths` failing as listed); on 375ed3e, before the via probe checked later candidates on idle threads, it took 1,413 s | the path through the reduced block's start (340 s), Burnish (164 s) and judge (763 s on 3ca82c1; the via probe 752 s in 10 waves of checks of the whole die on fd25f85) sets the time, while the Tcl tests, the planted faults and the drop's start share the cores. Running those other suites at nice 5 (commit 533a188, reverted) gave 1,499 s. The probe's checks of the start run before its first wave, and the start at the retry tile before the retry's waves |
+| CI time | `.ci/run` on a clean clone of commit 4d85a9d passed 21 suites, 0 failed, in 1,105 s (18.4 minutes, against an aim of 20), with no other run on the machine (judge tests 167 passed, Tcl tests 27 passed with `export_clock_paths` failing as listed); on fd25f85 and 3ca82c1 it took 1,262 s and 1,269 s, and on 375ed3e 1,413 s | the aim is met in one of the last three runs. The path through the reduced block's start, Burnish and judge (332 s, 149 s and 621 s on 4d85a9d) sets the time, and the Tcl tests and the start, which no change touched, vary by up to 166 s and 54 s between runs. In CI the via probe runs on 8 threads, so its later candidates fill only the waves after the retry tile (13 waves against 16). Running the other suites at nice 5 (commit 533a188, reverted) gave 1,499 s (`runs/ci-time.md`) |
 | vector unit size | 48,323 placed cells in run W and 48,702 in drop W against 28,000 to 35,000 planned | tie cells for reset pins, hold buffers, and the FIFOs' registered writes of the mends |
 | vector unit's mutants | signoff's `mutants` passes on run W and drop W (29 of 30 caught over all modules, 18 of 20 in control logic, the rest proved equivalent), and three mutants survive on both: two in the link's acknowledge logic and one in the memory side's request valid (`runs/vu/clear.md`, Coverage, mutants and gate-level runs) | the test block's benches are frozen with its sources, and why they miss the three was not examined |
 | Tcl tests on the reduced block from the mended RTL | `export_clock_paths` fails and is listed in `tests/known_misses.txt`. On the block of commit 4e907ed the setup record of `issue.register_d[6]` is 22.86 ps above the worst path that the timer reports through its only output, and on the block before a record lay 11.57 ps below its path's. With clock reconvergence pessimism removal turned off, record and path agree within 0.001 ps: the timer holds the flop's own launch among the arrivals at Q but not two gates on, and the required time at Q is 22.86 ps later than its worst path's. A clock net's setup budget built on such a record is larger than the path's room by the difference | the records are the pin slacks that the specification gives (Snapshot), the test asks for path slacks, and the timer's reasons for dropping the arrival were not read in its source (`runs/timing-probes.md`) |

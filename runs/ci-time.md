@@ -1,0 +1,39 @@
+# CI time
+
+Each landing's CI aims at twenty minutes. `.ci/run` was run on clean clones with an empty home folder, and the
+suite times below are from the runner's own report (`== suite`, seconds, start).
+
+| commit | change | wall time | start | Burnish | judge (via probe) | other runs on the machine |
+| --- | --- | --- | --- | --- | --- | --- |
+| 375ed3e | none | 1,413 s | 367 s | 181 s | 863 s (859 s) | two one-thread timer probes for about a minute |
+| 533a188 | suites off the longest path at nice 5 | 1,499 s | 386 s | 192 s | 918 s (914 s) | none |
+| fd25f85 | probe waves check later candidates on idle threads | 1,262 s | 335 s | 170 s | 755 s (752 s) | none |
+| 3ca82c1 | later documents and judge tests | 1,269 s | 340 s | 164 s | 763 s (759 s) | none |
+| 4d85a9d | judge tests and the wave loop tidied, same behaviour | 1,105 s | 332 s | 149 s | 621 s (618 s) | none |
+
+The longest path is the reduced block's start, its Burnish run and its judge, and the judge is almost all via
+probe. Lowering the other suites' priority shortened none of the three, so commit 533a188 was reverted.
+
+In CI the judge gives the probe two thirds of its 12 threads (8), beside the other figures. On 533a188 the
+probe's checks, timed by their files, kept 3.41 threads busy on average, in 16 waves of checks of the whole die of
+about 40 to 70 s each:
+
+    100 checks, wall 913 s, busy 3112 s, mean parallel 3.41
+    waves: 3, 9, 9, 9, 9, 9, 9, 9, 9, 1, 6, 4, 4, 4, 4, 2 checks
+
+With later candidates on idle threads (fd25f85), the CI run of 4d85a9d gave 13 waves with the same 100 checks:
+
+    waves: 3, 9, 9, 9, 9, 9, 9, 9, 9, 1, 8, 8, 8 checks
+
+The first waves already hold eight batches checked in bands and one in boxes, so on 8 threads only the waves after
+the start at the retry tile check later candidates. Run alone on the same block with all 12 threads, the probe
+took 536 s in 10 waves (3, 12, 12, 12, 12, 12, 12, 1, 12, 12). Its `verdicts.txt` equals that of 533a188's CI run
+byte for byte (16,771 vias), and so does that of 4d85a9d's. Every run passed 21 suites with 0 failed.
+
+The runs also differ in suites that no change touched: over the last four, the Tcl tests took 638 s to 804 s and
+the start 332 s to 386 s. Most of the spread from 1,105 s to 1,269 s since fd25f85 is therefore the machine's, and
+how much of the gain over 375ed3e the fewer waves give was not separated from it.
+
+The aim is met in one of the last three runs. The probe still checks the start in its own wave before the first,
+and the start at the retry tile before the retry's waves, each a check of the whole die while the other threads
+wait.
