@@ -61,15 +61,16 @@ module vu_issue
   logic [7:0] register_d, register_a;
   logic [2:0] last_beat;
   logic [1:0] tag, tag_delayed;
-  logic beat_ready, taken;
+  logic beat_ready, taken, port_took;
 
   logic next_read, next_write, finish, finish_error, push;
   logic [7:0] next_address;
   logic [1:0] next_tag;
   logic [31:0] result, lane_word;
 
-  // The issue logic sees a core reset only through clear_n, two edges late, so the ports close at once on the
-  // asynchronous reset. A command taken inside those edges is dropped like the one in progress.
+  // The issue logic sees a core reset only through clear_n, two or three edges after it asserts, so the ports close
+  // at once on the asynchronous reset. In those edges the sequencer can start the command on offer although the port
+  // did not take it; port_took keeps that command from writing a register.
   assign taken = cmd_valid && clear_n && state == IDLE;
   assign cmd_ready = running && clear_n && state == IDLE;
   assign rsp_valid = running && state == RESPOND;
@@ -271,6 +272,14 @@ module vu_issue
     end
   end
 
+  // whether the port took the command that the sequencer runs, recorded at the edge that starts it. cmd_ready
+  // falls between edges, so this one flop samples it, and it gates only the register file's write enables, never
+  // its address.
+  always_ff @(posedge clk) begin
+    if (!clear_n) port_took <= 1'b0;
+    else if (state == IDLE) port_took <= cmd_valid && cmd_ready;
+  end
+
   // register file controls
   // The register file has no reset, so its pins and every flop behind them are cleared by clear_n and change
   // only at clock edges. A reset that asserted between edges would otherwise change the address of a write
@@ -281,9 +290,9 @@ module vu_issue
       sram_read <= 1'b0;
       sram_write <= '0;
     end else begin
-      sram_enable <= next_read || next_write;
+      sram_enable <= next_read || (next_write && port_took);
       sram_read <= next_read;
-      sram_write <= next_write ? mask : '0;
+      sram_write <= next_write && port_took ? mask : '0;
     end
     sram_address <= next_address;
   end
