@@ -251,9 +251,7 @@ Item                          rst_core_n alone                   rst_mem_n alone
 command in progress           dropped without a response         a load or store ends with rsp_error
 register file                 kept, except the destination       kept, except as stated for a load
                               registers of the dropped command,
-                              which are undefined, and the
-                              register of a MOVI on offer,
-                              which can take its value
+                              which are undefined
 other commands                taken again after the reset        taken as usual
 FIFO contents                 discarded on both sides            discarded on both sides
 reads owed by the memory      taken and dropped by the memory    none, the memory is reset too
@@ -284,10 +282,12 @@ release (two ``clk_core`` flops without reset). These pins, and every flop
 whose output reaches them through logic, therefore change only at clock
 edges and take no reset that changes between edges. The issue logic sees a
 core reset two or three edges after it asserts, and the ports close at once
-on the asynchronous reset. In those edges the command in progress runs on,
-and the issue logic can take the command on offer although ``cmd_ready`` is
-low. Neither can write any register other than its own destination, and of
-the commands on offer only MOVI writes that early, with its own value. A
+on the asynchronous reset. In those edges the command in progress runs on
+and can write no register other than its own destination. The issue logic
+writes a register only for a command that the port took. One flop samples
+``cmd_valid`` and ``cmd_ready`` at the edge that starts a command and gates
+its write enables, never the address, so a reset that asserts near that edge
+cannot mix address bits. A
 load writes each beat in the cycle after the beat reached the head of the
 load FIFO, so its write enable does not follow the FIFO's pointers, which the
 reset clears at once. The lanes' write-data registers have no reset and can
