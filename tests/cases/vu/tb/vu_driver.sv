@@ -141,7 +141,7 @@ module vu_driver #(
     heavy_stalls = $test$plusargs("stalls");
     core_resets = test == "core_reset" || test == "both_reset";
     mem_resets = test == "mem_reset" || test == "both_reset";
-    directed = test == "reset_overlap" || test == "link_down";
+    directed = test == "reset_overlap" || test == "link_down" || test == "offer_reset";
     mem_period = mem_base;
     for (int stream = 0; stream < STREAMS; stream++)
       random_state[stream] = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 20) ^ 64'(seed)
@@ -295,6 +295,11 @@ module vu_driver #(
   int flow_register;
   bit flow_loaded [256];
   int answer_hold;
+
+  // a command pulled back while the core is in reset
+  longint withdraw_cycle = -1;
+  bit withdraw_valid;
+  logic [COMMAND_WIDTH-1:0] withdraw_word;
 
   function automatic logic [COMMAND_WIDTH-1:0] command(input logic [3:0] op, input logic [7:0] d,
                                                        input logic [7:0] a, input logic [15:0] value);
@@ -605,6 +610,11 @@ module vu_driver #(
         cmd_valid <= 1'b0;
       end
     end
+    if (core_cycle == withdraw_cycle) begin
+      cmd_valid <= withdraw_valid;
+      cmd_word <= withdraw_word;
+    end
+
     // a response held for a few cycles moves the loads that follow against the edges of the link
     if (directed) begin
       if (answer_hold > 0 && rsp_valid && rst_core_n) answer_hold--;
@@ -973,6 +983,106 @@ module vu_driver #(
     check_drained();
   endtask
 
+  // a MOVI offered at edge -1 meets a core reset that asserts before edge 0. It stays on offer up to the
+  // withdrawal edge and is then pulled back or replaced by a READ of its register, before the release.
+  task automatic offer_trial(input realtime offset, input int withdraw_edge, input bit replace,
+                             input logic [7:0] register, input logic [15:0] value, input logic [LANES-1:0] mask);
+    logic [COMMAND_WIDTH-1:0] movi;
+    logic [31:0] held [LANES];
+    longint first;
+    realtime start, mem_edge, assert_at, release_at;
+    int lowest;
+    string wrong, how;
+
+    settle(4);
+    lowest = LANES;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      held[lane] = model[lane][register];
+      if (!mask[lane]) continue;
+      lowest = lane;
+      if (!known[lane][register] || held[lane] == {16'd0, value})
+        fail($sformatf("register %0d of lane %0d cannot show a MOVI of %h", register, lane, value));
+    end
+    movi = {OP_MOVI, register, 8'd0, value, mask};
+
+    @(posedge clk_core);
+    #0.01;
+    first = core_cycle + 2;
+    start = $realtime - 0.01 + core_period;
+    mem_edge = mem_edge_next;
+
+    // a reset near an edge moves towards the middle of the period to stay between edges -1 and 0
+    assert_at = start + offset;
+    while (near_edge_at(assert_at, start, mem_edge)) assert_at += offset < core_period / 2.0 ? 0.011 : -0.011;
+    release_at = start + 4.25 * core_period;
+    while (near_edge_at(release_at, start, mem_edge)) release_at += 0.011;
+
+    script_word.push_back(movi);
+    script_cycle.push_back(first);
+    withdraw_cycle = first + withdraw_edge;
+    withdraw_valid = replace;
+    withdraw_word = replace ? {OP_READ, 8'd0, register, 16'(lowest), {LANES{1'b1}}} : movi;
+
+    link_deadline = 1.0e9;
+    #(assert_at - $realtime);
+    if (core_cycle != first - 1 || !cmd_valid || cmd_word != movi || !cmd_ready)
+      fail($sformatf("the MOVI to register %0d was not on offer to an idle port when the reset asserted", register));
+    rst_core_n = 1'b0;
+    #(release_at - $realtime);
+    if (cmd_valid && cmd_word == movi)
+      fail($sformatf("the MOVI to register %0d was still on offer at the release", register));
+    rst_core_n = 1'b1;
+    withdraw_cycle = -1;
+    link_released = $realtime;
+    link_deadline = link_released + link_recovery_time();
+
+    while ($realtime < link_deadline) @(posedge clk_core);
+    settle(0);
+
+    // read back every lane of the mask
+    wrong = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!mask[lane]) continue;
+      issue(command(OP_READ, 8'd0, register, 16'(lane)), 0);
+      if (answer_data !== held[lane]) wrong = {wrong, $sformatf(" lane %0d %h for %h", lane, answer_data, held[lane])};
+    end
+    how = replace ? "replaced by a READ" : "withdrawn";
+    if (wrong != "")
+      fail($sformatf("MOVI of %h to register %0d mask %b, core reset at +%0.3f ns, %s after edge %0d, read back%s",
+                     value, register, mask, assert_at - start, how, withdraw_edge, wrong));
+  endtask
+
+  task automatic offer_test();
+    bit used [256];
+    logic [7:0] register;
+    logic [15:0] value;
+    logic [LANES-1:0] mask;
+    realtime offset;
+
+    // loads fail until the link is back from the resets at start-up, and would leave registers unknown
+    #1;
+    wait (rst_core_n && rst_mem_n);
+    #(link_recovery_time());
+    fill_registers();
+
+    for (int step = 0; step < 16; step++) begin
+      offset = 0.003 + (core_period - 0.006) * step / 15.0;
+      for (int withdraw_edge = 0; withdraw_edge < 3; withdraw_edge++) begin
+        for (int replace = 0; replace < 2; replace++) begin
+          do register = random32(STREAM_DIRECTED); while (used[register]);
+          used[register] = 1'b1;
+          do mask = random32(STREAM_DIRECTED); while (mask == '0);
+          value = random32(STREAM_DIRECTED);
+          for (int lane = 0; lane < LANES; lane++)
+            if (mask[lane] && model[lane][register] == {16'd0, value}) value = ~value;
+          offer_trial(offset, withdraw_edge, replace[0], register, value, mask);
+        end
+      end
+    end
+    settle(10);
+    check_drained();
+  endtask
+
   initial begin
     real fast_ratios [5], ratios [7];
     fast_ratios = '{20.0, 16.0, 12.0, 10.0, 8.0};
@@ -1006,6 +1116,10 @@ module vu_driver #(
     end
     if (test == "link_down") begin
       link_down_test();
+      directed_done = 1'b1;
+    end
+    if (test == "offer_reset") begin
+      offer_test();
       directed_done = 1'b1;
     end
   end
