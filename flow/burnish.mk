@@ -17,7 +17,7 @@ judge = VU_PERIODS=tests/cases/vu/flow/periods_$(6).tcl flow/judge/judge $(1) --
   --start-gds $(2)/6_final.gds --final $(3)/final.odb --final-gds $(3)/final.gds --sdc tests/cases/vu/flow/vu.sdc \
   --signoff signoff/vu.toml $(4) --out $(5)
 
-.PHONY: engine test vu-bench vu-small-bench vu-small-early vu-small-burnish vu-small-verdict vu-small-judge vu-small-bars \
+.PHONY: engine test vu-bench vu-bench-more vu-small-bench vu-small-early vu-small-burnish vu-small-verdict vu-small-judge vu-small-bars \
   vu-burnish vu-judge vu-judge-baseline vu-judge-baseline-platform vu release
 
 engine:
@@ -33,26 +33,52 @@ vu-bench:
 	  sys.exit(0 if a == b else "design_drop.json differs from design.json by more than VU_DROP_LANE")'
 	signoff run signoff/vu.toml --only design,bench --out build/signoff-vu-bench
 	signoff run signoff/vu.toml -D drop=_drop --only design,bench --out build/signoff-vu-bench-drop
+	$(MAKE) --no-print-directory vu-bench-more
 	$(MAKE) --no-print-directory vu-small-bench
 
-vu_small_bench := build/vu-small-bench
 vu_sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+# signoff takes at most twelve runs of one bench and design.json lists twelve, so later runs are listed in
+# more_runs.txt and run here, at full size and on the drop by vu-bench-more and reduced by vu-small-bench
+vu_more_runs := tests/cases/vu/tb/more_runs.txt
+
+# bench top, folder, defines
+vu_tb_build = rm -rf $(2) && mkdir -p $(2) && \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL $(3) --x-initial unique --x-assign unique \
+  -j 2 --top-module $(1) -Mdir $(2)/obj tests/cases/vu/rtl/vu_pkg.sv -y tests/cases/vu/rtl \
+  tests/cases/vu/tb/vu_driver.sv tests/cases/vu/tb/$(1).sv \
+  $(vu_sram)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(vu_sram)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  >$(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
+
+# bench top, folder with runs.txt; a failed run sets failed and the loop goes on
+vu_tb_runs = count=0; while read -r run; do count=$$((count + 1)); log=$(2)/run$$count.log; \
+  $(2)/obj/V$(1) $$run >$$log 2>&1; \
+  if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "PASS  $(1) $$run"; \
+  else echo "FAIL  $(1) $$run"; grep -m 3 '^ERROR' $$log; failed=1; fi; \
+  done <$(2)/runs.txt; [ $$count -gt 0 ] || failed=1
+
+# all runs, or only those of more_runs.txt, at the core period of design.json
+vu_tb_list = python3 -c 'import json; d = json.load(open("tests/cases/vu/design.json")); \
+  period = d["clocks"][0]["period_ns"]; more = [line for line in open("$(vu_more_runs)") if line.strip()]; \
+  [print(run.strip(), f"+period_ns={period}") for run in $(1)]' >$(2)/runs.txt
+
+vu_bench_more := build/vu-bench-more
+
+vu-bench-more:
+	$(call vu_tb_build,vu_tb,$(vu_bench_more)/full,)
+	$(call vu_tb_build,vu_tb,$(vu_bench_more)/drop,-DVU_DROP_LANE=$(VU_DROP_LANE))
+	$(call vu_tb_list,more,$(vu_bench_more)/full)
+	cp $(vu_bench_more)/full/runs.txt $(vu_bench_more)/drop/runs.txt
+	failed=0; $(call vu_tb_runs,vu_tb,$(vu_bench_more)/full); echo "on the drop:"; \
+	  $(call vu_tb_runs,vu_tb,$(vu_bench_more)/drop); [ $$failed -eq 0 ]
+
+vu_small_bench := build/vu-small-bench
 
 # signoff takes only a bench whose design is vu itself, so the reduced configuration's bench runs the same list here
 vu-small-bench:
-	rm -rf $(vu_small_bench) && mkdir -p $(vu_small_bench)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL --x-initial unique --x-assign unique -j 2 \
-	  --top-module vu_small_tb -Mdir $(vu_small_bench)/obj tests/cases/vu/rtl/vu_pkg.sv -y tests/cases/vu/rtl \
-	  tests/cases/vu/tb/vu_driver.sv tests/cases/vu/tb/vu_small_tb.sv \
-	  $(vu_sram)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(vu_sram)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	  >$(vu_small_bench)/build.log 2>&1 || { tail -n 20 $(vu_small_bench)/build.log; exit 1; }
-	python3 -c 'import json; d = json.load(open("tests/cases/vu/design.json")); period = d["clocks"][0]["period_ns"]; \
-	  [print(run, f"+period_ns={period}") for run in d["bench"]["plusargs"]]' >$(vu_small_bench)/runs.txt
-	count=0; failed=0; while read -r run; do count=$$((count + 1)); log=$(vu_small_bench)/run$$count.log; \
-	  $(vu_small_bench)/obj/Vvu_small_tb $$run >$$log 2>&1; \
-	  if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "PASS  vu_small_tb $$run"; \
-	  else echo "FAIL  vu_small_tb $$run"; grep -m 3 '^ERROR' $$log; failed=1; fi; \
-	done <$(vu_small_bench)/runs.txt; [ $$count -gt 0 ] && [ $$failed -eq 0 ]
+	$(call vu_tb_build,vu_small_tb,$(vu_small_bench),)
+	$(call vu_tb_list,d["bench"]["plusargs"] + more,$(vu_small_bench))
+	failed=0; $(call vu_tb_runs,vu_small_tb,$(vu_small_bench)); [ $$failed -eq 0 ]
 
 vu-small-early: vu-small-place
 	signoff run signoff/vu.toml -D size=small -D work=build/vu-small \

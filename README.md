@@ -42,7 +42,7 @@ not started and counts as failed.
 | `runner-tests` | | the runner's own test on stand-in suites |
 | `engine-build` | | `make engine` |
 | `engine-tests` | `engine-build` | unit and integration tests of the engine |
-| `vu-bench` | | signoff's design and testbench checks of the vector unit and of its netlist drop, and the reduced configuration's testbench (`make vu-small-bench`) |
+| `vu-bench` | | signoff's design and testbench checks of the vector unit and of its netlist drop, the runs beyond signoff's twelve on both (`make vu-bench-more`), and the reduced configuration's testbench (`make vu-small-bench`) |
 | `vu-periods` | | `design.json` and the signoff limits state the periods of `periods_square.tcl` |
 | `vu-fill-rules` | | the baseline's fill rules are their generator's output and meet the kit's fill limits |
 | `lsu-bench` | | the load-store unit's testbench against its RTL (`make lsu-tb`) |
