@@ -388,8 +388,9 @@ samples them, its timing follows these rules:
   waits for a reset still under way and for the command that this reset forced,
   and then for 400 core periods plus 400 times ``+mem_ns``.
 
-The two directed runs take the core clock's period from ``+period_ns`` and set
-the memory clock's as a ratio of it. The memory takes every request at once and
+The directed runs take the core clock's period from ``+period_ns``.
+reset_overlap and link_down set the memory clock's as a ratio of it, and
+offer_reset takes ``+mem_ns``. The memory takes every request at once and
 returns each read beat one to three cycles later.
 
 ``test=reset_overlap`` asserts one reset and then the other side's reset while
@@ -436,6 +437,29 @@ The edges step on until the load has succeeded twice. The run also fails if no
 load finds the link down at a step, if a load taken at edge 3 or later sees the
 link fall, or if the link falls again after a load has succeeded.
 
+``test=offer_reset`` checks that a command on offer when ``rst_core_n``
+asserts, and never taken, leaves the registers unchanged. After the register
+file is filled, each trial puts a MOVI on offer at a core edge and asserts the
+core reset before the next one, which is edge 0. The MOVI stays on offer up to
+edge 0, 1 or 2 and is then withdrawn, either by ``cmd_valid`` falling with the
+word unchanged or by a READ of the same register in its place, which is taken
+after the release. The reset is released a quarter period after edge 3. Once
+the link is back, at the latest time that Clocks and resets gives, the register
+is read in every lane of the mask and must hold its value from before the
+trial. The assertion steps over the core period in 16 steps, from 3 ps after
+the edge that set up the offer to 3 ps before edge 0. Each step runs the six
+ways of withdrawing, so the run has 96 trials, each with a register not used
+before, a random value and a random mask. A trial also fails if the MOVI was
+not on offer to an idle port when the reset asserted, or was still on offer at
+the release.
+
+signoff accepts at most twelve runs of one bench, and ``design.json`` lists
+twelve. offer_reset is therefore listed in ``tests/cases/vu/tb/more_runs.txt``.
+``make vu-bench-more``, which ``make vu-bench`` calls after signoff's checks,
+builds ``vu_tb`` with the options of ``make vu-small-bench`` and without
+signoff's probe modules, and runs that list at full size and on the netlist
+drop. ``make vu-small-bench`` runs it after the runs of ``design.json``.
+
 ==================================== ========================================
 Run                                  Traffic
 ==================================== ========================================
@@ -451,6 +475,7 @@ test=both_reset seed=9 drift         both resets, independently
 test=both_reset seed=10 drift stalls both resets with heavy stalls
 test=reset_overlap seed=11           a reset while the link recovers from the other side's
 test=link_down seed=12               loads and stores at every edge of a short memory reset
+test=offer_reset seed=13             a MOVI on offer as the core reset asserts, withdrawn in the reset
 ==================================== ========================================
 
 signoff hands every run the core clock's period from ``design.json``
