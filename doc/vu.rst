@@ -459,6 +459,9 @@ twelve. offer_reset is therefore listed in ``tests/cases/vu/tb/more_runs.txt``.
 builds ``vu_tb`` with the options of ``make vu-small-bench`` and without
 signoff's probe modules, and runs that list at full size and on the netlist
 drop. ``make vu-small-bench`` runs it after the runs of ``design.json``.
+``make vu-bench-more`` takes about 21 s on two cores, almost all of it for the
+two builds, and offer_reset itself about 0.03 s of processor time at full size
+and 0.02 s reduced.
 
 ==================================== ========================================
 Run                                  Traffic
@@ -492,8 +495,8 @@ runs.
 signoff takes only a bench whose design is ``vu`` itself, so ``vu_small_tb`` is
 not listed in ``design.json``. ``make vu-small-bench``, which ``make vu-bench``
 calls, builds it with the same options and runs the twelve runs of
-``design.json`` at its core period, in about 15 s on two cores. The twelve runs
-also pass with ``vu_small_tb`` at 10 ns.
+``design.json`` and offer_reset at its core period, in about 15 s on two cores.
+The thirteen runs also pass with ``vu_small_tb`` at 10 ns.
 
 The bench also runs under Icarus Verilog (``iverilog -g2012``), about a
 hundred times slower. signoff's coverage, mutation and gate-level checks

@@ -236,6 +236,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | jumper bridges | a bridge is a wire of its layer's width and at least that long, and covers the via pads on its layer that are narrower than the width (TopVia1 on TopMetal1) | engine tests `jumper_bridge` (11), which fail on the engines of 26dcfbf and 2d93dd5 |
 | register-file and FIFO writes, crossing bounds, binary pointer crossings | every SRAM input and FIFO write enable and address of both blocks comes only from constants or flops without asynchronous reset, and the suite requires of the flops that drive each SRAM's enables and address, and of those one stage behind them, that they have no asynchronous reset and take no unsynchronized reset as data; every bound between the clocks in both SDCs is at most the shorter period; signoff's crossing check with the blocks' limits refuses bit 0 of each binary pointer fed into a synchronizer. Each suite failed on the RTL, SDCs and limits before commit 363ffe4, and the second rule of `write-drivers` fails on the RTL before commit 4e907ed (70 of 78 flops at full size, 56 of 64 reduced) | suites `write-drivers`, `crossing-bounds`, `pointer-crossing`, CI |
 | vector unit link and STORE runs | `reset_overlap` (a reset while the link recovers from the other side's reset) and `link_down` (loads and stores at every edge of a short memory reset) pass at full size, on the netlist drop and in the reduced configuration, and fail in all three on the RTL before commit 363ffe4. Every run now also fails a load or store that fails later than one edge without a memory reset, which six of the ten earlier runs catch on that RTL | `make vu-bench`, CI |
+| vector unit command on offer at a core reset | `offer_reset` (a MOVI on offer as `rst_core_n` asserts, withdrawn in the reset, 96 trials over the assertion phase and the withdrawal edge) passes at full size, on the netlist drop and in the reduced configuration, and fails in all three on the RTL before commit 9a74b29, where each of the 96 trials fails once the bench's stop after ten errors is lifted | `make vu-bench`, CI |
 | `design.json` and signoff limits | state the full-size periods (7.0 ns, 5.7 ns), and `vu-periods` fails when they disagree | CI |
 | load-store unit RTL and testbench | 19 bench runs pass on the mended RTL, among them `second_reset` (a reset while the link recovers from the other side's, with the link's return held to the specification's bounds), `wait_reuse` and three `wait_powerup` runs, which fail on the RTL before the mends; the stand-in passes 17 runs and the bench catches 15 of 15 planted faults; the order and forwarding models pass, and the link model passes with the clock ratio bound to 2 | `make lsu-tb`, `make lsu-tb-model`, `make lsu-tb-faults`, `make model`; line and branch coverage was not measured again |
 | load-store unit start, frozen | run 4 (`clk_vu` 8.9 ns, `clk_mem` 5.7 ns): setup WNS +0.211 ns (2.4%), TNS 0, hold +0.113 ns, 35,375 cells, 62.8% utilization, 1 antenna net, kit DRC deck 0 markers, LVS pass; rebuilt with the same DEF from the freeze | run 4, signoff and the judge of the start |
