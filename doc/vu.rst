@@ -454,14 +454,11 @@ not on offer to an idle port when the reset asserted, or was still on offer at
 the release.
 
 signoff accepts at most twelve runs of one bench, and ``design.json`` lists
-twelve. offer_reset is therefore listed in ``tests/cases/vu/tb/more_runs.txt``.
-``make vu-bench-more``, which ``make vu-bench`` calls after signoff's checks,
-builds ``vu_tb`` with the options of ``make vu-small-bench`` and without
-signoff's probe modules, and runs that list at full size and on the netlist
-drop. ``make vu-small-bench`` runs it after the runs of ``design.json``.
-``make vu-bench-more`` takes about 21 s on two cores, almost all of it for the
-two builds, and offer_reset itself about 0.03 s of processor time at full size
-and 0.02 s reduced.
+twelve, so offer_reset is listed in ``tests/cases/vu/tb/more_runs.txt``.
+``make vu-bench-more``, which ``make vu-bench`` calls, builds ``vu_tb`` with
+the options of ``make vu-small-bench`` and runs that list at full size and on
+the netlist drop, and ``make vu-small-bench`` runs it reduced. signoff's
+coverage, mutation and gate-level checks therefore do not run it.
 
 ==================================== ========================================
 Run                                  Traffic
