@@ -645,7 +645,8 @@ pin.
 Each violation is fixed by the first of these that clears it:
 
 1. A jumper. A wire of the net is cut within 5 um of a via or pin by which
-   the net enters the wire's layer, and bridged one layer up. The engine
+   the net enters the wire's layer, or of a via by which it leaves for the
+   layer above, and bridged one layer up. The engine
    draws the bridge and its two vias where the checker passes. The bridge is
    a wire of its layer's width and at least as long as that width. A via pad
    on the bridge's layer that is narrower than the layer's width lies inside
@@ -686,7 +687,10 @@ smallest figure up, and on equal figures the higher layer first. On a net
 with one violating gate this puts the layer with the largest partial ratio
 first, which may lie below the violating layer. On each layer the entries are
 tried nearest a violating gate first, by edge distance to the closest
-violating gate pin. The first jumper that clears every ratio of the net and
+violating gate pin, and the vias up to the next layer after all of them, in
+the same order. A cut beside such a via takes only a few microns of wire off
+the gate's side, which clears a ratio just over its limit where the layer
+above is crowded near the gate. The first jumper that clears every ratio of the net and
 passes the checker is taken. When none does, the antenna entry's reason gives
 each layer in the order tried, as ``on LAYER: REASON``, separated by commas.
 

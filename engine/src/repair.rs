@@ -161,16 +161,28 @@ fn try_jumper_on(snap: &Snapshot, layout: &Layout, checker: &Checker, net: usize
         .map(|p| p.rect)
         .collect();
     // entry points onto the layer, nearest a violating gate first
-    let mut entries: Vec<(i64, i64, i64)> = base
-        .iter()
-        .filter(|p| Some(p.layer) == below_cut || (p.layer == layer && p.pin.is_some()))
-        .map(|p| {
-            let (cx, cy) = ((p.rect.x1 + p.rect.x2) / 2, (p.rect.y1 + p.rect.y2) / 2);
-            (gate_rects.iter().map(|g| p.rect.distance(g)).min().unwrap_or(0), cx, cy)
-        })
-        .collect();
-    entries.sort();
-    entries.dedup();
+    let entry_points = |on: &dyn Fn(&Piece) -> bool| {
+        let mut points: Vec<(i64, i64, i64)> = base
+            .iter()
+            .filter(|p| on(p))
+            .map(|p| {
+                let (cx, cy) = ((p.rect.x1 + p.rect.x2) / 2, (p.rect.y1 + p.rect.y2) / 2);
+                (gate_rects.iter().map(|g| p.rect.distance(g)).min().unwrap_or(0), cx, cy)
+            })
+            .collect();
+        points.sort();
+        points.dedup();
+        points
+    };
+    let mut entries = entry_points(&|p: &Piece| Some(p.layer) == below_cut || (p.layer == layer && p.pin.is_some()));
+
+    // A wire's far end, where it leaves for the layer above, comes last. Cutting it there takes only a few microns
+    // off the gate's side, which clears a ratio just over its limit where the metal near the gate is crowded.
+    for point in entry_points(&|p: &Piece| p.layer == cut_layer) {
+        if !entries.contains(&point) {
+            entries.push(point);
+        }
+    }
 
     let mut last = String::from("no wire on the violating layer next to an entry via");
     for &(_, cx, cy) in &entries {
