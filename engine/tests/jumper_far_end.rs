@@ -3,6 +3,7 @@ mod common;
 use common::*;
 
 const FAR: &str = "jumper_far.part";
+const ROOM: &str = "jumper_far_room.part";
 
 const NET: &str = "jf_net";
 const GATE: &str = "u_g1";
@@ -337,4 +338,29 @@ fn far_jumper_clears_the_gate_and_keeps_the_net_whole() {
     let mut problems = replay_problems(&plan);
     problems.extend(report_fix_problems(&plan, "jumper"));
     assert_no_problems("jf_net after the plan of the far-end case", &problems);
+}
+
+#[test]
+fn room_by_the_gate_keeps_the_jumper_beside_the_gate() {
+    let snap = case(ROOM);
+    let entry = entry_pad(&snap);
+    let free = free_metal3(&snap, &entry);
+    assert!(free.iter().any(|(start, end)| end - start >= 1000), "no free Metal3 of 1 um over the trunk within 5 um of the gate's Via1: {free:?}");
+    let left = cut_below(&snap, &far_pad(&snap));
+    assert!(left.cumulative <= left.limit, "a cut below the far Via2 leaves {:.2} against {}, so it is no rival", left.cumulative, left.limit);
+
+    let plan = cached_plan(ROOM);
+    let jumper = jumper_of(&plan);
+    let mut problems = shape_problems(&snap, &jumper);
+    let distance = jumper.cut.distance(&entry);
+    if distance > REACH as f64 {
+        problems.push(format!("the cut {:?} lies {:.3} um from the gate's Via1 pad {entry:?}: {}", jumper.cut, distance / 1000.0, jumper.line));
+    }
+    let far = far_pad(&snap);
+    if jumper.cut.distance(&far) <= REACH as f64 {
+        problems.push(format!("the cut {:?} lies beside the far Via2 {far:?}, though the gate's Via1 has room: {}", jumper.cut, jumper.line));
+    }
+    problems.extend(clearance_problems(&snap, &jumper));
+    problems.extend(replay_problems(&plan));
+    assert_no_problems("jumper of the case with room by the gate", &problems);
 }
