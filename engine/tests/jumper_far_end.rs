@@ -4,6 +4,7 @@ use common::*;
 
 const FAR: &str = "jumper_far.part";
 const ROOM: &str = "jumper_far_room.part";
+const BRANCH: &str = "jumper_far_branch.part";
 
 const NET: &str = "jf_net";
 const GATE: &str = "u_g1";
@@ -363,4 +364,30 @@ fn room_by_the_gate_keeps_the_jumper_beside_the_gate() {
     problems.extend(clearance_problems(&snap, &jumper));
     problems.extend(replay_problems(&plan));
     assert_no_problems("jumper of the case with room by the gate", &problems);
+}
+
+#[test]
+fn via2_nearest_the_gate_is_tried_first() {
+    let snap = case(BRANCH);
+    let pads = trunk_pads(&snap, "Via2");
+    assert_eq!(pads.len(), 2, "the trunk should carry two Via2, found {pads:?}");
+    let (middle, far) = (pads[0], pads[1]);
+
+    // either via would do
+    for (name, pad) in [("middle", middle), ("far", far)] {
+        let left = cut_below(&snap, &pad);
+        assert!(left.cumulative <= left.limit, "a cut below the {name} Via2 leaves {:.2} against {}", left.cumulative, left.limit);
+    }
+    assert!(free_metal3(&snap, &entry_pad(&snap)).is_empty(), "Metal3 over the trunk is free within 5 um of the gate's Via1");
+
+    let plan = cached_plan(BRANCH);
+    let jumper = jumper_of(&plan);
+    let mut problems = shape_problems(&snap, &jumper);
+    let distance = jumper.cut.distance(&middle);
+    if distance > REACH as f64 {
+        problems.push(format!("the cut {:?} lies {:.3} um from the middle Via2 pad {middle:?}, nearest the gate: {}", jumper.cut, distance / 1000.0, jumper.line));
+    }
+    problems.extend(clearance_problems(&snap, &jumper));
+    problems.extend(replay_problems(&plan));
+    assert_no_problems("jumper of the branch case", &problems);
 }
