@@ -5,6 +5,8 @@ use common::*;
 const FAR: &str = "jumper_far.part";
 const ROOM: &str = "jumper_far_room.part";
 const BRANCH: &str = "jumper_far_branch.part";
+const OVER: &str = "jumper_far_over.part";
+const OPEN: &str = "jumper_far_open.part";
 
 const NET: &str = "jf_net";
 const GATE: &str = "u_g1";
@@ -390,4 +392,50 @@ fn via2_nearest_the_gate_is_tried_first() {
     problems.extend(clearance_problems(&snap, &jumper));
     problems.extend(replay_problems(&plan));
     assert_no_problems("jumper of the branch case", &problems);
+}
+
+#[test]
+fn ratio_past_a_far_cut_falls_back_to_the_diode() {
+    let snap = case(OVER);
+    let ratio = metal2_ratio(&snap);
+    assert!(ratio.cumulative > ratio.limit, "Metal2 ratio {:.2} is not over {}", ratio.cumulative, ratio.limit);
+
+    // nothing within 5 um of the far Via2 is enough, and the bus crowds the gate
+    let far = far_pad(&snap);
+    let wire = trunk(&snap);
+    let left = metal2_ratio(&without(&snap, Rect::new(wire.x1, far.y1 - REACH - 1000, wire.x2, wire.y2)));
+    let shown = format!("{:.2} against {}", left.cumulative, left.limit);
+    assert!(left.cumulative > left.limit, "the trunk cut 6 um short of the far Via2 is at {shown}, so a far cut could clear it");
+    let free = free_metal3(&snap, &entry_pad(&snap));
+    assert!(free.is_empty(), "Metal3 over the trunk within 5 um of the gate's Via1 is free at {free:?}");
+
+    // a setup budget under 10 ps has the jumper tried before the diode
+    let budget = snap.net_timing[NET][0] - snap.guard;
+    assert!(budget < 10.0, "setup budget of {NET} is {budget} ps, so the diode would be tried first");
+
+    let plan = cached_plan(OVER);
+    let own = fixes_of(&plan);
+    assert!(own.len() == 1 && own[0].starts_with("diode "), "expected one diode and no other fix for {NET}:\n{}", plan.changes_text);
+    let mut problems = replay_problems(&plan);
+    problems.extend(report_fix_problems(&plan, "diode"));
+    assert_no_problems("jf_net after the plan of the case past a far cut", &problems);
+}
+
+#[test]
+fn ratio_past_a_far_cut_without_a_diode_goes_to_reroute() {
+    let snap = case(OPEN);
+    assert_no_problems("fillers of the open case", &no_filler_problems(&snap));
+
+    let plan = cached_plan(OPEN);
+    let own = fixes_of(&plan);
+    assert_eq!(own.len(), 1, "expected one reroute and no other fix for {NET}:\n{}", plan.changes_text);
+    let words: Vec<&str> = own[0].split(' ').collect();
+    assert!(words[0] == "reroute" && words.get(3) == Some(&"Metal3"), "expected a reroute from Metal3 up: {}", own[0]);
+
+    let found: Vec<&serde_json::Value> = entries(&plan.report["antennas"]).into_iter().filter(|e| mentions(e, NET)).collect();
+    assert!(!found.is_empty(), "no antennas entry for {NET} in report.json");
+    for entry in found {
+        let reason = reason_in(entry).unwrap_or_else(|| panic!("the entry gives no reason: {entry}"));
+        assert!(reason.contains("on Metal2: "), "the reason does not give the jumper's try on Metal2: {reason}");
+    }
 }
