@@ -108,6 +108,16 @@ case                      die (um)          content
                                             die
 ``jumper_metal2``         40 x 240          a buffer input under 234 um of Metal2 from a Metal2 block pin,
                                             with no filler or decap on the die
+``jumper_far``            40 x 190          a buffer input under 181 um of Metal2 that leaves for Metal3
+                                            through a Via2 at its far end, a 16-bit Metal3 bus over the
+                                            gate's Via1, and no filler or decap on the die
+``jumper_far_room``       40 x 190          the same with four bus tracks left out, 2.2 um to 3.5 um above
+                                            the gate's Via1
+``jumper_far_branch``     40 x 190          the ``jumper_far`` net with a second Via2 halfway up the trunk
+                                            and a Metal3 branch to a second buffer input
+``jumper_far_over``       40 x 210          the ``jumper_far`` net with 11.34 um more trunk, at 212.95 of
+                                            200, two fillers beside the gate and a setup budget of 9 ps
+``jumper_far_open``       40 x 210          the same without the fillers and with a budget of 295 ps
 ========================  ================  ==============================================================
 
 The four keep-out cases are built so that the layers above and below the
@@ -348,6 +358,32 @@ test                                                                    checks  
                                                                         may stand out of the bridge, as Via2_YX does on the
                                                                         engines of commits 2d93dd5 and 7930c03, where it passes
 ``jumper_bridge::metal2_jumper_clears_the_gate_and_keeps_...``          the same replay checks for jb_low                           Antenna repair
+``jumper_far_end::far_case_is_just_over_and_crowded_by_the_gate``       u_g1 at 200.40 of 200 on Metal2 and under every other       test checkers
+                                                                        limit, the same figure as the ``antenna`` listing, every
+                                                                        Metal3 track over the trunk within 5 um of the gate's Via1
+                                                                        taken by the bus and its spacing, no filler or decap, and
+                                                                        a cut 0.28 um short of the far Via2 clearing the gate
+``jumper_far_end::far_jumper_cuts_within_5um_of_the_far_via2``          one jumper and no other fix for jf_net, cut across the      Antenna repair
+                                                                        trunk short of both ends within 5 um of the far Via2 pad
+                                                                        and not within 5 um of the gate's Via1, one Metal3 bridge
+                                                                        and a Via2 each side of the cut
+``jumper_far_end::far_jumper_stays_clear_of_the_bus``                   no shape of the jumper touches a bus wire, and the jumper   Antenna repair
+                                                                        adds no spacing violation
+``jumper_far_end::far_jumper_clears_the_gate_and_keeps_the_net_whole``  replayed, every ratio under its limit and the driver        Antenna repair
+                                                                        joined to the gate, and the report names the jumper with
+                                                                        no reason
+``jumper_far_end::room_by_the_gate_keeps_the_jumper_beside_the_gate``   with free Metal3 by the gate and a far cut that would also  Antenna repair
+                                                                        clear it, the cut lies within 5 um of the gate's Via1 and
+                                                                        not within 5 um of the far Via2, clear of the bus, and the
+                                                                        replay checks pass
+``jumper_far_end::via2_nearest_the_gate_is_tried_first``                with a cut beside either Via2 clearing u_g1, the cut lies   Antenna repair
+                                                                        within 5 um of the middle Via2, clear of the bus, and the
+                                                                        replay checks pass with u_g2 and the driver joined
+``jumper_far_end::ratio_past_a_far_cut_falls_back_to_the_diode``        the trunk cut 6 um short of the far Via2 still over, the    Antenna repair
+                                                                        budget under 10 ps, then one diode and no jumper, and the
+                                                                        replay checks and the report entry as above
+``jumper_far_end::ratio_past_a_far_cut_without_a_diode_goes_to_...``    no jumper or diode, a ``reroute`` record from Metal3, and   Antenna repair,
+                                                                        a report reason that gives ``on Metal2:``                   Reroute stage
 ``determinism::*_plans_are_byte_identical``                             all four outputs identical over two plans                   Change list
 ``report::report_has_every_key``                                        every engine key of the report                              Report
 ``report::report_lists_every_lef_rule_left_unapplied``                  every ``lef_rule`` record appears                           R11
@@ -1305,6 +1341,76 @@ cut off. A shorter trunk failed the premise that a Metal3 cut cannot clear
 the gate (177.5), and 47 um more Metal2 failed the premise that Metal2 is
 under its own limit (222.4). The whole engine suite passed with the new
 tests.
+
+The ``jumper_far_end`` tests were written from the specification after it
+let a jumper cut a wire beside a via by which the net leaves for the layer
+above. They were run with ``cargo test --release --locked --test
+jumper_far_end`` on the engine of commit 6c7ca45, which brought in that rule,
+where all eight pass, and with the same tests and cases in a scratch worktree
+of its parent 39b743e. There the premise test, the room test and both
+fallback tests pass, and the other four fail:
+
+======================================================================  ============================================================
+failed test                                                             cause
+======================================================================  ============================================================
+``jumper_far_end::far_jumper_cuts_within_5um_of_the_far_via2``          ``reroute r1 jf_net Metal3 Metal3`` in place of a jumper
+``jumper_far_end::far_jumper_stays_clear_of_the_bus``                   the same
+``jumper_far_end::far_jumper_clears_the_gate_and_keeps_the_net_whole``  replayed, u_g1 at 200.4 of 200 on Metal2, and the report
+                                                                        entry has the fix ``none``, with no free filler gap and a
+                                                                        jumper leaving the ratio at 200.4
+``jumper_far_end::via2_nearest_the_gate_is_tried_first``                ``reroute r1 jf_net Metal3 Metal3`` in place of a jumper
+======================================================================  ============================================================
+
+On 6c7ca45 the plan of ``jumper_far`` writes ``jumper j1 jf_net
+Metal2:19580,185305,19780,185525 @Via2_YX:19680,185160
+Metal3:19580,185015,19780,185815 @Via2_YX:19680,185670``, whose cut ends
+0.96 um short of the far Via2's Metal2 pad and leaves u_g1 at 198.8 by the
+test's model. The branch case cuts 0.96 um above the middle Via2's pad, on
+the side away from the gate, and the room case cuts 2.4 um above the gate's
+Via1 pad. The room test and both fallback tests were each seen to fail on a
+copy of the engine of 6c7ca45 altered in the scratch worktree:
+
+======================================================================  ============================================================
+altered engine                                                          failed test and cause
+======================================================================  ============================================================
+vias up tried before the entries                                        ``room_by_the_gate_keeps_the_jumper_beside_the_gate``, the
+                                                                        cut lies 179.3 um from the gate's Via1 and beside the far
+                                                                        Via2
+vias up tried farthest first                                            ``via2_nearest_the_gate_is_tried_first``, the cut lies
+                                                                        88.6 um from the middle Via2
+ratio check skipped beside a via up                                     ``ratio_past_a_far_cut_falls_back_to_the_diode`` and
+                                                                        ``ratio_past_a_far_cut_without_a_diode_goes_to_reroute``,
+                                                                        a jumper beside the far Via2 in place of the diode or the
+                                                                        reroute
+======================================================================  ============================================================
+
+The premise test was seen to fail on damaged copies of ``jumper_far``: with
+``bus_8`` taken out (Metal3 free from 8.85 um to 9.07 um), with a filler
+beside the gate, and with a 1.2 um Metal2 spur on the trunk (201.73).
+
+The shared ratio model of the tests counts the gate's own Metal1 pin, which
+the specification leaves out, and reads 0.72 above the engine for u_g1. That
+is more than the margin of these cases, so the tests take the pin's share
+back out of every cumulative ratio, which holds while no gate reaches another
+pin through Metal1. The corrected figure was compared with the ``antenna``
+listing on the unedited ``jumper_far`` case only. The whole engine suite
+passed with the new tests (46 unit and 230 integration tests).
+
+The room test cannot tell the stated order (entries first, then the vias up)
+from one list of entries and vias up sorted by distance, because the gate's
+own Via1 is also the point nearest the gate. A case where an entry lies
+farther from the gate than a via up, and a cut beside either clears the
+gate, was not built. On a straight trunk such an entry can only come down
+from a Metal1 jog of the net, because another pin below would add gate area
+or diffusion. The order of the vias up is by straight-line distance to the
+gate pin, and a wire that folds back on itself, where a via up near the gate
+lies far along the wire, was not tested. When no jumper
+clears a net, the engine's reason gives the last candidate tried. On
+``jumper_far_open`` that is a cut of the driver's own Metal2 stub, which the
+gate does not reach on Metal2 (``jumper leaves Metal2 ratio 212.9 against
+200.0 remains``), so the reason does not show that the best cut beside the
+far Via2 leaves about 206.8. The test asks only for ``on Metal2:``, because
+the specification does not fix the wording.
 
 The ``ns_metal`` and ``antenna_multigate`` tests were written from the
 specification after it added the NS_Metal rule and took the jumper's layers
