@@ -47,7 +47,7 @@ timing,antenna,routing,placement`:
 
 Run V meets the start rule at run P's periods. The cells grow by 2,422. The FIFOs add a registered word, address
 and enable (546 flops at full size) and lose their binary read pointers (9 flops), and the register file's write
-data and address flops lose their resets. The pictures under `vu/` now show run W and drop W (`vu/clear.md`).
+data and address flops lose their resets. The pictures under `vu/` now show run X and drop X (`vu/offer.md`).
 
 ## Netlist drop on run V's die
 

@@ -5,7 +5,8 @@ that is synchronized on assertion as well (Vector unit, Clocks and resets), and 
 after it reached the head of the load FIFO. Before it, a core reset that asserted just before an edge could reach
 the register file's enable and address flops by four paths of different delay and write a register that the reset
 keeps. The netlists of the vector unit and of its netlist drop change, so both were taken through the stock flow
-again from synthesis, with the settings and seeds of run V, and judged by the start rule.
+again from synthesis, with the settings and seeds of run V, and judged by the start rule. Commit 9a74b29 later
+changed the issue logic again, and both blocks were laid out once more as run X and drop X (`offer.md`).
 
 The check of the synthesized netlist in `write-drivers` (the flops that drive `A_MEN`, `A_WEN`, `A_REN` and
 `A_ADDR`, and those one stage behind them, must have no asynchronous reset and take no unsynchronized reset as
@@ -60,9 +61,8 @@ timing,antenna,routing,placement`:
 Both starts meet the start rule. The slew and capacitance violations are left by the flow and are not part of the
 rule; a violation that Burnish or a baseline adds is new against them.
 
-The picture `vu-square-placement.png` is ORFS's `final_placement.webp.png` of run W, reduced with `convert -resize
-900x -colors 32 -strip`. The picture `vu-drop-placement.png` marks lane 3 of drop W in red
-(`flow/placement_picture.py --mark 'lane\[3\].' --width 700`).
+The pictures `vu-square-placement.png` and `vu-drop-placement.png` showed run W and drop W until the next layout,
+and now show run X and drop X (`offer.md`).
 
 ## Burnish
 
