@@ -426,7 +426,8 @@ proc burnish::read_route {path} {
   foreach text $lines {
     set words [split $text " "]
     switch -- [lindex $words 0] {
-      net - region - free - held - locked - seconds { dict set route [lindex $words 0] [lrange $words 1 end] }
+      net { dict set route net [lindex $words 1] }
+      region - free - held - locked - seconds { dict set route [lindex $words 0] [lrange $words 1 end] }
       moved { dict set route moved [lindex $words 1] [lindex $words 2] }
       rewire {
         set split [lsearch -exact $words NEW]
