@@ -815,6 +815,10 @@ test                              checks                                        
                                   ``attempt1/route.txt`` lists the owner as moved with
                                   ``dont_touch``, and attempt 1 is discarded with a reason
                                   that names the owner and ``dont_touch``
+``reroute_route_names``           ``read_route`` gives the ``net`` line's name and every       Reroute stage
+                                  ``moved`` net exactly as written, for a plain name, a
+                                  port's bus bit (``cmd_word[1]``) and two names with
+                                  escaped brackets (``request_fifo.write_word\[12\]``)
 ``finish_output_folder``          ``burnish_run.tcl`` exits with 2 on a folder that holds      Tcl commands
                                   only a hidden file, on one that holds an earlier run's
                                   files and on a plain file given as the folder, with an
@@ -1993,6 +1997,25 @@ With the Metal3 pad of Via2_YX narrowed to 0.19 um in the technology section
 the Metal3 test stopped on its assertion about the kit. The whole engine suite
 then passed on 7930c03 with the revised tests (46 unit and 222 integration
 tests).
+
+``reroute_route_names`` writes its own ``route.txt`` files and needs no
+routed block, but ``tests/tcl/run.sh`` prepares the reduced block's start
+before any test and fails every test without it. With no start built, the
+test was run in ``openroad`` as the runner starts one test, on the Tcl layer
+of commit 6d170e2 and on a copy of it outside the repository with
+``tcl/reroute.tcl`` of the parent commit cab38ff. It passes on 6d170e2. On
+the parent it fails with one problem for each name that holds a bracket:
+
+::
+
+   problem: port_bit: net line gives "{cmd_word[1]}", not "cmd_word[1]"
+   problem: escaped: net line gives "{request_fifo.write_word\[12\]}", not "request_fifo.write_word\[12\]"
+   problem: nested: net line gives "{link.sync_core_acknowledge.stage\[2\]}", not "link.sync_core_acknowledge.stage\[2\]"
+
+The plain name passes on both, and both read the ``moved`` lines as words.
+The ``moved`` check was seen to fail on a further copy whose reader kept
+the name of a ``moved`` line as a list (``lrange $words 1 end-1``). The whole
+suite was not run.
 
 Known misses
 ============
