@@ -170,13 +170,16 @@ and two crossing constraints of both test blocks, and the load-store unit was
 laid out again from it as run 7 at a `clk_vu` of 9.5 ns (`runs/relayout.md`).
 Commit 4e907ed clears the vector unit's issue logic and register-file
 controls from a copy of the core reset that is synchronized on assertion, so
-that a core reset can no longer write a register that it keeps. The vector
-unit was laid out again from it as run W, with `clk_core` at 7.0 ns (commit
-1834f46, set by the start rule), and its netlist drop as drop W on run W's
-die (`runs/vu/clear.md`). The next table gives those blocks, each start with
-both baselines and Burnish judged. The records of run V and of the drop on
-run V's die, at 7.2 ns on the RTL of 363ffe4, stay in `runs/relayout.md`. No
-ECO script or metal patch served those layouts, so none is kept for them.
+that a core reset can no longer write a register that it keeps, and commit
+1834f46 sets `clk_core` to 7.0 ns by the start rule. Commit 9a74b29 keeps a
+command on offer that the port did not take from writing a register. The
+vector unit was laid out again from it as run X, and its netlist drop as drop
+X on run W's die (`runs/vu/offer.md`). The next table gives those blocks, each
+start with both baselines and Burnish judged. The records of run W and drop W,
+on the RTL of 4e907ed, stay in `runs/vu/clear.md`, and those of run V and of
+the drop on run V's die, at 7.2 ns on the RTL of 363ffe4, in
+`runs/relayout.md`. No ECO script or metal patch served any of these layouts,
+so none is kept for them.
 Commits 52019b5 and 13003c8 change only verify's feedback of a failed round,
 so the runs that passed round 1 before them stand. The later tables keep the
 figures
@@ -191,17 +194,17 @@ Release 2.0, `make release` on one clean clone, has not been run.
 
 | block | figure | run |
 | --- | --- | --- |
-| vector unit, start | run W at 7.0 ns: 48,323 placed cells, 65.2% utilization, setup WNS +0.169 ns (2.4% of 7.0 ns), TNS 0, hold +0.061 ns, 5 slew violations left by the flow (worst 0.836 ns against 0.8 ns), 24 antenna nets; meets the start rule, which the same RTL at 7.2 ns missed (+0.295 ns, 4.1%) | `make vu-start` on commit 1834f46, signoff (`runs/vu/clear.md`) |
-| vector unit, Burnish | round 1 passes every verdict in 1,072 s, with all 27 antenna violations repaired and every layer at 36.00% (TopMetal 26.00%); the engines of 2d93dd5 and 7930c03 plan its round 1 byte for byte | Burnish of commit 26dcfbf (`runs/vu/clear.md`) |
-| vector unit, Burnish judged | every bar passes, over three judge runs: density of every layer and window (lowest window 26.00%), setup TNS 0 (WNS +0.142 ns against +0.169 ns), no new hold, slew or capacitance violation (the start's 5 slew violations remain), antennas 0 (34 markers of the stricter deck, reported only), router DRC, signoff routing and placement, LVS, equivalence (47,851 points), kit DRC deck 0 markers on the start and the result (862 rules), vias 188,850 doubled of 202,315 (93.3%); probe check: of 300 blocked verdicts, 295 confirmed by both the kit's deck and the router's box, 1 by the deck alone and 4 by the box alone, and all 300 fittable verdicts pass both | `make vu-judge` on run W's Burnish, with its via probe and kit DRC deck run again with `--only` (`runs/vu/clear.md`, Judges) |
-| vector unit, kit-rules baseline | density of every layer and window met (lowest window 35.39%, Metal2), 7 new slew violations and 1 new capacitance violation (setup WNS +0.121 ns, TNS 0), antennas 0, router DRC, LVS, equivalence (47,851 points) and the kit DRC deck (0 markers on the start and the baseline) pass; no via doubled | `make vu-judge-baseline` on run W (`runs/vu/clear.md`, Judges) |
-| vector unit, platform-rules baseline | 23 density rules broken (Metal1 at 34.04%, Metal2 and Metal3 windows down to 17.40%), 1 new capacitance violation, no new hold or slew violation (setup WNS +0.144 ns, TNS 0); antennas, router DRC, LVS, equivalence (47,851 points) and the kit DRC deck (0 markers) pass | `make vu-judge-baseline-platform` on run W (`runs/vu/clear.md`, Judges) |
-| vector unit and netlist drop, function checks | signoff's `coverage` (lines 249 of 249 and branches 126 of 126; drop 263 of 263 and 133 of 133), `mutants` (29 of 30 caught over all modules and 18 of 20 in control logic on both, the others proved equivalent; three survivors, listed under Open) and `gatesim` (the twelve bench runs on the synthesized and the routed start's netlists from four starts, 24 of 24) pass | `signoff run signoff/vu.toml --only coverage,mutants,gatesim` on run W and drop W (`runs/vu/clear.md`, Coverage, mutants and gate-level runs) |
-| netlist drop, start | drop W on run W's die: 48,702 placed cells, 65.4%, setup WNS +0.086 ns (1.2%), TNS 0, hold +0.022 ns, 1 capacitance violation left by the flow (`lane[1].unit.register_file/A_DOUT[26]`, 66.04 fF against 64 fF), 16 antenna nets; meets the start rule | `make vu-drop-start` on commit 1834f46, signoff (`runs/vu/clear.md`) |
-| netlist drop, Burnish | the first run stopped in apply on a jumper bridge on TopMetal1 shorter than its width, and the second failed verify's router check on that bridge, whose TopVia1 pads, narrower than TopMetal1's width, reached past its ends; the fourth run (engine of 7930c03, which covers such pads) passes round 1 in 777 s, with all 16 antenna violations repaired and every layer at 36.00% to 36.07% (TopMetal 26.00% and 26.01%) | Burnish of commit 7930c03 (`runs/vu/clear.md`) |
-| netlist drop, Burnish judged | every bar passes, over two judge runs: density of every layer and window (lowest window 26.00%, Metal5), setup TNS 0 (WNS +0.078 ns against +0.086 ns), no new hold, slew or capacitance violation (the start's capacitance violation remains), antennas 0 (48 markers of the stricter deck, reported only), router DRC, signoff routing and placement, LVS, equivalence (48,273 points), kit DRC deck 0 markers more than the start, vias 192,187 doubled of 205,785 (93.4%); probe check: of 300 blocked verdicts, 294 confirmed by both the kit's deck and the router's box, 4 by the deck alone and 2 by the box alone, and all 300 fittable verdicts pass both | the judge of `make vu-drop-judge` on drop W's fourth run without `via_probe` and `probe_check`, and those two with `vias` run again with `--only` (`runs/vu/clear.md`, Judges) |
-| netlist drop, kit-rules baseline | density of every layer and window met (lowest window 35.52%, Metal2), but setup WNS -0.023 ns (TNS -0.023 ns against 0 at the start), 4 new slew and 1 new capacitance violations; antennas 0, router DRC, LVS, equivalence (48,273 points) and the kit DRC deck (0 markers on the start and the baseline) pass | `make vu-drop-judge-baseline` on drop W, timing run again (`runs/vu/clear.md`, Judges) |
-| netlist drop, platform-rules baseline | 23 density rules broken (Metal2 and Metal3 windows down to 17.28%), no new hold, slew or capacitance violation (setup WNS +0.037 ns, TNS 0); antennas, router DRC, LVS, equivalence (48,273 points) and the kit DRC deck pass | `make vu-drop-judge-baseline-platform` on drop W, timing and kit DRC run again (`runs/vu/clear.md`, Judges) |
+| vector unit, start | run X at 7.0 ns: 48,379 placed cells, 65.3% utilization, setup WNS +0.096 ns (1.4% of 7.0 ns), TNS 0, hold +0.045 ns, 1 slew violation left by the flow (`lane[2].unit.register_file/A_DIN[1]`, 0.607 ns against 0.595 ns), 19 antenna nets; meets the start rule | `make vu-start` on commit 9a74b29, signoff (`runs/vu/offer.md`) |
+| vector unit, Burnish | the first run (engine of c133696) passed no round, since no jumper, diode or reroute cleared net16815 (Metal2 at 200.35 against 200); the second run, on the engine of 6c7ca45, whose jumper may also cut a wire beside the via by which it leaves for the layer above, passes round 1 in 1,166 s, with all 19 antenna violations repaired and every layer at 36.00% (TopMetal 26.00%) | Burnish of commit 6c7ca45 (`runs/vu/offer.md`, Burnish) |
+| vector unit, Burnish judged | `release pass` in one judge run: density of every layer and window (lowest window 26.00%), setup TNS 0 (WNS +0.086 ns against +0.096 ns), no new hold, slew or capacitance violation (the start's slew violation remains), antennas 0 (50 markers of the stricter deck, reported only), router DRC, signoff routing and placement, LVS, equivalence (47,898 points), kit DRC deck 0 markers on the start and the result (862 rules), vias 189,069 doubled of 202,825 (93.2%); probe check: of 300 blocked verdicts, 288 confirmed by both the kit's deck and the router's box, 4 by the deck alone and 8 by the box alone, and all 300 fittable verdicts pass both | `make vu-judge` on run X's second Burnish run (`runs/vu/offer.md`, Judges) |
+| vector unit, kit-rules baseline | density of every layer and window met (lowest window 35.69%, Metal2), 3 new slew violations (setup WNS +0.052 ns, TNS 0), antennas 0, router DRC, LVS, equivalence (47,898 points) and the kit DRC deck (0 markers on the start and the baseline) pass; no via doubled | `make vu-judge-baseline` on run X, the kit DRC deck run again with `--only` (`runs/vu/offer.md`, Judges) |
+| vector unit, platform-rules baseline | 23 density rules broken (Metal1 at 34.05%, Metal2 and Metal3 windows down to 17.38%), no new hold, slew or capacitance violation (setup WNS +0.076 ns, TNS 0); antennas, router DRC, LVS and equivalence (47,898 points) pass; SQPLAT_DRC | `make vu-judge-baseline-platform` on run X, the kit DRC deck run again with `--only` (`runs/vu/offer.md`, Judges) |
+| vector unit and netlist drop, function checks | signoff's `coverage` (lines 252 of 252 and branches 129 of 129; drop 266 of 266 and 136 of 136), `mutants` (29 of 30 caught over all modules and 18 of 20 in control logic on both, the others proved equivalent; three survivors, listed under Open) and `gatesim` (the twelve bench runs on the synthesized and the routed start's netlists from four starts, 24 of 24) pass; `offer_reset` runs outside signoff and so in none of them | `signoff run signoff/vu.toml --only coverage,mutants,gatesim` on run X and drop X (`runs/vu/offer.md`, Coverage, mutants and gate-level runs) |
+| netlist drop, start | drop X on run W's die: 48,848 placed cells, 65.5%, setup WNS +0.102 ns (1.5%), TNS 0, hold +0.048 ns, 4 slew violations left by the flow (worst `place16627/A`, 0.823 ns against 0.8 ns), 23 antenna nets; meets the start rule | `make vu-drop-start` on commit 9a74b29, signoff (`runs/vu/offer.md`) |
+| netlist drop, Burnish | round 1 failed verify on two nets over their slew limit at the start (`_28219_` from -22.93 to -24.50 ps); round 2 passes every verdict in 2,052 s, with all 25 antenna violations repaired and every layer at 36.00% (TopMetal 26.00%); the engine of 6c7ca45 plans both rounds byte for byte | Burnish of commit 50b21c5 (`runs/vu/offer.md`, Burnish) |
+| netlist drop, Burnish judged | every bar passes, over two judge runs: density of every layer and window (lowest window 26.00%), setup TNS 0 (WNS +0.096 ns against +0.102 ns), no new hold, slew or capacitance violation (the start's 4 slew violations remain), antennas 0 (88 markers of the stricter deck, reported only), router DRC, signoff routing and placement, LVS, equivalence (48,385 points), kit DRC deck 0 markers on the start and the result, vias 190,697 doubled of 204,351 (93.3%); probe check: of 300 blocked verdicts, 291 confirmed by both the kit's deck and the router's box, 1 by the deck alone and 8 by the box alone, and all 300 fittable verdicts pass both | `make vu-drop-judge` on drop X's Burnish, and its signoff steps run again with `--only` after the first run's routing check ran out of memory (`runs/vu/offer.md`, Judges) |
+| netlist drop, kit-rules baseline | density of every layer and window met (lowest window 35.65%, Metal2), but setup WNS -0.030 ns (TNS -0.030 ns against 0 at the start) and 3 new slew violations; antennas 0, router DRC, LVS, equivalence (48,385 points) and the kit DRC deck (0 markers on the start and the baseline) pass | `make vu-drop-judge-baseline` on drop X (`runs/vu/offer.md`, Judges) |
+| netlist drop, platform-rules baseline | 23 density rules broken (Metal2 and Metal3 windows down to 17.14%), no new hold, slew or capacitance violation (setup WNS +0.027 ns, TNS 0); antennas, router DRC, LVS and equivalence (48,385 points) pass; the kit DRC deck gives 0 markers on the start and the baseline | `make vu-drop-judge-baseline-platform` on drop X, the kit DRC deck run again with `--only` (`runs/vu/offer.md`, Judges) |
 | load-store unit, start | run 7 at 9.5 ns: 36,499 placed cells, 64.0%, setup WNS +0.283 ns (2.98%), TNS 0, hold +0.129 ns, 4 antenna nets; runs 5 (8.9 ns, -0.303 ns) and 6 (rebuffer chains removed, global routing stopped on congestion) did not meet the start rule | `make lsu-start` on commit b8c1a3c, signoff |
 | load-store unit, baselines | the kit-rules baseline leaves Metal1 at 34.25%, under its 35% floor, and adds no hold, slew or capacitance violation (setup WNS +0.140 ns); the platform-rules baseline breaks 14 density rules (lowest window 13.61%, Metal2); both pass antennas, router DRC, LVS, equivalence (36,112 points) and the kit DRC deck | `make lsu-judge-baseline` and `make lsu-judge-baseline-platform` on run 7 (`runs/relayout.md`) |
 | load-store unit, Burnish | round 1 passes every verdict in 681 s (engine of 3b08a3b); the engine of 3862e7d plans it byte for byte, and 469ac23 changes only rounds that have feedback | `runs/relayout.md`, Burnish |
@@ -234,6 +237,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | repeated plans | a round whose change list and fill DEF equal an earlier round's is neither applied nor verified, and the run ends; the load-store unit's first run spent 854 s on two such rounds | Tcl test `finish_repeated_plan`, which fails on the Tcl layer before the rule |
 | engine rules: NS_Metal, jumper layers from every violating gate, far-layer fill capacitance, narrow diode targets | tests `ns_metal`, `antenna_multigate`, `fill_far_layers`, `diode_narrow` pass, and fail on the engine before each rule | engine tests |
 | jumper bridges | a bridge is a wire of its layer's width and at least that long, and covers the via pads on its layer that are narrower than the width (TopVia1 on TopMetal1) | engine tests `jumper_bridge` (11), which fail on the engines of 26dcfbf and 2d93dd5 |
+| jumper beside a via up | a jumper may also cut a wire within 5 um of a via by which the net leaves for the layer above, after every entry of the layer; on run X it clears net16815 (Metal2 at 200.35 against 200), and the same engine plans drop X's two rounds byte for byte | engine tests `jumper_far_end` (8; four fail on the engine before commit 6c7ca45) |
 | register-file and FIFO writes, crossing bounds, binary pointer crossings | every SRAM input and FIFO write enable and address of both blocks comes only from constants or flops without asynchronous reset, and the suite requires of the flops that drive each SRAM's enables and address, and of those one stage behind them, that they have no asynchronous reset and take no unsynchronized reset as data; every bound between the clocks in both SDCs is at most the shorter period; signoff's crossing check with the blocks' limits refuses bit 0 of each binary pointer fed into a synchronizer. Each suite failed on the RTL, SDCs and limits before commit 363ffe4, and the second rule of `write-drivers` fails on the RTL before commit 4e907ed (70 of 78 flops at full size, 56 of 64 reduced) | suites `write-drivers`, `crossing-bounds`, `pointer-crossing`, CI |
 | vector unit link and STORE runs | `reset_overlap` (a reset while the link recovers from the other side's reset) and `link_down` (loads and stores at every edge of a short memory reset) pass at full size, on the netlist drop and in the reduced configuration, and fail in all three on the RTL before commit 363ffe4. Every run now also fails a load or store that fails later than one edge without a memory reset, which six of the ten earlier runs catch on that RTL | `make vu-bench`, CI |
 | vector unit command on offer at a core reset | `offer_reset` (a MOVI on offer as `rst_core_n` asserts, withdrawn in the reset, 96 trials over the assertion phase and the withdrawal edge) passes at full size, on the netlist drop and in the reduced configuration, and fails in all three on the RTL before commit 9a74b29, where each of the 96 trials fails once the bench's stop after ten errors is lifted | `make vu-bench`, CI |
@@ -258,8 +262,11 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | item | state | reason |
 | --- | --- | --- |
 | via probe enclosure | the enclosure check asks for the whole rectangle around a cut, corners included, where the deck measures Euclidean distance, so a notch at a cut's corner can block a candidate that the deck passes; pin shapes are placed by the check's own orientation table, of which only MY is tested | see `doc/judge.rst`, Limits |
-| via probe, start-marker union | the union of the start's markers over its sessions is a lower bound: on run O one session's 36 markers shared none with another's 49, and how many sessions the union needs is not known | on run W's and drop W's Burnish the three sessions at the probe's tile gave 52 markers each and 47 each, the union with the session at 1.3 times the tile 63 and 74, and no blocked verdict rested only on them; no run compared more sessions |
+| via probe, start-marker union | the union of the start's markers over its sessions is a lower bound: on run O one session's 36 markers shared none with another's 49, and how many sessions the union needs is not known | on run X's and drop X's Burnish the three sessions at the probe's tile gave 44 markers each and 45 each, the session at 1.3 times the tile 19 and 23, and the union 60 and 67, and no blocked verdict rested only on them (run W and drop W: 52 and 47 each, union 63 and 74); no run compared more sessions |
 | engine jumpers | one jumper serves a whole net, so a net whose gates need cuts on separate branches gets no jumper | no case has gates on separate branches |
+| jumper reasons | when no jumper fits on a layer, the antenna entry's reason names only the last candidate tried, which on the test case `jumper_far_open` is a cut on the driver's stub that the gate does not reach on that layer, and jumpers are tried beside vias up on such wires too | the report keeps one reason a layer; seen in the engine tests `jumper_far_end` |
+| ratio model of the engine tests | the tests' shared antenna model counts a gate's own Metal1 pin as metal, which the specification leaves out, and reads 0.72 above the engine on the gate of `jumper_far`; the `jumper_far_end` tests take the pin's share out, the older tests do not, and no test has an entry farther from the gate than a via up, so the order of entries before vias up is not pinned down | seen while the `jumper_far_end` tests were written (`doc/test_plan.rst`) |
+| `offer_reset` | only MOVI is offered, the reset is released a fixed 3.25 periods after the first edge in reset, and in simulation `clear_n` always falls two edges after the reset asserts, so the three-edge case is met only by holding the offer to the third edge; the run is listed in `tests/cases/vu/tb/more_runs.txt` and so takes no part in signoff's coverage, mutant and gate-level checks | signoff accepts twelve runs of one bench, and `design.json` lists twelve |
 | reroute attempts that skip timing | an attempt that the router's result discards is not extracted or timed, so its retry cannot lock a net that lost slack. `reroute_retry` fails on a case whose first attempt also moves an unprotected net, as on the block before the mended RTL (`_06041_`) | extraction and timing take several minutes at full size |
 | slew paths up the reset tree | a path takes the input of largest slew among those with a timing arc, whether or not that arc gives the output its slew; on the reduced block at 0.145 ns, 2741 of 3078 paths step through a flop's set or clear arc from `RESET_B`, and 2465 end at the reset port `rst_core_n` and 79 at `rst_mem_n`, so a slew failure can give budgets to reset nets | the specification's rule does not weigh the arcs. On the reduced block of commit 4e907ed, at all 436 flops whose `RESET_B` is driven, the clock arc's rising output gives `Q` its largest slew at the slow corner (`report_dcalc`), 4 to 112 ps above the reset arc's, so such a step gives budgets to a net that does not set the slew (`runs/timing-probes.md`) |
 | reroute lock of a net that lost slack | no case locks a moved net for slack that it lost itself | see `doc/design_review.rst`, row S4 |
@@ -271,9 +278,9 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour; a release runs it |
 | density windows in CI | the reduced die holds no window, so CI judges only whole-block density | windows are judged on the square block and by the judge's window tests |
 | CI time | `.ci/run` on a clean clone of commit 4d85a9d passed 21 suites, 0 failed, in 1,105 s (18.4 minutes, against an aim of 20), with no other run on the machine (judge tests 167 passed, Tcl tests 27 passed with `export_clock_paths` failing as listed); on fd25f85 and 3ca82c1 it took 1,262 s and 1,269 s, and on 375ed3e 1,413 s | the aim is met in one of the last three runs. The path through the reduced block's start, Burnish and judge (332 s, 149 s and 621 s on 4d85a9d) sets the time, and the Tcl tests and the start, which no change touched, vary by up to 166 s and 54 s between runs. In CI the via probe runs on 8 threads, so its later candidates fill only the waves after the retry tile (13 waves against 16). Running the other suites at nice 5 (commit 533a188, reverted) gave 1,499 s (`runs/ci-time.md`) |
-| vector unit size | 48,323 placed cells in run W and 48,702 in drop W against 28,000 to 35,000 planned | tie cells for reset pins, hold buffers, and the FIFOs' registered writes of the mends |
-| vector unit's mutants | signoff's `mutants` passes on run W and drop W (29 of 30 caught over all modules, 18 of 20 in control logic, the rest proved equivalent), and three mutants survive on both: two in the link's acknowledge logic and one in the memory side's request valid (`runs/vu/clear.md`, Coverage, mutants and gate-level runs) | the test block's benches are frozen with its sources, and why they miss the three was not examined |
-| Tcl tests on the reduced block from the mended RTL | `export_clock_paths` fails and is listed in `tests/known_misses.txt`. On the block of commit 4e907ed the setup record of `issue.register_d[6]` is 22.86 ps above the worst path that the timer reports through its only output, and on the block before a record lay 11.57 ps below its path's. With clock reconvergence pessimism removal turned off, record and path agree within 0.001 ps: the timer holds the flop's own launch among the arrivals at Q but not two gates on, and the required time at Q is 22.86 ps later than its worst path's. A clock net's setup budget built on such a record is larger than the path's room by the difference | the records are the pin slacks that the specification gives (Snapshot), the test asks for path slacks, and the timer's reasons for dropping the arrival were not read in its source (`runs/timing-probes.md`) |
+| vector unit size | 48,379 placed cells in run X and 48,848 in drop X against 28,000 to 35,000 planned | tie cells for reset pins, hold buffers, and the FIFOs' registered writes of the mends |
+| vector unit's mutants | signoff's `mutants` passes on run X and drop X (29 of 30 caught over all modules, 18 of 20 in control logic, the rest proved equivalent), and three mutants survive on both, as on run W and drop W: two in the link's acknowledge logic and one in the memory side's request valid (`runs/vu/offer.md`, Coverage, mutants and gate-level runs) | the test block's benches are frozen with its sources, and why they miss the three was not examined |
+| Tcl tests on the reduced block from the mended RTL | `export_clock_paths` fails and is listed in `tests/known_misses.txt`. On the block of commit 9a74b29 the setup record of `issue.register_d[5]` is 25.07 ps below the worst path that the timer reports through its Q pin, and why was not traced on that block. On the block of commit 4e907ed a record lay 22.86 ps above its path, and with clock reconvergence pessimism removal turned off record and path agreed within 0.001 ps: the timer holds the flop's own launch among the arrivals at Q but not two gates on, and the required time at Q was 22.86 ps later than its worst path's. A clock net's setup budget built on a record above its path is larger than the path's room by the difference | the records are the pin slacks that the specification gives (Snapshot), the test asks for path slacks, and the timer's reasons for dropping the arrival were not read in its source (`runs/timing-probes.md`) |
 | via swap pad capacitance | the specification does not say how a swap's added pad capacitance is computed, so `swap_slew` cannot test the slew rule's exact boundary | see `engine/tests/swap_slew.rs` |
 
 ### Open for the second release
@@ -284,7 +291,7 @@ The second release is judged on the load-store unit, on which Burnish had not ru
 | --- | --- | --- |
 | antenna net of the drop on run P's die | net17115's ratio came mostly from the layers below the violating one, and no fix cleared it; the drop laid out from the mended RTL has no such net | a diode at another position beside the gate is not tried (row D3) |
 | release 2.0 | `make release` (test suite, load-store unit, drop with its baselines and judges, replan of the square vector unit) has not been run on one clean clone | the runs of this landing were made in the working folder, side by side |
-| release 1.0's square block | the RTL of release 1.0 is no longer in the tree, so `make release` rebuilds run W, whose `6_final.def` differs from release 1.0's digests, and its judge decides | the mends of commits 363ffe4 and 4e907ed, and `clk_core` at 7.0 ns |
+| release 1.0's square block | the RTL of release 1.0 is no longer in the tree, so `make release` rebuilds run X, whose `6_final.def` differs from release 1.0's digests, and its judge decides | the mends of commits 363ffe4, 4e907ed and 9a74b29, and `clk_core` at 7.0 ns |
 | load-store unit period | `clk_vu` runs at 9.5 ns in run 7, set by the start rule on the mended RTL (8.9 ns in run 4), and misses the specification's 5.7 ns, which signoff's `sdc` check fails (`runs/relayout.md`, `runs/lsu/README.md`) | the lane address adder from `vu_req_index` into the queues binds, behind a 30% input budget, and at 8.9 ns the repair after the clock tree strung about 30 rebuffer cells on it |
 | load-store unit size | 36,499 placed cells in run 7, over the 35,000 of the tool's stated range and the 20,000 to 30,000 planned | tie cells for the reset pins of flops without reset, buffers for ports, fanout and slew, and hold buffers (2,178 at the clock tree of run 5) |
 | load-store unit utilization | 64.0% in run 7 against about 65% | the core is sized at CORE_UTILIZATION 47 from the synthesized area |

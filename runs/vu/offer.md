@@ -94,3 +94,76 @@ The second run on run X (commit 6c7ca45) passes round 1:
 All 19 antenna violations are repaired (6 by diodes, 13 by jumpers), every layer from Metal1 to Metal5 is at 36.00%
 and both TopMetal layers at 26.00%, with no window outside its limits, and 189,069 of 255,876 single-cut vias are
 doubled.
+
+## Coverage, mutants and gate-level runs
+
+signoff's `coverage`, `mutants` and `gatesim` checks were run on run X (`signoff run signoff/vu.toml --only
+coverage,mutants,gatesim -D size=square -D work=build/vu-square -j 2`) and on drop X (the same with `-D
+work=build/vu-drop -D drop=_drop`), each with its own `--out`, beside the baselines' judges. All three pass on both:
+
+| check | run X | drop X |
+| --- | --- | --- |
+| coverage | lines 252 of 252, branches 129 of 129 | lines 266 of 266, branches 136 of 136 |
+| mutants, all modules | 29 of 30 caught (3 others proved equivalent) | 29 of 30 caught (3 others proved equivalent) |
+| mutants, control logic | 18 of 20 caught (2 others proved equivalent) | 18 of 20 caught (2 others proved equivalent) |
+| gatesim | 24 of 24 runs (12 on each netlist) pass from all four starts | 24 of 24 |
+| seconds | 111, 411, 235 | 90, 405, 232 |
+
+The three survivors are those of run W and drop W (`vu_link.sv:40`, `vu_link.sv:58` and `vu_mem_side.sv:40`). These
+checks take the twelve runs of `design.json`, so `offer_reset`, which runs outside signoff, is in none of them.
+
+## Judges
+
+The baselines' judges ran from 14:36 beside the Burnish runs, and the Burnish judges from 15:03 (drop X, 8 threads)
+and 15:32 (run X, 7 threads), beside a CI trial. From 15:47 to 15:55 the machine ran out of memory, and the kernel
+stopped six KLayout runs of the kit's DRC deck, in the three baseline judges then running it, and the signoff
+routing check of drop X's Burnish judge. The CI trial was stopped, and so was the drop's kit-rules baseline judge,
+which was then run again whole. The other lost steps report "not measured" in their judges and were run again in
+folders of their own, with no more than three judges side by side and a check of free memory every 20 s:
+
+| judge | folder | steps |
+| --- | --- | --- |
+| run X, Burnish | `build/vu-square/judge` | every step, `release pass` |
+| run X, kit-rules baseline | `build/vu-square/judge-baseline`, `judge-baseline-drc` | every step; the kit DRC deck again with `--only kit_drc` |
+| run X, platform-rules baseline | `build/vu-square/judge-baseline-platform`, `judge-baseline-platform-drc` | the same |
+| drop X, Burnish | `build/vu-drop/judge`, `judge-signoff` | every step; `--only signoff,timing,antenna,router,lvs` again |
+| drop X, kit-rules baseline | `build/vu-drop/judge-baseline` | every step, run again from the start |
+| drop X, platform-rules baseline | `build/vu-drop/judge-baseline-platform`, `judge-baseline-platform-drc` | every step; the kit DRC deck again with `--only kit_drc` |
+
+The first judge of run X's first Burnish run, whose round 1 had left net16815 open, was stopped after 6 minutes,
+when the second run was started.
+
+Results, from the judge folders above (the kit DRC deck with its extra rules, 862 rules):
+
+| figure | run X, Burnish | run X, kit-rules baseline | run X, platform-rules baseline | drop X, Burnish | drop X, kit-rules baseline | drop X, platform-rules baseline |
+| --- | --- | --- | --- | --- | --- | --- |
+| density | pass (lowest window 26.00%) | pass (lowest window 35.69%) | 23 violations (windows down to 17.38%) | pass (lowest window 26.00%) | pass (lowest window 35.65%) | 23 violations (windows down to 17.14%) |
+| setup WNS, TNS (start +0.096 ns and +0.102 ns) | +0.086 ns, 0 | +0.052 ns, 0 | +0.076 ns, 0 | +0.096 ns, 0 | -0.030 ns, -0.030 ns | +0.027 ns, 0 |
+| new hold, slew, capacitance violations | 0, 0, 0 | 0, 3, 0 | 0, 0, 0 | 0, 0, 0 | 0, 3, 0 | 0, 0, 0 |
+| antennas (markers of the stricter deck, reported only) | 0 (50) | 0 (50) | 0 (50) | 0 (88) | 0 (80) | 0 (80) |
+| router DRC, LVS, equivalence | pass, pass, 47,898 points | pass, pass, 47,898 | pass, pass, 47,898 | pass, pass, 48,385 | pass, pass, 48,385 | pass, pass, 48,385 |
+| kit DRC deck | 0 on start and result | 0 on start and baseline | SQPLAT_DRC | 0 on start and result | 0 on start and baseline | 0 on start and baseline |
+| vias doubled | 189,069 of 202,825 doubled or fittable (93.2%) | 0 | 0 | 190,697 of 204,351 (93.3%) | 0 | 0 |
+
+The kit-rules baseline of drop X loses 0.131 ns of setup slack and ends at -0.030 ns, as drop W's did, so the kit's
+own fill breaks timing on the drop. Run X's kit-rules baseline adds 3 slew violations.
+
+Run X's Burnish judge gives `release pass` in one run:
+
+    vias  pass  189069 doubled of 202825 doubled or fittable (93.2%, at least 80%)
+    probe: 13756 of 83384 left single are fittable; bar rate 0.9322, raw rate 0.694; 108 checks in 5275.3 s
+    probe: 0 blocked only by start markers (start sessions 4, start markers 60); rate with those fittable 0.9322
+    probe check: 300 blocked and 300 fittable verdicts drawn, 12 disagree
+
+Of its 300 blocked verdicts, 288 are confirmed by both the kit's deck and the router's box, 4 by the deck alone and 8
+by the box alone, and all 300 fittable verdicts pass both. Every bar of drop X's Burnish passes over its two judge
+runs, though no one `judge.json` gives `release pass`. The rerun of its signoff steps gives router DRC, signoff
+routing and placement and LVS pass and the same timing as the first. Its via probe:
+
+    vias  pass  190697 doubled of 204351 doubled or fittable (93.3%, at least 80%)
+    probe: 13654 of 84190 left single are fittable; bar rate 0.9332, raw rate 0.6937; 115 checks in 4604.5 s
+    probe: 0 blocked only by start markers (start sessions 4, start markers 67); rate with those fittable 0.9332
+    probe check: 300 blocked and 300 fittable verdicts drawn, 9 disagree
+
+Of its 300 blocked verdicts, 291 are confirmed by both, 1 by the deck alone and 8 by the box alone, and all 300
+fittable verdicts pass both.
