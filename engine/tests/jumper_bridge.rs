@@ -18,13 +18,7 @@ const LOW: Case = Case { part: "jumper_metal2.part", net: "jb_low", wire_layer: 
 const GATE: (&str, &str) = ("u_g1", "A");
 const REACH: i64 = 5000;
 
-struct Jumper {
-    line: String,
-    cut_layer: String,
-    cut: Rect,
-    rects: Vec<(String, Rect)>,
-    vias: Vec<(String, i64, i64)>,
-}
+type Jumper = PlannedJumper;
 
 fn microns(dbu: i64) -> f64 {
     dbu as f64 / 1000.0
@@ -62,29 +56,7 @@ fn premise_problems(case: &Case) -> Vec<String> {
 }
 
 fn jumper_of(plan: &Plan, case: &Case) -> Jumper {
-    let own: Vec<&str> = plan
-        .changes_text
-        .lines()
-        .filter(|l| l.split(' ').nth(2) == Some(case.net) && !l.starts_with("via_swap "))
-        .collect();
-    assert!(
-        own.len() == 1 && own[0].starts_with("jumper "),
-        "expected one jumper and no other fix for {}, the change list has:\n{}",
-        case.net,
-        plan.changes_text
-    );
-    let found = parse_changes(&plan.changes_text).changes.into_iter().find(|c| c.net() == case.net && matches!(c, Change::Jumper { .. }));
-    let Some(Change::Jumper { cut: (cut_layer, cut), add, .. }) = found else { unreachable!() };
-
-    let mut rects = Vec::new();
-    let mut vias = Vec::new();
-    for token in add {
-        match token {
-            Token::Rect(layer, rect) => rects.push((layer, rect)),
-            Token::Via(via, x, y) => vias.push((via, x, y)),
-        }
-    }
-    Jumper { line: own[0].to_string(), cut_layer, cut, rects, vias }
+    planned_jumper(plan, case.net)
 }
 
 fn cut_wire(snap: &Snapshot, case: &Case, jumper: &Jumper) -> Rect {

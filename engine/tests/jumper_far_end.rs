@@ -12,13 +12,7 @@ const NET: &str = "jf_net";
 const GATE: &str = "u_g1";
 const REACH: i64 = 5000;
 
-struct Jumper {
-    line: String,
-    layer: String,
-    cut: Rect,
-    rects: Vec<(String, Rect)>,
-    vias: Vec<(String, i64, i64)>,
-}
+type Jumper = PlannedJumper;
 
 fn case(part: &str) -> Snapshot {
     Snapshot::parse(&snapshot_text(part))
@@ -139,30 +133,9 @@ fn free_metal3(snap: &Snapshot, pad: &Rect) -> Vec<(i64, i64)> {
     free
 }
 
-/// the net's records in the change list other than via swaps
-fn fixes_of(plan: &Plan) -> Vec<&str> {
-    plan.changes_text.lines().filter(|l| l.split(' ').nth(2) == Some(NET) && !l.starts_with("via_swap ")).collect()
-}
 
 fn jumper_of(plan: &Plan) -> Jumper {
-    let own = fixes_of(plan);
-    assert!(
-        own.len() == 1 && own[0].starts_with("jumper "),
-        "expected one jumper and no other fix for {NET}, the change list has:\n{}",
-        plan.changes_text
-    );
-    let found = parse_changes(&plan.changes_text).changes.into_iter().find(|c| c.net() == NET && matches!(c, Change::Jumper { .. }));
-    let Some(Change::Jumper { cut: (layer, cut), add, .. }) = found else { unreachable!() };
-
-    let mut rects = Vec::new();
-    let mut vias = Vec::new();
-    for token in add {
-        match token {
-            Token::Rect(layer, rect) => rects.push((layer, rect)),
-            Token::Via(via, x, y) => vias.push((via, x, y)),
-        }
-    }
-    Jumper { line: own[0].to_string(), layer, cut, rects, vias }
+    planned_jumper(plan, NET)
 }
 
 fn jumper_shapes(snap: &Snapshot, jumper: &Jumper) -> Vec<(String, Rect)> {
@@ -178,8 +151,8 @@ fn shape_problems(snap: &Snapshot, jumper: &Jumper) -> Vec<String> {
     let wire = trunk(snap);
     let cut = jumper.cut;
     let mut problems = Vec::new();
-    if jumper.layer != "Metal2" {
-        problems.push(format!("the cut is on {}, not on Metal2", jumper.layer));
+    if jumper.cut_layer != "Metal2" {
+        problems.push(format!("the cut is on {}, not on Metal2", jumper.cut_layer));
     }
     if !(cut.x1 <= wire.x1 && cut.x2 >= wire.x2 && cut.y1 > wire.y1 && cut.y2 < wire.y2) {
         problems.push(format!("the cut {cut:?} does not lie across the trunk {wire:?} short of both ends"));
@@ -223,7 +196,7 @@ fn alone(jumper: &Jumper) -> ChangeList {
         .map(|(layer, rect)| Token::Rect(layer.clone(), *rect))
         .chain(jumper.vias.iter().map(|(via, x, y)| Token::Via(via.clone(), *x, *y)))
         .collect();
-    let change = Change::Jumper { id: "j".into(), net: NET.into(), cut: (jumper.layer.clone(), jumper.cut), add };
+    let change = Change::Jumper { id: "j".into(), net: NET.into(), cut: (jumper.cut_layer.clone(), jumper.cut), add };
     ChangeList { digest: String::new(), changes: vec![change] }
 }
 
@@ -414,7 +387,7 @@ fn ratio_past_a_far_cut_falls_back_to_the_diode() {
     assert!(budget < 10.0, "setup budget of {NET} is {budget} ps, so the diode would be tried first");
 
     let plan = cached_plan(OVER);
-    let own = fixes_of(&plan);
+    let own = net_fixes(&plan, NET);
     assert!(own.len() == 1 && own[0].starts_with("diode "), "expected one diode and no other fix for {NET}:\n{}", plan.changes_text);
     let mut problems = replay_problems(&plan);
     problems.extend(report_fix_problems(&plan, "diode"));
@@ -427,7 +400,7 @@ fn ratio_past_a_far_cut_without_a_diode_goes_to_reroute() {
     assert_no_problems("fillers of the open case", &no_filler_problems(&snap));
 
     let plan = cached_plan(OPEN);
-    let own = fixes_of(&plan);
+    let own = net_fixes(&plan, NET);
     assert_eq!(own.len(), 1, "expected one reroute and no other fix for {NET}:\n{}", plan.changes_text);
     let words: Vec<&str> = own[0].split(' ').collect();
     assert!(words[0] == "reroute" && words.get(3) == Some(&"Metal3"), "expected a reroute from Metal3 up: {}", own[0]);

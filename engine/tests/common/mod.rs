@@ -1519,3 +1519,39 @@ pub fn partials(ratios: &[GateRatio], gate: &str) -> Vec<(String, f64)> {
         })
         .collect()
 }
+
+/// the one jumper that a plan gives a net, which must have no other fix but via swaps
+pub struct PlannedJumper {
+    pub line: String,
+    pub cut_layer: String,
+    pub cut: Rect,
+    pub rects: Vec<(String, Rect)>,
+    pub vias: Vec<(String, i64, i64)>,
+}
+
+/// a net's records in the change list other than via swaps
+pub fn net_fixes<'a>(plan: &'a Plan, net: &str) -> Vec<&'a str> {
+    plan.changes_text.lines().filter(|l| l.split(' ').nth(2) == Some(net) && !l.starts_with("via_swap ")).collect()
+}
+
+pub fn planned_jumper(plan: &Plan, net: &str) -> PlannedJumper {
+    let own = net_fixes(plan, net);
+    assert!(
+        own.len() == 1 && own[0].starts_with("jumper "),
+        "expected one jumper and no other fix for {}, the change list has:\n{}",
+        net,
+        plan.changes_text
+    );
+    let found = parse_changes(&plan.changes_text).changes.into_iter().find(|c| c.net() == net && matches!(c, Change::Jumper { .. }));
+    let Some(Change::Jumper { cut: (cut_layer, cut), add, .. }) = found else { unreachable!() };
+
+    let mut rects = Vec::new();
+    let mut vias = Vec::new();
+    for token in add {
+        match token {
+            Token::Rect(layer, rect) => rects.push((layer, rect)),
+            Token::Via(via, x, y) => vias.push((via, x, y)),
+        }
+    }
+    PlannedJumper { line: own[0].to_string(), cut_layer, cut, rects, vias }
+}
