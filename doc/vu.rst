@@ -309,18 +309,18 @@ ihp-sg13g2 plus ``SYNTH_HDL_FRONTEND = slang``, ``ABC_AREA = 1`` and
 floorplan by that last setting, so they are left out of the count. The script
 ``tests/cases/vu/synth_count.sh full small lane`` writes a throwaway
 configuration under ``build/vu_rtl`` and prints the counts from
-``synth_stat.txt``. The counts below are from a run on commit bcff4d3.
+``synth_stat.txt``. The counts below are from a run on commit 57b3e2e.
 
 ============= ================= ======= ======= =====
 Design        Cells w/o buffers Buffers Flops   SRAMs
 ============= ================= ======= ======= =====
 one lane      2,290             104     192     1
-full size     33,586            9,126   4,705   8
-reduced       7,494             416     1,067   2
+full size     33,663            9,136   4,706   8
+reduced       7,497             414     1,068   2
 ============= ================= ======= ======= =====
 
-The shared logic is what remains after the lanes: 33,586 - 8 x 2,290 = 15,266
-cells at full size and 7,494 - 2 x 2,290 = 2,914 reduced. Most of it is the two
+The shared logic is what remains after the lanes: 33,663 - 8 x 2,290 = 15,343
+cells at full size and 7,497 - 2 x 2,290 = 2,917 reduced. Most of it is the two
 MEM_WIDTH-bit FIFOs, whose storage flops, write enables and read multiplexers
 scale with MEM_WIDTH x 2\ :sup:`FIFO_DEPTH_LOG2`. The slide network grows with
 L x log2(L) and the sum tree with L - 1 adders. With eight-entry FIFOs the
