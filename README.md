@@ -198,7 +198,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | vector unit, Burnish | the first run (engine of c133696) passed no round, since no jumper, diode or reroute cleared net16815 (Metal2 at 200.35 against 200); the second run, on the engine of 6c7ca45, whose jumper may also cut a wire beside the via by which it leaves for the layer above, passes round 1 in 1,166 s, with all 19 antenna violations repaired and every layer at 36.00% (TopMetal 26.00%) | Burnish of commit 6c7ca45 (`runs/vu/offer.md`, Burnish) |
 | vector unit, Burnish judged | `release pass` in one judge run: density of every layer and window (lowest window 26.00%), setup TNS 0 (WNS +0.086 ns against +0.096 ns), no new hold, slew or capacitance violation (the start's slew violation remains), antennas 0 (50 markers of the stricter deck, reported only), router DRC, signoff routing and placement, LVS, equivalence (47,898 points), kit DRC deck 0 markers on the start and the result (862 rules), vias 189,069 doubled of 202,825 (93.2%); probe check: of 300 blocked verdicts, 288 confirmed by both the kit's deck and the router's box, 4 by the deck alone and 8 by the box alone, and all 300 fittable verdicts pass both | `make vu-judge` on run X's second Burnish run (`runs/vu/offer.md`, Judges) |
 | vector unit, kit-rules baseline | density of every layer and window met (lowest window 35.69%, Metal2), 3 new slew violations (setup WNS +0.052 ns, TNS 0), antennas 0, router DRC, LVS, equivalence (47,898 points) and the kit DRC deck (0 markers on the start and the baseline) pass; no via doubled | `make vu-judge-baseline` on run X, the kit DRC deck run again with `--only` (`runs/vu/offer.md`, Judges) |
-| vector unit, platform-rules baseline | 23 density rules broken (Metal1 at 34.05%, Metal2 and Metal3 windows down to 17.38%), no new hold, slew or capacitance violation (setup WNS +0.076 ns, TNS 0); antennas, router DRC, LVS and equivalence (47,898 points) pass; SQPLAT_DRC | `make vu-judge-baseline-platform` on run X, the kit DRC deck run again with `--only` (`runs/vu/offer.md`, Judges) |
+| vector unit, platform-rules baseline | 23 density rules broken (Metal1 at 34.05%, Metal2 and Metal3 windows down to 17.38%), no new hold, slew or capacitance violation (setup WNS +0.076 ns, TNS 0); antennas, router DRC, LVS and equivalence (47,898 points) pass; the kit DRC deck gives 0 markers on the start and the baseline | `make vu-judge-baseline-platform` on run X, the kit DRC deck run again with `--only` (`runs/vu/offer.md`, Judges) |
 | vector unit and netlist drop, function checks | signoff's `coverage` (lines 252 of 252 and branches 129 of 129; drop 266 of 266 and 136 of 136), `mutants` (29 of 30 caught over all modules and 18 of 20 in control logic on both, the others proved equivalent; three survivors, listed under Open) and `gatesim` (the twelve bench runs on the synthesized and the routed start's netlists from four starts, 24 of 24) pass; `offer_reset` runs outside signoff and so in none of them | `signoff run signoff/vu.toml --only coverage,mutants,gatesim` on run X and drop X (`runs/vu/offer.md`, Coverage, mutants and gate-level runs) |
 | netlist drop, start | drop X on run W's die: 48,848 placed cells, 65.5%, setup WNS +0.102 ns (1.5%), TNS 0, hold +0.048 ns, 4 slew violations left by the flow (worst `place16627/A`, 0.823 ns against 0.8 ns), 23 antenna nets; meets the start rule | `make vu-drop-start` on commit 9a74b29, signoff (`runs/vu/offer.md`) |
 | netlist drop, Burnish | round 1 failed verify on two nets over their slew limit at the start (`_28219_` from -22.93 to -24.50 ps); round 2 passes every verdict in 2,052 s, with all 25 antenna violations repaired and every layer at 36.00% (TopMetal 26.00%); the engine of 6c7ca45 plans both rounds byte for byte | Burnish of commit 50b21c5 (`runs/vu/offer.md`, Burnish) |
@@ -277,7 +277,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | errors of `burnish_run.tcl` | written to standard output under `openroad`, where the specification says standard error | `openroad` sends the Tcl error channel there |
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour; a release runs it |
 | density windows in CI | the reduced die holds no window, so CI judges only whole-block density | windows are judged on the square block and by the judge's window tests |
-| CI time | `.ci/run` on a clean clone of commit 4d85a9d passed 21 suites, 0 failed, in 1,105 s (18.4 minutes, against an aim of 20), with no other run on the machine (judge tests 167 passed, Tcl tests 27 passed with `export_clock_paths` failing as listed); on fd25f85 and 3ca82c1 it took 1,262 s and 1,269 s, and on 375ed3e 1,413 s | the aim is met in one of the last three runs. The path through the reduced block's start, Burnish and judge (332 s, 149 s and 621 s on 4d85a9d) sets the time, and the Tcl tests and the start, which no change touched, vary by up to 166 s and 54 s between runs. In CI the via probe runs on 8 threads, so its later candidates fill only the waves after the retry tile (13 waves against 16). Running the other suites at nice 5 (commit 533a188, reverted) gave 1,499 s (`runs/ci-time.md`) |
+| CI time | `.ci/run` on a clean clone of commit 8e4bc47 passed 21 suites, 0 failed, in 1,113 s (18.6 minutes, against an aim of 20), beside one kit DRC run on three threads (Tcl tests 27 passed with `export_clock_paths` and `reroute_timing` failing as listed); alone on 4d85a9d it took 1,105 s, and on fd25f85 and 3ca82c1 1,262 s and 1,269 s | the aim is met in the last two runs. The path through the reduced block's start, Burnish and judge (355 s, 158 s and 597 s on 8e4bc47) sets the time, and suites that no change touched vary by up to 166 s between runs. In CI the via probe runs on 8 threads, so its later candidates fill only the waves after the retry tile (13 waves against 16). Running the other suites at nice 5 (commit 533a188, reverted) gave 1,499 s (`runs/ci-time.md`) |
 | vector unit size | 48,379 placed cells in run X and 48,848 in drop X against 28,000 to 35,000 planned | tie cells for reset pins, hold buffers, and the FIFOs' registered writes of the mends |
 | vector unit's mutants | signoff's `mutants` passes on run X and drop X (29 of 30 caught over all modules, 18 of 20 in control logic, the rest proved equivalent), and three mutants survive on both, as on run W and drop W: two in the link's acknowledge logic and one in the memory side's request valid (`runs/vu/offer.md`, Coverage, mutants and gate-level runs) | the test block's benches are frozen with its sources, and why they miss the three was not examined |
 | Tcl tests on the reduced block from the mended RTL | `export_clock_paths` fails and is listed in `tests/known_misses.txt`. On the block of commit 9a74b29 the setup record of `issue.register_d[5]` is 25.07 ps below the worst path that the timer reports through its Q pin, and why was not traced on that block. On the block of commit 4e907ed a record lay 22.86 ps above its path, and with clock reconvergence pessimism removal turned off record and path agreed within 0.001 ps: the timer holds the flop's own launch among the arrivals at Q but not two gates on, and the required time at Q was 22.86 ps later than its worst path's. A clock net's setup budget built on a record above its path is larger than the path's room by the difference | the records are the pin slacks that the specification gives (Snapshot), the test asks for path slacks, and the timer's reasons for dropping the arrival were not read in its source (`runs/timing-probes.md`) |

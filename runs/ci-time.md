@@ -37,3 +37,17 @@ how much of the gain over 375ed3e the fewer waves give was not separated from it
 The aim is met in one of the last three runs. The probe still checks the start in its own wave before the first,
 and the start at the retry tile before the retry's waves, each a check of the whole die while the other threads
 wait.
+
+## After the command-taking mend
+
+A trial of `.ci/run` on a clean clone of cab38ff, at nice 10 beside five judges, failed two suites and was then
+stopped when the machine ran out of memory. `vu-small-drop-start` failed global routing (GRT-0116), because the
+reduced floorplan takes a larger die from the RTL of 9a74b29 and the drop still had the former one (335b831 gives it
+the new die). `reroute_timing` failed because its case's first attempt moves `clk_mem` (listed in
+`tests/known_misses.txt`), and the same run showed the reroute stage failing to compose an attempt on `cmd_word[1]`
+(6d170e2 reads the name as one word).
+
+On a clean clone of 8e4bc47, with only the kit DRC deck of one baseline judge (3 threads) beside it, `.ci/run`
+passed 21 suites with 0 failed in 1,113 s (vu-bench 57 s, the reduced start 355 s, Tcl tests 677 s with 27 passed
+and `export_clock_paths` and `reroute_timing` failing as listed, Burnish 158 s, judge 597 s). The later commits
+change engine tests, which were run in full (276 passed), and documents.

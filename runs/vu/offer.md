@@ -142,7 +142,7 @@ Results, from the judge folders above (the kit DRC deck with its extra rules, 86
 | new hold, slew, capacitance violations | 0, 0, 0 | 0, 3, 0 | 0, 0, 0 | 0, 0, 0 | 0, 3, 0 | 0, 0, 0 |
 | antennas (markers of the stricter deck, reported only) | 0 (50) | 0 (50) | 0 (50) | 0 (88) | 0 (80) | 0 (80) |
 | router DRC, LVS, equivalence | pass, pass, 47,898 points | pass, pass, 47,898 | pass, pass, 47,898 | pass, pass, 48,385 | pass, pass, 48,385 | pass, pass, 48,385 |
-| kit DRC deck | 0 on start and result | 0 on start and baseline | SQPLAT_DRC | 0 on start and result | 0 on start and baseline | 0 on start and baseline |
+| kit DRC deck | 0 on start and result | 0 on start and baseline | 0 on start and baseline | 0 on start and result | 0 on start and baseline | 0 on start and baseline |
 | vias doubled | 189,069 of 202,825 doubled or fittable (93.2%) | 0 | 0 | 190,697 of 204,351 (93.3%) | 0 | 0 |
 
 The kit-rules baseline of drop X loses 0.131 ns of setup slack and ends at -0.030 ns, as drop W's did, so the kit's
