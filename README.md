@@ -281,6 +281,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | vector unit size | 48,379 placed cells in run X and 48,848 in drop X against 28,000 to 35,000 planned | tie cells for reset pins, hold buffers, and the FIFOs' registered writes of the mends |
 | vector unit's mutants | signoff's `mutants` passes on run X and drop X (29 of 30 caught over all modules, 18 of 20 in control logic, the rest proved equivalent), and three mutants survive on both, as on run W and drop W: two in the link's acknowledge logic and one in the memory side's request valid (`runs/vu/offer.md`, Coverage, mutants and gate-level runs) | the test block's benches are frozen with its sources, and why they miss the three was not examined |
 | Tcl tests on the reduced block from the mended RTL | `export_clock_paths` fails and is listed in `tests/known_misses.txt`. On the block of commit 9a74b29 the setup record of `issue.register_d[5]` is 25.07 ps below the worst path that the timer reports through its Q pin, and why was not traced on that block. On the block of commit 4e907ed a record lay 22.86 ps above its path, and with clock reconvergence pessimism removal turned off record and path agreed within 0.001 ps: the timer holds the flop's own launch among the arrivals at Q but not two gates on, and the required time at Q was 22.86 ps later than its worst path's. A clock net's setup budget built on a record above its path is larger than the path's room by the difference | the records are the pin slacks that the specification gives (Snapshot), the test asks for path slacks, and the timer's reasons for dropping the arrival were not read in its source (`runs/timing-probes.md`) |
+| `reroute_timing` on the reduced block of commit 9a74b29 | fails and is listed in `tests/known_misses.txt`: the router's first attempt on the case's plate net net2626 also moves the clock net `clk_mem`, so the stage discards it before timing it, where the test asks for a first attempt discarded for lost slack; the second attempt, with `clk_mem` locked, is timed and discarded for 387 nets that lose slack past their budget | the case builder does not choose a plate net whose first attempt leaves the clocks alone, and no other case was built; `reroute_retry` and `reroute_sdc_dont_touch` pass on the same block |
 | via swap pad capacitance | the specification does not say how a swap's added pad capacitance is computed, so `swap_slew` cannot test the slew rule's exact boundary | see `engine/tests/swap_slew.rs` |
 
 ### Open for the second release

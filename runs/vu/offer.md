@@ -64,8 +64,9 @@ Drop X passes round 2. Round 1 failed verify on two nets that were over their sl
     burnish: finish: round 2 passes every check, outputs in .../vu-drop/burnish/out (2052.121 s)
 
 Round 1's feedback gave `net_budget` to 20 nets on their slew paths, as the specification's rule for slew failures
-has it. All 25 antenna violations, on 23 nets, are repaired (11 nets by diodes and 12 by jumpers), every layer from Metal1 to Metal5 is at 36.00% and
-both TopMetal layers at 26.00%, with no window outside its limits, and 190,697 of 258,421 single-cut vias are doubled.
+has it. All 25 antenna violations, on 23 nets, are repaired (11 nets by diodes and 12 by jumpers), every layer
+from Metal1 to Metal5 is at 36.00% and both TopMetal layers at 26.00%, with no window outside its limits, and 190,697
+of 258,421 single-cut vias are doubled.
 
 Run X passed no round:
 
@@ -76,8 +77,9 @@ Run X passed no round:
 
 net16815 reaches the input `_43587_/B2` through a Metal2 wire of 242 um, at a ratio of 200.35 against 200. The
 engine tried a jumper only within 5 um of the vias and pins by which the net enters Metal2, which here meant next to
-the gate, where every Metal3 bridge met another net's wire. The diode's stubs were blocked by other nets' Metal2, and
-the reroute stage gave the net up, so the violation stayed open. Commit 6c7ca45 lets the jumper also cut a wire
+the gate, where every Metal3 bridge met another net's wire. The last diode candidate's stub was blocked by another
+net's Metal2 (the report keeps only the last reason), and the reroute stage gave the net up, so the violation stayed
+open. Commit 6c7ca45 lets the jumper also cut a wire
 beside the via by which it leaves for the layer above, after all the entries of before (Burnish specification,
 Antenna repair). Cut there, the wire loses a few microns on the gate's side. The engine tests `jumper_far_end` (8,
 written from the specification by another hand) pass on it, and four of them fail on the engine before.
@@ -115,11 +117,12 @@ checks take the twelve runs of `design.json`, so `offer_reset`, which runs outsi
 ## Judges
 
 The baselines' judges ran from 14:36 beside the Burnish runs, and the Burnish judges from 15:03 (drop X, 8 threads)
-and 15:32 (run X, 7 threads), beside a CI trial. From 15:47 to 15:55 the machine ran out of memory, and the kernel
-stopped six KLayout runs of the kit's DRC deck, in the three baseline judges then running it, and the signoff
-routing check of drop X's Burnish judge. The CI trial was stopped, and so was the drop's kit-rules baseline judge,
-which was then run again whole. The other lost steps report "not measured" in their judges and were run again in
-folders of their own, with no more than three judges side by side and a check of free memory every 20 s:
+and 15:32 (run X, 7 threads), beside a CI trial. From about 15:39 to 15:49 the machine ran out of memory, and the
+kernel stopped six KLayout runs of the kit's DRC deck, in the three baseline judges then running it, and two
+OpenROAD runs, one of them the signoff routing check of drop X's Burnish judge. The CI trial was stopped, and so was
+the drop's kit-rules baseline judge, which was then run again whole. The other lost steps report "not measured" in
+their judges and were run again in folders of their own. From 16:43 a script logged free memory every 20 s and would
+have stopped the drop's signoff rerun below 3 GB; free memory stayed above 10 GB.
 
 | judge | folder | steps |
 | --- | --- | --- |
