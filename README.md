@@ -237,7 +237,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | repeated plans | a round whose change list and fill DEF equal an earlier round's is neither applied nor verified, and the run ends; the load-store unit's first run spent 854 s on two such rounds | Tcl test `finish_repeated_plan`, which fails on the Tcl layer before the rule |
 | engine rules: NS_Metal, jumper layers from every violating gate, far-layer fill capacitance, narrow diode targets | tests `ns_metal`, `antenna_multigate`, `fill_far_layers`, `diode_narrow` pass, and fail on the engine before each rule | engine tests |
 | jumper bridges | a bridge is a wire of its layer's width and at least that long, and covers the via pads on its layer that are narrower than the width (TopVia1 on TopMetal1) | engine tests `jumper_bridge` (11), which fail on the engines of 26dcfbf and 2d93dd5 |
-| jumper beside a via up | a jumper may also cut a wire within 5 um of a via by which the net leaves for the layer above, after every entry of the layer; on run X it clears net16815 (Metal2 at 200.35 against 200), and the same engine plans drop X's two rounds byte for byte | engine tests `jumper_far_end` (8; four fail on the engine before commit 6c7ca45) |
+| jumper beside a via up | a jumper may also cut a wire within 5 um of a via by which the net leaves for the layer above, after every entry of the layer; on run X it clears net16815 (Metal2 at 200.35 against 200), and the same engine plans drop X's two rounds and load-store run 7's round 1 byte for byte | engine tests `jumper_far_end` (8; four fail on the engine before commit 6c7ca45) |
 | register-file and FIFO writes, crossing bounds, binary pointer crossings | every SRAM input and FIFO write enable and address of both blocks comes only from constants or flops without asynchronous reset, and the suite requires of the flops that drive each SRAM's enables and address, and of those one stage behind them, that they have no asynchronous reset and take no unsynchronized reset as data; every bound between the clocks in both SDCs is at most the shorter period; signoff's crossing check with the blocks' limits refuses bit 0 of each binary pointer fed into a synchronizer. Each suite failed on the RTL, SDCs and limits before commit 363ffe4, and the second rule of `write-drivers` fails on the RTL before commit 4e907ed (70 of 78 flops at full size, 56 of 64 reduced) | suites `write-drivers`, `crossing-bounds`, `pointer-crossing`, CI |
 | vector unit link and STORE runs | `reset_overlap` (a reset while the link recovers from the other side's reset) and `link_down` (loads and stores at every edge of a short memory reset) pass at full size, on the netlist drop and in the reduced configuration, and fail in all three on the RTL before commit 363ffe4. Every run now also fails a load or store that fails later than one edge without a memory reset, which six of the ten earlier runs catch on that RTL | `make vu-bench`, CI |
 | vector unit command on offer at a core reset | `offer_reset` (a MOVI on offer as `rst_core_n` asserts, withdrawn in the reset, 96 trials over the assertion phase and the withdrawal edge) passes at full size, on the netlist drop and in the reduced configuration, and fails in all three on the RTL before commit 9a74b29, where each of the 96 trials fails once the bench's stop after ten errors is lifted | `make vu-bench`, CI |

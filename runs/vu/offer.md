@@ -86,7 +86,8 @@ written from the specification by another hand) pass on it, and four of them fai
 
 On run X's snapshot the new engine plans net16815's jumper beside its far Via2 (cut at y 718.555 to 718.775 um, Metal3
 bridge 0.8 um long), and every other change is the same as before but for its number. It plans drop X's rounds 1 and
-2 byte for byte, `changes.txt` and `fill.def` alike, so drop X's result stands for it.
+2 byte for byte, `changes.txt` and `fill.def` alike, so drop X's result stands for it, and load-store run 7's
+round 1 too.
 
 The second run on run X (commit 6c7ca45) passes round 1:
 
