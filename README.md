@@ -277,7 +277,7 @@ Release 2.0, `make release` on one clean clone, has not been run.
 | errors of `burnish_run.tcl` | written to standard output under `openroad`, where the specification says standard error | `openroad` sends the Tcl error channel there |
 | kit DRC deck in CI | left out (`--skip-drc`), and the bars check expects it as not run | it takes most of an hour; a release runs it |
 | density windows in CI | the reduced die holds no window, so CI judges only whole-block density | windows are judged on the square block and by the judge's window tests |
-| CI time | `.ci/run` on a clean clone of commit 8e4bc47 passed 21 suites, 0 failed, in 1,113 s (18.6 minutes, against an aim of 20), beside one kit DRC run on three threads (Tcl tests 27 passed with `export_clock_paths` and `reroute_timing` failing as listed); alone on 4d85a9d it took 1,105 s, and on fd25f85 and 3ca82c1 1,262 s and 1,269 s | the aim is met in the last two runs. The path through the reduced block's start, Burnish and judge (355 s, 158 s and 597 s on 8e4bc47) sets the time, and suites that no change touched vary by up to 166 s between runs. In CI the via probe runs on 8 threads, so its later candidates fill only the waves after the retry tile (13 waves against 16). Running the other suites at nice 5 (commit 533a188, reverted) gave 1,499 s (`runs/ci-time.md`) |
+| CI time | `.ci/run` on a clean clone of commit cafa8ed passed 21 suites, 0 failed, in 1,001 s (16.7 minutes, against an aim of 20), with no other run on the machine (Tcl tests 27 passed with `export_clock_paths` and `reroute_timing` failing as listed); on 8e4bc47, beside one kit DRC run on three threads, it took 1,113 s, and alone on 4d85a9d 1,105 s | the aim is met in the last three runs. The path through the reduced block's start, Burnish and judge (290 s, 141 s and 567 s on cafa8ed) sets the time, and suites that no change touched vary by up to 166 s between runs. In CI the via probe runs on 8 threads, so its later candidates fill only the waves after the retry tile (13 waves against 16). Running the other suites at nice 5 (commit 533a188, reverted) gave 1,499 s (`runs/ci-time.md`) |
 | vector unit size | 48,379 placed cells in run X and 48,848 in drop X against 28,000 to 35,000 planned | tie cells for reset pins, hold buffers, and the FIFOs' registered writes of the mends |
 | vector unit's mutants | signoff's `mutants` passes on run X and drop X (29 of 30 caught over all modules, 18 of 20 in control logic, the rest proved equivalent), and three mutants survive on both, as on run W and drop W: two in the link's acknowledge logic and one in the memory side's request valid (`runs/vu/offer.md`, Coverage, mutants and gate-level runs) | the test block's benches are frozen with its sources, and why they miss the three was not examined |
 | Tcl tests on the reduced block from the mended RTL | `export_clock_paths` fails and is listed in `tests/known_misses.txt`. On the block of commit 9a74b29 the setup record of `issue.register_d[5]` is 25.07 ps below the worst path that the timer reports through its Q pin, and why was not traced on that block. On the block of commit 4e907ed a record lay 22.86 ps above its path, and with clock reconvergence pessimism removal turned off record and path agreed within 0.001 ps: the timer holds the flop's own launch among the arrivals at Q but not two gates on, and the required time at Q was 22.86 ps later than its worst path's. A clock net's setup budget built on a record above its path is larger than the path's room by the difference | the records are the pin slacks that the specification gives (Snapshot), the test asks for path slacks, and the timer's reasons for dropping the arrival were not read in its source (`runs/timing-probes.md`) |

@@ -51,3 +51,7 @@ On a clean clone of 8e4bc47, with only the kit DRC deck of one baseline judge (3
 passed 21 suites with 0 failed in 1,113 s (vu-bench 57 s, the reduced start 355 s, Tcl tests 677 s with 27 passed
 and `export_clock_paths` and `reroute_timing` failing as listed, Burnish 158 s, judge 597 s). The later commits
 change engine tests, which were run in full (276 passed), and documents.
+
+On a clean clone of cafa8ed, with no other run on the machine, `.ci/run` passed 21 suites with 0 failed in 1,001 s
+(the reduced start 290 s, Tcl tests 635 s with the same two listed, Burnish 141 s, judge 567 s). The commits after
+it change only the README and run records.
