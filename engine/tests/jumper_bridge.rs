@@ -48,10 +48,7 @@ fn premise_problems(case: &Case) -> Vec<String> {
     }
 
     // no diode site
-    let spare: Vec<&String> = snap.insts.values().filter(|i| i.kind == "filler" || i.kind == "decap").map(|i| &i.name).collect();
-    if !spare.is_empty() {
-        problems.push(format!("the die holds filler or decap cells: {spare:?}"));
-    }
+    problems.extend(spare_cell_problems(&snap));
     problems
 }
 

@@ -234,15 +234,6 @@ fn report_fix_problems(plan: &Plan, fix: &str) -> Vec<String> {
     problems
 }
 
-fn no_filler_problems(snap: &Snapshot) -> Vec<String> {
-    let spare: Vec<&String> = snap.insts.values().filter(|i| i.kind == "filler" || i.kind == "decap").map(|i| &i.name).collect();
-    if spare.is_empty() {
-        vec![]
-    } else {
-        vec![format!("the die holds filler or decap cells {spare:?}")]
-    }
-}
-
 #[test]
 fn far_case_is_just_over_and_crowded_by_the_gate() {
     let snap = case(FAR);
@@ -271,7 +262,7 @@ fn far_case_is_just_over_and_crowded_by_the_gate() {
     if !free.is_empty() {
         problems.push(format!("Metal3 over the trunk within 5 um of the gate's Via1 is free at {free:?}"));
     }
-    problems.extend(no_filler_problems(&snap));
+    problems.extend(spare_cell_problems(&snap));
 
     // a cut beside the far Via2 clears it
     let left = cut_below(&snap, &far_pad(&snap));
@@ -397,7 +388,7 @@ fn ratio_past_a_far_cut_falls_back_to_the_diode() {
 #[test]
 fn ratio_past_a_far_cut_without_a_diode_goes_to_reroute() {
     let snap = case(OPEN);
-    assert_no_problems("fillers of the open case", &no_filler_problems(&snap));
+    assert_no_problems("fillers of the open case", &spare_cell_problems(&snap));
 
     let plan = cached_plan(OPEN);
     let own = net_fixes(&plan, NET);

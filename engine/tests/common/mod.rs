@@ -1555,3 +1555,13 @@ pub fn planned_jumper(plan: &Plan, net: &str) -> PlannedJumper {
     }
     PlannedJumper { line: own[0].to_string(), cut_layer, cut, rects, vias }
 }
+
+/// filler and decap cells on the die, where a diode could be placed
+pub fn spare_cell_problems(snap: &Snapshot) -> Vec<String> {
+    let spare: Vec<&String> = snap.insts.values().filter(|i| i.kind == "filler" || i.kind == "decap").map(|i| &i.name).collect();
+    if spare.is_empty() {
+        vec![]
+    } else {
+        vec![format!("the die holds filler or decap cells: {spare:?}")]
+    }
+}
