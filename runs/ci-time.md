@@ -54,4 +54,4 @@ change engine tests, which were run in full (276 passed), and documents.
 
 On a clean clone of cafa8ed, with no other run on the machine, `.ci/run` passed 21 suites with 0 failed in 1,001 s
 (the reduced start 290 s, Tcl tests 635 s with the same two listed, Burnish 141 s, judge 567 s). The commits after
-it change only the README and run records.
+it change the README, run records and, in 59d15a6, engine tests, which were run in full (276 passed).
